@@ -25,10 +25,11 @@ ERROR_NAMES = {
 
 
 class DecodeError(Exception):
-    def __init__(self, code, text):
+    def __init__(self, code, text, bits_left=None):
         super().__init__(f"{ERROR_NAMES[code]}: {text}")
         self.code = code
         self.text = text
+        self.bits_left = bits_left
 
 
 class StreamEnded(Exception):
@@ -380,7 +381,7 @@ class BitReader:
         if count == 0:
             return 0
         if self.position + count > len(self.bits):
-            raise DecodeError(TRUNCATED, "entropy-coded data ends inside a block")
+            raise DecodeError(TRUNCATED, "entropy-coded data ends before the scan is complete", len(self.bits) - self.position)
         value = int(self.bits[self.position:self.position + count], 2)
         self.position += count
         return value
@@ -389,7 +390,8 @@ class BitReader:
         code = 0
         for length in range(1, 17):
             if self.position + length > len(self.bits):
-                raise DecodeError(TRUNCATED, "entropy-coded data ends inside a Huffman code")
+                raise DecodeError(TRUNCATED, "entropy-coded data ends before the scan is complete",
+                                  len(self.bits) - self.position)
             code = code << 1 | (self.bits[self.position + length - 1] == "1")
             symbol = table.codes.get((length, code))
             if symbol is not None:
@@ -453,6 +455,7 @@ class Result:
     def __init__(self):
         self.error = 0
         self.error_text = ""
+        self.error_bits_left = None
         self.frame = None
         self.scans = []
         self.beats = []
@@ -489,6 +492,7 @@ class Decoder:
         except DecodeError as error:
             self.result.error = error.code
             self.result.error_text = error.text
+            self.result.error_bits_left = error.bits_left
         if self.store is not None:
             self.result.pages_needed = self.store.pages_used
             self.result.spills = list(self.store.spills)

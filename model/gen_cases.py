@@ -1,0 +1,597 @@
+#!/usr/bin/env python3
+import argparse
+import io
+import os
+import sys
+
+import numpy as np
+from PIL import Image
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import jpeg_writer as writer  # noqa: E402
+import jpegdec_model as model  # noqa: E402
+
+NOT_APPLICABLE = 0xFFFFFFFF
+
+# QUANTIZATION TABLES
+
+LUMA_TABLE = [
+    16, 11, 10, 16, 24, 40, 51, 61,
+    12, 12, 14, 19, 26, 58, 60, 55,
+    14, 13, 16, 24, 40, 57, 69, 56,
+    14, 17, 22, 29, 51, 87, 80, 62,
+    18, 22, 37, 56, 68, 109, 103, 77,
+    24, 35, 55, 64, 81, 104, 113, 92,
+    49, 64, 78, 87, 103, 121, 120, 101,
+    72, 92, 95, 98, 112, 100, 103, 99,
+]
+
+CHROMA_TABLE = [
+    17, 18, 24, 47, 99, 99, 99, 99,
+    18, 21, 26, 66, 99, 99, 99, 99,
+    24, 26, 56, 99, 99, 99, 99, 99,
+    47, 66, 99, 99, 99, 99, 99, 99,
+] + [99] * 32
+
+
+def quality_table(natural, quality):
+    """Zigzag table scaled as the common quality setting does."""
+    scale = 5000 // quality if quality < 50 else 200 - 2 * quality
+    scaled = [max(1, min(255, (value * scale + 50) // 100)) for value in natural]
+    return [scaled[model.ZIGZAG[k]] for k in range(64)]
+
+
+# TEST IMAGES
+
+def label_image(width, height, seed):
+    """Grey label: a soft gradient, dark bars like text lines, a frame and a little sensor noise."""
+    rng = np.random.default_rng(seed)
+    y, x = np.mgrid[0:height, 0:width]
+    image = 200 + 40 * np.sin(x / 23.0) * np.cos(y / 17.0)
+    for _ in range(max(2, width * height // 400)):
+        left = int(rng.integers(0, width))
+        top = int(rng.integers(0, height))
+        image[top:top + int(rng.integers(2, 6)), left:left + int(rng.integers(3, 20))] = rng.integers(10, 90)
+    image[0, :] = image[-1, :] = 30
+    image[:, 0] = image[:, -1] = 30
+    image += rng.normal(0, 3, image.shape)
+    return np.clip(image, 0, 255)
+
+
+def photo_image(width, height, seed):
+    """Colour scene: smooth colour fields, a few discs and mild noise."""
+    rng = np.random.default_rng(seed)
+    y, x = np.mgrid[0:height, 0:width]
+    red = 128 + 100 * np.sin(x / 37.0 + 1.0)
+    green = 128 + 90 * np.cos(y / 5.0 + x / 53.0)
+    blue = 128 + 80 * np.sin((x + y) / 29.0)
+    image = np.stack([red, green, blue], axis=-1)
+    for _ in range(max(3, width // 40)):
+        cx, cy = rng.integers(0, width), rng.integers(0, height)
+        radius = rng.integers(3, 12)
+        inside = (x - cx) ** 2 + (y - cy) ** 2 < radius ** 2
+        image[inside] = rng.integers(0, 256, 3)
+    image += rng.normal(0, 4, image.shape)
+    return np.clip(image, 0, 255).astype(np.uint8)
+
+
+def pillow_stream(image, **options):
+    buffer = io.BytesIO()
+    image.save(buffer, "JPEG", progressive=True, **options)
+    return buffer.getvalue()
+
+
+# STREAMS
+
+def colour_planes(rgb, sampling):
+    planes = writer.rgb_to_ycbcr(rgb)
+    if sampling[0] == (2, 2):
+        planes = [planes[0], writer.downsample(planes[1]), writer.downsample(planes[2])]
+    return planes
+
+
+def stream_from_script(width, height, sampling, coefficients, tables, table_numbers, script,
+                       restart_interval=0, between=None):
+    """Writer stream; between maps a scan index to a callable run just before that scan (index len: before EOI)."""
+    stream = writer.ProgressiveWriter(width, height, sampling, coefficients)
+    stream.soi()
+    stream.dqt(tables)
+    stream.sof2(table_numbers)
+    if restart_interval:
+        stream.dri(restart_interval)
+    for index, (components, ss, se, ah, al) in enumerate(script):
+        if between and index in between:
+            between[index](stream)
+        stream.scan(components, ss, se, ah, al)
+    if between and len(script) in between:
+        between[len(script)](stream)
+    stream.eoi()
+    return stream.data()
+
+
+def make_wide420():
+    image = Image.fromarray(photo_image(1032, 16, 420), "RGB")
+    data = pillow_stream(image, quality=80, subsampling=2, restart_marker_blocks=24)
+    return data, "4:2:0 colour 1032 x 16 from the Pillow progressive encoder, restart interval 24 MCUs"
+
+
+def make_wide444():
+    image = Image.fromarray(photo_image(1024, 8, 444), "RGB")
+    data = pillow_stream(image, quality=80, subsampling=0)
+    return data, "4:4:4 colour 1024 x 8 from the Pillow progressive encoder"
+
+
+def make_gray_tenscan():
+    width, height = 64, 32
+    table = quality_table(LUMA_TABLE, 90)
+    coefficients = writer.coefficients_from_planes([label_image(width, height, 10)], width, height, [(1, 1)], [table])
+    script = [
+        ([0], 0, 0, 0, 2),
+        ([0], 1, 2, 0, 1),
+        ([0], 3, 9, 0, 2),
+        ([0], 10, 63, 0, 2),
+        ([0], 0, 0, 2, 1),
+        ([0], 3, 63, 2, 1),
+        ([0], 0, 0, 1, 0),
+        ([0], 1, 2, 1, 0),
+        ([0], 3, 20, 1, 0),
+        ([0], 21, 63, 1, 0),
+    ]
+    data = stream_from_script(width, height, [(1, 1)], coefficients, {0: table}, [0], script)
+    return data, "grey label 64 x 32 in one home page, ten scans (eight AC scans rewrite the same page)", coefficients
+
+
+def make_dc_al():
+    width, height = 40, 24
+    sampling = [(2, 2), (1, 1), (1, 1)]
+    grids = writer.component_grids(width, height, sampling)
+    patterns = [[-5, -1, 0, 1, -2, 3, -6, 5], [-5, -1, 0, 1, 2, -3], [1, 0, -1, -5, 3, -2]]
+    coefficients = []
+    for (rows, columns), pattern in zip(grids, patterns):
+        block_values = np.zeros((rows, columns, 64), dtype=np.int64)
+        block_values[..., 0] = np.resize(pattern, rows * columns).reshape(rows, columns)
+        coefficients.append(block_values)
+    tables = {0: [16] + [1] * 63, 1: [8] + [1] * 63}
+    script = [
+        ([0], 0, 0, 0, 1),
+        ([1, 2], 0, 0, 0, 2),
+        ([1, 2], 0, 0, 2, 1),
+        ([0, 1, 2], 0, 0, 1, 0),
+    ]
+    data = stream_from_script(width, height, sampling, coefficients, tables, [0, 1, 1], script)
+    return (data, "4:2:0 40 x 24, DC only: luma first scan at Al 1, chroma at Al 2, refined to Al 0, "
+                  "DC values -6 to 5 including -5, -1, 0 and +1", coefficients)
+
+
+def make_eobrun_restart():
+    width, height = 128, 40
+    rng = np.random.default_rng(77)
+    rows, columns = 5, 16
+    coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
+    coefficients[..., 0] = np.cumsum(rng.integers(-6, 7, rows * columns)).reshape(rows, columns)
+    textured = rng.random((rows, columns)) < 0.25
+    for by in range(rows):
+        for bx in range(columns):
+            if not textured[by, bx]:
+                continue
+            count = int(rng.integers(3, 14))
+            positions = rng.choice(np.arange(1, 64), count, replace=False)
+            magnitudes = rng.integers(1, 40, count)
+            signs = rng.choice([-1, 1], count)
+            coefficients[by, bx, positions] = magnitudes * signs
+    # a few blocks whose only content is low bits, so refinement runs carry correction bits alone
+    for by, bx in [(1, 3), (2, 9), (4, 14)]:
+        coefficients[by, bx, [1, 2, 5]] = [1, -1, 1]
+    script = [
+        ([0], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 2),
+        ([0], 1, 63, 2, 1),
+        ([0], 1, 63, 1, 0),
+    ]
+    table = [8] + [4] * 63
+    data = stream_from_script(width, height, [(1, 1)], [coefficients], {0: table}, [0], script, restart_interval=7)
+    return (data, "grey 128 x 40, restart interval 7 blocks, sparse blocks so EOB runs reach the interval ends, "
+                  "two AC refinement scans with correction bits", [coefficients])
+
+
+def dense_block(rng, large, medium, small, high):
+    """One block of noise-like coefficients: large magnitudes, magnitudes 2..3 and magnitudes 1."""
+    block = np.zeros(64, dtype=np.int64)
+    positions = rng.choice(np.arange(1, 64), large + medium + small, replace=False)
+    magnitudes = np.concatenate([
+        np.minimum(4 + rng.geometric(1 / 40, large), high),
+        rng.integers(2, 4, medium),
+        np.ones(small, dtype=np.int64),
+    ])
+    block[positions] = magnitudes * rng.choice([-1, 1], len(positions))
+    return block
+
+
+def make_spill():
+    width, height = 256, 24
+    rng = np.random.default_rng(31)
+    rows, columns = 3, 32
+    coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
+    # row 0 outgrows its page at the Al 1 refinement, row 2 at the Al 0 refinement, row 1 never
+    shapes = [(30, 12, 10), (12, 4, 4), (30, 4, 16)]
+    for by in range(rows):
+        for bx in range(columns):
+            coefficients[by, bx] = dense_block(rng, *shapes[by], 1000)
+    coefficients[..., 0] = np.cumsum(rng.integers(-20, 21, rows * columns)).reshape(rows, columns)
+    script = [
+        ([0], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 2),
+        ([0], 1, 63, 2, 1),
+        ([0], 1, 63, 1, 0),
+    ]
+    table = [2] + [1] * 63
+    data = stream_from_script(width, height, [(1, 1)], [coefficients], {0: table}, [0], script)
+    return (data, "grey 256 x 24, noise-like coefficients of a high-quality encode: group 0 spills in scan 3, "
+                  "group 2 in scan 4, group 1 never", [coefficients])
+
+
+def make_dqt_redef():
+    width, height = 32, 16
+    sampling = [(2, 2), (1, 1), (1, 1)]
+    luma, chroma = quality_table(LUMA_TABLE, 75), quality_table(CHROMA_TABLE, 75)
+    planes = colour_planes(photo_image(width, height, 8), sampling)
+    coefficients = writer.coefficients_from_planes(planes, width, height, sampling, [luma, chroma, chroma])
+    script = [
+        ([0, 1, 2], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 1),
+        ([0], 1, 63, 1, 0),
+        ([1], 1, 63, 0, 0),
+        ([2], 1, 63, 0, 0),
+    ]
+    between = {
+        3: lambda stream: stream.dqt({0: [3 * v for v in luma[:1]] + [1] * 63, 1: [1] * 64}),
+        5: lambda stream: stream.dqt({0: [255] * 64, 1: [200] * 64}),
+    }
+    data = stream_from_script(width, height, sampling, coefficients, {0: luma, 1: chroma}, [0, 1, 1], script,
+                              between=between)
+    return (data, "4:2:0 32 x 16, DQT redefines both tables after the first scan of every component and again "
+                  "before EOI; output must use the tables in force at each component's first scan", coefficients)
+
+
+def make_chroma_no_ac():
+    width, height = 64, 32
+    sampling = [(2, 2), (1, 1), (1, 1)]
+    luma, chroma = quality_table(LUMA_TABLE, 85), quality_table(CHROMA_TABLE, 85)
+    planes = colour_planes(photo_image(width, height, 5), sampling)
+    coefficients = writer.coefficients_from_planes(planes, width, height, sampling, [luma, chroma, chroma])
+    script = [
+        ([0, 1, 2], 0, 0, 0, 1),
+        ([0], 1, 5, 0, 2),
+        ([0], 6, 63, 0, 2),
+        ([0], 1, 63, 2, 1),
+        ([0, 1, 2], 0, 0, 1, 0),
+        ([0], 1, 63, 1, 0),
+    ]
+    data = stream_from_script(width, height, sampling, coefficients, {0: luma, 1: chroma}, [0, 1, 1], script)
+    return (data, "4:2:0 64 x 32, DC scans for all components, AC scans for luma only (chroma blocks read as map 0)",
+            coefficients)
+
+
+def make_workload():
+    width, height = 256, 96
+    rng = np.random.default_rng(5150)
+    rows, columns = 12, 32
+    coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
+    # alternate 8-word and 7-word records, so a group of 32 stays inside its home page
+    for by in range(rows):
+        for bx in range(columns):
+            coefficients[by, bx] = dense_block(rng, 36 if bx % 2 == 0 else 32, 0, int(rng.integers(0, 3)), 511)
+    coefficients[..., 0] = np.cumsum(rng.integers(-30, 31, rows * columns)).reshape(rows, columns)
+    script = [
+        ([0], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 1),
+        ([0], 1, 63, 1, 0),
+    ]
+    table = [4] + [1] * 63
+    data = stream_from_script(width, height, [(1, 1)], [coefficients], {0: table}, [0], script)
+    return (data, "sustained workload: grey 256 x 96 (384 blocks), scan 2 is the dense AC first scan, "
+                  "scan 3 the AC refinement with records of at most 8 words", [coefficients])
+
+
+def insert_bad_code(data):
+    result = model.decode(data)
+    position = result.scans[2].entropy_first
+    return data[:position] + b"\xff\x00\xff\x00" + data[position:]
+
+
+def truncate_scan(data):
+    result = model.decode(data)
+    scan = result.scans[1]
+    # cut where a code ends on the byte boundary, so the decoder starves with no valid bits left
+    for cut in range((scan.entropy_first + scan.entropy_last) // 2, scan.entropy_last):
+        if data[cut - 1] == 0xFF:
+            continue
+        candidate = data[:cut] + b"\xff\xd9"
+        truncated = model.decode(candidate, keep_dram=False)
+        if truncated.error == model.TRUNCATED and truncated.error_bits_left == 0:
+            return candidate
+    raise SystemExit("err_truncated: no cut on a code boundary")
+
+
+def move_frame_header(data):
+    position = 2
+    while True:
+        length = data[position + 2] << 8 | data[position + 3]
+        if data[position + 1] == 0xC2:
+            frame = data[position:position + 2 + length]
+            rest = data[:position] + data[position + 2 + length:]
+            return rest[:-2] + frame + rest[-2:]
+        position += 2 + length
+
+
+# CHECKS
+
+def component_planes(result):
+    planes = []
+    beat = 0
+    for c in result.frame.components:
+        plane = np.zeros((c.bh * 8, c.bw * 8), dtype=np.int64)
+        for block in range(c.nblocks):
+            bx, by = block % c.bw, block // c.bw
+            for row in range(8):
+                data = result.beats[beat][3]
+                beat += 1
+                plane[by * 8 + row, bx * 8:bx * 8 + 8] = [(data >> (8 * x)) & 0xFF for x in range(8)]
+        planes.append(plane[:c.height, :c.width])
+    return planes
+
+
+def fancy_upsample(plane, width, height):
+    """Triangle-filter 2x2 upsampling with the rounding of the libjpeg decoder that Pillow uses."""
+    plane = np.asarray(plane, dtype=np.int64)
+    above = np.vstack([plane[:1], plane[:-1]])
+    below = np.vstack([plane[1:], plane[-1:]])
+    rows = []
+    for neighbour in (above, below):
+        column_sum = plane * 3 + neighbour
+        left = np.hstack([column_sum[:, :1], column_sum[:, :-1]])
+        right = np.hstack([column_sum[:, 1:], column_sum[:, -1:]])
+        even = (column_sum * 3 + left + 8) >> 4
+        odd = (column_sum * 3 + right + 7) >> 4
+        even[:, 0] = (column_sum[:, 0] * 4 + 8) >> 4
+        odd[:, -1] = (column_sum[:, -1] * 4 + 7) >> 4
+        rows.append(np.stack([even, odd], axis=-1).reshape(plane.shape[0], -1))
+    upsampled = np.stack(rows, axis=1).reshape(-1, plane.shape[1] * 2)
+    return upsampled[:height, :width]
+
+
+def psnr(first, second):
+    error = np.mean((np.asarray(first, dtype=np.float64) - np.asarray(second, dtype=np.float64)) ** 2)
+    return float("inf") if error == 0 else 10 * np.log10(255.0 ** 2 / error)
+
+
+def float_planes(result):
+    """Planes from the model's own coefficients through a double-precision IDCT."""
+    planes = []
+    for c, blocks in zip(result.frame.components, result.coefficients):
+        table = result.quantization[c.index]
+        plane = np.zeros((c.bh * 8, c.bw * 8))
+        for block, values in enumerate(blocks):
+            natural = np.zeros(64)
+            for k in range(64):
+                natural[model.ZIGZAG[k]] = values[k] * table[k]
+            samples = writer.DCT_BASIS.T @ natural.reshape(8, 8) @ writer.DCT_BASIS
+            bx, by = block % c.bw, block // c.bw
+            plane[by * 8:by * 8 + 8, bx * 8:bx * 8 + 8] = np.clip(np.floor(samples + 128.5), 0, 255)
+        planes.append(plane[:c.height, :c.width])
+    return planes
+
+
+def complete_components(result):
+    """Components whose every coefficient was decoded to bit plane 0 (the only ones a reference decoder matches)."""
+    complete = []
+    for c in result.frame.components:
+        ac_done = all(width == 10 for width in result.store_widths[c.index][1:])
+        dc_done = result.dc_al[c.index] == 0
+        complete.append(ac_done and dc_done)
+    return complete
+
+
+def check_case(name, data, result, writer_coefficients):
+    notes = []
+    model_planes = component_planes(result)
+
+    # float IDCT of the model's coefficients
+    for index, (plane, reference) in enumerate(zip(model_planes, float_planes(result))):
+        figure = psnr(plane, reference)
+        notes.append(f"c{index} float {figure:.1f} dB")
+        if figure < 40:
+            raise SystemExit(f"{name}: component {index} is {figure:.1f} dB from the float IDCT")
+
+    # writer coefficients
+    if writer_coefficients is not None:
+        for c, blocks in zip(result.frame.components, result.coefficients):
+            grid = writer_coefficients[c.index]
+            complete = complete_components(result)[c.index]
+            for block, values in enumerate(blocks):
+                expected = [int(v) for v in grid[block // c.bw, block % c.bw]]
+                if not complete:
+                    expected = reduce_to_store(expected, result, c.index)
+                if values != expected:
+                    raise SystemExit(f"{name}: component {c.index} block {block} coefficients differ from the writer")
+        notes.append("coefficients equal")
+
+    # reference decoder
+    image = Image.open(io.BytesIO(data))
+    if image.mode != "L":
+        image.draft("YCbCr", image.size)
+    decoded = np.asarray(image).astype(np.int64)
+    if decoded.ndim == 2:
+        decoded = decoded[..., None]
+    for index, (plane, complete) in enumerate(zip(model_planes, complete_components(result))):
+        if not complete:
+            continue
+        reference = decoded[..., index]
+        if reference.shape != plane.shape:
+            plane = fancy_upsample(plane, reference.shape[1], reference.shape[0])
+        figure = psnr(plane, reference)
+        peak = int(np.abs(plane - reference).max())
+        notes.append(f"c{index} Pillow {figure:.1f} dB peak {peak}")
+        if figure < 40:
+            raise SystemExit(f"{name}: component {index} is {figure:.1f} dB from Pillow")
+    return notes
+
+
+def reduce_to_store(values, result, component):
+    """Writer coefficients as far as the scans decoded them."""
+    widths = result.store_widths[component]
+    reduced = [0] * 64
+    for k in range(1, 64):
+        if widths[k]:
+            al = 10 - widths[k]
+            magnitude = abs(values[k]) >> al << al
+            reduced[k] = -magnitude if values[k] < 0 else magnitude
+    al = result.dc_al[component]
+    reduced[0] = values[0] >> al << al
+    return reduced
+
+
+def decode_for_check(data):
+    decoder = model.Decoder(data, keep_dram=False)
+    result = decoder.run()
+    if not result.error:
+        result.store_widths = [list(w) for w in decoder.store.widths]
+        result.dc_al = [min((s.al for s in result.scans if s.is_dc and c in s.components), default=None)
+                        for c in range(len(result.frame.components))]
+    return result
+
+
+# OUTPUT
+
+def write_case(directory, name, data, description, error=0, symbol_scan=None, refine_scan=None,
+               writer_coefficients=None, pool_case=False):
+    result = decode_for_check(data)
+    if result.error != (0 if pool_case else error):
+        raise SystemExit(f"{name}: model gives error {result.error} ({result.error_text}), expected {error}")
+    if pool_case:
+        for pool_count in (result.pages_needed - 1, result.layout_pages - 1):
+            short = model.decode(data, pool_count=pool_count, keep_dram=False)
+            if short.error != error:
+                raise SystemExit(f"{name}: a pool of {pool_count} pages gives error {short.error}, expected {error}")
+
+    notes = check_case(name, data, result, writer_coefficients) if not error else [result.error_text]
+    if pool_case:
+        notes = [f"pools of {result.pages_needed - 1} and {result.layout_pages - 1} pages give POOL_EXHAUSTED"]
+    words = model.stream_words(data)
+
+    meta = [len(words), len(result.beats), error, result.pages_needed]
+    for index in (symbol_scan, refine_scan):
+        if index is None:
+            meta += [NOT_APPLICABLE] * 3
+            continue
+        scan = result.scans[index - 1]
+        meta += [scan.entropy_first // 4, scan.entropy_last // 4]
+        meta.append(scan.symbols if index == symbol_scan else scan.blocks)
+    meta += [result.blocks_output, len(result.scans), len(result.spills)]
+    if pool_case:
+        meta[1] = 0
+        meta[10] = 0
+        meta[11] = NOT_APPLICABLE
+
+    base = os.path.join(directory, name)
+    with open(base + ".jpg", "wb") as handle:
+        handle.write(data)
+    with open(base + ".in.hex", "w") as handle:
+        handle.writelines(f"{word:08x}\n" for word in words)
+    with open(base + ".px.hex", "w") as handle:
+        if not pool_case:
+            handle.writelines(model.beat_line(beat) + "\n" for beat in result.beats)
+    with open(base + ".meta.hex", "w") as handle:
+        handle.writelines(f"{value:08x}\n" for value in meta)
+    with open(base + ".txt", "w") as handle:
+        handle.write(description + "\n")
+
+    blocks = sum(c.nblocks for c in result.frame.components) if result.frame else 0
+    return [name, blocks, len(result.scans), meta[0], meta[1], meta[3], meta[12], error, "; ".join(notes)]
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        formatter_class=argparse.RawDescriptionHelpFormatter,
+        description="Write the decoder test cases (NAME.jpg, .in.hex, .px.hex, .meta.hex, .txt).\n\n"
+                    "  python3 model/gen_cases.py              rewrite tests/cases/ (make cases)\n"
+                    "  python3 model/gen_cases.py --only spill write one case\n"
+                    "  python3 model/jpegdec_model.py tests/cases/spill.jpg --px out.hex --trace out.txt\n\n"
+                    "Every case is decoded by the model and checked before it is written: exact coefficients\n"
+                    "against the writer, 40 dB against a float IDCT of the model's coefficients, and the planes\n"
+                    "of fully decoded components against Pillow. The two stock files come from the installed\n"
+                    "Pillow, so a different libjpeg build can change their bytes.",
+    )
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("--only", action="append", help="case name (repeatable)")
+    arguments = parser.parse_args()
+
+    directory = os.path.normpath(arguments.out)
+    os.makedirs(directory, exist_ok=True)
+    wanted = set(arguments.only or [])
+
+    def selected(name):
+        return not wanted or name in wanted
+
+    rows = []
+
+    # STOCK FILES
+    if selected("wide420"):
+        rows.append(write_case(directory, "wide420", *make_wide420()))
+    if selected("wide444"):
+        rows.append(write_case(directory, "wide444", *make_wide444()))
+
+    # WRITER FILES
+    tenscan, text, coefficients = make_gray_tenscan()
+    if selected("gray_tenscan"):
+        rows.append(write_case(directory, "gray_tenscan", tenscan, text, writer_coefficients=coefficients))
+    if selected("dc_al"):
+        data, text, coefficients = make_dc_al()
+        rows.append(write_case(directory, "dc_al", data, text, writer_coefficients=coefficients))
+    if selected("eobrun_restart"):
+        data, text, coefficients = make_eobrun_restart()
+        rows.append(write_case(directory, "eobrun_restart", data, text, writer_coefficients=coefficients))
+    spill, text, coefficients = make_spill()
+    if selected("spill"):
+        rows.append(write_case(directory, "spill", spill, text, writer_coefficients=coefficients))
+    if selected("dqt_redef"):
+        data, text, coefficients = make_dqt_redef()
+        rows.append(write_case(directory, "dqt_redef", data, text, writer_coefficients=coefficients))
+    chroma, text, coefficients = make_chroma_no_ac()
+    if selected("chroma_no_ac"):
+        rows.append(write_case(directory, "chroma_no_ac", chroma, text, writer_coefficients=coefficients))
+    if selected("workload"):
+        data, text, coefficients = make_workload()
+        rows.append(write_case(directory, "workload", data, text, symbol_scan=2, refine_scan=3,
+                               writer_coefficients=coefficients))
+
+    # CORRUPT STREAMS
+    if selected("err_huffman"):
+        rows.append(write_case(directory, "err_huffman", insert_bad_code(tenscan),
+                               "gray_tenscan with 16 one bits at the start of scan 3 (no code of the table matches)",
+                               error=model.BAD_HUFFMAN))
+    if selected("err_truncated"):
+        rows.append(write_case(directory, "err_truncated", truncate_scan(chroma),
+                               "chroma_no_ac cut in the middle of scan 2 and closed with EOI",
+                               error=model.TRUNCATED))
+    if selected("err_marker"):
+        rows.append(write_case(directory, "err_marker", move_frame_header(tenscan),
+                               "gray_tenscan with its SOF2 segment moved before EOI, so SOS comes before SOF",
+                               error=model.BAD_MARKER))
+    if selected("err_pool"):
+        rows.append(write_case(directory, "err_pool", spill,
+                               "the spill stream: set POOL_COUNT below meta[3]; meta[12] is the spill count of a "
+                               "complete decode, so meta[3] - meta[12] pages hold the layout; scans completed "
+                               "before the error depend on POOL_COUNT",
+                               error=model.POOL_EXHAUSTED, pool_case=True))
+
+    print(f"{'case':16} {'blocks':>6} {'scans':>5} {'words':>6} {'beats':>6} {'pages':>5} {'spills':>6} {'error':>5}")
+    for row in rows:
+        print(f"{row[0]:16} {row[1]:6d} {row[2]:5d} {row[3]:6d} {row[4]:6d} {row[5]:5d} {row[6]:6d} {row[7]:5d}"
+              f"  {row[8]}")
+
+
+if __name__ == "__main__":
+    main()
