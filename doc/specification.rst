@@ -1,0 +1,367 @@
+Koblenz-JPEGDEC specification
+=============================
+
+Koblenz-JPEGDEC decodes progressive JPEG for the label and photo printer SoC. It takes the
+compressed stream from the west, keeps the image's coefficients in DRAM pages that a page mover
+brings in and out over the north edge, and sends 8x8 blocks of 8-bit samples east to the halftone
+block. The block is built in IHP SG13G2 with a 133 MHz core clock and is hardened flat as
+``jpegdec``. Ports and registers are listed in :doc:`interface`, and the SoC-side duties in
+:doc:`integration`.
+
+Operation
+---------
+
+A decode is a sequence of passes over the coefficient store. The CPU programs the page pool
+(``POOL_FIRST``, ``POOL_COUNT``) and sets ``CTRL.START``. The entropy decoder then accepts stream
+words, parses the headers and decodes one scan after the other. For every scan the page manager
+walks the blocks that the scan covers:
+
+- A DC scan writes the DC value of every block into the DC pages. A refinement scan ORs one bit into
+  each value.
+- An AC scan covers one component. The page manager reads every record of that component, the record
+  unpacker expands it into 64 coefficients, the refinement merge applies the scan's band and bit
+  plane, and the record packer writes the record back in its new and usually longer form.
+
+After EOI the final pass reads every block once more, component by component in raster order, joins
+its DC value, dequantizes, runs the inverse DCT and sends the samples east. ``STATUS.DONE`` and the
+interrupt follow the last pixel beat. The next image needs another ``CTRL.START``.
+
+Supported streams
+~~~~~~~~~~~~~~~~~
+
+- SOF2 with 8-bit samples, one or three components. Three components must be 4:4:4 (all 1x1) or
+  4:2:0 (luma 2x2, chroma 1x1).
+- DHT, DQT with 8-bit entries, DRI, SOS, RST0 to RST7 and EOI. APP0 to APP15 and COM are skipped by
+  their length.
+- Up to four Huffman tables of each class and four quantization tables.
+- Al of at most 9. Every other value of the standard's progressive mode is accepted.
+
+Anything else ends the image with an error (see `Errors`_).
+
+Coefficient store
+-----------------
+
+The store lives in DRAM in pages of 256 words of 64 bits (2 KB), numbered from ``POOL_FIRST``. Bits
+of a word are numbered from 0 at the least significant end.
+
+Geometry
+~~~~~~~~
+
+The geometry is that of the JPEG standard (ITU-T T.81, A.1.1). For component ``c`` with sampling
+factors ``Hc`` and ``Vc``:
+
+- the component is ``Xc = ceil(X*Hc/Hmax)`` samples wide and ``Yc = ceil(Y*Vc/Vmax)`` high,
+- its non-interleaved block grid is ``bw = ceil(Xc/8)`` by ``bh = ceil(Yc/8)`` blocks,
+- the MCU grid is ``ceil(X/(8*Hmax))`` by ``ceil(Y/(8*Vmax))`` MCUs (``mcux`` by ``mcuy``).
+
+A one-component frame has one block per MCU, and its grids are the non-interleaved grid.
+
+Pool layout
+~~~~~~~~~~~
+
+At SOF the page manager lays out the pool from ``POOL_FIRST`` upward, in this order:
+
+1. the DC region of each component, ``ceil(mcux*mcuy*Hc*Vc / 1024)`` pages,
+2. the home region of each component, ``ceil(bw*bh / 32)`` pages.
+
+Overflow pages follow from the next free page, in the order in which groups first spill.
+``POOL_USED`` shows the pages taken. A layout or an overflow that needs a page past
+``POOL_FIRST + POOL_COUNT - 1`` ends the image with ``POOL_EXHAUSTED``.
+
+DC pages
+~~~~~~~~
+
+Every block has a DC slot holding its DC coefficient at full scale as a 16-bit two's complement
+value. Four slots share a word, slot ``s`` in bits ``16*(s%4)+15:16*(s%4)`` of word ``(s/4)%256``
+of page ``dc_base + s/1024``. Slots are kept in MCU order, so that an interleaved scan walks each
+component's DC pages front to back:
+
+.. code-block:: text
+
+   s = ((by / Vc) * mcux + bx / Hc) * (Hc * Vc) + (by % Vc) * Hc + (bx % Hc)
+
+where ``(bx, by)`` is the block's position in the component. In a one-component frame
+``s = by*bw + bx``. A first scan writes ``(pred + diff) << Al``, and a refinement scan ORs
+``bit << Al`` into the slot. We keep DC values as two's complement rather than sign and magnitude
+because an arithmetic shift of a negative first-scan value cannot be refined as a magnitude.
+Slots that no scan writes (MCU padding of a component that only non-interleaved scans cover) are
+undefined and never read.
+
+Records
+~~~~~~~
+
+Each block's AC coefficients are kept as one record:
+
+- word 0 is the nonzero map, bit ``k`` set when coefficient ``k`` in zigzag order is nonzero
+  (bit 0 is always 0, since the DC value lives in the DC pages),
+- then, for every nonzero ``k`` in increasing order, a field of ``1 + w(k)`` bits holding the sign
+  (1 for negative) in its lowest bit and the magnitude shifted down by ``al(k)`` above it, LSB first,
+- fields are packed from bit 0 of word 1 upward across word boundaries, and unused bits of the last
+  word are 0.
+
+``al(k)`` is the lowest bit plane decoded so far for position ``k`` of that component, that is the
+Al of the last AC scan that covered ``k``. The width is ``w(k) = 10 - al(k)``, because an 8-bit
+image has AC magnitudes below 1024. A record is therefore 1 to 12 words long:
+
+.. code-block:: text
+
+   L = 1 + ceil( sum over nonzero k of (1 + w(k)) / 64 )
+
+We keep each sign next to its magnitude, not all signs ahead of the magnitudes, because the number
+of signs is known only at the end of a block. The packer can then stream a block without holding it.
+
+Home pages and spills
+~~~~~~~~~~~~~~~~~~~~~
+
+Block ``b`` of component ``c`` (raster order in the non-interleaved grid) belongs to group ``b/32``,
+whose home page is ``home_base(c) + b/32``. A group is addressed as 512 logical words: words 0 to 255
+are its home page, and words 256 to 511 its overflow page once one is linked.
+
+- Word 0 is the header: ``used`` in bits 9:0 (logical words in use, header included), ``ovf_valid``
+  in bit 10 and ``ovf_page`` in bits 31:16.
+- The group's records follow back to back from word 1, in block order.
+
+A group of 32 records of up to 7 words fits its home page, so growth in later scans is absorbed
+inside the page. When a scan makes the group need more than 256 words, the page manager links an
+overflow page from the pool, or reuses the one already linked, and the rest continues there. The
+largest group (32 records of 12 words and the header, 385 words) always fits in two pages.
+
+Only the used words move over the page link. A page-in of a group is three commands at most: the
+header word, the rest of the home page up to ``used``, and the used part of the overflow page.
+A group spilled over two pages holds both buffers of its direction, so the next group waits until
+one of them is free. That stall lasts until the spilled group's home page has been read (inbound)
+or written out (outbound), about 256 cycles.
+
+A component with no AC scan yet has no records. Its home pages are never read, and every block
+reads as an empty map. This also covers a file whose chroma never gets an AC scan, which the
+standard allows, so chroma AC coefficients are zero and no stale DRAM content is used.
+
+Entropy decoder
+---------------
+
+The decoder removes stuffed bytes and markers, parses the headers and decodes one Huffman symbol
+with its extra bits every three cycles:
+
+1. The bit-pointer loop closes in one cycle. The bit window is aligned to the pointer, compared
+   with the 16 code-length limits of the active table (held in flops), and the pointer advances by
+   the code length.
+2. The symbol is read from the Huffman lookup.
+3. The extra bits are taken from the window and the pointer advances by their count.
+
+The Huffman lookup holds the code-length counts and symbol values of all eight tables (table
+``t = class*4 + id``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - ``t*4`` to ``t*4+3``
+     - number of codes of length ``l`` (1 to 16) in byte ``(l-1)%4`` of word ``t*4 + (l-1)/4``
+   * - ``32 + id*3`` to ``34 + id*3``
+     - DC symbol values, four per word, first in byte 0
+   * - ``44 + id*41`` to ``84 + id*41``
+     - AC symbol values, four per word
+
+At SOS the decoder builds the limits of the scan's tables (at most three in a DC scan, one in an AC
+scan) into flops from the counts. At a component's first scan it copies that component's
+quantization table into the upper half of ``u_qtable``, so that a DQT arriving later cannot change
+the final pass.
+
+In an AC refinement scan the decoder needs each block's nonzero map before it can take correction
+bits, because only positions with a nonzero history get one. The page manager reads every record's
+map word ahead and passes it to the decoder. The correction bits that fall before the next new
+coefficient are taken from the window as one group, not one per cycle.
+
+Events reach the refinement merge through a double-buffered event buffer. Each block of an AC scan
+is committed, an empty one too, so that the decoder and the record path stay in step block by block.
+
+Record path
+-----------
+
+The record unpacker, refinement merge and record packer handle ``LANES`` coefficients per cycle
+(8 in this build). A beat carries zigzag positions ``j*LANES`` to ``j*LANES+LANES-1`` as 12-bit two's
+complement values at full scale.
+
+For each position ``k`` in the scan's band (Ss to Se) the merge computes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan
+     - Old value
+     - New value
+   * - first (Ah = 0)
+     - 0
+     - the decoded value shifted left by Al
+   * - refinement (Ah > 0)
+     - nonzero
+     - magnitude ORed with ``corr(k) << Al``, sign kept
+   * - refinement (Ah > 0)
+     - zero
+     - ``+1 << Al`` or ``-1 << Al`` if the decoder set a new coefficient there, else 0
+
+Positions outside the band pass unchanged. The packer writes the record with the widths that
+include the scan's band (``w(k) = 10 - Al`` for ``k`` in the band) and sends the map word last, so
+that the page manager can place it at the record's first word.
+
+Final pass
+----------
+
+The final pass takes one block per 32 cycles:
+
+- Dequantization multiplies each coefficient by the entry of the component's copied table and
+  saturates the product to 16 bits. The DC value comes from the DC slot.
+- The inverse DCT is separable. The row pass computes one 8-point transform per 4 cycles and writes
+  32 words of two 16-bit results per block into the two-port transpose buffer, which holds 8 blocks.
+  The column pass reads them back by column.
+- The level shift adds 128 and the result is clipped to 0 to 255.
+
+The arithmetic is fixed bit for bit, and the reference model uses the same:
+
+.. code-block:: text
+
+   C[x][u] = round_half_away(8192 * c(u)/2 * cos((2x+1) u pi / 16)),  c(0) = 1/sqrt(2), c(u) = 1
+   row:     r[v][x] = sat16((sum_u C[x][u] * F[v][u] + 512) >> 10)
+   column:  p[y][x] = (sum_v C[y][v] * r[v][x] + 32768) >> 16
+   sample:  clamp(p[y][x] + 128, 0, 255)
+
+Shifts are arithmetic. Because ``C[7-x][u] = (-1)^u C[x][u]`` holds exactly for the rounded
+constants, the hardware computes even and odd halves and forms ``x`` and ``7-x`` from them without
+changing a bit. The row pass keeps three fractional bits. The IEEE 1180 accuracy figures of this
+arithmetic are in the verification section.
+
+Samples leave as 8 beats per block, beat ``r`` holding row ``r`` with sample ``x`` in bits
+``8x+7:8x``. Components follow one another in frame order, and within a component the blocks of the
+non-interleaved grid go in raster order. ``px_first`` marks row 0 of every block and ``px_last`` the
+last beat of the image.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERR_CODE``
+     - Name
+     - Cause
+   * - 1
+     - ``BAD_MARKER``
+     - a marker out of order (SOS before SOF, a second SOF, DHT inside entropy data) or an unknown marker
+   * - 2
+     - ``BAD_HUFFMAN``
+     - a code that the table does not hold, or a symbol value out of range
+   * - 3
+     - ``UNSUPPORTED``
+     - a frame or scan outside `Supported streams`_
+   * - 4
+     - ``TRUNCATED``
+     - a marker other than the expected RSTn inside entropy data before the scan's blocks are complete
+   * - 5
+     - ``POOL_EXHAUSTED``
+     - the pool has no page left for the layout or an overflow
+   * - 6
+     - ``BAD_TABLE``
+     - a DHT with more than 256 codes or a DC symbol above 11, a DQT with 16-bit entries, a scan naming an undefined table
+
+On an error the block sets ``STATUS.ERROR`` and ``ERR_CODE`` and raises the interrupt if enabled. It
+completes every page command already issued, waits for the outstanding write-done responses, drops
+stream bytes up to the next SOI and goes idle. Pixel output stops at a block boundary. A stream that
+simply stops is not an error: the block waits, and the CPU can reset the core.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.5 ns
+     - 40 ns
+     - everything except the AHB side of the host interface
+   * - ``hclk``
+     - ``hclk``
+     - 10.0 ns
+     - 40 ns
+     - AHB slave, interrupt, core-ready flag
+
+The clocks are asynchronous in ``func``. Register accesses cross by a four-phase request and
+acknowledge handshake with held data, and single status bits through two-flop synchronizers. Every
+crossing path is bounded by ``set_max_delay -ignore_clock_latency 7.5``.
+
+``core_rst_n`` and ``hresetn`` are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each must stay low for at least 8 periods of each clock (80 ns),
+which covers the core-ready flag's synchronizer, the withdrawal of a pending request, the core-side
+request synchronizer and every pipeline and port handshake, all of which reset asynchronously.
+
+- ``core_rst_n`` alone clears the whole core side, the registers included. While it is low, no port
+  of the core side accepts or offers a transfer. It clears the core-ready flag on the ``hclk`` side
+  at once, and an AHB access that needs the core then gets an ERROR response without starting a
+  handshake. After release the block raises ``pg_flush_req`` and issues no page command until the
+  page mover answers with ``pg_flush_ack``, so commands, beats and write-done responses of the old
+  decode cannot reach the new one.
+- ``hresetn`` alone clears the AHB side. The decode goes on. A register write whose handshake was
+  under way either takes effect completely or not at all.
+
+The handshake's held-data registers are not reset. In ``shift`` mode ``scan_en`` and ``test_mode``
+are 1, clock gates are open, the reset synchronizers are bypassed, and the registers form 8 balanced
+chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, with a lockup latch wherever a chain passes
+between the clocks.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition (measured at the ports by the testbench workload)
+     - Limit
+   * - ``symbol_cycles``
+     - cycles between acceptance of the stream words holding the first and last entropy-coded byte
+       of a dense AC first scan, divided by the scan's Huffman symbols, with a stream that never stalls
+     - 3
+   * - ``refine_block_cycles``
+     - the same window over an AC refinement scan of records of up to 8 words, with a page mover that
+       never stalls, divided by the scan's blocks
+     - max(8, 64 / ``LANES``)
+   * - ``final_block_cycles``
+     - cycles from the first beat of the first block to the first beat of the last block, divided by
+       the number of blocks less one, with ``px_ready`` held at 1
+     - 32
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_pages.u_pgbuf_in0``, ``u_pgbuf_in1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - inbound pages
+   * - ``u_pages.u_pgbuf_out0``, ``u_pgbuf_out1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - outbound pages (inbound in the final pass)
+   * - ``u_pages.u_blkdir``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - record locations of the band of 256 blocks in flight
+   * - ``u_entropy.u_huffman``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Huffman counts and symbol values
+   * - ``u_final.u_qtable``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - four quantization tables and a copy for each component
+   * - ``u_final.u_transpose``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - IDCT transpose, 8 blocks
+
+Each macro sits in a wrapper that ties its BIST port off and its delay select (A_DLY, B_DLY) to 1.

@@ -1,0 +1,44 @@
+include = "signoff/jpegdec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/jpegdec/1_synth.v"
+odb = "build/jpegdec/6_final.odb"
+gds = "build/jpegdec/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/jpegdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/jpegdec_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis; func holds scan_en and test_mode at 0"
+
+# POWER
+[power]
+workload = "test=workload"
