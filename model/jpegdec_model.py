@@ -48,7 +48,6 @@ ZIGZAG = [
 PAGE_WORDS = 256
 GROUP_BLOCKS = 32
 DC_SLOTS_PER_PAGE = 1024
-MAX_MAGNITUDE = 1023
 WORD_MASK = (1 << 64) - 1
 
 
@@ -113,7 +112,10 @@ def record_length(record_map, widths):
 
 
 def pack_record(coefficients, widths):
-    """Record words (map first) of 64 full-scale zigzag coefficients; widths[k] = 10 - al_k, 0 = not covered."""
+    """Record words (map first) of 64 full-scale zigzag coefficients; widths[k] = 10 - al_k.
+
+    Bits below al_k are dropped, as the packer does. A well-formed progression never has any there.
+    """
     record_map = 0
     fields = 0
     position = 0
@@ -121,15 +123,10 @@ def pack_record(coefficients, widths):
         value = coefficients[k]
         if value == 0:
             continue
-        if widths[k] == 0:
-            raise ValueError(f"coefficient {k} is nonzero but not covered")
         al = 10 - widths[k]
-        magnitude = abs(value)
-        if magnitude > MAX_MAGNITUDE or magnitude & ((1 << al) - 1):
-            raise ValueError(f"coefficient {k} value {value} does not fit bit plane {al}")
         record_map |= 1 << k
         fields |= (1 if value < 0 else 0) << position
-        fields |= (magnitude >> al) << (position + 1)
+        fields |= (abs(value) >> al & ((1 << widths[k]) - 1)) << (position + 1)
         position += 1 + widths[k]
     words = [record_map]
     for index in range((position + 63) // 64):
@@ -339,7 +336,7 @@ def table_overfull(counts):
     code = 0
     for length in range(1, 17):
         code += counts[length - 1]
-        if counts[length - 1] and code >= 1 << length:
+        if code > 1 << length:
             return True
         code <<= 1
     return False
@@ -456,6 +453,7 @@ class Result:
         self.error = 0
         self.error_text = ""
         self.error_bits_left = None
+        self.stream_ended = None
         self.frame = None
         self.scans = []
         self.beats = []
@@ -489,6 +487,8 @@ class Decoder:
     def run(self):
         try:
             self._parse()
+        except StreamEnded as ended:
+            self.result.stream_ended = str(ended)
         except DecodeError as error:
             self.result.error = error.code
             self.result.error_text = error.text
@@ -520,10 +520,10 @@ class Decoder:
             raise DecodeError(BAD_MARKER, f"stuffed byte where a marker is expected at {self.position - 2}")
         return code
 
-    def _segment(self):
+    def _segment(self, empty_allowed=False):
         length = self._word()
-        if length < 2:
-            raise DecodeError(BAD_MARKER, "segment length below 2")
+        if length < 2 or (length == 2 and not empty_allowed):
+            raise DecodeError(BAD_MARKER, "segment length")
         if self.position + length - 2 > len(self.data):
             raise StreamEnded("stream ends inside a segment")
         body = self.data[self.position:self.position + length - 2]
@@ -531,7 +531,7 @@ class Decoder:
         return body
 
     def _parse(self):
-        if self._marker() != 0xD8:
+        if self._byte() != 0xFF or self._byte() != 0xD8:
             raise DecodeError(BAD_MARKER, "stream does not begin with SOI")
         next_marker = None
         while True:
@@ -541,8 +541,9 @@ class Decoder:
                 if self.frame is not None:
                     raise DecodeError(BAD_MARKER, "second SOF")
                 self._frame(self._segment())
-            elif code in (0xC0, 0xC1, 0xC3, 0xC5, 0xC6, 0xC7, 0xC9, 0xCA, 0xCB, 0xCD, 0xCE, 0xCF):
-                raise DecodeError(UNSUPPORTED, f"SOF{code - 0xC0} frame")
+            elif code in (0xC0, 0xC1, 0xC3, 0xC5, 0xC6, 0xC7, 0xC8, 0xC9, 0xCA, 0xCB, 0xCC, 0xCD, 0xCE, 0xCF,
+                          0xDC, 0xDE, 0xDF):
+                raise DecodeError(UNSUPPORTED, f"marker FF{code:02X} of another coding process")
             elif code == 0xC4:
                 self._huffman_tables(self._segment())
             elif code == 0xDB:
@@ -557,12 +558,12 @@ class Decoder:
                     raise DecodeError(BAD_MARKER, "SOS before SOF")
                 next_marker = self._scan(self._segment())
             elif code == 0xD9:
-                if self.frame is None or not self.result.scans:
-                    raise DecodeError(BAD_MARKER, "EOI before the first scan")
+                if self.frame is None:
+                    raise DecodeError(BAD_MARKER, "EOI before SOF")
                 self._final_pass()
                 return
             elif 0xE0 <= code <= 0xEF or code == 0xFE:
-                self._segment()
+                self._segment(empty_allowed=True)
             else:
                 raise DecodeError(BAD_MARKER, f"unexpected marker FF{code:02X}")
 
@@ -571,24 +572,22 @@ class Decoder:
     def _huffman_tables(self, body):
         index = 0
         while index < len(body):
-            if index + 17 > len(body):
-                raise DecodeError(BAD_MARKER, "DHT length")
             table_class = body[index] >> 4
             table_id = body[index] & 15
+            if table_class > 1 or table_id > 3 or index + 1 == len(body):
+                raise DecodeError(BAD_TABLE, "DHT class or id")
+            if index + 17 > len(body):
+                raise DecodeError(BAD_TABLE, "DHT segment ends inside the counts")
             counts = list(body[index + 1:index + 17])
             total = sum(counts)
-            if index + 17 + total > len(body):
-                raise DecodeError(BAD_MARKER, "DHT length")
-            symbols = list(body[index + 17:index + 17 + total])
-            index += 17 + total
-            if table_class > 1 or table_id > 3:
-                raise DecodeError(BAD_TABLE, "DHT class or id")
             if total > (12 if table_class == 0 else 162):
                 raise DecodeError(BAD_TABLE, f"DHT with {total} codes")
+            symbols = list(body[index + 17:index + 17 + total])
             if table_class == 0 and any(s > 11 for s in symbols):
                 raise DecodeError(BAD_TABLE, "DC symbol above 11")
-            if table_overfull(counts):
-                raise DecodeError(BAD_TABLE, "DHT counts overfill the code space")
+            if index + 17 + total > len(body):
+                raise DecodeError(BAD_TABLE, "DHT segment ends inside the symbols")
+            index += 17 + total
             self.huffman[(table_class, table_id)] = HuffmanTable(counts, symbols)
 
     def _quantization_tables(self, body):
@@ -599,13 +598,15 @@ class Decoder:
             if precision != 0 or table_id > 3:
                 raise DecodeError(BAD_TABLE, "DQT precision or id")
             if index + 65 > len(body):
-                raise DecodeError(BAD_MARKER, "DQT length")
+                raise DecodeError(BAD_TABLE, "DQT segment ends inside a table")
             self.quantization[table_id] = list(body[index + 1:index + 65])
             index += 65
 
     # Frame
 
     def _frame(self, body):
+        if len(body) >= 6 and body[5] not in (1, 3):
+            raise DecodeError(UNSUPPORTED, "frame component count")
         if len(body) < 6 or len(body) != 6 + 3 * body[5]:
             raise DecodeError(BAD_MARKER, "SOF length")
         precision = body[0]
@@ -618,8 +619,8 @@ class Decoder:
         for index in range(count):
             ident, sampling, tq = body[6 + 3 * index:9 + 3 * index]
             components.append(Component(index, ident, sampling >> 4, sampling & 15, tq))
-        if len({c.ident for c in components}) != count or any(c.tq > 3 for c in components):
-            raise DecodeError(UNSUPPORTED, "component identifiers or table numbers")
+        if any(c.tq > 3 for c in components):
+            raise DecodeError(UNSUPPORTED, "quantization table number")
         factors = [(c.h, c.v) for c in components]
         if count == 1:
             if not (1 <= factors[0][0] <= 4 and 1 <= factors[0][1] <= 4):
@@ -637,12 +638,14 @@ class Decoder:
 
     def _scan(self, body):
         frame = self.frame
-        if len(body) < 1 or len(body) != 4 + 2 * body[0]:
-            raise DecodeError(BAD_MARKER, "SOS length")
         count = body[0]
         if count < 1 or count > len(frame.components):
             raise DecodeError(UNSUPPORTED, "scan component count")
-        by_ident = {c.ident: c.index for c in frame.components}
+        if len(body) != 4 + 2 * count:
+            raise DecodeError(BAD_MARKER, "SOS length")
+        by_ident = {}
+        for c in reversed(frame.components):
+            by_ident[c.ident] = c.index
         members = []
         tables = []
         for index in range(count):
@@ -672,6 +675,13 @@ class Decoder:
             if member not in self.copied and frame.components[member].tq not in self.quantization:
                 raise DecodeError(BAD_TABLE, f"quantization table {frame.components[member].tq} undefined")
 
+        # code space of the scan's tables, checked as the limits are built
+        for member, (dc_id, ac_id) in zip(members, tables):
+            if ss == 0 and ah == 0 and table_overfull(self.huffman[(0, dc_id)].counts):
+                raise DecodeError(BAD_TABLE, f"DC table {dc_id} overfills the code space")
+        if ss > 0 and table_overfull(self.huffman[(1, tables[0][1])].counts):
+            raise DecodeError(BAD_TABLE, f"AC table {tables[0][1]} overfills the code space")
+
         # quantization copy at a component's first scan
         for member in members:
             if member not in self.copied:
@@ -685,7 +695,7 @@ class Decoder:
         else:
             units = [[(members[0], b)] for b in range(frame.components[members[0]].nblocks)]
             scan.huffman_table = self.huffman[(1, tables[0][1])]
-            decode = self._ac_unit_decoder(scan, self.huffman[(1, tables[0][1])])
+            decode = self._ac_unit_decoder(scan)
         marker = self._entropy(scan, units, decode)
         self.result.scans.append(scan)
         if ss > 0:
@@ -760,7 +770,7 @@ class Decoder:
 
         return decode
 
-    def _ac_unit_decoder(self, scan, table):
+    def _ac_unit_decoder(self, scan):
         component = scan.components[0]
         store = self.store
         widths_old = list(store.widths[component])
@@ -804,8 +814,6 @@ class Decoder:
                 k += 1
             elif run == 15:
                 k += 16
-                if k > scan.se + 1:
-                    raise DecodeError(BAD_HUFFMAN, "ZRL past the end of the band")
             else:
                 state["eobrun"] = (1 << run) + reader.get(run) - 1
                 break
@@ -838,7 +846,7 @@ class Decoder:
                     else:
                         run -= 1
                     k += 1
-                if not found:
+                if size and not found:
                     raise DecodeError(BAD_HUFFMAN, "run past the end of the band")
                 if size:
                     event.sets.append((k, sign, 1))
@@ -976,6 +984,8 @@ def write_trace(result, path):
                 handle.write(f"SPILL component {component} group {group} page {page}\n")
         if result.error:
             handle.write(f"ERROR {result.error} {ERROR_NAMES[result.error]} {result.error_text}\n")
+        elif result.stream_ended:
+            handle.write(f"WAIT {result.stream_ended}\n")
         else:
             handle.write(f"EOI blocks {result.blocks_output} beats {len(result.beats)} "
                          f"pages {result.pages_needed} spills {len(result.spills)}\n")
@@ -988,22 +998,33 @@ def main():
     parser.add_argument("stream")
     parser.add_argument("--px", help="pixel beats, one per line")
     parser.add_argument("--trace", help="per-scan event trace")
+    parser.add_argument("--dram", help="prefix of per-scan page images (PREFIX.sSCAN.pPAGE.hex)")
     parser.add_argument("--pool-first", type=int, default=0)
     parser.add_argument("--pool-count", type=int)
     arguments = parser.parse_args()
 
     with open(arguments.stream, "rb") as handle:
         data = handle.read()
-    result = decode(data, arguments.pool_first, arguments.pool_count, keep_dram=False)
+    result = decode(data, arguments.pool_first, arguments.pool_count, keep_dram=bool(arguments.dram))
+    if arguments.dram:
+        for scan in result.scans:
+            for page, words in scan.dram.items():
+                with open(f"{arguments.dram}.s{scan.index}.p{page}.hex", "w") as handle:
+                    handle.writelines(f"{word:016x}\n" for word in words)
     if arguments.px:
         write_px_hex(result, arguments.px)
     if arguments.trace:
         write_trace(result, arguments.trace)
 
-    status = f"error {result.error} {ERROR_NAMES[result.error]} ({result.error_text})" if result.error else "ok"
+    if result.error:
+        status = f"error {result.error} {ERROR_NAMES[result.error]} ({result.error_text})"
+    elif result.stream_ended:
+        status = f"no EOI, the block would wait ({result.stream_ended})"
+    else:
+        status = "ok"
     print(f"{status}: scans {len(result.scans)} blocks {result.blocks_output} beats {len(result.beats)} "
           f"pages {result.pages_needed} spills {len(result.spills)}")
-    return 1 if result.error else 0
+    return 1 if result.error or result.stream_ended else 0
 
 
 if __name__ == "__main__":
