@@ -345,18 +345,19 @@ def table_overfull(counts):
 # ENTROPY-CODED DATA
 
 def read_segment(data, position):
-    """Bits of the entropy-coded bytes from position up to the next marker; returns (bits, marker position, marker)."""
+    """Bits of the entropy-coded bytes from position up to the next marker; returns (bits, marker position, marker).
+
+    A stream that ends first gives marker None.
+    """
     payload = bytearray()
     while True:
-        if position >= len(data):
-            raise StreamEnded("stream ends inside entropy-coded data")
+        if position + 1 >= len(data):
+            return "".join(f"{b:08b}" for b in payload + data[position:]), None, None
         byte = data[position]
         if byte != 0xFF:
             payload.append(byte)
             position += 1
             continue
-        if position + 1 >= len(data):
-            raise StreamEnded("stream ends inside entropy-coded data")
         following = data[position + 1]
         if following == 0x00:
             payload.append(0xFF)
@@ -370,15 +371,22 @@ def read_segment(data, position):
 
 
 class BitReader:
-    def __init__(self, bits):
+    def __init__(self, bits, open_end):
         self.bits = bits
         self.position = 0
+        self.open_end = open_end
+
+    def starve(self):
+        if self.open_end:
+            raise StreamEnded("stream ends inside entropy-coded data")
+        raise DecodeError(TRUNCATED, "entropy-coded data ends before the scan is complete",
+                          len(self.bits) - self.position)
 
     def get(self, count):
         if count == 0:
             return 0
         if self.position + count > len(self.bits):
-            raise DecodeError(TRUNCATED, "entropy-coded data ends before the scan is complete", len(self.bits) - self.position)
+            self.starve()
         value = int(self.bits[self.position:self.position + count], 2)
         self.position += count
         return value
@@ -387,8 +395,7 @@ class BitReader:
         code = 0
         for length in range(1, 17):
             if self.position + length > len(self.bits):
-                raise DecodeError(TRUNCATED, "entropy-coded data ends before the scan is complete",
-                                  len(self.bits) - self.position)
+                self.starve()
             code = code << 1 | (self.bits[self.position + length - 1] == "1")
             symbol = table.codes.get((length, code))
             if symbol is not None:
@@ -533,10 +540,8 @@ class Decoder:
     def _parse(self):
         if self._byte() != 0xFF or self._byte() != 0xD8:
             raise DecodeError(BAD_MARKER, "stream does not begin with SOI")
-        next_marker = None
         while True:
-            code = next_marker if next_marker is not None else self._marker()
-            next_marker = None
+            code = self._marker()
             if code == 0xC2:
                 if self.frame is not None:
                     raise DecodeError(BAD_MARKER, "second SOF")
@@ -556,7 +561,7 @@ class Decoder:
             elif code == 0xDA:
                 if self.frame is None:
                     raise DecodeError(BAD_MARKER, "SOS before SOF")
-                next_marker = self._scan(self._segment())
+                self._scan(self._segment())
             elif code == 0xD9:
                 if self.frame is None:
                     raise DecodeError(BAD_MARKER, "EOI before SOF")
@@ -696,13 +701,12 @@ class Decoder:
             units = [[(members[0], b)] for b in range(frame.components[members[0]].nblocks)]
             scan.huffman_table = self.huffman[(1, tables[0][1])]
             decode = self._ac_unit_decoder(scan)
-        marker = self._entropy(scan, units, decode)
+        self._entropy(scan, units, decode)
         self.result.scans.append(scan)
         if ss > 0:
             self._ac_store(scan)
         if self.keep_dram:
             scan.dram = self.store.snapshot()
-        return marker
 
     def _dc_units(self, members):
         frame = self.frame
@@ -727,22 +731,22 @@ class Decoder:
         state = {"predictors": {}, "eobrun": 0}
         for first in range(0, len(units), interval):
             bits, marker_position, marker = read_segment(self.data, self.position)
-            reader = BitReader(bits)
+            reader = BitReader(bits, marker is None)
             state["predictors"] = {m: 0 for m in scan.components}
             state["eobrun"] = 0
             for unit in units[first:first + interval]:
                 for member, block in unit:
                     decode(reader, state, member, block)
+            if marker is None:
+                raise StreamEnded("stream ends inside entropy-coded data")
             self.position = marker_position
-            last_unit = first + interval >= len(units)
-            if last_unit:
+            if first + interval >= len(units):
                 scan.entropy_last = marker_position - 1
-                return None
+                return
             if marker != 0xD0 + expected_restart:
                 raise DecodeError(TRUNCATED, f"FF{marker:02X} where RST{expected_restart} is expected")
             expected_restart = (expected_restart + 1) % 8
             self.position = marker_position + 2
-        return None
 
     def _dc_unit_decoder(self, scan, tables):
         frame = self.frame
