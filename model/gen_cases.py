@@ -140,7 +140,7 @@ def make_gray_tenscan():
     ]
     between = {4: lambda stream: stream.comment("label 0001")}
     data = stream_from_script(width, height, [(1, 1)], coefficients, {0: table}, [0], script, between=between)
-    return (data, "grey label 64 x 32 in one home page, ten scans (eight AC scans rewrite the same page), "
+    return (data, "grey label 64 x 32 in one home page, ten scans (seven AC scans rewrite the same page), "
                   "a COM segment between scans 4 and 5", coefficients)
 
 
