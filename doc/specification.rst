@@ -221,15 +221,54 @@ The arithmetic is fixed bit for bit, and the reference model uses the same:
 
 .. code-block:: text
 
-   C[x][u] = round_half_away(8192 * c(u)/2 * cos((2x+1) u pi / 16)),  c(0) = 1/sqrt(2), c(u) = 1
+   C[x][u] = round_half_away(16384 * c(u)/2 * cos((2x+1) u pi / 16)),  c(0) = 1/sqrt(2), c(u) = 1
    row:     r[v][x] = sat16((sum_u C[x][u] * F[v][u] + 512) >> 10)
-   column:  p[y][x] = (sum_v C[y][v] * r[v][x] + 32768) >> 16
+   column:  p[y][x] = (sum_v C[y][v] * r[v][x] + 131072) >> 18
    sample:  clamp(p[y][x] + 128, 0, 255)
 
 Shifts are arithmetic. Because ``C[7-x][u] = (-1)^u C[x][u]`` holds exactly for the rounded
 constants, the hardware computes even and odd halves and forms ``x`` and ``7-x`` from them without
-changing a bit. The row pass keeps three fractional bits. The IEEE 1180 accuracy figures of this
-arithmetic are in the verification section.
+changing a bit. The constants are 14-bit signed values and the row pass keeps four fractional
+bits. With 13-bit constants and three fractional bits the overall mean square error of the IEEE 1180
+test was 0.022 for the -256 to 255 range, above the limit of 0.02, so we took one more bit in
+each. ``model/idct_accuracy.py`` runs the test on this arithmetic (10,000 blocks for each range and
+sign):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Peak error
+     - Worst position MSE
+     - Overall MSE
+     - Worst position mean
+     - Overall mean
+   * - -256 to 255
+     - 1
+     - 0.0137
+     - 0.0108
+     - 0.0029
+     - 0.00004
+   * - -5 to 5
+     - 1
+     - 0.0119
+     - 0.0091
+     - 0.0030
+     - 0.00010
+   * - -300 to 300
+     - 1
+     - 0.0122
+     - 0.0097
+     - 0.0024
+     - 0.00007
+   * - limit
+     - 1
+     - 0.06
+     - 0.02
+     - 0.015
+     - 0.0015
+
+Each row gives the worse of the two signs.
 
 Samples leave as 8 beats per block, beat ``r`` holding row ``r`` with sample ``x`` in bits
 ``8x+7:8x``. Components follow one another in frame order, and within a component the blocks of the
@@ -247,10 +286,10 @@ Errors
      - Cause
    * - 1
      - ``BAD_MARKER``
-     - a marker out of order (SOS before SOF, a second SOF, DHT inside entropy data) or an unknown marker
+     - a marker out of order (SOS or EOI before SOF, a second SOF or SOI, RSTn outside entropy data) or an unknown marker
    * - 2
      - ``BAD_HUFFMAN``
-     - a code that the table does not hold, or a symbol value out of range
+     - a code that the table does not hold, or a symbol value out of range (an AC size above 10 - Al, a run past Se)
    * - 3
      - ``UNSUPPORTED``
      - a frame or scan outside `Supported streams`_
@@ -262,7 +301,7 @@ Errors
      - the pool has no page left for the layout or an overflow
    * - 6
      - ``BAD_TABLE``
-     - a DHT with more than 256 codes or a DC symbol above 11, a DQT with 16-bit entries, a scan naming an undefined table
+     - a DHT with more than 12 DC or 162 AC codes, an overfull code space, a table cut short, a DQT with 16-bit entries, a scan naming an undefined table
 
 On an error the block sets ``STATUS.ERROR`` and ``ERR_CODE`` and raises the interrupt if enabled. It
 completes every page command already issued, waits for the outstanding write-done responses, drops

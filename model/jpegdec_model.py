@@ -72,7 +72,7 @@ def signed16(value):
 # IDCT
 
 IDCT_MATRIX = np.array(
-    [[round_half_away(8192 * (1 / math.sqrt(2) if u == 0 else 1.0) / 2 * math.cos((2 * x + 1) * u * math.pi / 16))
+    [[round_half_away(16384 * (1 / math.sqrt(2) if u == 0 else 1.0) / 2 * math.cos((2 * x + 1) * u * math.pi / 16))
       for u in range(8)] for x in range(8)],
     dtype=np.int64,
 )
@@ -84,7 +84,7 @@ def idct_raw(coefficients):
     row_sum = block @ IDCT_MATRIX.T
     rows = np.clip((row_sum + 512) >> 10, -32768, 32767)
     column_sum = IDCT_MATRIX @ rows
-    return (column_sum + 32768) >> 16
+    return (column_sum + 131072) >> 18
 
 
 def idct_block(coefficients):
