@@ -304,12 +304,16 @@ write completion freely and must still see fresh records in every scan.
 
 Flush after a core reset:
 
-- While ``core_rst_n`` is low every valid and ready output of the page link is 0.
-- After release the block raises ``pg_flush_req`` and keeps it high until it sees ``pg_flush_ack``
-  high. It then lowers it.
-- The mover drops every command, beat and write-done of the decode before the reset, raises
-  ``pg_flush_ack`` once it has, and holds it high while ``pg_flush_req`` is high.
-- The block issues no command while ``pg_flush_req`` is high.
+- While ``core_rst_n`` is low every valid and ready output of the page link is 0, and so is
+  ``pg_flush_req``.
+- After release the block waits until ``pg_flush_ack`` is 0, so that an acknowledge left over from
+  an earlier flush is not taken for a new one. It then raises ``pg_flush_req`` and keeps it high
+  until it sees ``pg_flush_ack`` high, and lowers it after that.
+- The mover drops every command, beat and write-done from before the reset, then raises
+  ``pg_flush_ack`` and holds it high while ``pg_flush_req`` is high. It lowers ``pg_flush_ack``
+  after the request has fallen.
+- The block issues no command while ``pg_flush_req`` is high. It may issue commands from the cycle
+  after the request falls, while ``pg_flush_ack`` is still high.
 
 Pixel output
 ------------

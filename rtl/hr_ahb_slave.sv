@@ -121,10 +121,6 @@ module hr_ahb_slave #(
           state <= IDLE;
           ahb_hreadyout <= 1'b1;
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
