@@ -1,0 +1,656 @@
+// Page manager: coefficient store pages, record and DC streams, and the page link.
+module page_manager (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // page link
+  output logic         pg_rcmd_valid,
+  input  logic         pg_rcmd_ready,
+  output logic [15:0]  pg_rcmd_page,
+  output logic [7:0]   pg_rcmd_word,
+  output logic [8:0]   pg_rcmd_count,
+  input  logic         pg_rdata_valid,
+  output logic         pg_rdata_ready,
+  input  logic [63:0]  pg_rdata,
+  output logic         pg_wcmd_valid,
+  input  logic         pg_wcmd_ready,
+  output logic [15:0]  pg_wcmd_page,
+  output logic [7:0]   pg_wcmd_word,
+  output logic [8:0]   pg_wcmd_count,
+  output logic         pg_wdata_valid,
+  input  logic         pg_wdata_ready,
+  output logic [63:0]  pg_wdata,
+  input  logic         pg_wdone,
+  output logic         pg_flush_req,
+  input  logic         pg_flush_ack,
+
+  // host
+  input  logic         start,
+  input  logic [15:0]  pool_first,
+  input  logic [16:0]  pool_count,
+
+  // decoder
+  input  logic         frame_valid,
+  input  logic [15:0]  frm_width,
+  input  logic [15:0]  frm_height,
+  input  logic [1:0]   frm_ncomp,
+  input  logic         frm_420,
+  input  logic         scan_valid,
+  output logic         scan_ready,
+  input  logic [1:0]   scan_ncomp,
+  input  logic [2:0]   scan_comp_mask,
+  input  logic [1:0]   scan_comp,
+  input  logic [5:0]   scan_ss,
+  input  logic [5:0]   scan_se,
+  input  logic [3:0]   scan_ah,
+  input  logic [3:0]   scan_al,
+  input  logic         eoi_valid,
+  output logic         eoi_ready,
+  input  logic         dc_valid,
+  output logic         dc_ready,
+  input  logic [15:0]  dc_value,
+  input  logic         dc_refine,
+  output logic         map_valid,
+  input  logic         map_ready,
+  output logic [63:0]  map,
+  input  logic         decoder_err_valid,
+  output logic         abort,
+
+  // record path
+  output logic         rec_valid,
+  input  logic         rec_ready,
+  output logic [63:0]  rec_data,
+  output logic         rec_last,
+  output logic [255:0] width_old,
+  output logic [255:0] width_new,
+  input  logic         pk_valid,
+  output logic         pk_ready,
+  input  logic [63:0]  pk_data,
+  input  logic         pk_map,
+  input  logic         pk_last,
+
+  // final pass
+  output logic         fp_valid,
+  input  logic         fp_ready,
+  output logic [1:0]   fp_comp,
+  output logic [15:0]  fp_dc,
+  output logic         fp_last,
+  output logic         route_final,
+
+  // status
+  output logic         busy,
+  output logic         done,
+  output logic         err_valid,
+  output logic [3:0]   err_code,
+  output logic [16:0]  pool_used,
+  output logic [15:0]  scan_count
+);
+
+  localparam logic [1:0] KIND_HEADER = 2'd0;
+  localparam logic [1:0] KIND_HOME = 2'd1;
+  localparam logic [1:0] KIND_OVERFLOW = 2'd2;
+  localparam logic [1:0] KIND_DC = 2'd3;
+
+  // CONNECTIONS
+  logic         unit_clear;
+  logic         halt;
+  logic         link_idle;
+
+  logic [1:0]   read_request;
+  logic [1:0]   read_accept;
+  logic [15:0]  read_page [2];
+  logic [7:0]   read_word [2];
+  logic [8:0]   read_count [2];
+  logic [1:0]   read_kind [2];
+  logic [1:0]   read_buffer [2];
+  logic [1:0]   write_request;
+  logic [1:0]   write_accept;
+  logic [15:0]  write_page [2];
+  logic [7:0]   write_word [2];
+  logic [8:0]   write_count [2];
+  logic [1:0]   write_buffer [2];
+
+  logic         beat_valid;
+  logic [63:0]  beat_data;
+  logic [1:0]   beat_kind;
+  logic [1:0]   beat_buffer;
+  logic [7:0]   beat_word;
+  logic         beat_first;
+  logic         beat_last;
+  logic         beat_take;
+  logic         walker_take;
+  logic         record_beat;
+
+  logic         drain_enable;
+  logic [1:0]   drain_buffer;
+  logic [7:0]   drain_address;
+  logic         drain_grant;
+  logic         release_valid;
+  logic [1:0]   release_buffer;
+
+  logic         dir_enable;
+  logic         dir_write;
+  logic [7:0]   dir_address;
+  logic [47:0]  dir_wdata;
+  logic [47:0]  dir_rdata;
+
+  logic         ahead_enable;
+  logic [1:0]   ahead_buffer;
+  logic [7:0]   ahead_address;
+  logic         ahead_grant;
+  logic         reader_enable;
+  logic [1:0]   reader_buffer;
+  logic [7:0]   reader_address;
+  logic         reader_grant;
+  logic         writer_enable;
+  logic [1:0]   writer_buffer;
+  logic [7:0]   writer_address;
+  logic [63:0]  writer_data;
+  logic         writer_grant;
+  logic         dc_port_enable;
+  logic         dc_port_write;
+  logic [1:0]   dc_port_buffer;
+  logic [7:0]   dc_port_address;
+  logic [63:0]  dc_port_wdata;
+  logic         dc_port_grant;
+  logic [63:0]  buffer_rdata [4];
+
+  logic         geometry_compute;
+  logic         geometry_ready;
+  logic         geometry_exhausted;
+  logic [13:0]  block_width [3];
+  logic [13:0]  block_height [3];
+  logic [26:0]  block_count [3];
+  logic [26:0]  dc_slots [3];
+  logic [12:0]  mcu_width;
+  logic [15:0]  dc_base [3];
+  logic [15:0]  home_base [3];
+  logic [17:0]  layout_end;
+  logic [17:0]  pool_end;
+
+  logic         width_clear;
+  logic [1:0]   width_comp;
+  logic [5:0]   band_start;
+  logic [5:0]   band_end;
+  logic [3:0]   band_al;
+  logic         width_commit;
+
+  logic         refine;
+  logic         group_valid;
+  logic         group_ready;
+  logic [1:0]   group_home;
+  logic [1:0]   group_overflow;
+  logic [5:0]   group_blocks;
+  logic         group_records;
+  logic [1:0]   group_comp;
+  logic         group_done;
+  logic         reader_empty;
+
+  logic         plan_valid;
+  logic         plan_ready;
+  logic [15:0]  plan_page;
+  logic         plan_linked;
+  logic [15:0]  plan_overflow_page;
+  logic [5:0]   plan_blocks;
+  logic [1:0]   out_free;
+  logic         claim;
+  logic [1:0]   claim_buffer;
+  logic         page_request;
+  logic         page_grant;
+  logic [15:0]  page_number;
+  logic         group_written;
+  logic         writer_idle;
+
+  logic         dc_start_scan;
+  logic         dc_start_final;
+  logic         dc_interleaved;
+  logic [2:0]   dc_comp_mask;
+  logic [1:0]   dc_single_comp;
+  logic         dc_flush;
+  logic         dc_walk_done;
+  logic         dc_flushed;
+  logic         dc_landed;
+  logic         sequencer_read_request;
+  logic [1:0]   drain_pending_buffer;
+
+  // PAGE LINK
+  pm_link u_link (
+    .clk(clk),
+    .rst_n(rst_n),
+    .halt(halt),
+    .pg_rcmd_valid(pg_rcmd_valid),
+    .pg_rcmd_ready(pg_rcmd_ready),
+    .pg_rcmd_page(pg_rcmd_page),
+    .pg_rcmd_word(pg_rcmd_word),
+    .pg_rcmd_count(pg_rcmd_count),
+    .pg_rdata_valid(pg_rdata_valid),
+    .pg_rdata_ready(pg_rdata_ready),
+    .pg_rdata(pg_rdata),
+    .pg_wcmd_valid(pg_wcmd_valid),
+    .pg_wcmd_ready(pg_wcmd_ready),
+    .pg_wcmd_page(pg_wcmd_page),
+    .pg_wcmd_word(pg_wcmd_word),
+    .pg_wcmd_count(pg_wcmd_count),
+    .pg_wdata_valid(pg_wdata_valid),
+    .pg_wdata_ready(pg_wdata_ready),
+    .pg_wdata(pg_wdata),
+    .pg_wdone(pg_wdone),
+    .pg_flush_req(pg_flush_req),
+    .pg_flush_ack(pg_flush_ack),
+    .read_request(read_request),
+    .read_accept(read_accept),
+    .read_page(read_page),
+    .read_word(read_word),
+    .read_count(read_count),
+    .read_kind(read_kind),
+    .read_buffer(read_buffer),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_kind(beat_kind),
+    .beat_buffer(beat_buffer),
+    .beat_word(beat_word),
+    .beat_first(beat_first),
+    .beat_last(beat_last),
+    .beat_take(beat_take),
+    .write_request(write_request),
+    .write_accept(write_accept),
+    .write_page(write_page),
+    .write_word(write_word),
+    .write_count(write_count),
+    .write_buffer(write_buffer),
+    .drain_enable(drain_enable),
+    .drain_buffer(drain_buffer),
+    .drain_address(drain_address),
+    .drain_grant(drain_grant),
+    .drain_data(buffer_rdata[drain_pending_buffer]),
+    .release_valid(release_valid),
+    .release_buffer(release_buffer),
+    .idle(link_idle)
+  );
+
+  // Header and DC beats are always taken, record beats when the walker allows.
+  assign record_beat = beat_kind == KIND_HOME || beat_kind == KIND_OVERFLOW;
+  assign beat_take = record_beat ? walker_take : 1'b1;
+  assign dc_landed = beat_valid && beat_kind == KIND_DC && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (drain_enable && drain_grant) begin
+      drain_pending_buffer <= drain_buffer;
+    end
+  end
+
+  // PAGE BUFFER PORTS
+  // One access per buffer and cycle, granted in a fixed order: page-in beat, page-out read,
+  // DC store, map read-ahead, record reader, record writer.
+  logic        fill [4];
+  logic        drain_hit [4];
+  logic        dc_hit [4];
+  logic        ahead_hit [4];
+  logic        reader_hit [4];
+  logic        writer_hit [4];
+  logic        memory_enable [4];
+  logic        memory_write [4];
+  logic [7:0]  memory_address [4];
+  logic [63:0] memory_wdata [4];
+
+  always_comb begin
+    drain_grant = 1'b0;
+    dc_port_grant = 1'b0;
+    ahead_grant = 1'b0;
+    reader_grant = 1'b0;
+    writer_grant = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      fill[b] = beat_valid && beat_take && !halt && beat_kind != KIND_HEADER && beat_buffer == 2'(b);
+      drain_hit[b] = drain_enable && drain_buffer == 2'(b);
+      dc_hit[b] = dc_port_enable && dc_port_buffer == 2'(b);
+      ahead_hit[b] = ahead_enable && ahead_buffer == 2'(b);
+      reader_hit[b] = reader_enable && reader_buffer == 2'(b);
+      writer_hit[b] = writer_enable && writer_buffer == 2'(b);
+
+      memory_enable[b] = 1'b1;
+      memory_write[b] = 1'b0;
+      memory_address[b] = writer_address;
+      memory_wdata[b] = writer_data;
+      if (fill[b]) begin
+        memory_write[b] = 1'b1;
+        memory_address[b] = beat_word;
+        memory_wdata[b] = beat_data;
+      end else if (drain_hit[b]) begin
+        memory_address[b] = drain_address;
+        drain_grant = 1'b1;
+      end else if (dc_hit[b]) begin
+        memory_write[b] = dc_port_write;
+        memory_address[b] = dc_port_address;
+        memory_wdata[b] = dc_port_wdata;
+        dc_port_grant = 1'b1;
+      end else if (ahead_hit[b]) begin
+        memory_address[b] = ahead_address;
+        ahead_grant = 1'b1;
+      end else if (reader_hit[b]) begin
+        memory_address[b] = reader_address;
+        reader_grant = 1'b1;
+      end else if (writer_hit[b]) begin
+        memory_write[b] = 1'b1;
+        writer_grant = 1'b1;
+      end else begin
+        memory_enable[b] = 1'b0;
+      end
+    end
+  end
+
+  sram_1p_256x64 u_pgbuf_in0 (
+    .clk(clk),
+    .en(memory_enable[0]),
+    .we(memory_write[0]),
+    .addr(memory_address[0]),
+    .wdata(memory_wdata[0]),
+    .rdata(buffer_rdata[0])
+  );
+
+  sram_1p_256x64 u_pgbuf_in1 (
+    .clk(clk),
+    .en(memory_enable[1]),
+    .we(memory_write[1]),
+    .addr(memory_address[1]),
+    .wdata(memory_wdata[1]),
+    .rdata(buffer_rdata[1])
+  );
+
+  sram_1p_256x64 u_pgbuf_out0 (
+    .clk(clk),
+    .en(memory_enable[2]),
+    .we(memory_write[2]),
+    .addr(memory_address[2]),
+    .wdata(memory_wdata[2]),
+    .rdata(buffer_rdata[2])
+  );
+
+  sram_1p_256x64 u_pgbuf_out1 (
+    .clk(clk),
+    .en(memory_enable[3]),
+    .we(memory_write[3]),
+    .addr(memory_address[3]),
+    .wdata(memory_wdata[3]),
+    .rdata(buffer_rdata[3])
+  );
+
+  sram_1p_256x48 u_blkdir (
+    .clk(clk),
+    .en(dir_enable),
+    .we(dir_write),
+    .addr(dir_address),
+    .wdata(dir_wdata),
+    .rdata(dir_rdata)
+  );
+
+  // GEOMETRY AND LAYOUT
+  pm_geometry u_geometry (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(unit_clear),
+    .compute(geometry_compute),
+    .frm_width(frm_width),
+    .frm_height(frm_height),
+    .frm_ncomp(frm_ncomp),
+    .frm_420(frm_420),
+    .pool_first(pool_first),
+    .pool_count(pool_count),
+    .ready(geometry_ready),
+    .exhausted(geometry_exhausted),
+    .block_width(block_width),
+    .block_height(block_height),
+    .block_count(block_count),
+    .dc_slots(dc_slots),
+    .mcu_width(mcu_width),
+    .dc_base(dc_base),
+    .home_base(home_base),
+    .layout_end(layout_end),
+    .pool_end(pool_end)
+  );
+
+  // WIDTH TABLE
+  pm_width_table u_widths (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(width_clear),
+    .read_comp(width_comp),
+    .band_start(band_start),
+    .band_end(band_end),
+    .band_al(band_al),
+    .commit(width_commit),
+    .width_old(width_old),
+    .width_new(width_new)
+  );
+
+  // RECORD READER
+
+  pm_record_reader u_reader (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(unit_clear),
+    .refine(refine),
+    .width_old(width_old),
+    .width_comp(width_comp),
+    .group_valid(group_valid),
+    .group_ready(group_ready),
+    .group_home(group_home),
+    .group_overflow(group_overflow),
+    .group_blocks(group_blocks),
+    .group_records(group_records),
+    .group_comp(group_comp),
+    .beat_valid(beat_valid && record_beat && !halt),
+    .beat_data(beat_data),
+    .beat_word(beat_word),
+    .beat_overflow(beat_kind == KIND_OVERFLOW),
+    .beat_first(beat_first),
+    .beat_take(walker_take),
+    .dir_enable(dir_enable),
+    .dir_write(dir_write),
+    .dir_address(dir_address),
+    .dir_wdata(dir_wdata),
+    .dir_rdata(dir_rdata),
+    .ahead_enable(ahead_enable),
+    .ahead_buffer(ahead_buffer),
+    .ahead_address(ahead_address),
+    .ahead_grant(ahead_grant),
+    .reader_enable(reader_enable),
+    .reader_buffer(reader_buffer),
+    .reader_address(reader_address),
+    .reader_grant(reader_grant),
+    .buffer_rdata(buffer_rdata),
+    .map_valid(map_valid),
+    .map_ready(map_ready),
+    .map(map),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data(rec_data),
+    .rec_last(rec_last),
+    .group_done(group_done),
+    .empty(reader_empty)
+  );
+
+  // RECORD WRITER
+  pm_record_writer u_writer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(unit_clear),
+    .plan_valid(plan_valid),
+    .plan_ready(plan_ready),
+    .plan_page(plan_page),
+    .plan_linked(plan_linked),
+    .plan_overflow_page(plan_overflow_page),
+    .plan_blocks(plan_blocks),
+    .pk_valid(pk_valid),
+    .pk_ready(pk_ready),
+    .pk_data(pk_data),
+    .pk_map(pk_map),
+    .out_free(out_free),
+    .claim(claim),
+    .claim_buffer(claim_buffer),
+    .write_enable(writer_enable),
+    .write_buffer(writer_buffer),
+    .write_address(writer_address),
+    .write_data(writer_data),
+    .write_grant(writer_grant),
+    .page_request(page_request),
+    .page_grant(page_grant),
+    .page_number(page_number),
+    .out_request(write_request[1]),
+    .out_accept(write_accept[1]),
+    .out_page(write_page[1]),
+    .out_word(write_word[1]),
+    .out_count(write_count[1]),
+    .out_buffer(write_buffer[1]),
+    .group_written(group_written),
+    .idle(writer_idle)
+  );
+
+  // DC STORE
+  pm_dc_store u_dc (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(unit_clear),
+    .frame_420(frm_420),
+    .frame_ncomp(frm_ncomp),
+    .block_width(block_width),
+    .block_height(block_height),
+    .dc_slots(dc_slots),
+    .mcu_width(mcu_width),
+    .dc_base(dc_base),
+    .start_scan(dc_start_scan),
+    .start_final(dc_start_final),
+    .interleaved(dc_interleaved),
+    .comp_mask(dc_comp_mask),
+    .single_comp(dc_single_comp),
+    .flush(dc_flush),
+    .walk_done(dc_walk_done),
+    .flushed(dc_flushed),
+    .dc_valid(dc_valid),
+    .dc_ready(dc_ready),
+    .dc_value(dc_value),
+    .dc_refine(dc_refine),
+    .fp_valid(fp_valid),
+    .fp_ready(fp_ready),
+    .fp_comp(fp_comp),
+    .fp_dc(fp_dc),
+    .fp_last(fp_last),
+    .read_request(read_request[0]),
+    .read_accept(read_accept[0]),
+    .read_page(read_page[0]),
+    .read_count(read_count[0]),
+    .read_buffer(read_buffer[0]),
+    .write_request(write_request[0]),
+    .write_accept(write_accept[0]),
+    .write_page(write_page[0]),
+    .write_word(write_word[0]),
+    .write_count(write_count[0]),
+    .write_buffer(write_buffer[0]),
+    .landed_valid(dc_landed),
+    .landed_buffer(beat_buffer),
+    .release_valid(release_valid),
+    .release_buffer(release_buffer),
+    .port_enable(dc_port_enable),
+    .port_write(dc_port_write),
+    .port_buffer(dc_port_buffer),
+    .port_address(dc_port_address),
+    .port_wdata(dc_port_wdata),
+    .port_grant(dc_port_grant),
+    .buffer_rdata(buffer_rdata)
+  );
+
+  assign read_word[0] = 8'd0;
+  assign read_kind[0] = KIND_DC;
+  assign read_request[1] = sequencer_read_request;
+
+  // PASS SEQUENCER
+  pm_sequencer u_sequencer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(start),
+    .pool_first(pool_first),
+    .frame_valid(frame_valid),
+    .frm_ncomp(frm_ncomp),
+    .scan_valid(scan_valid),
+    .scan_ready(scan_ready),
+    .scan_ncomp(scan_ncomp),
+    .scan_comp_mask(scan_comp_mask),
+    .scan_comp(scan_comp),
+    .scan_ss(scan_ss),
+    .scan_se(scan_se),
+    .scan_ah(scan_ah),
+    .scan_al(scan_al),
+    .eoi_valid(eoi_valid),
+    .eoi_ready(eoi_ready),
+    .decoder_err_valid(decoder_err_valid),
+    .geometry_compute(geometry_compute),
+    .geometry_ready(geometry_ready),
+    .geometry_exhausted(geometry_exhausted),
+    .block_count(block_count),
+    .home_base(home_base),
+    .layout_end(layout_end),
+    .pool_end(pool_end),
+    .width_clear(width_clear),
+    .width_comp(width_comp),
+    .band_start(band_start),
+    .band_end(band_end),
+    .band_al(band_al),
+    .width_commit(width_commit),
+    .unit_clear(unit_clear),
+    .refine(refine),
+    .group_valid(group_valid),
+    .group_ready(group_ready),
+    .group_home(group_home),
+    .group_overflow(group_overflow),
+    .group_blocks(group_blocks),
+    .group_records(group_records),
+    .group_comp(group_comp),
+    .group_done(group_done),
+    .reader_empty(reader_empty),
+    .plan_valid(plan_valid),
+    .plan_ready(plan_ready),
+    .plan_page(plan_page),
+    .plan_linked(plan_linked),
+    .plan_overflow_page(plan_overflow_page),
+    .plan_blocks(plan_blocks),
+    .out_free(out_free),
+    .claim(claim),
+    .claim_buffer(claim_buffer),
+    .page_request(page_request),
+    .page_grant(page_grant),
+    .page_number(page_number),
+    .group_written(group_written),
+    .writer_idle(writer_idle),
+    .dc_start_scan(dc_start_scan),
+    .dc_start_final(dc_start_final),
+    .dc_interleaved(dc_interleaved),
+    .dc_comp_mask(dc_comp_mask),
+    .dc_single_comp(dc_single_comp),
+    .dc_flush(dc_flush),
+    .dc_walk_done(dc_walk_done),
+    .dc_flushed(dc_flushed),
+    .fp_taken(fp_valid && fp_ready),
+    .fp_taken_comp(fp_comp),
+    .read_request(sequencer_read_request),
+    .read_accept(read_accept[1]),
+    .read_page(read_page[1]),
+    .read_word(read_word[1]),
+    .read_count(read_count[1]),
+    .read_kind(read_kind[1]),
+    .read_buffer(read_buffer[1]),
+    .header_valid(beat_valid && beat_kind == KIND_HEADER),
+    .header_data(beat_data),
+    .release_valid(release_valid),
+    .release_buffer(release_buffer),
+    .halt(halt),
+    .link_idle(link_idle),
+    .route_final(route_final),
+    .abort(abort),
+    .busy(busy),
+    .done(done),
+    .err_valid(err_valid),
+    .err_code(err_code),
+    .pool_used(pool_used),
+    .scan_count(scan_count)
+  );
+
+endmodule

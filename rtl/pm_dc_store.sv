@@ -1,0 +1,459 @@
+// DC slots in the DC pages: read-modify-write in DC scans, reads for the final pass.
+module pm_dc_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  // frame
+  input  logic        frame_420,
+  input  logic [1:0]  frame_ncomp,
+  input  logic [13:0] block_width [3],
+  input  logic [13:0] block_height [3],
+  input  logic [26:0] dc_slots [3],
+  input  logic [12:0] mcu_width,
+  input  logic [15:0] dc_base [3],
+
+  // pass
+  input  logic        start_scan,
+  input  logic        start_final,
+  input  logic        interleaved,
+  input  logic [2:0]  comp_mask,
+  input  logic [1:0]  single_comp,
+  input  logic        flush,
+  output logic        walk_done,
+  output logic        flushed,
+
+  // DC events
+  input  logic        dc_valid,
+  output logic        dc_ready,
+  input  logic [15:0] dc_value,
+  input  logic        dc_refine,
+
+  // final pass blocks
+  output logic        fp_valid,
+  input  logic        fp_ready,
+  output logic [1:0]  fp_comp,
+  output logic [15:0] fp_dc,
+  output logic        fp_last,
+
+  // page link
+  output logic        read_request,
+  input  logic        read_accept,
+  output logic [15:0] read_page,
+  output logic [8:0]  read_count,
+  output logic [1:0]  read_buffer,
+  output logic        write_request,
+  input  logic        write_accept,
+  output logic [15:0] write_page,
+  output logic [7:0]  write_word,
+  output logic [8:0]  write_count,
+  output logic [1:0]  write_buffer,
+  input  logic        landed_valid,
+  input  logic [1:0]  landed_buffer,
+  input  logic        release_valid,
+  input  logic [1:0]  release_buffer,
+
+  // page buffer port
+  output logic        port_enable,
+  output logic        port_write,
+  output logic [1:0]  port_buffer,
+  output logic [7:0]  port_address,
+  output logic [63:0] port_wdata,
+  input  logic        port_grant,
+  input  logic [63:0] buffer_rdata [4]
+);
+
+  // SLOT WALKER
+  // Blocks in scan order. Interleaved scans go MCU by MCU, each component's slots in turn, so
+  // every component's slot only counts up. Non-interleaved scans and the final pass go in raster
+  // order of the component's grid, where the luma slots of a 4:2:0 frame step by 1 and 3 along a
+  // row and jump back to the MCU row at the start of an odd block row.
+  logic        walking;
+  logic        final_pass;
+  logic [1:0]  comp;
+  logic [13:0] column;
+  logic [13:0] row;
+  logic [26:0] slot;
+  logic [26:0] row_base;
+  logic [26:0] comp_slot [3];
+  logic [2:0]  mcu_block;
+  logic        luma_grid;
+  logic        last_block;
+  logic        advance;
+  logic [1:0]  next_comp;
+  logic [26:0] luma_row_step;
+
+  assign luma_grid = frame_420 && frame_ncomp == 2'd3 && comp == 2'd0;
+  assign luma_row_step = row[0] ? (27'(mcu_width) << 2) - 27'd2 : 27'd2;
+
+  // next component of an interleaved MCU
+  always_comb begin
+    next_comp = comp;
+    for (int c = 2; c >= 0; c--) begin
+      if (comp_mask[c] && 2'(c) > comp) begin
+        next_comp = 2'(c);
+      end
+    end
+    if (next_comp == comp) begin
+      for (int c = 2; c >= 0; c--) begin
+        if (comp_mask[c]) begin
+          next_comp = 2'(c);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (!interleaved || final_pass) begin
+      last_block = column == block_width[comp] - 14'd1 && row == block_height[comp] - 14'd1;
+      if (final_pass) begin
+        last_block = last_block && 32'(comp) == 32'(frame_ncomp) - 1;
+      end
+    end else begin
+      last_block = comp_slot[comp] == dc_slots[comp] - 27'd1 && next_comp <= comp;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walking <= 1'b0;
+      final_pass <= 1'b0;
+      walk_done <= 1'b0;
+    end else if (clear) begin
+      walking <= 1'b0;
+      final_pass <= 1'b0;
+      walk_done <= 1'b0;
+    end else begin
+      if (start_scan || start_final) begin
+        walking <= 1'b1;
+        final_pass <= start_final;
+        walk_done <= 1'b0;
+      end else if (advance && last_block) begin
+        walking <= 1'b0;
+        walk_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_scan || start_final) begin
+      comp <= start_final ? 2'd0 : (interleaved ? next_first(comp_mask) : single_comp);
+      column <= '0;
+      row <= '0;
+      slot <= '0;
+      row_base <= '0;
+      mcu_block <= '0;
+      for (int c = 0; c < 3; c++) begin
+        comp_slot[c] <= '0;
+      end
+    end else if (advance) begin
+      if (interleaved && !final_pass) begin
+        comp_slot[comp] <= comp_slot[comp] + 27'd1;
+        if (luma_grid && mcu_block != 3'd3) begin
+          mcu_block <= mcu_block + 3'd1;
+        end else begin
+          mcu_block <= '0;
+          comp <= next_comp;
+        end
+      end else if (column == block_width[comp] - 14'd1) begin
+        column <= '0;
+        if (row == block_height[comp] - 14'd1) begin
+          row <= '0;
+          comp <= comp + 2'd1;
+          slot <= '0;
+          row_base <= '0;
+        end else begin
+          row <= row + 14'd1;
+          if (luma_grid) begin
+            slot <= row_base + luma_row_step;
+            row_base <= row_base + luma_row_step;
+          end else begin
+            slot <= slot + 27'd1;
+          end
+        end
+      end else begin
+        column <= column + 14'd1;
+        if (luma_grid && column[0]) begin
+          slot <= slot + 27'd3;
+        end else begin
+          slot <= slot + 27'd1;
+        end
+      end
+    end
+  end
+
+  function automatic logic [1:0] next_first(input logic [2:0] mask);
+    logic [1:0] first;
+    first = 2'd0;
+    for (int c = 2; c >= 0; c--) begin
+      if (mask[c]) begin
+        first = 2'(c);
+      end
+    end
+    return first;
+  endfunction
+
+  logic [26:0] access_slot;
+  assign access_slot = (interleaved && !final_pass) ? comp_slot[comp] : slot;
+
+  // WINDOW
+  // Each way is one page buffer holding one DC page. Interleaved scans give component c the
+  // buffer c, a single-component scan the two inbound buffers, the final pass the two outbound.
+  typedef enum logic [2:0] {WAY_EMPTY, WAY_FILL, WAY_VALID, WAY_DRAIN} way_state_t;
+  way_state_t  way_state [4];
+  logic [1:0]  way_comp [4];
+  logic [16:0] way_page [4];
+  logic        way_dirty [4];
+  logic [7:0]  way_low [4];
+  logic [7:0]  way_high [4];
+  logic [3:0]  candidates;
+  logic [1:0]  recent_pair [2];
+
+  always_comb begin
+    if (final_pass) begin
+      candidates = 4'b1100;
+    end else if (interleaved) begin
+      candidates = 4'b0001 << comp;
+    end else begin
+      candidates = 4'b0011;
+    end
+  end
+
+  logic [16:0] access_page;
+  logic [3:0]  hit_ways;
+  logic        hit;
+  logic [1:0]  hit_way;
+  logic [1:0]  victim;
+
+  assign access_page = access_slot[26:10];
+
+  always_comb begin
+    hit_ways = '0;
+    for (int w = 0; w < 4; w++) begin
+      hit_ways[w] = candidates[w] && way_state[w] == WAY_VALID && way_comp[w] == comp
+                    && way_page[w] == access_page;
+    end
+    hit = |hit_ways;
+    hit_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (hit_ways[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+    if (final_pass) begin
+      victim = (recent_pair[1] == 2'd2) ? 2'd3 : 2'd2;
+    end else if (interleaved) begin
+      victim = comp;
+    end else begin
+      victim = (recent_pair[0] == 2'd0) ? 2'd1 : 2'd0;
+    end
+  end
+
+  // ACCESS
+  typedef enum logic [3:0] {
+    ACC_IDLE, ACC_LOOKUP, ACC_EVICT, ACC_DRAIN, ACC_FETCH, ACC_FILL, ACC_READ, ACC_MODIFY,
+    ACC_WRITE, ACC_OFFER, ACC_FLUSH, ACC_FLUSH_WAIT
+  } acc_state_t;
+  acc_state_t  state;
+  logic [1:0]  way;
+  logic [63:0] word;
+  logic [1:0]  flush_way;
+  logic [16:0] page_words;
+  logic [26:0] page_slots_left;
+  logic        request;
+
+  assign request = walking && (final_pass || dc_valid);
+  assign page_slots_left = dc_slots[comp] - {access_page[16:0], 10'd0};
+  assign page_words = (page_slots_left >= 27'd1024) ? 17'd256 : 17'((page_slots_left + 27'd3) >> 2);
+
+  always_comb begin
+    read_request = state == ACC_FETCH;
+    read_page = dc_base[comp] + 16'(access_page);
+    read_count = 9'(page_words);
+    read_buffer = way;
+    write_request = state == ACC_EVICT || (state == ACC_FLUSH && way_dirty[flush_way]
+                                           && way_state[flush_way] == WAY_VALID);
+    write_buffer = (state == ACC_EVICT) ? way : flush_way;
+    write_page = dc_base[way_comp[write_buffer]] + 16'(way_page[write_buffer]);
+    write_word = way_low[write_buffer];
+    write_count = 9'(way_high[write_buffer]) - 9'(way_low[write_buffer]) + 9'd1;
+    port_enable = state == ACC_READ || state == ACC_WRITE;
+    port_write = state == ACC_WRITE;
+    port_buffer = way;
+    port_address = access_slot[9:2];
+    port_wdata = word;
+  end
+
+  // lane update
+  logic [63:0] merged;
+  always_comb begin
+    merged = buffer_rdata[way];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (access_slot[1:0] == 2'(lane)) begin
+        if (dc_refine) begin
+          merged[16*lane +: 16] = merged[16*lane +: 16] | dc_value;
+        end else begin
+          merged[16*lane +: 16] = dc_value;
+        end
+      end
+    end
+  end
+
+  assign dc_ready = state == ACC_WRITE && port_grant && !final_pass;
+  assign advance = dc_ready || (fp_valid && fp_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ACC_IDLE;
+      fp_valid <= 1'b0;
+      flushed <= 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        way_state[w] <= WAY_EMPTY;
+        way_dirty[w] <= 1'b0;
+      end
+      recent_pair[0] <= 2'd0;
+      recent_pair[1] <= 2'd2;
+    end else if (clear || start_scan || start_final) begin
+      state <= ACC_IDLE;
+      fp_valid <= 1'b0;
+      flushed <= 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        way_state[w] <= WAY_EMPTY;
+        way_dirty[w] <= 1'b0;
+      end
+    end else begin
+      case (state)
+        ACC_IDLE: begin
+          if (request) begin
+            state <= ACC_LOOKUP;
+          end else if (flush && !walking && !flushed) begin
+            state <= ACC_FLUSH;
+            flush_way <= 2'd0;
+          end
+        end
+        ACC_LOOKUP: begin
+          if (hit) begin
+            way <= hit_way;
+            state <= ACC_READ;
+          end else begin
+            way <= victim;
+            state <= (way_state[victim] == WAY_VALID && way_dirty[victim]) ? ACC_EVICT : ACC_FETCH;
+          end
+        end
+        ACC_EVICT: begin
+          if (write_accept) begin
+            way_state[way] <= WAY_DRAIN;
+            way_dirty[way] <= 1'b0;
+            state <= ACC_DRAIN;
+          end
+        end
+        ACC_DRAIN: begin
+          if (way_state[way] == WAY_EMPTY) begin
+            state <= ACC_FETCH;
+          end
+        end
+        ACC_FETCH: begin
+          if (read_accept) begin
+            way_state[way] <= WAY_FILL;
+            way_comp[way] <= comp;
+            way_page[way] <= access_page;
+            way_low[way] <= access_slot[9:2];
+            way_high[way] <= access_slot[9:2];
+            state <= ACC_FILL;
+          end
+        end
+        ACC_FILL: begin
+          if (way_state[way] == WAY_VALID) begin
+            state <= ACC_READ;
+          end
+        end
+        ACC_READ: begin
+          if (port_grant) begin
+            state <= ACC_MODIFY;
+          end
+        end
+        ACC_MODIFY: begin
+          if (final_pass) begin
+            fp_valid <= 1'b1;
+            state <= ACC_OFFER;
+          end else begin
+            state <= ACC_WRITE;
+          end
+        end
+        ACC_WRITE: begin
+          if (port_grant) begin
+            way_dirty[way] <= 1'b1;
+            if (access_slot[9:2] < way_low[way]) begin
+              way_low[way] <= access_slot[9:2];
+            end
+            if (access_slot[9:2] > way_high[way]) begin
+              way_high[way] <= access_slot[9:2];
+            end
+            state <= ACC_IDLE;
+          end
+        end
+        ACC_OFFER: begin
+          if (fp_ready) begin
+            fp_valid <= 1'b0;
+            state <= ACC_IDLE;
+          end
+        end
+        ACC_FLUSH: begin
+          if (write_request) begin
+            if (write_accept) begin
+              way_state[flush_way] <= WAY_DRAIN;
+              way_dirty[flush_way] <= 1'b0;
+              flush_way <= flush_way + 2'd1;
+              if (flush_way == 2'd3) begin
+                state <= ACC_FLUSH_WAIT;
+              end
+            end
+          end else begin
+            flush_way <= flush_way + 2'd1;
+            if (flush_way == 2'd3) begin
+              state <= ACC_FLUSH_WAIT;
+            end
+          end
+        end
+        ACC_FLUSH_WAIT: begin
+          if (way_state[0] != WAY_DRAIN && way_state[1] != WAY_DRAIN && way_state[2] != WAY_DRAIN
+              && way_state[3] != WAY_DRAIN) begin
+            flushed <= 1'b1;
+            state <= ACC_IDLE;
+          end
+        end
+        default: begin
+          state <= ACC_IDLE;
+        end
+      endcase
+
+      // link events
+      for (int w = 0; w < 4; w++) begin
+        if (landed_valid && landed_buffer == 2'(w) && way_state[w] == WAY_FILL) begin
+          way_state[w] <= WAY_VALID;
+        end
+        if (release_valid && release_buffer == 2'(w) && way_state[w] == WAY_DRAIN) begin
+          way_state[w] <= WAY_EMPTY;
+        end
+      end
+
+      if (state == ACC_READ && port_grant) begin
+        if (final_pass) begin
+          recent_pair[1] <= way;
+        end else begin
+          recent_pair[0] <= way;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ACC_MODIFY) begin
+      word <= merged;
+      fp_dc <= buffer_rdata[way][16*access_slot[1:0] +: 16];
+      fp_comp <= comp;
+      fp_last <= last_block;
+    end
+  end
+
+endmodule

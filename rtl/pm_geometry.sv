@@ -1,0 +1,183 @@
+// Block grids of the frame and the page pool layout, computed once per frame.
+module pm_geometry (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        compute,
+  input  logic [15:0] frm_width,
+  input  logic [15:0] frm_height,
+  input  logic [1:0]  frm_ncomp,
+  input  logic        frm_420,
+  input  logic [15:0] pool_first,
+  input  logic [16:0] pool_count,
+  output logic        ready,
+  output logic        exhausted,
+  output logic [13:0] block_width [3],
+  output logic [13:0] block_height [3],
+  output logic [26:0] block_count [3],
+  output logic [26:0] dc_slots [3],
+  output logic [12:0] mcu_width,
+  output logic [15:0] dc_base [3],
+  output logic [15:0] home_base [3],
+  output logic [17:0] layout_end,
+  output logic [17:0] pool_end
+);
+
+  typedef enum logic [1:0] {GEO_IDLE, GEO_MULTIPLY, GEO_LAYOUT, GEO_DONE} geo_state_t;
+  geo_state_t state;
+
+  // GRIDS
+  logic [13:0] luma_width;
+  logic [13:0] luma_height;
+  logic [13:0] chroma_width;
+  logic [13:0] chroma_height;
+  logic [12:0] mcu_height;
+
+  assign luma_width = 14'((17'(frm_width) + 17'd7) >> 3);
+  assign luma_height = 14'((17'(frm_height) + 17'd7) >> 3);
+  assign chroma_width = frm_420 ? 14'((17'(frm_width) + 17'd15) >> 4) : luma_width;
+  assign chroma_height = frm_420 ? 14'((17'(frm_height) + 17'd15) >> 4) : luma_height;
+
+  // SHIFT-ADD MULTIPLIER
+  // Four products one after the other: the three block counts, then the MCU count.
+  logic [1:0] product_index;
+  logic [3:0] bit_index;
+  logic [13:0] multiplicand;
+  logic [13:0] multiplier;
+  logic [26:0] product;
+  logic [26:0] product_final;
+
+  always_comb begin
+    case (product_index)
+      2'd0: begin
+        multiplicand = block_width[0];
+        multiplier = block_height[0];
+      end
+      2'd1: begin
+        multiplicand = block_width[1];
+        multiplier = block_height[1];
+      end
+      2'd2: begin
+        multiplicand = block_width[2];
+        multiplier = block_height[2];
+      end
+      default: begin
+        multiplicand = 14'(mcu_width);
+        multiplier = 14'(mcu_height);
+      end
+    endcase
+  end
+
+  assign product_final = product + (multiplier[13] ? (27'(multiplicand) << 13) : '0);
+
+  // LAYOUT
+  logic [2:0] layout_step;
+  logic [17:0] page_total;
+  logic [16:0] region_pages;
+  logic [26:0] region_units;
+
+  always_comb begin
+    if (layout_step < 3'd3) begin
+      region_units = dc_slots[layout_step[1:0]];
+      region_pages = 17'((28'(region_units) + 28'd1023) >> 10);
+    end else begin
+      region_units = block_count[layout_step[1:0] - 2'd3];
+      region_pages = 17'((28'(region_units) + 28'd31) >> 5);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= GEO_IDLE;
+      ready <= 1'b0;
+      exhausted <= 1'b0;
+      product_index <= '0;
+      bit_index <= '0;
+      layout_step <= '0;
+    end else if (clear) begin
+      state <= GEO_IDLE;
+      ready <= 1'b0;
+      exhausted <= 1'b0;
+    end else begin
+      case (state)
+        GEO_IDLE: begin
+          if (compute) begin
+            state <= GEO_MULTIPLY;
+            product_index <= '0;
+            bit_index <= '0;
+          end
+        end
+        GEO_MULTIPLY: begin
+          bit_index <= bit_index + 4'd1;
+          if (bit_index == 4'd13) begin
+            bit_index <= '0;
+            product_index <= product_index + 2'd1;
+            if (product_index == 2'd3) begin
+              state <= GEO_LAYOUT;
+              layout_step <= '0;
+            end
+          end
+        end
+        GEO_LAYOUT: begin
+          layout_step <= layout_step + 3'd1;
+          if (layout_step == 3'd5) begin
+            state <= GEO_DONE;
+          end
+        end
+        default: begin
+          ready <= 1'b1;
+          exhausted <= layout_end > pool_end;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      GEO_IDLE: begin
+        if (compute) begin
+          block_width[0] <= luma_width;
+          block_height[0] <= luma_height;
+          block_width[1] <= (frm_ncomp == 2'd3) ? chroma_width : '0;
+          block_height[1] <= (frm_ncomp == 2'd3) ? chroma_height : '0;
+          block_width[2] <= (frm_ncomp == 2'd3) ? chroma_width : '0;
+          block_height[2] <= (frm_ncomp == 2'd3) ? chroma_height : '0;
+          mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
+          mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
+          pool_end <= 18'(pool_first) + 18'(pool_count);
+          product <= '0;
+        end
+      end
+      GEO_MULTIPLY: begin
+        if (multiplier[bit_index]) begin
+          product <= product + (27'(multiplicand) << bit_index);
+        end
+        if (bit_index == 4'd13) begin
+          product <= '0;
+          if (product_index != 2'd3) begin
+            block_count[product_index] <= product_final;
+          end
+        end
+        if (bit_index == 4'd13 && product_index == 2'd3) begin
+          dc_slots[0] <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : block_count[0];
+          dc_slots[1] <= block_count[1];
+          dc_slots[2] <= block_count[2];
+          page_total <= 18'(pool_first);
+        end
+      end
+      GEO_LAYOUT: begin
+        page_total <= page_total + 18'(region_pages);
+        if (layout_step < 3'd3) begin
+          dc_base[layout_step[1:0]] <= page_total[15:0];
+        end else begin
+          home_base[layout_step[1:0] - 2'd3] <= page_total[15:0];
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign layout_end = page_total;
+
+endmodule

@@ -1,0 +1,571 @@
+// Finds the records in the inbound pages, reads their maps ahead and streams the records out.
+module pm_record_reader (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         refine,
+  input  logic [255:0] width_old,
+  input  logic [1:0]   width_comp,
+
+  // groups in walk order
+  input  logic         group_valid,
+  output logic         group_ready,
+  input  logic [1:0]   group_home,
+  input  logic [1:0]   group_overflow,
+  input  logic [5:0]   group_blocks,
+  input  logic         group_records,
+  input  logic [1:0]   group_comp,
+
+  // record beats of the page link
+  input  logic         beat_valid,
+  input  logic [63:0]  beat_data,
+  input  logic [7:0]   beat_word,
+  input  logic         beat_overflow,
+  input  logic         beat_first,
+  output logic         beat_take,
+
+  // directory
+  output logic         dir_enable,
+  output logic         dir_write,
+  output logic [7:0]   dir_address,
+  output logic [47:0]  dir_wdata,
+  input  logic [47:0]  dir_rdata,
+
+  // page buffer reads
+  output logic         ahead_enable,
+  output logic [1:0]   ahead_buffer,
+  output logic [7:0]   ahead_address,
+  input  logic         ahead_grant,
+  output logic         reader_enable,
+  output logic [1:0]   reader_buffer,
+  output logic [7:0]   reader_address,
+  input  logic         reader_grant,
+  input  logic [63:0]  buffer_rdata [4],
+
+  // maps to the decoder
+  output logic         map_valid,
+  input  logic         map_ready,
+  output logic [63:0]  map,
+
+  // records to the unpacker
+  output logic         rec_valid,
+  input  logic         rec_ready,
+  output logic [63:0]  rec_data,
+  output logic         rec_last,
+
+  output logic         group_done,
+  output logic         empty
+);
+
+  typedef struct packed {
+    logic       blank;        // no record stored: map 0, one word
+    logic       group_end;    // last block of its group
+    logic [1:0] number;       // group number, modulo 4
+    logic [1:0] comp;
+    logic [1:0] overflow;
+    logic [1:0] home;
+    logic [3:0] length;
+    logic [8:0] start;        // logical word: 256 and up is the overflow page
+  } entry_t;
+
+  // WALKER GROUP
+  logic        loaded;
+  logic        entered;
+  logic        walk_records;
+  logic [1:0]  walk_home;
+  logic [1:0]  walk_overflow;
+  logic [1:0]  walk_comp;
+  logic [1:0]  walk_number;
+  logic [1:0]  tail_number;
+  logic [5:0]  blocks_left;
+  logic [8:0]  next_map;
+
+  // CAPTURE
+  typedef enum logic [1:0] {CAP_IDLE, CAP_SUM, CAP_LENGTH, CAP_HOLD} cap_state_t;
+  cap_state_t cap_state;
+  logic [63:0] cap_map;
+  entry_t      cap_entry;
+  logic [8:0]  cap_lower;
+  logic [5:0]  count_all;
+  logic [5:0]  count_plane [4];
+  logic [9:0]  field_bits;
+  logic [3:0]  length_now;
+  logic        deliver;
+  logic        snoop;
+  logic        capture_beat;
+  logic        capture_blank;
+  logic [8:0]  beat_logical;
+
+  assign beat_logical = {beat_overflow, beat_word};
+
+  // BEAT ACCEPTANCE
+  // While a map's length is being worked out, only beats that cannot be the next map pass.
+  always_comb begin
+    beat_take = 1'b0;
+    capture_beat = 1'b0;
+    if (beat_valid) begin
+      if (beat_first && !beat_overflow) begin
+        capture_beat = cap_state == CAP_IDLE && loaded && walk_records && !entered;
+        beat_take = capture_beat;
+      end else if (!entered) begin
+        beat_take = 1'b1;
+      end else begin
+        case (cap_state)
+          CAP_IDLE: begin
+            beat_take = 1'b1;
+            capture_beat = beat_logical == next_map;
+          end
+          CAP_HOLD: beat_take = beat_logical < next_map;
+          default: beat_take = beat_logical < cap_lower;
+        endcase
+      end
+    end
+  end
+
+  assign capture_blank = cap_state == CAP_IDLE && loaded && !walk_records;
+  assign group_ready = !loaded;
+
+  // POPCOUNT AND LENGTH
+  function automatic logic [5:0] popcount(input logic [62:0] bits);
+    logic [5:0] total;
+    total = '0;
+    for (int i = 0; i < 63; i++) begin
+      total = total + 6'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  logic [62:0] plane [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 1; k < 64; k++) begin
+        plane[b][k-1] = width_old[4*k + b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cap_state == CAP_SUM) begin
+      count_all <= popcount(cap_map[63:1]);
+      for (int b = 0; b < 4; b++) begin
+        count_plane[b] <= popcount(cap_map[63:1] & plane[b]);
+      end
+    end
+  end
+
+  assign field_bits = 10'(count_all) + 10'(count_plane[0]) + (10'(count_plane[1]) << 1)
+                      + (10'(count_plane[2]) << 2) + (10'(count_plane[3]) << 3);
+  assign length_now = 4'd1 + 4'((11'(field_bits) + 11'd63) >> 6);
+
+  // WALKER STATE
+  logic [8:0] dir_count;
+  logic       ahead_idle;
+  logic [2:0] store_count;
+  logic       store_reserved;
+
+  assign deliver = (cap_state == CAP_LENGTH || cap_state == CAP_HOLD)
+                   && (snoop || dir_count != 9'd256);
+  // A map goes straight to the store while nothing waits in the directory, so order is kept.
+  assign snoop = dir_count == 9'd0 && ahead_idle && (store_count + 3'(store_reserved)) != 3'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+      entered <= 1'b0;
+      cap_state <= CAP_IDLE;
+      walk_number <= '0;
+      tail_number <= '0;
+    end else if (clear) begin
+      loaded <= 1'b0;
+      entered <= 1'b0;
+      cap_state <= CAP_IDLE;
+      walk_number <= '0;
+      tail_number <= '0;
+    end else begin
+      if (group_valid && group_ready) begin
+        loaded <= 1'b1;
+        entered <= 1'b0;
+        walk_number <= walk_number + 2'd1;
+      end
+
+      case (cap_state)
+        CAP_IDLE: begin
+          if (capture_beat || capture_blank) begin
+            cap_state <= CAP_SUM;
+          end
+        end
+        CAP_SUM: cap_state <= CAP_LENGTH;
+        CAP_LENGTH: cap_state <= deliver ? CAP_IDLE : CAP_HOLD;
+        default: begin
+          if (deliver) begin
+            cap_state <= CAP_IDLE;
+          end
+        end
+      endcase
+
+      if (capture_beat || capture_blank) begin
+        if (blocks_left == 6'd1) begin
+          loaded <= 1'b0;
+          entered <= 1'b0;
+          tail_number <= walk_number;
+        end else begin
+          entered <= walk_records;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid && group_ready) begin
+      walk_records <= group_records;
+      walk_home <= group_home;
+      walk_overflow <= group_overflow;
+      walk_comp <= group_comp;
+      blocks_left <= group_blocks;
+      next_map <= 9'd1;
+    end
+    if (capture_beat || capture_blank) begin
+      blocks_left <= blocks_left - 6'd1;
+      cap_map <= capture_beat ? beat_data : '0;
+      cap_entry.blank <= capture_blank;
+      cap_entry.group_end <= blocks_left == 6'd1;
+      cap_entry.number <= walk_number;
+      cap_entry.comp <= walk_comp;
+      cap_entry.overflow <= walk_overflow;
+      cap_entry.home <= walk_home;
+      cap_entry.start <= next_map;
+      cap_lower <= next_map + ((beat_data != '0) ? 9'd2 : 9'd1);
+    end
+    if (cap_state == CAP_LENGTH) begin
+      cap_entry.length <= length_now;
+      if (!cap_entry.group_end) begin
+        next_map <= cap_entry.start + 9'(length_now);
+      end
+    end
+  end
+
+  entry_t delivered;
+  always_comb begin
+    delivered = cap_entry;
+    if (cap_state == CAP_LENGTH) begin
+      delivered.length = length_now;
+    end
+  end
+
+  // FILL FRONT
+  logic [1:0] fill_number;
+  logic [9:0] fill_front;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_number <= '0;
+      fill_front <= '0;
+    end else if (clear) begin
+      fill_number <= '0;
+      fill_front <= '0;
+    end else if (beat_valid && beat_take) begin
+      fill_number <= (entered || capture_beat) ? walk_number : tail_number;
+      fill_front <= 10'(beat_logical) + 10'd1;
+    end
+  end
+
+  // DIRECTORY QUEUE
+  logic [7:0] dir_head;
+  logic [7:0] dir_tail;
+  logic       dir_push;
+  logic       dir_pop;
+
+  typedef enum logic [1:0] {AHEAD_IDLE, AHEAD_DIRECTORY, AHEAD_MAP, AHEAD_WAIT} ahead_state_t;
+  ahead_state_t ahead_state;
+  entry_t       ahead_entry;
+
+  assign dir_push = deliver && !snoop;
+  assign dir_pop = ahead_state == AHEAD_IDLE && dir_count != 9'd0 && !dir_push
+                   && (store_count + 3'(store_reserved)) != 3'd4;
+  assign dir_enable = dir_push || dir_pop;
+  assign dir_write = dir_push;
+  assign dir_address = dir_push ? dir_tail : dir_head;
+  assign dir_wdata = 48'(delivered);
+  assign ahead_idle = ahead_state == AHEAD_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_head <= '0;
+      dir_tail <= '0;
+      dir_count <= '0;
+    end else if (clear) begin
+      dir_head <= '0;
+      dir_tail <= '0;
+      dir_count <= '0;
+    end else begin
+      if (dir_push) begin
+        dir_tail <= dir_tail + 8'd1;
+      end
+      if (dir_pop) begin
+        dir_head <= dir_head + 8'd1;
+      end
+      dir_count <= dir_count + 9'(dir_push) - 9'(dir_pop);
+    end
+  end
+
+  // READ-AHEAD
+  logic       ahead_push;
+  logic [1:0] ahead_read_buffer;
+  entry_t     dir_entry;
+
+  assign dir_entry = entry_t'(dir_rdata[22:0]);
+
+  assign ahead_enable = ahead_state == AHEAD_MAP;
+  assign ahead_buffer = ahead_entry.start[8] ? ahead_entry.overflow : ahead_entry.home;
+  assign ahead_address = ahead_entry.start[7:0];
+  assign ahead_push = (ahead_state == AHEAD_WAIT)
+                      || (ahead_state == AHEAD_DIRECTORY && dir_entry.blank);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_state <= AHEAD_IDLE;
+      store_reserved <= 1'b0;
+    end else if (clear) begin
+      ahead_state <= AHEAD_IDLE;
+      store_reserved <= 1'b0;
+    end else begin
+      case (ahead_state)
+        AHEAD_IDLE: begin
+          if (dir_pop) begin
+            ahead_state <= AHEAD_DIRECTORY;
+            store_reserved <= 1'b1;
+          end
+        end
+        AHEAD_DIRECTORY: begin
+          if (ahead_push) begin
+            ahead_state <= AHEAD_IDLE;
+            store_reserved <= 1'b0;
+          end else begin
+            ahead_state <= AHEAD_MAP;
+          end
+        end
+        AHEAD_MAP: begin
+          if (ahead_grant) begin
+            ahead_state <= AHEAD_WAIT;
+          end
+        end
+        default: begin
+          ahead_state <= AHEAD_IDLE;
+          store_reserved <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_state == AHEAD_DIRECTORY) begin
+      ahead_entry <= dir_entry;
+    end
+    if (ahead_state == AHEAD_MAP) begin
+      ahead_read_buffer <= ahead_buffer;
+    end
+  end
+
+  // MAP STORE
+  // The decoder and the reader each take every entry in order. An entry is freed by the reader,
+  // which in a refinement scan never passes the decoder.
+  logic [63:0] store_map [4];
+  entry_t      store_entry [4];
+  logic [1:0]  store_tail;
+  logic [1:0]  store_head;
+  logic [1:0]  decoder_pointer;
+  logic [2:0]  decoder_taken;
+  logic        store_push;
+  logic [63:0] push_map;
+  entry_t      push_entry;
+  logic        store_pop;
+  logic        decoder_take;
+
+  always_comb begin
+    store_push = 1'b0;
+    push_map = '0;
+    push_entry = delivered;
+    if (deliver && snoop) begin
+      store_push = 1'b1;
+      push_map = cap_map;
+      push_entry = delivered;
+    end else if (ahead_push) begin
+      store_push = 1'b1;
+      if (ahead_state == AHEAD_WAIT) begin
+        push_map = buffer_rdata[ahead_read_buffer];
+        push_entry = ahead_entry;
+      end else begin
+        push_map = '0;
+        push_entry = dir_entry;
+      end
+    end
+  end
+
+  assign map_valid = refine && decoder_taken != store_count;
+  assign map = store_map[decoder_pointer];
+  assign decoder_take = map_valid && map_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_tail <= '0;
+      store_head <= '0;
+      store_count <= '0;
+      decoder_pointer <= '0;
+      decoder_taken <= '0;
+    end else if (clear) begin
+      store_tail <= '0;
+      store_head <= '0;
+      store_count <= '0;
+      decoder_pointer <= '0;
+      decoder_taken <= '0;
+    end else begin
+      if (store_push) begin
+        store_tail <= store_tail + 2'd1;
+      end
+      if (store_pop) begin
+        store_head <= store_head + 2'd1;
+      end
+      if (decoder_take) begin
+        decoder_pointer <= decoder_pointer + 2'd1;
+      end
+      store_count <= store_count + 3'(store_push) - 3'(store_pop);
+      if (refine) begin
+        decoder_taken <= decoder_taken + 3'(decoder_take) - 3'(store_pop);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      store_map[store_tail] <= push_map;
+      store_entry[store_tail] <= push_entry;
+    end
+  end
+
+  // READER
+  // The reader sends the map from the store and reads only the other words, so a record costs
+  // exactly its length in page buffer reads.
+  typedef enum logic [0:0] {READ_IDLE, READ_WORDS} read_state_t;
+  read_state_t read_state;
+  entry_t      head_entry;
+  logic [63:0] head_map;
+  logic [8:0]  read_address;
+  logic [3:0]  read_left;
+  logic [1:0]  read_home;
+  logic [1:0]  read_overflow;
+  logic [1:0]  read_number;
+  logic        read_group_end;
+  logic        landed;
+  logic        out_room;
+  logic        start_record;
+  logic        word_read;
+  logic        pending;
+  logic        pending_from_map;
+  logic        pending_last;
+  logic [1:0]  pending_buffer;
+  logic [63:0] pending_map;
+  logic        end_pending;
+
+  logic [63:0] out_data [2];
+  logic        out_last [2];
+  logic [1:0]  out_count;
+  logic        out_pop;
+
+  assign head_entry = store_entry[store_head];
+  assign head_map = store_map[store_head];
+  assign out_pop = rec_valid && rec_ready;
+  assign out_room = ({1'b0, out_count} + 3'(pending)) < (3'd2 + 3'(out_pop));
+
+  // A record's words are read only once the page-in has brought them in.
+  assign landed = read_number != fill_number || 10'(read_address) < fill_front;
+
+  // In a refinement scan the reader waits for the decoder to hold the map. In the final pass a
+  // record of the next component waits until its widths are in place.
+  assign start_record = read_state == READ_IDLE && store_count != 3'd0
+                        && (!refine || decoder_taken != 3'd0) && head_entry.comp == width_comp
+                        && out_room;
+  assign reader_enable = read_state == READ_WORDS && landed && out_room;
+  assign reader_buffer = read_address[8] ? read_overflow : read_home;
+  assign reader_address = read_address[7:0];
+  assign word_read = reader_enable && reader_grant;
+  assign store_pop = start_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_state <= READ_IDLE;
+      pending <= 1'b0;
+      end_pending <= 1'b0;
+    end else if (clear) begin
+      read_state <= READ_IDLE;
+      pending <= 1'b0;
+      end_pending <= 1'b0;
+    end else begin
+      pending <= start_record || word_read;
+      end_pending <= 1'b0;
+      if (read_state == READ_IDLE) begin
+        if (start_record && head_entry.length != 4'd1) begin
+          read_state <= READ_WORDS;
+        end
+        if (start_record && head_entry.length == 4'd1) begin
+          end_pending <= head_entry.group_end;
+        end
+      end else if (word_read && read_left == 4'd1) begin
+        read_state <= READ_IDLE;
+        end_pending <= read_group_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_record) begin
+      read_address <= head_entry.start + 9'd1;
+      read_left <= head_entry.length - 4'd1;
+      read_home <= head_entry.home;
+      read_overflow <= head_entry.overflow;
+      read_number <= head_entry.number;
+      read_group_end <= head_entry.group_end;
+      pending_from_map <= 1'b1;
+      pending_map <= head_map;
+      pending_last <= head_entry.length == 4'd1;
+    end else if (word_read) begin
+      read_address <= read_address + 9'd1;
+      read_left <= read_left - 4'd1;
+      pending_from_map <= 1'b0;
+      pending_last <= read_left == 4'd1;
+      pending_buffer <= reader_buffer;
+    end
+  end
+
+  assign group_done = end_pending;
+
+  // OUTPUT QUEUE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_count <= '0;
+    end else if (clear) begin
+      out_count <= '0;
+    end else begin
+      out_count <= out_count + 2'(pending) - 2'(out_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pop) begin
+      out_data[0] <= out_data[1];
+      out_last[0] <= out_last[1];
+    end
+    if (pending) begin
+      out_data[out_count[0] ^ out_pop] <= pending_from_map ? pending_map : buffer_rdata[pending_buffer];
+      out_last[out_count[0] ^ out_pop] <= pending_last;
+    end
+  end
+
+  assign rec_valid = out_count != 2'd0;
+  assign rec_data = out_data[0];
+  assign rec_last = out_last[0];
+
+  assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_state == AHEAD_IDLE
+                 && store_count == 3'd0 && read_state == READ_IDLE && !pending && out_count == 2'd0;
+
+endmodule

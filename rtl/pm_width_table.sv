@@ -1,0 +1,54 @@
+// Field width of every zigzag position of every component, and the widths of the running scan.
+module pm_width_table (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic [1:0]   read_comp,
+  input  logic [5:0]   band_start,
+  input  logic [5:0]   band_end,
+  input  logic [3:0]   band_al,
+  input  logic         commit,
+  output logic [255:0] width_old,
+  output logic [255:0] width_new
+);
+
+  // Position 0 never has a field, so its entry is not stored.
+  logic [3:0] width [3][1:63];
+  logic [3:0] band_width;
+
+  assign band_width = 4'd10 - band_al;
+
+  always_comb begin
+    width_old = '0;
+    width_new = '0;
+    for (int k = 1; k < 64; k++) begin
+      width_old[4*k +: 4] = width[read_comp][k];
+      if (6'(k) >= band_start && 6'(k) <= band_end) begin
+        width_new[4*k +: 4] = band_width;
+      end else begin
+        width_new[4*k +: 4] = width[read_comp][k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int k = 1; k < 64; k++) begin
+          width[c][k] <= '0;
+        end
+      end
+    end else if (clear) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int k = 1; k < 64; k++) begin
+          width[c][k] <= '0;
+        end
+      end
+    end else if (commit) begin
+      for (int k = 1; k < 64; k++) begin
+        width[read_comp][k] <= width_new[4*k +: 4];
+      end
+    end
+  end
+
+endmodule
