@@ -290,7 +290,8 @@ Write channel:
 - A write command announces ``pg_wcmd_count`` words from word ``pg_wcmd_word`` of page
   ``pg_wcmd_page``, with the same range rule as a read.
 - Write beats follow on ``pg_wdata`` in command order and word order, ``pg_wcmd_count`` beats per
-  command.
+  command. A beat is offered only once its command has been taken, so the mover may take commands
+  and beats independently.
 - The mover pulses ``pg_wdone`` for one cycle per write command, in command order, once that
   command's data is in DRAM, so that a later read of the page returns it. ``pg_wdone`` has no ready,
   and the block takes a pulse in every cycle.
@@ -455,7 +456,7 @@ unmapped. Bits not listed read 0, and every core register resets to 0 with ``cor
    * - 0
      - ``BUSY``
      - RO
-     - a decode is under way, or the block is still draining after an error
+     - a decode is under way, or page commands are still being completed after an error
    * - 1
      - ``DONE``
      - W1C
@@ -476,9 +477,10 @@ write of the pending bit clears it.
 
 Software programs ``POOL_FIRST`` and ``POOL_COUNT`` and then writes ``CTRL.START`` while ``BUSY`` is
 0. The page manager takes the pool from these registers at the frame header, so they must not change
-while ``BUSY`` is 1. A ``START`` written while the decoder is busy, or still dropping stream bytes
-after an error, is held and starts the next decode as soon as the decoder is idle. Several such
-writes start one decode.
+while ``BUSY`` is 1. ``START`` must not be written while ``BUSY`` is 1, because the decoder would
+hold it for the next image while the page manager ignores it. After an error ``BUSY`` falls once
+every page command is complete, and a ``START`` then takes effect even if the decoder is still
+dropping stream bytes up to the next SOI. The decoder holds it until it has found the SOI.
 
 Clocks and resets
 -----------------
@@ -594,8 +596,8 @@ Where requests meet
      - ``ERR_CODE`` takes the new code
    * - write of ``CTRL`` with ``START`` and enable bits together
      - both take effect at the same edge
-   * - ``START`` while a decode is under way
-     - held, and the next decode starts once the decoder is idle
+   * - ``START`` while ``BUSY`` is 1
+     - not allowed. Software waits for ``DONE`` or ``ERROR`` and for ``BUSY`` to fall.
    * - page-in of a page whose page-out is still under way
      - the read command waits until every write command of that page already issued has had its
        ``pg_wdone``. The read therefore returns the written data.

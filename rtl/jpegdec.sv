@@ -247,6 +247,7 @@ module jpegdec #(
     .pg_wdone(pg_wdone),
     .pg_flush_req(pg_flush_req),
     .pg_flush_ack(pg_flush_ack),
+    .start(start),
     .pool_first(pool_first),
     .pool_count(pool_count),
     .frame_valid(frame_valid),
@@ -395,8 +396,8 @@ module jpegdec #(
   );
 
   // HOST INTERFACE
-  // The decoder reports stream errors and the page manager pool errors. They never coincide in
-  // one image because the first error stops the decode, so the decoder's code is taken first.
+  // The decoder reports stream errors and the page manager pool errors. The page manager stays
+  // silent when the decoder reports in the same cycle, so at most one of them is valid.
   assign err_valid = decoder_err_valid | manager_err_valid;
   assign err_code = decoder_err_valid ? decoder_err_code : manager_err_code;
 
