@@ -1,0 +1,81 @@
+BUILD ?= build/jpegdec
+THREADS ?= 4
+CPUS ?= 0-3
+
+OPENROAD = taskset -c $(CPUS) openroad -exit -no_init -threads $(THREADS)
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(abspath $(BUILD))/orfs FLOW_VARIANT=base VERILOG_FILES="$(abspath $(RTL))"
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/jpegdec/base
+STAGE = scripts/run_stage.sh
+export BUILD
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC = flow/jpegdec_func.sdc flow/jpegdec_shift.sdc
+COMMON = flow/setup.tcl $(SDC)
+
+.PHONY: all synth floorplan place report image ci model cases check-floorplan early clean
+
+all: report
+
+# SYNTHESIS
+synth:
+	@mkdir -p $(BUILD)/logs
+	$(STAGE) $(BUILD)/stamps/synth "$(RTL) flow/config.mk $(SDC)" $(BUILD)/1_synth.v \
+	  sh -c '$(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys \
+	    && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v \
+	    && cp $(BUILD)/orfs/reports/ihp-sg13g2/jpegdec/base/synth_stat.txt $(BUILD)/logs/1_synth_stat.txt'
+
+# FLOORPLAN
+floorplan: synth
+	$(STAGE) $(BUILD)/stamps/2_1_floorplan "flow/floorplan.tcl $(COMMON) $(BUILD)/1_synth.v" $(BUILD)/2_1_floorplan.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/2_1_floorplan.log flow/floorplan.tcl
+	$(STAGE) $(BUILD)/stamps/2_2_scan "flow/scan_replace.tcl $(COMMON) $(BUILD)/2_1_floorplan.odb" $(BUILD)/2_2_scan.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/2_2_scan.log flow/scan_replace.tcl
+	$(STAGE) $(BUILD)/stamps/2_3_macros "flow/macro_place.tcl $(COMMON) $(BUILD)/2_2_scan.odb" $(BUILD)/2_3_macros.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/2_3_macros.log flow/macro_place.tcl
+	$(STAGE) $(BUILD)/stamps/2_4_pins "flow/pin_place.tcl $(COMMON) $(BUILD)/2_3_macros.odb" $(BUILD)/2_4_pins.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/2_4_pins.log flow/pin_place.tcl
+	$(STAGE) $(BUILD)/stamps/2_5_power "flow/power_grid.tcl $(COMMON) $(BUILD)/2_4_pins.odb" $(BUILD)/2_floorplan.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/2_5_power.log flow/power_grid.tcl
+
+# PLACEMENT
+place: floorplan
+	$(STAGE) $(BUILD)/stamps/3_1_global "flow/global_place.tcl $(COMMON) $(BUILD)/2_floorplan.odb" $(BUILD)/3_1_global.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/3_1_global.log flow/global_place.tcl
+	$(STAGE) $(BUILD)/stamps/3_2_scan_chains "flow/scan_stitch.tcl $(COMMON) $(BUILD)/3_1_global.odb" $(BUILD)/3_2_scan_chains.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/3_2_scan_chains.log flow/scan_stitch.tcl
+	$(STAGE) $(BUILD)/stamps/3_3_detail "flow/detail_place.tcl $(COMMON) $(BUILD)/3_2_scan_chains.odb" $(BUILD)/3_place.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/3_3_detail.log flow/detail_place.tcl
+
+report: place
+	$(STAGE) $(BUILD)/stamps/3_report "flow/report_timing.tcl $(COMMON) $(BUILD)/3_place.odb" $(BUILD)/reports/3_place_timing.rpt \
+	  $(OPENROAD) -log $(BUILD)/logs/3_report.log flow/report_timing.tcl
+
+image: place
+	@mkdir -p $(BUILD)/reports
+	$(OPENROAD) -log $(BUILD)/logs/3_def.log flow/write_def.tcl
+	python3 scripts/layout_image.py
+
+# CHECKS
+check-floorplan: place
+	openroad -exit -no_init -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/jpegdec.toml --early $(BUILD)/3_place.odb
+
+ci:
+	signoff run signoff/jpegdec.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# MODELS AND CASES
+model:
+	model/murphi/run_models.sh
+
+cases:
+	python3 model/gen_cases.py
+
+clean:
+	rm -rf $(BUILD)

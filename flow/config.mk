@@ -1,0 +1,37 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = jpegdec
+export DESIGN_NICKNAME = jpegdec
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/flow/jpegdec_func.sdc
+
+# MEMORIES
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+
+# SYNTHESIS
+# Map at the slow corner, where the 7.5 ns period binds, with the fast views loaded for hold.
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# The stock speed script leaves slow logic on this kit; the area script maps for delay here.
+export ABC_AREA = 1
+
+# The netlist is read with ABC's buffers removed, and cells are counted without them.
+export REMOVE_ABC_BUFFERS = 1
+
+# Units stay whole modules, so that paths and cells can be traced to their unit.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# Pads never serve as buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*

@@ -1,0 +1,32 @@
+source flow/setup.tcl
+load_stage $build/2_floorplan.odb
+
+set block [ord::get_db_block]
+
+# PAGE CHANNEL
+# The fast-corner hold fixes and the ECO land between the page-buffer rows, so placement density
+# there is capped at half to keep room for them.
+set channel_bottom 0
+set channel_top 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match *u_pgbuf_out* [$inst getName]]} {
+    set channel_bottom [expr {max($channel_bottom, [ord::dbu_to_microns [$box yMax]])}]
+  }
+  if {[string match *u_pgbuf_in* [$inst getName]]} {
+    set channel_top [expr {min($channel_top, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+set core [$block getCoreArea]
+set channel [create_blockage -max_density 50 -region [list [ord::dbu_to_microns [$core xMin]] $channel_bottom \
+  [ord::dbu_to_microns [$core xMax]] $channel_top]]
+
+# GLOBAL PLACEMENT
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+
+# The detailed placer reads a partial blockage as a hard one, so the cap goes once the cells are spread.
+odb::dbBlockage_destroy $channel
+
+write_db $build/3_1_global.odb

@@ -1,0 +1,44 @@
+set build $::env(BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Reads the netlist or the previous stage's database, then the functional constraints.
+# A constraint that matches nothing stops the stage, since the SDC is meant for this netlist.
+proc load_stage {input} {
+  global kit sram_masters
+  if {[file extension $input] eq ".v"} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+      read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+    read_verilog $input
+    link_design jpegdec
+  } else {
+    read_db $input
+  }
+
+  utl::teeStringBegin
+  read_sdc flow/jpegdec_func.sdc
+  set said [utl::teeStringEnd]
+  if {[regexp -line {^.*(not found|matches nothing|no matches).*$} $said line]} {
+    utl::error FLW 1 "constraint matches nothing: $line"
+  }
+
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
