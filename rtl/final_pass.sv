@@ -47,14 +47,24 @@ module final_pass #(
   logic [7:0]         row_tag;
   logic signed [15:0] row_even_value;
   logic signed [15:0] row_odd_value;
-  logic               row_even_valid;
-  logic               row_odd_valid;
+  logic               gather_valid;
+  logic [1:0]         gather_column;
+  logic [5:0]         gather_tag;
+  logic signed [16:0] gather_a;
+  logic signed [15:0] gather_c2;
+  logic signed [15:0] gather_c6;
+  logic signed [15:0] gather_c1;
+  logic signed [15:0] gather_c3;
+  logic signed [15:0] gather_c5;
+  logic signed [15:0] gather_c7;
+  logic               row_product_valid;
   logic [7:0]         row_product_tag;
-  logic signed [27:0] row_product [7];
-  logic               row_done;
-  logic [5:0]         row_hold_tag;
-  logic [3:0][29:0]   row_hold_even;
-  logic [3:0][29:0]   row_hold_odd;
+  logic signed [29:0] row_product_a;
+  logic signed [28:0] row_product [6];
+  logic               row_sum_valid;
+  logic [7:0]         row_sum_tag;
+  logic signed [30:0] row_even;
+  logic signed [30:0] row_odd;
   logic               transpose_write_enable;
   logic [7:0]         transpose_write_address;
   logic [31:0]        transpose_write_data;
@@ -62,39 +72,26 @@ module final_pass #(
   logic [7:0]         transpose_read_address;
   logic [31:0]        transpose_read_data;
   logic               advance;
-  logic               column_even_valid;
-  logic               column_even_stream;
-  logic [1:0]         column_even_index;
+  logic               column_valid;
+  logic [1:0]         column_index;
+  logic [2:0]         column_number;
+  logic               column_last;
   logic signed [15:0] column_even_value;
-  logic               column_odd_valid;
-  logic               column_odd_stream;
-  logic [1:0]         column_odd_index;
-  logic [2:0]         column_odd_tag;
   logic signed [15:0] column_odd_value;
-  logic               product_even_valid;
-  logic               product_odd_valid;
-  logic [8:0]         product_tag;
-  logic signed [27:0] column_product [7];
-  logic               first_done;
-  logic [2:0]         first_hold_tag;
-  logic [3:0][29:0]   first_hold_even;
-  logic [3:0][29:0]   first_hold_odd;
-  logic               second_done;
-  logic [2:0]         second_hold_tag;
-  logic [3:0][29:0]   second_hold_even;
-  logic [3:0][29:0]   second_hold_odd;
-  logic               first_write_valid;
-  logic [2:0]         first_write_row;
-  logic [2:0]         first_write_column;
-  logic               first_write_tag;
-  logic               first_write_last_pair;
-  logic [7:0]         first_write_sample;
-  logic               second_write_valid;
-  logic [2:0]         second_write_row;
-  logic [2:0]         second_write_column;
-  logic               second_write_tag;
-  logic               second_write_last_pair;
-  logic [7:0]         second_write_sample;
+  logic               column_product_valid;
+  logic [5:0]         column_product_tag;
+  logic signed [29:0] column_product_a;
+  logic signed [28:0] column_product [6];
+  logic               column_done;
+  logic [3:0]         column_hold_tag;
+  logic [3:0][30:0]   column_hold_even;
+  logic [3:0][30:0]   column_hold_odd;
+  logic               pixel_write_valid;
+  logic [1:0]         pixel_write_pair;
+  logic [2:0]         pixel_write_column;
+  logic               pixel_write_last;
+  logic [7:0]         upper_sample;
+  logic [7:0]         lower_sample;
 
   // QUANTIZATION TABLES
   // The decoder port wins the RAM in any cycle that it asks for it, and the table fill waits.
@@ -160,61 +157,77 @@ module final_pass #(
     .tag_out(row_tag)
   );
 
+  fp_row_gather u_row_gather (
+    .clk(clk),
+    .rst_n(rst_n),
+    .valid_in(row_valid),
+    .pair_in(row_tag[7:6]),
+    .tag_in(row_tag[5:0]),
+    .even_in(row_even_value),
+    .odd_in(row_odd_value),
+    .valid_out(gather_valid),
+    .column_out(gather_column),
+    .tag_out(gather_tag),
+    .a_value(gather_a),
+    .c2_value(gather_c2),
+    .c6_value(gather_c6),
+    .c1_value(gather_c1),
+    .c3_value(gather_c3),
+    .c5_value(gather_c5),
+    .c7_value(gather_c7)
+  );
+
   fp_products #(
     .TAG_WIDTH(8)
   ) u_row_products (
     .clk(clk),
     .rst_n(rst_n),
     .advance(1'b1),
-    .even_valid_in(row_valid),
-    .odd_valid_in(row_valid),
-    .even_value(row_even_value),
-    .odd_value(row_odd_value),
-    .tag_in(row_tag),
-    .even_valid_out(row_even_valid),
-    .odd_valid_out(row_odd_valid),
-    .product_a(row_product[0]),
-    .product_c2(row_product[1]),
-    .product_c6(row_product[2]),
-    .product_c1(row_product[3]),
-    .product_c3(row_product[4]),
-    .product_c5(row_product[5]),
-    .product_c7(row_product[6]),
+    .valid_in(gather_valid),
+    .a_value(gather_a),
+    .c2_value(gather_c2),
+    .c6_value(gather_c6),
+    .c1_value(gather_c1),
+    .c3_value(gather_c3),
+    .c5_value(gather_c5),
+    .c7_value(gather_c7),
+    .tag_in({gather_column, gather_tag}),
+    .valid_out(row_product_valid),
+    .product_a(row_product_a),
+    .product_c2(row_product[0]),
+    .product_c6(row_product[1]),
+    .product_c1(row_product[2]),
+    .product_c3(row_product[3]),
+    .product_c5(row_product[4]),
+    .product_c7(row_product[5]),
     .tag_out(row_product_tag)
   );
 
-  fp_idct_accumulate #(
-    .BIAS(512),
-    .TAG_WIDTH(6)
-  ) u_row_idct (
+  fp_row_sums u_row_sums (
     .clk(clk),
     .rst_n(rst_n),
-    .advance(1'b1),
-    .even_valid(row_even_valid),
-    .even_index(row_product_tag[7:6]),
-    .product_a(row_product[0]),
-    .product_c2(row_product[1]),
-    .product_c6(row_product[2]),
-    .odd_valid(row_odd_valid),
-    .odd_index(row_product_tag[7:6]),
-    .product_c1(row_product[3]),
-    .product_c3(row_product[4]),
-    .product_c5(row_product[5]),
-    .product_c7(row_product[6]),
-    .odd_tag(row_product_tag[5:0]),
-    .done(row_done),
-    .hold_tag(row_hold_tag),
-    .hold_even(row_hold_even),
-    .hold_odd(row_hold_odd)
+    .valid_in(row_product_valid),
+    .tag_in(row_product_tag),
+    .product_a(row_product_a),
+    .product_c2(row_product[0]),
+    .product_c6(row_product[1]),
+    .product_c1(row_product[2]),
+    .product_c3(row_product[3]),
+    .product_c5(row_product[4]),
+    .product_c7(row_product[5]),
+    .valid_out(row_sum_valid),
+    .tag_out(row_sum_tag),
+    .even(row_even),
+    .odd(row_odd)
   );
 
   fp_row_drain u_row_drain (
     .clk(clk),
     .rst_n(rst_n),
-    .done(row_done),
-    .done_tag(row_hold_tag),
-    .hold_even(row_hold_even),
-    .hold_odd(row_hold_odd),
+    .valid(row_sum_valid),
+    .tag(row_sum_tag),
+    .even(row_even),
+    .odd(row_odd),
     .write_enable(transpose_write_enable),
     .write_address(transpose_write_address),
     .write_data(transpose_write_data),
@@ -243,125 +256,80 @@ module final_pass #(
     .read_enable(transpose_read_enable),
     .read_address(transpose_read_address),
     .read_data(transpose_read_data),
-    .even_valid(column_even_valid),
-    .even_stream(column_even_stream),
-    .even_index(column_even_index),
+    .column_valid(column_valid),
+    .column_index(column_index),
+    .column_number(column_number),
+    .column_last(column_last),
     .even_value(column_even_value),
-    .odd_valid(column_odd_valid),
-    .odd_stream(column_odd_stream),
-    .odd_index(column_odd_index),
-    .odd_tag(column_odd_tag),
     .odd_value(column_odd_value)
   );
 
   // COLUMN PASS
   fp_products #(
-    .TAG_WIDTH(9)
+    .TAG_WIDTH(6)
   ) u_column_products (
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
-    .even_valid_in(column_even_valid),
-    .odd_valid_in(column_odd_valid),
-    .even_value(column_even_value),
-    .odd_value(column_odd_value),
-    .tag_in({column_even_stream, column_even_index, column_odd_stream, column_odd_index, column_odd_tag}),
-    .even_valid_out(product_even_valid),
-    .odd_valid_out(product_odd_valid),
-    .product_a(column_product[0]),
-    .product_c2(column_product[1]),
-    .product_c6(column_product[2]),
-    .product_c1(column_product[3]),
-    .product_c3(column_product[4]),
-    .product_c5(column_product[5]),
-    .product_c7(column_product[6]),
-    .tag_out(product_tag)
+    .valid_in(column_valid),
+    .a_value(17'(column_even_value)),
+    .c2_value(column_even_value),
+    .c6_value(column_even_value),
+    .c1_value(column_odd_value),
+    .c3_value(column_odd_value),
+    .c5_value(column_odd_value),
+    .c7_value(column_odd_value),
+    .tag_in({column_index, column_number, column_last}),
+    .valid_out(column_product_valid),
+    .product_a(column_product_a),
+    .product_c2(column_product[0]),
+    .product_c6(column_product[1]),
+    .product_c1(column_product[2]),
+    .product_c3(column_product[3]),
+    .product_c5(column_product[4]),
+    .product_c7(column_product[5]),
+    .tag_out(column_product_tag)
   );
 
   fp_idct_accumulate #(
-    .BIAS(32768),
-    .TAG_WIDTH(3)
-  ) u_first_idct (
+    .BIAS(131072),
+    .TAG_WIDTH(4)
+  ) u_column_idct (
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
-    .even_valid(product_even_valid && !product_tag[8]),
-    .even_index(product_tag[7:6]),
-    .product_a(column_product[0]),
-    .product_c2(column_product[1]),
-    .product_c6(column_product[2]),
-    .odd_valid(product_odd_valid && !product_tag[5]),
-    .odd_index(product_tag[4:3]),
-    .product_c1(column_product[3]),
-    .product_c3(column_product[4]),
-    .product_c5(column_product[5]),
-    .product_c7(column_product[6]),
-    .odd_tag(product_tag[2:0]),
-    .done(first_done),
-    .hold_tag(first_hold_tag),
-    .hold_even(first_hold_even),
-    .hold_odd(first_hold_odd)
+    .even_valid(column_product_valid),
+    .even_index(column_product_tag[5:4]),
+    .product_a(column_product_a[28:0]),
+    .product_c2(column_product[0]),
+    .product_c6(column_product[1]),
+    .odd_valid(column_product_valid),
+    .odd_index(column_product_tag[5:4]),
+    .product_c1(column_product[2]),
+    .product_c3(column_product[3]),
+    .product_c5(column_product[4]),
+    .product_c7(column_product[5]),
+    .odd_tag(column_product_tag[3:0]),
+    .done(column_done),
+    .hold_tag(column_hold_tag),
+    .hold_even(column_hold_even),
+    .hold_odd(column_hold_odd)
   );
 
-  fp_idct_accumulate #(
-    .BIAS(32768),
-    .TAG_WIDTH(3)
-  ) u_second_idct (
+  fp_column_drain u_column_drain (
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
-    .even_valid(product_even_valid && product_tag[8]),
-    .even_index(product_tag[7:6]),
-    .product_a(column_product[0]),
-    .product_c2(column_product[1]),
-    .product_c6(column_product[2]),
-    .odd_valid(product_odd_valid && product_tag[5]),
-    .odd_index(product_tag[4:3]),
-    .product_c1(column_product[3]),
-    .product_c3(column_product[4]),
-    .product_c5(column_product[5]),
-    .product_c7(column_product[6]),
-    .odd_tag(product_tag[2:0]),
-    .done(second_done),
-    .hold_tag(second_hold_tag),
-    .hold_even(second_hold_even),
-    .hold_odd(second_hold_odd)
-  );
-
-  fp_column_drain #(
-    .MIRROR(1'b0)
-  ) u_first_drain (
-    .clk(clk),
-    .rst_n(rst_n),
-    .advance(advance),
-    .done(first_done),
-    .done_tag(first_hold_tag),
-    .hold_even(first_hold_even),
-    .hold_odd(first_hold_odd),
-    .write_valid(first_write_valid),
-    .write_row(first_write_row),
-    .write_column(first_write_column),
-    .write_tag(first_write_tag),
-    .write_last_pair(first_write_last_pair),
-    .write_sample(first_write_sample)
-  );
-
-  fp_column_drain #(
-    .MIRROR(1'b1)
-  ) u_second_drain (
-    .clk(clk),
-    .rst_n(rst_n),
-    .advance(advance),
-    .done(second_done),
-    .done_tag(second_hold_tag),
-    .hold_even(second_hold_even),
-    .hold_odd(second_hold_odd),
-    .write_valid(second_write_valid),
-    .write_row(second_write_row),
-    .write_column(second_write_column),
-    .write_tag(second_write_tag),
-    .write_last_pair(second_write_last_pair),
-    .write_sample(second_write_sample)
+    .done(column_done),
+    .done_tag(column_hold_tag),
+    .hold_even(column_hold_even),
+    .hold_odd(column_hold_odd),
+    .write_valid(pixel_write_valid),
+    .write_pair(pixel_write_pair),
+    .write_column(pixel_write_column),
+    .write_last(pixel_write_last),
+    .upper_sample(upper_sample),
+    .lower_sample(lower_sample)
   );
 
   // PIXEL OUTPUT
@@ -372,17 +340,12 @@ module final_pass #(
     .descriptor_comp(fp_comp),
     .descriptor_last(fp_last),
     .descriptor_space(descriptor_space),
-    .first_valid(first_write_valid),
-    .first_row(first_write_row),
-    .first_column(first_write_column),
-    .first_tag(first_write_tag),
-    .first_sample(first_write_sample),
-    .second_valid(second_write_valid),
-    .second_row(second_write_row),
-    .second_column(second_write_column),
-    .second_tag(second_write_tag),
-    .second_last_pair(second_write_last_pair),
-    .second_sample(second_write_sample),
+    .write_valid(pixel_write_valid),
+    .write_pair(pixel_write_pair),
+    .write_column(pixel_write_column),
+    .write_last(pixel_write_last),
+    .upper_sample(upper_sample),
+    .lower_sample(lower_sample),
     .advance(advance),
     .px_valid(px_valid),
     .px_ready(px_ready),

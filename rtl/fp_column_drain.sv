@@ -1,71 +1,80 @@
-// Column stream output: one sample per cycle, rows 0 to 7, level shifted and clipped.
-module fp_column_drain #(
-  parameter bit MIRROR = 1'b0
-) (
+// Column pass output: two rows of one column per cycle, level shifted and clipped.
+module fp_column_drain (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             advance,
   input  logic             done,
-  input  logic [2:0]       done_tag,
-  input  logic [3:0][29:0] hold_even,
-  input  logic [3:0][29:0] hold_odd,
+  input  logic [3:0]       done_tag,
+  input  logic [3:0][30:0] hold_even,
+  input  logic [3:0][30:0] hold_odd,
   output logic             write_valid,
-  output logic [2:0]       write_row,
+  output logic [1:0]       write_pair,
   output logic [2:0]       write_column,
-  output logic             write_tag,
-  output logic             write_last_pair,
-  output logic [7:0]       write_sample
+  output logic             write_last,
+  output logic [7:0]       upper_sample,
+  output logic [7:0]       lower_sample
 );
 
-  logic               active;
-  logic [2:0]         row;
-  logic [1:0]         index;
-  logic signed [30:0] even;
-  logic signed [30:0] odd;
-  logic signed [30:0] total;
-  logic signed [14:0] level;
+  logic [1:0] count;
+  logic [1:0] upper_index;
+  logic [1:0] lower_index;
+  logic       subtract;
+  logic [31:0] upper_total;
+  logic [31:0] lower_total;
+
+  function automatic logic [7:0] clip(input logic signed [31:0] total);
+    logic signed [13:0] level;
+    level = total[31:18];
+    if (level[13:7] == 7'h00 || level[13:7] == 7'h7f) begin
+      return {~level[7], level[6:0]};
+    end else if (level[13]) begin
+      return 8'h00;
+    end
+    return 8'hff;
+  endfunction
 
   // SEQUENCE
-  assign write_valid = done || active;
-  assign write_row = done ? 3'd0 : row;
+  // The count rests at 0, so the first pair of a column needs nothing but done.
+  assign write_valid = done || count != 2'd0;
+  assign write_pair = count;
+  assign write_column = done_tag[3:1];
+  assign write_last = done_tag[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
-      row <= 3'd0;
-    end else if (advance) begin
-      if (done) begin
-        active <= 1'b1;
-        row <= 3'd1;
-      end else if (active) begin
-        active <= row != 3'd7;
-        row <= row + 3'd1;
-      end
+      count <= 2'd0;
+    end else if (advance && write_valid) begin
+      count <= count + 2'd1;
     end
   end
-
-  assign write_column = MIRROR ? 3'd7 - {1'b0, done_tag[2:1]} : {1'b0, done_tag[2:1]};
-  assign write_tag = done_tag[0];
-  assign write_last_pair = done_tag[2:1] == 2'd3;
 
   // BUTTERFLY
-  // Rows 0 to 3 take e + o, rows 4 to 7 take e - o of the mirrored index.
-  assign index = write_row[2] ? ~write_row[1:0] : write_row[1:0];
-  assign even = 31'(signed'(hold_even[index]));
-  assign odd = 31'(signed'(hold_odd[index]));
-  assign total = write_row[2] ? even - odd : even + odd;
-
-  // LEVEL SHIFT AND CLIP
-  assign level = total[30:16];
-
+  // Rows 2c and 2c+1 per cycle: e + o of index 0 1, 2 3, then e - o of index 3 2, 1 0.
   always_comb begin
-    if (level[14:7] == 8'h00 || level[14:7] == 8'hff) begin
-      write_sample = {~level[7], level[6:0]};
-    end else if (level[14]) begin
-      write_sample = 8'h00;
-    end else begin
-      write_sample = 8'hff;
-    end
+    case (write_pair)
+      2'd0: begin
+        upper_index = 2'd0;
+        lower_index = 2'd1;
+      end
+      2'd1: begin
+        upper_index = 2'd2;
+        lower_index = 2'd3;
+      end
+      2'd2: begin
+        upper_index = 2'd3;
+        lower_index = 2'd2;
+      end
+      default: begin
+        upper_index = 2'd1;
+        lower_index = 2'd0;
+      end
+    endcase
   end
+
+  assign subtract = write_pair[1];
+  assign upper_total = 32'(signed'(hold_even[upper_index])) + (32'(signed'(hold_odd[upper_index])) ^ {32{subtract}}) + 32'(subtract);
+  assign lower_total = 32'(signed'(hold_even[lower_index])) + (32'(signed'(hold_odd[lower_index])) ^ {32{subtract}}) + 32'(subtract);
+  assign upper_sample = clip(upper_total);
+  assign lower_sample = clip(lower_total);
 
 endmodule

@@ -8,30 +8,30 @@ module fp_idct_accumulate #(
   input  logic                 advance,
   input  logic                 even_valid,
   input  logic [1:0]           even_index,
-  input  logic signed [27:0]   product_a,
-  input  logic signed [27:0]   product_c2,
-  input  logic signed [27:0]   product_c6,
+  input  logic signed [28:0]   product_a,
+  input  logic signed [28:0]   product_c2,
+  input  logic signed [28:0]   product_c6,
   input  logic                 odd_valid,
   input  logic [1:0]           odd_index,
-  input  logic signed [27:0]   product_c1,
-  input  logic signed [27:0]   product_c3,
-  input  logic signed [27:0]   product_c5,
-  input  logic signed [27:0]   product_c7,
+  input  logic signed [28:0]   product_c1,
+  input  logic signed [28:0]   product_c3,
+  input  logic signed [28:0]   product_c5,
+  input  logic signed [28:0]   product_c7,
   input  logic [TAG_WIDTH-1:0] odd_tag,
   output logic                 done,
   output logic [TAG_WIDTH-1:0] hold_tag,
-  output logic [3:0][29:0]     hold_even,
-  output logic [3:0][29:0]     hold_odd
+  output logic [3:0][30:0]     hold_even,
+  output logic [3:0][30:0]     hold_odd
 );
 
-  logic [3:0][29:0] even_sum;
-  logic [3:0][29:0] odd_sum;
-  logic [3:0][29:0] even_next;
-  logic [3:0][29:0] odd_next;
-  logic [3:0][29:0] even_base;
-  logic [3:0][29:0] odd_base;
-  logic [3:0][27:0] even_term;
-  logic [3:0][27:0] odd_term;
+  logic [3:0][30:0] even_sum;
+  logic [3:0][30:0] odd_sum;
+  logic [3:0][30:0] even_next;
+  logic [3:0][30:0] odd_next;
+  logic [3:0][30:0] even_base;
+  logic [3:0][30:0] odd_base;
+  logic [3:0][28:0] even_term;
+  logic [3:0][28:0] odd_term;
   logic [3:0]       even_subtract;
   logic [3:0]       odd_subtract;
   logic             last;
@@ -105,10 +105,10 @@ module fp_idct_accumulate #(
   // The first input of a transform loads the rounding bias instead of the old sum.
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      even_base[x] = (even_index == 2'd0) ? 30'(BIAS) : even_sum[x];
-      odd_base[x] = (odd_index == 2'd0) ? 30'd0 : odd_sum[x];
-      even_next[x] = even_base[x] + ({{2{even_term[x][27]}}, even_term[x]} ^ {30{even_subtract[x]}}) + 30'(even_subtract[x]);
-      odd_next[x] = odd_base[x] + ({{2{odd_term[x][27]}}, odd_term[x]} ^ {30{odd_subtract[x]}}) + 30'(odd_subtract[x]);
+      even_base[x] = (even_index == 2'd0) ? 31'(BIAS) : even_sum[x];
+      odd_base[x] = (odd_index == 2'd0) ? 31'd0 : odd_sum[x];
+      even_next[x] = even_base[x] + ({{2{even_term[x][28]}}, even_term[x]} ^ {31{even_subtract[x]}}) + 31'(even_subtract[x]);
+      odd_next[x] = odd_base[x] + ({{2{odd_term[x][28]}}, odd_term[x]} ^ {31{odd_subtract[x]}}) + 31'(odd_subtract[x]);
     end
   end
 

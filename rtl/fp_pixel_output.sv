@@ -1,4 +1,4 @@
-// Pixel block buffer and the pixel port, with the block descriptors waiting for their rows.
+// Pixel row buffer and the pixel port, with the block descriptors waiting for their rows.
 module fp_pixel_output (
   input  logic        clk,
   input  logic        rst_n,
@@ -6,17 +6,12 @@ module fp_pixel_output (
   input  logic [1:0]  descriptor_comp,
   input  logic        descriptor_last,
   output logic        descriptor_space,
-  input  logic        first_valid,
-  input  logic [2:0]  first_row,
-  input  logic [2:0]  first_column,
-  input  logic        first_tag,
-  input  logic [7:0]  first_sample,
-  input  logic        second_valid,
-  input  logic [2:0]  second_row,
-  input  logic [2:0]  second_column,
-  input  logic        second_tag,
-  input  logic        second_last_pair,
-  input  logic [7:0]  second_sample,
+  input  logic        write_valid,
+  input  logic [1:0]  write_pair,
+  input  logic [2:0]  write_column,
+  input  logic        write_last,
+  input  logic [7:0]  upper_sample,
+  input  logic [7:0]  lower_sample,
   output logic        advance,
   output logic        px_valid,
   input  logic        px_ready,
@@ -26,59 +21,78 @@ module fp_pixel_output (
   output logic        px_last
 );
 
-  logic [7:0][7:0] pixel [8];
+  // Ten row slots: the first column of a block writes two rows per cycle while the port still takes
+  // one row per cycle of the block before, so each block starts eight slots after the last.
+  localparam int SLOTS = 10;
+
+  logic [7:0][7:0] pixel [SLOTS];
+  logic [SLOTS-1:0] full;
+  logic [3:0]      base;
+  logic [3:0]      upper_slot;
+  logic [3:0]      lower_slot;
+  logic [4:0]      upper_sum;
+  logic [3:0]      read_slot;
   logic [2:0]      read_row;
-  logic            read_tag;
-  logic [3:0]      ready_rows;
   logic            load;
-  logic            first_blocked;
-  logic            second_blocked;
-  logic            row_complete;
+  logic            write;
   logic [2:0]      queue [16];
   logic [3:0]      queue_write;
   logic [3:0]      queue_read;
   logic [4:0]      queue_count;
+  logic            block_read;
 
-  // WRITE ORDER
-  // A sample of the next block may only replace a row that the port has already taken. Rows go out
-  // in order, so the check is a compare against the read row, from flops only.
-  assign first_blocked = first_valid && first_tag != read_tag && first_row >= read_row;
-  assign second_blocked = second_valid && second_tag != read_tag && second_row >= read_row;
-  assign advance = !first_blocked && !second_blocked;
-  assign row_complete = advance && second_valid && second_last_pair;
+  // ROW SLOTS
+  assign upper_sum = {1'b0, base} + {2'b00, write_pair, 1'b0};
+  assign upper_slot = (upper_sum >= 5'(SLOTS)) ? 4'(upper_sum - 5'(SLOTS)) : upper_sum[3:0];
+  assign lower_slot = (upper_slot == 4'(SLOTS - 1)) ? 4'd0 : upper_slot + 4'd1;
+
+  // A row that is complete and not yet sent is never written, so the column pass waits on it.
+  assign advance = !(write_valid && (full[upper_slot] || full[lower_slot]));
+  assign write = advance && write_valid;
 
   always_ff @(posedge clk) begin
-    if (advance && first_valid) begin
-      pixel[first_row][first_column] <= first_sample;
+    if (write) begin
+      pixel[upper_slot][write_column] <= upper_sample;
+      pixel[lower_slot][write_column] <= lower_sample;
     end
-    if (advance && second_valid) begin
-      pixel[second_row][second_column] <= second_sample;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= 4'd0;
+    end else if (write && write_last && write_pair == 2'd3) begin
+      base <= (base >= 4'(SLOTS - 8)) ? base - 4'(SLOTS - 8) : base + 4'd8;
     end
   end
 
   // PIXEL PORT
-  assign load = ready_rows != 4'd0 && (!px_valid || px_ready);
+  assign load = full[read_slot] && (!px_valid || px_ready);
+  assign block_read = load && read_row == 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      full <= '0;
+      read_slot <= 4'd0;
       read_row <= 3'd0;
-      read_tag <= 1'b0;
-      ready_rows <= 4'd0;
       px_valid <= 1'b0;
       px_comp <= 2'd0;
       px_first <= 1'b0;
       px_last <= 1'b0;
     end else begin
-      ready_rows <= ready_rows + 4'(row_complete) - 4'(load);
+      for (int k = 0; k < SLOTS; k++) begin
+        if (write && write_last && (upper_slot == 4'(k) || lower_slot == 4'(k))) begin
+          full[k] <= 1'b1;
+        end else if (load && read_slot == 4'(k)) begin
+          full[k] <= 1'b0;
+        end
+      end
       if (load) begin
         px_valid <= 1'b1;
         px_comp <= queue[queue_read][1:0];
         px_first <= read_row == 3'd0;
         px_last <= read_row == 3'd7 && queue[queue_read][2];
+        read_slot <= (read_slot == 4'(SLOTS - 1)) ? 4'd0 : read_slot + 4'd1;
         read_row <= read_row + 3'd1;
-        if (read_row == 3'd7) begin
-          read_tag <= !read_tag;
-        end
       end else if (px_ready) begin
         px_valid <= 1'b0;
       end
@@ -87,7 +101,7 @@ module fp_pixel_output (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      px_data <= pixel[read_row];
+      px_data <= pixel[read_slot];
     end
   end
 
@@ -103,10 +117,10 @@ module fp_pixel_output (
       if (descriptor_push) begin
         queue_write <= queue_write + 4'd1;
       end
-      if (load && read_row == 3'd7) begin
+      if (block_read) begin
         queue_read <= queue_read + 4'd1;
       end
-      queue_count <= queue_count + 5'(descriptor_push) - 5'(load && read_row == 3'd7);
+      queue_count <= queue_count + 5'(descriptor_push) - 5'(block_read);
     end
   end
 

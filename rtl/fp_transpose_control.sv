@@ -1,4 +1,4 @@
-// Transpose buffer slots and the column reads, which feed two interleaved column streams.
+// Transpose buffer slots and the column reads, staged so that one column enters the IDCT per four cycles.
 module fp_transpose_control (
   input  logic               clk,
   input  logic               rst_n,
@@ -10,42 +10,48 @@ module fp_transpose_control (
   output logic               read_enable,
   output logic [7:0]         read_address,
   input  logic [31:0]        read_data,
-  output logic               even_valid,
-  output logic               even_stream,
-  output logic [1:0]         even_index,
+  output logic               column_valid,
+  output logic [1:0]         column_index,
+  output logic [2:0]         column_number,
+  output logic               column_last,
   output logic signed [15:0] even_value,
-  output logic               odd_valid,
-  output logic               odd_stream,
-  output logic [1:0]         odd_index,
-  output logic [2:0]         odd_tag,
   output logic signed [15:0] odd_value
 );
 
   logic [3:0]  issued_block;
   logic [3:0]  written_block;
   logic [3:0]  column_block;
-  logic [2:0]  column_row;
-  logic [1:0]  column_pair;
-  logic        word_valid;
-  logic [2:0]  word_row;
-  logic [1:0]  word_pair;
-  logic        word_tag;
-  logic        lag_valid;
-  logic [2:0]  lag_row;
-  logic [1:0]  lag_pair;
-  logic        lag_tag;
-  logic [15:0] lag_value;
-  logic        even_from_word;
-  logic        even_from_lag;
-  logic        odd_from_word;
-  logic        odd_from_lag;
   logic [3:0]  occupied;
+  logic        available;
+  logic [2:0]  phase;
+  logic [1:0]  pair;
+  logic        window_reads;
+  logic        window_back;
+  logic        back_pending;
+  logic        start;
+  logic        reads;
+  logic        back;
+  logic        running;
+  logic        window_done;
+  logic        stage_reads;
+  logic        stage_back;
+  logic [2:0]  stage_phase;
+  logic [1:0]  stage_pair;
+  logic [2:0]  back_column;
+  logic        back_last;
+  logic [15:0] front_word [7];
+  logic [15:0] back_word [8];
+  logic [1:0]  index;
+  logic [15:0] front_odd;
+  logic        front_valid;
+  logic        back_valid;
 
   // SLOT COUNTERS
   // A slot is handed back to the row pass once its last column read has been issued.
   assign occupied = issued_block - column_block;
   assign row_block_grant = !occupied[3];
   assign row_slot = issued_block[2:0];
+  assign available = written_block != column_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,72 +67,108 @@ module fp_transpose_control (
     end
   end
 
-  // COLUMN READS
-  // Word (v, p) holds r[v][p] low and r[v][7-p] high, so pair p is read for v = 0 to 7.
-  assign read_enable = advance && written_block != column_block;
-  assign read_address = {column_block[2:0], column_row, column_pair};
+  // READ WINDOWS
+  // Word (v, p) holds r[v][p] low and r[v][7-p] high. A window of eight cycles reads pair p for
+  // v = 0 to 7 and runs column p through the IDCT in its second half. Column 7-p waits for the
+  // first half of the next window, which is four cycles long when it has no pair to read.
+  assign start = phase == 3'd0;
+  assign reads = start ? available : window_reads;
+  assign back = start ? back_pending : window_back;
+  assign running = reads || back;
+  assign window_done = reads ? phase == 3'd7 : phase == 3'd3;
+  assign read_enable = advance && reads;
+  assign read_address = {column_block[2:0], phase, pair};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_block <= 4'd0;
-      column_row <= 3'd0;
-      column_pair <= 2'd0;
-      word_valid <= 1'b0;
-      lag_valid <= 1'b0;
-    end else if (advance) begin
-      word_valid <= read_enable;
-      lag_valid <= word_valid;
-      if (read_enable) begin
-        column_row <= column_row + 3'd1;
-        if (column_row == 3'd7) begin
-          column_pair <= column_pair + 2'd1;
-          if (column_pair == 2'd3) begin
-            column_block <= column_block + 4'd1;
-          end
+      phase <= 3'd0;
+      pair <= 2'd0;
+      window_reads <= 1'b0;
+      window_back <= 1'b0;
+      back_pending <= 1'b0;
+    end else if (advance && running) begin
+      phase <= window_done ? 3'd0 : phase + 3'd1;
+      if (start) begin
+        window_reads <= available;
+        window_back <= back_pending;
+        back_pending <= 1'b0;
+      end
+      if (reads && phase == 3'd7) begin
+        back_pending <= 1'b1;
+        pair <= pair + 2'd1;
+        if (pair == 2'd3) begin
+          column_block <= column_block + 4'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word_row <= column_row;
-      word_pair <= column_pair;
-      word_tag <= column_block[0];
-      lag_row <= word_row;
-      lag_pair <= word_pair;
-      lag_tag <= word_tag;
-      lag_value <= read_data[31:16];
+  // STAGING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_reads <= 1'b0;
+      stage_back <= 1'b0;
+    end else if (advance) begin
+      stage_reads <= running && reads;
+      stage_back <= running && back;
     end
   end
 
-  // STREAM ROUTING
-  // Stream A takes column p as read, stream B takes column 7-p one cycle later, so every cycle
-  // carries at most one even and one odd input.
-  assign even_from_word = word_valid && !word_row[0];
-  assign even_from_lag = lag_valid && !lag_row[0];
-  assign odd_from_word = word_valid && word_row[0];
-  assign odd_from_lag = lag_valid && lag_row[0];
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage_phase <= phase;
+      stage_pair <= pair;
+      if (stage_reads) begin
+        back_word[stage_phase] <= read_data[31:16];
+        if (stage_phase != 3'd7) begin
+          front_word[stage_phase] <= read_data[15:0];
+        end
+      end
+      if (stage_reads && stage_phase == 3'd7) begin
+        back_column <= 3'd7 - {1'b0, stage_pair};
+        back_last <= stage_pair == 2'd3;
+      end
+    end
+  end
+
+  // IDCT INPUTS
+  assign index = stage_phase[1:0];
+  assign front_valid = stage_reads && stage_phase[2];
+  assign back_valid = stage_back && !stage_phase[2];
+
+  // The last odd input of a front column is taken straight from the RAM.
+  always_comb begin
+    case (index)
+      2'd0: front_odd = front_word[1];
+      2'd1: front_odd = front_word[3];
+      2'd2: front_odd = front_word[5];
+      default: front_odd = read_data[15:0];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      even_valid <= 1'b0;
-      odd_valid <= 1'b0;
+      column_valid <= 1'b0;
     end else if (advance) begin
-      even_valid <= even_from_word || even_from_lag;
-      odd_valid <= odd_from_word || odd_from_lag;
+      column_valid <= front_valid || back_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      even_stream <= !even_from_word;
-      even_index <= even_from_word ? word_row[2:1] : lag_row[2:1];
-      even_value <= even_from_word ? read_data[15:0] : lag_value;
-      odd_stream <= !odd_from_word;
-      odd_index <= odd_from_word ? word_row[2:1] : lag_row[2:1];
-      odd_tag <= odd_from_word ? {word_pair, word_tag} : {lag_pair, lag_tag};
-      odd_value <= odd_from_word ? read_data[15:0] : lag_value;
+      column_index <= index;
+      if (front_valid) begin
+        column_number <= {1'b0, stage_pair};
+        column_last <= 1'b0;
+        even_value <= front_word[{index, 1'b0}];
+        odd_value <= front_odd;
+      end else begin
+        column_number <= back_column;
+        column_last <= back_last;
+        even_value <= back_word[{index, 1'b0}];
+        odd_value <= back_word[{index, 1'b1}];
+      end
     end
   end
 
