@@ -374,7 +374,6 @@ module pm_record_reader (
   entry_t      store_entry [4];
   logic [1:0]  store_tail;
   logic [1:0]  store_head;
-  logic [1:0]  decoder_pointer;
   logic [2:0]  decoder_taken;
   logic        store_push;
   logic [63:0] push_map;
@@ -403,7 +402,7 @@ module pm_record_reader (
   end
 
   assign map_valid = refine && decoder_taken != store_count;
-  assign map = store_map[decoder_pointer];
+  assign map = store_map[store_head + decoder_taken[1:0]];
   assign decoder_take = map_valid && map_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -411,13 +410,11 @@ module pm_record_reader (
       store_tail <= '0;
       store_head <= '0;
       store_count <= '0;
-      decoder_pointer <= '0;
       decoder_taken <= '0;
     end else if (clear) begin
       store_tail <= '0;
       store_head <= '0;
       store_count <= '0;
-      decoder_pointer <= '0;
       decoder_taken <= '0;
     end else begin
       if (store_push) begin
@@ -425,9 +422,6 @@ module pm_record_reader (
       end
       if (store_pop) begin
         store_head <= store_head + 2'd1;
-      end
-      if (decoder_take) begin
-        decoder_pointer <= decoder_pointer + 2'd1;
       end
       store_count <= store_count + 3'(store_push) - 3'(store_pop);
       if (refine) begin

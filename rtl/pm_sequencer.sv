@@ -423,8 +423,6 @@ module pm_sequencer (
   assign halt = state == SEQ_DRAIN;
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
   assign width_clear = start;
-  assign dc_start_scan = scan_take && scan_ss == 6'd0;
-  assign dc_start_final = eoi_take;
   assign dc_flush = state == SEQ_DC_FLUSH;
   assign error_seen = decoder_err_valid || exhausted || (state == SEQ_LAYOUT && geometry_ready && geometry_exhausted);
 
@@ -454,7 +452,12 @@ module pm_sequencer (
       dc_comp_mask <= '0;
       dc_single_comp <= '0;
       route_final <= 1'b0;
+      dc_start_scan <= 1'b0;
+      dc_start_final <= 1'b0;
     end else begin
+      // the DC store starts a cycle after the pass fields are registered
+      dc_start_scan <= scan_take && scan_ss == 6'd0;
+      dc_start_final <= eoi_take;
       done <= 1'b0;
       err_valid <= 1'b0;
       abort <= 1'b0;
