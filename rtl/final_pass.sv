@@ -78,10 +78,13 @@ module final_pass #(
   logic               column_last;
   logic signed [15:0] column_even_value;
   logic signed [15:0] column_odd_value;
-  logic               column_product_valid;
-  logic [5:0]         column_product_tag;
-  logic signed [29:0] column_product_a;
-  logic signed [28:0] column_product [6];
+  logic               term_valid;
+  logic [1:0]         term_index;
+  logic [3:0]         term_tag;
+  logic [3:0][30:0]   even_term;
+  logic [3:0][30:0]   odd_term;
+  logic [3:0]         even_carry;
+  logic [3:0]         odd_carry;
   logic               column_done;
   logic [3:0]         column_hold_tag;
   logic [3:0][30:0]   column_hold_even;
@@ -265,30 +268,24 @@ module final_pass #(
   );
 
   // COLUMN PASS
-  fp_products #(
-    .TAG_WIDTH(6)
-  ) u_column_products (
+  fp_column_terms #(
+    .TAG_WIDTH(4)
+  ) u_column_terms (
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
     .valid_in(column_valid),
-    .a_value(17'(column_even_value)),
-    .c2_value(column_even_value),
-    .c6_value(column_even_value),
-    .c1_value(column_odd_value),
-    .c3_value(column_odd_value),
-    .c5_value(column_odd_value),
-    .c7_value(column_odd_value),
-    .tag_in({column_index, column_number, column_last}),
-    .valid_out(column_product_valid),
-    .product_a(column_product_a),
-    .product_c2(column_product[0]),
-    .product_c6(column_product[1]),
-    .product_c1(column_product[2]),
-    .product_c3(column_product[3]),
-    .product_c5(column_product[4]),
-    .product_c7(column_product[5]),
-    .tag_out(column_product_tag)
+    .index_in(column_index),
+    .tag_in({column_number, column_last}),
+    .even_value(column_even_value),
+    .odd_value(column_odd_value),
+    .valid_out(term_valid),
+    .index_out(term_index),
+    .tag_out(term_tag),
+    .even_term(even_term),
+    .odd_term(odd_term),
+    .even_carry(even_carry),
+    .odd_carry(odd_carry)
   );
 
   fp_idct_accumulate #(
@@ -298,18 +295,13 @@ module final_pass #(
     .clk(clk),
     .rst_n(rst_n),
     .advance(advance),
-    .even_valid(column_product_valid),
-    .even_index(column_product_tag[5:4]),
-    .product_a(column_product_a[28:0]),
-    .product_c2(column_product[0]),
-    .product_c6(column_product[1]),
-    .odd_valid(column_product_valid),
-    .odd_index(column_product_tag[5:4]),
-    .product_c1(column_product[2]),
-    .product_c3(column_product[3]),
-    .product_c5(column_product[4]),
-    .product_c7(column_product[5]),
-    .odd_tag(column_product_tag[3:0]),
+    .valid(term_valid),
+    .index(term_index),
+    .tag(term_tag),
+    .even_term(even_term),
+    .odd_term(odd_term),
+    .even_carry(even_carry),
+    .odd_carry(odd_carry),
     .done(column_done),
     .hold_tag(column_hold_tag),
     .hold_even(column_hold_even),
