@@ -69,6 +69,7 @@ module fp_block_buffer #(
   logic [11:0]          coefficient [64];
   logic [7:0]           quantizer [64];
   logic [15:0]          dc_value;
+  logic                 awake;
   logic                 held;
   logic [1:0]           component;
   logic                 ahead;
@@ -120,7 +121,8 @@ module fp_block_buffer #(
   assign word_free = !ahead || word_last_row < row;
   assign complete = beat_count == BEAT_BITS'(BEATS) && word_count == 4'd8;
 
-  assign fp_ready = !held && descriptor_space && (!ahead || row != 3'd0);
+  // The descriptor port stays closed until the first cycle after reset.
+  assign fp_ready = awake && !held && descriptor_space && (!ahead || row != 3'd0);
   assign descriptor_accept = fp_valid && fp_ready;
   assign cf_ready = held && beat_count != BEAT_BITS'(BEATS) && beat_free;
   assign beat_accept = cf_valid && cf_ready;
@@ -151,6 +153,7 @@ module fp_block_buffer #(
   // FILL STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      awake <= 1'b0;
       held <= 1'b0;
       component <= 2'd0;
       ahead <= 1'b0;
@@ -160,6 +163,7 @@ module fp_block_buffer #(
       table_pending <= 1'b0;
       table_pending_word <= 3'd0;
     end else begin
+      awake <= 1'b1;
       ahead <= finish ? (ahead && complete) : (ahead || complete);
       table_pending <= table_read && table_grant;
       table_pending_word <= word_request[2:0];

@@ -32,6 +32,8 @@ module fp_column_terms #(
   logic [3:0][28:0]   odd_select;
   logic [3:0]         even_subtract;
   logic [3:0]         odd_subtract;
+  logic [3:0][30:0]   even_signed;
+  logic [3:0][30:0]   odd_signed;
 
   // PRODUCTS
   // 5793 7568 3135 for the even input, 8035 6811 4551 1598 for the odd one
@@ -112,6 +114,11 @@ module fp_column_terms #(
 
   // TERMS
   // A subtracted term is stored inverted with a carry of one, so the accumulators only add.
+  for (genvar y = 0; y < 4; y++) begin : g_sign
+    assign even_signed[y] = 31'(signed'(even_select[y])) ^ {31{even_subtract[y]}};
+    assign odd_signed[y] = 31'(signed'(odd_select[y])) ^ {31{odd_subtract[y]}};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
@@ -126,10 +133,8 @@ module fp_column_terms #(
       tag_out <= tag_in;
       even_carry <= even_subtract;
       odd_carry <= odd_subtract;
-      for (int y = 0; y < 4; y++) begin
-        even_term[y] <= {{2{even_select[y][28]}}, even_select[y]} ^ {31{even_subtract[y]}};
-        odd_term[y] <= {{2{odd_select[y][28]}}, odd_select[y]} ^ {31{odd_subtract[y]}};
-      end
+      even_term <= even_signed;
+      odd_term <= odd_signed;
     end
   end
 

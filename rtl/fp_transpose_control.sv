@@ -110,8 +110,8 @@ module fp_transpose_control (
       stage_reads <= 1'b0;
       stage_back <= 1'b0;
     end else if (advance) begin
-      stage_reads <= running && reads;
-      stage_back <= running && back;
+      stage_reads <= reads;
+      stage_back <= back;
     end
   end
 
