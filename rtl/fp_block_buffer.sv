@@ -117,6 +117,7 @@ module fp_block_buffer #(
     end
   end
 
+  // slot checks
   assign beat_free = !ahead || beat_last_row < row;
   assign word_free = !ahead || word_last_row < row;
   assign complete = beat_count == BEAT_BITS'(BEATS) && word_count == 4'd8;
@@ -141,6 +142,7 @@ module fp_block_buffer #(
     end
   end
 
+  // issue
   assign present = beat_count >= row_beats && word_count >= row_words;
   assign issue = (ahead || present) && (row != 3'd0 || pair != 2'd0 || block_grant);
   assign finish = issue && row == 3'd7 && pair == 2'd3;

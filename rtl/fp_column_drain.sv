@@ -49,7 +49,7 @@ module fp_column_drain (
   end
 
   // BUTTERFLY
-  // Rows 2c and 2c+1 per cycle: e + o of index 0 1, 2 3, then e - o of index 3 2, 1 0.
+  // Cycle c writes rows 2c and 2c+1, as e + o for rows 0 to 3 and e - o for rows 4 to 7.
   always_comb begin
     case (write_pair)
       2'd0: begin
@@ -71,6 +71,7 @@ module fp_column_drain (
     endcase
   end
 
+  // sums, level shift and clip
   assign subtract = write_pair[1];
   assign upper_total = 32'(signed'(hold_even[upper_index])) + (32'(signed'(hold_odd[upper_index])) ^ {32{subtract}}) + 32'(subtract);
   assign lower_total = 32'(signed'(hold_even[lower_index])) + (32'(signed'(hold_odd[lower_index])) ^ {32{subtract}}) + 32'(subtract);

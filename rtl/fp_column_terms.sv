@@ -48,7 +48,6 @@ module fp_column_terms #(
   assign product_c7 = (odd <<< 11) - (odd <<< 9) + (odd <<< 6) - (odd <<< 1);
 
   // EVEN ROUTING
-  // Output y of the even half takes C[y][2k] times input 2k.
   always_comb begin
     even_select[0] = product_a;
     even_select[1] = product_a;

@@ -52,6 +52,7 @@ module fp_idct_accumulate #(
     end
   end
 
+  // done pulse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;

@@ -42,6 +42,7 @@ module fp_pixel_output (
   logic            block_read;
 
   // ROW SLOTS
+  // slot of row 2c, modulo ten
   assign upper_sum = {1'b0, base} + {2'b00, write_pair, 1'b0};
   assign upper_slot = (upper_sum >= 5'(SLOTS)) ? 4'(upper_sum - 5'(SLOTS)) : upper_sum[3:0];
   assign lower_slot = (upper_slot == 4'(SLOTS - 1)) ? 4'd0 : upper_slot + 4'd1;
@@ -57,6 +58,7 @@ module fp_pixel_output (
     end
   end
 
+  // next block base
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= 4'd0;

@@ -28,6 +28,7 @@ module fp_row_drain (
   assign sum = 32'(even) + 32'(odd);
   assign difference = 32'(even) - 32'(odd);
 
+  // WRITE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
@@ -38,7 +39,7 @@ module fp_row_drain (
     end
   end
 
-  // Address: slot, row, output pair
+  // slot, row and output pair
   always_ff @(posedge clk) begin
     write_address <= {tag[2:0], tag[5:3], tag[7:6]};
     write_data <= {saturate(difference), saturate(sum)};
