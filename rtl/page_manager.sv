@@ -147,6 +147,10 @@ module page_manager (
   logic [7:0]   writer_address;
   logic [63:0]  writer_data;
   logic         writer_grant;
+  logic         header_enable;
+  logic [1:0]   header_buffer;
+  logic [63:0]  header_data;
+  logic         header_grant;
   logic         dc_port_enable;
   logic         dc_port_write;
   logic [1:0]   dc_port_buffer;
@@ -281,13 +285,15 @@ module page_manager (
 
   // PAGE BUFFER PORTS
   // One access per buffer and cycle, granted in a fixed order: page-in beat, page-out read,
-  // DC store, map read-ahead, record reader, record writer.
+  // DC store, record reader, map read-ahead, record writer, group header. The read-ahead comes after the reader
+  // and takes the cycle in which the reader starts a record from the map store.
   logic        fill [4];
   logic        drain_hit [4];
   logic        dc_hit [4];
   logic        ahead_hit [4];
   logic        reader_hit [4];
   logic        writer_hit [4];
+  logic        header_hit [4];
   logic        memory_enable [4];
   logic        memory_write [4];
   logic [7:0]  memory_address [4];
@@ -299,6 +305,7 @@ module page_manager (
     ahead_grant = 1'b0;
     reader_grant = 1'b0;
     writer_grant = 1'b0;
+    header_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
       fill[b] = beat_valid && beat_take && !halt && beat_kind != KIND_HEADER && beat_buffer == 2'(b);
       drain_hit[b] = drain_enable && drain_buffer == 2'(b);
@@ -306,6 +313,7 @@ module page_manager (
       ahead_hit[b] = ahead_enable && ahead_buffer == 2'(b);
       reader_hit[b] = reader_enable && reader_buffer == 2'(b);
       writer_hit[b] = writer_enable && writer_buffer == 2'(b);
+      header_hit[b] = header_enable && header_buffer == 2'(b);
 
       memory_enable[b] = 1'b1;
       memory_write[b] = 1'b0;
@@ -323,15 +331,20 @@ module page_manager (
         memory_address[b] = dc_port_address;
         memory_wdata[b] = dc_port_wdata;
         dc_port_grant = 1'b1;
-      end else if (ahead_hit[b]) begin
-        memory_address[b] = ahead_address;
-        ahead_grant = 1'b1;
       end else if (reader_hit[b]) begin
         memory_address[b] = reader_address;
         reader_grant = 1'b1;
+      end else if (ahead_hit[b]) begin
+        memory_address[b] = ahead_address;
+        ahead_grant = 1'b1;
       end else if (writer_hit[b]) begin
         memory_write[b] = 1'b1;
         writer_grant = 1'b1;
+      end else if (header_hit[b]) begin
+        memory_write[b] = 1'b1;
+        memory_address[b] = 8'd0;
+        memory_wdata[b] = header_data;
+        header_grant = 1'b1;
       end else begin
         memory_enable[b] = 1'b0;
       end
@@ -492,6 +505,10 @@ module page_manager (
     .write_address(writer_address),
     .write_data(writer_data),
     .write_grant(writer_grant),
+    .header_enable(header_enable),
+    .header_buffer(header_buffer),
+    .header_data(header_data),
+    .header_grant(header_grant),
     .page_request(page_request),
     .page_grant(page_grant),
     .page_number(page_number),

@@ -86,6 +86,7 @@ module pm_record_reader (
   logic [63:0] cap_map;
   entry_t      cap_entry;
   logic [8:0]  cap_lower;
+  logic [8:0]  length_end;
   logic [5:0]  count_all;
   logic [5:0]  count_plane [4];
   logic [9:0]  field_bits;
@@ -116,6 +117,7 @@ module pm_record_reader (
             capture_beat = beat_logical == next_map;
           end
           CAP_HOLD: beat_take = beat_logical < next_map;
+          CAP_LENGTH: beat_take = beat_logical < length_end;
           default: beat_take = beat_logical < cap_lower;
         endcase
       end
@@ -157,17 +159,17 @@ module pm_record_reader (
   assign field_bits = 10'(count_all) + 10'(count_plane[0]) + (10'(count_plane[1]) << 1)
                       + (10'(count_plane[2]) << 2) + (10'(count_plane[3]) << 3);
   assign length_now = 4'd1 + 4'((11'(field_bits) + 11'd63) >> 6);
+  assign length_end = cap_entry.start + 9'(length_now);
 
   // WALKER STATE
   logic [8:0] dir_count;
   logic       ahead_idle;
   logic [2:0] store_count;
-  logic       store_reserved;
 
   assign deliver = (cap_state == CAP_LENGTH || cap_state == CAP_HOLD)
                    && (snoop || dir_count != 9'd256);
   // A map goes straight to the store while nothing waits in the directory, so order is kept.
-  assign snoop = dir_count == 9'd0 && ahead_idle && (store_count + 3'(store_reserved)) != 3'd4;
+  assign snoop = dir_count == 9'd0 && ahead_idle && store_count != 3'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,29 +277,54 @@ module pm_record_reader (
   logic [7:0] dir_tail;
   logic       dir_push;
   logic       dir_pop;
+  logic       store_pop;
 
-  typedef enum logic [1:0] {AHEAD_IDLE, AHEAD_DIRECTORY, AHEAD_MAP, AHEAD_WAIT} ahead_state_t;
-  ahead_state_t ahead_state;
-  entry_t       ahead_entry;
+  // READ-AHEAD
+  // Two stages: a directory entry waits in the first, its map word is read in the second. The map
+  // read is granted only in cycles the reader leaves free, which are at least the one in which
+  // the reader starts a record from the store, so the read-ahead never delays the reader.
+  logic       dir_pending;
+  logic       ahead_valid;
+  entry_t     ahead_entry;
+  logic       ahead_move;
+  logic       map_pending;
+  entry_t     map_entry;
+  logic [1:0] map_buffer;
+  logic       store_room;
+  logic       blank_push;
+  entry_t     dir_entry;
+
+  assign dir_entry = entry_t'(dir_rdata[22:0]);
+  assign ahead_idle = !dir_pending && !ahead_valid && !map_pending;
+  assign store_room = ({1'b0, store_count} + 4'(map_pending)) < (4'd4 + 4'(store_pop));
+  assign ahead_enable = ahead_valid && !ahead_entry.blank && store_room;
+  assign ahead_buffer = ahead_entry.start[8] ? ahead_entry.overflow : ahead_entry.home;
+  assign ahead_address = ahead_entry.start[7:0];
+  assign blank_push = ahead_valid && ahead_entry.blank && !map_pending && store_room;
+  assign ahead_move = (ahead_enable && ahead_grant) || blank_push;
 
   assign dir_push = deliver && !snoop;
-  assign dir_pop = ahead_state == AHEAD_IDLE && dir_count != 9'd0 && !dir_push
-                   && (store_count + 3'(store_reserved)) != 3'd4;
+  assign dir_pop = dir_count != 9'd0 && !dir_push && !dir_pending && (!ahead_valid || ahead_move);
   assign dir_enable = dir_push || dir_pop;
   assign dir_write = dir_push;
   assign dir_address = dir_push ? dir_tail : dir_head;
   assign dir_wdata = 48'(delivered);
-  assign ahead_idle = ahead_state == AHEAD_IDLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dir_head <= '0;
       dir_tail <= '0;
       dir_count <= '0;
+      dir_pending <= 1'b0;
+      ahead_valid <= 1'b0;
+      map_pending <= 1'b0;
     end else if (clear) begin
       dir_head <= '0;
       dir_tail <= '0;
       dir_count <= '0;
+      dir_pending <= 1'b0;
+      ahead_valid <= 1'b0;
+      map_pending <= 1'b0;
     end else begin
       if (dir_push) begin
         dir_tail <= dir_tail + 8'd1;
@@ -306,64 +333,23 @@ module pm_record_reader (
         dir_head <= dir_head + 8'd1;
       end
       dir_count <= dir_count + 9'(dir_push) - 9'(dir_pop);
-    end
-  end
-
-  // READ-AHEAD
-  logic       ahead_push;
-  logic [1:0] ahead_read_buffer;
-  entry_t     dir_entry;
-
-  assign dir_entry = entry_t'(dir_rdata[22:0]);
-
-  assign ahead_enable = ahead_state == AHEAD_MAP;
-  assign ahead_buffer = ahead_entry.start[8] ? ahead_entry.overflow : ahead_entry.home;
-  assign ahead_address = ahead_entry.start[7:0];
-  assign ahead_push = (ahead_state == AHEAD_WAIT)
-                      || (ahead_state == AHEAD_DIRECTORY && dir_entry.blank);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahead_state <= AHEAD_IDLE;
-      store_reserved <= 1'b0;
-    end else if (clear) begin
-      ahead_state <= AHEAD_IDLE;
-      store_reserved <= 1'b0;
-    end else begin
-      case (ahead_state)
-        AHEAD_IDLE: begin
-          if (dir_pop) begin
-            ahead_state <= AHEAD_DIRECTORY;
-            store_reserved <= 1'b1;
-          end
-        end
-        AHEAD_DIRECTORY: begin
-          if (ahead_push) begin
-            ahead_state <= AHEAD_IDLE;
-            store_reserved <= 1'b0;
-          end else begin
-            ahead_state <= AHEAD_MAP;
-          end
-        end
-        AHEAD_MAP: begin
-          if (ahead_grant) begin
-            ahead_state <= AHEAD_WAIT;
-          end
-        end
-        default: begin
-          ahead_state <= AHEAD_IDLE;
-          store_reserved <= 1'b0;
-        end
-      endcase
+      dir_pending <= dir_pop;
+      if (dir_pending) begin
+        ahead_valid <= 1'b1;
+      end else if (ahead_move) begin
+        ahead_valid <= 1'b0;
+      end
+      map_pending <= ahead_enable && ahead_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ahead_state == AHEAD_DIRECTORY) begin
+    if (dir_pending) begin
       ahead_entry <= dir_entry;
     end
-    if (ahead_state == AHEAD_MAP) begin
-      ahead_read_buffer <= ahead_buffer;
+    if (ahead_enable && ahead_grant) begin
+      map_entry <= ahead_entry;
+      map_buffer <= ahead_buffer;
     end
   end
 
@@ -378,7 +364,6 @@ module pm_record_reader (
   logic        store_push;
   logic [63:0] push_map;
   entry_t      push_entry;
-  logic        store_pop;
   logic        decoder_take;
 
   always_comb begin
@@ -389,15 +374,14 @@ module pm_record_reader (
       store_push = 1'b1;
       push_map = cap_map;
       push_entry = delivered;
-    end else if (ahead_push) begin
+    end else if (map_pending) begin
       store_push = 1'b1;
-      if (ahead_state == AHEAD_WAIT) begin
-        push_map = buffer_rdata[ahead_read_buffer];
-        push_entry = ahead_entry;
-      end else begin
-        push_map = '0;
-        push_entry = dir_entry;
-      end
+      push_map = buffer_rdata[map_buffer];
+      push_entry = map_entry;
+    end else if (blank_push) begin
+      store_push = 1'b1;
+      push_map = '0;
+      push_entry = ahead_entry;
     end
   end
 
@@ -559,7 +543,7 @@ module pm_record_reader (
   assign rec_data = out_data[0];
   assign rec_last = out_last[0];
 
-  assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_state == AHEAD_IDLE
+  assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_idle
                  && store_count == 3'd0 && read_state == READ_IDLE && !pending && out_count == 2'd0;
 
 endmodule

@@ -27,6 +27,10 @@ module pm_record_writer (
   output logic [7:0]  write_address,
   output logic [63:0] write_data,
   input  logic        write_grant,
+  output logic        header_enable,
+  output logic [1:0]  header_buffer,
+  output logic [63:0] header_data,
+  input  logic        header_grant,
 
   // overflow page allocation
   output logic        page_request,
@@ -45,7 +49,7 @@ module pm_record_writer (
   output logic        idle
 );
 
-  typedef enum logic [2:0] {WR_PLAN, WR_RUN, WR_SPILL, WR_HEADER, WR_OUT_HOME, WR_OUT_OVERFLOW} wr_state_t;
+  typedef enum logic [1:0] {WR_PLAN, WR_RUN, WR_SPILL} wr_state_t;
   wr_state_t state;
 
   logic [15:0] home_page;
@@ -68,6 +72,9 @@ module pm_record_writer (
   logic       free_any;
   logic [1:0] free_pick;
   logic       take;
+  logic       group_end;
+  logic       finisher_free;
+  logic       hand_over;
 
   assign word_address = pk_map ? cursor : cursor + 10'd1 + 10'(field_index);
   assign word_high = word_address[8];
@@ -81,79 +88,47 @@ module pm_record_writer (
     write_data = pk_data;
     claim = 1'b0;
     claim_buffer = free_pick;
-    case (state)
-      WR_RUN: begin
-        if (pk_valid) begin
-          if (word_high) begin
-            write_enable = overflow_held;
-            write_buffer = overflow_buffer;
-          end else if (home_held) begin
-            write_enable = 1'b1;
-          end else begin
-            write_enable = free_any;
-            write_buffer = free_pick;
-            claim = free_any && write_grant;
-          end
-        end
-      end
-      WR_SPILL: begin
-        claim = !overflow_held && free_any;
-      end
-      WR_HEADER: begin
+    if (state == WR_RUN && pk_valid) begin
+      if (word_high) begin
+        write_enable = overflow_held;
+        write_buffer = overflow_buffer;
+      end else if (home_held) begin
         write_enable = 1'b1;
-        write_address = 8'd0;
-        write_data = {32'd0, overflow_page, 5'd0, linked || overflow_paged, cursor};
+      end else begin
+        write_enable = free_any;
+        write_buffer = free_pick;
+        claim = free_any && write_grant;
       end
-      default: begin
-      end
-    endcase
-  end
-
-  assign take = state == WR_RUN && pk_valid && write_enable && write_grant;
-  assign pk_ready = take;
-  assign plan_ready = state == WR_PLAN;
-  assign page_request = state == WR_SPILL && !linked && !overflow_paged;
-
-  // PAGE-OUT
-  always_comb begin
-    out_request = 1'b0;
-    out_page = home_page;
-    out_word = 8'd0;
-    out_count = cursor[8] | cursor[9] ? 9'd256 : 9'(cursor);
-    out_buffer = home_buffer;
-    if (state == WR_OUT_HOME) begin
-      out_request = 1'b1;
-    end else if (state == WR_OUT_OVERFLOW) begin
-      out_request = 1'b1;
-      out_page = overflow_page;
-      out_count = 9'(cursor - 10'd256);
-      out_buffer = overflow_buffer;
+    end else if (state == WR_SPILL) begin
+      claim = !overflow_held && free_any;
     end
   end
 
-  // STATE
+  // The last map word of a group hands the group to the finisher and takes the next plan in the
+  // same cycle, so groups follow each other without a gap.
+  assign group_end = pk_map && blocks_left == 6'd1;
+  assign take = state == WR_RUN && pk_valid && write_enable && write_grant && (!group_end || finisher_free);
+  assign pk_ready = take;
+  assign hand_over = take && group_end;
+  assign plan_ready = state == WR_PLAN || hand_over;
+  assign page_request = state == WR_SPILL && !linked && !overflow_paged;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WR_PLAN;
       home_held <= 1'b0;
       overflow_held <= 1'b0;
       overflow_paged <= 1'b0;
-      group_written <= 1'b0;
     end else if (clear) begin
       state <= WR_PLAN;
       home_held <= 1'b0;
       overflow_held <= 1'b0;
       overflow_paged <= 1'b0;
-      group_written <= 1'b0;
     end else begin
-      group_written <= 1'b0;
       case (state)
         WR_PLAN: begin
           if (plan_valid) begin
             state <= WR_RUN;
-            home_held <= 1'b0;
-            overflow_held <= 1'b0;
-            overflow_paged <= 1'b0;
           end
         end
         WR_RUN: begin
@@ -163,8 +138,8 @@ module pm_record_writer (
           if (claim) begin
             home_held <= 1'b1;
           end
-          if (take && pk_map && blocks_left == 6'd1) begin
-            state <= WR_HEADER;
+          if (take && group_end) begin
+            state <= plan_valid ? WR_RUN : WR_PLAN;
           end
         end
         WR_SPILL: begin
@@ -178,35 +153,33 @@ module pm_record_writer (
             state <= WR_RUN;
           end
         end
-        WR_HEADER: begin
-          if (write_grant) begin
-            state <= WR_OUT_HOME;
-          end
-        end
-        WR_OUT_HOME: begin
-          if (out_accept) begin
-            state <= overflow_held ? WR_OUT_OVERFLOW : WR_PLAN;
-            group_written <= !overflow_held;
-          end
-        end
         default: begin
-          if (out_accept) begin
-            state <= WR_PLAN;
-            group_written <= 1'b1;
-          end
         end
       endcase
+      if (plan_valid && plan_ready) begin
+        home_held <= 1'b0;
+        overflow_held <= 1'b0;
+        overflow_paged <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == WR_PLAN && plan_valid) begin
+    if (plan_valid && plan_ready) begin
       home_page <= plan_page;
       linked <= plan_linked;
       overflow_page <= plan_overflow_page;
       blocks_left <= plan_blocks;
       cursor <= 10'd1;
       field_index <= '0;
+    end else if (take) begin
+      if (pk_map) begin
+        cursor <= cursor + 10'd1 + 10'(field_index);
+        field_index <= '0;
+        blocks_left <= blocks_left - 6'd1;
+      end else begin
+        field_index <= field_index + 4'd1;
+      end
     end
     if (state == WR_RUN && claim) begin
       home_buffer <= free_pick;
@@ -217,17 +190,90 @@ module pm_record_writer (
     if (page_request && page_grant) begin
       overflow_page <= page_number;
     end
-    if (take) begin
-      if (pk_map) begin
-        cursor <= cursor + 10'd1 + 10'(field_index);
-        field_index <= '0;
-        blocks_left <= blocks_left - 6'd1;
-      end else begin
-        field_index <= field_index + 4'd1;
-      end
+  end
+
+  // FINISHER
+  // Writes the group's header into word 0 of its home page and requests the page-outs.
+  typedef enum logic [1:0] {FIN_IDLE, FIN_HEADER, FIN_HOME, FIN_OVERFLOW} fin_state_t;
+  fin_state_t  fin_state;
+  logic [15:0] fin_page;
+  logic [15:0] fin_overflow_page;
+  logic        fin_linked;
+  logic        fin_spilled;
+  logic [9:0]  fin_used;
+  logic [1:0]  fin_home;
+  logic [1:0]  fin_overflow;
+
+  assign finisher_free = fin_state == FIN_IDLE;
+  assign header_enable = fin_state == FIN_HEADER;
+  assign header_buffer = fin_home;
+  assign header_data = {32'd0, fin_overflow_page, 5'd0, fin_linked, fin_used};
+
+  always_comb begin
+    out_request = fin_state == FIN_HOME || fin_state == FIN_OVERFLOW;
+    out_page = fin_page;
+    out_word = 8'd0;
+    out_count = (fin_used[9:8] != 2'd0) ? 9'd256 : 9'(fin_used);
+    out_buffer = fin_home;
+    if (fin_state == FIN_OVERFLOW) begin
+      out_page = fin_overflow_page;
+      out_count = 9'(fin_used - 10'd256);
+      out_buffer = fin_overflow;
     end
   end
 
-  assign idle = state == WR_PLAN;
+  // The group just ended counts the map word taken in this cycle.
+  logic [9:0] end_used;
+  assign end_used = cursor + 10'd1 + 10'(field_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fin_state <= FIN_IDLE;
+      group_written <= 1'b0;
+    end else if (clear) begin
+      fin_state <= FIN_IDLE;
+      group_written <= 1'b0;
+    end else begin
+      group_written <= 1'b0;
+      case (fin_state)
+        FIN_IDLE: begin
+          if (take && group_end) begin
+            fin_state <= FIN_HEADER;
+          end
+        end
+        FIN_HEADER: begin
+          if (header_grant) begin
+            fin_state <= FIN_HOME;
+          end
+        end
+        FIN_HOME: begin
+          if (out_accept) begin
+            fin_state <= fin_spilled ? FIN_OVERFLOW : FIN_IDLE;
+            group_written <= !fin_spilled;
+          end
+        end
+        default: begin
+          if (out_accept) begin
+            fin_state <= FIN_IDLE;
+            group_written <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && group_end) begin
+      fin_page <= home_page;
+      fin_overflow_page <= overflow_page;
+      fin_linked <= linked || overflow_paged;
+      fin_spilled <= overflow_held;
+      fin_used <= end_used;
+      fin_home <= claim ? free_pick : home_buffer;
+      fin_overflow <= overflow_buffer;
+    end
+  end
+
+  assign idle = state == WR_PLAN && fin_state == FIN_IDLE;
 
 endmodule
