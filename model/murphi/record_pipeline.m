@@ -33,7 +33,6 @@ type
   end;
 
   capture_t: enum { C_IDLE, C_SUM, C_LENGTH, C_HOLD };
-  ahead_t: enum { A_IDLE, A_DIRECTORY, A_BUFFER };
   writer_t: enum { W_RUN, W_HEADER, W_DONE };
 
 var
@@ -61,8 +60,12 @@ var
   -- directory queue and read-ahead
   directory: array [dir_idx_t] of entry_t;
   dir_count: 0..DIRECTORY;
-  ahead: ahead_t;
+  dir_pending: boolean;       -- directory read in flight
+  dir_out: entry_t;
+  ahead_valid: boolean;
   ahead_entry: entry_t;
+  map_pending: boolean;       -- map word read in flight
+  map_entry: entry_t;
 
   -- map store: read-ahead writes, decoder and reader read
   store: array [store_idx_t] of entry_t;
@@ -254,8 +257,12 @@ begin
   walked := 0;
   undefine directory;
   dir_count := 0;
-  ahead := A_IDLE;
+  dir_pending := false;
+  undefine dir_out;
+  ahead_valid := false;
   undefine ahead_entry;
+  map_pending := false;
+  undefine map_entry;
   undefine store;
   store_count := 0;
   decoder_taken := 0;
@@ -327,6 +334,7 @@ var
   dir_read: boolean;
   ahead_read: boolean;
   ahead_buffer: inbuf_t;
+  store_room: boolean;
   reader_start: boolean;
   reader_read: boolean;
   reader_buffer: inbuf_t;
@@ -375,7 +383,8 @@ begin
         -- after the group's last map no beat of the group is a map
         if capture_entry.block % GBLOCKS = GBLOCKS - 1 then
           take_beat := true;
-        elsif capture = C_HOLD then
+        elsif capture = C_LENGTH | capture = C_HOLD then
+          -- the record end is known from the length stage on
           take_beat := beat < next_map;
         else
           if length_of(capture_entry.block) >= 2 then lower := capture_entry.start + 2;
@@ -395,7 +404,7 @@ begin
   snoop := false;
   dir_write := false;
   if capture = C_LENGTH | capture = C_HOLD then
-    if dir_count = 0 & ahead = A_IDLE & store_count < STORE then
+    if dir_count = 0 & !dir_pending & !ahead_valid & !map_pending & store_count < STORE then
       snoop := true;
       entry_out := true;
     elsif dir_count < DIRECTORY then
@@ -404,18 +413,7 @@ begin
     endif;
   endif;
 
-  -- READ-AHEAD (directory port: walker first; buffer port: fill first)
-  dir_read := false;
-  ahead_read := false;
-  if ahead = A_IDLE & dir_count > 0 & !dir_write & store_count < STORE then
-    dir_read := true;
-  endif;
-  if ahead = A_DIRECTORY then
-    ahead_buffer := in_buffer_of(ahead_entry.block / GBLOCKS, ahead_entry.start);
-    ahead_read := !(fill_write & beat_buffer = ahead_buffer);
-  endif;
-
-  -- READER (buffer port after fill and read-ahead)
+  -- READER (buffer port after the fill)
   out_take := out_valid & unpack_ready;
   merge_take := false;
   if out_take & out_last then
@@ -434,12 +432,21 @@ begin
     reader_addr := read_entry.start + read_index;
     reader_buffer := in_buffer_of(read_entry.block / GBLOCKS, reader_addr);
     if landed(read_entry.block / GBLOCKS, reader_addr)
-       & !(fill_write & beat_buffer = reader_buffer)
-       & !(ahead_read & ahead_buffer = reader_buffer) then
+       & !(fill_write & beat_buffer = reader_buffer) then
       reader_read := true;
       reader_done := read_index + 1 = read_entry.length;
     endif;
   endif;
+
+  -- READ-AHEAD (directory port after the walker, buffer port after the reader)
+  store_room := store_count + (map_pending ? 1 : 0) < STORE + (reader_start ? 1 : 0);
+  ahead_read := false;
+  if ahead_valid & store_room then
+    ahead_buffer := in_buffer_of(ahead_entry.block / GBLOCKS, ahead_entry.start);
+    ahead_read := !(fill_write & beat_buffer = ahead_buffer)
+                  & !(reader_read & reader_buffer = ahead_buffer);
+  endif;
+  dir_read := dir_count > 0 & !dir_write & !dir_pending & (!ahead_valid | ahead_read);
 
   -- DECODER
   decoder_start := decoder_begin & !decoding & decoder_taken < store_count;
@@ -536,22 +543,35 @@ begin
   endif;
 
   -- APPLY: READ-AHEAD
-  if ahead = A_DIRECTORY & ahead_read then
+  if map_pending then
+    store[store_count] := map_entry;
+    store_count := store_count + 1;
+    map_pending := false;
+    undefine map_entry;
+  endif;
+  if ahead_read then
     e := ahead_entry;
     b := in_buffer_of(e.block / GBLOCKS, e.start);
     assert in_word[b][e.start % PAGE].block = e.block & in_word[b][e.start % PAGE].index = 0 "read-ahead read a word that is not the map";
     undefine in_word[b][e.start % PAGE];
-    store[store_count] := e;
-    store_count := store_count + 1;
-    ahead := A_IDLE;
+    map_pending := true;
+    map_entry := e;
+  endif;
+  if dir_pending then
+    ahead_entry := dir_out;
+    ahead_valid := true;
+    dir_pending := false;
+    undefine dir_out;
+  elsif ahead_read then
+    ahead_valid := false;
     undefine ahead_entry;
   endif;
   if dir_read then
-    ahead_entry := directory[0];
+    dir_out := directory[0];
     if dir_count > 1 then directory[0] := directory[1]; endif;
     dir_count := dir_count - 1;
     undefine directory[dir_count];
-    ahead := A_DIRECTORY;
+    dir_pending := true;
   endif;
 
   -- APPLY: DECODER
