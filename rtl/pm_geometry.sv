@@ -94,7 +94,7 @@ module pm_geometry (
       product_index <= '0;
       bit_index <= '0;
       layout_step <= '0;
-    end else if (clear) begin
+    end else if (clear && !compute) begin
       state <= GEO_IDLE;
       ready <= 1'b0;
       exhausted <= 1'b0;

@@ -72,9 +72,11 @@ module pm_link (
   logic ack_sync;
   logic running;
 
+  // The acknowledge register resets to 1, so a request is raised only after the acknowledge has
+  // been seen low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_sync <= 1'b0;
+      ack_sync <= 1'b1;
       flush_state <= FLUSH_WAIT_LOW;
       pg_flush_req <= 1'b0;
     end else begin
