@@ -15,6 +15,7 @@ module fp_column_drain (
   output logic [7:0]       lower_sample
 );
 
+  logic       drain;
   logic [1:0] count;
   logic [1:0] upper_index;
   logic [1:0] lower_index;
@@ -35,15 +36,12 @@ module fp_column_drain (
 
   // SEQUENCE
   // The count rests at 0, so the first pair of a column needs nothing but done.
-  assign write_valid = done || count != 2'd0;
-  assign write_pair = count;
-  assign write_column = done_tag[3:1];
-  assign write_last = done_tag[0];
+  assign drain = done || count != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-    end else if (advance && write_valid) begin
+    end else if (advance && drain) begin
       count <= count + 2'd1;
     end
   end
@@ -51,7 +49,7 @@ module fp_column_drain (
   // BUTTERFLY
   // Cycle c writes rows 2c and 2c+1, as e + o for rows 0 to 3 and e - o for rows 4 to 7.
   always_comb begin
-    case (write_pair)
+    case (count)
       2'd0: begin
         upper_index = 2'd0;
         lower_index = 2'd1;
@@ -72,10 +70,27 @@ module fp_column_drain (
   end
 
   // sums, level shift and clip
-  assign subtract = write_pair[1];
+  assign subtract = count[1];
   assign upper_total = 32'(signed'(hold_even[upper_index])) + (32'(signed'(hold_odd[upper_index])) ^ {32{subtract}}) + 32'(subtract);
   assign lower_total = 32'(signed'(hold_even[lower_index])) + (32'(signed'(hold_odd[lower_index])) ^ {32{subtract}}) + 32'(subtract);
-  assign upper_sample = clip(upper_total);
-  assign lower_sample = clip(lower_total);
+
+  // WRITE STAGE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (advance) begin
+      write_valid <= drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      write_pair <= count;
+      write_column <= done_tag[3:1];
+      write_last <= done_tag[0];
+      upper_sample <= clip(upper_total);
+      lower_sample <= clip(lower_total);
+    end
+  end
 
 endmodule

@@ -30,7 +30,7 @@ module fp_pixel_output (
   logic [3:0]      base;
   logic [3:0]      upper_slot;
   logic [3:0]      lower_slot;
-  logic [4:0]      upper_sum;
+  logic [3:0]      next_base;
   logic [3:0]      read_slot;
   logic [2:0]      read_row;
   logic            load;
@@ -42,10 +42,26 @@ module fp_pixel_output (
   logic            block_read;
 
   // ROW SLOTS
-  // slot of row 2c, modulo ten
-  assign upper_sum = {1'b0, base} + {2'b00, write_pair, 1'b0};
-  assign upper_slot = (upper_sum >= 5'(SLOTS)) ? 4'(upper_sum - 5'(SLOTS)) : upper_sum[3:0];
-  assign lower_slot = (upper_slot == 4'(SLOTS - 1)) ? 4'd0 : upper_slot + 4'd1;
+  // The slots of the next row pair are kept in flops, because the full check below gates every
+  // register of the column pass.
+  assign next_base = write_last ? ((base >= 4'(SLOTS - 8)) ? base - 4'(SLOTS - 8) : base + 4'd8) : base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= 4'd0;
+      upper_slot <= 4'd0;
+      lower_slot <= 4'd1;
+    end else if (write) begin
+      if (write_pair == 2'd3) begin
+        base <= next_base;
+        upper_slot <= next_base;
+        lower_slot <= next_base + 4'd1;
+      end else begin
+        upper_slot <= (upper_slot >= 4'(SLOTS - 2)) ? upper_slot - 4'(SLOTS - 2) : upper_slot + 4'd2;
+        lower_slot <= (lower_slot >= 4'(SLOTS - 2)) ? lower_slot - 4'(SLOTS - 2) : lower_slot + 4'd2;
+      end
+    end
+  end
 
   // A row that is complete and not yet sent is never written, so the column pass waits on it.
   assign advance = !(write_valid && (full[upper_slot] || full[lower_slot]));
@@ -55,15 +71,6 @@ module fp_pixel_output (
     if (write) begin
       pixel[upper_slot][write_column] <= upper_sample;
       pixel[lower_slot][write_column] <= lower_sample;
-    end
-  end
-
-  // next block base
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base <= 4'd0;
-    end else if (write && write_last && write_pair == 2'd3) begin
-      base <= (base >= 4'(SLOTS - 8)) ? base - 4'(SLOTS - 8) : base + 4'd8;
     end
   end
 

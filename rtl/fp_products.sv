@@ -1,4 +1,4 @@
-// Constant products of the IDCT inputs, written as canonical signed digits.
+// Constant products of the row IDCT inputs, written as canonical signed digits.
 module fp_products #(
   parameter int TAG_WIDTH = 1
 ) (

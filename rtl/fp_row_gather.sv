@@ -28,6 +28,14 @@ module fp_row_gather (
   logic signed [15:0] value3;
   logic signed [15:0] value5;
   logic signed [15:0] value7;
+  logic signed [16:0] a_next;
+  logic signed [15:0] c2_next;
+  logic signed [15:0] c6_next;
+  logic signed [15:0] c1_next;
+  logic signed [15:0] c3_next;
+  logic signed [15:0] c5_next;
+  logic signed [15:0] c7_next;
+  logic [5:0]         row_tag;
   logic [1:0]         column;
   logic               active;
   logic               load;
@@ -50,7 +58,7 @@ module fp_row_gather (
       value5 <= gathered[5];
       value6 <= even_in;
       value7 <= odd_in;
-      tag_out <= tag_in;
+      row_tag <= tag_in;
     end
   end
 
@@ -72,47 +80,65 @@ module fp_row_gather (
     end
   end
 
-  assign valid_out = active;
-  assign column_out = column;
-
   // MULTIPLIER INPUTS
   // A term that enters output pair x negated is fed inverted, and the sums add back its constant.
   always_comb begin
-    a_value = (column == 2'd1 || column == 2'd2) ? difference04 : sum04;
-    c2_value = (column == 2'd1 || column == 2'd2) ? value6 : value2;
-    c6_value = (column == 2'd1 || column == 2'd2) ? value2 : value6;
+    a_next = (column == 2'd1 || column == 2'd2) ? difference04 : sum04;
+    c2_next = (column == 2'd1 || column == 2'd2) ? value6 : value2;
+    c6_next = (column == 2'd1 || column == 2'd2) ? value2 : value6;
     case (column)
       2'd0: begin
-        c1_value = value1;
-        c3_value = value3;
-        c5_value = value5;
-        c7_value = value7;
+        c1_next = value1;
+        c3_next = value3;
+        c5_next = value5;
+        c7_next = value7;
       end
       2'd1: begin
-        c1_value = ~value5;
-        c3_value = value1;
-        c5_value = ~value7;
-        c7_value = ~value3;
+        c1_next = ~value5;
+        c3_next = value1;
+        c5_next = ~value7;
+        c7_next = ~value3;
       end
       2'd2: begin
-        c1_value = ~value3;
-        c3_value = value7;
-        c5_value = value1;
-        c7_value = value5;
+        c1_next = ~value3;
+        c3_next = value7;
+        c5_next = value1;
+        c7_next = value5;
       end
       default: begin
-        c1_value = ~value7;
-        c3_value = value5;
-        c5_value = ~value3;
-        c7_value = value1;
+        c1_next = ~value7;
+        c3_next = value5;
+        c5_next = ~value3;
+        c7_next = value1;
       end
     endcase
     if (column[0]) begin
-      c2_value = ~c2_value;
+      c2_next = ~c2_next;
     end
     if (column[1]) begin
-      c6_value = ~c6_value;
+      c6_next = ~c6_next;
     end
+  end
+
+  // The multiplier inputs are registered, so the products start from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_out <= 1'b0;
+    end else begin
+      valid_out <= active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_out <= column;
+    tag_out <= row_tag;
+    a_value <= a_next;
+    c2_value <= c2_next;
+    c6_value <= c6_next;
+    c1_value <= c1_next;
+    c3_value <= c3_next;
+    c5_value <= c5_next;
+    c7_value <= c7_next;
   end
 
 endmodule
