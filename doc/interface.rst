@@ -4,9 +4,8 @@ Interface
 ``jpegdec`` has two clock domains. The AHB-Lite slave and the interrupt run on ``hclk``, and every
 other functional port runs on ``core_clk``. Registers live in the core domain and are reached from
 the AHB side through a request and acknowledge handshake. Every output comes straight from a flop,
-and every valid/ready port transfers on a rising clock edge at which both are high. This note gives
-what a testbench sees at the ports and registers. The formats of the coefficient store and the
-arithmetic are in :doc:`specification`.
+and every valid/ready port transfers on a rising clock edge at which both are high. The formats of
+the coefficient store and the arithmetic are in :doc:`specification`.
 
 Ports
 -----
@@ -299,7 +298,7 @@ Write channel:
   outstanding.
 
 The two channels are independent, and the mover may serve them in any order relative to each
-other. The block keeps the order itself: it issues a read command of a page only once every write
+other. The block keeps the order itself and issues a read command of a page only once every write
 command of that page already issued has had its ``pg_wdone``. A testbench mover can therefore delay
 write completion freely and must still see fresh records in every scan.
 
@@ -476,8 +475,8 @@ follows a change of the register bits within one ``core_clk`` cycle and four ``h
 write of the pending bit clears it.
 
 Software programs ``POOL_FIRST`` and ``POOL_COUNT`` and then writes ``CTRL.START`` while ``BUSY`` is
-0. The page manager takes the pool from these registers at the frame header, so they must not change
-while ``BUSY`` is 1. ``START`` must not be written while ``BUSY`` is 1, because the decoder would
+0. The page manager reads the pool registers while the decode runs, so they must not change while
+``BUSY`` is 1. ``START`` must not be written while ``BUSY`` is 1, because the decoder would
 hold it for the next image while the page manager ignores it. After an error ``BUSY`` falls once
 every page command is complete, and a ``START`` then takes effect even if the decoder is still
 dropping stream bytes up to the next SOI. The decoder holds it until it has found the SOI.
@@ -557,8 +556,8 @@ First access after a reset
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 8 periods of each clock, 80 ns at the functional clocks. The
-host interface needs less, as derived below with ``Th`` and ``Tc`` the ``hclk`` and ``core_clk``
+Each reset must stay low for at least 8 periods of each clock, 80 ns at the functional clocks. We
+derive the host interface's own need below, with ``Th`` and ``Tc`` the ``hclk`` and ``core_clk``
 periods and ``D`` = 7.5 ns the bound on every crossing path:
 
 - ``core_rst_n``. ``CORE_READY`` is low on the AHB side at most ``2 Th`` after the reset asserts, and
@@ -574,8 +573,8 @@ periods and ``D`` = 7.5 ns the bound on every crossing path:
 - Both together. The two ``CORE_READY`` flops after the reset synchronizer have no reset of their
   own, so the flag is valid across ``hresetn``. They need ``2 Th`` of ``core_rst_n`` to clear.
 
-The worst case over periods of 7.5 and 10 ns is 22.5 ns, so the 80 ns minimum holds with margin
-for the host interface. Every other pipeline and port handshake resets asynchronously and is clear
+The worst case over periods of 7.5 and 10 ns is 22.5 ns, so we keep the 80 ns minimum, which
+leaves margin for the host interface. Every other pipeline and port handshake resets asynchronously and is clear
 as soon as the reset asserts.
 
 Where requests meet
