@@ -1,0 +1,120 @@
+// Byte unstuffing, marker capture and the 64-bit window of entropy-coded bits.
+module ed_bit_window (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        active,
+  input  logic        seek,
+  input  logic        flush,
+  input  logic        resume,
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  output logic        byte_pop,
+  input  logic [4:0]  consume,
+  output logic [31:0] window,
+  output logic [6:0]  fill,
+  output logic        real_low,
+  output logic        marker_hit,
+  output logic [7:0]  marker_code,
+  output logic        overrun
+);
+
+  logic [63:0] buffer;
+  logic [2:0]  write_slot;
+  logic [5:0]  read_pointer;
+  logic signed [7:0] real_bits;
+  logic        after_ff;
+
+  logic        room;
+  logic        take_byte;
+  logic        data_byte;
+  logic        stuffed_byte;
+  logic        marker_byte;
+  logic        push_real;
+  logic        push_fill;
+  logic        push;
+  logic [7:0]  push_data;
+  logic [127:0] doubled;
+  logic [127:0] rotated;
+  logic signed [7:0] real_next;
+
+  // WINDOW ALIGN
+  assign doubled = {buffer, buffer};
+  assign rotated = doubled << read_pointer;
+  assign window = rotated[127:96];
+
+  // UNSTUFFING
+  assign room = (fill <= 7'd56);
+  assign take_byte = active & ~flush & ~marker_hit & byte_valid & (seek | room);
+  assign byte_pop = take_byte;
+
+  assign data_byte = take_byte & ~after_ff & (byte_data != 8'hFF);
+  assign stuffed_byte = take_byte & after_ff & (byte_data == 8'h00);
+  assign marker_byte = take_byte & after_ff & (byte_data != 8'h00) & (byte_data != 8'hFF);
+
+  // Once a marker is caught the window is padded with ones, so a scan whose
+  // last code ends on the final data bit can still look 16 bits ahead.
+  assign push_real = ~seek & (data_byte | stuffed_byte);
+  assign push_fill = active & ~flush & ~seek & marker_hit & room;
+  assign push = push_real | push_fill;
+  assign push_data = data_byte ? byte_data : 8'hFF;
+
+  assign real_next = real_bits + (push_real ? 8'sd8 : 8'sd0) - $signed({3'b000, consume});
+
+  // BUFFER
+  always_ff @(posedge clk) begin
+    if (push) begin
+      buffer[63 - 8*write_slot -: 8] <= push_data;
+    end
+  end
+
+  // POINTERS AND COUNTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= 3'd0;
+      read_pointer <= 6'd0;
+      fill <= 7'd0;
+      real_bits <= 8'sd0;
+      real_low <= 1'b1;
+      after_ff <= 1'b0;
+      marker_hit <= 1'b0;
+      marker_code <= 8'h00;
+      overrun <= 1'b0;
+    end else if (!active | flush) begin
+      read_pointer <= {write_slot, 3'b000};
+      fill <= 7'd0;
+      real_bits <= 8'sd0;
+      real_low <= 1'b1;
+      overrun <= 1'b0;
+
+      if (!active) begin
+        after_ff <= 1'b0;
+        marker_hit <= 1'b0;
+      end
+    end else begin
+      if (push) begin
+        write_slot <= write_slot + 3'd1;
+      end
+
+      read_pointer <= read_pointer + {1'b0, consume};
+      fill <= fill + (push ? 7'd8 : 7'd0) - {2'b00, consume};
+      real_bits <= real_next;
+      real_low <= (real_next < 8'sd16);
+
+      if (real_next < 8'sd0) begin
+        overrun <= 1'b1;
+      end
+
+      if (take_byte) begin
+        after_ff <= (byte_data == 8'hFF);
+      end
+
+      if (marker_byte) begin
+        marker_hit <= 1'b1;
+        marker_code <= byte_data;
+      end else if (resume) begin
+        marker_hit <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,918 @@
+// Marker and header parser that sequences frames, tables, scans and errors.
+module ed_header_parser (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              start,
+  input  logic              abort,
+  output logic              busy,
+  output logic              stream_enable,
+
+  // byte stream
+  input  logic              byte_valid,
+  input  logic [7:0]        byte_data,
+  output logic              byte_pop,
+  output logic              drop_word,
+
+  // entropy-coded data
+  output logic              entropy_active,
+  output logic              scan_go,
+  output logic              decoder_abort,
+  input  logic              scan_done,
+  input  logic [7:0]        marker_code,
+  input  logic              decoder_error,
+  input  logic [3:0]        decoder_error_code,
+
+  // Huffman table writes
+  output logic              ram_en,
+  output logic              ram_we,
+  output logic [7:0]        ram_addr,
+  output logic [31:0]       ram_wdata,
+
+  // limit build
+  output logic              build_start,
+  output logic [1:0]        build_count,
+  output logic [2:0][2:0]   build_select,
+  input  logic              build_done,
+  input  logic              build_bad,
+
+  // frame
+  output logic              frame_valid,
+  output logic [15:0]       frm_width,
+  output logic [15:0]       frm_height,
+  output logic [1:0]        frm_ncomp,
+  output logic              frm_420,
+
+  // scan
+  output logic              scan_valid,
+  input  logic              scan_ready,
+  output logic [1:0]        scan_ncomp,
+  output logic [2:0]        scan_comp_mask,
+  output logic [1:0]        scan_comp,
+  output logic [5:0]        scan_ss,
+  output logic [5:0]        scan_se,
+  output logic [3:0]        scan_ah,
+  output logic [3:0]        scan_al,
+  output logic [2:0]        slot_quad,
+  output logic [13:0]       grid_width,
+  output logic [13:0]       grid_height,
+  output logic [15:0]       restart_interval,
+
+  output logic              eoi_valid,
+  input  logic              eoi_ready,
+
+  // quantization tables
+  output logic              qt_req,
+  output logic              qt_we,
+  output logic [5:0]        qt_addr,
+  output logic [63:0]       qt_wdata,
+  input  logic [63:0]       qt_rdata,
+
+  output logic              err_valid,
+  output logic [3:0]        err_code
+);
+
+  localparam logic [3:0] BAD_MARKER = 4'd1;
+  localparam logic [3:0] UNSUPPORTED = 4'd3;
+  localparam logic [3:0] BAD_TABLE = 4'd6;
+
+  typedef enum logic [4:0] {
+    P_IDLE,
+    P_SOI_FF,
+    P_SOI_CODE,
+    P_MARK_FF,
+    P_MARK_CODE,
+    P_LEN_HIGH,
+    P_LEN_LOW,
+    P_SKIP,
+    P_SOF,
+    P_SOF_CHECK,
+    P_DHT_CLASS,
+    P_DHT_COUNT,
+    P_DHT_SYMBOL,
+    P_DQT_SELECT,
+    P_DQT_ENTRY,
+    P_DRI,
+    P_DRI_CHECK,
+    P_SOS,
+    P_SOS_CHECK,
+    P_COPY,
+    P_OFFER,
+    P_ENTROPY,
+    P_EOI,
+    P_DRAIN,
+    P_DRAIN_FF
+  } state_t;
+
+  typedef enum logic [2:0] {
+    K_SKIP,
+    K_SOF,
+    K_DHT,
+    K_DQT,
+    K_DRI,
+    K_SOS
+  } kind_t;
+
+  state_t       state;
+  kind_t        kind;
+  logic         start_pending;
+  logic         soi_taken;
+  logic         frame_seen;
+  logic [15:0]  remaining;
+  logic [7:0]   body_count;
+  logic [1:0]   field;
+  logic [1:0]   item;
+
+  // frame fields
+  logic [7:0]        precision;
+  logic [1:0]        frame_comps;
+  logic [7:0]        frame_count_raw;
+  logic [2:0][7:0]   comp_id;
+  logic [2:0][7:0]   comp_sampling;
+  logic [2:0][3:0]   comp_table;
+
+  // scan fields
+  logic [2:0][1:0]   slot_comp;
+  logic [2:0][3:0]   slot_dc_table;
+  logic [3:0]        ac_table;
+  logic [7:0]        scan_count_raw;
+  logic [7:0]        ss_raw;
+  logic [7:0]        se_raw;
+  logic [3:0]        ah_raw;
+  logic [3:0]        al_raw;
+  logic              comp_unknown;
+  logic              comp_order;
+  logic [2:0]        copied;
+
+  // table state
+  logic [3:0]   dc_defined;
+  logic [3:0]   ac_defined;
+  logic [3:0]   qt_defined;
+  logic [2:0]   huffman_table;
+  logic [7:0]   symbol_total;
+  logic [7:0]   symbol_number;
+  logic [5:0]   entry_number;
+  logic [1:0]   quant_table;
+  logic [31:0]  word_gather;
+  logic [63:0]  entry_gather;
+
+  // copy and offer
+  logic [1:0]   copy_slot;
+  logic [2:0]   copy_word;
+  logic [1:0]   copy_phase;
+  logic         scan_taken;
+  logic         limits_built;
+
+  logic         byte_in;
+  logic         last_byte;
+
+  // BYTE CONSUMPTION
+  always_comb begin
+    case (state)
+      P_SOI_FF, P_SOI_CODE, P_MARK_FF, P_MARK_CODE, P_LEN_HIGH, P_LEN_LOW, P_SKIP, P_SOF,
+      P_DHT_CLASS, P_DHT_COUNT, P_DHT_SYMBOL, P_DQT_SELECT, P_DQT_ENTRY, P_DRI, P_SOS,
+      P_DRAIN, P_DRAIN_FF: begin
+        byte_pop = byte_valid;
+      end
+
+      default: begin
+        byte_pop = 1'b0;
+      end
+    endcase
+  end
+
+  assign byte_in = byte_pop;
+  assign last_byte = (remaining == 16'd1);
+
+  assign busy = (state != P_IDLE) & (state != P_DRAIN) & (state != P_DRAIN_FF);
+  assign stream_enable = (state != P_IDLE) & (state != P_EOI);
+  assign entropy_active = (state == P_ENTROPY);
+  assign eoi_valid = (state == P_EOI);
+  assign drop_word = (state == P_EOI) & eoi_ready;
+
+  // MARKER DISPATCH
+  logic        dispatch_error;
+  logic [3:0]  dispatch_code;
+  logic        dispatch_segment;
+  kind_t       dispatch_kind;
+  logic        dispatch_eoi;
+  logic [7:0]  dispatch_marker;
+
+  assign dispatch_marker = (state == P_ENTROPY) ? marker_code : byte_data;
+
+  always_comb begin
+    dispatch_error = 1'b0;
+    dispatch_code = BAD_MARKER;
+    dispatch_segment = 1'b0;
+    dispatch_kind = K_SKIP;
+    dispatch_eoi = 1'b0;
+
+    case (dispatch_marker)
+      8'hC2: begin
+        dispatch_segment = ~frame_seen;
+        dispatch_error = frame_seen;
+        dispatch_kind = K_SOF;
+      end
+
+      8'hC4: begin
+        dispatch_segment = 1'b1;
+        dispatch_kind = K_DHT;
+      end
+
+      8'hDB: begin
+        dispatch_segment = 1'b1;
+        dispatch_kind = K_DQT;
+      end
+
+      8'hDD: begin
+        dispatch_segment = 1'b1;
+        dispatch_kind = K_DRI;
+      end
+
+      8'hDA: begin
+        dispatch_segment = frame_seen;
+        dispatch_error = ~frame_seen;
+        dispatch_kind = K_SOS;
+      end
+
+      8'hD9: begin
+        dispatch_eoi = frame_seen;
+        dispatch_error = ~frame_seen;
+      end
+
+      8'hC0, 8'hC1, 8'hC3, 8'hC5, 8'hC6, 8'hC7, 8'hC8, 8'hC9, 8'hCA, 8'hCB, 8'hCC, 8'hCD, 8'hCE,
+      8'hCF, 8'hDC, 8'hDE, 8'hDF: begin
+        dispatch_error = 1'b1;
+        dispatch_code = UNSUPPORTED;
+      end
+
+      default: begin
+        if ((dispatch_marker[7:4] == 4'hE) | (dispatch_marker == 8'hFE)) begin
+          dispatch_segment = 1'b1;
+          dispatch_kind = K_SKIP;
+        end else begin
+          dispatch_error = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  // GATHERED WORDS
+  logic [31:0] word_merged;
+  logic [63:0] entry_merged;
+  logic [1:0]  word_lane;
+  logic [7:0]  symbol_base;
+
+  assign word_lane = (state == P_DHT_COUNT) ? body_count[1:0] : symbol_number[1:0];
+
+  always_comb begin
+    word_merged = (word_lane == 2'd0) ? 32'd0 : word_gather;
+    word_merged[8*word_lane +: 8] = byte_data;
+    entry_merged = (entry_number[2:0] == 3'd0) ? 64'd0 : entry_gather;
+    entry_merged[8*entry_number[2:0] +: 8] = byte_data;
+  end
+
+  assign symbol_base = huffman_table[2] ? (8'd44 + 8'd41 * {6'd0, huffman_table[1:0]}) : (8'd32 + 8'd3 * {6'd0, huffman_table[1:0]});
+
+  // SCAN COMPONENT LOOKUP
+  logic        lookup_found;
+  logic [1:0]  lookup_index;
+
+  always_comb begin
+    lookup_found = 1'b0;
+    lookup_index = 2'd0;
+
+    for (int c = 2; c >= 0; c--) begin
+      if ((c < frame_comps) & (comp_id[c] == byte_data)) begin
+        lookup_found = 1'b1;
+        lookup_index = c[1:0];
+      end
+    end
+  end
+
+  // FRAME CHECK
+  logic       sampling_444;
+  logic       sampling_420;
+  logic       sampling_single;
+  logic       frame_ok;
+  logic       tables_in_range;
+
+  assign sampling_444 = (comp_sampling[0] == 8'h11) & (comp_sampling[1] == 8'h11) & (comp_sampling[2] == 8'h11);
+  assign sampling_420 = (comp_sampling[0] == 8'h22) & (comp_sampling[1] == 8'h11) & (comp_sampling[2] == 8'h11);
+  assign sampling_single = (comp_sampling[0][7:4] != 4'd0) & (comp_sampling[0][7:4] <= 4'd4) & (comp_sampling[0][3:0] != 4'd0) & (comp_sampling[0][3:0] <= 4'd4);
+  assign tables_in_range = (comp_table[0] <= 4'd3) & ((frame_comps == 2'd1) | ((comp_table[1] <= 4'd3) & (comp_table[2] <= 4'd3)));
+  assign frame_ok = (precision == 8'd8) & (frm_width != 16'd0) & (frm_height != 16'd0) & tables_in_range & ((frame_comps == 2'd1) ? sampling_single : (sampling_444 | sampling_420));
+
+  // SCAN CHECK
+  logic       scan_values_ok;
+  logic       scan_tables_ok;
+  logic       dc_first_scan;
+  logic       ac_scan;
+  logic [2:0] scan_slot_valid;
+  logic [1:0] scan_slots;
+
+  assign scan_slots = scan_count_raw[1:0];
+  assign dc_first_scan = (ss_raw == 8'd0) & (ah_raw == 4'd0);
+  assign ac_scan = (ss_raw != 8'd0);
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      scan_slot_valid[j] = (j < scan_slots);
+    end
+  end
+
+  always_comb begin
+    scan_values_ok = ~comp_unknown & ~comp_order & (al_raw <= 4'd9);
+
+    if (ss_raw == 8'd0) begin
+      scan_values_ok = scan_values_ok & (se_raw == 8'd0);
+    end else begin
+      scan_values_ok = scan_values_ok & (se_raw >= ss_raw) & (se_raw <= 8'd63) & (scan_slots == 2'd1);
+    end
+
+    if (ah_raw != 4'd0) begin
+      scan_values_ok = scan_values_ok & (ah_raw == al_raw + 4'd1);
+    end
+
+    scan_tables_ok = 1'b1;
+
+    for (int j = 0; j < 3; j++) begin
+      if (scan_slot_valid[j]) begin
+        if (dc_first_scan & ((slot_dc_table[j] > 4'd3) | ~dc_defined[slot_dc_table[j][1:0]])) begin
+          scan_tables_ok = 1'b0;
+        end
+
+        if (~copied[slot_comp[j]] & ~qt_defined[comp_table[slot_comp[j]][1:0]]) begin
+          scan_tables_ok = 1'b0;
+        end
+      end
+    end
+
+    if (ac_scan & ((ac_table > 4'd3) | ~ac_defined[ac_table[1:0]])) begin
+      scan_tables_ok = 1'b0;
+    end
+  end
+
+  // GEOMETRY
+  logic [13:0] luma_width;
+  logic [13:0] luma_height;
+  logic [13:0] chroma_width;
+  logic [13:0] chroma_height;
+  logic        half_grid;
+
+  assign luma_width = 14'((frm_width + 16'd7) >> 3);
+  assign luma_height = 14'((frm_height + 16'd7) >> 3);
+  assign chroma_width = 14'(({1'b0, frm_width} + 17'd15) >> 4);
+  assign chroma_height = 14'(({1'b0, frm_height} + 17'd15) >> 4);
+  assign half_grid = frm_420 & ((scan_slots != 2'd1) | (slot_comp[0] != 2'd0));
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= P_IDLE;
+      kind <= K_SKIP;
+      start_pending <= 1'b0;
+      soi_taken <= 1'b0;
+      frame_seen <= 1'b0;
+      remaining <= 16'd0;
+      body_count <= 8'd0;
+      field <= 2'd0;
+      item <= 2'd0;
+      copied <= 3'd0;
+      dc_defined <= 4'd0;
+      ac_defined <= 4'd0;
+      qt_defined <= 4'd0;
+      restart_interval <= 16'd0;
+      frame_valid <= 1'b0;
+      scan_valid <= 1'b0;
+      scan_go <= 1'b0;
+      build_start <= 1'b0;
+      scan_taken <= 1'b0;
+      limits_built <= 1'b0;
+      decoder_abort <= 1'b0;
+      err_valid <= 1'b0;
+      err_code <= 4'd0;
+      ram_en <= 1'b0;
+      ram_we <= 1'b0;
+      qt_req <= 1'b0;
+      qt_we <= 1'b0;
+      copy_slot <= 2'd0;
+      copy_word <= 3'd0;
+      copy_phase <= 2'd0;
+      frm_ncomp <= 2'd0;
+      frm_420 <= 1'b0;
+    end else begin : parse
+      logic       fault;
+      logic [3:0] fault_code;
+
+      fault = 1'b0;
+      fault_code = BAD_MARKER;
+      frame_valid <= 1'b0;
+      scan_go <= 1'b0;
+      build_start <= 1'b0;
+      decoder_abort <= 1'b0;
+      err_valid <= 1'b0;
+      ram_en <= 1'b0;
+      ram_we <= 1'b0;
+      qt_req <= 1'b0;
+      qt_we <= 1'b0;
+
+      if (start) begin
+        start_pending <= 1'b1;
+      end
+
+      if (byte_in & ~last_byte) begin
+        remaining <= remaining - 16'd1;
+      end else if (byte_in) begin
+        remaining <= 16'd0;
+      end
+
+      case (state)
+        P_IDLE: begin
+          if (start | start_pending) begin
+            start_pending <= 1'b0;
+            frame_seen <= 1'b0;
+            copied <= 3'd0;
+            dc_defined <= 4'd0;
+            ac_defined <= 4'd0;
+            qt_defined <= 4'd0;
+            restart_interval <= 16'd0;
+            soi_taken <= 1'b0;
+            state <= soi_taken ? P_MARK_FF : P_SOI_FF;
+          end
+        end
+
+        P_SOI_FF: begin
+          if (byte_in) begin
+            fault = (byte_data != 8'hFF);
+            state <= P_SOI_CODE;
+          end
+        end
+
+        P_SOI_CODE: begin
+          if (byte_in) begin
+            fault = (byte_data != 8'hD8);
+            state <= P_MARK_FF;
+          end
+        end
+
+        P_MARK_FF: begin
+          if (byte_in) begin
+            fault = (byte_data != 8'hFF);
+            state <= P_MARK_CODE;
+          end
+        end
+
+        P_MARK_CODE, P_ENTROPY: begin
+          if (((state == P_MARK_CODE) & byte_in & (byte_data != 8'hFF)) | ((state == P_ENTROPY) & scan_done)) begin
+            fault = dispatch_error;
+            fault_code = dispatch_code;
+            kind <= dispatch_kind;
+
+            if (dispatch_segment) begin
+              state <= P_LEN_HIGH;
+            end else if (dispatch_eoi) begin
+              state <= P_EOI;
+            end
+          end
+
+          if ((state == P_ENTROPY) & decoder_error) begin
+            fault = 1'b1;
+            fault_code = decoder_error_code;
+          end
+        end
+
+        P_LEN_HIGH: begin
+          if (byte_in) begin
+            remaining[15:8] <= byte_data;
+            state <= P_LEN_LOW;
+          end
+        end
+
+        P_LEN_LOW: begin
+          if (byte_in) begin : length_low
+            logic [15:0] length;
+
+            length = {remaining[15:8], byte_data};
+            remaining <= length - 16'd2;
+            body_count <= 8'd0;
+            field <= 2'd0;
+            item <= 2'd0;
+            comp_unknown <= 1'b0;
+            comp_order <= 1'b0;
+
+            if (length < 16'd2) begin
+              fault = 1'b1;
+            end else if (length == 16'd2) begin
+              fault = (kind != K_SKIP);
+              state <= P_MARK_FF;
+            end else begin
+              case (kind)
+                K_SOF: state <= P_SOF;
+                K_DHT: state <= P_DHT_CLASS;
+                K_DQT: state <= P_DQT_SELECT;
+                K_DRI: state <= P_DRI;
+                K_SOS: state <= P_SOS;
+                default: state <= P_SKIP;
+              endcase
+            end
+          end
+        end
+
+        P_SKIP: begin
+          if (byte_in & last_byte) begin
+            state <= P_MARK_FF;
+          end
+        end
+
+        // FRAME HEADER
+        P_SOF: begin
+          if (byte_in) begin
+            body_count <= body_count + 8'd1;
+
+            case (body_count)
+              8'd0: precision <= byte_data;
+              8'd1: frm_height[15:8] <= byte_data;
+              8'd2: frm_height[7:0] <= byte_data;
+              8'd3: frm_width[15:8] <= byte_data;
+              8'd4: frm_width[7:0] <= byte_data;
+              8'd5: begin
+                frame_count_raw <= byte_data;
+                frame_comps <= byte_data[1:0];
+                comp_sampling <= {8'h11, 8'h11, 8'h11};
+
+                if ((byte_data != 8'd1) & (byte_data != 8'd3)) begin
+                  fault = 1'b1;
+                  fault_code = UNSUPPORTED;
+                end
+              end
+              default: begin
+                if (item < frame_comps) begin
+                  case (field)
+                    2'd0: comp_id[item] <= byte_data;
+                    2'd1: comp_sampling[item] <= byte_data;
+                    default: comp_table[item] <= byte_data[3:0] | {byte_data[7:4] != 4'd0, 3'b000};
+                  endcase
+                end
+
+                if (field == 2'd2) begin
+                  field <= 2'd0;
+                  item <= item + 2'd1;
+                end else begin
+                  field <= field + 2'd1;
+                end
+              end
+            endcase
+
+            if (last_byte) begin
+              state <= P_SOF_CHECK;
+            end
+          end
+        end
+
+        P_SOF_CHECK: begin
+          if (body_count != 8'd6 + 8'd3 * frame_count_raw) begin
+            fault = 1'b1;
+          end else if (!frame_ok) begin
+            fault = 1'b1;
+            fault_code = UNSUPPORTED;
+          end else begin
+            frame_seen <= 1'b1;
+            frame_valid <= 1'b1;
+            frm_ncomp <= frame_comps;
+            frm_420 <= (frame_comps == 2'd3) & sampling_420;
+            state <= P_MARK_FF;
+          end
+        end
+
+        // HUFFMAN TABLES
+        P_DHT_CLASS: begin
+          if (byte_in) begin
+            huffman_table <= {byte_data[4], byte_data[1:0]};
+            body_count <= 8'd0;
+            symbol_total <= 8'd0;
+            state <= P_DHT_COUNT;
+
+            if ((byte_data[7:4] > 4'd1) | (byte_data[3:0] > 4'd3) | last_byte) begin
+              fault = 1'b1;
+              fault_code = BAD_TABLE;
+            end
+          end
+        end
+
+        P_DHT_COUNT: begin
+          if (byte_in) begin : count_byte
+            logic [8:0] total;
+
+            total = {1'b0, symbol_total} + {1'b0, byte_data};
+            symbol_total <= total[7:0];
+            body_count <= body_count + 8'd1;
+            word_gather <= word_merged;
+
+            if (body_count[1:0] == 2'd3) begin
+              ram_en <= 1'b1;
+              ram_we <= 1'b1;
+              ram_addr <= {3'b000, huffman_table, body_count[3:2]};
+              ram_wdata <= word_merged;
+            end
+
+            if (body_count == 8'd15) begin
+              symbol_number <= 8'd0;
+
+              if (total > (huffman_table[2] ? 9'd162 : 9'd12)) begin
+                fault = 1'b1;
+                fault_code = BAD_TABLE;
+              end else if (total == 9'd0) begin
+                if (huffman_table[2]) begin
+                  ac_defined[huffman_table[1:0]] <= 1'b1;
+                end else begin
+                  dc_defined[huffman_table[1:0]] <= 1'b1;
+                end
+
+                state <= last_byte ? P_MARK_FF : P_DHT_CLASS;
+              end else if (last_byte) begin
+                fault = 1'b1;
+                fault_code = BAD_TABLE;
+              end else begin
+                state <= P_DHT_SYMBOL;
+              end
+            end else if (last_byte) begin
+              fault = 1'b1;
+              fault_code = BAD_TABLE;
+            end
+          end
+        end
+
+        P_DHT_SYMBOL: begin
+          if (byte_in) begin : symbol_byte
+            logic final_symbol;
+
+            final_symbol = (symbol_number + 8'd1 == symbol_total);
+            symbol_number <= symbol_number + 8'd1;
+            word_gather <= word_merged;
+
+            if ((symbol_number[1:0] == 2'd3) | final_symbol) begin
+              ram_en <= 1'b1;
+              ram_we <= 1'b1;
+              ram_addr <= symbol_base + {2'b00, symbol_number[7:2]};
+              ram_wdata <= word_merged;
+            end
+
+            if (~huffman_table[2] & (byte_data > 8'd11)) begin
+              fault = 1'b1;
+              fault_code = BAD_TABLE;
+            end else if (final_symbol) begin
+              if (huffman_table[2]) begin
+                ac_defined[huffman_table[1:0]] <= 1'b1;
+              end else begin
+                dc_defined[huffman_table[1:0]] <= 1'b1;
+              end
+
+              state <= last_byte ? P_MARK_FF : P_DHT_CLASS;
+            end else if (last_byte) begin
+              fault = 1'b1;
+              fault_code = BAD_TABLE;
+            end
+          end
+        end
+
+        // QUANTIZATION TABLES
+        P_DQT_SELECT: begin
+          if (byte_in) begin
+            quant_table <= byte_data[1:0];
+            entry_number <= 6'd0;
+            state <= P_DQT_ENTRY;
+
+            if ((byte_data[7:4] != 4'd0) | (byte_data[3:0] > 4'd3) | last_byte) begin
+              fault = 1'b1;
+              fault_code = BAD_TABLE;
+            end
+          end
+        end
+
+        P_DQT_ENTRY: begin
+          if (byte_in) begin
+            entry_number <= entry_number + 6'd1;
+            entry_gather <= entry_merged;
+
+            if (entry_number[2:0] == 3'd7) begin
+              qt_req <= 1'b1;
+              qt_we <= 1'b1;
+              qt_addr <= {1'b0, quant_table, entry_number[5:3]};
+              qt_wdata <= entry_merged;
+            end
+
+            if (entry_number == 6'd63) begin
+              qt_defined[quant_table] <= 1'b1;
+              state <= last_byte ? P_MARK_FF : P_DQT_SELECT;
+            end else if (last_byte) begin
+              fault = 1'b1;
+              fault_code = BAD_TABLE;
+            end
+          end
+        end
+
+        // RESTART INTERVAL
+        P_DRI: begin
+          if (byte_in) begin
+            body_count <= body_count + 8'd1;
+
+            if (body_count == 8'd0) begin
+              restart_interval[15:8] <= byte_data;
+            end else if (body_count == 8'd1) begin
+              restart_interval[7:0] <= byte_data;
+            end
+
+            if (last_byte) begin
+              state <= P_DRI_CHECK;
+            end
+          end
+        end
+
+        P_DRI_CHECK: begin
+          fault = (body_count != 8'd2);
+          state <= P_MARK_FF;
+        end
+
+        // SCAN HEADER
+        P_SOS: begin
+          if (byte_in) begin
+            body_count <= body_count + 8'd1;
+
+            if (body_count == 8'd0) begin
+              scan_count_raw <= byte_data;
+
+              if ((byte_data == 8'd0) | (byte_data > {6'd0, frame_comps})) begin
+                fault = 1'b1;
+                fault_code = UNSUPPORTED;
+              end
+            end else if (item < scan_slots) begin
+              if (field == 2'd0) begin
+                slot_comp[item] <= lookup_index;
+                comp_unknown <= comp_unknown | ~lookup_found;
+
+                if ((item != 2'd0) & (lookup_index <= slot_comp[item - 2'd1])) begin
+                  comp_order <= 1'b1;
+                end
+
+                field <= 2'd1;
+              end else begin
+                slot_dc_table[item] <= byte_data[7:4];
+
+                if (item == 2'd0) begin
+                  ac_table <= byte_data[3:0];
+                end
+
+                field <= 2'd0;
+                item <= item + 2'd1;
+              end
+            end else begin
+              case (field)
+                2'd0: ss_raw <= byte_data;
+                2'd1: se_raw <= byte_data;
+                default: begin
+                  ah_raw <= byte_data[7:4];
+                  al_raw <= byte_data[3:0];
+                end
+              endcase
+
+              field <= field + 2'd1;
+            end
+
+            if (last_byte) begin
+              state <= P_SOS_CHECK;
+            end
+          end
+        end
+
+        P_SOS_CHECK: begin
+          if (body_count != 8'd4 + {5'd0, scan_slots, 1'b0}) begin
+            fault = 1'b1;
+          end else if (!scan_values_ok) begin
+            fault = 1'b1;
+            fault_code = UNSUPPORTED;
+          end else if (!scan_tables_ok) begin
+            fault = 1'b1;
+            fault_code = BAD_TABLE;
+          end else begin
+            scan_ncomp <= scan_slots;
+            scan_comp <= slot_comp[0];
+            scan_ss <= ss_raw[5:0];
+            scan_se <= se_raw[5:0];
+            scan_ah <= ah_raw;
+            scan_al <= al_raw;
+            grid_width <= half_grid ? chroma_width : luma_width;
+            grid_height <= half_grid ? chroma_height : luma_height;
+
+            for (int j = 0; j < 3; j++) begin
+              scan_comp_mask[j] <= ((scan_slots > 2'd0) & (slot_comp[0] == j[1:0])) | ((scan_slots > 2'd1) & (slot_comp[1] == j[1:0])) | ((scan_slots > 2'd2) & (slot_comp[2] == j[1:0]));
+              slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_comp[j] == 2'd0);
+              build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_table[j][1:0]};
+            end
+
+            build_count <= dc_first_scan ? scan_slots : (ac_scan ? 2'd1 : 2'd0);
+            copy_slot <= 2'd0;
+            copy_word <= 3'd0;
+            copy_phase <= 2'd0;
+            state <= P_COPY;
+          end
+        end
+
+        // Each component takes its quantization table copy at its first scan, so a later
+        // DQT that redefines the table cannot reach the final pass.
+        P_COPY: begin
+          if ((copy_slot >= scan_ncomp)) begin
+            scan_valid <= 1'b1;
+            build_start <= 1'b1;
+            scan_taken <= 1'b0;
+            limits_built <= 1'b0;
+            state <= P_OFFER;
+          end else if (copied[slot_comp[copy_slot]]) begin
+            copy_slot <= copy_slot + 2'd1;
+          end else begin
+            copy_phase <= copy_phase + 2'd1;
+
+            if (copy_phase == 2'd0) begin
+              qt_req <= 1'b1;
+              qt_addr <= {1'b0, comp_table[slot_comp[copy_slot]][1:0], copy_word};
+            end
+
+            if (copy_phase == 2'd2) begin
+              qt_req <= 1'b1;
+              qt_we <= 1'b1;
+              qt_addr <= {1'b1, slot_comp[copy_slot], copy_word};
+              qt_wdata <= qt_rdata;
+            end
+
+            if (copy_phase == 2'd3) begin
+              copy_word <= copy_word + 3'd1;
+
+              if (copy_word == 3'd7) begin
+                copied[slot_comp[copy_slot]] <= 1'b1;
+                copy_slot <= copy_slot + 2'd1;
+              end
+            end
+          end
+        end
+
+        P_OFFER: begin
+          if (scan_valid & scan_ready) begin
+            scan_valid <= 1'b0;
+            scan_taken <= 1'b1;
+          end
+
+          if (build_done) begin
+            limits_built <= 1'b1;
+          end
+
+          if (build_bad) begin
+            fault = 1'b1;
+            fault_code = BAD_TABLE;
+          end else if ((scan_taken | (scan_valid & scan_ready)) & (limits_built | build_done)) begin
+            scan_go <= 1'b1;
+            state <= P_ENTROPY;
+          end
+        end
+
+        P_EOI: begin
+          if (eoi_ready) begin
+            state <= P_IDLE;
+          end
+        end
+
+        // ERROR DRAIN
+        P_DRAIN: begin
+          if (byte_in & (byte_data == 8'hFF)) begin
+            state <= P_DRAIN_FF;
+          end
+        end
+
+        P_DRAIN_FF: begin
+          if (byte_in) begin
+            if (byte_data == 8'hD8) begin
+              soi_taken <= 1'b1;
+              state <= P_IDLE;
+            end else if (byte_data != 8'hFF) begin
+              state <= P_DRAIN;
+            end
+          end
+        end
+
+        default: begin
+          state <= P_IDLE;
+        end
+      endcase
+
+      if (fault) begin
+        err_valid <= 1'b1;
+        err_code <= fault_code;
+      end
+
+      if ((fault | abort) & (state != P_IDLE) & (state != P_DRAIN) & (state != P_DRAIN_FF)) begin
+        decoder_abort <= 1'b1;
+        scan_valid <= 1'b0;
+        state <= P_DRAIN;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,152 @@
+// Builds the code-length limits of the scan's Huffman tables from the stored counts.
+module ed_limit_builder (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    start,
+  input  logic [1:0]              table_count,
+  input  logic [2:0][2:0]         table_select,
+  output logic                    done,
+  output logic                    bad_table,
+  output logic                    ram_en,
+  output logic [7:0]              ram_addr,
+  input  logic [31:0]             ram_rdata,
+  output logic [2:0][15:0][16:0]  limit,
+  output logic [2:0][15:0][9:0]   delta
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    WAIT,
+    LENGTH
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  table_number;
+  logic [1:0]  word_number;
+  logic [1:0]  byte_number;
+  logic [31:0] count_word;
+  logic [16:0] code;
+  logic [9:0]  offset;
+
+  logic [2:0]  table_index;
+  logic [7:0]  symbol_base;
+  logic [3:0]  length_index;
+  logic [7:0]  count;
+  logic [16:0] code_end;
+  logic [17:0] code_space;
+  logic        last_length;
+
+  assign table_index = table_select[table_number];
+  assign symbol_base = table_index[2] ? (8'd44 + 8'd41 * {6'd0, table_index[1:0]}) : (8'd32 + 8'd3 * {6'd0, table_index[1:0]});
+  assign length_index = {word_number, byte_number};
+  assign count = count_word[8*byte_number +: 8];
+  assign code_end = code + {9'd0, count};
+  assign code_space = 18'd1 << ({1'b0, length_index} + 5'd1);
+  assign last_length = (length_index == 4'd15);
+
+  assign ram_en = (state == READ);
+  assign ram_addr = {3'b000, table_index, word_number};
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      table_number <= 2'd0;
+      word_number <= 2'd0;
+      byte_number <= 2'd0;
+      code <= 17'd0;
+      offset <= 10'd0;
+      done <= 1'b0;
+      bad_table <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      bad_table <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            table_number <= 2'd0;
+            word_number <= 2'd0;
+            byte_number <= 2'd0;
+            code <= 17'd0;
+
+            if (table_count == 2'd0) begin
+              done <= 1'b1;
+            end else begin
+              state <= READ;
+            end
+          end
+        end
+
+        READ: begin
+          state <= WAIT;
+
+          if (word_number == 2'd0) begin
+            offset <= {symbol_base, 2'b00};
+          end
+        end
+
+        WAIT: begin
+          state <= LENGTH;
+        end
+
+        LENGTH: begin
+          byte_number <= byte_number + 2'd1;
+          code <= {code_end[15:0], 1'b0};
+          offset <= offset + {2'b00, count};
+
+          if ({1'b0, code_end} > code_space) begin
+            bad_table <= 1'b1;
+            state <= IDLE;
+          end else if (last_length) begin
+            word_number <= 2'd0;
+            byte_number <= 2'd0;
+            code <= 17'd0;
+
+            if (table_number + 2'd1 == table_count) begin
+              done <= 1'b1;
+              state <= IDLE;
+            end else begin
+              table_number <= table_number + 2'd1;
+              state <= READ;
+            end
+          end else if (byte_number == 2'd3) begin
+            word_number <= word_number + 2'd1;
+            state <= READ;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // COUNT WORD
+  always_ff @(posedge clk) begin
+    if (state == WAIT) begin
+      count_word <= ram_rdata;
+    end
+  end
+
+  // LIMIT REGISTERS
+  for (genvar t = 0; t < 3; t++) begin : g_table
+    for (genvar l = 0; l < 16; l++) begin : g_length
+      logic [l+1:0] limit_stored;
+      logic [9:0]   delta_stored;
+
+      always_ff @(posedge clk) begin
+        if ((state == LENGTH) & (table_number == t) & (length_index == l)) begin
+          limit_stored <= code_end[l+1:0];
+          delta_stored <= offset - code[9:0];
+        end
+      end
+
+      assign limit[t][l] = {{(15-l){1'b0}}, limit_stored};
+      assign delta[t][l] = delta_stored;
+    end
+  end
+
+endmodule

@@ -1,0 +1,897 @@
+// Huffman symbol decoding, EOB runs, correction bits and block events of one scan.
+module ed_scan_decoder (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_go,
+  input  logic                    abort,
+  input  logic [1:0]              scan_ncomp,
+  input  logic [2:0]              slot_quad,
+  input  logic [13:0]             grid_width,
+  input  logic [13:0]             grid_height,
+  input  logic [15:0]             restart_interval,
+  input  logic [5:0]              scan_ss,
+  input  logic [5:0]              scan_se,
+  input  logic [3:0]              scan_ah,
+  input  logic [3:0]              scan_al,
+  input  logic [2:0][15:0][16:0]  limit,
+  input  logic [2:0][15:0][9:0]   delta,
+  output logic                    ram_en,
+  output logic [7:0]              ram_addr,
+  input  logic [31:0]             ram_rdata,
+  input  logic [31:0]             window,
+  input  logic [6:0]              fill,
+  input  logic                    real_low,
+  input  logic                    marker_hit,
+  input  logic [7:0]              marker_code,
+  input  logic                    overrun,
+  output logic [4:0]              consume,
+  output logic                    seek,
+  output logic                    flush,
+  output logic                    resume,
+  output logic                    scan_done,
+  output logic                    error,
+  output logic [3:0]              error_code,
+  output logic                    dc_valid,
+  input  logic                    dc_ready,
+  output logic [15:0]             dc_value,
+  output logic                    dc_refine,
+  input  logic                    map_valid,
+  output logic                    map_ready,
+  input  logic [63:0]             map,
+  output logic                    ev_set,
+  output logic [5:0]              ev_pos,
+  output logic                    ev_sign,
+  output logic [9:0]              ev_mag,
+  output logic                    ev_corr,
+  output logic [63:0]             ev_corr_mask,
+  output logic                    ev_commit,
+  input  logic                    ev_space
+);
+
+  localparam logic [3:0] BAD_HUFFMAN = 4'd2;
+  localparam logic [3:0] TRUNCATED = 4'd4;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_DECODE,
+    S_LOOKUP,
+    S_EXTRA,
+    S_CORR,
+    S_EMPTY,
+    S_MAP,
+    S_DCBIT,
+    S_FLUSH,
+    S_SEEK
+  } state_t;
+
+  typedef enum logic [1:0] {
+    AFTER_SET,
+    AFTER_SKIP,
+    AFTER_END
+  } after_t;
+
+  // SCAN KIND
+  logic dc_scan;
+  logic refine;
+  logic dc_first;
+  logic dc_refine_scan;
+  logic ac_first;
+  logic ac_refine;
+
+  assign dc_scan = (scan_ss == 6'd0);
+  assign refine = (scan_ah != 4'd0);
+  assign dc_first = dc_scan & ~refine;
+  assign dc_refine_scan = dc_scan & refine;
+  assign ac_first = ~dc_scan & ~refine;
+  assign ac_refine = ~dc_scan & refine;
+
+  // STATE
+  state_t       state;
+  state_t       state_next;
+  logic [6:0]   position;
+  logic [14:0]  eob_run;
+  logic [15:0]  code_held;
+  logic [3:0]   length_held;
+  logic [1:0]   byte_select;
+  logic         ending;
+  logic [2:0]   restart_number;
+  logic [63:0]  history;
+  logic         sign_bit;
+
+  // correction walk
+  logic         walk_done;
+  logic         walk_target;
+  after_t       walk_after;
+  logic [3:0]   zeros_left;
+  logic         walk_found;
+  logic [5:0]   walk_hit;
+  logic         scatter_valid;
+  logic [15:0]  scatter_mask;
+  logic [1:0]   scatter_slice;
+  logic [63:0]  correction;
+
+  // pending events
+  logic         set_pending;
+  logic [5:0]   set_position;
+  logic [3:0]   set_size;
+  logic [9:0]   set_bits;
+  logic         commit_pending;
+  logic         dc_pending;
+  logic [1:0]   dc_slot;
+  logic [3:0]   dc_size;
+  logic [10:0]  dc_bits;
+  logic [2:0][15:0] dc_predictor;
+
+  // BLOCK COUNTER
+  logic         block_init;
+  logic         block_advance;
+  logic [1:0]   slot;
+  logic         last_in_scan;
+  logic         last_in_interval;
+
+  ed_block_counter u_block_counter (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .init             (block_init),
+    .advance          (block_advance),
+    .slot_count       (scan_ncomp),
+    .slot_quad        (slot_quad),
+    .grid_width       (grid_width),
+    .grid_height      (grid_height),
+    .restart_interval (restart_interval),
+    .slot             (slot),
+    .last_in_scan     (last_in_scan),
+    .last_in_interval (last_in_interval)
+  );
+
+  // CODE LENGTH
+  logic [15:0]       top_bits;
+  logic [15:0][16:0] limit_active;
+  logic [15:0]       length_hit;
+  logic              code_valid;
+  logic [3:0]        code_length;
+
+  assign top_bits = window[31:16];
+  assign limit_active = limit[slot];
+
+  for (genvar l = 0; l < 16; l++) begin : g_compare
+    assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit_active[l][l+1:0]);
+  end
+
+  assign code_valid = |length_hit;
+
+  always_comb begin
+    code_length = 4'd15;
+
+    for (int l = 15; l >= 0; l--) begin
+      if (length_hit[l]) begin
+        code_length = l[3:0];
+      end
+    end
+  end
+
+  // SYMBOL ADDRESS
+  logic [15:0] code_value;
+  logic [9:0]  symbol_index;
+
+  assign code_value = code_held >> (4'd15 - length_held);
+  assign symbol_index = code_value[9:0] + delta[slot][length_held];
+  assign ram_en = (state == S_LOOKUP);
+  assign ram_addr = symbol_index[9:2];
+
+  // SYMBOL AND EXTRA BITS
+  logic [7:0]  symbol;
+  logic [3:0]  symbol_run;
+  logic [3:0]  symbol_size;
+  logic [4:0]  extra_count;
+  logic [15:0] extra_bits;
+  logic [6:0]  set_target;
+  logic        eob_symbol;
+  logic        zrl_symbol;
+  logic        run_follows;
+  logic [14:0] run_length;
+
+  assign symbol = ram_rdata[8*byte_select +: 8];
+  assign symbol_run = symbol[7:4];
+  assign symbol_size = symbol[3:0];
+  assign eob_symbol = ~dc_scan & (symbol_size == 4'd0) & (symbol_run != 4'd15);
+  assign zrl_symbol = ~dc_scan & (symbol_size == 4'd0) & (symbol_run == 4'd15);
+
+  always_comb begin
+    if (dc_scan | (symbol_size != 4'd0)) begin
+      extra_count = {1'b0, symbol_size};
+    end else if (eob_symbol) begin
+      extra_count = {1'b0, symbol_run};
+    end else begin
+      extra_count = 5'd0;
+    end
+  end
+
+  assign extra_bits = top_bits >> (5'd16 - extra_count);
+  assign set_target = position + {3'b000, symbol_run};
+  assign run_follows = (symbol_run != 4'd0);
+  assign run_length = (15'd1 << symbol_run) + extra_bits[14:0] - 15'd1;
+
+  // CORRECTION SLICE
+  logic [1:0]  slice;
+  logic [6:0]  slice_base;
+  logic [15:0] slice_history;
+  logic [15:0] slice_low;
+  logic [15:0] slice_high;
+  logic [15:0] slice_band;
+  logic [15:0] slice_ones;
+  logic [15:0] slice_zeros;
+  logic [15:0] pick;
+  logic [15:0] before_pick;
+  logic [4:0]  zero_count;
+  logic        pick_found;
+  logic [3:0]  pick_index;
+  logic [15:0] slice_correction;
+  logic [3:0]  later_slices;
+  logic [6:0]  next_slice_base;
+  logic        slice_beyond;
+
+  assign slice = position[5:4];
+  assign slice_base = {1'b0, slice, 4'b0000};
+  assign slice_history = history[16*slice +: 16];
+  assign slice_low = 16'hFFFF << position[3:0];
+
+  always_comb begin
+    if (scan_se[5:4] > slice) begin
+      slice_high = 16'hFFFF;
+    end else if (scan_se[5:4] == slice) begin
+      slice_high = 16'hFFFF >> (4'd15 - scan_se[3:0]);
+    end else begin
+      slice_high = 16'h0000;
+    end
+  end
+
+  assign slice_band = slice_low & slice_high;
+  assign slice_ones = slice_history & slice_band;
+  assign slice_zeros = ~slice_history & slice_band;
+
+  always_comb begin
+    logic [4:0] seen;
+
+    seen = 5'd0;
+    pick = 16'h0000;
+
+    for (int i = 0; i < 16; i++) begin
+      if (slice_zeros[i] & (seen == {1'b0, zeros_left})) begin
+        pick[i] = 1'b1;
+      end
+
+      seen = seen + {4'd0, slice_zeros[i]};
+    end
+
+    zero_count = seen;
+  end
+
+  always_comb begin
+    logic above;
+
+    above = 1'b0;
+    pick_index = 4'd0;
+
+    for (int i = 15; i >= 0; i--) begin
+      before_pick[i] = above;
+      above = above | pick[i];
+
+      if (pick[i]) begin
+        pick_index = i[3:0];
+      end
+    end
+  end
+
+  assign pick_found = walk_target & (|pick);
+  assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
+
+  // Later slices holding history bits up to Se let an EOB walk jump over empty ones.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [15:0] upper;
+
+      if (scan_se[5:4] > s[1:0]) begin
+        upper = 16'hFFFF;
+      end else if (scan_se[5:4] == s[1:0]) begin
+        upper = 16'hFFFF >> (4'd15 - scan_se[3:0]);
+      end else begin
+        upper = 16'h0000;
+      end
+
+      later_slices[s] = (s[1:0] > slice) & (|(history[16*s +: 16] & upper));
+    end
+
+    next_slice_base = 7'd64;
+
+    for (int s = 3; s >= 0; s--) begin
+      if (later_slices[s]) begin
+        next_slice_base = {1'b0, s[1:0], 4'b0000};
+      end
+    end
+  end
+
+  assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
+
+  // CORRECTION SCATTER
+  logic [4:0]  scatter_count;
+  logic [15:0] scatter_bits;
+
+  always_comb begin
+    logic [4:0] taken;
+
+    taken = 5'd0;
+    scatter_bits = 16'h0000;
+
+    for (int i = 0; i < 16; i++) begin
+      if (scatter_mask[i]) begin
+        scatter_bits[i] = top_bits[4'd15 - taken[3:0]];
+      end
+
+      taken = taken + {4'd0, scatter_mask[i]};
+    end
+
+    scatter_count = taken;
+  end
+
+  // EVENT EMISSION
+  logic ev_allowed;
+  logic set_emit;
+  logic corr_emit;
+  logic commit_emit;
+  logic correction_nonzero;
+  logic dc_emit;
+
+  // A commit visible on the port blocks the next event for one cycle, so ev_space
+  // can follow the buffer that the commit has just filled.
+  assign ev_allowed = ev_space & ~ev_commit;
+  assign correction_nonzero = |correction;
+  assign set_emit = set_pending & ev_allowed;
+  assign corr_emit = ~set_pending & commit_pending & correction_nonzero & ev_allowed;
+  assign commit_emit = ~set_pending & commit_pending & ~correction_nonzero & ev_allowed;
+  assign dc_emit = dc_pending & (~dc_valid | dc_ready);
+
+  // CONTROL
+  logic decode_go;
+  logic extra_go;
+  logic scatter_go;
+  logic walk_go;
+  logic walk_exit;
+  logic dc_bit_go;
+  logic empty_go;
+  logic block_end;
+  logic fail;
+  logic [3:0] fail_code;
+  logic [6:0] exit_position;
+  logic       exit_end;
+  logic       set_free;
+  state_t     block_start_state;
+
+  assign set_free = ~set_pending & ~commit_pending;
+  assign decode_go = (state == S_DECODE) & (fill >= 7'd32);
+
+  always_comb begin
+    extra_go = 1'b0;
+
+    if (state == S_EXTRA) begin
+      if (dc_first) begin
+        extra_go = ~dc_pending | dc_emit;
+      end else if (ac_first) begin
+        extra_go = set_free;
+      end else begin
+        extra_go = 1'b1;
+      end
+    end
+  end
+
+  assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
+  assign walk_go = (state == S_CORR) & ~walk_done & (~scatter_valid | scatter_go);
+  assign walk_exit = (state == S_CORR) & walk_done & (~scatter_valid | scatter_go) & set_free;
+  assign dc_bit_go = (state == S_DCBIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
+  assign empty_go = (state == S_EMPTY) & ~commit_pending;
+
+  always_comb begin
+    if (walk_after == AFTER_SET) begin
+      exit_position = {1'b0, walk_hit} + 7'd1;
+      exit_end = (walk_hit >= scan_se);
+    end else if ((walk_after == AFTER_SKIP) & walk_found) begin
+      exit_position = {1'b0, walk_hit} + 7'd1;
+      exit_end = (walk_hit >= scan_se);
+    end else begin
+      exit_position = {1'b0, scan_se} + 7'd1;
+      exit_end = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (dc_refine_scan) begin
+      block_start_state = S_DCBIT;
+    end else if (ac_refine) begin
+      block_start_state = S_MAP;
+    end else begin
+      block_start_state = S_DECODE;
+    end
+  end
+
+  always_comb begin
+    block_end = 1'b0;
+    fail = 1'b0;
+    fail_code = BAD_HUFFMAN;
+    consume = 5'd0;
+
+    case (state)
+      S_DECODE: begin
+        if (decode_go) begin
+          if (code_valid) begin
+            consume = {1'b0, code_length} + 5'd1;
+          end else begin
+            fail = 1'b1;
+            fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
+          end
+        end
+      end
+
+      S_EXTRA: begin
+        if (extra_go) begin
+          consume = extra_count;
+
+          if (dc_first) begin
+            block_end = 1'b1;
+          end else if (ac_first) begin
+            if (symbol_size != 4'd0) begin
+              fail = (symbol_size > 4'd10) | (set_target > {1'b0, scan_se});
+              block_end = (set_target >= {1'b0, scan_se});
+            end else if (zrl_symbol) begin
+              block_end = (position + 7'd15 >= {1'b0, scan_se});
+            end else begin
+              block_end = 1'b1;
+            end
+          end else begin
+            fail = (symbol_size > 4'd1);
+          end
+        end
+      end
+
+      S_CORR: begin
+        if (scatter_go) begin
+          consume = scatter_count;
+        end
+
+        if (walk_exit) begin
+          fail = (walk_after == AFTER_SET) & ~walk_found;
+          block_end = exit_end;
+        end
+      end
+
+      S_DCBIT: begin
+        if (dc_bit_go) begin
+          consume = 5'd1;
+          block_end = 1'b1;
+        end
+      end
+
+      S_EMPTY: begin
+        block_end = empty_go;
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (overrun & (state != S_IDLE)) begin
+      fail = 1'b1;
+      fail_code = TRUNCATED;
+    end
+  end
+
+  assign block_advance = block_end & ~fail;
+  assign block_init = scan_go;
+
+  // NEXT STATE
+  logic more_run;
+
+  always_comb begin
+    if ((state == S_EXTRA) & eob_symbol) begin
+      more_run = run_follows;
+    end else if (state == S_EMPTY) begin
+      more_run = (eob_run != 15'd1);
+    end else begin
+      more_run = 1'b0;
+    end
+  end
+
+  always_comb begin
+    state_next = state;
+
+    case (state)
+      S_DECODE: begin
+        if (decode_go) begin
+          state_next = S_LOOKUP;
+        end
+      end
+
+      S_LOOKUP: begin
+        state_next = S_EXTRA;
+      end
+
+      S_EXTRA: begin
+        if (extra_go & ac_refine) begin
+          state_next = S_CORR;
+        end else if (extra_go) begin
+          state_next = S_DECODE;
+        end
+      end
+
+      S_CORR: begin
+        if (walk_exit) begin
+          state_next = S_DECODE;
+        end
+      end
+
+      S_MAP: begin
+        if (map_valid) begin
+          state_next = (eob_run != 15'd0) ? S_CORR : S_DECODE;
+        end
+      end
+
+      S_FLUSH: begin
+        state_next = S_SEEK;
+      end
+
+      S_SEEK: begin
+        if (marker_hit & ending & ~dc_pending & ~set_pending & ~commit_pending) begin
+          state_next = S_IDLE;
+        end else if (marker_hit & ~ending & ~dc_pending) begin
+          state_next = block_start_state;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (block_end) begin
+      if (last_in_scan | last_in_interval) begin
+        state_next = S_FLUSH;
+      end else if (ac_first & more_run) begin
+        state_next = S_EMPTY;
+      end else begin
+        state_next = block_start_state;
+      end
+    end
+
+    if (fail | abort) begin
+      state_next = S_IDLE;
+    end
+
+    if (scan_go) begin
+      state_next = block_start_state;
+    end
+  end
+
+  assign map_ready = (state == S_MAP);
+  assign flush = (state == S_FLUSH);
+  assign seek = (state == S_SEEK);
+  assign resume = (state == S_SEEK) & marker_hit & ~ending & ~dc_pending & (marker_code == {5'b11010, restart_number});
+
+  // SEQUENCE REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      position <= 7'd0;
+      eob_run <= 15'd0;
+      ending <= 1'b0;
+      restart_number <= 3'd0;
+      walk_done <= 1'b0;
+      walk_target <= 1'b0;
+      walk_after <= AFTER_END;
+      zeros_left <= 4'd0;
+      walk_found <= 1'b0;
+      walk_hit <= 6'd0;
+      scatter_valid <= 1'b0;
+      set_pending <= 1'b0;
+      commit_pending <= 1'b0;
+      dc_pending <= 1'b0;
+      scan_done <= 1'b0;
+      error <= 1'b0;
+      error_code <= 4'd0;
+    end else begin
+      state <= state_next;
+      scan_done <= 1'b0;
+      error <= 1'b0;
+
+      if (set_emit) begin
+        set_pending <= 1'b0;
+      end
+
+      if (commit_emit) begin
+        commit_pending <= 1'b0;
+      end
+
+      if (dc_emit) begin
+        dc_pending <= 1'b0;
+      end
+
+      case (state)
+        S_EXTRA: begin
+          if (extra_go & dc_first) begin
+            dc_pending <= 1'b1;
+          end
+
+          if (extra_go & ac_first) begin
+            if (symbol_size != 4'd0) begin
+              set_pending <= 1'b1;
+              position <= set_target + 7'd1;
+            end else if (zrl_symbol) begin
+              position <= position + 7'd16;
+            end else begin
+              eob_run <= run_length;
+            end
+          end
+
+          if (extra_go & ac_refine) begin
+            walk_done <= 1'b0;
+            walk_found <= 1'b0;
+            scatter_valid <= 1'b0;
+
+            if (symbol_size != 4'd0) begin
+              walk_target <= 1'b1;
+              walk_after <= AFTER_SET;
+              zeros_left <= symbol_run;
+            end else if (zrl_symbol) begin
+              walk_target <= 1'b1;
+              walk_after <= AFTER_SKIP;
+              zeros_left <= 4'd15;
+            end else begin
+              walk_target <= 1'b0;
+              walk_after <= AFTER_END;
+              eob_run <= run_length;
+            end
+          end
+        end
+
+        S_MAP: begin
+          if (map_valid & (eob_run != 15'd0)) begin
+            eob_run <= eob_run - 15'd1;
+            walk_done <= 1'b0;
+            walk_found <= 1'b0;
+            walk_target <= 1'b0;
+            walk_after <= AFTER_END;
+            scatter_valid <= 1'b0;
+          end
+        end
+
+        S_CORR: begin
+          if (scatter_go) begin
+            scatter_valid <= 1'b0;
+          end
+
+          if (walk_go) begin
+            scatter_valid <= (slice_correction != 16'h0000);
+            scatter_slice <= slice;
+            scatter_mask <= slice_correction;
+
+            if (!walk_target) begin
+              if (next_slice_base > {1'b0, scan_se}) begin
+                walk_done <= 1'b1;
+              end else begin
+                position <= next_slice_base;
+              end
+            end else if (pick_found) begin
+              walk_done <= 1'b1;
+              walk_found <= 1'b1;
+              walk_hit <= slice_base[5:0] + {2'b00, pick_index};
+            end else begin
+              zeros_left <= zeros_left - zero_count[3:0];
+
+              if (slice_beyond) begin
+                walk_done <= 1'b1;
+                walk_found <= 1'b0;
+              end else begin
+                position <= slice_base + 7'd16;
+              end
+            end
+          end
+
+          if (walk_exit) begin
+            position <= exit_position;
+
+            if (walk_after == AFTER_SET) begin
+              set_pending <= 1'b1;
+            end
+          end
+        end
+
+        S_EMPTY: begin
+          if (empty_go) begin
+            eob_run <= eob_run - 15'd1;
+          end
+        end
+
+        S_DCBIT: begin
+          if (dc_bit_go) begin
+            dc_pending <= 1'b1;
+          end
+        end
+
+        S_SEEK: begin
+          if (resume) begin
+            restart_number <= restart_number + 3'd1;
+            eob_run <= 15'd0;
+            position <= {1'b0, scan_ss};
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      if (block_end & ~dc_scan & ~fail) begin
+        commit_pending <= 1'b1;
+      end
+
+      if (block_end) begin
+        position <= {1'b0, scan_ss};
+        ending <= last_in_scan;
+      end
+
+      if ((state == S_SEEK) & (state_next == S_IDLE)) begin
+        scan_done <= 1'b1;
+      end
+
+      if ((state == S_SEEK) & marker_hit & ~ending & ~dc_pending & ~resume) begin
+        error <= 1'b1;
+        error_code <= TRUNCATED;
+        state <= S_IDLE;
+      end
+
+      if (fail & ~abort) begin
+        error <= 1'b1;
+        error_code <= fail_code;
+      end
+
+      if (scan_go | abort) begin
+        position <= {1'b0, scan_ss};
+        eob_run <= 15'd0;
+        restart_number <= 3'd0;
+        set_pending <= 1'b0;
+        commit_pending <= 1'b0;
+        dc_pending <= 1'b0;
+        scatter_valid <= 1'b0;
+      end
+    end
+  end
+
+  // DATA REGISTERS
+  always_ff @(posedge clk) begin
+    if (decode_go) begin
+      code_held <= top_bits;
+      length_held <= code_length;
+    end
+
+    if (state == S_LOOKUP) begin
+      byte_select <= symbol_index[1:0];
+    end
+
+    if ((state == S_EXTRA) & extra_go) begin
+      sign_bit <= extra_bits[0];
+    end
+
+    if ((state == S_EXTRA) & extra_go & dc_first) begin
+      dc_slot <= slot;
+      dc_size <= symbol_size;
+      dc_bits <= extra_bits[10:0];
+    end
+
+    if ((state == S_EXTRA) & extra_go & ac_first) begin
+      set_position <= set_target[5:0];
+      set_size <= symbol_size;
+      set_bits <= extra_bits[9:0];
+    end
+
+    if ((state == S_CORR) & walk_exit) begin
+      set_position <= walk_hit;
+      set_size <= 4'd1;
+      set_bits <= {9'd0, sign_bit};
+    end
+
+    if (dc_bit_go) begin
+      dc_bits <= {10'd0, window[31]};
+    end
+
+    if ((state == S_MAP) & map_valid) begin
+      history <= map;
+    end
+  end
+
+  // CORRECTION VECTOR
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= 64'd0;
+    end else if (scan_go | abort | corr_emit) begin
+      correction <= 64'd0;
+    end else if (scatter_go) begin
+      correction[16*scatter_slice +: 16] <= correction[16*scatter_slice +: 16] | scatter_bits;
+    end
+  end
+
+  // AC EVENTS
+  logic       set_positive;
+  logic [9:0] set_mask;
+
+  assign set_positive = set_bits[set_size - 4'd1];
+  assign set_mask = ~(10'h3FF << set_size);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_set <= 1'b0;
+      ev_corr <= 1'b0;
+      ev_commit <= 1'b0;
+    end else begin
+      ev_set <= set_emit & ~abort;
+      ev_corr <= corr_emit & ~abort;
+      ev_commit <= commit_emit & ~abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_emit) begin
+      ev_pos <= set_position;
+      ev_sign <= ~set_positive;
+      ev_mag <= set_positive ? set_bits : (~set_bits & set_mask);
+    end
+
+    if (corr_emit) begin
+      ev_corr_mask <= correction;
+    end
+  end
+
+  // DC EVENTS
+  logic [15:0] dc_difference;
+  logic [15:0] dc_sum;
+
+  always_comb begin
+    if (dc_size == 4'd0) begin
+      dc_difference = 16'd0;
+    end else if (dc_bits[dc_size - 4'd1]) begin
+      dc_difference = {5'd0, dc_bits};
+    end else begin
+      dc_difference = {5'd0, dc_bits} - (16'd1 << dc_size) + 16'd1;
+    end
+  end
+
+  assign dc_sum = dc_predictor[dc_slot] + dc_difference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_valid <= 1'b0;
+      dc_predictor <= '0;
+    end else begin
+      if (dc_emit) begin
+        dc_valid <= 1'b1;
+      end else if (dc_ready) begin
+        dc_valid <= 1'b0;
+      end
+
+      if (dc_emit & dc_first) begin
+        dc_predictor[dc_slot] <= dc_sum;
+      end
+
+      if (scan_go | resume) begin
+        dc_predictor <= '0;
+      end
+
+      if (abort) begin
+        dc_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dc_emit) begin
+      dc_refine <= refine;
+      dc_value <= dc_first ? (dc_sum << scan_al) : ({15'd0, dc_bits[0]} << scan_al);
+    end
+  end
+
+endmodule

@@ -1,0 +1,67 @@
+// Two-word stream buffer that hands the decoder one byte per cycle.
+module ed_stream_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic [31:0] strm_data,
+  input  logic        strm_valid,
+  output logic        strm_ready,
+  input  logic        byte_pop,
+  input  logic        drop_word,
+  output logic        byte_valid,
+  output logic [7:0]  byte_data
+);
+
+  logic [31:0] word_first;
+  logic [31:0] word_second;
+  logic [1:0]  word_count;
+  logic [1:0]  byte_index;
+
+  logic        accept;
+  logic        retire;
+  logic [1:0]  count_after_retire;
+  logic [1:0]  count_next;
+
+  assign byte_valid = (word_count != 2'd0);
+  assign byte_data = word_first[8*byte_index +: 8];
+
+  assign accept = strm_valid & strm_ready;
+  assign retire = byte_valid & ((drop_word & (byte_index != 2'd0)) | (byte_pop & (byte_index == 2'd3)));
+  assign count_after_retire = word_count - {1'b0, retire};
+  assign count_next = count_after_retire + {1'b0, accept};
+
+  // WORD SLOTS
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      word_first <= word_second;
+    end
+
+    if (accept & (count_after_retire == 2'd0)) begin
+      word_first <= strm_data;
+    end
+
+    if (accept & (count_after_retire == 2'd1)) begin
+      word_second <= strm_data;
+    end
+  end
+
+  // COUNTS AND READY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 2'd0;
+      byte_index <= 2'd0;
+      strm_ready <= 1'b0;
+    end else begin
+      word_count <= count_next;
+
+      if (retire) begin
+        byte_index <= 2'd0;
+      end else if (byte_pop & byte_valid) begin
+        byte_index <= byte_index + 2'd1;
+      end
+
+      strm_ready <= enable & (count_next <= 2'd1);
+    end
+  end
+
+endmodule
