@@ -58,6 +58,11 @@ module ed_bit_window (
   assign push = push_real | push_fill;
   assign push_data = data_byte ? byte_data : 8'hFF;
 
+  // Real bits only run out after the marker, so a negative count stays negative
+  // until the next flush and marks the overrun.
+  assign overrun = real_bits[7];
+  assign real_low = (real_bits < 8'sd16);
+
   assign real_next = real_bits + (push_real ? 8'sd8 : 8'sd0) - $signed({3'b000, consume});
 
   // BUFFER
@@ -74,17 +79,13 @@ module ed_bit_window (
       read_pointer <= 6'd0;
       fill <= 7'd0;
       real_bits <= 8'sd0;
-      real_low <= 1'b1;
       after_ff <= 1'b0;
       marker_hit <= 1'b0;
       marker_code <= 8'h00;
-      overrun <= 1'b0;
     end else if (!active | flush) begin
       read_pointer <= {write_slot, 3'b000};
       fill <= 7'd0;
       real_bits <= 8'sd0;
-      real_low <= 1'b1;
-      overrun <= 1'b0;
 
       if (!active) begin
         after_ff <= 1'b0;
@@ -98,11 +99,6 @@ module ed_bit_window (
       read_pointer <= read_pointer + {1'b0, consume};
       fill <= fill + (push ? 7'd8 : 7'd0) - {2'b00, consume};
       real_bits <= real_next;
-      real_low <= (real_next < 8'sd16);
-
-      if (real_next < 8'sd0) begin
-        overrun <= 1'b1;
-      end
 
       if (take_byte) begin
         after_ff <= (byte_data == 8'hFF);

@@ -152,8 +152,6 @@ module ed_header_parser (
   logic [7:0]   symbol_number;
   logic [5:0]   entry_number;
   logic [1:0]   quant_table;
-  logic [31:0]  word_gather;
-  logic [63:0]  entry_gather;
 
   // copy and offer
   logic [1:0]   copy_slot;
@@ -265,9 +263,9 @@ module ed_header_parser (
   assign word_lane = (state == P_DHT_COUNT) ? body_count[1:0] : symbol_number[1:0];
 
   always_comb begin
-    word_merged = (word_lane == 2'd0) ? 32'd0 : word_gather;
+    word_merged = (word_lane == 2'd0) ? 32'd0 : ram_wdata;
     word_merged[8*word_lane +: 8] = byte_data;
-    entry_merged = (entry_number[2:0] == 3'd0) ? 64'd0 : entry_gather;
+    entry_merged = (entry_number[2:0] == 3'd0) ? 64'd0 : qt_wdata;
     entry_merged[8*entry_number[2:0] +: 8] = byte_data;
   end
 
@@ -606,13 +604,12 @@ module ed_header_parser (
             total = {1'b0, symbol_total} + {1'b0, byte_data};
             symbol_total <= total[7:0];
             body_count <= body_count + 8'd1;
-            word_gather <= word_merged;
+            ram_wdata <= word_merged;
 
             if (body_count[1:0] == 2'd3) begin
               ram_en <= 1'b1;
               ram_we <= 1'b1;
               ram_addr <= {3'b000, huffman_table, body_count[3:2]};
-              ram_wdata <= word_merged;
             end
 
             if (body_count == 8'd15) begin
@@ -648,13 +645,12 @@ module ed_header_parser (
 
             final_symbol = (symbol_number + 8'd1 == symbol_total);
             symbol_number <= symbol_number + 8'd1;
-            word_gather <= word_merged;
+            ram_wdata <= word_merged;
 
             if ((symbol_number[1:0] == 2'd3) | final_symbol) begin
               ram_en <= 1'b1;
               ram_we <= 1'b1;
               ram_addr <= symbol_base + {2'b00, symbol_number[7:2]};
-              ram_wdata <= word_merged;
             end
 
             if (~huffman_table[2] & (byte_data > 8'd11)) begin
@@ -692,13 +688,12 @@ module ed_header_parser (
         P_DQT_ENTRY: begin
           if (byte_in) begin
             entry_number <= entry_number + 6'd1;
-            entry_gather <= entry_merged;
+            qt_wdata <= entry_merged;
 
             if (entry_number[2:0] == 3'd7) begin
               qt_req <= 1'b1;
               qt_we <= 1'b1;
               qt_addr <= {1'b0, quant_table, entry_number[5:3]};
-              qt_wdata <= entry_merged;
             end
 
             if (entry_number == 6'd63) begin

@@ -89,10 +89,9 @@ module ed_scan_decoder (
   state_t       state;
   state_t       state_next;
   logic [6:0]   position;
-  logic [14:0]  eob_run;
-  logic [15:0]  code_held;
-  logic [3:0]   length_held;
+  logic [14:0]  eob_run;         // run blocks left, counting the current one
   logic [1:0]   byte_select;
+  logic [7:0]   symbol_held;
   logic         ending;
   logic [2:0]   restart_number;
   logic [63:0]  history;
@@ -118,8 +117,8 @@ module ed_scan_decoder (
   logic         commit_pending;
   logic         dc_pending;
   logic [1:0]   dc_slot;
-  logic [3:0]   dc_size;
-  logic [10:0]  dc_bits;
+  logic [15:0]  dc_step;
+  logic         dc_carry;
   logic [2:0][15:0] dc_predictor;
 
   // BLOCK COUNTER
@@ -147,36 +146,58 @@ module ed_scan_decoder (
   // CODE LENGTH
   logic [15:0]       top_bits;
   logic [15:0][16:0] limit_active;
+  logic [15:0][9:0]  delta_active;
   logic [15:0]       length_hit;
+  logic [15:0]       length_first;
   logic              code_valid;
-  logic [3:0]        code_length;
+  logic [4:0]        code_length;
 
   assign top_bits = window[31:16];
   assign limit_active = limit[slot];
+  assign delta_active = delta[slot];
 
   for (genvar l = 0; l < 16; l++) begin : g_compare
     assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit_active[l][l+1:0]);
   end
 
-  assign code_valid = |length_hit;
+  // The hits form a thermometer code, so the first hit needs only its neighbour.
+  assign length_first = length_hit & ~{length_hit[14:0], 1'b0};
+  assign code_valid = length_hit[15];
 
   always_comb begin
-    code_length = 4'd15;
+    code_length = 5'd0;
 
-    for (int l = 15; l >= 0; l--) begin
-      if (length_hit[l]) begin
-        code_length = l[3:0];
+    for (int l = 0; l < 16; l++) begin
+      if (length_first[l]) begin
+        code_length = code_length | 5'(l + 1);
       end
     end
   end
 
   // SYMBOL ADDRESS
-  logic [15:0] code_value;
-  logic [9:0]  symbol_index;
+  // Every code length gets its own index adder beside the compare, so the RAM
+  // address leaves the pointer loop cycle and the symbol can be registered in the next.
+  logic [15:0][9:0] index_candidate;
+  logic [9:0]       symbol_index;
 
-  assign code_value = code_held >> (4'd15 - length_held);
-  assign symbol_index = code_value[9:0] + delta[slot][length_held];
-  assign ram_en = (state == S_LOOKUP);
+  for (genvar l = 0; l < 16; l++) begin : g_index
+    logic [15:0] code_value;
+
+    assign code_value = top_bits >> (15 - l);
+    assign index_candidate[l] = code_value[9:0] + delta_active[l];
+  end
+
+  always_comb begin
+    symbol_index = 10'd0;
+
+    for (int l = 0; l < 16; l++) begin
+      if (length_first[l]) begin
+        symbol_index = symbol_index | index_candidate[l];
+      end
+    end
+  end
+
+  assign ram_en = (state == S_DECODE);
   assign ram_addr = symbol_index[9:2];
 
   // SYMBOL AND EXTRA BITS
@@ -191,7 +212,7 @@ module ed_scan_decoder (
   logic        run_follows;
   logic [14:0] run_length;
 
-  assign symbol = ram_rdata[8*byte_select +: 8];
+  assign symbol = symbol_held;
   assign symbol_run = symbol[7:4];
   assign symbol_size = symbol[3:0];
   assign eob_symbol = ~dc_scan & (symbol_size == 4'd0) & (symbol_run != 4'd15);
@@ -210,7 +231,35 @@ module ed_scan_decoder (
   assign extra_bits = top_bits >> (5'd16 - extra_count);
   assign set_target = position + {3'b000, symbol_run};
   assign run_follows = (symbol_run != 4'd0);
-  assign run_length = (15'd1 << symbol_run) + extra_bits[14:0] - 15'd1;
+
+  logic [15:0] dc_step_next;
+  logic [15:0] size_mask;
+
+  assign size_mask = ~(16'hFFFF << symbol_size);
+  assign dc_step_next = (top_bits[15] | (symbol_size == 4'd0)) ? extra_bits : (extra_bits | ~size_mask);
+  assign run_length = (15'd1 << symbol_run) | extra_bits[14:0];
+
+  // INCLUSIVE PREFIX COUNT
+  // Four doubling steps keep the count tree at log depth.
+  function automatic logic [15:0][4:0] prefix_count(input logic [15:0] bits);
+    logic [15:0][4:0] count;
+
+    for (int i = 0; i < 16; i++) begin
+      count[i] = {4'd0, bits[i]};
+    end
+
+    for (int step = 1; step < 16; step = step * 2) begin
+      logic [15:0][4:0] previous;
+
+      previous = count;
+
+      for (int i = step; i < 16; i++) begin
+        count[i] = previous[i] + previous[i - step];
+      end
+    end
+
+    return count;
+  endfunction
 
   // CORRECTION SLICE
   logic [1:0]  slice;
@@ -250,40 +299,32 @@ module ed_scan_decoder (
   assign slice_ones = slice_history & slice_band;
   assign slice_zeros = ~slice_history & slice_band;
 
+  logic [15:0][4:0] zeros_through;
+
+  assign zeros_through = prefix_count(slice_zeros);
+  assign zero_count = zeros_through[15];
+
   always_comb begin
-    logic [4:0] seen;
+    pick[0] = slice_zeros[0] & (zeros_left == 4'd0);
 
-    seen = 5'd0;
-    pick = 16'h0000;
-
-    for (int i = 0; i < 16; i++) begin
-      if (slice_zeros[i] & (seen == {1'b0, zeros_left})) begin
-        pick[i] = 1'b1;
-      end
-
-      seen = seen + {4'd0, slice_zeros[i]};
+    for (int i = 1; i < 16; i++) begin
+      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_left});
     end
-
-    zero_count = seen;
   end
 
   always_comb begin
-    logic above;
-
-    above = 1'b0;
     pick_index = 4'd0;
 
-    for (int i = 15; i >= 0; i--) begin
-      before_pick[i] = above;
-      above = above | pick[i];
+    for (int i = 0; i < 16; i++) begin
+      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_left});
 
       if (pick[i]) begin
-        pick_index = i[3:0];
+        pick_index = pick_index | i[3:0];
       end
     end
   end
 
-  assign pick_found = walk_target & (|pick);
+  assign pick_found = walk_target & (zero_count > {1'b0, zeros_left});
   assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
 
   // Later slices holding history bits up to Se let an EOB walk jump over empty ones.
@@ -317,21 +358,17 @@ module ed_scan_decoder (
   logic [4:0]  scatter_count;
   logic [15:0] scatter_bits;
 
+  logic [15:0][4:0] scatter_through;
+
+  assign scatter_through = prefix_count(scatter_mask);
+  assign scatter_count = scatter_through[15];
+
   always_comb begin
-    logic [4:0] taken;
+    scatter_bits[0] = scatter_mask[0] & top_bits[15];
 
-    taken = 5'd0;
-    scatter_bits = 16'h0000;
-
-    for (int i = 0; i < 16; i++) begin
-      if (scatter_mask[i]) begin
-        scatter_bits[i] = top_bits[4'd15 - taken[3:0]];
-      end
-
-      taken = taken + {4'd0, scatter_mask[i]};
+    for (int i = 1; i < 16; i++) begin
+      scatter_bits[i] = scatter_mask[i] & top_bits[4'd15 - scatter_through[i - 1][3:0]];
     end
-
-    scatter_count = taken;
   end
 
   // EVENT EMISSION
@@ -347,8 +384,8 @@ module ed_scan_decoder (
   assign ev_allowed = ev_space & ~ev_commit;
   assign correction_nonzero = |correction;
   assign set_emit = set_pending & ev_allowed;
-  assign corr_emit = ~set_pending & commit_pending & correction_nonzero & ev_allowed;
-  assign commit_emit = ~set_pending & commit_pending & ~correction_nonzero & ev_allowed;
+  assign corr_emit = ~set_pending & commit_pending & correction_nonzero & ~ev_corr & ev_allowed;
+  assign commit_emit = ~set_pending & commit_pending & (~correction_nonzero | ev_corr) & ev_allowed;
   assign dc_emit = dc_pending & (~dc_valid | dc_ready);
 
   // CONTROL
@@ -361,6 +398,7 @@ module ed_scan_decoder (
   logic empty_go;
   logic block_end;
   logic fail;
+  logic symbol_fail;
   logic [3:0] fail_code;
   logic [6:0] exit_position;
   logic       exit_end;
@@ -416,6 +454,7 @@ module ed_scan_decoder (
   always_comb begin
     block_end = 1'b0;
     fail = 1'b0;
+    symbol_fail = 1'b0;
     fail_code = BAD_HUFFMAN;
     consume = 5'd0;
 
@@ -423,7 +462,7 @@ module ed_scan_decoder (
       S_DECODE: begin
         if (decode_go) begin
           if (code_valid) begin
-            consume = {1'b0, code_length} + 5'd1;
+            consume = code_length;
           end else begin
             fail = 1'b1;
             fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
@@ -439,7 +478,7 @@ module ed_scan_decoder (
             block_end = 1'b1;
           end else if (ac_first) begin
             if (symbol_size != 4'd0) begin
-              fail = (symbol_size > 4'd10) | (set_target > {1'b0, scan_se});
+              symbol_fail = (symbol_size > 4'd10) | (set_target > {1'b0, scan_se});
               block_end = (set_target >= {1'b0, scan_se});
             end else if (zrl_symbol) begin
               block_end = (position + 7'd15 >= {1'b0, scan_se});
@@ -447,7 +486,7 @@ module ed_scan_decoder (
               block_end = 1'b1;
             end
           end else begin
-            fail = (symbol_size > 4'd1);
+            symbol_fail = (symbol_size > 4'd1);
           end
         end
       end
@@ -458,7 +497,7 @@ module ed_scan_decoder (
         end
 
         if (walk_exit) begin
-          fail = (walk_after == AFTER_SET) & ~walk_found;
+          symbol_fail = (walk_after == AFTER_SET) & ~walk_found;
           block_end = exit_end;
         end
       end
@@ -482,19 +521,24 @@ module ed_scan_decoder (
       fail = 1'b1;
       fail_code = TRUNCATED;
     end
+
+    fail = fail | symbol_fail;
   end
 
-  assign block_advance = block_end & ~fail;
+  assign block_advance = block_end & ~symbol_fail;
   assign block_init = scan_go;
 
   // NEXT STATE
   logic more_run;
+  logic run_pending;
+
+  assign run_pending = (eob_run[14:1] != 14'd0);
 
   always_comb begin
     if ((state == S_EXTRA) & eob_symbol) begin
       more_run = run_follows;
     end else if (state == S_EMPTY) begin
-      more_run = (eob_run != 15'd1);
+      more_run = (eob_run != 15'd2);
     end else begin
       more_run = 1'b0;
     end
@@ -530,7 +574,7 @@ module ed_scan_decoder (
 
       S_MAP: begin
         if (map_valid) begin
-          state_next = (eob_run != 15'd0) ? S_CORR : S_DECODE;
+          state_next = run_pending ? S_CORR : S_DECODE;
         end
       end
 
@@ -651,7 +695,7 @@ module ed_scan_decoder (
         end
 
         S_MAP: begin
-          if (map_valid & (eob_run != 15'd0)) begin
+          if (map_valid & run_pending) begin
             eob_run <= eob_run - 15'd1;
             walk_done <= 1'b0;
             walk_found <= 1'b0;
@@ -726,7 +770,7 @@ module ed_scan_decoder (
         end
       endcase
 
-      if (block_end & ~dc_scan & ~fail) begin
+      if (block_end & ~dc_scan & ~symbol_fail) begin
         commit_pending <= 1'b1;
       end
 
@@ -765,12 +809,11 @@ module ed_scan_decoder (
   // DATA REGISTERS
   always_ff @(posedge clk) begin
     if (decode_go) begin
-      code_held <= top_bits;
-      length_held <= code_length;
+      byte_select <= symbol_index[1:0];
     end
 
     if (state == S_LOOKUP) begin
-      byte_select <= symbol_index[1:0];
+      symbol_held <= ram_rdata[8*byte_select +: 8];
     end
 
     if ((state == S_EXTRA) & extra_go) begin
@@ -779,8 +822,8 @@ module ed_scan_decoder (
 
     if ((state == S_EXTRA) & extra_go & dc_first) begin
       dc_slot <= slot;
-      dc_size <= symbol_size;
-      dc_bits <= extra_bits[10:0];
+      dc_step <= dc_step_next;
+      dc_carry <= ~top_bits[15] & (symbol_size != 4'd0);
     end
 
     if ((state == S_EXTRA) & extra_go & ac_first) begin
@@ -796,7 +839,7 @@ module ed_scan_decoder (
     end
 
     if (dc_bit_go) begin
-      dc_bits <= {10'd0, window[31]};
+      dc_step <= {15'd0, window[31]};
     end
 
     if ((state == S_MAP) & map_valid) begin
@@ -808,7 +851,7 @@ module ed_scan_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction <= 64'd0;
-    end else if (scan_go | abort | corr_emit) begin
+    end else if (scan_go | abort | ev_corr) begin
       correction <= 64'd0;
     end else if (scatter_go) begin
       correction[16*scatter_slice +: 16] <= correction[16*scatter_slice +: 16] | scatter_bits;
@@ -816,6 +859,10 @@ module ed_scan_decoder (
   end
 
   // AC EVENTS
+  // The correction vector itself drives the mask port and is cleared once the
+  // ev_corr pulse has been seen.
+  assign ev_corr_mask = correction;
+
   logic       set_positive;
   logic [9:0] set_mask;
 
@@ -841,26 +888,14 @@ module ed_scan_decoder (
       ev_mag <= set_positive ? set_bits : (~set_bits & set_mask);
     end
 
-    if (corr_emit) begin
-      ev_corr_mask <= correction;
-    end
   end
 
   // DC EVENTS
-  logic [15:0] dc_difference;
+  // A negative difference is stored as its one's complement with the carry kept
+  // apart, so the emission needs a single adder.
   logic [15:0] dc_sum;
 
-  always_comb begin
-    if (dc_size == 4'd0) begin
-      dc_difference = 16'd0;
-    end else if (dc_bits[dc_size - 4'd1]) begin
-      dc_difference = {5'd0, dc_bits};
-    end else begin
-      dc_difference = {5'd0, dc_bits} - (16'd1 << dc_size) + 16'd1;
-    end
-  end
-
-  assign dc_sum = dc_predictor[dc_slot] + dc_difference;
+  assign dc_sum = dc_predictor[dc_slot] + dc_step + {15'd0, dc_carry};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -890,7 +925,7 @@ module ed_scan_decoder (
   always_ff @(posedge clk) begin
     if (dc_emit) begin
       dc_refine <= refine;
-      dc_value <= dc_first ? (dc_sum << scan_al) : ({15'd0, dc_bits[0]} << scan_al);
+      dc_value <= (dc_first ? dc_sum : dc_step) << scan_al;
     end
   end
 
