@@ -262,6 +262,21 @@ module ed_scan_decoder (
   endfunction
 
   // CORRECTION SLICE
+  // The first slice is walked in the symbol's own extra-bit cycle, straight from
+  // the registered symbol, and later slices from the walk registers.
+  logic        walk_target_now;
+  logic [3:0]  zeros_now;
+
+  always_comb begin
+    if (state == S_EXTRA) begin
+      walk_target_now = ~eob_symbol;
+      zeros_now = zrl_symbol ? 4'd15 : symbol_run;
+    end else begin
+      walk_target_now = walk_target;
+      zeros_now = zeros_left;
+    end
+  end
+
   logic [1:0]  slice;
   logic [6:0]  slice_base;
   logic [15:0] slice_history;
@@ -305,10 +320,10 @@ module ed_scan_decoder (
   assign zero_count = zeros_through[15];
 
   always_comb begin
-    pick[0] = slice_zeros[0] & (zeros_left == 4'd0);
+    pick[0] = slice_zeros[0] & (zeros_now == 4'd0);
 
     for (int i = 1; i < 16; i++) begin
-      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_left});
+      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_now});
     end
   end
 
@@ -316,7 +331,7 @@ module ed_scan_decoder (
     pick_index = 4'd0;
 
     for (int i = 0; i < 16; i++) begin
-      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_left});
+      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
 
       if (pick[i]) begin
         pick_index = pick_index | i[3:0];
@@ -324,7 +339,7 @@ module ed_scan_decoder (
     end
   end
 
-  assign pick_found = walk_target & (zero_count > {1'b0, zeros_left});
+  assign pick_found = walk_target_now & (zero_count > {1'b0, zeros_now});
   assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
 
   // Later slices holding history bits up to Se let an EOB walk jump over empty ones.
@@ -423,7 +438,7 @@ module ed_scan_decoder (
   end
 
   assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
-  assign walk_go = (state == S_CORR) & ~walk_done & (~scatter_valid | scatter_go);
+  assign walk_go = ((state == S_CORR) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go);
   assign walk_exit = (state == S_CORR) & walk_done & (~scatter_valid | scatter_go) & set_free;
   assign dc_bit_go = (state == S_DCBIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
@@ -710,33 +725,6 @@ module ed_scan_decoder (
             scatter_valid <= 1'b0;
           end
 
-          if (walk_go) begin
-            scatter_valid <= (slice_correction != 16'h0000);
-            scatter_slice <= slice;
-            scatter_mask <= slice_correction;
-
-            if (!walk_target) begin
-              if (next_slice_base > {1'b0, scan_se}) begin
-                walk_done <= 1'b1;
-              end else begin
-                position <= next_slice_base;
-              end
-            end else if (pick_found) begin
-              walk_done <= 1'b1;
-              walk_found <= 1'b1;
-              walk_hit <= slice_base[5:0] + {2'b00, pick_index};
-            end else begin
-              zeros_left <= zeros_left - zero_count[3:0];
-
-              if (slice_beyond) begin
-                walk_done <= 1'b1;
-                walk_found <= 1'b0;
-              end else begin
-                position <= slice_base + 7'd16;
-              end
-            end
-          end
-
           if (walk_exit) begin
             position <= exit_position;
 
@@ -769,6 +757,34 @@ module ed_scan_decoder (
         default: begin
         end
       endcase
+
+      // CORRECTION WALK
+      if (walk_go) begin
+        scatter_valid <= (slice_correction != 16'h0000);
+        scatter_slice <= slice;
+        scatter_mask <= slice_correction;
+
+        if (!walk_target_now) begin
+          if (next_slice_base > {1'b0, scan_se}) begin
+            walk_done <= 1'b1;
+          end else begin
+            position <= next_slice_base;
+          end
+        end else if (pick_found) begin
+          walk_done <= 1'b1;
+          walk_found <= 1'b1;
+          walk_hit <= slice_base[5:0] + {2'b00, pick_index};
+        end else begin
+          zeros_left <= zeros_now - zero_count[3:0];
+
+          if (slice_beyond) begin
+            walk_done <= 1'b1;
+            walk_found <= 1'b0;
+          end else begin
+            position <= slice_base + 7'd16;
+          end
+        end
+      end
 
       if (block_end & ~dc_scan & ~symbol_fail) begin
         commit_pending <= 1'b1;
