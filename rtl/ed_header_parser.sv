@@ -789,17 +789,10 @@ module ed_header_parser (
             fault = 1'b1;
             fault_code = BAD_TABLE;
           end else begin
-            scan_ncomp <= scan_slots;
-            scan_comp <= slot_comp[0];
-            scan_ss <= ss_raw[5:0];
-            scan_se <= se_raw[5:0];
-            scan_ah <= ah_raw;
-            scan_al <= al_raw;
             grid_width <= half_grid ? chroma_width : luma_width;
             grid_height <= half_grid ? chroma_height : luma_height;
 
             for (int j = 0; j < 3; j++) begin
-              scan_comp_mask[j] <= ((scan_slots > 2'd0) & (slot_comp[0] == j[1:0])) | ((scan_slots > 2'd1) & (slot_comp[1] == j[1:0])) | ((scan_slots > 2'd2) & (slot_comp[2] == j[1:0]));
               slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_comp[j] == 2'd0);
               build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_table[j][1:0]};
             end
@@ -815,8 +808,7 @@ module ed_header_parser (
         // Each component takes its quantization table copy at its first scan, so a later
         // DQT that redefines the table cannot reach the final pass.
         P_COPY: begin
-          if ((copy_slot >= scan_ncomp)) begin
-            scan_valid <= 1'b1;
+          if (copy_slot >= scan_slots) begin
             build_start <= 1'b1;
             scan_taken <= 1'b0;
             limits_built <= 1'b0;
@@ -849,7 +841,23 @@ module ed_header_parser (
           end
         end
 
+        // The scan fields change and scan_valid rises only while scan_ready is high, so
+        // the merge keeps the previous scan's band until the page manager has finished it.
         P_OFFER: begin
+          if (~scan_valid & ~scan_taken & scan_ready) begin
+            scan_valid <= 1'b1;
+            scan_ncomp <= scan_slots;
+            scan_comp <= slot_comp[0];
+            scan_ss <= ss_raw[5:0];
+            scan_se <= se_raw[5:0];
+            scan_ah <= ah_raw;
+            scan_al <= al_raw;
+
+            for (int j = 0; j < 3; j++) begin
+              scan_comp_mask[j] <= ((scan_slots > 2'd0) & (slot_comp[0] == j[1:0])) | ((scan_slots > 2'd1) & (slot_comp[1] == j[1:0])) | ((scan_slots > 2'd2) & (slot_comp[2] == j[1:0]));
+            end
+          end
+
           if (scan_valid & scan_ready) begin
             scan_valid <= 1'b0;
             scan_taken <= 1'b1;
