@@ -9,11 +9,12 @@ repair_tie_fanout -separation 5 $cell_library/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 $cell_library/sg13g2_tiehi/L_HI
 
 # OUTLINE
-# Derived from the plan's estimate until the first synthesis gives the real figure:
-#   standard cells after scan replacement 630,000 um2, macros 639,800 um2, together 1,269,800 um2
-#   at 53% that is 2,395,800 um2 of core, so a 3:2 core of 1893.6 x 1262.5 um (3945 sites by 334 rows)
-set core_width 1893.60
-set core_height 1262.52
+# Derived from the first synthesis, as the floorplan holds it after scan replacement:
+#   standard cells without ABC's buffers 1,492,900 um2, scan replacement of 13,521 flops 196,300 um2,
+#   tie cells 92,300 um2 and macros 639,800 um2, together 2,421,300 um2
+#   at 53% that is 4,568,500 um2 of core, so a 3:2 core of 2619.4 x 1746.4 um (5457 sites by 462 rows)
+set core_width 2619.36
+set core_height 1746.36
 set margin_x 10.08 ;# 21 sites
 set margin_y 11.34 ;# 3 rows
 set die_width [expr {$core_width + 2 * $margin_x}]

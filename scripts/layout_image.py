@@ -19,6 +19,7 @@ lefdef.produce_cell_outlines = True
 view = lay.LayoutView()
 view.load_layout(build + "/3_place.def", options, True)
 view.max_hier()
+view.set_config("text-visible", "false")
 view.zoom_fit()
 
 # PICTURE
