@@ -128,6 +128,7 @@ module final_pass #(
     .table_read(table_read),
     .table_address(table_address),
     .table_grant(table_grant),
+    .table_written(qt_req && qt_we),
     .table_data(table_data),
     .block_grant(row_block_grant),
     .block_slot(row_slot),

@@ -15,6 +15,7 @@ module fp_block_buffer #(
   output logic                   table_read,
   output logic [5:0]             table_address,
   input  logic                   table_grant,
+  input  logic                   table_written,
   input  logic [63:0]            table_data,
   input  logic                   block_grant,
   input  logic [2:0]             block_slot,
@@ -90,6 +91,7 @@ module fp_block_buffer #(
   logic                 word_free;
   logic                 beat_accept;
   logic                 descriptor_accept;
+  logic                 refetch;
   logic [2:0]           beat_last_row;
   logic [2:0]           word_last_row;
   logic [BEAT_BITS-1:0] row_beats;
@@ -120,14 +122,19 @@ module fp_block_buffer #(
   // slot checks
   assign beat_free = !ahead || beat_last_row < row;
   assign word_free = !ahead || word_last_row < row;
-  assign complete = beat_count == BEAT_BITS'(BEATS) && word_count == 4'd8;
+  assign complete = held && beat_count == BEAT_BITS'(BEATS) && word_count == 4'd8;
 
-  // The descriptor port stays closed until the first cycle after reset.
+  // Both ports stay closed until the first cycle after reset. Beats may run ahead of their descriptor.
   assign fp_ready = awake && !held && descriptor_space && (!ahead || row != 3'd0);
   assign descriptor_accept = fp_valid && fp_ready;
-  assign cf_ready = held && beat_count != BEAT_BITS'(BEATS) && beat_free;
+
+  // The table words are fetched for the component of the block before, and fetched again when the
+  // descriptor names another one or the decoder writes the table, so a descriptor that trails its
+  // beats costs no cycles.
+  assign refetch = (descriptor_accept && fp_comp != component) || table_written;
+  assign cf_ready = awake && beat_count != BEAT_BITS'(BEATS) && beat_free;
   assign beat_accept = cf_valid && cf_ready;
-  assign table_read = held && word_request != 4'd8 && word_free;
+  assign table_read = awake && word_request != 4'd8 && word_free;
   assign table_address = {1'b1, component, word_request[2:0]};
 
   // ROW PRESENCE
@@ -143,7 +150,7 @@ module fp_block_buffer #(
   end
 
   // issue
-  assign present = beat_count >= row_beats && word_count >= row_words;
+  assign present = held && beat_count >= row_beats && word_count >= row_words;
   assign issue = (ahead || present) && (row != 3'd0 || pair != 2'd0 || block_grant);
   assign finish = issue && row == 3'd7 && pair == 2'd3;
   assign block_issued = finish;
@@ -167,7 +174,7 @@ module fp_block_buffer #(
     end else begin
       awake <= 1'b1;
       ahead <= finish ? (ahead && complete) : (ahead || complete);
-      table_pending <= table_read && table_grant;
+      table_pending <= table_read && table_grant && !refetch;
       table_pending_word <= word_request[2:0];
 
       if (restart) begin
@@ -183,11 +190,16 @@ module fp_block_buffer #(
         if (beat_accept) begin
           beat_count <= beat_count + 1'b1;
         end
-        if (table_read && table_grant) begin
-          word_request <= word_request + 4'd1;
-        end
-        if (table_pending) begin
-          word_count <= word_count + 4'd1;
+        if (refetch) begin
+          word_request <= 4'd0;
+          word_count <= 4'd0;
+        end else begin
+          if (table_read && table_grant) begin
+            word_request <= word_request + 4'd1;
+          end
+          if (table_pending) begin
+            word_count <= word_count + 4'd1;
+          end
         end
       end
     end
