@@ -1,0 +1,335 @@
+// Expands packed block records into beats of LANES full-scale coefficients.
+module record_unpacker #(
+  parameter int LANES = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 rec_valid,
+  output logic                 rec_ready,
+  input  logic [63:0]          rec_data,
+  input  logic                 rec_last,
+  input  logic [255:0]         width_old,
+  output logic                 cf_valid,
+  input  logic                 cf_ready,
+  output logic [LANES*12-1:0]  cf_data,
+  output logic                 cf_last
+);
+
+  localparam int BEATS = 64 / LANES;
+  localparam int BEAT_BITS = LANES * 11;                // widest beat of fields
+  localparam int SPAN = (63 + BEAT_BITS + 63) / 64;     // words one beat can touch
+  localparam int RING = 1 << $clog2(SPAN + 1);          // word ring, a power of two so bit indices wrap
+  localparam int RING_BITS = RING * 64;
+  localparam int POSITION_BITS = $clog2(RING_BITS);
+  localparam int SLOT_BITS = $clog2(RING);
+  localparam int OFFSET_BITS = $clog2(BEAT_BITS + 1);
+  localparam int END_BITS = $clog2(64 + BEAT_BITS);
+  localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
+  localparam int COUNT_BITS = $clog2(RING + 1);
+  localparam int HOLD = 2;                              // field words held while the ring is full
+  localparam int HOLD_COUNT_BITS = $clog2(HOLD + 1);
+  localparam int MAPS = 2;                              // records whose map is held
+  localparam int MAP_COUNT_BITS = $clog2(MAPS + 1);
+
+  // INPUT ROUTING
+  logic expect_map;
+  logic rec_fire;
+  logic map_push;
+  logic word_push;
+  logic [MAP_COUNT_BITS-1:0] map_count;
+  logic [COUNT_BITS-1:0] ring_count;
+  logic [HOLD_COUNT_BITS-1:0] hold_count;
+
+  assign rec_ready = expect_map ? (map_count != MAP_COUNT_BITS'(MAPS)) : (hold_count != HOLD_COUNT_BITS'(HOLD));
+  assign rec_fire = rec_valid && rec_ready;
+  assign map_push = rec_fire && expect_map;
+  assign word_push = rec_fire && !expect_map;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_map <= 1'b1;
+    end else if (rec_fire) begin
+      expect_map <= rec_last;
+    end
+  end
+
+  // MAP QUEUE
+  logic [63:0] map_queue [MAPS];
+  logic map_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_count <= '0;
+    end else begin
+      map_count <= map_count + MAP_COUNT_BITS'(map_push) - MAP_COUNT_BITS'(map_pop);
+    end
+  end
+
+  // Bit 0 is dropped on entry so that position 0 always unpacks as zero.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < MAPS; n++) begin
+      if (map_pop && n + 1 < MAPS) begin
+        map_queue[n] <= map_queue[n + 1];
+      end
+      if (map_push && MAP_COUNT_BITS'(n) == map_count - MAP_COUNT_BITS'(map_pop)) begin
+        map_queue[n] <= {rec_data[63:1], 1'b0};
+      end
+    end
+  end
+
+  // PIPELINE CONTROL
+  logic select_valid;
+  logic prefix_valid;
+  logic address_valid;
+  logic [COUNT_BITS-1:0] address_need;
+  logic output_free;
+  logic extract_fire;
+  logic address_free;
+  logic prefix_free;
+  logic select_free;
+  logic select_take;
+
+  assign output_free = !cf_valid || cf_ready;
+  assign extract_fire = address_valid && (ring_count >= address_need) && output_free;
+  assign address_free = !address_valid || extract_fire;
+  assign prefix_free = !prefix_valid || address_free;
+  assign select_free = !select_valid || prefix_free;
+  assign select_take = (map_count != '0) && select_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      prefix_valid <= 1'b0;
+      address_valid <= 1'b0;
+    end else begin
+      if (select_free) begin
+        select_valid <= select_take;
+      end
+      if (prefix_free) begin
+        prefix_valid <= select_valid;
+      end
+      if (address_free) begin
+        address_valid <= prefix_valid;
+      end
+    end
+  end
+
+  // BEAT SELECT
+  logic [BEAT_INDEX_BITS-1:0] select_beat;
+  logic select_beat_last;
+  logic [LANES-1:0] select_present;
+  logic [3:0] select_width [LANES];
+  logic select_last;
+
+  assign select_beat_last = (select_beat == BEAT_INDEX_BITS'(BEATS - 1));
+  assign map_pop = select_take && select_beat_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_beat <= '0;
+    end else if (select_take) begin
+      select_beat <= select_beat_last ? '0 : select_beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_take) begin
+      select_last <= select_beat_last;
+      for (int i = 0; i < LANES; i++) begin
+        select_present[i] <= map_queue[0][select_beat * LANES + i];
+        select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
+      end
+    end
+  end
+
+  // FIELD OFFSETS
+  logic [OFFSET_BITS-1:0] field_length [LANES];
+  logic [OFFSET_BITS-1:0] field_offset [LANES+1];
+  logic [OFFSET_BITS-1:0] prefix_end [LANES];
+  logic [OFFSET_BITS-1:0] prefix_total;
+  logic [3:0] prefix_width [LANES];
+  logic [LANES-1:0] prefix_present;
+  logic prefix_last;
+
+  always_comb begin
+    field_offset[0] = '0;
+    for (int i = 0; i < LANES; i++) begin
+      field_length[i] = select_present[i] ? OFFSET_BITS'(select_width[i]) + 1'b1 : '0;
+      field_offset[i+1] = field_offset[i] + field_length[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefix_free && select_valid) begin
+      prefix_last <= select_last;
+      prefix_present <= select_present;
+      prefix_total <= field_offset[LANES];
+      for (int i = 0; i < LANES; i++) begin
+        prefix_end[i] <= field_offset[i] + OFFSET_BITS'(select_width[i]);
+        prefix_width[i] <= select_width[i];
+      end
+    end
+  end
+
+  // BIT ADDRESSES
+  // The lane index points ten bits below the top of its field, so the window holds the magnitude
+  // already at full scale and the sign just below it.
+  logic [POSITION_BITS-1:0] position;
+  logic [END_BITS-1:0] beat_end;
+  logic [COUNT_BITS-1:0] beat_need;
+  logic [POSITION_BITS-1:0] window_index [LANES];
+  logic [3:0] address_width [LANES];
+  logic [LANES-1:0] address_present;
+  logic [COUNT_BITS-1:0] address_drop;
+  logic address_last;
+
+  assign beat_end = END_BITS'(position[5:0]) + END_BITS'(prefix_total);
+  assign beat_need = COUNT_BITS'(({1'b0, beat_end} + (END_BITS+1)'(63)) >> 6);
+
+  // The last beat of a record skips the rest of its word, so the next record starts word aligned.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else if (address_free && prefix_valid) begin
+      if (prefix_last) begin
+        position <= {position[POSITION_BITS-1:6] + SLOT_BITS'(beat_need), 6'd0};
+      end else begin
+        position <= position + POSITION_BITS'(prefix_total);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_free && prefix_valid) begin
+      address_last <= prefix_last;
+      address_present <= prefix_present;
+      address_need <= beat_need;
+      address_drop <= prefix_last ? beat_need : COUNT_BITS'(beat_end >> 6);
+      for (int i = 0; i < LANES; i++) begin
+        window_index[i] <= position + POSITION_BITS'(prefix_end[i]) - POSITION_BITS'(10);
+        address_width[i] <= prefix_width[i];
+      end
+    end
+  end
+
+  // WORD HOLD
+  // Field words wait here while the ring is full, which keeps rec_ready a function of flops only.
+  logic [63:0] hold [HOLD];
+  logic [COUNT_BITS-1:0] drop;
+  logic ring_space;
+  logic hold_pop;
+  logic hold_push;
+  logic ring_push;
+  logic [63:0] ring_word;
+
+  assign drop = extract_fire ? address_drop : '0;
+  assign ring_space = (ring_count - drop) < COUNT_BITS'(RING);
+  assign hold_pop = (hold_count != '0) && ring_space;
+  assign hold_push = word_push && !(hold_count == '0 && ring_space);
+  assign ring_push = ring_space && (hold_count != '0 || word_push);
+  assign ring_word = (hold_count != '0) ? hold[0] : rec_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else begin
+      hold_count <= hold_count + HOLD_COUNT_BITS'(hold_push) - HOLD_COUNT_BITS'(hold_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < HOLD; n++) begin
+      if (hold_pop && n + 1 < HOLD) begin
+        hold[n] <= hold[n + 1];
+      end
+      if (hold_push && HOLD_COUNT_BITS'(n) == hold_count - HOLD_COUNT_BITS'(hold_pop)) begin
+        hold[n] <= rec_data;
+      end
+    end
+  end
+
+  // WORD RING
+  logic [63:0] ring [RING];
+  logic [SLOT_BITS-1:0] write_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_count <= '0;
+      write_slot <= '0;
+    end else begin
+      ring_count <= ring_count - drop + COUNT_BITS'(ring_push);
+      if (ring_push) begin
+        write_slot <= write_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_push) begin
+      ring[write_slot] <= ring_word;
+    end
+  end
+
+  // FIELD EXTRACT
+  logic [RING_BITS-1:0] ring_bits;
+
+  always_comb begin
+    for (int n = 0; n < RING; n++) begin
+      ring_bits[n*64 +: 64] = ring[n];
+    end
+  end
+
+  // Rotate with the largest step first, so each later step keeps fewer bits.
+  function automatic logic [10:0] field_window(logic [RING_BITS-1:0] bits, logic [POSITION_BITS-1:0] index);
+    logic [RING_BITS-1:0] rotated;
+    rotated = bits;
+    for (int s = POSITION_BITS - 1; s >= 0; s--) begin
+      if (index[s]) begin
+        rotated = (rotated >> (1 << s)) | (rotated << (RING_BITS - (1 << s)));
+      end
+    end
+    return rotated[10:0];
+  endfunction
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [10:0] window;
+    logic sign;
+    logic [9:0] magnitude_mask;
+    logic [9:0] magnitude;
+    logic [11:0] value;
+
+    assign window = field_window(ring_bits, window_index[i]);
+    assign sign = window[4'd10 - address_width[i]];
+
+    always_comb begin
+      for (int b = 0; b < 10; b++) begin
+        magnitude_mask[b] = (b + int'(address_width[i]) >= 10);
+      end
+    end
+
+    assign magnitude = window[10:1] & magnitude_mask;
+    assign value = sign ? -{2'b00, magnitude} : {2'b00, magnitude};
+
+    always_ff @(posedge clk) begin
+      if (extract_fire) begin
+        cf_data[12*i +: 12] <= address_present[i] ? value : 12'd0;
+      end
+    end
+  end
+
+  // OUTPUT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cf_valid <= 1'b0;
+    end else if (output_free) begin
+      cf_valid <= extract_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (extract_fire) begin
+      cf_last <= address_last;
+    end
+  end
+
+endmodule
