@@ -10,7 +10,7 @@ module ed_bit_window (
   input  logic [7:0]  byte_data,
   output logic        byte_pop,
   input  logic [4:0]  consume,
-  output logic [31:0] window,
+  output logic [15:0] window,
   output logic [6:0]  fill,
   output logic        real_low,
   output logic        marker_hit,
@@ -33,14 +33,14 @@ module ed_bit_window (
   logic        push_fill;
   logic        push;
   logic [7:0]  push_data;
-  logic [127:0] doubled;
-  logic [127:0] rotated;
+  logic [78:0] doubled;
+  logic [78:0] rotated;
   logic signed [7:0] real_next;
 
   // WINDOW ALIGN
-  assign doubled = {buffer, buffer};
+  assign doubled = {buffer, buffer[63:49]};
   assign rotated = doubled << read_pointer;
-  assign window = rotated[127:96];
+  assign window = rotated[78:63];
 
   // UNSTUFFING
   assign room = (fill <= 7'd56);

@@ -300,6 +300,15 @@ module ed_header_parser (
   assign tables_in_range = (comp_table[0] <= 4'd3) & ((frame_comps == 2'd1) | ((comp_table[1] <= 4'd3) & (comp_table[2] <= 4'd3)));
   assign frame_ok = (precision == 8'd8) & (frm_width != 16'd0) & (frm_height != 16'd0) & tables_in_range & ((frame_comps == 2'd1) ? sampling_single : (sampling_444 | sampling_420));
 
+  // TABLE NUMBERS
+  logic [2:0][1:0] slot_dc_id;
+  logic [2:0][1:0] comp_quant;
+
+  for (genvar j = 0; j < 3; j++) begin : g_table_number
+    assign slot_dc_id[j] = slot_dc_table[j][1:0];
+    assign comp_quant[j] = comp_table[j][1:0];
+  end
+
   // SCAN CHECK
   logic       scan_values_ok;
   logic       scan_tables_ok;
@@ -335,11 +344,11 @@ module ed_header_parser (
 
     for (int j = 0; j < 3; j++) begin
       if (scan_slot_valid[j]) begin
-        if (dc_first_scan & ((slot_dc_table[j] > 4'd3) | ~dc_defined[slot_dc_table[j][1:0]])) begin
+        if (dc_first_scan & ((slot_dc_table[j] > 4'd3) | ~dc_defined[slot_dc_id[j]])) begin
           scan_tables_ok = 1'b0;
         end
 
-        if (~copied[slot_comp[j]] & ~qt_defined[comp_table[slot_comp[j]][1:0]]) begin
+        if (~copied[slot_comp[j]] & ~qt_defined[comp_quant[slot_comp[j]]]) begin
           scan_tables_ok = 1'b0;
         end
       end
@@ -435,7 +444,12 @@ module ed_header_parser (
             qt_defined <= 4'd0;
             restart_interval <= 16'd0;
             soi_taken <= 1'b0;
-            state <= soi_taken ? P_MARK_FF : P_SOI_FF;
+
+            if (soi_taken) begin
+              state <= P_MARK_FF;
+            end else begin
+              state <= P_SOI_FF;
+            end
           end
         end
 
@@ -625,7 +639,11 @@ module ed_header_parser (
                   dc_defined[huffman_table[1:0]] <= 1'b1;
                 end
 
-                state <= last_byte ? P_MARK_FF : P_DHT_CLASS;
+                if (last_byte) begin
+                  state <= P_MARK_FF;
+                end else begin
+                  state <= P_DHT_CLASS;
+                end
               end else if (last_byte) begin
                 fault = 1'b1;
                 fault_code = BAD_TABLE;
@@ -663,7 +681,12 @@ module ed_header_parser (
                 dc_defined[huffman_table[1:0]] <= 1'b1;
               end
 
-              state <= last_byte ? P_MARK_FF : P_DHT_CLASS;
+
+              if (last_byte) begin
+                state <= P_MARK_FF;
+              end else begin
+                state <= P_DHT_CLASS;
+              end
             end else if (last_byte) begin
               fault = 1'b1;
               fault_code = BAD_TABLE;
@@ -698,7 +721,12 @@ module ed_header_parser (
 
             if (entry_number == 6'd63) begin
               qt_defined[quant_table] <= 1'b1;
-              state <= last_byte ? P_MARK_FF : P_DQT_SELECT;
+
+              if (last_byte) begin
+                state <= P_MARK_FF;
+              end else begin
+                state <= P_DQT_SELECT;
+              end
             end else if (last_byte) begin
               fault = 1'b1;
               fault_code = BAD_TABLE;
@@ -794,7 +822,7 @@ module ed_header_parser (
 
             for (int j = 0; j < 3; j++) begin
               slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_comp[j] == 2'd0);
-              build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_table[j][1:0]};
+              build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_id[j]};
             end
 
             build_count <= dc_first_scan ? scan_slots : (ac_scan ? 2'd1 : 2'd0);
@@ -820,7 +848,7 @@ module ed_header_parser (
 
             if (copy_phase == 2'd0) begin
               qt_req <= 1'b1;
-              qt_addr <= {1'b0, comp_table[slot_comp[copy_slot]][1:0], copy_word};
+              qt_addr <= {1'b0, comp_quant[slot_comp[copy_slot]], copy_word};
             end
 
             if (copy_phase == 2'd2) begin

@@ -18,7 +18,7 @@ module ed_scan_decoder (
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
-  input  logic [31:0]             window,
+  input  logic [15:0]             window,
   input  logic [6:0]              fill,
   input  logic                    real_low,
   input  logic                    marker_hit,
@@ -152,7 +152,7 @@ module ed_scan_decoder (
   logic              code_valid;
   logic [4:0]        code_length;
 
-  assign top_bits = window[31:16];
+  assign top_bits = window;
   assign limit_active = limit[slot];
   assign delta_active = delta[slot];
 
@@ -181,10 +181,7 @@ module ed_scan_decoder (
   logic [9:0]       symbol_index;
 
   for (genvar l = 0; l < 16; l++) begin : g_index
-    logic [15:0] code_value;
-
-    assign code_value = top_bits >> (15 - l);
-    assign index_candidate[l] = code_value[9:0] + delta_active[l];
+    assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta_active[l];
   end
 
   always_comb begin
@@ -378,12 +375,13 @@ module ed_scan_decoder (
   assign scatter_through = prefix_count(scatter_mask);
   assign scatter_count = scatter_through[15];
 
-  always_comb begin
-    scatter_bits[0] = scatter_mask[0] & top_bits[15];
+  assign scatter_bits[0] = scatter_mask[0] & top_bits[15];
 
-    for (int i = 1; i < 16; i++) begin
-      scatter_bits[i] = scatter_mask[i] & top_bits[4'd15 - scatter_through[i - 1][3:0]];
-    end
+  for (genvar i = 1; i < 16; i++) begin : g_scatter
+    logic [3:0] taken;
+
+    assign taken = scatter_through[i - 1][3:0];
+    assign scatter_bits[i] = scatter_mask[i] & top_bits[4'd15 - taken];
   end
 
   // EVENT EMISSION
@@ -589,7 +587,11 @@ module ed_scan_decoder (
 
       S_MAP: begin
         if (map_valid) begin
-          state_next = run_pending ? S_CORR : S_DECODE;
+          if (run_pending) begin
+            state_next = S_CORR;
+          end else begin
+            state_next = S_DECODE;
+          end
         end
       end
 
@@ -855,7 +857,7 @@ module ed_scan_decoder (
     end
 
     if (dc_bit_go) begin
-      dc_step <= {15'd0, window[31]};
+      dc_step <= {15'd0, window[15]};
     end
 
     if ((state == S_MAP) & map_valid) begin

@@ -192,7 +192,7 @@ module entropy_decoder (
   logic        flush;
   logic        resume;
   logic [4:0]  consume;
-  logic [31:0] window;
+  logic [15:0] window;
   logic [6:0]  fill;
   logic        real_low;
   logic        overrun;
