@@ -21,56 +21,56 @@ module fp_pixel_output (
   output logic        px_last
 );
 
-  // Ten row slots: the first column of a block writes two rows per cycle while the port still takes
-  // one row per cycle of the block before, so each block starts eight slots after the last.
-  localparam int SLOTS = 10;
+  // Ten row slots in five pairs: the first column of a block writes a pair of rows per cycle while
+  // the port still takes one row per cycle of the block before, so each block starts four pairs
+  // after the last.
+  localparam int PAIRS = 5;
+  localparam int SLOTS = 2 * PAIRS;
 
-  logic [7:0][7:0] pixel [SLOTS];
+  logic [7:0][7:0]  pixel [SLOTS];
   logic [SLOTS-1:0] full;
-  logic [3:0]      base;
-  logic [3:0]      upper_slot;
-  logic [3:0]      lower_slot;
-  logic [3:0]      next_base;
-  logic [3:0]      read_slot;
-  logic [2:0]      read_row;
-  logic            load;
-  logic            write;
-  logic [2:0]      queue [16];
-  logic [3:0]      queue_write;
-  logic [3:0]      queue_read;
-  logic [4:0]      queue_count;
-  logic            block_read;
+  logic [2:0]       base;
+  logic [2:0]       next_base;
+  logic [2:0]       slot_pair;
+  logic [3:0]       read_slot;
+  logic [2:0]       read_row;
+  logic             load;
+  logic             write;
+  logic [2:0]       queue [16];
+  logic [3:0]       queue_write;
+  logic [3:0]       queue_read;
+  logic [4:0]       queue_count;
+  logic             block_read;
 
   // ROW SLOTS
-  // The slots of the next row pair are kept in flops, because the full check below gates every
+  // The slot pair of the next write is kept in flops, because the full check below gates every
   // register of the column pass.
-  assign next_base = write_last ? ((base >= 4'(SLOTS - 8)) ? base - 4'(SLOTS - 8) : base + 4'd8) : base;
+  assign next_base = write_last ? ((base == 3'd0) ? 3'(PAIRS - 1) : base - 3'd1) : base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base <= 4'd0;
-      upper_slot <= 4'd0;
-      lower_slot <= 4'd1;
+      base <= 3'd0;
+      slot_pair <= 3'd0;
     end else if (write) begin
       if (write_pair == 2'd3) begin
         base <= next_base;
-        upper_slot <= next_base;
-        lower_slot <= next_base + 4'd1;
+        slot_pair <= next_base;
       end else begin
-        upper_slot <= (upper_slot >= 4'(SLOTS - 2)) ? upper_slot - 4'(SLOTS - 2) : upper_slot + 4'd2;
-        lower_slot <= (lower_slot >= 4'(SLOTS - 2)) ? lower_slot - 4'(SLOTS - 2) : lower_slot + 4'd2;
+        slot_pair <= (slot_pair == 3'(PAIRS - 1)) ? 3'd0 : slot_pair + 3'd1;
       end
     end
   end
 
   // A row that is complete and not yet sent is never written, so the column pass waits on it.
-  assign advance = !(write_valid && (full[upper_slot] || full[lower_slot]));
+  assign advance = !(write_valid && (full[{slot_pair, 1'b0}] || full[{slot_pair, 1'b1}]));
   assign write = advance && write_valid;
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      pixel[upper_slot][write_column] <= upper_sample;
-      pixel[lower_slot][write_column] <= lower_sample;
+    for (int k = 0; k < PAIRS; k++) begin
+      if (write && slot_pair == 3'(k)) begin
+        pixel[2 * k][write_column] <= upper_sample;
+        pixel[2 * k + 1][write_column] <= lower_sample;
+      end
     end
   end
 
@@ -89,7 +89,7 @@ module fp_pixel_output (
       px_last <= 1'b0;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
-        if (write && write_last && (upper_slot == 4'(k) || lower_slot == 4'(k))) begin
+        if (write && write_last && slot_pair == 3'(k / 2)) begin
           full[k] <= 1'b1;
         end else if (load && read_slot == 4'(k)) begin
           full[k] <= 1'b0;
