@@ -197,7 +197,7 @@ module entropy_decoder (
   logic        real_low;
   logic        overrun;
 
-  assign window_active = entropy_active & ~decoder_abort;
+  assign window_active = entropy_active & ~decoder_abort & ~abort;
 
   ed_bit_window u_bit_window (
     .clk         (clk),
@@ -226,7 +226,7 @@ module entropy_decoder (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_go          (scan_go),
-    .abort            (decoder_abort),
+    .abort            (decoder_abort | abort),
     .scan_ncomp       (scan_ncomp),
     .slot_quad        (slot_quad),
     .grid_width       (grid_width),
