@@ -79,10 +79,10 @@ module ed_header_parser (
     P_IDLE,
     P_SOI_FF,
     P_SOI_CODE,
-    P_MARK_FF,
-    P_MARK_CODE,
-    P_LEN_HIGH,
-    P_LEN_LOW,
+    P_MARKER_FF,
+    P_MARKER_CODE,
+    P_LENGTH_HIGH,
+    P_LENGTH_LOW,
     P_SKIP,
     P_SOF,
     P_SOF_CHECK,
@@ -124,14 +124,14 @@ module ed_header_parser (
 
   // frame fields
   logic [7:0]        precision;
-  logic [1:0]        frame_comps;
+  logic [1:0]        frame_components;
   logic [7:0]        frame_count_raw;
-  logic [2:0][7:0]   comp_id;
-  logic [2:0][7:0]   comp_sampling;
-  logic [2:0][3:0]   comp_table;
+  logic [2:0][7:0]   component_id;
+  logic [2:0][7:0]   component_sampling;
+  logic [2:0][3:0]   component_table;
 
   // scan fields
-  logic [2:0][1:0]   slot_comp;
+  logic [2:0][1:0]   slot_component;
   logic [2:0][3:0]   slot_dc_table;
   logic [3:0]        ac_table;
   logic [7:0]        scan_count_raw;
@@ -139,19 +139,19 @@ module ed_header_parser (
   logic [7:0]        se_raw;
   logic [3:0]        ah_raw;
   logic [3:0]        al_raw;
-  logic              comp_unknown;
-  logic              comp_order;
+  logic              component_unknown;
+  logic              component_order;
   logic [2:0]        copied;
 
   // table state
   logic [3:0]   dc_defined;
   logic [3:0]   ac_defined;
-  logic [3:0]   qt_defined;
+  logic [3:0]   quantization_defined;
   logic [2:0]   huffman_table;
   logic [7:0]   symbol_total;
   logic [7:0]   symbol_number;
   logic [5:0]   entry_number;
-  logic [1:0]   quant_table;
+  logic [1:0]   quantization_table;
 
   // copy and offer
   logic [1:0]   copy_slot;
@@ -166,7 +166,7 @@ module ed_header_parser (
   // BYTE CONSUMPTION
   always_comb begin
     case (state)
-      P_SOI_FF, P_SOI_CODE, P_MARK_FF, P_MARK_CODE, P_LEN_HIGH, P_LEN_LOW, P_SKIP, P_SOF,
+      P_SOI_FF, P_SOI_CODE, P_MARKER_FF, P_MARKER_CODE, P_LENGTH_HIGH, P_LENGTH_LOW, P_SKIP, P_SOF,
       P_DHT_CLASS, P_DHT_COUNT, P_DHT_SYMBOL, P_DQT_SELECT, P_DQT_ENTRY, P_DRI, P_SOS,
       P_DRAIN, P_DRAIN_FF: begin
         byte_pop = byte_valid;
@@ -280,7 +280,7 @@ module ed_header_parser (
     lookup_index = 2'd0;
 
     for (int c = 2; c >= 0; c--) begin
-      if ((c < frame_comps) & (comp_id[c] == byte_data)) begin
+      if ((c < frame_components) & (component_id[c] == byte_data)) begin
         lookup_found = 1'b1;
         lookup_index = c[1:0];
       end
@@ -294,19 +294,19 @@ module ed_header_parser (
   logic       frame_ok;
   logic       tables_in_range;
 
-  assign sampling_444 = (comp_sampling[0] == 8'h11) & (comp_sampling[1] == 8'h11) & (comp_sampling[2] == 8'h11);
-  assign sampling_420 = (comp_sampling[0] == 8'h22) & (comp_sampling[1] == 8'h11) & (comp_sampling[2] == 8'h11);
-  assign sampling_single = (comp_sampling[0][7:4] != 4'd0) & (comp_sampling[0][7:4] <= 4'd4) & (comp_sampling[0][3:0] != 4'd0) & (comp_sampling[0][3:0] <= 4'd4);
-  assign tables_in_range = (comp_table[0] <= 4'd3) & ((frame_comps == 2'd1) | ((comp_table[1] <= 4'd3) & (comp_table[2] <= 4'd3)));
-  assign frame_ok = (precision == 8'd8) & (frm_width != 16'd0) & (frm_height != 16'd0) & tables_in_range & ((frame_comps == 2'd1) ? sampling_single : (sampling_444 | sampling_420));
+  assign sampling_444 = (component_sampling[0] == 8'h11) & (component_sampling[1] == 8'h11) & (component_sampling[2] == 8'h11);
+  assign sampling_420 = (component_sampling[0] == 8'h22) & (component_sampling[1] == 8'h11) & (component_sampling[2] == 8'h11);
+  assign sampling_single = (component_sampling[0][7:4] != 4'd0) & (component_sampling[0][7:4] <= 4'd4) & (component_sampling[0][3:0] != 4'd0) & (component_sampling[0][3:0] <= 4'd4);
+  assign tables_in_range = (component_table[0] <= 4'd3) & ((frame_components == 2'd1) | ((component_table[1] <= 4'd3) & (component_table[2] <= 4'd3)));
+  assign frame_ok = (precision == 8'd8) & (frm_width != 16'd0) & (frm_height != 16'd0) & tables_in_range & ((frame_components == 2'd1) ? sampling_single : (sampling_444 | sampling_420));
 
   // TABLE NUMBERS
   logic [2:0][1:0] slot_dc_id;
-  logic [2:0][1:0] comp_quant;
+  logic [2:0][1:0] component_quantization;
 
   for (genvar j = 0; j < 3; j++) begin : g_table_number
     assign slot_dc_id[j] = slot_dc_table[j][1:0];
-    assign comp_quant[j] = comp_table[j][1:0];
+    assign component_quantization[j] = component_table[j][1:0];
   end
 
   // SCAN CHECK
@@ -328,7 +328,7 @@ module ed_header_parser (
   end
 
   always_comb begin
-    scan_values_ok = ~comp_unknown & ~comp_order & (al_raw <= 4'd9);
+    scan_values_ok = ~component_unknown & ~component_order & (al_raw <= 4'd9);
 
     if (ss_raw == 8'd0) begin
       scan_values_ok = scan_values_ok & (se_raw == 8'd0);
@@ -348,7 +348,7 @@ module ed_header_parser (
           scan_tables_ok = 1'b0;
         end
 
-        if (~copied[slot_comp[j]] & ~qt_defined[comp_quant[slot_comp[j]]]) begin
+        if (~copied[slot_component[j]] & ~quantization_defined[component_quantization[slot_component[j]]]) begin
           scan_tables_ok = 1'b0;
         end
       end
@@ -370,7 +370,7 @@ module ed_header_parser (
   assign luma_height = 14'((frm_height + 16'd7) >> 3);
   assign chroma_width = 14'(({1'b0, frm_width} + 17'd15) >> 4);
   assign chroma_height = 14'(({1'b0, frm_height} + 17'd15) >> 4);
-  assign half_grid = frm_420 & ((scan_slots != 2'd1) | (slot_comp[0] != 2'd0));
+  assign half_grid = frm_420 & ((scan_slots != 2'd1) | (slot_component[0] != 2'd0));
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -387,7 +387,7 @@ module ed_header_parser (
       copied <= 3'd0;
       dc_defined <= 4'd0;
       ac_defined <= 4'd0;
-      qt_defined <= 4'd0;
+      quantization_defined <= 4'd0;
       restart_interval <= 16'd0;
       frame_valid <= 1'b0;
       scan_valid <= 1'b0;
@@ -441,12 +441,12 @@ module ed_header_parser (
             copied <= 3'd0;
             dc_defined <= 4'd0;
             ac_defined <= 4'd0;
-            qt_defined <= 4'd0;
+            quantization_defined <= 4'd0;
             restart_interval <= 16'd0;
             soi_taken <= 1'b0;
 
             if (soi_taken) begin
-              state <= P_MARK_FF;
+              state <= P_MARKER_FF;
             end else begin
               state <= P_SOI_FF;
             end
@@ -463,25 +463,25 @@ module ed_header_parser (
         P_SOI_CODE: begin
           if (byte_in) begin
             fault = (byte_data != 8'hD8);
-            state <= P_MARK_FF;
+            state <= P_MARKER_FF;
           end
         end
 
-        P_MARK_FF: begin
+        P_MARKER_FF: begin
           if (byte_in) begin
             fault = (byte_data != 8'hFF);
-            state <= P_MARK_CODE;
+            state <= P_MARKER_CODE;
           end
         end
 
-        P_MARK_CODE, P_ENTROPY: begin
-          if (((state == P_MARK_CODE) & byte_in & (byte_data != 8'hFF)) | ((state == P_ENTROPY) & scan_done)) begin
+        P_MARKER_CODE, P_ENTROPY: begin
+          if (((state == P_MARKER_CODE) & byte_in & (byte_data != 8'hFF)) | ((state == P_ENTROPY) & scan_done)) begin
             fault = dispatch_error;
             fault_code = dispatch_code;
             kind <= dispatch_kind;
 
             if (dispatch_segment) begin
-              state <= P_LEN_HIGH;
+              state <= P_LENGTH_HIGH;
             end else if (dispatch_eoi) begin
               state <= P_EOI;
             end
@@ -493,14 +493,14 @@ module ed_header_parser (
           end
         end
 
-        P_LEN_HIGH: begin
+        P_LENGTH_HIGH: begin
           if (byte_in) begin
             remaining[15:8] <= byte_data;
-            state <= P_LEN_LOW;
+            state <= P_LENGTH_LOW;
           end
         end
 
-        P_LEN_LOW: begin
+        P_LENGTH_LOW: begin
           if (byte_in) begin : length_low
             logic [15:0] length;
 
@@ -509,14 +509,14 @@ module ed_header_parser (
             body_count <= 8'd0;
             field <= 2'd0;
             item <= 2'd0;
-            comp_unknown <= 1'b0;
-            comp_order <= 1'b0;
+            component_unknown <= 1'b0;
+            component_order <= 1'b0;
 
             if (length < 16'd2) begin
               fault = 1'b1;
             end else if (length == 16'd2) begin
               fault = (kind != K_SKIP);
-              state <= P_MARK_FF;
+              state <= P_MARKER_FF;
             end else begin
               case (kind)
                 K_SOF: state <= P_SOF;
@@ -532,7 +532,7 @@ module ed_header_parser (
 
         P_SKIP: begin
           if (byte_in & last_byte) begin
-            state <= P_MARK_FF;
+            state <= P_MARKER_FF;
           end
         end
 
@@ -549,8 +549,8 @@ module ed_header_parser (
               8'd4: frm_width[7:0] <= byte_data;
               8'd5: begin
                 frame_count_raw <= byte_data;
-                frame_comps <= byte_data[1:0];
-                comp_sampling <= {8'h11, 8'h11, 8'h11};
+                frame_components <= byte_data[1:0];
+                component_sampling <= {8'h11, 8'h11, 8'h11};
 
                 if ((byte_data != 8'd1) & (byte_data != 8'd3)) begin
                   fault = 1'b1;
@@ -558,11 +558,11 @@ module ed_header_parser (
                 end
               end
               default: begin
-                if (item < frame_comps) begin
+                if (item < frame_components) begin
                   case (field)
-                    2'd0: comp_id[item] <= byte_data;
-                    2'd1: comp_sampling[item] <= byte_data;
-                    default: comp_table[item] <= byte_data[3:0] | {byte_data[7:4] != 4'd0, 3'b000};
+                    2'd0: component_id[item] <= byte_data;
+                    2'd1: component_sampling[item] <= byte_data;
+                    default: component_table[item] <= byte_data[3:0] | {byte_data[7:4] != 4'd0, 3'b000};
                   endcase
                 end
 
@@ -590,9 +590,9 @@ module ed_header_parser (
           end else begin
             frame_seen <= 1'b1;
             frame_valid <= 1'b1;
-            frm_ncomp <= frame_comps;
-            frm_420 <= (frame_comps == 2'd3) & sampling_420;
-            state <= P_MARK_FF;
+            frm_ncomp <= frame_components;
+            frm_420 <= (frame_components == 2'd3) & sampling_420;
+            state <= P_MARKER_FF;
           end
         end
 
@@ -640,7 +640,7 @@ module ed_header_parser (
                 end
 
                 if (last_byte) begin
-                  state <= P_MARK_FF;
+                  state <= P_MARKER_FF;
                 end else begin
                   state <= P_DHT_CLASS;
                 end
@@ -683,7 +683,7 @@ module ed_header_parser (
 
 
               if (last_byte) begin
-                state <= P_MARK_FF;
+                state <= P_MARKER_FF;
               end else begin
                 state <= P_DHT_CLASS;
               end
@@ -697,7 +697,7 @@ module ed_header_parser (
         // QUANTIZATION TABLES
         P_DQT_SELECT: begin
           if (byte_in) begin
-            quant_table <= byte_data[1:0];
+            quantization_table <= byte_data[1:0];
             entry_number <= 6'd0;
             state <= P_DQT_ENTRY;
 
@@ -716,14 +716,14 @@ module ed_header_parser (
             if (entry_number[2:0] == 3'd7) begin
               qt_req <= 1'b1;
               qt_we <= 1'b1;
-              qt_addr <= {1'b0, quant_table, entry_number[5:3]};
+              qt_addr <= {1'b0, quantization_table, entry_number[5:3]};
             end
 
             if (entry_number == 6'd63) begin
-              qt_defined[quant_table] <= 1'b1;
+              quantization_defined[quantization_table] <= 1'b1;
 
               if (last_byte) begin
-                state <= P_MARK_FF;
+                state <= P_MARKER_FF;
               end else begin
                 state <= P_DQT_SELECT;
               end
@@ -753,7 +753,7 @@ module ed_header_parser (
 
         P_DRI_CHECK: begin
           fault = (body_count != 8'd2);
-          state <= P_MARK_FF;
+          state <= P_MARKER_FF;
         end
 
         // SCAN HEADER
@@ -764,17 +764,17 @@ module ed_header_parser (
             if (body_count == 8'd0) begin
               scan_count_raw <= byte_data;
 
-              if ((byte_data == 8'd0) | (byte_data > {6'd0, frame_comps})) begin
+              if ((byte_data == 8'd0) | (byte_data > {6'd0, frame_components})) begin
                 fault = 1'b1;
                 fault_code = UNSUPPORTED;
               end
             end else if (item < scan_slots) begin
               if (field == 2'd0) begin
-                slot_comp[item] <= lookup_index;
-                comp_unknown <= comp_unknown | ~lookup_found;
+                slot_component[item] <= lookup_index;
+                component_unknown <= component_unknown | ~lookup_found;
 
-                if ((item != 2'd0) & (lookup_index <= slot_comp[item - 2'd1])) begin
-                  comp_order <= 1'b1;
+                if ((item != 2'd0) & (lookup_index <= slot_component[item - 2'd1])) begin
+                  component_order <= 1'b1;
                 end
 
                 field <= 2'd1;
@@ -821,7 +821,7 @@ module ed_header_parser (
             grid_height <= half_grid ? chroma_height : luma_height;
 
             for (int j = 0; j < 3; j++) begin
-              slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_comp[j] == 2'd0);
+              slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_component[j] == 2'd0);
               build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_id[j]};
             end
 
@@ -841,20 +841,20 @@ module ed_header_parser (
             scan_taken <= 1'b0;
             limits_built <= 1'b0;
             state <= P_OFFER;
-          end else if (copied[slot_comp[copy_slot]]) begin
+          end else if (copied[slot_component[copy_slot]]) begin
             copy_slot <= copy_slot + 2'd1;
           end else begin
             copy_phase <= copy_phase + 2'd1;
 
             if (copy_phase == 2'd0) begin
               qt_req <= 1'b1;
-              qt_addr <= {1'b0, comp_quant[slot_comp[copy_slot]], copy_word};
+              qt_addr <= {1'b0, component_quantization[slot_component[copy_slot]], copy_word};
             end
 
             if (copy_phase == 2'd2) begin
               qt_req <= 1'b1;
               qt_we <= 1'b1;
-              qt_addr <= {1'b1, slot_comp[copy_slot], copy_word};
+              qt_addr <= {1'b1, slot_component[copy_slot], copy_word};
               qt_wdata <= qt_rdata;
             end
 
@@ -862,7 +862,7 @@ module ed_header_parser (
               copy_word <= copy_word + 3'd1;
 
               if (copy_word == 3'd7) begin
-                copied[slot_comp[copy_slot]] <= 1'b1;
+                copied[slot_component[copy_slot]] <= 1'b1;
                 copy_slot <= copy_slot + 2'd1;
               end
             end
@@ -875,14 +875,14 @@ module ed_header_parser (
           if (~scan_valid & ~scan_taken & scan_ready) begin
             scan_valid <= 1'b1;
             scan_ncomp <= scan_slots;
-            scan_comp <= slot_comp[0];
+            scan_comp <= slot_component[0];
             scan_ss <= ss_raw[5:0];
             scan_se <= se_raw[5:0];
             scan_ah <= ah_raw;
             scan_al <= al_raw;
 
             for (int j = 0; j < 3; j++) begin
-              scan_comp_mask[j] <= ((scan_slots > 2'd0) & (slot_comp[0] == j[1:0])) | ((scan_slots > 2'd1) & (slot_comp[1] == j[1:0])) | ((scan_slots > 2'd2) & (slot_comp[2] == j[1:0]));
+              scan_comp_mask[j] <= ((scan_slots > 2'd0) & (slot_component[0] == j[1:0])) | ((scan_slots > 2'd1) & (slot_component[1] == j[1:0])) | ((scan_slots > 2'd2) & (slot_component[2] == j[1:0]));
             end
           end
 

@@ -56,10 +56,10 @@ module ed_scan_decoder (
     S_DECODE,
     S_LOOKUP,
     S_EXTRA,
-    S_CORR,
+    S_CORRECT,
     S_EMPTY,
     S_MAP,
-    S_DCBIT,
+    S_DC_BIT,
     S_FLUSH,
     S_SEEK
   } state_t;
@@ -194,7 +194,7 @@ module ed_scan_decoder (
     end
   end
 
-  assign ram_en = (state == S_DECODE);
+  assign ram_en = (state == S_DECODE) | (state == S_EXTRA);
   assign ram_addr = symbol_index[9:2];
 
   // SYMBOL AND EXTRA BITS
@@ -385,24 +385,25 @@ module ed_scan_decoder (
   end
 
   // EVENT EMISSION
-  logic ev_allowed;
+  logic event_allowed;
   logic set_emit;
-  logic corr_emit;
+  logic correction_emit;
   logic commit_emit;
   logic correction_nonzero;
   logic dc_emit;
 
   // A commit visible on the port blocks the next event for one cycle, so ev_space
   // can follow the buffer that the commit has just filled.
-  assign ev_allowed = ev_space & ~ev_commit;
+  assign event_allowed = ev_space & ~ev_commit;
   assign correction_nonzero = |correction;
-  assign set_emit = set_pending & ev_allowed;
-  assign corr_emit = ~set_pending & commit_pending & correction_nonzero & ~ev_corr & ev_allowed;
-  assign commit_emit = ~set_pending & commit_pending & (~correction_nonzero | ev_corr) & ev_allowed;
+  assign set_emit = set_pending & event_allowed;
+  assign correction_emit = ~set_pending & commit_pending & correction_nonzero & ~ev_corr & event_allowed;
+  assign commit_emit = ~set_pending & commit_pending & (~correction_nonzero | ev_corr) & event_allowed;
   assign dc_emit = dc_pending & (~dc_valid | dc_ready);
 
   // CONTROL
   logic decode_go;
+  logic merge_decode;
   logic extra_go;
   logic scatter_go;
   logic walk_go;
@@ -435,10 +436,18 @@ module ed_scan_decoder (
     end
   end
 
+  // An AC symbol without extra bits leaves the window where it is, so the next
+  // code is looked up in the same cycle when the scan goes on with a decode.
+  // Such a symbol is an EOB of one block or a ZRL, so no run of empty blocks follows.
+  logic zero_extra_end;
+
+  assign zero_extra_end = eob_symbol | (position + 7'd15 >= {1'b0, scan_se});
+  assign merge_decode = (state == S_EXTRA) & ac_first & extra_go & (extra_count == 5'd0) & (fill >= 7'd32) & ~(zero_extra_end & (last_in_scan | last_in_interval));
+
   assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
-  assign walk_go = ((state == S_CORR) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go);
-  assign walk_exit = (state == S_CORR) & walk_done & (~scatter_valid | scatter_go) & set_free;
-  assign dc_bit_go = (state == S_DCBIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
+  assign walk_go = ((state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go);
+  assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
+  assign dc_bit_go = (state == S_DC_BIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
 
   always_comb begin
@@ -456,7 +465,7 @@ module ed_scan_decoder (
 
   always_comb begin
     if (dc_refine_scan) begin
-      block_start_state = S_DCBIT;
+      block_start_state = S_DC_BIT;
     end else if (ac_refine) begin
       block_start_state = S_MAP;
     end else begin
@@ -487,6 +496,10 @@ module ed_scan_decoder (
         if (extra_go) begin
           consume = extra_count;
 
+          if (merge_decode & code_valid) begin
+            consume = code_length;
+          end
+
           if (dc_first) begin
             block_end = 1'b1;
           end else if (ac_first) begin
@@ -504,7 +517,7 @@ module ed_scan_decoder (
         end
       end
 
-      S_CORR: begin
+      S_CORRECT: begin
         if (scatter_go) begin
           consume = scatter_count;
         end
@@ -515,7 +528,7 @@ module ed_scan_decoder (
         end
       end
 
-      S_DCBIT: begin
+      S_DC_BIT: begin
         if (dc_bit_go) begin
           consume = 5'd1;
           block_end = 1'b1;
@@ -529,6 +542,11 @@ module ed_scan_decoder (
       default: begin
       end
     endcase
+
+    if (merge_decode & ~code_valid) begin
+      fail = 1'b1;
+      fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
+    end
 
     if (overrun & (state != S_IDLE)) begin
       fail = 1'b1;
@@ -573,13 +591,13 @@ module ed_scan_decoder (
 
       S_EXTRA: begin
         if (extra_go & ac_refine) begin
-          state_next = S_CORR;
+          state_next = S_CORRECT;
         end else if (extra_go) begin
           state_next = S_DECODE;
         end
       end
 
-      S_CORR: begin
+      S_CORRECT: begin
         if (walk_exit) begin
           state_next = S_DECODE;
         end
@@ -588,7 +606,7 @@ module ed_scan_decoder (
       S_MAP: begin
         if (map_valid) begin
           if (run_pending) begin
-            state_next = S_CORR;
+            state_next = S_CORRECT;
           end else begin
             state_next = S_DECODE;
           end
@@ -619,6 +637,10 @@ module ed_scan_decoder (
       end else begin
         state_next = block_start_state;
       end
+    end
+
+    if (merge_decode) begin
+      state_next = S_LOOKUP;
     end
 
     if (fail | abort) begin
@@ -722,7 +744,7 @@ module ed_scan_decoder (
           end
         end
 
-        S_CORR: begin
+        S_CORRECT: begin
           if (scatter_go) begin
             scatter_valid <= 1'b0;
           end
@@ -742,7 +764,7 @@ module ed_scan_decoder (
           end
         end
 
-        S_DCBIT: begin
+        S_DC_BIT: begin
           if (dc_bit_go) begin
             dc_pending <= 1'b1;
           end
@@ -826,7 +848,7 @@ module ed_scan_decoder (
 
   // DATA REGISTERS
   always_ff @(posedge clk) begin
-    if (decode_go) begin
+    if (decode_go | merge_decode) begin
       byte_select <= symbol_index[1:0];
     end
 
@@ -850,7 +872,7 @@ module ed_scan_decoder (
       set_bits <= extra_bits[9:0];
     end
 
-    if ((state == S_CORR) & walk_exit) begin
+    if ((state == S_CORRECT) & walk_exit) begin
       set_position <= walk_hit;
       set_size <= 4'd1;
       set_bits <= {9'd0, sign_bit};
@@ -894,7 +916,7 @@ module ed_scan_decoder (
       ev_commit <= 1'b0;
     end else begin
       ev_set <= set_emit & ~abort;
-      ev_corr <= corr_emit & ~abort;
+      ev_corr <= correction_emit & ~abort;
       ev_commit <= commit_emit & ~abort;
     end
   end
