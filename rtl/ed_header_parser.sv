@@ -159,6 +159,7 @@ module ed_header_parser (
   logic [1:0]   copy_phase;
   logic         scan_taken;
   logic         limits_built;
+  logic         limits_bad;
 
   logic         byte_in;
   logic         last_byte;
@@ -395,6 +396,7 @@ module ed_header_parser (
       build_start <= 1'b0;
       scan_taken <= 1'b0;
       limits_built <= 1'b0;
+      limits_bad <= 1'b0;
       decoder_abort <= 1'b0;
       err_valid <= 1'b0;
       err_code <= 4'd0;
@@ -425,6 +427,14 @@ module ed_header_parser (
 
       if (start) begin
         start_pending <= 1'b1;
+      end
+
+      if (build_done) begin
+        limits_built <= 1'b1;
+      end
+
+      if (build_bad) begin
+        limits_bad <= 1'b1;
       end
 
       if (byte_in & ~last_byte) begin
@@ -826,6 +836,10 @@ module ed_header_parser (
             end
 
             build_count <= dc_first_scan ? scan_slots : (ac_scan ? 2'd1 : 2'd0);
+            build_start <= 1'b1;
+            scan_taken <= 1'b0;
+            limits_built <= 1'b0;
+            limits_bad <= 1'b0;
             copy_slot <= 2'd0;
             copy_word <= 3'd0;
             copy_phase <= 2'd0;
@@ -837,9 +851,6 @@ module ed_header_parser (
         // DQT that redefines the table cannot reach the final pass.
         P_COPY: begin
           if (copy_slot >= scan_slots) begin
-            build_start <= 1'b1;
-            scan_taken <= 1'b0;
-            limits_built <= 1'b0;
             state <= P_OFFER;
           end else if (copied[slot_component[copy_slot]]) begin
             copy_slot <= copy_slot + 2'd1;
@@ -891,11 +902,7 @@ module ed_header_parser (
             scan_taken <= 1'b1;
           end
 
-          if (build_done) begin
-            limits_built <= 1'b1;
-          end
-
-          if (build_bad) begin
+          if (limits_bad | build_bad) begin
             fault = 1'b1;
             fault_code = BAD_TABLE;
           end else if ((scan_taken | (scan_valid & scan_ready)) & (limits_built | build_done)) begin

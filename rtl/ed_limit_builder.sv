@@ -45,8 +45,13 @@ module ed_limit_builder (
   assign code_space = 18'd1 << ({1'b0, length_index} + 5'd1);
   assign last_length = (length_index == 4'd15);
 
-  assign ram_en = (state == READ);
-  assign ram_addr = {3'b000, table_index, word_number};
+  // The next count word is read while the third length of the current one is
+  // built, so a table takes 18 cycles.
+  logic fetch_ahead;
+
+  assign fetch_ahead = (state == LENGTH) & (byte_number == 2'd2) & (word_number != 2'd3);
+  assign ram_en = (state == READ) | fetch_ahead;
+  assign ram_addr = {3'b000, table_index, word_number + {1'b0, fetch_ahead}};
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,7 +118,6 @@ module ed_limit_builder (
             end
           end else if (byte_number == 2'd3) begin
             word_number <= word_number + 2'd1;
-            state <= READ;
           end
         end
 
@@ -126,7 +130,7 @@ module ed_limit_builder (
 
   // COUNT WORD
   always_ff @(posedge clk) begin
-    if (state == WAIT) begin
+    if ((state == WAIT) | ((state == LENGTH) & (byte_number == 2'd3))) begin
       count_word <= ram_rdata;
     end
   end
