@@ -21,6 +21,9 @@ module ed_bit_window (
   logic [63:0] buffer;
   logic [2:0]  write_slot;
   logic [5:0]  read_pointer;
+  logic [6:0]  fill_base;
+  logic signed [7:0] real_base;
+  logic [4:0]  consume_held;
   logic signed [7:0] real_bits;
   logic        after_ff;
 
@@ -35,7 +38,6 @@ module ed_bit_window (
   logic [7:0]  push_data;
   logic [78:0] doubled;
   logic [78:0] rotated;
-  logic signed [7:0] real_next;
 
   // WINDOW ALIGN
   assign doubled = {buffer, buffer[63:49]};
@@ -58,12 +60,16 @@ module ed_bit_window (
   assign push = push_real | push_fill;
   assign push_data = data_byte ? byte_data : 8'hFF;
 
+  // BIT COUNTS
+  // The counts keep last cycle's consume apart and subtract it at the start of the
+  // next cycle, so the code length closes only the pointer loop.
+  assign fill = fill_base - {2'b00, consume_held};
+  assign real_bits = real_base - $signed({3'b000, consume_held});
+
   // Real bits only run out after the marker, so a negative count stays negative
   // until the next flush and marks the overrun.
   assign overrun = real_bits[7];
   assign real_low = (real_bits < 8'sd16);
-
-  assign real_next = real_bits + (push_real ? 8'sd8 : 8'sd0) - $signed({3'b000, consume});
 
   // BUFFER
   always_ff @(posedge clk) begin
@@ -77,15 +83,17 @@ module ed_bit_window (
     if (!rst_n) begin
       write_slot <= 3'd0;
       read_pointer <= 6'd0;
-      fill <= 7'd0;
-      real_bits <= 8'sd0;
+      fill_base <= 7'd0;
+      real_base <= 8'sd0;
+      consume_held <= 5'd0;
       after_ff <= 1'b0;
       marker_hit <= 1'b0;
       marker_code <= 8'h00;
     end else if (!active | flush) begin
       read_pointer <= {write_slot, 3'b000};
-      fill <= 7'd0;
-      real_bits <= 8'sd0;
+      fill_base <= 7'd0;
+      real_base <= 8'sd0;
+      consume_held <= 5'd0;
 
       if (!active) begin
         after_ff <= 1'b0;
@@ -97,8 +105,9 @@ module ed_bit_window (
       end
 
       read_pointer <= read_pointer + {1'b0, consume};
-      fill <= fill + (push ? 7'd8 : 7'd0) - {2'b00, consume};
-      real_bits <= real_next;
+      consume_held <= consume;
+      fill_base <= fill + (push ? 7'd8 : 7'd0);
+      real_base <= real_bits + (push_real ? 8'sd8 : 8'sd0);
 
       if (take_byte) begin
         after_ff <= (byte_data == 8'hFF);
