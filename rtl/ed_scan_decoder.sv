@@ -18,13 +18,13 @@ module ed_scan_decoder (
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
-  input  logic [15:0]             window,
+  input  logic [31:0]             window,
   input  logic [6:0]              fill,
   input  logic                    real_low,
   input  logic                    marker_hit,
   input  logic [7:0]              marker_code,
   input  logic                    overrun,
-  output logic [4:0]              consume,
+  output logic [5:0]              consume,
   output logic                    seek,
   output logic                    flush,
   output logic                    resume,
@@ -105,8 +105,8 @@ module ed_scan_decoder (
   logic         walk_found;
   logic [5:0]   walk_hit;
   logic         scatter_valid;
-  logic [15:0]  scatter_mask;
-  logic [1:0]   scatter_slice;
+  logic [31:0]  scatter_mask;
+  logic         scatter_slice;
   logic [63:0]  correction;
 
   // pending events
@@ -152,7 +152,7 @@ module ed_scan_decoder (
   logic              code_valid;
   logic [4:0]        code_length;
 
-  assign top_bits = window;
+  assign top_bits = window[31:16];
   assign limit_active = limit[slot];
   assign delta_active = delta[slot];
 
@@ -237,20 +237,20 @@ module ed_scan_decoder (
   assign run_length = (15'd1 << symbol_run) | extra_bits[14:0];
 
   // INCLUSIVE PREFIX COUNT
-  // Four doubling steps keep the count tree at log depth.
-  function automatic logic [15:0][4:0] prefix_count(input logic [15:0] bits);
-    logic [15:0][4:0] count;
+  // Five doubling steps keep the count tree at log depth.
+  function automatic logic [31:0][5:0] prefix_count(input logic [31:0] bits);
+    logic [31:0][5:0] count;
 
-    for (int i = 0; i < 16; i++) begin
-      count[i] = {4'd0, bits[i]};
+    for (int i = 0; i < 32; i++) begin
+      count[i] = {5'd0, bits[i]};
     end
 
-    for (int step = 1; step < 16; step = step * 2) begin
-      logic [15:0][4:0] previous;
+    for (int step = 1; step < 32; step = step * 2) begin
+      logic [31:0][5:0] previous;
 
       previous = count;
 
-      for (int i = step; i < 16; i++) begin
+      for (int i = step; i < 32; i++) begin
         count[i] = previous[i] + previous[i - step];
       end
     end
@@ -274,36 +274,41 @@ module ed_scan_decoder (
     end
   end
 
-  logic [1:0]  slice;
+  logic [63:0] history_now;
+  logic        slice;
   logic [6:0]  slice_base;
-  logic [15:0] slice_history;
-  logic [15:0] slice_low;
-  logic [15:0] slice_high;
-  logic [15:0] slice_band;
-  logic [15:0] slice_ones;
-  logic [15:0] slice_zeros;
-  logic [15:0] pick;
-  logic [15:0] before_pick;
-  logic [4:0]  zero_count;
+  logic [31:0] slice_history;
+  logic [31:0] slice_low;
+  logic [31:0] slice_high;
+  logic [31:0] slice_band;
+  logic [31:0] slice_ones;
+  logic [31:0] slice_zeros;
+  logic [31:0] pick;
+  logic [31:0] before_pick;
+  logic [5:0]  zero_count;
   logic        pick_found;
-  logic [3:0]  pick_index;
-  logic [15:0] slice_correction;
-  logic [3:0]  later_slices;
+  logic [4:0]  pick_index;
+  logic [31:0] slice_correction;
+  logic [31:0] upper_high;
   logic [6:0]  next_slice_base;
   logic        slice_beyond;
 
-  assign slice = position[5:4];
-  assign slice_base = {1'b0, slice, 4'b0000};
-  assign slice_history = history[16*slice +: 16];
-  assign slice_low = 16'hFFFF << position[3:0];
+  // A run block starts its walk in the map cycle, straight from the map port.
+  assign history_now = (state == S_MAP) ? map : history;
+
+  assign slice = position[5];
+  assign slice_base = {1'b0, slice, 5'b00000};
+  assign slice_history = slice ? history_now[63:32] : history_now[31:0];
+  assign slice_low = 32'hFFFFFFFF << position[4:0];
+  assign upper_high = scan_se[5] ? (32'hFFFFFFFF >> (5'd31 - scan_se[4:0])) : 32'h00000000;
 
   always_comb begin
-    if (scan_se[5:4] > slice) begin
-      slice_high = 16'hFFFF;
-    end else if (scan_se[5:4] == slice) begin
-      slice_high = 16'hFFFF >> (4'd15 - scan_se[3:0]);
+    if (slice) begin
+      slice_high = upper_high;
+    end else if (scan_se[5]) begin
+      slice_high = 32'hFFFFFFFF;
     end else begin
-      slice_high = 16'h0000;
+      slice_high = 32'hFFFFFFFF >> (5'd31 - scan_se[4:0]);
     end
   end
 
@@ -311,77 +316,54 @@ module ed_scan_decoder (
   assign slice_ones = slice_history & slice_band;
   assign slice_zeros = ~slice_history & slice_band;
 
-  logic [15:0][4:0] zeros_through;
+  logic [31:0][5:0] zeros_through;
 
   assign zeros_through = prefix_count(slice_zeros);
-  assign zero_count = zeros_through[15];
+  assign zero_count = zeros_through[31];
 
   always_comb begin
     pick[0] = slice_zeros[0] & (zeros_now == 4'd0);
 
-    for (int i = 1; i < 16; i++) begin
-      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_now});
+    for (int i = 1; i < 32; i++) begin
+      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {2'b00, zeros_now});
     end
   end
 
   always_comb begin
-    pick_index = 4'd0;
+    pick_index = 5'd0;
 
-    for (int i = 0; i < 16; i++) begin
-      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
+    for (int i = 0; i < 32; i++) begin
+      before_pick[i] = (zeros_through[i] <= {2'b00, zeros_now});
 
       if (pick[i]) begin
-        pick_index = pick_index | i[3:0];
+        pick_index = pick_index | i[4:0];
       end
     end
   end
 
-  assign pick_found = walk_target_now & (zero_count > {1'b0, zeros_now});
+  assign pick_found = walk_target_now & (zero_count > {2'b00, zeros_now});
   assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
 
-  // Later slices holding history bits up to Se let an EOB walk jump over empty ones.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [15:0] upper;
-
-      if (scan_se[5:4] > s[1:0]) begin
-        upper = 16'hFFFF;
-      end else if (scan_se[5:4] == s[1:0]) begin
-        upper = 16'hFFFF >> (4'd15 - scan_se[3:0]);
-      end else begin
-        upper = 16'h0000;
-      end
-
-      later_slices[s] = (s[1:0] > slice) & (|(history[16*s +: 16] & upper));
-    end
-
-    next_slice_base = 7'd64;
-
-    for (int s = 3; s >= 0; s--) begin
-      if (later_slices[s]) begin
-        next_slice_base = {1'b0, s[1:0], 4'b0000};
-      end
-    end
-  end
-
-  assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
+  // An EOB walk goes on to the upper slice only when it holds history bits up to Se.
+  assign next_slice_base = (~slice & (|(history_now[63:32] & upper_high))) ? 7'd32 : 7'd64;
+  assign slice_beyond = (slice_base + 7'd32 > {1'b0, scan_se});
 
   // CORRECTION SCATTER
-  logic [4:0]  scatter_count;
-  logic [15:0] scatter_bits;
+  logic [5:0]  scatter_count;
+  logic [31:0] scatter_bits;
 
-  logic [15:0][4:0] scatter_through;
+  logic [31:0][5:0] scatter_through;
 
   assign scatter_through = prefix_count(scatter_mask);
-  assign scatter_count = scatter_through[15];
+  assign scatter_count = scatter_through[31];
 
-  assign scatter_bits[0] = scatter_mask[0] & top_bits[15];
+  assign scatter_bits[0] = scatter_mask[0] & window[31];
 
-  for (genvar i = 1; i < 16; i++) begin : g_scatter
-    logic [3:0] taken;
+  for (genvar i = 1; i < 32; i++) begin : g_scatter
+    logic [4:0] taken;
 
-    assign taken = scatter_through[i - 1][3:0];
-    assign scatter_bits[i] = scatter_mask[i] & top_bits[4'd15 - taken];
+    assign taken = scatter_through[i - 1][4:0];
+    assign scatter_bits[i] = scatter_mask[i] & window[5'd31 - taken];
   end
 
   // EVENT EMISSION
@@ -444,8 +426,8 @@ module ed_scan_decoder (
   assign zero_extra_end = eob_symbol | (position + 7'd15 >= {1'b0, scan_se});
   assign merge_decode = (state == S_EXTRA) & ac_first & extra_go & (extra_count == 5'd0) & (fill >= 7'd32) & ~(zero_extra_end & (last_in_scan | last_in_interval));
 
-  assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
-  assign walk_go = ((state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go);
+  assign scatter_go = scatter_valid & (fill >= 7'd32) & ~commit_pending;
+  assign walk_go = ((state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go) | ((state == S_MAP) & map_valid & run_pending);
   assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
   assign dc_bit_go = (state == S_DC_BIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
@@ -478,13 +460,13 @@ module ed_scan_decoder (
     fail = 1'b0;
     symbol_fail = 1'b0;
     fail_code = BAD_HUFFMAN;
-    consume = 5'd0;
+    consume = 6'd0;
 
     case (state)
       S_DECODE: begin
         if (decode_go) begin
           if (code_valid) begin
-            consume = code_length;
+            consume = {1'b0, code_length};
           end else begin
             fail = 1'b1;
             fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
@@ -494,10 +476,10 @@ module ed_scan_decoder (
 
       S_EXTRA: begin
         if (extra_go) begin
-          consume = extra_count;
+          consume = {1'b0, extra_count};
 
           if (merge_decode & code_valid) begin
-            consume = code_length;
+            consume = {1'b0, code_length};
           end
 
           if (dc_first) begin
@@ -530,7 +512,7 @@ module ed_scan_decoder (
 
       S_DC_BIT: begin
         if (dc_bit_go) begin
-          consume = 5'd1;
+          consume = 6'd1;
           block_end = 1'b1;
         end
       end
@@ -784,7 +766,7 @@ module ed_scan_decoder (
 
       // CORRECTION WALK
       if (walk_go) begin
-        scatter_valid <= (slice_correction != 16'h0000);
+        scatter_valid <= (slice_correction != 32'h00000000);
         scatter_slice <= slice;
         scatter_mask <= slice_correction;
 
@@ -797,7 +779,7 @@ module ed_scan_decoder (
         end else if (pick_found) begin
           walk_done <= 1'b1;
           walk_found <= 1'b1;
-          walk_hit <= slice_base[5:0] + {2'b00, pick_index};
+          walk_hit <= {slice, pick_index};
         end else begin
           zeros_left <= zeros_now - zero_count[3:0];
 
@@ -805,7 +787,7 @@ module ed_scan_decoder (
             walk_done <= 1'b1;
             walk_found <= 1'b0;
           end else begin
-            position <= slice_base + 7'd16;
+            position <= slice_base + 7'd32;
           end
         end
       end
@@ -879,7 +861,7 @@ module ed_scan_decoder (
     end
 
     if (dc_bit_go) begin
-      dc_step <= {15'd0, window[15]};
+      dc_step <= {15'd0, window[31]};
     end
 
     if ((state == S_MAP) & map_valid) begin
@@ -894,7 +876,7 @@ module ed_scan_decoder (
     end else if (scan_go | abort | ev_corr) begin
       correction <= 64'd0;
     end else if (scatter_go) begin
-      correction[16*scatter_slice +: 16] <= correction[16*scatter_slice +: 16] | scatter_bits;
+      correction[32*scatter_slice +: 32] <= correction[32*scatter_slice +: 32] | scatter_bits;
     end
   end
 
