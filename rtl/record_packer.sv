@@ -100,18 +100,31 @@ module record_packer #(
     end
   end
 
-  // FIELD OFFSETS
-  logic [OFFSET_BITS-1:0] field_offset [LANES+1];
-  logic [10:0] prefix_field [LANES];
-  logic [OFFSET_BITS-1:0] prefix_offset [LANES];
-  logic [OFFSET_BITS-1:0] prefix_total;
+  // PAIR MERGE
+  // Neighbouring fields are joined pairwise, each pair behind its left half, so a beat needs log2(LANES)
+  // short shifts instead of one long shift per lane. The first levels run here, the rest in the next stage.
+  localparam int LEVELS = $clog2(LANES);
+  localparam int SPLIT = (LEVELS + 1) / 2;
+  localparam int SPLIT_SEGMENTS = LANES >> SPLIT;
+  localparam int SPLIT_BITS = 11 << SPLIT;
+
+  logic [SPLIT_BITS-1:0] prefix_segment [SPLIT_SEGMENTS];
+  logic [OFFSET_BITS-1:0] prefix_length [SPLIT_SEGMENTS];
   logic [LANES-1:0] prefix_present;
   logic prefix_last;
 
-  always_comb begin
-    field_offset[0] = '0;
-    for (int i = 0; i < LANES; i++) begin
-      field_offset[i+1] = field_offset[i] + OFFSET_BITS'(field_length[i]);
+  for (genvar l = 0; l <= SPLIT; l++) begin : g_low
+    logic [(11 << l)-1:0] segment [LANES >> l];
+    logic [OFFSET_BITS-1:0] length [LANES >> l];
+
+    for (genvar q = 0; q < (LANES >> l); q++) begin : g_segment
+      if (l == 0) begin : g_field
+        assign segment[q] = field[q];
+        assign length[q] = OFFSET_BITS'(field_length[q]);
+      end else begin : g_join
+        assign segment[q] = {(11 << (l - 1))'(0), g_low[l-1].segment[2*q]} | ((11 << l)'(g_low[l-1].segment[2*q+1]) << g_low[l-1].length[2*q]);
+        assign length[q] = g_low[l-1].length[2*q] + g_low[l-1].length[2*q+1];
+      end
     end
   end
 
@@ -119,32 +132,38 @@ module record_packer #(
     if (prefix_free && field_valid) begin
       prefix_last <= field_last;
       prefix_present <= field_present;
-      prefix_total <= field_offset[LANES];
-      for (int i = 0; i < LANES; i++) begin
-        prefix_field[i] <= field_present[i] ? field[i] : 11'd0;
-        prefix_offset[i] <= field_offset[i];
+      for (int q = 0; q < SPLIT_SEGMENTS; q++) begin
+        prefix_segment[q] <= g_low[SPLIT].segment[q];
+        prefix_length[q] <= g_low[SPLIT].length[q];
       end
     end
   end
 
   // BEAT GROUP
-  logic [BEAT_BITS-1:0] group_bits;
   logic [BEAT_BITS-1:0] beat_group;
   logic [OFFSET_BITS-1:0] group_total;
   logic [LANES-1:0] group_present;
   logic group_last;
 
-  always_comb begin
-    group_bits = '0;
-    for (int i = 0; i < LANES; i++) begin
-      group_bits = group_bits | (BEAT_BITS'(prefix_field[i]) << prefix_offset[i]);
+  for (genvar l = SPLIT; l <= LEVELS; l++) begin : g_high
+    logic [(11 << l)-1:0] segment [LANES >> l];
+    logic [OFFSET_BITS-1:0] length [LANES >> l];
+
+    for (genvar q = 0; q < (LANES >> l); q++) begin : g_segment
+      if (l == SPLIT) begin : g_stored
+        assign segment[q] = prefix_segment[q];
+        assign length[q] = prefix_length[q];
+      end else begin : g_join
+        assign segment[q] = {(11 << (l - 1))'(0), g_high[l-1].segment[2*q]} | ((11 << l)'(g_high[l-1].segment[2*q+1]) << g_high[l-1].length[2*q]);
+        assign length[q] = g_high[l-1].length[2*q] + g_high[l-1].length[2*q+1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (group_free && prefix_valid) begin
-      beat_group <= group_bits;
-      group_total <= prefix_total;
+      beat_group <= g_high[LEVELS].segment[0];
+      group_total <= g_high[LEVELS].length[0];
       group_present <= prefix_present;
       group_last <= prefix_last;
     end
@@ -164,37 +183,40 @@ module record_packer #(
   end
 
   // WORD ACCUMULATOR
-  // The word for the output is taken first, then the beat is placed behind what is left, so the
-  // placing shift only spans HOLD_WORDS words.
+  // The word for the output queue is taken first and the beat is placed behind what is left, so the
+  // placing shift only spans HOLD_WORDS words. Whether a word leaves and where the next beat goes are
+  // decided a cycle ahead and held in flops, which keeps the wide shift off the fill arithmetic.
   logic [SLOTS*64-1:0] accumulator;
   logic [SLOTS-1:0] map_slot;
-  logic [FILL_BITS-1:0] fill;
-  logic [1:0] output_count;
+  logic [FILL_BITS-1:0] place;
+  logic [PLACE_BITS-1:0] shift;                         // copy of place for the wide shift only
   logic pop;
+  logic [1:0] output_count;
+  logic [1:0] output_count_next;
+  logic output_pop;
   logic [SLOTS*64-1:0] remaining;
   logic [SLOTS-1:0] map_slot_remaining;
-  logic [FILL_BITS-1:0] fill_remaining;
   logic [FILL_BITS-1:0] fill_end;
   logic [FILL_BITS-1:0] map_place;
   logic [SLOTS*64-1:0] merged;
   logic [SLOTS-1:0] map_slot_merged;
   logic [FILL_BITS-1:0] fill_merged;
+  logic pop_next;
+  logic [FILL_BITS-1:0] place_next;
 
-  assign pop = (fill >= FILL_BITS'(64)) && (output_count != 2'd2);
   assign remaining = pop ? accumulator >> 64 : accumulator;
   assign map_slot_remaining = pop ? map_slot >> 1 : map_slot;
-  assign fill_remaining = pop ? fill - FILL_BITS'(64) : fill;
-  assign group_take = group_valid && (fill_remaining < FILL_BITS'(HOLD_WORDS * 64));
-  assign fill_end = fill_remaining + FILL_BITS'(group_total);
+  assign group_take = group_valid && (place < FILL_BITS'(HOLD_WORDS * 64));
+  assign fill_end = place + FILL_BITS'(group_total);
   assign map_place = (fill_end + FILL_BITS'(63)) & ~FILL_BITS'(63);
 
   // The accumulator is reset to zero and only ever shifts zeros in, so fields are ORed into place.
   always_comb begin
     merged = remaining;
     map_slot_merged = map_slot_remaining;
-    fill_merged = fill_remaining;
+    fill_merged = place;
     if (group_take) begin
-      merged = merged | ((SLOTS*64)'(beat_group) << fill_remaining[PLACE_BITS-1:0]);
+      merged = merged | ((SLOTS*64)'(beat_group) << shift);
       fill_merged = fill_end;
       if (group_last) begin
         for (int n = 0; n < SLOTS; n++) begin
@@ -208,32 +230,39 @@ module record_packer #(
     end
   end
 
+  assign pop_next = (fill_merged >= FILL_BITS'(64)) && (output_count_next != 2'd2);
+  assign place_next = pop_next ? fill_merged - FILL_BITS'(64) : fill_merged;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       map_slot <= '0;
-      fill <= '0;
+      place <= '0;
+      shift <= '0;
+      pop <= 1'b0;
     end else begin
       accumulator <= merged;
       map_slot <= map_slot_merged;
-      fill <= fill_merged;
+      place <= place_next;
+      shift <= place_next[PLACE_BITS-1:0];
+      pop <= pop_next;
     end
   end
 
   // OUTPUT QUEUE
   // Two entries, so a word can leave the accumulator without looking at pk_ready.
   logic [64:0] spare;
-  logic output_pop;
 
   assign output_pop = pk_valid && pk_ready;
+  assign output_count_next = output_count + 2'(pop) - 2'(output_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
       pk_valid <= 1'b0;
     end else begin
-      output_count <= output_count + 2'(pop) - 2'(output_pop);
-      pk_valid <= (output_count + 2'(pop) - 2'(output_pop)) != 2'd0;
+      output_count <= output_count_next;
+      pk_valid <= (output_count_next != 2'd0);
     end
   end
 

@@ -26,7 +26,7 @@ module record_unpacker #(
   localparam int END_BITS = $clog2(64 + BEAT_BITS);
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
   localparam int COUNT_BITS = $clog2(RING + 1);
-  localparam int HOLD = 2;                              // field words held while the ring is full
+  localparam int HOLD = 3;                              // field words held while the ring is full
   localparam int HOLD_COUNT_BITS = $clog2(HOLD + 1);
   localparam int MAPS = 2;                              // records whose map is held
   localparam int MAP_COUNT_BITS = $clog2(MAPS + 1);
@@ -223,7 +223,7 @@ module record_unpacker #(
   logic [63:0] ring_word;
 
   assign drop = extract_fire ? address_drop : '0;
-  assign ring_space = (ring_count - drop) < COUNT_BITS'(RING);
+  assign ring_space = (ring_count != COUNT_BITS'(RING));
   assign hold_pop = (hold_count != '0) && ring_space;
   assign hold_push = word_push && !(hold_count == '0 && ring_space);
   assign ring_push = ring_space && (hold_count != '0 || word_push);

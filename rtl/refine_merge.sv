@@ -35,9 +35,13 @@ module refine_merge #(
   logic [1:0] committed;
   logic consume;
   logic block_done;
+  logic read_buffer_next;
+  logic [1:0] committed_next;
 
   assign ev_space = (committed != 2'd2);
   assign block_done = consume && cf_last;
+  assign read_buffer_next = read_buffer ^ block_done;
+  assign committed_next = committed + {1'b0, ev_commit} - {1'b0, block_done};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,10 +52,8 @@ module refine_merge #(
       if (ev_commit) begin
         write_buffer <= !write_buffer;
       end
-      if (block_done) begin
-        read_buffer <= !read_buffer;
-      end
-      committed <= committed + {1'b0, ev_commit} - {1'b0, block_done};
+      read_buffer <= read_buffer_next;
+      committed <= committed_next;
     end
   end
 
@@ -62,16 +64,23 @@ module refine_merge #(
   logic [LANES-1:0] sign_bits [2][BEATS];
   logic [9:0] magnitude [2][BEATS][LANES];
   logic [BEAT_INDEX_BITS-1:0] beat;
+  logic [BEAT_INDEX_BITS-1:0] beat_next;
   logic [BEAT_INDEX_BITS-1:0] event_beat;
   logic [LANES*12-1:0] lane_value;
 
   assign event_beat = BEAT_INDEX_BITS'(ev_pos / LANES);
+  assign beat_next = !consume ? beat : cf_last ? '0 : beat + 1'b1;
+
+  // Magnitudes are stored already shifted to the scan's bit plane, which keeps the shift off the read path.
+  logic [9:0] event_scaled;
+
+  assign event_scaled = ev_mag << scan_al;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
-    end else if (consume) begin
-      beat <= cf_last ? '0 : beat + 1'b1;
+    end else begin
+      beat <= beat_next;
     end
   end
 
@@ -109,44 +118,45 @@ module refine_merge #(
         always_ff @(posedge clk) begin
           if (write_lane) begin
             sign_bits[b][j][i] <= ev_sign;
-            magnitude[b][j][i] <= ev_mag;
+            magnitude[b][j][i] <= event_scaled;
           end
         end
       end
     end
   end
 
-  // BEAT READ
-  // An explicit tree over buffers and beats, which maps to fewer cells than a decoded select.
-  localparam int ENTRIES = 2 * BEATS;
-  localparam int SELECT_BITS = BEAT_INDEX_BITS + 1;
+  // BEAT STAGING
+  // The events of the next beat are read a cycle early from the next-state pointers. A buffer becomes
+  // readable one cycle after its commit, so that its last events have reached the staged copy.
+  logic readable;
+  logic [LANES-1:0] staged_set;
+  logic [LANES-1:0] staged_sign;
+  logic [LANES-1:0] staged_correction;
+  logic [9:0] staged_magnitude [LANES];
 
-  logic [SELECT_BITS-1:0] read_select;
-  logic [12:0] read_entry [LANES];
-
-  assign read_select = (BEATS > 1) ? {read_buffer, beat} : SELECT_BITS'(read_buffer);
-
-  for (genvar i = 0; i < LANES; i++) begin : g_read
-    logic [12:0] level [SELECT_BITS+1][ENTRIES];
-
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign level[0][e] = {set_bits[e / BEATS][e % BEATS][i], sign_bits[e / BEATS][e % BEATS][i], correction[e / BEATS][e % BEATS][i], magnitude[e / BEATS][e % BEATS][i]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readable <= 1'b0;
+    end else begin
+      readable <= (committed_next != 2'd0) && !(ev_commit && write_buffer == read_buffer_next);
     end
+  end
 
-    for (genvar s = 0; s < SELECT_BITS; s++) begin : g_level
-      for (genvar n = 0; n < (ENTRIES >> (s + 1)); n++) begin : g_node
-        assign level[s+1][n] = read_select[s] ? level[s][2*n+1] : level[s][2*n];
-      end
-    end
-
-    assign read_entry[i] = level[SELECT_BITS][0];
+  always_ff @(posedge clk) begin
+    staged_set <= set_bits[read_buffer_next][beat_next];
+    staged_sign <= sign_bits[read_buffer_next][beat_next];
+    staged_correction <= correction[read_buffer_next][beat_next];
+    staged_magnitude <= magnitude[read_buffer_next][beat_next];
   end
 
   // MERGE
   logic output_free;
+  logic [11:0] plane_bit;
+
+  assign plane_bit = 12'd1 << scan_al;
 
   assign output_free = !mg_valid || mg_ready;
-  assign cf_ready = (committed != 2'd0) && output_free;
+  assign cf_ready = readable && output_free;
   assign consume = cf_valid && cf_ready;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -165,16 +175,15 @@ module refine_merge #(
     logic plane_set;
     logic apply;
     logic negative;
-    logic [9:0] step_magnitude;
     logic [11:0] step;
     logic [11:0] base;
 
     assign position = 6'(beat * LANES + i);
     assign in_band = (position >= scan_ss) && (position <= scan_se);
-    assign set = read_entry[i][12];
-    assign sign = read_entry[i][11];
-    assign corrected = read_entry[i][10];
-    assign event_magnitude = read_entry[i][9:0];
+    assign set = staged_set[i];
+    assign sign = staged_sign[i];
+    assign corrected = staged_correction[i];
+    assign event_magnitude = staged_magnitude[i];
     assign old_value = cf_data[12*i +: 12];
     assign old_zero = (old_value == 12'd0);
     assign first_scan = (scan_ah == 4'd0);
@@ -188,8 +197,7 @@ module refine_merge #(
     assign from_event = first_scan || old_zero;
     assign apply = in_band && (from_event ? set : corrected && !plane_set);
     assign negative = from_event ? sign : old_value[11];
-    assign step_magnitude = first_scan ? event_magnitude : 10'd1;
-    assign step = apply ? (12'(step_magnitude) << scan_al) : 12'd0;
+    assign step = !apply ? 12'd0 : first_scan ? 12'(event_magnitude) : plane_bit;
     assign base = (in_band && from_event) ? 12'd0 : old_value;
     assign lane_value[12*i +: 12] = base + (step ^ {12{negative}}) + 12'(negative);
   end
