@@ -169,6 +169,7 @@ module page_manager (
   logic [12:0]  mcu_width;
   logic [15:0]  dc_base [3];
   logic [15:0]  home_base [3];
+  logic [20:0]  group_count [3];
   logic [17:0]  layout_end;
   logic [17:0]  pool_end;
 
@@ -417,6 +418,7 @@ module page_manager (
     .mcu_width(mcu_width),
     .dc_base(dc_base),
     .home_base(home_base),
+    .group_count(group_count),
     .layout_end(layout_end),
     .pool_end(pool_end)
   );
@@ -604,6 +606,7 @@ module page_manager (
     .geometry_exhausted(geometry_exhausted),
     .block_count(block_count),
     .home_base(home_base),
+    .group_count(group_count),
     .layout_end(layout_end),
     .pool_end(pool_end),
     .width_clear(width_clear),

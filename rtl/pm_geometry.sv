@@ -19,6 +19,7 @@ module pm_geometry (
   output logic [12:0] mcu_width,
   output logic [15:0] dc_base [3],
   output logic [15:0] home_base [3],
+  output logic [20:0] group_count [3],
   output logic [17:0] layout_end,
   output logic [17:0] pool_end
 );
@@ -39,11 +40,14 @@ module pm_geometry (
   assign chroma_height = frm_420 ? 14'((17'(frm_height) + 17'd15) >> 4) : luma_height;
 
   // SHIFT-ADD MULTIPLIER
-  // Four products one after the other: the three block counts, then the MCU count.
+  // Four products one after the other: the three block counts, then the MCU count. Step 0 loads
+  // the operands, steps 1 to 14 add the shifted multiplicand for each multiplier bit.
   logic [1:0] product_index;
   logic [3:0] bit_index;
   logic [13:0] multiplicand;
   logic [13:0] multiplier;
+  logic [26:0] shifted;
+  logic [13:0] remaining;
   logic [26:0] product;
   logic [26:0] product_final;
 
@@ -68,21 +72,27 @@ module pm_geometry (
     endcase
   end
 
-  assign product_final = product + (multiplier[13] ? (27'(multiplicand) << 13) : '0);
+  assign product_final = product + (remaining[0] ? shifted : '0);
 
   // LAYOUT
   logic [2:0] layout_step;
-  logic [17:0] page_total;
-  logic [16:0] region_pages;
+  logic [23:0] page_total;
+  logic [21:0] region_pages;
+  logic [21:0] region_pages_q;
+  logic [2:0]  region_step;
+  logic [2:0]  home_step;
+
+  assign home_step = layout_step - 3'd4;
   logic [26:0] region_units;
 
   always_comb begin
+    region_step = layout_step - 3'd3;
     if (layout_step < 3'd3) begin
       region_units = dc_slots[layout_step[1:0]];
-      region_pages = 17'((28'(region_units) + 28'd1023) >> 10);
+      region_pages = 22'((28'(region_units) + 28'd1023) >> 10);
     end else begin
-      region_units = block_count[layout_step[1:0] - 2'd3];
-      region_pages = 17'((28'(region_units) + 28'd31) >> 5);
+      region_units = (region_step < 3'd3) ? block_count[region_step[1:0]] : '0;
+      region_pages = 22'((28'(region_units) + 28'd31) >> 5);
     end
   end
 
@@ -109,7 +119,7 @@ module pm_geometry (
         end
         GEO_MULTIPLY: begin
           bit_index <= bit_index + 4'd1;
-          if (bit_index == 4'd13) begin
+          if (bit_index == 4'd14) begin
             bit_index <= '0;
             product_index <= product_index + 2'd1;
             if (product_index == 2'd3) begin
@@ -120,13 +130,13 @@ module pm_geometry (
         end
         GEO_LAYOUT: begin
           layout_step <= layout_step + 3'd1;
-          if (layout_step == 3'd5) begin
+          if (layout_step == 3'd6) begin
             state <= GEO_DONE;
           end
         end
         default: begin
           ready <= 1'b1;
-          exhausted <= layout_end > pool_end;
+          exhausted <= page_total > 24'(pool_end);
         end
       endcase
     end
@@ -145,32 +155,39 @@ module pm_geometry (
           mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
           mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
           pool_end <= 18'(pool_first) + 18'(pool_count);
-          product <= '0;
         end
       end
       GEO_MULTIPLY: begin
-        if (multiplier[bit_index]) begin
-          product <= product + (27'(multiplicand) << bit_index);
-        end
-        if (bit_index == 4'd13) begin
+        if (bit_index == 4'd0) begin
+          shifted <= 27'(multiplicand);
+          remaining <= multiplier;
           product <= '0;
-          if (product_index != 2'd3) begin
-            block_count[product_index] <= product_final;
-          end
+        end else begin
+          shifted <= shifted << 1;
+          remaining <= remaining >> 1;
+          product <= product_final;
         end
-        if (bit_index == 4'd13 && product_index == 2'd3) begin
+        if (bit_index == 4'd14 && product_index != 2'd3) begin
+          block_count[product_index] <= product_final;
+        end
+        if (bit_index == 4'd14 && product_index == 2'd3) begin
           dc_slots[0] <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : block_count[0];
           dc_slots[1] <= block_count[1];
           dc_slots[2] <= block_count[2];
-          page_total <= 18'(pool_first);
+          page_total <= 24'(pool_first);
         end
       end
+      // Region sizes are registered a step ahead of the running sum, to keep one add per cycle.
       GEO_LAYOUT: begin
-        page_total <= page_total + 18'(region_pages);
-        if (layout_step < 3'd3) begin
-          dc_base[layout_step[1:0]] <= page_total[15:0];
-        end else begin
-          home_base[layout_step[1:0] - 2'd3] <= page_total[15:0];
+        region_pages_q <= region_pages;
+        if (layout_step != 3'd0) begin
+          page_total <= page_total + 24'(region_pages_q);
+          if (layout_step < 3'd4) begin
+            dc_base[layout_step[1:0] - 2'd1] <= page_total[15:0];
+          end else begin
+            home_base[home_step[1:0]] <= page_total[15:0];
+            group_count[home_step[1:0]] <= 21'(region_pages_q);
+          end
         end
       end
       default: begin
@@ -178,6 +195,6 @@ module pm_geometry (
     endcase
   end
 
-  assign layout_end = page_total;
+  assign layout_end = page_total[17:0];
 
 endmodule

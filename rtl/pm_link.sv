@@ -163,8 +163,10 @@ module pm_link (
   logic read_port;
   logic rcmd_free;
   logic beat_retire;
+  logic input_pop;
 
-  assign rcmd_free = !pg_rcmd_valid || pg_rcmd_ready;
+  // A command is loaded only into an empty port register, so the mover's ready reaches one flop.
+  assign rcmd_free = !pg_rcmd_valid;
 
   always_comb begin
     read_accept = 2'b00;
@@ -242,7 +244,6 @@ module pm_link (
   logic [63:0] input_data [2];
   logic [1:0] input_count;
   logic input_push;
-  logic input_pop;
   logic [1:0] input_count_next;
 
   assign input_push = pg_rdata_valid && pg_rdata_ready;
@@ -284,7 +285,7 @@ module pm_link (
   logic write_issue;
   logic [1:0] wcmd_buffer;
 
-  assign wcmd_free = !pg_wcmd_valid || pg_wcmd_ready;
+  assign wcmd_free = !pg_wcmd_valid;
 
   always_comb begin
     write_accept = 2'b00;
@@ -361,9 +362,10 @@ module pm_link (
   end
 
   // WRITE BEATS
-  // Beats pass a two-entry queue whose first entry is the port register. A read is issued only
-  // when the queue has room for its data.
-  logic [63:0] out_data [2];
+  // Beats pass a three-entry queue whose first entry is the port register. A read is issued only
+  // when the queue has room for its data whatever the mover does in this cycle, so the mover's
+  // ready reaches only the queue.
+  logic [63:0] out_data [3];
   logic [1:0] out_count;
   logic read_pending;
   logic out_push;
@@ -379,8 +381,7 @@ module pm_link (
     end
   end
 
-  assign drain_enable = drain_taken != 3'd0
-                        && ({1'b0, out_count} + {2'b00, read_pending} < 3'd2 + {2'b00, out_pop});
+  assign drain_enable = drain_taken != 3'd0 && ({1'b0, out_count} + {2'b00, read_pending}) < 3'd3;
   assign drain_buffer = drain_tag_buffer[drain_head];
   assign drain_address = drain_tag_word[drain_head] + drain_index[7:0];
   assign drain_read = drain_enable && drain_grant;
@@ -410,9 +411,10 @@ module pm_link (
     end
     if (out_pop) begin
       out_data[0] <= out_data[1];
+      out_data[1] <= out_data[2];
     end
     if (out_push) begin
-      out_data[out_count[0] ^ out_pop] <= drain_data;
+      out_data[out_count - 2'(out_pop)] <= drain_data;
     end
   end
 

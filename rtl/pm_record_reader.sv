@@ -87,8 +87,6 @@ module pm_record_reader (
   entry_t      cap_entry;
   logic [8:0]  cap_lower;
   logic [8:0]  length_end;
-  logic [5:0]  count_all;
-  logic [5:0]  count_plane [4];
   logic [9:0]  field_bits;
   logic [3:0]  length_now;
   logic        deliver;
@@ -127,37 +125,32 @@ module pm_record_reader (
   assign capture_blank = cap_state == CAP_IDLE && loaded && !walk_records;
   assign group_ready = !loaded;
 
-  // POPCOUNT AND LENGTH
-  function automatic logic [5:0] popcount(input logic [62:0] bits);
-    logic [5:0] total;
-    total = '0;
-    for (int i = 0; i < 63; i++) begin
-      total = total + 6'(bits[i]);
-    end
-    return total;
-  endfunction
-
-  logic [62:0] plane [4];
+  // RECORD LENGTH
+  // The popcount stage sums the field widths of the map's positions, the length stage turns the
+  // sum into words and the record end.
+  // The 63 field lengths are added as a balanced tree of six adder levels.
+  logic [9:0] width_term [64];
+  logic [9:0] width_sum;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int k = 1; k < 64; k++) begin
-        plane[b][k-1] = width_old[4*k + b];
+    width_term[0] = '0;
+    for (int k = 1; k < 64; k++) begin
+      width_term[k] = cap_map[k] ? 10'(width_old[4*k +: 4]) + 10'd1 : 10'd0;
+    end
+    for (int step = 1; step < 64; step = step * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * step) begin
+        width_term[i] = width_term[i] + width_term[i + step];
       end
     end
+    width_sum = width_term[0];
   end
 
   always_ff @(posedge clk) begin
     if (cap_state == CAP_SUM) begin
-      count_all <= popcount(cap_map[63:1]);
-      for (int b = 0; b < 4; b++) begin
-        count_plane[b] <= popcount(cap_map[63:1] & plane[b]);
-      end
+      field_bits <= width_sum;
     end
   end
 
-  assign field_bits = 10'(count_all) + 10'(count_plane[0]) + (10'(count_plane[1]) << 1)
-                      + (10'(count_plane[2]) << 2) + (10'(count_plane[3]) << 3);
   assign length_now = 4'd1 + 4'((11'(field_bits) + 11'd63) >> 6);
   assign length_end = cap_entry.start + 9'(length_now);
 

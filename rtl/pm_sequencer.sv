@@ -27,6 +27,7 @@ module pm_sequencer (
   input  logic        geometry_exhausted,
   input  logic [26:0] block_count [3],
   input  logic [15:0] home_base [3],
+  input  logic [20:0] group_count [3],
   input  logic [17:0] layout_end,
   input  logic [17:0] pool_end,
 
@@ -138,10 +139,6 @@ module pm_sequencer (
   assign eoi_take = eoi_valid && eoi_ready;
   assign last_comp = frm_ncomp - 2'd1;
 
-  function automatic logic [20:0] group_total(input logic [26:0] blocks);
-    return 21'((28'(blocks) + 28'd31) >> 5);
-  endfunction
-
   // READ ISSUE
   // The header of group g+1 is read before the body of group g, so a body command never waits a
   // round trip for its used-word count.
@@ -180,7 +177,7 @@ module pm_sequencer (
   logic        plan_take;
 
   assign reading = state == SEQ_AC || state == SEQ_FINAL;
-  assign comp_groups = group_total(block_count[body_comp]);
+  assign comp_groups = group_count[body_comp];
   assign comp_records = has_records[body_comp];
   assign body_more = reading && body_group != comp_groups;
   assign header_more = body_more && comp_records && header_group != comp_groups;
@@ -193,37 +190,76 @@ module pm_sequencer (
   assign descriptor_room = !group_valid || group_ready;
   assign next_comp = state == SEQ_FINAL && !body_more && !issue_overflow && body_comp != last_comp;
 
+  // The next command is chosen from the pass state and held in the request registers until the
+  // link takes it, so the choice and the link's write-done check fall in different cycles.
+  logic        command_valid;
+  logic [1:0]  command_kind;
+  logic [1:0]  command_pick;
+  logic        choose;
+  logic [1:0]  choose_kind;
+  logic [15:0] choose_page;
+  logic [7:0]  choose_word;
+  logic [8:0]  choose_count;
+  logic        command_taken;
+
   always_comb begin
-    header_issue = 1'b0;
-    body_issue = 1'b0;
-    overflow_issue = 1'b0;
+    choose = 1'b0;
     blank_issue = 1'b0;
-    read_request = 1'b0;
-    read_page = home_base[body_comp] + 16'(header_group);
-    read_word = 8'd0;
-    read_count = 9'd1;
-    read_kind = KIND_HEADER;
-    read_buffer = home_pick;
+    choose_page = home_base[body_comp] + 16'(header_group);
+    choose_word = 8'd0;
+    choose_count = 9'd1;
+    choose_kind = KIND_HEADER;
     if (issue_overflow) begin
-      read_request = free_in_any;
-      read_page = header_overflow[body_pointer - 2'd1];
-      read_count = 9'(header_used[body_pointer - 2'd1] - 10'd256);
-      read_kind = KIND_OVERFLOW;
-      overflow_issue = read_request && read_accept;
+      choose = free_in_any;
+      choose_page = header_overflow[body_pointer - 2'd1];
+      choose_count = 9'(header_used[body_pointer - 2'd1] - 10'd256);
+      choose_kind = KIND_OVERFLOW;
     end else if (header_more && header_group <= body_group + 21'd1 && header_free) begin
-      read_request = 1'b1;
-      header_issue = read_accept;
+      choose = 1'b1;
     end else if (body_more && comp_records) begin
       if (header_unbodied != 3'd0 && header_ahead && free_in_any && descriptor_room) begin
-        read_request = 1'b1;
-        read_page = home_base[body_comp] + 16'(body_group);
-        read_word = 8'd1;
-        read_count = 9'((body_used[9:8] != 2'd0 ? 10'd256 : body_used) - 10'd1);
-        read_kind = KIND_HOME;
-        body_issue = read_accept;
+        choose = 1'b1;
+        choose_page = home_base[body_comp] + 16'(body_group);
+        choose_word = 8'd1;
+        choose_count = 9'((body_used[9:8] != 2'd0 ? 10'd256 : body_used) - 10'd1);
+        choose_kind = KIND_HOME;
       end
     end else if (body_more && descriptor_room) begin
       blank_issue = 1'b1;
+    end
+    if (command_valid) begin
+      choose = 1'b0;
+      blank_issue = 1'b0;
+    end
+  end
+
+  assign command_taken = command_valid && read_accept;
+  assign read_request = command_valid;
+  assign read_kind = command_kind;
+  assign read_buffer = command_pick;
+  assign header_issue = command_taken && command_kind == KIND_HEADER;
+  assign body_issue = command_taken && command_kind == KIND_HOME;
+  assign overflow_issue = command_taken && command_kind == KIND_OVERFLOW;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else if (pass_start || halt) begin
+      command_valid <= 1'b0;
+    end else if (choose) begin
+      command_valid <= 1'b1;
+    end else if (command_taken) begin
+      command_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose) begin
+      command_kind <= choose_kind;
+      command_pick <= home_pick;
+      read_page <= choose_page;
+      read_word <= choose_word;
+      read_count <= choose_count;
     end
   end
 
@@ -345,13 +381,13 @@ module pm_sequencer (
 
   always_ff @(posedge clk) begin
     if (body_issue || (blank_issue && descriptor_room)) begin
-      group_home <= home_pick;
-      group_overflow <= ~home_pick & 2'd1;
+      group_home <= command_pick;
+      group_overflow <= ~command_pick & 2'd1;
       group_blocks <= body_blocks;
       group_records <= body_issue;
       group_comp <= body_comp;
-      owned_home[owned_tail] <= home_pick;
-      owned_overflow[owned_tail] <= ~home_pick & 2'd1;
+      owned_home[owned_tail] <= command_pick;
+      owned_overflow[owned_tail] <= ~command_pick & 2'd1;
       owned_has_home[owned_tail] <= body_issue;
       owned_has_overflow[owned_tail] <= body_issue && body_used > 10'd256;
     end
@@ -372,10 +408,7 @@ module pm_sequencer (
                            || (owned_has_overflow[owned_head] && owned_overflow[owned_head] == 2'(b)))) begin
           buffer_busy[b] <= 1'b0;
         end
-        if (body_issue && home_pick == 2'(b)) begin
-          buffer_busy[b] <= 1'b1;
-        end
-        if (overflow_issue && home_pick == 2'(b)) begin
+        if ((body_issue || overflow_issue) && command_pick == 2'(b)) begin
           buffer_busy[b] <= 1'b1;
         end
         if (claim && claim_buffer == 2'(b)) begin
@@ -498,7 +531,7 @@ module pm_sequencer (
           if (scan_take) begin
             pass_comp <= scan_comp;
             pass_records <= has_records[scan_comp];
-            pass_groups <= group_total(block_count[scan_comp]);
+            pass_groups <= group_count[scan_comp];
             groups_written <= '0;
             width_comp <= scan_comp;
             band_start <= scan_ss;
@@ -539,7 +572,8 @@ module pm_sequencer (
           if (fp_taken && fp_taken_comp != width_comp) begin
             width_comp <= fp_taken_comp;
           end
-          if (dc_walk_done && reader_empty && !body_more && !group_valid && body_comp == last_comp) begin
+          if (dc_walk_done && reader_empty && !body_more && !group_valid && !command_valid
+              && body_comp == last_comp) begin
             state <= SEQ_END;
           end
         end
