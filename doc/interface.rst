@@ -364,12 +364,16 @@ acknowledge takes two ``hclk`` flops back. An access on its own therefore lasts 
 ``3 Th + 2 Tc`` and ``4 Th + 3 Tc`` before ``ahb_hreadyout`` returns, which is 5 or 6 wait states
 at the functional clocks (``Th`` and ``Tc`` are the ``hclk`` and ``core_clk`` periods). The handshake
 is four-phase, and a new request starts only once the acknowledge of the previous one has returned
-to 0, so a core access straight after another can wait up to 3 more cycles. A synchronizer that
-resolves late adds one cycle. No core access takes more than 12 wait states at the functional
-clocks.
+to 0, which takes up to ``3 Tc + 2 Th`` after the previous access ends. A core access whose address
+phase comes within three ``hclk`` cycles of the end of the previous core access can therefore wait
+up to 3 more cycles. A synchronizer that resolves late adds one cycle. No core access takes more
+than 12 wait states at the functional clocks.
 
 A read returns the register as it stood at the ``core_clk`` edge that served it. A write takes
-effect at that edge, and ``CTRL.START`` then gives the decoder a one-cycle start pulse.
+effect at that edge, and ``CTRL.START`` then gives the decoder a one-cycle start pulse. The core
+therefore acts on a write before its AHB response, since the acknowledge still has to cross back.
+After ``START``, for example, ``strm_ready`` can rise up to three ``hclk`` cycles before
+``ahb_hreadyout`` returns high, and a testbench must allow stream words to be taken from then on.
 
 Registers
 ---------
