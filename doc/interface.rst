@@ -459,7 +459,8 @@ unmapped. Bits not listed read 0, and every core register resets to 0 with ``cor
    * - 0
      - ``BUSY``
      - RO
-     - a decode is under way, or page commands are still being completed after an error
+     - a decode is under way, or after an error the block is still completing page commands or
+       dropping stream bytes up to the next SOI
    * - 1
      - ``DONE``
      - W1C
@@ -480,10 +481,8 @@ write of the pending bit clears it.
 
 Software programs ``POOL_FIRST`` and ``POOL_COUNT`` and then writes ``CTRL.START`` while ``BUSY`` is
 0. The page manager reads the pool registers while the decode runs, so they must not change while
-``BUSY`` is 1. ``START`` must not be written while ``BUSY`` is 1, because the decoder would
-hold it for the next image while the page manager ignores it. After an error ``BUSY`` falls once
-every page command is complete, and a ``START`` then takes effect even if the decoder is still
-dropping stream bytes up to the next SOI. The decoder holds it until it has found the SOI.
+``BUSY`` is 1. ``START`` must not be written while ``BUSY`` is 1. After an error ``BUSY`` falls
+once every page command is complete and the decoder has taken the next SOI.
 
 Clocks and resets
 -----------------
