@@ -260,9 +260,19 @@ module record_packer #(
     if (!rst_n) begin
       output_count <= '0;
       pk_valid <= 1'b0;
+      pk_map <= 1'b0;
+      pk_last <= 1'b0;
     end else begin
       output_count <= output_count_next;
       pk_valid <= (output_count_next != 2'd0);
+      if (output_pop && output_count == 2'd2) begin
+        pk_map <= spare[64];
+        pk_last <= spare[64];
+      end
+      if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
+        pk_map <= map_slot[0];
+        pk_last <= map_slot[0];
+      end
     end
   end
 
@@ -271,12 +281,10 @@ module record_packer #(
       spare <= {map_slot[0], accumulator[63:0]};
     end
     if (output_pop && output_count == 2'd2) begin
-      {pk_map, pk_data} <= spare;
-      pk_last <= spare[64];
+      pk_data <= spare[63:0];
     end
     if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
-      {pk_map, pk_data} <= {map_slot[0], accumulator[63:0]};
-      pk_last <= map_slot[0];
+      pk_data <= accumulator[63:0];
     end
   end
 

@@ -26,10 +26,11 @@ module record_unpacker #(
   localparam int END_BITS = $clog2(64 + BEAT_BITS);
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
   localparam int COUNT_BITS = $clog2(RING + 1);
+  localparam int ALIGNED_BITS = BEAT_BITS + 10;         // a beat and the ten bits below it
   localparam int HOLD = 3;                              // field words held while the ring is full
   localparam int HOLD_COUNT_BITS = $clog2(HOLD + 1);
   localparam int MAPS = 2;                              // records whose map is held
-  localparam int MAP_COUNT_BITS = $clog2(MAPS + 1);
+  localparam int MAP_COUNT_BITS = 2;
 
   // INPUT ROUTING
   logic expect_map;
@@ -54,26 +55,35 @@ module record_unpacker #(
   end
 
   // MAP QUEUE
+  // Two entries with their own pointers, so the slot written never depends on this cycle's read.
   logic [63:0] map_queue [MAPS];
   logic map_pop;
+  logic map_write_slot;
+  logic map_read_slot;
+  logic [63:0] map_head;
+
+  assign map_head = map_queue[map_read_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_count <= '0;
+      map_write_slot <= 1'b0;
+      map_read_slot <= 1'b0;
     end else begin
       map_count <= map_count + MAP_COUNT_BITS'(map_push) - MAP_COUNT_BITS'(map_pop);
+      if (map_push) begin
+        map_write_slot <= !map_write_slot;
+      end
+      if (map_pop) begin
+        map_read_slot <= !map_read_slot;
+      end
     end
   end
 
   // Bit 0 is dropped on entry so that position 0 always unpacks as zero.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < MAPS; n++) begin
-      if (map_pop && n + 1 < MAPS) begin
-        map_queue[n] <= map_queue[n + 1];
-      end
-      if (map_push && MAP_COUNT_BITS'(n) == map_count - MAP_COUNT_BITS'(map_pop)) begin
-        map_queue[n] <= {rec_data[63:1], 1'b0};
-      end
+    if (map_push) begin
+      map_queue[map_write_slot] <= {rec_data[63:1], 1'b0};
     end
   end
 
@@ -81,8 +91,10 @@ module record_unpacker #(
   logic select_valid;
   logic prefix_valid;
   logic address_valid;
+  logic align_valid;
   logic [COUNT_BITS-1:0] address_need;
   logic output_free;
+  logic align_free;
   logic extract_fire;
   logic address_free;
   logic prefix_free;
@@ -90,7 +102,8 @@ module record_unpacker #(
   logic select_take;
 
   assign output_free = !cf_valid || cf_ready;
-  assign extract_fire = address_valid && (ring_count >= address_need) && output_free;
+  assign align_free = !align_valid || output_free;
+  assign extract_fire = address_valid && (ring_count >= address_need) && align_free;
   assign address_free = !address_valid || extract_fire;
   assign prefix_free = !prefix_valid || address_free;
   assign select_free = !select_valid || prefix_free;
@@ -101,7 +114,11 @@ module record_unpacker #(
       select_valid <= 1'b0;
       prefix_valid <= 1'b0;
       address_valid <= 1'b0;
+      align_valid <= 1'b0;
     end else begin
+      if (align_free) begin
+        align_valid <= extract_fire;
+      end
       if (select_free) begin
         select_valid <= select_take;
       end
@@ -136,7 +153,7 @@ module record_unpacker #(
     if (select_take) begin
       select_last <= select_beat_last;
       for (int i = 0; i < LANES; i++) begin
-        select_present[i] <= map_queue[0][select_beat * LANES + i];
+        select_present[i] <= map_head[select_beat * LANES + i];
         select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
       end
     end
@@ -172,12 +189,11 @@ module record_unpacker #(
   end
 
   // BIT ADDRESSES
-  // The lane index points ten bits below the top of its field, so the window holds the magnitude
-  // already at full scale and the sign just below it.
   logic [POSITION_BITS-1:0] position;
   logic [END_BITS-1:0] beat_end;
   logic [COUNT_BITS-1:0] beat_need;
-  logic [POSITION_BITS-1:0] window_index [LANES];
+  logic [POSITION_BITS-1:0] rotate_index;
+  logic [OFFSET_BITS-1:0] address_end [LANES];
   logic [3:0] address_width [LANES];
   logic [LANES-1:0] address_present;
   logic [COUNT_BITS-1:0] address_drop;
@@ -205,8 +221,9 @@ module record_unpacker #(
       address_present <= prefix_present;
       address_need <= beat_need;
       address_drop <= prefix_last ? beat_need : COUNT_BITS'(beat_end >> 6);
+      rotate_index <= position - POSITION_BITS'(10);
       for (int i = 0; i < LANES; i++) begin
-        window_index[i] <= position + POSITION_BITS'(prefix_end[i]) - POSITION_BITS'(10);
+        address_end[i] <= prefix_end[i];
         address_width[i] <= prefix_width[i];
       end
     end
@@ -270,8 +287,14 @@ module record_unpacker #(
     end
   end
 
-  // FIELD EXTRACT
+  // BEAT ALIGN
   logic [RING_BITS-1:0] ring_bits;
+  logic [RING_BITS-1:0] rotated;
+  logic [ALIGNED_BITS-1:0] aligned;
+  logic [OFFSET_BITS-1:0] align_end [LANES];
+  logic [3:0] align_width [LANES];
+  logic [LANES-1:0] align_present;
+  logic align_last;
 
   always_comb begin
     for (int n = 0; n < RING; n++) begin
@@ -280,30 +303,53 @@ module record_unpacker #(
   end
 
   // Rotate with the largest step first, so each later step keeps fewer bits.
-  function automatic logic [10:0] field_window(logic [RING_BITS-1:0] bits, logic [POSITION_BITS-1:0] index);
-    logic [RING_BITS-1:0] rotated;
-    rotated = bits;
+  always_comb begin
+    rotated = ring_bits;
     for (int s = POSITION_BITS - 1; s >= 0; s--) begin
-      if (index[s]) begin
+      if (rotate_index[s]) begin
         rotated = (rotated >> (1 << s)) | (rotated << (RING_BITS - (1 << s)));
       end
     end
-    return rotated[10:0];
-  endfunction
+  end
 
+  always_ff @(posedge clk) begin
+    if (extract_fire) begin
+      aligned <= rotated[ALIGNED_BITS-1:0];
+      align_present <= address_present;
+      align_last <= address_last;
+      for (int i = 0; i < LANES; i++) begin
+        align_end[i] <= address_end[i];
+        align_width[i] <= address_width[i];
+      end
+    end
+  end
+
+  // FIELD EXTRACT
+  // A lane window ends at the top bit of its field, so it holds the magnitude already at full scale
+  // with the sign just below it.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [ALIGNED_BITS-1:0] shifted;
     logic [10:0] window;
     logic sign;
     logic [9:0] magnitude_mask;
     logic [9:0] magnitude;
     logic [11:0] value;
 
-    assign window = field_window(ring_bits, window_index[i]);
-    assign sign = window[4'd10 - address_width[i]];
+    always_comb begin
+      shifted = aligned;
+      for (int s = OFFSET_BITS - 1; s >= 0; s--) begin
+        if (align_end[i][s]) begin
+          shifted = shifted >> (1 << s);
+        end
+      end
+    end
+
+    assign window = shifted[10:0];
+    assign sign = window[4'd10 - align_width[i]];
 
     always_comb begin
       for (int b = 0; b < 10; b++) begin
-        magnitude_mask[b] = (b + int'(address_width[i]) >= 10);
+        magnitude_mask[b] = (b + int'(align_width[i]) >= 10);
       end
     end
 
@@ -311,8 +357,8 @@ module record_unpacker #(
     assign value = sign ? -{2'b00, magnitude} : {2'b00, magnitude};
 
     always_ff @(posedge clk) begin
-      if (extract_fire) begin
-        cf_data[12*i +: 12] <= address_present[i] ? value : 12'd0;
+      if (align_valid && output_free) begin
+        cf_data[12*i +: 12] <= align_present[i] ? value : 12'd0;
       end
     end
   end
@@ -321,14 +367,14 @@ module record_unpacker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cf_valid <= 1'b0;
-    end else if (output_free) begin
-      cf_valid <= extract_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (extract_fire) begin
-      cf_last <= address_last;
+      cf_last <= 1'b0;
+    end else begin
+      if (output_free) begin
+        cf_valid <= align_valid;
+      end
+      if (align_valid && output_free) begin
+        cf_last <= align_last;
+      end
     end
   end
 

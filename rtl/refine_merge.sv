@@ -146,7 +146,9 @@ module refine_merge #(
     staged_set <= set_bits[read_buffer_next][beat_next];
     staged_sign <= sign_bits[read_buffer_next][beat_next];
     staged_correction <= correction[read_buffer_next][beat_next];
-    staged_magnitude <= magnitude[read_buffer_next][beat_next];
+    for (int i = 0; i < LANES; i++) begin
+      staged_magnitude[i] <= magnitude[read_buffer_next][beat_next][i];
+    end
   end
 
   // MERGE
@@ -206,15 +208,20 @@ module refine_merge #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mg_valid <= 1'b0;
-    end else if (output_free) begin
-      mg_valid <= consume;
+      mg_last <= 1'b0;
+    end else begin
+      if (output_free) begin
+        mg_valid <= consume;
+      end
+      if (consume) begin
+        mg_last <= cf_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (consume) begin
       mg_data <= lane_value;
-      mg_last <= cf_last;
     end
   end
 
