@@ -18,13 +18,13 @@ module ed_scan_decoder (
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
-  input  logic [31:0]             window,
+  input  logic [15:0]             window,
   input  logic [6:0]              fill,
   input  logic                    real_low,
   input  logic                    marker_hit,
   input  logic [7:0]              marker_code,
   input  logic                    overrun,
-  output logic [5:0]              consume,
+  output logic [4:0]              consume,
   output logic                    seek,
   output logic                    flush,
   output logic                    resume,
@@ -95,6 +95,7 @@ module ed_scan_decoder (
   logic         ending;
   logic [2:0]   restart_number;
   logic [63:0]  history;
+  logic [63:0]  band_high;       // positions up to Se, set at the start of a scan
   logic         sign_bit;
 
   // correction walk
@@ -105,9 +106,12 @@ module ed_scan_decoder (
   logic         walk_found;
   logic [5:0]   walk_hit;
   logic         scatter_valid;
-  logic [31:0]  scatter_mask;
-  logic         scatter_slice;
+  logic [15:0]  scatter_mask;
+  logic [1:0]   scatter_slice;
   logic [63:0]  correction;
+
+  logic         more_run;
+  logic         run_pending;
 
   // pending events
   logic         set_pending;
@@ -120,6 +124,8 @@ module ed_scan_decoder (
   logic [15:0]  dc_step;
   logic         dc_carry;
   logic [2:0][15:0] dc_predictor;
+
+  assign run_pending = (eob_run[14:1] != 14'd0);
 
   // BLOCK COUNTER
   logic         block_init;
@@ -152,7 +158,7 @@ module ed_scan_decoder (
   logic              code_valid;
   logic [4:0]        code_length;
 
-  assign top_bits = window[31:16];
+  assign top_bits = window;
   assign limit_active = limit[slot];
   assign delta_active = delta[slot];
 
@@ -194,7 +200,7 @@ module ed_scan_decoder (
     end
   end
 
-  assign ram_en = (state == S_DECODE) | (state == S_EXTRA);
+  assign ram_en = (state == S_DECODE) | (state == S_EXTRA) | (state == S_MAP) | (state == S_CORRECT);
   assign ram_addr = symbol_index[9:2];
 
   // SYMBOL AND EXTRA BITS
@@ -237,20 +243,20 @@ module ed_scan_decoder (
   assign run_length = (15'd1 << symbol_run) | extra_bits[14:0];
 
   // INCLUSIVE PREFIX COUNT
-  // Five doubling steps keep the count tree at log depth.
-  function automatic logic [31:0][5:0] prefix_count(input logic [31:0] bits);
-    logic [31:0][5:0] count;
+  // Four doubling steps keep the count tree at log depth.
+  function automatic logic [15:0][4:0] prefix_count(input logic [15:0] bits);
+    logic [15:0][4:0] count;
 
-    for (int i = 0; i < 32; i++) begin
-      count[i] = {5'd0, bits[i]};
+    for (int i = 0; i < 16; i++) begin
+      count[i] = {4'd0, bits[i]};
     end
 
-    for (int step = 1; step < 32; step = step * 2) begin
-      logic [31:0][5:0] previous;
+    for (int step = 1; step < 16; step = step * 2) begin
+      logic [15:0][4:0] previous;
 
       previous = count;
 
-      for (int i = step; i < 32; i++) begin
+      for (int i = step; i < 16; i++) begin
         count[i] = previous[i] + previous[i - step];
       end
     end
@@ -275,95 +281,98 @@ module ed_scan_decoder (
   end
 
   logic [63:0] history_now;
-  logic        slice;
+  logic [1:0]  slice;
   logic [6:0]  slice_base;
-  logic [31:0] slice_history;
-  logic [31:0] slice_low;
-  logic [31:0] slice_high;
-  logic [31:0] slice_band;
-  logic [31:0] slice_ones;
-  logic [31:0] slice_zeros;
-  logic [31:0] pick;
-  logic [31:0] before_pick;
-  logic [5:0]  zero_count;
+  logic [15:0] slice_history;
+  logic [15:0] slice_low;
+  logic [15:0] slice_high;
+  logic [15:0] slice_band;
+  logic [15:0] slice_ones;
+  logic [15:0] slice_zeros;
+  logic [15:0] pick;
+  logic [15:0] before_pick;
+  logic [4:0]  zero_count;
   logic        pick_found;
-  logic [4:0]  pick_index;
-  logic [31:0] slice_correction;
-  logic [31:0] upper_high;
+  logic [3:0]  pick_index;
+  logic [15:0] slice_correction;
+  logic [3:0]  later_slices;
   logic [6:0]  next_slice_base;
   logic        slice_beyond;
 
+  assign slice = position[5:4];
+  assign slice_base = {1'b0, slice, 4'b0000};
   // A run block starts its walk in the map cycle, straight from the map port.
   assign history_now = (state == S_MAP) ? map : history;
+  assign slice_history = history_now[16*slice +: 16];
+  assign slice_low = 16'hFFFF << position[3:0];
 
-  assign slice = position[5];
-  assign slice_base = {1'b0, slice, 5'b00000};
-  assign slice_history = slice ? history_now[63:32] : history_now[31:0];
-  assign slice_low = 32'hFFFFFFFF << position[4:0];
-  assign upper_high = scan_se[5] ? (32'hFFFFFFFF >> (5'd31 - scan_se[4:0])) : 32'h00000000;
-
-  always_comb begin
-    if (slice) begin
-      slice_high = upper_high;
-    end else if (scan_se[5]) begin
-      slice_high = 32'hFFFFFFFF;
-    end else begin
-      slice_high = 32'hFFFFFFFF >> (5'd31 - scan_se[4:0]);
-    end
-  end
+  assign slice_high = band_high[16*slice +: 16];
 
   assign slice_band = slice_low & slice_high;
   assign slice_ones = slice_history & slice_band;
   assign slice_zeros = ~slice_history & slice_band;
 
-  logic [31:0][5:0] zeros_through;
+  logic [15:0][4:0] zeros_through;
 
   assign zeros_through = prefix_count(slice_zeros);
-  assign zero_count = zeros_through[31];
+  assign zero_count = zeros_through[15];
 
   always_comb begin
     pick[0] = slice_zeros[0] & (zeros_now == 4'd0);
 
-    for (int i = 1; i < 32; i++) begin
-      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {2'b00, zeros_now});
+    for (int i = 1; i < 16; i++) begin
+      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_now});
     end
   end
 
   always_comb begin
-    pick_index = 5'd0;
+    pick_index = 4'd0;
 
-    for (int i = 0; i < 32; i++) begin
-      before_pick[i] = (zeros_through[i] <= {2'b00, zeros_now});
+    for (int i = 0; i < 16; i++) begin
+      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
 
       if (pick[i]) begin
-        pick_index = pick_index | i[4:0];
+        pick_index = pick_index | i[3:0];
       end
     end
   end
 
-  assign pick_found = walk_target_now & (zero_count > {2'b00, zeros_now});
+  assign pick_found = walk_target_now & (zero_count > {1'b0, zeros_now});
   assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
 
-  // An EOB walk goes on to the upper slice only when it holds history bits up to Se.
-  assign next_slice_base = (~slice & (|(history_now[63:32] & upper_high))) ? 7'd32 : 7'd64;
-  assign slice_beyond = (slice_base + 7'd32 > {1'b0, scan_se});
+  // Later slices holding history bits up to Se let an EOB walk jump over empty ones.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      later_slices[s] = (s[1:0] > slice) & (|(history_now[16*s +: 16] & band_high[16*s +: 16]));
+    end
+
+    next_slice_base = 7'd64;
+
+    for (int s = 3; s >= 0; s--) begin
+      if (later_slices[s]) begin
+        next_slice_base = {1'b0, s[1:0], 4'b0000};
+      end
+    end
+  end
+
+  assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
   // CORRECTION SCATTER
-  logic [5:0]  scatter_count;
-  logic [31:0] scatter_bits;
+  logic [4:0]  scatter_count;
+  logic [15:0] scatter_bits;
 
-  logic [31:0][5:0] scatter_through;
+  logic [15:0][4:0] scatter_through;
 
   assign scatter_through = prefix_count(scatter_mask);
-  assign scatter_count = scatter_through[31];
+  assign scatter_count = scatter_through[15];
 
-  assign scatter_bits[0] = scatter_mask[0] & window[31];
+  assign scatter_bits[0] = scatter_mask[0] & top_bits[15];
 
-  for (genvar i = 1; i < 32; i++) begin : g_scatter
-    logic [4:0] taken;
+  for (genvar i = 1; i < 16; i++) begin : g_scatter
+    logic [3:0] taken;
 
-    assign taken = scatter_through[i - 1][4:0];
-    assign scatter_bits[i] = scatter_mask[i] & window[5'd31 - taken];
+    assign taken = scatter_through[i - 1][3:0];
+    assign scatter_bits[i] = scatter_mask[i] & top_bits[4'd15 - taken];
   end
 
   // EVENT EMISSION
@@ -418,15 +427,22 @@ module ed_scan_decoder (
     end
   end
 
-  // An AC symbol without extra bits leaves the window where it is, so the next
-  // code is looked up in the same cycle when the scan goes on with a decode.
-  // Such a symbol is an EOB of one block or a ZRL, so no run of empty blocks follows.
+  // A step that leaves the window where it is and goes on with a decode looks up
+  // the next code in the same cycle: an AC symbol without extra bits (an EOB of one
+  // block or a ZRL, so no run of empty blocks follows), the map of a block that is
+  // not in a run, and a correction walk that ends without correction bits.
   logic zero_extra_end;
+  logic extra_merge;
+  logic map_merge;
+  logic exit_merge;
 
   assign zero_extra_end = eob_symbol | (position + 7'd15 >= {1'b0, scan_se});
-  assign merge_decode = (state == S_EXTRA) & ac_first & extra_go & (extra_count == 5'd0) & (fill >= 7'd32) & ~(zero_extra_end & (last_in_scan | last_in_interval));
+  assign extra_merge = (state == S_EXTRA) & ac_first & extra_go & (extra_count == 5'd0) & ~(zero_extra_end & (last_in_scan | last_in_interval));
+  assign map_merge = (state == S_MAP) & map_valid & ~run_pending;
+  assign exit_merge = walk_exit & ~scatter_valid & ~exit_end;
+  assign merge_decode = (extra_merge | map_merge | exit_merge) & (fill >= 7'd32);
 
-  assign scatter_go = scatter_valid & (fill >= 7'd32) & ~commit_pending;
+  assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
   assign walk_go = ((state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go) | ((state == S_MAP) & map_valid & run_pending);
   assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
   assign dc_bit_go = (state == S_DC_BIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
@@ -460,13 +476,13 @@ module ed_scan_decoder (
     fail = 1'b0;
     symbol_fail = 1'b0;
     fail_code = BAD_HUFFMAN;
-    consume = 6'd0;
+    consume = 5'd0;
 
     case (state)
       S_DECODE: begin
         if (decode_go) begin
           if (code_valid) begin
-            consume = {1'b0, code_length};
+            consume = code_length;
           end else begin
             fail = 1'b1;
             fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
@@ -476,11 +492,7 @@ module ed_scan_decoder (
 
       S_EXTRA: begin
         if (extra_go) begin
-          consume = {1'b0, extra_count};
-
-          if (merge_decode & code_valid) begin
-            consume = {1'b0, code_length};
-          end
+          consume = extra_count;
 
           if (dc_first) begin
             block_end = 1'b1;
@@ -512,7 +524,7 @@ module ed_scan_decoder (
 
       S_DC_BIT: begin
         if (dc_bit_go) begin
-          consume = 6'd1;
+          consume = 5'd1;
           block_end = 1'b1;
         end
       end
@@ -524,6 +536,10 @@ module ed_scan_decoder (
       default: begin
       end
     endcase
+
+    if (merge_decode & code_valid) begin
+      consume = code_length;
+    end
 
     if (merge_decode & ~code_valid) begin
       fail = 1'b1;
@@ -542,10 +558,6 @@ module ed_scan_decoder (
   assign block_init = scan_go;
 
   // NEXT STATE
-  logic more_run;
-  logic run_pending;
-
-  assign run_pending = (eob_run[14:1] != 14'd0);
 
   always_comb begin
     if ((state == S_EXTRA) & eob_symbol) begin
@@ -766,7 +778,7 @@ module ed_scan_decoder (
 
       // CORRECTION WALK
       if (walk_go) begin
-        scatter_valid <= (slice_correction != 32'h00000000);
+        scatter_valid <= (slice_correction != 16'h0000);
         scatter_slice <= slice;
         scatter_mask <= slice_correction;
 
@@ -779,7 +791,7 @@ module ed_scan_decoder (
         end else if (pick_found) begin
           walk_done <= 1'b1;
           walk_found <= 1'b1;
-          walk_hit <= {slice, pick_index};
+          walk_hit <= slice_base[5:0] + {2'b00, pick_index};
         end else begin
           zeros_left <= zeros_now - zero_count[3:0];
 
@@ -787,7 +799,7 @@ module ed_scan_decoder (
             walk_done <= 1'b1;
             walk_found <= 1'b0;
           end else begin
-            position <= slice_base + 7'd32;
+            position <= slice_base + 7'd16;
           end
         end
       end
@@ -861,11 +873,15 @@ module ed_scan_decoder (
     end
 
     if (dc_bit_go) begin
-      dc_step <= {15'd0, window[31]};
+      dc_step <= {15'd0, window[15]};
     end
 
     if ((state == S_MAP) & map_valid) begin
       history <= map;
+    end
+
+    if (scan_go) begin
+      band_high <= ~(64'hFFFFFFFFFFFFFFFE << scan_se);
     end
   end
 
@@ -876,7 +892,7 @@ module ed_scan_decoder (
     end else if (scan_go | abort | ev_corr) begin
       correction <= 64'd0;
     end else if (scatter_go) begin
-      correction[32*scatter_slice +: 32] <= correction[32*scatter_slice +: 32] | scatter_bits;
+      correction[16*scatter_slice +: 16] <= correction[16*scatter_slice +: 16] | scatter_bits;
     end
   end
 
