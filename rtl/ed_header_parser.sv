@@ -295,11 +295,20 @@ module ed_header_parser (
   logic       frame_ok;
   logic       tables_in_range;
 
-  assign sampling_444 = (component_sampling[0] == 8'h11) & (component_sampling[1] == 8'h11) & (component_sampling[2] == 8'h11);
-  assign sampling_420 = (component_sampling[0] == 8'h22) & (component_sampling[1] == 8'h11) & (component_sampling[2] == 8'h11);
-  assign sampling_single = (component_sampling[0][7:4] != 4'd0) & (component_sampling[0][7:4] <= 4'd4) & (component_sampling[0][3:0] != 4'd0) & (component_sampling[0][3:0] <= 4'd4);
+  logic       chroma_single;
+  logic       luma_horizontal_ok;
+  logic       luma_vertical_ok;
+  logic       size_ok;
+
+  assign chroma_single = (component_sampling[1] == 8'h11) & (component_sampling[2] == 8'h11);
+  assign sampling_444 = (component_sampling[0] == 8'h11) & chroma_single;
+  assign sampling_420 = (component_sampling[0] == 8'h22) & chroma_single;
+  assign luma_horizontal_ok = (component_sampling[0][7:4] != 4'd0) & (component_sampling[0][7:4] <= 4'd4);
+  assign luma_vertical_ok = (component_sampling[0][3:0] != 4'd0) & (component_sampling[0][3:0] <= 4'd4);
+  assign sampling_single = luma_horizontal_ok & luma_vertical_ok;
   assign tables_in_range = (component_table[0] <= 4'd3) & ((frame_components == 2'd1) | ((component_table[1] <= 4'd3) & (component_table[2] <= 4'd3)));
-  assign frame_ok = (precision == 8'd8) & (frm_width != 16'd0) & (frm_height != 16'd0) & tables_in_range & ((frame_components == 2'd1) ? sampling_single : (sampling_444 | sampling_420));
+  assign size_ok = (precision == 8'd8) & (frm_width != 16'd0) & (frm_height != 16'd0);
+  assign frame_ok = size_ok & tables_in_range & ((frame_components == 2'd1) ? sampling_single : (sampling_444 | sampling_420));
 
   // TABLE NUMBERS
   logic [2:0][1:0] slot_dc_id;
@@ -357,6 +366,19 @@ module ed_header_parser (
 
     if (ac_scan & ((ac_table > 4'd3) | ~ac_defined[ac_table[1:0]])) begin
       scan_tables_ok = 1'b0;
+    end
+  end
+
+  // SCAN COMPONENT MASK
+  logic [2:0] slot_mask;
+
+  always_comb begin
+    slot_mask = 3'b000;
+
+    for (int j = 0; j < 3; j++) begin
+      if (scan_slot_valid[j]) begin
+        slot_mask[slot_component[j]] = 1'b1;
+      end
     end
   end
 
@@ -892,9 +914,7 @@ module ed_header_parser (
             scan_ah <= ah_raw;
             scan_al <= al_raw;
 
-            for (int j = 0; j < 3; j++) begin
-              scan_comp_mask[j] <= ((scan_slots > 2'd0) & (slot_component[0] == j[1:0])) | ((scan_slots > 2'd1) & (slot_component[1] == j[1:0])) | ((scan_slots > 2'd2) & (slot_component[2] == j[1:0]));
-            end
+            scan_comp_mask <= slot_mask;
           end
 
           if (scan_valid & scan_ready) begin

@@ -443,7 +443,14 @@ module ed_scan_decoder (
   assign merge_decode = (extra_merge | map_merge | exit_merge) & (fill >= 7'd32);
 
   assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
-  assign walk_go = ((state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go)) | ((state == S_EXTRA) & ac_refine & extra_go) | ((state == S_MAP) & map_valid & run_pending);
+  logic walk_next;
+  logic walk_first;
+  logic walk_run;
+
+  assign walk_next = (state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go);
+  assign walk_first = (state == S_EXTRA) & ac_refine & extra_go;
+  assign walk_run = (state == S_MAP) & map_valid & run_pending;
+  assign walk_go = walk_next | walk_first | walk_run;
   assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
   assign dc_bit_go = (state == S_DC_BIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
