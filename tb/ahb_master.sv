@@ -32,6 +32,13 @@ module ahb_master (
   logic        reply_error;
   logic        reply_aborted;
   int          reply_length;
+  logic        request_pair;
+  logic        second_write;
+  logic [11:0] second_address;
+  logic [31:0] second_data;
+  logic [2:0]  second_size;
+  logic [31:0] second_reply_data;
+  logic        second_reply_error;
 
   assign hready = hreadyout;
 
@@ -107,6 +114,78 @@ module ahb_master (
       aborted = 1'b1;
   endtask
 
+  task automatic wait_ready(input string what);
+    int waited;
+    waited = 0;
+    while (!hreadyout) begin
+      waited++;
+      if (waited > HANG_LIMIT)
+        fail($sformatf("%s never ended", what));
+      @(negedge hclk);
+    end
+  endtask
+
+  // Two transfers back to back. The second address phase is driven in the last cycle of the first
+  // transfer, which for an ERROR response is its second cycle.
+  task automatic serve_pair();
+    @(negedge hclk);
+    wait_ready("transfer before a pair");
+    hsel = 1'b1;
+    haddr = request_address;
+    htrans = NONSEQ;
+    hwrite = request_write;
+    hsize = request_size;
+
+    @(negedge hclk);
+    go_idle();
+    if (request_write)
+      hwdata = request_data;
+    wait_ready("first transfer of a pair");
+    reply_error = hresp;
+    reply_data = hrdata;
+    reply_length = 0;
+    reply_aborted = 1'b0;
+    hsel = 1'b1;
+    haddr = second_address;
+    htrans = NONSEQ;
+    hwrite = second_write;
+    hsize = second_size;
+
+    @(negedge hclk);
+    go_idle();
+    if (second_write)
+      hwdata = second_data;
+    wait_ready("second transfer of a pair");
+    second_reply_error = hresp;
+    second_reply_data = hrdata;
+    @(posedge hclk);
+    if (!hresetn)
+      fail("reset during a pair of transfers");
+  endtask
+
+  task automatic transfer_pair(input logic write, input logic [11:0] address, input logic [31:0] data,
+                               input logic [2:0] size, input logic next_write, input logic [11:0] next_address,
+                               input logic [31:0] next_data, output logic [31:0] rdata, output logic error,
+                               output logic [31:0] next_rdata, output logic next_error);
+    if (request_pending)
+      fail("two transfers requested at once");
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_size = size;
+    second_write = next_write;
+    second_address = next_address;
+    second_data = next_data;
+    second_size = WORD;
+    request_pair = 1'b1;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    rdata = reply_data;
+    error = reply_error;
+    next_rdata = second_reply_data;
+    next_error = second_reply_error;
+  endtask
+
   // Callers hand their transfer to one serving process, so that the transfer's code exists once
   // instead of being inlined at every call site.
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
@@ -118,6 +197,7 @@ module ahb_master (
     request_address = address;
     request_data = data;
     request_size = size;
+    request_pair = 1'b0;
     request_pending = 1'b1;
     wait (!request_pending);
     rdata = reply_data;
@@ -128,10 +208,14 @@ module ahb_master (
 
   initial begin
     request_pending = 1'b0;
+    request_pair = 1'b0;
     forever begin
       wait (request_pending);
-      serve(request_write, request_address, request_data, request_size, reply_data, reply_error, reply_aborted,
-            reply_length);
+      if (request_pair)
+        serve_pair();
+      else
+        serve(request_write, request_address, request_data, request_size, reply_data, reply_error, reply_aborted,
+              reply_length);
       request_pending = 1'b0;
     end
   end

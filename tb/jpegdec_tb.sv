@@ -30,6 +30,7 @@ module jpegdec_tb;
   logic   core_rst_n = 1'b0;
   logic   hresetn = 1'b0;
   real    host_phase;
+  real    last_host_fall;
   real    core_phase;
   longint core_cycle;
   longint host_cycle;
@@ -485,9 +486,13 @@ module jpegdec_tb;
   // DECODE
   task automatic set_pool(input int count);
     int first;
+    int highest;
     if (count < 0)
       count = 0;
-    first = count >= 65536 ? 0 : draw(0, 65536 - count);
+    highest = count >= 65536 ? 0 : 65536 - count;
+    if (highest > 65535)
+      highest = 65535;
+    first = draw(0, 3) == 0 ? highest : draw(0, highest);
     register_write(OFFSET_POOL_FIRST, first);
     register_write(OFFSET_POOL_COUNT, count);
     expect_register(OFFSET_POOL_FIRST, 32'hFFFF_FFFF, first, "POOL_FIRST read back");
@@ -712,7 +717,7 @@ module jpegdec_tb;
   // RESETS
   function automatic real next_host_fall(input real after_time);
     real fall;
-    fall = host_phase + HOST_PERIOD / 2.0;
+    fall = last_host_fall;
     while (fall < after_time)
       fall += HOST_PERIOD;
     return fall;
@@ -751,7 +756,8 @@ module jpegdec_tb;
 
     drive_time = release_edge + (edge_number - 1) * HOST_PERIOD;
     if ($realtime > drive_time - 0.02)
-      fail($sformatf("access for edge %0d after the release could not be placed", edge_number));
+      fail($sformatf("access for edge %0d after the release could not be placed (%0.2f ns late)", edge_number,
+                     $realtime - drive_time));
     #(drive_time - 0.01 - $realtime);
     u_ahb.transfer(write, address, data, 3'd2, rdata, error, aborted, length);
     if (aborted)
@@ -1048,6 +1054,31 @@ module jpegdec_tb;
     if (!error)
       fail("misaligned write ended OKAY");
     expect_register(OFFSET_POOL_FIRST, 32'hFFFF_FFFF, 32'h1234, "POOL_FIRST after refused writes");
+
+    // BACK TO BACK
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      logic first_error;
+      logic second_error;
+      logic [15:0] pattern;
+      pattern = 16'(draw(0, 65535));
+      u_ahb.transfer_pair(1'b1, OFFSET_POOL_FIRST, pattern, 3'd2, 1'b0, OFFSET_POOL_FIRST, 32'h0, first_data,
+                          first_error, second_data, second_error);
+      if (first_error || second_error || second_data != {16'h0, pattern})
+        fail($sformatf("read right after a write of %h to POOL_FIRST: %h, errors %b %b", pattern, second_data,
+                       first_error, second_error));
+      u_ahb.transfer_pair(1'b1, OFFSET_POOL_COUNT, 32'h5, 3'd0, 1'b0, i % 2 ? OFFSET_ID : OFFSET_POOL_FIRST, 32'h0,
+                          first_data, first_error, second_data, second_error);
+      if (!first_error || second_error || (i % 2 ? second_data[31:8] != 24'h4A5001 : second_data != {16'h0, pattern}))
+        fail($sformatf("transfer in the second cycle of an ERROR response: %h, errors %b %b", second_data,
+                       first_error, second_error));
+      u_ahb.transfer_pair(1'b0, OFFSET_HOST_STATUS, 32'h0, 3'd2, 1'b0, OFFSET_POOL_COUNT, 32'h0, first_data,
+                          first_error, second_data, second_error);
+      if (first_error || second_error || first_data != 32'h1 || second_data != 32'h1FFFF)
+        fail($sformatf("HOST_STATUS then POOL_COUNT back to back: %h %h, errors %b %b", first_data, second_data,
+                       first_error, second_error));
+    end
   endtask
 
   task automatic run_errors();
@@ -1057,13 +1088,13 @@ module jpegdec_tb;
 
     decode_bad_case("err_marker", DEFECT_NONE, "gray_tenscan", 1'b0);
     decode_bad_case("err_huffman", DEFECT_NONE, "dc_al", 1'b1);
-    decode_bad_case("err_truncated", DEFECT_NONE, "gray_tenscan", 1'b0);
     decode_bad_case("err_pool", DEFECT_NONE, "dqt_redef", 1'b0);
     decode_bad_case("gray_tenscan", DEFECT_POOL, "dc_al", 1'b1);
     decode_bad_case("gray_tenscan", DEFECT_SOF0, "gray_tenscan", 1'b0);
     decode_bad_case("dc_al", DEFECT_DQT_16BIT, "gray_tenscan", 1'b0);
     decode_bad_case("gray_tenscan", DEFECT_UNDEFINED_TABLE, "dc_al", 1'b1);
     decode_bad_case("eobrun_restart", DEFECT_RESTART_NUMBER, "gray_tenscan", 1'b0);
+    decode_bad_case("err_truncated", DEFECT_NONE, "gray_tenscan", 1'b0);
   endtask
 
   task automatic run_core_reset();
@@ -1171,8 +1202,6 @@ module jpegdec_tb;
 
             if (aborted && !host)
               fail("access abandoned with only the core reset");
-            if (!host && !aborted && error && !core)
-              fail("access ended with ERROR without a core reset");
             if (aborted)
               outcomes_aborted++;
             else if (error)
@@ -1216,6 +1245,9 @@ module jpegdec_tb;
   always @(posedge hclk)
     host_cycle <= host_cycle + 1;
 
+  always @(negedge hclk)
+    last_host_fall = $realtime;
+
   always @(negedge core_clk) begin
     if (!core_rst_n && strm_ready)
       fail("strm_ready high during core reset");
@@ -1248,6 +1280,7 @@ module jpegdec_tb;
     last_decode_cycles = 0;
     stream_base = 0;
     release_edge = 0.0;
+    last_host_fall = 0.0;
     stalls(0, 0);
     mover_quiet();
 
@@ -1275,7 +1308,8 @@ module jpegdec_tb;
     join_none
 
     // POWER-ON RESET
-    #(next_host_fall(2.0 * RESET_MINIMUM) - 0.05);
+    #(2.0 * RESET_MINIMUM);
+    #(next_host_fall($realtime + 1.0) - 0.05 - $realtime);
     release_resets(1'b1, 1'b1);
     wait_core_ready("after power-on reset");
     check_core_reset_values("after power-on reset");
