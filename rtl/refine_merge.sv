@@ -29,125 +29,132 @@ module refine_merge #(
   localparam int BEATS = 64 / LANES;
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
 
-  // BUFFER POINTERS
-  logic write_buffer;
-  logic read_buffer;
-  logic [1:0] committed;
+  // BUFFER STATE
+  // The decoder writes the fill buffer. A committed block is copied whole into the read buffer, so reads
+  // never choose between buffers and the read buffer needs no clearing. The copy waits only until the
+  // current block's last beat is staged, and it is decided from flops because it loads every read flop.
+  logic filled;                                         // fill buffer holds a committed block
+  logic loaded;                                         // staged beat belongs to a block being merged
+  logic queued;                                         // read buffer already holds the next block
   logic consume;
   logic block_done;
-  logic read_buffer_next;
-  logic [1:0] committed_next;
-
-  assign ev_space = (committed != 2'd2);
-  assign block_done = consume && cf_last;
-  assign read_buffer_next = read_buffer ^ block_done;
-  assign committed_next = committed + {1'b0, ev_commit} - {1'b0, block_done};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_buffer <= 1'b0;
-      read_buffer <= 1'b0;
-      committed <= '0;
-    end else begin
-      if (ev_commit) begin
-        write_buffer <= !write_buffer;
-      end
-      read_buffer <= read_buffer_next;
-      committed <= committed_next;
-    end
-  end
-
-  // EVENT BUFFER
-  // Held per beat and lane, so a beat reads with one mux over beats and not one over positions.
-  logic [LANES-1:0] set_bits [2][BEATS];
-  logic [LANES-1:0] correction [2][BEATS];
-  logic [LANES-1:0] sign_bits [2][BEATS];
-  logic [9:0] magnitude [2][BEATS][LANES];
+  logic staging_free;
+  logic copy;
   logic [BEAT_INDEX_BITS-1:0] beat;
   logic [BEAT_INDEX_BITS-1:0] beat_next;
-  logic [BEAT_INDEX_BITS-1:0] event_beat;
-  logic [LANES*12-1:0] lane_value;
 
-  assign event_beat = BEAT_INDEX_BITS'(ev_pos / LANES);
+  assign ev_space = !filled;
+  assign block_done = consume && cf_last;
+  assign staging_free = !loaded || block_done;
+  assign copy = filled && (!loaded || (beat == BEAT_INDEX_BITS'(BEATS - 1) && !queued));
   assign beat_next = !consume ? beat : cf_last ? '0 : beat + 1'b1;
-
-  // Magnitudes are stored already shifted to the scan's bit plane, which keeps the shift off the read path.
-  logic [9:0] event_scaled;
-
-  assign event_scaled = ev_mag << scan_al;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      filled <= 1'b0;
+      loaded <= 1'b0;
+      queued <= 1'b0;
       beat <= '0;
     end else begin
+      filled <= (filled && !copy) || ev_commit;
+      if (staging_free) begin
+        loaded <= copy || queued;
+        queued <= 1'b0;
+      end else if (copy) begin
+        queued <= 1'b1;
+      end
       beat <= beat_next;
     end
   end
 
-  // A buffer is cleared beat by beat as it is read, so it is empty again when its block leaves.
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    for (genvar j = 0; j < BEATS; j++) begin : g_beat
-      logic write_beat;
-      logic clear_beat;
+  // FILL BUFFER
+  logic [LANES-1:0] fill_set [BEATS];
+  logic [LANES-1:0] fill_correction [BEATS];
+  logic [LANES-1:0] fill_sign [BEATS];
+  logic [9:0] fill_magnitude [BEATS][LANES];
+  logic [BEAT_INDEX_BITS-1:0] event_beat;
+  logic [9:0] event_scaled;
 
-      assign write_beat = (write_buffer == 1'(b)) && (event_beat == BEAT_INDEX_BITS'(j));
-      assign clear_beat = consume && (read_buffer == 1'(b)) && (beat == BEAT_INDEX_BITS'(j));
+  assign event_beat = BEAT_INDEX_BITS'(ev_pos / LANES);
 
-      for (genvar i = 0; i < LANES; i++) begin : g_lane
-        logic write_lane;
+  // Magnitudes are stored already shifted to the scan's bit plane, which keeps the shift off the read path.
+  assign event_scaled = ev_mag << scan_al;
 
-        assign write_lane = ev_set && write_beat && (int'(ev_pos) % LANES == i);
+  for (genvar j = 0; j < BEATS; j++) begin : g_fill_beat
+    for (genvar i = 0; i < LANES; i++) begin : g_fill_lane
+      logic write_lane;
 
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            set_bits[b][j][i] <= 1'b0;
-            correction[b][j][i] <= 1'b0;
-          end else if (clear_beat) begin
-            set_bits[b][j][i] <= 1'b0;
-            correction[b][j][i] <= 1'b0;
-          end else begin
-            if (write_lane) begin
-              set_bits[b][j][i] <= 1'b1;
-            end
-            if (ev_corr && write_buffer == 1'(b) && ev_corr_mask[j*LANES + i]) begin
-              correction[b][j][i] <= 1'b1;
-            end
+      assign write_lane = ev_set && (event_beat == BEAT_INDEX_BITS'(j)) && (int'(ev_pos) % LANES == i);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          fill_set[j][i] <= 1'b0;
+          fill_correction[j][i] <= 1'b0;
+        end else if (copy) begin
+          fill_set[j][i] <= 1'b0;
+          fill_correction[j][i] <= 1'b0;
+        end else begin
+          if (write_lane) begin
+            fill_set[j][i] <= 1'b1;
+          end
+          if (ev_corr && ev_corr_mask[j*LANES + i]) begin
+            fill_correction[j][i] <= 1'b1;
           end
         end
+      end
 
-        always_ff @(posedge clk) begin
-          if (write_lane) begin
-            sign_bits[b][j][i] <= ev_sign;
-            magnitude[b][j][i] <= event_scaled;
-          end
+      always_ff @(posedge clk) begin
+        if (write_lane) begin
+          fill_sign[j][i] <= ev_sign;
+          fill_magnitude[j][i] <= event_scaled;
+        end
+      end
+    end
+  end
+
+  // READ BUFFER
+  logic [LANES-1:0] read_set [BEATS];
+  logic [LANES-1:0] read_correction [BEATS];
+  logic [LANES-1:0] read_sign [BEATS];
+  logic [9:0] read_magnitude [BEATS][LANES];
+
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      for (int j = 0; j < BEATS; j++) begin
+        read_set[j] <= fill_set[j];
+        read_correction[j] <= fill_correction[j];
+        read_sign[j] <= fill_sign[j];
+        for (int i = 0; i < LANES; i++) begin
+          read_magnitude[j][i] <= fill_magnitude[j][i];
         end
       end
     end
   end
 
   // BEAT STAGING
-  // The events of the next beat are read a cycle early from the next-state pointers. A buffer becomes
-  // readable one cycle after its commit, so that its last events have reached the staged copy.
-  logic readable;
+  // The events of a beat are read a cycle before it is merged. The first beat of a block comes straight
+  // from the fill buffer when the copy and the staging happen in the same cycle.
   logic [LANES-1:0] staged_set;
   logic [LANES-1:0] staged_sign;
   logic [LANES-1:0] staged_correction;
   logic [9:0] staged_magnitude [LANES];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      readable <= 1'b0;
-    end else begin
-      readable <= (committed_next != 2'd0) && !(ev_commit && write_buffer == read_buffer_next);
-    end
-  end
+  logic [LANES*12-1:0] lane_value;
 
   always_ff @(posedge clk) begin
-    staged_set <= set_bits[read_buffer_next][beat_next];
-    staged_sign <= sign_bits[read_buffer_next][beat_next];
-    staged_correction <= correction[read_buffer_next][beat_next];
-    for (int i = 0; i < LANES; i++) begin
-      staged_magnitude[i] <= magnitude[read_buffer_next][beat_next][i];
+    if (staging_free && copy) begin
+      staged_set <= fill_set[0];
+      staged_sign <= fill_sign[0];
+      staged_correction <= fill_correction[0];
+      for (int i = 0; i < LANES; i++) begin
+        staged_magnitude[i] <= fill_magnitude[0][i];
+      end
+    end else if (consume || staging_free) begin
+      staged_set <= read_set[beat_next];
+      staged_sign <= read_sign[beat_next];
+      staged_correction <= read_correction[beat_next];
+      for (int i = 0; i < LANES; i++) begin
+        staged_magnitude[i] <= read_magnitude[beat_next][i];
+      end
     end
   end
 
@@ -158,7 +165,7 @@ module refine_merge #(
   assign plane_bit = 12'd1 << scan_al;
 
   assign output_free = !mg_valid || mg_ready;
-  assign cf_ready = readable && output_free;
+  assign cf_ready = loaded && output_free;
   assign consume = cf_valid && cf_ready;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
