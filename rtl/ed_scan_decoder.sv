@@ -88,6 +88,8 @@ module ed_scan_decoder (
   // STATE
   state_t       state;
   state_t       state_next;
+  logic         in_map;          // state is S_MAP, kept apart for the walk multiplexers
+  logic         in_extra;        // state is S_EXTRA, likewise
   logic [6:0]   position;
   logic [14:0]  eob_run;         // run blocks left, counting the current one
   logic [1:0]   byte_select;
@@ -271,7 +273,7 @@ module ed_scan_decoder (
   logic [3:0]  zeros_now;
 
   always_comb begin
-    if (state == S_EXTRA) begin
+    if (in_extra) begin
       walk_target_now = ~eob_symbol;
       zeros_now = zrl_symbol ? 4'd15 : symbol_run;
     end else begin
@@ -302,7 +304,7 @@ module ed_scan_decoder (
   assign slice = position[5:4];
   assign slice_base = {1'b0, slice, 4'b0000};
   // A run block starts its walk in the map cycle, straight from the map port.
-  assign history_now = (state == S_MAP) ? map : history;
+  assign history_now = in_map ? map : history;
   assign slice_history = history_now[16*slice +: 16];
   assign slice_low = 16'hFFFF << position[3:0];
 
@@ -662,6 +664,8 @@ module ed_scan_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
+      in_map <= 1'b0;
+      in_extra <= 1'b0;
       position <= 7'd0;
       eob_run <= 15'd0;
       ending <= 1'b0;
@@ -681,6 +685,8 @@ module ed_scan_decoder (
       error_code <= 4'd0;
     end else begin
       state <= state_next;
+      in_map <= (state_next == S_MAP);
+      in_extra <= (state_next == S_EXTRA);
       scan_done <= 1'b0;
       error <= 1'b0;
 
@@ -828,6 +834,8 @@ module ed_scan_decoder (
         error <= 1'b1;
         error_code <= TRUNCATED;
         state <= S_IDLE;
+        in_map <= 1'b0;
+        in_extra <= 1'b0;
       end
 
       if (fail & ~abort) begin
