@@ -94,7 +94,9 @@
       "+test=core_reset +seed=6",
       "+test=host_reset +seed=7",
       "+test=reset_min +seed=8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=mixed +seed=10",
+      "+test=mixed +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -508,7 +508,7 @@ module jpegdec_tb;
     // take words before the write's response comes back.
     stream_allowed = 1'b0;
     u_source.arm();
-    core_cycles(draw(4, 20));
+    core_cycles(draw(0, 3) == 0 ? draw(20, 400) : draw(4, 20));
 
     stream_allowed = 1'b1;
     register_write(OFFSET_CTRL, {29'b0, error_enable, done_enable, 1'b1});
@@ -517,7 +517,7 @@ module jpegdec_tb;
   endtask
 
   function automatic longint decode_limit();
-    return 100000 + 300 * longint'(meta[0]) + 200 * longint'(meta[1]);
+    return 20000 + 60 * longint'(meta[0]) + 60 * longint'(meta[1]);
   endfunction
 
   // Polls STATUS, or waits for the interrupt, until DONE or ERROR is set.
@@ -981,12 +981,78 @@ module jpegdec_tb;
 
   task automatic run_features();
     mover_busy(1, 60);
-    stalls(20, 30);
+    stalls(draw(0, 40), draw(0, 80));
     decode_case("dc_al", draw(0, 3), 1'b0, 1'b0);
     decode_case("eobrun_restart", draw(0, 3), 1'b1, 1'b0);
     decode_case("spill", 0, 1'b0, 1'b0);
     decode_case("dqt_redef", draw(0, 3), 1'b0, 1'b0);
     decode_case("chroma_no_ac", draw(0, 3), 1'b1, 1'b0);
+    held_start("dc_al", "dqt_redef");
+  endtask
+
+  // START written twice while an image is decoded is held, and starts exactly one more image
+  // once the first ends.
+  task automatic held_start(input string first, input string second);
+    logic [31:0] status;
+    int pages;
+    int beats;
+    longint deadline;
+
+    load_case(first, 1'b0);
+    pages = int'(meta[3]);
+    beats = int'(meta[1]);
+    load_case(second, 1'b1);
+    if (int'(meta[3]) > pages)
+      pages = int'(meta[3]);
+    u_sink.load({"tests/cases/", first, ".px.hex"}, beats);
+    u_sink.append({"tests/cases/", second, ".px.hex"}, int'(meta[1]));
+    beats += int'(meta[1]);
+
+    set_pool(pages + draw(0, 2));
+    start_decode(1'b0, 1'b0);
+    register_read(OFFSET_STATUS, status);
+    if (!status[STATUS_BUSY])
+      fail($sformatf("BUSY low right after the START of %s", first));
+    register_write(OFFSET_CTRL, 32'h1);
+    register_write(OFFSET_CTRL, 32'h1);
+
+    deadline = core_cycle + 2 * decode_limit();
+    while (sink_received < beats || status[STATUS_BUSY] || !status[STATUS_DONE]) begin
+      if (core_cycle > deadline)
+        fail($sformatf("held START: %0d of %0d beats, STATUS %h", sink_received, beats, status));
+      register_read(OFFSET_STATUS, status);
+    end
+    if (source_taken != stream_base + int'(meta[0]))
+      fail($sformatf("held START: %0d of %0d stream words taken", source_taken, stream_base + int'(meta[0])));
+    expect_register(OFFSET_SCAN_COUNT, 32'hFFFF_FFFF, meta[11], {"SCAN_COUNT after a held START of ", second});
+
+    // A third image must not start.
+    core_cycles(500);
+    expect_register(OFFSET_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS after the image of a held START");
+    if (!mover_idle)
+      fail("page commands still open after the image of a held START");
+    stream_allowed = 1'b0;
+    clear_status("held START");
+    decodes += 2;
+    $display("%0.1f ns cases %s and %s decoded with a held START", $realtime, first, second);
+  endtask
+
+  // Small images in random order, each with its own mover and port stalls.
+  task automatic run_mixed();
+    string names[6];
+    names = '{"dc_al", "eobrun_restart", "spill", "dqt_redef", "chroma_no_ac", "gray_tenscan"};
+    for (int i = 0; i < 6; i++) begin
+      if (draw(0, 2) == 0)
+        mover_quiet();
+      else
+        mover_busy(1, draw(1, 400));
+      mover_command_wait = draw(0, 12);
+      mover_read_latency = draw(1, 60);
+      mover_read_gap = draw(0, 60);
+      mover_write_hold = draw(0, 60);
+      stalls(draw(0, 70), draw(0, 90));
+      decode_case(names[draw(0, 5)], draw(0, 2), 1'(draw(0, 1)), 1'b0);
+    end
   endtask
 
   task automatic run_registers();
@@ -1320,6 +1386,7 @@ module jpegdec_tb;
       "wide444":     run_wide("wide444");
       "tenscan":     run_tenscan();
       "features":    run_features();
+      "mixed":       run_mixed();
       "errors":      run_errors();
       "core_reset":  run_core_reset();
       "host_reset":  run_host_reset();
@@ -1341,8 +1408,8 @@ module jpegdec_tb;
 
   // WATCHDOG
   initial begin
-    #(20_000_000.0);
-    fail("watchdog: the run took more than 20 ms of simulated time");
+    #(5_000_000.0);
+    fail("watchdog: the run took more than 5 ms of simulated time");
   end
 
 endmodule
