@@ -1154,12 +1154,12 @@ module jpegdec_tb;
 
     decode_bad_case("err_marker", DEFECT_NONE, "gray_tenscan", 1'b0);
     decode_bad_case("err_huffman", DEFECT_NONE, "dc_al", 1'b1);
-    decode_bad_case("err_pool", DEFECT_NONE, "dqt_redef", 1'b0);
-    decode_bad_case("gray_tenscan", DEFECT_POOL, "dc_al", 1'b1);
     decode_bad_case("gray_tenscan", DEFECT_SOF0, "gray_tenscan", 1'b0);
     decode_bad_case("dc_al", DEFECT_DQT_16BIT, "gray_tenscan", 1'b0);
     decode_bad_case("gray_tenscan", DEFECT_UNDEFINED_TABLE, "dc_al", 1'b1);
     decode_bad_case("eobrun_restart", DEFECT_RESTART_NUMBER, "gray_tenscan", 1'b0);
+    decode_bad_case("gray_tenscan", DEFECT_POOL, "dc_al", 1'b1);
+    decode_bad_case("err_pool", DEFECT_NONE, "dqt_redef", 1'b0);
     decode_bad_case("err_truncated", DEFECT_NONE, "gray_tenscan", 1'b0);
   endtask
 
