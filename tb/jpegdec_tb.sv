@@ -348,8 +348,8 @@ module jpegdec_tb;
     return 1'b1;
   endfunction
 
-  // Loads a case's stream, expected beats and figures. An appended stream follows the words that
-  // the source holds already, as the next image after an error does.
+  // An appended stream follows the words that the source holds already, as the next image after
+  // an error does.
   task automatic load_case(input string name, input logic append);
     string base;
 
@@ -440,7 +440,6 @@ module jpegdec_tb;
   localparam int DEFECT_UNDEFINED_TABLE = 4;
   localparam int DEFECT_RESTART_NUMBER = 5;
 
-  // Breaks a good stream in place and returns the error code that the specification gives for it.
   task automatic make_defect(input int defect, output int code);
     int position;
     logic [7:0] value;
@@ -520,7 +519,7 @@ module jpegdec_tb;
     return 20000 + 60 * longint'(meta[0]) + 60 * longint'(meta[1]);
   endfunction
 
-  // Polls STATUS, or waits for the interrupt, until DONE or ERROR is set.
+  // End of image
   task automatic wait_end(input logic use_irq, output logic [31:0] status);
     longint deadline;
 
@@ -598,7 +597,7 @@ module jpegdec_tb;
     clear_status(case_name);
   endtask
 
-  // A good image. An appended image was loaded while the previous one drained after its error.
+  // Good image
   task automatic decode_good(input string name, input int pool_slack, input logic use_irq, input logic appended);
     logic [31:0] status;
     logic done_enable;
@@ -621,7 +620,7 @@ module jpegdec_tb;
     $display("%0.1f ns case %s decoded in %0d cycles, %0d beats", $realtime, name, last_decode_cycles, sink_received);
   endtask
 
-  // An image that must end with an error, then a good image whose SOI the drain must stop at.
+  // Bad image, then good
   task automatic decode_bad(input string name, input int defect, input string next, input logic use_irq);
     logic [31:0] status;
     logic done_enable;
@@ -747,7 +746,7 @@ module jpegdec_tb;
     release_edge = next_host_fall($realtime);
   endtask
 
-  // An access whose address phase is sampled on the given rising hclk edge after the release.
+  // Access on a given edge
   task automatic transfer_at_edge(input int edge_number, input logic write, input logic [11:0] address,
                                   input logic [31:0] data, output logic [31:0] rdata, output logic error,
                                   output int length);
@@ -828,7 +827,7 @@ module jpegdec_tb;
     expect_register(OFFSET_CTRL, 32'hFFFF_FFFF, old_ctrl, "CTRL after a lost first write");
   endtask
 
-  // STATUS reads in the background, which resets may abandon or answer with ERROR.
+  // Background register traffic
   task automatic background_traffic();
     logic [31:0] value;
     logic error;
@@ -843,8 +842,8 @@ module jpegdec_tb;
     background_running = 1'b0;
   endtask
 
-  // A reset of exactly the given length at a random point, released just before a falling hclk
-  // edge, with register traffic running into it.
+  // The release falls just before a falling hclk edge, so that the first access after it is
+  // sampled on the first rising edge.
   task automatic reset_in_decode(input logic core, input logic host, input real length, input logic use_write);
     real release_time;
 
@@ -867,7 +866,7 @@ module jpegdec_tb;
     end
   endtask
 
-  // A longer core reset with the checks that need time inside it.
+  // Long core reset
   task automatic core_reset_with_checks(input real length);
     real release_time;
 
@@ -884,7 +883,7 @@ module jpegdec_tb;
     check_irq(1'b0, "interrupt after core reset");
   endtask
 
-  // Starts an image and returns at a random point of it, for a reset to hit.
+  // Image cut by a reset
   task automatic start_partial(input string name, input longint span);
     load_case(name, 1'b0);
     set_pool(int'(meta[3]) + draw(0, 4));
@@ -893,7 +892,7 @@ module jpegdec_tb;
     #(draw(0, 9999) / 1000.0);
   endtask
 
-  // Finishes an image that a reset of hclk alone did not stop.
+  // Image after hresetn
   task automatic finish_partial(input logic use_irq);
     logic [31:0] status;
 
@@ -1037,7 +1036,7 @@ module jpegdec_tb;
     $display("%0.1f ns cases %s and %s decoded with a held START", $realtime, first, second);
   endtask
 
-  // Small images in random order, each with its own mover and port stalls.
+  // Random small images
   task automatic run_mixed();
     string names[6];
     names = '{"dc_al", "eobrun_restart", "spill", "dqt_redef", "chroma_no_ac", "gray_tenscan"};
@@ -1207,7 +1206,7 @@ module jpegdec_tb;
     end
   endtask
 
-  // A reset in each hclk cycle of one core register access, at two points inside the cycle.
+  // Reset sweep over an access
   task automatic run_reset_sweep();
     logic [31:0] unused;
     logic error;

@@ -43,7 +43,7 @@ module pixel_sink (
     armed = 1'b1;
   endtask
 
-  // The beats of an image that follows without a break, as one started by a held START does.
+  // Following image
   task automatic append(input string path, input int count);
     if (count <= 0 || length + count > BEAT_LIMIT)
       fail($sformatf("%s: %0d more beats is outside the sink's range", path, count));

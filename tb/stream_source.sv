@@ -33,7 +33,7 @@ module stream_source (
     armed = 1'b0;
   endtask
 
-  // A following stream starts in the next word, as a new image does after an error.
+  // Following image
   task automatic append(input string path, input int count);
     if (count <= 0 || length + count > WORD_LIMIT)
       fail($sformatf("%s: %0d more words is outside the source's range", path, count));
