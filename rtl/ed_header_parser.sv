@@ -114,7 +114,6 @@ module ed_header_parser (
 
   state_t       state;
   kind_t        kind;
-  logic         start_pending;
   logic         soi_taken;
   logic         frame_seen;
   logic [15:0]  remaining;
@@ -182,7 +181,7 @@ module ed_header_parser (
   assign byte_in = byte_pop;
   assign last_byte = (remaining == 16'd1);
 
-  assign busy = (state != P_IDLE) & (state != P_DRAIN) & (state != P_DRAIN_FF);
+  assign busy = (state != P_IDLE);
   assign stream_enable = (state != P_IDLE) & (state != P_EOI);
   assign entropy_active = (state == P_ENTROPY);
   assign eoi_valid = (state == P_EOI);
@@ -400,7 +399,6 @@ module ed_header_parser (
     if (!rst_n) begin
       state <= P_IDLE;
       kind <= K_SKIP;
-      start_pending <= 1'b0;
       soi_taken <= 1'b0;
       frame_seen <= 1'b0;
       remaining <= 16'd0;
@@ -447,10 +445,6 @@ module ed_header_parser (
       qt_req <= 1'b0;
       qt_we <= 1'b0;
 
-      if (start) begin
-        start_pending <= 1'b1;
-      end
-
       if (build_done) begin
         limits_built <= 1'b1;
       end
@@ -467,8 +461,9 @@ module ed_header_parser (
 
       case (state)
         P_IDLE: begin
-          if (start | start_pending) begin
-            start_pending <= 1'b0;
+          // START counts only here, as in the page manager, so the two units
+          // always begin the same image.
+          if (start) begin
             frame_seen <= 1'b0;
             copied <= 3'd0;
             dc_defined <= 4'd0;
