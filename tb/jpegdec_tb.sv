@@ -116,6 +116,7 @@ module jpegdec_tb;
   int          background_reads;
   int          stream_base;          // first word of the current image in the source
   real         release_edge;         // falling hclk edge right after the last reset release
+  real         reset_start;
   logic        image_pending;
   string       image_name;
   string       image_next;
@@ -736,14 +737,18 @@ module jpegdec_tb;
     end
     if (host)
       hresetn = 1'b0;
+    reset_start = $realtime;
   endtask
 
   task automatic release_resets(input logic core, input logic host);
+    string which;
     if (core)
       core_rst_n = 1'b1;
     if (host)
       hresetn = 1'b1;
     release_edge = next_host_fall($realtime);
+    which = core && host ? "core_rst_n and hresetn" : core ? "core_rst_n" : "hresetn";
+    $display("%0.1f ns %s released, %0.1f ns after the assertion", $realtime, which, $realtime - reset_start);
   endtask
 
   // Access on a given edge
@@ -1345,6 +1350,7 @@ module jpegdec_tb;
     last_decode_cycles = 0;
     stream_base = 0;
     release_edge = 0.0;
+    reset_start = 0.0;
     last_host_fall = 0.0;
     stalls(0, 0);
     mover_quiet();
