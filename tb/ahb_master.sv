@@ -18,6 +18,7 @@ module ahb_master (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD = 3'd2;
   localparam int HANG_LIMIT = 200;
+  localparam int WAIT_LIMIT = 12;
 
   logic previous_hresp;
   logic previous_hreadyout;
@@ -107,6 +108,8 @@ module ahb_master (
     end
     error = hresp;
     rdata = hrdata;
+    if (length - 1 > WAIT_LIMIT)
+      fail($sformatf("transfer to %h took %0d wait states", address, length - 1));
 
     // The transfer ends on the next rising edge, and a reset before it abandons the transfer.
     @(posedge hclk);
@@ -267,8 +270,8 @@ module ahb_master (
       @(negedge hclk);
 
       if (!hresetn) begin
-        if (!hreadyout || hresp || irq)
-          fail($sformatf("during hresetn: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
+        if (!hreadyout || hresp || irq || hrdata != 32'h0)
+          fail($sformatf("during hresetn: hreadyout %b hresp %b irq %b hrdata %h", hreadyout, hresp, irq, hrdata));
       end else if (previous_hresetn) begin
         if (hresp && hreadyout && !(previous_hresp && !previous_hreadyout))
           fail("ERROR response without its first cycle");

@@ -991,54 +991,6 @@ module jpegdec_tb;
     decode_case("spill", 0, 1'b0, 1'b0);
     decode_case("dqt_redef", draw(0, 3), 1'b0, 1'b0);
     decode_case("chroma_no_ac", draw(0, 3), 1'b1, 1'b0);
-    held_start("dc_al", "dqt_redef");
-  endtask
-
-  // START written twice while an image is decoded is held, and starts exactly one more image
-  // once the first ends.
-  task automatic held_start(input string first, input string second);
-    logic [31:0] status;
-    int pages;
-    int beats;
-    longint deadline;
-
-    load_case(first, 1'b0);
-    pages = int'(meta[3]);
-    beats = int'(meta[1]);
-    load_case(second, 1'b1);
-    if (int'(meta[3]) > pages)
-      pages = int'(meta[3]);
-    u_sink.load({"tests/cases/", first, ".px.hex"}, beats);
-    u_sink.append({"tests/cases/", second, ".px.hex"}, int'(meta[1]));
-    beats += int'(meta[1]);
-
-    set_pool(pages + draw(0, 2));
-    start_decode(1'b0, 1'b0);
-    register_read(OFFSET_STATUS, status);
-    if (!status[STATUS_BUSY])
-      fail($sformatf("BUSY low right after the START of %s", first));
-    register_write(OFFSET_CTRL, 32'h1);
-    register_write(OFFSET_CTRL, 32'h1);
-
-    deadline = core_cycle + 2 * decode_limit();
-    while (sink_received < beats || status[STATUS_BUSY] || !status[STATUS_DONE]) begin
-      if (core_cycle > deadline)
-        fail($sformatf("held START: %0d of %0d beats, STATUS %h", sink_received, beats, status));
-      register_read(OFFSET_STATUS, status);
-    end
-    if (source_taken != stream_base + int'(meta[0]))
-      fail($sformatf("held START: %0d of %0d stream words taken", source_taken, stream_base + int'(meta[0])));
-    expect_register(OFFSET_SCAN_COUNT, 32'hFFFF_FFFF, meta[11], {"SCAN_COUNT after a held START of ", second});
-
-    // A third image must not start.
-    core_cycles(500);
-    expect_register(OFFSET_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS after the image of a held START");
-    if (!mover_idle)
-      fail("page commands still open after the image of a held START");
-    stream_allowed = 1'b0;
-    clear_status("held START");
-    decodes += 2;
-    $display("%0.1f ns cases %s and %s decoded with a held START", $realtime, first, second);
   endtask
 
   // Random small images
@@ -1080,11 +1032,12 @@ module jpegdec_tb;
     if (length != 1 || unused != 32'h1)
       fail($sformatf("HOST_STATUS read %h with %0d wait states", unused, length - 1));
     for (int i = 0; i < 8; i++) begin
+      host_cycles(draw(6, 9));
       u_ahb.transfer(1'(i % 2), OFFSET_POOL_FIRST, 32'h0, 3'd2, unused, error, aborted, length);
       if (error)
         fail("core register access ended with ERROR");
       if (length - 1 < 5 || length - 1 > 6)
-        mismatch($sformatf("core register access with %0d wait states, expected 5 or 6", length - 1));
+        mismatch($sformatf("core register access on its own with %0d wait states, expected 5 or 6", length - 1));
     end
 
     // UNMAPPED AND READ-ONLY

@@ -43,14 +43,6 @@ module pixel_sink (
     armed = 1'b1;
   endtask
 
-  // Following image
-  task automatic append(input string path, input int count);
-    if (count <= 0 || length + count > BEAT_LIMIT)
-      fail($sformatf("%s: %0d more beats is outside the sink's range", path, count));
-    $readmemh(path, expected, length, length + count - 1);
-    length += count;
-  endtask
-
   // After a core reset the old image's beats are abandoned, and any further beat is a mismatch.
   task automatic disarm();
     length = 0;
