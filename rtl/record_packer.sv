@@ -34,6 +34,7 @@ module record_packer #(
   logic prefix_free;
   logic field_free;
 
+  // Stage handshakes
   assign group_free = !group_valid || group_take;
   assign prefix_free = !prefix_valid || group_free;
   assign field_free = !field_valid || prefix_free;
@@ -64,6 +65,7 @@ module record_packer #(
   logic [LANES-1:0] field_present;
   logic field_last;
 
+  // Beat index
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_beat <= '0;
@@ -79,6 +81,7 @@ module record_packer #(
     logic [3:0] shift;
     logic [9:0] magnitude;
 
+    // Sign, magnitude and length
     assign value = mg_data[12*i +: 12];
     assign absolute = value[11] ? 10'(-value) : value[9:0];
     assign width = width_new[(input_beat * LANES + i) * 4 +: 4];
@@ -101,8 +104,8 @@ module record_packer #(
   end
 
   // PAIR MERGE
-  // Neighbouring fields are joined pairwise, each pair behind its left half, so a beat needs log2(LANES)
-  // short shifts instead of one long shift per lane. The first levels run here, the rest in the next stage.
+  // Fields are joined pairwise, each right half placed behind its left half, so a beat takes log2(LANES)
+  // short shifts instead of one long shift per lane.
   localparam int LEVELS = $clog2(LANES);
   localparam int SPLIT = (LEVELS + 1) / 2;
   localparam int SPLIT_SEGMENTS = LANES >> SPLIT;
@@ -113,6 +116,7 @@ module record_packer #(
   logic [LANES-1:0] prefix_present;
   logic prefix_last;
 
+  // Lower levels
   for (genvar l = 0; l <= SPLIT; l++) begin : g_low
     logic [(11 << l)-1:0] segment [LANES >> l];
     logic [OFFSET_BITS-1:0] length [LANES >> l];
@@ -145,6 +149,7 @@ module record_packer #(
   logic [LANES-1:0] group_present;
   logic group_last;
 
+  // Upper levels
   for (genvar l = SPLIT; l <= LEVELS; l++) begin : g_high
     logic [(11 << l)-1:0] segment [LANES >> l];
     logic [OFFSET_BITS-1:0] length [LANES >> l];
@@ -183,9 +188,8 @@ module record_packer #(
   end
 
   // WORD ACCUMULATOR
-  // The word for the output queue is taken first and the beat is placed behind what is left, so the
-  // placing shift only spans HOLD_WORDS words. Whether a word leaves and where the next beat goes are
-  // decided a cycle ahead and held in flops, which keeps the wide shift off the fill arithmetic.
+  // Whether a word leaves and where the next beat goes are decided a cycle ahead and held in flops,
+  // so the wide shift starts at a flop. A beat is taken while fewer than HOLD_WORDS words are held.
   logic [SLOTS*64-1:0] accumulator;
   logic [SLOTS-1:0] map_slot;
   logic [FILL_BITS-1:0] place;
@@ -204,6 +208,7 @@ module record_packer #(
   logic pop_next;
   logic [FILL_BITS-1:0] place_next;
 
+  // Pop, then place
   assign remaining = pop ? accumulator >> 64 : accumulator;
   assign map_slot_remaining = pop ? map_slot >> 1 : map_slot;
   assign group_take = group_valid && (place < FILL_BITS'(HOLD_WORDS * 64));
@@ -230,6 +235,7 @@ module record_packer #(
     end
   end
 
+  // Next pop and place
   assign pop_next = (fill_merged >= FILL_BITS'(64)) && (output_count_next != 2'd2);
   assign place_next = pop_next ? fill_merged - FILL_BITS'(64) : fill_merged;
 
@@ -276,6 +282,7 @@ module record_packer #(
     end
   end
 
+  // Head and spare
   always_ff @(posedge clk) begin
     if (pop && output_count == 2'd1 && !output_pop) begin
       spare <= {map_slot[0], accumulator[63:0]};

@@ -55,7 +55,6 @@ module record_unpacker #(
   end
 
   // MAP QUEUE
-  // Two entries with their own pointers, so the slot written never depends on this cycle's read.
   logic [63:0] map_queue [MAPS];
   logic map_pop;
   logic map_write_slot;
@@ -64,6 +63,7 @@ module record_unpacker #(
 
   assign map_head = map_queue[map_read_slot];
 
+  // Separate read and write slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_count <= '0;
@@ -101,6 +101,7 @@ module record_unpacker #(
   logic select_free;
   logic select_take;
 
+  // Stage handshakes
   assign output_free = !cf_valid || cf_ready;
   assign align_free = !align_valid || output_free;
   assign extract_fire = address_valid && (ring_count >= address_need) && align_free;
@@ -149,6 +150,7 @@ module record_unpacker #(
     end
   end
 
+  // Map bits and widths of the beat
   always_ff @(posedge clk) begin
     if (select_take) begin
       select_last <= select_beat_last;
@@ -160,29 +162,37 @@ module record_unpacker #(
   end
 
   // FIELD OFFSETS
-  logic [OFFSET_BITS-1:0] field_length [LANES];
-  logic [OFFSET_BITS-1:0] field_offset [LANES+1];
+  localparam int LEVELS = $clog2(LANES);
+
   logic [OFFSET_BITS-1:0] prefix_end [LANES];
   logic [OFFSET_BITS-1:0] prefix_total;
   logic [3:0] prefix_width [LANES];
   logic [LANES-1:0] prefix_present;
   logic prefix_last;
 
-  always_comb begin
-    field_offset[0] = '0;
-    for (int i = 0; i < LANES; i++) begin
-      field_length[i] = select_present[i] ? OFFSET_BITS'(select_width[i]) + 1'b1 : '0;
-      field_offset[i+1] = field_offset[i] + field_length[i];
+  // Running length sums
+  for (genvar k = 0; k <= LEVELS; k++) begin : g_sum
+    logic [OFFSET_BITS-1:0] sum [LANES];
+
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+      if (k == 0) begin : g_length
+        assign sum[i] = select_present[i] ? OFFSET_BITS'(select_width[i]) + 1'b1 : '0;
+      end else if (((i >> (k - 1)) & 1) == 1) begin : g_add
+        assign sum[i] = g_sum[k-1].sum[i] + g_sum[k-1].sum[((i >> k) << k) + (1 << (k - 1)) - 1];
+      end else begin : g_keep
+        assign sum[i] = g_sum[k-1].sum[i];
+      end
     end
   end
 
+  // A field ends one bit below its running sum.
   always_ff @(posedge clk) begin
     if (prefix_free && select_valid) begin
       prefix_last <= select_last;
       prefix_present <= select_present;
-      prefix_total <= field_offset[LANES];
+      prefix_total <= g_sum[LEVELS].sum[LANES-1];
       for (int i = 0; i < LANES; i++) begin
-        prefix_end[i] <= field_offset[i] + OFFSET_BITS'(select_width[i]);
+        prefix_end[i] <= g_sum[LEVELS].sum[i] - 1'b1;
         prefix_width[i] <= select_width[i];
       end
     end
@@ -199,6 +209,7 @@ module record_unpacker #(
   logic [COUNT_BITS-1:0] address_drop;
   logic address_last;
 
+  // Words the beat needs
   assign beat_end = END_BITS'(position[5:0]) + END_BITS'(prefix_total);
   assign beat_need = COUNT_BITS'(({1'b0, beat_end} + (END_BITS+1)'(63)) >> 6);
 
@@ -215,6 +226,7 @@ module record_unpacker #(
     end
   end
 
+  // Words to drop and rotation
   always_ff @(posedge clk) begin
     if (address_free && prefix_valid) begin
       address_last <= prefix_last;
@@ -239,6 +251,7 @@ module record_unpacker #(
   logic ring_push;
   logic [63:0] ring_word;
 
+  // Hold or ring
   assign drop = extract_fire ? address_drop : '0;
   assign ring_space = (ring_count != COUNT_BITS'(RING));
   assign hold_pop = (hold_count != '0) && ring_space;
@@ -254,6 +267,7 @@ module record_unpacker #(
     end
   end
 
+  // Shift queue
   always_ff @(posedge clk) begin
     for (int n = 0; n < HOLD; n++) begin
       if (hold_pop && n + 1 < HOLD) begin
@@ -296,6 +310,7 @@ module record_unpacker #(
   logic [LANES-1:0] align_present;
   logic align_last;
 
+  // Ring as one vector
   always_comb begin
     for (int n = 0; n < RING; n++) begin
       ring_bits[n*64 +: 64] = ring[n];
@@ -325,8 +340,8 @@ module record_unpacker #(
   end
 
   // FIELD EXTRACT
-  // A lane window ends at the top bit of its field, so it holds the magnitude already at full scale
-  // with the sign just below it.
+  // A lane window ends at the top bit of its field, so it holds the magnitude at full scale with the
+  // sign just below it.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [ALIGNED_BITS-1:0] shifted;
     logic [10:0] window;
@@ -335,6 +350,7 @@ module record_unpacker #(
     logic [9:0] magnitude;
     logic [11:0] value;
 
+    // Lane window
     always_comb begin
       shifted = aligned;
       for (int s = OFFSET_BITS - 1; s >= 0; s--) begin
@@ -344,6 +360,7 @@ module record_unpacker #(
       end
     end
 
+    // Sign and magnitude
     assign window = shifted[10:0];
     assign sign = window[4'd10 - align_width[i]];
 
@@ -353,6 +370,7 @@ module record_unpacker #(
       end
     end
 
+    // Two's complement
     assign magnitude = window[10:1] & magnitude_mask;
     assign value = sign ? -{2'b00, magnitude} : {2'b00, magnitude};
 

@@ -30,9 +30,8 @@ module refine_merge #(
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
 
   // BUFFER STATE
-  // The decoder writes the fill buffer. A committed block is copied whole into the read buffer, so reads
-  // never choose between buffers and the read buffer needs no clearing. The copy waits only until the
-  // current block's last beat is staged, and it is decided from flops because it loads every read flop.
+  // A committed block is copied whole from the fill buffer into the read buffer once the current block's
+  // last beat is staged. The copy is decided from flops only, because it loads every read flop.
   logic filled;                                         // fill buffer holds a committed block
   logic loaded;                                         // staged beat belongs to a block being merged
   logic queued;                                         // read buffer already holds the next block
@@ -43,6 +42,7 @@ module refine_merge #(
   logic [BEAT_INDEX_BITS-1:0] beat;
   logic [BEAT_INDEX_BITS-1:0] beat_next;
 
+  // Buffer flags
   assign ev_space = !filled;
   assign block_done = consume && cf_last;
   assign staging_free = !loaded || block_done;
@@ -80,6 +80,7 @@ module refine_merge #(
   // Magnitudes are stored already shifted to the scan's bit plane, which keeps the shift off the read path.
   assign event_scaled = ev_mag << scan_al;
 
+  // Write and clear per position
   for (genvar j = 0; j < BEATS; j++) begin : g_fill_beat
     for (genvar i = 0; i < LANES; i++) begin : g_fill_lane
       logic write_lane;
@@ -118,6 +119,7 @@ module refine_merge #(
   logic [LANES-1:0] read_sign [BEATS];
   logic [9:0] read_magnitude [BEATS][LANES];
 
+  // Whole-block copy
   always_ff @(posedge clk) begin
     if (copy) begin
       for (int j = 0; j < BEATS; j++) begin
@@ -132,14 +134,14 @@ module refine_merge #(
   end
 
   // BEAT STAGING
-  // The events of a beat are read a cycle before it is merged. The first beat of a block comes straight
-  // from the fill buffer when the copy and the staging happen in the same cycle.
+  // A beat's events are read a cycle ahead, from the fill buffer when the copy and the staging coincide.
   logic [LANES-1:0] staged_set;
   logic [LANES-1:0] staged_sign;
   logic [LANES-1:0] staged_correction;
   logic [9:0] staged_magnitude [LANES];
   logic [LANES*12-1:0] lane_value;
 
+  // Next beat's events
   always_ff @(posedge clk) begin
     if (staging_free && copy) begin
       staged_set <= fill_set[0];
@@ -187,6 +189,7 @@ module refine_merge #(
     logic [11:0] step;
     logic [11:0] base;
 
+    // Band and history
     assign position = 6'(beat * LANES + i);
     assign in_band = (position >= scan_ss) && (position <= scan_se);
     assign set = staged_set[i];
@@ -206,6 +209,8 @@ module refine_merge #(
     assign from_event = first_scan || old_zero;
     assign apply = in_band && (from_event ? set : corrected && !plane_set);
     assign negative = from_event ? sign : old_value[11];
+
+    // Signed add
     assign step = !apply ? 12'd0 : first_scan ? 12'(event_magnitude) : plane_bit;
     assign base = (in_band && from_event) ? 12'd0 : old_value;
     assign lane_value[12*i +: 12] = base + (step ^ {12{negative}}) + 12'(negative);
