@@ -90,7 +90,7 @@
       "+test=wide444 +seed=2",
       "+test=tenscan +seed=3",
       "+test=features +seed=4",
-      "+test=errors +seed=5",
+      "+test=bad_streams +seed=5",
       "+test=core_reset +seed=6",
       "+test=host_reset +seed=7",
       "+test=reset_min +seed=8",

@@ -676,7 +676,7 @@ module jpegdec_tb;
       fail($sformatf("case %s: page commands or write-done still open after the error", name));
     clear_status(name);
     decodes++;
-    $display("%0.1f ns case %s ended with error %0d as expected", $realtime, name, code);
+    $display("%0.1f ns case %s stopped with code %0d as expected", $realtime, name, code);
 
     decode_good(next, draw(0, 4), 1'(draw(0, 1)), 1'b1);
   endtask
@@ -1104,7 +1104,7 @@ module jpegdec_tb;
     end
   endtask
 
-  task automatic run_errors();
+  task automatic run_bad_streams();
     mover_busy(1, 40);
     stalls(10, 20);
     run_registers();
@@ -1254,7 +1254,7 @@ module jpegdec_tb;
         end
       end
     end
-    $display("sweep outcomes: %0d OKAY, %0d ERROR, %0d abandoned by hresetn", outcomes_okay, outcomes_error,
+    $display("sweep outcomes: %0d OKAY, %0d refused, %0d abandoned by hresetn", outcomes_okay, outcomes_error,
              outcomes_aborted);
 
     mover_busy(1, 20);
@@ -1345,7 +1345,7 @@ module jpegdec_tb;
       "tenscan":     run_tenscan();
       "features":    run_features();
       "mixed":       run_mixed();
-      "errors":      run_errors();
+      "bad_streams": run_bad_streams();
       "core_reset":  run_core_reset();
       "host_reset":  run_host_reset();
       "reset_min":   run_reset_min();
