@@ -12,7 +12,7 @@ module pixel_sink (
   output int          received
 );
 
-  localparam int BEAT_LIMIT = 1 << 18;
+  localparam int BEAT_LIMIT = 1 << 16;
 
   logic [67:0] expected [0:BEAT_LIMIT-1];
   int          length;

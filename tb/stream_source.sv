@@ -8,7 +8,7 @@ module stream_source (
   output int          taken          // words accepted so far
 );
 
-  localparam int WORD_LIMIT = 1 << 18;
+  localparam int WORD_LIMIT = 1 << 16;
 
   logic [31:0] words [0:WORD_LIMIT-1];
   longint      take_cycle [0:WORD_LIMIT-1];
