@@ -113,7 +113,6 @@ module jpegdec_tb;
   longint      last_decode_cycles;
   logic        background_stop;
   logic        background_running;
-  int          background_reads;
   int          stream_base;          // first word of the current image in the source
   real         release_edge;         // falling hclk edge right after the last reset release
   real         reset_start;
@@ -842,7 +841,6 @@ module jpegdec_tb;
     background_running = 1'b1;
     while (!background_stop && hresetn) begin
       u_ahb.transfer(1'b0, OFFSET_STATUS, '0, 3'd2, value, error, aborted, length);
-      background_reads++;
     end
     background_running = 1'b0;
   endtask
@@ -1297,7 +1295,6 @@ module jpegdec_tb;
     mismatches = 0;
     background_stop = 1'b1;
     background_running = 1'b0;
-    background_reads = 0;
     decode_start_cycle = 0;
     decode_end_cycle = 0;
     last_decode_cycles = 0;
