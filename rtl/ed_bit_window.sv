@@ -9,8 +9,8 @@ module ed_bit_window (
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
   output logic        byte_pop,
-  input  logic [4:0]  consume,
-  output logic [15:0] window,
+  input  logic [5:0]  consume,
+  output logic [31:0] window,
   output logic [6:0]  fill,
   output logic        real_low,
   output logic        marker_hit,
@@ -23,7 +23,7 @@ module ed_bit_window (
   logic [5:0]  read_pointer;
   logic [6:0]  fill_base;
   logic signed [7:0] real_base;
-  logic [4:0]  consume_held;
+  logic [5:0]  consume_held;
   logic signed [7:0] real_bits;
   logic        after_ff;
 
@@ -36,13 +36,13 @@ module ed_bit_window (
   logic        push_fill;
   logic        push;
   logic [7:0]  push_data;
-  logic [78:0] doubled;
-  logic [78:0] rotated;
+  logic [94:0] doubled;
+  logic [94:0] rotated;
 
   // WINDOW ALIGN
-  assign doubled = {buffer, buffer[63:49]};
+  assign doubled = {buffer, buffer[63:33]};
   assign rotated = doubled << read_pointer;
-  assign window = rotated[78:63];
+  assign window = rotated[94:63];
 
   // UNSTUFFING
   assign room = (fill <= 7'd56);
@@ -63,8 +63,8 @@ module ed_bit_window (
   // BIT COUNTS
   // The counts keep last cycle's consume apart and subtract it at the start of the
   // next cycle, so the code length closes only the pointer loop.
-  assign fill = fill_base - {2'b00, consume_held};
-  assign real_bits = real_base - $signed({3'b000, consume_held});
+  assign fill = fill_base - {1'b0, consume_held};
+  assign real_bits = real_base - $signed({2'b00, consume_held});
 
   // Real bits only run out after the marker, so a negative count stays negative
   // until the next flush and marks the overrun.
@@ -85,7 +85,7 @@ module ed_bit_window (
       read_pointer <= 6'd0;
       fill_base <= 7'd0;
       real_base <= 8'sd0;
-      consume_held <= 5'd0;
+      consume_held <= 6'd0;
       after_ff <= 1'b0;
       marker_hit <= 1'b0;
       marker_code <= 8'h00;
@@ -93,7 +93,7 @@ module ed_bit_window (
       read_pointer <= {write_slot, 3'b000};
       fill_base <= 7'd0;
       real_base <= 8'sd0;
-      consume_held <= 5'd0;
+      consume_held <= 6'd0;
 
       if (!active) begin
         after_ff <= 1'b0;
@@ -104,7 +104,7 @@ module ed_bit_window (
         write_slot <= write_slot + 3'd1;
       end
 
-      read_pointer <= read_pointer + {1'b0, consume};
+      read_pointer <= read_pointer + consume;
       consume_held <= consume;
       fill_base <= fill + (push ? 7'd8 : 7'd0);
       real_base <= real_bits + (push_real ? 8'sd8 : 8'sd0);

@@ -18,13 +18,13 @@ module ed_scan_decoder (
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
-  input  logic [15:0]             window,
+  input  logic [31:0]             window,
   input  logic [6:0]              fill,
   input  logic                    real_low,
   input  logic                    marker_hit,
   input  logic [7:0]              marker_code,
   input  logic                    overrun,
-  output logic [4:0]              consume,
+  output logic [5:0]              consume,
   output logic                    seek,
   output logic                    flush,
   output logic                    resume,
@@ -110,6 +110,8 @@ module ed_scan_decoder (
   logic         scatter_valid;
   logic [15:0]  scatter_mask;
   logic [1:0]   scatter_slice;
+  logic [15:0]  second_mask;     // second slice of an EOB walk step
+  logic [1:0]   second_slice;
   logic [63:0]  correction;
 
   logic         more_run;
@@ -160,7 +162,7 @@ module ed_scan_decoder (
   logic              code_valid;
   logic [4:0]        code_length;
 
-  assign top_bits = window;
+  assign top_bits = window[31:16];
   assign limit_active = limit[slot];
   assign delta_active = delta[slot];
 
@@ -297,8 +299,6 @@ module ed_scan_decoder (
   logic        pick_found;
   logic [3:0]  pick_index;
   logic [15:0] slice_correction;
-  logic [3:0]  later_slices;
-  logic [6:0]  next_slice_base;
   logic        slice_beyond;
 
   assign slice = position[5:4];
@@ -342,20 +342,39 @@ module ed_scan_decoder (
   assign pick_found = walk_target_now & (zero_count > {1'b0, zeros_now});
   assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
 
-  // Later slices holding history bits up to Se let an EOB walk jump over empty ones.
+  // EOB WALK STEP
+  // An EOB walk counts no zeros, so one step takes the current slice and the next
+  // one holding history bits up to Se, and jumps over empty slices.
+  logic [3:0]  slice_filled;
+  logic [3:0]  later_slices;
+  logic        second_found;
+  logic [1:0]  second_index;
+  logic        third_found;
+  logic [1:0]  third_index;
+  logic [15:0] second_ones;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      later_slices[s] = (s[1:0] > slice) & (|(history_now[16*s +: 16] & band_high[16*s +: 16]));
+      slice_filled[s] = |(history_now[16*s +: 16] & band_high[16*s +: 16]);
+      later_slices[s] = (s[1:0] > slice) & slice_filled[s];
     end
 
-    next_slice_base = 7'd64;
+    second_found = 1'b0;
+    second_index = 2'd0;
+    third_found = 1'b0;
+    third_index = 2'd0;
 
     for (int s = 3; s >= 0; s--) begin
       if (later_slices[s]) begin
-        next_slice_base = {1'b0, s[1:0], 4'b0000};
+        third_found = second_found;
+        third_index = second_index;
+        second_found = 1'b1;
+        second_index = s[1:0];
       end
     end
   end
+
+  assign second_ones = second_found ? (history_now[16*second_index +: 16] & band_high[16*second_index +: 16]) : 16'h0000;
 
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
@@ -375,6 +394,24 @@ module ed_scan_decoder (
 
     assign taken = scatter_through[i - 1][3:0];
     assign scatter_bits[i] = scatter_mask[i] & top_bits[4'd15 - taken];
+  end
+
+  // The second slice takes its bits right after those of the first.
+  logic [31:0]      second_window;
+  logic [15:0][4:0] second_through;
+  logic [4:0]       second_count;
+  logic [15:0]      second_bits;
+
+  assign second_window = window << scatter_count;
+  assign second_through = prefix_count(second_mask);
+  assign second_count = second_through[15];
+  assign second_bits[0] = second_mask[0] & second_window[31];
+
+  for (genvar i = 1; i < 16; i++) begin : g_second
+    logic [3:0] taken;
+
+    assign taken = second_through[i - 1][3:0];
+    assign second_bits[i] = second_mask[i] & second_window[5'd31 - {1'b0, taken}];
   end
 
   // EVENT EMISSION
@@ -444,7 +481,7 @@ module ed_scan_decoder (
   assign exit_merge = walk_exit & ~scatter_valid & ~exit_end;
   assign merge_decode = (extra_merge | map_merge | exit_merge) & (fill >= 7'd32);
 
-  assign scatter_go = scatter_valid & (fill >= 7'd16) & ~commit_pending;
+  assign scatter_go = scatter_valid & (fill >= ((second_mask != 16'h0000) ? 7'd32 : 7'd16)) & ~commit_pending;
   logic walk_next;
   logic walk_first;
   logic walk_run;
@@ -485,13 +522,13 @@ module ed_scan_decoder (
     fail = 1'b0;
     symbol_fail = 1'b0;
     fail_code = BAD_HUFFMAN;
-    consume = 5'd0;
+    consume = 6'd0;
 
     case (state)
       S_DECODE: begin
         if (decode_go) begin
           if (code_valid) begin
-            consume = code_length;
+            consume = {1'b0, code_length};
           end else begin
             fail = 1'b1;
             fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
@@ -501,7 +538,7 @@ module ed_scan_decoder (
 
       S_EXTRA: begin
         if (extra_go) begin
-          consume = extra_count;
+          consume = {1'b0, extra_count};
 
           if (dc_first) begin
             block_end = 1'b1;
@@ -522,7 +559,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume = scatter_count;
+          consume = {1'b0, scatter_count} + {1'b0, second_count};
         end
 
         if (walk_exit) begin
@@ -533,7 +570,7 @@ module ed_scan_decoder (
 
       S_DC_BIT: begin
         if (dc_bit_go) begin
-          consume = 5'd1;
+          consume = 6'd1;
           block_end = 1'b1;
         end
       end
@@ -547,7 +584,7 @@ module ed_scan_decoder (
     endcase
 
     if (merge_decode & code_valid) begin
-      consume = code_length;
+      consume = {1'b0, code_length};
     end
 
     if (merge_decode & ~code_valid) begin
@@ -791,15 +828,17 @@ module ed_scan_decoder (
 
       // CORRECTION WALK
       if (walk_go) begin
-        scatter_valid <= (slice_correction != 16'h0000);
+        scatter_valid <= (slice_correction != 16'h0000) | (~walk_target_now & second_found);
         scatter_slice <= slice;
         scatter_mask <= slice_correction;
+        second_slice <= second_index;
+        second_mask <= walk_target_now ? 16'h0000 : second_ones;
 
         if (!walk_target_now) begin
-          if (next_slice_base > {1'b0, scan_se}) begin
-            walk_done <= 1'b1;
+          if (third_found) begin
+            position <= {1'b0, third_index, 4'b0000};
           end else begin
-            position <= next_slice_base;
+            walk_done <= 1'b1;
           end
         end else if (pick_found) begin
           walk_done <= 1'b1;
@@ -888,7 +927,7 @@ module ed_scan_decoder (
     end
 
     if (dc_bit_go) begin
-      dc_step <= {15'd0, window[15]};
+      dc_step <= {15'd0, window[31]};
     end
 
     if ((state == S_MAP) & map_valid) begin
@@ -907,7 +946,7 @@ module ed_scan_decoder (
     end else if (scan_go | abort | ev_corr) begin
       correction <= 64'd0;
     end else if (scatter_go) begin
-      correction[16*scatter_slice +: 16] <= correction[16*scatter_slice +: 16] | scatter_bits;
+      correction <= correction | ({48'd0, scatter_bits} << {scatter_slice, 4'b0000}) | ({48'd0, second_bits} << {second_slice, 4'b0000});
     end
   end
 

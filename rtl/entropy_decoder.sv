@@ -191,8 +191,8 @@ module entropy_decoder (
   logic        seek;
   logic        flush;
   logic        resume;
-  logic [4:0]  consume;
-  logic [15:0] window;
+  logic [5:0]  consume;
+  logic [31:0] window;
   logic [6:0]  fill;
   logic        real_low;
   logic        overrun;
