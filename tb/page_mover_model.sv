@@ -74,6 +74,7 @@ module page_mover_model (
   longint release_cycle;
   longint last_due;
   logic   read_holding;
+  int     read_pause;       // a DRAM refresh or a busy bank
   logic   reset_seen;
 
   task automatic fail(input string message);
@@ -218,6 +219,7 @@ module page_mover_model (
     release_cycle = -1;
     last_due = 0;
     read_holding = 1'b0;
+    read_pause = 0;
     reset_seen = 1'b0;
 
     forever begin
@@ -311,7 +313,12 @@ module page_mover_model (
     // READ BEATS
     if (!read_holding) begin
       pg_rdata_valid = 1'b0;
-      if (reads.size() > 0 && !pg_flush_req && cycle >= reads[0].ready_cycle && (never_stall || !chance(read_gap_percent))) begin
+      if (read_pause > 0)
+        read_pause--;
+      else if (!never_stall && int'($urandom_range(999, 0)) < read_gap_percent)
+        read_pause = draw(8, 80);
+      if (reads.size() > 0 && !pg_flush_req && cycle >= reads[0].ready_cycle && read_pause == 0 &&
+          (never_stall || !chance(read_gap_percent))) begin
         pg_rdata_valid = 1'b1;
         pg_rdata = reads[0].data[reads[0].next];
       end

@@ -21,6 +21,7 @@ module pixel_sink (
   longint      last_block_cycle;
   int          blocks;
   logic        last_seen;
+  int          stall_run;
 
   task automatic fail(input string message);
     $display("%0.1f ns pixel sink: %s", $realtime, message);
@@ -56,6 +57,7 @@ module pixel_sink (
 
   initial begin
     px_ready = 1'b0;
+    stall_run = 0;
     length = 0;
     received = 0;
     armed = 1'b0;
@@ -67,7 +69,16 @@ module pixel_sink (
     forever begin
       @(negedge clk);
 
-      px_ready = stall_percent <= 0 || int'($urandom_range(99, 0)) >= stall_percent;
+      // Now and then a long stall, so that the output pipeline fills up.
+      if (stall_run > 0) begin
+        px_ready = 1'b0;
+        stall_run--;
+      end else if (stall_percent > 0 && int'($urandom_range(999, 0)) < stall_percent) begin
+        px_ready = 1'b0;
+        stall_run = int'($urandom_range(80, 8));
+      end else begin
+        px_ready = stall_percent <= 0 || int'($urandom_range(99, 0)) >= stall_percent;
+      end
 
       if (!core_rst_n) begin
         if (px_valid)

@@ -15,6 +15,7 @@ module stream_source (
   int          length;
   logic        armed;
   logic        holding;
+  int          gap_run;
 
   task automatic fail(input string message);
     $display("%0.1f ns stream source: %s", $realtime, message);
@@ -69,13 +70,18 @@ module stream_source (
     length = 0;
     armed = 1'b0;
     holding = 1'b0;
+    gap_run = 0;
 
     forever begin
       @(negedge clk);
 
       if (!holding) begin
         strm_valid = 1'b0;
-        if (armed && taken < length && (gap_percent <= 0 || int'($urandom_range(99, 0)) >= gap_percent)) begin
+        if (gap_run > 0)
+          gap_run--;
+        else if (gap_percent > 0 && int'($urandom_range(999, 0)) < gap_percent)
+          gap_run = int'($urandom_range(60, 8));
+        if (armed && taken < length && gap_run == 0 && (gap_percent <= 0 || int'($urandom_range(99, 0)) >= gap_percent)) begin
           strm_valid = 1'b1;
           strm_data = words[taken];
         end
