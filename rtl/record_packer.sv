@@ -211,7 +211,7 @@ module record_packer #(
   // Pop, then place
   assign remaining = pop ? accumulator >> 64 : accumulator;
   assign map_slot_remaining = pop ? map_slot >> 1 : map_slot;
-  assign group_take = group_valid && (place < FILL_BITS'(HOLD_WORDS * 64));
+  assign group_take = group_valid && (place < FILL_BITS'(HOLD_WORDS * 64)) && !(group_last && map_slot_remaining != '0);
   assign fill_end = place + FILL_BITS'(group_total);
   assign map_place = (fill_end + FILL_BITS'(63)) & ~FILL_BITS'(63);
 
@@ -226,7 +226,6 @@ module record_packer #(
       if (group_last) begin
         for (int n = 0; n < SLOTS; n++) begin
           if (map_place[FILL_BITS-1:6] == (FILL_BITS-6)'(n)) begin
-            merged[n*64 +: 64] = merged[n*64 +: 64] | map_word;
             map_slot_merged[n] = 1'b1;
           end
         end
@@ -252,6 +251,20 @@ module record_packer #(
       place <= place_next;
       shift <= place_next[PLACE_BITS-1:0];
       pop <= pop_next;
+    end
+  end
+
+  // MAP HOLD
+  // The map word is kept here and its slot in the accumulator stays zero. A record's last beat waits
+  // while the previous map is still held, which only happens when pk_ready is low for long.
+  logic [63:0] map_hold;
+  logic [63:0] pop_word;
+
+  assign pop_word = map_slot[0] ? map_hold : accumulator[63:0];
+
+  always_ff @(posedge clk) begin
+    if (group_take && group_last) begin
+      map_hold <= map_word;
     end
   end
 
@@ -285,13 +298,13 @@ module record_packer #(
   // Head and spare
   always_ff @(posedge clk) begin
     if (pop && output_count == 2'd1 && !output_pop) begin
-      spare <= {map_slot[0], accumulator[63:0]};
+      spare <= {map_slot[0], pop_word};
     end
     if (output_pop && output_count == 2'd2) begin
       pk_data <= spare[63:0];
     end
     if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
-      pk_data <= accumulator[63:0];
+      pk_data <= pop_word;
     end
   end
 
