@@ -498,10 +498,12 @@ module jpegdec_tb;
     expect_register(OFFSET_POOL_COUNT, 32'hFFFF_FFFF, count, "POOL_COUNT read back");
   endtask
 
-  task automatic start_decode(input logic done_enable, input logic error_enable);
-    register_write(OFFSET_STATUS, 32'h6);
-    expect_register(OFFSET_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS before START");
-    check_irq(1'b0, "interrupt before START");
+  task automatic start_decode(input logic done_enable, input logic error_enable, input logic keep_status = 1'b0);
+    if (!keep_status) begin
+      register_write(OFFSET_STATUS, 32'h6);
+      expect_register(OFFSET_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS before START");
+      check_irq(1'b0, "interrupt before START");
+    end
 
     // Words are offered before START, and none may be taken until it is written. The core can
     // take words before the write's response comes back.
@@ -676,6 +678,49 @@ module jpegdec_tb;
     clear_status(name);
     decodes++;
     $display("%0.1f ns case %s stopped with code %0d as expected", $realtime, name, code);
+
+    decode_good(next, draw(0, 4), 1'(draw(0, 1)), 1'b1);
+  endtask
+
+  // A second error while ERROR is still set replaces ERR_CODE.
+  task automatic decode_two_bad(input string first, input int first_defect, input string second,
+                                input int second_defect, input string next);
+    logic [31:0] status;
+    int first_code;
+    int second_code;
+    longint deadline;
+
+    load_case(first, 1'b0);
+    make_defect(first_defect, first_code);
+    set_pool(int'(meta[3]) - (first_code == POOL_EXHAUSTED ? 1 : 0));
+    start_decode(1'b0, 1'b1);
+    wait_end(1'b1, status);
+    if (status[7:0] != {4'(first_code), 4'b0100} && status[7:0] != {4'(first_code), 4'b0101})
+      fail($sformatf("case %s: STATUS %h, expected ERROR with code %0d", first, status, first_code));
+
+    load_case(second, 1'b1);
+    make_defect(second_defect, second_code);
+    wait_idle(status);
+    set_pool(int'(meta[3]) - (second_code == POOL_EXHAUSTED ? 1 : 0));
+    start_decode(1'b0, 1'b1, 1'b1);
+    deadline = core_cycle + decode_limit();
+    while (int'(status[7:4]) != second_code) begin
+      if (core_cycle > deadline)
+        fail($sformatf("case %s after %s: ERR_CODE stays %0d, expected %0d", second, first, status[7:4], second_code));
+      register_read(OFFSET_STATUS, status);
+    end
+    if (!status[STATUS_ERROR] || status[STATUS_DONE])
+      fail($sformatf("case %s after %s: STATUS %h", second, first, status));
+
+    load_case(next, 1'b1);
+    wait_idle(status);
+    stream_allowed = 1'b0;
+    if (status != {24'h0, 4'(second_code), 4'b0100})
+      fail($sformatf("case %s: STATUS %h after the drain, expected ERROR with code %0d", second, status, second_code));
+    clear_status(second);
+    decodes += 2;
+    $display("%0.1f ns cases %s and %s stopped with codes %0d and %0d as expected", $realtime, first, second,
+             first_code, second_code);
 
     decode_good(next, draw(0, 4), 1'(draw(0, 1)), 1'b1);
   endtask
@@ -1114,6 +1159,7 @@ module jpegdec_tb;
     decode_bad_case("gray_tenscan", DEFECT_UNDEFINED_TABLE, "dc_al", 1'b1);
     decode_bad_case("eobrun_restart", DEFECT_RESTART_NUMBER, "gray_tenscan", 1'b0);
     decode_bad_case("gray_tenscan", DEFECT_POOL, "dc_al", 1'b1);
+    decode_two_bad("gray_tenscan", DEFECT_SOF0, "dc_al", DEFECT_DQT_16BIT, "gray_tenscan");
     decode_bad_case("err_pool", DEFECT_NONE, "dqt_redef", 1'b0);
     decode_bad_case("err_truncated", DEFECT_NONE, "gray_tenscan", 1'b0);
   endtask
