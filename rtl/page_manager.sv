@@ -179,6 +179,8 @@ module page_manager (
   logic [5:0]   band_end;
   logic [3:0]   band_al;
   logic         width_commit;
+  logic [1:0]   walk_comp;
+  logic [255:0] width_walk;
 
   logic         refine;
   logic         group_valid;
@@ -311,10 +313,11 @@ module page_manager (
       fill[b] = beat_valid && beat_take && !halt && beat_kind != KIND_HEADER && beat_buffer == 2'(b);
       drain_hit[b] = drain_enable && drain_buffer == 2'(b);
       dc_hit[b] = dc_port_enable && dc_port_buffer == 2'(b);
-      ahead_hit[b] = ahead_enable && ahead_buffer == 2'(b);
-      reader_hit[b] = reader_enable && reader_buffer == 2'(b);
-      writer_hit[b] = writer_enable && writer_buffer == 2'(b);
-      header_hit[b] = header_enable && header_buffer == 2'(b);
+      // Records are read from the inbound pair only and written to the outbound pair only.
+      ahead_hit[b] = b < 2 && ahead_enable && ahead_buffer[0] == b[0];
+      reader_hit[b] = b < 2 && reader_enable && reader_buffer[0] == b[0];
+      writer_hit[b] = b >= 2 && writer_enable && writer_buffer[0] == b[0];
+      header_hit[b] = b >= 2 && header_enable && header_buffer[0] == b[0];
 
       memory_enable[b] = 1'b1;
       memory_write[b] = 1'b0;
@@ -429,12 +432,14 @@ module page_manager (
     .rst_n(rst_n),
     .clear(width_clear),
     .read_comp(width_comp),
+    .walk_comp(walk_comp),
     .band_start(band_start),
     .band_end(band_end),
     .band_al(band_al),
     .commit(width_commit),
     .width_old(width_old),
-    .width_new(width_new)
+    .width_new(width_new),
+    .width_walk(width_walk)
   );
 
   // RECORD READER
@@ -444,8 +449,9 @@ module page_manager (
     .rst_n(rst_n),
     .clear(unit_clear),
     .refine(refine),
-    .width_old(width_old),
+    .width_walk(width_walk),
     .width_comp(width_comp),
+    .walk_comp(walk_comp),
     .group_valid(group_valid),
     .group_ready(group_ready),
     .group_home(group_home),

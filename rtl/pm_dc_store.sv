@@ -266,10 +266,22 @@ module pm_dc_store (
   assign page_slots_left = dc_slots[comp] - {access_page[16:0], 10'd0};
   assign page_words = (page_slots_left >= 27'd1024) ? 17'd256 : 17'((page_slots_left + 27'd3) >> 2);
 
+  // The page-in command is formed at the lookup and held in registers, so the link's write-done
+  // check starts from flops.
+  logic [15:0] fetch_page;
+  logic [8:0]  fetch_count;
+
+  always_ff @(posedge clk) begin
+    if (state == ACC_LOOKUP) begin
+      fetch_page <= dc_base[comp] + 16'(access_page);
+      fetch_count <= 9'(page_words);
+    end
+  end
+
   always_comb begin
     read_request = state == ACC_FETCH;
-    read_page = dc_base[comp] + 16'(access_page);
-    read_count = 9'(page_words);
+    read_page = fetch_page;
+    read_count = fetch_count;
     read_buffer = way;
     write_request = state == ACC_EVICT || (state == ACC_FLUSH && way_dirty[flush_way]
                                            && way_state[flush_way] == WAY_VALID);

@@ -4,8 +4,9 @@ module pm_record_reader (
   input  logic         rst_n,
   input  logic         clear,
   input  logic         refine,
-  input  logic [255:0] width_old,
+  input  logic [255:0] width_walk,
   input  logic [1:0]   width_comp,
+  output logic [1:0]   walk_comp,
 
   // groups in walk order
   input  logic         group_valid,
@@ -74,7 +75,6 @@ module pm_record_reader (
   logic        walk_records;
   logic [1:0]  walk_home;
   logic [1:0]  walk_overflow;
-  logic [1:0]  walk_comp;
   logic [1:0]  walk_number;
   logic [1:0]  tail_number;
   logic [5:0]  blocks_left;
@@ -128,14 +128,23 @@ module pm_record_reader (
   // RECORD LENGTH
   // The popcount stage sums the field widths of the map's positions, the length stage turns the
   // sum into words and the record end.
-  // The 63 field lengths are added as a balanced tree of six adder levels.
-  logic [9:0] width_term [64];
-  logic [9:0] width_sum;
+  // The widths are those of the walked group's component, which in the final pass can differ from
+  // the widths the unpacker uses at the same time. They are taken at the capture, and the 63 field
+  // lengths are added as a balanced tree of six adder levels.
+  logic [255:4] cap_width;
+  logic [9:0]   width_term [64];
+  logic [9:0]   width_sum;
+
+  always_ff @(posedge clk) begin
+    if (capture_beat) begin
+      cap_width <= width_walk[255:4];
+    end
+  end
 
   always_comb begin
     width_term[0] = '0;
     for (int k = 1; k < 64; k++) begin
-      width_term[k] = cap_map[k] ? 10'(width_old[4*k +: 4]) + 10'd1 : 10'd0;
+      width_term[k] = cap_map[k] ? 10'(cap_width[4*k +: 4]) + 10'd1 : 10'd0;
     end
     for (int step = 1; step < 64; step = step * 2) begin
       for (int i = 0; i < 64; i = i + 2 * step) begin
@@ -289,7 +298,7 @@ module pm_record_reader (
 
   assign dir_entry = entry_t'(dir_rdata[22:0]);
   assign ahead_idle = !dir_pending && !ahead_valid && !map_pending;
-  assign store_room = ({1'b0, store_count} + 4'(map_pending)) < (4'd4 + 4'(store_pop));
+  assign store_room = ({1'b0, store_count} + 4'(map_pending)) < 4'd4;
   assign ahead_enable = ahead_valid && !ahead_entry.blank && store_room;
   assign ahead_buffer = ahead_entry.start[8] ? ahead_entry.overflow : ahead_entry.home;
   assign ahead_address = ahead_entry.start[7:0];

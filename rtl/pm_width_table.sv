@@ -4,12 +4,14 @@ module pm_width_table (
   input  logic         rst_n,
   input  logic         clear,
   input  logic [1:0]   read_comp,
+  input  logic [1:0]   walk_comp,
   input  logic [5:0]   band_start,
   input  logic [5:0]   band_end,
   input  logic [3:0]   band_al,
   input  logic         commit,
   output logic [255:0] width_old,
-  output logic [255:0] width_new
+  output logic [255:0] width_new,
+  output logic [255:0] width_walk
 );
 
   // Position 0 never has a field, so its entry is not stored.
@@ -21,8 +23,10 @@ module pm_width_table (
   always_comb begin
     width_old = '0;
     width_new = '0;
+    width_walk = '0;
     for (int k = 1; k < 64; k++) begin
       width_old[4*k +: 4] = width[read_comp][k];
+      width_walk[4*k +: 4] = width[walk_comp][k];
       if (6'(k) >= band_start && 6'(k) <= band_end) begin
         width_new[4*k +: 4] = band_width;
       end else begin
