@@ -343,7 +343,10 @@ module record_unpacker #(
   // A lane window ends at the top bit of its field, so it holds the magnitude at full scale with the
   // sign just below it.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [ALIGNED_BITS-1:0] shifted;
+    localparam int REACH = 11 * (i + 1) + 10;           // aligned bits this lane can touch
+    localparam int LANE_SHIFT_BITS = $clog2(11 * (i + 1));
+
+    logic [REACH-1:0] shifted;
     logic [10:0] window;
     logic sign;
     logic [9:0] magnitude_mask;
@@ -352,8 +355,8 @@ module record_unpacker #(
 
     // Lane window
     always_comb begin
-      shifted = aligned;
-      for (int s = OFFSET_BITS - 1; s >= 0; s--) begin
+      shifted = aligned[REACH-1:0];
+      for (int s = LANE_SHIFT_BITS - 1; s >= 0; s--) begin
         if (align_end[i][s]) begin
           shifted = shifted >> (1 << s);
         end
