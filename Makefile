@@ -64,9 +64,10 @@ check-floorplan: place
 early: place
 	signoff run signoff/jpegdec.toml --early $(BUILD)/3_place.odb
 
+# CI has the machine to itself, so placement gets eight threads there.
 ci:
 	signoff run signoff/jpegdec.toml --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) place THREADS=8 CPUS=0-7
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

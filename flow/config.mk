@@ -26,6 +26,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # The stock speed script leaves slow logic on this kit; the area script maps for delay here.
 export ABC_AREA = 1
 
+# Yosys's own generic ABC pass before technology mapping took 18 of the 20 minutes of synthesis on this
+# design, so it is left out. The liberty mapping that follows does the real work.
+export SYNTH_ARGS = -noabc
+
 # The netlist is read with ABC's buffers removed, and cells are counted without them.
 export REMOVE_ABC_BUFFERS = 1
 

@@ -6,7 +6,49 @@ set block [ord::get_db_block]
 # Scan stays free while repairing, so that the scan enable and the reset bypass get their buffer trees
 # and shift paths are repaired too. Sign-off holds them by case analysis in each mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+
+# TIE CELLS
+# The floorplan gave every tied pin a tie cell of its own, most of them on the reset pins of flops
+# without reset. Neighbouring pins now share one, up to the fanout limit of 8.
+set core [$block getCoreArea]
+set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+foreach {master output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lassign [$inst getLocation] x y
+      set band [expr {($y - [$core yMin]) / $band_height}]
+      lappend ties [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+  }
+  set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
+  set kept 0
+  set keeper ""
+  foreach entry $ties {
+    set inst [lindex $entry 2]
+    set net [[$inst findITerm $output] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    lassign [$inst getLocation] x y
+    if {$keeper ne "" && [llength [$net getBTerms]] == 0 && $shared + [llength $loads] <= 8 &&
+        abs($x - $keeper_x) + abs($y - $keeper_y) <= $reach} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $keeper_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr shared [llength $loads]
+    } else {
+      set keeper $inst
+      set keeper_net $net
+      lassign [$inst getLocation] keeper_x keeper_y
+      set shared [llength $loads]
+      incr kept
+    }
+  }
+  utl::info FLW 20 "[llength $ties] $master cells shared as $kept"
+}
 
 # PORT BUFFERS
 # Every switching port gets its own buffer. buffer_ports leaves out inputs under case analysis,
@@ -18,7 +60,7 @@ foreach port {scan_en test_mode} {
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 
 # LEGALIZE
 detailed_placement

@@ -9,12 +9,11 @@ repair_tie_fanout -separation 5 $cell_library/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 $cell_library/sg13g2_tiehi/L_HI
 
 # OUTLINE
-# Derived from the first synthesis, as the floorplan holds it after scan replacement:
-#   standard cells without ABC's buffers 1,492,900 um2, scan replacement of 13,521 flops 196,300 um2,
-#   tie cells 92,300 um2 and macros 639,800 um2, together 2,421,300 um2
-#   at 53% that is 4,568,500 um2 of core, so a 3:2 core of 2619.4 x 1746.4 um (5457 sites by 462 rows)
-set core_width 2619.36
-set core_height 1746.36
+# Derived from the synthesized RTL, as the floorplan holds it after scan replacement and tie insertion:
+#   2,463,600 um2 of standard cells and macros (639,800 um2 of them macros)
+#   at 53% that is 4,648,300 um2 of core, so a 3:2 core of 2642.4 x 1761.5 um (5505 sites by 466 rows)
+set core_width 2642.40
+set core_height 1761.48
 set margin_x 10.08 ;# 21 sites
 set margin_y 11.34 ;# 3 rows
 set die_width [expr {$core_width + 2 * $margin_x}]

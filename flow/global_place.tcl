@@ -23,7 +23,6 @@ set channel [create_blockage -max_density 50 -region [list [ord::dbu_to_microns 
   [ord::dbu_to_microns [$core xMax]] $channel_top]]
 
 # GLOBAL PLACEMENT
-set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 
 # The detailed placer reads a partial blockage as a hard one, so the cap goes once the cells are spread.

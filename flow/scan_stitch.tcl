@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# Serpentine over twice as many bands as chains: a chain covers about two bands and so starts and ends
-# near the west edge, where the scan ports are.
+# The serpentine has twice as many bands as there are chains, so a chain covers about two bands and
+# starts and ends near the west edge, where the scan ports are.
 set core [$block getCoreArea]
 set band_height [expr {[$core dy] / (2 * $chain_count)}]
 set keyed {}

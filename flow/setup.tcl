@@ -41,4 +41,7 @@ proc load_stage {input} {
   }
 
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+  # Clock gates, the bus holder and sg13g2_dfrbp_2 stay out of repair, as in the kit's platform settings.
+  set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 }

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
-0.22 ns setup uncertainty, hold at the fast corner with 0.04 ns, both with ideal clocks until the clock tree exists.
-Area is the standard-cell area without the macros (639,800 um2).
+Each row is one run of the flow on the whole design, named by the state of the RTL that it read.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty, hold at the
+fast corner with 0.04 ns, both with ideal clocks and placement parasitics until the clock tree exists.
+Cell area is the standard-cell area after placement, without the macros (639,800 um2).
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ Area is the standard-cell area without the macros (639,800 um2).
      - Overflow
      - DRC count
      - Cell area (um2)
-   * - `2026-12-25 first synthesis <2026-12-25-first-synthesis.rst>`_
+   * - `05:10 RTL <2026-12-25-first-synthesis.rst>`_
      - detailed placement
      - -8.717
      - -7798.4
@@ -24,3 +25,35 @@ Area is the standard-cell area without the macros (639,800 um2).
      - not routed
      - not run
      - 2,013,600
+   * - `05:30 RTL <2026-12-25-first-synthesis.rst>`_
+     - detailed placement
+     - -5.695
+     - -3816.9
+     - -0.255
+     - not routed
+     - not run
+     - 1,859,600
+   * - `05:50 RTL, stock synthesis <2026-12-25-first-synthesis.rst>`_
+     - detailed placement
+     - -6.550
+     - -5052.8
+     - -0.250
+     - not routed
+     - not run
+     - 1,916,000
+   * - `05:50 RTL, -noabc <2026-12-25-synthesis-runtime.rst>`_
+     - detailed placement
+     - -5.038
+     - -2983.2
+     - -0.259
+     - not routed
+     - not run
+     - 1,971,100
+
+The last run took 11.8 minutes from RTL to the placement report and picture, with eight threads for
+placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
+placement 3).
+
+Other records:
+
+- `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_

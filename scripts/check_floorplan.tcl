@@ -18,7 +18,8 @@ proc microns {dbu} {
 }
 
 # UTILIZATION AT THE FLOORPLAN
-# Standard cells and memories over the core, 53% within one point.
+# Standard cells and memories over the core, 53% within one and a half points, which absorbs
+# small changes of the RTL until the outline is fixed at RTL freeze.
 read_db $build/2_floorplan.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-judge [expr {abs($utilization - 53.0) <= 1.0}] [format "utilization at the floorplan %.1f%% (53 +- 1)" $utilization]
+judge [expr {abs($utilization - 53.0) <= 1.5}] [format "utilization at the floorplan %.1f%% (53 +- 1.5)" $utilization]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge [expr {abs($aspect - 1.5) <= 0.01}] [format "core aspect %.3f (3:2, wider than tall)" $aspect]
