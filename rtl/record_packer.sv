@@ -193,7 +193,6 @@ module record_packer #(
   logic [SLOTS*64-1:0] accumulator;
   logic [SLOTS-1:0] map_slot;
   logic [FILL_BITS-1:0] place;
-  logic [PLACE_BITS-1:0] shift;                         // copy of place for the wide shift only
   logic pop;
   logic [1:0] output_count;
   logic [1:0] output_count_next;
@@ -221,7 +220,7 @@ module record_packer #(
     map_slot_merged = map_slot_remaining;
     fill_merged = place;
     if (group_take) begin
-      merged = merged | ((SLOTS*64)'(beat_group) << shift);
+      merged = merged | ((SLOTS*64)'(beat_group) << place[PLACE_BITS-1:0]);
       fill_merged = fill_end;
       if (group_last) begin
         for (int n = 0; n < SLOTS; n++) begin
@@ -243,20 +242,18 @@ module record_packer #(
       accumulator <= '0;
       map_slot <= '0;
       place <= '0;
-      shift <= '0;
       pop <= 1'b0;
     end else begin
       accumulator <= merged;
       map_slot <= map_slot_merged;
       place <= place_next;
-      shift <= place_next[PLACE_BITS-1:0];
       pop <= pop_next;
     end
   end
 
   // MAP HOLD
   // The map word is kept here and its slot in the accumulator stays zero. A record's last beat waits
-  // while the previous map is still held, which only happens when pk_ready is low for long.
+  // while the previous map is still held, so short records behind a slow pk_ready can stall the input.
   logic [63:0] map_hold;
   logic [63:0] pop_word;
 
