@@ -64,12 +64,13 @@ check-floorplan: place
 early: place
 	signoff run signoff/jpegdec.toml --early $(BUILD)/3_place.odb
 
-# CI has the machine to itself, so placement gets eight threads there.
+# CI has the machine to itself, so placement gets eight threads there. The flow runs even when the
+# bench fails, so that one landing reports both, and the target fails if either did.
 ci:
-	signoff run signoff/jpegdec.toml --only lock,design,bench
-	$(MAKE) place THREADS=8 CPUS=0-7
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	status=0; \
+	signoff run signoff/jpegdec.toml --only lock,design,bench || status=1; \
+	$(MAKE) place THREADS=8 CPUS=0-7 && $(MAKE) early && $(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 # MODELS AND CASES
 model:
