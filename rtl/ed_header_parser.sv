@@ -410,6 +410,8 @@ module ed_header_parser (
       ac_defined <= 4'd0;
       quantization_defined <= 4'd0;
       restart_interval <= 16'd0;
+      frm_width <= 16'd0;
+      frm_height <= 16'd0;
       frame_valid <= 1'b0;
       scan_valid <= 1'b0;
       scan_go <= 1'b0;

@@ -1,6 +1,6 @@
 // Progressive JPEG decoder with a DRAM coefficient store, top level.
 module jpegdec #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

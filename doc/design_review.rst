@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through
+it. A second set of cases came from a later reading of the plan. Each finding below changed the
+plan, and each names the test or run that covers it. Testbench runs are the ``+test=`` entries of
+``design.json``, cases are files in ``tests/cases/``, and the Murphi models are run by
+``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A 4:2:0 file with interleaved DC scans and one-component AC scans. Records kept in MCU order
+       make a luma AC scan skip the chroma records, outbound pages never complete and both outbound
+       buffers are held (deadlock above about 176 px).
+     - high
+     - AC records per component in raster block order. DC values in their own DC pages in MCU
+       order, joined to the records in the final pass. Components leave one after the other.
+     - runs ``wide420`` (1032 px, not a multiple of the MCU) and ``wide444`` (1024 px), model
+       ``page_link.m``
+   * - A refinement scan over 8-word records moves whole 2 KB pages and the directory band every
+       scan: 8.75 cycles per block.
+     - high
+     - Only used words move. A group's header gives its length, so no directory goes to DRAM.
+     - run ``workload`` (``refine_block_cycles``), mover checks of each command's word count
+   * - An AC refinement block needs its map before its correction bits. The 9-cycle record path had
+       no slot for the decode, so decode and record path ran one after the other.
+     - high
+     - Map words read ahead into a FIFO to the decoder, and a double-buffered event buffer between
+       decoder and merge.
+     - model ``record_pipeline.m``, run ``workload``
+   * - Records that outgrow their slot in later scans, with an overflow page held in one buffer of
+       each pair, stop the ping-pong for every block.
+     - medium
+     - Records of a group packed back to back, so growth is absorbed inside the page. A spill links
+       one overflow page for the group, and its stall is stated.
+     - case ``spill`` in run ``features``, model ``page_link.m`` with spills
+   * - A DC first scan at Al = 1 stores -5 as -3 by an arithmetic shift. Refined as sign and
+       magnitude it becomes -7, and +1 stays 0.
+     - medium
+     - DC kept as two's complement, refined by ORing the bit in.
+     - case ``dc_al`` (-5, -1, 0, +1 at Al 1 and 2) in run ``features``
+   * - A one-page grayscale label with ten scans: the next scan's page-in of the page is issued
+       while its page-out is still under way, and stale records are read.
+     - high
+     - Write-done response on the page link. A page-in waits until every page-out of that page is
+       acknowledged.
+     - run ``tenscan`` with a mover that delays write-done, mover check of reads against
+       unacknowledged writes, model ``page_link.m``
+   * - ``core_rst_n`` asserts while the CPU waits for a core register. HREADYOUT stays low for the
+       whole reset, and the core acts on a stale request after release.
+     - high
+     - Core-ready flag on the ``hclk`` side, cleared at once by the core reset. Core accesses get
+       ERROR while it is low, and the minimum reset length covers the handshake.
+     - runs ``core_reset``, ``host_reset``, ``reset_min`` and ``reset_sweep``
+   * - A DQT redefines luma's table after its last scan. The final pass reads the new table.
+     - medium
+     - Each component's table is copied at its first scan, and the final pass reads the copy.
+     - case ``dqt_redef`` in run ``features``
+   * - The farthest page-channel register is about 2.75 mm from the south-west clock entry. A stock
+       tree comes to about 3 ns of insertion delay.
+     - medium
+     - Hand-placed clock spine on TopMetal1 and Metal5, tree below its taps.
+     - clock insertion and skew script on the clock tree (not built yet)
+   * - With ``LANES`` at 12 or 16, 64 / ``LANES`` asks 4 cycles per block, but an 8-word record takes
+       8 reads from a single-port buffer.
+     - medium
+     - Target max(8, 64 / ``LANES``).
+     - run ``workload`` (goal ``refine_rate_ratio``)
+   * - The planned cell area allowed about 3,000 flops where the units need about 5,500.
+     - medium
+     - Area estimate raised, outline derived from the first synthesis.
+     - first synthesis record in ``runs/``, utilization item of the floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A group's used length and overflow link were kept only in the directory band in flight, so
+       a later scan could not size its first page-in or find a spilled group's overflow page.
+     - high
+     - Word 0 of every home page is a header with the used length and the overflow link. A page-in
+       reads the header first. No per-band state is kept between scans.
+     - case ``spill`` (a group spills in scan 3 and is read in scan 4)
+   * - An interleaved DC scan of a wide image needs the luma, Cb and Cr DC pages open at once.
+     - medium
+     - DC slots in MCU order per component, one buffer for each component's DC stream in a DC scan
+       (three components, four buffers).
+     - runs ``wide420`` and ``wide444``. Neither crosses a DC page inside an MCU row, so the page
+       change inside a row is covered only by ``page_link.m``.
+   * - The core is reset during a page-out. The mover still expects the rest of the beats and takes
+       the next page-out's words as the old page's.
+     - high
+     - Flush request and acknowledge on the page link after every core reset.
+     - run ``core_reset`` (mover model drops its traffic on the flush), model ``page_link.m``
+   * - The core-ready flag, cleared asynchronously by ``core_rst_n``, fed AHB logic directly and
+       could change inside a flop's setup window.
+     - medium
+     - The flag passes two further ``hclk`` flops before any AHB logic uses it. A pending access
+       that sees it fall ends with ERROR and withdraws its request.
+     - runs ``reset_sweep`` and ``reset_min``
+   * - A file whose chroma gets DC scans but no AC scan. The final pass read chroma records that were
+       never written.
+     - medium
+     - A component with no AC scan reads every block as an empty map and no page.
+     - case ``chroma_no_ac`` in run ``features``
+   * - Reading each record's map ahead costs buffer cycles, so two single-port inbound buffers
+       cannot keep up with 8-word records at 8 cycles per block.
+     - medium
+     - The read-ahead uses buffer cycles that the record reader leaves free. ``LANES`` is 4, so the
+       target is 16 cycles per block.
+     - run ``workload`` (``refine_block_cycles``)
