@@ -404,3 +404,58 @@ Memories
      - IDCT transpose, 8 blocks
 
 Each macro sits in a wrapper that ties its BIST port off and its delay select (A_DLY, B_DLY) to 1.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle, wider than tall, sized so that standard cells and macros take 53% of
+the core at the floorplan. The outline is derived again from every synthesis until RTL freeze:
+
+.. code-block:: text
+
+   core area = (standard cells after scan and tie insertion + macros) / 0.53
+   width     = sqrt(1.5 * core area),  height = width / 1.5
+
+The eight macros take 639,800 um2. The synthesis recorded in ``runs/`` as "05:50 RTL, -noabc"
+(``LANES`` = 8) gave 1,823,800 um2 of standard cells, so the core is 2642.4 x 1761.5 um. This is far
+above the plan's estimate of about 630,000 um2 for 32,000 cells, and the distances below grow with
+it.
+
+.. code-block:: text
+
+    north: pg_* pins over the gap between the inbound buffers
+   +----------------------------------------------------------------+
+   | [ u_pgbuf_in0   R0 ]          gap          [ u_pgbuf_in1   R0 ] |  pins face south
+   |     page channel, 200 um: page-link registers, unpack, merge, pack  |
+   | [ u_pgbuf_out0  MX ]                       [ u_pgbuf_out1  MX ] |  pins face north
+   | [ u_huffman R0 ]                               [ u_qtable R0 ]   |  pins face south
+   W   entropy decoder, host interface,   page manager,   final pass  E  px_*
+   |  strm_*, ahb_*                                                   |
+   |              [ u_blkdir MX ]              [ u_transpose MX ]     |  pins face north
+   +----------------------------------------------------------------+
+    south-west: core_clk, core_rst_n, scan ports, test_mode
+
+- The page buffers stand two by two around the page channel, so that the unpack and pack shifters
+  sit beside the 64-bit words that they read and write. The page link reaches the channel through
+  the gap between the inbound buffers.
+- The Huffman lookup and the quantization tables sit under the outbound row, facing the entropy
+  decoder and the final pass. The directory and the transpose buffer sit on the south edge under
+  their users, leaving the west end of the south edge to the clock, reset and scan pins.
+- Every macro has a 10 um keep-out. Global placement caps the density in the page channel, which
+  is where fast-corner hold buffers and the ECO will land.
+- Signals route on Metal2 to TopMetal1. The power grid has Metal1 rails, Metal5 straps that cross
+  the macros' Metal4 supply pins, and TopMetal1 straps that carry the block's supply pins.
+  Nothing of the block is drawn on TopMetal2, which belongs to the SoC grid.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the south-west corner. On the 05:50 outline the farthest page-channel
+register lies about 2.6 + 1.55 = 4.2 mm away (Manhattan), against 2.8 mm in the plan, and a
+stock tree of buffers every 200 um with four fanout-8 levels and a clock gate cannot stay within the
+2.7 ns insertion limit there. The clock therefore runs on a hand-placed spine of large buffers
+routed on TopMetal1 and Metal5 to the centre of the page channel and of the logic band, and the tree
+is built below the spine taps. The insertion budget is split into the spine (from the port to the
+last tap) and the leaf levels below each tap, measured to the farthest register at every corner and
+mode by the project's clock-tree script. ``hclk`` drives only the AHB side on the west edge and gets
+a plain tree.
