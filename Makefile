@@ -64,12 +64,18 @@ check-floorplan: place
 early: place
 	signoff run signoff/jpegdec.toml --early $(BUILD)/3_place.odb
 
-# CI has the machine to itself, so placement gets eight threads there. The flow runs even when the
-# bench fails, so that one landing reports both, and the target fails if either did.
+# CI has the machine to itself, so placement gets eight threads there. The flow and both checks run
+# even when the bench or one check fails, so that one landing reports them all, and the target fails
+# if any of them did.
 ci:
 	status=0; \
 	signoff run signoff/jpegdec.toml --only lock,design,bench || status=1; \
-	$(MAKE) place THREADS=8 CPUS=0-7 && $(MAKE) early && $(MAKE) check-floorplan || status=1; \
+	if $(MAKE) place THREADS=8 CPUS=0-7; then \
+	  $(MAKE) early || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # MODELS AND CASES

@@ -18,12 +18,16 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
 
 # SYNTHESIS
-# Map at the slow corner, where the 7.5 ns period binds, with the fast views loaded for hold.
+# Map at the slow corner, where the 7.5 ns period binds, with the fast views loaded for hold. The cells'
+# views are the kit's own (revision 0.1.4), which sign-off reads, not the platform's older copy.
+CELL_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS = slow fast
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export SLOW_LIB_FILES = $(CELL_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
-# The stock speed script leaves slow logic on this kit; the area script maps for delay here.
+# The area script maps for delay on this kit and gives faster logic than the stock speed script.
 export ABC_AREA = 1
 
 # Yosys's own generic ABC pass before technology mapping took 18 of the 20 minutes of synthesis on this

@@ -23,6 +23,8 @@ set channel [create_blockage -max_density 50 -region [list [ord::dbu_to_microns 
   [ord::dbu_to_microns [$core xMax]] $channel_top]]
 
 # GLOBAL PLACEMENT
+# The placer raises the density target to the cells' share of the free area where that is higher
+# (0.71 with the padding), so 0.60 only takes effect if the RTL shrinks.
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 
 # The detailed placer reads a partial blockage as a hard one, so the cap goes once the cells are spread.

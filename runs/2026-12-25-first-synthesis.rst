@@ -9,9 +9,10 @@ placement parasitics, hold at the fast corner before any hold repair.
 - At 05:10 UTC ``pm_link.sv`` used ``input_pop`` ahead of its declaration, so that run read a copy with
   the one declaration moved up.
 - At 05:30 the working tree elaborated as it stood, and the outline was derived from it.
-- At 05:50 the RTL had grown again. That netlist is the one described below, first with the stock
-  synthesis script and then with Yosys's generic ABC pass left out (``SYNTH_ARGS = -noabc``), which is
-  what the flow now uses (see the synthesis run-time record).
+- At 05:50 the RTL had grown again. That RTL is the one described below, first with the stock
+  synthesis script, then with Yosys's generic ABC pass left out (``SYNTH_ARGS = -noabc``, see the
+  synthesis run-time record), and last with the kit's own cell views (revision 0.1.4, which sign-off
+  reads) in place of the platform's older copy (0.1.3). The last is the flow as it stands.
 
 Netlist
 -------
@@ -64,8 +65,11 @@ pack) holds only a quarter of the cells, so ``LANES`` at 4 alone will not reach 
 About 11,700 flops have no reset. The floorplan gives each of them a tie cell on ``RESET_B``
 (repair_tie_fanout), and detailed placement then lets neighbouring pins share one, up to eight::
 
-    [INFO FLW-0020] 11664 sg13g2_tiehi cells shared as 2657
-    [INFO FLW-0020] 1163 sg13g2_tielo cells shared as 169
+    [INFO FLW-0020] 11685 sg13g2_tiehi cells shared as 2648
+    [INFO FLW-0020] 1164 sg13g2_tielo cells shared as 174
+
+After placement and repair the last run holds 139,363 cells (23,841 of them buffers from timing-driven
+placement, port buffering and repair_design, 2,822 tie cells).
 
 Outline
 -------
@@ -107,13 +111,14 @@ Placement
 ---------
 
 Global placement raised its target density from 0.60 to 0.71 to fit the cells. Detailed placement
-moved cells 2.6 um on average. The chains of the 05:50 RTL came out as::
+moved cells 2.6 um on average. The chains of the last run came out as::
 
-    [INFO FLW-0005] stitched 13677 flops into 8 chains of 1710 1710 1710 1710 1710 1709 1709 1709, with 2 lockup latches
+    [INFO FLW-0005] stitched 13698 flops into 8 chains of 1713 1713 1712 1712 1712 1712 1712 1712, with 2 lockup latches
 
-The floorplan and scan check passed all 25 items on the 05:10 and 05:50 placements, and ``signoff run --early`` on the
-05:10 placement passed sdc, constrained and exceptions in both modes, with port entries for the scan
-ports and for shift mode that the sign-off configuration does not have yet.
+The floorplan and scan check passed all 25 items on every 05:10 and 05:50 placement. ``signoff run
+--early`` on the last placement passed lock, constrained and exceptions in both modes and failed sdc,
+because the sign-off configuration gives no port budget for the scan ports in ``func`` or for any
+port in ``shift``. With those entries (tried in a scratch copy on the 05:10 placement) sdc passed too.
 
 .. image:: 2026-12-25-first-placement.png
 
@@ -148,8 +153,13 @@ Timing
      - -2983.2
      - 2,411
      - -0.259
+   * - 05:50, ``-noabc``, kit's cell views
+     - -6.097
+     - -3716.3
+     - 2,463
+     - -0.262
 
-Worst path of each pair of units in the 05:50 run with ``-noabc``, the flow as it stands:
+Worst path of each pair of units in the last run, the flow as it stands:
 
 .. list-table::
    :header-rows: 1
@@ -159,58 +169,61 @@ Worst path of each pair of units in the 05:50 run with ``-noabc``, the flow as i
      - Worst (ns)
      - Worst path
    * - ``u_pages`` to ``u_entropy``
-     - 54
-     - -5.038
-     - ``u_link.tag_head`` to ``u_block_counter.mcu_x``
-   * - ``pg_wdata_ready`` to ``u_entropy``
-     - 190
-     - -4.979
-     - port to ``u_bit_window/read_pointer``
-   * - ``u_pages`` to ``u_pack``
-     - 149
-     - -2.946
-     - ``u_reader/field_bits`` to ``u_pack/pk_data``
+     - 244
+     - -6.097
+     - ``u_reader/field_bits`` to ``u_block_counter.interval_count``
    * - ``u_pages`` to ``u_pages``
-     - 1,502
-     - -2.939
-     - ``u_sequencer/width_comp`` to ``u_reader/field_bits``
-   * - ``pg_wdata_ready`` to ``u_pages``
-     - 308
-     - -2.370
-     - port to ``u_reader/map_entry``
+     - 1,828
+     - -3.294
+     - ``u_reader/field_bits`` to ``u_dc/comp_slot``
+   * - ``u_pages`` to ``u_pack``
+     - 152
+     - -3.091
+     - ``u_reader/field_bits`` to ``u_pack/pk_data``
    * - ``u_entropy`` to ``u_entropy``
-     - 10
-     - -1.612
+     - 29
+     - -2.405
      - ``u_bit_window/read_pointer`` to the address of ``u_huffman``
    * - ``u_pack`` to ``u_merge``
-     - 104
-     - -0.736
-     - ``u_pack/shift`` to ``staged_set``
-   * - ``pg_wcmd_ready`` to ``u_pages``
-     - 80
-     - -0.423
-     - port to ``u_link.done_page``
-   * - ``u_unpack`` to ``u_unpack``
-     - 7
-     - -0.153
-     - ``window_index`` to ``cf_data``
+     - 81
+     - -1.540
+     - ``u_pack/shift`` to ``g_lane[0].event_magnitude``
    * - ``u_final`` to ``u_final``
-     - 7
-     - -0.125
-     - ``u_column_drain.count`` to ``upper_sample``
+     - 25
+     - -0.471
+     - ``u_column_drain.count`` to ``lower_sample``
+   * - ``u_pack`` to ``u_unpack``
+     - 58
+     - -0.410
+     - ``shift`` to ``map_queue``
+   * - ``u_unpack`` to ``u_unpack``
+     - 12
+     - -0.303
+     - ``window_index`` to ``cf_data``
+   * - ``pg_wcmd_ready`` to ``u_pages``
+     - 34
+     - -0.130
+     - port to ``u_link.done_page``
 
-The page manager binds. Its link state (``tag_head``) and the record reader's field-width sums
-(``field_bits``, in earlier runs ``count_plane``) run combinationally through the page manager into the
+In the run before it (platform views) ``pg_wdata_ready`` also failed, by 4.979 ns into the decoder's
+``u_bit_window/read_pointer`` and by 2.370 ns into ``u_reader/map_entry``, and ``u_link.tag_head`` led
+the ``u_pages`` to ``u_entropy`` group. Which of these paths comes out worst moves between runs, since
+they are all of the same kind.
+
+The page manager binds. The record reader's field-width sums (``field_bits``, at 05:10
+``count_plane``) and its link state (``tag_head``) run combinationally through the page manager into the
 entropy decoder's block counter and bit window, the DC store and the packer, 40 to 45 cells deep.
 ``pg_wdata_ready`` and ``pg_wcmd_ready`` are used without a register, although every port is meant to
 be registered inside the block, and with the 3.75 ns input budget ``pg_wdata_ready`` has only 3.5 ns to
 reach the decoder's read pointer. These paths need pipelining or registers in the RTL. The Huffman
-address path misses by 1.6 ns. The rest is within 0.75 ns, which repair after the clock tree may close.
-One output pin of ``u_pgbuf_out0`` is over its 0.06 pF load limit by 0.01 pF after repair_design.
+address path misses by 1.6 to 2.4 ns and the packer to merge path by up to 1.5 ns. The rest is within
+0.5 ns, which repair after the clock tree may close. No slew, capacitance or fanout limit is broken
+after repair_design in the last run (one SRAM output was 0.01 pF over in the run before).
 
 Not run or not checked
 ----------------------
 
 - No clock tree, routing, extraction or timing repair, so all figures are placement estimates.
-- ``signoff run --only lock,design,bench`` and the testbench were not part of these runs.
-- The early sign-off run was repeated only on the 05:10 placement.
+- The testbench was not part of these runs. Run on its own at 06:45 (``signoff run --only
+  lock,design,bench``), it failed all 12 runs (DONE read before the last pixel beat), so the placed
+  netlist is not known to be functionally right.

@@ -49,10 +49,23 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,971,100
+   * - `05:50 RTL, -noabc, kit's cell views <2026-12-25-first-synthesis.rst>`_
+     - detailed placement
+     - -6.097
+     - -3716.3
+     - -0.262
+     - not routed
+     - not run
+     - 1,974,300
 
-The last run took 11.8 minutes from RTL to the placement report and picture, with eight threads for
+The fourth run took 11.8 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
+
+A clean clone of the repository at d1101d2 ran ``bash .ci/run`` in 15.2 minutes: the bench 17 s,
+synthesis 1.7 minutes, placement with eight threads 11 minutes, the early sign-off run 1.5 minutes.
+It failed on the bench and on the early run's sdc check, and it skipped the floorplan check, which
+then ran only after a passing early run. The target now runs both checks either way.
 
 Other records:
 
