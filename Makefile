@@ -3,10 +3,6 @@ THREADS ?= 4
 CPUS ?= 0-3
 
 OPENROAD = taskset -c $(CPUS) openroad -exit -no_init -threads $(THREADS)
-ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
-  WORK_HOME=$(abspath $(BUILD))/orfs FLOW_VARIANT=base VERILOG_FILES="$(abspath $(RTL))"
-ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/jpegdec/base
 STAGE = scripts/run_stage.sh
 export BUILD
 
@@ -19,6 +15,11 @@ COMMON = flow/setup.tcl $(SDC)
 all: report
 
 # SYNTHESIS
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(abspath $(BUILD))/orfs FLOW_VARIANT=base VERILOG_FILES="$(abspath $(RTL))"
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/jpegdec/base
+
 synth:
 	@mkdir -p $(BUILD)/logs
 	$(STAGE) $(BUILD)/stamps/synth "$(RTL) flow/config.mk $(SDC)" $(BUILD)/1_synth.v \
@@ -59,7 +60,7 @@ image: place
 
 # CHECKS
 check-floorplan: place
-	openroad -exit -no_init -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 early: place
 	signoff run signoff/jpegdec.toml --early $(BUILD)/3_place.odb
