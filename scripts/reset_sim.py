@@ -31,6 +31,8 @@ def run(command, log, timeout):
         except subprocess.TimeoutExpired:
             fail(f"{command[0]} ran past {timeout} s (log {log})")
     if done.returncode != 0:
+        for line in [line for line in open(log) if "error" in line.lower()][:5]:
+            print(f"  {line.rstrip()}")
         fail(f"{command[0]} stopped with {done.returncode} (log {log})")
 
 

@@ -2,7 +2,11 @@ import argparse
 import os
 import sys
 
-import klayout.db as db
+try:
+    import klayout.db as db
+except ImportError:
+    print("FAIL the klayout Python module is missing: run with $PYTHON_EXE")
+    sys.exit(1)
 
 TOP_METAL2 = (134, 0)
 INDUCTOR = (27, 0)

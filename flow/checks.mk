@@ -1,0 +1,68 @@
+BUILD ?= build/jpegdec
+CHECKS ?= build/checks
+CHECK_CPUS ?= 0-3
+PYTHON_EXE ?= python3
+CHECK_OPENROAD = timeout 1800 taskset -c $(CHECK_CPUS) openroad -exit -no_init -threads 4
+
+.PHONY: own-checks scan-shift reset-sim clock-tree utilization tm2-spacing hold-buffers
+
+# Runs an openroad check (log name, variables, script) with its log in $(CHECKS), prints the result
+# lines and keeps the exit code. A run that stops without a result line of its own says so.
+define openroad_check
+	@mkdir -p $(CHECKS)
+	@$(2) $(CHECK_OPENROAD) $(3) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|REPORT|NOTE|  )' $(CHECKS)/$(1).log; \
+	if [ $$status -eq 124 ]; then \
+	  echo "FAIL $(1): openroad ran past its time limit, see $(CHECKS)/$(1).log"; \
+	elif [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS)/$(1).log; then \
+	  echo "FAIL $(1): openroad stopped with $$status, see $(CHECKS)/$(1).log"; fi; \
+	exit $$status
+endef
+
+# SCAN SHIFT
+SCAN_DESIGN ?= $(BUILD)/6_final.v
+scan-shift:
+	timeout 1800 taskset -c $(CHECK_CPUS) python3 scripts/scan_shift.py $(SCAN_DESIGN) --build $(CHECKS)/scan_shift
+
+# RESET SIMULATION
+reset-sim:
+	timeout 900 python3 scripts/reset_sim.py --build $(CHECKS)/reset_sim
+
+# CLOCK TREE
+# Every mode at both corners, one session each.
+CLOCK_DATABASE ?= $(BUILD)/6_final.odb
+clock-tree:
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) clock-tree-$$mode-$$corner || status=1; \
+	done; done; exit $$status
+
+clock-tree-%:
+	$(call openroad_check,clock_tree_$*,DATABASE=$(CLOCK_DATABASE) MODE=$(word 1,$(subst -, ,$*)) \
+	  CORNER=$(word 2,$(subst -, ,$*)),scripts/clock_tree_report.tcl)
+
+# UTILIZATION
+UTILIZATION_DATABASES ?= $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(BUILD)/$(stage).odb)
+utilization:
+	$(call openroad_check,utilization,DATABASES="$(UTILIZATION_DATABASES)",scripts/utilization.tcl)
+
+# TOPMETAL2 SPACING
+TM2_GDS ?= $(BUILD)/6_final.gds
+tm2-spacing:
+	timeout 900 $(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS)
+
+# HOLD BUFFERS
+# The base revision reports the share. The ECO sets HOLD_LIMIT=8.
+HOLD_DATABASE ?= $(BUILD)/6_final.odb
+HOLD_LIMIT ?=
+PRE_REPAIR ?=
+hold-buffers:
+	$(call openroad_check,hold_buffers,DATABASE=$(HOLD_DATABASE) HOLD_LIMIT=$(HOLD_LIMIT) \
+	  PRE_REPAIR=$(PRE_REPAIR),scripts/hold_buffers.tcl)
+
+# ALL OWN CHECKS
+# Every check runs even when an earlier one fails, and the target fails if any did.
+own-checks:
+	@status=0; for target in scan-shift reset-sim clock-tree utilization tm2-spacing hold-buffers; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target || status=1; \
+	done; exit $$status

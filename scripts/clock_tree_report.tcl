@@ -1,0 +1,146 @@
+set database $::env(DATABASE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set failed 0
+
+# Limits of the core clock. The fabric clock is only reported.
+set insertion_limit 2.7
+set skew_limit 0.6
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc judge {ok message} {
+  global failed
+  if {$ok} {
+    puts "PASS $message"
+  } else {
+    puts "FAIL $message"
+    incr failed
+  }
+}
+
+if {![file exists $database]} {
+  fail "$database does not exist"
+}
+if {![file exists flow/jpegdec_$mode.sdc]} {
+  fail "no constraints flow/jpegdec_$mode.sdc for mode $mode"
+}
+switch $corner {
+  slow { set suffixes {slow_1p08V_125C slow_1p08V_125C} }
+  fast { set suffixes {fast_1p32V_m40C fast_1p32V_m55C} }
+  default { fail "unknown corner $corner" }
+}
+
+# LIBRARIES
+# One corner a session, as sign-off times it. Memories are found in the database.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set probe [odb::dbDatabase_create]
+odb::read_db $probe $database
+if {[$probe getChip] eq "NULL"} {
+  fail "$database holds no design"
+}
+set memories {}
+foreach inst [[[$probe getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [[$inst getMaster] getName]
+  }
+}
+odb::dbDatabase_destroy $probe
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffixes 0].lib
+foreach memory [lsort -unique $memories] {
+  read_liberty $kit/sg13g2_sram/lib/${memory}_[lindex $suffixes 1].lib
+}
+
+# DESIGN
+read_db $database
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc flow/jpegdec_$mode.sdc
+
+# CLOCK TREE
+# Without a tree the registers hang on the port's net, and the figures would be those of an ideal clock.
+foreach port {core_clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no clock port $port"
+  }
+  set direct 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GATE_N A_CLK B_CLK}} {
+      incr direct
+    }
+  }
+  if {$direct > 8} {
+    fail "no clock tree on $port: $direct clock pins hang on the port net"
+  }
+}
+
+# PARASITICS
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "NOTE $database is not routed: parasitics estimated from placement"
+}
+
+# ARRIVALS
+# Late arrival of the rising edge at every register, latch and memory clock pin, with the SDC's derates.
+# Skew is the spread of those arrivals within one clock.
+set pins [all_registers -clock_pins]
+set unclocked {}
+set arrivals [dict create]
+foreach pin $pins {
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] == 0 || $arrival eq "" || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend arrivals [get_full_name $clock] [list $arrival [get_full_name $pin]]
+  }
+}
+judge [expr {[llength $unclocked] == 0}] "$mode $corner: [expr {[llength $pins] - [llength $unclocked]}] of [llength $pins] register clock pins reached by a clock"
+foreach pin [lrange $unclocked 0 4] {
+  puts "  no clock at $pin"
+}
+
+foreach clock {core_clk hclk} {
+  if {![dict exists $arrivals $clock]} {
+    judge 0 "$mode $corner $clock: reaches no register"
+    continue
+  }
+  set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set count [llength $sorted]
+  set insertion [format "%s %s %s: insertion %.3f ns at %s, %d pins" $mode $corner $clock $latest $latest_pin $count]
+  set spread [format "%s %s %s: skew %.3f ns, %.3f at %s to %.3f" $mode $corner $clock $skew $earliest $earliest_pin $latest]
+  if {$clock eq "core_clk"} {
+    judge [expr {$latest <= $insertion_limit}] "$insertion (at most $insertion_limit)"
+    judge [expr {$skew <= $skew_limit}] "$spread (at most $skew_limit)"
+  } else {
+    puts "REPORT $insertion"
+    puts "REPORT $spread"
+  }
+}
+
+if {$failed} {
+  puts "clock tree $mode $corner: $failed failed"
+  exit 1
+}
+puts "clock tree $mode $corner: within limits"
