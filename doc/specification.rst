@@ -210,11 +210,11 @@ Final pass
 
 The final pass takes one block per 32 cycles:
 
-- Dequantization multiplies each coefficient by the entry of the component's copied table and
-  saturates the product to 16 bits. The DC value comes from the DC slot.
-- The inverse DCT is separable. The row pass computes one 8-point transform per 4 cycles and writes
-  32 words of two 16-bit results per block into the two-port transpose buffer, which holds 8 blocks.
-  The column pass reads them back by column.
+- Dequantization multiplies each coefficient by the entry of the component's copied table as it
+  arrives, in zigzag order, and saturates the product to 16 bits. The DC value comes from the DC slot.
+- The inverse DCT is separable. The column pass computes one 8-point transform per 4 cycles and
+  writes 32 words per block into the two-port transpose buffer, each word holding two vertically
+  adjacent 16-bit results. The row pass reads them back and produces one row of samples per 4 cycles.
 - The level shift adds 128 and the result is clipped to 0 to 255.
 
 The arithmetic is fixed bit for bit, and the reference model uses the same:
@@ -222,17 +222,17 @@ The arithmetic is fixed bit for bit, and the reference model uses the same:
 .. code-block:: text
 
    C[x][u] = round_half_away(16384 * c(u)/2 * cos((2x+1) u pi / 16)),  c(0) = 1/sqrt(2), c(u) = 1
-   row:     r[v][x] = sat16((sum_u C[x][u] * F[v][u] + 512) >> 10)
-   column:  p[y][x] = (sum_v C[y][v] * r[v][x] + 131072) >> 18
+   column:  s[u][y] = sat16((sum_v C[y][v] * F[v][u] + 512) >> 10)
+   row:     p[y][x] = (sum_u C[x][u] * s[u][y] + 131072) >> 18
    sample:  clamp(p[y][x] + 128, 0, 255)
 
 Shifts are arithmetic. Because ``C[7-x][u] = (-1)^u C[x][u]`` holds exactly for the rounded
 constants, the hardware computes even and odd halves and forms ``x`` and ``7-x`` from them without
-changing a bit. The constants are 14-bit signed values and the row pass keeps four fractional
-bits. With 13-bit constants and three fractional bits the overall mean square error of the IEEE 1180
-test was 0.022 for the -256 to 255 range, above the limit of 0.02, so we took one more bit in
-each. ``model/idct_accuracy.py`` runs the test on this arithmetic (10,000 blocks for each range and
-sign):
+changing a bit. The column pass comes first so that the row pass delivers whole rows of samples.
+The constants are 14-bit signed values and the column pass keeps four fractional bits. With 13-bit
+constants and three fractional bits the overall mean square error of the IEEE 1180 test was 0.022
+for the -256 to 255 range, above the limit of 0.02, so we took one more bit in each.
+``model/idct_accuracy.py`` runs the test on this arithmetic (10,000 blocks for each range and sign):
 
 .. list-table::
    :header-rows: 1
@@ -245,22 +245,22 @@ sign):
      - Overall mean
    * - -256 to 255
      - 1
-     - 0.0137
-     - 0.0108
-     - 0.0029
-     - 0.00004
+     - 0.0131
+     - 0.0107
+     - 0.0032
+     - 0.00015
    * - -5 to 5
      - 1
-     - 0.0119
+     - 0.0118
      - 0.0091
-     - 0.0030
-     - 0.00010
+     - 0.0028
+     - 0.00021
    * - -300 to 300
      - 1
-     - 0.0122
-     - 0.0097
-     - 0.0024
-     - 0.00007
+     - 0.0130
+     - 0.0098
+     - 0.0028
+     - 0.00009
    * - limit
      - 1
      - 0.06

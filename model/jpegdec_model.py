@@ -79,12 +79,12 @@ IDCT_MATRIX = np.array(
 
 
 def idct_raw(coefficients):
-    """Column-pass results p before the level shift, for blocks of shape (..., 8, 8) in natural order."""
+    """Row-pass results p before the level shift, for blocks of shape (..., 8, 8) in natural order."""
     block = np.asarray(coefficients, dtype=np.int64)
-    row_sum = block @ IDCT_MATRIX.T
-    rows = np.clip((row_sum + 512) >> 10, -32768, 32767)
-    column_sum = IDCT_MATRIX @ rows
-    return (column_sum + 131072) >> 18
+    column_sum = IDCT_MATRIX @ block
+    columns = np.clip((column_sum + 512) >> 10, -32768, 32767)
+    row_sum = columns @ IDCT_MATRIX.T
+    return (row_sum + 131072) >> 18
 
 
 def idct_block(coefficients):
