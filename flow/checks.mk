@@ -29,8 +29,10 @@ reset-sim:
 	timeout 900 python3 scripts/reset_sim.py --build $(CHECKS)/reset_sim
 
 # CLOCK TREE
-# Every mode at both corners, one session each.
+# Every mode at both corners, one session each. CLOCK_SPEF_DIR may name a folder of slow.spef and
+# fast.spef from sign-off, which are then read in place of the flow's own extraction.
 CLOCK_DATABASE ?= $(BUILD)/6_final.odb
+CLOCK_SPEF_DIR ?=
 clock-tree:
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) clock-tree-$$mode-$$corner || status=1; \
@@ -38,7 +40,8 @@ clock-tree:
 
 clock-tree-%:
 	$(call openroad_check,clock_tree_$*,DATABASE=$(CLOCK_DATABASE) MODE=$(word 1,$(subst -, ,$*)) \
-	  CORNER=$(word 2,$(subst -, ,$*)),scripts/clock_tree_report.tcl)
+	  CORNER=$(word 2,$(subst -, ,$*)) SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef),\
+	  scripts/clock_tree_report.tcl)
 
 # UTILIZATION
 UTILIZATION_DATABASES ?= $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(BUILD)/$(stage).odb)

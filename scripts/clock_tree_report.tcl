@@ -80,6 +80,9 @@ foreach port {core_clk hclk} {
 }
 
 # PARASITICS
+# Sign-off's extraction for this corner where it is given, else the flow's rules on a routed
+# database, else an estimate from placement.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -87,7 +90,12 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    fail "$spef does not exist"
+  }
+  read_spef $spef
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 } else {
