@@ -120,8 +120,10 @@ minutes on four cores beside placement and tree jobs.
      - report
      - 0 hold buffers of 2,079,466 um2 of cells, as expected before hold repair
 
-The tree figures rest on placement parasitics and a tree still being built. The early memory clock pins
-set most of the skew. Every one of the 13,709 clock pins is reached by a clock in both modes.
+The tree figures rest on placement parasitics and a tree still being built. The memory clock pins are
+the earliest, and without them the slow-corner skew is 0.772 ns among the 13,624 flop and latch clock
+pins (a ``REPORT`` line that the script added after this run). Every one of the 13,709 clock pins is
+reached by a clock in both modes.
 
 The netlists contain nets that share their name with an instance (``scan_lockup_0`` and ``_1`` from the
 scan stitching, 25 ``clock_spine_*`` and ``clock_tap_*`` nets from the tree script). That is illegal

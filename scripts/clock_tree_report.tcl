@@ -141,6 +141,13 @@ foreach clock {core_clk hclk} {
   if {$clock eq "core_clk"} {
     judge [expr {$latest <= $insertion_limit}] "$insertion (at most $insertion_limit)"
     judge [expr {$skew <= $skew_limit}] "$spread (at most $skew_limit)"
+
+    # Memories apart, to show what the registers' own tree gives.
+    set registers [lmap entry $sorted {expr {[regexp {/[AB]_CLK$} [lindex $entry 1]] ? [continue] : $entry}}]
+    if {[llength $registers]} {
+      puts [format "REPORT %s %s %s: skew %.3f ns among the %d flop and latch clock pins" $mode $corner $clock \
+        [expr {[lindex $registers end 0] - [lindex $registers 0 0]}] [llength $registers]]
+    }
   } else {
     puts "REPORT $insertion"
     puts "REPORT $spread"

@@ -14,7 +14,6 @@ SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_beh
 # Cells that pass the scan bit on unchanged: data pin in, data pin out.
 PASS_THROUGH = {
     "sg13g2_buf_": ("A", "X"),
-    "sg13g2_dlygate4sd": ("A", "X"),
     "sg13g2_dlygate": ("A", "X"),
 }
 
