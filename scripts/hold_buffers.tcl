@@ -27,9 +27,11 @@ proc area {inst} {
 }
 
 # HOLD BUFFERS
-# repair_timing names its hold buffers hold1, hold2 and so on. With the database from just before
-# hold repair, every buffer or delay cell that it lacks counts as well, which also catches buffers that
-# an ECO placed by hand under another name.
+# repair_timing names its hold buffers hold1, hold2 and so on, inside the scope of the pin that they
+# drive (u_final/hold76151). A hold buffer is therefore a buffer or delay cell whose name ends in the
+# prefix and a number, which leaves out registers such as hold_even[85]. With the database from just
+# before hold repair, every buffer or delay cell that it lacks counts as well, which also catches
+# buffers that an ECO placed by hand under another name.
 set block [open_block $database]
 set existing {}
 if {$before ne ""} {
@@ -48,7 +50,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area $inst]}]
   set name [$inst getName]
   set is_buffer [regexp {^sg13g2_(buf|dlygate|dlyg)} [$master getName]]
-  if {[string match $prefix* $name] || ($before ne "" && $is_buffer && ![dict exists $existing $name])} {
+  set named [regexp "^${prefix}\[0-9\]+\$" [lindex [split $name /] end]]
+  if {$is_buffer && ($named || ($before ne "" && ![dict exists $existing $name]))} {
     set hold_area [expr {$hold_area + [area $inst]}]
     incr hold_count
     dict incr masters [$master getName]
