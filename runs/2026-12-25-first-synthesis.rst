@@ -17,7 +17,7 @@ placement parasitics, hold at the fast corner before any hold repair.
 Netlist
 -------
 
-The 05:50 RTL, as the floorplan reads it after ABC's buffers are removed, with the stock script:
+The committed RTL at ae40276, as the floorplan reads it after ABC's buffers are removed:
 
 .. list-table::
    :header-rows: 1
@@ -26,50 +26,50 @@ The 05:50 RTL, as the floorplan reads it after ABC's buffers are removed, with t
      - Cells
      - Flops
    * - ``u_pages`` (page manager)
-     - 29,236
-     - 3,679
+     - 34,846
+     - 4,023
    * - ``u_final`` (final pass)
-     - 27,882
-     - 4,031
+     - 32,076
+     - 4,038
    * - ``u_entropy`` (entropy decoder)
-     - 17,629
-     - 2,033
-   * - ``u_unpack`` (record unpacker)
-     - 10,403
-     - 931
+     - 17,023
+     - 2,100
    * - ``u_merge`` (refinement merge)
-     - 9,989
-     - 1,874
+     - 8,189
+     - 1,773
+   * - ``u_unpack`` (record unpacker)
+     - 6,575
+     - 871
    * - ``u_pack`` (record packer)
-     - 8,827
-     - 974
+     - 5,563
+     - 757
    * - ``u_host`` and the reset synchronizers
      - 155
      - 155
    * - top level
-     - 835
+     - 820
      - 0
    * - total
-     - 104,956
-     - 13,677
+     - 105,247
+     - 13,717
 
-Synthesis wrote 115,730 cells, of which 10,774 were ABC's buffers. Standard cells take 1,469,000 um2
-before scan. With ``-noabc`` the same RTL gives 112,733 cells without ABC's buffers (1,531,900 um2) and
-13,698 flops.
+Synthesis wrote 114,731 cells, of which 9,484 were ABC's buffers. Standard cells take 1,467,100 um2
+before scan. The 05:50 RTL at 8 lanes gave 104,956 cells and 13,677 flops with the stock script, and
+112,733 cells and 13,698 flops with ``-noabc``.
 
 The plan counted about 32,000 cells and 5,500 flops, so the design as written has 3.3 times the cells
-and 2.5 times the flops. It is also above the ceiling of 64,000 cells in the sign-off limits. The plan
-sets ``LANES`` after this synthesis to come nearest 32,000 cells, but the lane datapath (unpack, merge,
-pack) holds only a quarter of the cells, so ``LANES`` at 4 alone will not reach it.
+and 2.5 times the flops. It is also above the ceiling of 64,000 cells in the sign-off limits. The lane
+datapath (unpack, merge, pack) holds only a fifth of the cells, so ``LANES`` at 4 did not bring the
+count down: the page manager and the final pass grew in the same hour.
 
 About 11,700 flops have no reset. The floorplan gives each of them a tie cell on ``RESET_B``
 (repair_tie_fanout), and detailed placement then lets neighbouring pins share one, up to eight::
 
-    [INFO FLW-0020] 11685 sg13g2_tiehi cells shared as 2648
-    [INFO FLW-0020] 1164 sg13g2_tielo cells shared as 174
+    [INFO FLW-0020] 11880 sg13g2_tiehi cells shared as 2674
+    [INFO FLW-0020] 1181 sg13g2_tielo cells shared as 167
 
-After placement and repair the last run holds 139,363 cells (23,841 of them buffers from timing-driven
-placement, port buffering and repair_design, 2,822 tie cells).
+After placement and repair the last run holds 127,116 cells (19,069 of them buffers from timing-driven
+placement, port buffering and repair_design, 2,841 tie cells).
 
 Outline
 -------
@@ -103,6 +103,10 @@ each flop) and tie insertion, macros included. The first attempt on the plan's o
      - 2,463,600
      - 2642.4 x 1761.5
      - 52.9%
+   * - ae40276, 4 lanes
+     - 2,400,600
+     - 2608.3 x 1738.8
+     - 52.9%
 
 The last row is the outline in the floorplan script. It will move with the RTL until RTL freeze, which
 is why the floorplan check allows 1.5 points.
@@ -113,7 +117,7 @@ Placement
 Global placement raised its target density from 0.60 to 0.71 to fit the cells. Detailed placement
 moved cells 2.6 um on average. The chains of the last run came out as::
 
-    [INFO FLW-0005] stitched 13698 flops into 8 chains of 1713 1713 1712 1712 1712 1712 1712 1712, with 2 lockup latches
+    [INFO FLW-0005] stitched 13717 flops into 8 chains of 1715 1715 1715 1715 1715 1714 1714 1714, with 2 lockup latches
 
 The floorplan and scan check passed all 25 items on every 05:10 and 05:50 placement. ``signoff run
 --early`` on the last placement passed lock, constrained and exceptions in both modes and failed sdc,
@@ -158,6 +162,11 @@ Timing
      - -3716.3
      - 2,463
      - -0.262
+   * - ae40276, 4 lanes
+     - -6.643
+     - -3915.7
+     - 2,122
+     - -0.249
 
 Worst path of each pair of units in the last run, the flow as it stands:
 
@@ -169,43 +178,31 @@ Worst path of each pair of units in the last run, the flow as it stands:
      - Worst (ns)
      - Worst path
    * - ``u_pages`` to ``u_entropy``
-     - 244
-     - -6.097
-     - ``u_reader/field_bits`` to ``u_block_counter.interval_count``
+     - 231
+     - -6.643
+     - ``u_reader/field_bits`` to ``u_block_counter.mcu_x``
    * - ``u_pages`` to ``u_pages``
-     - 1,828
-     - -3.294
+     - 1,649
+     - -4.668
      - ``u_reader/field_bits`` to ``u_dc/comp_slot``
    * - ``u_pages`` to ``u_pack``
-     - 152
-     - -3.091
-     - ``u_reader/field_bits`` to ``u_pack/pk_data``
+     - 137
+     - -3.130
+     - ``u_reader/field_bits`` to ``u_pack/spare``
    * - ``u_entropy`` to ``u_entropy``
-     - 29
-     - -2.405
+     - 49
+     - -1.303
      - ``u_bit_window/read_pointer`` to the address of ``u_huffman``
    * - ``u_pack`` to ``u_merge``
-     - 81
-     - -1.540
-     - ``u_pack/shift`` to ``g_lane[0].event_magnitude``
+     - 35
+     - -0.908
+     - ``u_pack/pop`` to ``staged_magnitude``
    * - ``u_final`` to ``u_final``
-     - 25
-     - -0.471
-     - ``u_column_drain.count`` to ``lower_sample``
-   * - ``u_pack`` to ``u_unpack``
-     - 58
-     - -0.410
-     - ``shift`` to ``map_queue``
-   * - ``u_unpack`` to ``u_unpack``
-     - 12
-     - -0.303
-     - ``window_index`` to ``cf_data``
-   * - ``pg_wcmd_ready`` to ``u_pages``
-     - 34
-     - -0.130
-     - port to ``u_link.done_page``
+     - 21
+     - -0.369
+     - ``u_transpose_control.odd_value`` to ``u_column_terms.odd_term``
 
-In the run before it (platform views) ``pg_wdata_ready`` also failed, by 4.979 ns into the decoder's
+In the 05:50 run with the platform's views ``pg_wdata_ready`` also failed, by 4.979 ns into the decoder's
 ``u_bit_window/read_pointer`` and by 2.370 ns into ``u_reader/map_entry``, and ``u_link.tag_head`` led
 the ``u_pages`` to ``u_entropy`` group. Which of these paths comes out worst moves between runs, since
 they are all of the same kind.
@@ -213,12 +210,14 @@ they are all of the same kind.
 The page manager binds. The record reader's field-width sums (``field_bits``, at 05:10
 ``count_plane``) and its link state (``tag_head``) run combinationally through the page manager into the
 entropy decoder's block counter and bit window, the DC store and the packer, 40 to 45 cells deep.
-``pg_wdata_ready`` and ``pg_wcmd_ready`` are used without a register, although every port is meant to
-be registered inside the block, and with the 3.75 ns input budget ``pg_wdata_ready`` has only 3.5 ns to
-reach the decoder's read pointer. These paths need pipelining or registers in the RTL. The Huffman
-address path misses by 1.6 to 2.4 ns and the packer to merge path by up to 1.5 ns. The rest is within
-0.5 ns, which repair after the clock tree may close. No slew, capacitance or fanout limit is broken
-after repair_design in the last run (one SRAM output was 0.01 pF over in the run before).
+In the 05:30 and 05:50 RTL ``pg_wdata_ready`` and ``pg_wcmd_ready`` were used without a register,
+although every port is meant to be registered inside the block, and with the 3.75 ns input budget
+``pg_wdata_ready`` had only 3.5 ns to reach the decoder's read pointer. At ae40276 neither fails. The
+page manager's paths need pipelining or registers in the RTL. The Huffman
+address path misses by 1.3 to 2.4 ns and the packer to merge path by 0.9 to 1.5 ns across the runs.
+The rest is within 0.5 ns, which repair after the clock tree may close. After repair_design one output
+of ``u_qtable`` (``A_DOUT[6]``) drives 0.08 pF against its 0.06 pF limit. No slew or fanout limit is
+broken.
 
 Not run or not checked
 ----------------------

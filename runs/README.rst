@@ -57,8 +57,16 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,974,300
+   * - `ae40276, 4 lanes <2026-12-25-first-synthesis.rst>`_
+     - detailed placement
+     - -6.643
+     - -3915.7
+     - -0.249
+     - not routed
+     - not run
+     - 1,869,300
 
-The fourth run took 11.8 minutes from RTL to the placement report and picture, with eight threads for
+The last run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
 
