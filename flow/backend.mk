@@ -1,0 +1,31 @@
+# The back-end stages get eight threads on cores 8 to 14, beside the front-end jobs on 0 to 7.
+BACKEND_THREADS ?= 8
+BACKEND_CPUS ?= 8-14
+BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
+
+.PHONY: cts route final gds signoff
+
+# CLOCK TREE
+cts: place
+	$(STAGE) $(BUILD)/stamps/4_cts "flow/cts.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/3_place.odb" $(BUILD)/4_cts.odb \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
+
+# ROUTING
+route: cts
+	$(STAGE) $(BUILD)/stamps/5_route "flow/route.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/4_cts.odb" $(BUILD)/5_route.odb \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
+
+# FINAL
+final: route
+	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_route.odb" $(BUILD)/6_fill.odb \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_fill.log flow/fill.tcl
+	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
+
+gds: final
+	$(STAGE) $(BUILD)/stamps/6_gds "flow/stream_gds.py $(BUILD)/6_final.def" $(BUILD)/6_final.gds \
+	  taskset -c $(BACKEND_CPUS) python3 flow/stream_gds.py
+
+# SIGN-OFF
+signoff: gds
+	signoff run signoff/jpegdec.toml --out build/signoff/full -j 6

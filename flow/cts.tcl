@@ -1,0 +1,187 @@
+source flow/setup.tcl
+load_stage $build/3_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster sg13g2_buf_16]
+
+# Adds a spine buffer at x y (um) that is driven by input_net, and returns its output net.
+proc add_spine_buffer {name input_net x y} {
+  global block buffer_master
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output_net
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# CORE CLOCK SINKS
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+}
+
+# TAP REGIONS
+# Four bands of equal sink count from south to north, each cut into four columns of equal count,
+# so every tap drives about a sixteenth of the registers. The top band holds the page channel.
+set bands 4
+set columns 4
+set sinks [lsort -real -index 1 $sinks]
+set band_size [expr {double([llength $sinks]) / $bands}]
+set regions [dict create]
+for {set band 0} {$band < $bands} {incr band} {
+  set members [lrange $sinks [expr {round($band * $band_size)}] [expr {round(($band + 1) * $band_size) - 1}]]
+  set members [lsort -real -index 0 $members]
+  set column_size [expr {double([llength $members]) / $columns}]
+  for {set column 0} {$column < $columns} {incr column} {
+    dict set regions $band $column [lrange $members [expr {round($column * $column_size)}] \
+      [expr {round(($column + 1) * $column_size) - 1}]]
+  }
+}
+
+# SPINE GEOMETRY
+# Taps sit at their registers' centroid. Above them an H: quadrant nodes over four taps, half nodes over
+# two quadrants, and the centre over both halves, so that every tap is the same number of equal stages
+# from the centre.
+set taps [dict create]
+dict for {band row} $regions {
+  dict for {column members} $row {
+    dict set taps $band $column [list [mean [lmap s $members {lindex $s 0}]] [mean [lmap s $members {lindex $s 1}]]]
+  }
+}
+set quadrants [dict create]
+foreach north {0 1} {
+  foreach east {0 1} {
+    set points {}
+    foreach band [list [expr {2 * $north}] [expr {2 * $north + 1}]] {
+      foreach column [list [expr {2 * $east}] [expr {2 * $east + 1}]] {
+        lappend points [dict get $taps $band $column]
+      }
+    }
+    dict set quadrants $north $east [list [mean [lmap p $points {lindex $p 0}]] [mean [lmap p $points {lindex $p 1}]]]
+  }
+}
+set halves [dict create]
+foreach east {0 1} {
+  set points [list [dict get $quadrants 0 $east] [dict get $quadrants 1 $east]]
+  dict set halves $east [list [mean [lmap p $points {lindex $p 0}]] [mean [lmap p $points {lindex $p 1}]]]
+}
+set centre_x [mean [list [lindex [dict get $halves 0] 0] [lindex [dict get $halves 1] 0]]]
+set centre_y [mean [list [lindex [dict get $halves 0] 1] [lindex [dict get $halves 1] 1]]]
+
+# TRUNK
+# From the clock pin north, then east to the centre, repeated halfway.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core [$block getCoreArea]
+set root_y [expr {[ord::dbu_to_microns [$core yMin]] + 5.0}]
+set net [add_spine_buffer clock_spine_root $clock_net $pin_x $root_y]
+set rise [expr {$centre_y - $root_y}]
+set run [expr {$centre_x - $pin_x}]
+set trunk_length [expr {abs($rise) + abs($run)}]
+set half_way [expr {$trunk_length / 2.0}]
+if {$half_way <= abs($rise)} {
+  set repeater_x $pin_x
+  set repeater_y [expr {$root_y + ($rise < 0 ? -$half_way : $half_way)}]
+} else {
+  set repeater_x [expr {$pin_x + ($run < 0 ? -1 : 1) * ($half_way - abs($rise))}]
+  set repeater_y $centre_y
+}
+set net [add_spine_buffer clock_spine_trunk $net $repeater_x $repeater_y]
+
+# H LEVELS
+set centre_net [add_spine_buffer clock_spine_centre $net $centre_x $centre_y]
+set tap_nets {}
+foreach east {0 1} {
+  set half_net [add_spine_buffer clock_spine_half_$east $centre_net {*}[dict get $halves $east]]
+  foreach north {0 1} {
+    set quadrant_net [add_spine_buffer clock_spine_quadrant_${north}_$east $half_net {*}[dict get $quadrants $north $east]]
+    foreach band [list [expr {2 * $north}] [expr {2 * $north + 1}]] {
+      foreach column [list [expr {2 * $east}] [expr {2 * $east + 1}]] {
+        set tap_net [add_spine_buffer clock_tap_${band}_$column $quadrant_net {*}[dict get $taps $band $column]]
+        foreach sink [dict get $regions $band $column] {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+      }
+    }
+  }
+}
+utl::info FLW 30 "clock spine: trunk [format %.0f $trunk_length] um to ([format %.0f $centre_x], [format %.0f $centre_y]), [llength $tap_nets] taps of about [expr {[llength $sinks] / [llength $tap_nets]}] sinks"
+
+# Spine cells are legalized once, where they were put, and then stay.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_spine_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# LEAF TREES
+# The platform's clock wire figure is for the lower layers. Most of the tree's length is spine and
+# upper levels on Metal5 and TopMetal1, so clock wires are estimated as Metal4 from here on.
+set_wire_rc -clock -layer Metal4
+
+# The spine nets and the upper tree levels are non-leaf clock nets, which global routing keeps on
+# Metal5 and TopMetal1. Leaf nets route with the signals.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+
+# Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks.
+set host_clock_net [[[$block findBTerm hclk] getNet] getName]
+clock_tree_synthesis -clk_nets [concat $tap_nets $host_clock_net] \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+write_db $build/4_1_tree.odb
+
+# PROPAGATED CLOCKS
+# Port budgets count from the registers' mean clock arrival, so the constraints are read again now
+# that the tree exists.
+set ::clock_tree_built 1
+read_sdc flow/jpegdec_func.sdc
+estimate_parasitics -placement
+
+set reports $build/reports
+file mkdir $reports
+# TIMING REPAIR
+# Scan stays free, so that shift paths get their hold buffers too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair is bounded: paths in the page manager still miss by several nanoseconds, and an
+# open-ended repair of them here would run for hours without closing them.
+repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
+
+# Hold buffers go in even where the setup path already fails, since those paths are mended in the RTL.
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+source flow/clock_report.tcl
+file delete $reports/4_cts_clock.txt
+report_checks -path_delay max -group_path_count 1 > /dev/null
+report_clock_tree $reports/4_cts_clock.txt func
+report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $reports/4_cts_timing.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $reports/4_cts_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/4_cts.odb

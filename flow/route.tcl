@@ -1,0 +1,55 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb
+
+set reports $build/reports
+file mkdir $reports
+
+# ROUTING LAYERS
+# TopMetal2 belongs to the SoC grid. Non-leaf clock nets (the spine and the upper tree levels) stay on
+# Metal5 and TopMetal1.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+
+# Crowding Metal2 slows detailed routing most on this kit, so the lower layers are reserved hardest.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# GLOBAL ROUTE
+# Without -allow_congestion the stage stops on overflow, after writing the congestion report.
+pin_access
+global_route -congestion_report_file $reports/5_congestion.rpt -congestion_iterations 50 -verbose
+write_guides $build/5_route.guide
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+source flow/clock_report.tcl
+file delete $reports/5_grt_clock.txt
+report_clock_tree $reports/5_grt_clock.txt func
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+global_connect
+check_antennas -report_file $reports/5_grt_antennas.rpt
+
+# DETAILED ROUTE
+set drc_report $reports/5_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+  -drc_report_iter_step 10 -verbose 1
+
+# One more round where the finished wires still break an antenna rule.
+if {[check_antennas -report_file $reports/5_route_antennas.rpt]} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+  check_antennas -report_file $reports/5_route_antennas.rpt
+}
+
+if {![design_is_routed]} {
+  utl::error FLW 40 "unrouted nets remain"
+}
+
+write_db $build/5_route.odb
