@@ -125,6 +125,41 @@ the earliest, and without them the slow-corner skew is 0.772 ns among the 13,624
 pins (a ``REPORT`` line that the script added after this run). Every one of the 13,709 clock pins is
 reached by a clock in both modes.
 
+At 07:20 the first database with timing repair after the tree appeared (``4_cts.odb``, built from the same
+placement). We ran the scan shift, clock tree, utilization and hold-buffer checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``4_1_tree``
+     - ``4_cts``
+   * - scan shift
+     - pass
+     - pass, through the tree and the hold buffers
+   * - core insertion, slow / fast (ns)
+     - 3.163 / 1.942
+     - 3.161 / 1.944
+   * - core skew, slow / fast (ns)
+     - 1.116 / 0.680
+     - 1.117 / 0.684
+   * - core skew among flops and latches, slow / fast (ns)
+     - 0.772 / not run
+     - 0.768 / 0.537
+   * - utilization
+     - 58.42%
+     - 58.52%
+   * - hold buffers
+     - 0
+     - 177 ``sg13g2_dlygate4sd3_1``, 2,890 um2, 0.14% of 2,084,143 um2
+
+The 177 hold buffers equal the count in the stage's log (``RSZ-0032 Inserted 177 hold buffers``). The
+first version of the script matched names that begin with ``hold`` and found only the 33 at the top
+level, since ``repair_timing`` puts each buffer in the scope of the pin it drives
+(``u_final/hold76151``). With the prefix matched on the name's last part it also counted flops such as
+``hold_even[85]`` and tie cells beside them (709 cells). It now takes buffer and delay cells whose name
+ends in ``hold`` and a number.
+
 The netlists contain nets that share their name with an instance (``scan_lockup_0`` and ``_1`` from the
 scan stitching, 25 ``clock_spine_*`` and ``clock_tap_*`` nets from the tree script). That is illegal
 Verilog and Verilator stops on it. The scan shift renames such nets in its own copy and prints a
@@ -202,5 +237,5 @@ Not yet run
 - The clock tree on a routed database with extracted parasitics, and with sign-off's SPEF. The
   extraction branch uses the same commands as ``flow/final.tcl`` but has not run here.
 - TopMetal2 on the block's GDS, and the scan shift on ``6_final.v``.
-- The hold-buffer baseline after hold repair (``4_cts.odb`` and later).
+- The hold-buffer baseline on the routed database.
 - The reset simulation on the RTL as committed.
