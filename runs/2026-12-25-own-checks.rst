@@ -125,7 +125,7 @@ the earliest, and without them the slow-corner skew is 0.772 ns among the 13,624
 pins (a ``REPORT`` line that the script added after this run). Every one of the 13,709 clock pins is
 reached by a clock in both modes.
 
-At 07:20 the first database with timing repair after the tree appeared (``4_cts.odb``, built from the same
+At 07:14 the first database with timing repair after the tree appeared (``4_cts.odb``, built from the same
 placement). We ran the scan shift, clock tree, utilization and hold-buffer checks on it.
 
 .. list-table::

@@ -158,7 +158,7 @@ def main():
 
     # A net that shares its name with an instance is illegal Verilog, and Verilator stops on it.
     # Such nets are renamed in a copy of the netlist that only the simulation reads.
-    names = {name for _, name, _ in instances}
+    names = {name for master, name, _ in instances if master != "assign"}
     nets = {net for _, _, pins in instances for net in pins.values()}
     clashes = sorted(names & nets)
     if clashes:
@@ -171,6 +171,8 @@ def main():
         netlist = os.path.join(build, "netlist_renamed.v")
         with open(netlist, "w") as out:
             out.write(text)
+
+    # CHAINS
     chains, flops = trace_chains(instances)
     lengths = []
     for chain, length, latches, end in chains:
