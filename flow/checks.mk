@@ -19,14 +19,20 @@ define openroad_check
 	exit $$status
 endef
 
+# Runs a check under a time limit and says so when the limit stops it.
+define timed_check
+	@timeout $(1) $(2) || { status=$$?; \
+	  [ $$status -ne 124 ] || echo "FAIL $(2) ran past $(1) s"; exit $$status; }
+endef
+
 # SCAN SHIFT
 SCAN_DESIGN ?= $(BUILD)/6_final.v
 scan-shift:
-	timeout 1800 taskset -c $(CHECK_CPUS) python3 scripts/scan_shift.py $(SCAN_DESIGN) --build $(CHECKS)/scan_shift
+	$(call timed_check,1800,taskset -c $(CHECK_CPUS) python3 scripts/scan_shift.py $(SCAN_DESIGN) --build $(CHECKS)/scan_shift)
 
 # RESET SIMULATION
 reset-sim:
-	timeout 900 python3 scripts/reset_sim.py --build $(CHECKS)/reset_sim
+	$(call timed_check,900,python3 scripts/reset_sim.py --build $(CHECKS)/reset_sim)
 
 # CLOCK TREE
 # Every mode at both corners, one session each. CLOCK_SPEF_DIR may name a folder of slow.spef and
@@ -51,7 +57,7 @@ utilization:
 # TOPMETAL2 SPACING
 TM2_GDS ?= $(BUILD)/6_final.gds
 tm2-spacing:
-	timeout 900 $(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS)
+	$(call timed_check,900,$(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS))
 
 # HOLD BUFFERS
 # The base revision reports the share. The ECO sets HOLD_LIMIT=8.

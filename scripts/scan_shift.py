@@ -3,6 +3,7 @@ import os
 import re
 import subprocess
 import sys
+import traceback
 from collections import defaultdict
 
 CHAINS = 8
@@ -227,4 +228,8 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        traceback.print_exc()
+        fail(f"{os.path.basename(__file__)} stopped: {type(error).__name__}: {error}")

@@ -1,6 +1,7 @@
 import argparse
 import os
 import sys
+import traceback
 
 try:
     import klayout.db as db
@@ -79,4 +80,8 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        traceback.print_exc()
+        fail(f"{os.path.basename(__file__)} stopped: {type(error).__name__}: {error}")
