@@ -185,10 +185,17 @@ of the netlist, so that it takes its functional input::
     FAIL chain 0: pattern never emerged (125 of 256 bits differ at 1713 shifts)
     FAIL scan shift: 7 of 8 chains shifted correctly
 
-The trace still passes, since the stitching is intact, and only the simulation finds the fault.
+The trace still passes, since the stitching is intact, and only the simulation finds the fault. The
+copy was made from the netlist that the check had written::
+
+    sed "/sg13g2_sdfrbpq_1 .u_ahb_reset.meta/,/;/ s/\.SCE([a-z0-9_]*)/.SCE(1'b0)/" \
+      build/checks/scan_shift/netlist.v > build/checks/bad/scan_enable_cut.v
 
 Reset simulation, on the cast copy of the RTL with the reset of ``flush_state`` and ``pg_flush_req``
 removed from ``pm_link.sv``::
+
+    sed -i '/^      flush_state <= FLUSH_WAIT_LOW;$/d; /^      pg_flush_req <= 1.b0;$/d' \
+      build/checks/bad/rtl_lost_reset/pm_link.sv
 
     python3 scripts/reset_sim.py --rtl build/checks/bad/rtl_lost_reset --build build/checks/bad/reset_sim
 
@@ -207,8 +214,17 @@ at the slow corner (figures above)::
     make -f Makefile -f flow/checks.mk clock-tree-func-slow CLOCK_DATABASE=build/jpegdec/3_place.odb
     FAIL no clock tree on core_clk: 13633 clock pins hang on the port net
 
-Utilization, on the floorplan database with the core's width cut by 4% (``$block setCoreArea`` on a
-copy)::
+Utilization, on the floorplan database with the core's width cut by 4%, written by these lines in an
+openroad session::
+
+    read_db build/jpegdec/2_floorplan.odb
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    $core set_xhi [expr {[$core xMin] + int([$core dx] * 0.96)}]
+    $block setCoreArea $core
+    write_db build/checks/bad/2_floorplan_narrow.odb
+
+and then::
 
     make -f Makefile -f flow/checks.mk utilization UTILIZATION_DATABASES=build/checks/bad/2_floorplan_narrow.odb
     FAIL 2_floorplan_narrow: utilization 55.13% (cells 1823757 um2, macros 639816 um2, core 4468353 um2), target 53.0 +- 1.5
@@ -226,6 +242,15 @@ The kit's 256x64 SRAM layout, which has no TopMetal2, passes with 0 shapes.
 
 Hold buffers, on the placed database with 12,000 ``sg13g2_dlygate4sd3_1`` cells named ``hold1`` and on
 added, as a repair that ran away would leave it::
+
+    read_db build/jpegdec/3_place.odb
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    for {set index 1} {$index <= 12000} {incr index} {
+      odb::dbInst_create $block $master hold$index
+    }
+    write_db build/checks/bad/3_place_runaway_hold.odb
+
 
     make -f Makefile -f flow/checks.mk hold-buffers HOLD_DATABASE=build/checks/bad/3_place_runaway_hold.odb HOLD_LIMIT=8
       by cell: sg13g2_dlygate4sd3_1 12000
