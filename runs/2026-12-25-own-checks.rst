@@ -120,7 +120,10 @@ minutes on four cores beside placement and tree jobs.
      - report
      - 0 hold buffers of 2,079,466 um2 of cells, as expected before hold repair
 
-The tree figures rest on placement parasitics and a tree still being built. The memory clock pins are
+The tree figures rest on placement parasitics and a tree still being built. The stage's own
+``report_clock_latency`` gives 1.35 ns of skew on the same tree, because it sets the latest late arrival
+against the earliest early one and so adds the 10% between the derates. Our skew compares late arrivals
+only. The memory clock pins are
 the earliest, and without them the slow-corner skew is 0.772 ns among the 13,624 flop and latch clock
 pins (a ``REPORT`` line that the script added after this run). Every one of the 13,709 clock pins is
 reached by a clock in both modes.
