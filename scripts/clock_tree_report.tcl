@@ -81,7 +81,8 @@ foreach port {core_clk hclk} {
 
 # PARASITICS
 # Sign-off's extraction for this corner where it is given, else the flow's rules on a routed
-# database, else an estimate from placement.
+# database, else an estimate from placement. The flow's rules are nominal, where sign-off takes
+# maximum RC at the slow corner and minimum RC at the fast one.
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set routed 0
 foreach net [$block getNets] {

@@ -115,7 +115,7 @@ module reset_x_tb;
     scan_out
   };
 
-  wire [266:0] payload = {
+  wire [227:0] payload = {
     ahb_hrdata, pg_rcmd_page, pg_rcmd_word, pg_rcmd_count, pg_wcmd_page, pg_wcmd_word,
     pg_wcmd_count, pg_wdata, px_data, px_comp
   };
@@ -126,7 +126,7 @@ module reset_x_tb;
   bit    checking = 1'b0;
   int    samples;
   string unknown;
-  bit    payload_unknown;
+  string payload_unknown;
 
   function automatic string unknown_names();
     string found = "";
@@ -146,14 +146,25 @@ module reset_x_tb;
     return found;
   endfunction
 
+  function automatic string unknown_payload();
+    string found = "";
+    if ($isunknown(ahb_hrdata)) found = {found, " ahb_hrdata"};
+    if ($isunknown({pg_rcmd_page, pg_rcmd_word, pg_rcmd_count})) found = {found, " pg_rcmd"};
+    if ($isunknown({pg_wcmd_page, pg_wcmd_word, pg_wcmd_count})) found = {found, " pg_wcmd"};
+    if ($isunknown(pg_wdata)) found = {found, " pg_wdata"};
+    if ($isunknown(px_data)) found = {found, " px_data"};
+    if ($isunknown(px_comp)) found = {found, " px_comp"};
+    return found;
+  endfunction
+
   always @(core_clk or hclk) begin
     if (checking) begin
       samples++;
       if ($isunknown(control) && unknown == "") begin
         unknown = $sformatf("%s at %0.1f ns", unknown_names(), $realtime);
       end
-      if ($isunknown(payload)) begin
-        payload_unknown = 1'b1;
+      if ($isunknown(payload) && payload_unknown == "") begin
+        payload_unknown = unknown_payload();
       end
     end
   end
@@ -163,7 +174,7 @@ module reset_x_tb;
   task automatic idle_window(string what);
     samples = 0;
     unknown = "";
-    payload_unknown = 1'b0;
+    payload_unknown = "";
     repeat (SETTLE_EDGES) @(posedge core_clk);
     repeat (SETTLE_EDGES) @(posedge hclk);
     checking = 1'b1;
@@ -175,8 +186,8 @@ module reset_x_tb;
       failures++;
       $display("FAIL %s: X or Z on%s", what, unknown);
     end
-    if (payload_unknown) begin
-      $display("NOTE %s: a payload bus holds X or Z while idle", what);
+    if (payload_unknown != "") begin
+      $display("NOTE %s: X or Z while idle on payload%s", what, payload_unknown);
     end
   endtask
 
