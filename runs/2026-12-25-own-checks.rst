@@ -172,7 +172,8 @@ written.
 The reset simulation elaborates once the page manager's five state assignments from a conditional
 (``pm_record_reader.sv``, ``pm_record_writer.sv`` twice, ``pm_dc_store.sv``, ``pm_sequencer.sv``) carry a
 cast to the state type. On such a copy in ``build/`` all three sequences passed, with 1,049 samples each
-and no unknown control output. That result does not count until the RTL itself elaborates.
+and no unknown control output. The page commands' fields, ``pg_wdata`` and ``px_data`` stay unknown
+while idle, behind their valid at 0. That result does not count until the RTL itself elaborates.
 
 Failing inputs
 --------------
