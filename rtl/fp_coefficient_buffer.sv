@@ -96,8 +96,8 @@ module fp_coefficient_buffer #(
   logic signed [15:0]   low_result;
   logic signed [15:0]   high_result;
 
-  logic [15:0]          even_entry [32];
-  logic [15:0]          odd_entry [32];
+  logic [31:0][15:0]    even_entry;
+  logic [31:0][15:0]    odd_entry;
   logic [31:0]          even_flag;
   logic [31:0]          odd_flag;
 
@@ -287,12 +287,16 @@ module fp_coefficient_buffer #(
   endfunction
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 64; k++) begin
-      if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
-        if (odd_row(k)) begin
+  for (genvar k = 0; k < 64; k++) begin : g_entry
+    if (odd_row(k)) begin : g_odd
+      always_ff @(posedge clk) begin
+        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
           odd_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
-        end else begin
+        end
+      end
+    end else begin : g_even
+      always_ff @(posedge clk) begin
+        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
           even_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
         end
       end

@@ -48,8 +48,9 @@ module fp_column_pass (
   assign start = boundary && !(even_valid && even_column != 3'd7) && ready_count != started_count && slots_used != 3'd4;
   assign pass_idle = !even_valid && !odd_valid;
 
-  assign even_index = {step, even_column};
-  assign odd_index = {step, odd_column};
+  // Rows 2, 0, 4, 6 on the even port and 1, 3, 7, 5 on the odd port.
+  assign even_index = {step[1] ? step : {1'b0, !step[0]}, even_column};
+  assign odd_index = {step[1] ? {1'b1, !step[0]} : step, odd_column};
   assign even_read = advance && even_valid;
   assign odd_read = advance && odd_valid;
 

@@ -22,6 +22,7 @@ module fp_row_pass (
   logic [2:0]         started_count;
   logic               advance;
   logic [4:0]         count;
+  logic [2:0]         column;
   logic               active;
   logic [1:0]         slot;
   logic               issue_valid;
@@ -47,7 +48,21 @@ module fp_row_pass (
   // each word feeds its port at once and the upper row feeds the other port four cycles later.
   assign advance = !px_valid || px_ready;
   assign read_enable = advance && active;
-  assign read_address = {1'b0, slot, count[1:0], count[2], count[4:3]};
+
+  // Columns 2, 0, 4, 6 in even slots and 1, 3, 7, 5 in odd slots.
+  always_comb begin
+    case ({count[2], count[1:0]})
+      3'b000: column = 3'd2;
+      3'b001: column = 3'd0;
+      3'b010: column = 3'd4;
+      3'b011: column = 3'd6;
+      3'b100: column = 3'd1;
+      3'b101: column = 3'd3;
+      3'b110: column = 3'd7;
+      default: column = 3'd5;
+    endcase
+  end
+  assign read_address = {1'b0, slot, column, count[4:3]};
   assign block_read = read_enable && count == 5'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin

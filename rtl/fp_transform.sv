@@ -1,4 +1,4 @@
-// Eight-point inverse DCT engine taking one even-index and one odd-index input per cycle, staggered by four cycles.
+// Staggered eight-point inverse DCT engine with one even and one odd input per cycle.
 module fp_transform #(
   parameter logic [31:0] BIAS = 32'd0
 ) (
@@ -13,31 +13,45 @@ module fp_transform #(
   output logic [7:0][31:0]   sum
 );
 
+  // The even inputs come in the order 2, 0, 4, 6 and the odd inputs in the order 1, 3, 7, 5. The
+  // accumulators then move between fixed slots, each slot adding one product with a sign that
+  // depends only on the step, so no product is steered to an accumulator.
+  localparam logic [3:0][3:0] EVEN_NEGATE = {4'b1001, 4'b1010, 4'b0000, 4'b1100};
+  localparam logic [3:0][3:0] ODD_NEGATE = {4'b0001, 4'b0101, 4'b1101, 4'b0000};
+
   logic signed [15:0] even_input;
   logic signed [15:0] odd_input;
   logic [1:0]         input_step;
   logic               input_last;
+  logic               outer;
   logic signed [28:0] even_wide;
   logic signed [28:0] odd_wide;
-  logic signed [28:0] product_e;
-  logic signed [28:0] product_f;
-  logic signed [28:0] product_g;
+  logic signed [28:0] even_three;
+  logic signed [28:0] even_thirty_three;
+  logic signed [28:0] odd_three;
+  logic signed [28:0] odd_five;
+  logic signed [28:0] product_high;
+  logic signed [28:0] product_low;
   logic signed [28:0] product_a;
   logic signed [28:0] product_b;
   logic signed [28:0] product_c;
   logic signed [28:0] product_d;
   logic [1:0]         product_step;
   logic               product_last;
+  logic               first;
   logic [3:0][31:0]   even_sum;
   logic [3:0][31:0]   even_term;
-  logic [3:0]         even_negate;
   logic [3:0][31:0]   odd_term;
+  logic [3:0]         even_negate;
   logic [3:0]         odd_negate;
-  logic [3:0][31:0]   even_base;
-  logic [7:0][31:0]   odd_base;
-  logic               first;
+  logic [31:0]        even_base [4];
+  logic [31:0]        upper_base [4];
+  logic [31:0]        lower_base [4];
   logic [32:0]        even_next [4];
-  logic [32:0]        odd_next [8];
+  logic [32:0]        upper_next [4];
+  logic [32:0]        lower_next [4];
+  logic [31:0]        upper_sum [4];
+  logic [31:0]        lower_sum [4];
 
   // INPUT STAGE
   always_ff @(posedge clk) begin
@@ -61,78 +75,82 @@ module fp_transform #(
   end
 
   // PRODUCTS
-  // Canonical signed digit forms of 5793, 7568, 3135 and 8035, 6811, 4551, 1598.
+  // 5793 = 3*2048 - 3*128 + 33, 7568 = 8192 - 3*32 - 33*16, 3135 = 3*1024 + 64 - 1,
+  // 8035 = 8192 - 5*32 + 3, 6811 = 3*2048 + 5*128 + 3*8 + 3, 4551 = 4096 + 512 - 64 + 8 - 1, 1598 = 3*512 + 64 - 2.
   assign even_wide = 29'(even_input);
   assign odd_wide = 29'(odd_input);
+  assign even_three = (even_wide <<< 1) + even_wide;
+  assign even_thirty_three = (even_wide <<< 5) + even_wide;
+  assign odd_three = (odd_wide <<< 1) + odd_wide;
+  assign odd_five = (odd_wide <<< 2) + odd_wide;
+
+  // Steps 0 and 3 take 7568 in the high slots and 3135 in the low slots, steps 1 and 2 take 5793 in all.
+  assign outer = input_step == 2'd0 || input_step == 2'd3;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_e <= (even_wide <<< 13) - (even_wide <<< 11) - (even_wide <<< 9) + (even_wide <<< 7) + (even_wide <<< 5) + even_wide;
-      product_f <= (even_wide <<< 13) - (even_wide <<< 9) - (even_wide <<< 7) + (even_wide <<< 4);
-      product_g <= (even_wide <<< 12) - (even_wide <<< 10) + (even_wide <<< 6) - even_wide;
-      product_a <= (odd_wide <<< 13) - (odd_wide <<< 7) - (odd_wide <<< 5) + (odd_wide <<< 2) - odd_wide;
-      product_b <= (odd_wide <<< 13) - (odd_wide <<< 11) + (odd_wide <<< 9) + (odd_wide <<< 7) + (odd_wide <<< 5) - (odd_wide <<< 2) - odd_wide;
+      product_high <= (outer ? even_wide <<< 13 : even_three <<< 11)
+                    - (outer ? even_three <<< 5 : even_three <<< 7)
+                    + (outer ? -(even_thirty_three <<< 4) : even_thirty_three);
+      product_low <= (outer ? even_three <<< 10 : even_three <<< 11)
+                   + (outer ? even_wide <<< 6 : -(even_three <<< 7))
+                   + (outer ? -even_wide : even_thirty_three);
+      product_a <= (odd_wide <<< 13) - (odd_five <<< 5) + odd_three;
+      product_b <= (odd_three <<< 11) + (odd_five <<< 7) + (odd_three <<< 3) + odd_three;
       product_c <= (odd_wide <<< 12) + (odd_wide <<< 9) - (odd_wide <<< 6) + (odd_wide <<< 3) - odd_wide;
-      product_d <= (odd_wide <<< 11) - (odd_wide <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
+      product_d <= (odd_three <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
       product_step <= input_step;
     end
   end
 
-  // TERM SELECTION
-  always_comb begin
-    case (product_step)
-      2'd0: begin
-        even_term = {4{32'(product_e)}};
-        even_negate = 4'b0000;
-        odd_term = {32'(product_d), 32'(product_c), 32'(product_b), 32'(product_a)};
-        odd_negate = 4'b0000;
-      end
-      2'd1: begin
-        even_term = {32'(product_f), 32'(product_g), 32'(product_g), 32'(product_f)};
-        even_negate = 4'b1100;
-        odd_term = {32'(product_c), 32'(product_a), 32'(product_d), 32'(product_b)};
-        odd_negate = 4'b1110;
-      end
-      2'd2: begin
-        even_term = {4{32'(product_e)}};
-        even_negate = 4'b0110;
-        odd_term = {32'(product_b), 32'(product_d), 32'(product_a), 32'(product_c)};
-        odd_negate = 4'b0010;
-      end
-      default: begin
-        even_term = {32'(product_g), 32'(product_f), 32'(product_f), 32'(product_g)};
-        even_negate = 4'b1010;
-        odd_term = {32'(product_a), 32'(product_b), 32'(product_c), 32'(product_d)};
-        odd_negate = 4'b1010;
-      end
-    endcase
-  end
+  // SLOT TERMS
+  assign first = product_step == 2'd0;
+  assign even_term = {32'(product_low), 32'(product_high), 32'(product_low), 32'(product_high)};
+  assign even_negate = EVEN_NEGATE[product_step];
+  assign odd_term = {32'(product_d), 32'(product_c), 32'(product_b), 32'(product_a)};
+  assign odd_negate = ODD_NEGATE[product_step];
 
   // ACCUMULATORS
-  // The odd half of output x and 7-x starts from the finished even sum, which the even bank
-  // overwrites in the same cycle with the first term of the next transform.
-  assign first = product_step == 2'd0;
+  // The odd slots start from the finished even sums, which the even slots overwrite in the same
+  // cycle with the first term of the next transform.
+  assign even_base[0] = first ? BIAS : even_sum[0];
+  assign even_base[1] = first ? BIAS : even_sum[1];
+  assign even_base[2] = first ? BIAS : even_sum[2];
+  assign even_base[3] = first ? BIAS : even_sum[3];
+  assign upper_base[0] = first ? even_sum[0] : upper_sum[0];
+  assign upper_base[1] = first ? even_sum[1] : upper_sum[1];
+  assign upper_base[2] = first ? even_sum[3] : upper_sum[2];
+  assign upper_base[3] = first ? even_sum[2] : upper_sum[3];
+  assign lower_base[0] = first ? even_sum[0] : lower_sum[0];
+  assign lower_base[1] = first ? even_sum[1] : lower_sum[1];
+  assign lower_base[2] = first ? even_sum[3] : lower_sum[2];
+  assign lower_base[3] = first ? even_sum[2] : lower_sum[3];
 
-  always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      even_base[x] = first ? BIAS : even_sum[x];
-      odd_base[x] = first ? even_sum[x] : sum[x];
-      odd_base[7 - x] = first ? even_sum[x] : sum[7 - x];
-      even_next[x] = {even_base[x], 1'b1} + {even_term[x] ^ {32{even_negate[x]}}, even_negate[x]};
-      odd_next[x] = {odd_base[x], 1'b1} + {odd_term[x] ^ {32{odd_negate[x]}}, odd_negate[x]};
-      odd_next[7 - x] = {odd_base[7 - x], 1'b1} + {odd_term[x] ^ {32{!odd_negate[x]}}, !odd_negate[x]};
-    end
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    assign even_next[s] = {even_base[s], 1'b1} + {even_term[s] ^ {32{even_negate[s]}}, even_negate[s]};
+    assign upper_next[s] = {upper_base[s], 1'b1} + {odd_term[s] ^ {32{odd_negate[s]}}, odd_negate[s]};
+    assign lower_next[s] = {lower_base[s], 1'b1} + {odd_term[s] ^ {32{!odd_negate[s]}}, !odd_negate[s]};
   end
 
+  // Even slots swap in pairs after every step, and odd slots rotate from a to b to d to c.
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int x = 0; x < 4; x++) begin
-        even_sum[x] <= even_next[x][32:1];
-      end
-      for (int x = 0; x < 8; x++) begin
-        sum[x] <= odd_next[x][32:1];
-      end
+      even_sum[0] <= even_next[1][32:1];
+      even_sum[1] <= even_next[0][32:1];
+      even_sum[2] <= even_next[3][32:1];
+      even_sum[3] <= even_next[2][32:1];
+      upper_sum[0] <= upper_next[2][32:1];
+      upper_sum[1] <= upper_next[0][32:1];
+      upper_sum[2] <= upper_next[3][32:1];
+      upper_sum[3] <= upper_next[1][32:1];
+      lower_sum[0] <= lower_next[2][32:1];
+      lower_sum[1] <= lower_next[0][32:1];
+      lower_sum[2] <= lower_next[3][32:1];
+      lower_sum[3] <= lower_next[1][32:1];
     end
   end
+
+  assign sum = {lower_sum[0], lower_sum[1], lower_sum[2], lower_sum[3],
+                upper_sum[3], upper_sum[2], upper_sum[1], upper_sum[0]};
 
 endmodule
