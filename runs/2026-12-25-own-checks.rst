@@ -242,7 +242,14 @@ lines 3 um apart)::
       under 5.0 um at (10.00, 0.00) to (13.00, 100.00)
     FAIL TM2.bR in tm2_close_lines: 1 places under 5.0 um (8 TopMetal2 shapes, 6 wider than 5.0 um)
 
-The kit's 256x64 SRAM layout, which has no TopMetal2, passes with 0 shapes.
+The kit's 256x64 SRAM layout, which has no TopMetal2, passes with 0 shapes, and so do the kit's I/O
+cells with their TopMetal2 rails (``sg13g2_IOPadVdd``, ``sg13g2_Corner`` and the gallery of all pads,
+195 shapes).
+
+The kit's own deck misses the violating pair. ``run_drc.py --table=topmetal2`` with the recommended rules
+enabled ran TM2.bR on the same file and reported no violation. Its separation check keeps the default
+shielding, and the wide part of each line lies on the line's own edges, so the neighbour is never seen.
+That is why our script turns shielding off.
 
 Hold buffers, on the placed database with 12,000 ``sg13g2_dlygate4sd3_1`` cells named ``hold1`` and on
 added, as a repair that ran away would leave it::
