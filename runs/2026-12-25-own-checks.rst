@@ -67,9 +67,10 @@ How the scripts measure
   regrowth by 2.5 um, and their separation from all TopMetal2 is checked at 5 um where the projection
   exceeds 50 um. Shielding is off, because a line's own wide part would hide it, and nothing can stand
   between two edges under 5 um apart at 2 um width and 2 um space.
-- Hold buffers. Instances named ``hold*`` (``repair_timing`` names them so), plus, with ``PRE_REPAIR``
-  set to the database from just before hold repair, every buffer or delay cell that it lacks. The share
-  is of the standard-cell area without filler and macros.
+- Hold buffers. Buffer and delay cells whose name ends in ``hold`` and a number, as ``repair_timing``
+  names them (``u_final/hold76151``), plus, with ``PRE_REPAIR`` set to the database from just before
+  hold repair, every buffer or delay cell that it lacks. The share is of the standard-cell area without
+  filler and macros.
 
 Results on the current databases
 --------------------------------
