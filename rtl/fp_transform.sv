@@ -36,7 +36,6 @@ module fp_transform #(
   logic signed [28:0] product_b;
   logic signed [28:0] product_c;
   logic signed [28:0] product_d;
-  logic [1:0]         product_step;
   logic               product_last;
   logic               first;
   logic [3:0][31:0]   even_sum;
@@ -99,16 +98,15 @@ module fp_transform #(
       product_b <= (odd_three <<< 11) + (odd_five <<< 7) + (odd_three <<< 3) + odd_three;
       product_c <= (odd_wide <<< 12) + (odd_wide <<< 9) - (odd_wide <<< 6) + (odd_wide <<< 3) - odd_wide;
       product_d <= (odd_three <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
-      product_step <= input_step;
+      first <= input_step == 2'd0;
+      even_negate <= EVEN_NEGATE[input_step];
+      odd_negate <= ODD_NEGATE[input_step];
     end
   end
 
   // SLOT TERMS
-  assign first = product_step == 2'd0;
   assign even_term = {32'(product_low), 32'(product_high), 32'(product_low), 32'(product_high)};
-  assign even_negate = EVEN_NEGATE[product_step];
   assign odd_term = {32'(product_d), 32'(product_c), 32'(product_b), 32'(product_a)};
-  assign odd_negate = ODD_NEGATE[product_step];
 
   // ACCUMULATORS
   // The odd slots start from the finished even sums, which the even slots overwrite in the same
