@@ -59,7 +59,14 @@ module fp_coefficient_buffer #(
   logic                 raw_pending;
   logic                 raw_written;
   logic                 fixing;
-  logic [5:0]           fix_position;
+  logic [4:0]           fix_pair;
+  logic                 fix_second;
+  logic                 fix_split;
+  logic                 fix_low_odd;
+  logic                 fix_high_odd;
+  logic                 fix_low_read;
+  logic                 fix_high_read;
+  logic                 fix_last;
   logic                 beat_valid;
   logic [LANES*12-1:0]  beat_data;
   logic [BEAT_BITS-1:0] beat_number;
@@ -75,8 +82,10 @@ module fp_coefficient_buffer #(
   logic                 consume;
   logic [11:0]          lane_low;
   logic [11:0]          lane_high;
-  logic [15:0]          fix_value;
-  logic [4:0]           fix_slot;
+  logic [15:0]          fix_low_value;
+  logic [15:0]          fix_high_value;
+  logic [4:0]           fix_even_slot;
+  logic [4:0]           fix_odd_slot;
 
   logic                 stage1_valid;
   logic [4:0]           stage1_pair;
@@ -162,9 +171,9 @@ module fp_coefficient_buffer #(
 
   assign fix_start = raw_pending && raw_written && descriptor_valid && tag_space && pass_idle && !fixing;
   assign fix_issue = fixing && table_grant;
-  assign consume = (beat_issue && cooked_start) || (fix_issue && fix_position == 6'd0);
-  assign block_ready = (beat_issue && cooked_start) || (fix_issue && fix_position == 6'd63);
-  assign table_address = fixing ? {1'b1, descriptor_comp, fix_position[5:3]}
+  assign consume = (beat_issue && cooked_start) || (fix_issue && fix_pair == 5'd0 && !fix_second);
+  assign block_ready = (beat_issue && cooked_start) || (fix_issue && fix_last);
+  assign table_address = fixing ? {1'b1, descriptor_comp, fix_pair[4:2]}
                                 : {1'b1, first_pair ? descriptor_comp : block_comp, pair[4:2]};
   assign cf_ready = awake && (!beat_valid || (beat_issue && part == PART_BITS'(PARTS - 1)));
 
@@ -177,7 +186,8 @@ module fp_coefficient_buffer #(
       raw_pending <= 1'b0;
       raw_written <= 1'b0;
       fixing <= 1'b0;
-      fix_position <= 6'd0;
+      fix_pair <= 5'd0;
+      fix_second <= 1'b0;
     end else begin
       if (cf_valid && cf_ready) begin
         beat_valid <= 1'b1;
@@ -200,10 +210,14 @@ module fp_coefficient_buffer #(
       end
       if (fix_start) begin
         fixing <= 1'b1;
-        fix_position <= 6'd0;
+        fix_pair <= 5'd0;
+        fix_second <= 1'b0;
       end else if (fix_issue) begin
-        fix_position <= fix_position + 6'd1;
-        if (fix_position == 6'd63) begin
+        fix_second <= fix_split && !fix_second;
+        if (!fix_split || fix_second) begin
+          fix_pair <= fix_pair + 5'd1;
+        end
+        if (fix_last) begin
           fixing <= 1'b0;
           raw_pending <= 1'b0;
         end
@@ -232,7 +246,19 @@ module fp_coefficient_buffer #(
     end
   end
 
-  assign fix_value = odd_row(int'(fix_position)) ? odd_value : even_value;
+  // FIX-UP READS
+  // Both entries of a pair are read at once when they lie in rows of different parity, and one
+  // after the other otherwise (pairs 0, 7, 24 and 31).
+  assign fix_low_odd = odd_row(2 * int'(fix_pair));
+  assign fix_high_odd = odd_row(2 * int'(fix_pair) + 1);
+  assign fix_split = fix_low_odd == fix_high_odd;
+  assign fix_low_read = !fix_split || !fix_second;
+  assign fix_high_read = !fix_split || fix_second;
+  assign fix_last = fix_pair == 5'd31 && fix_high_read;
+  assign fix_even_slot = fix_low_read && !fix_low_odd ? slot_of(2 * int'(fix_pair)) : slot_of(2 * int'(fix_pair) + 1);
+  assign fix_odd_slot = fix_low_read && fix_low_odd ? slot_of(2 * int'(fix_pair)) : slot_of(2 * int'(fix_pair) + 1);
+  assign fix_low_value = fix_low_odd ? odd_value : even_value;
+  assign fix_high_value = fix_high_odd ? odd_value : even_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,11 +272,11 @@ module fp_coefficient_buffer #(
 
   always_ff @(posedge clk) begin
     if (fixing) begin
-      stage1_pair <= fix_position[5:1];
-      stage1_enable <= fix_position[0] ? 2'b10 : 2'b01;
+      stage1_pair <= fix_pair;
+      stage1_enable <= {fix_high_read, fix_low_read};
       stage1_raw <= 1'b0;
-      stage1_low <= fix_position == 6'd0 ? descriptor_dc : fix_value;
-      stage1_high <= fix_value[11:0];
+      stage1_low <= fix_pair == 5'd0 ? descriptor_dc : fix_low_value;
+      stage1_high <= fix_high_value[11:0];
     end else begin
       stage1_pair <= pair;
       stage1_enable <= 2'b11;
@@ -327,9 +353,8 @@ module fp_coefficient_buffer #(
   end
 
   // READ PORTS
-  assign fix_slot = slot_of(int'(fix_position));
-  assign even_value = even_entry[fixing ? fix_slot : even_index];
-  assign odd_value = odd_entry[fixing ? fix_slot : odd_index];
+  assign even_value = even_entry[fixing ? fix_even_slot : even_index];
+  assign odd_value = odd_entry[fixing ? fix_odd_slot : odd_index];
   assign even_full = even_flag[even_index];
   assign odd_full = odd_flag[odd_index];
 

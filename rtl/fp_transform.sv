@@ -16,8 +16,8 @@ module fp_transform #(
   // The even inputs come in the order 2, 0, 4, 6 and the odd inputs in the order 1, 3, 7, 5. The
   // accumulators then move between fixed slots, each slot adding one product with a sign that
   // depends only on the step, so no product is steered to an accumulator.
-  localparam logic [3:0][3:0] EVEN_NEGATE = {4'b1001, 4'b1010, 4'b0000, 4'b1100};
-  localparam logic [3:0][3:0] ODD_NEGATE = {4'b0001, 4'b0101, 4'b1101, 4'b0000};
+  localparam logic [15:0] EVEN_NEGATE = 16'b1001_1010_0000_1100;
+  localparam logic [15:0] ODD_NEGATE = 16'b0001_0101_1101_0000;
 
   logic signed [15:0] even_input;
   logic signed [15:0] odd_input;
@@ -99,8 +99,8 @@ module fp_transform #(
       product_c <= (odd_wide <<< 12) + (odd_wide <<< 9) - (odd_wide <<< 6) + (odd_wide <<< 3) - odd_wide;
       product_d <= (odd_three <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
       first <= input_step == 2'd0;
-      even_negate <= EVEN_NEGATE[input_step];
-      odd_negate <= ODD_NEGATE[input_step];
+      even_negate <= EVEN_NEGATE[4*input_step +: 4];
+      odd_negate <= ODD_NEGATE[4*input_step +: 4];
     end
   end
 
