@@ -27,17 +27,10 @@
     "rtl/record_unpacker.sv",
     "rtl/refine_merge.sv",
     "rtl/record_packer.sv",
-    "rtl/fp_block_buffer.sv",
-    "rtl/fp_column_drain.sv",
-    "rtl/fp_column_terms.sv",
-    "rtl/fp_dequantize.sv",
-    "rtl/fp_idct_accumulate.sv",
-    "rtl/fp_pixel_output.sv",
-    "rtl/fp_products.sv",
-    "rtl/fp_row_drain.sv",
-    "rtl/fp_row_gather.sv",
-    "rtl/fp_row_sums.sv",
-    "rtl/fp_transpose_control.sv",
+    "rtl/fp_coefficient_buffer.sv",
+    "rtl/fp_column_pass.sv",
+    "rtl/fp_row_pass.sv",
+    "rtl/fp_transform.sv",
     "rtl/final_pass.sv",
     "rtl/hr_ahb_slave.sv",
     "rtl/hr_core_regs.sv",
