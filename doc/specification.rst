@@ -401,7 +401,7 @@ Memories
      - four quantization tables and a copy for each component
    * - ``u_final.u_transpose``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - IDCT transpose, 8 blocks
+     - IDCT transpose, four block slots in use
 
 Each macro sits in a wrapper that ties its BIST port off and its delay select (A_DLY, B_DLY) to 1.
 
