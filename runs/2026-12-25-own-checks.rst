@@ -164,6 +164,36 @@ level, since ``repair_timing`` puts each buffer in the scope of the pin it drive
 ``hold_even[85]`` and tie cells beside them (709 cells). It now takes buffer and delay cells whose name
 ends in ``hold`` and a number.
 
+At 07:35 we ran ``make own-checks`` again on the next flow run (RTL of 07:08, its floorplan, placement
+and ``4_cts.odb`` of 07:28). The scan shift passed on 13,717 flops in chains of 1,714 and 1,715. Utilization
+was 52.93% at the floorplan, 55.32% placed and 57.74% after the tree. There were 142 hold buffers (0.12%
+of cell area), again the count in the stage's log. The reset simulation stopped because ``design.json``
+still names ``rtl/fp_block_buffer.sv``, which the RTL no longer has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``4_cts`` of 07:28, core clock
+     - slow
+     - fast
+   * - insertion (ns)
+     - 3.211
+     - 1.984
+   * - skew, all clock pins (ns)
+     - 1.188
+     - 0.743
+   * - skew, flops and latches alone (ns)
+     - 0.900
+     - 0.597
+   * - insertion and skew of flops and latches with clock wires as Metal4 (ns)
+     - 2.483, 0.662
+     - not run
+
+The stage's own report gives 2.483 ns of insertion and 0.662 ns of skew among the registers at the slow
+corner. Its session estimates clock wires as Metal4, and with that one setting added our script gives the
+same figures. Our script keeps the platform's wire RC, which is higher, until the database is routed and
+extracted. Which one is nearer the routed tree will only show after extraction.
+
 The netlists contain nets that share their name with an instance (``scan_lockup_0`` and ``_1`` from the
 scan stitching, 25 ``clock_spine_*`` and ``clock_tap_*`` nets from the tree script). That is illegal
 Verilog and Verilator stops on it. The scan shift renames such nets in its own copy and prints a

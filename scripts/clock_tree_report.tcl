@@ -102,7 +102,7 @@ if {$spef ne ""} {
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
-  puts "NOTE $database is not routed: parasitics estimated from placement"
+  puts "NOTE $database is not routed: parasitics estimated from placement with the platform's wire RC"
 }
 
 # ARRIVALS
