@@ -204,7 +204,17 @@ The reset simulation elaborates once the page manager's five state assignments f
 (``pm_record_reader.sv``, ``pm_record_writer.sv`` twice, ``pm_dc_store.sv``, ``pm_sequencer.sv``) carry a
 cast to the state type. On such a copy in ``build/`` all three sequences passed, with 1,049 samples each
 and no unknown control output. The page commands' fields, ``pg_wdata`` and ``px_data`` stay unknown
-while idle, behind their valid at 0. That result does not count until the RTL itself elaborates.
+while idle, behind their valid at 0.
+
+The same casts on the RTL of 07:39, with the new final pass, elaborate, and then every sequence fails::
+
+    FAIL both resets: X or Z on px_first px_last at 127.5 ns
+    FAIL core_rst_n alone: X or Z on px_first px_last at 2497.5 ns
+    FAIL hresetn alone: X or Z on px_first px_last at 4867.5 ns
+
+``fp_row_pass.sv`` now loads ``px_first`` and ``px_last`` in the unreset register block with ``px_data``
+and ``px_comp``, so they stay unknown until the first pixel beat. They are control outputs here and need
+a reset. That result does not count until the RTL itself elaborates.
 
 Failing inputs
 --------------
