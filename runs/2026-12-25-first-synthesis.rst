@@ -17,7 +17,7 @@ placement parasitics, hold at the fast corner before any hold repair.
 Netlist
 -------
 
-The committed RTL at ae40276, as the floorplan reads it after ABC's buffers are removed:
+The committed RTL at 9965f3b, as the floorplan reads it after ABC's buffers are removed:
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +26,19 @@ The committed RTL at ae40276, as the floorplan reads it after ABC's buffers are 
      - Cells
      - Flops
    * - ``u_pages`` (page manager)
-     - 34,846
+     - 34,517
      - 4,023
    * - ``u_final`` (final pass)
-     - 32,076
-     - 4,038
+     - 31,447
+     - 2,898
    * - ``u_entropy`` (entropy decoder)
-     - 17,023
+     - 16,964
      - 2,100
    * - ``u_merge`` (refinement merge)
      - 8,189
      - 1,773
    * - ``u_unpack`` (record unpacker)
-     - 6,575
+     - 6,609
      - 871
    * - ``u_pack`` (record packer)
      - 5,563
@@ -47,29 +47,29 @@ The committed RTL at ae40276, as the floorplan reads it after ABC's buffers are 
      - 155
      - 155
    * - top level
-     - 820
+     - 2,448
      - 0
    * - total
-     - 105,247
-     - 13,717
+     - 105,892
+     - 12,577
 
-Synthesis wrote 114,731 cells, of which 9,484 were ABC's buffers. Standard cells take 1,467,100 um2
-before scan. The 05:50 RTL at 8 lanes gave 104,956 cells and 13,677 flops with the stock script, and
-112,733 cells and 13,698 flops with ``-noabc``.
+Synthesis wrote 115,734 cells, of which 9,842 were ABC's buffers. Standard cells take 1,422,300 um2
+before scan. Earlier states gave 105,247 cells and 13,717 flops (ae40276), and at 8 lanes 104,956
+cells and 13,677 flops (05:50 RTL, stock script) or 112,733 and 13,698 (``-noabc``).
 
 The plan counted about 32,000 cells and 5,500 flops, so the design as written has 3.3 times the cells
 and 2.5 times the flops. It is also above the ceiling of 64,000 cells in the sign-off limits. The lane
 datapath (unpack, merge, pack) holds only a fifth of the cells, so ``LANES`` at 4 did not bring the
 count down: the page manager and the final pass grew in the same hour.
 
-About 11,700 flops have no reset. The floorplan gives each of them a tie cell on ``RESET_B``
+About 10,700 flops have no reset. The floorplan gives each of them a tie cell on ``RESET_B``
 (repair_tie_fanout), and detailed placement then lets neighbouring pins share one, up to eight::
 
-    [INFO FLW-0020] 11880 sg13g2_tiehi cells shared as 2674
-    [INFO FLW-0020] 1181 sg13g2_tielo cells shared as 167
+    [INFO FLW-0020] 10692 sg13g2_tiehi cells shared as 2439
+    [INFO FLW-0020] 1179 sg13g2_tielo cells shared as 166
 
-After placement and repair the last run holds 127,116 cells (19,069 of them buffers from timing-driven
-placement, port buffering and repair_design, 2,841 tie cells).
+After placement and repair the last run holds 127,692 cells (19,234 of them buffers from timing-driven
+placement, port buffering and repair_design, 2,605 tie cells).
 
 Outline
 -------
@@ -107,9 +107,14 @@ each flop) and tie insertion, macros included. The first attempt on the plan's o
      - 2,400,600
      - 2608.3 x 1738.8
      - 52.9%
+   * - 9965f3b, 4 lanes
+     - 2,330,600
+     - 2568.5 x 1712.3
+     - 53.0%
 
 The last row is the outline in the floorplan script. It will move with the RTL until RTL freeze, which
-is why the floorplan check allows 1.5 points.
+is why the floorplan check allows 1.5 points. The change from ae40276 to 9965f3b alone moved it by
+1.5 points, so the outline has to be derived again after each large change of the RTL.
 
 Placement
 ---------
@@ -117,7 +122,7 @@ Placement
 Global placement raised its target density from 0.60 to 0.71 to fit the cells. Detailed placement
 moved cells 2.6 um on average. The chains of the last run came out as::
 
-    [INFO FLW-0005] stitched 13717 flops into 8 chains of 1715 1715 1715 1715 1715 1714 1714 1714, with 2 lockup latches
+    [INFO FLW-0005] stitched 12577 flops into 8 chains of 1573 1572 1572 1572 1572 1572 1572 1572, with 2 lockup latches
 
 The floorplan and scan check passed all 25 items on every 05:10 and 05:50 placement. ``signoff run
 --early`` on the last placement passed lock, constrained and exceptions in both modes and failed sdc,
@@ -167,6 +172,11 @@ Timing
      - -3915.7
      - 2,122
      - -0.249
+   * - 9965f3b, 4 lanes
+     - -6.671
+     - -3540.1
+     - 2,114
+     - -0.258
 
 Worst path of each pair of units in the last run, the flow as it stands:
 
@@ -178,29 +188,33 @@ Worst path of each pair of units in the last run, the flow as it stands:
      - Worst (ns)
      - Worst path
    * - ``u_pages`` to ``u_entropy``
-     - 231
-     - -6.643
-     - ``u_reader/field_bits`` to ``u_block_counter.mcu_x``
+     - 233
+     - -6.671
+     - ``u_reader/field_bits`` to ``u_bit_window/read_pointer``
    * - ``u_pages`` to ``u_pages``
-     - 1,649
-     - -4.668
+     - 1,589
+     - -4.331
      - ``u_reader/field_bits`` to ``u_dc/comp_slot``
    * - ``u_pages`` to ``u_pack``
      - 137
-     - -3.130
+     - -2.852
      - ``u_reader/field_bits`` to ``u_pack/spare``
    * - ``u_entropy`` to ``u_entropy``
-     - 49
-     - -1.303
-     - ``u_bit_window/read_pointer`` to the address of ``u_huffman``
+     - 48
+     - -1.178
+     - ``u_block_counter.slot`` to the address of ``u_huffman``
+   * - ``u_final`` to ``u_unpack``
+     - 62
+     - -0.655
+     - ``u_coefficient_buffer/part`` to ``u_unpack/select_width``
    * - ``u_pack`` to ``u_merge``
-     - 35
-     - -0.908
+     - 38
+     - -0.653
      - ``u_pack/pop`` to ``staged_magnitude``
    * - ``u_final`` to ``u_final``
-     - 21
-     - -0.369
-     - ``u_transpose_control.odd_value`` to ``u_column_terms.odd_term``
+     - 7
+     - -0.064
+     - ``stage2_high`` to ``odd_entry`` in ``u_coefficient_buffer``
 
 In the 05:50 run with the platform's views ``pg_wdata_ready`` also failed, by 4.979 ns into the decoder's
 ``u_bit_window/read_pointer`` and by 2.370 ns into ``u_reader/map_entry``, and ``u_link.tag_head`` led
@@ -214,10 +228,10 @@ In the 05:30 and 05:50 RTL ``pg_wdata_ready`` and ``pg_wcmd_ready`` were used wi
 although every port is meant to be registered inside the block, and with the 3.75 ns input budget
 ``pg_wdata_ready`` had only 3.5 ns to reach the decoder's read pointer. At ae40276 neither fails. The
 page manager's paths need pipelining or registers in the RTL. The Huffman
-address path misses by 1.3 to 2.4 ns and the packer to merge path by 0.9 to 1.5 ns across the runs.
-The rest is within 0.5 ns, which repair after the clock tree may close. After repair_design one output
-of ``u_qtable`` (``A_DOUT[6]``) drives 0.08 pF against its 0.06 pF limit. No slew or fanout limit is
-broken.
+address path misses by 1.2 to 2.4 ns and the packer to merge path by 0.65 to 1.5 ns across the runs.
+The rest is within 0.7 ns, which repair after the clock tree may close. After repair_design no slew,
+capacitance or fanout limit is broken in the last run (in the ae40276 run one output of ``u_qtable``
+drove 0.08 pF against its 0.06 pF limit).
 
 Not run or not checked
 ----------------------

@@ -65,15 +65,26 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,869,300
+   * - `9965f3b, 4 lanes <2026-12-25-first-synthesis.rst>`_
+     - detailed placement
+     - -6.671
+     - -3540.1
+     - -0.258
+     - not routed
+     - not run
+     - 1,806,000
 
-The last run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
+The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
 
 A clean clone of the repository at d1101d2 ran ``bash .ci/run`` in 15.2 minutes: the bench 17 s,
 synthesis 1.7 minutes, placement with eight threads 11 minutes, the early sign-off run 1.5 minutes.
 It failed on the bench and on the early run's sdc check, and it skipped the floorplan check, which
-then ran only after a passing early run. The target now runs both checks either way.
+then ran only after a passing early run. A second clean clone at 9965f3b took 13.9 minutes and ran
+both checks: design failed (design.json names eleven final-pass files that the new final pass removed),
+and the floorplan check failed at 51.4%, because that RTL was smaller than the one the outline came
+from. The outline was then derived from it, and the run in the last row passed all 25 items.
 
 Other records:
 
