@@ -2,8 +2,8 @@ First synthesis and placement
 =============================
 
 These were the first runs of the whole design from synthesis through detailed placement. The RTL was
-still being written, so each run names the state of the working tree that it read. ``LANES`` was 8
-throughout. Timing is at the slow corner with 5% OCV, 0.22 ns setup uncertainty, ideal clocks and
+still being written, so each run names the state of the RTL that it read. ``LANES`` was 8 until
+ae40276 set it to 4. Timing is at the slow corner with 5% OCV, 0.22 ns setup uncertainty, ideal clocks and
 placement parasitics, hold at the fast corner before any hold repair.
 
 - At 05:10 UTC ``pm_link.sv`` used ``input_pop`` ahead of its declaration, so that run read a copy with
@@ -124,8 +124,9 @@ moved cells 2.6 um on average. The chains of the last run came out as::
 
     [INFO FLW-0005] stitched 12577 flops into 8 chains of 1573 1572 1572 1572 1572 1572 1572 1572, with 2 lockup latches
 
-The floorplan and scan check passed all 25 items on every 05:10 and 05:50 placement. ``signoff run
---early`` on the last placement passed lock, constrained and exceptions in both modes and failed sdc,
+The floorplan and scan check passed all 25 items on the 05:10, 05:50, ae40276 and 9965f3b placements.
+``signoff run --early`` on the 9965f3b placement (in a clean clone) passed lock, constrained and
+exceptions in both modes and failed sdc,
 because the sign-off configuration gives no port budget for the scan ports in ``func`` or for any
 port in ``shift``. With those entries (tried in a scratch copy on the 05:10 placement) sdc passed too.
 
