@@ -3,16 +3,19 @@ First synthesis and placement
 
 These were the first runs of the whole design from synthesis through detailed placement. The RTL was
 still being written, so each run names the state of the RTL that it read. ``LANES`` was 8 until
-ae40276 set it to 4. Timing is at the slow corner with 5% OCV, 0.22 ns setup uncertainty, ideal clocks and
-placement parasitics, hold at the fast corner before any hold repair.
+ae40276 set it to 4. Timing is at the slow corner with 5% OCV, 0.22 ns setup uncertainty, ideal
+clocks and placement parasitics, hold at the fast corner before any hold repair.
 
 - At 05:10 UTC ``pm_link.sv`` used ``input_pop`` ahead of its declaration, so that run read a copy with
   the one declaration moved up.
 - At 05:30 the working tree elaborated as it stood, and the outline was derived from it.
-- At 05:50 the RTL had grown again. That RTL is the one described below, first with the stock
-  synthesis script, then with Yosys's generic ABC pass left out (``SYNTH_ARGS = -noabc``, see the
-  synthesis run-time record), and last with the kit's own cell views (revision 0.1.4, which sign-off
-  reads) in place of the platform's older copy (0.1.3). The last is the flow as it stands.
+- At 05:50 the RTL had grown again. It ran first with the stock synthesis script, then with Yosys's
+  generic ABC pass left out (``SYNTH_ARGS = -noabc``, see the synthesis run-time record), and then
+  with the kit's own cell views (revision 0.1.4, which sign-off reads) in place of the platform's
+  older copy (0.1.3).
+- At 07:05 the committed RTL (ae40276) had ``LANES`` at 4.
+- At 07:35 the committed RTL (9965f3b) had a new final pass with a third fewer flops. That run is the
+  flow as it stands, and the tables below describe it unless they say otherwise.
 
 Netlist
 -------
