@@ -31,16 +31,22 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # TAP REGIONS
-# Four bands of equal sink count from south to north, each cut into four columns of equal count,
-# so every tap drives about a sixteenth of the registers. The top band holds the page channel.
+# Four bands of equal height from south to north, each cut into four columns of equal sink count.
+# Bands of equal count made the page-channel band tall and wide around its memories, and its tap
+# two tree levels deeper than the others (0.4 ns late).
 set bands 4
 set columns 4
-set sinks [lsort -real -index 1 $sinks]
-set band_size [expr {double([llength $sinks]) / $bands}]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set band_height [expr {[ord::dbu_to_microns [$core dy]] / $bands}]
+set banded [dict create]
+foreach sink $sinks {
+  set band [expr {min($bands - 1, int(([lindex $sink 1] - $core_bottom) / $band_height))}]
+  dict lappend banded $band $sink
+}
 set regions [dict create]
 for {set band 0} {$band < $bands} {incr band} {
-  set members [lrange $sinks [expr {round($band * $band_size)}] [expr {round(($band + 1) * $band_size) - 1}]]
-  set members [lsort -real -index 0 $members]
+  set members [lsort -real -index 0 [dict get $banded $band]]
   set column_size [expr {double([llength $members]) / $columns}]
   for {set column 0} {$column < $columns} {incr column} {
     dict set regions $band $column [lrange $members [expr {round($column * $column_size)}] \
@@ -82,7 +88,6 @@ set centre_y [mean [list [lindex [dict get $halves 0] 1] [lindex [dict get $halv
 # From the clock pin north, then east to the centre, repeated halfway.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set core [$block getCoreArea]
 set root_y [expr {[ord::dbu_to_microns [$core yMin]] + 5.0}]
 set net [add_spine_buffer clock_spine_root $clock_net $pin_x $root_y]
 set rise [expr {$centre_y - $root_y}]
@@ -118,7 +123,7 @@ foreach east {0 1} {
     }
   }
 }
-utl::info FLW 30 "clock spine: trunk [format %.0f $trunk_length] um to ([format %.0f $centre_x], [format %.0f $centre_y]), [llength $tap_nets] taps of about [expr {[llength $sinks] / [llength $tap_nets]}] sinks"
+utl::info FLW 30 "clock spine: trunk [format %.0f $trunk_length] um to ([format %.0f $centre_x], [format %.0f $centre_y]), [llength $tap_nets] taps of [join [lmap {band row} $regions {join [lmap {column members} $row {llength $members}] /}] { }] sinks"
 
 # Spine cells are legalized once, where they were put, and then stay.
 detailed_placement
