@@ -86,5 +86,8 @@ model:
 cases:
 	python3 model/gen_cases.py
 
+# LATER STAGES AND OWN CHECKS
+include flow/backend.mk flow/checks.mk
+
 clean:
 	rm -rf $(BUILD)

@@ -42,3 +42,19 @@ reason = "scan flops, chains and lockup latches are added after synthesis; func 
 # POWER
 [power]
 workload = "test=workload"
+
+# SCAN AND SHIFT PORT BUDGETS
+# Scan ports have no budget in the specification. In func they are held by the tester's static
+# values, and we give them the page link's quarter-clock budget; in shift every port sees a tester
+# strobe a quarter of the 40 ns period from the edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["strm_*", "ahb_*", "pg_*", "px_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
