@@ -28,4 +28,4 @@ gds: final
 
 # SIGN-OFF
 signoff: gds
-	signoff run signoff/jpegdec.toml --out build/signoff/full -j 6
+	taskset -c $(BACKEND_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6
