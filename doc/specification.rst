@@ -459,3 +459,39 @@ is built below the spine taps. The insertion budget is split into the spine (fro
 last tap) and the leaf levels below each tap, measured to the farthest register at every corner and
 mode by the project's clock-tree script. ``hclk`` drives only the AHB side on the west edge and gets
 a plain tree.
+
+Page ownership and the record pipeline
+--------------------------------------
+
+The page link's ordering rules and the pipeline that reads maps and directory entries and writes
+them later were model-checked in Murphi before their RTL was written (``make model``, models in
+``model/murphi``). ``page_link.m`` has two groups, five pages, the four buffers, four outstanding
+commands each way, one beat per command and two core resets at any point, over a DC first scan, an
+AC first scan, an AC refinement scan, a DC refinement scan and the final pass (341,250 states, 5 s).
+``record_pipeline.m`` follows one AC refinement scan cycle by cycle with two groups of two blocks,
+four-word pages and records that grow and spill (6,914 states, 4 s). Both check ownership, data,
+order and deadlock, and any message that a state does not expect is an error.
+
+The rules that the models settled:
+
+- A page-in of a page waits until every page-out of that page already issued has its write-done.
+  Without this rule the model reads a stale header within seven steps.
+- After a core reset the block waits for ``pg_flush_ack`` to be low, raises ``pg_flush_req``,
+  waits for the acknowledge and drops the request. While the request is high ``pg_rdata_ready`` and
+  ``pg_wdata_valid`` are 0 and ``pg_wdone`` is ignored. Without the first wait, a second reset
+  right after a flush sees the old acknowledge, skips the flush and takes an old read beat.
+- The header of group g+1 is read before the body of group g, so the next body command never waits
+  a round trip for its word count.
+- A spilled group holds both buffers of its direction, and the next group waits for them. In the
+  final pass the DC pages use the outbound buffers, whose page-in waits for the last scan's page-out
+  beats to leave them and for the write-done of the DC page.
+- An image ends only when every write-done has arrived, so an error drain or a completed image
+  leaves nothing outstanding.
+- In a refinement scan the record reader sends a record only after the decoder has taken its map,
+  because the map store frees an entry when the reader takes it.
+- The record walker holds back the beat that may be the next map until the record's length is
+  known, and the reader reads a word only when the page-in has passed it.
+
+The models leave out commands of more than one beat, more than two groups, the error drain (the
+same wait as the end of an image), DC scans and the final pass in the pipeline model, and the
+record length arithmetic, which the testbench covers.
