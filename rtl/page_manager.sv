@@ -218,6 +218,8 @@ module page_manager (
   logic         dc_flushed;
   logic         dc_landed;
   logic         sequencer_read_request;
+  logic         header_seen;
+  logic [63:0]  header_word;
   logic [1:0]   drain_pending_buffer;
 
   // PAGE LINK
@@ -275,6 +277,21 @@ module page_manager (
     .idle(link_idle)
   );
 
+  // Header beats are registered before the sequencer uses them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_seen <= 1'b0;
+    end else begin
+      header_seen <= beat_valid && beat_kind == KIND_HEADER && !halt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_kind == KIND_HEADER) begin
+      header_word <= {32'd0, beat_data[31:16], 5'd0, beat_data[10:0]};
+    end
+  end
+
   // Header and DC beats are always taken, record beats when the walker allows.
   assign record_beat = beat_kind == KIND_HOME || beat_kind == KIND_OVERFLOW;
   assign beat_take = record_beat ? walker_take : 1'b1;
@@ -302,6 +319,29 @@ module page_manager (
   logic [7:0]  memory_address [4];
   logic [63:0] memory_wdata [4];
 
+  // Page-in beats are written from a register stage, so the walker's beat decision does not reach
+  // the port arbitration. The walker moves its fill front with the same delay.
+  logic        fill_valid;
+  logic [1:0]  fill_buffer;
+  logic [7:0]  fill_address;
+  logic [63:0] fill_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= beat_valid && beat_take && !halt && beat_kind != KIND_HEADER;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_take) begin
+      fill_buffer <= beat_buffer;
+      fill_address <= beat_word;
+      fill_data <= beat_data;
+    end
+  end
+
   always_comb begin
     drain_grant = 1'b0;
     dc_port_grant = 1'b0;
@@ -310,7 +350,7 @@ module page_manager (
     writer_grant = 1'b0;
     header_grant = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      fill[b] = beat_valid && beat_take && !halt && beat_kind != KIND_HEADER && beat_buffer == 2'(b);
+      fill[b] = fill_valid && fill_buffer == 2'(b);
       drain_hit[b] = drain_enable && drain_buffer == 2'(b);
       dc_hit[b] = dc_port_enable && dc_port_buffer == 2'(b);
       // Records are read from the inbound pair only and written to the outbound pair only.
@@ -325,8 +365,8 @@ module page_manager (
       memory_wdata[b] = writer_data;
       if (fill[b]) begin
         memory_write[b] = 1'b1;
-        memory_address[b] = beat_word;
-        memory_wdata[b] = beat_data;
+        memory_address[b] = fill_address;
+        memory_wdata[b] = fill_data;
       end else if (drain_hit[b]) begin
         memory_address[b] = drain_address;
         drain_grant = 1'b1;
@@ -663,8 +703,8 @@ module page_manager (
     .read_count(read_count[1]),
     .read_kind(read_kind[1]),
     .read_buffer(read_buffer[1]),
-    .header_valid(beat_valid && beat_kind == KIND_HEADER),
-    .header_data(beat_data),
+    .header_valid(header_seen),
+    .header_data(header_word),
     .release_valid(release_valid),
     .release_buffer(release_buffer),
     .halt(halt),

@@ -82,6 +82,24 @@ module pm_dc_store (
   logic        advance;
   logic [1:0]  next_comp;
   logic [26:0] luma_row_step;
+  logic [28:0] events_left;        // blocks left in an interleaved scan
+  logic [13:0] column_end;
+  logic [13:0] row_end;
+  logic        column_last;
+  logic        row_last;
+  logic [1:0]  grid_comp;
+
+  // The grid of the walked component is kept in registers, so the compares start from flops.
+  assign column_last = column == column_end;
+  assign row_last = row == row_end;
+  assign grid_comp = (start_scan || start_final) ? (start_final ? 2'd0 : single_comp) : comp + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (start_scan || start_final || (advance && column_last && row_last)) begin
+      column_end <= block_width[grid_comp] - 14'd1;
+      row_end <= block_height[grid_comp] - 14'd1;
+    end
+  end
 
   assign luma_grid = frame_420 && frame_ncomp == 2'd3 && comp == 2'd0;
   assign luma_row_step = row[0] ? (27'(mcu_width) << 2) - 27'd2 : 27'd2;
@@ -105,12 +123,12 @@ module pm_dc_store (
 
   always_comb begin
     if (!interleaved || final_pass) begin
-      last_block = column == block_width[comp] - 14'd1 && row == block_height[comp] - 14'd1;
+      last_block = column_last && row_last;
       if (final_pass) begin
         last_block = last_block && 32'(comp) == 32'(frame_ncomp) - 1;
       end
     end else begin
-      last_block = comp_slot[comp] == dc_slots[comp] - 27'd1 && next_comp <= comp;
+      last_block = events_left == 29'd1;
     end
   end
 
@@ -136,6 +154,12 @@ module pm_dc_store (
   end
 
   always_ff @(posedge clk) begin
+    if (start_scan) begin
+      events_left <= (comp_mask[0] ? 29'(dc_slots[0]) : 29'd0) + (comp_mask[1] ? 29'(dc_slots[1]) : 29'd0)
+                     + (comp_mask[2] ? 29'(dc_slots[2]) : 29'd0);
+    end else if (advance) begin
+      events_left <= events_left - 29'd1;
+    end
     if (start_scan || start_final) begin
       comp <= start_final ? 2'd0 : (interleaved ? next_first(comp_mask) : single_comp);
       column <= '0;
@@ -155,9 +179,9 @@ module pm_dc_store (
           mcu_block <= '0;
           comp <= next_comp;
         end
-      end else if (column == block_width[comp] - 14'd1) begin
+      end else if (column_last) begin
         column <= '0;
-        if (row == block_height[comp] - 14'd1) begin
+        if (row_last) begin
           row <= '0;
           comp <= comp + 2'd1;
           slot <= '0;
@@ -203,6 +227,7 @@ module pm_dc_store (
   way_state_t  way_state [4];
   logic [1:0]  way_comp [4];
   logic [16:0] way_page [4];
+  logic [15:0] way_dc_page [4];
   logic        way_dirty [4];
   logic [7:0]  way_low [4];
   logic [7:0]  way_high [4];
@@ -252,7 +277,7 @@ module pm_dc_store (
   // ACCESS
   typedef enum logic [3:0] {
     ACC_IDLE, ACC_LOOKUP, ACC_EVICT, ACC_DRAIN, ACC_FETCH, ACC_FILL, ACC_READ, ACC_MODIFY,
-    ACC_WRITE, ACC_OFFER, ACC_FLUSH, ACC_FLUSH_WAIT
+    ACC_WRITE, ACC_TAKE, ACC_OFFER, ACC_FLUSH, ACC_FLUSH_WAIT
   } acc_state_t;
   acc_state_t  state;
   logic [1:0]  way;
@@ -286,7 +311,7 @@ module pm_dc_store (
     write_request = state == ACC_EVICT || (state == ACC_FLUSH && way_dirty[flush_way]
                                            && way_state[flush_way] == WAY_VALID);
     write_buffer = (state == ACC_EVICT) ? way : flush_way;
-    write_page = dc_base[way_comp[write_buffer]] + 16'(way_page[write_buffer]);
+    write_page = way_dc_page[write_buffer];
     write_word = way_low[write_buffer];
     write_count = 9'(way_high[write_buffer]) - 9'(way_low[write_buffer]) + 9'd1;
     port_enable = state == ACC_READ || state == ACC_WRITE;
@@ -311,7 +336,9 @@ module pm_dc_store (
     end
   end
 
-  assign dc_ready = state == ACC_WRITE && port_grant && !final_pass;
+  // The event is taken in the cycle after its write, so the walker's counters do not hang off the
+  // buffer port arbitration.
+  assign dc_ready = state == ACC_TAKE;
   assign advance = dc_ready || (fp_valid && fp_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -369,6 +396,7 @@ module pm_dc_store (
             way_state[way] <= WAY_FILL;
             way_comp[way] <= comp;
             way_page[way] <= access_page;
+            way_dc_page[way] <= fetch_page;
             way_low[way] <= access_slot[9:2];
             way_high[way] <= access_slot[9:2];
             state <= ACC_FILL;
@@ -401,8 +429,11 @@ module pm_dc_store (
             if (access_slot[9:2] > way_high[way]) begin
               way_high[way] <= access_slot[9:2];
             end
-            state <= ACC_IDLE;
+            state <= ACC_TAKE;
           end
+        end
+        ACC_TAKE: begin
+          state <= ACC_IDLE;
         end
         ACC_OFFER: begin
           if (fp_ready) begin

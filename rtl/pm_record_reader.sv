@@ -258,19 +258,35 @@ module pm_record_reader (
   end
 
   // FILL FRONT
+  // A taken beat reaches its page buffer one cycle later, and so does the front.
   logic [1:0] fill_number;
   logic [9:0] fill_front;
+  logic       front_pending;
+  logic [1:0] pending_number;
+  logic [9:0] pending_front;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_number <= '0;
       fill_front <= '0;
+      front_pending <= 1'b0;
     end else if (clear) begin
       fill_number <= '0;
       fill_front <= '0;
-    end else if (beat_valid && beat_take) begin
-      fill_number <= (entered || capture_beat) ? walk_number : tail_number;
-      fill_front <= 10'(beat_logical) + 10'd1;
+      front_pending <= 1'b0;
+    end else begin
+      front_pending <= beat_valid && beat_take;
+      if (front_pending) begin
+        fill_number <= pending_number;
+        fill_front <= pending_front;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_take) begin
+      pending_number <= (entered || capture_beat) ? walk_number : tail_number;
+      pending_front <= 10'(beat_logical) + 10'd1;
     end
   end
 
@@ -306,7 +322,7 @@ module pm_record_reader (
   assign ahead_move = (ahead_enable && ahead_grant) || blank_push;
 
   assign dir_push = deliver && !snoop;
-  assign dir_pop = dir_count != 9'd0 && !dir_push && !dir_pending && (!ahead_valid || ahead_move);
+  assign dir_pop = dir_count != 9'd0 && !dir_push && !dir_pending && !ahead_valid;
   assign dir_enable = dir_push || dir_pop;
   assign dir_write = dir_push;
   assign dir_address = dir_push ? dir_tail : dir_head;

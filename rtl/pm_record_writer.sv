@@ -110,7 +110,37 @@ module pm_record_writer (
   assign take = state == WR_RUN && pk_valid && write_enable && write_grant && (!group_end || finisher_free);
   assign pk_ready = take;
   assign hand_over = take && group_end;
-  assign plan_ready = state == WR_PLAN || hand_over;
+  // The next group's plan waits in a register, so the packer handshake never reaches the sequencer.
+  logic        next_valid;
+  logic [15:0] next_page;
+  logic        next_linked;
+  logic [15:0] next_overflow_page;
+  logic [5:0]  next_blocks;
+  logic        load;
+
+  assign plan_ready = !next_valid;
+  assign load = next_valid && (state == WR_PLAN || hand_over);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (clear) begin
+      next_valid <= 1'b0;
+    end else if (plan_valid && plan_ready) begin
+      next_valid <= 1'b1;
+    end else if (load) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_valid && plan_ready) begin
+      next_page <= plan_page;
+      next_linked <= plan_linked;
+      next_overflow_page <= plan_overflow_page;
+      next_blocks <= plan_blocks;
+    end
+  end
   assign page_request = state == WR_SPILL && !linked && !overflow_paged;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,7 +157,7 @@ module pm_record_writer (
     end else begin
       case (state)
         WR_PLAN: begin
-          if (plan_valid) begin
+          if (next_valid) begin
             state <= WR_RUN;
           end
         end
@@ -139,7 +169,7 @@ module pm_record_writer (
             home_held <= 1'b1;
           end
           if (take && group_end) begin
-            state <= plan_valid ? WR_RUN : WR_PLAN;
+            state <= next_valid ? WR_RUN : WR_PLAN;
           end
         end
         WR_SPILL: begin
@@ -156,7 +186,7 @@ module pm_record_writer (
         default: begin
         end
       endcase
-      if (plan_valid && plan_ready) begin
+      if (load) begin
         home_held <= 1'b0;
         overflow_held <= 1'b0;
         overflow_paged <= 1'b0;
@@ -165,11 +195,11 @@ module pm_record_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (plan_valid && plan_ready) begin
-      home_page <= plan_page;
-      linked <= plan_linked;
-      overflow_page <= plan_overflow_page;
-      blocks_left <= plan_blocks;
+    if (load) begin
+      home_page <= next_page;
+      linked <= next_linked;
+      overflow_page <= next_overflow_page;
+      blocks_left <= next_blocks;
       cursor <= 10'd1;
       field_index <= '0;
     end else if (take) begin
@@ -274,6 +304,6 @@ module pm_record_writer (
     end
   end
 
-  assign idle = state == WR_PLAN && fin_state == FIN_IDLE;
+  assign idle = state == WR_PLAN && fin_state == FIN_IDLE && !next_valid;
 
 endmodule
