@@ -88,7 +88,10 @@ module jpegdec #(
   logic [16:0] pool_count;
   logic        decoder_busy;
   logic        manager_busy;
-  logic        done;
+  logic        manager_done;
+  logic        manager_done_seen;
+  logic        last_beat_seen;
+  logic        image_done;
   logic        decoder_err_valid;
   logic [3:0]  decoder_err_code;
   logic        manager_err_valid;
@@ -293,7 +296,7 @@ module jpegdec #(
     .decoder_err_valid(decoder_err_valid),
     .abort(abort),
     .busy(manager_busy),
-    .done(done),
+    .done(manager_done),
     .err_valid(manager_err_valid),
     .err_code(manager_err_code),
     .pool_used(pool_used),
@@ -424,8 +427,8 @@ module jpegdec #(
     .start(start),
     .pool_first(pool_first),
     .pool_count(pool_count),
-    .busy(decoder_busy | manager_busy),
-    .done(done),
+    .busy(decoder_busy | manager_busy | manager_done_seen),
+    .done(image_done),
     .err_valid(err_valid),
     .err_code(err_code),
     .pool_used(pool_used),
@@ -433,5 +436,32 @@ module jpegdec #(
     .img_height(frm_height),
     .scan_count(scan_count)
   );
+
+  // IMAGE END
+  // The page manager finishes once the final pass has taken the last block, some hundred cycles
+  // before that block's last pixel beat leaves. DONE waits for both, so that it follows the beat.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      manager_done_seen <= 1'b0;
+      last_beat_seen <= 1'b0;
+      image_done <= 1'b0;
+    end else begin
+      image_done <= 1'b0;
+
+      if ((manager_done | manager_done_seen) & ((px_valid & px_ready & px_last) | last_beat_seen)) begin
+        image_done <= 1'b1;
+        manager_done_seen <= 1'b0;
+        last_beat_seen <= 1'b0;
+      end else begin
+        if (manager_done) begin
+          manager_done_seen <= 1'b1;
+        end
+
+        if (px_valid & px_ready & px_last) begin
+          last_beat_seen <= 1'b1;
+        end
+      end
+    end
+  end
 
 endmodule
