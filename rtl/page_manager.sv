@@ -221,6 +221,12 @@ module page_manager (
   logic         header_seen;
   logic [63:0]  header_word;
   logic [1:0]   drain_pending_buffer;
+  logic         stopping;
+  logic         discard;
+  logic         record_busy;
+  logic         path_clear;
+  logic         writer_pk_ready;
+  logic [3:0]   records_open;
 
   // PAGE LINK
   pm_link u_link (
@@ -489,6 +495,7 @@ module page_manager (
     .rst_n(rst_n),
     .clear(unit_clear),
     .refine(refine),
+    .stop(stopping),
     .width_walk(width_walk),
     .width_comp(width_comp),
     .walk_comp(walk_comp),
@@ -527,8 +534,24 @@ module page_manager (
     .rec_data(rec_data),
     .rec_last(rec_last),
     .group_done(group_done),
-    .empty(reader_empty)
+    .empty(reader_empty),
+    .record_busy(record_busy)
   );
+
+  // RECORDS IN THE RECORD PATH
+  // Packed words that no AC scan expects, left over from a stopped scan, are taken and dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_open <= '0;
+    end else if (unit_clear) begin
+      records_open <= '0;
+    end else begin
+      records_open <= records_open + 4'(rec_valid && rec_ready && rec_last) - 4'(pk_valid && pk_ready && pk_map);
+    end
+  end
+
+  assign path_clear = records_open == 4'd0 && !record_busy;
+  assign pk_ready = discard || writer_pk_ready;
 
   // RECORD WRITER
   pm_record_writer u_writer (
@@ -541,8 +564,8 @@ module page_manager (
     .plan_linked(plan_linked),
     .plan_overflow_page(plan_overflow_page),
     .plan_blocks(plan_blocks),
-    .pk_valid(pk_valid),
-    .pk_ready(pk_ready),
+    .pk_valid(pk_valid && !discard),
+    .pk_ready(writer_pk_ready),
     .pk_data(pk_data),
     .pk_map(pk_map),
     .out_free(out_free),
@@ -709,6 +732,9 @@ module page_manager (
     .release_buffer(release_buffer),
     .halt(halt),
     .link_idle(link_idle),
+    .path_clear(path_clear),
+    .stopping(stopping),
+    .discard(discard),
     .route_final(route_final),
     .abort(abort),
     .busy(busy),

@@ -4,6 +4,7 @@ module pm_record_reader (
   input  logic         rst_n,
   input  logic         clear,
   input  logic         refine,
+  input  logic         stop,
   input  logic [255:0] width_walk,
   input  logic [1:0]   width_comp,
   output logic [1:0]   walk_comp,
@@ -55,7 +56,8 @@ module pm_record_reader (
   output logic         rec_last,
 
   output logic         group_done,
-  output logic         empty
+  output logic         empty,
+  output logic         record_busy
 );
 
   typedef struct packed {
@@ -403,7 +405,9 @@ module pm_record_reader (
     end
   end
 
-  assign map_valid = refine && decoder_taken != store_count;
+  // Once the scan stops the decoder gets no further map, and the reader sends the records of the
+  // maps it already holds.
+  assign map_valid = refine && decoder_taken != store_count && !stop;
   assign map = store_map[store_head + decoder_taken[1:0]];
   assign decoder_take = map_valid && map_ready;
 
@@ -479,7 +483,7 @@ module pm_record_reader (
   // In a refinement scan the reader waits for the decoder to hold the map. In the final pass a
   // record of the next component waits until its widths are in place.
   assign start_record = read_state == READ_IDLE && store_count != 3'd0
-                        && (!refine || decoder_taken != 3'd0) && head_entry.comp == width_comp
+                        && (refine ? decoder_taken != 3'd0 : !stop) && head_entry.comp == width_comp
                         && out_room;
   assign reader_enable = read_state == READ_WORDS && landed && out_room;
   assign reader_buffer = read_address[8] ? read_overflow : read_home;
@@ -563,5 +567,7 @@ module pm_record_reader (
 
   assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_idle
                  && store_count == 3'd0 && read_state == READ_IDLE && !pending && out_count == 2'd0;
+
+  assign record_busy = read_state != READ_IDLE || pending || out_count != 2'd0 || decoder_taken != 3'd0;
 
 endmodule

@@ -95,6 +95,11 @@ module pm_sequencer (
   output logic        halt,
   input  logic        link_idle,
 
+  // record path
+  input  logic        path_clear,
+  output logic        stopping,
+  output logic        discard,
+
   // status
   output logic        route_final,
   output logic        abort,
@@ -113,7 +118,7 @@ module pm_sequencer (
 
   typedef enum logic [3:0] {
     SEQ_IDLE, SEQ_FRAME, SEQ_LAYOUT, SEQ_READY, SEQ_DC, SEQ_DC_FLUSH, SEQ_AC, SEQ_FINAL,
-    SEQ_END, SEQ_DRAIN
+    SEQ_END, SEQ_DRAIN, SEQ_STOP
   } seq_state_t;
   seq_state_t state;
 
@@ -244,7 +249,7 @@ module pm_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-    end else if (pass_start || halt) begin
+    end else if (pass_start || halt || (stopping && command_kind != KIND_OVERFLOW)) begin
       command_valid <= 1'b0;
     end else if (choose) begin
       command_valid <= 1'b1;
@@ -454,6 +459,8 @@ module pm_sequencer (
 
   assign pass_start = scan_take || eoi_take;
   assign halt = state == SEQ_DRAIN;
+  assign stopping = state == SEQ_STOP;
+  assign discard = state != SEQ_AC;
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
   assign width_clear = start;
   assign dc_flush = state == SEQ_DC_FLUSH;
@@ -585,6 +592,16 @@ module pm_sequencer (
             state <= SEQ_IDLE;
           end
         end
+        // An overflow with no page stops the scan after the blocks the decoder has started, so the
+        // record path holds no record and no event of this image when the decoder is aborted.
+        SEQ_STOP: begin
+          if (path_clear || decoder_err_valid) begin
+            state <= SEQ_DRAIN;
+            err_valid <= 1'b1;
+            err_code <= POOL_EXHAUSTED;
+            abort <= 1'b1;
+          end
+        end
         default: begin
           if (link_idle) begin
             busy <= 1'b0;
@@ -594,9 +611,11 @@ module pm_sequencer (
         end
       endcase
 
-      if (error_seen && state != SEQ_IDLE && state != SEQ_DRAIN) begin
+      if (error_seen && state != SEQ_IDLE && state != SEQ_DRAIN && state != SEQ_STOP) begin
         state <= SEQ_DRAIN;
-        if (!decoder_err_valid) begin
+        if (state == SEQ_AC && !decoder_err_valid) begin
+          state <= SEQ_STOP;
+        end else if (!decoder_err_valid) begin
           err_valid <= 1'b1;
           err_code <= POOL_EXHAUSTED;
           abort <= 1'b1;
