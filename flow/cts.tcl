@@ -5,11 +5,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster sg13g2_buf_16]
 
-# Adds a spine buffer at x y (um) that is driven by input_net, and returns its output net.
+# Adds a spine buffer at x y (um) that is driven by input_net, and returns its output net. The net
+# takes a name of its own, since a Verilog netlist can't hold a wire and a cell of one name.
 proc add_spine_buffer {name input_net x y} {
   global block buffer_master
   set inst [odb::dbInst_create $block $buffer_master $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output_net
