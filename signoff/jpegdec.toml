@@ -58,3 +58,20 @@ name = ["strm_*", "ahb_*", "pg_*", "px_*", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? arst_n : sync"]
+reason = "the reset bypass is for scan shift, and every functional run holds test_mode at 0"
+
+# MUTANTS
+# Yosys writes a store into a variable part-select as a read of the data at a negative offset,
+# which Verilator 5.046 returns as 0, so these two modules run as written and carry no mutants.
+[[mutants.keep]]
+module = "ed_bit_window"
+reason = "buffer byte store through a variable part-select: Verilator zeroes Yosys's negative-offset read of it"
+
+[[mutants.keep]]
+module = "ed_header_parser"
+reason = "word and entry byte merges through variable part-selects: Verilator zeroes Yosys's negative-offset reads of them"
