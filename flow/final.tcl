@@ -23,7 +23,7 @@ puts $summary "setup_wns_slow [format %.3f [sta::time_sta_ui [sta::worst_slack_s
 puts $summary "setup_tns_slow [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]"
 puts $summary "hold_wns_fast [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]"
 puts $summary "hold_tns_fast [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]"
-puts $summary "cell_area_um2 [format %.0f [expr {[rsz::design_area] * 1e12}]]"
+puts $summary "cell_and_macro_area_um2 [format %.0f [expr {[rsz::design_area] * 1e12}]]"
 close $summary
 
 # CLOCK TREE
