@@ -37,14 +37,13 @@ check_antennas -report_file $reports/5_grt_antennas.rpt
 
 # DETAILED ROUTE
 set drc_report $reports/5_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
 # One more round where the finished wires still break an antenna rule.
 if {[check_antennas -report_file $reports/5_route_antennas.rpt]} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   global_connect
-  detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
   check_antennas -report_file $reports/5_route_antennas.rpt
 }
 
