@@ -39,12 +39,13 @@ check_antennas -report_file $reports/5_grt_antennas.rpt
 set drc_report $reports/5_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
-# One more round where the finished wires still break an antenna rule.
-if {[check_antennas -report_file $reports/5_route_antennas.rpt]} {
+# Further rounds while the finished wires still break an antenna rule. One round left two nets.
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_route_antennas.rpt] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
-  check_antennas -report_file $reports/5_route_antennas.rpt
+  incr antenna_rounds
 }
 
 if {![design_is_routed]} {
