@@ -227,6 +227,10 @@ module page_manager (
   logic         path_clear;
   logic         writer_pk_ready;
   logic [3:0]   records_open;
+  logic         packed_valid;
+  logic [63:0]  packed_data;
+  logic         packed_map;
+  logic         packed_pop;
 
   // PAGE LINK
   pm_link u_link (
@@ -538,20 +542,53 @@ module page_manager (
     .record_busy(record_busy)
   );
 
+  // PACKED WORD QUEUE
+  // Packed words enter a two-entry queue whose ready comes from its count, so the writer's port
+  // grant does not reach the packer.
+  logic [63:0] packed_word [2];
+  logic        packed_is_map [2];
+  logic [1:0]  packed_count;
+  logic        packed_push;
+
+  assign pk_ready = packed_count != 2'd2;
+  assign packed_push = pk_valid && pk_ready;
+  assign packed_valid = packed_count != 2'd0;
+  assign packed_data = packed_word[0];
+  assign packed_map = packed_is_map[0];
+  // Packed words that no AC scan expects, left over from a stopped scan, are dropped.
+  assign packed_pop = packed_valid && (discard || writer_pk_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packed_count <= '0;
+    end else begin
+      packed_count <= packed_count + 2'(packed_push) - 2'(packed_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packed_pop) begin
+      packed_word[0] <= packed_word[1];
+      packed_is_map[0] <= packed_is_map[1];
+    end
+    if (packed_push) begin
+      packed_word[packed_count[0] ^ packed_pop] <= pk_data;
+      packed_is_map[packed_count[0] ^ packed_pop] <= pk_map;
+    end
+  end
+
   // RECORDS IN THE RECORD PATH
-  // Packed words that no AC scan expects, left over from a stopped scan, are taken and dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       records_open <= '0;
     end else if (unit_clear) begin
       records_open <= '0;
     end else begin
-      records_open <= records_open + 4'(rec_valid && rec_ready && rec_last) - 4'(pk_valid && pk_ready && pk_map);
+      records_open <= records_open + 4'(rec_valid && rec_ready && rec_last) - 4'(packed_pop && packed_map);
     end
   end
 
   assign path_clear = records_open == 4'd0 && !record_busy;
-  assign pk_ready = discard || writer_pk_ready;
 
   // RECORD WRITER
   pm_record_writer u_writer (
@@ -564,10 +601,10 @@ module page_manager (
     .plan_linked(plan_linked),
     .plan_overflow_page(plan_overflow_page),
     .plan_blocks(plan_blocks),
-    .pk_valid(pk_valid && !discard),
+    .pk_valid(packed_valid && !discard),
     .pk_ready(writer_pk_ready),
-    .pk_data(pk_data),
-    .pk_map(pk_map),
+    .pk_data(packed_data),
+    .pk_map(packed_map),
     .out_free(out_free),
     .claim(claim),
     .claim_buffer(claim_buffer),

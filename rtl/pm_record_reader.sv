@@ -88,9 +88,7 @@ module pm_record_reader (
   logic [63:0] cap_map;
   entry_t      cap_entry;
   logic [8:0]  cap_lower;
-  logic [8:0]  length_end;
-  logic [9:0]  field_bits;
-  logic [3:0]  length_now;
+  logic [8:0]  record_end;
   logic        deliver;
   logic        snoop;
   logic        capture_beat;
@@ -117,7 +115,7 @@ module pm_record_reader (
             capture_beat = beat_logical == next_map;
           end
           CAP_HOLD: beat_take = beat_logical < next_map;
-          CAP_LENGTH: beat_take = beat_logical < length_end;
+          CAP_LENGTH: beat_take = beat_logical < record_end;
           default: beat_take = beat_logical < cap_lower;
         endcase
       end
@@ -128,42 +126,49 @@ module pm_record_reader (
   assign group_ready = !loaded;
 
   // RECORD LENGTH
-  // The popcount stage sums the field widths of the map's positions, the length stage turns the
-  // sum into words and the record end.
+  // The field widths of the map's positions are summed over two cycles. The capture adds them in
+  // groups of four, and the sum stage adds the groups and registers the record's length and end,
+  // so the beat acceptance of the length stage compares against a register.
   // The widths are those of the walked group's component, which in the final pass can differ from
-  // the widths the unpacker uses at the same time. They are taken at the capture, and the 63 field
-  // lengths are added as a balanced tree of six adder levels.
-  logic [255:4] cap_width;
-  logic [9:0]   width_term [64];
-  logic [9:0]   width_sum;
+  // the widths the unpacker uses at the same time.
+  logic [5:0] group_sum [16];
+  logic [5:0] width_group [16];
+  logic [9:0] width_term [16];
+  logic [9:0] field_bits;
+  logic [3:0] length_sum;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_sum[g] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (4 * g + j != 0 && beat_data[4 * g + j]) begin
+          group_sum[g] = group_sum[g] + 6'(width_walk[16 * g + 4 * j +: 4]) + 6'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (capture_beat) begin
-      cap_width <= width_walk[255:4];
+    if (capture_beat || capture_blank) begin
+      for (int g = 0; g < 16; g++) begin
+        width_group[g] <= capture_beat ? group_sum[g] : 6'd0;
+      end
     end
   end
 
   always_comb begin
-    width_term[0] = '0;
-    for (int k = 1; k < 64; k++) begin
-      width_term[k] = cap_map[k] ? 10'(cap_width[4*k +: 4]) + 10'd1 : 10'd0;
+    for (int g = 0; g < 16; g++) begin
+      width_term[g] = 10'(width_group[g]);
     end
-    for (int step = 1; step < 64; step = step * 2) begin
-      for (int i = 0; i < 64; i = i + 2 * step) begin
+    for (int step = 1; step < 16; step = step * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * step) begin
         width_term[i] = width_term[i] + width_term[i + step];
       end
     end
-    width_sum = width_term[0];
+    field_bits = width_term[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (cap_state == CAP_SUM) begin
-      field_bits <= width_sum;
-    end
-  end
-
-  assign length_now = 4'd1 + 4'((11'(field_bits) + 11'd63) >> 6);
-  assign length_end = cap_entry.start + 9'(length_now);
+  assign length_sum = 4'd1 + 4'((11'(field_bits) + 11'd63) >> 6);
 
   // WALKER STATE
   logic [8:0] dir_count;
@@ -243,21 +248,17 @@ module pm_record_reader (
       cap_entry.start <= next_map;
       cap_lower <= next_map + ((beat_data != '0) ? 9'd2 : 9'd1);
     end
-    if (cap_state == CAP_LENGTH) begin
-      cap_entry.length <= length_now;
+    if (cap_state == CAP_SUM) begin
+      cap_entry.length <= length_sum;
+      record_end <= cap_entry.start + 9'(length_sum);
       if (!cap_entry.group_end) begin
-        next_map <= cap_entry.start + 9'(length_now);
+        next_map <= cap_entry.start + 9'(length_sum);
       end
     end
   end
 
   entry_t delivered;
-  always_comb begin
-    delivered = cap_entry;
-    if (cap_state == CAP_LENGTH) begin
-      delivered.length = length_now;
-    end
-  end
+  assign delivered = cap_entry;
 
   // FILL FRONT
   // A taken beat reaches its page buffer one cycle later, and so does the front.

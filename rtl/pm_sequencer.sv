@@ -452,7 +452,14 @@ module pm_sequencer (
   assign page_grant = page_request && next_free < pool_end;
   assign page_number = next_free[15:0];
   assign exhausted = page_request && next_free >= pool_end;
-  assign pool_used = 17'(next_free - 18'(pool_first));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_used <= '0;
+    end else begin
+      pool_used <= 17'(next_free - 18'(pool_first));
+    end
+  end
 
   // SEQUENCE
   logic error_seen;
