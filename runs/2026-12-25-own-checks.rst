@@ -194,6 +194,49 @@ corner. Its session estimates clock wires as Metal4, and with that one setting a
 same figures. Our script keeps the platform's wire RC, which is higher, until the database is routed and
 extracted. Which one is nearer the routed tree will only show after extraction.
 
+Routed database
+---------------
+
+At 08:36 the first routed database, its netlist and its GDS appeared (``6_final.odb``, ``6_final.v``,
+``6_final.gds``, from the same placement as the 07:28 tree). We ran every check on them except the reset
+simulation, which still cannot elaborate the RTL. The clock sessions extracted the routed database with the
+flow's rules (130,321 nets), one session for each mode and corner, four at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - scan shift, ``6_final.v``
+     - pass
+     - 8 chains of 1,714 and 1,715 flops (13,717 of 13,717), each pattern out after exactly its length;
+       no net in this netlist shares a name with an instance
+   * - clock tree, slow, ``func`` and ``shift``
+     - pass
+     - core insertion 1.464 ns, skew 0.585 ns (memory clock pins at 0.879 ns, flops and latches alone 0.402)
+   * - clock tree, fast, ``func`` and ``shift``
+     - pass
+     - core insertion 0.644 ns, skew 0.258 ns (flops and latches alone 0.175)
+   * - clock tree, ``hclk``
+     - report
+     - 0.372 ns slow and 0.163 ns fast, 76 pins, skew 1 ps
+   * - utilization
+     - pass
+     - 52.93% at the floorplan; 55.32% placed, 57.74% after the tree, 57.75% routed and final (filler excluded)
+   * - TopMetal2
+     - pass
+     - 0 places, 0 TopMetal2 shapes (the same GDS has 15,833 TopMetal1 and 82,095 Metal5 shapes)
+   * - hold buffers
+     - report
+     - 142 ``sg13g2_dlygate4sd3_1``, 2,319 um2, 0.12% of 1,979,539 um2 of cells (base revision, no limit)
+
+The core clock's skew at the slow corner, 0.585 ns, is within 15 ps of the limit, and the memories'
+early clock pins set a third of it. At the slow corner our figures equal the final stage's own report
+(registers 1.062 to 1.464 ns, skew 0.402). At the fast corner that report gives 0.564 ns and 0.156 ns,
+against our 0.644 and 0.175. Its session holds both corners, ours only the fast one, as sign-off times
+it. The routed tree is much faster than either placement estimate above.
+
 The netlists contain nets that share their name with an instance (``scan_lockup_0`` and ``_1`` from the
 scan stitching, 25 ``clock_spine_*`` and ``clock_tap_*`` nets from the tree script). That is illegal
 Verilog and Verilator stops on it. The scan shift renames such nets in its own copy and prints a
@@ -311,8 +354,8 @@ added, as a repair that ran away would leave it::
 Not yet run
 -----------
 
-- The clock tree on a routed database with extracted parasitics, and with sign-off's SPEF. The
-  extraction branch uses the same commands as ``flow/final.tcl`` but has not run here.
-- TopMetal2 on the block's GDS, and the scan shift on ``6_final.v``.
-- The hold-buffer baseline on the routed database.
-- The reset simulation on the RTL as committed.
+- The clock tree with sign-off's SPEF (``CLOCK_SPEF_DIR``), since sign-off has not yet extracted the
+  routed database.
+- The reset simulation on the RTL as committed. At 08:40 Icarus still stopped on six assignments from a
+  conditional to an enum in the page manager.
+- The hold-buffer limit, which applies to the ECO's database.
