@@ -41,7 +41,7 @@ CLOCK_DATABASE ?= $(BUILD)/6_final.odb
 CLOCK_SPEF_DIR ?=
 clock-tree:
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) clock-tree-$$mode-$$corner || status=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-$$mode-$$corner || status=1; \
 	done; done; exit $$status
 
 clock-tree-%:
@@ -73,5 +73,5 @@ hold-buffers:
 own-checks:
 	@status=0; for target in scan-shift reset-sim clock-tree utilization tm2-spacing hold-buffers; do \
 	  echo "== $$target"; \
-	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target || status=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status

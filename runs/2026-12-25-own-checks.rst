@@ -3,8 +3,8 @@ Own checks: first runs and failing inputs
 
 Six scripts cover the targets that sign-off does not measure. Each is a target of ``flow/checks.mk``,
 prints one ``PASS``, ``FAIL`` or ``REPORT`` line per item and exits with 1 on a miss or when it cannot
-run. ``make own-checks`` runs them all and fails if any failed. Until the fragment is included by the
-Makefile, it is called as ``make -f Makefile -f flow/checks.mk TARGET``.
+run. ``make own-checks`` runs them all and fails if any failed. The runs before 08:30 called the fragment
+as ``make -f Makefile -f flow/checks.mk TARGET``, since the Makefile did not include it yet.
 
 .. list-table::
    :header-rows: 1
