@@ -133,8 +133,7 @@ module pm_sequencer (
   // PASS FIELDS
   logic [1:0]  pass_comp;          // component of the AC scan, or the one being paged in
   logic        pass_records;
-  logic [20:0] pass_groups;
-  logic [20:0] groups_written;
+  logic [20:0] writes_left;
   logic [1:0]  last_comp;
 
   assign all_free = buffer_busy == 4'b0000;
@@ -148,9 +147,12 @@ module pm_sequencer (
   // The header of group g+1 is read before the body of group g, so a body command never waits a
   // round trip for its used-word count.
   logic [1:0]  body_comp;
-  logic [20:0] body_group;
-  logic [20:0] header_group;
-  logic [20:0] comp_groups;
+  logic [20:0] bodies_left;
+  logic [20:0] headers_left;
+  logic [15:0] body_page;
+  logic [15:0] header_page;
+  logic [1:0]  header_lead;       // headers issued ahead of the bodies
+  logic [1:0]  start_comp;
   logic        issue_overflow;
   logic [2:0]  header_inflight;
   logic [9:0]  header_used [4];
@@ -161,7 +163,7 @@ module pm_sequencer (
   logic [1:0]  plan_pointer;
   logic [2:0]  header_count;      // arrived and not yet freed
   logic [2:0]  header_unbodied;   // arrived and not yet used by a body command
-  logic [20:0] bodies_issued;
+  logic [4:0]  bodies_ahead;      // bodies issued ahead of the writer's plans
   logic        reading;
   logic        comp_records;
   logic        body_more;
@@ -182,12 +184,11 @@ module pm_sequencer (
   logic        plan_take;
 
   assign reading = state == SEQ_AC || state == SEQ_FINAL;
-  assign comp_groups = group_count[body_comp];
   assign comp_records = has_records[body_comp];
-  assign body_more = reading && body_group != comp_groups;
-  assign header_more = body_more && comp_records && header_group != comp_groups;
+  assign body_more = reading && bodies_left != 21'd0;
+  assign header_more = body_more && comp_records && headers_left != 21'd0;
   assign header_free = ({1'b0, header_inflight} + {1'b0, header_count}) < 4'd4;
-  assign header_ahead = header_group > body_group + 21'd1 || header_group == comp_groups;
+  assign header_ahead = header_lead == 2'd2 || headers_left == 21'd0;
   assign body_used = header_used[body_pointer];
   assign free_in = ~buffer_busy[1:0];
   assign free_in_any = |free_in;
@@ -210,7 +211,7 @@ module pm_sequencer (
   always_comb begin
     choose = 1'b0;
     blank_issue = 1'b0;
-    choose_page = home_base[body_comp] + 16'(header_group);
+    choose_page = header_page;
     choose_word = 8'd0;
     choose_count = 9'd1;
     choose_kind = KIND_HEADER;
@@ -219,12 +220,12 @@ module pm_sequencer (
       choose_page = header_overflow[body_pointer - 2'd1];
       choose_count = 9'(header_used[body_pointer - 2'd1] - 10'd256);
       choose_kind = KIND_OVERFLOW;
-    end else if (header_more && header_group <= body_group + 21'd1 && header_free) begin
+    end else if (header_more && header_lead != 2'd2 && header_free) begin
       choose = 1'b1;
     end else if (body_more && comp_records) begin
       if (header_unbodied != 3'd0 && header_ahead && free_in_any && descriptor_room) begin
         choose = 1'b1;
-        choose_page = home_base[body_comp] + 16'(body_group);
+        choose_page = body_page;
         choose_word = 8'd1;
         choose_count = 9'((body_used[9:8] != 2'd0 ? 10'd256 : body_used) - 10'd1);
         choose_kind = KIND_HOME;
@@ -314,27 +315,27 @@ module pm_sequencer (
   end
 
   // GROUP COUNTERS
+  // Groups are counted down and their pages counted up, so no wide compare or add sits in front of
+  // the command choice.
+  logic body_advance;
+
+  assign body_advance = body_issue || (blank_issue && descriptor_room);
+  assign start_comp = eoi_take ? 2'd0 : scan_comp;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       body_comp <= '0;
-      body_group <= '0;
-      header_group <= '0;
       issue_overflow <= 1'b0;
-      bodies_issued <= '0;
+      header_lead <= '0;
+      bodies_ahead <= '0;
     end else if (pass_start) begin
-      body_comp <= eoi_take ? 2'd0 : scan_comp;
-      body_group <= '0;
-      header_group <= '0;
+      body_comp <= start_comp;
       issue_overflow <= 1'b0;
-      bodies_issued <= '0;
+      header_lead <= '0;
+      bodies_ahead <= '0;
     end else begin
-      if (header_issue) begin
-        header_group <= header_group + 21'd1;
-      end
-      if (body_issue || (blank_issue && descriptor_room)) begin
-        body_group <= body_group + 21'd1;
-        bodies_issued <= bodies_issued + 21'd1;
-      end
+      header_lead <= header_lead + 2'(header_issue) - 2'(body_issue);
+      bodies_ahead <= bodies_ahead + 5'(body_advance) - 5'(plan_take);
       if (body_issue && body_used > 10'd256) begin
         issue_overflow <= 1'b1;
       end else if (overflow_issue) begin
@@ -342,8 +343,30 @@ module pm_sequencer (
       end
       if (next_comp) begin
         body_comp <= body_comp + 2'd1;
-        body_group <= '0;
-        header_group <= '0;
+        header_lead <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      bodies_left <= group_count[start_comp];
+      headers_left <= group_count[start_comp];
+      body_page <= home_base[start_comp];
+      header_page <= home_base[start_comp];
+    end else if (next_comp) begin
+      bodies_left <= group_count[body_comp + 2'd1];
+      headers_left <= group_count[body_comp + 2'd1];
+      body_page <= home_base[body_comp + 2'd1];
+      header_page <= home_base[body_comp + 2'd1];
+    end else begin
+      if (header_issue) begin
+        headers_left <= headers_left - 21'd1;
+        header_page <= header_page + 16'd1;
+      end
+      if (body_advance) begin
+        bodies_left <= bodies_left - 21'd1;
+        body_page <= body_page + 16'd1;
       end
     end
   end
@@ -358,7 +381,7 @@ module pm_sequencer (
   logic [1:0] owned_tail;
   logic [1:0] owned_head;
 
-  assign body_blocks = (body_group + 21'd1 == comp_groups && block_count[body_comp][4:0] != 5'd0)
+  assign body_blocks = (bodies_left == 21'd1 && block_count[body_comp][4:0] != 5'd0)
                        ? {1'b0, block_count[body_comp][4:0]} : 6'd32;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -374,7 +397,7 @@ module pm_sequencer (
       if (group_valid && group_ready) begin
         group_valid <= 1'b0;
       end
-      if (body_issue || (blank_issue && descriptor_room)) begin
+      if (body_advance) begin
         group_valid <= 1'b1;
         owned_tail <= owned_tail + 2'd1;
       end
@@ -385,7 +408,7 @@ module pm_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (body_issue || (blank_issue && descriptor_room)) begin
+    if (body_advance) begin
       group_home <= command_pick;
       group_overflow <= ~command_pick & 2'd1;
       group_blocks <= body_blocks;
@@ -426,24 +449,23 @@ module pm_sequencer (
   assign out_free = ~buffer_busy[3:2];
 
   // WRITER PLANS
-  logic [20:0] plan_group;
+  logic [20:0] plans_left;
 
-  assign plan_valid = state == SEQ_AC && plan_group != pass_groups
-                      && (!pass_records || bodies_issued > plan_group)
-                      && (!issue_overflow || bodies_issued > plan_group + 21'd1);
-  assign plan_page = home_base[pass_comp] + 16'(plan_group);
+  assign plan_valid = state == SEQ_AC && plans_left != 21'd0
+                      && (!pass_records || bodies_ahead != 5'd0)
+                      && (!issue_overflow || bodies_ahead > 5'd1);
   assign plan_linked = pass_records && header_linked[plan_pointer];
   assign plan_overflow_page = header_overflow[plan_pointer];
-  assign plan_blocks = (plan_group + 21'd1 == pass_groups && block_count[pass_comp][4:0] != 5'd0)
+  assign plan_blocks = (plans_left == 21'd1 && block_count[pass_comp][4:0] != 5'd0)
                        ? {1'b0, block_count[pass_comp][4:0]} : 6'd32;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      plan_group <= '0;
-    end else if (pass_start) begin
-      plan_group <= '0;
+  always_ff @(posedge clk) begin
+    if (scan_take) begin
+      plans_left <= group_count[scan_comp];
+      plan_page <= home_base[scan_comp];
     end else if (plan_take) begin
-      plan_group <= plan_group + 21'd1;
+      plans_left <= plans_left - 21'd1;
+      plan_page <= plan_page + 16'd1;
     end
   end
 
@@ -488,8 +510,7 @@ module pm_sequencer (
       width_commit <= 1'b0;
       pass_comp <= '0;
       pass_records <= 1'b0;
-      pass_groups <= '0;
-      groups_written <= '0;
+      writes_left <= '0;
       refine <= 1'b0;
       width_comp <= '0;
       band_start <= '0;
@@ -515,7 +536,7 @@ module pm_sequencer (
         next_free <= next_free + 18'd1;
       end
       if (group_written) begin
-        groups_written <= groups_written + 21'd1;
+        writes_left <= writes_left - 21'd1;
       end
 
       case (state)
@@ -545,8 +566,7 @@ module pm_sequencer (
           if (scan_take) begin
             pass_comp <= scan_comp;
             pass_records <= has_records[scan_comp];
-            pass_groups <= group_count[scan_comp];
-            groups_written <= '0;
+            writes_left <= group_count[scan_comp];
             width_comp <= scan_comp;
             band_start <= scan_ss;
             band_end <= scan_se;
@@ -575,7 +595,7 @@ module pm_sequencer (
           end
         end
         SEQ_AC: begin
-          if (groups_written == pass_groups && writer_idle) begin
+          if (writes_left == 21'd0 && writer_idle) begin
             has_records[pass_comp] <= 1'b1;
             width_commit <= 1'b1;
             scan_count <= scan_count + 16'd1;
