@@ -82,6 +82,8 @@ module jpegdec_tb;
   int          seed;
   int          stream_gap;
   int          pixel_stall;
+  int          pixel_pause;
+  int          pool_place;
   logic        mover_never_stall;
   int          mover_command_wait;
   int          mover_read_latency;
@@ -189,6 +191,7 @@ module jpegdec_tb;
     .core_rst_n    (core_rst_n),
     .cycle         (core_cycle),
     .stall_percent (pixel_stall),
+    .pause_cycles  (pixel_pause),
     .px_valid      (px_valid),
     .px_ready      (px_ready),
     .px_data       (px_data),
@@ -483,6 +486,10 @@ module jpegdec_tb;
   endtask
 
   // DECODE
+  localparam int POOL_RANDOM = 0;
+  localparam int POOL_BOTTOM = 1;
+  localparam int POOL_TOP = 2;
+
   task automatic set_pool(input int count);
     int first;
     int highest;
@@ -491,7 +498,11 @@ module jpegdec_tb;
     highest = count >= 65536 ? 0 : 65536 - count;
     if (highest > 65535)
       highest = 65535;
-    first = draw(0, 3) == 0 ? highest : draw(0, highest);
+    case (pool_place)
+      POOL_BOTTOM: first = draw(0, 7);
+      POOL_TOP:    first = highest;
+      default:     first = draw(0, 3) == 0 ? highest : draw(0, highest);
+    endcase
     register_write(OFFSET_POOL_FIRST, first);
     register_write(OFFSET_POOL_COUNT, count);
     expect_register(OFFSET_POOL_FIRST, 32'hFFFF_FFFF, first, "POOL_FIRST read back");
@@ -1026,12 +1037,19 @@ module jpegdec_tb;
     decode_case("gray_tenscan", draw(1, 4), 1'b0, 1'b0);
   endtask
 
+  // The long pixel pause backs the final pass up as far as it goes. The spilled groups' overflow
+  // pages lie once near page 0 and once near page 65535, so every bit of their numbers is 0 once and 1 once.
   task automatic run_features();
     mover_busy(1, 60);
     stalls(draw(0, 40), draw(0, 80));
+    pixel_pause = 2000;
     decode_case("dc_al", draw(0, 3), 1'b0, 1'b0);
     decode_case("eobrun_restart", draw(0, 3), 1'b1, 1'b0);
+    pool_place = POOL_BOTTOM;
     decode_case("spill", 0, 1'b0, 1'b0);
+    pool_place = POOL_TOP;
+    decode_case("spill", 0, 1'b1, 1'b0);
+    pool_place = POOL_RANDOM;
     decode_case("dqt_redef", draw(0, 3), 1'b0, 1'b0);
     decode_case("chroma_no_ac", draw(0, 3), 1'b1, 1'b0);
   endtask
@@ -1050,6 +1068,7 @@ module jpegdec_tb;
       mover_read_gap = draw(0, 60);
       mover_write_hold = draw(0, 60);
       stalls(draw(0, 70), draw(0, 90));
+      pixel_pause = draw(0, 1) ? draw(300, 3000) : 0;
       decode_case(names[draw(0, 5)], draw(0, 2), 1'(draw(0, 1)), 1'b0);
     end
   endtask
@@ -1349,6 +1368,8 @@ module jpegdec_tb;
     reset_start = 0.0;
     last_host_fall = 0.0;
     stalls(0, 0);
+    pixel_pause = 0;
+    pool_place = POOL_RANDOM;
     mover_quiet();
 
     if (!$value$plusargs("test=%s", test))

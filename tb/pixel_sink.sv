@@ -3,6 +3,7 @@ module pixel_sink (
   input  logic        core_rst_n,
   input  longint      cycle,
   input  int          stall_percent,
+  input  int          pause_cycles,          // once per image, after its first block
   input  logic        px_valid,
   output logic        px_ready,
   input  logic [63:0] px_data,
@@ -22,6 +23,7 @@ module pixel_sink (
   int          blocks;
   logic        last_seen;
   int          stall_run;
+  logic        paused;
 
   task automatic fail(input string message);
     $display("%0.1f ns pixel sink: %s", $realtime, message);
@@ -41,6 +43,7 @@ module pixel_sink (
     last_seen = 1'b0;
     first_block_cycle = -1;
     last_block_cycle = -1;
+    paused = 1'b0;
     armed = 1'b1;
   endtask
 
@@ -65,11 +68,16 @@ module pixel_sink (
     last_seen = 1'b0;
     first_block_cycle = -1;
     last_block_cycle = -1;
+    paused = 1'b0;
 
     forever begin
       @(negedge clk);
 
       // Now and then a long stall, so that the output pipeline fills up.
+      if (!paused && pause_cycles > 0 && received == 8) begin
+        stall_run = pause_cycles;
+        paused = 1'b1;
+      end
       if (stall_run > 0) begin
         px_ready = 1'b0;
         stall_run--;
