@@ -1038,7 +1038,7 @@ module jpegdec_tb;
   endtask
 
   // The long pixel pause backs the final pass up as far as it goes. The spilled groups' overflow
-  // pages lie once near page 0 and once near page 65535, so every bit of their numbers is 0 once and 1 once.
+  // pages lie once near page 0 and once near page 65535, so their upper bits are 0 once and 1 once.
   task automatic run_features();
     mover_busy(1, 60);
     stalls(draw(0, 40), draw(0, 80));
