@@ -237,6 +237,12 @@ early clock pins set a third of it. At the slow corner our figures equal the fin
 against our 0.644 and 0.175. Its session holds both corners, ours only the fast one, as sign-off times
 it. The routed tree is much faster than either placement estimate above.
 
+At 08:44 ``make own-checks`` ran with its defaults on ``build/jpegdec`` and gave the same results, the
+reset simulation failing as before. By then the floorplan and placement in that folder came from a newer
+front-end run (52.99% on a core of 4,398,111 um2) while the later stages still had the older outline
+(4,535,347 um2). The utilization script now prints a ``NOTE`` when a stage's core differs from the
+floorplan's.
+
 The netlists contain nets that share their name with an instance (``scan_lockup_0`` and ``_1`` from the
 scan stitching, 25 ``clock_spine_*`` and ``clock_tap_*`` nets from the tree script). That is illegal
 Verilog and Verilator stops on it. The scan shift renames such nets in its own copy and prints a

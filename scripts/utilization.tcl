@@ -61,6 +61,7 @@ foreach path $databases {
   # with its growth.
   if {[string match 2_floorplan* $stage]} {
     set floorplan $percent
+    set floorplan_core $core_area
     if {abs($percent - $target) <= $tolerance} {
       puts "PASS $stage: utilization $figures, target $target +- $tolerance"
     } else {
@@ -69,6 +70,11 @@ foreach path $databases {
     }
   } elseif {$floorplan ne ""} {
     puts [format "REPORT %s: utilization %s, %+.2f points from the floorplan" $stage $figures [expr {$percent - $floorplan}]]
+
+    # A stage on another outline comes from another run of the floorplan.
+    if {abs($core_area - $floorplan_core) > 1.0} {
+      puts [format "NOTE %s: core of %.0f um2, not the floorplan's %.0f um2" $stage $core_area $floorplan_core]
+    }
   } else {
     puts "REPORT $stage: utilization $figures"
   }
