@@ -14,6 +14,7 @@ module jpegdec_tb;
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_DONE = 1;
   localparam int STATUS_ERROR = 2;
+  localparam int BAD_MARKER = 1;
   localparam int TRUNCATED = 4;
   localparam int UNSUPPORTED = 3;
   localparam int POOL_EXHAUSTED = 5;
@@ -442,6 +443,11 @@ module jpegdec_tb;
   localparam int DEFECT_DQT_16BIT = 3;
   localparam int DEFECT_UNDEFINED_TABLE = 4;
   localparam int DEFECT_RESTART_NUMBER = 5;
+  localparam int DEFECT_TWO_COMPONENTS = 6;
+  localparam int DEFECT_PRECISION = 7;
+  localparam int DEFECT_AL = 8;
+  localparam int DEFECT_DHT_OVERFULL = 9;
+  localparam int DEFECT_SECOND_SOI = 10;  // the COM segment's marker
 
   task automatic make_defect(input int defect, output int code);
     int position;
@@ -477,6 +483,43 @@ module jpegdec_tb;
           fail($sformatf("case %s has no RST0 to change", case_name));
         u_source.patch(stream_base * 4 + position + 1, 8'hD1);
         code = TRUNCATED;
+      end
+      DEFECT_TWO_COMPONENTS: begin
+        position = find_marker(8'hC2);
+        if (position < 0)
+          fail($sformatf("case %s has no SOF2 to change", case_name));
+        u_source.patch(stream_base * 4 + position + 9, 8'd2);
+        code = UNSUPPORTED;
+      end
+      DEFECT_PRECISION: begin
+        position = find_marker(8'hC2);
+        if (position < 0)
+          fail($sformatf("case %s has no SOF2 to change", case_name));
+        u_source.patch(stream_base * 4 + position + 4, 8'd12);
+        code = UNSUPPORTED;
+      end
+      DEFECT_AL: begin
+        position = find_marker(8'hDA);
+        if (position < 0)
+          fail($sformatf("case %s has no SOS to change", case_name));
+        position += 7 + 2 * int'(stream_byte(position + 4));
+        value = stream_byte(position);
+        u_source.patch(stream_base * 4 + position, {value[7:4], 4'd10});
+        code = UNSUPPORTED;
+      end
+      DEFECT_DHT_OVERFULL: begin
+        position = find_marker(8'hC4);
+        if (position < 0)
+          fail($sformatf("case %s has no DHT to change", case_name));
+        u_source.patch(stream_base * 4 + position + 5, 8'hFF);
+        code = BAD_TABLE;
+      end
+      DEFECT_SECOND_SOI: begin
+        position = find_marker(8'hFE);
+        if (position < 0)
+          fail($sformatf("case %s has no COM to change", case_name));
+        u_source.patch(stream_base * 4 + position + 1, 8'hD8);
+        code = BAD_MARKER;
       end
       DEFECT_POOL: code = POOL_EXHAUSTED;
       default: code = int'(meta[2]);
@@ -1178,6 +1221,11 @@ module jpegdec_tb;
     decode_bad_case("gray_tenscan", DEFECT_UNDEFINED_TABLE, "dc_al", 1'b1);
     decode_bad_case("eobrun_restart", DEFECT_RESTART_NUMBER, "gray_tenscan", 1'b0);
     decode_bad_case("gray_tenscan", DEFECT_POOL, "dc_al", 1'b1);
+    decode_bad_case("gray_tenscan", DEFECT_TWO_COMPONENTS, "dc_al", 1'b0);
+    decode_bad_case("dc_al", DEFECT_PRECISION, "dc_al", 1'b1);
+    decode_bad_case("dc_al", DEFECT_AL, "dc_al", 1'b0);
+    decode_bad_case("dc_al", DEFECT_DHT_OVERFULL, "dc_al", 1'b0);
+    decode_bad_case("gray_tenscan", DEFECT_SECOND_SOI, "dc_al", 1'b1);
     decode_two_bad("gray_tenscan", DEFECT_SOF0, "dc_al", DEFECT_DQT_16BIT, "gray_tenscan");
     decode_bad_case("err_pool", DEFECT_NONE, "dqt_redef", 1'b0);
     decode_bad_case("err_truncated", DEFECT_NONE, "gray_tenscan", 1'b0);
