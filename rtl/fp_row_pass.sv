@@ -147,10 +147,14 @@ module fp_row_pass (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid <= 1'b0;
+      px_first <= 1'b0;
+      px_last <= 1'b0;
       row <= 3'd0;
     end else begin
       if (capture) begin
         px_valid <= 1'b1;
+        px_first <= row == 3'd0;
+        px_last <= row == 3'd7 && tag_last;
         row <= row + 3'd1;
       end else if (px_ready) begin
         px_valid <= 1'b0;
@@ -162,8 +166,6 @@ module fp_row_pass (
     if (capture) begin
       px_data <= samples;
       px_comp <= tag_comp;
-      px_first <= row == 3'd0;
-      px_last <= row == 3'd7 && tag_last;
     end
   end
 
