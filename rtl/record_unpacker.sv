@@ -102,7 +102,6 @@ module record_unpacker #(
   logic select_take;
 
   // Stage handshakes
-  assign output_free = !cf_valid || cf_ready;
   assign align_free = !align_valid || output_free;
   assign extract_fire = address_valid && (ring_count >= address_need) && align_free;
   assign address_free = !address_valid || extract_fire;
@@ -340,6 +339,8 @@ module record_unpacker #(
   end
 
   // FIELD EXTRACT
+  logic [LANES*12-1:0] lane_value;
+
   // A lane window ends at the top bit of its field, so it holds the magnitude at full scale with the
   // sign just below it.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -377,25 +378,45 @@ module record_unpacker #(
     assign magnitude = window[10:1] & magnitude_mask;
     assign value = sign ? -{2'b00, magnitude} : {2'b00, magnitude};
 
-    always_ff @(posedge clk) begin
-      if (align_valid && output_free) begin
-        cf_data[12*i +: 12] <= align_present[i] ? value : 12'd0;
-      end
-    end
+    assign lane_value[12*i +: 12] = align_present[i] ? value : 12'd0;
   end
 
   // OUTPUT
+  // A second output register takes the beat that the consumer refuses, so the stage handshakes start
+  // from flops and cf_ready only steers the output multiplexer.
+  logic skid_valid;
+  logic skid_last;
+  logic [LANES*12-1:0] skid_data;
+  logic output_take;
+  logic output_move;
+
+  assign output_free = !skid_valid;
+  assign output_take = align_valid && output_free;
+  assign output_move = !cf_valid || cf_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cf_valid <= 1'b0;
       cf_last <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      if (output_free) begin
-        cf_valid <= align_valid;
+      skid_valid <= (skid_valid || output_take) && !output_move;
+      if (output_move) begin
+        cf_valid <= skid_valid || output_take;
       end
-      if (align_valid && output_free) begin
-        cf_last <= align_last;
+      if (output_move && (skid_valid || output_take)) begin
+        cf_last <= skid_valid ? skid_last : align_last;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_take) begin
+      skid_data <= lane_value;
+      skid_last <= align_last;
+    end
+    if (output_move && (skid_valid || output_take)) begin
+      cf_data <= skid_valid ? skid_data : lane_value;
     end
   end
 

@@ -166,7 +166,6 @@ module refine_merge #(
 
   assign plane_bit = 12'd1 << scan_al;
 
-  assign output_free = !mg_valid || mg_ready;
   assign cf_ready = loaded && output_free;
   assign consume = cf_valid && cf_ready;
 
@@ -217,23 +216,39 @@ module refine_merge #(
   end
 
   // OUTPUT
+  // A second output register takes the beat that the packer refuses, so cf_ready and the staging reads
+  // come from flops and mg_ready only steers the output multiplexer.
+  logic skid_valid;
+  logic skid_last;
+  logic [LANES*12-1:0] skid_data;
+  logic output_move;
+
+  assign output_free = !skid_valid;
+  assign output_move = !mg_valid || mg_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mg_valid <= 1'b0;
       mg_last <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      if (output_free) begin
-        mg_valid <= consume;
+      skid_valid <= (skid_valid || consume) && !output_move;
+      if (output_move) begin
+        mg_valid <= skid_valid || consume;
       end
-      if (consume) begin
-        mg_last <= cf_last;
+      if (output_move && (skid_valid || consume)) begin
+        mg_last <= skid_valid ? skid_last : cf_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (consume) begin
-      mg_data <= lane_value;
+      skid_data <= lane_value;
+      skid_last <= cf_last;
+    end
+    if (output_move && (skid_valid || consume)) begin
+      mg_data <= skid_valid ? skid_data : lane_value;
     end
   end
 
