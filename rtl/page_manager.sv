@@ -158,6 +158,7 @@ module page_manager (
   logic [63:0]  dc_port_wdata;
   logic         dc_port_grant;
   logic [63:0]  buffer_rdata [4];
+  logic [63:0]  buffer_data [4];
 
   logic         geometry_compute;
   logic         geometry_ready;
@@ -221,6 +222,7 @@ module page_manager (
   logic         header_seen;
   logic [63:0]  header_word;
   logic [1:0]   drain_pending_buffer;
+  logic [1:0]   drain_data_buffer;
   logic         stopping;
   logic         discard;
   logic         record_busy;
@@ -281,7 +283,7 @@ module page_manager (
     .drain_buffer(drain_buffer),
     .drain_address(drain_address),
     .drain_grant(drain_grant),
-    .drain_data(buffer_rdata[drain_pending_buffer]),
+    .drain_data(buffer_data[drain_data_buffer]),
     .release_valid(release_valid),
     .release_buffer(release_buffer),
     .idle(link_idle)
@@ -311,6 +313,7 @@ module page_manager (
     if (drain_enable && drain_grant) begin
       drain_pending_buffer <= drain_buffer;
     end
+    drain_data_buffer <= drain_pending_buffer;
   end
 
   // PAGE BUFFER PORTS
@@ -450,6 +453,15 @@ module page_manager (
     .rdata(dir_rdata)
   );
 
+  // PAGE BUFFER READ DATA
+  // The macros' read data arrives late in the cycle at the slow corner, so it is registered at the
+  // macros before any selection, and every reader takes it two cycles after its read.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      buffer_data[b] <= buffer_rdata[b];
+    end
+  end
+
   // GEOMETRY AND LAYOUT
   pm_geometry u_geometry (
     .clk(clk),
@@ -529,7 +541,7 @@ module page_manager (
     .reader_buffer(reader_buffer),
     .reader_address(reader_address),
     .reader_grant(reader_grant),
-    .buffer_rdata(buffer_rdata),
+    .buffer_rdata(buffer_data),
     .map_valid(map_valid),
     .map_ready(map_ready),
     .map(map),
@@ -680,7 +692,7 @@ module page_manager (
     .port_address(dc_port_address),
     .port_wdata(dc_port_wdata),
     .port_grant(dc_port_grant),
-    .buffer_rdata(buffer_rdata)
+    .buffer_rdata(buffer_data)
   );
 
   assign read_word[0] = 8'd0;

@@ -277,7 +277,7 @@ module pm_dc_store (
   // ACCESS
   typedef enum logic [3:0] {
     ACC_IDLE, ACC_LOOKUP, ACC_EVICT, ACC_DRAIN, ACC_FETCH, ACC_FILL, ACC_READ, ACC_MODIFY,
-    ACC_WRITE, ACC_TAKE, ACC_OFFER, ACC_FLUSH, ACC_FLUSH_WAIT
+    ACC_WRITE, ACC_TAKE, ACC_OFFER, ACC_FLUSH, ACC_FLUSH_WAIT, ACC_ARRIVE
   } acc_state_t;
   acc_state_t  state;
   logic [1:0]  way;
@@ -407,10 +407,14 @@ module pm_dc_store (
             state <= ACC_READ;
           end
         end
+        // Page buffer data is registered at the macro and arrives a cycle after the read.
         ACC_READ: begin
           if (port_grant) begin
-            state <= ACC_MODIFY;
+            state <= ACC_ARRIVE;
           end
+        end
+        ACC_ARRIVE: begin
+          state <= ACC_MODIFY;
         end
         ACC_MODIFY: begin
           if (final_pass) begin

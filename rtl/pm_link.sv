@@ -362,15 +362,17 @@ module pm_link (
   end
 
   // WRITE BEATS
-  // Beats pass a three-entry queue whose first entry is the port register. A read is issued only
-  // when the queue has room for its data whatever the mover does in this cycle, so the mover's
+  // Beats pass a four-entry queue whose first entry is the port register. Page buffer data is
+  // registered at the macro, so a beat reaches the queue two cycles after its read. A read is issued
+  // only when the queue has room for its data whatever the mover does in this cycle, so the mover's
   // ready reaches only the queue.
-  logic [63:0] out_data [3];
-  logic [1:0] out_count;
+  logic [63:0] out_data [4];
+  logic [2:0] out_count;
   logic read_pending;
+  logic read_landed;
   logic out_push;
   logic out_pop;
-  logic [1:0] out_count_next;
+  logic [2:0] out_count_next;
   logic [2:0] drain_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -381,26 +383,29 @@ module pm_link (
     end
   end
 
-  assign drain_enable = drain_taken != 3'd0 && ({1'b0, out_count} + {2'b00, read_pending}) < 3'd3;
+  assign drain_enable = drain_taken != 3'd0
+                        && ({1'b0, out_count} + {3'b000, read_pending} + {3'b000, read_landed}) < 4'd4;
   assign drain_buffer = drain_tag_buffer[drain_head];
   assign drain_address = drain_tag_word[drain_head] + drain_index[7:0];
   assign drain_read = drain_enable && drain_grant;
   assign drain_read_last = drain_index == drain_tag_count[drain_head] - 9'd1;
 
-  assign out_push = read_pending;
+  assign out_push = read_landed;
   assign out_pop = pg_wdata_valid && pg_wdata_ready;
-  assign out_count_next = out_count + {1'b0, out_push} - {1'b0, out_pop};
+  assign out_count_next = out_count + {2'b00, out_push} - {2'b00, out_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      read_landed <= 1'b0;
       out_count <= '0;
       pg_wdata_valid <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       read_pending <= drain_read;
+      read_landed <= read_pending;
       out_count <= out_count_next;
-      pg_wdata_valid <= out_count_next != 2'd0;
+      pg_wdata_valid <= out_count_next != 3'd0;
       release_valid <= drain_read && drain_read_last;
     end
   end
@@ -412,15 +417,17 @@ module pm_link (
     if (out_pop) begin
       out_data[0] <= out_data[1];
       out_data[1] <= out_data[2];
+      out_data[2] <= out_data[3];
     end
     if (out_push) begin
-      out_data[out_count - 2'(out_pop)] <= drain_data;
+      out_data[2'(out_count - 3'(out_pop))] <= drain_data;
     end
   end
 
   assign pg_wdata = out_data[0];
 
   assign idle = running && read_outstanding == 3'd0 && !pg_rcmd_valid && !pg_wcmd_valid
-                && done_count == 3'd0 && drain_taken == 3'd0 && out_count == 2'd0 && !read_pending;
+                && done_count == 3'd0 && drain_taken == 3'd0 && out_count == 3'd0 && !read_pending
+                && !read_landed;
 
 endmodule

@@ -301,9 +301,10 @@ module pm_record_reader (
   logic       store_pop;
 
   // READ-AHEAD
-  // Two stages: a directory entry waits in the first, its map word is read in the second. The map
-  // read is granted only in cycles the reader leaves free, which are at least the one in which
-  // the reader starts a record from the store, so the read-ahead never delays the reader.
+  // Two stages: a directory entry waits in the first, its map word is read in the second and
+  // arrives from the page buffer two cycles later. The map read is granted only in cycles the reader
+  // leaves free, which are at least the one in which the reader starts a record from the store, so
+  // the read-ahead never delays the reader.
   logic       dir_pending;
   logic       ahead_valid;
   entry_t     ahead_entry;
@@ -311,17 +312,20 @@ module pm_record_reader (
   logic       map_pending;
   entry_t     map_entry;
   logic [1:0] map_buffer;
+  logic       map_arrived;
+  entry_t     arrived_entry;
+  logic [1:0] arrived_buffer;
   logic       store_room;
   logic       blank_push;
   entry_t     dir_entry;
 
   assign dir_entry = entry_t'(dir_rdata[22:0]);
-  assign ahead_idle = !dir_pending && !ahead_valid && !map_pending;
-  assign store_room = ({1'b0, store_count} + 4'(map_pending)) < 4'd4;
+  assign ahead_idle = !dir_pending && !ahead_valid && !map_pending && !map_arrived;
+  assign store_room = ({1'b0, store_count} + 4'(map_pending) + 4'(map_arrived)) < 4'd4;
   assign ahead_enable = ahead_valid && !ahead_entry.blank && store_room;
   assign ahead_buffer = ahead_entry.start[8] ? ahead_entry.overflow : ahead_entry.home;
   assign ahead_address = ahead_entry.start[7:0];
-  assign blank_push = ahead_valid && ahead_entry.blank && !map_pending && store_room;
+  assign blank_push = ahead_valid && ahead_entry.blank && !map_pending && !map_arrived && store_room;
   assign ahead_move = (ahead_enable && ahead_grant) || blank_push;
 
   assign dir_push = deliver && !snoop;
@@ -339,6 +343,7 @@ module pm_record_reader (
       dir_pending <= 1'b0;
       ahead_valid <= 1'b0;
       map_pending <= 1'b0;
+      map_arrived <= 1'b0;
     end else if (clear) begin
       dir_head <= '0;
       dir_tail <= '0;
@@ -346,6 +351,7 @@ module pm_record_reader (
       dir_pending <= 1'b0;
       ahead_valid <= 1'b0;
       map_pending <= 1'b0;
+      map_arrived <= 1'b0;
     end else begin
       if (dir_push) begin
         dir_tail <= dir_tail + 8'd1;
@@ -361,6 +367,7 @@ module pm_record_reader (
         ahead_valid <= 1'b0;
       end
       map_pending <= ahead_enable && ahead_grant;
+      map_arrived <= map_pending;
     end
   end
 
@@ -372,6 +379,8 @@ module pm_record_reader (
       map_entry <= ahead_entry;
       map_buffer <= ahead_buffer;
     end
+    arrived_entry <= map_entry;
+    arrived_buffer <= map_buffer;
   end
 
   // MAP STORE
@@ -395,10 +404,10 @@ module pm_record_reader (
       store_push = 1'b1;
       push_map = cap_map;
       push_entry = delivered;
-    end else if (map_pending) begin
+    end else if (map_arrived) begin
       store_push = 1'b1;
-      push_map = buffer_rdata[map_buffer];
-      push_entry = map_entry;
+      push_map = buffer_rdata[arrived_buffer];
+      push_entry = arrived_entry;
     end else if (blank_push) begin
       store_push = 1'b1;
       push_map = '0;
@@ -467,16 +476,21 @@ module pm_record_reader (
   logic [1:0]  pending_buffer;
   logic [63:0] pending_map;
   logic        end_pending;
+  logic        arrived;
+  logic        arrived_from_map;
+  logic        arrived_last;
+  logic [1:0]  arrived_word_buffer;
+  logic [63:0] arrived_map;
 
-  logic [63:0] out_data [2];
-  logic        out_last [2];
+  logic [63:0] out_data [3];
+  logic        out_last [3];
   logic [1:0]  out_count;
   logic        out_pop;
 
   assign head_entry = store_entry[store_head];
   assign head_map = store_map[store_head];
   assign out_pop = rec_valid && rec_ready;
-  assign out_room = ({1'b0, out_count} + 3'(pending)) < (3'd2 + 3'(out_pop));
+  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < (3'd3 + 3'(out_pop));
 
   // A record's words are read only once the page-in has brought them in.
   assign landed = read_number != fill_number || 10'(read_address) < fill_front;
@@ -496,13 +510,16 @@ module pm_record_reader (
     if (!rst_n) begin
       read_state <= READ_IDLE;
       pending <= 1'b0;
+      arrived <= 1'b0;
       end_pending <= 1'b0;
     end else if (clear) begin
       read_state <= READ_IDLE;
       pending <= 1'b0;
+      arrived <= 1'b0;
       end_pending <= 1'b0;
     end else begin
       pending <= start_record || word_read;
+      arrived <= pending;
       end_pending <= 1'b0;
       if (read_state == READ_IDLE) begin
         if (start_record && head_entry.length != 4'd1) begin
@@ -538,6 +555,13 @@ module pm_record_reader (
     end
   end
 
+  always_ff @(posedge clk) begin
+    arrived_from_map <= pending_from_map;
+    arrived_last <= pending_last;
+    arrived_word_buffer <= pending_buffer;
+    arrived_map <= pending_map;
+  end
+
   assign group_done = end_pending;
 
   // OUTPUT QUEUE
@@ -547,7 +571,7 @@ module pm_record_reader (
     end else if (clear) begin
       out_count <= '0;
     end else begin
-      out_count <= out_count + 2'(pending) - 2'(out_pop);
+      out_count <= out_count + 2'(arrived) - 2'(out_pop);
     end
   end
 
@@ -555,10 +579,12 @@ module pm_record_reader (
     if (out_pop) begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
+      out_data[1] <= out_data[2];
+      out_last[1] <= out_last[2];
     end
-    if (pending) begin
-      out_data[out_count[0] ^ out_pop] <= pending_from_map ? pending_map : buffer_rdata[pending_buffer];
-      out_last[out_count[0] ^ out_pop] <= pending_last;
+    if (arrived) begin
+      out_data[out_count - 2'(out_pop)] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer];
+      out_last[out_count - 2'(out_pop)] <= arrived_last;
     end
   end
 
@@ -567,8 +593,9 @@ module pm_record_reader (
   assign rec_last = out_last[0];
 
   assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_idle
-                 && store_count == 3'd0 && read_state == READ_IDLE && !pending && out_count == 2'd0;
+                 && store_count == 3'd0 && read_state == READ_IDLE && !pending && !arrived && out_count == 2'd0;
 
-  assign record_busy = read_state != READ_IDLE || pending || out_count != 2'd0 || decoder_taken != 3'd0;
+  assign record_busy = read_state != READ_IDLE || pending || arrived || out_count != 2'd0
+                       || decoder_taken != 3'd0;
 
 endmodule
