@@ -418,7 +418,14 @@ module pm_record_reader (
   // Once the scan stops the decoder gets no further map, and the reader sends the records of the
   // maps it already holds.
   assign map_valid = refine && decoder_taken != store_count && !stop;
-  assign map = store_map[store_head + decoder_taken[1:0]];
+  // The decoder's entry is kept as its own pointer, so the map leaves through a plain selection.
+  logic [1:0] map_pointer;
+  logic [1:0] head_next;
+  logic [2:0] taken_next;
+
+  assign head_next = store_head + 2'(store_pop);
+  assign taken_next = refine ? decoder_taken + 3'(decoder_take) - 3'(store_pop) : decoder_taken;
+  assign map = store_map[map_pointer];
   assign decoder_take = map_valid && map_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -427,12 +434,15 @@ module pm_record_reader (
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
+      map_pointer <= '0;
     end else if (clear) begin
       store_tail <= '0;
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
+      map_pointer <= '0;
     end else begin
+      map_pointer <= head_next + taken_next[1:0];
       if (store_push) begin
         store_tail <= store_tail + 2'd1;
       end
@@ -440,9 +450,7 @@ module pm_record_reader (
         store_head <= store_head + 2'd1;
       end
       store_count <= store_count + 3'(store_push) - 3'(store_pop);
-      if (refine) begin
-        decoder_taken <= decoder_taken + 3'(decoder_take) - 3'(store_pop);
-      end
+      decoder_taken <= taken_next;
     end
   end
 
