@@ -251,6 +251,8 @@ module page_mover_model (
 
     if ((pg_rcmd_valid || pg_wcmd_valid) && core_rst_n && (pg_flush_req || flush_needed))
       fail("page command while the flush handshake is open");
+    if (core_rst_n && pg_flush_req && (pg_rdata_ready || pg_wdata_valid))
+      fail("read beat ready or write beat offered while pg_flush_req is high");
 
     // FLUSH
     if (pg_flush_req && !pg_flush_ack) begin
