@@ -241,7 +241,11 @@ module pm_link (
   end
 
   // READ BEATS
+  // The beat queue is written and read by its own pointers, so the walker's decision to take a
+  // beat does not reach the data registers.
   logic [63:0] input_data [2];
+  logic input_write;
+  logic input_read;
   logic [1:0] input_count;
   logic input_push;
   logic [1:0] input_count_next;
@@ -254,24 +258,25 @@ module pm_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_count <= '0;
+      input_write <= 1'b0;
+      input_read <= 1'b0;
       pg_rdata_ready <= 1'b0;
     end else begin
       input_count <= input_count_next;
+      input_write <= input_write ^ input_push;
+      input_read <= input_read ^ input_pop;
       pg_rdata_ready <= running && input_count_next != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (input_pop) begin
-      input_data[0] <= input_data[1];
-    end
     if (input_push) begin
-      input_data[input_count[0] ^ input_pop] <= pg_rdata;
+      input_data[input_write] <= pg_rdata;
     end
   end
 
   assign beat_valid = input_count != 2'd0;
-  assign beat_data = input_data[0];
+  assign beat_data = input_data[input_read];
   assign beat_kind = tag_kind[tag_head];
   assign beat_buffer = tag_buffer[tag_head];
   assign beat_word = tag_word[tag_head] + beat_index[7:0];

@@ -127,41 +127,45 @@ module pm_record_reader (
 
   // RECORD LENGTH
   // The field widths of the map's positions are summed over two cycles. The capture adds them in
-  // groups of four, and the sum stage adds the groups and registers the record's length and end,
+  // groups of eight, and the sum stage adds the groups and registers the record's length and end,
   // so the beat acceptance of the length stage compares against a register.
   // The widths are those of the walked group's component, which in the final pass can differ from
-  // the widths the unpacker uses at the same time.
-  logic [5:0] group_sum [16];
-  logic [5:0] width_group [16];
-  logic [9:0] width_term [16];
-  logic [9:0] field_bits;
-  logic [3:0] length_sum;
+  // the widths the unpacker uses at the same time. They are taken when the group is loaded.
+  logic [1:0]   walked_comp;
+  logic [255:4] walk_width;
+  logic [6:0]   group_sum [8];
+  logic [6:0]   width_group [8];
+  logic [9:0]   width_term [8];
+  logic [9:0]   field_bits;
+  logic [3:0]   length_sum;
+
+  assign walk_comp = group_comp;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 8; g++) begin
       group_sum[g] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (4 * g + j != 0 && beat_data[4 * g + j]) begin
-          group_sum[g] = group_sum[g] + 6'(width_walk[16 * g + 4 * j +: 4]) + 6'd1;
-        end
+    end
+    for (int k = 1; k < 64; k++) begin
+      if (beat_data[k]) begin
+        group_sum[k / 8] = group_sum[k / 8] + 7'(walk_width[4 * k +: 4]) + 7'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture_beat || capture_blank) begin
-      for (int g = 0; g < 16; g++) begin
-        width_group[g] <= capture_beat ? group_sum[g] : 6'd0;
+      for (int g = 0; g < 8; g++) begin
+        width_group[g] <= capture_beat ? group_sum[g] : 7'd0;
       end
     end
   end
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 8; g++) begin
       width_term[g] = 10'(width_group[g]);
     end
-    for (int step = 1; step < 16; step = step * 2) begin
-      for (int i = 0; i < 16; i = i + 2 * step) begin
+    for (int step = 1; step < 8; step = step * 2) begin
+      for (int i = 0; i < 8; i = i + 2 * step) begin
         width_term[i] = width_term[i] + width_term[i + step];
       end
     end
@@ -232,7 +236,8 @@ module pm_record_reader (
       walk_records <= group_records;
       walk_home <= group_home;
       walk_overflow <= group_overflow;
-      walk_comp <= group_comp;
+      walked_comp <= group_comp;
+      walk_width <= width_walk[255:4];
       blocks_left <= group_blocks;
       next_map <= 9'd1;
     end
@@ -242,7 +247,7 @@ module pm_record_reader (
       cap_entry.blank <= capture_blank;
       cap_entry.group_end <= blocks_left == 6'd1;
       cap_entry.number <= walk_number;
-      cap_entry.comp <= walk_comp;
+      cap_entry.comp <= walked_comp;
       cap_entry.overflow <= walk_overflow;
       cap_entry.home <= walk_home;
       cap_entry.start <= next_map;
