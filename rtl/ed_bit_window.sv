@@ -9,7 +9,9 @@ module ed_bit_window (
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
   output logic        byte_pop,
-  input  logic [5:0]  consume,
+  input  logic [5:0]  consume_rest,
+  input  logic        code_take,
+  input  logic [15:0] code_first,
   output logic [31:0] window,
   output logic [6:0]  fill,
   output logic        real_low,
@@ -60,6 +62,29 @@ module ed_bit_window (
   assign push = push_real | push_fill;
   assign push_data = data_byte ? byte_data : 8'hFF;
 
+  // POINTER ADVANCE
+  // Every code length has its own pointer sum beside the window compare, so a code closes the pointer
+  // loop through a one-hot select instead of an adder.
+  logic [15:0][5:0] pointer_after_code;
+  logic [5:0]       pointer_code;
+  logic [5:0]       pointer_next;
+  logic [4:0]       code_length;
+  logic [5:0]       consume;
+
+  always_comb begin
+    pointer_code = 6'd0;
+    code_length = 5'd0;
+
+    for (int l = 0; l < 16; l++) begin
+      pointer_after_code[l] = read_pointer + 6'(l + 1);
+      pointer_code = pointer_code | (pointer_after_code[l] & {6{code_first[l]}});
+      code_length = code_length | (5'(l + 1) & {5{code_first[l]}});
+    end
+  end
+
+  assign pointer_next = code_take ? pointer_code : read_pointer + consume_rest;
+  assign consume = code_take ? {1'b0, code_length} : consume_rest;
+
   // BIT COUNTS
   // The counts keep last cycle's consume apart and subtract it at the start of the
   // next cycle, so the code length closes only the pointer loop.
@@ -104,7 +129,7 @@ module ed_bit_window (
         write_slot <= write_slot + 3'd1;
       end
 
-      read_pointer <= read_pointer + consume;
+      read_pointer <= pointer_next;
       consume_held <= consume;
       fill_base <= fill + (push ? 7'd8 : 7'd0);
       real_base <= real_bits + (push_real ? 8'sd8 : 8'sd0);

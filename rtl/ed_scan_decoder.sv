@@ -24,7 +24,9 @@ module ed_scan_decoder (
   input  logic                    marker_hit,
   input  logic [7:0]              marker_code,
   input  logic                    overrun,
-  output logic [5:0]              consume,
+  output logic [5:0]              consume_rest,
+  output logic                    code_take,
+  output logic [15:0]             code_first,
   output logic                    seek,
   output logic                    flush,
   output logic                    resume,
@@ -160,7 +162,6 @@ module ed_scan_decoder (
   logic [15:0]       length_hit;
   logic [15:0]       length_first;
   logic              code_valid;
-  logic [4:0]        code_length;
 
   assign top_bits = window[31:16];
   assign limit_active = limit[slot];
@@ -173,16 +174,6 @@ module ed_scan_decoder (
   // The hits form a thermometer code, so the first hit needs only its neighbour.
   assign length_first = length_hit & ~{length_hit[14:0], 1'b0};
   assign code_valid = length_hit[15];
-
-  always_comb begin
-    code_length = 5'd0;
-
-    for (int l = 0; l < 16; l++) begin
-      if (length_first[l]) begin
-        code_length = code_length | 5'(l + 1);
-      end
-    end
-  end
 
   // SYMBOL ADDRESS
   // Every code length gets its own index adder beside the compare, so the RAM
@@ -198,9 +189,7 @@ module ed_scan_decoder (
     symbol_index = 10'd0;
 
     for (int l = 0; l < 16; l++) begin
-      if (length_first[l]) begin
-        symbol_index = symbol_index | index_candidate[l];
-      end
+      symbol_index = symbol_index | (index_candidate[l] & {10{length_first[l]}});
     end
   end
 
@@ -522,23 +511,19 @@ module ed_scan_decoder (
     fail = 1'b0;
     symbol_fail = 1'b0;
     fail_code = BAD_HUFFMAN;
-    consume = 6'd0;
+    consume_rest = 6'd0;
 
     case (state)
       S_DECODE: begin
-        if (decode_go) begin
-          if (code_valid) begin
-            consume = {1'b0, code_length};
-          end else begin
-            fail = 1'b1;
-            fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
-          end
+        if (decode_go & ~code_valid) begin
+          fail = 1'b1;
+          fail_code = real_low ? TRUNCATED : BAD_HUFFMAN;
         end
       end
 
       S_EXTRA: begin
         if (extra_go) begin
-          consume = {1'b0, extra_count};
+          consume_rest = {1'b0, extra_count};
 
           if (dc_first) begin
             block_end = 1'b1;
@@ -559,7 +544,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume = {1'b0, scatter_count} + {1'b0, second_count};
+          consume_rest = {1'b0, scatter_count} + {1'b0, second_count};
         end
 
         if (walk_exit) begin
@@ -570,7 +555,7 @@ module ed_scan_decoder (
 
       S_DC_BIT: begin
         if (dc_bit_go) begin
-          consume = 6'd1;
+          consume_rest = 6'd1;
           block_end = 1'b1;
         end
       end
@@ -582,10 +567,6 @@ module ed_scan_decoder (
       default: begin
       end
     endcase
-
-    if (merge_decode & code_valid) begin
-      consume = {1'b0, code_length};
-    end
 
     if (merge_decode & ~code_valid) begin
       fail = 1'b1;
@@ -599,6 +580,11 @@ module ed_scan_decoder (
 
     fail = fail | symbol_fail;
   end
+
+  // A code never shares its cycle with other consumed bits, so the window adds the code length on its own
+  // path, straight from the one-hot length.
+  assign code_take = (decode_go | merge_decode) & code_valid;
+  assign code_first = length_first;
 
   assign block_advance = block_end & ~symbol_fail;
   assign block_init = scan_go;

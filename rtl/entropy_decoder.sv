@@ -191,7 +191,9 @@ module entropy_decoder (
   logic        seek;
   logic        flush;
   logic        resume;
-  logic [5:0]  consume;
+  logic [5:0]  consume_rest;
+  logic        code_take;
+  logic [15:0] code_first;
   logic [31:0] window;
   logic [6:0]  fill;
   logic        real_low;
@@ -200,22 +202,24 @@ module entropy_decoder (
   assign window_active = entropy_active & ~decoder_abort & ~abort;
 
   ed_bit_window u_bit_window (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .active      (window_active),
-    .seek        (seek),
-    .flush       (flush),
-    .resume      (resume),
-    .byte_valid  (byte_valid),
-    .byte_data   (byte_data),
-    .byte_pop    (window_pop),
-    .consume     (consume),
-    .window      (window),
-    .fill        (fill),
-    .real_low    (real_low),
-    .marker_hit  (marker_hit),
-    .marker_code (marker_code),
-    .overrun     (overrun)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .active       (window_active),
+    .seek         (seek),
+    .flush        (flush),
+    .resume       (resume),
+    .byte_valid   (byte_valid),
+    .byte_data    (byte_data),
+    .byte_pop     (window_pop),
+    .consume_rest (consume_rest),
+    .code_take    (code_take),
+    .code_first   (code_first),
+    .window       (window),
+    .fill         (fill),
+    .real_low     (real_low),
+    .marker_hit   (marker_hit),
+    .marker_code  (marker_code),
+    .overrun      (overrun)
   );
 
   // SCAN DECODER
@@ -247,7 +251,9 @@ module entropy_decoder (
     .marker_hit       (marker_hit),
     .marker_code      (marker_code),
     .overrun          (overrun),
-    .consume          (consume),
+    .consume_rest     (consume_rest),
+    .code_take        (code_take),
+    .code_first       (code_first),
     .seek             (seek),
     .flush            (flush),
     .resume           (resume),
