@@ -38,14 +38,6 @@ module ed_bit_window (
   logic        push_fill;
   logic        push;
   logic [7:0]  push_data;
-  logic [94:0] doubled;
-  logic [94:0] rotated;
-
-  // WINDOW ALIGN
-  assign doubled = {buffer, buffer[63:33]};
-  assign rotated = doubled << read_pointer;
-  assign window = rotated[94:63];
-
   // UNSTUFFING
   assign room = (fill <= 7'd56);
   assign take_byte = active & ~flush & ~marker_hit & byte_valid & (seek | room);
@@ -82,8 +74,33 @@ module ed_bit_window (
     end
   end
 
-  assign pointer_next = code_take ? pointer_code : read_pointer + consume_rest;
   assign consume = code_take ? {1'b0, code_length} : consume_rest;
+
+  // WINDOW ALIGN
+  // The window is aligned a cycle ahead, at the pointer that the other consumed bits give, and includes
+  // the byte being written. A code moves the pointer too late for this, so the window is stale in the
+  // cycle after a code. That cycle is always a symbol lookup, which does not read the window.
+  logic [63:0] buffer_next;
+  logic [5:0]  pointer_rest;
+  logic [94:0] doubled;
+  logic [94:0] rotated;
+
+  always_comb begin
+    buffer_next = buffer;
+
+    if (push) begin
+      buffer_next[63 - 8*write_slot -: 8] = push_data;
+    end
+  end
+
+  assign pointer_rest = (!active | flush) ? {write_slot, 3'b000} : read_pointer + consume_rest;
+  assign pointer_next = code_take ? pointer_code : pointer_rest;
+  assign doubled = {buffer_next, buffer_next[63:33]};
+  assign rotated = doubled << pointer_rest;
+
+  always_ff @(posedge clk) begin
+    window <= rotated[94:63];
+  end
 
   // BIT COUNTS
   // The counts keep last cycle's consume apart and subtract it at the start of the
