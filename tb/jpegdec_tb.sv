@@ -1091,7 +1091,18 @@ module jpegdec_tb;
     pool_place = POOL_BOTTOM;
     decode_case("spill", 0, 1'b0, 1'b0);
     pool_place = POOL_TOP;
+
+    // Page-outs crawl while page-ins and the stream run free, so a group spills while the other
+    // outbound buffer is still draining.
+    mover_busy(100, 400);
+    mover_write_hold = 92;
+    mover_read_latency = 2;
+    mover_read_gap = 0;
+    mover_command_wait = 0;
+    stalls(0, 0);
     decode_case("spill", 0, 1'b1, 1'b0);
+    mover_busy(1, 60);
+    stalls(draw(0, 40), draw(0, 80));
     pool_place = POOL_RANDOM;
     decode_case("dqt_redef", draw(0, 3), 1'b0, 1'b0);
     decode_case("chroma_no_ac", draw(0, 3), 1'b1, 1'b0);
