@@ -49,8 +49,11 @@ of equal height instead. On the placement that was current at 07:47 this gave 0.
 point (insertion 1.702 to 2.019 ns). That tree was only built and globally routed as a study, and the
 routed database below still has the equal-count taps. The next ``make cts`` rebuilds it.
 
-Insertion delay and skew of the registers' clock pins (13,642 sinks), from ``flow/clock_report.tcl``,
-late arrivals at the slow corner and early ones at the fast corner:
+Insertion delay and skew of the core clock, at the slow corner from late arrivals and at the fast corner
+from early ones. The first three rows are ``flow/clock_report.tcl`` on the flow's own parasitics
+(13,642 flop and latch clock pins). The last rows are the clock-tree own check
+(``scripts/clock_tree_report.tcl``) on sign-off's extracted SPEF of this database, the same in
+``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +73,27 @@ late arrivals at the slow corner and early ones at the fast corner:
      - 0.706
      - 0.636 to 0.982
      - 0.346
-   * - extracted (OpenROAD), ``func`` and ``shift``
+   * - OpenROAD extraction in ``flow/final.tcl``
      - 1.062 to 1.464
      - 0.402
      - 0.408 to 0.564
      - 0.156
+   * - sign-off SPEF, flops and latches
+     - up to 2.587
+     - 0.935
+     - up to 1.234
+     - 0.485
+   * - sign-off SPEF, memories included
+     - 1.411 to 2.587
+     - 1.176
+     - 0.636 to 1.234
+     - 0.599
 
-The memories' clock pins arrive 0.2 to 0.6 ns before the registers (0.879 to 0.891 ns extracted at
-the slow corner), because the tree builder gives them their own short branch under each tap. We left
-that skew in place, since it lengthens the memories' read paths, which bind, and their inputs have
-nanoseconds to spare. The two figures disagree by far more than the usual gap between the router's
-estimate and extraction, so sign-off's own extraction decides.
+Insertion delay meets 2.7 ns, with 0.11 ns to spare at the slow corner. Skew misses 0.6 ns there, among
+the flops alone too. The latest pins (``u_pages/u_dc/way_page``) hang under the deep page-channel tap.
+The memories' clock pins arrive earlier still, because the tree builder gives them their own short
+branch under each tap. The in-flow extraction read far less delay than sign-off's and is not to be
+trusted as it stands (see below).
 
 Routing
 -------
@@ -123,10 +136,24 @@ Results
      - -5.15
      - -3803.0
      - -0.04
-   * - extracted (OpenROAD)
+   * - extracted (OpenROAD, ``flow/final.tcl``)
      - -1.476
      - -257.4
      - -0.143
+   * - sign-off, ``func``
+     - -4.452
+     - -2900
+     - -0.150
+   * - sign-off, ``shift``
+     - met
+     - 0
+     - -0.906
+
+The extraction in ``flow/final.tcl`` (``extract_parasitics`` with the platform's rules, both corners
+loaded in one session) read 3 ns less setup miss and a third of the clock delay that sign-off reads.
+The same extraction written as SPEF and read for each corner gave -4.344 ns, -2771.6 ns and a hold
+WNS of -0.192 ns, near sign-off's, and ``flow/final.tcl`` now does that. The run table gives sign-off's
+figures.
 
 Setup repair after the tree was bounded at 300 iterations (256 buffers, 209 resizes), since the misses
 come from the RTL. Hold repair with a 0.05 ns margin on both corners added 142 buffers. Routing left
@@ -140,5 +167,17 @@ database of this run had its 28 clashing nets renamed in place (wires untouched)
 OpenROAD step, and fill, the final views and the GDS were then made again by ``make``. The lockup
 latch names come from ``flow/scan_stitch.tcl``.
 
-Not checked in this run: the extracted figures against sign-off's (see the sign-off record), the
-clock tree of the equal-height bands after detailed routing, and the two remaining antenna nets.
+Sign-off
+--------
+
+The whole sign-off ran once on this database (``signoff run signoff/jpegdec.toml --out
+build/signoff/full -j 6``). Routing, LVS, placement, grid, macros, parasitics, corners, sdc,
+constrained and exceptions passed. The failures and their causes stand in ``signoff/pending``. Two
+of them come from the run itself. ``files.synth`` had been synthesized again at 07:37 from RTL that
+was being changed, after the 07:08 netlist that this layout was built from, so equiv and rtl compare
+different designs. Hold in ``shift`` misses on the paths between the clocks (61 to 83 endpoints, worst
+``u_host.u_ahb.request`` to ``u_host.u_request_sync.meta``), because the fabric clock's own tree
+arrives at 0.2 to 0.5 ns and the core clock's at up to 2.6 ns, and shift mode times the two together.
+
+Not checked in this run: the clock tree of the equal-height bands after detailed routing, and the two
+remaining antenna nets after more rounds.

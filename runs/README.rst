@@ -67,9 +67,9 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 1,869,300
    * - `07:17 placement, 4 lanes <2026-12-25-first-route.rst>`_
      - GDS
-     - -1.476
-     - -257.4
-     - -0.143
+     - -4.452
+     - -2900
+     - -0.150
      - 0
      - 0 (router)
      - 1,979,500
@@ -94,8 +94,8 @@ both checks: design failed (design.json names eleven final-pass files that the n
 and the floorplan check failed at 51.4%, because that RTL was smaller than the one the outline came
 from. The outline was then derived from it, and the run in the last row passed all 25 items.
 
-The routed row's timing is OpenROAD's extraction after fill, its DRC count the router's, and its cell
-area that of the final database without fill.
+The routed row's timing is sign-off's on its own extraction (``func``), its DRC count the router's, and
+its cell area that of the final database without fill.
 
 Other records:
 
