@@ -156,42 +156,46 @@ module ed_scan_decoder (
   );
 
   // CODE LENGTH
+  // Each of the scan's tables is compared at once and the block's slot picks the result, so the slot's
+  // wide fanout stays off the compare and the Huffman address.
   logic [15:0]       top_bits;
-  logic [15:0][16:0] limit_active;
-  logic [15:0][9:0]  delta_active;
-  logic [15:0]       length_hit;
+  logic [2:0][15:0]  table_first;
+  logic [2:0]        table_valid;
+  logic [2:0][9:0]   table_index;
   logic [15:0]       length_first;
   logic              code_valid;
+  logic [9:0]        symbol_index;
 
   assign top_bits = window[31:16];
-  assign limit_active = limit[slot];
-  assign delta_active = delta[slot];
 
-  for (genvar l = 0; l < 16; l++) begin : g_compare
-    assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit_active[l][l+1:0]);
-  end
+  for (genvar t = 0; t < 3; t++) begin : g_table
+    logic [15:0]      length_hit;
+    logic [15:0][9:0] index_candidate;
 
-  // The hits form a thermometer code, so the first hit needs only its neighbour.
-  assign length_first = length_hit & ~{length_hit[14:0], 1'b0};
-  assign code_valid = length_hit[15];
+    // Every code length gets its own index adder beside the compare, so the RAM
+    // address leaves the pointer loop cycle and the symbol can be registered in the next.
+    for (genvar l = 0; l < 16; l++) begin : g_length
+      assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit[t][l][l+1:0]);
+      assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta[t][l];
+    end
 
-  // SYMBOL ADDRESS
-  // Every code length gets its own index adder beside the compare, so the RAM
-  // address leaves the pointer loop cycle and the symbol can be registered in the next.
-  logic [15:0][9:0] index_candidate;
-  logic [9:0]       symbol_index;
+    // The hits form a thermometer code, so the first hit needs only its neighbour.
+    assign table_first[t] = length_hit & ~{length_hit[14:0], 1'b0};
+    assign table_valid[t] = length_hit[15];
 
-  for (genvar l = 0; l < 16; l++) begin : g_index
-    assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta_active[l];
-  end
+    always_comb begin
+      table_index[t] = 10'd0;
 
-  always_comb begin
-    symbol_index = 10'd0;
-
-    for (int l = 0; l < 16; l++) begin
-      symbol_index = symbol_index | (index_candidate[l] & {10{length_first[l]}});
+      for (int l = 0; l < 16; l++) begin
+        table_index[t] = table_index[t] | (index_candidate[l] & {10{table_first[t][l]}});
+      end
     end
   end
+
+  // Slot 3 never occurs.
+  assign length_first = table_first[slot];
+  assign code_valid = table_valid[slot];
+  assign symbol_index = table_index[slot];
 
   assign ram_en = (state == S_DECODE) | (state == S_EXTRA) | (state == S_MAP) | (state == S_CORRECT);
   assign ram_addr = symbol_index[9:2];
