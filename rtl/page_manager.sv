@@ -333,7 +333,8 @@ module page_manager (
   logic [63:0] memory_wdata [4];
 
   // Page-in beats are written from a register stage, so the walker's beat decision does not reach
-  // the port arbitration. The walker moves its fill front with the same delay.
+  // the port arbitration. The walker moves its fill front with the same delay. The stage follows the
+  // head beat whether it is taken or not, and only its valid flag waits for the walker.
   logic        fill_valid;
   logic [1:0]  fill_buffer;
   logic [7:0]  fill_address;
@@ -348,7 +349,7 @@ module page_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_take) begin
+    if (beat_valid) begin
       fill_buffer <= beat_buffer;
       fill_address <= beat_word;
       fill_data <= beat_data;

@@ -172,7 +172,8 @@ module pm_record_reader (
     field_bits = width_term[0];
   end
 
-  assign length_sum = 4'd1 + 4'((11'(field_bits) + 11'd63) >> 6);
+  // The sum stays below 1024, so the word count rounds up from its top four bits.
+  assign length_sum = 4'd1 + field_bits[9:6] + 4'(field_bits[5:0] != 6'd0);
 
   // WALKER STATE
   logic [8:0] dir_count;
@@ -423,14 +424,23 @@ module pm_record_reader (
   // Once the scan stops the decoder gets no further map, and the reader sends the records of the
   // maps it already holds.
   assign map_valid = refine && decoder_taken != store_count && !stop;
-  // The decoder's entry is kept as its own pointer, so the map leaves through a plain selection.
-  logic [1:0] map_pointer;
+  // The decoder's entry is kept as its own pointer, and its map in a register that follows it, so
+  // the map leaves the unit from flops.
   logic [1:0] head_next;
   logic [2:0] taken_next;
+  logic [1:0] pointer_next;
 
   assign head_next = store_head + 2'(store_pop);
   assign taken_next = refine ? decoder_taken + 3'(decoder_take) - 3'(store_pop) : decoder_taken;
-  assign map = store_map[map_pointer];
+  assign pointer_next = head_next + taken_next[1:0];
+
+  always_ff @(posedge clk) begin
+    if (store_push && store_tail == pointer_next) begin
+      map <= push_map;
+    end else begin
+      map <= store_map[pointer_next];
+    end
+  end
   assign decoder_take = map_valid && map_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -439,15 +449,12 @@ module pm_record_reader (
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
-      map_pointer <= '0;
     end else if (clear) begin
       store_tail <= '0;
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
-      map_pointer <= '0;
     end else begin
-      map_pointer <= head_next + taken_next[1:0];
       if (store_push) begin
         store_tail <= store_tail + 2'd1;
       end
