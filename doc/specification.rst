@@ -180,8 +180,11 @@ Record path
 -----------
 
 The record unpacker, refinement merge and record packer handle ``LANES`` coefficients per cycle
-(8 in this build). A beat carries zigzag positions ``j*LANES`` to ``j*LANES+LANES-1`` as 12-bit two's
-complement values at full scale.
+(4 in this build). A beat carries zigzag positions ``j*LANES`` to ``j*LANES+LANES-1`` as 12-bit two's
+complement values at full scale. We set ``LANES`` to 4, the smallest width that the requirements
+accept, because the first synthesis came to 108,799 cells against the 32,000 planned and the lane
+datapath was the only part that the parameter shrinks. The refinement target is then 16 cycles per
+block.
 
 For each position ``k`` in the scan's band (Ss to Se) the merge computes:
 
