@@ -78,12 +78,6 @@ modes = ["func"]
 reason = "fabric reset released through its synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets high"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_host.u_regs.read_data"]
 reason = "read data is held in the core until the acknowledge, and the AHB side takes it only after the synchronized acknowledge"
