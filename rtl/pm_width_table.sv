@@ -17,22 +17,29 @@ module pm_width_table (
   // Position 0 never has a field, so its entry is not stored.
   logic [3:0] width [3][1:63];
   logic [3:0] band_width;
+  logic [255:0] band_new;
 
   assign band_width = 4'd10 - band_al;
 
   always_comb begin
     width_old = '0;
-    width_new = '0;
+    band_new = '0;
     width_walk = '0;
     for (int k = 1; k < 64; k++) begin
       width_old[4*k +: 4] = width[read_comp][k];
       width_walk[4*k +: 4] = width[walk_comp][k];
       if (6'(k) >= band_start && 6'(k) <= band_end) begin
-        width_new[4*k +: 4] = band_width;
+        band_new[4*k +: 4] = band_width;
       end else begin
-        width_new[4*k +: 4] = width[read_comp][k];
+        band_new[4*k +: 4] = width[read_comp][k];
       end
     end
+  end
+
+  // The scan's widths go to the packer from registers. They follow the scan fields a cycle late,
+  // long before the scan's first record reaches the packer.
+  always_ff @(posedge clk) begin
+    width_new <= band_new;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
