@@ -21,6 +21,8 @@ module pm_record_reader (
   // record beats of the page link
   input  logic         beat_valid,
   input  logic [63:0]  beat_data,
+  input  logic [63:0]  beat_entry [2],
+  input  logic         beat_slot,
   input  logic [7:0]   beat_word,
   input  logic         beat_overflow,
   input  logic         beat_first,
@@ -133,6 +135,7 @@ module pm_record_reader (
   // the widths the unpacker uses at the same time. They are taken when the group is loaded.
   logic [1:0]   walked_comp;
   logic [255:4] walk_width;
+  logic [6:0]   entry_sum [2][8];
   logic [6:0]   group_sum [8];
   logic [6:0]   width_group [8];
   logic [9:0]   width_term [8];
@@ -141,15 +144,20 @@ module pm_record_reader (
 
   assign walk_comp = group_comp;
 
+  // Both entries of the link's beat queue are summed and the head is selected after the sums, so
+  // the queue's read pointer does not start the adders.
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      group_sum[g] = '0;
-    end
-    for (int k = 1; k < 64; k++) begin
-      if (beat_data[k]) begin
-        group_sum[k / 8] = group_sum[k / 8] + 7'(walk_width[4 * k +: 4]) + 7'd1;
+    for (int e = 0; e < 2; e++) begin
+      for (int g = 0; g < 8; g++) begin
+        entry_sum[e][g] = '0;
+      end
+      for (int k = 1; k < 64; k++) begin
+        if (beat_entry[e][k]) begin
+          entry_sum[e][k / 8] = entry_sum[e][k / 8] + 7'(walk_width[4 * k +: 4]) + 7'd1;
+        end
       end
     end
+    group_sum = entry_sum[beat_slot];
   end
 
   always_ff @(posedge clk) begin
