@@ -419,10 +419,10 @@ the core at the floorplan. The outline is derived again from every synthesis unt
    core area = (standard cells after scan and tie insertion + macros) / 0.53
    width     = sqrt(1.5 * core area),  height = width / 1.5
 
-The eight macros take 639,800 um2. The synthesis recorded in ``runs/`` as "05:50 RTL, -noabc"
-(``LANES`` = 8) gave 1,823,800 um2 of standard cells, so the core is 2642.4 x 1761.5 um. This is far
-above the plan's estimate of about 630,000 um2 for 32,000 cells, and the distances below grow with
-it.
+The eight macros take 639,800 um2. The synthesis of the RTL at commit 96f441b (``LANES`` = 4) gave
+1,829,400 um2 of standard cells after scan replacement and tie insertion, so the core is
+2643.4 x 1761.5 um. This is far above the plan's estimate of about 630,000 um2 for 32,000 cells, and
+the distances below grow with it.
 
 .. code-block:: text
 

@@ -27,5 +27,9 @@ gds: final
 	  taskset -c $(BACKEND_CPUS) python3 flow/stream_gds.py
 
 # SIGN-OFF
+# Both the sign-off run and the own checks always run, and the target fails if either did.
 signoff: gds
-	taskset -c $(BACKEND_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6
+	status=0; \
+	taskset -c $(BACKEND_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

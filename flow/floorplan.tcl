@@ -10,10 +10,10 @@ repair_tie_fanout -separation 5 $cell_library/sg13g2_tiehi/L_HI
 
 # OUTLINE
 # Derived from the synthesized RTL, as the floorplan holds it after scan replacement and tie insertion:
-#   2,330,600 um2 of standard cells and macros (639,800 um2 of them macros)
-#   at 53% that is 4,397,400 um2 of core, so a 3:2 core of 2568.5 x 1712.3 um (5351 sites by 453 rows)
-set core_width 2568.48
-set core_height 1712.34
+#   2,469,300 um2 of standard cells and macros (639,800 um2 of them macros)
+#   at 53% that is 4,659,000 um2 of core, so a 3:2 core of 2643.4 x 1761.5 um (5507 sites by 466 rows)
+set core_width 2643.36
+set core_height 1761.48
 set margin_x 10.08 ;# 21 sites
 set margin_y 11.34 ;# 3 rows
 set die_width [expr {$core_width + 2 * $margin_x}]
