@@ -376,7 +376,7 @@ module pm_dc_store (
             state <= ACC_READ;
           end else begin
             way <= victim;
-            state <= (way_state[victim] == WAY_VALID && way_dirty[victim]) ? ACC_EVICT : ACC_FETCH;
+            state <= acc_state_t'((way_state[victim] == WAY_VALID && way_dirty[victim]) ? ACC_EVICT : ACC_FETCH);
           end
         end
         ACC_EVICT: begin

@@ -157,7 +157,9 @@ module pm_record_reader (
         end
       end
     end
-    group_sum = entry_sum[beat_slot];
+    for (int g = 0; g < 8; g++) begin
+      group_sum[g] = entry_sum[beat_slot][g];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -220,7 +222,7 @@ module pm_record_reader (
           end
         end
         CAP_SUM: cap_state <= CAP_LENGTH;
-        CAP_LENGTH: cap_state <= deliver ? CAP_IDLE : CAP_HOLD;
+        CAP_LENGTH: cap_state <= cap_state_t'(deliver ? CAP_IDLE : CAP_HOLD);
         default: begin
           if (deliver) begin
             cap_state <= CAP_IDLE;

@@ -169,7 +169,7 @@ module pm_record_writer (
             home_held <= 1'b1;
           end
           if (take && group_end) begin
-            state <= next_valid ? WR_RUN : WR_PLAN;
+            state <= wr_state_t'(next_valid ? WR_RUN : WR_PLAN);
           end
         end
         WR_SPILL: begin
@@ -278,7 +278,7 @@ module pm_record_writer (
         end
         FIN_HOME: begin
           if (out_accept) begin
-            fin_state <= fin_spilled ? FIN_OVERFLOW : FIN_IDLE;
+            fin_state <= fin_state_t'(fin_spilled ? FIN_OVERFLOW : FIN_IDLE);
             group_written <= !fin_spilled;
           end
         end

@@ -575,7 +575,7 @@ module pm_sequencer (
             dc_interleaved <= scan_ncomp != 2'd1;
             dc_comp_mask <= scan_comp_mask;
             dc_single_comp <= scan_comp;
-            state <= (scan_ss == 6'd0) ? SEQ_DC : SEQ_AC;
+            state <= seq_state_t'((scan_ss == 6'd0) ? SEQ_DC : SEQ_AC);
           end else if (eoi_take) begin
             route_final <= 1'b1;
             width_comp <= '0;
