@@ -36,7 +36,8 @@ First review
      - high
      - Map words read ahead into a FIFO to the decoder, and a double-buffered event buffer between
        decoder and merge.
-     - model ``record_pipeline.m``, run ``workload``
+     - model ``record_pipeline.m``, run ``workload``. The 9-cycle latency of the path is not
+       checked: it cannot be seen at the ports, and no RTL assertion on it exists yet.
    * - Records that outgrow their slot in later scans, with an overflow page held in one buffer of
        each pair, stop the ping-pong for every block.
      - medium
@@ -102,7 +103,8 @@ Second review
      - DC slots in MCU order per component, one buffer for each component's DC stream in a DC scan
        (three components, four buffers).
      - runs ``wide420`` and ``wide444``. Neither crosses a DC page inside an MCU row, so the page
-       change inside a row is covered only by ``page_link.m``.
+       change inside a row (the DC store's eviction) is covered only by ``page_link.m``. A
+       528 x 272 case that evicts was decoded correctly outside the testbench and is not yet a run.
    * - The core is reset during a page-out. The mover still expects the rest of the beats and takes
        the next page-out's words as the old page's.
      - high
@@ -124,4 +126,4 @@ Second review
      - medium
      - The read-ahead uses buffer cycles that the record reader leaves free. ``LANES`` is 4, so the
        target is 16 cycles per block.
-     - run ``workload`` (``refine_block_cycles``)
+     - run ``workload``: 16.885 cycles a block against 16, not met
