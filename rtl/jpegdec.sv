@@ -89,6 +89,7 @@ module jpegdec #(
   logic        decoder_busy;
   logic        manager_busy;
   logic        manager_done;
+  logic        record_clear;
   logic        manager_done_seen;
   logic        last_beat_seen;
   logic        image_done;
@@ -297,6 +298,7 @@ module jpegdec #(
     .abort(abort),
     .busy(manager_busy),
     .done(manager_done),
+    .record_clear(record_clear),
     .err_valid(manager_err_valid),
     .err_code(manager_err_code),
     .pool_used(pool_used),
@@ -309,6 +311,7 @@ module jpegdec #(
   ) u_unpack (
     .clk(core_clk),
     .rst_n(rst_n),
+    .clear(record_clear),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec_data(rec_data),
@@ -330,6 +333,7 @@ module jpegdec #(
   ) u_merge (
     .clk(core_clk),
     .rst_n(rst_n),
+    .clear(record_clear),
     .cf_valid(cf_valid & !route_final),
     .cf_ready(merge_cf_ready),
     .cf_data(cf_data),
@@ -358,6 +362,7 @@ module jpegdec #(
   ) u_pack (
     .clk(core_clk),
     .rst_n(rst_n),
+    .clear(record_clear),
     .mg_valid(mg_valid),
     .mg_ready(mg_ready),
     .mg_data(mg_data),

@@ -80,6 +80,7 @@ module page_manager (
   // status
   output logic         busy,
   output logic         done,
+  output logic         record_clear,
   output logic         err_valid,
   output logic [3:0]   err_code,
   output logic [16:0]  pool_used,
@@ -800,5 +801,10 @@ module page_manager (
     .pool_used(pool_used),
     .scan_count(scan_count)
   );
+
+  // An error drain can leave a cut record or committed events in the record path, so the path is
+  // cleared with the manager at the end of the drain. At the end of an image the last block may
+  // still be on its way to the final pass, so that clear (which comes with done) is not passed on.
+  assign record_clear = unit_clear & ~done;
 
 endmodule

@@ -4,6 +4,7 @@ module record_packer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 clear,
   input  logic                 mg_valid,
   output logic                 mg_ready,
   input  logic [LANES*12-1:0]  mg_data,
@@ -45,6 +46,10 @@ module record_packer #(
       field_valid <= 1'b0;
       prefix_valid <= 1'b0;
       group_valid <= 1'b0;
+    end else if (clear) begin
+      field_valid <= 1'b0;
+      prefix_valid <= 1'b0;
+      group_valid <= 1'b0;
     end else begin
       if (field_free) begin
         field_valid <= mg_valid;
@@ -68,6 +73,8 @@ module record_packer #(
   // Beat index
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      input_beat <= '0;
+    end else if (clear) begin
       input_beat <= '0;
     end else if (mg_valid && mg_ready) begin
       input_beat <= mg_last ? '0 : input_beat + 1'b1;
@@ -243,6 +250,11 @@ module record_packer #(
       map_slot <= '0;
       place <= '0;
       pop <= 1'b0;
+    end else if (clear) begin
+      accumulator <= '0;
+      map_slot <= '0;
+      place <= '0;
+      pop <= 1'b0;
     end else begin
       accumulator <= merged;
       map_slot <= map_slot_merged;
@@ -274,6 +286,11 @@ module record_packer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      output_count <= '0;
+      pk_valid <= 1'b0;
+      pk_map <= 1'b0;
+      pk_last <= 1'b0;
+    end else if (clear) begin
       output_count <= '0;
       pk_valid <= 1'b0;
       pk_map <= 1'b0;

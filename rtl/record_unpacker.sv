@@ -4,6 +4,7 @@ module record_unpacker #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 clear,
   input  logic                 rec_valid,
   output logic                 rec_ready,
   input  logic [63:0]          rec_data,
@@ -49,6 +50,8 @@ module record_unpacker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_map <= 1'b1;
+    end else if (clear) begin
+      expect_map <= 1'b1;
     end else if (rec_fire) begin
       expect_map <= rec_last;
     end
@@ -66,6 +69,10 @@ module record_unpacker #(
   // Separate read and write slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      map_count <= '0;
+      map_write_slot <= 1'b0;
+      map_read_slot <= 1'b0;
+    end else if (clear) begin
       map_count <= '0;
       map_write_slot <= 1'b0;
       map_read_slot <= 1'b0;
@@ -115,6 +122,11 @@ module record_unpacker #(
       prefix_valid <= 1'b0;
       address_valid <= 1'b0;
       align_valid <= 1'b0;
+    end else if (clear) begin
+      select_valid <= 1'b0;
+      prefix_valid <= 1'b0;
+      address_valid <= 1'b0;
+      align_valid <= 1'b0;
     end else begin
       if (align_free) begin
         align_valid <= extract_fire;
@@ -143,6 +155,8 @@ module record_unpacker #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      select_beat <= '0;
+    end else if (clear) begin
       select_beat <= '0;
     end else if (select_take) begin
       select_beat <= select_beat_last ? '0 : select_beat + 1'b1;
@@ -216,6 +230,8 @@ module record_unpacker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+    end else if (clear) begin
+      position <= '0;
     end else if (address_free && prefix_valid) begin
       if (prefix_last) begin
         position <= {position[POSITION_BITS-1:6] + SLOT_BITS'(beat_need), 6'd0};
@@ -261,6 +277,8 @@ module record_unpacker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
+    end else if (clear) begin
+      hold_count <= '0;
     end else begin
       hold_count <= hold_count + HOLD_COUNT_BITS'(hold_push) - HOLD_COUNT_BITS'(hold_pop);
     end
@@ -284,6 +302,9 @@ module record_unpacker #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ring_count <= '0;
+      write_slot <= '0;
+    end else if (clear) begin
       ring_count <= '0;
       write_slot <= '0;
     end else begin
@@ -396,6 +417,10 @@ module record_unpacker #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cf_valid <= 1'b0;
+      cf_last <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (clear) begin
       cf_valid <= 1'b0;
       cf_last <= 1'b0;
       skid_valid <= 1'b0;

@@ -4,6 +4,7 @@ module refine_merge #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 clear,
   input  logic                 cf_valid,
   output logic                 cf_ready,
   input  logic [LANES*12-1:0]  cf_data,
@@ -55,6 +56,11 @@ module refine_merge #(
       loaded <= 1'b0;
       queued <= 1'b0;
       beat <= '0;
+    end else if (clear) begin
+      filled <= 1'b0;
+      loaded <= 1'b0;
+      queued <= 1'b0;
+      beat <= '0;
     end else begin
       filled <= (filled && !copy) || ev_commit;
       if (staging_free) begin
@@ -89,6 +95,9 @@ module refine_merge #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          fill_set[j][i] <= 1'b0;
+          fill_correction[j][i] <= 1'b0;
+        end else if (clear) begin
           fill_set[j][i] <= 1'b0;
           fill_correction[j][i] <= 1'b0;
         end else if (copy) begin
@@ -228,6 +237,10 @@ module refine_merge #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mg_valid <= 1'b0;
+      mg_last <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (clear) begin
       mg_valid <= 1'b0;
       mg_last <= 1'b0;
       skid_valid <= 1'b0;
