@@ -81,6 +81,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,806,000
+   * - `96f441b, 4 lanes, pipelined page manager <2026-12-25-placement-96f441b.rst>`_
+     - detailed placement
+     - -0.801
+     - -133.7
+     - -0.257
+     - not routed
+     - not run
+     - 1,902,100
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
