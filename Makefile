@@ -70,7 +70,7 @@ early: place
 # if any of them did.
 ci:
 	status=0; \
-	signoff run signoff/jpegdec.toml --only lock,design,bench,mutants -j 6 || status=1; \
+	signoff run signoff/jpegdec.toml --only lock,design,bench,coverage,mutants -j 6 || status=1; \
 	if $(MAKE) place THREADS=8 CPUS=0-7; then \
 	  $(MAKE) early || status=1; \
 	  $(MAKE) check-floorplan || status=1; \

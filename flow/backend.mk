@@ -3,12 +3,14 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route final gds signoff
+.PHONY: cts route final gds views signoff
 
 # CLOCK TREE
 cts: place
-	$(STAGE) $(BUILD)/stamps/4_cts "flow/cts.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/3_place.odb" $(BUILD)/4_cts.odb \
+	$(STAGE) $(BUILD)/stamps/4_cts "flow/cts.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/3_place.odb" $(BUILD)/4_2_cts_func.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
+	$(STAGE) $(BUILD)/stamps/4_cts_shift "flow/cts_shift.tcl $(COMMON) $(BUILD)/4_2_cts_func.odb" $(BUILD)/4_cts.odb \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/4_cts_shift.log flow/cts_shift.tcl
 
 # ROUTING
 route: cts
@@ -25,6 +27,13 @@ final: route
 gds: final
 	$(STAGE) $(BUILD)/stamps/6_gds "flow/stream_gds.py $(BUILD)/6_final.def" $(BUILD)/6_final.gds \
 	  taskset -c $(BACKEND_CPUS) python3 flow/stream_gds.py
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist and constraints once, Liberty and SPEF at each corner.
+views: gds
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(BACKEND_OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
 
 # SIGN-OFF
 # Both the sign-off run and the own checks always run, and the target fails if either did.

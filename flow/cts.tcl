@@ -149,6 +149,51 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $host_clock_net] \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+
+# FANOUT LIMIT
+# The builder can leave a root over the limit (the fabric clock's drove 16). Such loads are split by
+# position into groups of at most 8, each behind a buffer of its own, which delays every sink of that
+# root alike.
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {$groups > 8} {
+    utl::error FLW 31 "[$net getName] has [llength $loads] loads, too many to split in one level"
+  }
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_split_$splits]
+    set output_net [odb::dbNet_create $block clock_split_${splits}_out]
+    $output_net setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    $inst setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $inst setPlacementStatus PLACED
+    incr splits
+  }
+  utl::info FLW 32 "[$net getName]: [llength $loads] loads split over $groups buffers"
+}
+detailed_placement
+
 write_db $build/4_1_tree.odb
 
 # PROPAGATED CLOCKS
@@ -190,4 +235,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $build/4_cts.odb
+write_db $build/4_2_cts_func.odb

@@ -25,6 +25,27 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# REPAIR ON GLOBAL ROUTES
+# Slew, capacitance and fanout first, memory outputs with long wires among them, then setup and hold.
+# Cells that moved are legalized and their nets routed again each time.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_grt_electrical.rpt
 source flow/clock_report.tcl
 file delete $reports/5_grt_clock.txt
 report_clock_tree $reports/5_grt_clock.txt func

@@ -117,11 +117,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # Lockup latch, open while the launching clock is low, so the next domain captures
     # the bit that the last flop launched one edge earlier.
+    # Its nets are named apart from its cells, since a Verilog netlist can't hold a wire and a cell of one name.
     if {$clock ne $previous_clock} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$latches]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_$latches]
-      set latch_net [odb::dbNet_create $block scan_lockup_$latches]
+      set tie_net [odb::dbNet_create $block scan_lockup_high_$latches]
+      set latch_net [odb::dbNet_create $block scan_lockup_q_$latches]
       [pin $tie L_HI] connect $tie_net
       [pin $latch RESET_B] connect $tie_net
       [pin $latch GATE_N] connect [[pin $previous_inst CLK] getNet]

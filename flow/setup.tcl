@@ -17,9 +17,9 @@ foreach master $sram_masters {
   read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
-# Reads the netlist or the previous stage's database, then the functional constraints.
-# A constraint that matches nothing stops the stage, since the SDC is meant for this netlist.
-proc load_stage {input} {
+# Reads the netlist or the previous stage's database, then the constraints of one mode (functional unless
+# named). A constraint that matches nothing stops the stage, since the SDC is meant for this netlist.
+proc load_stage {input {sdc flow/jpegdec_func.sdc}} {
   global kit sram_masters
   if {[file extension $input] eq ".v"} {
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -34,7 +34,7 @@ proc load_stage {input} {
   }
 
   utl::teeStringBegin
-  read_sdc flow/jpegdec_func.sdc
+  read_sdc $sdc
   set said [utl::teeStringEnd]
   if {[regexp -line {^.*(not found|matches nothing|no matches).*$} $said line]} {
     utl::error FLW 1 "constraint matches nothing: $line"

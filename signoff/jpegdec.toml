@@ -2,10 +2,14 @@ include = "signoff/jpegdec.limits.toml"
 design = "design.json"
 patience = 4
 
+# A layout built in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/jpegdec"
+
 [files]
-synth = "build/jpegdec/1_synth.v"
-odb = "build/jpegdec/6_final.odb"
-gds = "build/jpegdec/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MACROS
 [[macro]]
