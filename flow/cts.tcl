@@ -143,9 +143,18 @@ set_wire_rc -clock -layer Metal4
 # Metal5 and TopMetal1. Leaf nets route with the signals.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
 
+# Nets behind clock gates get trees of their own, since the builder stops at the taps it is given.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+utl::info FLW 33 "[llength $gated_nets] gated clock nets"
+
 # Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks.
 set host_clock_net [[[$block findBTerm hclk] getNet] getName]
-clock_tree_synthesis -clk_nets [concat $tap_nets $host_clock_net] \
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $host_clock_net] \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none

@@ -1,4 +1,4 @@
-# Prints the [power] sources of signoff/jpegdec.toml from a database with the power grid. The SoC's
+# Writes the [power] sources of signoff/jpegdec.toml from a database with the power grid. The SoC's
 # TopMetal2 straps run east-west over the block, those of each net every 151.2 um and the two nets
 # 75.6 um apart, and land by via wherever they cross one of the block's TopMetal1 straps of their net.
 read_db $::env(DATABASE)
@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set pitch 151.2
 set offsets {VDD 37.8 VSS 113.4}
 set die [$block getDieArea]
+set output [open $::env(OUTPUT) w]
 
 foreach {name offset} $offsets {
   set points {}
@@ -26,5 +27,10 @@ foreach {name offset} $offsets {
   if {[llength $points] == 0} {
     error "no TopMetal1 straps on $name"
   }
-  puts "sources.$name = \[[join $points {, }]\]"
+  puts $output "sources.$name = \["
+  for {set first 0} {$first < [llength $points]} {incr first 4} {
+    puts $output "  [join [lrange $points $first [expr {$first + 3}]] {, }],"
+  }
+  puts $output "\]"
 }
+close $output
