@@ -122,6 +122,14 @@ def make_wide444():
     return data, "4:4:4 colour 1024 x 8 from the Pillow progressive encoder"
 
 
+# Luma has 65 x 4 MCUs of four blocks, 1040 DC slots, so both interleaved DC scans move luma to its
+# second DC page at slot 1024, inside MCU row 3.
+def make_dc_evict():
+    image = Image.fromarray(photo_image(1032, 64, 421), "RGB")
+    data = pillow_stream(image, quality=80, subsampling=2)
+    return data, "4:2:0 colour 1032 x 64 from the Pillow progressive encoder, 1040 luma DC slots over two DC pages"
+
+
 def make_gray_tenscan():
     width, height = 64, 32
     table = quality_table(LUMA_TABLE, 90)
@@ -544,6 +552,8 @@ def main():
         rows.append(write_case(directory, "wide420", *make_wide420()))
     if selected("wide444"):
         rows.append(write_case(directory, "wide444", *make_wide444()))
+    if selected("dc_evict"):
+        rows.append(write_case(directory, "dc_evict", *make_dc_evict()))
 
     # WRITER FILES
     tenscan, text, coefficients = make_gray_tenscan()

@@ -385,9 +385,10 @@ module jpegdec_tb;
     return word[8 * (index % 4) +: 8];
   endfunction
 
-  // Byte offset of the first marker with this code, walking the segments from SOI. Entropy data is
-  // searched byte by byte, since only stuffed bytes and RSTn follow 0xFF there.
-  function automatic int find_marker(input logic [7:0] wanted);
+  // Byte offset of a marker with this code (the first, or the one after as many others), walking the
+  // segments from SOI. Entropy data is searched byte by byte, since only stuffed bytes and RSTn follow
+  // 0xFF there.
+  function automatic int find_marker(input logic [7:0] wanted, input int skip = 0);
     int position;
     int total;
     logic in_scan;
@@ -400,12 +401,15 @@ module jpegdec_tb;
       if (in_scan) begin
         if (stream_byte(position) == 8'hFF && stream_byte(position + 1) != 8'h00) begin
           code = stream_byte(position + 1);
-          if (code == wanted)
-            return position;
-          if (code < 8'hD0 || code > 8'hD7)
+          if (code < 8'hD0 || code > 8'hD7) begin
             in_scan = 1'b0;
-          else
+          end else begin
+            if (code == wanted && skip == 0)
+              return position;
+            if (code == wanted)
+              skip--;
             position += 2;
+          end
         end else begin
           position++;
         end
@@ -417,8 +421,10 @@ module jpegdec_tb;
           position++;
           continue;
         end
-        if (code == wanted)
+        if (code == wanted && skip == 0)
           return position;
+        if (code == wanted)
+          skip--;
         if (code == 8'hD9)
           return -1;
         position += 2 + int'({stream_byte(position + 2), stream_byte(position + 3)});
@@ -435,6 +441,116 @@ module jpegdec_tb;
       return UNUSED_FIELD;
     return {stream_byte(position + 5), stream_byte(position + 6), stream_byte(position + 7), stream_byte(position + 8)};
   endfunction
+
+  // DC PAGE CHANGES
+  // The DC regions open the pool, one per component in frame order. A DC scan that walks past the end
+  // of a component's DC page writes that page out and reads the next one, so a read of page k + 1
+  // of a region right after a write of page k is counted as one page change.
+  int dc_region_first [3];
+  int dc_region_pages [3];
+  int dc_components;
+  int dc_changes;
+  int dc_changes_expected;         // -1 where the walk order does not give the number
+  logic dc_write_seen;
+  int dc_write_component;
+  int dc_write_page;
+
+  function automatic int dc_region_of(input logic [15:0] page);
+    for (int c = 0; c < dc_components; c++)
+      if (int'(page) >= dc_region_first[c] && int'(page) < dc_region_first[c] + dc_region_pages[c])
+        return c;
+    return -1;
+  endfunction
+
+  task automatic plan_dc_pages();
+    int position;
+    int width;
+    int height;
+    int identifiers [3];
+    int horizontal [3];
+    int vertical [3];
+    int horizontal_max;
+    int vertical_max;
+    int mcu_columns;
+    int mcu_rows;
+    int first;
+
+    dc_components = 0;
+    dc_changes = 0;
+    dc_changes_expected = 0;
+    dc_write_seen = 1'b0;
+    position = find_marker(8'hC2);
+    if (position < 0 || int'(stream_byte(position + 9)) > 3) begin
+      dc_changes_expected = -1;
+      return;
+    end
+
+    // FRAME GEOMETRY
+    height = int'({stream_byte(position + 5), stream_byte(position + 6)});
+    width = int'({stream_byte(position + 7), stream_byte(position + 8)});
+    dc_components = int'(stream_byte(position + 9));
+    horizontal_max = 1;
+    vertical_max = 1;
+    for (int c = 0; c < dc_components; c++) begin
+      logic [7:0] sampling;
+      identifiers[c] = int'(stream_byte(position + 10 + 3 * c));
+      sampling = stream_byte(position + 11 + 3 * c);
+      horizontal[c] = int'(sampling[7:4]);
+      vertical[c] = int'(sampling[3:0]);
+      horizontal_max = horizontal[c] > horizontal_max ? horizontal[c] : horizontal_max;
+      vertical_max = vertical[c] > vertical_max ? vertical[c] : vertical_max;
+    end
+    mcu_columns = (width + 8 * horizontal_max - 1) / (8 * horizontal_max);
+    mcu_rows = (height + 8 * vertical_max - 1) / (8 * vertical_max);
+    first = int'(pool_first);
+    for (int c = 0; c < dc_components; c++) begin
+      dc_region_first[c] = first;
+      dc_region_pages[c] = (mcu_columns * mcu_rows * horizontal[c] * vertical[c] + 1023) / 1024;
+      first += dc_region_pages[c];
+    end
+
+    // DC SCANS
+    // An interleaved scan, or any scan of a one-component frame, walks each component's slots in
+    // order, so it changes page once at every page boundary.
+    for (int index = 0; index < 64; index++) begin
+      int count;
+      position = find_marker(8'hDA, index);
+      if (position < 0)
+        break;
+      count = int'(stream_byte(position + 4));
+      if (stream_byte(position + 5 + 2 * count) != 8'd0)
+        continue;
+      for (int i = 0; i < count; i++) begin
+        for (int c = 0; c < dc_components; c++) begin
+          if (identifiers[c] != int'(stream_byte(position + 5 + 2 * i)) || dc_region_pages[c] < 2)
+            continue;
+          if (count == 1 && dc_components > 1)
+            dc_changes_expected = -1;
+          else if (dc_changes_expected >= 0)
+            dc_changes_expected += dc_region_pages[c] - 1;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && dc_components > 0) begin
+      if (pg_rcmd_valid && pg_rcmd_ready) begin
+        int component;
+        component = dc_region_of(pg_rcmd_page);
+        if (component >= 0 && dc_write_seen && component == dc_write_component
+            && int'(pg_rcmd_page) == dc_write_page + 1)
+          dc_changes++;
+        if (component >= 0)
+          dc_write_seen = 1'b0;
+      end
+      if (pg_wcmd_valid && pg_wcmd_ready && dc_region_of(pg_wcmd_page) >= 0) begin
+        dc_write_seen = 1'b1;
+        dc_write_component = dc_region_of(pg_wcmd_page);
+        dc_write_page = int'(pg_wcmd_page);
+      end
+    end
+  end
 
   // STREAM DEFECTS
   localparam int DEFECT_NONE = 0;
@@ -565,6 +681,7 @@ module jpegdec_tb;
     u_source.arm();
     core_cycles(draw(0, 3) == 0 ? draw(20, 400) : draw(4, 20));
 
+    plan_dc_pages();
     stream_allowed = 1'b1;
     register_write(OFFSET_CTRL, {29'b0, error_enable, done_enable, 1'b1});
     decode_start_cycle = core_cycle;
@@ -645,6 +762,12 @@ module jpegdec_tb;
     if (size === UNUSED_FIELD)
       fail($sformatf("case %s: no SOF2 found in the stream", case_name));
     expect_register(OFFSET_IMAGE_SIZE, 32'hFFFF_FFFF, size, {"IMAGE_SIZE of ", case_name});
+    if (dc_changes_expected >= 0 && dc_changes != dc_changes_expected)
+      mismatch($sformatf("case %s: %0d DC page changes inside DC scans, expected %0d", case_name, dc_changes,
+                         dc_changes_expected));
+    if (dc_changes > 0)
+      $display("%0.1f ns case %s: %0d DC page changes inside DC scans (page written out, next page read)",
+               $realtime, case_name, dc_changes);
 
     core_cycles(4);
     if (!mover_idle)
@@ -1070,6 +1193,15 @@ module jpegdec_tb;
     decode_case(name, draw(0, 8), 1'b0, 1'b0);
   endtask
 
+  // The second image has two DC pages of luma, and each of its two interleaved DC scans must change
+  // page in the middle of an MCU row.
+  task automatic run_wide420();
+    run_wide("wide420");
+    run_wide("dc_evict");
+    if (dc_changes == 0)
+      fail("case dc_evict: no DC page changed inside a DC scan, so the DC page eviction was not exercised");
+  endtask
+
   // Write-done held back for hundreds of cycles, so every scan's page-in waits on it.
   task automatic run_tenscan();
     mover_busy(150, 600);
@@ -1417,6 +1549,9 @@ module jpegdec_tb;
     irq_grace_until = 0;
     decodes = 0;
     mismatches = 0;
+    dc_components = 0;
+    dc_changes = 0;
+    dc_changes_expected = -1;
     background_stop = 1'b1;
     background_running = 1'b0;
     decode_start_cycle = 0;
@@ -1463,7 +1598,7 @@ module jpegdec_tb;
 
     case (test)
       "workload":    run_workload();
-      "wide420":     run_wide("wide420");
+      "wide420":     run_wide420();
       "wide444":     run_wide("wide444");
       "tenscan":     run_tenscan();
       "features":    run_features();
