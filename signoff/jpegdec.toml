@@ -98,12 +98,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a slave of single-word registers treats SEQ like NONSEQ, and no register is wider than 17 bits"
 
-# COVERAGE
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["test_mode ? arst_n : sync"]
-reason = "the reset bypass is for scan shift, and every functional run holds test_mode at 0"
-
 # MUTANTS
 # Yosys writes a store into a variable part-select as a read of the data at a negative offset,
 # which Verilator 5.046 returns as 0, so these two modules run as written and carry no mutants.

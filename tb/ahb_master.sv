@@ -89,6 +89,8 @@ module ahb_master (
     hsize = size;
 
     // DATA PHASE
+    // A write abandoned by hresetn stops driving its data, so the slave must keep its own copy for
+    // the crossing.
     @(negedge hclk);
     go_idle();
     if (write)
@@ -97,6 +99,7 @@ module ahb_master (
     forever begin
       if (!hresetn) begin
         aborted = 1'b1;
+        hwdata = data ^ 32'h3C3C_3C3C;
         return;
       end
       if (hreadyout)

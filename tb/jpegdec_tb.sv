@@ -30,6 +30,7 @@ module jpegdec_tb;
   logic   hclk = 1'b0;
   logic   core_rst_n = 1'b0;
   logic   hresetn = 1'b0;
+  logic   test_mode = 1'b0;
   real    host_phase;
   real    last_host_fall;
   real    core_phase;
@@ -172,7 +173,7 @@ module jpegdec_tb;
     .px_first       (px_first),
     .px_last        (px_last),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -1416,6 +1417,40 @@ module jpegdec_tb;
       else
         finish_partial(1'b0);
     end
+
+    reset_bypass();
+    decode_case("dc_al", 0, 1'b0, 1'b0);
+  endtask
+
+  // Reset synchronizers bypassed
+  // With test_mode at 1 and scan_en at 0 both resets act without their synchronizers. The AHB side
+  // then serves an access on the first edge after hresetn, and CORE_READY rises two edges earlier,
+  // so a core register access on the third edge is served.
+  task automatic reset_bypass();
+    logic [31:0] value;
+    logic error;
+    int length;
+
+    assert_resets(1'b1, 1'b1);
+    #(RESET_MINIMUM);
+    test_mode = 1'b1;
+    #(next_host_fall($realtime + 1.0) - 0.05 - $realtime);
+    release_resets(1'b1, 1'b1);
+    transfer_at_edge(1, 1'b0, OFFSET_ID, '0, value, error, length);
+    if (error || length != 1 || value[31:8] != 24'h4A5001)
+      fail($sformatf("ID read on the first edge after hresetn in test mode: %h, error %b, %0d cycles", value, error,
+                     length));
+    transfer_at_edge(3, 1'b0, OFFSET_POOL_FIRST, '0, value, error, length);
+    if (error || value != 32'h0)
+      fail($sformatf("core register read on the third edge after core_rst_n in test mode: %h, error %b", value, error));
+
+    assert_resets(1'b1, 1'b1);
+    #(RESET_MINIMUM);
+    test_mode = 1'b0;
+    #(next_host_fall($realtime + 1.0) - 0.05 - $realtime);
+    release_resets(1'b1, 1'b1);
+    wait_core_ready("after test mode");
+    check_core_reset_values("after test mode");
   endtask
 
   // Reset sweep over an access
@@ -1444,7 +1479,7 @@ module jpegdec_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int write = 0; write < 2; write++) begin
         for (int cycle = 0; cycle <= span; cycle++) begin
-          for (int point = 0; point < 2; point++) begin
+          for (int point = 0; point < 4; point++) begin
             logic core;
             logic host;
             logic [11:0] address;
@@ -1457,12 +1492,12 @@ module jpegdec_tb;
 
             core = kind != 1;
             host = kind != 0;
-            address = point ? OFFSET_POOL_COUNT : OFFSET_POOL_FIRST;
-            old_value = point ? 32'h0A5A5 : 32'h5A5A;
-            new_value = point ? 32'h15A5A : 32'hA5A5;
+            address = point % 2 ? OFFSET_POOL_COUNT : OFFSET_POOL_FIRST;
+            old_value = point % 2 ? 32'h0A5A5 : 32'h5A5A;
+            new_value = point % 2 ? 32'h15A5A : 32'hA5A5;
             register_write(OFFSET_POOL_FIRST, 32'h5A5A);
             register_write(OFFSET_POOL_COUNT, 32'h0A5A5);
-            offset = HOST_PERIOD * cycle + (point ? 6.0 : 1.0) + draw(0, 2999) / 1000.0;
+            offset = HOST_PERIOD * cycle + 1.0 + 2.5 * point + draw(0, 1499) / 1000.0;
 
             // The transfer drives its address phase on the second falling edge from here.
             @(negedge hclk);
@@ -1495,14 +1530,14 @@ module jpegdec_tb;
             end
 
             register_read(address, value);
-            register_read(point ? OFFSET_POOL_FIRST : OFFSET_POOL_COUNT, other);
+            register_read(point % 2 ? OFFSET_POOL_FIRST : OFFSET_POOL_COUNT, other);
             if (write && value != old_value && value != new_value)
               fail($sformatf("hresetn in cycle %0d of a write left %h in register %h", cycle, value, address));
             if (!write && value != old_value)
               fail($sformatf("hresetn in cycle %0d of a read changed register %h to %h", cycle, address, value));
             if (!aborted && write && value != new_value)
               fail($sformatf("write ended OKAY before hresetn but register %h reads %h", address, value));
-            if (other != (point ? 32'h5A5A : 32'h0A5A5))
+            if (other != (point % 2 ? 32'h5A5A : 32'h0A5A5))
               fail($sformatf("hresetn during an access to %h changed the other pool register to %h", address, other));
           end
         end
