@@ -98,6 +98,16 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a slave of single-word registers treats SEQ like NONSEQ, and no register is wider than 17 bits"
 
+# RECORD PATH LATENCY
+# The design's bench stays at the chip's ports. This copy of its workload run also binds a checker to
+# the ports of the page manager and the refinement merge, which fails when a block without
+# contention takes more than 9 cycles of latency through unpacker, merge and packer.
+[[extra_bench]]
+top = "jpegdec_tb"
+files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_tb.sv", "tb/record_path_checker.sv"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 # MUTANTS
 # Yosys writes a store into a variable part-select as a read of the data at a negative offset,
 # which Verilator 5.046 returns as 0, so these two modules run as written and carry no mutants.
