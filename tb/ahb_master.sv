@@ -40,6 +40,8 @@ module ahb_master (
   logic [2:0]  second_size;
   logic [31:0] second_reply_data;
   logic        second_reply_error;
+  logic        early_valid;         // next address phase driven while a transfer waits
+  logic [11:0] early_address;
 
   assign hready = hreadyout;
 
@@ -89,10 +91,17 @@ module ahb_master (
     hsize = size;
 
     // DATA PHASE
-    // A write abandoned by hresetn stops driving its data, so the slave must keep its own copy for
-    // the crossing.
+    // A pipelined master may put its next address phase, here a read, on the bus while the transfer
+    // waits, and hresetn lets the slave sample it at once. A write abandoned by hresetn stops
+    // driving its data. Either way the slave must keep its own copy of the access for the crossing.
     @(negedge hclk);
     go_idle();
+    if (early_valid) begin
+      hsel = 1'b1;
+      haddr = early_address;
+      htrans = NONSEQ;
+      hsize = WORD;
+    end
     if (write)
       hwdata = data;
     length = 1;
@@ -100,6 +109,10 @@ module ahb_master (
       if (!hresetn) begin
         aborted = 1'b1;
         hwdata = data ^ 32'h3C3C_3C3C;
+        if (early_valid) begin
+          @(negedge hclk);
+          go_idle();
+        end
         return;
       end
       if (hreadyout)
@@ -114,10 +127,15 @@ module ahb_master (
     if (length - 1 > WAIT_LIMIT)
       fail($sformatf("transfer to %h took %0d wait states", address, length - 1));
 
-    // The transfer ends on the next rising edge, and a reset before it abandons the transfer.
+    // The transfer ends on the next rising edge, and a reset before it abandons the transfer. An
+    // early address phase is taken at that edge, and its read data are not used.
     @(posedge hclk);
     if (!hresetn)
       aborted = 1'b1;
+    if (early_valid) begin
+      @(negedge hclk);
+      go_idle();
+    end
   endtask
 
   task automatic wait_ready(input string what);
@@ -215,6 +233,8 @@ module ahb_master (
   initial begin
     request_pending = 1'b0;
     request_pair = 1'b0;
+    early_valid = 1'b0;
+    early_address = '0;
     forever begin
       wait (request_pending);
       if (request_pair)
@@ -288,7 +308,9 @@ module ahb_master (
     end
   end
 
+  // A master that keeps an early address phase is not reset with the slave and leaves it on the bus.
   always @(negedge hresetn)
-    go_idle();
+    if (!early_valid)
+      go_idle();
 
 endmodule

@@ -1492,15 +1492,20 @@ module jpegdec_tb;
 
             core = kind != 1;
             host = kind != 0;
+            // The values differ in the 16 bits of POOL_FIRST too, so a write that lands on the other
+            // register shows.
             address = point % 2 ? OFFSET_POOL_COUNT : OFFSET_POOL_FIRST;
-            old_value = point % 2 ? 32'h0A5A5 : 32'h5A5A;
-            new_value = point % 2 ? 32'h15A5A : 32'hA5A5;
+            old_value = point % 2 ? 32'h03C3C : 32'h5A5A;
+            new_value = point % 2 ? 32'h1C3C3 : 32'hA5A5;
             register_write(OFFSET_POOL_FIRST, 32'h5A5A);
-            register_write(OFFSET_POOL_COUNT, 32'h0A5A5);
+            register_write(OFFSET_POOL_COUNT, 32'h03C3C);
             offset = HOST_PERIOD * cycle + 1.0 + 2.5 * point + draw(0, 1499) / 1000.0;
 
-            // The transfer drives its address phase on the second falling edge from here.
+            // The transfer drives its address phase on the second falling edge from here, and a read
+            // of the other pool register waits behind it on the bus.
             @(negedge hclk);
+            u_ahb.early_address = point % 2 ? OFFSET_POOL_FIRST : OFFSET_POOL_COUNT;
+            u_ahb.early_valid = 1'b1;
             fork
               u_ahb.transfer(1'(write), address, new_value, 3'd2, result, error, aborted, length);
               begin
@@ -1510,6 +1515,7 @@ module jpegdec_tb;
                 release_resets(core, host);
               end
             join
+            u_ahb.early_valid = 1'b0;
             host_cycles(2);
 
             if (aborted && !host)
@@ -1537,7 +1543,7 @@ module jpegdec_tb;
               fail($sformatf("hresetn in cycle %0d of a read changed register %h to %h", cycle, address, value));
             if (!aborted && write && value != new_value)
               fail($sformatf("write ended OKAY before hresetn but register %h reads %h", address, value));
-            if (other != (point % 2 ? 32'h5A5A : 32'h0A5A5))
+            if (other != (point % 2 ? 32'h5A5A : 32'h03C3C))
               fail($sformatf("hresetn during an access to %h changed the other pool register to %h", address, other));
           end
         end
