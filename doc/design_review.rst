@@ -24,8 +24,8 @@ First review
      - high
      - AC records per component in raster block order. DC values in their own DC pages in MCU
        order, joined to the records in the final pass. Components leave one after the other.
-     - runs ``wide420`` (1032 px, not a multiple of the MCU) and ``wide444`` (1024 px), model
-       ``page_link.m``
+     - runs ``wide420`` (1032 px, not a multiple of the MCU, then case ``dc_evict``) and
+       ``wide444`` (1024 px), model ``page_link.m``
    * - A refinement scan over 8-word records moves whole 2 KB pages and the directory band every
        scan: 8.75 cycles per block.
      - high
@@ -36,8 +36,13 @@ First review
      - high
      - Map words read ahead into a FIFO to the decoder, and a double-buffered event buffer between
        decoder and merge.
-     - model ``record_pipeline.m``, run ``workload``. The 9-cycle latency of the path is not
-       checked: it cannot be seen at the ports, and no RTL assertion on it exists yet.
+     - model ``record_pipeline.m``, run ``workload``, and the record path checker
+       (``tb/record_path_checker.sv``) in the extra bench of the workload run. The checker times
+       every block at the ports of the page manager and the refinement merge and fails above 9
+       cycles. The workload gave 767 blocks without contention and 8 cycles at worst. The page
+       manager's own buffer read and write are not seen at these ports, so they are not in the
+       figure. With a page mover that stalls, a block whose map word reached the unpacker late took
+       up to 12 cycles, and the checker does not run there.
    * - Records that outgrow their slot in later scans, with an overflow page held in one buffer of
        each pair, stop the ping-pong for every block.
      - medium
@@ -102,9 +107,11 @@ Second review
      - medium
      - DC slots in MCU order per component, one buffer for each component's DC stream in a DC scan
        (three components, four buffers).
-     - runs ``wide420`` and ``wide444``. Neither crosses a DC page inside an MCU row, so the page
-       change inside a row (the DC store's eviction) is covered only by ``page_link.m``. A
-       528 x 272 case that evicts was decoded correctly outside the testbench and is not yet a run.
+     - runs ``wide420`` and ``wide444``, and case ``dc_evict`` in run ``wide420``. Luma of
+       ``dc_evict`` has 1040 DC slots, so both of its interleaved DC scans write out its first DC
+       page and read its second inside MCU row 3. The testbench counts these page changes at the
+       page link and fails when the count differs from the one that the frame and its scans give
+       (2 seen). Model ``page_link.m``.
    * - The core is reset during a page-out. The mover still expects the rest of the beats and takes
        the next page-out's words as the old page's.
      - high
