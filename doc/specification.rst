@@ -378,6 +378,14 @@ Throughput
        the number of blocks less one, with ``px_ready`` held at 1
      - 32
 
+The refine path's latency is bounded at 9 cycles without contention. A block's path starts in the
+cycle after the last of three events: its map word is taken by the unpacker, its events are
+committed by the decoder, and the previous block's last beat has left the unpacker. It ends with
+the block's last packed word, less the ``64 / LANES - 1`` beats that follow its first. A block
+whose record waits for a page-buffer word, or during which the page manager refuses a packed word,
+has contention and is not bounded. The testbench measures this at the unit ports in the workload
+run (``tb/record_path_checker.sv``).
+
 Memories
 --------
 
