@@ -464,12 +464,27 @@ Clock distribution
 ``core_clk`` enters at the south-west corner. On the 05:50 outline the farthest page-channel
 register lies about 2.6 + 1.55 = 4.2 mm away (Manhattan), against 2.8 mm in the plan, and a
 stock tree of buffers every 200 um with four fanout-8 levels and a clock gate cannot stay within the
-2.7 ns insertion limit there. The clock therefore runs on a hand-placed spine of large buffers
-routed on TopMetal1 and Metal5 to the centre of the page channel and of the logic band, and the tree
-is built below the spine taps. The insertion budget is split into the spine (from the port to the
-last tap) and the leaf levels below each tap, measured to the farthest register at every corner and
-mode by the project's clock-tree script. ``hclk`` drives only the AHB side on the west edge and gets
-a plain tree.
+2.7 ns insertion limit there. The clock therefore runs on a hand-placed spine of large buffers, and
+the tree is built below the spine taps:
+
+- The core's registers are split into four bands of equal height, each cut into four columns of
+  equal register count. Each of the 16 regions gets a tap buffer at its registers' centroid.
+- An H over the taps (quadrant, half and centre nodes) puts every tap the same number of equal stages
+  from the centre, and a trunk with one repeater runs from the clock pin to the centre.
+- Spine nets and the upper tree levels route on Metal5 and TopMetal1, leaf nets with the signals.
+  Below each tap the tree builder clusters at most 8 sinks, the kit's fanout limit.
+- Nets behind clock gates get trees of their own below the gate.
+- The tree builder gave the fabric clock's root 16 loads, so any clock driver over the limit of 8
+  has its loads split by position among new buffers, which delays all of that root's sinks alike.
+
+The insertion budget is split into the spine (from the port to the last tap) and the leaf levels
+below each tap, measured to the farthest register at every corner and mode by the project's
+clock-tree script. ``hclk`` drives only the AHB side on the west edge and gets a plain tree.
+
+In shift mode both clocks come from one tester source and are timed together. The fabric clock's
+tree is about 1 ns shorter than the core clock's, so the flow repairs hold in shift mode on its own
+after the tree, with the shift constraints loaded (99 buffers on 86 endpoints in the run of
+0c7a32a). The functional constraints leave those crossings without a hold check.
 
 Page ownership and the record pipeline
 --------------------------------------

@@ -3,7 +3,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route final gds power-sources views signoff
+.PHONY: cts route final gds image-final power-sources views signoff
 
 # CLOCK TREE
 cts: place
@@ -27,6 +27,10 @@ final: route
 gds: final
 	$(STAGE) $(BUILD)/stamps/6_gds "flow/stream_gds.py $(BUILD)/6_final.def" $(BUILD)/6_final.gds \
 	  taskset -c $(BACKEND_CPUS) python3 flow/stream_gds.py
+
+# PICTURE OF THE FINAL LAYOUT
+image-final: final
+	STAGE=6_final python3 scripts/layout_image.py
 
 # POWER SOURCES
 # The [power] sources of signoff/jpegdec.toml, written from the floorplan for pasting in when the outline changes.

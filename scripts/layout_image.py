@@ -4,6 +4,7 @@ import klayout.lay as lay
 
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
 build = os.environ["BUILD"]
+stage = os.environ.get("STAGE", "3_place")
 
 # LAYOUT
 options = db.LoadLayoutOptions()
@@ -17,10 +18,10 @@ lefdef.lef_files = [
 lefdef.produce_cell_outlines = True
 
 view = lay.LayoutView()
-view.load_layout(build + "/3_place.def", options, True)
+view.load_layout(build + "/" + stage + ".def", options, True)
 view.max_hier()
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
 # PICTURE
-view.save_image(build + "/reports/3_place.png", 1500, 1010)
+view.save_image(build + "/reports/" + stage + ".png", 1500, 1010)
