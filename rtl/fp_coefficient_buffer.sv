@@ -173,7 +173,7 @@ module fp_coefficient_buffer #(
   assign fix_issue = fixing && table_grant;
   assign consume = (beat_issue && cooked_start) || (fix_issue && fix_pair == 5'd0 && !fix_second);
   assign block_ready = (beat_issue && cooked_start) || (fix_issue && fix_last);
-  assign table_address = fixing ? {1'b1, descriptor_comp, fix_pair[4:2]}
+  assign table_address = fixing ? {1'b1, block_comp, fix_pair[4:2]}
                                 : {1'b1, first_pair ? descriptor_comp : block_comp, pair[4:2]};
   assign cf_ready = awake && (!beat_valid || (beat_issue && part == PART_BITS'(PARTS - 1)));
 
@@ -229,7 +229,7 @@ module fp_coefficient_buffer #(
     if (cf_valid && cf_ready) begin
       beat_data <= cf_data;
     end
-    if (beat_issue && cooked_start) begin
+    if ((beat_issue && cooked_start) || fix_start) begin
       block_comp <= descriptor_comp;
     end
   end
