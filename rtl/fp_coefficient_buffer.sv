@@ -67,6 +67,8 @@ module fp_coefficient_buffer #(
   logic                 fix_low_read;
   logic                 fix_high_read;
   logic                 fix_last;
+  logic [4:0]           fix_next_pair;
+  logic                 fix_next_second;
   logic                 beat_valid;
   logic [LANES*12-1:0]  beat_data;
   logic [BEAT_BITS-1:0] beat_number;
@@ -86,6 +88,10 @@ module fp_coefficient_buffer #(
   logic [15:0]          fix_high_value;
   logic [4:0]           fix_even_slot;
   logic [4:0]           fix_odd_slot;
+  logic [4:0]           fix_next_even_slot;
+  logic [4:0]           fix_next_odd_slot;
+  logic                 fix_low_from_odd;
+  logic                 fix_high_from_odd;
 
   logic                 stage1_valid;
   logic [4:0]           stage1_pair;
@@ -98,10 +104,15 @@ module fp_coefficient_buffer #(
   logic [1:0]           stage2_enable;
   logic signed [15:0]   stage2_low;
   logic signed [11:0]   stage2_high;
-  logic [7:0]           stage2_low_quantizer;
-  logic [7:0]           stage2_high_quantizer;
+  logic                 stage2_raw;
+  logic [63:0]          stage2_table;
+  logic [7:0]           low_quantizer;
+  logic [7:0]           high_quantizer;
   logic signed [24:0]   low_product;
   logic signed [20:0]   high_product;
+  logic                 stage3_valid;
+  logic [4:0]           stage3_pair;
+  logic [1:0]           stage3_enable;
   logic signed [15:0]   low_result;
   logic signed [15:0]   high_result;
 
@@ -210,17 +221,13 @@ module fp_coefficient_buffer #(
       end
       if (fix_start) begin
         fixing <= 1'b1;
-        fix_pair <= 5'd0;
-        fix_second <= 1'b0;
-      end else if (fix_issue) begin
-        fix_second <= fix_split && !fix_second;
-        if (!fix_split || fix_second) begin
-          fix_pair <= fix_pair + 5'd1;
-        end
-        if (fix_last) begin
-          fixing <= 1'b0;
-          raw_pending <= 1'b0;
-        end
+      end else if (fix_issue && fix_last) begin
+        fixing <= 1'b0;
+        raw_pending <= 1'b0;
+      end
+      if (fix_start || fix_issue) begin
+        fix_pair <= fix_next_pair;
+        fix_second <= fix_next_second;
       end
     end
   end
@@ -255,18 +262,43 @@ module fp_coefficient_buffer #(
   assign fix_low_read = !fix_split || !fix_second;
   assign fix_high_read = !fix_split || fix_second;
   assign fix_last = fix_pair == 5'd31 && fix_high_read;
-  assign fix_even_slot = fix_low_read && !fix_low_odd ? slot_of(2 * int'(fix_pair)) : slot_of(2 * int'(fix_pair) + 1);
-  assign fix_odd_slot = fix_low_read && fix_low_odd ? slot_of(2 * int'(fix_pair)) : slot_of(2 * int'(fix_pair) + 1);
-  assign fix_low_value = fix_low_odd ? odd_value : even_value;
-  assign fix_high_value = fix_high_odd ? odd_value : even_value;
+  assign fix_next_pair = fix_start ? 5'd0 : fix_pair + 5'(!fix_split || fix_second);
+  assign fix_next_second = !fix_start && fix_split && !fix_second;
+
+  // The read slots of the next fix-up step are registered, because the slot lookup in front of
+  // the entry multiplexers does not fit in the cycle.
+  always_comb begin
+    logic next_low_odd;
+    logic next_high_odd;
+    logic next_low_read;
+    next_low_odd = odd_row(2 * int'(fix_next_pair));
+    next_high_odd = odd_row(2 * int'(fix_next_pair) + 1);
+    next_low_read = next_low_odd != next_high_odd || !fix_next_second;
+    fix_next_even_slot = next_low_read && !next_low_odd ? slot_of(2 * int'(fix_next_pair)) : slot_of(2 * int'(fix_next_pair) + 1);
+    fix_next_odd_slot = next_low_read && next_low_odd ? slot_of(2 * int'(fix_next_pair)) : slot_of(2 * int'(fix_next_pair) + 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (fix_start || fix_issue) begin
+      fix_even_slot <= fix_next_even_slot;
+      fix_odd_slot <= fix_next_odd_slot;
+      fix_low_from_odd <= odd_row(2 * int'(fix_next_pair));
+      fix_high_from_odd <= odd_row(2 * int'(fix_next_pair) + 1);
+    end
+  end
+
+  assign fix_low_value = fix_low_from_odd ? odd_value : even_value;
+  assign fix_high_value = fix_high_from_odd ? odd_value : even_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
       stage1_valid <= beat_issue || fix_issue;
       stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
@@ -287,20 +319,28 @@ module fp_coefficient_buffer #(
   end
 
   // STAGE 2
+  // The table word is registered whole, since its read data arrives late in the cycle.
   always_ff @(posedge clk) begin
     stage2_pair <= stage1_pair;
     stage2_enable <= stage1_enable;
+    stage2_raw <= stage1_raw;
     stage2_low <= stage1_low;
     stage2_high <= stage1_high;
-    stage2_low_quantizer <= stage1_raw ? 8'd1 : table_data[16*stage1_pair[1:0] +: 8];
-    stage2_high_quantizer <= stage1_raw ? 8'd1 : table_data[16*stage1_pair[1:0] + 8 +: 8];
+    stage2_table <= table_data;
   end
 
   // DEQUANTIZATION
-  assign low_product = stage2_low * $signed({1'b0, stage2_low_quantizer});
-  assign high_product = stage2_high * $signed({1'b0, stage2_high_quantizer});
-  assign low_result = saturate(25'(low_product));
-  assign high_result = saturate(25'(high_product));
+  assign low_quantizer = stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] +: 8];
+  assign high_quantizer = stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] + 8 +: 8];
+  assign low_product = stage2_low * $signed({1'b0, low_quantizer});
+  assign high_product = stage2_high * $signed({1'b0, high_quantizer});
+
+  always_ff @(posedge clk) begin
+    stage3_pair <= stage2_pair;
+    stage3_enable <= stage2_enable;
+    low_result <= saturate(25'(low_product));
+    high_result <= saturate(25'(high_product));
+  end
 
   function automatic logic [15:0] saturate(logic signed [24:0] value);
     if (value > 25'sd32767) begin
@@ -316,13 +356,13 @@ module fp_coefficient_buffer #(
   for (genvar k = 0; k < 64; k++) begin : g_entry
     if (odd_row(k)) begin : g_odd
       always_ff @(posedge clk) begin
-        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
+        if (stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2]) begin
           odd_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
         end
       end
     end else begin : g_even
       always_ff @(posedge clk) begin
-        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
+        if (stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2]) begin
           even_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
         end
       end
@@ -335,7 +375,7 @@ module fp_coefficient_buffer #(
       odd_flag <= '0;
     end else begin
       for (int k = 0; k < 64; k++) begin
-        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
+        if (stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2]) begin
           if (odd_row(k)) begin
             odd_flag[slot_of(k)] <= 1'b1;
           end else begin

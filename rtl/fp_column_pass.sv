@@ -23,6 +23,9 @@ module fp_column_pass (
   logic [1:0]       started_count;
   logic [2:0]       slots_used;
   logic [1:0]       step;
+  logic [1:0]       next_step;
+  logic [2:0]       next_even_column;
+  logic [2:0]       next_odd_column;
   logic             even_valid;
   logic [2:0]       even_column;
   logic [1:0]       even_slot;
@@ -48,9 +51,6 @@ module fp_column_pass (
   assign start = boundary && !(even_valid && even_column != 3'd7) && ready_count != started_count && slots_used != 3'd4;
   assign pass_idle = !even_valid && !odd_valid;
 
-  // Rows 2, 0, 4, 6 on the even port and 1, 3, 7, 5 on the odd port.
-  assign even_index = {step[1] ? step : {1'b0, !step[0]}, even_column};
-  assign odd_index = {step[1] ? {1'b1, !step[0]} : step, odd_column};
   assign even_read = advance && even_valid;
   assign odd_read = advance && odd_valid;
 
@@ -66,6 +66,8 @@ module fp_column_pass (
       odd_valid <= 1'b0;
       odd_column <= 3'd0;
       odd_slot <= 2'd0;
+      even_index <= 5'b01000;
+      odd_index <= 5'b00000;
     end else begin
       ready_count <= ready_count + 2'(block_ready);
       started_count <= started_count + 2'(start);
@@ -86,6 +88,29 @@ module fp_column_pass (
         end
       end else if (advance) begin
         step <= step + 2'd1;
+      end
+      if (advance) begin
+        even_index <= {next_step[1] ? next_step : {1'b0, !next_step[0]}, next_even_column};
+        odd_index <= {next_step[1] ? {1'b1, !next_step[0]} : next_step, next_odd_column};
+      end
+    end
+  end
+
+  // READ INDEX
+  // The entry indices are registered for the next step, so the entry multiplexers of the
+  // coefficient buffer start from flops. Rows 2, 0, 4, 6 go on the even port and 1, 3, 7, 5 on the
+  // odd port.
+  always_comb begin
+    next_step = step + 2'd1;
+    next_even_column = even_column;
+    next_odd_column = odd_column;
+    if (step == 2'd3 || (!even_valid && !odd_valid)) begin
+      next_step = 2'd0;
+      next_odd_column = even_column;
+      if (even_valid && even_column != 3'd7) begin
+        next_even_column = even_column + 3'd1;
+      end else begin
+        next_even_column = 3'd0;
       end
     end
   end
