@@ -4,6 +4,7 @@ module final_pass #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                cf_valid,
   output logic                cf_ready,
   input  logic [LANES*12-1:0] cf_data,
@@ -78,6 +79,7 @@ module final_pass #(
   ) u_coefficient_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .cf_valid(cf_valid),
     .cf_ready(cf_ready),
     .cf_data(cf_data),
@@ -131,6 +133,7 @@ module final_pass #(
   fp_column_pass u_column_pass (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .block_ready(block_ready),
     .block_read(block_read),
     .pass_idle(pass_idle),
@@ -163,6 +166,7 @@ module final_pass #(
   fp_row_pass u_row_pass (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .block_written(block_written),
     .block_read(block_read),
     .read_enable(transpose_read_enable),

@@ -4,6 +4,7 @@ module fp_coefficient_buffer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                cf_valid,
   output logic                cf_ready,
   input  logic [LANES*12-1:0] cf_data,
@@ -119,6 +120,9 @@ module fp_coefficient_buffer #(
   logic [31:0][15:0]    even_entry;
   logic [31:0][15:0]    odd_entry;
   logic [31:0]          even_flag;
+  logic [63:0]          entry_write;
+  logic [63:0]          entry_clock;
+  logic                 beat_clock;
   logic [31:0]          odd_flag;
 
   // DESCRIPTOR
@@ -232,10 +236,18 @@ module fp_coefficient_buffer #(
     end
   end
 
+  clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(cf_valid && cf_ready),
+    .test_en(test_mode),
+    .gclk(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= cf_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (cf_valid && cf_ready) begin
-      beat_data <= cf_data;
-    end
     if ((beat_issue && cooked_start) || fix_start) begin
       block_comp <= descriptor_comp;
     end
@@ -353,18 +365,24 @@ module fp_coefficient_buffer #(
   endfunction
 
   // ENTRIES
+  // Every entry has its own clock gate, opened in the cycle that writes it.
   for (genvar k = 0; k < 64; k++) begin : g_entry
+    assign entry_write[k] = stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[k]),
+      .test_en(test_mode),
+      .gclk(entry_clock[k])
+    );
+
     if (odd_row(k)) begin : g_odd
-      always_ff @(posedge clk) begin
-        if (stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2]) begin
-          odd_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
-        end
+      always_ff @(posedge entry_clock[k]) begin
+        odd_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
       end
     end else begin : g_even
-      always_ff @(posedge clk) begin
-        if (stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2]) begin
-          even_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
-        end
+      always_ff @(posedge entry_clock[k]) begin
+        even_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
       end
     end
   end
@@ -375,7 +393,7 @@ module fp_coefficient_buffer #(
       odd_flag <= '0;
     end else begin
       for (int k = 0; k < 64; k++) begin
-        if (stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2]) begin
+        if (entry_write[k]) begin
           if (odd_row(k)) begin
             odd_flag[slot_of(k)] <= 1'b1;
           end else begin

@@ -2,6 +2,7 @@
 module fp_column_pass (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               block_ready,
   input  logic               block_read,
   output logic               pass_idle,
@@ -33,6 +34,7 @@ module fp_column_pass (
   logic [2:0]       odd_column;
   logic [1:0]       odd_slot;
   logic             advance;
+  logic             transform_clock;
   logic             boundary;
   logic             start;
   logic [2:0][4:0]  tag;
@@ -116,12 +118,20 @@ module fp_column_pass (
   end
 
   // TRANSFORM
+  // The transform's clock runs only in cycles that advance, which saves an enable multiplexer on
+  // each of its registers.
+  clock_gate u_transform_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_en(test_mode),
+    .gclk(transform_clock)
+  );
+
   fp_transform #(
     .BIAS(32'd512)
   ) u_transform (
-    .clk(clk),
+    .clk(transform_clock),
     .rst_n(rst_n),
-    .advance(advance),
     .even_value(even_value),
     .odd_value(odd_value),
     .step(step),

@@ -2,6 +2,7 @@
 module fp_row_pass (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        block_written,
   output logic        block_read,
   output logic        read_enable,
@@ -21,6 +22,8 @@ module fp_row_pass (
   logic [2:0]         written_count;
   logic [2:0]         started_count;
   logic               advance;
+  logic               stage_clock;
+  logic               pixel_clock;
   logic [4:0]         count;
   logic [2:0]         column;
   logic               active;
@@ -108,11 +111,18 @@ module fp_row_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      fetch_data <= read_data;
-      delay <= {delay[2:0], fetch_data[31:16]};
-    end
+  // The fetch registers and the transform run on a clock that is gated by advance, and the pixel
+  // register on one gated by capture, in place of an enable multiplexer on every register.
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_en(test_mode),
+    .gclk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    fetch_data <= read_data;
+    delay <= {delay[2:0], fetch_data[31:16]};
   end
 
   assign even_value = fetch_odd ? delay[3] : fetch_data[15:0];
@@ -124,9 +134,8 @@ module fp_row_pass (
   fp_transform #(
     .BIAS(32'h0202_0000)
   ) u_transform (
-    .clk(clk),
+    .clk(stage_clock),
     .rst_n(rst_n),
-    .advance(advance),
     .even_value(even_value),
     .odd_value(odd_value),
     .step(fetch_step),
@@ -162,11 +171,16 @@ module fp_row_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      px_data <= samples;
-      px_comp <= tag_comp;
-    end
+  clock_gate u_pixel_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_en(test_mode),
+    .gclk(pixel_clock)
+  );
+
+  always_ff @(posedge pixel_clock) begin
+    px_data <= samples;
+    px_comp <= tag_comp;
   end
 
 endmodule

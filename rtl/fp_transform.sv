@@ -4,7 +4,6 @@ module fp_transform #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               advance,
   input  logic signed [15:0] even_value,
   input  logic signed [15:0] odd_value,
   input  logic [1:0]         step,
@@ -54,11 +53,9 @@ module fp_transform #(
 
   // INPUT STAGE
   always_ff @(posedge clk) begin
-    if (advance) begin
-      even_input <= even_value;
-      odd_input <= odd_value;
-      input_step <= step;
-    end
+    even_input <= even_value;
+    odd_input <= odd_value;
+    input_step <= step;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,7 +63,7 @@ module fp_transform #(
       input_last <= 1'b0;
       product_last <= 1'b0;
       done <= 1'b0;
-    end else if (advance) begin
+    end else begin
       input_last <= odd_valid && step == 2'd3;
       product_last <= input_last;
       done <= product_last;
@@ -87,21 +84,19 @@ module fp_transform #(
   assign outer = input_step == 2'd0 || input_step == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      product_high <= (outer ? even_wide <<< 13 : even_three <<< 11)
-                    - (outer ? even_three <<< 5 : even_three <<< 7)
-                    + (outer ? -(even_thirty_three <<< 4) : even_thirty_three);
-      product_low <= (outer ? even_three <<< 10 : even_three <<< 11)
-                   + (outer ? even_wide <<< 6 : -(even_three <<< 7))
-                   + (outer ? -even_wide : even_thirty_three);
-      product_a <= (odd_wide <<< 13) - (odd_five <<< 5) + odd_three;
-      product_b <= (odd_three <<< 11) + (odd_five <<< 7) + (odd_three <<< 3) + odd_three;
-      product_c <= (odd_wide <<< 12) + (odd_wide <<< 9) - (odd_wide <<< 6) + (odd_wide <<< 3) - odd_wide;
-      product_d <= (odd_three <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
-      first <= input_step == 2'd0;
-      even_negate <= EVEN_NEGATE[4*input_step +: 4];
-      odd_negate <= ODD_NEGATE[4*input_step +: 4];
-    end
+    product_high <= (outer ? even_wide <<< 13 : even_three <<< 11)
+                  - (outer ? even_three <<< 5 : even_three <<< 7)
+                  + (outer ? -(even_thirty_three <<< 4) : even_thirty_three);
+    product_low <= (outer ? even_three <<< 10 : even_three <<< 11)
+                 + (outer ? even_wide <<< 6 : -(even_three <<< 7))
+                 + (outer ? -even_wide : even_thirty_three);
+    product_a <= (odd_wide <<< 13) - (odd_five <<< 5) + odd_three;
+    product_b <= (odd_three <<< 11) + (odd_five <<< 7) + (odd_three <<< 3) + odd_three;
+    product_c <= (odd_wide <<< 12) + (odd_wide <<< 9) - (odd_wide <<< 6) + (odd_wide <<< 3) - odd_wide;
+    product_d <= (odd_three <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
+    first <= input_step == 2'd0;
+    even_negate <= EVEN_NEGATE[4*input_step +: 4];
+    odd_negate <= ODD_NEGATE[4*input_step +: 4];
   end
 
   // SLOT TERMS
@@ -132,20 +127,18 @@ module fp_transform #(
 
   // Even slots swap in pairs after every step, and odd slots rotate from a to b to d to c.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      even_sum[0] <= even_next[1][32:1];
-      even_sum[1] <= even_next[0][32:1];
-      even_sum[2] <= even_next[3][32:1];
-      even_sum[3] <= even_next[2][32:1];
-      upper_sum[0] <= upper_next[2][32:1];
-      upper_sum[1] <= upper_next[0][32:1];
-      upper_sum[2] <= upper_next[3][32:1];
-      upper_sum[3] <= upper_next[1][32:1];
-      lower_sum[0] <= lower_next[2][32:1];
-      lower_sum[1] <= lower_next[0][32:1];
-      lower_sum[2] <= lower_next[3][32:1];
-      lower_sum[3] <= lower_next[1][32:1];
-    end
+    even_sum[0] <= even_next[1][32:1];
+    even_sum[1] <= even_next[0][32:1];
+    even_sum[2] <= even_next[3][32:1];
+    even_sum[3] <= even_next[2][32:1];
+    upper_sum[0] <= upper_next[2][32:1];
+    upper_sum[1] <= upper_next[0][32:1];
+    upper_sum[2] <= upper_next[3][32:1];
+    upper_sum[3] <= upper_next[1][32:1];
+    lower_sum[0] <= lower_next[2][32:1];
+    lower_sum[1] <= lower_next[0][32:1];
+    lower_sum[2] <= lower_next[3][32:1];
+    lower_sum[3] <= lower_next[1][32:1];
   end
 
   assign sum = {lower_sum[0], lower_sum[1], lower_sum[2], lower_sum[3],

@@ -381,6 +381,7 @@ module jpegdec #(
   ) u_final (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .cf_valid(cf_valid & route_final),
     .cf_ready(final_cf_ready),
     .cf_data(cf_data),
