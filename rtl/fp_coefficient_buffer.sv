@@ -68,8 +68,8 @@ module fp_coefficient_buffer #(
   logic                 fix_low_read;
   logic                 fix_high_read;
   logic                 fix_last;
-  logic [4:0]           fix_next_pair;
-  logic                 fix_next_second;
+  logic [4:0]           fix_following_pair;
+  logic                 fix_following_second;
   logic                 beat_valid;
   logic [LANES*12-1:0]  beat_data;
   logic [BEAT_BITS-1:0] beat_number;
@@ -89,8 +89,6 @@ module fp_coefficient_buffer #(
   logic [15:0]          fix_high_value;
   logic [4:0]           fix_even_slot;
   logic [4:0]           fix_odd_slot;
-  logic [4:0]           fix_next_even_slot;
-  logic [4:0]           fix_next_odd_slot;
   logic                 fix_low_from_odd;
   logic                 fix_high_from_odd;
 
@@ -111,6 +109,8 @@ module fp_coefficient_buffer #(
   logic [7:0]           high_quantizer;
   logic signed [24:0]   low_product;
   logic signed [20:0]   high_product;
+  logic signed [24:0]   stage3_low;
+  logic signed [20:0]   stage3_high;
   logic                 stage3_valid;
   logic [4:0]           stage3_pair;
   logic [1:0]           stage3_enable;
@@ -229,9 +229,12 @@ module fp_coefficient_buffer #(
         fixing <= 1'b0;
         raw_pending <= 1'b0;
       end
-      if (fix_start || fix_issue) begin
-        fix_pair <= fix_next_pair;
-        fix_second <= fix_next_second;
+      if (fix_start) begin
+        fix_pair <= 5'd0;
+        fix_second <= 1'b0;
+      end else if (fix_issue) begin
+        fix_pair <= fix_following_pair;
+        fix_second <= fix_following_second;
       end
     end
   end
@@ -274,28 +277,31 @@ module fp_coefficient_buffer #(
   assign fix_low_read = !fix_split || !fix_second;
   assign fix_high_read = !fix_split || fix_second;
   assign fix_last = fix_pair == 5'd31 && fix_high_read;
-  assign fix_next_pair = fix_start ? 5'd0 : fix_pair + 5'(!fix_split || fix_second);
-  assign fix_next_second = !fix_start && fix_split && !fix_second;
+  assign fix_following_pair = fix_pair + 5'(!fix_split || fix_second);
+  assign fix_following_second = fix_split && !fix_second;
 
-  // The read slots of the next fix-up step are registered, because the slot lookup in front of
-  // the entry multiplexers does not fit in the cycle.
-  always_comb begin
-    logic next_low_odd;
-    logic next_high_odd;
-    logic next_low_read;
-    next_low_odd = odd_row(2 * int'(fix_next_pair));
-    next_high_odd = odd_row(2 * int'(fix_next_pair) + 1);
-    next_low_read = next_low_odd != next_high_odd || !fix_next_second;
-    fix_next_even_slot = next_low_read && !next_low_odd ? slot_of(2 * int'(fix_next_pair)) : slot_of(2 * int'(fix_next_pair) + 1);
-    fix_next_odd_slot = next_low_read && next_low_odd ? slot_of(2 * int'(fix_next_pair)) : slot_of(2 * int'(fix_next_pair) + 1);
-  end
+  // The read slots of the following fix-up step are looked up from the step registers alone and
+  // registered, so that neither the slot lookup nor the late table grant reaches the entry
+  // multiplexers.
+  function automatic logic [11:0] fix_read(logic [4:0] fix_pair_of, logic fix_second_of);
+    logic low_odd;
+    logic high_odd;
+    logic low_read;
+    logic [4:0] even_slot;
+    logic [4:0] odd_slot;
+    low_odd = odd_row(2 * int'(fix_pair_of));
+    high_odd = odd_row(2 * int'(fix_pair_of) + 1);
+    low_read = low_odd != high_odd || !fix_second_of;
+    even_slot = low_read && !low_odd ? slot_of(2 * int'(fix_pair_of)) : slot_of(2 * int'(fix_pair_of) + 1);
+    odd_slot = low_read && low_odd ? slot_of(2 * int'(fix_pair_of)) : slot_of(2 * int'(fix_pair_of) + 1);
+    return {even_slot, odd_slot, low_odd, high_odd};
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (fix_start || fix_issue) begin
-      fix_even_slot <= fix_next_even_slot;
-      fix_odd_slot <= fix_next_odd_slot;
-      fix_low_from_odd <= odd_row(2 * int'(fix_next_pair));
-      fix_high_from_odd <= odd_row(2 * int'(fix_next_pair) + 1);
+    if (fix_start) begin
+      {fix_even_slot, fix_odd_slot, fix_low_from_odd, fix_high_from_odd} <= fix_read(5'd0, 1'b0);
+    end else if (fix_issue) begin
+      {fix_even_slot, fix_odd_slot, fix_low_from_odd, fix_high_from_odd} <= fix_read(fix_following_pair, fix_following_second);
     end
   end
 
@@ -347,12 +353,16 @@ module fp_coefficient_buffer #(
   assign low_product = stage2_low * $signed({1'b0, low_quantizer});
   assign high_product = stage2_high * $signed({1'b0, high_quantizer});
 
+  // The products are registered before saturation, which goes with the fan-out to the entries.
   always_ff @(posedge clk) begin
     stage3_pair <= stage2_pair;
     stage3_enable <= stage2_enable;
-    low_result <= saturate(25'(low_product));
-    high_result <= saturate(25'(high_product));
+    stage3_low <= low_product;
+    stage3_high <= high_product;
   end
+
+  assign low_result = saturate(stage3_low);
+  assign high_result = saturate(25'(stage3_high));
 
   function automatic logic [15:0] saturate(logic signed [24:0] value);
     if (value > 25'sd32767) begin
