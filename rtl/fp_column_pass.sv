@@ -35,6 +35,7 @@ module fp_column_pass (
   logic [1:0]       odd_slot;
   logic             advance;
   logic             transform_clock;
+  logic             write_clock;
   logic             boundary;
   logic             start;
   logic [2:0][4:0]  tag;
@@ -140,12 +141,10 @@ module fp_column_pass (
     .sum(sum)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      tag[0] <= {odd_slot, odd_column};
-      tag[1] <= tag[0];
-      tag[2] <= tag[1];
-    end
+  always_ff @(posedge transform_clock) begin
+    tag[0] <= {odd_slot, odd_column};
+    tag[1] <= tag[0];
+    tag[2] <= tag[1];
   end
 
   // ROUNDING
@@ -173,13 +172,20 @@ module fp_column_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(capture || hold_count != 2'd0),
+    .test_en(test_mode),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (capture) begin
       write_data <= {result[1], result[0]};
       write_address <= {1'b0, tag[2], 2'd0};
       hold <= {{result[7], result[6]}, {result[5], result[4]}, {result[3], result[2]}};
       hold_tag <= tag[2];
-    end else if (hold_count != 2'd0) begin
+    end else begin
       write_data <= hold[0];
       write_address <= {1'b0, hold_tag, 2'd3 - hold_count + 2'd1};
       hold <= {32'd0, hold[2], hold[1]};
