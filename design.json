@@ -29,6 +29,7 @@
     "rtl/record_packer.sv",
     "rtl/fp_coefficient_buffer.sv",
     "rtl/fp_column_pass.sv",
+    "rtl/fp_column_transform.sv",
     "rtl/fp_row_pass.sv",
     "rtl/fp_transform.sv",
     "rtl/final_pass.sv",

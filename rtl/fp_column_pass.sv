@@ -38,6 +38,7 @@ module fp_column_pass (
   logic             write_clock;
   logic             boundary;
   logic             start;
+  logic [3:0][15:0] even_delay;
   logic [2:0][4:0]  tag;
   logic             done;
   logic [7:0][31:0] sum;
@@ -128,15 +129,20 @@ module fp_column_pass (
     .gclk(transform_clock)
   );
 
-  fp_transform #(
+  // The even values of a column wait four steps for its odd values.
+  always_ff @(posedge transform_clock) begin
+    even_delay <= {even_delay[2:0], even_value};
+  end
+
+  fp_column_transform #(
     .BIAS(32'd512)
   ) u_transform (
     .clk(transform_clock),
     .rst_n(rst_n),
-    .even_value(even_value),
+    .even_value(even_delay[3]),
     .odd_value(odd_value),
     .step(step),
-    .odd_valid(odd_valid),
+    .valid(odd_valid),
     .done(done),
     .sum(sum)
   );
