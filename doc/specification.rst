@@ -220,6 +220,36 @@ The final pass takes one block per 32 cycles:
   adjacent 16-bit results. The row pass reads them back and produces one row of samples per 4 cycles.
 - The level shift adds 128 and the result is clipped to 0 to 255.
 
+The coefficient buffer holds one block of 64 dequantized 16-bit entries, split into even and odd
+rows so that the column pass reads one of each per cycle. Every entry has a full flag. A pair is
+written only when both of its entries are empty, and a read empties its entry, so the next block
+fills in behind the column pass without a second buffer. Dequantization takes three stages: the
+coefficient pair and the table read, the registered table word, and the registered product, which
+is saturated on its way to the entries. The table word is registered whole because the RAM's read
+data arrives late in the cycle.
+
+A block whose DC descriptor has not arrived at its first pair is written raw (quantizer 1, DC 0), so
+coefficient beats never wait for descriptors. When the descriptor is there and the column pass is
+idle, the buffer reads the block back through its two read ports and writes it again dequantized,
+with the table of the component that the descriptor names.
+
+Both transforms take one even and one odd input per cycle, the even inputs in the order 2, 0, 4, 6
+and the odd inputs in the order 1, 3, 7, 5. The odd products (8035, 6811, 4551 and 1598 times the
+input) always go to the same four slots, and each output pair ``y`` and ``7-y`` moves from slot to
+slot between steps, so no product is steered. The row pass gets the even half of a row four cycles
+before its odd half, because a transpose word holds two rows, so its transform sums the even half
+first and starts the odd half from those sums while the next row's even half begins. The column
+pass delays its even values by four steps instead, and its transform adds the even and the odd
+product of a column in the same step. This saves the four even accumulators. The ports of the
+coefficient buffer keep reading the even rows of column ``u+1`` with the odd rows of column ``u``,
+because a column read on both ports at once waits longer for its last zigzag entries (34.9 cycles per
+block in the testbench instead of 32).
+
+The transforms, the delay and fetch registers, the transpose write and pixel registers, the beat
+register and each coefficient entry run on clocks gated by their write condition (the pass's advance
+for a transform), in place of an enable multiplexer on every register. In ``shift`` mode
+``test_mode`` opens the gates.
+
 The arithmetic is fixed bit for bit, and the reference model uses the same:
 
 .. code-block:: text
