@@ -72,6 +72,11 @@ module fp_coefficient_buffer #(
   logic                 fix_following_second;
   logic                 beat_valid;
   logic [LANES*12-1:0]  beat_data;
+  logic                 spare_valid;
+  logic [LANES*12-1:0]  spare_data;
+  logic                 beat_done;
+  logic                 beat_free;
+  logic                 accept;
   logic [BEAT_BITS-1:0] beat_number;
   logic [PART_BITS-1:0] part;
   logic [4:0]           pair;
@@ -123,6 +128,7 @@ module fp_coefficient_buffer #(
   logic [63:0]          entry_write;
   logic [63:0]          entry_clock;
   logic                 beat_clock;
+  logic                 spare_clock;
   logic [31:0]          odd_flag;
 
   // DESCRIPTOR
@@ -190,11 +196,19 @@ module fp_coefficient_buffer #(
   assign block_ready = (beat_issue && cooked_start) || (fix_issue && fix_last);
   assign table_address = fixing ? {1'b1, block_comp, fix_pair[4:2]}
                                 : {1'b1, first_pair ? descriptor_comp : block_comp, pair[4:2]};
-  assign cf_ready = awake && (!beat_valid || (beat_issue && part == PART_BITS'(PARTS - 1)));
+
+  // BEATS
+  // A spare register takes the next beat while the current one is still being issued, so that
+  // cf_ready comes from flops and not from the issue logic.
+  assign cf_ready = awake && !spare_valid;
+  assign accept = cf_valid && cf_ready;
+  assign beat_done = beat_issue && part == PART_BITS'(PARTS - 1);
+  assign beat_free = !beat_valid || beat_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      spare_valid <= 1'b0;
       beat_number <= '0;
       part <= '0;
       raw_block <= 1'b0;
@@ -204,10 +218,11 @@ module fp_coefficient_buffer #(
       fix_pair <= 5'd0;
       fix_second <= 1'b0;
     end else begin
-      if (cf_valid && cf_ready) begin
-        beat_valid <= 1'b1;
-      end else if (beat_issue && part == PART_BITS'(PARTS - 1)) begin
-        beat_valid <= 1'b0;
+      if (beat_free) begin
+        beat_valid <= spare_valid || accept;
+        spare_valid <= 1'b0;
+      end else if (accept) begin
+        spare_valid <= 1'b1;
       end
       if (beat_issue) begin
         part <= part + 1'b1;
@@ -241,13 +256,24 @@ module fp_coefficient_buffer #(
 
   clock_gate u_beat_gate (
     .clk(clk),
-    .enable(cf_valid && cf_ready),
+    .enable(beat_free && (spare_valid || accept)),
     .test_en(test_mode),
     .gclk(beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    beat_data <= cf_data;
+    beat_data <= spare_valid ? spare_data : cf_data;
+  end
+
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(accept && !beat_free),
+    .test_en(test_mode),
+    .gclk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= cf_data;
   end
 
   always_ff @(posedge clk) begin
