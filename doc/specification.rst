@@ -226,7 +226,8 @@ written only when both of its entries are empty, and a read empties its entry, s
 fills in behind the column pass without a second buffer. Dequantization takes three stages: the
 coefficient pair and the table read, the registered table word, and the registered product, which
 is saturated on its way to the entries. The table word is registered whole because the RAM's read
-data arrives late in the cycle.
+data arrives late in the cycle. Beats enter through a current and a spare register, so that
+``cf_ready`` comes from a flop and the issue logic stays out of the unpacker's paths.
 
 A block whose DC descriptor has not arrived at its first pair is written raw (quantizer 1, DC 0), so
 coefficient beats never wait for descriptors. When the descriptor is there and the column pass is
@@ -246,7 +247,7 @@ because a column read on both ports at once waits longer for its last zigzag ent
 block in the testbench instead of 32).
 
 The transforms, the delay and fetch registers, the transpose write and pixel registers, the beat
-register and each coefficient entry run on clocks gated by their write condition (the pass's advance
+registers and each coefficient entry run on clocks gated by their write condition (the pass's advance
 for a transform), in place of an enable multiplexer on every register. In ``shift`` mode
 ``test_mode`` opens the gates.
 
