@@ -223,10 +223,10 @@ The final pass takes one block per 32 cycles:
 The coefficient buffer holds one block of 64 dequantized 16-bit entries, split into even and odd
 rows so that the column pass reads one of each per cycle. Every entry has a full flag. A pair is
 written only when both of its entries are empty, and a read empties its entry, so the next block
-fills in behind the column pass without a second buffer. Dequantization takes three stages: the
-coefficient pair and the table read, the registered table word, and the registered product, which
-is saturated on its way to the entries. The table word is registered whole because the RAM's read
-data arrives late in the cycle. Beats enter through a current and a spare register, so that
+fills in behind the column pass without a second buffer. Dequantization takes four stages: the
+coefficient pair and the table read, the registered table word, the selected quantizers, and the
+registered product, which is saturated on its way to the entries. The table word is registered
+whole because the RAM's read data arrives late in the cycle. Beats enter through a current and a spare register, so that
 ``cf_ready`` comes from a flop and the issue logic stays out of the unpacker's paths.
 
 A block whose DC descriptor has not arrived at its first pair is written raw (quantizer 1, DC 0), so

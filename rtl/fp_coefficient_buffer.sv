@@ -110,15 +110,20 @@ module fp_coefficient_buffer #(
   logic signed [11:0]   stage2_high;
   logic                 stage2_raw;
   logic [63:0]          stage2_table;
-  logic [7:0]           low_quantizer;
-  logic [7:0]           high_quantizer;
-  logic signed [24:0]   low_product;
-  logic signed [20:0]   high_product;
-  logic signed [24:0]   stage3_low;
-  logic signed [20:0]   stage3_high;
   logic                 stage3_valid;
   logic [4:0]           stage3_pair;
   logic [1:0]           stage3_enable;
+  logic signed [15:0]   stage3_low;
+  logic signed [11:0]   stage3_high;
+  logic [7:0]           stage3_low_quantizer;
+  logic [7:0]           stage3_high_quantizer;
+  logic signed [24:0]   low_product;
+  logic signed [20:0]   high_product;
+  logic                 stage4_valid;
+  logic [4:0]           stage4_pair;
+  logic [1:0]           stage4_enable;
+  logic signed [24:0]   stage4_low;
+  logic signed [20:0]   stage4_high;
   logic signed [15:0]   low_result;
   logic signed [15:0]   high_result;
 
@@ -339,10 +344,12 @@ module fp_coefficient_buffer #(
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= beat_issue || fix_issue;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
@@ -373,22 +380,30 @@ module fp_coefficient_buffer #(
     stage2_table <= table_data;
   end
 
-  // DEQUANTIZATION
-  assign low_quantizer = stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] +: 8];
-  assign high_quantizer = stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] + 8 +: 8];
-  assign low_product = stage2_low * $signed({1'b0, low_quantizer});
-  assign high_product = stage2_high * $signed({1'b0, high_quantizer});
-
-  // The products are registered before saturation, which goes with the fan-out to the entries.
+  // STAGE 3
   always_ff @(posedge clk) begin
     stage3_pair <= stage2_pair;
     stage3_enable <= stage2_enable;
-    stage3_low <= low_product;
-    stage3_high <= high_product;
+    stage3_low <= stage2_low;
+    stage3_high <= stage2_high;
+    stage3_low_quantizer <= stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] +: 8];
+    stage3_high_quantizer <= stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] + 8 +: 8];
   end
 
-  assign low_result = saturate(stage3_low);
-  assign high_result = saturate(25'(stage3_high));
+  // DEQUANTIZATION
+  // The products are registered before saturation, which goes with the fan-out to the entries.
+  assign low_product = stage3_low * $signed({1'b0, stage3_low_quantizer});
+  assign high_product = stage3_high * $signed({1'b0, stage3_high_quantizer});
+
+  always_ff @(posedge clk) begin
+    stage4_pair <= stage3_pair;
+    stage4_enable <= stage3_enable;
+    stage4_low <= low_product;
+    stage4_high <= high_product;
+  end
+
+  assign low_result = saturate(stage4_low);
+  assign high_result = saturate(25'(stage4_high));
 
   function automatic logic [15:0] saturate(logic signed [24:0] value);
     if (value > 25'sd32767) begin
@@ -403,7 +418,7 @@ module fp_coefficient_buffer #(
   // ENTRIES
   // Every entry has its own clock gate, opened in the cycle that writes it.
   for (genvar k = 0; k < 64; k++) begin : g_entry
-    assign entry_write[k] = stage3_valid && stage3_pair == 5'(k / 2) && stage3_enable[k % 2];
+    assign entry_write[k] = stage4_valid && stage4_pair == 5'(k / 2) && stage4_enable[k % 2];
 
     clock_gate u_gate (
       .clk(clk),
