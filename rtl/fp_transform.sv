@@ -21,6 +21,7 @@ module fp_transform #(
   logic signed [15:0] even_input;
   logic signed [15:0] odd_input;
   logic [1:0]         input_step;
+  logic               input_odd_valid;
   logic               input_last;
   logic               outer;
   logic signed [28:0] even_wide;
@@ -37,6 +38,7 @@ module fp_transform #(
   logic signed [28:0] product_d;
   logic               product_last;
   logic               first;
+  logic               odd_first;
   logic [3:0][31:0]   even_sum;
   logic [3:0][31:0]   even_term;
   logic [3:0][31:0]   odd_term;
@@ -56,6 +58,7 @@ module fp_transform #(
     even_input <= even_value;
     odd_input <= odd_value;
     input_step <= step;
+    input_odd_valid <= odd_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,6 +98,7 @@ module fp_transform #(
     product_c <= (odd_wide <<< 12) + (odd_wide <<< 9) - (odd_wide <<< 6) + (odd_wide <<< 3) - odd_wide;
     product_d <= (odd_three <<< 9) + (odd_wide <<< 6) - (odd_wide <<< 1);
     first <= input_step == 2'd0;
+    odd_first <= input_step == 2'd0 && input_odd_valid;
     even_negate <= EVEN_NEGATE[4*input_step +: 4];
     odd_negate <= ODD_NEGATE[4*input_step +: 4];
   end
@@ -105,19 +109,20 @@ module fp_transform #(
 
   // ACCUMULATORS
   // The odd slots start from the finished even sums, which the even slots overwrite in the same
-  // cycle with the first term of the next transform.
+  // cycle with the first term of the next transform. The odd slots restart only for a valid odd
+  // half, so that the two restart selects are separate registers with half the fan-out each.
   assign even_base[0] = first ? BIAS : even_sum[0];
   assign even_base[1] = first ? BIAS : even_sum[1];
   assign even_base[2] = first ? BIAS : even_sum[2];
   assign even_base[3] = first ? BIAS : even_sum[3];
-  assign upper_base[0] = first ? even_sum[0] : upper_sum[0];
-  assign upper_base[1] = first ? even_sum[1] : upper_sum[1];
-  assign upper_base[2] = first ? even_sum[3] : upper_sum[2];
-  assign upper_base[3] = first ? even_sum[2] : upper_sum[3];
-  assign lower_base[0] = first ? even_sum[0] : lower_sum[0];
-  assign lower_base[1] = first ? even_sum[1] : lower_sum[1];
-  assign lower_base[2] = first ? even_sum[3] : lower_sum[2];
-  assign lower_base[3] = first ? even_sum[2] : lower_sum[3];
+  assign upper_base[0] = odd_first ? even_sum[0] : upper_sum[0];
+  assign upper_base[1] = odd_first ? even_sum[1] : upper_sum[1];
+  assign upper_base[2] = odd_first ? even_sum[3] : upper_sum[2];
+  assign upper_base[3] = odd_first ? even_sum[2] : upper_sum[3];
+  assign lower_base[0] = odd_first ? even_sum[0] : lower_sum[0];
+  assign lower_base[1] = odd_first ? even_sum[1] : lower_sum[1];
+  assign lower_base[2] = odd_first ? even_sum[3] : lower_sum[2];
+  assign lower_base[3] = odd_first ? even_sum[2] : lower_sum[3];
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     assign even_next[s] = {even_base[s], 1'b1} + {even_term[s] ^ {32{even_negate[s]}}, even_negate[s]};
