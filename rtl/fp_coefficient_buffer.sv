@@ -4,6 +4,7 @@ module fp_coefficient_buffer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                cf_valid,
   output logic                cf_ready,
   input  logic [LANES*12-1:0] cf_data,
@@ -67,8 +68,15 @@ module fp_coefficient_buffer #(
   logic                 fix_low_read;
   logic                 fix_high_read;
   logic                 fix_last;
+  logic [4:0]           fix_following_pair;
+  logic                 fix_following_second;
   logic                 beat_valid;
   logic [LANES*12-1:0]  beat_data;
+  logic                 spare_valid;
+  logic [LANES*12-1:0]  spare_data;
+  logic                 beat_done;
+  logic                 beat_free;
+  logic                 accept;
   logic [BEAT_BITS-1:0] beat_number;
   logic [PART_BITS-1:0] part;
   logic [4:0]           pair;
@@ -86,6 +94,8 @@ module fp_coefficient_buffer #(
   logic [15:0]          fix_high_value;
   logic [4:0]           fix_even_slot;
   logic [4:0]           fix_odd_slot;
+  logic                 fix_low_from_odd;
+  logic                 fix_high_from_odd;
 
   logic                 stage1_valid;
   logic [4:0]           stage1_pair;
@@ -98,16 +108,32 @@ module fp_coefficient_buffer #(
   logic [1:0]           stage2_enable;
   logic signed [15:0]   stage2_low;
   logic signed [11:0]   stage2_high;
-  logic [7:0]           stage2_low_quantizer;
-  logic [7:0]           stage2_high_quantizer;
+  logic                 stage2_raw;
+  logic [63:0]          stage2_table;
+  logic                 stage3_valid;
+  logic [4:0]           stage3_pair;
+  logic [1:0]           stage3_enable;
+  logic signed [15:0]   stage3_low;
+  logic signed [11:0]   stage3_high;
+  logic [7:0]           stage3_low_quantizer;
+  logic [7:0]           stage3_high_quantizer;
   logic signed [24:0]   low_product;
   logic signed [20:0]   high_product;
+  logic                 stage4_valid;
+  logic [4:0]           stage4_pair;
+  logic [1:0]           stage4_enable;
+  logic signed [24:0]   stage4_low;
+  logic signed [20:0]   stage4_high;
   logic signed [15:0]   low_result;
   logic signed [15:0]   high_result;
 
   logic [31:0][15:0]    even_entry;
   logic [31:0][15:0]    odd_entry;
   logic [31:0]          even_flag;
+  logic [63:0]          entry_write;
+  logic [63:0]          entry_clock;
+  logic                 beat_clock;
+  logic                 spare_clock;
   logic [31:0]          odd_flag;
 
   // DESCRIPTOR
@@ -173,13 +199,21 @@ module fp_coefficient_buffer #(
   assign fix_issue = fixing && table_grant;
   assign consume = (beat_issue && cooked_start) || (fix_issue && fix_pair == 5'd0 && !fix_second);
   assign block_ready = (beat_issue && cooked_start) || (fix_issue && fix_last);
-  assign table_address = fixing ? {1'b1, descriptor_comp, fix_pair[4:2]}
+  assign table_address = fixing ? {1'b1, block_comp, fix_pair[4:2]}
                                 : {1'b1, first_pair ? descriptor_comp : block_comp, pair[4:2]};
-  assign cf_ready = awake && (!beat_valid || (beat_issue && part == PART_BITS'(PARTS - 1)));
+
+  // BEATS
+  // A spare register takes the next beat while the current one is still being issued, so that
+  // cf_ready comes from flops and not from the issue logic.
+  assign cf_ready = awake && !spare_valid;
+  assign accept = cf_valid && cf_ready;
+  assign beat_done = beat_issue && part == PART_BITS'(PARTS - 1);
+  assign beat_free = !beat_valid || beat_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      spare_valid <= 1'b0;
       beat_number <= '0;
       part <= '0;
       raw_block <= 1'b0;
@@ -189,10 +223,11 @@ module fp_coefficient_buffer #(
       fix_pair <= 5'd0;
       fix_second <= 1'b0;
     end else begin
-      if (cf_valid && cf_ready) begin
-        beat_valid <= 1'b1;
-      end else if (beat_issue && part == PART_BITS'(PARTS - 1)) begin
-        beat_valid <= 1'b0;
+      if (beat_free) begin
+        beat_valid <= spare_valid || accept;
+        spare_valid <= 1'b0;
+      end else if (accept) begin
+        spare_valid <= 1'b1;
       end
       if (beat_issue) begin
         part <= part + 1'b1;
@@ -210,26 +245,44 @@ module fp_coefficient_buffer #(
       end
       if (fix_start) begin
         fixing <= 1'b1;
+      end else if (fix_issue && fix_last) begin
+        fixing <= 1'b0;
+        raw_pending <= 1'b0;
+      end
+      if (fix_start) begin
         fix_pair <= 5'd0;
         fix_second <= 1'b0;
       end else if (fix_issue) begin
-        fix_second <= fix_split && !fix_second;
-        if (!fix_split || fix_second) begin
-          fix_pair <= fix_pair + 5'd1;
-        end
-        if (fix_last) begin
-          fixing <= 1'b0;
-          raw_pending <= 1'b0;
-        end
+        fix_pair <= fix_following_pair;
+        fix_second <= fix_following_second;
       end
     end
   end
 
+  clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_free && (spare_valid || accept)),
+    .test_en(test_mode),
+    .gclk(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= spare_valid ? spare_data : cf_data;
+  end
+
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(accept && !beat_free),
+    .test_en(test_mode),
+    .gclk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= cf_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (cf_valid && cf_ready) begin
-      beat_data <= cf_data;
-    end
-    if (beat_issue && cooked_start) begin
+    if ((beat_issue && cooked_start) || fix_start) begin
       block_comp <= descriptor_comp;
     end
   end
@@ -255,18 +308,48 @@ module fp_coefficient_buffer #(
   assign fix_low_read = !fix_split || !fix_second;
   assign fix_high_read = !fix_split || fix_second;
   assign fix_last = fix_pair == 5'd31 && fix_high_read;
-  assign fix_even_slot = fix_low_read && !fix_low_odd ? slot_of(2 * int'(fix_pair)) : slot_of(2 * int'(fix_pair) + 1);
-  assign fix_odd_slot = fix_low_read && fix_low_odd ? slot_of(2 * int'(fix_pair)) : slot_of(2 * int'(fix_pair) + 1);
-  assign fix_low_value = fix_low_odd ? odd_value : even_value;
-  assign fix_high_value = fix_high_odd ? odd_value : even_value;
+  assign fix_following_pair = fix_pair + 5'(!fix_split || fix_second);
+  assign fix_following_second = fix_split && !fix_second;
+
+  // The read slots of the following fix-up step are looked up from the step registers alone and
+  // registered, so that neither the slot lookup nor the late table grant reaches the entry
+  // multiplexers.
+  function automatic logic [11:0] fix_read(logic [4:0] fix_pair_of, logic fix_second_of);
+    logic low_odd;
+    logic high_odd;
+    logic low_read;
+    logic [4:0] even_slot;
+    logic [4:0] odd_slot;
+    low_odd = odd_row(2 * int'(fix_pair_of));
+    high_odd = odd_row(2 * int'(fix_pair_of) + 1);
+    low_read = low_odd != high_odd || !fix_second_of;
+    even_slot = low_read && !low_odd ? slot_of(2 * int'(fix_pair_of)) : slot_of(2 * int'(fix_pair_of) + 1);
+    odd_slot = low_read && low_odd ? slot_of(2 * int'(fix_pair_of)) : slot_of(2 * int'(fix_pair_of) + 1);
+    return {even_slot, odd_slot, low_odd, high_odd};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (fix_start) begin
+      {fix_even_slot, fix_odd_slot, fix_low_from_odd, fix_high_from_odd} <= fix_read(5'd0, 1'b0);
+    end else if (fix_issue) begin
+      {fix_even_slot, fix_odd_slot, fix_low_from_odd, fix_high_from_odd} <= fix_read(fix_following_pair, fix_following_second);
+    end
+  end
+
+  assign fix_low_value = fix_low_from_odd ? odd_value : even_value;
+  assign fix_high_value = fix_high_from_odd ? odd_value : even_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= beat_issue || fix_issue;
       stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
@@ -287,20 +370,40 @@ module fp_coefficient_buffer #(
   end
 
   // STAGE 2
+  // The table word is registered whole, since its read data arrives late in the cycle.
   always_ff @(posedge clk) begin
     stage2_pair <= stage1_pair;
     stage2_enable <= stage1_enable;
+    stage2_raw <= stage1_raw;
     stage2_low <= stage1_low;
     stage2_high <= stage1_high;
-    stage2_low_quantizer <= stage1_raw ? 8'd1 : table_data[16*stage1_pair[1:0] +: 8];
-    stage2_high_quantizer <= stage1_raw ? 8'd1 : table_data[16*stage1_pair[1:0] + 8 +: 8];
+    stage2_table <= table_data;
+  end
+
+  // STAGE 3
+  always_ff @(posedge clk) begin
+    stage3_pair <= stage2_pair;
+    stage3_enable <= stage2_enable;
+    stage3_low <= stage2_low;
+    stage3_high <= stage2_high;
+    stage3_low_quantizer <= stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] +: 8];
+    stage3_high_quantizer <= stage2_raw ? 8'd1 : stage2_table[16*stage2_pair[1:0] + 8 +: 8];
   end
 
   // DEQUANTIZATION
-  assign low_product = stage2_low * $signed({1'b0, stage2_low_quantizer});
-  assign high_product = stage2_high * $signed({1'b0, stage2_high_quantizer});
-  assign low_result = saturate(25'(low_product));
-  assign high_result = saturate(25'(high_product));
+  // The products are registered before saturation, which goes with the fan-out to the entries.
+  assign low_product = stage3_low * $signed({1'b0, stage3_low_quantizer});
+  assign high_product = stage3_high * $signed({1'b0, stage3_high_quantizer});
+
+  always_ff @(posedge clk) begin
+    stage4_pair <= stage3_pair;
+    stage4_enable <= stage3_enable;
+    stage4_low <= low_product;
+    stage4_high <= high_product;
+  end
+
+  assign low_result = saturate(stage4_low);
+  assign high_result = saturate(25'(stage4_high));
 
   function automatic logic [15:0] saturate(logic signed [24:0] value);
     if (value > 25'sd32767) begin
@@ -313,18 +416,24 @@ module fp_coefficient_buffer #(
   endfunction
 
   // ENTRIES
+  // Every entry has its own clock gate, opened in the cycle that writes it.
   for (genvar k = 0; k < 64; k++) begin : g_entry
+    assign entry_write[k] = stage4_valid && stage4_pair == 5'(k / 2) && stage4_enable[k % 2];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[k]),
+      .test_en(test_mode),
+      .gclk(entry_clock[k])
+    );
+
     if (odd_row(k)) begin : g_odd
-      always_ff @(posedge clk) begin
-        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
-          odd_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
-        end
+      always_ff @(posedge entry_clock[k]) begin
+        odd_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
       end
     end else begin : g_even
-      always_ff @(posedge clk) begin
-        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
-          even_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
-        end
+      always_ff @(posedge entry_clock[k]) begin
+        even_entry[slot_of(k)] <= (k % 2 == 0) ? low_result : high_result;
       end
     end
   end
@@ -335,7 +444,7 @@ module fp_coefficient_buffer #(
       odd_flag <= '0;
     end else begin
       for (int k = 0; k < 64; k++) begin
-        if (stage2_valid && stage2_pair == 5'(k / 2) && stage2_enable[k % 2]) begin
+        if (entry_write[k]) begin
           if (odd_row(k)) begin
             odd_flag[slot_of(k)] <= 1'b1;
           end else begin
