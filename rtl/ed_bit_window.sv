@@ -13,7 +13,8 @@ module ed_bit_window (
   input  logic        code_take,
   input  logic [15:0] code_first,
   output logic [31:0] window,
-  output logic [6:0]  fill,
+  output logic        bits_16,
+  output logic        bits_32,
   output logic        real_low,
   output logic        marker_hit,
   output logic [7:0]  marker_code,
@@ -26,10 +27,11 @@ module ed_bit_window (
   logic [6:0]  fill_base;
   logic signed [7:0] real_base;
   logic [5:0]  consume_held;
+  logic [6:0]  fill;
   logic signed [7:0] real_bits;
   logic        after_ff;
-
   logic        room;
+
   logic        take_byte;
   logic        data_byte;
   logic        stuffed_byte;
@@ -39,7 +41,6 @@ module ed_bit_window (
   logic        push;
   logic [7:0]  push_data;
   // UNSTUFFING
-  assign room = (fill <= 7'd56);
   assign take_byte = active & ~flush & ~marker_hit & byte_valid & (seek | room);
   assign byte_pop = take_byte;
 
@@ -88,8 +89,10 @@ module ed_bit_window (
   always_comb begin
     buffer_next = buffer;
 
-    if (push) begin
-      buffer_next[63 - 8*write_slot -: 8] = push_data;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (push & (write_slot == 3'(lane))) begin
+        buffer_next[63 - 8*lane -: 8] = push_data;
+      end
     end
   end
 
@@ -106,6 +109,13 @@ module ed_bit_window (
   // The counts keep last cycle's consume apart and subtract it at the start of the
   // next cycle, so the code length closes only the pointer loop.
   assign fill = fill_base - {1'b0, consume_held};
+
+  // The level flags are registered from the fill without the code length. They can read high only
+  // in the cycle after a code, which is a symbol lookup that reads neither, and room can then read
+  // low, which only delays a byte.
+  logic [7:0] fill_rest;
+
+  assign fill_rest = {1'b0, fill} + (push ? 8'd8 : 8'd0) - {2'b00, consume_rest};
   assign real_bits = real_base - $signed({2'b00, consume_held});
 
   // Real bits only run out after the marker, so a negative count stays negative
@@ -115,9 +125,7 @@ module ed_bit_window (
 
   // BUFFER
   always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[63 - 8*write_slot -: 8] <= push_data;
-    end
+    buffer <= buffer_next;
   end
 
   // POINTERS AND COUNTS
@@ -128,6 +136,9 @@ module ed_bit_window (
       fill_base <= 7'd0;
       real_base <= 8'sd0;
       consume_held <= 6'd0;
+      room <= 1'b1;
+      bits_16 <= 1'b0;
+      bits_32 <= 1'b0;
       after_ff <= 1'b0;
       marker_hit <= 1'b0;
       marker_code <= 8'h00;
@@ -136,6 +147,9 @@ module ed_bit_window (
       fill_base <= 7'd0;
       real_base <= 8'sd0;
       consume_held <= 6'd0;
+      room <= 1'b1;
+      bits_16 <= 1'b0;
+      bits_32 <= 1'b0;
 
       if (!active) begin
         after_ff <= 1'b0;
@@ -150,6 +164,9 @@ module ed_bit_window (
       consume_held <= consume;
       fill_base <= fill + (push ? 7'd8 : 7'd0);
       real_base <= real_bits + (push_real ? 8'sd8 : 8'sd0);
+      room <= (fill_rest <= 8'd56);
+      bits_16 <= (fill_rest >= 8'd16);
+      bits_32 <= (fill_rest >= 8'd32);
 
       if (take_byte) begin
         after_ff <= (byte_data == 8'hFF);

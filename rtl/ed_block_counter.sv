@@ -10,6 +10,7 @@ module ed_block_counter (
   input  logic [13:0] grid_height,
   input  logic [15:0] restart_interval,
   output logic [1:0]  slot,
+  output logic        slot_step,
   output logic        last_in_scan,
   output logic        last_in_interval
 );
@@ -31,6 +32,7 @@ module ed_block_counter (
   assign last_mcu = last_column & (mcu_y == grid_height - 14'd1);
   assign interval_end = (restart_interval != 16'd0) & (interval_count == restart_interval - 16'd1);
 
+  assign slot_step = advance & last_in_slot & (slot_count != 2'd1);
   assign last_in_scan = last_in_mcu & last_mcu;
   assign last_in_interval = last_in_mcu & interval_end & ~last_mcu;
 

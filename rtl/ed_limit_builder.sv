@@ -10,8 +10,9 @@ module ed_limit_builder (
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
-  output logic [2:0][15:0][16:0]  limit,
-  output logic [2:0][15:0][9:0]   delta
+  input  logic                    rotate,
+  output logic [15:0][16:0]       limit,
+  output logic [15:0][9:0]        delta
 );
 
   typedef enum logic [1:0] {
@@ -136,21 +137,42 @@ module ed_limit_builder (
   end
 
   // LIMIT REGISTERS
+  // Table 0 always holds the current slot's table. A DC scan of two or three components rotates
+  // the tables when its block counter moves to the next slot, so the decoder compares one table.
+  logic [2:0][15:0][16:0] table_limit;
+  logic [2:0][15:0][9:0]  table_delta;
+
   for (genvar t = 0; t < 3; t++) begin : g_table
     for (genvar l = 0; l < 16; l++) begin : g_length
       logic [l+1:0] limit_stored;
       logic [9:0]   delta_stored;
+      logic [l+1:0] limit_rotated;
+      logic [9:0]   delta_rotated;
+
+      if (t == 1) begin : g_choice
+        assign limit_rotated = (table_count == 2'd3) ? table_limit[2][l][l+1:0] : table_limit[0][l][l+1:0];
+        assign delta_rotated = (table_count == 2'd3) ? table_delta[2][l] : table_delta[0][l];
+      end else begin : g_fixed
+        assign limit_rotated = table_limit[(t + 1) % 3][l][l+1:0];
+        assign delta_rotated = table_delta[(t + 1) % 3][l];
+      end
 
       always_ff @(posedge clk) begin
         if ((state == LENGTH) & (table_number == t) & (length_index == l)) begin
           limit_stored <= code_end[l+1:0];
           delta_stored <= offset - code[9:0];
+        end else if (rotate) begin
+          limit_stored <= limit_rotated;
+          delta_stored <= delta_rotated;
         end
       end
 
-      assign limit[t][l] = {{(15-l){1'b0}}, limit_stored};
-      assign delta[t][l] = delta_stored;
+      assign table_limit[t][l] = {{(15-l){1'b0}}, limit_stored};
+      assign table_delta[t][l] = delta_stored;
     end
   end
+
+  assign limit = table_limit[0];
+  assign delta = table_delta[0];
 
 endmodule

@@ -13,13 +13,15 @@ module ed_scan_decoder (
   input  logic [5:0]              scan_se,
   input  logic [3:0]              scan_ah,
   input  logic [3:0]              scan_al,
-  input  logic [2:0][15:0][16:0]  limit,
-  input  logic [2:0][15:0][9:0]   delta,
+  input  logic [15:0][16:0]       limit,
+  input  logic [15:0][9:0]        delta,
+  output logic                    table_rotate,
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
   input  logic [31:0]             window,
-  input  logic [6:0]              fill,
+  input  logic                    bits_16,
+  input  logic                    bits_32,
   input  logic                    real_low,
   input  logic                    marker_hit,
   input  logic [7:0]              marker_code,
@@ -90,7 +92,6 @@ module ed_scan_decoder (
   // STATE
   state_t       state;
   state_t       state_next;
-  logic         in_map;          // state is S_MAP, kept apart for the walk multiplexers
   logic         in_extra;        // state is S_EXTRA, likewise
   logic [6:0]   position;
   logic [14:0]  eob_run;         // run blocks left, counting the current one
@@ -99,7 +100,7 @@ module ed_scan_decoder (
   logic         ending;
   logic [2:0]   restart_number;
   logic [63:0]  history;
-  logic [63:0]  band_high;       // positions up to Se, set at the start of a scan
+  logic [63:0]  band_high;       // positions up to Se
   logic         sign_bit;
 
   // correction walk
@@ -132,6 +133,7 @@ module ed_scan_decoder (
   logic [2:0][15:0] dc_predictor;
 
   assign run_pending = (eob_run[14:1] != 14'd0);
+  assign band_high = ~(64'hFFFFFFFFFFFFFFFE << scan_se);
 
   // BLOCK COUNTER
   logic         block_init;
@@ -151,51 +153,39 @@ module ed_scan_decoder (
     .grid_height      (grid_height),
     .restart_interval (restart_interval),
     .slot             (slot),
+    .slot_step        (table_rotate),
     .last_in_scan     (last_in_scan),
     .last_in_interval (last_in_interval)
   );
 
   // CODE LENGTH
-  // Each of the scan's tables is compared at once and the block's slot picks the result, so the slot's
-  // wide fanout stays off the compare and the Huffman address.
   logic [15:0]       top_bits;
-  logic [2:0][15:0]  table_first;
-  logic [2:0]        table_valid;
-  logic [2:0][9:0]   table_index;
+  logic [15:0]       length_hit;
+  logic [15:0][9:0]  index_candidate;
   logic [15:0]       length_first;
   logic              code_valid;
   logic [9:0]        symbol_index;
 
   assign top_bits = window[31:16];
 
-  for (genvar t = 0; t < 3; t++) begin : g_table
-    logic [15:0]      length_hit;
-    logic [15:0][9:0] index_candidate;
-
-    // Every code length gets its own index adder beside the compare, so the RAM
-    // address leaves the pointer loop cycle and the symbol can be registered in the next.
-    for (genvar l = 0; l < 16; l++) begin : g_length
-      assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit[t][l][l+1:0]);
-      assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta[t][l];
-    end
-
-    // The hits form a thermometer code, so the first hit needs only its neighbour.
-    assign table_first[t] = length_hit & ~{length_hit[14:0], 1'b0};
-    assign table_valid[t] = length_hit[15];
-
-    always_comb begin
-      table_index[t] = 10'd0;
-
-      for (int l = 0; l < 16; l++) begin
-        table_index[t] = table_index[t] | (index_candidate[l] & {10{table_first[t][l]}});
-      end
-    end
+  // Every code length gets its own index adder beside the compare, so the RAM
+  // address leaves the pointer loop cycle and the symbol can be registered in the next.
+  for (genvar l = 0; l < 16; l++) begin : g_length
+    assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit[l][l+1:0]);
+    assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta[l];
   end
 
-  // Slot 3 never occurs.
-  assign length_first = table_first[slot];
-  assign code_valid = table_valid[slot];
-  assign symbol_index = table_index[slot];
+  // The hits form a thermometer code, so the first hit needs only its neighbour.
+  assign length_first = length_hit & ~{length_hit[14:0], 1'b0};
+  assign code_valid = length_hit[15];
+
+  always_comb begin
+    symbol_index = 10'd0;
+
+    for (int l = 0; l < 16; l++) begin
+      symbol_index = symbol_index | (index_candidate[l] & {10{length_first[l]}});
+    end
+  end
 
   assign ram_en = (state == S_DECODE) | (state == S_EXTRA) | (state == S_MAP) | (state == S_CORRECT);
   assign ram_addr = symbol_index[9:2];
@@ -277,7 +267,6 @@ module ed_scan_decoder (
     end
   end
 
-  logic [63:0] history_now;
   logic [1:0]  slice;
   logic [6:0]  slice_base;
   logic [15:0] slice_history;
@@ -296,9 +285,7 @@ module ed_scan_decoder (
 
   assign slice = position[5:4];
   assign slice_base = {1'b0, slice, 4'b0000};
-  // A run block starts its walk in the map cycle, straight from the map port.
-  assign history_now = in_map ? map : history;
-  assign slice_history = history_now[16*slice +: 16];
+  assign slice_history = history[16*slice +: 16];
   assign slice_low = 16'hFFFF << position[3:0];
 
   assign slice_high = band_high[16*slice +: 16];
@@ -348,7 +335,7 @@ module ed_scan_decoder (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slice_filled[s] = |(history_now[16*s +: 16] & band_high[16*s +: 16]);
+      slice_filled[s] = |(history[16*s +: 16] & band_high[16*s +: 16]);
       later_slices[s] = (s[1:0] > slice) & slice_filled[s];
     end
 
@@ -367,7 +354,7 @@ module ed_scan_decoder (
     end
   end
 
-  assign second_ones = second_found ? (history_now[16*second_index +: 16] & band_high[16*second_index +: 16]) : 16'h0000;
+  assign second_ones = second_found ? (history[16*second_index +: 16] & band_high[16*second_index +: 16]) : 16'h0000;
 
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
@@ -443,7 +430,7 @@ module ed_scan_decoder (
   state_t     block_start_state;
 
   assign set_free = ~set_pending & ~commit_pending;
-  assign decode_go = (state == S_DECODE) & (fill >= 7'd32);
+  assign decode_go = (state == S_DECODE) & bits_32;
 
   always_comb begin
     extra_go = 1'b0;
@@ -472,19 +459,17 @@ module ed_scan_decoder (
   assign extra_merge = (state == S_EXTRA) & ac_first & extra_go & (extra_count == 5'd0) & ~(zero_extra_end & (last_in_scan | last_in_interval));
   assign map_merge = (state == S_MAP) & map_valid & ~run_pending;
   assign exit_merge = walk_exit & ~scatter_valid & ~exit_end;
-  assign merge_decode = (extra_merge | map_merge | exit_merge) & (fill >= 7'd32);
+  assign merge_decode = (extra_merge | map_merge | exit_merge) & bits_32;
 
-  assign scatter_go = scatter_valid & (fill >= ((second_mask != 16'h0000) ? 7'd32 : 7'd16)) & ~commit_pending;
+  assign scatter_go = scatter_valid & ((second_mask != 16'h0000) ? bits_32 : bits_16) & ~commit_pending;
   logic walk_next;
   logic walk_first;
-  logic walk_run;
 
   assign walk_next = (state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go);
   assign walk_first = (state == S_EXTRA) & ac_refine & extra_go;
-  assign walk_run = (state == S_MAP) & map_valid & run_pending;
-  assign walk_go = walk_next | walk_first | walk_run;
+  assign walk_go = walk_next | walk_first;
   assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
-  assign dc_bit_go = (state == S_DC_BIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
+  assign dc_bit_go = (state == S_DC_BIT) & bits_16 & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
 
   always_comb begin
@@ -691,7 +676,6 @@ module ed_scan_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      in_map <= 1'b0;
       in_extra <= 1'b0;
       position <= 7'd0;
       eob_run <= 15'd0;
@@ -712,7 +696,6 @@ module ed_scan_decoder (
       error_code <= 4'd0;
     end else begin
       state <= state_next;
-      in_map <= (state_next == S_MAP);
       in_extra <= (state_next == S_EXTRA);
       scan_done <= 1'b0;
       error <= 1'b0;
@@ -863,8 +846,7 @@ module ed_scan_decoder (
         error <= 1'b1;
         error_code <= TRUNCATED;
         state <= S_IDLE;
-        in_map <= 1'b0;
-        in_extra <= 1'b0;
+          in_extra <= 1'b0;
       end
 
       if (fail & ~abort) begin
@@ -922,10 +904,6 @@ module ed_scan_decoder (
 
     if ((state == S_MAP) & map_valid) begin
       history <= map;
-    end
-
-    if (scan_go) begin
-      band_high <= ~(64'hFFFFFFFFFFFFFFFE << scan_se);
     end
   end
 

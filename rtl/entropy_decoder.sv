@@ -168,8 +168,9 @@ module entropy_decoder (
   logic                   builder_ram_en;
   logic [7:0]             builder_ram_addr;
   logic [31:0]            huffman_rdata;
-  logic [2:0][15:0][16:0] limit;
-  logic [2:0][15:0][9:0]  delta;
+  logic                   table_rotate;
+  logic [15:0][16:0]      limit;
+  logic [15:0][9:0]       delta;
 
   ed_limit_builder u_limit_builder (
     .clk          (clk),
@@ -182,6 +183,7 @@ module entropy_decoder (
     .ram_en       (builder_ram_en),
     .ram_addr     (builder_ram_addr),
     .ram_rdata    (huffman_rdata),
+    .rotate       (table_rotate),
     .limit        (limit),
     .delta        (delta)
   );
@@ -195,7 +197,8 @@ module entropy_decoder (
   logic        code_take;
   logic [15:0] code_first;
   logic [31:0] window;
-  logic [6:0]  fill;
+  logic        bits_16;
+  logic        bits_32;
   logic        real_low;
   logic        overrun;
 
@@ -215,7 +218,8 @@ module entropy_decoder (
     .code_take    (code_take),
     .code_first   (code_first),
     .window       (window),
-    .fill         (fill),
+    .bits_16      (bits_16),
+    .bits_32      (bits_32),
     .real_low     (real_low),
     .marker_hit   (marker_hit),
     .marker_code  (marker_code),
@@ -242,11 +246,13 @@ module entropy_decoder (
     .scan_al          (scan_al),
     .limit            (limit),
     .delta            (delta),
+    .table_rotate     (table_rotate),
     .ram_en           (decoder_ram_en),
     .ram_addr         (decoder_ram_addr),
     .ram_rdata        (huffman_rdata),
     .window           (window),
-    .fill             (fill),
+    .bits_16          (bits_16),
+    .bits_32          (bits_32),
     .real_low         (real_low),
     .marker_hit       (marker_hit),
     .marker_code      (marker_code),
