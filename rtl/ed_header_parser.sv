@@ -264,9 +264,19 @@ module ed_header_parser (
 
   always_comb begin
     word_merged = (word_lane == 2'd0) ? 32'd0 : ram_wdata;
-    word_merged[8*word_lane +: 8] = byte_data;
     entry_merged = (entry_number[2:0] == 3'd0) ? 64'd0 : qt_wdata;
-    entry_merged[8*entry_number[2:0] +: 8] = byte_data;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      if (word_lane == 2'(lane)) begin
+        word_merged[8*lane +: 8] = byte_data;
+      end
+    end
+
+    for (int lane = 0; lane < 8; lane++) begin
+      if (entry_number[2:0] == 3'(lane)) begin
+        entry_merged[8*lane +: 8] = byte_data;
+      end
+    end
   end
 
   assign symbol_base = huffman_table[2] ? (8'd44 + 8'd41 * {6'd0, huffman_table[1:0]}) : (8'd32 + 8'd3 * {6'd0, huffman_table[1:0]});

@@ -103,14 +103,3 @@ reason = "a slave of single-word registers treats SEQ like NONSEQ, and no regist
 module = "reset_sync"
 text = ["test_mode ? arst_n : sync"]
 reason = "the reset bypass is for scan shift, and every functional run holds test_mode at 0"
-
-# MUTANTS
-# Yosys writes a store into a variable part-select as a read of the data at a negative offset,
-# which Verilator 5.046 returns as 0, so these two modules run as written and carry no mutants.
-[[mutants.keep]]
-module = "ed_bit_window"
-reason = "buffer byte store through a variable part-select: Verilator zeroes Yosys's negative-offset read of it"
-
-[[mutants.keep]]
-module = "ed_header_parser"
-reason = "word and entry byte merges through variable part-selects: Verilator zeroes Yosys's negative-offset reads of them"
