@@ -168,10 +168,17 @@ scan) into flops from the counts. At a component's first scan it copies that com
 quantization table into the upper half of ``u_qtable``, so that a DQT arriving later cannot change
 the final pass.
 
+The three sets of limit flops form a ring with one entry for each table that the scan builds. Each
+table is built into the first set and the ring turns by one once it is complete, so the scan's first
+table is back in the first set after the last one. In a DC scan of two or three components the ring
+turns again whenever the block counter moves on to the next component. The first set therefore
+always holds the current block's table, and only that set is compared with the window.
+
 In an AC refinement scan the decoder needs each block's nonzero map before it can take correction
 bits, because only positions with a nonzero history get one. The page manager reads every record's
-map word ahead and passes it to the decoder. The correction bits that fall before the next new
-coefficient are taken from the window as one group, not one per cycle.
+map word ahead and passes it to the decoder, which registers it before walking it. A block inside an
+EOB run therefore starts its walk in the cycle after its map arrives. The correction bits that fall
+before the next new coefficient are taken from the window as one group, not one per cycle.
 
 Events reach the refinement merge through a double-buffered event buffer. Each block of an AC scan
 is committed, an empty one too, so that the decoder and the record path stay in step block by block.

@@ -10,15 +10,15 @@ module ed_block_counter (
   input  logic [13:0] grid_height,
   input  logic [15:0] restart_interval,
   output logic [1:0]  slot,
-  output logic        slot_step,
+  output logic        slot_changes,
   output logic        last_in_scan,
   output logic        last_in_interval
 );
 
   logic [1:0]  sub_block;
-  logic [13:0] mcu_x;
-  logic [13:0] mcu_y;
-  logic [15:0] interval_count;
+  logic [13:0] columns_left;
+  logic [13:0] rows_left;
+  logic [15:0] interval_left;
 
   logic        last_in_slot;
   logic        last_in_mcu;
@@ -26,13 +26,15 @@ module ed_block_counter (
   logic        last_mcu;
   logic        interval_end;
 
+  // The grid and interval counters count down to zero, so the scan-end and restart flags
+  // need no compare against the header fields.
   assign last_in_slot = ~slot_quad[slot] | (sub_block == 2'd3);
   assign last_in_mcu = last_in_slot & (slot == slot_count - 2'd1);
-  assign last_column = (mcu_x == grid_width - 14'd1);
-  assign last_mcu = last_column & (mcu_y == grid_height - 14'd1);
-  assign interval_end = (restart_interval != 16'd0) & (interval_count == restart_interval - 16'd1);
+  assign last_column = (columns_left == 14'd0);
+  assign last_mcu = last_column & (rows_left == 14'd0);
+  assign interval_end = (restart_interval != 16'd0) & (interval_left == 16'd0);
 
-  assign slot_step = advance & last_in_slot & (slot_count != 2'd1);
+  assign slot_changes = last_in_slot & (slot_count != 2'd1);
   assign last_in_scan = last_in_mcu & last_mcu;
   assign last_in_interval = last_in_mcu & interval_end & ~last_mcu;
 
@@ -40,15 +42,15 @@ module ed_block_counter (
     if (!rst_n) begin
       slot <= 2'd0;
       sub_block <= 2'd0;
-      mcu_x <= 14'd0;
-      mcu_y <= 14'd0;
-      interval_count <= 16'd0;
+      columns_left <= 14'd0;
+      rows_left <= 14'd0;
+      interval_left <= 16'd0;
     end else if (init) begin
       slot <= 2'd0;
       sub_block <= 2'd0;
-      mcu_x <= 14'd0;
-      mcu_y <= 14'd0;
-      interval_count <= 16'd0;
+      columns_left <= grid_width - 14'd1;
+      rows_left <= grid_height - 14'd1;
+      interval_left <= restart_interval - 16'd1;
     end else if (advance) begin
       if (!last_in_slot) begin
         sub_block <= sub_block + 2'd1;
@@ -60,16 +62,16 @@ module ed_block_counter (
         slot <= 2'd0;
 
         if (last_column) begin
-          mcu_x <= 14'd0;
-          mcu_y <= mcu_y + 14'd1;
+          columns_left <= grid_width - 14'd1;
+          rows_left <= rows_left - 14'd1;
         end else begin
-          mcu_x <= mcu_x + 14'd1;
+          columns_left <= columns_left - 14'd1;
         end
 
         if (interval_end) begin
-          interval_count <= 16'd0;
+          interval_left <= restart_interval - 16'd1;
         end else begin
-          interval_count <= interval_count + 16'd1;
+          interval_left <= interval_left - 16'd1;
         end
       end
     end

@@ -263,8 +263,8 @@ module ed_header_parser (
   assign word_lane = (state == P_DHT_COUNT) ? body_count[1:0] : symbol_number[1:0];
 
   always_comb begin
-    word_merged = (word_lane == 2'd0) ? 32'd0 : ram_wdata;
-    entry_merged = (entry_number[2:0] == 3'd0) ? 64'd0 : qt_wdata;
+    word_merged = ram_wdata;
+    entry_merged = qt_wdata;
 
     for (int lane = 0; lane < 4; lane++) begin
       if (word_lane == 2'(lane)) begin

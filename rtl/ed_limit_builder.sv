@@ -55,8 +55,11 @@ module ed_limit_builder (
   assign ram_addr = {3'b000, table_index, word_number + {1'b0, fetch_ahead}};
 
   // SEQUENCE
+  logic built;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      built <= 1'b0;
       state <= IDLE;
       table_number <= 2'd0;
       word_number <= 2'd0;
@@ -68,6 +71,7 @@ module ed_limit_builder (
     end else begin
       done <= 1'b0;
       bad_table <= 1'b0;
+      built <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -106,6 +110,7 @@ module ed_limit_builder (
             bad_table <= 1'b1;
             state <= IDLE;
           end else if (last_length) begin
+            built <= 1'b1;
             word_number <= 2'd0;
             byte_number <= 2'd0;
             code <= 17'd0;
@@ -137,33 +142,47 @@ module ed_limit_builder (
   end
 
   // LIMIT REGISTERS
-  // Table 0 always holds the current slot's table. A DC scan of two or three components rotates
-  // the tables when its block counter moves to the next slot, so the decoder compares one table.
+  // The tables form a ring of as many entries as the scan has tables, and table 0 always holds the
+  // current slot's table. Each table is built into entry 0 and the ring moves on once it is complete,
+  // so the first table is back in entry 0 after the last. A DC scan of two or three components moves
+  // the ring again whenever its block counter moves to the next slot, so the decoder compares one table.
+  logic                   ring_step;
   logic [2:0][15:0][16:0] table_limit;
   logic [2:0][15:0][9:0]  table_delta;
+
+  assign ring_step = (rotate | built) & (table_count >= 2'd2);
 
   for (genvar t = 0; t < 3; t++) begin : g_table
     for (genvar l = 0; l < 16; l++) begin : g_length
       logic [l+1:0] limit_stored;
       logic [9:0]   delta_stored;
-      logic [l+1:0] limit_rotated;
-      logic [9:0]   delta_rotated;
+      logic [l+1:0] limit_next;
+      logic [9:0]   delta_next;
 
-      if (t == 1) begin : g_choice
-        assign limit_rotated = (table_count == 2'd3) ? table_limit[2][l][l+1:0] : table_limit[0][l][l+1:0];
-        assign delta_rotated = (table_count == 2'd3) ? table_delta[2][l] : table_delta[0][l];
-      end else begin : g_fixed
-        assign limit_rotated = table_limit[(t + 1) % 3][l][l+1:0];
-        assign delta_rotated = table_delta[(t + 1) % 3][l];
+      if (t == 1) begin : g_middle
+        assign limit_next = (table_count == 2'd3) ? table_limit[2][l][l+1:0] : table_limit[0][l][l+1:0];
+        assign delta_next = (table_count == 2'd3) ? table_delta[2][l] : table_delta[0][l];
+      end else begin : g_end
+        assign limit_next = table_limit[(t + 1) % 3][l][l+1:0];
+        assign delta_next = table_delta[(t + 1) % 3][l];
       end
 
-      always_ff @(posedge clk) begin
-        if ((state == LENGTH) & (table_number == t) & (length_index == l)) begin
-          limit_stored <= code_end[l+1:0];
-          delta_stored <= offset - code[9:0];
-        end else if (rotate) begin
-          limit_stored <= limit_rotated;
-          delta_stored <= delta_rotated;
+      if (t == 0) begin : g_write
+        always_ff @(posedge clk) begin
+          if ((state == LENGTH) & (length_index == l)) begin
+            limit_stored <= code_end[l+1:0];
+            delta_stored <= offset - code[9:0];
+          end else if (ring_step) begin
+            limit_stored <= limit_next;
+            delta_stored <= delta_next;
+          end
+        end
+      end else begin : g_hold
+        always_ff @(posedge clk) begin
+          if (ring_step) begin
+            limit_stored <= limit_next;
+            delta_stored <= delta_next;
+          end
         end
       end
 

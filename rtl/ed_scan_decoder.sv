@@ -100,7 +100,7 @@ module ed_scan_decoder (
   logic         ending;
   logic [2:0]   restart_number;
   logic [63:0]  history;
-  logic [63:0]  band_high;       // positions up to Se
+  logic [63:0]  band_high;       // positions up to Se, set at the start of a scan
   logic         sign_bit;
 
   // correction walk
@@ -115,6 +115,9 @@ module ed_scan_decoder (
   logic [1:0]   scatter_slice;
   logic [15:0]  second_mask;     // second slice of an EOB walk step
   logic [1:0]   second_slice;
+  logic [4:0]   scatter_first;   // ones of the first slice of an EOB walk step
+  logic [5:0]   scatter_total;   // ones of both slices of an EOB walk step
+  logic         scatter_counted; // the step was an EOB walk step
   logic [63:0]  correction;
 
   logic         more_run;
@@ -133,12 +136,12 @@ module ed_scan_decoder (
   logic [2:0][15:0] dc_predictor;
 
   assign run_pending = (eob_run[14:1] != 14'd0);
-  assign band_high = ~(64'hFFFFFFFFFFFFFFFE << scan_se);
 
   // BLOCK COUNTER
   logic         block_init;
   logic         block_advance;
   logic [1:0]   slot;
+  logic         slot_changes;
   logic         last_in_scan;
   logic         last_in_interval;
 
@@ -153,7 +156,7 @@ module ed_scan_decoder (
     .grid_height      (grid_height),
     .restart_interval (restart_interval),
     .slot             (slot),
-    .slot_step        (table_rotate),
+    .slot_changes     (slot_changes),
     .last_in_scan     (last_in_scan),
     .last_in_interval (last_in_interval)
   );
@@ -230,22 +233,42 @@ module ed_scan_decoder (
   assign run_length = (15'd1 << symbol_run) | extra_bits[14:0];
 
   // INCLUSIVE PREFIX COUNT
-  // Four doubling steps keep the count tree at log depth.
+  // Four doubling steps keep the count tree at log depth. Each step's sums are only as
+  // wide as the count of bits that they cover.
   function automatic logic [15:0][4:0] prefix_count(input logic [15:0] bits);
+    logic [15:0][1:0] pairs;
+    logic [15:0][2:0] quads;
+    logic [15:0][3:0] octets;
     logic [15:0][4:0] count;
 
-    for (int i = 0; i < 16; i++) begin
-      count[i] = {4'd0, bits[i]};
+    pairs[0] = {1'b0, bits[0]};
+
+    for (int i = 1; i < 16; i++) begin
+      pairs[i] = {1'b0, bits[i]} + {1'b0, bits[i - 1]};
     end
 
-    for (int step = 1; step < 16; step = step * 2) begin
-      logic [15:0][4:0] previous;
+    for (int i = 0; i < 2; i++) begin
+      quads[i] = {1'b0, pairs[i]};
+    end
 
-      previous = count;
+    for (int i = 2; i < 16; i++) begin
+      quads[i] = {1'b0, pairs[i]} + {1'b0, pairs[i - 2]};
+    end
 
-      for (int i = step; i < 16; i++) begin
-        count[i] = previous[i] + previous[i - step];
-      end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[i]};
+    end
+
+    for (int i = 4; i < 16; i++) begin
+      octets[i] = {1'b0, quads[i]} + {1'b0, quads[i - 4]};
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      count[i] = {1'b0, octets[i]};
+    end
+
+    for (int i = 8; i < 16; i++) begin
+      count[i] = {1'b0, octets[i]} + {1'b0, octets[i - 8]};
     end
 
     return count;
@@ -299,27 +322,27 @@ module ed_scan_decoder (
   assign zeros_through = prefix_count(slice_zeros);
   assign zero_count = zeros_through[15];
 
+  // The counts only grow along the slice, so the picked zero is where the
+  // running count first passes the zeros to skip.
   always_comb begin
-    pick[0] = slice_zeros[0] & (zeros_now == 4'd0);
-
-    for (int i = 1; i < 16; i++) begin
-      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_now});
+    for (int i = 0; i < 16; i++) begin
+      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
     end
   end
+
+  assign pick = ~before_pick & {before_pick[14:0], 1'b1};
 
   always_comb begin
     pick_index = 4'd0;
 
     for (int i = 0; i < 16; i++) begin
-      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
-
       if (pick[i]) begin
         pick_index = pick_index | i[3:0];
       end
     end
   end
 
-  assign pick_found = walk_target_now & (zero_count > {1'b0, zeros_now});
+  assign pick_found = walk_target_now & ~before_pick[15];
   assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
 
   // EOB WALK STEP
@@ -358,6 +381,54 @@ module ed_scan_decoder (
 
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
+  // WALK COUNTS
+  // An EOB walk step takes whole slices, so its bit counts are known in the walk cycle and are
+  // registered with the masks. A step that looks for a zero counts its mask in the scatter cycle.
+  function automatic logic [4:0] ones_count(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i + 1]};
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i + 1]};
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i + 1]};
+    end
+
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  logic [4:0] slice_ones_count;
+  logic [4:0] second_ones_count;
+  logic       slice_has_ones;
+  logic [3:0] first_one;
+  logic       ones_before_pick;
+
+  assign slice_ones_count = ones_count(slice_ones);
+  assign second_ones_count = ones_count(second_ones);
+  assign slice_has_ones = (slice_ones != 16'h0000);
+
+  always_comb begin
+    first_one = 4'd0;
+
+    for (int i = 15; i >= 0; i--) begin
+      if (slice_ones[i]) begin
+        first_one = i[3:0];
+      end
+    end
+  end
+
+  // Every band position below the first one is a zero, so a one lies before the picked zero
+  // exactly when that one has no more zeros below it than the walk skips. This keeps the zero
+  // count off the scatter flag.
+  assign ones_before_pick = slice_has_ones & ((first_one - position[3:0]) <= zeros_now);
+
   // CORRECTION SCATTER
   logic [4:0]  scatter_count;
   logic [15:0] scatter_bits;
@@ -379,12 +450,10 @@ module ed_scan_decoder (
   // The second slice takes its bits right after those of the first.
   logic [31:0]      second_window;
   logic [15:0][4:0] second_through;
-  logic [4:0]       second_count;
   logic [15:0]      second_bits;
 
-  assign second_window = window << scatter_count;
+  assign second_window = window << scatter_first;
   assign second_through = prefix_count(second_mask);
-  assign second_count = second_through[15];
   assign second_bits[0] = second_mask[0] & second_window[31];
 
   for (genvar i = 1; i < 16; i++) begin : g_second
@@ -533,7 +602,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume_rest = {1'b0, scatter_count} + {1'b0, second_count};
+          consume_rest = scatter_counted ? scatter_total : {1'b0, scatter_count};
         end
 
         if (walk_exit) begin
@@ -577,6 +646,11 @@ module ed_scan_decoder (
 
   assign block_advance = block_end & ~symbol_fail;
   assign block_init = scan_go;
+
+  // A DC first block that ends its slot turns the table ring in its lookup cycle, from flops
+  // alone, because the ring's enable reaches some 900 flops. Neither that cycle nor the extra-bit
+  // cycle after it compares a code, and the next block's decode finds its own table.
+  assign table_rotate = (state == S_LOOKUP) & dc_first & slot_changes;
 
   // NEXT STATE
 
@@ -801,7 +875,7 @@ module ed_scan_decoder (
 
       // CORRECTION WALK
       if (walk_go) begin
-        scatter_valid <= (slice_correction != 16'h0000) | (~walk_target_now & second_found);
+        scatter_valid <= walk_target_now ? ones_before_pick : (slice_has_ones | second_found);
         scatter_slice <= slice;
         scatter_mask <= slice_correction;
         second_slice <= second_index;
@@ -904,6 +978,16 @@ module ed_scan_decoder (
 
     if ((state == S_MAP) & map_valid) begin
       history <= map;
+    end
+
+    if (scan_go) begin
+      band_high <= ~(64'hFFFFFFFFFFFFFFFE << scan_se);
+    end
+
+    if (walk_go) begin
+      scatter_first <= slice_ones_count;
+      scatter_total <= {1'b0, slice_ones_count} + {1'b0, second_ones_count};
+      scatter_counted <= ~walk_target_now;
     end
   end
 
