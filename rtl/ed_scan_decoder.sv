@@ -82,8 +82,18 @@ module ed_scan_decoder (
   logic ac_first;
   logic ac_refine;
 
-  assign dc_scan = (scan_ss == 6'd0);
-  assign refine = (scan_ah != 4'd0);
+  // The scan fields change only while the decoder is idle and at least a cycle before scan_go,
+  // so the kind is registered here and its fanout starts at local flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_scan <= 1'b0;
+      refine <= 1'b0;
+    end else begin
+      dc_scan <= (scan_ss == 6'd0);
+      refine <= (scan_ah != 4'd0);
+    end
+  end
+
   assign dc_first = dc_scan & ~refine;
   assign dc_refine_scan = dc_scan & refine;
   assign ac_first = ~dc_scan & ~refine;
@@ -92,7 +102,7 @@ module ed_scan_decoder (
   // STATE
   state_t       state;
   state_t       state_next;
-  logic         in_extra;        // state is S_EXTRA, likewise
+  logic         in_extra;        // state is S_EXTRA, kept apart for the walk multiplexers
   logic [6:0]   position;
   logic [14:0]  eob_run;         // run blocks left, counting the current one
   logic [1:0]   byte_select;
@@ -115,9 +125,10 @@ module ed_scan_decoder (
   logic [1:0]   scatter_slice;
   logic [15:0]  second_mask;     // second slice of an EOB walk step
   logic [1:0]   second_slice;
-  logic [4:0]   scatter_first;   // ones of the first slice of an EOB walk step
-  logic [5:0]   scatter_total;   // ones of both slices of an EOB walk step
-  logic         scatter_counted; // the step was an EOB walk step
+  logic [4:0]   scatter_first;   // ones of the step's first slice
+  logic [4:0]   scatter_second;  // ones of the second slice of an EOB walk step
+  logic [3:0]   scatter_skip;    // first band position plus the zeros to skip
+  logic         scatter_found;   // the step picked a zero
   logic [63:0]  correction;
 
   logic         more_run;
@@ -343,7 +354,9 @@ module ed_scan_decoder (
   end
 
   assign pick_found = walk_target_now & ~before_pick[15];
-  assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
+  // Without a picked zero every count stays within the zeros to skip, so the mask needs no
+  // select on the found flag.
+  assign slice_correction = slice_ones & (before_pick | {16{~walk_target_now}});
 
   // EOB WALK STEP
   // An EOB walk counts no zeros, so one step takes the current slice and the next
@@ -382,8 +395,9 @@ module ed_scan_decoder (
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
   // WALK COUNTS
-  // An EOB walk step takes whole slices, so its bit counts are known in the walk cycle and are
-  // registered with the masks. A step that looks for a zero counts its mask in the scatter cycle.
+  // The scatter's bit count comes from terms registered with the masks. A step without a picked
+  // zero takes every one in its slices. A step with one takes the band positions below the picked
+  // zero that are not among the zeros skipped.
   function automatic logic [4:0] ones_count(input logic [15:0] bits);
     logic [7:0][1:0] pairs;
     logic [3:0][2:0] quads;
@@ -429,14 +443,16 @@ module ed_scan_decoder (
   // count off the scatter flag.
   assign ones_before_pick = slice_has_ones & ((first_one - position[3:0]) <= zeros_now);
 
+  logic [3:0] scatter_hit_count;
+
+  assign scatter_hit_count = walk_hit[3:0] - scatter_skip;
+
   // CORRECTION SCATTER
-  logic [4:0]  scatter_count;
   logic [15:0] scatter_bits;
 
   logic [15:0][4:0] scatter_through;
 
   assign scatter_through = prefix_count(scatter_mask);
-  assign scatter_count = scatter_through[15];
 
   assign scatter_bits[0] = scatter_mask[0] & top_bits[15];
 
@@ -602,7 +618,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume_rest = scatter_counted ? scatter_total : {1'b0, scatter_count};
+          consume_rest = scatter_found ? {2'b00, scatter_hit_count} : ({1'b0, scatter_first} + {1'b0, scatter_second});
         end
 
         if (walk_exit) begin
@@ -986,8 +1002,9 @@ module ed_scan_decoder (
 
     if (walk_go) begin
       scatter_first <= slice_ones_count;
-      scatter_total <= {1'b0, slice_ones_count} + {1'b0, second_ones_count};
-      scatter_counted <= ~walk_target_now;
+      scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
+      scatter_skip <= position[3:0] + zeros_now;
+      scatter_found <= pick_found;
     end
   end
 
