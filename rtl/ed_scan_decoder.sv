@@ -124,6 +124,7 @@ module ed_scan_decoder (
   logic [15:0]  scatter_mask;
   logic [1:0]   scatter_slice;
   logic [15:0]  second_mask;     // second slice of an EOB walk step
+  logic         scatter_wide;    // second_mask is not empty
   logic [1:0]   second_slice;
   logic [4:0]   scatter_first;   // ones of the step's first slice
   logic [4:0]   scatter_second;  // ones of the second slice of an EOB walk step
@@ -546,7 +547,7 @@ module ed_scan_decoder (
   assign exit_merge = walk_exit & ~scatter_valid & ~exit_end;
   assign merge_decode = (extra_merge | map_merge | exit_merge) & bits_32;
 
-  assign scatter_go = scatter_valid & ((second_mask != 16'h0000) ? bits_32 : bits_16) & ~commit_pending;
+  assign scatter_go = scatter_valid & (scatter_wide ? bits_32 : bits_16) & ~commit_pending;
   logic walk_next;
   logic walk_first;
 
@@ -778,6 +779,7 @@ module ed_scan_decoder (
       walk_found <= 1'b0;
       walk_hit <= 6'd0;
       scatter_valid <= 1'b0;
+      scatter_wide <= 1'b0;
       set_pending <= 1'b0;
       commit_pending <= 1'b0;
       dc_pending <= 1'b0;
@@ -896,6 +898,11 @@ module ed_scan_decoder (
         scatter_mask <= slice_correction;
         second_slice <= second_index;
         second_mask <= walk_target_now ? 16'h0000 : second_ones;
+        scatter_wide <= ~walk_target_now & second_found;
+
+        // The hit is only read after a step that found its zero, so it is written by every step
+        // and the late found flag stays off its enable.
+        walk_hit <= {slice, pick_index};
 
         if (!walk_target_now) begin
           if (third_found) begin
@@ -906,7 +913,6 @@ module ed_scan_decoder (
         end else if (pick_found) begin
           walk_done <= 1'b1;
           walk_found <= 1'b1;
-          walk_hit <= slice_base[5:0] + {2'b00, pick_index};
         end else begin
           zeros_left <= zeros_now - zero_count[3:0];
 

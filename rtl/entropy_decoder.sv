@@ -285,7 +285,8 @@ module entropy_decoder (
 
   // HUFFMAN LOOKUP
   // The parser, the limit builder and the scan decoder use the RAM in separate
-  // phases of a decode, so their ports are merged without arbitration.
+  // phases of a decode, so their ports are merged without arbitration. The
+  // decoder's address is late, so it passes a single multiplexer.
   logic        huffman_en;
   logic        huffman_we;
   logic [7:0]  huffman_addr;
@@ -294,12 +295,12 @@ module entropy_decoder (
     huffman_en = parser_ram_en | builder_ram_en | decoder_ram_en;
     huffman_we = parser_ram_en & parser_ram_we;
 
-    if (parser_ram_en) begin
-      huffman_addr = parser_ram_addr;
-    end else if (builder_ram_en) begin
-      huffman_addr = builder_ram_addr;
-    end else begin
+    if (decoder_ram_en) begin
       huffman_addr = decoder_ram_addr;
+    end else if (parser_ram_en) begin
+      huffman_addr = parser_ram_addr;
+    end else begin
+      huffman_addr = builder_ram_addr;
     end
   end
 
