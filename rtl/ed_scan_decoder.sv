@@ -106,7 +106,7 @@ module ed_scan_decoder (
   logic [6:0]   position;
   logic [14:0]  eob_run;         // run blocks left, counting the current one
   logic [1:0]   byte_select;
-  logic [31:0]  symbol_word;     // lookup word holding the symbol
+  logic [7:0]   symbol_held;
   logic         ending;
   logic [2:0]   restart_number;
   logic [63:0]  history;
@@ -127,7 +127,7 @@ module ed_scan_decoder (
   logic         scatter_wide;    // second_mask is not empty
   logic [1:0]   second_slice;
   logic [4:0]   scatter_first;   // ones of the step's first slice
-  logic [4:0]   scatter_second;  // ones of the second slice, counted when scatter_wide
+  logic [4:0]   scatter_second;  // ones of the second slice of an EOB walk step
   logic [3:0]   scatter_skip;    // first band position plus the zeros to skip
   logic         scatter_found;   // the step picked a zero
   logic [63:0]  correction;
@@ -217,9 +217,7 @@ module ed_scan_decoder (
   logic        run_follows;
   logic [14:0] run_length;
 
-  // The lookup word is registered whole, straight from the RAM, and the symbol's byte is picked
-  // after the flops, so the byte select stays beside the code compare that produces it.
-  assign symbol = symbol_word[8*byte_select +: 8];
+  assign symbol = symbol_held;
   assign symbol_run = symbol[7:4];
   assign symbol_size = symbol[3:0];
   assign eob_symbol = ~dc_scan & (symbol_size == 4'd0) & (symbol_run != 4'd15);
@@ -428,7 +426,7 @@ module ed_scan_decoder (
   logic       ones_before_pick;
 
   assign slice_ones_count = ones_count(slice_ones);
-  assign second_ones_count = ones_count(history[16*second_index +: 16] & band_high[16*second_index +: 16]);
+  assign second_ones_count = ones_count(second_ones);
   assign slice_has_ones = (slice_ones != 16'h0000);
 
   always_comb begin
@@ -621,7 +619,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume_rest = scatter_found ? {2'b00, scatter_hit_count} : ({1'b0, scatter_first} + (scatter_wide ? {1'b0, scatter_second} : 6'd0));
+          consume_rest = scatter_found ? {2'b00, scatter_hit_count} : ({1'b0, scatter_first} + {1'b0, scatter_second});
         end
 
         if (walk_exit) begin
@@ -971,7 +969,7 @@ module ed_scan_decoder (
     end
 
     if (state == S_LOOKUP) begin
-      symbol_word <= ram_rdata;
+      symbol_held <= ram_rdata[8*byte_select +: 8];
     end
 
     if ((state == S_EXTRA) & extra_go) begin
@@ -1010,7 +1008,7 @@ module ed_scan_decoder (
 
     if (walk_go) begin
       scatter_first <= slice_ones_count;
-      scatter_second <= second_ones_count;
+      scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
       scatter_skip <= position[3:0] + zeros_now;
       scatter_found <= pick_found;
     end
