@@ -13,13 +13,15 @@ module ed_scan_decoder (
   input  logic [5:0]              scan_se,
   input  logic [3:0]              scan_ah,
   input  logic [3:0]              scan_al,
-  input  logic [2:0][15:0][16:0]  limit,
-  input  logic [2:0][15:0][9:0]   delta,
+  input  logic [15:0][16:0]       limit,
+  input  logic [15:0][9:0]        delta,
+  output logic                    table_rotate,
   output logic                    ram_en,
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
   input  logic [31:0]             window,
-  input  logic [6:0]              fill,
+  input  logic                    bits_16,
+  input  logic                    bits_32,
   input  logic                    real_low,
   input  logic                    marker_hit,
   input  logic [7:0]              marker_code,
@@ -80,8 +82,18 @@ module ed_scan_decoder (
   logic ac_first;
   logic ac_refine;
 
-  assign dc_scan = (scan_ss == 6'd0);
-  assign refine = (scan_ah != 4'd0);
+  // The scan fields change only while the decoder is idle and at least a cycle before scan_go,
+  // so the kind is registered here and its fanout starts at local flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_scan <= 1'b0;
+      refine <= 1'b0;
+    end else begin
+      dc_scan <= (scan_ss == 6'd0);
+      refine <= (scan_ah != 4'd0);
+    end
+  end
+
   assign dc_first = dc_scan & ~refine;
   assign dc_refine_scan = dc_scan & refine;
   assign ac_first = ~dc_scan & ~refine;
@@ -90,8 +102,7 @@ module ed_scan_decoder (
   // STATE
   state_t       state;
   state_t       state_next;
-  logic         in_map;          // state is S_MAP, kept apart for the walk multiplexers
-  logic         in_extra;        // state is S_EXTRA, likewise
+  logic         in_extra;        // state is S_EXTRA, kept apart for the walk multiplexers
   logic [6:0]   position;
   logic [14:0]  eob_run;         // run blocks left, counting the current one
   logic [1:0]   byte_select;
@@ -113,7 +124,12 @@ module ed_scan_decoder (
   logic [15:0]  scatter_mask;
   logic [1:0]   scatter_slice;
   logic [15:0]  second_mask;     // second slice of an EOB walk step
+  logic         scatter_wide;    // second_mask is not empty
   logic [1:0]   second_slice;
+  logic [4:0]   scatter_first;   // ones of the step's first slice
+  logic [4:0]   scatter_second;  // ones of the second slice of an EOB walk step
+  logic [3:0]   scatter_skip;    // first band position plus the zeros to skip
+  logic         scatter_found;   // the step picked a zero
   logic [63:0]  correction;
 
   logic         more_run;
@@ -137,6 +153,7 @@ module ed_scan_decoder (
   logic         block_init;
   logic         block_advance;
   logic [1:0]   slot;
+  logic         slot_changes;
   logic         last_in_scan;
   logic         last_in_interval;
 
@@ -151,51 +168,39 @@ module ed_scan_decoder (
     .grid_height      (grid_height),
     .restart_interval (restart_interval),
     .slot             (slot),
+    .slot_changes     (slot_changes),
     .last_in_scan     (last_in_scan),
     .last_in_interval (last_in_interval)
   );
 
   // CODE LENGTH
-  // Each of the scan's tables is compared at once and the block's slot picks the result, so the slot's
-  // wide fanout stays off the compare and the Huffman address.
   logic [15:0]       top_bits;
-  logic [2:0][15:0]  table_first;
-  logic [2:0]        table_valid;
-  logic [2:0][9:0]   table_index;
+  logic [15:0]       length_hit;
+  logic [15:0][9:0]  index_candidate;
   logic [15:0]       length_first;
   logic              code_valid;
   logic [9:0]        symbol_index;
 
   assign top_bits = window[31:16];
 
-  for (genvar t = 0; t < 3; t++) begin : g_table
-    logic [15:0]      length_hit;
-    logic [15:0][9:0] index_candidate;
-
-    // Every code length gets its own index adder beside the compare, so the RAM
-    // address leaves the pointer loop cycle and the symbol can be registered in the next.
-    for (genvar l = 0; l < 16; l++) begin : g_length
-      assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit[t][l][l+1:0]);
-      assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta[t][l];
-    end
-
-    // The hits form a thermometer code, so the first hit needs only its neighbour.
-    assign table_first[t] = length_hit & ~{length_hit[14:0], 1'b0};
-    assign table_valid[t] = length_hit[15];
-
-    always_comb begin
-      table_index[t] = 10'd0;
-
-      for (int l = 0; l < 16; l++) begin
-        table_index[t] = table_index[t] | (index_candidate[l] & {10{table_first[t][l]}});
-      end
-    end
+  // Every code length gets its own index adder beside the compare, so the RAM
+  // address leaves the pointer loop cycle and the symbol can be registered in the next.
+  for (genvar l = 0; l < 16; l++) begin : g_length
+    assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit[l][l+1:0]);
+    assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta[l];
   end
 
-  // Slot 3 never occurs.
-  assign length_first = table_first[slot];
-  assign code_valid = table_valid[slot];
-  assign symbol_index = table_index[slot];
+  // The hits form a thermometer code, so the first hit needs only its neighbour.
+  assign length_first = length_hit & ~{length_hit[14:0], 1'b0};
+  assign code_valid = length_hit[15];
+
+  always_comb begin
+    symbol_index = 10'd0;
+
+    for (int l = 0; l < 16; l++) begin
+      symbol_index = symbol_index | (index_candidate[l] & {10{length_first[l]}});
+    end
+  end
 
   assign ram_en = (state == S_DECODE) | (state == S_EXTRA) | (state == S_MAP) | (state == S_CORRECT);
   assign ram_addr = symbol_index[9:2];
@@ -240,22 +245,42 @@ module ed_scan_decoder (
   assign run_length = (15'd1 << symbol_run) | extra_bits[14:0];
 
   // INCLUSIVE PREFIX COUNT
-  // Four doubling steps keep the count tree at log depth.
+  // Four doubling steps keep the count tree at log depth. Each step's sums are only as
+  // wide as the count of bits that they cover.
   function automatic logic [15:0][4:0] prefix_count(input logic [15:0] bits);
+    logic [15:0][1:0] pairs;
+    logic [15:0][2:0] quads;
+    logic [15:0][3:0] octets;
     logic [15:0][4:0] count;
 
-    for (int i = 0; i < 16; i++) begin
-      count[i] = {4'd0, bits[i]};
+    pairs[0] = {1'b0, bits[0]};
+
+    for (int i = 1; i < 16; i++) begin
+      pairs[i] = {1'b0, bits[i]} + {1'b0, bits[i - 1]};
     end
 
-    for (int step = 1; step < 16; step = step * 2) begin
-      logic [15:0][4:0] previous;
+    for (int i = 0; i < 2; i++) begin
+      quads[i] = {1'b0, pairs[i]};
+    end
 
-      previous = count;
+    for (int i = 2; i < 16; i++) begin
+      quads[i] = {1'b0, pairs[i]} + {1'b0, pairs[i - 2]};
+    end
 
-      for (int i = step; i < 16; i++) begin
-        count[i] = previous[i] + previous[i - step];
-      end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[i]};
+    end
+
+    for (int i = 4; i < 16; i++) begin
+      octets[i] = {1'b0, quads[i]} + {1'b0, quads[i - 4]};
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      count[i] = {1'b0, octets[i]};
+    end
+
+    for (int i = 8; i < 16; i++) begin
+      count[i] = {1'b0, octets[i]} + {1'b0, octets[i - 8]};
     end
 
     return count;
@@ -277,7 +302,6 @@ module ed_scan_decoder (
     end
   end
 
-  logic [63:0] history_now;
   logic [1:0]  slice;
   logic [6:0]  slice_base;
   logic [15:0] slice_history;
@@ -296,9 +320,7 @@ module ed_scan_decoder (
 
   assign slice = position[5:4];
   assign slice_base = {1'b0, slice, 4'b0000};
-  // A run block starts its walk in the map cycle, straight from the map port.
-  assign history_now = in_map ? map : history;
-  assign slice_history = history_now[16*slice +: 16];
+  assign slice_history = history[16*slice +: 16];
   assign slice_low = 16'hFFFF << position[3:0];
 
   assign slice_high = band_high[16*slice +: 16];
@@ -312,28 +334,30 @@ module ed_scan_decoder (
   assign zeros_through = prefix_count(slice_zeros);
   assign zero_count = zeros_through[15];
 
+  // The counts only grow along the slice, so the picked zero is where the
+  // running count first passes the zeros to skip.
   always_comb begin
-    pick[0] = slice_zeros[0] & (zeros_now == 4'd0);
-
-    for (int i = 1; i < 16; i++) begin
-      pick[i] = slice_zeros[i] & (zeros_through[i - 1] == {1'b0, zeros_now});
+    for (int i = 0; i < 16; i++) begin
+      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
     end
   end
+
+  assign pick = ~before_pick & {before_pick[14:0], 1'b1};
 
   always_comb begin
     pick_index = 4'd0;
 
     for (int i = 0; i < 16; i++) begin
-      before_pick[i] = (zeros_through[i] <= {1'b0, zeros_now});
-
       if (pick[i]) begin
         pick_index = pick_index | i[3:0];
       end
     end
   end
 
-  assign pick_found = walk_target_now & (zero_count > {1'b0, zeros_now});
-  assign slice_correction = pick_found ? (slice_ones & before_pick) : slice_ones;
+  assign pick_found = walk_target_now & ~before_pick[15];
+  // Without a picked zero every count stays within the zeros to skip, so the mask needs no
+  // select on the found flag.
+  assign slice_correction = slice_ones & (before_pick | {16{~walk_target_now}});
 
   // EOB WALK STEP
   // An EOB walk counts no zeros, so one step takes the current slice and the next
@@ -348,7 +372,7 @@ module ed_scan_decoder (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slice_filled[s] = |(history_now[16*s +: 16] & band_high[16*s +: 16]);
+      slice_filled[s] = |(history[16*s +: 16] & band_high[16*s +: 16]);
       later_slices[s] = (s[1:0] > slice) & slice_filled[s];
     end
 
@@ -367,18 +391,69 @@ module ed_scan_decoder (
     end
   end
 
-  assign second_ones = second_found ? (history_now[16*second_index +: 16] & band_high[16*second_index +: 16]) : 16'h0000;
+  assign second_ones = second_found ? (history[16*second_index +: 16] & band_high[16*second_index +: 16]) : 16'h0000;
 
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
+  // WALK COUNTS
+  // The scatter's bit count comes from terms registered with the masks. A step without a picked
+  // zero takes every one in its slices. A step with one takes the band positions below the picked
+  // zero that are not among the zeros skipped.
+  function automatic logic [4:0] ones_count(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i + 1]};
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i + 1]};
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i + 1]};
+    end
+
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  logic [4:0] slice_ones_count;
+  logic [4:0] second_ones_count;
+  logic       slice_has_ones;
+  logic [3:0] first_one;
+  logic       ones_before_pick;
+
+  assign slice_ones_count = ones_count(slice_ones);
+  assign second_ones_count = ones_count(second_ones);
+  assign slice_has_ones = (slice_ones != 16'h0000);
+
+  always_comb begin
+    first_one = 4'd0;
+
+    for (int i = 15; i >= 0; i--) begin
+      if (slice_ones[i]) begin
+        first_one = i[3:0];
+      end
+    end
+  end
+
+  // Every band position below the first one is a zero, so a one lies before the picked zero
+  // exactly when that one has no more zeros below it than the walk skips. This keeps the zero
+  // count off the scatter flag.
+  assign ones_before_pick = slice_has_ones & ((first_one - position[3:0]) <= zeros_now);
+
+  logic [3:0] scatter_hit_count;
+
+  assign scatter_hit_count = walk_hit[3:0] - scatter_skip;
+
   // CORRECTION SCATTER
-  logic [4:0]  scatter_count;
   logic [15:0] scatter_bits;
 
   logic [15:0][4:0] scatter_through;
 
   assign scatter_through = prefix_count(scatter_mask);
-  assign scatter_count = scatter_through[15];
 
   assign scatter_bits[0] = scatter_mask[0] & top_bits[15];
 
@@ -392,12 +467,10 @@ module ed_scan_decoder (
   // The second slice takes its bits right after those of the first.
   logic [31:0]      second_window;
   logic [15:0][4:0] second_through;
-  logic [4:0]       second_count;
   logic [15:0]      second_bits;
 
-  assign second_window = window << scatter_count;
+  assign second_window = window << scatter_first;
   assign second_through = prefix_count(second_mask);
-  assign second_count = second_through[15];
   assign second_bits[0] = second_mask[0] & second_window[31];
 
   for (genvar i = 1; i < 16; i++) begin : g_second
@@ -443,7 +516,7 @@ module ed_scan_decoder (
   state_t     block_start_state;
 
   assign set_free = ~set_pending & ~commit_pending;
-  assign decode_go = (state == S_DECODE) & (fill >= 7'd32);
+  assign decode_go = (state == S_DECODE) & bits_32;
 
   always_comb begin
     extra_go = 1'b0;
@@ -472,19 +545,17 @@ module ed_scan_decoder (
   assign extra_merge = (state == S_EXTRA) & ac_first & extra_go & (extra_count == 5'd0) & ~(zero_extra_end & (last_in_scan | last_in_interval));
   assign map_merge = (state == S_MAP) & map_valid & ~run_pending;
   assign exit_merge = walk_exit & ~scatter_valid & ~exit_end;
-  assign merge_decode = (extra_merge | map_merge | exit_merge) & (fill >= 7'd32);
+  assign merge_decode = (extra_merge | map_merge | exit_merge) & bits_32;
 
-  assign scatter_go = scatter_valid & (fill >= ((second_mask != 16'h0000) ? 7'd32 : 7'd16)) & ~commit_pending;
+  assign scatter_go = scatter_valid & (scatter_wide ? bits_32 : bits_16) & ~commit_pending;
   logic walk_next;
   logic walk_first;
-  logic walk_run;
 
   assign walk_next = (state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go);
   assign walk_first = (state == S_EXTRA) & ac_refine & extra_go;
-  assign walk_run = (state == S_MAP) & map_valid & run_pending;
-  assign walk_go = walk_next | walk_first | walk_run;
+  assign walk_go = walk_next | walk_first;
   assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
-  assign dc_bit_go = (state == S_DC_BIT) & (fill >= 7'd16) & (~dc_pending | dc_emit);
+  assign dc_bit_go = (state == S_DC_BIT) & bits_16 & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
 
   always_comb begin
@@ -548,7 +619,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume_rest = {1'b0, scatter_count} + {1'b0, second_count};
+          consume_rest = scatter_found ? {2'b00, scatter_hit_count} : ({1'b0, scatter_first} + {1'b0, scatter_second});
         end
 
         if (walk_exit) begin
@@ -592,6 +663,11 @@ module ed_scan_decoder (
 
   assign block_advance = block_end & ~symbol_fail;
   assign block_init = scan_go;
+
+  // A DC first block that ends its slot turns the table ring in its lookup cycle, from flops
+  // alone, because the ring's enable reaches some 900 flops. Neither that cycle nor the extra-bit
+  // cycle after it compares a code, and the next block's decode finds its own table.
+  assign table_rotate = (state == S_LOOKUP) & dc_first & slot_changes;
 
   // NEXT STATE
 
@@ -691,7 +767,6 @@ module ed_scan_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      in_map <= 1'b0;
       in_extra <= 1'b0;
       position <= 7'd0;
       eob_run <= 15'd0;
@@ -704,6 +779,7 @@ module ed_scan_decoder (
       walk_found <= 1'b0;
       walk_hit <= 6'd0;
       scatter_valid <= 1'b0;
+      scatter_wide <= 1'b0;
       set_pending <= 1'b0;
       commit_pending <= 1'b0;
       dc_pending <= 1'b0;
@@ -712,7 +788,6 @@ module ed_scan_decoder (
       error_code <= 4'd0;
     end else begin
       state <= state_next;
-      in_map <= (state_next == S_MAP);
       in_extra <= (state_next == S_EXTRA);
       scan_done <= 1'b0;
       error <= 1'b0;
@@ -818,11 +893,16 @@ module ed_scan_decoder (
 
       // CORRECTION WALK
       if (walk_go) begin
-        scatter_valid <= (slice_correction != 16'h0000) | (~walk_target_now & second_found);
+        scatter_valid <= walk_target_now ? ones_before_pick : (slice_has_ones | second_found);
         scatter_slice <= slice;
         scatter_mask <= slice_correction;
         second_slice <= second_index;
         second_mask <= walk_target_now ? 16'h0000 : second_ones;
+        scatter_wide <= ~walk_target_now & second_found;
+
+        // The hit is only read after a step that found its zero, so it is written by every step
+        // and the late found flag stays off its enable.
+        walk_hit <= {slice, pick_index};
 
         if (!walk_target_now) begin
           if (third_found) begin
@@ -833,7 +913,6 @@ module ed_scan_decoder (
         end else if (pick_found) begin
           walk_done <= 1'b1;
           walk_found <= 1'b1;
-          walk_hit <= slice_base[5:0] + {2'b00, pick_index};
         end else begin
           zeros_left <= zeros_now - zero_count[3:0];
 
@@ -863,8 +942,7 @@ module ed_scan_decoder (
         error <= 1'b1;
         error_code <= TRUNCATED;
         state <= S_IDLE;
-        in_map <= 1'b0;
-        in_extra <= 1'b0;
+          in_extra <= 1'b0;
       end
 
       if (fail & ~abort) begin
@@ -926,6 +1004,13 @@ module ed_scan_decoder (
 
     if (scan_go) begin
       band_high <= ~(64'hFFFFFFFFFFFFFFFE << scan_se);
+    end
+
+    if (walk_go) begin
+      scatter_first <= slice_ones_count;
+      scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
+      scatter_skip <= position[3:0] + zeros_now;
+      scatter_found <= pick_found;
     end
   end
 

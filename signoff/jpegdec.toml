@@ -320,14 +320,3 @@ top = "jpegdec_tb"
 files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_tb.sv", "tb/record_path_checker.sv"]
 plusargs = ["+test=workload"]
 timescale = "1ns/1ps"
-
-# MUTANTS
-# Yosys writes a store into a variable part-select as a read of the data at a negative offset,
-# which Verilator 5.046 returns as 0, so these two modules run as written and carry no mutants.
-[[mutants.keep]]
-module = "ed_bit_window"
-reason = "buffer byte store through a variable part-select: Verilator zeroes Yosys's negative-offset read of it"
-
-[[mutants.keep]]
-module = "ed_header_parser"
-reason = "word and entry byte merges through variable part-selects: Verilator zeroes Yosys's negative-offset reads of them"
