@@ -113,8 +113,6 @@ module page_manager (
 
   logic         beat_valid;
   logic [63:0]  beat_data;
-  logic [63:0]  beat_entry [2];
-  logic         beat_slot;
   logic [1:0]   beat_kind;
   logic [1:0]   beat_buffer;
   logic [7:0]   beat_word;
@@ -270,8 +268,6 @@ module page_manager (
     .read_buffer(read_buffer),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
-    .beat_entry(beat_entry),
-    .beat_slot(beat_slot),
     .beat_kind(beat_kind),
     .beat_buffer(beat_buffer),
     .beat_word(beat_word),
@@ -530,8 +526,6 @@ module page_manager (
     .group_comp(group_comp),
     .beat_valid(beat_valid && record_beat && !halt),
     .beat_data(beat_data),
-    .beat_entry(beat_entry),
-    .beat_slot(beat_slot),
     .beat_word(beat_word),
     .beat_overflow(beat_kind == KIND_OVERFLOW),
     .beat_first(beat_first),

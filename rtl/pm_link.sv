@@ -37,8 +37,6 @@ module pm_link (
   // read beats in command order
   output logic        beat_valid,
   output logic [63:0] beat_data,
-  output logic [63:0] beat_entry [2],
-  output logic        beat_slot,
   output logic [1:0]  beat_kind,
   output logic [1:0]  beat_buffer,
   output logic [7:0]  beat_word,
@@ -279,8 +277,6 @@ module pm_link (
 
   assign beat_valid = input_count != 2'd0;
   assign beat_data = input_data[input_read];
-  assign beat_entry = input_data;
-  assign beat_slot = input_read;
   assign beat_kind = tag_kind[tag_head];
   assign beat_buffer = tag_buffer[tag_head];
   assign beat_word = tag_word[tag_head] + beat_index[7:0];

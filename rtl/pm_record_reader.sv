@@ -21,8 +21,6 @@ module pm_record_reader (
   // record beats of the page link
   input  logic         beat_valid,
   input  logic [63:0]  beat_data,
-  input  logic [63:0]  beat_entry [2],
-  input  logic         beat_slot,
   input  logic [7:0]   beat_word,
   input  logic         beat_overflow,
   input  logic         beat_first,
@@ -85,7 +83,7 @@ module pm_record_reader (
   logic [8:0]  next_map;
 
   // CAPTURE
-  typedef enum logic [1:0] {CAP_IDLE, CAP_SUM, CAP_LENGTH, CAP_HOLD} cap_state_t;
+  typedef enum logic [2:0] {CAP_IDLE, CAP_GROUP, CAP_SUM, CAP_LENGTH, CAP_HOLD} cap_state_t;
   cap_state_t cap_state;
   logic [63:0] cap_map;
   entry_t      cap_entry;
@@ -128,62 +126,53 @@ module pm_record_reader (
   assign group_ready = !loaded;
 
   // RECORD LENGTH
-  // The field widths of the map's positions are summed over two cycles. The capture adds them in
-  // groups of eight, and the sum stage adds the groups and registers the record's length and end,
-  // so the beat acceptance of the length stage compares against a register.
-  // The widths are those of the walked group's component, which in the final pass can differ from
-  // the widths the unpacker uses at the same time. They are taken when the group is loaded.
+  // The field widths of the map's positions are summed over two cycles from the captured map. The
+  // group stage adds them in four groups of sixteen, and the sum stage adds the groups and registers
+  // the record's length and end, so the beat acceptance of the length stage compares against a
+  // register. The widths are those of the walked group's component, which in the final pass can
+  // differ from the widths the unpacker uses at the same time. The table changes only between scans.
   logic [1:0]   walked_comp;
-  logic [255:4] walk_width;
-  logic [6:0]   entry_sum [2][8];
-  logic [6:0]   group_sum [8];
-  logic [6:0]   width_group [8];
-  logic [9:0]   width_term [8];
+  logic [7:0]   group_sum [4];
+  logic [7:0]   width_group [4];
   logic [9:0]   field_bits;
+  logic [8:0]   start_next;
+  logic [8:0]   length_end;
   logic [3:0]   length_sum;
+  logic [8:0]   lower_one;
+  logic [8:0]   lower_two;
 
-  assign walk_comp = group_comp;
+  assign walk_comp = walked_comp;
 
-  // Both entries of the link's beat queue are summed and the head is selected after the sums, so
-  // the queue's read pointer does not start the adders.
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int g = 0; g < 8; g++) begin
-        entry_sum[e][g] = '0;
-      end
-      for (int k = 1; k < 64; k++) begin
-        if (beat_entry[e][k]) begin
-          entry_sum[e][k / 8] = entry_sum[e][k / 8] + 7'(walk_width[4 * k +: 4]) + 7'd1;
-        end
-      end
+    for (int g = 0; g < 4; g++) begin
+      group_sum[g] = '0;
     end
-    for (int g = 0; g < 8; g++) begin
-      group_sum[g] = entry_sum[beat_slot][g];
+    for (int k = 1; k < 64; k++) begin
+      if (cap_map[k]) begin
+        group_sum[k / 16] = group_sum[k / 16] + 8'(width_walk[4 * k +: 4]) + 8'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_beat || capture_blank) begin
-      for (int g = 0; g < 8; g++) begin
-        width_group[g] <= capture_beat ? group_sum[g] : 7'd0;
+    if (cap_state == CAP_GROUP) begin
+      for (int g = 0; g < 4; g++) begin
+        width_group[g] <= group_sum[g];
       end
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      width_term[g] = 10'(width_group[g]);
-    end
-    for (int step = 1; step < 8; step = step * 2) begin
-      for (int i = 0; i < 8; i = i + 2 * step) begin
-        width_term[i] = width_term[i] + width_term[i + step];
-      end
-    end
-    field_bits = width_term[0];
-  end
+  assign field_bits = (10'(width_group[0]) + 10'(width_group[1])) + (10'(width_group[2]) + 10'(width_group[3]));
 
-  // The sum stays below 1024, so the word count rounds up from its top four bits.
+  // The sum stays below 1024, so the word count rounds up from its top four bits. The map word is
+  // counted by starting one word above the map.
+  assign start_next = cap_entry.start + 9'd1;
   assign length_sum = 4'd1 + field_bits[9:6] + 4'(field_bits[5:0] != 6'd0);
+  assign length_end = start_next + 9'(field_bits[9:6]) + 9'(field_bits[5:0] != 6'd0);
+
+  // Words known to belong to the record while its length is summed
+  assign lower_one = next_map + 9'd1;
+  assign lower_two = next_map + 9'd2;
 
   // WALKER STATE
   logic [8:0] dir_count;
@@ -218,9 +207,10 @@ module pm_record_reader (
       case (cap_state)
         CAP_IDLE: begin
           if (capture_beat || capture_blank) begin
-            cap_state <= CAP_SUM;
+            cap_state <= CAP_GROUP;
           end
         end
+        CAP_GROUP: cap_state <= CAP_SUM;
         CAP_SUM: cap_state <= CAP_LENGTH;
         CAP_LENGTH: cap_state <= cap_state_t'(deliver ? CAP_IDLE : CAP_HOLD);
         default: begin
@@ -248,7 +238,6 @@ module pm_record_reader (
       walk_home <= group_home;
       walk_overflow <= group_overflow;
       walked_comp <= group_comp;
-      walk_width <= width_walk[255:4];
       blocks_left <= group_blocks;
       next_map <= 9'd1;
     end
@@ -262,13 +251,13 @@ module pm_record_reader (
       cap_entry.overflow <= walk_overflow;
       cap_entry.home <= walk_home;
       cap_entry.start <= next_map;
-      cap_lower <= next_map + ((beat_data != '0) ? 9'd2 : 9'd1);
+      cap_lower <= (beat_data != '0) ? lower_two : lower_one;
     end
     if (cap_state == CAP_SUM) begin
       cap_entry.length <= length_sum;
-      record_end <= cap_entry.start + 9'(length_sum);
+      record_end <= length_end;
       if (!cap_entry.group_end) begin
-        next_map <= cap_entry.start + 9'(length_sum);
+        next_map <= length_end;
       end
     end
   end
@@ -433,7 +422,12 @@ module pm_record_reader (
 
   // Once the scan stops the decoder gets no further map, and the reader sends the records of the
   // maps it already holds.
-  assign map_valid = refine && decoder_taken != store_count && !stop;
+  // Whether the decoder has a map waiting is registered from the next counts, so map_valid leaves the
+  // unit one gate after a flop. The pass flag changes only with the store empty.
+  logic       map_available;
+  logic [2:0] count_next;
+
+  assign map_valid = map_available && !stop;
   // The decoder's entry is kept as its own pointer, and its map in a register that follows it, so
   // the map leaves the unit from flops.
   logic [1:0] head_next;
@@ -443,6 +437,7 @@ module pm_record_reader (
   assign head_next = store_head + 2'(store_pop);
   assign taken_next = refine ? decoder_taken + 3'(decoder_take) - 3'(store_pop) : decoder_taken;
   assign pointer_next = head_next + taken_next[1:0];
+  assign count_next = store_count + 3'(store_push) - 3'(store_pop);
 
   always_ff @(posedge clk) begin
     if (store_push && store_tail == pointer_next) begin
@@ -459,11 +454,13 @@ module pm_record_reader (
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
+      map_available <= 1'b0;
     end else if (clear) begin
       store_tail <= '0;
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
+      map_available <= 1'b0;
     end else begin
       if (store_push) begin
         store_tail <= store_tail + 2'd1;
@@ -471,8 +468,9 @@ module pm_record_reader (
       if (store_pop) begin
         store_head <= store_head + 2'd1;
       end
-      store_count <= store_count + 3'(store_push) - 3'(store_pop);
+      store_count <= count_next;
       decoder_taken <= taken_next;
+      map_available <= refine && taken_next != count_next;
     end
   end
 

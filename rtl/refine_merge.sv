@@ -74,8 +74,10 @@ module refine_merge #(
   end
 
   // FILL BUFFER
-  logic [LANES-1:0] fill_set [BEATS];
-  logic [LANES-1:0] fill_correction [BEATS];
+  // One flag per position marks a new coefficient or a correction bit. The decoder sets new
+  // coefficients only where the history is zero and correction bits only where it is not, and the
+  // merge tells the two apart by the old value.
+  logic [LANES-1:0] fill_flag [BEATS];
   logic [LANES-1:0] fill_sign [BEATS];
   logic [9:0] fill_magnitude [BEATS][LANES];
   logic [BEAT_INDEX_BITS-1:0] event_beat;
@@ -95,21 +97,11 @@ module refine_merge #(
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          fill_set[j][i] <= 1'b0;
-          fill_correction[j][i] <= 1'b0;
-        end else if (clear) begin
-          fill_set[j][i] <= 1'b0;
-          fill_correction[j][i] <= 1'b0;
-        end else if (copy) begin
-          fill_set[j][i] <= 1'b0;
-          fill_correction[j][i] <= 1'b0;
-        end else begin
-          if (write_lane) begin
-            fill_set[j][i] <= 1'b1;
-          end
-          if (ev_corr && ev_corr_mask[j*LANES + i]) begin
-            fill_correction[j][i] <= 1'b1;
-          end
+          fill_flag[j][i] <= 1'b0;
+        end else if (clear || copy) begin
+          fill_flag[j][i] <= 1'b0;
+        end else if (write_lane || (ev_corr && ev_corr_mask[j*LANES + i])) begin
+          fill_flag[j][i] <= 1'b1;
         end
       end
 
@@ -123,8 +115,7 @@ module refine_merge #(
   end
 
   // READ BUFFER
-  logic [LANES-1:0] read_set [BEATS];
-  logic [LANES-1:0] read_correction [BEATS];
+  logic [LANES-1:0] read_flag [BEATS];
   logic [LANES-1:0] read_sign [BEATS];
   logic [9:0] read_magnitude [BEATS][LANES];
 
@@ -132,8 +123,7 @@ module refine_merge #(
   always_ff @(posedge clk) begin
     if (copy) begin
       for (int j = 0; j < BEATS; j++) begin
-        read_set[j] <= fill_set[j];
-        read_correction[j] <= fill_correction[j];
+        read_flag[j] <= fill_flag[j];
         read_sign[j] <= fill_sign[j];
         for (int i = 0; i < LANES; i++) begin
           read_magnitude[j][i] <= fill_magnitude[j][i];
@@ -144,25 +134,22 @@ module refine_merge #(
 
   // BEAT STAGING
   // A beat's events are read a cycle ahead, from the fill buffer when the copy and the staging coincide.
-  logic [LANES-1:0] staged_set;
+  logic [LANES-1:0] staged_flag;
   logic [LANES-1:0] staged_sign;
-  logic [LANES-1:0] staged_correction;
   logic [9:0] staged_magnitude [LANES];
   logic [LANES*12-1:0] lane_value;
 
   // Next beat's events
   always_ff @(posedge clk) begin
     if (staging_free && copy) begin
-      staged_set <= fill_set[0];
+      staged_flag <= fill_flag[0];
       staged_sign <= fill_sign[0];
-      staged_correction <= fill_correction[0];
       for (int i = 0; i < LANES; i++) begin
         staged_magnitude[i] <= fill_magnitude[0][i];
       end
     end else if (consume || staging_free) begin
-      staged_set <= read_set[beat_next];
+      staged_flag <= read_flag[beat_next];
       staged_sign <= read_sign[beat_next];
-      staged_correction <= read_correction[beat_next];
       for (int i = 0; i < LANES; i++) begin
         staged_magnitude[i] <= read_magnitude[beat_next][i];
       end
@@ -181,10 +168,9 @@ module refine_merge #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [5:0] position;
     logic in_band;
-    logic set;
+    logic flag;
     logic sign;
     logic [9:0] event_magnitude;
-    logic corrected;
     logic [11:0] old_value;
     logic old_zero;
     logic first_scan;
@@ -200,9 +186,8 @@ module refine_merge #(
     // Band and history
     assign position = 6'(beat * LANES + i);
     assign in_band = (position >= scan_ss) && (position <= scan_se);
-    assign set = staged_set[i];
+    assign flag = staged_flag[i];
     assign sign = staged_sign[i];
-    assign corrected = staged_correction[i];
     assign event_magnitude = staged_magnitude[i];
     assign old_value = cf_data[12*i +: 12];
     assign old_zero = (old_value == 12'd0);
@@ -215,7 +200,7 @@ module refine_merge #(
 
     // New coefficient from an event, or a correction bit on a history coefficient
     assign from_event = first_scan || old_zero;
-    assign apply = in_band && (from_event ? set : corrected && !plane_set);
+    assign apply = in_band && flag && (from_event || !plane_set);
     assign negative = from_event ? sign : old_value[11];
 
     // Signed add
