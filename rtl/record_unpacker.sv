@@ -28,8 +28,6 @@ module record_unpacker #(
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
   localparam int COUNT_BITS = $clog2(RING + 1);
   localparam int ALIGNED_BITS = BEAT_BITS + 10;         // a beat and the ten bits below it
-  localparam int HOLD = 3;                              // field words held while the ring is full
-  localparam int HOLD_COUNT_BITS = $clog2(HOLD + 1);
   localparam int MAPS = 2;                              // records whose map is held
   localparam int MAP_COUNT_BITS = 2;
 
@@ -40,9 +38,9 @@ module record_unpacker #(
   logic word_push;
   logic [MAP_COUNT_BITS-1:0] map_count;
   logic [COUNT_BITS-1:0] ring_count;
-  logic [HOLD_COUNT_BITS-1:0] hold_count;
+  logic held;
 
-  assign rec_ready = expect_map ? (map_count != MAP_COUNT_BITS'(MAPS)) : (hold_count != HOLD_COUNT_BITS'(HOLD));
+  assign rec_ready = expect_map ? (map_count != MAP_COUNT_BITS'(MAPS)) : !held;
   assign rec_fire = rec_valid && rec_ready;
   assign map_push = rec_fire && expect_map;
   assign word_push = rec_fire && !expect_map;
@@ -257,8 +255,8 @@ module record_unpacker #(
   end
 
   // WORD HOLD
-  // Field words wait here while the ring is full, which keeps rec_ready a function of flops only.
-  logic [63:0] hold [HOLD];
+  // A field word waits here while the ring is full, which keeps rec_ready a function of flops only.
+  logic [63:0] hold;
   logic [COUNT_BITS-1:0] drop;
   logic ring_space;
   logic hold_pop;
@@ -269,30 +267,24 @@ module record_unpacker #(
   // Hold or ring
   assign drop = extract_fire ? address_drop : '0;
   assign ring_space = (ring_count != COUNT_BITS'(RING));
-  assign hold_pop = (hold_count != '0) && ring_space;
-  assign hold_push = word_push && !(hold_count == '0 && ring_space);
-  assign ring_push = ring_space && (hold_count != '0 || word_push);
-  assign ring_word = (hold_count != '0) ? hold[0] : rec_data;
+  assign hold_pop = held && ring_space;
+  assign hold_push = word_push && !ring_space;
+  assign ring_push = ring_space && (held || word_push);
+  assign ring_word = held ? hold : rec_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_count <= '0;
+      held <= 1'b0;
     end else if (clear) begin
-      hold_count <= '0;
+      held <= 1'b0;
     end else begin
-      hold_count <= hold_count + HOLD_COUNT_BITS'(hold_push) - HOLD_COUNT_BITS'(hold_pop);
+      held <= (held && !hold_pop) || hold_push;
     end
   end
 
-  // Shift queue
   always_ff @(posedge clk) begin
-    for (int n = 0; n < HOLD; n++) begin
-      if (hold_pop && n + 1 < HOLD) begin
-        hold[n] <= hold[n + 1];
-      end
-      if (hold_push && HOLD_COUNT_BITS'(n) == hold_count - HOLD_COUNT_BITS'(hold_pop)) begin
-        hold[n] <= rec_data;
-      end
+    if (hold_push) begin
+      hold <= rec_data;
     end
   end
 
