@@ -175,7 +175,6 @@ module page_manager (
   logic [17:0]  layout_end;
   logic [17:0]  pool_end;
 
-  logic         width_clear;
   logic [1:0]   width_comp;
   logic [5:0]   band_start;
   logic [5:0]   band_end;
@@ -494,7 +493,6 @@ module page_manager (
   pm_width_table u_widths (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(width_clear),
     .read_comp(width_comp),
     .walk_comp(walk_comp),
     .band_start(band_start),
@@ -729,7 +727,6 @@ module page_manager (
     .group_count(group_count),
     .layout_end(layout_end),
     .pool_end(pool_end),
-    .width_clear(width_clear),
     .width_comp(width_comp),
     .band_start(band_start),
     .band_end(band_end),

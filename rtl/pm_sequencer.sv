@@ -32,7 +32,6 @@ module pm_sequencer (
   input  logic [17:0] pool_end,
 
   // width table
-  output logic        width_clear,
   output logic [1:0]  width_comp,
   output logic [5:0]  band_start,
   output logic [5:0]  band_end,
@@ -491,7 +490,6 @@ module pm_sequencer (
   assign stopping = state == SEQ_STOP;
   assign discard = state != SEQ_AC;
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
-  assign width_clear = start;
   assign dc_flush = state == SEQ_DC_FLUSH;
   assign error_seen = decoder_err_valid || exhausted || (state == SEQ_LAYOUT && geometry_ready && geometry_exhausted);
 

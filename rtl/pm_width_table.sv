@@ -2,7 +2,6 @@
 module pm_width_table (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         clear,
   input  logic [1:0]   read_comp,
   input  logic [1:0]   walk_comp,
   input  logic [5:0]   band_start,
@@ -14,7 +13,9 @@ module pm_width_table (
   output logic [255:0] width_walk
 );
 
-  // Position 0 never has a field, so its entry is not stored.
+  // Position 0 never has a field, so its entry is not stored. The table is not cleared at the start
+  // of an image, because a width is used only for a nonzero coefficient, and every position that
+  // holds one has been covered by a scan of the running image.
   logic [3:0] width [3][1:63];
   logic [3:0] band_width;
   logic [255:0] band_new;
@@ -44,12 +45,6 @@ module pm_width_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
-        for (int k = 1; k < 64; k++) begin
-          width[c][k] <= '0;
-        end
-      end
-    end else if (clear) begin
       for (int c = 0; c < 3; c++) begin
         for (int k = 1; k < 64; k++) begin
           width[c][k] <= '0;
