@@ -39,9 +39,23 @@ module pm_geometry (
   assign chroma_width = frm_420 ? 14'((17'(frm_width) + 17'd15) >> 4) : luma_width;
   assign chroma_height = frm_420 ? 14'((17'(frm_height) + 17'd15) >> 4) : luma_height;
 
+  // Both chroma components share one grid, so their sizes are held once.
+  logic [13:0] chroma_block_width;
+  logic [13:0] chroma_block_height;
+  logic [26:0] chroma_count;
+
+  assign block_width[1] = chroma_block_width;
+  assign block_width[2] = chroma_block_width;
+  assign block_height[1] = chroma_block_height;
+  assign block_height[2] = chroma_block_height;
+  assign block_count[1] = chroma_count;
+  assign block_count[2] = chroma_count;
+  assign dc_slots[1] = chroma_count;
+  assign dc_slots[2] = chroma_count;
+
   // SHIFT-ADD MULTIPLIER
-  // Four products one after the other: the three block counts, then the MCU count. Step 0 loads
-  // the operands, steps 1 to 14 add the shifted multiplicand for each multiplier bit.
+  // Three products one after the other: the luma and chroma block counts, then the MCU count. Step 0
+  // loads the operands, steps 1 to 14 add the shifted multiplicand for each multiplier bit.
   logic [1:0] product_index;
   logic [3:0] bit_index;
   logic [13:0] multiplicand;
@@ -58,12 +72,8 @@ module pm_geometry (
         multiplier = block_height[0];
       end
       2'd1: begin
-        multiplicand = block_width[1];
-        multiplier = block_height[1];
-      end
-      2'd2: begin
-        multiplicand = block_width[2];
-        multiplier = block_height[2];
+        multiplicand = chroma_block_width;
+        multiplier = chroma_block_height;
       end
       default: begin
         multiplicand = 14'(mcu_width);
@@ -121,7 +131,7 @@ module pm_geometry (
           bit_index <= bit_index + 4'd1;
           if (bit_index == 4'd14) begin
             bit_index <= '0;
-            product_index <= product_index + 2'd1;
+            product_index <= (product_index == 2'd1) ? 2'd3 : product_index + 2'd1;
             if (product_index == 2'd3) begin
               state <= GEO_LAYOUT;
               layout_step <= '0;
@@ -148,10 +158,8 @@ module pm_geometry (
         if (compute) begin
           block_width[0] <= luma_width;
           block_height[0] <= luma_height;
-          block_width[1] <= (frm_ncomp == 2'd3) ? chroma_width : '0;
-          block_height[1] <= (frm_ncomp == 2'd3) ? chroma_height : '0;
-          block_width[2] <= (frm_ncomp == 2'd3) ? chroma_width : '0;
-          block_height[2] <= (frm_ncomp == 2'd3) ? chroma_height : '0;
+          chroma_block_width <= (frm_ncomp == 2'd3) ? chroma_width : '0;
+          chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
           mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
           mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
           pool_end <= 18'(pool_first) + 18'(pool_count);
@@ -167,13 +175,14 @@ module pm_geometry (
           remaining <= remaining >> 1;
           product <= product_final;
         end
-        if (bit_index == 4'd14 && product_index != 2'd3) begin
-          block_count[product_index] <= product_final;
+        if (bit_index == 4'd14 && product_index == 2'd0) begin
+          block_count[0] <= product_final;
+        end
+        if (bit_index == 4'd14 && product_index == 2'd1) begin
+          chroma_count <= product_final;
         end
         if (bit_index == 4'd14 && product_index == 2'd3) begin
           dc_slots[0] <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : block_count[0];
-          dc_slots[1] <= block_count[1];
-          dc_slots[2] <= block_count[2];
           page_total <= 24'(pool_first);
         end
       end

@@ -211,22 +211,39 @@ module pm_link (
   logic [8:0] tag_count [4];
   logic [1:0] tag_head;
   logic [1:0] tag_tail;
+  logic [1:0] head_next;
   logic [8:0] beat_index;
+  logic [7:0] head_word;
+  logic [8:0] beats_left;
+
+  // The head command's word address and remaining beats are kept in registers, loaded from the
+  // next tag when a command retires, so the walker's beat decision starts from flops.
+  assign head_next = tag_head + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_head <= '0;
       tag_tail <= '0;
       beat_index <= '0;
+      head_word <= '0;
+      beats_left <= '0;
     end else begin
       if (read_issue) begin
         tag_tail <= tag_tail + 2'd1;
       end
       if (beat_retire) begin
-        tag_head <= tag_head + 2'd1;
+        tag_head <= head_next;
         beat_index <= '0;
+        head_word <= tag_word[head_next];
+        beats_left <= tag_count[head_next] - 9'd1;
       end else if (input_pop) begin
         beat_index <= beat_index + 9'd1;
+        head_word <= head_word + 8'd1;
+        beats_left <= beats_left - 9'd1;
+      end
+      if (read_issue && tag_tail == (beat_retire ? head_next : tag_head)) begin
+        head_word <= read_word[read_port];
+        beats_left <= read_count[read_port] - 9'd1;
       end
     end
   end
@@ -279,9 +296,9 @@ module pm_link (
   assign beat_data = input_data[input_read];
   assign beat_kind = tag_kind[tag_head];
   assign beat_buffer = tag_buffer[tag_head];
-  assign beat_word = tag_word[tag_head] + beat_index[7:0];
+  assign beat_word = head_word;
   assign beat_first = beat_index == 9'd0;
-  assign beat_last = beat_index == tag_count[tag_head] - 9'd1;
+  assign beat_last = beats_left == 9'd0;
   assign beat_retire = input_pop && beat_last;
 
   // WRITE COMMANDS
