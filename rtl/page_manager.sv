@@ -373,10 +373,12 @@ module page_manager (
       writer_hit[b] = b >= 2 && writer_enable && writer_buffer[0] == b[0];
       header_hit[b] = b >= 2 && header_enable && header_buffer[0] == b[0];
 
+      // Inbound buffers write only page-in beats and DC slots, so their write data needs one
+      // multiplexer.
       memory_enable[b] = 1'b1;
       memory_write[b] = 1'b0;
-      memory_address[b] = writer_address;
-      memory_wdata[b] = writer_data;
+      memory_address[b] = (b < 2) ? ahead_address : writer_address;
+      memory_wdata[b] = (b < 2) ? dc_port_wdata : writer_data;
       if (fill[b]) begin
         memory_write[b] = 1'b1;
         memory_address[b] = fill_address;

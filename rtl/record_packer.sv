@@ -21,8 +21,8 @@ module record_packer #(
   localparam int BEAT_BITS = LANES * 11;                // widest beat of fields
   localparam int OFFSET_BITS = $clog2(BEAT_BITS + 1);
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
-  localparam int HOLD_WORDS = 3;                        // a beat is taken while fewer words are held
-  localparam int SLOTS = (HOLD_WORDS * 64 - 1 + BEAT_BITS + 63) / 64 + 1;
+  localparam int HOLD_WORDS = 2;                        // a beat is taken while fewer words are held
+  localparam int SLOTS = (HOLD_WORDS * 64 - 1 + BEAT_BITS + 63) / 64;
   localparam int FILL_BITS = $clog2(SLOTS * 64 + 1);
   localparam int PLACE_BITS = $clog2(HOLD_WORDS * 64);
 
@@ -197,79 +197,93 @@ module record_packer #(
   // WORD ACCUMULATOR
   // Whether a word leaves and where the next beat goes are decided a cycle ahead and held in flops,
   // so the wide shift starts at a flop. A beat is taken while fewer than HOLD_WORDS words are held.
+  // The map takes no room here. A record's map is kept aside with the count of words that go out
+  // ahead of it, and the next record starts at the following word boundary. Fill, map count and
+  // accumulator all describe the state after the pop already decided.
   logic [SLOTS*64-1:0] accumulator;
-  logic [SLOTS-1:0] map_slot;
   logic [FILL_BITS-1:0] place;
+  logic map_pending;
+  logic [2:0] map_words;
   logic pop;
+  logic pop_map;
   logic [1:0] output_count;
   logic [1:0] output_count_next;
   logic output_pop;
   logic [SLOTS*64-1:0] remaining;
-  logic [SLOTS-1:0] map_slot_remaining;
   logic [FILL_BITS-1:0] fill_end;
   logic [FILL_BITS-1:0] map_place;
   logic [SLOTS*64-1:0] merged;
-  logic [SLOTS-1:0] map_slot_merged;
   logic [FILL_BITS-1:0] fill_merged;
+  logic pending_merged;
+  logic [2:0] words_merged;
+  logic map_next;
+  logic room_next;
   logic pop_next;
+  logic data_next;
   logic [FILL_BITS-1:0] place_next;
 
   // Pop, then place
-  assign remaining = pop ? accumulator >> 64 : accumulator;
-  assign map_slot_remaining = pop ? map_slot >> 1 : map_slot;
-  assign group_take = group_valid && (place < FILL_BITS'(HOLD_WORDS * 64)) && !(group_last && map_slot_remaining != '0);
+  assign remaining = (pop && !pop_map) ? accumulator >> 64 : accumulator;
+  assign group_take = group_valid && (place < FILL_BITS'(HOLD_WORDS * 64)) && !(group_last && map_pending);
   assign fill_end = place + FILL_BITS'(group_total);
   assign map_place = (fill_end + FILL_BITS'(63)) & ~FILL_BITS'(63);
 
   // The accumulator is reset to zero and only ever shifts zeros in, so fields are ORed into place.
   always_comb begin
     merged = remaining;
-    map_slot_merged = map_slot_remaining;
     fill_merged = place;
+    pending_merged = map_pending;
+    words_merged = map_words;
     if (group_take) begin
       merged = merged | ((SLOTS*64)'(beat_group) << place[PLACE_BITS-1:0]);
       fill_merged = fill_end;
       if (group_last) begin
-        for (int n = 0; n < SLOTS; n++) begin
-          if (map_place[FILL_BITS-1:6] == (FILL_BITS-6)'(n)) begin
-            map_slot_merged[n] = 1'b1;
-          end
-        end
-        fill_merged = map_place + FILL_BITS'(64);
+        fill_merged = map_place;
+        pending_merged = 1'b1;
+        words_merged = 3'(map_place >> 6);
       end
     end
   end
 
   // Next pop and place
-  assign pop_next = (fill_merged >= FILL_BITS'(64)) && (output_count_next != 2'd2);
-  assign place_next = pop_next ? fill_merged - FILL_BITS'(64) : fill_merged;
+  assign room_next = output_count_next != 2'd2;
+  assign map_next = pending_merged && words_merged == 3'd0;
+  assign data_next = room_next && !map_next && (fill_merged >= FILL_BITS'(64));
+  assign pop_next = (room_next && map_next) || data_next;
+  assign place_next = data_next ? fill_merged - FILL_BITS'(64) : fill_merged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-      map_slot <= '0;
       place <= '0;
+      map_pending <= 1'b0;
+      map_words <= '0;
       pop <= 1'b0;
+      pop_map <= 1'b0;
     end else if (clear) begin
       accumulator <= '0;
-      map_slot <= '0;
       place <= '0;
+      map_pending <= 1'b0;
+      map_words <= '0;
       pop <= 1'b0;
+      pop_map <= 1'b0;
     end else begin
       accumulator <= merged;
-      map_slot <= map_slot_merged;
       place <= place_next;
+      map_pending <= pending_merged && !(room_next && map_next);
+      map_words <= (data_next && pending_merged) ? words_merged - 3'd1 : words_merged;
       pop <= pop_next;
+      pop_map <= room_next && map_next;
     end
   end
 
   // MAP HOLD
-  // The map word is kept here and its slot in the accumulator stays zero. A record's last beat waits
-  // while the previous map is still held, so short records behind a slow pk_ready can stall the input.
+  // A record's last beat waits while the previous map is still held, so short records behind a slow
+  // pk_ready can stall the input.
   logic [63:0] map_hold;
   logic [63:0] pop_word;
 
-  assign pop_word = map_slot[0] ? map_hold : accumulator[63:0];
+  assign pop_word = pop_map ? map_hold : accumulator[63:0];
 
   always_ff @(posedge clk) begin
     if (group_take && group_last) begin
@@ -303,8 +317,8 @@ module record_packer #(
         pk_last <= spare[64];
       end
       if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
-        pk_map <= map_slot[0];
-        pk_last <= map_slot[0];
+        pk_map <= pop_map;
+        pk_last <= pop_map;
       end
     end
   end
@@ -312,7 +326,7 @@ module record_packer #(
   // Head and spare
   always_ff @(posedge clk) begin
     if (pop && output_count == 2'd1 && !output_pop) begin
-      spare <= {map_slot[0], pop_word};
+      spare <= {pop_map, pop_word};
     end
     if (output_pop && output_count == 2'd2) begin
       pk_data <= spare[63:0];
