@@ -299,9 +299,7 @@ module page_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_kind == KIND_HEADER) begin
-      header_word <= {32'd0, beat_data[31:16], 5'd0, beat_data[10:0]};
-    end
+    header_word <= {32'd0, beat_data[31:16], 5'd0, beat_data[10:0]};
   end
 
   // Header and DC beats are always taken, record beats when the walker allows.
@@ -349,11 +347,9 @@ module page_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      fill_buffer <= beat_buffer;
-      fill_address <= beat_word;
-      fill_data <= beat_data;
-    end
+    fill_buffer <= beat_buffer;
+    fill_address <= beat_word;
+    fill_data <= beat_data;
   end
 
   always_comb begin
