@@ -40,18 +40,26 @@ module pm_geometry (
   assign chroma_height = frm_420 ? 14'((17'(frm_height) + 17'd15) >> 4) : luma_height;
 
   // Both chroma components share one grid, so their sizes are held once.
+  logic [13:0] luma_block_width;
+  logic [13:0] luma_block_height;
+  logic [26:0] luma_count;
+  logic [26:0] luma_slots;
   logic [13:0] chroma_block_width;
   logic [13:0] chroma_block_height;
   logic [26:0] chroma_count;
 
-  assign block_width[1] = chroma_block_width;
-  assign block_width[2] = chroma_block_width;
-  assign block_height[1] = chroma_block_height;
-  assign block_height[2] = chroma_block_height;
-  assign block_count[1] = chroma_count;
-  assign block_count[2] = chroma_count;
-  assign dc_slots[1] = chroma_count;
-  assign dc_slots[2] = chroma_count;
+  always_comb begin
+    block_width[0] = luma_block_width;
+    block_height[0] = luma_block_height;
+    block_count[0] = luma_count;
+    dc_slots[0] = luma_slots;
+    for (int c = 1; c < 3; c++) begin
+      block_width[c] = chroma_block_width;
+      block_height[c] = chroma_block_height;
+      block_count[c] = chroma_count;
+      dc_slots[c] = chroma_count;
+    end
+  end
 
   // SHIFT-ADD MULTIPLIER
   // Three products one after the other: the luma and chroma block counts, then the MCU count. Step 0
@@ -68,8 +76,8 @@ module pm_geometry (
   always_comb begin
     case (product_index)
       2'd0: begin
-        multiplicand = block_width[0];
-        multiplier = block_height[0];
+        multiplicand = luma_block_width;
+        multiplier = luma_block_height;
       end
       2'd1: begin
         multiplicand = chroma_block_width;
@@ -156,8 +164,8 @@ module pm_geometry (
     case (state)
       GEO_IDLE: begin
         if (compute) begin
-          block_width[0] <= luma_width;
-          block_height[0] <= luma_height;
+          luma_block_width <= luma_width;
+          luma_block_height <= luma_height;
           chroma_block_width <= (frm_ncomp == 2'd3) ? chroma_width : '0;
           chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
           mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
@@ -176,13 +184,13 @@ module pm_geometry (
           product <= product_final;
         end
         if (bit_index == 4'd14 && product_index == 2'd0) begin
-          block_count[0] <= product_final;
+          luma_count <= product_final;
         end
         if (bit_index == 4'd14 && product_index == 2'd1) begin
           chroma_count <= product_final;
         end
         if (bit_index == 4'd14 && product_index == 2'd3) begin
-          dc_slots[0] <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : block_count[0];
+          luma_slots <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : luma_count;
           page_total <= 24'(pool_first);
         end
       end
