@@ -143,14 +143,24 @@ module pm_record_reader (
 
   assign walk_comp = walked_comp;
 
+  // Field lengths, then a balanced adder tree per group
+  logic [7:0] field_length [64];
+
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_sum[g] = '0;
+    for (int k = 0; k < 64; k++) begin
+      field_length[k] = (k != 0 && cap_map[k]) ? 8'(width_walk[4 * k +: 4]) + 8'd1 : 8'd0;
     end
-    for (int k = 1; k < 64; k++) begin
-      if (cap_map[k]) begin
-        group_sum[k / 16] = group_sum[k / 16] + 8'(width_walk[4 * k +: 4]) + 8'd1;
+    for (int g = 0; g < 4; g++) begin
+      logic [7:0] level [16];
+      for (int i = 0; i < 16; i++) begin
+        level[i] = field_length[16 * g + i];
       end
+      for (int step = 1; step < 16; step = step * 2) begin
+        for (int i = 0; i < 16; i = i + 2 * step) begin
+          level[i] = level[i] + level[i + step];
+        end
+      end
+      group_sum[g] = level[0];
     end
   end
 

@@ -228,7 +228,7 @@ module record_packer #(
   assign fill_end = place + FILL_BITS'(group_total);
   assign map_place = (fill_end + FILL_BITS'(63)) & ~FILL_BITS'(63);
 
-  // The accumulator is reset to zero and only ever shifts zeros in, so fields are ORed into place.
+  // The accumulator starts at zero and only ever shifts zeros in, so fields are ORed into place.
   always_comb begin
     merged = remaining;
     fill_merged = place;
@@ -252,23 +252,30 @@ module record_packer #(
   assign pop_next = (room_next && map_next) || data_next;
   assign place_next = data_next ? fill_merged - FILL_BITS'(64) : fill_merged;
 
+  // The accumulator has no reset of its own. It is cleared with the record path at the start of
+  // every image, before any beat arrives, which keeps the reset tree off its 192 flops.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      accumulator <= '0;
+    end else begin
+      accumulator <= merged;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
       place <= '0;
       map_pending <= 1'b0;
       map_words <= '0;
       pop <= 1'b0;
       pop_map <= 1'b0;
     end else if (clear) begin
-      accumulator <= '0;
       place <= '0;
       map_pending <= 1'b0;
       map_words <= '0;
       pop <= 1'b0;
       pop_map <= 1'b0;
     end else begin
-      accumulator <= merged;
       place <= place_next;
       map_pending <= pending_merged && !(room_next && map_next);
       map_words <= (data_next && pending_merged) ? words_merged - 3'd1 : words_merged;

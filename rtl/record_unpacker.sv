@@ -395,45 +395,43 @@ module record_unpacker #(
   end
 
   // OUTPUT
-  // A second output register takes the beat that the consumer refuses, so the stage handshakes start
-  // from flops and cf_ready only steers the output multiplexer.
-  logic skid_valid;
-  logic skid_last;
-  logic [LANES*12-1:0] skid_data;
+  // Beats leave through a two-entry queue whose read pointer alone follows cf_ready, so the stage
+  // handshakes start from flops and cf_ready reaches only the pointer and the count.
+  logic [LANES*12-1:0] output_data [2];
+  logic output_last [2];
+  logic [1:0] output_count;
+  logic output_write;
+  logic output_read;
   logic output_take;
-  logic output_move;
+  logic output_pop;
 
-  assign output_free = !skid_valid;
+  assign output_free = output_count != 2'd2;
   assign output_take = align_valid && output_free;
-  assign output_move = !cf_valid || cf_ready;
+  assign output_pop = cf_valid && cf_ready;
+  assign cf_valid = output_count != 2'd0;
+  assign cf_data = output_data[output_read];
+  assign cf_last = output_last[output_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cf_valid <= 1'b0;
-      cf_last <= 1'b0;
-      skid_valid <= 1'b0;
+      output_count <= '0;
+      output_write <= 1'b0;
+      output_read <= 1'b0;
     end else if (clear) begin
-      cf_valid <= 1'b0;
-      cf_last <= 1'b0;
-      skid_valid <= 1'b0;
+      output_count <= '0;
+      output_write <= 1'b0;
+      output_read <= 1'b0;
     end else begin
-      skid_valid <= (skid_valid || output_take) && !output_move;
-      if (output_move) begin
-        cf_valid <= skid_valid || output_take;
-      end
-      if (output_move && (skid_valid || output_take)) begin
-        cf_last <= skid_valid ? skid_last : align_last;
-      end
+      output_count <= output_count + 2'(output_take) - 2'(output_pop);
+      output_write <= output_write ^ output_take;
+      output_read <= output_read ^ output_pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_take) begin
-      skid_data <= lane_value;
-      skid_last <= align_last;
-    end
-    if (output_move && (skid_valid || output_take)) begin
-      cf_data <= skid_valid ? skid_data : lane_value;
+      output_data[output_write] <= lane_value;
+      output_last[output_write] <= align_last;
     end
   end
 

@@ -42,6 +42,7 @@ module refine_merge #(
   logic copy;
   logic [BEAT_INDEX_BITS-1:0] beat;
   logic [BEAT_INDEX_BITS-1:0] beat_next;
+  logic [BEAT_INDEX_BITS-1:0] beat_ahead;               // beat + 1, kept in flops
 
   // Buffer flags
   assign ev_space = !filled;
@@ -56,11 +57,13 @@ module refine_merge #(
       loaded <= 1'b0;
       queued <= 1'b0;
       beat <= '0;
+      beat_ahead <= BEAT_INDEX_BITS'(1);
     end else if (clear) begin
       filled <= 1'b0;
       loaded <= 1'b0;
       queued <= 1'b0;
       beat <= '0;
+      beat_ahead <= BEAT_INDEX_BITS'(1);
     end else begin
       filled <= (filled && !copy) || ev_commit;
       if (staging_free) begin
@@ -70,6 +73,7 @@ module refine_merge #(
         queued <= 1'b1;
       end
       beat <= beat_next;
+      beat_ahead <= beat_next + 1'b1;
     end
   end
 
@@ -134,6 +138,8 @@ module refine_merge #(
 
   // BEAT STAGING
   // A beat's events are read a cycle ahead, from the fill buffer when the copy and the staging coincide.
+  // Within a block the next beat is read at beat_ahead, so the consume decision only picks between that
+  // read and the first beat of the next block.
   logic [LANES-1:0] staged_flag;
   logic [LANES-1:0] staged_sign;
   logic [9:0] staged_magnitude [LANES];
@@ -141,17 +147,23 @@ module refine_merge #(
 
   // Next beat's events
   always_ff @(posedge clk) begin
-    if (staging_free && copy) begin
+    if (consume && !cf_last) begin
+      staged_flag <= read_flag[beat_ahead];
+      staged_sign <= read_sign[beat_ahead];
+      for (int i = 0; i < LANES; i++) begin
+        staged_magnitude[i] <= read_magnitude[beat_ahead][i];
+      end
+    end else if (staging_free && copy) begin
       staged_flag <= fill_flag[0];
       staged_sign <= fill_sign[0];
       for (int i = 0; i < LANES; i++) begin
         staged_magnitude[i] <= fill_magnitude[0][i];
       end
-    end else if (consume || staging_free) begin
-      staged_flag <= read_flag[beat_next];
-      staged_sign <= read_sign[beat_next];
+    end else if (staging_free) begin
+      staged_flag <= read_flag[0];
+      staged_sign <= read_sign[0];
       for (int i = 0; i < LANES; i++) begin
-        staged_magnitude[i] <= read_magnitude[beat_next][i];
+        staged_magnitude[i] <= read_magnitude[0][i];
       end
     end
   end
