@@ -401,7 +401,9 @@ module pm_record_reader (
   // MAP STORE
   // The decoder and the reader each take every entry in order. An entry is freed by the reader,
   // which in a refinement scan never passes the decoder.
-  logic [63:0] store_map [4];
+  // A packed array, so that synthesis keeps the decoder's map register as a register rather than
+  // folding it into a read address register of an inferred memory.
+  logic [3:0][63:0] store_map;
   entry_t      store_entry [4];
   logic [1:0]  store_tail;
   logic [1:0]  store_head;
