@@ -304,6 +304,20 @@ module page_manager (
 
   // Header and DC beats are always taken, record beats when the walker allows.
   assign record_beat = beat_kind == KIND_HOME || beat_kind == KIND_OVERFLOW;
+
+  // While the record reader reads the inbound buffer that a page-in is filling, record beats pause
+  // every other cycle, so the reader gets the port at least every second cycle. Without the pause
+  // the first group of a scan starves the reader for most of its page-in.
+  logic fill_pause;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pause <= 1'b0;
+    end else begin
+      fill_pause <= !fill_pause && reader_enable && beat_valid && record_beat
+                    && beat_buffer[0] == reader_buffer[0];
+    end
+  end
   assign beat_take = record_beat ? walker_take : 1'b1;
   assign dc_landed = beat_valid && beat_kind == KIND_DC && beat_last;
 
@@ -520,7 +534,7 @@ module page_manager (
     .group_blocks(group_blocks),
     .group_records(group_records),
     .group_comp(group_comp),
-    .beat_valid(beat_valid && record_beat && !halt),
+    .beat_valid(beat_valid && record_beat && !halt && !fill_pause),
     .beat_data(beat_data),
     .beat_word(beat_word),
     .beat_overflow(beat_kind == KIND_OVERFLOW),

@@ -135,8 +135,11 @@ module pm_sequencer (
   logic [20:0] writes_left;
   logic [1:0]  last_comp;
 
+  // An AC scan starts once the inbound buffers are free. The last page-outs of the previous scan
+  // may still be draining from the outbound pair, which the writer claims only when each is free.
+  // DC scans and the final pass use outbound buffers for DC pages, so they wait for all four.
   assign all_free = buffer_busy == 4'b0000;
-  assign scan_ready = state == SEQ_READY && all_free;
+  assign scan_ready = state == SEQ_READY && (all_free || (scan_ss != 6'd0 && buffer_busy[1:0] == 2'b00));
   assign scan_take = scan_valid && scan_ready;
   assign eoi_ready = state == SEQ_READY && all_free && !scan_valid;
   assign eoi_take = eoi_valid && eoi_ready;
