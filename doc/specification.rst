@@ -208,6 +208,23 @@ Positions outside the band pass unchanged. The packer writes the record with the
 include the scan's band (``w(k) = 10 - Al`` for ``k`` in the band) and sends the map word last, so
 that the page manager can place it at the record's first word.
 
+The event buffer keeps one flag, a sign and a magnitude for each position. The flag marks a new
+coefficient or a correction bit, and the merge tells the two apart by the old value, because the
+decoder sets new coefficients only at positions whose history is zero and correction bits only at
+positions whose history is not.
+
+The page manager keeps ``w(k)`` of every component in a table that is written when an AC scan
+ends. The table is not cleared for a new image, because a width is used only for a nonzero
+coefficient, whose position a scan of the running image has covered.
+
+Every block takes 16 beats through the unpacker, merge and packer, so the refinement rate depends
+on how soon a scan starts and on the first group's page-in. Two rules keep them short:
+
+- An AC scan is accepted once the inbound buffers are free, without waiting for the previous scan's
+  last page-out to drain.
+- While the record reader reads the inbound buffer that a page-in is filling, record beats leave the
+  buffer's port to the reader every other cycle.
+
 Final pass
 ----------
 
@@ -485,6 +502,10 @@ The rules that the models settled:
   right after a flush sees the old acknowledge, skips the flush and takes an old read beat.
 - The header of group g+1 is read before the body of group g, so the next body command never waits
   a round trip for its word count.
+- An AC scan starts once both inbound buffers are free, while the previous scan's last page-outs
+  may still drain from the outbound pair. The writer claims an outbound buffer only when it is free,
+  which is how the model's scan sequence already ran. DC scans and the final pass start with all
+  four buffers free, because their DC pages use outbound buffers.
 - A spilled group holds both buffers of its direction, and the next group waits for them. In the
   final pass the DC pages use the outbound buffers, whose page-in waits for the last scan's page-out
   beats to leave them and for the write-done of the DC page.
