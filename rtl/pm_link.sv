@@ -208,16 +208,18 @@ module pm_link (
   logic [1:0] tag_kind [4];
   logic [1:0] tag_buffer [4];
   logic [7:0] tag_word [4];
-  logic [8:0] tag_count [4];
+  logic [8:0] tag_final [4];       // beats less one
   logic [1:0] tag_head;
   logic [1:0] tag_tail;
   logic [1:0] head_next;
   logic [8:0] beat_index;
   logic [7:0] head_word;
   logic [8:0] beats_left;
+  logic [1:0] head_kind;
+  logic [1:0] head_buffer;
 
-  // The head command's word address and remaining beats are kept in registers, loaded from the
-  // next tag when a command retires, so the walker's beat decision starts from flops.
+  // The head command's kind, buffer, word address and remaining beats are kept in registers, loaded
+  // from the next tag when a command retires, so the walker's beat decision starts from flops.
   assign head_next = tag_head + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,6 +229,8 @@ module pm_link (
       beat_index <= '0;
       head_word <= '0;
       beats_left <= '0;
+      head_kind <= '0;
+      head_buffer <= '0;
     end else begin
       if (read_issue) begin
         tag_tail <= tag_tail + 2'd1;
@@ -235,7 +239,9 @@ module pm_link (
         tag_head <= head_next;
         beat_index <= '0;
         head_word <= tag_word[head_next];
-        beats_left <= tag_count[head_next] - 9'd1;
+        beats_left <= tag_final[head_next];
+        head_kind <= tag_kind[head_next];
+        head_buffer <= tag_buffer[head_next];
       end else if (input_pop) begin
         beat_index <= beat_index + 9'd1;
         head_word <= head_word + 8'd1;
@@ -244,6 +250,8 @@ module pm_link (
       if (read_issue && tag_tail == (beat_retire ? head_next : tag_head)) begin
         head_word <= read_word[read_port];
         beats_left <= read_count[read_port] - 9'd1;
+        head_kind <= read_kind[read_port];
+        head_buffer <= read_buffer[read_port];
       end
     end
   end
@@ -253,7 +261,7 @@ module pm_link (
       tag_kind[tag_tail] <= read_kind[read_port];
       tag_buffer[tag_tail] <= read_buffer[read_port];
       tag_word[tag_tail] <= read_word[read_port];
-      tag_count[tag_tail] <= read_count[read_port];
+      tag_final[tag_tail] <= read_count[read_port] - 9'd1;
     end
   end
 
@@ -294,8 +302,8 @@ module pm_link (
 
   assign beat_valid = input_count != 2'd0;
   assign beat_data = input_data[input_read];
-  assign beat_kind = tag_kind[tag_head];
-  assign beat_buffer = tag_buffer[tag_head];
+  assign beat_kind = head_kind;
+  assign beat_buffer = head_buffer;
   assign beat_word = head_word;
   assign beat_first = beat_index == 9'd0;
   assign beat_last = beats_left == 9'd0;

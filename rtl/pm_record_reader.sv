@@ -530,7 +530,9 @@ module pm_record_reader (
   assign head_entry = store_entry[store_head];
   assign head_map = store_map[store_head];
   assign out_pop = rec_valid && rec_ready;
-  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < (3'd3 + 3'(out_pop));
+  // The room check leaves out the word that leaves in this cycle, so rec_ready does not reach the
+  // page buffer port arbitration. Three words in flight still cover the unpacker's rate.
+  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < 3'd3;
 
   // A record's words are read only once the page-in has brought them in.
   assign landed = read_number != fill_number || 10'(read_address) < fill_front;

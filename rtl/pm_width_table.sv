@@ -25,10 +25,8 @@ module pm_width_table (
   always_comb begin
     width_old = '0;
     band_new = '0;
-    width_walk = '0;
     for (int k = 1; k < 64; k++) begin
       width_old[4*k +: 4] = width[read_comp][k];
-      width_walk[4*k +: 4] = width[walk_comp][k];
       if (6'(k) >= band_start && 6'(k) <= band_end) begin
         band_new[4*k +: 4] = band_width;
       end else begin
@@ -41,6 +39,15 @@ module pm_width_table (
   // long before the scan's first record reaches the packer.
   always_ff @(posedge clk) begin
     width_new <= band_new;
+  end
+
+  // The walked component's widths are registered too, so the walker's length sum starts from flops.
+  // They follow walk_comp a cycle late, before the group's first map can be summed.
+  always_ff @(posedge clk) begin
+    width_walk <= '0;
+    for (int k = 1; k < 64; k++) begin
+      width_walk[4*k +: 4] <= width[walk_comp][k];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
