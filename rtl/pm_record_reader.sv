@@ -522,8 +522,8 @@ module pm_record_reader (
   logic [1:0]  arrived_word_buffer;
   logic [63:0] arrived_map;
 
-  logic [63:0] out_data [3];
-  logic        out_last [3];
+  logic [63:0] out_data [2];
+  logic        out_last [2];
   logic [1:0]  out_count;
   logic        out_pop;
 
@@ -532,7 +532,7 @@ module pm_record_reader (
   assign out_pop = rec_valid && rec_ready;
   // The room check leaves out the word that leaves in this cycle, so rec_ready does not reach the
   // page buffer port arbitration. Three words in flight still cover the unpacker's rate.
-  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < 3'd3;
+  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < 3'd2;
 
   // A record's words are read only once the page-in has brought them in.
   assign landed = read_number != fill_number || 10'(read_address) < fill_front;
@@ -621,12 +621,10 @@ module pm_record_reader (
     if (out_pop) begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
-      out_data[1] <= out_data[2];
-      out_last[1] <= out_last[2];
     end
     if (arrived) begin
-      out_data[out_count - 2'(out_pop)] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer];
-      out_last[out_count - 2'(out_pop)] <= arrived_last;
+      out_data[1'(out_count - 2'(out_pop))] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer];
+      out_last[1'(out_count - 2'(out_pop))] <= arrived_last;
     end
   end
 
