@@ -399,6 +399,7 @@ module pm_record_reader (
   end
 
   // MAP STORE
+  // Records lie in the inbound pair only, so page buffer data is selected by the low buffer bit.
   // The decoder and the reader each take every entry in order. An entry is freed by the reader,
   // which in a refinement scan never passes the decoder.
   // A packed array, so that synthesis keeps the decoder's map register as a register rather than
@@ -423,7 +424,7 @@ module pm_record_reader (
       push_entry = delivered;
     end else if (map_arrived) begin
       store_push = 1'b1;
-      push_map = buffer_rdata[arrived_buffer];
+      push_map = buffer_rdata[arrived_buffer[0]];
       push_entry = arrived_entry;
     end else if (blank_push) begin
       store_push = 1'b1;
@@ -531,7 +532,7 @@ module pm_record_reader (
   assign head_map = store_map[store_head];
   assign out_pop = rec_valid && rec_ready;
   // The room check leaves out the word that leaves in this cycle, so rec_ready does not reach the
-  // page buffer port arbitration. Three words in flight still cover the unpacker's rate.
+  // page buffer port arbitration. Two words in flight still cover the unpacker's rate.
   assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < 3'd2;
 
   // A record's words are read only once the page-in has brought them in.
@@ -623,7 +624,7 @@ module pm_record_reader (
       out_last[0] <= out_last[1];
     end
     if (arrived) begin
-      out_data[1'(out_count - 2'(out_pop))] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer];
+      out_data[1'(out_count - 2'(out_pop))] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer[0]];
       out_last[1'(out_count - 2'(out_pop))] <= arrived_last;
     end
   end
