@@ -392,17 +392,23 @@ module pm_link (
   end
 
   // WRITE BEATS
-  // Beats pass a four-entry queue whose first entry is the port register. Page buffer data is
-  // registered at the macro, so a beat reaches the queue two cycles after its read. A read is issued
-  // only when the queue has room for its data whatever the mover does in this cycle, so the mover's
-  // ready reaches only the queue.
-  logic [63:0] out_data [4];
+  // Beats wait in the port register and a three-entry ring behind it. Page buffer data is registered
+  // at the macro, so a beat arrives two cycles after its read. A read is issued only when there is
+  // room for its data whatever the mover does in this cycle. A landing beat is written into the ring
+  // slot at its write pointer in any case, and goes straight to the port register when the ring is
+  // empty, so the mover's ready reaches only the port register and the ring's pointers.
+  logic [63:0] out_data [3];
+  logic [1:0] out_write;
+  logic [1:0] out_read;
+  logic [1:0] out_held;            // words in the ring
   logic [2:0] out_count;
   logic read_pending;
   logic read_landed;
   logic out_push;
   logic out_pop;
-  logic [2:0] out_count_next;
+  logic port_load;
+  logic ring_take;
+  logic ring_put;
   logic [2:0] drain_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -413,6 +419,7 @@ module pm_link (
     end
   end
 
+  assign out_count = {2'b00, pg_wdata_valid} + {1'b0, out_held};
   assign drain_enable = drain_taken != 3'd0
                         && ({1'b0, out_count} + {3'b000, read_pending} + {3'b000, read_landed}) < 4'd4;
   assign drain_buffer = drain_tag_buffer[drain_head];
@@ -420,22 +427,35 @@ module pm_link (
   assign drain_read = drain_enable && drain_grant;
   assign drain_read_last = drain_index == drain_tag_count[drain_head] - 9'd1;
 
+  // Port register and ring moves
   assign out_push = read_landed;
   assign out_pop = pg_wdata_valid && pg_wdata_ready;
-  assign out_count_next = out_count + {2'b00, out_push} - {2'b00, out_pop};
+  assign port_load = out_pop || !pg_wdata_valid;
+  assign ring_take = port_load && out_held != 2'd0;
+  assign ring_put = out_push && !(port_load && out_held == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_landed <= 1'b0;
-      out_count <= '0;
+      out_write <= '0;
+      out_read <= '0;
+      out_held <= '0;
       pg_wdata_valid <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       read_pending <= drain_read;
       read_landed <= read_pending;
-      out_count <= out_count_next;
-      pg_wdata_valid <= out_count_next != 3'd0;
+      if (ring_put) begin
+        out_write <= (out_write == 2'd2) ? 2'd0 : out_write + 2'd1;
+      end
+      if (ring_take) begin
+        out_read <= (out_read == 2'd2) ? 2'd0 : out_read + 2'd1;
+      end
+      out_held <= out_held + 2'(ring_put) - 2'(ring_take);
+      if (port_load) begin
+        pg_wdata_valid <= out_held != 2'd0 || out_push;
+      end
       release_valid <= drain_read && drain_read_last;
     end
   end
@@ -444,17 +464,13 @@ module pm_link (
     if (drain_read) begin
       release_buffer <= drain_buffer;
     end
-    if (out_pop) begin
-      out_data[0] <= out_data[1];
-      out_data[1] <= out_data[2];
-      out_data[2] <= out_data[3];
-    end
     if (out_push) begin
-      out_data[2'(out_count - 3'(out_pop))] <= drain_data;
+      out_data[out_write] <= drain_data;
+    end
+    if (port_load) begin
+      pg_wdata <= (out_held != 2'd0) ? out_data[out_read] : drain_data;
     end
   end
-
-  assign pg_wdata = out_data[0];
 
   assign idle = running && read_outstanding == 3'd0 && !pg_rcmd_valid && !pg_wcmd_valid
                 && done_count == 3'd0 && drain_taken == 3'd0 && out_count == 3'd0 && !read_pending

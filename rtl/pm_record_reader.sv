@@ -443,13 +443,14 @@ module pm_record_reader (
   assign map_valid = map_available && !stop;
   // The decoder's entry is kept as its own pointer, and its map in a register that follows it, so
   // the map leaves the unit from flops.
-  logic [1:0] head_next;
   logic [2:0] taken_next;
   logic [1:0] pointer_next;
 
-  assign head_next = store_head + 2'(store_pop);
   assign taken_next = refine ? decoder_taken + 3'(decoder_take) - 3'(store_pop) : decoder_taken;
-  assign pointer_next = head_next + taken_next[1:0];
+  // A pop moves the head and lowers the taken count together, so the decoder's pointer is the head
+  // plus the taken count plus this cycle's take, and the reader's record start stays off the map path.
+  // Outside a refinement scan the map is not offered and its value does not matter.
+  assign pointer_next = 2'(store_head + decoder_taken[1:0]) + 2'(decoder_take);
   assign count_next = store_count + 3'(store_push) - 3'(store_pop);
 
   always_ff @(posedge clk) begin
