@@ -89,6 +89,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,902,100
+   * - `54f12ab, 4 lanes, smaller record path <2026-12-25-record-path-size.rst>`_
+     - detailed placement
+     - -1.425
+     - -210.1
+     - -0.260
+     - not routed
+     - not run
+     - 2,450,200
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -109,3 +117,4 @@ Other records:
 
 - `First clock tree and route <2026-12-25-first-route.rst>`_
 - `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_
+- `Record path and page manager: size, timing and refinement rate <2026-12-25-record-path-size.rst>`_
