@@ -124,6 +124,7 @@ Second review
    * - Reading each record's map ahead costs buffer cycles, so two single-port inbound buffers
        cannot keep up with 8-word records at 8 cycles per block.
      - medium
-     - The read-ahead uses buffer cycles that the record reader leaves free. ``LANES`` is 4, so the
+     - The read-ahead uses buffer cycles that the record reader leaves free, and page-in beats leave
+       the port to the reader every other cycle while both use one buffer. ``LANES`` is 4, so the
        target is 16 cycles per block.
-     - run ``workload``: 16.885 cycles a block against 16, not met
+     - run ``workload``: 15.893 cycles a block against 16
