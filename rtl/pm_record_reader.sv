@@ -496,12 +496,11 @@ module pm_record_reader (
   end
 
   // READER
-  // The reader sends the map from the store and reads only the other words, so a record costs
-  // exactly its length in page buffer reads.
+  // The reader reads every word of a record, its map included, so the map needs no register stage
+  // of its own. A block without a stored record is sent as a zero map without a read.
   typedef enum logic [0:0] {READ_IDLE, READ_WORDS} read_state_t;
   read_state_t read_state;
   entry_t      head_entry;
-  logic [63:0] head_map;
   logic [8:0]  read_address;
   logic [3:0]  read_left;
   logic [1:0]  read_home;
@@ -513,16 +512,14 @@ module pm_record_reader (
   logic        start_record;
   logic        word_read;
   logic        pending;
-  logic        pending_from_map;
+  logic        pending_blank;
   logic        pending_last;
   logic [1:0]  pending_buffer;
-  logic [63:0] pending_map;
   logic        end_pending;
   logic        arrived;
-  logic        arrived_from_map;
+  logic        arrived_blank;
   logic        arrived_last;
   logic [1:0]  arrived_word_buffer;
-  logic [63:0] arrived_map;
 
   logic [63:0] out_data [2];
   logic        out_last [2];
@@ -530,7 +527,6 @@ module pm_record_reader (
   logic        out_pop;
 
   assign head_entry = store_entry[store_head];
-  assign head_map = store_map[store_head];
   assign out_pop = rec_valid && rec_ready;
   // The room check leaves out the word that leaves in this cycle, so rec_ready does not reach the
   // page buffer port arbitration. Two words in flight still cover the unpacker's rate.
@@ -562,14 +558,14 @@ module pm_record_reader (
       arrived <= 1'b0;
       end_pending <= 1'b0;
     end else begin
-      pending <= start_record || word_read;
+      pending <= (start_record && head_entry.blank) || word_read;
       arrived <= pending;
       end_pending <= 1'b0;
       if (read_state == READ_IDLE) begin
-        if (start_record && head_entry.length != 4'd1) begin
+        if (start_record && !head_entry.blank) begin
           read_state <= READ_WORDS;
         end
-        if (start_record && head_entry.length == 4'd1) begin
+        if (start_record && head_entry.blank) begin
           end_pending <= head_entry.group_end;
         end
       end else if (word_read && read_left == 4'd1) begin
@@ -581,29 +577,27 @@ module pm_record_reader (
 
   always_ff @(posedge clk) begin
     if (start_record) begin
-      read_address <= head_entry.start + 9'd1;
-      read_left <= head_entry.length - 4'd1;
+      read_address <= head_entry.start;
+      read_left <= head_entry.length;
       read_home <= head_entry.home;
       read_overflow <= head_entry.overflow;
       read_number <= head_entry.number;
       read_group_end <= head_entry.group_end;
-      pending_from_map <= 1'b1;
-      pending_map <= head_map;
-      pending_last <= head_entry.length == 4'd1;
+      pending_blank <= 1'b1;
+      pending_last <= 1'b1;
     end else if (word_read) begin
       read_address <= read_address + 9'd1;
       read_left <= read_left - 4'd1;
-      pending_from_map <= 1'b0;
+      pending_blank <= 1'b0;
       pending_last <= read_left == 4'd1;
       pending_buffer <= reader_buffer;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrived_from_map <= pending_from_map;
+    arrived_blank <= pending_blank;
     arrived_last <= pending_last;
     arrived_word_buffer <= pending_buffer;
-    arrived_map <= pending_map;
   end
 
   assign group_done = end_pending;
@@ -625,7 +619,7 @@ module pm_record_reader (
       out_last[0] <= out_last[1];
     end
     if (arrived) begin
-      out_data[1'(out_count - 2'(out_pop))] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer[0]];
+      out_data[1'(out_count - 2'(out_pop))] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
       out_last[1'(out_count - 2'(out_pop))] <= arrived_last;
     end
   end
