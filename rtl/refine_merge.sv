@@ -186,14 +186,12 @@ module refine_merge #(
     logic [11:0] old_value;
     logic old_zero;
     logic first_scan;
-    logic from_event;
     logic [11:0] low_mask;
     logic low_nonzero;
     logic plane_set;
-    logic apply;
-    logic negative;
-    logic [11:0] step;
-    logic [11:0] base;
+    logic [11:0] event_step;
+    logic [11:0] event_value;
+    logic [11:0] refined;
 
     // Band and history
     assign position = 6'(beat * LANES + i);
@@ -210,15 +208,25 @@ module refine_merge #(
     assign low_nonzero = ((old_value & low_mask) != 12'd0);
     assign plane_set = old_value[scan_al] ^ (old_value[11] && low_nonzero);
 
-    // New coefficient from an event, or a correction bit on a history coefficient
-    assign from_event = first_scan || old_zero;
-    assign apply = in_band && flag && (from_event || !plane_set);
-    assign negative = from_event ? sign : old_value[11];
+    // New coefficient from an event, from the staged events only
+    assign event_step = first_scan ? 12'(event_magnitude) : plane_bit;
+    assign event_value = !flag ? 12'd0 : sign ? -event_step : event_step;
 
-    // Signed add
-    assign step = !apply ? 12'd0 : first_scan ? 12'(event_magnitude) : plane_bit;
-    assign base = (in_band && from_event) ? 12'd0 : old_value;
-    assign lane_value[12*i +: 12] = base + (step ^ {12{negative}}) + 12'(negative);
+    // Correction bit on a history coefficient, away from zero
+    assign refined = old_value[11] ? old_value - plane_bit : old_value + plane_bit;
+
+    // Both candidates are formed beside the history tests, which only select at the end.
+    always_comb begin
+      if (!in_band) begin
+        lane_value[12*i +: 12] = old_value;
+      end else if (first_scan || old_zero) begin
+        lane_value[12*i +: 12] = event_value;
+      end else if (flag && !plane_set) begin
+        lane_value[12*i +: 12] = refined;
+      end else begin
+        lane_value[12*i +: 12] = old_value;
+      end
+    end
   end
 
   // OUTPUT
