@@ -127,4 +127,4 @@ Second review
      - The read-ahead uses buffer cycles that the record reader leaves free, and page-in beats leave
        the port to the reader every other cycle while both use one buffer. ``LANES`` is 4, so the
        target is 16 cycles per block.
-     - run ``workload``: 15.893 cycles a block against 16
+     - run ``workload``: 15.898 cycles a block against 16

@@ -6,8 +6,10 @@ the block's 121,146, with the page manager's own paths at -0.581 ns and its path
 decoder at -0.762 ns. The testbench workload measured ``refine_block_cycles`` at 16.885 against 16.
 We reworked these units in steps. Each step passed all twelve testbench runs, and the three
 placements below were made from snapshots of the RTL with
-``make place report BUILD=build/place<n> THREADS=4 CPUS=4-7``. The last row is
-``make place report BUILD=build/place THREADS=4 CPUS=4-7`` at 54f12ab.
+``make place report BUILD=build/place<n> THREADS=4 CPUS=4-7``, and the last three with
+``make place report BUILD=build/place THREADS=4 CPUS=4-7`` in the same folder, at 54f12ab, c05aa01
+and 2afb619. The figures of the first two of those are from their reports before the folder was
+used again.
 
 Cells
 -----
@@ -15,8 +17,10 @@ Cells
 The largest saving is in the record reader. It summed the field widths of both entries of the
 link's beat queue and selected one afterwards, and it kept its own copy of the walked component's
 widths. It now sums once, from the captured map, in four groups of sixteen with balanced adder
-trees. Its output queue holds two words and selects page buffer data by the low buffer bit, since
-records lie in the inbound pair only.
+trees. It reads a record's map word from the page buffer like the other words, instead of carrying
+it from the map store through two register stages, so a record now costs its length plus the map
+read-ahead in buffer reads (9 of 16 cycles for an 8-word record). Its output queue holds two words
+and selects page buffer data by the low buffer bit, since records lie in the inbound pair only.
 
 - The packer keeps the record's map out of the accumulator, with a count of the words that leave
   ahead of it, and takes a beat while fewer than two words are held. The accumulator shrinks from
@@ -30,16 +34,16 @@ records lie in the inbound pair only.
 
    * - Module
      - 96f441b
-     - 54f12ab
+     - 2afb619
    * - ``pm_record_reader``
      - 13,275
-     - 8,237
+     - 7,631
    * - ``refine_merge``
      - 9,478
-     - 8,797
+     - 9,232
    * - ``record_unpacker``
      - 7,519
-     - 6,870
+     - 6,873
    * - ``pm_width_table``
      - 6,586
      - 6,747
@@ -63,13 +67,14 @@ records lie in the inbound pair only.
      - 3,827
    * - these units
      - 65,085
-     - 57,419
+     - 57,251
    * - ``jpegdec``
      - 121,146
-     - 113,812
+     - 113,719
 
 Counts are from ``logs/1_synth_stat.txt`` of each build, ABC's buffers included. The width table
-and the link grew because they now register the walked widths and the head command for timing.
+and the link grew because they now register the walked widths and the head command for timing, and
+the merge gave back 435 cells of its saving to the last timing fix.
 
 Timing
 ------
@@ -121,10 +126,25 @@ reaches 64 flops instead of 256.
      - met
      - met
      - met
+   * - place (c05aa01)
+     - -1.101
+     - met
+     - met
+     - unpacker to merge -0.109
+   * - place (2afb619)
+     - -0.741
+     - met
+     - met
+     - met
 
-In the last run the only failing pairs are ``u_final -> u_final`` (589 endpoints, -1.425 ns) and
-``u_entropy -> u_entropy`` (53, -0.717 ns). TNS is -210.1 ns, hold at the fast corner -0.260 ns,
-and the cell area 2,450,243 um2 (2,541,928 um2 at 96f441b).
+The unpacker's output became a two-entry queue for the final pass's late ``cf_ready``, so its data
+reaches the merge through a multiplexer. At c05aa01 that cost 0.109 ns into the merge's lane
+arithmetic. The merge now forms the event value and the corrected history value beside the history
+tests, which only select at the end.
+
+In the last run the only failing pairs are ``u_entropy -> u_entropy`` (62 endpoints, -0.741 ns) and
+``u_final -> u_final`` (67, -0.488 ns). TNS is -26.5 ns, hold at the fast corner -0.259 ns, and the
+cell area 2,436,000 um2 (2,541,928 um2 at 96f441b).
 
 Refinement rate
 ---------------
@@ -140,11 +160,11 @@ are free, and record beats leave the port to the reader every other cycle while 
 
    * - Figure
      - 96f441b
-     - 54f12ab
+     - 2afb619
      - Limit
    * - ``refine_block_cycles``
      - 16.885
-     - 15.893
+     - 15.898
      - 16
    * - ``symbol_cycles``
      - 2.987
@@ -158,12 +178,14 @@ are free, and record beats leave the port to the reader every other cycle while 
 What failed or was not checked
 ------------------------------
 
-- ``make check-floorplan`` on the last build fails on utilization at the floorplan, 51.2% against
-  53 +- 1.5, because the outline was derived from the larger RTL of 96f441b. Standard cells take
-  1,743,332 um2 at the floorplan, so the outline derived from this RTL would be a
-  2597.0 x 1731.3 um core. Every other item of the check passed.
+- ``make check-floorplan`` on the build of 54f12ab failed on utilization at the floorplan, 51.2%
+  against 53 +- 1.5, because the outline was derived from the larger RTL of 96f441b. Every other
+  item of the check passed. At 2afb619 the standard cells take 1,731,633 um2 at the floorplan
+  (50.9%), so the outline derived from this RTL would be a 2590.7 x 1727.1 um core. The check was
+  not run again on that build.
 - Coverage (97.5% of lines, 96.4% of branches) and mutants (29 of 30, control 17 of 20) passed at
-  54f12ab. The reset simulation passed after every step that touched reset or the geometry.
+  54f12ab and were not run again after the last two RTL commits. The bench, the reset simulation and
+  25 further seeds of the random runs passed at 2afb619.
 - The Murphi models were not rerun. The new scan start is the order the page-link model already
   allows, since its scan sequence never waited for page-outs to drain.
 - No routing was run.

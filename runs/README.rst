@@ -89,14 +89,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,902,100
-   * - `54f12ab, 4 lanes, smaller record path <2026-12-25-record-path-size.rst>`_
+   * - `2afb619, 4 lanes, smaller record path <2026-12-25-record-path-size.rst>`_
      - detailed placement
-     - -1.425
-     - -210.1
-     - -0.260
+     - -0.741
+     - -26.5
+     - -0.259
      - not routed
      - not run
-     - 2,450,200
+     - 2,436,000
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
