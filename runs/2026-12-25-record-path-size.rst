@@ -183,9 +183,10 @@ What failed or was not checked
   item of the check passed. At 2afb619 the standard cells take 1,731,633 um2 at the floorplan
   (50.9%), so the outline derived from this RTL would be a 2590.7 x 1727.1 um core. The check was
   not run again on that build.
-- Coverage (97.5% of lines, 96.4% of branches) and mutants (29 of 30, control 17 of 20) passed at
-  54f12ab and were not run again after the last two RTL commits. The bench, the reset simulation and
-  25 further seeds of the random runs passed at 2afb619.
+- Coverage (97.5% of lines, 96.4% of branches) and mutants (28 of 30, control 17 of 20) passed at
+  2afb619. The one survivor in these units makes the reader's length stage update its registers in
+  every cycle, which repeats the same values until the next map is summed. The bench, the reset
+  simulation and 25 further seeds of the random runs passed at 2afb619.
 - The Murphi models were not rerun. The new scan start is the order the page-link model already
   allows, since its scan sequence never waited for page-outs to drain.
 - No routing was run.
