@@ -113,8 +113,6 @@ module page_manager (
 
   logic         beat_valid;
   logic [63:0]  beat_data;
-  logic [63:0]  beat_entry [2];
-  logic         beat_slot;
   logic [1:0]   beat_kind;
   logic [1:0]   beat_buffer;
   logic [7:0]   beat_word;
@@ -177,7 +175,6 @@ module page_manager (
   logic [17:0]  layout_end;
   logic [17:0]  pool_end;
 
-  logic         width_clear;
   logic [1:0]   width_comp;
   logic [5:0]   band_start;
   logic [5:0]   band_end;
@@ -270,8 +267,6 @@ module page_manager (
     .read_buffer(read_buffer),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
-    .beat_entry(beat_entry),
-    .beat_slot(beat_slot),
     .beat_kind(beat_kind),
     .beat_buffer(beat_buffer),
     .beat_word(beat_word),
@@ -304,13 +299,25 @@ module page_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_kind == KIND_HEADER) begin
-      header_word <= {32'd0, beat_data[31:16], 5'd0, beat_data[10:0]};
-    end
+    header_word <= {32'd0, beat_data[31:16], 5'd0, beat_data[10:0]};
   end
 
   // Header and DC beats are always taken, record beats when the walker allows.
   assign record_beat = beat_kind == KIND_HOME || beat_kind == KIND_OVERFLOW;
+
+  // While the record reader reads the inbound buffer that a page-in is filling, record beats pause
+  // every other cycle, so the reader gets the port at least every second cycle. Without the pause
+  // the first group of a scan starves the reader for most of its page-in.
+  logic fill_pause;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pause <= 1'b0;
+    end else begin
+      fill_pause <= !fill_pause && reader_enable && beat_valid && record_beat
+                    && beat_buffer[0] == reader_buffer[0];
+    end
+  end
   assign beat_take = record_beat ? walker_take : 1'b1;
   assign dc_landed = beat_valid && beat_kind == KIND_DC && beat_last;
 
@@ -354,11 +361,9 @@ module page_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      fill_buffer <= beat_buffer;
-      fill_address <= beat_word;
-      fill_data <= beat_data;
-    end
+    fill_buffer <= beat_buffer;
+    fill_address <= beat_word;
+    fill_data <= beat_data;
   end
 
   always_comb begin
@@ -378,10 +383,12 @@ module page_manager (
       writer_hit[b] = b >= 2 && writer_enable && writer_buffer[0] == b[0];
       header_hit[b] = b >= 2 && header_enable && header_buffer[0] == b[0];
 
+      // Inbound buffers write only page-in beats and DC slots, so their write data needs one
+      // multiplexer.
       memory_enable[b] = 1'b1;
       memory_write[b] = 1'b0;
-      memory_address[b] = writer_address;
-      memory_wdata[b] = writer_data;
+      memory_address[b] = (b < 2) ? ahead_address : writer_address;
+      memory_wdata[b] = (b < 2) ? dc_port_wdata : writer_data;
       if (fill[b]) begin
         memory_write[b] = 1'b1;
         memory_address[b] = fill_address;
@@ -498,7 +505,6 @@ module page_manager (
   pm_width_table u_widths (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(width_clear),
     .read_comp(width_comp),
     .walk_comp(walk_comp),
     .band_start(band_start),
@@ -528,10 +534,8 @@ module page_manager (
     .group_blocks(group_blocks),
     .group_records(group_records),
     .group_comp(group_comp),
-    .beat_valid(beat_valid && record_beat && !halt),
+    .beat_valid(beat_valid && record_beat && !halt && !fill_pause),
     .beat_data(beat_data),
-    .beat_entry(beat_entry),
-    .beat_slot(beat_slot),
     .beat_word(beat_word),
     .beat_overflow(beat_kind == KIND_OVERFLOW),
     .beat_first(beat_first),
@@ -735,7 +739,6 @@ module page_manager (
     .group_count(group_count),
     .layout_end(layout_end),
     .pool_end(pool_end),
-    .width_clear(width_clear),
     .width_comp(width_comp),
     .band_start(band_start),
     .band_end(band_end),

@@ -37,8 +37,6 @@ module pm_link (
   // read beats in command order
   output logic        beat_valid,
   output logic [63:0] beat_data,
-  output logic [63:0] beat_entry [2],
-  output logic        beat_slot,
   output logic [1:0]  beat_kind,
   output logic [1:0]  beat_buffer,
   output logic [7:0]  beat_word,
@@ -210,25 +208,50 @@ module pm_link (
   logic [1:0] tag_kind [4];
   logic [1:0] tag_buffer [4];
   logic [7:0] tag_word [4];
-  logic [8:0] tag_count [4];
+  logic [8:0] tag_final [4];       // beats less one
   logic [1:0] tag_head;
   logic [1:0] tag_tail;
+  logic [1:0] head_next;
   logic [8:0] beat_index;
+  logic [7:0] head_word;
+  logic [8:0] beats_left;
+  logic [1:0] head_kind;
+  logic [1:0] head_buffer;
+
+  // The head command's kind, buffer, word address and remaining beats are kept in registers, loaded
+  // from the next tag when a command retires, so the walker's beat decision starts from flops.
+  assign head_next = tag_head + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_head <= '0;
       tag_tail <= '0;
       beat_index <= '0;
+      head_word <= '0;
+      beats_left <= '0;
+      head_kind <= '0;
+      head_buffer <= '0;
     end else begin
       if (read_issue) begin
         tag_tail <= tag_tail + 2'd1;
       end
       if (beat_retire) begin
-        tag_head <= tag_head + 2'd1;
+        tag_head <= head_next;
         beat_index <= '0;
+        head_word <= tag_word[head_next];
+        beats_left <= tag_final[head_next];
+        head_kind <= tag_kind[head_next];
+        head_buffer <= tag_buffer[head_next];
       end else if (input_pop) begin
         beat_index <= beat_index + 9'd1;
+        head_word <= head_word + 8'd1;
+        beats_left <= beats_left - 9'd1;
+      end
+      if (read_issue && tag_tail == (beat_retire ? head_next : tag_head)) begin
+        head_word <= read_word[read_port];
+        beats_left <= read_count[read_port] - 9'd1;
+        head_kind <= read_kind[read_port];
+        head_buffer <= read_buffer[read_port];
       end
     end
   end
@@ -238,7 +261,7 @@ module pm_link (
       tag_kind[tag_tail] <= read_kind[read_port];
       tag_buffer[tag_tail] <= read_buffer[read_port];
       tag_word[tag_tail] <= read_word[read_port];
-      tag_count[tag_tail] <= read_count[read_port];
+      tag_final[tag_tail] <= read_count[read_port] - 9'd1;
     end
   end
 
@@ -279,13 +302,11 @@ module pm_link (
 
   assign beat_valid = input_count != 2'd0;
   assign beat_data = input_data[input_read];
-  assign beat_entry = input_data;
-  assign beat_slot = input_read;
-  assign beat_kind = tag_kind[tag_head];
-  assign beat_buffer = tag_buffer[tag_head];
-  assign beat_word = tag_word[tag_head] + beat_index[7:0];
+  assign beat_kind = head_kind;
+  assign beat_buffer = head_buffer;
+  assign beat_word = head_word;
   assign beat_first = beat_index == 9'd0;
-  assign beat_last = beat_index == tag_count[tag_head] - 9'd1;
+  assign beat_last = beats_left == 9'd0;
   assign beat_retire = input_pop && beat_last;
 
   // WRITE COMMANDS
@@ -371,17 +392,23 @@ module pm_link (
   end
 
   // WRITE BEATS
-  // Beats pass a four-entry queue whose first entry is the port register. Page buffer data is
-  // registered at the macro, so a beat reaches the queue two cycles after its read. A read is issued
-  // only when the queue has room for its data whatever the mover does in this cycle, so the mover's
-  // ready reaches only the queue.
-  logic [63:0] out_data [4];
+  // Beats wait in the port register and a three-entry ring behind it. Page buffer data is registered
+  // at the macro, so a beat arrives two cycles after its read. A read is issued only when there is
+  // room for its data whatever the mover does in this cycle. A landing beat is written into the ring
+  // slot at its write pointer in any case, and goes straight to the port register when the ring is
+  // empty, so the mover's ready reaches only the port register and the ring's pointers.
+  logic [63:0] out_data [3];
+  logic [1:0] out_write;
+  logic [1:0] out_read;
+  logic [1:0] out_held;            // words in the ring
   logic [2:0] out_count;
   logic read_pending;
   logic read_landed;
   logic out_push;
   logic out_pop;
-  logic [2:0] out_count_next;
+  logic port_load;
+  logic ring_take;
+  logic ring_put;
   logic [2:0] drain_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -392,6 +419,7 @@ module pm_link (
     end
   end
 
+  assign out_count = {2'b00, pg_wdata_valid} + {1'b0, out_held};
   assign drain_enable = drain_taken != 3'd0
                         && ({1'b0, out_count} + {3'b000, read_pending} + {3'b000, read_landed}) < 4'd4;
   assign drain_buffer = drain_tag_buffer[drain_head];
@@ -399,22 +427,35 @@ module pm_link (
   assign drain_read = drain_enable && drain_grant;
   assign drain_read_last = drain_index == drain_tag_count[drain_head] - 9'd1;
 
+  // Port register and ring moves
   assign out_push = read_landed;
   assign out_pop = pg_wdata_valid && pg_wdata_ready;
-  assign out_count_next = out_count + {2'b00, out_push} - {2'b00, out_pop};
+  assign port_load = out_pop || !pg_wdata_valid;
+  assign ring_take = port_load && out_held != 2'd0;
+  assign ring_put = out_push && !(port_load && out_held == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_landed <= 1'b0;
-      out_count <= '0;
+      out_write <= '0;
+      out_read <= '0;
+      out_held <= '0;
       pg_wdata_valid <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       read_pending <= drain_read;
       read_landed <= read_pending;
-      out_count <= out_count_next;
-      pg_wdata_valid <= out_count_next != 3'd0;
+      if (ring_put) begin
+        out_write <= (out_write == 2'd2) ? 2'd0 : out_write + 2'd1;
+      end
+      if (ring_take) begin
+        out_read <= (out_read == 2'd2) ? 2'd0 : out_read + 2'd1;
+      end
+      out_held <= out_held + 2'(ring_put) - 2'(ring_take);
+      if (port_load) begin
+        pg_wdata_valid <= out_held != 2'd0 || out_push;
+      end
       release_valid <= drain_read && drain_read_last;
     end
   end
@@ -423,17 +464,13 @@ module pm_link (
     if (drain_read) begin
       release_buffer <= drain_buffer;
     end
-    if (out_pop) begin
-      out_data[0] <= out_data[1];
-      out_data[1] <= out_data[2];
-      out_data[2] <= out_data[3];
-    end
     if (out_push) begin
-      out_data[2'(out_count - 3'(out_pop))] <= drain_data;
+      out_data[out_write] <= drain_data;
+    end
+    if (port_load) begin
+      pg_wdata <= (out_held != 2'd0) ? out_data[out_read] : drain_data;
     end
   end
-
-  assign pg_wdata = out_data[0];
 
   assign idle = running && read_outstanding == 3'd0 && !pg_rcmd_valid && !pg_wcmd_valid
                 && done_count == 3'd0 && drain_taken == 3'd0 && out_count == 3'd0 && !read_pending

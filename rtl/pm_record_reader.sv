@@ -21,8 +21,6 @@ module pm_record_reader (
   // record beats of the page link
   input  logic         beat_valid,
   input  logic [63:0]  beat_data,
-  input  logic [63:0]  beat_entry [2],
-  input  logic         beat_slot,
   input  logic [7:0]   beat_word,
   input  logic         beat_overflow,
   input  logic         beat_first,
@@ -85,7 +83,7 @@ module pm_record_reader (
   logic [8:0]  next_map;
 
   // CAPTURE
-  typedef enum logic [1:0] {CAP_IDLE, CAP_SUM, CAP_LENGTH, CAP_HOLD} cap_state_t;
+  typedef enum logic [2:0] {CAP_IDLE, CAP_GROUP, CAP_SUM, CAP_LENGTH, CAP_HOLD} cap_state_t;
   cap_state_t cap_state;
   logic [63:0] cap_map;
   entry_t      cap_entry;
@@ -128,62 +126,63 @@ module pm_record_reader (
   assign group_ready = !loaded;
 
   // RECORD LENGTH
-  // The field widths of the map's positions are summed over two cycles. The capture adds them in
-  // groups of eight, and the sum stage adds the groups and registers the record's length and end,
-  // so the beat acceptance of the length stage compares against a register.
-  // The widths are those of the walked group's component, which in the final pass can differ from
-  // the widths the unpacker uses at the same time. They are taken when the group is loaded.
+  // The field widths of the map's positions are summed over two cycles from the captured map. The
+  // group stage adds them in four groups of sixteen, and the sum stage adds the groups and registers
+  // the record's length and end, so the beat acceptance of the length stage compares against a
+  // register. The widths are those of the walked group's component, which in the final pass can
+  // differ from the widths the unpacker uses at the same time. The table changes only between scans.
   logic [1:0]   walked_comp;
-  logic [255:4] walk_width;
-  logic [6:0]   entry_sum [2][8];
-  logic [6:0]   group_sum [8];
-  logic [6:0]   width_group [8];
-  logic [9:0]   width_term [8];
+  logic [7:0]   group_sum [4];
+  logic [7:0]   width_group [4];
   logic [9:0]   field_bits;
+  logic [8:0]   start_next;
+  logic [8:0]   length_end;
   logic [3:0]   length_sum;
+  logic [8:0]   lower_one;
+  logic [8:0]   lower_two;
 
-  assign walk_comp = group_comp;
+  assign walk_comp = walked_comp;
 
-  // Both entries of the link's beat queue are summed and the head is selected after the sums, so
-  // the queue's read pointer does not start the adders.
+  // Field lengths, then a balanced adder tree per group
+  logic [7:0] field_length [64];
+
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      for (int g = 0; g < 8; g++) begin
-        entry_sum[e][g] = '0;
+    for (int k = 0; k < 64; k++) begin
+      field_length[k] = (k != 0 && cap_map[k]) ? 8'(width_walk[4 * k +: 4]) + 8'd1 : 8'd0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      logic [7:0] level [16];
+      for (int i = 0; i < 16; i++) begin
+        level[i] = field_length[16 * g + i];
       end
-      for (int k = 1; k < 64; k++) begin
-        if (beat_entry[e][k]) begin
-          entry_sum[e][k / 8] = entry_sum[e][k / 8] + 7'(walk_width[4 * k +: 4]) + 7'd1;
+      for (int step = 1; step < 16; step = step * 2) begin
+        for (int i = 0; i < 16; i = i + 2 * step) begin
+          level[i] = level[i] + level[i + step];
         end
       end
-    end
-    for (int g = 0; g < 8; g++) begin
-      group_sum[g] = entry_sum[beat_slot][g];
+      group_sum[g] = level[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_beat || capture_blank) begin
-      for (int g = 0; g < 8; g++) begin
-        width_group[g] <= capture_beat ? group_sum[g] : 7'd0;
+    if (cap_state == CAP_GROUP) begin
+      for (int g = 0; g < 4; g++) begin
+        width_group[g] <= group_sum[g];
       end
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      width_term[g] = 10'(width_group[g]);
-    end
-    for (int step = 1; step < 8; step = step * 2) begin
-      for (int i = 0; i < 8; i = i + 2 * step) begin
-        width_term[i] = width_term[i] + width_term[i + step];
-      end
-    end
-    field_bits = width_term[0];
-  end
+  assign field_bits = (10'(width_group[0]) + 10'(width_group[1])) + (10'(width_group[2]) + 10'(width_group[3]));
 
-  // The sum stays below 1024, so the word count rounds up from its top four bits.
+  // The sum stays below 1024, so the word count rounds up from its top four bits. The map word is
+  // counted by starting one word above the map.
+  assign start_next = cap_entry.start + 9'd1;
   assign length_sum = 4'd1 + field_bits[9:6] + 4'(field_bits[5:0] != 6'd0);
+  assign length_end = start_next + 9'(field_bits[9:6]) + 9'(field_bits[5:0] != 6'd0);
+
+  // Words known to belong to the record while its length is summed
+  assign lower_one = next_map + 9'd1;
+  assign lower_two = next_map + 9'd2;
 
   // WALKER STATE
   logic [8:0] dir_count;
@@ -218,9 +217,10 @@ module pm_record_reader (
       case (cap_state)
         CAP_IDLE: begin
           if (capture_beat || capture_blank) begin
-            cap_state <= CAP_SUM;
+            cap_state <= CAP_GROUP;
           end
         end
+        CAP_GROUP: cap_state <= CAP_SUM;
         CAP_SUM: cap_state <= CAP_LENGTH;
         CAP_LENGTH: cap_state <= cap_state_t'(deliver ? CAP_IDLE : CAP_HOLD);
         default: begin
@@ -248,7 +248,6 @@ module pm_record_reader (
       walk_home <= group_home;
       walk_overflow <= group_overflow;
       walked_comp <= group_comp;
-      walk_width <= width_walk[255:4];
       blocks_left <= group_blocks;
       next_map <= 9'd1;
     end
@@ -262,13 +261,13 @@ module pm_record_reader (
       cap_entry.overflow <= walk_overflow;
       cap_entry.home <= walk_home;
       cap_entry.start <= next_map;
-      cap_lower <= next_map + ((beat_data != '0) ? 9'd2 : 9'd1);
+      cap_lower <= (beat_data != '0) ? lower_two : lower_one;
     end
     if (cap_state == CAP_SUM) begin
       cap_entry.length <= length_sum;
-      record_end <= cap_entry.start + 9'(length_sum);
+      record_end <= length_end;
       if (!cap_entry.group_end) begin
-        next_map <= cap_entry.start + 9'(length_sum);
+        next_map <= length_end;
       end
     end
   end
@@ -400,9 +399,12 @@ module pm_record_reader (
   end
 
   // MAP STORE
+  // Records lie in the inbound pair only, so page buffer data is selected by the low buffer bit.
   // The decoder and the reader each take every entry in order. An entry is freed by the reader,
   // which in a refinement scan never passes the decoder.
-  logic [63:0] store_map [4];
+  // A packed array, so that synthesis keeps the decoder's map register as a register rather than
+  // folding it into a read address register of an inferred memory.
+  logic [3:0][63:0] store_map;
   entry_t      store_entry [4];
   logic [1:0]  store_tail;
   logic [1:0]  store_head;
@@ -422,7 +424,7 @@ module pm_record_reader (
       push_entry = delivered;
     end else if (map_arrived) begin
       store_push = 1'b1;
-      push_map = buffer_rdata[arrived_buffer];
+      push_map = buffer_rdata[arrived_buffer[0]];
       push_entry = arrived_entry;
     end else if (blank_push) begin
       store_push = 1'b1;
@@ -433,16 +435,23 @@ module pm_record_reader (
 
   // Once the scan stops the decoder gets no further map, and the reader sends the records of the
   // maps it already holds.
-  assign map_valid = refine && decoder_taken != store_count && !stop;
+  // Whether the decoder has a map waiting is registered from the next counts, so map_valid leaves the
+  // unit one gate after a flop. The pass flag changes only with the store empty.
+  logic       map_available;
+  logic [2:0] count_next;
+
+  assign map_valid = map_available && !stop;
   // The decoder's entry is kept as its own pointer, and its map in a register that follows it, so
   // the map leaves the unit from flops.
-  logic [1:0] head_next;
   logic [2:0] taken_next;
   logic [1:0] pointer_next;
 
-  assign head_next = store_head + 2'(store_pop);
   assign taken_next = refine ? decoder_taken + 3'(decoder_take) - 3'(store_pop) : decoder_taken;
-  assign pointer_next = head_next + taken_next[1:0];
+  // A pop moves the head and lowers the taken count together, so the decoder's pointer is the head
+  // plus the taken count plus this cycle's take, and the reader's record start stays off the map path.
+  // Outside a refinement scan the map is not offered and its value does not matter.
+  assign pointer_next = 2'(store_head + decoder_taken[1:0]) + 2'(decoder_take);
+  assign count_next = store_count + 3'(store_push) - 3'(store_pop);
 
   always_ff @(posedge clk) begin
     if (store_push && store_tail == pointer_next) begin
@@ -459,11 +468,13 @@ module pm_record_reader (
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
+      map_available <= 1'b0;
     end else if (clear) begin
       store_tail <= '0;
       store_head <= '0;
       store_count <= '0;
       decoder_taken <= '0;
+      map_available <= 1'b0;
     end else begin
       if (store_push) begin
         store_tail <= store_tail + 2'd1;
@@ -471,8 +482,9 @@ module pm_record_reader (
       if (store_pop) begin
         store_head <= store_head + 2'd1;
       end
-      store_count <= store_count + 3'(store_push) - 3'(store_pop);
+      store_count <= count_next;
       decoder_taken <= taken_next;
+      map_available <= refine && taken_next != count_next;
     end
   end
 
@@ -484,12 +496,11 @@ module pm_record_reader (
   end
 
   // READER
-  // The reader sends the map from the store and reads only the other words, so a record costs
-  // exactly its length in page buffer reads.
+  // The reader reads every word of a record, its map included, so the map needs no register stage
+  // of its own. A block without a stored record is sent as a zero map without a read.
   typedef enum logic [0:0] {READ_IDLE, READ_WORDS} read_state_t;
   read_state_t read_state;
   entry_t      head_entry;
-  logic [63:0] head_map;
   logic [8:0]  read_address;
   logic [3:0]  read_left;
   logic [1:0]  read_home;
@@ -501,26 +512,25 @@ module pm_record_reader (
   logic        start_record;
   logic        word_read;
   logic        pending;
-  logic        pending_from_map;
+  logic        pending_blank;
   logic        pending_last;
   logic [1:0]  pending_buffer;
-  logic [63:0] pending_map;
   logic        end_pending;
   logic        arrived;
-  logic        arrived_from_map;
+  logic        arrived_blank;
   logic        arrived_last;
   logic [1:0]  arrived_word_buffer;
-  logic [63:0] arrived_map;
 
-  logic [63:0] out_data [3];
-  logic        out_last [3];
+  logic [63:0] out_data [2];
+  logic        out_last [2];
   logic [1:0]  out_count;
   logic        out_pop;
 
   assign head_entry = store_entry[store_head];
-  assign head_map = store_map[store_head];
   assign out_pop = rec_valid && rec_ready;
-  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < (3'd3 + 3'(out_pop));
+  // The room check leaves out the word that leaves in this cycle, so rec_ready does not reach the
+  // page buffer port arbitration. Two words in flight still cover the unpacker's rate.
+  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < 3'd2;
 
   // A record's words are read only once the page-in has brought them in.
   assign landed = read_number != fill_number || 10'(read_address) < fill_front;
@@ -548,14 +558,14 @@ module pm_record_reader (
       arrived <= 1'b0;
       end_pending <= 1'b0;
     end else begin
-      pending <= start_record || word_read;
+      pending <= (start_record && head_entry.blank) || word_read;
       arrived <= pending;
       end_pending <= 1'b0;
       if (read_state == READ_IDLE) begin
-        if (start_record && head_entry.length != 4'd1) begin
+        if (start_record && !head_entry.blank) begin
           read_state <= READ_WORDS;
         end
-        if (start_record && head_entry.length == 4'd1) begin
+        if (start_record && head_entry.blank) begin
           end_pending <= head_entry.group_end;
         end
       end else if (word_read && read_left == 4'd1) begin
@@ -567,29 +577,27 @@ module pm_record_reader (
 
   always_ff @(posedge clk) begin
     if (start_record) begin
-      read_address <= head_entry.start + 9'd1;
-      read_left <= head_entry.length - 4'd1;
+      read_address <= head_entry.start;
+      read_left <= head_entry.length;
       read_home <= head_entry.home;
       read_overflow <= head_entry.overflow;
       read_number <= head_entry.number;
       read_group_end <= head_entry.group_end;
-      pending_from_map <= 1'b1;
-      pending_map <= head_map;
-      pending_last <= head_entry.length == 4'd1;
+      pending_blank <= 1'b1;
+      pending_last <= 1'b1;
     end else if (word_read) begin
       read_address <= read_address + 9'd1;
       read_left <= read_left - 4'd1;
-      pending_from_map <= 1'b0;
+      pending_blank <= 1'b0;
       pending_last <= read_left == 4'd1;
       pending_buffer <= reader_buffer;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrived_from_map <= pending_from_map;
+    arrived_blank <= pending_blank;
     arrived_last <= pending_last;
     arrived_word_buffer <= pending_buffer;
-    arrived_map <= pending_map;
   end
 
   assign group_done = end_pending;
@@ -609,12 +617,10 @@ module pm_record_reader (
     if (out_pop) begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
-      out_data[1] <= out_data[2];
-      out_last[1] <= out_last[2];
     end
     if (arrived) begin
-      out_data[out_count - 2'(out_pop)] <= arrived_from_map ? arrived_map : buffer_rdata[arrived_word_buffer];
-      out_last[out_count - 2'(out_pop)] <= arrived_last;
+      out_data[1'(out_count - 2'(out_pop))] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
+      out_last[1'(out_count - 2'(out_pop))] <= arrived_last;
     end
   end
 

@@ -32,7 +32,6 @@ module pm_sequencer (
   input  logic [17:0] pool_end,
 
   // width table
-  output logic        width_clear,
   output logic [1:0]  width_comp,
   output logic [5:0]  band_start,
   output logic [5:0]  band_end,
@@ -136,8 +135,11 @@ module pm_sequencer (
   logic [20:0] writes_left;
   logic [1:0]  last_comp;
 
+  // An AC scan starts once the inbound buffers are free. The last page-outs of the previous scan
+  // may still be draining from the outbound pair, which the writer claims only when each is free.
+  // DC scans and the final pass use outbound buffers for DC pages, so they wait for all four.
   assign all_free = buffer_busy == 4'b0000;
-  assign scan_ready = state == SEQ_READY && all_free;
+  assign scan_ready = state == SEQ_READY && (all_free || (scan_ss != 6'd0 && buffer_busy[1:0] == 2'b00));
   assign scan_take = scan_valid && scan_ready;
   assign eoi_ready = state == SEQ_READY && all_free && !scan_valid;
   assign eoi_take = eoi_valid && eoi_ready;
@@ -491,7 +493,6 @@ module pm_sequencer (
   assign stopping = state == SEQ_STOP;
   assign discard = state != SEQ_AC;
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
-  assign width_clear = start;
   assign dc_flush = state == SEQ_DC_FLUSH;
   assign error_seen = decoder_err_valid || exhausted || (state == SEQ_LAYOUT && geometry_ready && geometry_exhausted);
 
