@@ -482,10 +482,11 @@ the core at the floorplan. The outline is derived again from every synthesis unt
    core area = (standard cells after scan and tie insertion + macros) / 0.53
    width     = sqrt(1.5 * core area),  height = width / 1.5
 
-The eight macros take 639,800 um2. The synthesis of the RTL at commit 96f441b (``LANES`` = 4) gave
-1,829,400 um2 of standard cells after scan replacement and tie insertion, so the core is
-2643.4 x 1761.5 um. This is far above the plan's estimate of about 630,000 um2 for 32,000 cells, and
-the distances below grow with it.
+The eight macros take 639,800 um2. The synthesis of the frozen RTL (``LANES`` = 4) gives
+1,660,100 um2 of standard cells after scan replacement and tie insertion, so the core is
+2551.2 x 1701.0 um (5315 sites by 450 rows) and the die, with margins of 10.08 um and 11.34 um,
+2571.36 x 1723.68 um (4,432,202 um2). The outline is fixed from RTL freeze on. It is far above the
+plan's estimate of about 630,000 um2 of cells for 32,000 cells, and the distances below grow with it.
 
 .. code-block:: text
 

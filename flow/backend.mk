@@ -16,10 +16,12 @@ cts: place
 route: cts
 	$(STAGE) $(BUILD)/stamps/5_route "flow/route.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/4_cts.odb" $(BUILD)/5_route.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
+	$(STAGE) $(BUILD)/stamps/5_repair "flow/route_repair.tcl $(COMMON) $(BUILD)/5_route.odb $(BUILD)/5_route.spef" $(BUILD)/5_repair.odb \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_repair.log flow/route_repair.tcl
 
 # FINAL
 final: route
-	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_route.odb" $(BUILD)/6_fill.odb \
+	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/6_fill.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_fill.log flow/fill.tcl
 	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl

@@ -9,11 +9,12 @@ repair_tie_fanout -separation 5 $cell_library/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 $cell_library/sg13g2_tiehi/L_HI
 
 # OUTLINE
-# Derived from the synthesized RTL, as the floorplan holds it after scan replacement and tie insertion:
-#   2,469,300 um2 of standard cells and macros (639,800 um2 of them macros)
-#   at 53% that is 4,659,000 um2 of core, so a 3:2 core of 2643.4 x 1761.5 um (5507 sites by 466 rows)
-set core_width 2643.36
-set core_height 1761.48
+# Fixed at RTL freeze, derived from the synthesized RTL as the floorplan holds it after scan replacement
+# and tie insertion:
+#   2,299,900 um2 of standard cells and macros (639,800 um2 of them macros)
+#   at 53% that is 4,339,400 um2 of core, so a 3:2 core of 2551.2 x 1701.0 um (5315 sites by 450 rows)
+set core_width 2551.20
+set core_height 1701.00
 set margin_x 10.08 ;# 21 sites
 set margin_y 11.34 ;# 3 rows
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -1,0 +1,81 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/5_route.odb
+set block [ord::get_db_block]
+set reports $build/reports
+
+# EXTRACTED PARASITICS
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
+
+# Cells and net sizes before the repair, to find the wires that it breaks.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# REPAIR
+# Routed wires load memory outputs and long nets more than the global routes said, so slew and
+# capacitance are repaired again on extracted parasitics, then setup and hold.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 50 -max_iterations 200 -verbose
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
+detailed_placement
+
+# Nets on a new, resized or moved cell, and nets that gained or lost pins, lose their wires, so that
+# the router draws them again.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set dirty $name $net
+  }
+}
+set unwired 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 50 "[dict size $dirty] nets changed by the repair, $unwired of them lose their wires"
+global_route -end_incremental -congestion_report_file $reports/5_repair_congestion.rpt
+
+# DETAILED ROUTE
+set drc_report $reports/5_repair_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_repair_antennas.rpt] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1
+  incr antenna_rounds
+}
+if {![design_is_routed]} {
+  utl::error FLW 51 "unrouted nets remain"
+}
+global_connect
+
+write_db $build/5_repair.odb
