@@ -283,6 +283,31 @@ def make_chroma_no_ac():
             coefficients)
 
 
+# Every component is one block with its own quantization table, and the last scan writes the DC
+# pages again, so the final pass can take luma's record before its DC page is readable.
+def make_late_dc():
+    width, height = 8, 8
+    sampling = [(1, 1), (1, 1), (1, 1)]
+    rng = np.random.default_rng(2412)
+    coefficients = []
+    for rows, columns in writer.component_grids(width, height, sampling):
+        blocks = rng.integers(-2, 3, (rows, columns, 64)).astype(np.int64)
+        blocks[..., 0] = rng.integers(-12, 13, (rows, columns))
+        coefficients.append(blocks)
+    tables = {0: [8] + [3] * 63, 1: [6] + [2] * 63, 2: [7] + [5] * 63}
+    script = [
+        ([0, 1, 2], 0, 0, 0, 1),
+        ([0], 1, 63, 0, 0),
+        ([1], 1, 63, 0, 1),
+        ([1], 1, 63, 1, 0),
+        ([2], 1, 63, 0, 0),
+        ([0, 1, 2], 0, 0, 1, 0),
+    ]
+    data = stream_from_script(width, height, sampling, coefficients, tables, [0, 1, 2], script)
+    return (data, "4:4:4 8 x 8, one block per component, three quantization tables, AC values -2 to 2 in every "
+                  "position, the DC refinement scan last", coefficients)
+
+
 def make_workload():
     width, height = 256, 96
     rng = np.random.default_rng(5150)
@@ -574,6 +599,9 @@ def main():
     chroma, text, coefficients = make_chroma_no_ac()
     if selected("chroma_no_ac"):
         rows.append(write_case(directory, "chroma_no_ac", chroma, text, writer_coefficients=coefficients))
+    if selected("late_dc"):
+        data, text, coefficients = make_late_dc()
+        rows.append(write_case(directory, "late_dc", data, text, writer_coefficients=coefficients))
     if selected("workload"):
         data, text, coefficients = make_workload()
         rows.append(write_case(directory, "workload", data, text, symbol_scan=2, refine_scan=3,

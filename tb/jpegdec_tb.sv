@@ -93,6 +93,8 @@ module jpegdec_tb;
   int          mover_write_hold;
   int          mover_done_min;
   int          mover_done_max;
+  logic        late_dc;
+  int          late_dc_wait;
 
   // BENCH STATE
   logic [15:0] pool_first;
@@ -110,6 +112,7 @@ module jpegdec_tb;
   int          mover_write_commands;
   longint      mover_read_beats;
   longint      mover_write_beats;
+  int          mover_late_dones;
   int          decodes;
   int          mismatches;
   longint      decode_start_cycle;
@@ -216,6 +219,9 @@ module jpegdec_tb;
     .done_delay_max     (mover_done_max),
     .pool_first         (pool_first),
     .pool_count         (pool_count),
+    .late_first         (pool_first),
+    .late_pages         (late_dc ? dc_pages : 0),
+    .late_wait          (late_dc_wait),
     .pg_rcmd_valid      (pg_rcmd_valid),
     .pg_rcmd_ready      (pg_rcmd_ready),
     .pg_rcmd_page       (pg_rcmd_page),
@@ -239,7 +245,8 @@ module jpegdec_tb;
     .read_commands      (mover_read_commands),
     .write_commands     (mover_write_commands),
     .read_beats         (mover_read_beats),
-    .write_beats        (mover_write_beats)
+    .write_beats        (mover_write_beats),
+    .late_dones         (mover_late_dones)
   );
 
   ahb_master u_ahb (
@@ -452,6 +459,9 @@ module jpegdec_tb;
   int dc_components;
   int dc_changes;
   int dc_changes_expected;         // -1 where the walk order does not give the number
+  int dc_pages;
+  longint final_record_cycle;
+  longint final_dc_cycle;
   logic dc_write_seen;
   int dc_write_component;
   int dc_write_page;
@@ -479,6 +489,9 @@ module jpegdec_tb;
     dc_components = 0;
     dc_changes = 0;
     dc_changes_expected = 0;
+    dc_pages = 0;
+    final_record_cycle = -1;
+    final_dc_cycle = -1;
     dc_write_seen = 1'b0;
     position = find_marker(8'hC2);
     if (position < 0 || int'(stream_byte(position + 9)) > 3) begin
@@ -508,6 +521,7 @@ module jpegdec_tb;
       dc_region_first[c] = first;
       dc_region_pages[c] = (mcu_columns * mcu_rows * horizontal[c] * vertical[c] + 1023) / 1024;
       first += dc_region_pages[c];
+      dc_pages += dc_region_pages[c];
     end
 
     // DC SCANS
@@ -544,6 +558,16 @@ module jpegdec_tb;
           dc_changes++;
         if (component >= 0)
           dc_write_seen = 1'b0;
+
+        // The final pass writes nothing, so the first reads after the image's last write are its own.
+        if (component >= 0 && final_dc_cycle < 0)
+          final_dc_cycle = core_cycle;
+        if (component < 0 && final_record_cycle < 0)
+          final_record_cycle = core_cycle;
+      end
+      if (pg_wcmd_valid && pg_wcmd_ready) begin
+        final_record_cycle = -1;
+        final_dc_cycle = -1;
       end
       if (pg_wcmd_valid && pg_wcmd_ready && dc_region_of(pg_wcmd_page) >= 0) begin
         dc_write_seen = 1'b1;
@@ -1216,6 +1240,8 @@ module jpegdec_tb;
   // The long pixel pause backs the final pass up as far as it goes. The spilled groups' overflow
   // pages lie once near page 0 and once near page 65535, so their upper bits are 0 once and 1 once.
   task automatic run_features();
+    int late_count;
+
     mover_busy(1, 60);
     stalls(draw(0, 40), draw(0, 80));
     pixel_pause = 2000;
@@ -1239,6 +1265,25 @@ module jpegdec_tb;
     pool_place = POOL_RANDOM;
     decode_case("dqt_redef", draw(0, 3), 1'b0, 1'b0);
     decode_case("chroma_no_ac", draw(0, 3), 1'b1, 1'b0);
+
+    // The DC refinement scan comes last, and the mover holds the write-done of every DC page for
+    // 300 cycles. The final pass must then wait for it before it reads luma's DC page, while luma's
+    // record arrives at once, so the luma block is written raw. Cb's write-done follows a cycle
+    // later, so Cb's DC value is taken while the luma block is dequantized in place.
+    late_count = mover_late_dones;
+    mover_quiet();
+    stalls(0, 0);
+    pixel_pause = 0;
+    late_dc_wait = 300;
+    late_dc = 1'b1;
+    decode_case("late_dc", 0, 1'b0, 1'b0);
+    late_dc = 1'b0;
+    late_count = mover_late_dones - late_count;
+    $display("%0.1f ns case late_dc: %0d DC-page write-dones held %0d cycles", $realtime, late_count, late_dc_wait);
+    $display("%0.1f ns case late_dc: the final pass read its first DC page %0d cycles after its first record", $realtime,
+             final_dc_cycle - final_record_cycle);
+    if (late_count == 0 || final_record_cycle < 0 || final_dc_cycle - final_record_cycle < 100)
+      fail("case late_dc: luma's DC page was not read well after its record, so no block was written raw");
   endtask
 
   // Random small images
@@ -1606,6 +1651,8 @@ module jpegdec_tb;
     pixel_pause = 0;
     pool_place = POOL_RANDOM;
     mover_quiet();
+    late_dc = 1'b0;
+    late_dc_wait = 0;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";

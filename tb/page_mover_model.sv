@@ -11,6 +11,9 @@ module page_mover_model (
   input  int          done_delay_max,
   input  logic [15:0] pool_first,
   input  logic [16:0] pool_count,
+  input  logic [15:0] late_first,            // pages whose write-done is held
+  input  int          late_pages,
+  input  int          late_wait,
 
   input  logic        pg_rcmd_valid,
   output logic        pg_rcmd_ready,
@@ -36,7 +39,8 @@ module page_mover_model (
   output int          read_commands,
   output int          write_commands,
   output longint      read_beats,
-  output longint      write_beats
+  output longint      write_beats,
+  output int          late_dones
 );
 
   localparam int OUTSTANDING_LIMIT = 4;
@@ -180,6 +184,10 @@ module page_mover_model (
       for (int i = 0; i < writes[0].count; i++)
         done.data.push_back(beats.pop_front());
       due = cycle + (never_stall ? 1 : draw(done_delay_min, done_delay_max));
+      if (int'(done.page) >= int'(late_first) && int'(done.page) < int'(late_first) + late_pages) begin
+        due = cycle + late_wait;
+        late_dones++;
+      end
       if (due <= last_due)
         due = last_due + 1;
       done.due_cycle = due;
@@ -221,6 +229,7 @@ module page_mover_model (
     read_holding = 1'b0;
     read_pause = 0;
     reset_seen = 1'b0;
+    late_dones = 0;
 
     forever begin
       @(negedge clk);
