@@ -134,3 +134,30 @@ Second review
      - The read-ahead uses buffer cycles that the record reader leaves free. ``LANES`` is 4, so the
        target is 16 cycles per block.
      - run ``workload``: 16.885 cycles a block against 16, not met
+
+Findings from unit tests
+------------------------
+
+These came from the RTL's unit tests after the plan, and the testbench was extended to reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A block whose DC descriptor arrives after its first coefficient pair is written raw and
+       dequantized in place later. The next block's descriptor can be taken during that fix-up, and
+       the fix-up read the table of the component which that descriptor names.
+     - medium
+     - The coefficient buffer keeps the raw block's component for its fix-up.
+     - case ``late_dc`` in run ``features``. Its last scan refines the DC values, and the mover
+       holds every DC-page write-done for 300 cycles, so the final pass reads luma's DC page 295
+       cycles after luma's record (both figures are in the run's log). Luma's only block is written
+       raw and Cb's descriptor is taken during its fix-up. A copy of the RTL whose fix-up used the
+       current descriptor's component failed this run at the first pixel beat and passed the
+       testbench as it was before. Five runs, ``features`` among them, write 18 other blocks raw
+       (counted by a probe bound to the buffer outside the testbench), but the descriptor taken
+       during those fix-ups is always of the same component.
