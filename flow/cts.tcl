@@ -154,7 +154,9 @@ utl::info FLW 33 "[llength $gated_nets] gated clock nets"
 
 # Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks.
 set host_clock_net [[[$block findBTerm hclk] getNet] getName]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $host_clock_net] \
+# The names go over as one plain string, since a Tcl list would brace the escaped ones (gate nets
+# inside generate blocks) and the builder would not find them.
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets [list $host_clock_net]] " "] \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
