@@ -105,7 +105,6 @@ module ed_scan_decoder (
   logic         in_extra;        // state is S_EXTRA, kept apart for the walk multiplexers
   logic [6:0]   position;
   logic [14:0]  eob_run;         // run blocks left, counting the current one
-  logic [1:0]   byte_select;
   logic [7:0]   symbol_held;
   logic         ending;
   logic [2:0]   restart_number;
@@ -204,6 +203,41 @@ module ed_scan_decoder (
 
   assign ram_en = (state == S_DECODE) | (state == S_EXTRA) | (state == S_MAP) | (state == S_CORRECT);
   assign ram_addr = symbol_index[9:2];
+
+  // BYTE PICK
+  // The code's top bits and length hits are registered on every cycle, and the byte select is
+  // worked out again in S_LOOKUP from them. This keeps the wide index select off the path to
+  // the byte pick beside the table RAM. Only a decode cycle leads to S_LOOKUP, and the tables
+  // only rotate at the end of S_LOOKUP, so the registered terms and delta still hold for the code.
+  logic [15:0] code_top;
+  logic [15:0] code_hits;
+  logic [15:0] code_length;
+  logic [1:0]  byte_select;
+  logic        lookup;
+  logic [3:0]  byte_pick;
+  logic [7:0]  symbol_next;
+
+  assign code_length = code_hits & ~{code_hits[14:0], 1'b0};
+
+  always_comb begin
+    byte_select = 2'd0;
+
+    for (int l = 0; l < 16; l++) begin
+      byte_select = byte_select | ((2'(code_top >> (15 - l)) + delta[l][1:0]) & {2{code_length[l]}});
+    end
+  end
+
+  // The hold term is folded into the pick, so the late RAM data sees no enable multiplexer.
+  assign lookup = (state == S_LOOKUP);
+
+  always_comb begin
+    symbol_next = symbol_held & {8{~lookup}};
+
+    for (int b = 0; b < 4; b++) begin
+      byte_pick[b] = lookup & (byte_select == b[1:0]);
+      symbol_next = symbol_next | (ram_rdata[8*b +: 8] & {8{byte_pick[b]}});
+    end
+  end
 
   // SYMBOL AND EXTRA BITS
   logic [7:0]  symbol;
@@ -370,9 +404,12 @@ module ed_scan_decoder (
   logic [1:0]  third_index;
   logic [15:0] second_ones;
 
+  logic [3:0][15:0] filled_ones;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slice_filled[s] = |(history[16*s +: 16] & band_high[16*s +: 16]);
+      filled_ones[s] = history[16*s +: 16] & band_high[16*s +: 16];
+      slice_filled[s] = |filled_ones[s];
       later_slices[s] = (s[1:0] > slice) & slice_filled[s];
     end
 
@@ -391,7 +428,7 @@ module ed_scan_decoder (
     end
   end
 
-  assign second_ones = second_found ? (history[16*second_index +: 16] & band_high[16*second_index +: 16]) : 16'h0000;
+  assign second_ones = second_found ? filled_ones[second_index] : 16'h0000;
 
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
@@ -426,7 +463,14 @@ module ed_scan_decoder (
   logic       ones_before_pick;
 
   assign slice_ones_count = ones_count(slice_ones);
-  assign second_ones_count = ones_count(second_ones);
+  // Each slice is counted from the registers, so the position only selects a count.
+  logic [3:0][4:0] filled_ones_count;
+
+  for (genvar s = 0; s < 4; s++) begin : g_filled_count
+    assign filled_ones_count[s] = ones_count(filled_ones[s]);
+  end
+
+  assign second_ones_count = second_found ? filled_ones_count[second_index] : 5'd0;
   assign slice_has_ones = (slice_ones != 16'h0000);
 
   always_comb begin
@@ -964,13 +1008,9 @@ module ed_scan_decoder (
 
   // DATA REGISTERS
   always_ff @(posedge clk) begin
-    if (decode_go | merge_decode) begin
-      byte_select <= symbol_index[1:0];
-    end
-
-    if (state == S_LOOKUP) begin
-      symbol_held <= ram_rdata[8*byte_select +: 8];
-    end
+    code_top <= top_bits;
+    code_hits <= length_hit;
+    symbol_held <= symbol_next;
 
     if ((state == S_EXTRA) & extra_go) begin
       sign_bit <= extra_bits[0];
