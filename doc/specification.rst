@@ -145,7 +145,10 @@ with its extra bits every three cycles:
 1. The bit-pointer loop closes in one cycle. The bit window is aligned to the pointer, compared
    with the 16 code-length limits of the active table (held in flops), and the pointer advances by
    the code length.
-2. The symbol is read from the Huffman lookup.
+2. The symbol is read from the Huffman lookup. The word address leaves the first cycle, and the
+   code's top 16 bits and length hits are registered beside it. The byte within the word is
+   selected again from these registers in the lookup cycle, so the late RAM data passes only the
+   byte pick on its way to the symbol register.
 3. The extra bits are taken from the window and the pointer advances by their count.
 
 The Huffman lookup holds the code-length counts and symbol values of all eight tables (table
