@@ -948,6 +948,12 @@ module ed_scan_decoder (
         // and the late found flag stays off its enable.
         walk_hit <= {slice, pick_index};
 
+        // A step that finds its zero ends the walk, and the next walk loads its own zero count,
+        // so the count is written by every counting step to keep the found flag off its enable.
+        if (walk_target_now) begin
+          zeros_left <= zeros_now - zero_count[3:0];
+        end
+
         if (!walk_target_now) begin
           if (third_found) begin
             position <= {1'b0, third_index, 4'b0000};
@@ -957,15 +963,11 @@ module ed_scan_decoder (
         end else if (pick_found) begin
           walk_done <= 1'b1;
           walk_found <= 1'b1;
+        end else if (slice_beyond) begin
+          walk_done <= 1'b1;
+          walk_found <= 1'b0;
         end else begin
-          zeros_left <= zeros_now - zero_count[3:0];
-
-          if (slice_beyond) begin
-            walk_done <= 1'b1;
-            walk_found <= 1'b0;
-          end else begin
-            position <= slice_base + 7'd16;
-          end
+          position <= slice_base + 7'd16;
         end
       end
 
