@@ -29,6 +29,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 50 -max_iterations 200 -verbose
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
+
+# Setup repair left memory data inputs over their 0.6 ns limit that the first pass had mended, so the
+# electrical repair runs once more.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Nets on a new, resized or moved cell, and nets that gained or lost pins, lose their wires, so that
