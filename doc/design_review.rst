@@ -75,7 +75,9 @@ First review
        tree comes to about 3 ns of insertion delay.
      - medium
      - Hand-placed clock spine on TopMetal1 and Metal5, tree below its taps.
-     - clock insertion and skew script on the clock tree (not built yet)
+     - ``make clock-tree`` at every corner and mode on the routed layout of the run record *Second route,
+       with the revised back end*:
+       1.385 ns insertion and 0.505 ns skew at the slow corner, memories included
    * - With ``LANES`` at 12 or 16, 64 / ``LANES`` asks 4 cycles per block, but an 8-word record takes
        8 reads from a single-port buffer.
      - medium
