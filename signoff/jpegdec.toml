@@ -50,9 +50,6 @@ workload = "test=workload"
 # 151.2 um. Written by scripts/power_sources.tcl (make power-sources) from the floorplan database, and
 # written again whenever the outline changes.
 sources.VDD = [
-  ["TopMetal1", 2631.88, 37.80], ["TopMetal1", 2631.88, 189.00], ["TopMetal1", 2631.88, 340.20], ["TopMetal1", 2631.88, 491.40],
-  ["TopMetal1", 2631.88, 642.60], ["TopMetal1", 2631.88, 793.80], ["TopMetal1", 2631.88, 945.00], ["TopMetal1", 2631.88, 1096.20],
-  ["TopMetal1", 2631.88, 1247.40], ["TopMetal1", 2631.88, 1398.60], ["TopMetal1", 2631.88, 1549.80], ["TopMetal1", 2631.88, 1701.00],
   ["TopMetal1", 2556.28, 37.80], ["TopMetal1", 2556.28, 189.00], ["TopMetal1", 2556.28, 340.20], ["TopMetal1", 2556.28, 491.40],
   ["TopMetal1", 2556.28, 642.60], ["TopMetal1", 2556.28, 793.80], ["TopMetal1", 2556.28, 945.00], ["TopMetal1", 2556.28, 1096.20],
   ["TopMetal1", 2556.28, 1247.40], ["TopMetal1", 2556.28, 1398.60], ["TopMetal1", 2556.28, 1549.80], ["TopMetal1", 2556.28, 1701.00],
@@ -157,103 +154,100 @@ sources.VDD = [
   ["TopMetal1", 61.48, 1247.40], ["TopMetal1", 61.48, 1398.60], ["TopMetal1", 61.48, 1549.80], ["TopMetal1", 61.48, 1701.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 2594.08, 113.40], ["TopMetal1", 2594.08, 264.60], ["TopMetal1", 2594.08, 415.80], ["TopMetal1", 2594.08, 567.00],
-  ["TopMetal1", 2594.08, 718.20], ["TopMetal1", 2594.08, 869.40], ["TopMetal1", 2594.08, 1020.60], ["TopMetal1", 2594.08, 1171.80],
-  ["TopMetal1", 2594.08, 1323.00], ["TopMetal1", 2594.08, 1474.20], ["TopMetal1", 2594.08, 1625.40], ["TopMetal1", 2518.48, 113.40],
-  ["TopMetal1", 2518.48, 264.60], ["TopMetal1", 2518.48, 415.80], ["TopMetal1", 2518.48, 567.00], ["TopMetal1", 2518.48, 718.20],
-  ["TopMetal1", 2518.48, 869.40], ["TopMetal1", 2518.48, 1020.60], ["TopMetal1", 2518.48, 1171.80], ["TopMetal1", 2518.48, 1323.00],
-  ["TopMetal1", 2518.48, 1474.20], ["TopMetal1", 2518.48, 1625.40], ["TopMetal1", 2442.88, 113.40], ["TopMetal1", 2442.88, 264.60],
-  ["TopMetal1", 2442.88, 415.80], ["TopMetal1", 2442.88, 567.00], ["TopMetal1", 2442.88, 718.20], ["TopMetal1", 2442.88, 869.40],
-  ["TopMetal1", 2442.88, 1020.60], ["TopMetal1", 2442.88, 1171.80], ["TopMetal1", 2442.88, 1323.00], ["TopMetal1", 2442.88, 1474.20],
-  ["TopMetal1", 2442.88, 1625.40], ["TopMetal1", 2367.28, 113.40], ["TopMetal1", 2367.28, 264.60], ["TopMetal1", 2367.28, 415.80],
-  ["TopMetal1", 2367.28, 567.00], ["TopMetal1", 2367.28, 718.20], ["TopMetal1", 2367.28, 869.40], ["TopMetal1", 2367.28, 1020.60],
-  ["TopMetal1", 2367.28, 1171.80], ["TopMetal1", 2367.28, 1323.00], ["TopMetal1", 2367.28, 1474.20], ["TopMetal1", 2367.28, 1625.40],
-  ["TopMetal1", 2291.68, 113.40], ["TopMetal1", 2291.68, 264.60], ["TopMetal1", 2291.68, 415.80], ["TopMetal1", 2291.68, 567.00],
-  ["TopMetal1", 2291.68, 718.20], ["TopMetal1", 2291.68, 869.40], ["TopMetal1", 2291.68, 1020.60], ["TopMetal1", 2291.68, 1171.80],
-  ["TopMetal1", 2291.68, 1323.00], ["TopMetal1", 2291.68, 1474.20], ["TopMetal1", 2291.68, 1625.40], ["TopMetal1", 2216.08, 113.40],
-  ["TopMetal1", 2216.08, 264.60], ["TopMetal1", 2216.08, 415.80], ["TopMetal1", 2216.08, 567.00], ["TopMetal1", 2216.08, 718.20],
-  ["TopMetal1", 2216.08, 869.40], ["TopMetal1", 2216.08, 1020.60], ["TopMetal1", 2216.08, 1171.80], ["TopMetal1", 2216.08, 1323.00],
-  ["TopMetal1", 2216.08, 1474.20], ["TopMetal1", 2216.08, 1625.40], ["TopMetal1", 2140.48, 113.40], ["TopMetal1", 2140.48, 264.60],
-  ["TopMetal1", 2140.48, 415.80], ["TopMetal1", 2140.48, 567.00], ["TopMetal1", 2140.48, 718.20], ["TopMetal1", 2140.48, 869.40],
-  ["TopMetal1", 2140.48, 1020.60], ["TopMetal1", 2140.48, 1171.80], ["TopMetal1", 2140.48, 1323.00], ["TopMetal1", 2140.48, 1474.20],
-  ["TopMetal1", 2140.48, 1625.40], ["TopMetal1", 2064.88, 113.40], ["TopMetal1", 2064.88, 264.60], ["TopMetal1", 2064.88, 415.80],
-  ["TopMetal1", 2064.88, 567.00], ["TopMetal1", 2064.88, 718.20], ["TopMetal1", 2064.88, 869.40], ["TopMetal1", 2064.88, 1020.60],
-  ["TopMetal1", 2064.88, 1171.80], ["TopMetal1", 2064.88, 1323.00], ["TopMetal1", 2064.88, 1474.20], ["TopMetal1", 2064.88, 1625.40],
-  ["TopMetal1", 1989.28, 113.40], ["TopMetal1", 1989.28, 264.60], ["TopMetal1", 1989.28, 415.80], ["TopMetal1", 1989.28, 567.00],
-  ["TopMetal1", 1989.28, 718.20], ["TopMetal1", 1989.28, 869.40], ["TopMetal1", 1989.28, 1020.60], ["TopMetal1", 1989.28, 1171.80],
-  ["TopMetal1", 1989.28, 1323.00], ["TopMetal1", 1989.28, 1474.20], ["TopMetal1", 1989.28, 1625.40], ["TopMetal1", 1913.68, 113.40],
-  ["TopMetal1", 1913.68, 264.60], ["TopMetal1", 1913.68, 415.80], ["TopMetal1", 1913.68, 567.00], ["TopMetal1", 1913.68, 718.20],
-  ["TopMetal1", 1913.68, 869.40], ["TopMetal1", 1913.68, 1020.60], ["TopMetal1", 1913.68, 1171.80], ["TopMetal1", 1913.68, 1323.00],
-  ["TopMetal1", 1913.68, 1474.20], ["TopMetal1", 1913.68, 1625.40], ["TopMetal1", 1838.08, 113.40], ["TopMetal1", 1838.08, 264.60],
-  ["TopMetal1", 1838.08, 415.80], ["TopMetal1", 1838.08, 567.00], ["TopMetal1", 1838.08, 718.20], ["TopMetal1", 1838.08, 869.40],
-  ["TopMetal1", 1838.08, 1020.60], ["TopMetal1", 1838.08, 1171.80], ["TopMetal1", 1838.08, 1323.00], ["TopMetal1", 1838.08, 1474.20],
-  ["TopMetal1", 1838.08, 1625.40], ["TopMetal1", 1762.48, 113.40], ["TopMetal1", 1762.48, 264.60], ["TopMetal1", 1762.48, 415.80],
-  ["TopMetal1", 1762.48, 567.00], ["TopMetal1", 1762.48, 718.20], ["TopMetal1", 1762.48, 869.40], ["TopMetal1", 1762.48, 1020.60],
-  ["TopMetal1", 1762.48, 1171.80], ["TopMetal1", 1762.48, 1323.00], ["TopMetal1", 1762.48, 1474.20], ["TopMetal1", 1762.48, 1625.40],
-  ["TopMetal1", 1686.88, 113.40], ["TopMetal1", 1686.88, 264.60], ["TopMetal1", 1686.88, 415.80], ["TopMetal1", 1686.88, 567.00],
-  ["TopMetal1", 1686.88, 718.20], ["TopMetal1", 1686.88, 869.40], ["TopMetal1", 1686.88, 1020.60], ["TopMetal1", 1686.88, 1171.80],
-  ["TopMetal1", 1686.88, 1323.00], ["TopMetal1", 1686.88, 1474.20], ["TopMetal1", 1686.88, 1625.40], ["TopMetal1", 1611.28, 113.40],
-  ["TopMetal1", 1611.28, 264.60], ["TopMetal1", 1611.28, 415.80], ["TopMetal1", 1611.28, 567.00], ["TopMetal1", 1611.28, 718.20],
-  ["TopMetal1", 1611.28, 869.40], ["TopMetal1", 1611.28, 1020.60], ["TopMetal1", 1611.28, 1171.80], ["TopMetal1", 1611.28, 1323.00],
-  ["TopMetal1", 1611.28, 1474.20], ["TopMetal1", 1611.28, 1625.40], ["TopMetal1", 1535.68, 113.40], ["TopMetal1", 1535.68, 264.60],
-  ["TopMetal1", 1535.68, 415.80], ["TopMetal1", 1535.68, 567.00], ["TopMetal1", 1535.68, 718.20], ["TopMetal1", 1535.68, 869.40],
-  ["TopMetal1", 1535.68, 1020.60], ["TopMetal1", 1535.68, 1171.80], ["TopMetal1", 1535.68, 1323.00], ["TopMetal1", 1535.68, 1474.20],
-  ["TopMetal1", 1535.68, 1625.40], ["TopMetal1", 1460.08, 113.40], ["TopMetal1", 1460.08, 264.60], ["TopMetal1", 1460.08, 415.80],
-  ["TopMetal1", 1460.08, 567.00], ["TopMetal1", 1460.08, 718.20], ["TopMetal1", 1460.08, 869.40], ["TopMetal1", 1460.08, 1020.60],
-  ["TopMetal1", 1460.08, 1171.80], ["TopMetal1", 1460.08, 1323.00], ["TopMetal1", 1460.08, 1474.20], ["TopMetal1", 1460.08, 1625.40],
-  ["TopMetal1", 1384.48, 113.40], ["TopMetal1", 1384.48, 264.60], ["TopMetal1", 1384.48, 415.80], ["TopMetal1", 1384.48, 567.00],
-  ["TopMetal1", 1384.48, 718.20], ["TopMetal1", 1384.48, 869.40], ["TopMetal1", 1384.48, 1020.60], ["TopMetal1", 1384.48, 1171.80],
-  ["TopMetal1", 1384.48, 1323.00], ["TopMetal1", 1384.48, 1474.20], ["TopMetal1", 1384.48, 1625.40], ["TopMetal1", 1308.88, 113.40],
-  ["TopMetal1", 1308.88, 264.60], ["TopMetal1", 1308.88, 415.80], ["TopMetal1", 1308.88, 567.00], ["TopMetal1", 1308.88, 718.20],
-  ["TopMetal1", 1308.88, 869.40], ["TopMetal1", 1308.88, 1020.60], ["TopMetal1", 1308.88, 1171.80], ["TopMetal1", 1308.88, 1323.00],
-  ["TopMetal1", 1308.88, 1474.20], ["TopMetal1", 1308.88, 1625.40], ["TopMetal1", 1233.28, 113.40], ["TopMetal1", 1233.28, 264.60],
-  ["TopMetal1", 1233.28, 415.80], ["TopMetal1", 1233.28, 567.00], ["TopMetal1", 1233.28, 718.20], ["TopMetal1", 1233.28, 869.40],
-  ["TopMetal1", 1233.28, 1020.60], ["TopMetal1", 1233.28, 1171.80], ["TopMetal1", 1233.28, 1323.00], ["TopMetal1", 1233.28, 1474.20],
-  ["TopMetal1", 1233.28, 1625.40], ["TopMetal1", 1157.68, 113.40], ["TopMetal1", 1157.68, 264.60], ["TopMetal1", 1157.68, 415.80],
-  ["TopMetal1", 1157.68, 567.00], ["TopMetal1", 1157.68, 718.20], ["TopMetal1", 1157.68, 869.40], ["TopMetal1", 1157.68, 1020.60],
-  ["TopMetal1", 1157.68, 1171.80], ["TopMetal1", 1157.68, 1323.00], ["TopMetal1", 1157.68, 1474.20], ["TopMetal1", 1157.68, 1625.40],
-  ["TopMetal1", 1082.08, 113.40], ["TopMetal1", 1082.08, 264.60], ["TopMetal1", 1082.08, 415.80], ["TopMetal1", 1082.08, 567.00],
-  ["TopMetal1", 1082.08, 718.20], ["TopMetal1", 1082.08, 869.40], ["TopMetal1", 1082.08, 1020.60], ["TopMetal1", 1082.08, 1171.80],
-  ["TopMetal1", 1082.08, 1323.00], ["TopMetal1", 1082.08, 1474.20], ["TopMetal1", 1082.08, 1625.40], ["TopMetal1", 1006.48, 113.40],
-  ["TopMetal1", 1006.48, 264.60], ["TopMetal1", 1006.48, 415.80], ["TopMetal1", 1006.48, 567.00], ["TopMetal1", 1006.48, 718.20],
-  ["TopMetal1", 1006.48, 869.40], ["TopMetal1", 1006.48, 1020.60], ["TopMetal1", 1006.48, 1171.80], ["TopMetal1", 1006.48, 1323.00],
-  ["TopMetal1", 1006.48, 1474.20], ["TopMetal1", 1006.48, 1625.40], ["TopMetal1", 930.88, 113.40], ["TopMetal1", 930.88, 264.60],
-  ["TopMetal1", 930.88, 415.80], ["TopMetal1", 930.88, 567.00], ["TopMetal1", 930.88, 718.20], ["TopMetal1", 930.88, 869.40],
-  ["TopMetal1", 930.88, 1020.60], ["TopMetal1", 930.88, 1171.80], ["TopMetal1", 930.88, 1323.00], ["TopMetal1", 930.88, 1474.20],
-  ["TopMetal1", 930.88, 1625.40], ["TopMetal1", 855.28, 113.40], ["TopMetal1", 855.28, 264.60], ["TopMetal1", 855.28, 415.80],
-  ["TopMetal1", 855.28, 567.00], ["TopMetal1", 855.28, 718.20], ["TopMetal1", 855.28, 869.40], ["TopMetal1", 855.28, 1020.60],
-  ["TopMetal1", 855.28, 1171.80], ["TopMetal1", 855.28, 1323.00], ["TopMetal1", 855.28, 1474.20], ["TopMetal1", 855.28, 1625.40],
-  ["TopMetal1", 779.68, 113.40], ["TopMetal1", 779.68, 264.60], ["TopMetal1", 779.68, 415.80], ["TopMetal1", 779.68, 567.00],
-  ["TopMetal1", 779.68, 718.20], ["TopMetal1", 779.68, 869.40], ["TopMetal1", 779.68, 1020.60], ["TopMetal1", 779.68, 1171.80],
-  ["TopMetal1", 779.68, 1323.00], ["TopMetal1", 779.68, 1474.20], ["TopMetal1", 779.68, 1625.40], ["TopMetal1", 704.08, 113.40],
-  ["TopMetal1", 704.08, 264.60], ["TopMetal1", 704.08, 415.80], ["TopMetal1", 704.08, 567.00], ["TopMetal1", 704.08, 718.20],
-  ["TopMetal1", 704.08, 869.40], ["TopMetal1", 704.08, 1020.60], ["TopMetal1", 704.08, 1171.80], ["TopMetal1", 704.08, 1323.00],
-  ["TopMetal1", 704.08, 1474.20], ["TopMetal1", 704.08, 1625.40], ["TopMetal1", 628.48, 113.40], ["TopMetal1", 628.48, 264.60],
-  ["TopMetal1", 628.48, 415.80], ["TopMetal1", 628.48, 567.00], ["TopMetal1", 628.48, 718.20], ["TopMetal1", 628.48, 869.40],
-  ["TopMetal1", 628.48, 1020.60], ["TopMetal1", 628.48, 1171.80], ["TopMetal1", 628.48, 1323.00], ["TopMetal1", 628.48, 1474.20],
-  ["TopMetal1", 628.48, 1625.40], ["TopMetal1", 552.88, 113.40], ["TopMetal1", 552.88, 264.60], ["TopMetal1", 552.88, 415.80],
-  ["TopMetal1", 552.88, 567.00], ["TopMetal1", 552.88, 718.20], ["TopMetal1", 552.88, 869.40], ["TopMetal1", 552.88, 1020.60],
-  ["TopMetal1", 552.88, 1171.80], ["TopMetal1", 552.88, 1323.00], ["TopMetal1", 552.88, 1474.20], ["TopMetal1", 552.88, 1625.40],
-  ["TopMetal1", 477.28, 113.40], ["TopMetal1", 477.28, 264.60], ["TopMetal1", 477.28, 415.80], ["TopMetal1", 477.28, 567.00],
-  ["TopMetal1", 477.28, 718.20], ["TopMetal1", 477.28, 869.40], ["TopMetal1", 477.28, 1020.60], ["TopMetal1", 477.28, 1171.80],
-  ["TopMetal1", 477.28, 1323.00], ["TopMetal1", 477.28, 1474.20], ["TopMetal1", 477.28, 1625.40], ["TopMetal1", 401.68, 113.40],
-  ["TopMetal1", 401.68, 264.60], ["TopMetal1", 401.68, 415.80], ["TopMetal1", 401.68, 567.00], ["TopMetal1", 401.68, 718.20],
-  ["TopMetal1", 401.68, 869.40], ["TopMetal1", 401.68, 1020.60], ["TopMetal1", 401.68, 1171.80], ["TopMetal1", 401.68, 1323.00],
-  ["TopMetal1", 401.68, 1474.20], ["TopMetal1", 401.68, 1625.40], ["TopMetal1", 326.08, 113.40], ["TopMetal1", 326.08, 264.60],
-  ["TopMetal1", 326.08, 415.80], ["TopMetal1", 326.08, 567.00], ["TopMetal1", 326.08, 718.20], ["TopMetal1", 326.08, 869.40],
-  ["TopMetal1", 326.08, 1020.60], ["TopMetal1", 326.08, 1171.80], ["TopMetal1", 326.08, 1323.00], ["TopMetal1", 326.08, 1474.20],
-  ["TopMetal1", 326.08, 1625.40], ["TopMetal1", 250.48, 113.40], ["TopMetal1", 250.48, 264.60], ["TopMetal1", 250.48, 415.80],
-  ["TopMetal1", 250.48, 567.00], ["TopMetal1", 250.48, 718.20], ["TopMetal1", 250.48, 869.40], ["TopMetal1", 250.48, 1020.60],
-  ["TopMetal1", 250.48, 1171.80], ["TopMetal1", 250.48, 1323.00], ["TopMetal1", 250.48, 1474.20], ["TopMetal1", 250.48, 1625.40],
-  ["TopMetal1", 174.88, 113.40], ["TopMetal1", 174.88, 264.60], ["TopMetal1", 174.88, 415.80], ["TopMetal1", 174.88, 567.00],
-  ["TopMetal1", 174.88, 718.20], ["TopMetal1", 174.88, 869.40], ["TopMetal1", 174.88, 1020.60], ["TopMetal1", 174.88, 1171.80],
-  ["TopMetal1", 174.88, 1323.00], ["TopMetal1", 174.88, 1474.20], ["TopMetal1", 174.88, 1625.40], ["TopMetal1", 99.28, 113.40],
-  ["TopMetal1", 99.28, 264.60], ["TopMetal1", 99.28, 415.80], ["TopMetal1", 99.28, 567.00], ["TopMetal1", 99.28, 718.20],
-  ["TopMetal1", 99.28, 869.40], ["TopMetal1", 99.28, 1020.60], ["TopMetal1", 99.28, 1171.80], ["TopMetal1", 99.28, 1323.00],
-  ["TopMetal1", 99.28, 1474.20], ["TopMetal1", 99.28, 1625.40], ["TopMetal1", 23.68, 113.40], ["TopMetal1", 23.68, 264.60],
-  ["TopMetal1", 23.68, 415.80], ["TopMetal1", 23.68, 567.00], ["TopMetal1", 23.68, 718.20], ["TopMetal1", 23.68, 869.40],
-  ["TopMetal1", 23.68, 1020.60], ["TopMetal1", 23.68, 1171.80], ["TopMetal1", 23.68, 1323.00], ["TopMetal1", 23.68, 1474.20],
-  ["TopMetal1", 23.68, 1625.40],
+  ["TopMetal1", 2518.48, 113.40], ["TopMetal1", 2518.48, 264.60], ["TopMetal1", 2518.48, 415.80], ["TopMetal1", 2518.48, 567.00],
+  ["TopMetal1", 2518.48, 718.20], ["TopMetal1", 2518.48, 869.40], ["TopMetal1", 2518.48, 1020.60], ["TopMetal1", 2518.48, 1171.80],
+  ["TopMetal1", 2518.48, 1323.00], ["TopMetal1", 2518.48, 1474.20], ["TopMetal1", 2518.48, 1625.40], ["TopMetal1", 2442.88, 113.40],
+  ["TopMetal1", 2442.88, 264.60], ["TopMetal1", 2442.88, 415.80], ["TopMetal1", 2442.88, 567.00], ["TopMetal1", 2442.88, 718.20],
+  ["TopMetal1", 2442.88, 869.40], ["TopMetal1", 2442.88, 1020.60], ["TopMetal1", 2442.88, 1171.80], ["TopMetal1", 2442.88, 1323.00],
+  ["TopMetal1", 2442.88, 1474.20], ["TopMetal1", 2442.88, 1625.40], ["TopMetal1", 2367.28, 113.40], ["TopMetal1", 2367.28, 264.60],
+  ["TopMetal1", 2367.28, 415.80], ["TopMetal1", 2367.28, 567.00], ["TopMetal1", 2367.28, 718.20], ["TopMetal1", 2367.28, 869.40],
+  ["TopMetal1", 2367.28, 1020.60], ["TopMetal1", 2367.28, 1171.80], ["TopMetal1", 2367.28, 1323.00], ["TopMetal1", 2367.28, 1474.20],
+  ["TopMetal1", 2367.28, 1625.40], ["TopMetal1", 2291.68, 113.40], ["TopMetal1", 2291.68, 264.60], ["TopMetal1", 2291.68, 415.80],
+  ["TopMetal1", 2291.68, 567.00], ["TopMetal1", 2291.68, 718.20], ["TopMetal1", 2291.68, 869.40], ["TopMetal1", 2291.68, 1020.60],
+  ["TopMetal1", 2291.68, 1171.80], ["TopMetal1", 2291.68, 1323.00], ["TopMetal1", 2291.68, 1474.20], ["TopMetal1", 2291.68, 1625.40],
+  ["TopMetal1", 2216.08, 113.40], ["TopMetal1", 2216.08, 264.60], ["TopMetal1", 2216.08, 415.80], ["TopMetal1", 2216.08, 567.00],
+  ["TopMetal1", 2216.08, 718.20], ["TopMetal1", 2216.08, 869.40], ["TopMetal1", 2216.08, 1020.60], ["TopMetal1", 2216.08, 1171.80],
+  ["TopMetal1", 2216.08, 1323.00], ["TopMetal1", 2216.08, 1474.20], ["TopMetal1", 2216.08, 1625.40], ["TopMetal1", 2140.48, 113.40],
+  ["TopMetal1", 2140.48, 264.60], ["TopMetal1", 2140.48, 415.80], ["TopMetal1", 2140.48, 567.00], ["TopMetal1", 2140.48, 718.20],
+  ["TopMetal1", 2140.48, 869.40], ["TopMetal1", 2140.48, 1020.60], ["TopMetal1", 2140.48, 1171.80], ["TopMetal1", 2140.48, 1323.00],
+  ["TopMetal1", 2140.48, 1474.20], ["TopMetal1", 2140.48, 1625.40], ["TopMetal1", 2064.88, 113.40], ["TopMetal1", 2064.88, 264.60],
+  ["TopMetal1", 2064.88, 415.80], ["TopMetal1", 2064.88, 567.00], ["TopMetal1", 2064.88, 718.20], ["TopMetal1", 2064.88, 869.40],
+  ["TopMetal1", 2064.88, 1020.60], ["TopMetal1", 2064.88, 1171.80], ["TopMetal1", 2064.88, 1323.00], ["TopMetal1", 2064.88, 1474.20],
+  ["TopMetal1", 2064.88, 1625.40], ["TopMetal1", 1989.28, 113.40], ["TopMetal1", 1989.28, 264.60], ["TopMetal1", 1989.28, 415.80],
+  ["TopMetal1", 1989.28, 567.00], ["TopMetal1", 1989.28, 718.20], ["TopMetal1", 1989.28, 869.40], ["TopMetal1", 1989.28, 1020.60],
+  ["TopMetal1", 1989.28, 1171.80], ["TopMetal1", 1989.28, 1323.00], ["TopMetal1", 1989.28, 1474.20], ["TopMetal1", 1989.28, 1625.40],
+  ["TopMetal1", 1913.68, 113.40], ["TopMetal1", 1913.68, 264.60], ["TopMetal1", 1913.68, 415.80], ["TopMetal1", 1913.68, 567.00],
+  ["TopMetal1", 1913.68, 718.20], ["TopMetal1", 1913.68, 869.40], ["TopMetal1", 1913.68, 1020.60], ["TopMetal1", 1913.68, 1171.80],
+  ["TopMetal1", 1913.68, 1323.00], ["TopMetal1", 1913.68, 1474.20], ["TopMetal1", 1913.68, 1625.40], ["TopMetal1", 1838.08, 113.40],
+  ["TopMetal1", 1838.08, 264.60], ["TopMetal1", 1838.08, 415.80], ["TopMetal1", 1838.08, 567.00], ["TopMetal1", 1838.08, 718.20],
+  ["TopMetal1", 1838.08, 869.40], ["TopMetal1", 1838.08, 1020.60], ["TopMetal1", 1838.08, 1171.80], ["TopMetal1", 1838.08, 1323.00],
+  ["TopMetal1", 1838.08, 1474.20], ["TopMetal1", 1838.08, 1625.40], ["TopMetal1", 1762.48, 113.40], ["TopMetal1", 1762.48, 264.60],
+  ["TopMetal1", 1762.48, 415.80], ["TopMetal1", 1762.48, 567.00], ["TopMetal1", 1762.48, 718.20], ["TopMetal1", 1762.48, 869.40],
+  ["TopMetal1", 1762.48, 1020.60], ["TopMetal1", 1762.48, 1171.80], ["TopMetal1", 1762.48, 1323.00], ["TopMetal1", 1762.48, 1474.20],
+  ["TopMetal1", 1762.48, 1625.40], ["TopMetal1", 1686.88, 113.40], ["TopMetal1", 1686.88, 264.60], ["TopMetal1", 1686.88, 415.80],
+  ["TopMetal1", 1686.88, 567.00], ["TopMetal1", 1686.88, 718.20], ["TopMetal1", 1686.88, 869.40], ["TopMetal1", 1686.88, 1020.60],
+  ["TopMetal1", 1686.88, 1171.80], ["TopMetal1", 1686.88, 1323.00], ["TopMetal1", 1686.88, 1474.20], ["TopMetal1", 1686.88, 1625.40],
+  ["TopMetal1", 1611.28, 113.40], ["TopMetal1", 1611.28, 264.60], ["TopMetal1", 1611.28, 415.80], ["TopMetal1", 1611.28, 567.00],
+  ["TopMetal1", 1611.28, 718.20], ["TopMetal1", 1611.28, 869.40], ["TopMetal1", 1611.28, 1020.60], ["TopMetal1", 1611.28, 1171.80],
+  ["TopMetal1", 1611.28, 1323.00], ["TopMetal1", 1611.28, 1474.20], ["TopMetal1", 1611.28, 1625.40], ["TopMetal1", 1535.68, 113.40],
+  ["TopMetal1", 1535.68, 264.60], ["TopMetal1", 1535.68, 415.80], ["TopMetal1", 1535.68, 567.00], ["TopMetal1", 1535.68, 718.20],
+  ["TopMetal1", 1535.68, 869.40], ["TopMetal1", 1535.68, 1020.60], ["TopMetal1", 1535.68, 1171.80], ["TopMetal1", 1535.68, 1323.00],
+  ["TopMetal1", 1535.68, 1474.20], ["TopMetal1", 1535.68, 1625.40], ["TopMetal1", 1460.08, 113.40], ["TopMetal1", 1460.08, 264.60],
+  ["TopMetal1", 1460.08, 415.80], ["TopMetal1", 1460.08, 567.00], ["TopMetal1", 1460.08, 718.20], ["TopMetal1", 1460.08, 869.40],
+  ["TopMetal1", 1460.08, 1020.60], ["TopMetal1", 1460.08, 1171.80], ["TopMetal1", 1460.08, 1323.00], ["TopMetal1", 1460.08, 1474.20],
+  ["TopMetal1", 1460.08, 1625.40], ["TopMetal1", 1384.48, 113.40], ["TopMetal1", 1384.48, 264.60], ["TopMetal1", 1384.48, 415.80],
+  ["TopMetal1", 1384.48, 567.00], ["TopMetal1", 1384.48, 718.20], ["TopMetal1", 1384.48, 869.40], ["TopMetal1", 1384.48, 1020.60],
+  ["TopMetal1", 1384.48, 1171.80], ["TopMetal1", 1384.48, 1323.00], ["TopMetal1", 1384.48, 1474.20], ["TopMetal1", 1384.48, 1625.40],
+  ["TopMetal1", 1308.88, 113.40], ["TopMetal1", 1308.88, 264.60], ["TopMetal1", 1308.88, 415.80], ["TopMetal1", 1308.88, 567.00],
+  ["TopMetal1", 1308.88, 718.20], ["TopMetal1", 1308.88, 869.40], ["TopMetal1", 1308.88, 1020.60], ["TopMetal1", 1308.88, 1171.80],
+  ["TopMetal1", 1308.88, 1323.00], ["TopMetal1", 1308.88, 1474.20], ["TopMetal1", 1308.88, 1625.40], ["TopMetal1", 1233.28, 113.40],
+  ["TopMetal1", 1233.28, 264.60], ["TopMetal1", 1233.28, 415.80], ["TopMetal1", 1233.28, 567.00], ["TopMetal1", 1233.28, 718.20],
+  ["TopMetal1", 1233.28, 869.40], ["TopMetal1", 1233.28, 1020.60], ["TopMetal1", 1233.28, 1171.80], ["TopMetal1", 1233.28, 1323.00],
+  ["TopMetal1", 1233.28, 1474.20], ["TopMetal1", 1233.28, 1625.40], ["TopMetal1", 1157.68, 113.40], ["TopMetal1", 1157.68, 264.60],
+  ["TopMetal1", 1157.68, 415.80], ["TopMetal1", 1157.68, 567.00], ["TopMetal1", 1157.68, 718.20], ["TopMetal1", 1157.68, 869.40],
+  ["TopMetal1", 1157.68, 1020.60], ["TopMetal1", 1157.68, 1171.80], ["TopMetal1", 1157.68, 1323.00], ["TopMetal1", 1157.68, 1474.20],
+  ["TopMetal1", 1157.68, 1625.40], ["TopMetal1", 1082.08, 113.40], ["TopMetal1", 1082.08, 264.60], ["TopMetal1", 1082.08, 415.80],
+  ["TopMetal1", 1082.08, 567.00], ["TopMetal1", 1082.08, 718.20], ["TopMetal1", 1082.08, 869.40], ["TopMetal1", 1082.08, 1020.60],
+  ["TopMetal1", 1082.08, 1171.80], ["TopMetal1", 1082.08, 1323.00], ["TopMetal1", 1082.08, 1474.20], ["TopMetal1", 1082.08, 1625.40],
+  ["TopMetal1", 1006.48, 113.40], ["TopMetal1", 1006.48, 264.60], ["TopMetal1", 1006.48, 415.80], ["TopMetal1", 1006.48, 567.00],
+  ["TopMetal1", 1006.48, 718.20], ["TopMetal1", 1006.48, 869.40], ["TopMetal1", 1006.48, 1020.60], ["TopMetal1", 1006.48, 1171.80],
+  ["TopMetal1", 1006.48, 1323.00], ["TopMetal1", 1006.48, 1474.20], ["TopMetal1", 1006.48, 1625.40], ["TopMetal1", 930.88, 113.40],
+  ["TopMetal1", 930.88, 264.60], ["TopMetal1", 930.88, 415.80], ["TopMetal1", 930.88, 567.00], ["TopMetal1", 930.88, 718.20],
+  ["TopMetal1", 930.88, 869.40], ["TopMetal1", 930.88, 1020.60], ["TopMetal1", 930.88, 1171.80], ["TopMetal1", 930.88, 1323.00],
+  ["TopMetal1", 930.88, 1474.20], ["TopMetal1", 930.88, 1625.40], ["TopMetal1", 855.28, 113.40], ["TopMetal1", 855.28, 264.60],
+  ["TopMetal1", 855.28, 415.80], ["TopMetal1", 855.28, 567.00], ["TopMetal1", 855.28, 718.20], ["TopMetal1", 855.28, 869.40],
+  ["TopMetal1", 855.28, 1020.60], ["TopMetal1", 855.28, 1171.80], ["TopMetal1", 855.28, 1323.00], ["TopMetal1", 855.28, 1474.20],
+  ["TopMetal1", 855.28, 1625.40], ["TopMetal1", 779.68, 113.40], ["TopMetal1", 779.68, 264.60], ["TopMetal1", 779.68, 415.80],
+  ["TopMetal1", 779.68, 567.00], ["TopMetal1", 779.68, 718.20], ["TopMetal1", 779.68, 869.40], ["TopMetal1", 779.68, 1020.60],
+  ["TopMetal1", 779.68, 1171.80], ["TopMetal1", 779.68, 1323.00], ["TopMetal1", 779.68, 1474.20], ["TopMetal1", 779.68, 1625.40],
+  ["TopMetal1", 704.08, 113.40], ["TopMetal1", 704.08, 264.60], ["TopMetal1", 704.08, 415.80], ["TopMetal1", 704.08, 567.00],
+  ["TopMetal1", 704.08, 718.20], ["TopMetal1", 704.08, 869.40], ["TopMetal1", 704.08, 1020.60], ["TopMetal1", 704.08, 1171.80],
+  ["TopMetal1", 704.08, 1323.00], ["TopMetal1", 704.08, 1474.20], ["TopMetal1", 704.08, 1625.40], ["TopMetal1", 628.48, 113.40],
+  ["TopMetal1", 628.48, 264.60], ["TopMetal1", 628.48, 415.80], ["TopMetal1", 628.48, 567.00], ["TopMetal1", 628.48, 718.20],
+  ["TopMetal1", 628.48, 869.40], ["TopMetal1", 628.48, 1020.60], ["TopMetal1", 628.48, 1171.80], ["TopMetal1", 628.48, 1323.00],
+  ["TopMetal1", 628.48, 1474.20], ["TopMetal1", 628.48, 1625.40], ["TopMetal1", 552.88, 113.40], ["TopMetal1", 552.88, 264.60],
+  ["TopMetal1", 552.88, 415.80], ["TopMetal1", 552.88, 567.00], ["TopMetal1", 552.88, 718.20], ["TopMetal1", 552.88, 869.40],
+  ["TopMetal1", 552.88, 1020.60], ["TopMetal1", 552.88, 1171.80], ["TopMetal1", 552.88, 1323.00], ["TopMetal1", 552.88, 1474.20],
+  ["TopMetal1", 552.88, 1625.40], ["TopMetal1", 477.28, 113.40], ["TopMetal1", 477.28, 264.60], ["TopMetal1", 477.28, 415.80],
+  ["TopMetal1", 477.28, 567.00], ["TopMetal1", 477.28, 718.20], ["TopMetal1", 477.28, 869.40], ["TopMetal1", 477.28, 1020.60],
+  ["TopMetal1", 477.28, 1171.80], ["TopMetal1", 477.28, 1323.00], ["TopMetal1", 477.28, 1474.20], ["TopMetal1", 477.28, 1625.40],
+  ["TopMetal1", 401.68, 113.40], ["TopMetal1", 401.68, 264.60], ["TopMetal1", 401.68, 415.80], ["TopMetal1", 401.68, 567.00],
+  ["TopMetal1", 401.68, 718.20], ["TopMetal1", 401.68, 869.40], ["TopMetal1", 401.68, 1020.60], ["TopMetal1", 401.68, 1171.80],
+  ["TopMetal1", 401.68, 1323.00], ["TopMetal1", 401.68, 1474.20], ["TopMetal1", 401.68, 1625.40], ["TopMetal1", 326.08, 113.40],
+  ["TopMetal1", 326.08, 264.60], ["TopMetal1", 326.08, 415.80], ["TopMetal1", 326.08, 567.00], ["TopMetal1", 326.08, 718.20],
+  ["TopMetal1", 326.08, 869.40], ["TopMetal1", 326.08, 1020.60], ["TopMetal1", 326.08, 1171.80], ["TopMetal1", 326.08, 1323.00],
+  ["TopMetal1", 326.08, 1474.20], ["TopMetal1", 326.08, 1625.40], ["TopMetal1", 250.48, 113.40], ["TopMetal1", 250.48, 264.60],
+  ["TopMetal1", 250.48, 415.80], ["TopMetal1", 250.48, 567.00], ["TopMetal1", 250.48, 718.20], ["TopMetal1", 250.48, 869.40],
+  ["TopMetal1", 250.48, 1020.60], ["TopMetal1", 250.48, 1171.80], ["TopMetal1", 250.48, 1323.00], ["TopMetal1", 250.48, 1474.20],
+  ["TopMetal1", 250.48, 1625.40], ["TopMetal1", 174.88, 113.40], ["TopMetal1", 174.88, 264.60], ["TopMetal1", 174.88, 415.80],
+  ["TopMetal1", 174.88, 567.00], ["TopMetal1", 174.88, 718.20], ["TopMetal1", 174.88, 869.40], ["TopMetal1", 174.88, 1020.60],
+  ["TopMetal1", 174.88, 1171.80], ["TopMetal1", 174.88, 1323.00], ["TopMetal1", 174.88, 1474.20], ["TopMetal1", 174.88, 1625.40],
+  ["TopMetal1", 99.28, 113.40], ["TopMetal1", 99.28, 264.60], ["TopMetal1", 99.28, 415.80], ["TopMetal1", 99.28, 567.00],
+  ["TopMetal1", 99.28, 718.20], ["TopMetal1", 99.28, 869.40], ["TopMetal1", 99.28, 1020.60], ["TopMetal1", 99.28, 1171.80],
+  ["TopMetal1", 99.28, 1323.00], ["TopMetal1", 99.28, 1474.20], ["TopMetal1", 99.28, 1625.40], ["TopMetal1", 23.68, 113.40],
+  ["TopMetal1", 23.68, 264.60], ["TopMetal1", 23.68, 415.80], ["TopMetal1", 23.68, 567.00], ["TopMetal1", 23.68, 718.20],
+  ["TopMetal1", 23.68, 869.40], ["TopMetal1", 23.68, 1020.60], ["TopMetal1", 23.68, 1171.80], ["TopMetal1", 23.68, 1323.00],
+  ["TopMetal1", 23.68, 1474.20], ["TopMetal1", 23.68, 1625.40],
 ]
 
 # SCAN AND SHIFT PORT BUDGETS
