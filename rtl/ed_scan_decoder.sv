@@ -219,11 +219,18 @@ module ed_scan_decoder (
 
   assign code_length = code_hits & ~{code_hits[14:0], 1'b0};
 
+  logic [15:0] code_shifted;
+  logic [9:0]  delta_entry;
+
   always_comb begin
     byte_select = 2'd0;
+    code_shifted = 16'd0;
+    delta_entry = 10'd0;
 
     for (int l = 0; l < 16; l++) begin
-      byte_select = byte_select | ((2'(code_top >> (15 - l)) + delta[l][1:0]) & {2{code_length[l]}});
+      code_shifted = code_top >> (15 - l);
+      delta_entry = delta[l];
+      byte_select = byte_select | ((code_shifted[1:0] + delta_entry[1:0]) & {2{code_length[l]}});
     end
   end
 

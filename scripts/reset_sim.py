@@ -67,8 +67,10 @@ def main():
     macros = [os.path.join(sram, f"{name}.v") for name in design["macros"]]
     macros += [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
+    # The clock gate's model is built from the kit's primitives, which live in a file of their own.
     cells = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
-    sources = rtl + macros + [cells, BENCH]
+    primitives = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")
+    sources = rtl + macros + [primitives, cells, BENCH]
     for path in sources:
         if not os.path.exists(path):
             fail(f"{path} does not exist")
