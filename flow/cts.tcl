@@ -24,10 +24,19 @@ proc mean {values} {
 }
 
 # CORE CLOCK SINKS
+# A clock gate over many registers is fed from the spine beside the taps, because its own tree is as
+# deep as a tap's. At a tap's leaves it made its registers 0.85 ns late. Small gates stay with the
+# registers.
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks {}
+set large_gates {}
 foreach iterm [$clock_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 65} {
+    lappend large_gates [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    continue
+  }
   lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
 }
 
@@ -107,10 +116,20 @@ set net [add_spine_buffer clock_spine_trunk $net $repeater_x $repeater_y]
 # H LEVELS
 set centre_net [add_spine_buffer clock_spine_centre $net $centre_x $centre_y]
 set tap_nets {}
+set gate_feeds {}
 foreach east {0 1} {
   set half_net [add_spine_buffer clock_spine_half_$east $centre_net {*}[dict get $halves $east]]
   foreach north {0 1} {
     set quadrant_net [add_spine_buffer clock_spine_quadrant_${north}_$east $half_net {*}[dict get $quadrants $north $east]]
+    foreach gate $large_gates {
+      lassign $gate x y iterm
+      if {($x > $centre_x) == $east && ($y > $centre_y) == $north} {
+        set feed_net [add_spine_buffer clock_gate_feed_[llength $gate_feeds] $quadrant_net $x $y]
+        $iterm disconnect
+        $iterm connect $feed_net
+        lappend gate_feeds [$feed_net getName]
+      }
+    }
     foreach band [list [expr {2 * $north}] [expr {2 * $north + 1}]] {
       foreach column [list [expr {2 * $east}] [expr {2 * $east + 1}]] {
         set tap_net [add_spine_buffer clock_tap_${band}_$column $quadrant_net {*}[dict get $taps $band $column]]
@@ -124,12 +143,14 @@ foreach east {0 1} {
     }
   }
 }
+utl::info FLW 34 "[llength $gate_feeds] large clock gates fed from the spine"
 utl::info FLW 30 "clock spine: trunk [format %.0f $trunk_length] um to ([format %.0f $centre_x], [format %.0f $centre_y]), [llength $tap_nets] taps of [join [lmap {band row} $regions {join [lmap {column members} $row {llength $members}] /}] { }] sinks"
 
 # Spine cells are legalized once, where they were put, and then stay.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clock_spine_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {
+  if {[string match clock_spine_* [$inst getName]] || [string match clock_tap_* [$inst getName]] ||
+      [string match clock_gate_feed_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
