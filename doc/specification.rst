@@ -532,7 +532,13 @@ the tree is built below the spine taps:
   from the centre, and a trunk with one repeater runs from the clock pin to the centre.
 - Spine nets and the upper tree levels route on Metal5 and TopMetal1, leaf nets with the signals.
   Below each tap the tree builder clusters at most 8 sinks, the kit's fanout limit.
-- Nets behind clock gates get trees of their own below the gate.
+- Nets behind clock gates get trees of their own below the gate. A gate over more than 65 registers
+  is fed from its quadrant node by a buffer of its own, at the level of the taps, since its tree is as
+  deep as a tap's. Smaller gates hang at the leaves of their tap's tree.
+- On the layout of the frozen RTL, where every gate still hung at a leaf, the registers behind the
+  final pass's gates arrived about 0.85 ns after the others at the slow corner, and the skew of
+  1.015 ns missed the 0.6 ns target. Feeding the large gates from the spine brought the tree stage's
+  figure from 1.092 to 0.955 ns, which is not yet enough.
 - The tree builder gave the fabric clock's root 16 loads, so any clock driver over the limit of 8
   has its loads split by position among new buffers, which delays all of that root's sinks alike.
 

@@ -76,13 +76,18 @@ Placement
      - +0.003
      - 0
      - none failing
+   * - clean clone of 32ff855 (CI run, then ``make report``)
+     - +0.099
+     - 0
+     - none failing
 
 The freeze placement missed the 5% target (-0.375 ns) by 0.043 ns, on five endpoints inside the
 entropy decoder: the byte select behind the Huffman lookup, the symbol register after the lookup's
 byte multiplexer, and the correction walk's slice counts. The tree stage's repair closed them (-0.01
 ns after the tree in ``build/be2``). The entropy decoder change of 32ff855 recomputes the byte select
 in the lookup cycle from registered code bits and hits, folds the symbol register's hold into the
-byte pick and counts each slice's ones from registers. Its placement, made in that branch's own
-build folder, met with 0.003 ns to spare and ten paths under +0.15 ns, so the margin is thin. It is
+byte pick and counts each slice's ones from registers. Its placement met in that branch's own build
+folder with 0.003 ns to spare and ten paths under +0.15 ns, and in a clean clone of 32ff855 with
+0.099 ns to spare, so the margin is thin. It is
 the first change after freeze, with this placement as its reason, and the layout of ``build/be2``
 does not contain it.

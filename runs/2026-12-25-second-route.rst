@@ -89,6 +89,8 @@ that they answered:
      - 110,670 cells against 96,000
    * - placement, structure, crossings, grid, routing, macros, corners, parasitics, lvs
      - pass
+   * - drc
+     - pass, 0 violations in 91 minutes (density was not checked, and the memories are black boxes)
    * - antenna
      - pass
    * - slack
@@ -100,7 +102,10 @@ that they answered:
    * - clocks, constrained, exceptions, sdc
      - pass
    * - power, ir
-     - pass, VDD fed at 420 and VSS at 385 points of ``[power] sources``
+     - pass: 170.0 mW in the workload (76.2 mW of it in the clock network), 0.10% static drop with VDD
+       fed at 420 and VSS at 385 points of ``[power] sources``
+   * - goals
+     - ``refine_rate_ratio`` 1.055 (the RTL of dfcd7cc)
 
 The own checks passed on it: scan shift through all 8 chains (1740 and 1741 flops), the four-state
 reset simulation, and the clock tree at every corner and mode (slow corner 1.385 ns insertion and
@@ -120,5 +125,5 @@ inputs back over their limit. The stage now repairs slew and capacitance once mo
 hold, which was not run on this database.
 
 The setup miss was in the page manager's width sums, which the RTL at freeze builds as balanced
-trees. This layout was not run through DRC to the end of the session, and its ``rtl`` figure only
-says that the RTL had moved on.
+trees. The ``rtl`` figure only says that the RTL had moved on, and ``record`` failed because
+``runs/signoff.csv`` did not exist yet.

@@ -97,7 +97,38 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 2,436,000
-
+   * - `dfcd7cc, second route <2026-12-25-second-route.rst>`_
+     - GDS
+     - -0.635
+     - -17.5
+     - +0.036
+     - 0
+     - 0
+     - 2,039,200
+   * - `2a861e5, freeze placement <2026-12-25-rtl-freeze.rst>`_
+     - detailed placement
+     - -0.418
+     - -0.978
+     - -0.256
+     - not routed
+     - not run
+     - 1,700,800
+   * - `32ff855, entropy decoder after freeze <2026-12-25-rtl-freeze.rst>`_
+     - detailed placement
+     - +0.099
+     - 0
+     - -0.261
+     - not routed
+     - not run
+     - 1,705,200
+   * - `2a861e5, freeze route <2026-12-25-freeze-route.rst>`_
+     - GDS
+     - +0.065
+     - 0
+     - +0.014
+     - 0
+     - not finished
+     - 1,833,400
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
@@ -110,11 +141,14 @@ both checks: design failed (design.json names eleven final-pass files that the n
 and the floorplan check failed at 51.4%, because that RTL was smaller than the one the outline came
 from. The outline was then derived from it, and the run in the last row passed all 25 items.
 
-The routed row's timing is sign-off's on its own extraction (``func``), its DRC count the router's, and
-its cell area that of the final database without fill.
+The routed rows' timing is sign-off's on its own extraction (``func``). The first route's DRC count is
+the router's, the later ones sign-off's. Cell area is that of the final database without fill.
 
 Other records:
 
 - `First clock tree and route <2026-12-25-first-route.rst>`_
 - `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_
 - `Record path and page manager: size, timing and refinement rate <2026-12-25-record-path-size.rst>`_
+- `Second route, with the revised back end <2026-12-25-second-route.rst>`_
+- `RTL freeze: size and placement <2026-12-25-rtl-freeze.rst>`_
+- `Route of the frozen RTL <2026-12-25-freeze-route.rst>`_
