@@ -75,9 +75,10 @@ First review
        tree comes to about 3 ns of insertion delay.
      - medium
      - Hand-placed clock spine on TopMetal1 and Metal5, tree below its taps.
-     - ``make clock-tree`` at every corner and mode on the routed layout of the run record *Second route,
-       with the revised back end*:
-       1.385 ns insertion and 0.505 ns skew at the slow corner, memories included
+     - ``make clock-tree`` at every corner and mode. The second route (run record *Second route, with
+       the revised back end*) gave 1.385 ns insertion and 0.505 ns skew at the slow corner. The route
+       of the frozen RTL, whose final pass gates its clocks, gave 1.894 ns and 1.015 ns: insertion is
+       met, skew is not (listed as open)
    * - With ``LANES`` at 12 or 16, 64 / ``LANES`` asks 4 cycles per block, but an 8-word record takes
        8 reads from a single-port buffer.
      - medium
