@@ -118,6 +118,14 @@ Own checks
 - TopMetal2: no shape.
 - Hold buffers: 458 cells, 7,479 um2, 0.41% of the cell area.
 
+Hand-off views
+--------------
+
+``flow/views.tcl`` ran on this database once for each corner, as ``make views`` runs it: GDS, abstract
+LEF, netlist, both SDCs, and Liberty and SPEF at the slow, typical and fast corners, all written. The
+kit has one extraction rule file, so the three SPEF files are equal. The views were not read back by
+another tool.
+
 Diagnosis
 ---------
 
