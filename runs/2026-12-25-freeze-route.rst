@@ -99,10 +99,12 @@ more, and ``signoff/pending`` was rewritten from this run.
    * - power, ir
      - pass: 150.5 mW in the workload (67.6 mW in the clock network), 0.08% drop on VDD and 0.09% on VSS
    * - drc
-     - not finished when this record was written; the second route passed with 0 violations in 91 minutes
+     - pass, 0 violations in 77 minutes (density was not checked, and the memories are black boxes)
 
-The power figure comes from a run of the power check alone on the same database
-(``--only power --out build/signoff/be2_power``), since the whole run's report is written at its end.
+The power figure was first read from a run of the power check alone on the same database
+(``--only power --out build/signoff/be2_power``), and the whole run gave the same 150.48 mW. The run
+took 77 minutes, most of it in DRC, and wrote its main figures to ``runs/signoff.csv`` (``--record``).
+With the rewritten ``signoff/pending`` every failing item of this run is listed.
 
 Own checks
 ----------

@@ -127,7 +127,7 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - +0.014
      - 0
-     - not finished
+     - 0
      - 1,833,400
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
