@@ -103,7 +103,7 @@ more, and ``signoff/pending`` was rewritten from this run.
 
 The power figure was first read from a run of the power check alone on the same database
 (``--only power --out build/signoff/be2_power``), and the whole run gave the same 150.48 mW. The run
-took 77 minutes, most of it in DRC, and wrote its main figures to ``runs/signoff.csv`` (``--record``).
+took about 75 minutes, most of it in DRC, and wrote its main figures to ``runs/signoff.csv`` (``--record``).
 With the rewritten ``signoff/pending`` every failing item of this run is listed.
 
 Own checks
@@ -112,7 +112,7 @@ Own checks
 - Scan shift: 8 chains of 1685 to 1686 flops, 256 bits through each after exactly its length.
 - Four-state reset simulation: failed to compile, because the clock gate's model needs the kit's
   primitives file, which the script did not read. The script now reads it, and the simulation
-  passes on 32ff855 with the fix below.
+  passes on the RTL of 8052fc1, after the fix below.
 - Clock tree: insertion 1.894 ns at the slow corner and 0.831 ns at the fast one, within 2.7 ns.
   Skew 1.015 ns at the slow corner (0.849 ns among flops and latches) and 0.444 ns at the fast
   one, against 0.6 ns. The latest registers are those behind the final pass's clock gates.
@@ -132,7 +132,7 @@ Diagnosis
 ---------
 
 Clock skew. The final pass now gates its clocks (70 gate outputs). Each gate is a sink at the leaf
-level of its tap's tree, and its own net gets a tree of one or two levels below it, so its registers
+level of its tap's tree, and its own net gets a tree of up to five levels below it, so its registers
 arrive about 0.85 ns after the others at the slow corner. The tree builder does not balance gated
 branches against the rest. ``flow/cts.tcl`` now feeds the four gates over 65 registers from the
 spine's quadrant nodes. Run on this placement as far as the tree stage only, that took the register
