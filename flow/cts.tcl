@@ -226,6 +226,86 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# SKEW BALANCING
+# The builder balances each net it is given on its own, so the taps' trees, the large gates' trees and
+# the small gates at the taps' leaves end up to 0.85 ns apart. Each branch of the core clock is delayed
+# by the lead of its latest sink over the latest sink of its parent's branch, with a chain of buffers
+# at the branch's input. The arrivals are read again after each round and the chains lengthened,
+# since legalizing moves the new buffers. A pad's delay is measured after each round.
+# Memories are aimed 0.3 ns ahead of the registers, since their read paths are the longest in the
+# block. Balanced with the registers on the placement of the frozen RTL, the Huffman table's read
+# missed by 0.37 ns.
+set ::clock_tree_built 1
+read_sdc flow/jpegdec_func.sdc
+set pad_delay 0.12
+set memory_lead 0.3
+set pads {}
+proc clock_branch_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  if {[llength $pads]} {
+    set pad_delay [mean [lmap pad $pads {expr {[get_property [get_pins $pad/X] arrival_max_rise] -
+      [get_property [get_pins $pad/A] arrival_max_rise]}}]]
+  }
+
+  # Latest arrival below every clock input, from the sinks up.
+  set latest [dict create]
+  set parent [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_name [get_property $pin clocks]] ne "core_clk"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set arrival [expr {$arrival + $memory_lead}]
+    }
+    while {$iterm ne "NULL"} {
+      if {[dict exists $latest $iterm] && [dict get $latest $iterm] >= $arrival && [dict exists $parent $iterm]} break
+      if {![dict exists $latest $iterm] || [dict get $latest $iterm] < $arrival} {
+        dict set latest $iterm $arrival
+      }
+      set driver "NULL"
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [clock_branch_input [$other getInst]]
+        }
+      }
+      dict set parent $iterm $driver
+      set iterm $driver
+    }
+  }
+
+  # Chains at the inputs that lead their parent's latest sink by a buffer or more.
+  set padded 0
+  dict for {iterm driver} $parent {
+    if {$driver eq "NULL"} continue
+    set lead [expr {[dict get $latest $driver] - [dict get $latest $iterm]}]
+    set length [expr {int($lead / $pad_delay)}]
+    if {$length < 1} continue
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set location [lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}]
+    for {set stage 0} {$stage < $length} {incr stage} {
+      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+        -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
+      [[$pad findITerm X] getNet] setSigType CLOCK
+      set pin [get_pins [$pad getName]/A]
+      lappend pads [$pad getName]
+    }
+    incr padded
+  }
+  utl::info FLW 35 "skew balancing round $round: pad delay [format %.3f $pad_delay] ns, $padded branches delayed, [llength $pads] pad buffers in all"
+  detailed_placement
+  if {$padded == 0} break
+}
+
 write_db $build/4_1_tree.odb
 
 # PROPAGATED CLOCKS

@@ -33,6 +33,44 @@ repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
 # Setup repair left memory data inputs over their 0.6 ns limit that the first pass had mended, so the
 # electrical repair runs once more.
 repair_design -slew_margin 20 -cap_margin 20
+
+# MEMORY PINS
+# The repair left small buffers on long wires into memory inputs, and memory outputs on long wires,
+# and sign-off's extraction reads these pins about a tenth worse than the flow's. A strong buffer goes
+# next to the driver of each memory input whose slew is over 0.45 ns (limit 0.595), and next to each
+# memory output that drives over 45 fF (limit 64).
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set sta_net [get_nets -of_objects $pin]
+    if {[$iterm isInputSignal]} {
+      if {[get_property $pin slew_max] <= 0.45} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} continue
+      set location [[$driver getInst] getLocation]
+    } elseif {[$iterm isOutputSignal]} {
+      if {[sta::Net_capacitance $sta_net slow max] <= 45e-15} continue
+      set location [$iterm getAvgXY]
+      set location [lrange $location 1 2]
+    } else {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+      -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
+      -buffer_name memory_pin_buffer_$memory_buffers
+    incr memory_buffers
+  }
+}
+utl::info FLW 52 "$memory_buffers memory pins buffered"
 detailed_placement
 
 # Nets on a new, resized or moved cell, and nets that gained or lost pins, lose their wires, so that
