@@ -34,43 +34,75 @@ repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
 # electrical repair runs once more.
 repair_design -slew_margin 20 -cap_margin 20
 
-# MEMORY PINS
-# The repair left small buffers on long wires into memory inputs, and memory outputs on long wires,
-# and sign-off's extraction reads these pins about a tenth worse than the flow's. A strong buffer goes
-# next to the driver of each memory input whose slew is over 0.45 ns (limit 0.595), and next to each
-# memory output that drives over 45 fF (limit 64).
-set memory_buffers 0
+# SLEW AND LOAD MARGINS
+# The repair estimates the nets that it does not touch, so it let long nets with small drivers through,
+# some of them loaded further by the route's antenna diodes (1.57 ns on one such net of the header
+# parser). Sign-off's extraction also reads slews and loads about a tenth worse than the flow's. A
+# strong buffer goes next to the driver of every net with a pin over 0.8 ns (limit 1.0) or a memory
+# input over 0.45 ns (limit 0.595), and next to every memory output that drives over 45 fF (limit 64).
+set_max_transition 0.8 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set said [utl::teeStringEnd]
+set_max_transition 1.0 [current_design]
+set slow_nets {}
+foreach line [split $said "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} continue
+  set sta_net [get_nets -of_objects [get_pins $name]]
+  set net [sta::sta_to_db_net $sta_net]
+  if {[$net getSigType] ne "CLOCK"} {
+    lappend slow_nets [list $net $sta_net]
+  }
+}
+
+set buffered_nets {}
+proc buffer_net {net sta_net location} {
+  global buffered_nets
+  if {[lsearch -exact $buffered_nets $net] >= 0} return
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+    -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
+    -buffer_name margin_buffer_[llength $buffered_nets]
+  lappend buffered_nets $net
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set sta_net [get_nets -of_objects $pin]
     if {[$iterm isInputSignal]} {
       if {[get_property $pin slew_max] <= 0.45} continue
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
+      set driver [net_driver $net]
+      if {$driver ne ""} {
+        buffer_net $net [get_nets -of_objects $pin] [[$driver getInst] getLocation]
       }
-      if {$driver eq ""} continue
-      set location [[$driver getInst] getLocation]
     } elseif {[$iterm isOutputSignal]} {
-      if {[sta::Net_capacitance $sta_net slow max] <= 45e-15} continue
-      set location [$iterm getAvgXY]
-      set location [lrange $location 1 2]
-    } else {
-      continue
+      if {[sta::Net_capacitance [get_nets -of_objects $pin] slow max] <= 45e-15} continue
+      buffer_net $net [get_nets -of_objects $pin] [lrange [$iterm getAvgXY] 1 2]
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
-      -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
-      -buffer_name memory_pin_buffer_$memory_buffers
-    incr memory_buffers
   }
 }
-utl::info FLW 52 "$memory_buffers memory pins buffered"
+set memory_buffers [llength $buffered_nets]
+foreach entry $slow_nets {
+  lassign $entry net sta_net
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    buffer_net $net $sta_net [lrange [$driver getAvgXY] 1 2]
+  } else {
+    buffer_net $net $sta_net [[$driver getInst] getLocation]
+  }
+}
+utl::info FLW 52 "$memory_buffers memory nets and [expr {[llength $buffered_nets] - $memory_buffers}] other nets buffered for margin"
 detailed_placement
 
 # Nets on a new, resized or moved cell, and nets that gained or lost pins, lose their wires, so that
