@@ -22,7 +22,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/jpegdec/base
 
 synth:
 	@mkdir -p $(BUILD)/logs
-	$(STAGE) $(BUILD)/stamps/synth "$(RTL) flow/config.mk $(SDC)" $(BUILD)/1_synth.v \
+	$(STAGE) $(BUILD)/stamps/synth "$(RTL) flow/config.mk flow/synth_canonicalize.tcl $(SDC)" $(BUILD)/1_synth.v \
 	  sh -c '$(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys \
 	    && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v \
 	    && cp $(BUILD)/orfs/reports/ihp-sg13g2/jpegdec/base/synth_stat.txt $(BUILD)/logs/1_synth_stat.txt'

@@ -41,5 +41,9 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
+# Arrays, state registers and registers that load the same value keep the RTL's names and encodings,
+# so that the netlist can be compared with the RTL register by register.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+
 # Pads never serve as buffers.
 export DONT_USE_CELLS += sg13g2_IOPad*
