@@ -148,6 +148,7 @@ Other records:
 
 - `First clock tree and route <2026-12-25-first-route.rst>`_
 - `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_
+- `Final netlist against the RTL <2026-12-25-rtl-proof.rst>`_
 - `Record path and page manager: size, timing and refinement rate <2026-12-25-record-path-size.rst>`_
 - `Second route, with the revised back end <2026-12-25-second-route.rst>`_
 - `RTL freeze: size and placement <2026-12-25-rtl-freeze.rst>`_
