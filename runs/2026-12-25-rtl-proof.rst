@@ -144,4 +144,6 @@ register that no reset sets at 0 in both designs, and the RTL's copy stays 0 unt
 33 unmatched registers all read them. Naming the five in a ``[[retimed]]`` entry would leave what they
 feed to the random runs.
 
-Not run on these netlists: the clock tree, routing, gatesim and the other logic checks.
+On ``build/syn_keep`` the testbench passes on both netlists (``gatesim``, 24 of 24), the placed
+database is equal to the synthesis (``equiv``), and ``size`` and ``structure`` pass. The clock tree,
+routing and the later checks were not run on it.
