@@ -139,9 +139,8 @@ Still open
 
 Five RTL registers have no partner: ``home_buffer[1]``, ``overflow_buffer[1]`` and
 ``fin_overflow[1]`` of the writer, ``header_buffer[1]`` of the page manager and ``band_high[0]`` of
-the scan decoder. They have no reset and always load 1, so synthesis ties them to 1. The check starts a
-register that no reset sets at 0 in both designs, and the RTL's copy stays 0 until its first load. The
-33 unmatched registers all read them. Naming the five in a ``[[retimed]]`` entry would leave what they
+the scan decoder. They have no reset and always load 1, so synthesis ties them to 1, while the RTL's copy is
+unset until its first load. The 33 unmatched registers all read them. Naming the five in a ``[[retimed]]`` entry would leave what they
 feed to the random runs.
 
 On ``build/syn_keep`` the testbench passes on both netlists (``gatesim``, 24 of 24), the placed
