@@ -3,7 +3,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route final gds image-final power-sources views signoff
+.PHONY: cts route eco final gds image-final power-sources views signoff
 
 # CLOCK TREE
 cts: place
@@ -19,9 +19,16 @@ route: cts
 	$(STAGE) $(BUILD)/stamps/5_repair "flow/route_repair.tcl $(COMMON) $(BUILD)/5_route.odb $(BUILD)/5_route.spef" $(BUILD)/5_repair.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_repair.log flow/route_repair.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Nets near their slew and load limits on the extraction of the routed wires get stronger drivers.
+eco: route
+	$(STAGE) $(BUILD)/stamps/5_eco "flow/extract.tcl flow/route_eco.tcl $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/5_eco.odb \
+	  sh -c 'DATABASE=$(BUILD)/5_repair.odb SPEF=$(BUILD)/5_repair.spef $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl \
+	    && $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_eco.log flow/route_eco.tcl'
+
 # FINAL
-final: route
-	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/6_fill.odb \
+final: eco
+	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_eco.odb" $(BUILD)/6_fill.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_fill.log flow/fill.tcl
 	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
