@@ -129,6 +129,38 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,833,400
+   * - `8052fc1, runA, flow of 5d67712 <2026-12-25-make-signoff.rst>`_
+     - sign-off until DRC
+     - -0.464
+     - -0.746
+     - pass
+     - 0
+     - not finished
+     - 1,837,900
+   * - `8052fc1, runB, skew balancing <2026-12-25-make-signoff.rst>`_
+     - sign-off until DRC
+     - -0.059
+     - -0.062
+     - pass
+     - 0
+     - not finished
+     - 1,838,800
+   * - `8052fc1, runC, margin pass <2026-12-25-make-signoff.rst>`_
+     - sign-off until IR
+     - -0.102
+     - -0.162
+     - pass
+     - 0
+     - not finished
+     - 1,839,000
+   * - `8052fc1, runE, ECO on the routed database <2026-12-25-make-signoff.rst>`_
+     - sign-off and own checks
+     - +0.232
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,840,100
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
@@ -149,6 +181,8 @@ Other records:
 - `First clock tree and route <2026-12-25-first-route.rst>`_
 - `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_
 - `Final netlist against the RTL <2026-12-25-rtl-proof.rst>`_
+- `Runs of make signoff and the ECO on the routed database <2026-12-25-make-signoff.rst>`_
+- `Skew balancing at the clock tree <2026-12-25-skew-balancing.rst>`_
 - `Record path and page manager: size, timing and refinement rate <2026-12-25-record-path-size.rst>`_
 - `Second route, with the revised back end <2026-12-25-second-route.rst>`_
 - `RTL freeze: size and placement <2026-12-25-rtl-freeze.rst>`_
