@@ -535,10 +535,13 @@ the tree is built below the spine taps:
 - Nets behind clock gates get trees of their own below the gate. A gate over more than 65 registers
   is fed from its quadrant node by a buffer of its own, at the level of the taps, since its tree is as
   deep as a tap's. Smaller gates hang at the leaves of their tap's tree.
-- On the layout of the frozen RTL, where every gate still hung at a leaf, the registers behind the
-  final pass's gates arrived about 0.85 ns after the others at the slow corner, and the skew of
-  1.015 ns missed the 0.6 ns target. Feeding the large gates from the spine brought the tree stage's
-  figure from 1.092 to 0.955 ns, which is not yet enough.
+- The builder balances each net it is given on its own, so the taps' trees and the gates' trees
+  still end up to 0.9 ns apart. After the tree is built, every branch of the core clock whose latest
+  sink leads the latest sink of its parent's branch by one pad delay or more gets a chain of small
+  buffers at its input (62 buffers on the RTL of 8052fc1). The memories' clock pins are aimed 0.3 ns
+  ahead of the registers, because their read paths are the longest in the block. The routed layout
+  of the runs of ``make signoff`` has 0.411 ns of skew at the slow corner and 0.184 ns at the fast
+  one, with 1.832 ns of insertion.
 - The tree builder gave the fabric clock's root 16 loads, so any clock driver over the limit of 8
   has its loads split by position among new buffers, which delays all of that root's sinks alike.
 
