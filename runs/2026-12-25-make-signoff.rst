@@ -165,7 +165,9 @@ apart from the final utilization (57.12%).
 runE's sign-off verdict was FAIL. Under the pending list of that run, clocks and electrical failed
 only on its rows for port skew and capacitance, under which nothing failed any more, and record on
 the setup slack (0.232 ns against the 0.065 ns recorded for the frozen RTL's route). The two rows were
-removed and the slew row rewritten, and sign-off ran again on the same layout with ``--record``.
+removed and the slew row rewritten, and sign-off ran again on the same layout with ``--record``
+(``build/signoff/record``, 65 minutes): SIGNOFF OPEN, 27 checks passed, open only rtl and electrical,
+both on the pending list, and its figures are now ``runs/signoff.csv``.
 
 runD
 ----
@@ -174,5 +176,8 @@ runD is a clean clone of 93f414f, which has the synthesis that keeps the RTL's r
 record *Final netlist against the RTL*) and the ECO stage. With four threads it reached the tree at
 19:45 (register skew 0.219 ns, all sinks 0.471 ns in the flow's report, setup 0.00 ns after the tree's
 repair, hold +0.04 ns) and the end of routing at about 21:00 (setup -0.17 ns and TNS -1.96 ns on
-global routes after their repair, no overflow; -0.03 ns on the route's extraction). Its later stages
-and sign-off had not finished when this record was written.
+global routes after their repair, no overflow; -0.03 ns on the route's extraction). The post-route
+repair buffered 59 memory nets and 12 others, the ECO took 75 nets (67 drivers resized, 8 buffers),
+and the GDS was written at 22:14. The flow's extraction of its final database reads setup +0.051 ns
+and hold +0.029 ns, and 0.514 ns of clock skew over all sinks at the slow corner in the flow's report
+(both corners loaded). Its sign-off and own checks had not finished when this record was written.
