@@ -30,7 +30,8 @@ stages, and ``make`` kept every stage whose inputs had the same content and rera
      - sign-off killed by the kernel (out of memory, with three other runs on the machine) after the
        IR check, so DRC, rtl and mutants did not finish; own checks complete
    * - runE
-     - a9ca994, dd351a5 with the ECO stage
+     - a9ca994, a side branch: dd351a5 with the ECO commit 93f414f applied, so the same flow as
+       93f414f with the stock synthesis
      - runC's stages through the post-route repair
      - whole sign-off and own checks
    * - runD
