@@ -110,6 +110,7 @@ module ed_scan_decoder (
   logic [2:0]   restart_number;
   logic [63:0]  history;
   logic [63:0]  band_high;       // positions up to Se, set at the start of a scan
+  logic [63:1]  band_above_dc;
   logic         sign_bit;
 
   // correction walk
@@ -364,6 +365,7 @@ module ed_scan_decoder (
   assign slice_history = history[16*slice +: 16];
   assign slice_low = 16'hFFFF << position[3:0];
 
+  assign band_high = {band_above_dc, 1'b1};
   assign slice_high = band_high[16*slice +: 16];
 
   assign slice_band = slice_low & slice_high;
@@ -1052,7 +1054,7 @@ module ed_scan_decoder (
     end
 
     if (scan_go) begin
-      band_high <= ~(64'hFFFFFFFFFFFFFFFE << scan_se);
+      band_above_dc <= ~(63'h7FFFFFFFFFFFFFFF << scan_se);
     end
 
     if (walk_go) begin

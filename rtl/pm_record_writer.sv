@@ -60,6 +60,8 @@ module pm_record_writer (
   logic [3:0]  field_index;
   logic        home_held;
   logic        overflow_held;
+  logic        home_select;       // outbound buffer 2 or 3
+  logic        overflow_select;
   logic [1:0]  home_buffer;
   logic [1:0]  overflow_buffer;
   logic        overflow_paged;
@@ -80,6 +82,8 @@ module pm_record_writer (
   assign word_high = word_address[8];
   assign free_any = |out_free;
   assign free_pick = out_free[0] ? 2'd2 : 2'd3;
+  assign home_buffer = {1'b1, home_select};
+  assign overflow_buffer = {1'b1, overflow_select};
 
   always_comb begin
     write_enable = 1'b0;
@@ -212,10 +216,10 @@ module pm_record_writer (
       end
     end
     if (state == WR_RUN && claim) begin
-      home_buffer <= free_pick;
+      home_select <= free_pick[0];
     end
     if (state == WR_SPILL && claim) begin
-      overflow_buffer <= free_pick;
+      overflow_select <= free_pick[0];
     end
     if (page_request && page_grant) begin
       overflow_page <= page_number;
@@ -231,9 +235,13 @@ module pm_record_writer (
   logic        fin_linked;
   logic        fin_spilled;
   logic [9:0]  fin_used;
+  logic        fin_home_select;
+  logic        fin_overflow_select;
   logic [1:0]  fin_home;
   logic [1:0]  fin_overflow;
 
+  assign fin_home = {1'b1, fin_home_select};
+  assign fin_overflow = {1'b1, fin_overflow_select};
   assign finisher_free = fin_state == FIN_IDLE;
   assign header_enable = fin_state == FIN_HEADER;
   assign header_buffer = fin_home;
@@ -299,8 +307,8 @@ module pm_record_writer (
       fin_linked <= linked || overflow_paged;
       fin_spilled <= overflow_held;
       fin_used <= end_used;
-      fin_home <= claim ? free_pick : home_buffer;
-      fin_overflow <= overflow_buffer;
+      fin_home_select <= claim ? free_pick[0] : home_select;
+      fin_overflow_select <= overflow_select;
     end
   end
 

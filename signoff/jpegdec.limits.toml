@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000 placed cells
+cells = 190000                     # ceiling: twice the 95,000 cells counted at the smallest lane count, 4
 
 [limits]
 ir_drop_pct = 3.0
@@ -75,3 +75,10 @@ max = 1.0
 [[goal]]
 figure = "bench_final_block_cycles"
 max = 32.0
+
+# OUTLINE
+# Fixed at RTL freeze: a 2551.2 x 1701.0 um core at 53% starting utilization, die 2571.36 x 1723.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 4432000.0
+max = 4432400.0
