@@ -3,7 +3,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route eco final gds image-final power-sources views signoff
+.PHONY: cts route post-route-repair final gds image-final power-sources views signoff
 
 # CLOCK TREE
 cts: place
@@ -19,16 +19,16 @@ route: cts
 	$(STAGE) $(BUILD)/stamps/5_repair "flow/route_repair.tcl $(COMMON) $(BUILD)/5_route.odb $(BUILD)/5_route.spef" $(BUILD)/5_repair.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_repair.log flow/route_repair.tcl
 
-# ECO ON THE ROUTED DATABASE
-# Nets near their slew and load limits on the extraction of the routed wires get stronger drivers.
-eco: route
-	$(STAGE) $(BUILD)/stamps/5_eco "flow/extract.tcl flow/route_eco.tcl $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/5_eco.odb \
-	  sh -c 'DATABASE=$(BUILD)/5_repair.odb SPEF=$(BUILD)/5_repair.spef $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl \
-	    && $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_eco.log flow/route_eco.tcl'
+# POST-ROUTE REPAIR
+# Rounds of extraction and repair for nets near their slew and load limits, each judged on the
+# extraction of its own route.
+post-route-repair: route
+	$(STAGE) $(BUILD)/stamps/5_post_repair "flow/extract.tcl flow/post_route_repair.tcl scripts/post_route_repair.sh $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/5_post_repair.odb \
+	  env OPENROAD="$(BACKEND_OPENROAD)" scripts/post_route_repair.sh
 
 # FINAL
-final: eco
-	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_eco.odb" $(BUILD)/6_fill.odb \
+final: post-route-repair
+	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_post_repair.odb" $(BUILD)/6_fill.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_fill.log flow/fill.tcl
 	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
@@ -57,6 +57,6 @@ views: gds
 # Both the sign-off run and the own checks always run, and the target fails if either did.
 signoff: gds
 	status=0; \
-	taskset -c $(BACKEND_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 || status=1; \
+	taskset -c $(BACKEND_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -11,12 +11,9 @@ file copy -force flow/jpegdec_func.sdc $build/6_final_func.sdc
 file copy -force flow/jpegdec_shift.sdc $build/6_final_shift.sdc
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
 # The extracted parasitics reach both corners only through a SPEF read for each. Without that, the
 # slow corner read 3 ns less setup miss and a third of the clock delay that sign-off reads.
-write_spef $build/6_final.spef
+extract_routed $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 

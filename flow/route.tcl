@@ -78,6 +78,4 @@ write_db $build/5_route.odb
 # EXTRACTION
 # The post-route repair reads these parasitics. The database is written first, since extraction drops the
 # router's patches from it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build/5_route.spef
+extract_routed $build/5_route.spef

@@ -45,3 +45,15 @@ proc load_stage {input {sdc flow/jpegdec_func.sdc}} {
   # Clock gates, the bus holder and sg13g2_dfrbp_2 stay out of repair, as in the kit's platform settings.
   set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 }
+
+# EXTRACTION
+# The platform's setRC.tcl writes 2 ohm cuts into the database, a tenth of the kit's technology LEF, so the
+# LEF's values go back before extraction. Via3 has none in the LEF and takes those of Via2 and Via4.
+proc extract_routed {spef} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+}

@@ -35,9 +35,7 @@ file delete $views/func_no_driver.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $views/jpegdec_$corner.spef
+extract_routed $views/jpegdec_$corner.spef
 read_spef $views/jpegdec_$corner.spef
 
 # TIMING VIEW
