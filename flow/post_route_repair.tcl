@@ -9,9 +9,9 @@ set round $::env(ROUND)
 # ROUTED PARASITICS
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $reports/5_post_repair_${round}_electrical.rpt
 
 # NETS NEAR THEIR LIMITS
@@ -47,8 +47,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set found [expr {[dict size $nets] + [llength $memory_inputs] + [dict size $memory_outputs]}]
-utl::info FLW 62 "round $round: [dict size $nets] nets, [llength $memory_inputs] memory inputs and [dict size $memory_outputs] memory outputs near their limits"
+
+# HOLD MARGIN
+# The route and these edits move hold by a few picoseconds, and the repair before the route left
+# 0.001 ns on one trial, so hold is repaired again when the fast corner has under 0.01 ns.
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set hold_short [expr {$hold < 0.01}]
+
+set found [expr {[dict size $nets] + [llength $memory_inputs] + [dict size $memory_outputs] + $hold_short}]
+utl::info FLW 62 "round $round: [dict size $nets] nets, [llength $memory_inputs] memory inputs and [dict size $memory_outputs] memory outputs near their limits, hold [format %.3f $hold] ns"
 if {$found == 0} {
   exit
 }
@@ -59,6 +66,10 @@ if {$::env(LAST)} {
 
 # EDITS
 # Only new and resized cells move.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 global_route -start_incremental
 set placed {}
 foreach inst [$block getInsts] {
@@ -79,22 +90,19 @@ proc net_driver {net} {
 proc microns {location} {
   lmap coordinate $location {ord::dbu_to_microns $coordinate}
 }
-set changed {}
 set handled [dict create]
 set resized 0
 set inserted 0
 proc resize {inst kind} {
-  global changed resized db
+  global resized db
   $inst swapMaster [$db findMaster sg13g2_${kind}_8]
   $inst setPlacementStatus PLACED
-  lappend changed $inst
   incr resized
 }
 proc add_buffer {args} {
-  global changed inserted round
+  global inserted round
   set name post_repair_${round}_$inserted
-  set buffer [insert_buffer {*}$args -buffer_name $name -net_name ${name}_net]
-  lappend changed [sta::sta_to_db_inst $buffer]
+  insert_buffer {*}$args -buffer_name $name -net_name ${name}_net
   incr inserted
 }
 
@@ -162,17 +170,23 @@ dict for {net sta_net} $nets {
   }
   add_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [microns $location]
 }
+if {$hold_short} {
+  repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
+}
 detailed_placement
 foreach inst $placed {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 60 "round $round: $resized drivers resized, $inserted buffers inserted"
+utl::info FLW 60 "round $round: $resized drivers resized, $inserted buffers inserted, [expr {[llength [$block getInsts]] - [dict size $before] - $inserted}] hold buffers"
 
-# Nets on a resized or new cell lose their wires, so that the router draws them again.
+# Nets on a resized, new or moved cell lose their wires, so that the router draws them again.
 set dirty [dict create]
-foreach inst $changed {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

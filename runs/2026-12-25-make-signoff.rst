@@ -1,5 +1,5 @@
-Runs of make signoff and the ECO on the routed database
-=======================================================
+Runs of make signoff and the post-route repair on the routed database
+======================================================================
 
 We ran ``make signoff`` five times on the RTL of 8052fc1 (HEAD's RTL until the synthesis change), each
 in a checkout of its own under ``/var/cache/jpegdec``, with the flow of the commit named. Each run
@@ -7,7 +7,7 @@ pinned its cores and threads on the command line (``CPUS``, ``BACKEND_CPUS``, ``
 runA, runB and runD started from a clean clone. runC and runE were seeded with an earlier run's
 stages, and ``make`` kept every stage whose inputs had the same content and reran the rest.
 
-.. image:: 2026-12-25-eco-route.png
+.. image:: 2026-12-25-post-route-repair.png
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,12 @@ stages, and ``make`` kept every stage whose inputs had the same content and rera
      - sign-off killed by the kernel (out of memory, with three other runs on the machine) after the
        IR check, so DRC, rtl and mutants did not finish; own checks complete
    * - runE
-     - a9ca994, a side branch: dd351a5 with the ECO commit 93f414f applied, so the same flow as
+     - a9ca994, a side branch: dd351a5 with the commit 93f414f of the routed-database stage applied, so the same flow as
        93f414f with the stock synthesis
      - runC's stages through the post-route repair
      - whole sign-off and own checks
    * - runD
-     - 93f414f, HEAD's synthesis that keeps register names, with the ECO stage
+     - 93f414f, HEAD's synthesis that keeps register names, with the routed-database stage
      - clean clone
      - see below
 
@@ -59,7 +59,7 @@ From runB's logs (four threads for synthesis and placement, five for the later s
      - 71
    * - post-route repair (runB; 28 in runC)
      - 22
-   * - extraction and ECO (runE)
+   * - extraction and routed-database stage (runE)
      - 25
    * - fill, final and GDS
      - 5
@@ -134,16 +134,17 @@ reset at 1.24 ns, which made the recovery miss. The setup misses into ``A_DIN[7]
 same slow memory-pin slews. The margin passes in the post-route repair (5ec5d6b, dd351a5) judged the
 nets that the repair itself had just added from estimates, so they missed most of these.
 
-The ECO stage (``flow/route_eco.tcl``) reads the extraction of the routed database and takes every
+The stage on the routed database (``flow/route_eco.tcl`` when these runs were made, named the ECO then,
+and since part of the base flow's post-route repair as ``flow/post_route_repair.tcl``) reads the extraction of the routed database and takes every
 net with a pin over 0.8 ns, a memory input over 0.45 ns or a memory output over 45 fF. In runE it
 took 65 nets, resized 61 drivers to the size 8 buffer or inverter and put 4 buffers in, then routed
 the changed nets again (0 router markers, 4 antenna nets and 5 diodes, then 0). The flow's extraction
 of the final database read setup +0.199 ns and hold +0.020 ns.
 
 Three pins still break their slew limit in runE. Two are one net of the page buffer's write data,
-``u_pages/u_pgbuf_out1/net37497`` (a ``sg13g2_buf_1`` into a ``sg13g2_buf_2``), which the ECO did not
+``u_pages/u_pgbuf_out1/net37497`` (a ``sg13g2_buf_1`` into a ``sg13g2_buf_2``), which the stage did not
 edit. Its detailed route rerouted the net, and its extracted load grew from 0.105 to 0.152 pF. The
-third is ``u_pgbuf_out0`` ``A_DIN[20]`` at 0.612 ns against 0.595. The ECO reads the extraction only
+third is ``u_pgbuf_out0`` ``A_DIN[20]`` at 0.612 ns against 0.595. The stage read the extraction only
 before its own route, so a second round on the extraction after it is the next fix.
 
 Own checks (runC and runE)
@@ -174,11 +175,11 @@ runD
 ----
 
 runD is a clean clone of 93f414f, which has the synthesis that keeps the RTL's register names (run
-record *Final netlist against the RTL*) and the ECO stage. With four threads it reached the tree at
+record *Final netlist against the RTL*) and the routed-database stage. With four threads it reached the tree at
 19:45 (register skew 0.219 ns, all sinks 0.471 ns in the flow's report, setup 0.00 ns after the tree's
 repair, hold +0.04 ns) and the end of routing at about 21:00 (setup -0.17 ns and TNS -1.96 ns on
 global routes after their repair, no overflow; -0.03 ns on the route's extraction). The post-route
-repair buffered 59 memory nets and 12 others, the ECO took 75 nets (67 drivers resized, 8 buffers),
+repair buffered 59 memory nets and 12 others, the routed-database stage took 75 nets (67 drivers resized, 8 buffers),
 and the GDS was written at 22:14. The flow's extraction of its final database reads setup +0.051 ns
 and hold +0.029 ns, and 0.514 ns of clock skew over all sinks at the slow corner in the flow's report
 (both corners loaded). Its sign-off and own checks had not finished when this record was written.

@@ -153,7 +153,7 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - not finished
      - 1,839,000
-   * - `8052fc1, runE, ECO on the routed database <2026-12-25-make-signoff.rst>`_
+   * - `8052fc1, runE, post-route repair on the routed database <2026-12-25-make-signoff.rst>`_
      - sign-off and own checks
      - +0.232
      - 0
@@ -181,7 +181,7 @@ Other records:
 - `First clock tree and route <2026-12-25-first-route.rst>`_
 - `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_
 - `Final netlist against the RTL <2026-12-25-rtl-proof.rst>`_
-- `Runs of make signoff and the ECO on the routed database <2026-12-25-make-signoff.rst>`_
+- `Runs of make signoff and the post-route repair on the routed database <2026-12-25-make-signoff.rst>`_
 - `Skew balancing at the clock tree <2026-12-25-skew-balancing.rst>`_
 - `Record path and page manager: size, timing and refinement rate <2026-12-25-record-path-size.rst>`_
 - `Second route, with the revised back end <2026-12-25-second-route.rst>`_
