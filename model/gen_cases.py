@@ -329,6 +329,78 @@ def make_workload():
                   "scan 3 the AC refinement with records of at most 8 words", [coefficients])
 
 
+
+# AC table 2 holds its symbols from RAM word 126 and table 3 from word 167, so only these two
+# tables take the upper half of the Huffman RAM's addresses.
+def make_high_tables():
+    width, height = 32, 16
+    sampling = [(1, 1), (1, 1), (1, 1)]
+    luma, chroma = quality_table(LUMA_TABLE, 80), quality_table(CHROMA_TABLE, 80)
+    planes = colour_planes(photo_image(width, height, 23), sampling)
+    coefficients = writer.coefficients_from_planes(planes, width, height, sampling, [luma, chroma, chroma])
+    huffman = {0: (3, 2), 1: (2, 3), 2: (1, 3)}
+    script = [
+        ([0, 1, 2], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 1),
+        ([1], 1, 63, 0, 0),
+        ([2], 1, 63, 0, 0),
+        ([0], 1, 63, 1, 0),
+    ]
+    stream = writer.ProgressiveWriter(width, height, sampling, coefficients)
+    stream.soi()
+    stream.dqt({0: luma, 1: chroma})
+    stream.sof2([0, 1, 1])
+    for components, ss, se, ah, al in script:
+        stream.scan(components, ss, se, ah, al, tables={c: huffman[c] for c in components})
+    stream.eoi()
+    return (stream.data(), "4:4:4 32 x 16, Huffman tables 2 and 3: DC tables 3, 2 and 1, AC tables 2, 3 and 3 "
+                           "(luma's refinement scan on AC table 2)", coefficients)
+
+
+# Every AC coefficient is 2 or more, so the refinement scan is one EOB run after another with 63
+# correction bits a block, which the decoder takes faster than the window fills.
+def make_dense_refine():
+    width, height = 64, 16
+    rng = np.random.default_rng(6363)
+    rows, columns = 2, 8
+    coefficients = rng.integers(2, 8, (rows, columns, 64)) * rng.choice([-1, 1], (rows, columns, 64))
+    coefficients[..., 0] = np.cumsum(rng.integers(-8, 9, rows * columns)).reshape(rows, columns)
+    script = [
+        ([0], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 1),
+        ([0], 1, 63, 1, 0),
+    ]
+    table = [4] + [1] * 63
+    data = stream_from_script(width, height, [(1, 1)], [coefficients], {0: table}, [0], script)
+    return (data, "grey 64 x 16, every AC coefficient 2 to 7 in magnitude, so the Al 0 refinement scan carries "
+                  "only correction bits, 63 a block", [coefficients])
+
+
+# The AC scan is coded for the band 1 to 7 and its SOS then says 5. Block 0 alone has a coefficient
+# past 5, so the run to it is the first symbol that leaves the band, and the rest of the scan
+# stays in step.
+def make_err_band():
+    width, height = 32, 16
+    rng = np.random.default_rng(505)
+    rows, columns = 2, 4
+    coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
+    coefficients[..., 0] = rng.integers(-20, 21, (rows, columns))
+    coefficients[..., 1:5] = rng.integers(-6, 7, (rows, columns, 4))
+    coefficients[0, 0, 7] = 3
+    table = [4] + [2] * 63
+    stream = writer.ProgressiveWriter(width, height, [(1, 1)], [coefficients])
+    stream.soi()
+    stream.dqt({0: table})
+    stream.sof2([0])
+    stream.scan([0], 0, 0, 0, 0)
+    header = len(stream.output)
+    stream.scan([0], 1, 7, 0, 0)
+    sos = stream.output.index(b"\xff\xda", header)
+    stream.output[sos + 8] = 5
+    stream.eoi()
+    return stream.data(), "grey 32 x 16, AC scan coded for the band 1 to 7 under an SOS band of 1 to 5; block 0 runs to 7"
+
+
 def insert_bad_code(data):
     result = model.decode(data)
     position = result.scans[2].entropy_first
@@ -602,6 +674,12 @@ def main():
     if selected("late_dc"):
         data, text, coefficients = make_late_dc()
         rows.append(write_case(directory, "late_dc", data, text, writer_coefficients=coefficients))
+    if selected("high_tables"):
+        data, text, coefficients = make_high_tables()
+        rows.append(write_case(directory, "high_tables", data, text, writer_coefficients=coefficients))
+    if selected("dense_refine"):
+        data, text, coefficients = make_dense_refine()
+        rows.append(write_case(directory, "dense_refine", data, text, writer_coefficients=coefficients))
     if selected("workload"):
         data, text, coefficients = make_workload()
         rows.append(write_case(directory, "workload", data, text, symbol_scan=2, refine_scan=3,
@@ -620,6 +698,9 @@ def main():
         rows.append(write_case(directory, "err_marker", move_frame_header(tenscan),
                                "gray_tenscan with its SOF2 segment moved before EOI, so SOS comes before SOF",
                                error=model.BAD_MARKER))
+    if selected("err_band"):
+        data, text = make_err_band()
+        rows.append(write_case(directory, "err_band", data, text, error=model.BAD_HUFFMAN))
     if selected("err_pool"):
         rows.append(write_case(directory, "err_pool", spill,
                                "the spill stream: set POOL_COUNT below meta[3]; meta[12] is the spill count of a "

@@ -1284,6 +1284,12 @@ module jpegdec_tb;
              final_dc_cycle - final_record_cycle);
     if (late_count == 0 || final_record_cycle < 0 || final_dc_cycle - final_record_cycle < 100)
       fail("case late_dc: luma's DC page was not read well after its record, so no block was written raw");
+
+    // The refinement scan of dense_refine takes correction bits faster than the window fills, so
+    // a scatter must wait for its bits. high_tables decodes from Huffman tables 2 and 3.
+    decode_case("dense_refine", 0, 1'b1, 1'b0);
+    stalls(draw(0, 40), draw(0, 80));
+    decode_case("high_tables", draw(0, 3), 1'b0, 1'b0);
   endtask
 
   // Random small images
@@ -1418,6 +1424,7 @@ module jpegdec_tb;
     decode_two_bad("gray_tenscan", DEFECT_SOF0, "dc_al", DEFECT_DQT_16BIT, "gray_tenscan");
     decode_bad_case("err_pool", DEFECT_NONE, "dqt_redef", 1'b0);
     decode_bad_case("err_truncated", DEFECT_NONE, "gray_tenscan", 1'b0);
+    decode_bad_case("err_band", DEFECT_NONE, "dc_al", 1'b1);
   endtask
 
   task automatic run_core_reset();
