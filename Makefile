@@ -88,6 +88,7 @@ cases:
 
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk flow/checks.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)
