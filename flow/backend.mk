@@ -3,7 +3,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route post-route-repair final gds image-final power-sources views signoff
+.PHONY: cts route post-route-repair final gds image-final power-sources signoff
 
 # CLOCK TREE
 cts: place
@@ -45,13 +45,6 @@ image-final: final
 # The [power] sources of signoff/jpegdec.toml, written from the floorplan for pasting in when the outline changes.
 power-sources: floorplan
 	DATABASE=$(BUILD)/2_floorplan.odb OUTPUT=$(BUILD)/power_sources.toml $(BACKEND_OPENROAD) scripts/power_sources.tcl
-
-# HAND-OFF VIEWS
-# GDS, abstract LEF, netlist and constraints once, Liberty and SPEF at each corner.
-views: gds
-	for corner in slow typ fast; do \
-	  CORNER=$$corner $(BACKEND_OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/views.tcl || exit 1; \
-	done
 
 # SIGN-OFF
 # Both the sign-off run and the own checks always run, and the target fails if either did.
