@@ -161,6 +161,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,840,100
+   * - `9f9aabf, runF, clean checkout, post-route repair rounds <2026-12-26-base-signoff.rst>`_
+     - SIGNOFF PASS, own checks pass
+     - +0.033
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,841,150
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
@@ -182,6 +190,8 @@ Other records:
 - `Floorplan check on a flipped macro <2026-12-25-check-floorplan.rst>`_
 - `Final netlist against the RTL <2026-12-25-rtl-proof.rst>`_
 - `Runs of make signoff and the post-route repair on the routed database <2026-12-25-make-signoff.rst>`_
+- `Base revision: make signoff from a clean checkout <2026-12-26-base-signoff.rst>`_
+- `Mutant survivors: three new test cases <2026-12-26-mutant-survivors.rst>`_
 - `Skew balancing at the clock tree <2026-12-25-skew-balancing.rst>`_
 - `Record path and page manager: size, timing and refinement rate <2026-12-25-record-path-size.rst>`_
 - `Second route, with the revised back end <2026-12-25-second-route.rst>`_
