@@ -21,9 +21,9 @@ Clocks
 
 The port budgets below count from the clock at the block's registers, not at the clock pin. The
 SoC's clock tree must therefore be balanced against the block's insertion delay, which the Liberty
-models carry as the clock tree path of each clock. On runE's layout the insertion delay of the
-core clock was 1.832 ns at the slow corner and 0.801 ns at the fast corner, in both modes
-(``make clock-tree``).
+models carry as the clock tree path of each clock. On the signed-off base layout (runF) the
+insertion delay of the core clock is 1.920 ns at the slow corner and 0.835 ns at the fast corner, in
+both modes (``make clock-tree``).
 
 Port timing
 -----------
@@ -142,8 +142,8 @@ Scan
 ----
 
 The registers form 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, with a lockup latch
-wherever a chain passes from one clock to the other. On runE's layout the chains hold 1689 and
-1690 flops (``make scan-shift``).
+wherever a chain passes from one clock to the other. On the signed-off base layout the chains hold
+1689 and 1690 flops (``make scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +211,8 @@ nets 75.6 um apart. They land by TopVia2 wherever they cross a TopMetal1 strap o
      - 374
 
 These landing points are the supply sources of the sign-off IR-drop analysis (the ``[power]``
-sources of ``signoff/jpegdec.toml``, written by ``make power-sources``). On runE's layout sign-off
-found 0.08% static drop on ``VDD`` and 0.10% on ``VSS``, and 150.6 mW in the workload at the
-typical corner. A grid with another pitch or offset must be checked again.
+sources of ``signoff/jpegdec.toml``, written by ``make power-sources``). On the signed-off base layout
+sign-off found 0.09% static drop, and 150.4 mW in the workload at the typical corner. A grid with another pitch or offset must be checked again.
 
 Hand-off views
 --------------

@@ -539,9 +539,9 @@ the tree is built below the spine taps:
   still end up to 0.9 ns apart. After the tree is built, every branch of the core clock whose latest
   sink leads the latest sink of its parent's branch by one pad delay or more gets a chain of small
   buffers at its input (62 buffers on the RTL of 8052fc1). The memories' clock pins are aimed 0.3 ns
-  ahead of the registers, because their read paths are the longest in the block. The routed layout
-  of the runs of ``make signoff`` has 0.411 ns of skew at the slow corner and 0.184 ns at the fast
-  one, with 1.832 ns of insertion.
+  ahead of the registers, because their read paths are the longest in the block. The signed-off base
+  layout has 0.498 ns of skew at the slow corner and 0.217 ns at the fast one, with 1.920 ns of
+  insertion.
 - The tree builder gave the fabric clock's root 16 loads, so any clock driver over the limit of 8
   has its loads split by position among new buffers, which delays all of that root's sinks alike.
 
