@@ -278,5 +278,5 @@ The ECO was closed on the kit's fast corner, because the revised fast-corner lib
 exist yet, and its fast views are made with the kit's library as well. A revised Liberty is one
 make setting, ``FAST_LIB``, which the ECO and ``make views`` both take.
 
-So far ``make views`` has been run only on a copy of runE's database, which stood in for both
-revisions.
+``make views`` has been run on the signed-off base layout (runF) and on an ECO revision made from
+it, and its check passed on both. That ECO revision is not signed off yet.
