@@ -88,6 +88,7 @@ cases:
 
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk flow/checks.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,71 @@
+# The base's own post-route repair already owns the target 'eco', so the production revision's targets
+# are named eco-revision and so on. The revision starts from the base's routed database in $(BUILD) and
+# writes everything to $(ECO_BUILD). ECO_AFTER is the base target that it waits for; with a base copied
+# in from elsewhere, set it empty.
+ECO_BUILD ?= build/jpegdec_eco
+ECO_AFTER ?= final
+ECO_CPUS ?= $(BACKEND_CPUS)
+ECO_THREADS ?= $(BACKEND_THREADS)
+ECO_OPENROAD = taskset -c $(ECO_CPUS) openroad -exit -no_init -threads $(ECO_THREADS)
+
+# The revised fast-corner Liberty replaces the kit's here once it is released.
+FAST_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ECO_ENV = BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) FAST_LIB=$(FAST_LIB)
+ECO_SDC = $(ECO_BUILD)/jpegdec_func.sdc $(ECO_BUILD)/jpegdec_shift.sdc
+
+.PHONY: eco-constraints eco-survey eco-revision eco-gds eco-image eco-checks eco-signoff
+
+# CONSTRAINTS
+# Copies of the base's mode constraints with the ECO's hold uncertainty and transition limit.
+eco-constraints:
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(STAGE) $(ECO_BUILD)/stamps/7_constraints "eco/constraints.patch $(SDC)" $(ECO_BUILD)/jpegdec_shift.sdc \
+	  sh -c 'rm -rf $(ECO_BUILD)/constraints && mkdir -p $(ECO_BUILD)/constraints/flow \
+	    && cp $(SDC) $(ECO_BUILD)/constraints/flow/ \
+	    && patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD)/constraints < eco/constraints.patch \
+	    && cp $(ECO_BUILD)/constraints/flow/jpegdec_func.sdc $(ECO_BUILD)/constraints/flow/jpegdec_shift.sdc $(ECO_BUILD)/'
+
+# BASE HOLD SURVEY
+# The base's worst fast-corner hold endpoints and its slews over the ECO's limit, in each mode.
+eco-survey: eco-constraints
+	for mode in func shift; do \
+	  $(ECO_ENV) MODE=$$mode DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
+	    SURVEY=$(ECO_BUILD)/reports/survey_base_$$mode.tsv \
+	    $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/survey_base_$$mode.log eco/survey.tcl || exit 1; \
+	done
+
+# EDITS, ROUTE AND FINAL VIEWS
+eco-revision: $(ECO_AFTER) eco-constraints
+	$(STAGE) $(ECO_BUILD)/stamps/7_eco "eco/eco.tcl eco/setup.tcl $(ECO_SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FAST_LIB)" \
+	  $(ECO_BUILD)/7_eco.odb \
+	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_eco.log eco/eco.tcl
+	$(STAGE) $(ECO_BUILD)/stamps/7_final "eco/final.tcl eco/setup.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco.odb $(FAST_LIB)" \
+	  $(ECO_BUILD)/6_final.odb \
+	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_final.log eco/final.tcl
+
+eco-gds: eco-revision
+	$(STAGE) $(ECO_BUILD)/stamps/7_gds "flow/stream_gds.py $(ECO_BUILD)/6_final.def" $(ECO_BUILD)/6_final.gds \
+	  env BUILD=$(ECO_BUILD) taskset -c $(ECO_CPUS) python3 flow/stream_gds.py
+
+# PICTURE OF THE NEW CELLS
+eco-image: eco-revision
+	BUILD=$(ECO_BUILD) taskset -c $(ECO_CPUS) python3 eco/eco_image.py
+
+# OWN CHECKS
+# Hold buffers under 8% of the cell area, counted as every buffer or delay cell that the base lacks,
+# and the ECO's cell budgets against the base's count.
+eco-checks: eco-revision
+	status=0; \
+	DATABASE=$(ECO_BUILD)/6_final.odb PRE_REPAIR=$(BUILD)/6_final.odb HOLD_LIMIT=8 \
+	  $(ECO_OPENROAD) scripts/hold_buffers.tcl || status=1; \
+	BASE=$(BUILD)/6_final.odb DATABASE=$(ECO_BUILD)/6_final.odb \
+	  $(ECO_OPENROAD) eco/budget.tcl || status=1; \
+	exit $$status
+
+# SIGN-OFF
+eco-signoff: eco-gds
+	status=0; \
+	taskset -c $(ECO_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
+	  --out build/signoff/eco -j 6 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
