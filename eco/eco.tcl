@@ -7,8 +7,11 @@ set reports $eco_build/reports
 file mkdir $reports
 
 # BASE PARASITICS
-# The base's own extraction of its routed wires. Nets that the ECO makes carry no parasitics until
-# they are routed, which reads their delay short: pessimistic for hold and covered by the margins below.
+# Placement estimates come first and the base's extraction then replaces them on every routed net.
+# Nets that the repair makes or changes are estimated again from placement. With the extraction
+# alone they had no wire at all: a new fanout buffer was left at size 1 on a 130 fF net, which
+# routed at 1.6 ns of slew and 0.18 ns of setup miss.
+estimate_parasitics -placement
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 report_worst_slack -max
@@ -17,11 +20,11 @@ report_tns
 
 # BASE STATE
 set before [dict create]
-set fillers {}
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    incr fill_count
     continue
   }
   dict set before [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -30,7 +33,7 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
-utl::info FLW 73 "base: [dict size $before] cells, [llength $fillers] fill cells"
+utl::info FLW 73 "base: [dict size $before] cells, $fill_count fill cells"
 
 # FROZEN CLOCK TREE
 # Clock nets are held, so that no repair buffers them. Holding the tree's cells as well stops
@@ -254,42 +257,7 @@ if {![design_is_routed]} {
   utl::error FLW 80 "unrouted nets remain"
 }
 
-# FILL
-# The base's fill cells go back where nothing new stands, under their own names, and new fill closes
-# the remaining gaps.
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [$db findMaster $master_name]
-  set right [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-        set free 0
-        break
-      }
-    }
-  }
-  if {!$free} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-filler_placement -prefix ECO_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_placement
-utl::info FLW 81 "$restored of [llength $fillers] base fill cells kept"
 
-write_db $eco_build/7_eco.odb
+# Fill goes in at its own stage, so that the route is kept if that stage fails.
+write_db $eco_build/7_eco_route.odb
