@@ -55,10 +55,18 @@ utl::info FLW 74 "[dict size $clock_cells] clock-tree cells"
 global_route -start_incremental
 
 # TRANSITION
-# Sign-off reads slews about a tenth above this extraction, so repair aims 15% under every limit
-# (0.64 ns for the 0.75 ns of the constraints, 0.51 ns at memory inputs).
-set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 15}]
+# Sign-off's slow corner takes the extraction rules' capacitance times 1.12, where this flow reads
+# them as they are, so repair aims 22% under every limit (0.585 ns for the 0.75 ns of the
+# constraints, 0.46 ns at memory inputs).
+#
+# Both modes hold scan_en and test_mode constant, and the timer then gives their buffer trees no slew
+# at all. Sign-off judges those nets as they switch, and found leaf nets of the scan-enable tree at
+# 0.755 to 0.780 ns, so the repair runs with both ports released.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 22}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -violators > $reports/7_eco_released.rpt
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+read_mode func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
 
 # HOLD
