@@ -72,7 +72,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # HOLD
 # Delay cells go in front of the receiving pin, so that they land beside the memory or register that
 # needs them and not midway along the path, where the tree's corner and the memory strips are crowded.
-# A cell that is not enough is swapped for the next slower one, and a third round adds a second cell.
+# A cell that is not enough is swapped for the next slower one, and a second cell goes in front of the
+# slowest.
 # Endpoints with too little setup slack for a delay cell are left and reported.
 set hold_target [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -109,7 +110,7 @@ proc repair_hold_round {mode target} {
         set driver [$other getInst]
       }
     }
-    if {$driver ne "" && [string match "eco_hold_*" [$driver getName]]} {
+    if {$driver ne "" && [string match "eco_hold_*" [lindex [split [$driver getName] /] end]]} {
       set index [lsearch -exact $delay_cells [[$driver getMaster] getName]]
       if {$index >= 0 && $index < [llength $delay_cells] - 1} {
         $driver swapMaster [$db findMaster [lindex $delay_cells [expr {$index + 1}]]]

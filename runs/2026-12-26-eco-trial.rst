@@ -74,6 +74,12 @@ functional constraints before hold repair. The repair then found 349 pins to men
 337, and resized 226 cells where run 3 resized 214. Why the page link's net reads 0.793 ns at
 sign-off and under 0.585 ns here is not known yet.
 
+Run 4's ``eco.tcl`` was edited while it ran (a fix to the test that finds an earlier delay cell by
+name, which no run reached, since every endpoint was mended in the first round). OpenROAD reads its
+script as it goes, so the stage wrote ``7_eco_route.odb`` and then stopped on the shifted tail
+(``invalid command name "rite_db"``), and ``make`` left it without a stamp. Fill and final ran by
+hand with the stage's own commands, and ``make eco-revision`` will run the whole ECO again.
+
 Results
 -------
 
@@ -149,7 +155,24 @@ fast corner with 0.06 ns uncertainty, setup at the slow corner, slews at the slo
      - 24
      - 164
      - 94
-RUN4_ROWS
+   * - 4
+     - flow
+     - 0.030
+     - 0.030
+     - 0.196
+     - 0
+     - 0
+     - 164
+     - 101
+   * - 4
+     - sign-off
+     - 0.026
+     - 0.026
+     - 0.229
+     - 0
+     - 2
+     - 164 (flow's count)
+     - 101 (flow's count)
 
 For comparison, runE's own sign-off of the base at the base's limits read 0.034 ns of hold (0.04 ns
 uncertainty, so 0.014 ns at 0.06 ns) and 0.232 ns of setup, with 3 pins over 1.0 ns.
@@ -159,8 +182,8 @@ added and 2,309 moved. Run 3 used 0.14% and 0.08% (sign-off's goals ``eco_added_
 ``eco_moved_pct`` 0.081). Sign-off's ``cells_added`` leaves out the two antenna diodes of the ECO's
 route, which ``eco/budget.tcl`` counts (167). In runs 2 and 3 the frozen check passed all six items
 (logic, clock tree, ports, pins, pin order, outline) with 30 scan flops resized from
-``sg13g2_sdfrbpq_1`` to ``_2`` by the slew repair. Of the base's 191,170 fill cells, 190,871 went
-back under their own names in run 3, and 404 new ones filled the rest.
+``sg13g2_sdfrbpq_1`` to ``_2`` by the slew repair. Of the base's 191,170 fill cells, 190,612 went
+back under their own names in run 3, and 793 new ones filled the rest.
 
 Checks of the stage's own
 -------------------------
@@ -186,6 +209,10 @@ figures, with the base's count taken as ``placed_cells - cells_added + cells_rem
 Not run or open
 ---------------
 
+- Run 4 still has two pins over 0.75 ns at sign-off's slow corner (``u_pages/u_link/_4613_/Y`` and
+  ``place38160/A``, 0.793 ns), listed in ``signoff/pending``. Its frozen, slack, corners, parasitics and
+  placement checks passed. Its goals and the remaining timing checks (clocks, sdc, constrained,
+  exceptions) had not reported when this record was written, and ``eco/budget.tcl`` did not run on it.
 - The full sign-off of the ECO configuration (about 65 minutes) was not run: function, equivalence,
   crossings, routing, antennas, power, IR drop, DRC and LVS are unchecked on the ECO database.
 - The revised fast-corner Liberty does not exist yet. Every figure here is with the kit's

@@ -161,6 +161,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,840,100
+   * - `runE base, hold and transition ECO, run 4 (hold at 0.06 ns) <2026-12-26-eco-trial.rst>`_
+     - ECO, sign-off of timing and frozen
+     - +0.229
+     - 0
+     - +0.026
+     - not reported
+     - 0 (router)
+     - 1,842,700
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
@@ -187,3 +195,4 @@ Other records:
 - `Second route, with the revised back end <2026-12-25-second-route.rst>`_
 - `RTL freeze: size and placement <2026-12-25-rtl-freeze.rst>`_
 - `Route of the frozen RTL <2026-12-25-freeze-route.rst>`_
+- `Trial of the hold and transition ECO <2026-12-26-eco-trial.rst>`_
