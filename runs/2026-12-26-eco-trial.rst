@@ -171,8 +171,8 @@ fast corner with 0.06 ns uncertainty, setup at the slow corner, slews at the slo
      - 0.229
      - 0
      - 2
-     - 164 (flow's count)
-     - 101 (flow's count)
+     - 164 (0.142%)
+     - 101 (0.087%)
 
 For comparison, runE's own sign-off of the base at the base's limits read 0.034 ns of hold (0.04 ns
 uncertainty, so 0.014 ns at 0.06 ns) and 0.232 ns of setup, with 3 pins over 1.0 ns.
@@ -210,9 +210,11 @@ Not run or open
 ---------------
 
 - Run 4 still has two pins over 0.75 ns at sign-off's slow corner (``u_pages/u_link/_4613_/Y`` and
-  ``place38160/A``, 0.793 ns), listed in ``signoff/pending``. Its frozen, slack, corners, parasitics and
-  placement checks passed. Its goals and the remaining timing checks (clocks, sdc, constrained,
-  exceptions) had not reported when this record was written, and ``eco/budget.tcl`` did not run on it.
+  ``place38160/A``, 0.793 ns), listed in ``signoff/pending``. Its placement, frozen, parasitics,
+  slack, corners, clocks, constrained, exceptions and sdc checks passed, and the goals
+  ``eco_added_pct`` 0.142 and ``eco_moved_pct`` 0.087 met their bounds. The goals check still failed
+  on the throughput goals, whose bench figures a run with ``--only`` does not measure.
+  ``eco/budget.tcl`` did not run on run 4.
 - The full sign-off of the ECO configuration (about 65 minutes) was not run: function, equivalence,
   crossings, routing, antennas, power, IR drop, DRC and LVS are unchecked on the ECO database.
 - The revised fast-corner Liberty does not exist yet. Every figure here is with the kit's
