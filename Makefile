@@ -89,6 +89,7 @@ cases:
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)
