@@ -73,6 +73,7 @@ ci:
 	signoff run signoff/jpegdec.toml --only lock,design,bench,coverage,mutants -j 6 || status=1; \
 	if $(MAKE) place THREADS=8 CPUS=0-7; then \
 	  $(MAKE) early || status=1; \
+	  $(MAKE) eco-early || status=1; \
 	  $(MAKE) check-floorplan || status=1; \
 	else \
 	  status=1; \

@@ -13,7 +13,7 @@ FAST_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fa
 ECO_ENV = BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) FAST_LIB=$(FAST_LIB)
 ECO_SDC = $(ECO_BUILD)/jpegdec_func.sdc $(ECO_BUILD)/jpegdec_shift.sdc
 
-.PHONY: eco-constraints eco-survey eco-revision eco-gds eco-image eco-checks eco-signoff
+.PHONY: eco-constraints eco-survey eco-revision eco-gds eco-image eco-checks eco-signoff eco-early
 
 # CONSTRAINTS
 # Copies of the base's mode constraints with the ECO's hold uncertainty and transition limit.
@@ -72,3 +72,8 @@ eco-signoff: eco-gds
 	  --out build/signoff/eco -j 6 || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# EARLY CHECK
+# The ECO's constraints on the base's placed database, run in CI.
+eco-early: eco-constraints
+	signoff run signoff/jpegdec_eco.toml --early $(BUILD)/3_place.odb -D build=$(ECO_BUILD) --out build/signoff/eco_early
