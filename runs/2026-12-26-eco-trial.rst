@@ -206,6 +206,55 @@ buffers by name::
 The sign-off goals ``eco_added_pct`` and ``eco_moved_pct`` hold the same budgets from sign-off's own
 figures, with the base's count taken as ``placed_cells - cells_added + cells_removed``.
 
+On the signed-off base
+----------------------
+
+We ran the stage twice on runF's base (run record *Base revision: make signoff from a clean
+checkout*), each in a clone of main with the ECO branch merged and ``build/jpegdec`` linked to
+runF's build folder, with ``make eco-gds eco-image ECO_AFTER=``. The first (ecoF) had the stage of
+0e0e775, the second (ecoF2) that of d1c22ae. ef827cd, which main holds, changes the delay-cell swap
+after both.
+
+.. image:: 2026-12-26-eco-base-runF.png
+   :width: 480
+
+The picture shows ecoF2's changes. Its 13 delay cells lie at the receiving memory pins along the
+quantization table and the block directory in the south and at the refinement buffers in the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ecoF, 0e0e775
+     - ecoF2, d1c22ae
+   * - Sign-off run
+     - every check
+     - electrical, slack, frozen and goals only
+   * - Setup, slow
+     - +0.035 ns
+     - +0.037 ns
+   * - Hold, fast, 0.06 ns uncertainty, both modes
+     - +0.027 ns
+     - +0.027 ns
+   * - Pins over 0.75 ns, slow
+     - 19 (worst 0.846 ns, fanout nets of the row transform and the page reader with antenna diodes)
+     - none (worst 0.682 ns)
+   * - Cells added, moved, resized
+     - 95, 31, 84 (0.08% and 0.03% of 115,710)
+     - 158, 82, 201 (0.14% and 0.07%)
+   * - frozen
+     - pass, 6 of 6
+     - pass, 6 of 6
+   * - Hold buffers (``make eco-checks``)
+     - 0.52% of the cell area
+     - not run
+
+ecoF's full sign-off gave SIGNOFF FAIL with 29 checks passed. It failed on electrical and on record,
+which wants a row of ``runs/signoff.csv`` that only a run with ``--record`` writes. DRC found 0
+violations, and LVS, equiv, rtl, antenna, IR (0.09%) and power (150.4 mW) passed. ecoF2's run of
+four checks failed goals only because such a run measures no bench figure. Its full sign-off was not
+run, and the ECO is not signed off.
+
 Not run or open
 ---------------
 
