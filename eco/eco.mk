@@ -1,6 +1,4 @@
-# The base's own post-route repair already owns the target 'eco', so the production revision's targets
-# are named eco-revision and so on. The revision starts from the base's routed database in $(BUILD) and
-# writes everything to $(ECO_BUILD). ECO_AFTER is the base target that it waits for; with a base copied
+# The revision starts from the base's routed database in $(BUILD) and writes everything to $(ECO_BUILD). ECO_AFTER is the base target that it waits for; with a base copied
 # in from elsewhere, set it empty.
 ECO_BUILD ?= build/jpegdec_eco
 ECO_AFTER ?= final
