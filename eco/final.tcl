@@ -12,9 +12,7 @@ file copy -force $eco_build/jpegdec_func.sdc $eco_build/6_final_func.sdc
 file copy -force $eco_build/jpegdec_shift.sdc $eco_build/6_final_shift.sdc
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $eco_build/6_final.spef
+extract_eco $eco_build/6_final.spef
 read_spef -corner slow $eco_build/6_final.spef
 read_spef -corner fast $eco_build/6_final.spef
 

@@ -44,3 +44,15 @@ proc load_eco {database mode} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 }
+
+# Extraction of the routed revision with the kit's cut resistances, as extract_routed in flow/setup.tcl
+# does for the base (that file can't be sourced here, since it reads the base's constraints). The
+# platform's setRC.tcl, sourced by load_eco, leaves 2 ohm cuts in the database's layers.
+proc extract_eco {spef} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+}
