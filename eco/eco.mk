@@ -5,6 +5,8 @@ ECO_AFTER ?= final
 ECO_CPUS ?= $(BACKEND_CPUS)
 ECO_THREADS ?= $(BACKEND_THREADS)
 ECO_OPENROAD = taskset -c $(ECO_CPUS) openroad -exit -no_init -threads $(ECO_THREADS)
+ECO_SIGNOFF_CPUS ?= $(ECO_CPUS)
+ECO_CHECKS ?= build/checks_eco
 
 # The revised fast-corner Liberty replaces the kit's here once it is released.
 FAST_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -53,21 +55,26 @@ eco-image: eco-revision
 	BUILD=$(ECO_BUILD) taskset -c $(ECO_CPUS) python3 eco/eco_image.py
 
 # OWN CHECKS
-# Hold buffers under 8% of the cell area, counted as every buffer or delay cell that the base lacks,
-# and the ECO's cell budgets against the base's count.
-eco-checks: eco-revision
+# Every own check of the base, run on the ECO's database, netlist and GDS, with hold buffers held under
+# 8% of the cell area (counted as every buffer or delay cell that the base lacks, with the base's own
+# hold buffers) and utilization from the base's floorplan to the ECO's final database; then the ECO's
+# cell budgets against the base's count.
+eco-checks: eco-gds
 	status=0; \
-	DATABASE=$(ECO_BUILD)/6_final.odb PRE_REPAIR=$(BUILD)/6_final.odb HOLD_LIMIT=8 \
-	  $(ECO_OPENROAD) scripts/hold_buffers.tcl || status=1; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) HOLD_LIMIT=8 \
+	  PRE_REPAIR=$(BUILD)/6_final.odb UTILIZATION_DATABASES="$(BUILD)/2_floorplan.odb $(ECO_BUILD)/6_final.odb" \
+	  || status=1; \
+	echo "== eco-budget"; \
 	BASE=$(BUILD)/6_final.odb DATABASE=$(ECO_BUILD)/6_final.odb \
 	  $(ECO_OPENROAD) eco/budget.tcl || status=1; \
 	exit $$status
 
 # SIGN-OFF
+# The ECO revision alone, for a base built earlier; make signoff runs both.
 eco-signoff: eco-gds
 	status=0; \
-	taskset -c $(ECO_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --out build/signoff/eco -j 6 || status=1; \
+	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
+	  --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
