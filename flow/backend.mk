@@ -3,7 +3,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route post-route-repair final gds image-final power-sources signoff
+.PHONY: cts route post-route-repair final gds image-final power-sources signoff release
 
 # CLOCK TREE
 cts: place
@@ -69,4 +69,21 @@ signoff: gds
 	cat build/signoff/eco.log; \
 	echo "== own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-checks ECO_AFTER= || status=1; \
+	exit $$status
+
+# The release bars on both revisions, side by side. Sign-off compares their figures with the ones that
+# a run of make signoff with SIGNOFF_FLAGS=--record wrote to runs/signoff.csv, and takes no --record in
+# the same run.
+release: gds
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory eco-gds ECO_AFTER=
+	status=0; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jpegdec.toml --release --out build/signoff/release -j 6 \
+	  > build/signoff/release.log 2>&1 & base_run=$$!; \
+	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
+	  --release --out build/signoff/release_eco -j 6 > build/signoff/release_eco.log 2>&1 & eco_run=$$!; \
+	wait $$base_run || status=1; \
+	wait $$eco_run || status=1; \
+	echo "== release bars of the base revision"; cat build/signoff/release.log; \
+	echo "== release bars of the ECO revision"; cat build/signoff/release_eco.log; \
 	exit $$status
