@@ -23,7 +23,8 @@ The port budgets below count from the clock at the block's registers, not at the
 SoC's clock tree must therefore be balanced against the block's insertion delay, which the Liberty
 models carry as the clock tree path of each clock. On the signed-off base layout (runF) the
 insertion delay of the core clock is 1.920 ns at the slow corner and 0.835 ns at the fast corner, in
-both modes (``make clock-tree``).
+both modes (``make clock-tree``). The ECO keeps the tree, and ``make eco-checks`` found the same
+figures on the ECO revision (runG).
 
 Port timing
 -----------
@@ -279,4 +280,7 @@ exist yet, and its fast views are made with the kit's library as well. A revised
 make setting, ``FAST_LIB``, which the ECO and ``make views`` both take.
 
 ``make views`` has been run on the signed-off base layout (runF) and on an ECO revision made from
-it, and its check passed on both. That ECO revision is not signed off yet.
+it, and its check passed on both. A later clean build (runG) gave the same base layout by every
+figure that both runs report, and an ECO revision with the same changes; ``make views`` has not run
+on runG's layouts. The ECO revision is not signed off: its sign-off run stopped after 20 passing
+checks, before DRC, LVS and IR (*README*, section *ECO revision*).

@@ -71,19 +71,18 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-checks ECO_AFTER= || status=1; \
 	exit $$status
 
-# The release bars on both revisions, side by side. Sign-off compares their figures with the ones that
-# a run of make signoff with SIGNOFF_FLAGS=--record wrote to runs/signoff.csv, and takes no --record in
-# the same run.
+# The release bars on both revisions, one after the other, since two sign-off runs side by side ran
+# out of memory on a 47 GB machine. Sign-off compares their figures with the ones that a run of
+# make signoff with SIGNOFF_FLAGS=--record wrote to runs/signoff.csv, and takes no --record in the same
+# run. Both runs always run, and the target fails if either did.
 release: gds
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory eco-gds ECO_AFTER=
 	status=0; \
+	echo "== release bars of the base revision"; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jpegdec.toml --release --out build/signoff/release -j 6 \
-	  > build/signoff/release.log 2>&1 & base_run=$$!; \
+	  || status=1; \
+	echo "== release bars of the ECO revision"; \
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --release --out build/signoff/release_eco -j 6 > build/signoff/release_eco.log 2>&1 & eco_run=$$!; \
-	wait $$base_run || status=1; \
-	wait $$eco_run || status=1; \
-	echo "== release bars of the base revision"; cat build/signoff/release.log; \
-	echo "== release bars of the ECO revision"; cat build/signoff/release_eco.log; \
+	  --release --out build/signoff/release_eco -j 6 || status=1; \
 	exit $$status

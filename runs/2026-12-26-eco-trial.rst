@@ -218,8 +218,12 @@ after both.
 .. image:: 2026-12-26-eco-base-runF.png
    :width: 480
 
-The picture shows ecoF2's changes. Its 13 delay cells lie at the receiving memory pins along the
-quantization table and the block directory in the south and at the refinement buffers in the north.
+The picture shows ecoF2's changes. Its 13 delay cells lie at the receiving memory pins in the south
+and the north. The ECO of runG (run record *Both revisions from one clean checkout*) drew the same
+picture, byte for byte, with the same counts, and its change list names the memories: the block
+directory and the transpose buffer in the south and the outbound page buffer 1 in the north. An
+earlier version of this paragraph named the quantization table and the refinement buffers, read off
+the picture alone.
 
 .. list-table::
    :header-rows: 1

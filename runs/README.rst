@@ -177,6 +177,22 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not reported
      - 0 (router)
      - 1,842,700
+   * - `7a46730, runG, clean checkout, both revisions <2026-12-26-both-revisions.rst>`_
+     - sign-off with 27 checks passed, DRC unfinished; own checks pass
+     - +0.033
+     - 0
+     - +0.032
+     - 0
+     - not finished
+     - 1,841,150
+   * - `runG base, hold and transition ECO of 7a46730 (hold at 0.06 ns) <2026-12-26-both-revisions.rst>`_
+     - ECO, sign-off killed after 20 checks, own checks pass
+     - +0.037
+     - 0
+     - +0.027
+     - not reported
+     - not run
+     - 1,843,650
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
@@ -206,3 +222,4 @@ Other records:
 - `RTL freeze: size and placement <2026-12-25-rtl-freeze.rst>`_
 - `Route of the frozen RTL <2026-12-25-freeze-route.rst>`_
 - `Trial of the hold and transition ECO <2026-12-26-eco-trial.rst>`_
+- `Both revisions from one clean checkout <2026-12-26-both-revisions.rst>`_
