@@ -21,10 +21,10 @@ Clocks
 
 The port budgets below count from the clock at the block's registers, not at the clock pin. The
 SoC's clock tree must therefore be balanced against the block's insertion delay, which the Liberty
-models carry as the clock tree path of each clock. On the signed-off base layout (runF) the
+models carry as the clock tree path of each clock. On the released base layout (runG) the
 insertion delay of the core clock is 1.920 ns at the slow corner and 0.835 ns at the fast corner, in
 both modes (``make clock-tree``). The ECO keeps the tree, and ``make eco-checks`` found the same
-figures on the ECO revision (runG).
+figures on the ECO revision.
 
 Port timing
 -----------
@@ -266,10 +266,9 @@ ECO revision into ``build/jpegdec_eco/views``. The two folders hold the same fil
   model, so the three SPEF files carry the same parasitics.
 - The SDC files are generated from the revision's constraints by ``flow/views_sdc.tcl``, which reads
   them on the extracted layout and writes them out with OpenSTA. They stand alone, with every value
-  written out, and contain no ``source`` command, variable or path of the build machine. Read back
-  in a plain OpenSTA session with the netlist and the slow SPEF made from the copy of runE's
-  database, both found every object they name, and the functional mode gave +0.202 ns of setup
-  slack. That read-back is not part of ``make views``.
+  written out, and contain no ``source`` command, variable or path of the build machine. The
+  read-back of the functional SDC below is not part of ``make views``, and the shift SDC of
+  release 1.0 was not read back.
 - ``scripts/check_views.py`` runs at the end of ``make views`` and fails when a view is missing or
   empty, when the pins of the LEF, the Liberty models or the SPEF differ from the netlist's ports,
   when the core clock's delay does not fall from the slow to the fast model, or when an SDC holds a
@@ -279,8 +278,11 @@ The ECO was closed on the kit's fast corner, because the revised fast-corner lib
 exist yet, and its fast views are made with the kit's library as well. A revised Liberty is one
 make setting, ``FAST_LIB``, which the ECO and ``make views`` both take.
 
-``make views`` has been run on the signed-off base layout (runF) and on an ECO revision made from
-it, and its check passed on both. A later clean build (runG) gave the same base layout by every
-figure that both runs report, and an ECO revision with the same changes; ``make views`` has not run
-on runG's layouts. The ECO revision is not signed off: its sign-off run stopped after 20 passing
-checks, before DRC, LVS and IR (*README*, section *ECO revision*).
+Release 1.0 (028c89c) hands over the views that ``make views`` wrote from runG's two layouts, both
+signed off (*README*, opening section). Its check passed on both revisions, and the Liberty
+models give the core clock's tree path as 2.381, 1.598 and 1.144 ns at the slow, typical and fast
+corners for the base, and 2.381, 1.597 and 1.143 ns for the ECO revision. The functional SDC of each
+revision was also read back by hand in a plain OpenSTA session with the views' netlist and one
+corner's SPEF, the kit's cell and memory Liberty and a 5% derate, and neither printed a warning.
+That read-back gave setup slack of +0.008 ns (base) and +0.009 ns (ECO) at the slow corner and
+hold slack of +0.025 ns and +0.031 ns at the fast corner, a little below sign-off's own figures.

@@ -47,25 +47,27 @@ power-sources: floorplan
 	DATABASE=$(BUILD)/2_floorplan.odb OUTPUT=$(BUILD)/power_sources.toml $(BACKEND_OPENROAD) scripts/power_sources.tcl
 
 # SIGN-OFF
-# Both revisions from one build: the base's sign-off runs beside the ECO's stages, which start from the
-# base's routed database; then the ECO's sign-off runs beside the base's own checks, and the ECO's own
-# checks come last. Each sign-off run's output is in build/signoff/NAME.log, printed when it ends.
-# Every run and check runs even when an earlier one fails, and the target fails if any did.
+# Both revisions from one build. The ECO's stages, which start from the base's routed database, run
+# beside the base's own checks. The two sign-off runs follow one after the other, each alone, since
+# one run held up to 33 GB of a 47 GB machine, and the ECO's own checks come last. Each sign-off
+# run's output is in build/signoff/NAME.log, printed when it ends. Every run and check runs even
+# when an earlier one fails, and the target fails if any did.
 SIGNOFF_CPUS ?= $(BACKEND_CPUS)
 signoff: gds
 	@mkdir -p build/signoff
 	status=0; \
-	echo "== sign-off of the base revision, beside the ECO's stages"; \
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 $(SIGNOFF_FLAGS) \
-	  > build/signoff/full.log 2>&1 & base_run=$$!; \
+	echo "== ECO stages beside the base's own checks"; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory eco-gds eco-image ECO_AFTER= || status=1; \
-	wait $$base_run || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff/own_checks.log; \
+	echo "== sign-off of the base revision"; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 $(SIGNOFF_FLAGS) \
+	  > build/signoff/full.log 2>&1 || status=1; \
 	cat build/signoff/full.log; \
-	echo "== sign-off of the ECO revision, beside the base's own checks"; \
+	echo "== sign-off of the ECO revision"; \
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) > build/signoff/eco.log 2>&1 & eco_run=$$!; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$eco_run || status=1; \
+	  --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) > build/signoff/eco.log 2>&1 || status=1; \
 	cat build/signoff/eco.log; \
 	echo "== own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-checks ECO_AFTER= || status=1; \

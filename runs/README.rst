@@ -193,6 +193,22 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not reported
      - not run
      - 1,843,650
+   * - `028c89c, runG base, release run <2026-12-26-release.rst>`_
+     - SIGNOFF PASS under ``--release``, record held
+     - +0.033
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,841,150
+   * - `runG ECO revision, record and release runs <2026-12-26-release.rst>`_
+     - SIGNOFF PASS with ``--record`` and under ``--release``
+     - +0.037
+     - 0
+     - +0.027
+     - not reported
+     - 0
+     - 1,843,650
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
@@ -223,3 +239,4 @@ Other records:
 - `Route of the frozen RTL <2026-12-25-freeze-route.rst>`_
 - `Trial of the hold and transition ECO <2026-12-26-eco-trial.rst>`_
 - `Both revisions from one clean checkout <2026-12-26-both-revisions.rst>`_
+- `Release 1.0: sign-off of both revisions of runG <2026-12-26-release.rst>`_
