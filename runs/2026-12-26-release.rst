@@ -161,11 +161,21 @@ Neither printed a warning. This read-back is not part of ``make views`` and is n
      - +0.045 ns
      - +0.031 ns
 
+Base revision with ``--record``
+-------------------------------
+
+After the release, the base's record run on runG's layout was started again at 14:06, alone apart
+from CI, on cores 0 to 9 with eight jobs (``--out build/signoff/base_rec3``). It had passed 28 checks
+with no failure, LVS last at 2560 s, when this record was written at 16:10. The kit's FEOL extra
+rule deck was then in its 102nd minute, and the run had no verdict and had written no row. The
+base's rows in ``runs/signoff.csv`` stay runF's.
+
 CI
 --
 
 A clean clone of 028c89c passed ``.ci/run`` in 28.7 minutes with an empty ``HOME``, beside the base's
-release run.
+release run, and one of ff7a87a, which records this run, in 41.9 minutes beside the base's record
+run below.
 
 Not run or open
 ---------------
@@ -173,6 +183,8 @@ Not run or open
 - A ``make signoff`` of a clean checkout with ``SIGNOFF_FLAGS=--record``, from start to end in one
   run, as the target now stands. runG's build and own checks came from ``make signoff``; its sign-off
   verdicts come from runs started by hand on that build.
-- The base's ``--record`` run on runG's layout did not finish (stopped twice, once by the end of a
-  session and once by hand to leave the memory to the ECO's run). The base's recorded figures are
-  runF's, which runG's base equals by every figure that both report.
+- The base's ``--record`` run on runG's layout has not finished. It was stopped once by the end of a
+  session and once by hand to leave the memory to the ECO's run, and the third run was still in the
+  kit's extra DRC decks when this was written. The base's recorded figures are runF's, which runG's
+  base equals by every figure that both report, and runG's base has not yet passed the kit's extra
+  decks in any run.
