@@ -194,7 +194,7 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not run
      - 1,843,650
    * - `028c89c, runG base, release run <2026-12-26-release.rst>`_
-     - SIGNOFF PASS under ``--release``, record held
+     - SIGNOFF PASS under ``--release``, record held, and with ``--record`` (862 DRC rules)
      - +0.033
      - 0
      - +0.032
