@@ -51,6 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis; func holds scan_en and test_mode at 0"
 
+# POWER GOAL
+# Workload power at the typical corner, 20% under the 150.4 mW of release 1.0 (028c89c).
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
 # POWER
 [power]
 workload = "test=workload"
