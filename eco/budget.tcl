@@ -22,7 +22,7 @@ proc read_cells {path} {
   foreach inst [[[$db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
-    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [$master isBlock]]
   }
   if {[dict size $cells] == 0} {
     fail "$path holds no cells"
@@ -40,24 +40,46 @@ set added 0
 set removed 0
 set resized 0
 set moved 0
+set macro_changes {}
 dict for {name now} $eco {
   if {![dict exists $base $name]} {
     incr added
+    if {[lindex $now 4]} {
+      lappend macro_changes "$name added"
+    }
     continue
   }
   set was [dict get $base $name]
   if {[lindex $was 0] ne [lindex $now 0]} {
     incr resized
   }
-  if {[lrange $was 1 end] ne [lrange $now 1 end]} {
+  if {[lrange $was 1 3] ne [lrange $now 1 3]} {
     incr moved
+  }
+  if {[lindex $was 4] && $was ne $now} {
+    lappend macro_changes "$name from [lrange $was 0 3] to [lrange $now 0 3]"
   }
 }
 dict for {name was} $base {
   if {![dict exists $eco $name]} {
     incr removed
+    if {[lindex $was 4]} {
+      lappend macro_changes "$name removed"
+    }
   }
 }
+
+# FROZEN MACROS
+# Sign-off's frozen check has no item for macros, so their master, place and orientation are compared
+# here.
+set macro_count [llength [lmap {name cell} $base {if {[lindex $cell 4]} {set name} else continue}]]
+if {$macro_count == 0} {
+  fail "$base_path holds no macro"
+}
+if {[llength $macro_changes]} {
+  fail "[llength $macro_changes] of $macro_count macros changed: [join $macro_changes {; }]"
+}
+puts "PASS $macro_count macros unchanged in master, place and orientation"
 
 # RESULT
 set count [dict size $base]
