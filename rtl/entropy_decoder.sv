@@ -2,6 +2,7 @@
 module entropy_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // STREAM
   input  logic [31:0] strm_data,

@@ -182,6 +182,7 @@ module jpegdec #(
   entropy_decoder u_entropy (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .strm_data(strm_data),
     .strm_valid(strm_valid),
     .strm_ready(strm_ready),
@@ -232,6 +233,7 @@ module jpegdec #(
   page_manager u_pages (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .pg_rcmd_valid(pg_rcmd_valid),
     .pg_rcmd_ready(pg_rcmd_ready),
     .pg_rcmd_page(pg_rcmd_page),
@@ -311,6 +313,7 @@ module jpegdec #(
   ) u_unpack (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(record_clear),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
@@ -333,6 +336,7 @@ module jpegdec #(
   ) u_merge (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(record_clear),
     .cf_valid(cf_valid & !route_final),
     .cf_ready(merge_cf_ready),
@@ -362,6 +366,7 @@ module jpegdec #(
   ) u_pack (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(record_clear),
     .mg_valid(mg_valid),
     .mg_ready(mg_ready),

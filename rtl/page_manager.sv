@@ -2,6 +2,7 @@
 module page_manager (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // page link
   output logic         pg_rcmd_valid,

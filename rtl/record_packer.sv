@@ -4,6 +4,7 @@ module record_packer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 clear,
   input  logic                 mg_valid,
   output logic                 mg_ready,

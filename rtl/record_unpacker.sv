@@ -4,6 +4,7 @@ module record_unpacker #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 clear,
   input  logic                 rec_valid,
   output logic                 rec_ready,

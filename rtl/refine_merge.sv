@@ -4,6 +4,7 @@ module refine_merge #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 clear,
   input  logic                 cf_valid,
   output logic                 cf_ready,
