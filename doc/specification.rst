@@ -554,6 +554,107 @@ tree is about 1 ns shorter than the core clock's, so the flow repairs hold in sh
 after the tree, with the shift constraints loaded (99 buffers on 86 endpoints in the run of
 0c7a32a). The functional constraints leave those crossings without a hold check.
 
+Clock gating
+------------
+
+Most registers of the block load rarely: a table is built once per scan, a record register once per
+block, a geometry register once per image. Each bank of such registers runs on a clock gated by its
+load condition, so that its flops see no clock edge while they hold. A bank is the set of flip-flops
+of one module instance that share one load condition.
+
+We measured the load activity of every bank on the RTL with the testbench's workload run
+(``make load-activity``), the same run that gives sign-off its activity for power. The table counts
+the flops of each unit of the 1.0 RTL by the fraction of core cycles in which their bank loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Load every cycle
+     - Under 5%
+     - 5% to 50%
+     - 50% or more
+     - Gated already
+   * - Entropy decoder (``u_entropy``)
+     - 2,223
+     - 234
+     - 1,862
+     - 127
+     - 0
+     - 0
+   * - Record path (``u_unpack``, ``u_merge``, ``u_pack``)
+     - 3,150
+     - 341
+     - 1,985
+     - 823
+     - 1
+     - 0
+   * - Page manager (``u_pages``)
+     - 5,018
+     - 1,192
+     - 3,539
+     - 284
+     - 3
+     - 0
+   * - Final pass (``u_final``)
+     - 3,042
+     - 366
+     - 75
+     - 9
+     - 11
+     - 2,581
+   * - Host interface (``u_host``) and top
+     - 156
+     - 24
+     - 131
+     - 0
+     - 1
+     - 0
+
+The rules for gates:
+
+- A bank of at least 8 flops whose load condition is true in under half of the workload's cycles gets
+  a gate. Smaller banks stay on their multiplexer, because a gate's own clock pin and its branch of
+  the tree cost about as much as the clock pins of a few flops.
+- A bank whose load condition settles late in the cycle stays on its multiplexer. The gate's clock
+  pin is earlier than its registers' by the depth of the gate's own tree (0.5 to 1 ns), so the
+  condition has that much less time. The bit-pointer loop of the entropy decoder has no gate.
+- Registers that load every cycle (pipeline stages, counters, state machines) have no gate.
+- Every gate is a ``clock_gate`` wrapper of the kit's ``sg13g2_slgcp_1``, one for each bank and load
+  condition. Its test enable is ``test_mode``, so in ``shift`` mode every gate is open and every
+  chain shifts on every edge. In ``func`` ``test_mode`` is 0.
+- The load condition also stays in front of the bank's registers. With ``test_mode`` at 1 and
+  ``scan_en`` at 0 (the reset bypass, and capture) every gate is open, and the registers must still
+  load only on their condition. Without it, a read of ``POOL_FIRST`` on the third edge after
+  ``core_rst_n`` in test mode returned 6 in place of 0.
+- A register array written at an index has one gate per entry.
+- Registers keep their names, and registers with an asynchronous reset keep it. A reset needs no
+  clock edge, so a gated register is cleared like any other. The gate's latch has no reset. It is
+  transparent while the clock is low, so it holds a known value after the first low phase, and a
+  reset lasts at least 8 core cycles.
+- The memories are not gated. Each macro draws its read and write power only when its chip enable
+  is active.
+
+The final pass already ran its transforms, delay, fetch, transpose-write and pixel registers, beat
+registers and coefficient entries on gated clocks.
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+After placement each gate is moved to the centroid of its registers, so that its tree starts at its
+centre, and legalized there. A gate over more than 65 registers is fed from its quadrant node of the
+spine by a buffer of its own, at the level of the taps. Smaller gates are sinks of their tap's tree
+and have a short tree of their own below. The skew balancing that follows the tree delays every
+branch whose latest sink leads its parent's latest sink, the gates' branches included.
+
+Because a gate's clock pin is early, its enable path is timed against that earlier edge (the
+sign-off's gating check). Hold at a gate is the easier side, since its enable is launched by
+registers whose clock arrives later than the gate's.
+
+The ECO holds the clock tree frozen, the gates included. Its hold repair may add delay cells on a
+gate's enable net, which is a signal net.
+
 Page ownership and the record pipeline
 --------------------------------------
 

@@ -23,6 +23,27 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# CLOCK GATES
+# Each gate moves to its registers' centroid, so that its tree starts at its centre. The placer had put
+# gates beside their enable logic.
+set gate_moves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  $inst setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+  incr gate_moves
+}
+detailed_placement
+utl::info FLW 36 "$gate_moves clock gates moved to their registers' centroid"
+
 # CORE CLOCK SINKS
 # A clock gate over many registers is fed from the spine beside the taps, because its own tree is as
 # deep as a tap's. At a tap's leaves it made its registers 0.85 ns late. Small gates stay with the

@@ -55,6 +55,7 @@ module fp_coefficient_buffer #(
   logic [1:0]           descriptor_comp;
   logic [15:0]          descriptor_dc;
   logic                 descriptor_last;
+  logic                 descriptor_clock;
   logic [1:0]           block_comp;
   logic                 raw_block;
   logic                 raw_pending;
@@ -96,6 +97,7 @@ module fp_coefficient_buffer #(
   logic [4:0]           fix_odd_slot;
   logic                 fix_low_from_odd;
   logic                 fix_high_from_odd;
+  logic                 fix_clock;
 
   logic                 stage1_valid;
   logic [4:0]           stage1_pair;
@@ -153,7 +155,14 @@ module fp_coefficient_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(fp_valid && fp_ready),
+    .test_en(test_mode),
+    .gclk(descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
     if (fp_valid && fp_ready) begin
       descriptor_comp <= fp_comp;
       descriptor_dc <= fp_dc;
@@ -328,7 +337,14 @@ module fp_coefficient_buffer #(
     return {even_slot, odd_slot, low_odd, high_odd};
   endfunction
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fix_gate (
+    .clk(clk),
+    .enable(fix_start || fix_issue),
+    .test_en(test_mode),
+    .gclk(fix_clock)
+  );
+
+  always_ff @(posedge fix_clock) begin
     if (fix_start) begin
       {fix_even_slot, fix_odd_slot, fix_low_from_odd, fix_high_from_odd} <= fix_read(5'd0, 1'b0);
     end else if (fix_issue) begin

@@ -103,6 +103,7 @@ module host_regs #(
   ) u_ahb (
     .hclk(hclk),
     .hrst_n(hrst_n),
+    .test_mode(test_mode),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -128,6 +129,7 @@ module host_regs #(
   hr_core_regs u_regs (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .request_sync(request_sync),
     .held_index(held_index),
     .held_write(held_write),

@@ -2,6 +2,7 @@
 module hr_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // CROSSING
   input  logic        request_sync,
@@ -43,6 +44,11 @@ module hr_core_regs (
   logic        error_flag;
   logic [3:0]  error_code;
   logic [31:0] register_value;
+  logic        write_pool_first;
+  logic        write_pool_count;
+  logic        pool_first_clock;
+  logic        pool_count_clock;
+  logic        read_clock;
 
   // ACCESS STROBE
   // Held data are stable while the request is high, so they are used without a further flop.
@@ -97,17 +103,36 @@ module hr_core_regs (
   end
 
   // POOL
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign write_pool_first = strobe & held_write & (held_index == POOL_FIRST);
+  assign write_pool_count = strobe & held_write & (held_index == POOL_COUNT);
+
+  clock_gate u_pool_first_gate (
+    .clk(clk),
+    .enable(write_pool_first),
+    .test_en(test_mode),
+    .gclk(pool_first_clock)
+  );
+
+  always_ff @(posedge pool_first_clock or negedge rst_n) begin
     if (!rst_n) begin
       pool_first <= 16'd0;
+    end else if (write_pool_first) begin
+      pool_first <= held_data[15:0];
+    end
+  end
+
+  clock_gate u_pool_count_gate (
+    .clk(clk),
+    .enable(write_pool_count),
+    .test_en(test_mode),
+    .gclk(pool_count_clock)
+  );
+
+  always_ff @(posedge pool_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
       pool_count <= 17'd0;
-    end else begin
-      if (strobe & held_write & (held_index == POOL_FIRST)) begin
-        pool_first <= held_data[15:0];
-      end
-      if (strobe & held_write & (held_index == POOL_COUNT)) begin
-        pool_count <= held_data[16:0];
-      end
+    end else if (write_pool_count) begin
+      pool_count <= held_data[16:0];
     end
   end
 
@@ -137,7 +162,14 @@ module hr_core_regs (
 
   // Read data have no reset. They change only at a strobe and are sampled on the hclk side only
   // after the acknowledge has crossed.
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(strobe),
+    .test_en(test_mode),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (strobe) begin
       read_data <= register_value;
     end
