@@ -90,6 +90,7 @@ cases:
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk flow/checks.mk
 include flow/views.mk
+include flow/activity.mk
 include eco/eco.mk
 
 clean:

@@ -165,3 +165,90 @@ These came from the units' own tests after the plan, and the testbench was exten
        testbench as it was before. Five runs, ``features`` among them, write 18 other blocks raw
        (counted by a probe bound to the buffer outside the testbench), but the descriptor taken
        during those fix-ups is always of the same component.
+
+Review of the clock gating plan
+-------------------------------
+
+The clock gating plan was reviewed from the requirements and the specification's clocking sections
+alone, before the gates reached the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A gate whose clock pin is 1.0 ns ahead of its registers and whose enable is launched in
+       another quadrant has about 5.5 ns for its enable logic, against 6.3 ns for a D pin of the
+       same bank. Until the tree is built the flow times clocks as ideal and cannot see it.
+     - high
+     - Gates only on load conditions from registers and short decodes. Enables from a memory's read
+       data or from an adder or comparator chain in the same cycle stay on their multiplexer. After
+       the tree the flow repairs setup with the gating checks included, and the tree stage reports
+       the worst gating slack.
+     - sign-off ``slack`` (gating checks) of both revisions at the slow corner, and the tree
+       stage's report ``4_cts_timing.rpt``
+   * - With the test enable on ``test_mode`` every gate passes the capture edge, so a stuck enable
+       that only reaches a gate escapes a scan test. With ``test_mode`` at 1 and ``scan_en`` at 0
+       the bench's reset bypass read ``POOL_FIRST`` as 6 in place of 0, because its gate was open and
+       the register had lost its load condition.
+     - medium
+     - The load condition stays in front of every gated register, so a bank loads only on its
+       condition whatever the gate does, and a stuck condition shows in capture through the
+       multiplexer. Only a fault on the branch into the gate's own enable pin stays unobservable,
+       which we accept, since the specification keeps the test enable on ``test_mode``.
+     - run ``reset_min`` (core register read in test mode), sign-off ``equiv`` and ``rtl``
+   * - A small gate that is a sink of its tap's tree shares a leaf net with up to 7 ungated
+       registers, which then arrive one gate and one buffer (about 0.75 ns) ahead of the gate's own
+       registers. A chain at each register's pin costs one chain per register.
+     - high
+     - The skew balancing gives all inputs of one net that lead their parent one shared chain, as
+       long as the shortest lead, and pads only the rest of each lead on its own pin.
+     - ``make clock-tree`` at every corner and mode, pad count in the tree stage's log
+   * - About 250 gates could need some 4,700 pad buffers at one chain per register, 15% of the
+       cells, all toggling on every edge in the crowded page channel.
+     - medium
+     - Shared chains as above. The pad count and the clock network's power are recorded for each
+       run.
+     - tree stage log (``FLW-0035``), power record in ``runs/``
+   * - A quadrant node drives four taps. A fifth gate over 64 registers in one quadrant gives it 9
+       loads, over the fanout limit of 8, and splitting them adds a stage to that quadrant only.
+     - medium
+     - Each quadrant node drives at most four feeds. Where more large gates lie in a quadrant,
+       neighbours share a feed at their centroid.
+     - tree stage log (``FLW-0034``), sign-off ``electrical`` (fanout), ``make clock-tree``
+   * - At the fanout limit of 8, 64 registers need one level below a gate and 65 need two, so a gate
+       of exactly 65 registers at a tap's leaf is one stage deeper than the rest.
+     - low
+     - A gate is fed from the spine from 65 registers up (more than 65 pins on its net, the gate's
+       own output included). The specification now says so.
+     - tree stage log (``FLW-0034``)
+   * - The ECO's limit of 0.75 ns applies to the frozen tree too. A gate's output with 0.12 to 0.16 pF
+       of load meets 1.0 ns in the base and cannot be repaired in the ECO.
+     - medium
+     - Every gated net gets a tree of its own, so a gate drives only the first buffer of its tree
+       and its wire. Sign-off judges the clock nets against 0.75 ns in the ECO revision.
+     - sign-off ``electrical`` of the ECO revision
+   * - The ECO's hold repair could put delay cells on a net that reaches a gate's enable, spending
+       the enable's shorter setup budget.
+     - low
+     - No change: the ECO puts each delay cell in front of the pin that misses hold, and a gate's
+       enable has the easier hold budget.
+     - sign-off ``slack`` (gating checks) of the ECO revision
+   * - The skew balancing would pad a memory's branch, which leads the registers on purpose.
+     - low
+     - No change to the flow, which adds the memories' 0.3 ns lead to their arrival before it
+       compares branches. The specification now says so.
+     - ``make clock-tree`` (memories reported apart)
+   * - A bank on ``hclk`` behind a gate arrives about 0.75 ns after the other ``hclk`` registers,
+       since the fabric clock has a plain tree that nothing balances against a gate's branch.
+     - low
+     - No gates on ``hclk``. The AHB side has 53 qualifying flops, whose saving is small.
+     - sign-off ``slack`` (hold) of ``hclk`` in both modes
+   * - "One gate per entry" of an indexed array and "at least 8 flops" conflict for arrays with
+       entries narrower than 8 bits.
+     - low
+     - Entries under 8 bits stay on their multiplexer.
+     - the register bank table in the power record

@@ -532,7 +532,7 @@ the tree is built below the spine taps:
   from the centre, and a trunk with one repeater runs from the clock pin to the centre.
 - Spine nets and the upper tree levels route on Metal5 and TopMetal1, leaf nets with the signals.
   Below each tap the tree builder clusters at most 8 sinks, the kit's fanout limit.
-- Nets behind clock gates get trees of their own below the gate. A gate over more than 65 registers
+- Nets behind clock gates get trees of their own below the gate. A gate over 64 registers
   is fed from its quadrant node by a buffer of its own, at the level of the taps, since its tree is as
   deep as a tap's. Smaller gates hang at the leaves of their tap's tree.
 - The builder balances each net it is given on its own, so the taps' trees and the gates' trees
@@ -621,6 +621,8 @@ The rules for gates:
   pin is earlier than its registers' by the depth of the gate's own tree (0.5 to 1 ns), so the
   condition has that much less time. The bit-pointer loop of the entropy decoder has no gate.
 - Registers that load every cycle (pipeline stages, counters, state machines) have no gate.
+- Registers on ``hclk`` have no gate. The fabric clock has a plain tree that nothing balances against
+  a gate's branch, and its 53 qualifying flops save little.
 - Every gate is a ``clock_gate`` wrapper of the kit's ``sg13g2_slgcp_1``, one for each bank and load
   condition. Its test enable is ``test_mode``, so in ``shift`` mode every gate is open and every
   chain shifts on every edge. In ``func`` ``test_mode`` is 0.
@@ -628,7 +630,8 @@ The rules for gates:
   ``scan_en`` at 0 (the reset bypass, and capture) every gate is open, and the registers must still
   load only on their condition. Without it, a read of ``POOL_FIRST`` on the third edge after
   ``core_rst_n`` in test mode returned 6 in place of 0.
-- A register array written at an index has one gate per entry.
+- A register array written at an index has one gate per entry. Entries under 8 bits stay on their
+  multiplexer.
 - Registers keep their names, and registers with an asynchronous reset keep it. A reset needs no
   clock edge, so a gated register is cleared like any other. The gate's latch has no reset. It is
   transparent while the clock is low, so it holds a known value after the first low phase, and a
@@ -643,10 +646,18 @@ Gates in the layout
 ~~~~~~~~~~~~~~~~~~~
 
 After placement each gate is moved to the centroid of its registers, so that its tree starts at its
-centre, and legalized there. A gate over more than 65 registers is fed from its quadrant node of the
-spine by a buffer of its own, at the level of the taps. Smaller gates are sinks of their tap's tree
-and have a short tree of their own below. The skew balancing that follows the tree delays every
-branch whose latest sink leads its parent's latest sink, the gates' branches included.
+centre, and legalized there. A gate over 64 registers, which needs two levels of its own below it at the
+fanout limit of 8, is fed from its quadrant node of the spine, at the level of the taps. A quadrant
+node drives its four taps and at most four such feeds, so where more large gates lie in a quadrant,
+neighbours share a feed at their centroid. Smaller gates are sinks of their tap's tree and have a
+short tree of their own below.
+
+The skew balancing that follows the tree delays every branch whose latest sink leads its parent's
+latest sink, the gates' branches included. The memories' arrivals count 0.3 ns late there, so that
+their lead is kept. All inputs of one net that lead their parent share one chain, as long as the
+shortest of their leads, and only the rest of each lead is padded on its own pin. A leaf net that
+feeds a small gate beside its registers therefore gets one chain for those registers and not one
+each.
 
 Because a gate's clock pin is early, its enable path is timed against that earlier edge (the
 sign-off's gating check). Hold at a gate is the easier side, since its enable is launched by

@@ -1,4 +1,4 @@
-ACTIVITY_BUILD ?= /var/cache/jpegdec/activity
+ACTIVITY_BUILD ?= $(BUILD)/activity
 ACTIVITY_CPUS ?= 8-11
 ACTIVITY_JOBS ?= 4
 

@@ -103,7 +103,6 @@ module host_regs #(
   ) u_ahb (
     .hclk(hclk),
     .hrst_n(hrst_n),
-    .test_mode(test_mode),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -4,7 +4,6 @@ module hr_ahb_slave #(
 ) (
   input  logic        hclk,
   input  logic        hrst_n,
-  input  logic        test_mode,
 
   // AHB-LITE
   input  logic        ahb_hsel,
@@ -51,10 +50,6 @@ module hr_ahb_slave #(
   logic        refuse;
   logic [31:0] local_read_data;
   logic        start_request;
-  logic        held_clock;
-  logic        local_read;
-  logic        core_read;
-  logic        read_clock;
 
   // ADDRESS PHASE DECODE
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -140,14 +135,7 @@ module hr_ahb_slave #(
 
   // HELD CROSSING DATA
   // Held data have no reset, so a write under way when hresetn asserts keeps its values.
-  clock_gate u_held_gate (
-    .clk(hclk),
-    .enable(start_request),
-    .test_en(test_mode),
-    .gclk(held_clock)
-  );
-
-  always_ff @(posedge held_clock) begin
+  always_ff @(posedge hclk) begin
     if (start_request) begin
       held_index <= phase_index;
       held_write <= phase_write;
@@ -156,22 +144,12 @@ module hr_ahb_slave #(
   end
 
   // READ DATA
-  assign local_read = (state == IDLE) & transfer & !refuse & !core_select & !ahb_hwrite;
-  assign core_read = (state == REQUEST) & core_ready & acknowledge_sync & !phase_write;
-
-  clock_gate u_read_gate (
-    .clk(hclk),
-    .enable(local_read | core_read),
-    .test_en(test_mode),
-    .gclk(read_clock)
-  );
-
-  always_ff @(posedge read_clock or negedge hrst_n) begin
+  always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if (local_read) begin
+    end else if ((state == IDLE) & transfer & !refuse & !core_select & !ahb_hwrite) begin
       ahb_hrdata <= local_read_data;
-    end else if (core_read) begin
+    end else if ((state == REQUEST) & core_ready & acknowledge_sync & !phase_write) begin
       ahb_hrdata <= core_read_data;
     end
   end

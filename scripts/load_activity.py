@@ -311,7 +311,7 @@ def main():
     os.makedirs(build, exist_ok=True)
 
     # INPUTS
-    for tool in ("yosys", "verilator", "taskset"):
+    for tool in ("yosys", "verilator", "taskset", "git"):
         if not shutil.which(tool):
             fail(f"{tool} is not installed")
 
