@@ -142,14 +142,30 @@ foreach east {0 1} {
   set half_net [add_spine_buffer clock_spine_half_$east $centre_net {*}[dict get $halves $east]]
   foreach north {0 1} {
     set quadrant_net [add_spine_buffer clock_spine_quadrant_${north}_$east $half_net {*}[dict get $quadrants $north $east]]
+    # A quadrant node drives its four taps and at most four feeds, so that it stays within the fanout
+    # limit of 8. Where more large gates lie in a quadrant, neighbours by x share a feed.
+    set members {}
     foreach gate $large_gates {
       lassign $gate x y iterm
       if {($x > $centre_x) == $east && ($y > $centre_y) == $north} {
-        set feed_net [add_spine_buffer clock_gate_feed_[llength $gate_feeds] $quadrant_net $x $y]
+        lappend members $gate
+      }
+    }
+    set members [lsort -real -index 0 $members]
+    set feeds [expr {min(4, [llength $members])}]
+    for {set feed 0} {$feed < $feeds} {incr feed} {
+      set group [lrange $members [expr {$feed * [llength $members] / $feeds}] [expr {($feed + 1) * [llength $members] / $feeds - 1}]]
+      if {[llength $group] > 8} {
+        utl::error FLW 37 "[llength $members] large clock gates in one quadrant, more than its feeds can drive"
+      }
+      set feed_net [add_spine_buffer clock_gate_feed_[llength $gate_feeds] $quadrant_net \
+        [mean [lmap gate $group {lindex $gate 0}]] [mean [lmap gate $group {lindex $gate 1}]]]
+      foreach gate $group {
+        set iterm [lindex $gate 2]
         $iterm disconnect
         $iterm connect $feed_net
-        lappend gate_feeds [$feed_net getName]
       }
+      lappend gate_feeds [$feed_net getName]
     }
     foreach band [list [expr {2 * $north}] [expr {2 * $north + 1}]] {
       foreach column [list [expr {2 * $east}] [expr {2 * $east + 1}]] {
@@ -164,7 +180,7 @@ foreach east {0 1} {
     }
   }
 }
-utl::info FLW 34 "[llength $gate_feeds] large clock gates fed from the spine"
+utl::info FLW 34 "[llength $large_gates] large clock gates fed from the spine over [llength $gate_feeds] feeds"
 utl::info FLW 30 "clock spine: trunk [format %.0f $trunk_length] um to ([format %.0f $centre_x], [format %.0f $centre_y]), [llength $tap_nets] taps of [join [lmap {band row} $regions {join [lmap {column members} $row {llength $members}] /}] { }] sinks"
 
 # Spine cells are legalized once, where they were put, and then stay.
@@ -194,12 +210,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 33 "[llength $gated_nets] gated clock nets"
 
-# Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks.
+# Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks. The tree takes
+# buf_4 and buf_8 only. Offered buf_16, the builder put it on nearly every level, and on the
+# placement of 028c89c that tree drew 62 mW at the typical corner against 36 mW with these two, with
+# no more skew.
 set host_clock_net [[[$block findBTerm hclk] getNet] getName]
 # The names go over as one plain string, since a Tcl list would brace the escaped ones (gate nets
 # inside generate blocks) and the builder would not find them.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets [list $host_clock_net]] " "] \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 
@@ -303,24 +322,48 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 
-  # Chains at the inputs that lead their parent's latest sink by a buffer or more.
+  # Chains at the inputs that lead their parent's latest sink by a buffer or more. Inputs of one net
+  # share a chain as long as the shortest of their leads, so that the registers of a leaf net that
+  # also feeds a clock gate get one chain between them and not one each.
   set padded 0
+  set groups [dict create]
   dict for {iterm driver} $parent {
     if {$driver eq "NULL"} continue
     set lead [expr {[dict get $latest $driver] - [dict get $latest $iterm]}]
     set length [expr {int($lead / $pad_delay)}]
     if {$length < 1} continue
-    set inst [$iterm getInst]
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set location [lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}]
-    for {set stage 0} {$stage < $length} {incr stage} {
-      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
-        -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
+    dict lappend groups $driver [list $iterm $length]
+  }
+  dict for {driver members} $groups {
+    set shared [expr {[llength $members] > 1 ? [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]] : 0}]
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach member $members {
+      set inst [[lindex $member 0] getInst]
+      lappend pins [get_pins [$inst getName]/[[[lindex $member 0] getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    set chain_pins $pins
+    for {set stage 0} {$stage < $shared} {incr stage} {
+      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $chain_pins \
+        -location [list [mean $xs] [mean $ys]] -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
       [[$pad findITerm X] getNet] setSigType CLOCK
-      set pin [get_pins [$pad getName]/A]
+      set chain_pins [list [get_pins [$pad getName]/A]]
       lappend pads [$pad getName]
     }
-    incr padded
+    foreach member $members pin $pins x $xs y $ys {
+      for {set stage $shared} {$stage < [lindex $member 1]} {incr stage} {
+        set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] \
+          -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
+        [[$pad findITerm X] getNet] setSigType CLOCK
+        set pin [get_pins [$pad getName]/A]
+        lappend pads [$pad getName]
+      }
+    }
+    incr padded [llength $members]
   }
   utl::info FLW 35 "skew balancing round $round: pad delay [format %.3f $pad_delay] ns, $padded branches delayed, [llength $pads] pad buffers in all"
   detailed_placement
@@ -364,6 +407,18 @@ report_checks -path_delay max -group_path_count 1 > /dev/null
 report_clock_tree $reports/4_cts_clock.txt func
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $reports/4_cts_timing.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $reports/4_cts_timing.rpt
+
+# The gates' enables see an earlier edge than their registers' data, so their worst paths are
+# reported on their own.
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gate_enables [get_pins [$inst getName]/GATE]
+  }
+}
+if {[llength $gate_enables]} {
+  report_checks -corner slow -path_delay max -to $gate_enables -group_path_count 3 -digits 3 >> $reports/4_cts_timing.rpt
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
