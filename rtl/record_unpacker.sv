@@ -62,6 +62,7 @@ module record_unpacker #(
   logic map_write_slot;
   logic map_read_slot;
   logic [63:0] map_head;
+  logic [MAPS-1:0] map_clock;
 
   assign map_head = map_queue[map_read_slot];
 
@@ -87,9 +88,16 @@ module record_unpacker #(
   end
 
   // Bit 0 is dropped on entry so that position 0 always unpacks as zero.
-  always_ff @(posedge clk) begin
-    if (map_push) begin
-      map_queue[map_write_slot] <= {rec_data[63:1], 1'b0};
+  for (genvar n = 0; n < MAPS; n++) begin : g_map_entry
+    clock_gate u_map_gate (
+      .clk(clk),
+      .enable(map_push && map_write_slot == 1'(n)),
+      .test_en(test_mode),
+      .gclk(map_clock[n])
+    );
+
+    always_ff @(posedge map_clock[n]) begin
+      map_queue[n] <= {rec_data[63:1], 1'b0};
     end
   end
 
@@ -148,6 +156,7 @@ module record_unpacker #(
   logic [LANES-1:0] select_present;
   logic [3:0] select_width [LANES];
   logic select_last;
+  logic select_clock;
 
   assign select_beat_last = (select_beat == BEAT_INDEX_BITS'(BEATS - 1));
   assign map_pop = select_take && select_beat_last;
@@ -163,13 +172,18 @@ module record_unpacker #(
   end
 
   // Map bits and widths of the beat
-  always_ff @(posedge clk) begin
-    if (select_take) begin
-      select_last <= select_beat_last;
-      for (int i = 0; i < LANES; i++) begin
-        select_present[i] <= map_head[select_beat * LANES + i];
-        select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
-      end
+  clock_gate u_select_gate (
+    .clk(clk),
+    .enable(select_take),
+    .test_en(test_mode),
+    .gclk(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    select_last <= select_beat_last;
+    for (int i = 0; i < LANES; i++) begin
+      select_present[i] <= map_head[select_beat * LANES + i];
+      select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
     end
   end
 
@@ -181,6 +195,7 @@ module record_unpacker #(
   logic [3:0] prefix_width [LANES];
   logic [LANES-1:0] prefix_present;
   logic prefix_last;
+  logic prefix_clock;
 
   // Running length sums
   for (genvar k = 0; k <= LEVELS; k++) begin : g_sum
@@ -198,15 +213,20 @@ module record_unpacker #(
   end
 
   // A field ends one bit below its running sum.
-  always_ff @(posedge clk) begin
-    if (prefix_free && select_valid) begin
-      prefix_last <= select_last;
-      prefix_present <= select_present;
-      prefix_total <= g_sum[LEVELS].sum[LANES-1];
-      for (int i = 0; i < LANES; i++) begin
-        prefix_end[i] <= g_sum[LEVELS].sum[i] - 1'b1;
-        prefix_width[i] <= select_width[i];
-      end
+  clock_gate u_prefix_gate (
+    .clk(clk),
+    .enable(prefix_free && select_valid),
+    .test_en(test_mode),
+    .gclk(prefix_clock)
+  );
+
+  always_ff @(posedge prefix_clock) begin
+    prefix_last <= select_last;
+    prefix_present <= select_present;
+    prefix_total <= g_sum[LEVELS].sum[LANES-1];
+    for (int i = 0; i < LANES; i++) begin
+      prefix_end[i] <= g_sum[LEVELS].sum[i] - 1'b1;
+      prefix_width[i] <= select_width[i];
     end
   end
 
@@ -220,38 +240,53 @@ module record_unpacker #(
   logic [LANES-1:0] address_present;
   logic [COUNT_BITS-1:0] address_drop;
   logic address_last;
+  logic address_take;
+  logic position_clock;
+  logic address_clock;
 
   // Words the beat needs
   assign beat_end = END_BITS'(position[5:0]) + END_BITS'(prefix_total);
   assign beat_need = COUNT_BITS'(({1'b0, beat_end} + (END_BITS+1)'(63)) >> 6);
 
+  assign address_take = address_free && prefix_valid;
+
   // The last beat of a record skips the rest of its word, so the next record starts word aligned.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clk(clk),
+    .enable(clear || address_take),
+    .test_en(test_mode),
+    .gclk(position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
     end else if (clear) begin
       position <= '0;
-    end else if (address_free && prefix_valid) begin
-      if (prefix_last) begin
-        position <= {position[POSITION_BITS-1:6] + SLOT_BITS'(beat_need), 6'd0};
-      end else begin
-        position <= position + POSITION_BITS'(prefix_total);
-      end
+    end else if (prefix_last) begin
+      position <= {position[POSITION_BITS-1:6] + SLOT_BITS'(beat_need), 6'd0};
+    end else begin
+      position <= position + POSITION_BITS'(prefix_total);
     end
   end
 
   // Words to drop and rotation
-  always_ff @(posedge clk) begin
-    if (address_free && prefix_valid) begin
-      address_last <= prefix_last;
-      address_present <= prefix_present;
-      address_need <= beat_need;
-      address_drop <= prefix_last ? beat_need : COUNT_BITS'(beat_end >> 6);
-      rotate_index <= position - POSITION_BITS'(10);
-      for (int i = 0; i < LANES; i++) begin
-        address_end[i] <= prefix_end[i];
-        address_width[i] <= prefix_width[i];
-      end
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(address_take),
+    .test_en(test_mode),
+    .gclk(address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    address_last <= prefix_last;
+    address_present <= prefix_present;
+    address_need <= beat_need;
+    address_drop <= prefix_last ? beat_need : COUNT_BITS'(beat_end >> 6);
+    rotate_index <= position - POSITION_BITS'(10);
+    for (int i = 0; i < LANES; i++) begin
+      address_end[i] <= prefix_end[i];
+      address_width[i] <= prefix_width[i];
     end
   end
 
@@ -264,6 +299,7 @@ module record_unpacker #(
   logic hold_push;
   logic ring_push;
   logic [63:0] ring_word;
+  logic hold_clock;
 
   // Hold or ring
   assign drop = extract_fire ? address_drop : '0;
@@ -283,15 +319,21 @@ module record_unpacker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_push) begin
-      hold <= rec_data;
-    end
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_push),
+    .test_en(test_mode),
+    .gclk(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold <= rec_data;
   end
 
   // WORD RING
   logic [63:0] ring [RING];
   logic [SLOT_BITS-1:0] write_slot;
+  logic [RING-1:0] ring_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,9 +350,16 @@ module record_unpacker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_push) begin
-      ring[write_slot] <= ring_word;
+  for (genvar n = 0; n < RING; n++) begin : g_ring_entry
+    clock_gate u_ring_gate (
+      .clk(clk),
+      .enable(ring_push && write_slot == SLOT_BITS'(n)),
+      .test_en(test_mode),
+      .gclk(ring_clock[n])
+    );
+
+    always_ff @(posedge ring_clock[n]) begin
+      ring[n] <= ring_word;
     end
   end
 
@@ -322,6 +371,7 @@ module record_unpacker #(
   logic [3:0] align_width [LANES];
   logic [LANES-1:0] align_present;
   logic align_last;
+  logic align_clock;
 
   // Ring as one vector
   always_comb begin
@@ -340,15 +390,20 @@ module record_unpacker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (extract_fire) begin
-      aligned <= rotated[ALIGNED_BITS-1:0];
-      align_present <= address_present;
-      align_last <= address_last;
-      for (int i = 0; i < LANES; i++) begin
-        align_end[i] <= address_end[i];
-        align_width[i] <= address_width[i];
-      end
+  clock_gate u_align_gate (
+    .clk(clk),
+    .enable(extract_fire),
+    .test_en(test_mode),
+    .gclk(align_clock)
+  );
+
+  always_ff @(posedge align_clock) begin
+    aligned <= rotated[ALIGNED_BITS-1:0];
+    align_present <= address_present;
+    align_last <= address_last;
+    for (int i = 0; i < LANES; i++) begin
+      align_end[i] <= address_end[i];
+      align_width[i] <= address_width[i];
     end
   end
 
@@ -405,6 +460,7 @@ module record_unpacker #(
   logic output_read;
   logic output_take;
   logic output_pop;
+  logic [1:0] output_clock;
 
   assign output_free = output_count != 2'd2;
   assign output_take = align_valid && output_free;
@@ -429,10 +485,17 @@ module record_unpacker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_take) begin
-      output_data[output_write] <= lane_value;
-      output_last[output_write] <= align_last;
+  for (genvar n = 0; n < 2; n++) begin : g_output_entry
+    clock_gate u_output_gate (
+      .clk(clk),
+      .enable(output_take && output_write == 1'(n)),
+      .test_en(test_mode),
+      .gclk(output_clock[n])
+    );
+
+    always_ff @(posedge output_clock[n]) begin
+      output_data[n] <= lane_value;
+      output_last[n] <= align_last;
     end
   end
 
