@@ -97,6 +97,7 @@ module refine_merge #(
   for (genvar j = 0; j < BEATS; j++) begin : g_fill_beat
     for (genvar i = 0; i < LANES; i++) begin : g_fill_lane
       logic write_lane;
+      logic fill_clock;
 
       assign write_lane = ev_set && (event_beat == BEAT_INDEX_BITS'(j)) && (int'(ev_pos) % LANES == i);
 
@@ -110,11 +111,16 @@ module refine_merge #(
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (write_lane) begin
-          fill_sign[j][i] <= ev_sign;
-          fill_magnitude[j][i] <= event_scaled;
-        end
+      clock_gate u_fill_gate (
+        .clk(clk),
+        .enable(write_lane),
+        .test_en(test_mode),
+        .gclk(fill_clock)
+      );
+
+      always_ff @(posedge fill_clock) begin
+        fill_sign[j][i] <= ev_sign;
+        fill_magnitude[j][i] <= event_scaled;
       end
     end
   end
@@ -123,16 +129,22 @@ module refine_merge #(
   logic [LANES-1:0] read_flag [BEATS];
   logic [LANES-1:0] read_sign [BEATS];
   logic [9:0] read_magnitude [BEATS][LANES];
+  logic read_buffer_clock;
 
   // Whole-block copy
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      for (int j = 0; j < BEATS; j++) begin
-        read_flag[j] <= fill_flag[j];
-        read_sign[j] <= fill_sign[j];
-        for (int i = 0; i < LANES; i++) begin
-          read_magnitude[j][i] <= fill_magnitude[j][i];
-        end
+  clock_gate u_read_buffer_gate (
+    .clk(clk),
+    .enable(copy),
+    .test_en(test_mode),
+    .gclk(read_buffer_clock)
+  );
+
+  always_ff @(posedge read_buffer_clock) begin
+    for (int j = 0; j < BEATS; j++) begin
+      read_flag[j] <= fill_flag[j];
+      read_sign[j] <= fill_sign[j];
+      for (int i = 0; i < LANES; i++) begin
+        read_magnitude[j][i] <= fill_magnitude[j][i];
       end
     end
   end
@@ -237,9 +249,13 @@ module refine_merge #(
   logic skid_last;
   logic [LANES*12-1:0] skid_data;
   logic output_move;
+  logic output_load;
+  logic skid_clock;
+  logic output_clock;
 
   assign output_free = !skid_valid;
   assign output_move = !mg_valid || mg_ready;
+  assign output_load = output_move && (skid_valid || consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,20 +271,33 @@ module refine_merge #(
       if (output_move) begin
         mg_valid <= skid_valid || consume;
       end
-      if (output_move && (skid_valid || consume)) begin
+      if (output_load) begin
         mg_last <= skid_valid ? skid_last : cf_last;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      skid_data <= lane_value;
-      skid_last <= cf_last;
-    end
-    if (output_move && (skid_valid || consume)) begin
-      mg_data <= skid_valid ? skid_data : lane_value;
-    end
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(consume),
+    .test_en(test_mode),
+    .gclk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= lane_value;
+    skid_last <= cf_last;
+  end
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load),
+    .test_en(test_mode),
+    .gclk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    mg_data <= skid_valid ? skid_data : lane_value;
   end
 
 endmodule
