@@ -70,6 +70,7 @@ module record_packer #(
   logic [3:0] field_length [LANES];
   logic [LANES-1:0] field_present;
   logic field_last;
+  logic field_clock;
 
   // Beat index
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,6 +82,14 @@ module record_packer #(
       input_beat <= mg_last ? '0 : input_beat + 1'b1;
     end
   end
+
+  // Fields of the beat
+  clock_gate u_field_gate (
+    .clk(clk),
+    .enable(field_free && mg_valid),
+    .test_en(test_mode),
+    .gclk(field_clock)
+  );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [11:0] value;
@@ -96,19 +105,15 @@ module record_packer #(
     assign shift = 4'd10 - width;
     assign magnitude = absolute >> shift;
 
-    always_ff @(posedge clk) begin
-      if (field_free && mg_valid) begin
-        field[i] <= {magnitude, value[11]};
-        field_present[i] <= (value != 12'd0);
-        field_length[i] <= (value != 12'd0) ? width + 1'b1 : 4'd0;
-      end
+    always_ff @(posedge field_clock) begin
+      field[i] <= {magnitude, value[11]};
+      field_present[i] <= (value != 12'd0);
+      field_length[i] <= (value != 12'd0) ? width + 1'b1 : 4'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (field_free && mg_valid) begin
-      field_last <= mg_last;
-    end
+  always_ff @(posedge field_clock) begin
+    field_last <= mg_last;
   end
 
   // PAIR MERGE
@@ -123,6 +128,7 @@ module record_packer #(
   logic [OFFSET_BITS-1:0] prefix_length [SPLIT_SEGMENTS];
   logic [LANES-1:0] prefix_present;
   logic prefix_last;
+  logic prefix_clock;
 
   // Lower levels
   for (genvar l = 0; l <= SPLIT; l++) begin : g_low
@@ -140,14 +146,19 @@ module record_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prefix_free && field_valid) begin
-      prefix_last <= field_last;
-      prefix_present <= field_present;
-      for (int q = 0; q < SPLIT_SEGMENTS; q++) begin
-        prefix_segment[q] <= g_low[SPLIT].segment[q];
-        prefix_length[q] <= g_low[SPLIT].length[q];
-      end
+  clock_gate u_prefix_gate (
+    .clk(clk),
+    .enable(prefix_free && field_valid),
+    .test_en(test_mode),
+    .gclk(prefix_clock)
+  );
+
+  always_ff @(posedge prefix_clock) begin
+    prefix_last <= field_last;
+    prefix_present <= field_present;
+    for (int q = 0; q < SPLIT_SEGMENTS; q++) begin
+      prefix_segment[q] <= g_low[SPLIT].segment[q];
+      prefix_length[q] <= g_low[SPLIT].length[q];
     end
   end
 
@@ -156,6 +167,7 @@ module record_packer #(
   logic [OFFSET_BITS-1:0] group_total;
   logic [LANES-1:0] group_present;
   logic group_last;
+  logic group_clock;
 
   // Upper levels
   for (genvar l = SPLIT; l <= LEVELS; l++) begin : g_high
@@ -173,26 +185,37 @@ module record_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_free && prefix_valid) begin
-      beat_group <= g_high[LEVELS].segment[0];
-      group_total <= g_high[LEVELS].length[0];
-      group_present <= prefix_present;
-      group_last <= prefix_last;
-    end
+  clock_gate u_group_gate (
+    .clk(clk),
+    .enable(group_free && prefix_valid),
+    .test_en(test_mode),
+    .gclk(group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    beat_group <= g_high[LEVELS].segment[0];
+    group_total <= g_high[LEVELS].length[0];
+    group_present <= prefix_present;
+    group_last <= prefix_last;
   end
 
   // MAP COLLECT
   // Beats enter at the top and shift down, so after the last beat the map is in position order.
   logic [63:LANES] map_collect;
   logic [63:0] map_word;
+  logic map_collect_clock;
 
   assign map_word = {group_present, map_collect[63:LANES]};
 
-  always_ff @(posedge clk) begin
-    if (group_take) begin
-      map_collect <= map_word[63:LANES];
-    end
+  clock_gate u_map_collect_gate (
+    .clk(clk),
+    .enable(group_take),
+    .test_en(test_mode),
+    .gclk(map_collect_clock)
+  );
+
+  always_ff @(posedge map_collect_clock) begin
+    map_collect <= map_word[63:LANES];
   end
 
   // WORD ACCUMULATOR
@@ -290,21 +313,35 @@ module record_packer #(
   // pk_ready can stall the input.
   logic [63:0] map_hold;
   logic [63:0] pop_word;
+  logic map_hold_clock;
 
   assign pop_word = pop_map ? map_hold : accumulator[63:0];
 
-  always_ff @(posedge clk) begin
-    if (group_take && group_last) begin
-      map_hold <= map_word;
-    end
+  clock_gate u_map_hold_gate (
+    .clk(clk),
+    .enable(group_take && group_last),
+    .test_en(test_mode),
+    .gclk(map_hold_clock)
+  );
+
+  always_ff @(posedge map_hold_clock) begin
+    map_hold <= map_word;
   end
 
   // OUTPUT QUEUE
   // Two entries, so a word can leave the accumulator without looking at pk_ready.
   logic [64:0] spare;
+  logic spare_push;
+  logic head_from_spare;
+  logic head_from_pop;
+  logic spare_clock;
+  logic head_clock;
 
   assign output_pop = pk_valid && pk_ready;
   assign output_count_next = output_count + 2'(pop) - 2'(output_pop);
+  assign spare_push = pop && output_count == 2'd1 && !output_pop;
+  assign head_from_spare = output_pop && output_count == 2'd2;
+  assign head_from_pop = pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,11 +357,11 @@ module record_packer #(
     end else begin
       output_count <= output_count_next;
       pk_valid <= (output_count_next != 2'd0);
-      if (output_pop && output_count == 2'd2) begin
+      if (head_from_spare) begin
         pk_map <= spare[64];
         pk_last <= spare[64];
       end
-      if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
+      if (head_from_pop) begin
         pk_map <= pop_map;
         pk_last <= pop_map;
       end
@@ -332,15 +369,29 @@ module record_packer #(
   end
 
   // Head and spare
-  always_ff @(posedge clk) begin
-    if (pop && output_count == 2'd1 && !output_pop) begin
-      spare <= {pop_map, pop_word};
-    end
-    if (output_pop && output_count == 2'd2) begin
-      pk_data <= spare[63:0];
-    end
-    if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_push),
+    .test_en(test_mode),
+    .gclk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare <= {pop_map, pop_word};
+  end
+
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_from_spare || head_from_pop),
+    .test_en(test_mode),
+    .gclk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (head_from_pop) begin
       pk_data <= pop_word;
+    end else begin
+      pk_data <= spare[63:0];
     end
   end
 
