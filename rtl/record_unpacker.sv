@@ -57,7 +57,9 @@ module record_unpacker #(
   end
 
   // MAP QUEUE
-  logic [63:0] map_queue [MAPS];
+  // Arrays whose entries have a clock gate each are packed. Synthesis keeps an unpacked array whose
+  // entries load on different clocks as a memory, and does not map it to flip-flops.
+  logic [MAPS-1:0][63:0] map_queue;
   logic map_pop;
   logic map_write_slot;
   logic map_read_slot;
@@ -331,7 +333,7 @@ module record_unpacker #(
   end
 
   // WORD RING
-  logic [63:0] ring [RING];
+  logic [RING-1:0][63:0] ring;
   logic [SLOT_BITS-1:0] write_slot;
   logic [RING-1:0] ring_clock;
 
@@ -453,8 +455,8 @@ module record_unpacker #(
   // OUTPUT
   // Beats leave through a two-entry queue whose read pointer alone follows cf_ready, so the stage
   // handshakes start from flops and cf_ready reaches only the pointer and the count.
-  logic [LANES*12-1:0] output_data [2];
-  logic output_last [2];
+  logic [1:0][LANES*12-1:0] output_data;
+  logic [1:0] output_last;
   logic [1:0] output_count;
   logic output_write;
   logic output_read;

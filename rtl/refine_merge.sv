@@ -82,9 +82,11 @@ module refine_merge #(
   // One flag per position marks a new coefficient or a correction bit. The decoder sets new
   // coefficients only where the history is zero and correction bits only where it is not, and the
   // merge tells the two apart by the old value.
+  // Sign and magnitude are packed arrays, since synthesis would keep an unpacked array whose entries
+  // load on different clocks as a memory rather than as flip-flops.
   logic [LANES-1:0] fill_flag [BEATS];
-  logic [LANES-1:0] fill_sign [BEATS];
-  logic [9:0] fill_magnitude [BEATS][LANES];
+  logic [BEATS-1:0][LANES-1:0] fill_sign;
+  logic [BEATS-1:0][LANES-1:0][9:0] fill_magnitude;
   logic [BEAT_INDEX_BITS-1:0] event_beat;
   logic [9:0] event_scaled;
 
