@@ -106,14 +106,18 @@ module record_packer #(
     assign magnitude = absolute >> shift;
 
     always_ff @(posedge field_clock) begin
-      field[i] <= {magnitude, value[11]};
-      field_present[i] <= (value != 12'd0);
-      field_length[i] <= (value != 12'd0) ? width + 1'b1 : 4'd0;
+      if (field_free && mg_valid) begin
+        field[i] <= {magnitude, value[11]};
+        field_present[i] <= (value != 12'd0);
+        field_length[i] <= (value != 12'd0) ? width + 1'b1 : 4'd0;
+      end
     end
   end
 
   always_ff @(posedge field_clock) begin
-    field_last <= mg_last;
+    if (field_free && mg_valid) begin
+      field_last <= mg_last;
+    end
   end
 
   // PAIR MERGE
@@ -154,11 +158,13 @@ module record_packer #(
   );
 
   always_ff @(posedge prefix_clock) begin
-    prefix_last <= field_last;
-    prefix_present <= field_present;
-    for (int q = 0; q < SPLIT_SEGMENTS; q++) begin
-      prefix_segment[q] <= g_low[SPLIT].segment[q];
-      prefix_length[q] <= g_low[SPLIT].length[q];
+    if (prefix_free && field_valid) begin
+      prefix_last <= field_last;
+      prefix_present <= field_present;
+      for (int q = 0; q < SPLIT_SEGMENTS; q++) begin
+        prefix_segment[q] <= g_low[SPLIT].segment[q];
+        prefix_length[q] <= g_low[SPLIT].length[q];
+      end
     end
   end
 
@@ -193,10 +199,12 @@ module record_packer #(
   );
 
   always_ff @(posedge group_clock) begin
-    beat_group <= g_high[LEVELS].segment[0];
-    group_total <= g_high[LEVELS].length[0];
-    group_present <= prefix_present;
-    group_last <= prefix_last;
+    if (group_free && prefix_valid) begin
+      beat_group <= g_high[LEVELS].segment[0];
+      group_total <= g_high[LEVELS].length[0];
+      group_present <= prefix_present;
+      group_last <= prefix_last;
+    end
   end
 
   // MAP COLLECT
@@ -215,7 +223,9 @@ module record_packer #(
   );
 
   always_ff @(posedge map_collect_clock) begin
-    map_collect <= map_word[63:LANES];
+    if (group_take) begin
+      map_collect <= map_word[63:LANES];
+    end
   end
 
   // WORD ACCUMULATOR
@@ -325,7 +335,9 @@ module record_packer #(
   );
 
   always_ff @(posedge map_hold_clock) begin
-    map_hold <= map_word;
+    if (group_take && group_last) begin
+      map_hold <= map_word;
+    end
   end
 
   // OUTPUT QUEUE
@@ -377,7 +389,9 @@ module record_packer #(
   );
 
   always_ff @(posedge spare_clock) begin
-    spare <= {pop_map, pop_word};
+    if (spare_push) begin
+      spare <= {pop_map, pop_word};
+    end
   end
 
   clock_gate u_head_gate (
@@ -390,7 +404,7 @@ module record_packer #(
   always_ff @(posedge head_clock) begin
     if (head_from_pop) begin
       pk_data <= pop_word;
-    end else begin
+    end else if (head_from_spare) begin
       pk_data <= spare[63:0];
     end
   end

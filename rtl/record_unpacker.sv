@@ -99,7 +99,9 @@ module record_unpacker #(
     );
 
     always_ff @(posedge map_clock[n]) begin
-      map_queue[n] <= {rec_data[63:1], 1'b0};
+      if (map_push && map_write_slot == 1'(n)) begin
+        map_queue[n] <= {rec_data[63:1], 1'b0};
+      end
     end
   end
 
@@ -182,10 +184,12 @@ module record_unpacker #(
   );
 
   always_ff @(posedge select_clock) begin
-    select_last <= select_beat_last;
-    for (int i = 0; i < LANES; i++) begin
-      select_present[i] <= map_head[select_beat * LANES + i];
-      select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
+    if (select_take) begin
+      select_last <= select_beat_last;
+      for (int i = 0; i < LANES; i++) begin
+        select_present[i] <= map_head[select_beat * LANES + i];
+        select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
+      end
     end
   end
 
@@ -223,12 +227,14 @@ module record_unpacker #(
   );
 
   always_ff @(posedge prefix_clock) begin
-    prefix_last <= select_last;
-    prefix_present <= select_present;
-    prefix_total <= g_sum[LEVELS].sum[LANES-1];
-    for (int i = 0; i < LANES; i++) begin
-      prefix_end[i] <= g_sum[LEVELS].sum[i] - 1'b1;
-      prefix_width[i] <= select_width[i];
+    if (prefix_free && select_valid) begin
+      prefix_last <= select_last;
+      prefix_present <= select_present;
+      prefix_total <= g_sum[LEVELS].sum[LANES-1];
+      for (int i = 0; i < LANES; i++) begin
+        prefix_end[i] <= g_sum[LEVELS].sum[i] - 1'b1;
+        prefix_width[i] <= select_width[i];
+      end
     end
   end
 
@@ -265,10 +271,12 @@ module record_unpacker #(
       position <= '0;
     end else if (clear) begin
       position <= '0;
-    end else if (prefix_last) begin
-      position <= {position[POSITION_BITS-1:6] + SLOT_BITS'(beat_need), 6'd0};
-    end else begin
-      position <= position + POSITION_BITS'(prefix_total);
+    end else if (address_take) begin
+      if (prefix_last) begin
+        position <= {position[POSITION_BITS-1:6] + SLOT_BITS'(beat_need), 6'd0};
+      end else begin
+        position <= position + POSITION_BITS'(prefix_total);
+      end
     end
   end
 
@@ -281,14 +289,16 @@ module record_unpacker #(
   );
 
   always_ff @(posedge address_clock) begin
-    address_last <= prefix_last;
-    address_present <= prefix_present;
-    address_need <= beat_need;
-    address_drop <= prefix_last ? beat_need : COUNT_BITS'(beat_end >> 6);
-    rotate_index <= position - POSITION_BITS'(10);
-    for (int i = 0; i < LANES; i++) begin
-      address_end[i] <= prefix_end[i];
-      address_width[i] <= prefix_width[i];
+    if (address_take) begin
+      address_last <= prefix_last;
+      address_present <= prefix_present;
+      address_need <= beat_need;
+      address_drop <= prefix_last ? beat_need : COUNT_BITS'(beat_end >> 6);
+      rotate_index <= position - POSITION_BITS'(10);
+      for (int i = 0; i < LANES; i++) begin
+        address_end[i] <= prefix_end[i];
+        address_width[i] <= prefix_width[i];
+      end
     end
   end
 
@@ -329,7 +339,9 @@ module record_unpacker #(
   );
 
   always_ff @(posedge hold_clock) begin
-    hold <= rec_data;
+    if (hold_push) begin
+      hold <= rec_data;
+    end
   end
 
   // WORD RING
@@ -361,7 +373,9 @@ module record_unpacker #(
     );
 
     always_ff @(posedge ring_clock[n]) begin
-      ring[n] <= ring_word;
+      if (ring_push && write_slot == SLOT_BITS'(n)) begin
+        ring[n] <= ring_word;
+      end
     end
   end
 
@@ -400,12 +414,14 @@ module record_unpacker #(
   );
 
   always_ff @(posedge align_clock) begin
-    aligned <= rotated[ALIGNED_BITS-1:0];
-    align_present <= address_present;
-    align_last <= address_last;
-    for (int i = 0; i < LANES; i++) begin
-      align_end[i] <= address_end[i];
-      align_width[i] <= address_width[i];
+    if (extract_fire) begin
+      aligned <= rotated[ALIGNED_BITS-1:0];
+      align_present <= address_present;
+      align_last <= address_last;
+      for (int i = 0; i < LANES; i++) begin
+        align_end[i] <= address_end[i];
+        align_width[i] <= address_width[i];
+      end
     end
   end
 
@@ -496,8 +512,10 @@ module record_unpacker #(
     );
 
     always_ff @(posedge output_clock[n]) begin
-      output_data[n] <= lane_value;
-      output_last[n] <= align_last;
+      if (output_take && output_write == 1'(n)) begin
+        output_data[n] <= lane_value;
+        output_last[n] <= align_last;
+      end
     end
   end
 

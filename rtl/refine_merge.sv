@@ -121,8 +121,10 @@ module refine_merge #(
       );
 
       always_ff @(posedge fill_clock) begin
-        fill_sign[j][i] <= ev_sign;
-        fill_magnitude[j][i] <= event_scaled;
+        if (write_lane) begin
+          fill_sign[j][i] <= ev_sign;
+          fill_magnitude[j][i] <= event_scaled;
+        end
       end
     end
   end
@@ -142,11 +144,13 @@ module refine_merge #(
   );
 
   always_ff @(posedge read_buffer_clock) begin
-    for (int j = 0; j < BEATS; j++) begin
-      read_flag[j] <= fill_flag[j];
-      read_sign[j] <= fill_sign[j];
-      for (int i = 0; i < LANES; i++) begin
-        read_magnitude[j][i] <= fill_magnitude[j][i];
+    if (copy) begin
+      for (int j = 0; j < BEATS; j++) begin
+        read_flag[j] <= fill_flag[j];
+        read_sign[j] <= fill_sign[j];
+        for (int i = 0; i < LANES; i++) begin
+          read_magnitude[j][i] <= fill_magnitude[j][i];
+        end
       end
     end
   end
@@ -287,8 +291,10 @@ module refine_merge #(
   );
 
   always_ff @(posedge skid_clock) begin
-    skid_data <= lane_value;
-    skid_last <= cf_last;
+    if (consume) begin
+      skid_data <= lane_value;
+      skid_last <= cf_last;
+    end
   end
 
   clock_gate u_output_gate (
@@ -299,7 +305,9 @@ module refine_merge #(
   );
 
   always_ff @(posedge output_clock) begin
-    mg_data <= skid_valid ? skid_data : lane_value;
+    if (output_load) begin
+      mg_data <= skid_valid ? skid_data : lane_value;
+    end
   end
 
 endmodule
