@@ -70,6 +70,7 @@ module record_packer #(
   logic [3:0] field_length [LANES];
   logic [LANES-1:0] field_present;
   logic field_last;
+  logic field_clock;
 
   // Beat index
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,6 +82,14 @@ module record_packer #(
       input_beat <= mg_last ? '0 : input_beat + 1'b1;
     end
   end
+
+  // Fields of the beat
+  clock_gate u_field_gate (
+    .clk(clk),
+    .enable(field_free && mg_valid),
+    .test_en(test_mode),
+    .gclk(field_clock)
+  );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [11:0] value;
@@ -96,7 +105,7 @@ module record_packer #(
     assign shift = 4'd10 - width;
     assign magnitude = absolute >> shift;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge field_clock) begin
       if (field_free && mg_valid) begin
         field[i] <= {magnitude, value[11]};
         field_present[i] <= (value != 12'd0);
@@ -105,7 +114,7 @@ module record_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clock) begin
     if (field_free && mg_valid) begin
       field_last <= mg_last;
     end
@@ -123,6 +132,7 @@ module record_packer #(
   logic [OFFSET_BITS-1:0] prefix_length [SPLIT_SEGMENTS];
   logic [LANES-1:0] prefix_present;
   logic prefix_last;
+  logic prefix_clock;
 
   // Lower levels
   for (genvar l = 0; l <= SPLIT; l++) begin : g_low
@@ -140,7 +150,14 @@ module record_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_prefix_gate (
+    .clk(clk),
+    .enable(prefix_free && field_valid),
+    .test_en(test_mode),
+    .gclk(prefix_clock)
+  );
+
+  always_ff @(posedge prefix_clock) begin
     if (prefix_free && field_valid) begin
       prefix_last <= field_last;
       prefix_present <= field_present;
@@ -156,6 +173,7 @@ module record_packer #(
   logic [OFFSET_BITS-1:0] group_total;
   logic [LANES-1:0] group_present;
   logic group_last;
+  logic group_clock;
 
   // Upper levels
   for (genvar l = SPLIT; l <= LEVELS; l++) begin : g_high
@@ -173,7 +191,14 @@ module record_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_group_gate (
+    .clk(clk),
+    .enable(group_free && prefix_valid),
+    .test_en(test_mode),
+    .gclk(group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
     if (group_free && prefix_valid) begin
       beat_group <= g_high[LEVELS].segment[0];
       group_total <= g_high[LEVELS].length[0];
@@ -186,10 +211,18 @@ module record_packer #(
   // Beats enter at the top and shift down, so after the last beat the map is in position order.
   logic [63:LANES] map_collect;
   logic [63:0] map_word;
+  logic map_collect_clock;
 
   assign map_word = {group_present, map_collect[63:LANES]};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_map_collect_gate (
+    .clk(clk),
+    .enable(group_take),
+    .test_en(test_mode),
+    .gclk(map_collect_clock)
+  );
+
+  always_ff @(posedge map_collect_clock) begin
     if (group_take) begin
       map_collect <= map_word[63:LANES];
     end
@@ -290,10 +323,18 @@ module record_packer #(
   // pk_ready can stall the input.
   logic [63:0] map_hold;
   logic [63:0] pop_word;
+  logic map_hold_clock;
 
   assign pop_word = pop_map ? map_hold : accumulator[63:0];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_map_hold_gate (
+    .clk(clk),
+    .enable(group_take && group_last),
+    .test_en(test_mode),
+    .gclk(map_hold_clock)
+  );
+
+  always_ff @(posedge map_hold_clock) begin
     if (group_take && group_last) begin
       map_hold <= map_word;
     end
@@ -302,9 +343,17 @@ module record_packer #(
   // OUTPUT QUEUE
   // Two entries, so a word can leave the accumulator without looking at pk_ready.
   logic [64:0] spare;
+  logic spare_push;
+  logic head_from_spare;
+  logic head_from_pop;
+  logic spare_clock;
+  logic head_clock;
 
   assign output_pop = pk_valid && pk_ready;
   assign output_count_next = output_count + 2'(pop) - 2'(output_pop);
+  assign spare_push = pop && output_count == 2'd1 && !output_pop;
+  assign head_from_spare = output_pop && output_count == 2'd2;
+  assign head_from_pop = pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,11 +369,11 @@ module record_packer #(
     end else begin
       output_count <= output_count_next;
       pk_valid <= (output_count_next != 2'd0);
-      if (output_pop && output_count == 2'd2) begin
+      if (head_from_spare) begin
         pk_map <= spare[64];
         pk_last <= spare[64];
       end
-      if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
+      if (head_from_pop) begin
         pk_map <= pop_map;
         pk_last <= pop_map;
       end
@@ -332,15 +381,31 @@ module record_packer #(
   end
 
   // Head and spare
-  always_ff @(posedge clk) begin
-    if (pop && output_count == 2'd1 && !output_pop) begin
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_push),
+    .test_en(test_mode),
+    .gclk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    if (spare_push) begin
       spare <= {pop_map, pop_word};
     end
-    if (output_pop && output_count == 2'd2) begin
-      pk_data <= spare[63:0];
-    end
-    if (pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop))) begin
+  end
+
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_from_spare || head_from_pop),
+    .test_en(test_mode),
+    .gclk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (head_from_pop) begin
       pk_data <= pop_word;
+    end else if (head_from_spare) begin
+      pk_data <= spare[63:0];
     end
   end
 

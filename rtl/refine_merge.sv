@@ -82,9 +82,11 @@ module refine_merge #(
   // One flag per position marks a new coefficient or a correction bit. The decoder sets new
   // coefficients only where the history is zero and correction bits only where it is not, and the
   // merge tells the two apart by the old value.
+  // Sign and magnitude are packed arrays, since synthesis would keep an unpacked array whose entries
+  // load on different clocks as a memory rather than as flip-flops.
   logic [LANES-1:0] fill_flag [BEATS];
-  logic [LANES-1:0] fill_sign [BEATS];
-  logic [9:0] fill_magnitude [BEATS][LANES];
+  logic [BEATS-1:0][LANES-1:0] fill_sign;
+  logic [BEATS-1:0][LANES-1:0][9:0] fill_magnitude;
   logic [BEAT_INDEX_BITS-1:0] event_beat;
   logic [9:0] event_scaled;
 
@@ -97,6 +99,7 @@ module refine_merge #(
   for (genvar j = 0; j < BEATS; j++) begin : g_fill_beat
     for (genvar i = 0; i < LANES; i++) begin : g_fill_lane
       logic write_lane;
+      logic fill_clock;
 
       assign write_lane = ev_set && (event_beat == BEAT_INDEX_BITS'(j)) && (int'(ev_pos) % LANES == i);
 
@@ -110,7 +113,14 @@ module refine_merge #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      clock_gate u_fill_gate (
+        .clk(clk),
+        .enable(write_lane),
+        .test_en(test_mode),
+        .gclk(fill_clock)
+      );
+
+      always_ff @(posedge fill_clock) begin
         if (write_lane) begin
           fill_sign[j][i] <= ev_sign;
           fill_magnitude[j][i] <= event_scaled;
@@ -123,9 +133,17 @@ module refine_merge #(
   logic [LANES-1:0] read_flag [BEATS];
   logic [LANES-1:0] read_sign [BEATS];
   logic [9:0] read_magnitude [BEATS][LANES];
+  logic read_buffer_clock;
 
   // Whole-block copy
-  always_ff @(posedge clk) begin
+  clock_gate u_read_buffer_gate (
+    .clk(clk),
+    .enable(copy),
+    .test_en(test_mode),
+    .gclk(read_buffer_clock)
+  );
+
+  always_ff @(posedge read_buffer_clock) begin
     if (copy) begin
       for (int j = 0; j < BEATS; j++) begin
         read_flag[j] <= fill_flag[j];
@@ -237,9 +255,13 @@ module refine_merge #(
   logic skid_last;
   logic [LANES*12-1:0] skid_data;
   logic output_move;
+  logic output_load;
+  logic skid_clock;
+  logic output_clock;
 
   assign output_free = !skid_valid;
   assign output_move = !mg_valid || mg_ready;
+  assign output_load = output_move && (skid_valid || consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,18 +277,35 @@ module refine_merge #(
       if (output_move) begin
         mg_valid <= skid_valid || consume;
       end
-      if (output_move && (skid_valid || consume)) begin
+      if (output_load) begin
         mg_last <= skid_valid ? skid_last : cf_last;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(consume),
+    .test_en(test_mode),
+    .gclk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
     if (consume) begin
       skid_data <= lane_value;
       skid_last <= cf_last;
     end
-    if (output_move && (skid_valid || consume)) begin
+  end
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load),
+    .test_en(test_mode),
+    .gclk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (output_load) begin
       mg_data <= skid_valid ? skid_data : lane_value;
     end
   end
