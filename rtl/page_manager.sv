@@ -506,6 +506,7 @@ module page_manager (
   pm_width_table u_widths (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .read_comp(width_comp),
     .walk_comp(walk_comp),
     .band_start(band_start),

@@ -2,6 +2,7 @@
 module pm_width_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [1:0]   read_comp,
   input  logic [1:0]   walk_comp,
   input  logic [5:0]   band_start,
@@ -50,16 +51,26 @@ module pm_width_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
+  // COMMITTED WIDTHS
+  for (genvar c = 0; c < 3; c++) begin : g_width
+    logic width_clock;
+
+    clock_gate u_width_gate (
+      .clk(clk),
+      .enable(commit && read_comp == 2'(c)),
+      .test_en(test_mode),
+      .gclk(width_clock)
+    );
+
+    always_ff @(posedge width_clock or negedge rst_n) begin
+      if (!rst_n) begin
         for (int k = 1; k < 64; k++) begin
           width[c][k] <= '0;
         end
-      end
-    end else if (commit) begin
-      for (int k = 1; k < 64; k++) begin
-        width[read_comp][k] <= width_new[4*k +: 4];
+      end else begin
+        for (int k = 1; k < 64; k++) begin
+          width[c][k] <= width_new[4*k +: 4];
+        end
       end
     end
   end
