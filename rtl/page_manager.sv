@@ -480,6 +480,7 @@ module page_manager (
   pm_geometry u_geometry (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .compute(geometry_compute),
     .frm_width(frm_width),

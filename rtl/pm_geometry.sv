@@ -2,6 +2,7 @@
 module pm_geometry (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        compute,
   input  logic [15:0] frm_width,
@@ -160,56 +161,150 @@ module pm_geometry (
     end
   end
 
-  always_ff @(posedge clk) begin
-    case (state)
-      GEO_IDLE: begin
-        if (compute) begin
-          luma_block_width <= luma_width;
-          luma_block_height <= luma_height;
-          chroma_block_width <= (frm_ncomp == 2'd3) ? chroma_width : '0;
-          chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
-          mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
-          mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
-          pool_end <= 18'(pool_first) + 18'(pool_count);
-        end
-      end
-      GEO_MULTIPLY: begin
-        if (bit_index == 4'd0) begin
-          shifted <= 27'(multiplicand);
-          remaining <= multiplier;
-          product <= '0;
-        end else begin
-          shifted <= shifted << 1;
-          remaining <= remaining >> 1;
-          product <= product_final;
-        end
-        if (bit_index == 4'd14 && product_index == 2'd0) begin
-          luma_count <= product_final;
-        end
-        if (bit_index == 4'd14 && product_index == 2'd1) begin
-          chroma_count <= product_final;
-        end
-        if (bit_index == 4'd14 && product_index == 2'd3) begin
-          luma_slots <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : luma_count;
-          page_total <= 24'(pool_first);
-        end
-      end
-      // Region sizes are registered a step ahead of the running sum, to keep one add per cycle.
-      GEO_LAYOUT: begin
-        region_pages_q <= region_pages;
-        if (layout_step != 3'd0) begin
-          page_total <= page_total + 24'(region_pages_q);
-          if (layout_step < 3'd4) begin
-            dc_base[layout_step[1:0] - 2'd1] <= page_total[15:0];
-          end else begin
-            home_base[home_step[1:0]] <= page_total[15:0];
-            group_count[home_step[1:0]] <= 21'(region_pages_q);
-          end
-        end
-      end
-      default: begin
-      end
-    endcase
+  // GRID REGISTERS
+  logic dimension_clock;
+
+  clock_gate u_dimension_gate (
+    .clk(clk),
+    .enable(state == GEO_IDLE && compute),
+    .test_en(test_mode),
+    .gclk(dimension_clock)
+  );
+
+  always_ff @(posedge dimension_clock) begin
+    luma_block_width <= luma_width;
+    luma_block_height <= luma_height;
+    chroma_block_width <= (frm_ncomp == 2'd3) ? chroma_width : '0;
+    chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
+    mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
+    mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
+    pool_end <= 18'(pool_first) + 18'(pool_count);
+  end
+
+  // MULTIPLIER REGISTERS
+  logic multiply_clock;
+  logic product_done;
+
+  clock_gate u_multiply_gate (
+    .clk(clk),
+    .enable(state == GEO_MULTIPLY),
+    .test_en(test_mode),
+    .gclk(multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
+    if (bit_index == 4'd0) begin
+      shifted <= 27'(multiplicand);
+      remaining <= multiplier;
+      product <= '0;
+    end else begin
+      shifted <= shifted << 1;
+      remaining <= remaining >> 1;
+      product <= product_final;
+    end
+  end
+
+  // PRODUCTS
+  assign product_done = state == GEO_MULTIPLY && bit_index == 4'd14;
+
+  logic luma_count_clock;
+  logic chroma_count_clock;
+  logic luma_slots_clock;
+
+  clock_gate u_luma_count_gate (
+    .clk(clk),
+    .enable(product_done && product_index == 2'd0),
+    .test_en(test_mode),
+    .gclk(luma_count_clock)
+  );
+
+  always_ff @(posedge luma_count_clock) begin
+    luma_count <= product_final;
+  end
+
+  clock_gate u_chroma_count_gate (
+    .clk(clk),
+    .enable(product_done && product_index == 2'd1),
+    .test_en(test_mode),
+    .gclk(chroma_count_clock)
+  );
+
+  always_ff @(posedge chroma_count_clock) begin
+    chroma_count <= product_final;
+  end
+
+  clock_gate u_luma_slots_gate (
+    .clk(clk),
+    .enable(product_done && product_index == 2'd3),
+    .test_en(test_mode),
+    .gclk(luma_slots_clock)
+  );
+
+  always_ff @(posedge luma_slots_clock) begin
+    luma_slots <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : luma_count;
+  end
+
+  // LAYOUT REGISTERS
+  // Region sizes are registered a step ahead of the running sum, to keep one add per cycle.
+  logic region_clock;
+  logic page_total_clock;
+  logic layout_write;
+
+  assign layout_write = state == GEO_LAYOUT && layout_step != 3'd0;
+
+  clock_gate u_region_gate (
+    .clk(clk),
+    .enable(state == GEO_LAYOUT),
+    .test_en(test_mode),
+    .gclk(region_clock)
+  );
+
+  always_ff @(posedge region_clock) begin
+    region_pages_q <= region_pages;
+  end
+
+  // The running sum starts at the pool's first page when the last product is done.
+  clock_gate u_page_total_gate (
+    .clk(clk),
+    .enable((product_done && product_index == 2'd3) || layout_write),
+    .test_en(test_mode),
+    .gclk(page_total_clock)
+  );
+
+  always_ff @(posedge page_total_clock) begin
+    if (state == GEO_LAYOUT) begin
+      page_total <= page_total + 24'(region_pages_q);
+    end else begin
+      page_total <= 24'(pool_first);
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_region_base
+    logic dc_base_clock;
+    logic home_base_clock;
+
+    clock_gate u_dc_base_gate (
+      .clk(clk),
+      .enable(layout_write && layout_step < 3'd4 && layout_step[1:0] - 2'd1 == 2'(c)),
+      .test_en(test_mode),
+      .gclk(dc_base_clock)
+    );
+
+    always_ff @(posedge dc_base_clock) begin
+      dc_base[c] <= page_total[15:0];
+    end
+
+    clock_gate u_home_base_gate (
+      .clk(clk),
+      .enable(layout_write && layout_step >= 3'd4 && home_step[1:0] == 2'(c)),
+      .test_en(test_mode),
+      .gclk(home_base_clock)
+    );
+
+    always_ff @(posedge home_base_clock) begin
+      home_base[c] <= page_total[15:0];
+      group_count[c] <= 21'(region_pages_q);
+    end
   end
 
   assign layout_end = page_total[17:0];
