@@ -661,6 +661,7 @@ module page_manager (
   pm_dc_store u_dc (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .frame_420(frm_420),
     .frame_ncomp(frm_ncomp),

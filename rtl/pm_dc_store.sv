@@ -2,6 +2,7 @@
 module pm_dc_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   // frame
@@ -75,7 +76,9 @@ module pm_dc_store (
   logic [13:0] row;
   logic [26:0] slot;
   logic [26:0] row_base;
-  logic [26:0] comp_slot [3];
+  // Packed, because an unpacked array whose entries have their own clock gates is read as a memory
+  // with write ports on different clocks, which synthesis does not map to flip-flops.
+  logic [2:0][26:0] comp_slot;
   logic [2:0]  mcu_block;
   logic        luma_grid;
   logic        last_block;
@@ -88,17 +91,27 @@ module pm_dc_store (
   logic        column_last;
   logic        row_last;
   logic [1:0]  grid_comp;
+  logic        walk_start;
+  logic        raster_step;        // a step of a raster-order walk
 
   // The grid of the walked component is kept in registers, so the compares start from flops.
   assign column_last = column == column_end;
   assign row_last = row == row_end;
-  assign grid_comp = (start_scan || start_final) ? (start_final ? 2'd0 : single_comp) : comp + 2'd1;
+  assign walk_start = start_scan || start_final;
+  assign grid_comp = walk_start ? (start_final ? 2'd0 : single_comp) : comp + 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (start_scan || start_final || (advance && column_last && row_last)) begin
-      column_end <= block_width[grid_comp] - 14'd1;
-      row_end <= block_height[grid_comp] - 14'd1;
-    end
+  logic grid_end_clock;
+
+  clock_gate u_grid_end_gate (
+    .clk(clk),
+    .enable(walk_start || (advance && column_last && row_last)),
+    .test_en(test_mode),
+    .gclk(grid_end_clock)
+  );
+
+  always_ff @(posedge grid_end_clock) begin
+    column_end <= block_width[grid_comp] - 14'd1;
+    row_end <= block_height[grid_comp] - 14'd1;
   end
 
   assign luma_grid = frame_420 && frame_ncomp == 2'd3 && comp == 2'd0;
@@ -142,7 +155,7 @@ module pm_dc_store (
       final_pass <= 1'b0;
       walk_done <= 1'b0;
     end else begin
-      if (start_scan || start_final) begin
+      if (walk_start) begin
         walking <= 1'b1;
         final_pass <= start_final;
         walk_done <= 1'b0;
@@ -153,56 +166,124 @@ module pm_dc_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // WALKER REGISTERS
+  logic events_left_clock;
+  logic raster_clock;
+  logic row_clock;
+  logic row_base_clock;
+
+  assign raster_step = advance && !(interleaved && !final_pass);
+
+  clock_gate u_events_left_gate (
+    .clk(clk),
+    .enable(start_scan || advance),
+    .test_en(test_mode),
+    .gclk(events_left_clock)
+  );
+
+  always_ff @(posedge events_left_clock) begin
     if (start_scan) begin
       events_left <= (comp_mask[0] ? 29'(dc_slots[0]) : 29'd0) + (comp_mask[1] ? 29'(dc_slots[1]) : 29'd0)
                      + (comp_mask[2] ? 29'(dc_slots[2]) : 29'd0);
-    end else if (advance) begin
+    end else begin
       events_left <= events_left - 29'd1;
     end
-    if (start_scan || start_final) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
       comp <= start_final ? 2'd0 : (interleaved ? next_first(comp_mask) : single_comp);
-      column <= '0;
-      row <= '0;
-      slot <= '0;
-      row_base <= '0;
       mcu_block <= '0;
-      for (int c = 0; c < 3; c++) begin
-        comp_slot[c] <= '0;
-      end
     end else if (advance) begin
       if (interleaved && !final_pass) begin
-        comp_slot[comp] <= comp_slot[comp] + 27'd1;
         if (luma_grid && mcu_block != 3'd3) begin
           mcu_block <= mcu_block + 3'd1;
         end else begin
           mcu_block <= '0;
           comp <= next_comp;
         end
-      end else if (column_last) begin
-        column <= '0;
-        if (row_last) begin
-          row <= '0;
-          comp <= comp + 2'd1;
-          slot <= '0;
-          row_base <= '0;
-        end else begin
-          row <= row + 14'd1;
-          if (luma_grid) begin
-            slot <= row_base + luma_row_step;
-            row_base <= row_base + luma_row_step;
-          end else begin
-            slot <= slot + 27'd1;
-          end
-        end
-      end else begin
-        column <= column + 14'd1;
-        if (luma_grid && column[0]) begin
-          slot <= slot + 27'd3;
-        end else begin
-          slot <= slot + 27'd1;
-        end
+      end else if (column_last && row_last) begin
+        comp <= comp + 2'd1;
       end
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_comp_slot
+    logic comp_slot_clock;
+
+    clock_gate u_comp_slot_gate (
+      .clk(clk),
+      .enable(walk_start || (advance && interleaved && !final_pass && comp == 2'(c))),
+      .test_en(test_mode),
+      .gclk(comp_slot_clock)
+    );
+
+    always_ff @(posedge comp_slot_clock) begin
+      if (walk_start) begin
+        comp_slot[c] <= '0;
+      end else begin
+        comp_slot[c] <= comp_slot[c] + 27'd1;
+      end
+    end
+  end
+
+  clock_gate u_raster_gate (
+    .clk(clk),
+    .enable(walk_start || raster_step),
+    .test_en(test_mode),
+    .gclk(raster_clock)
+  );
+
+  always_ff @(posedge raster_clock) begin
+    if (walk_start) begin
+      column <= '0;
+      slot <= '0;
+    end else if (column_last) begin
+      column <= '0;
+      if (row_last) begin
+        slot <= '0;
+      end else if (luma_grid) begin
+        slot <= row_base + luma_row_step;
+      end else begin
+        slot <= slot + 27'd1;
+      end
+    end else begin
+      column <= column + 14'd1;
+      if (luma_grid && column[0]) begin
+        slot <= slot + 27'd3;
+      end else begin
+        slot <= slot + 27'd1;
+      end
+    end
+  end
+
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(walk_start || (raster_step && column_last)),
+    .test_en(test_mode),
+    .gclk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    if (walk_start || row_last) begin
+      row <= '0;
+    end else begin
+      row <= row + 14'd1;
+    end
+  end
+
+  clock_gate u_row_base_gate (
+    .clk(clk),
+    .enable(walk_start || (raster_step && column_last && (row_last || luma_grid))),
+    .test_en(test_mode),
+    .gclk(row_base_clock)
+  );
+
+  always_ff @(posedge row_base_clock) begin
+    if (walk_start || row_last) begin
+      row_base <= '0;
+    end else begin
+      row_base <= row_base + luma_row_step;
     end
   end
 
@@ -296,11 +377,18 @@ module pm_dc_store (
   logic [15:0] fetch_page;
   logic [8:0]  fetch_count;
 
-  always_ff @(posedge clk) begin
-    if (state == ACC_LOOKUP) begin
-      fetch_page <= dc_base[comp] + 16'(access_page);
-      fetch_count <= 9'(page_words);
-    end
+  logic fetch_clock;
+
+  clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(state == ACC_LOOKUP),
+    .test_en(test_mode),
+    .gclk(fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetch_page <= dc_base[comp] + 16'(access_page);
+    fetch_count <= 9'(page_words);
   end
 
   always_comb begin
@@ -352,7 +440,7 @@ module pm_dc_store (
       end
       recent_pair[0] <= 2'd0;
       recent_pair[1] <= 2'd2;
-    end else if (clear || start_scan || start_final) begin
+    end else if (clear || walk_start) begin
       state <= ACC_IDLE;
       fp_valid <= 1'b0;
       flushed <= 1'b0;
@@ -494,13 +582,21 @@ module pm_dc_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ACC_MODIFY) begin
-      word <= merged;
-      fp_dc <= buffer_rdata[way][16*access_slot[1:0] +: 16];
-      fp_comp <= comp;
-      fp_last <= last_block;
-    end
+  // MODIFIED WORD AND FINAL PASS BLOCK
+  logic modify_clock;
+
+  clock_gate u_modify_gate (
+    .clk(clk),
+    .enable(state == ACC_MODIFY),
+    .test_en(test_mode),
+    .gclk(modify_clock)
+  );
+
+  always_ff @(posedge modify_clock) begin
+    word <= merged;
+    fp_dc <= buffer_rdata[way][16*access_slot[1:0] +: 16];
+    fp_comp <= comp;
+    fp_last <= last_block;
   end
 
 endmodule
