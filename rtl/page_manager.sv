@@ -239,6 +239,7 @@ module page_manager (
   pm_link u_link (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .halt(halt),
     .pg_rcmd_valid(pg_rcmd_valid),
     .pg_rcmd_ready(pg_rcmd_ready),

@@ -2,6 +2,7 @@
 module pm_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        halt,
 
   // page link
@@ -104,13 +105,16 @@ module pm_link (
 
   // WRITE-DONE TRACKING
   // Pages of accepted page-outs stay here until their write-done, and a page-in of any of them waits.
-  logic [15:0] done_page [4];
+  // Packed, because an unpacked array whose entries have their own clock gates is read as a memory
+  // with write ports on different clocks, which synthesis does not map to flip-flops.
+  logic [3:0][15:0] done_page;
   logic [3:0] done_pending;
   logic [2:0] done_count;
   logic wdone_seen;
   logic wdone_accept;
   logic write_push;
   logic [15:0] write_push_page;
+  logic [1:0] done_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,15 +141,39 @@ module pm_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wdone_accept) begin
-      for (int i = 0; i < 3; i++) begin
-        done_page[i] <= done_page[i + 1];
+  // Entries move down at a write-done, and a new page goes into the first free one.
+  assign done_slot = done_count[1:0] - {1'b0, wdone_accept};
+
+  for (genvar e = 0; e < 3; e++) begin : g_done_page
+    logic done_page_clock;
+
+    clock_gate u_done_page_gate (
+      .clk(clk),
+      .enable(wdone_accept || (write_push && done_slot == 2'(e))),
+      .test_en(test_mode),
+      .gclk(done_page_clock)
+    );
+
+    always_ff @(posedge done_page_clock) begin
+      if (write_push && done_slot == 2'(e)) begin
+        done_page[e] <= write_push_page;
+      end else begin
+        done_page[e] <= done_page[e + 1];
       end
     end
-    if (write_push) begin
-      done_page[done_count[1:0] - {1'b0, wdone_accept}] <= write_push_page;
-    end
+  end
+
+  logic done_page_top_clock;
+
+  clock_gate u_done_page_top_gate (
+    .clk(clk),
+    .enable(write_push && done_slot == 2'd3),
+    .test_en(test_mode),
+    .gclk(done_page_top_clock)
+  );
+
+  always_ff @(posedge done_page_top_clock) begin
+    done_page[3] <= write_push_page;
   end
 
   function automatic logic page_busy(input logic [15:0] page);
@@ -343,13 +371,20 @@ module pm_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_issue) begin
-      pg_wcmd_page <= write_page[write_port];
-      pg_wcmd_word <= write_word[write_port];
-      pg_wcmd_count <= write_count[write_port];
-      wcmd_buffer <= write_buffer[write_port];
-    end
+  logic write_command_clock;
+
+  clock_gate u_write_command_gate (
+    .clk(clk),
+    .enable(write_issue),
+    .test_en(test_mode),
+    .gclk(write_command_clock)
+  );
+
+  always_ff @(posedge write_command_clock) begin
+    pg_wcmd_page <= write_page[write_port];
+    pg_wcmd_word <= write_word[write_port];
+    pg_wcmd_count <= write_count[write_port];
+    wcmd_buffer <= write_buffer[write_port];
   end
 
   // Page-out beats are sent only for commands the mover has taken.
@@ -397,7 +432,7 @@ module pm_link (
   // room for its data whatever the mover does in this cycle. A landing beat is written into the ring
   // slot at its write pointer in any case, and goes straight to the port register when the ring is
   // empty, so the mover's ready reaches only the port register and the ring's pointers.
-  logic [63:0] out_data [3];
+  logic [2:0][63:0] out_data;     // packed: each entry has its own clock gate
   logic [1:0] out_write;
   logic [1:0] out_read;
   logic [1:0] out_held;            // words in the ring
@@ -460,12 +495,24 @@ module pm_link (
     end
   end
 
+  for (genvar e = 0; e < 3; e++) begin : g_out_data
+    logic out_data_clock;
+
+    clock_gate u_out_data_gate (
+      .clk(clk),
+      .enable(out_push && out_write == 2'(e)),
+      .test_en(test_mode),
+      .gclk(out_data_clock)
+    );
+
+    always_ff @(posedge out_data_clock) begin
+      out_data[e] <= drain_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (drain_read) begin
       release_buffer <= drain_buffer;
-    end
-    if (out_push) begin
-      out_data[out_write] <= drain_data;
     end
     if (port_load) begin
       pg_wdata <= (out_held != 2'd0) ? out_data[out_read] : drain_data;
