@@ -525,6 +525,7 @@ module page_manager (
   pm_record_reader u_reader (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .refine(refine),
     .stop(stopping),

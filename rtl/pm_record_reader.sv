@@ -2,6 +2,7 @@
 module pm_record_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         clear,
   input  logic         refine,
   input  logic         stop,
@@ -164,11 +165,18 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cap_state == CAP_GROUP) begin
-      for (int g = 0; g < 4; g++) begin
-        width_group[g] <= group_sum[g];
-      end
+  logic width_group_clock;
+
+  clock_gate u_width_group_gate (
+    .clk(clk),
+    .enable(cap_state == CAP_GROUP),
+    .test_en(test_mode),
+    .gclk(width_group_clock)
+  );
+
+  always_ff @(posedge width_group_clock) begin
+    for (int g = 0; g < 4; g++) begin
+      width_group[g] <= group_sum[g];
     end
   end
 
@@ -253,23 +261,44 @@ module pm_record_reader (
     end
     if (capture_beat || capture_blank) begin
       blocks_left <= blocks_left - 6'd1;
-      cap_map <= capture_beat ? beat_data : '0;
-      cap_entry.blank <= capture_blank;
-      cap_entry.group_end <= blocks_left == 6'd1;
-      cap_entry.number <= walk_number;
-      cap_entry.comp <= walked_comp;
-      cap_entry.overflow <= walk_overflow;
-      cap_entry.home <= walk_home;
-      cap_entry.start <= next_map;
-      cap_lower <= (beat_data != '0) ? lower_two : lower_one;
     end
-    if (cap_state == CAP_SUM) begin
-      cap_entry.length <= length_sum;
-      record_end <= length_end;
-      if (!cap_entry.group_end) begin
-        next_map <= length_end;
-      end
+    if (cap_state == CAP_SUM && !cap_entry.group_end) begin
+      next_map <= length_end;
     end
+  end
+
+  logic capture_clock;
+  logic length_clock;
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_beat || capture_blank),
+    .test_en(test_mode),
+    .gclk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    cap_map <= capture_beat ? beat_data : '0;
+    cap_entry.blank <= capture_blank;
+    cap_entry.group_end <= blocks_left == 6'd1;
+    cap_entry.number <= walk_number;
+    cap_entry.comp <= walked_comp;
+    cap_entry.overflow <= walk_overflow;
+    cap_entry.home <= walk_home;
+    cap_entry.start <= next_map;
+    cap_lower <= (beat_data != '0) ? lower_two : lower_one;
+  end
+
+  clock_gate u_length_gate (
+    .clk(clk),
+    .enable(cap_state == CAP_SUM),
+    .test_en(test_mode),
+    .gclk(length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
+    cap_entry.length <= length_sum;
+    record_end <= length_end;
   end
 
   entry_t delivered;
@@ -285,19 +314,33 @@ module pm_record_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_number <= '0;
-      fill_front <= '0;
       front_pending <= 1'b0;
     end else if (clear) begin
-      fill_number <= '0;
-      fill_front <= '0;
       front_pending <= 1'b0;
     end else begin
       front_pending <= beat_valid && beat_take;
-      if (front_pending) begin
-        fill_number <= pending_number;
-        fill_front <= pending_front;
-      end
+    end
+  end
+
+  logic fill_front_clock;
+
+  clock_gate u_fill_front_gate (
+    .clk(clk),
+    .enable(clear || front_pending),
+    .test_en(test_mode),
+    .gclk(fill_front_clock)
+  );
+
+  always_ff @(posedge fill_front_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_number <= '0;
+      fill_front <= '0;
+    end else if (clear) begin
+      fill_number <= '0;
+      fill_front <= '0;
+    end else begin
+      fill_number <= pending_number;
+      fill_front <= pending_front;
     end
   end
 
@@ -352,28 +395,18 @@ module pm_record_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dir_head <= '0;
-      dir_tail <= '0;
       dir_count <= '0;
       dir_pending <= 1'b0;
       ahead_valid <= 1'b0;
       map_pending <= 1'b0;
       map_arrived <= 1'b0;
     end else if (clear) begin
-      dir_head <= '0;
-      dir_tail <= '0;
       dir_count <= '0;
       dir_pending <= 1'b0;
       ahead_valid <= 1'b0;
       map_pending <= 1'b0;
       map_arrived <= 1'b0;
     end else begin
-      if (dir_push) begin
-        dir_tail <= dir_tail + 8'd1;
-      end
-      if (dir_pop) begin
-        dir_head <= dir_head + 8'd1;
-      end
       dir_count <= dir_count + 9'(dir_push) - 9'(dir_pop);
       dir_pending <= dir_pop;
       if (dir_pending) begin
@@ -386,10 +419,56 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dir_pending) begin
-      ahead_entry <= dir_entry;
+  logic dir_tail_clock;
+  logic dir_head_clock;
+  logic ahead_entry_clock;
+
+  clock_gate u_dir_tail_gate (
+    .clk(clk),
+    .enable(clear || dir_push),
+    .test_en(test_mode),
+    .gclk(dir_tail_clock)
+  );
+
+  always_ff @(posedge dir_tail_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_tail <= '0;
+    end else if (clear) begin
+      dir_tail <= '0;
+    end else begin
+      dir_tail <= dir_tail + 8'd1;
     end
+  end
+
+  clock_gate u_dir_head_gate (
+    .clk(clk),
+    .enable(clear || dir_pop),
+    .test_en(test_mode),
+    .gclk(dir_head_clock)
+  );
+
+  always_ff @(posedge dir_head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_head <= '0;
+    end else if (clear) begin
+      dir_head <= '0;
+    end else begin
+      dir_head <= dir_head + 8'd1;
+    end
+  end
+
+  clock_gate u_ahead_entry_gate (
+    .clk(clk),
+    .enable(dir_pending),
+    .test_en(test_mode),
+    .gclk(ahead_entry_clock)
+  );
+
+  always_ff @(posedge ahead_entry_clock) begin
+    ahead_entry <= dir_entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (ahead_enable && ahead_grant) begin
       map_entry <= ahead_entry;
       map_buffer <= ahead_buffer;
@@ -405,7 +484,9 @@ module pm_record_reader (
   // A packed array, so that synthesis keeps the decoder's map register as a register rather than
   // folding it into a read address register of an inferred memory.
   logic [3:0][63:0] store_map;
-  entry_t      store_entry [4];
+  // Packed, because an unpacked array whose entries have their own clock gates is read as a memory
+  // with write ports on different clocks, which synthesis does not map to flip-flops.
+  entry_t [3:0] store_entry;
   logic [1:0]  store_tail;
   logic [1:0]  store_head;
   logic [2:0]  decoder_taken;
@@ -488,10 +569,19 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      store_map[store_tail] <= push_map;
-      store_entry[store_tail] <= push_entry;
+  for (genvar e = 0; e < 4; e++) begin : g_store
+    logic store_clock;
+
+    clock_gate u_store_gate (
+      .clk(clk),
+      .enable(store_push && store_tail == 2'(e)),
+      .test_en(test_mode),
+      .gclk(store_clock)
+    );
+
+    always_ff @(posedge store_clock) begin
+      store_map[e] <= push_map;
+      store_entry[e] <= push_entry;
     end
   end
 
@@ -521,10 +611,11 @@ module pm_record_reader (
   logic        arrived_last;
   logic [1:0]  arrived_word_buffer;
 
-  logic [63:0] out_data [2];
-  logic        out_last [2];
+  logic [1:0][63:0] out_data;     // packed: each entry has its own clock gate
+  logic [1:0]  out_last;
   logic [1:0]  out_count;
   logic        out_pop;
+  logic        arrival_slot;       // queue entry of the arriving word
 
   assign head_entry = store_entry[store_head];
   assign out_pop = rec_valid && rec_ready;
@@ -613,15 +704,38 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
+  assign arrival_slot = 1'(out_count - 2'(out_pop));
+
+  logic out_front_clock;
+  logic out_back_clock;
+
+  clock_gate u_out_front_gate (
+    .clk(clk),
+    .enable(out_pop || (arrived && arrival_slot == 1'b0)),
+    .test_en(test_mode),
+    .gclk(out_front_clock)
+  );
+
+  always_ff @(posedge out_front_clock) begin
+    if (arrived && arrival_slot == 1'b0) begin
+      out_data[0] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
+      out_last[0] <= arrived_last;
+    end else begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
     end
-    if (arrived) begin
-      out_data[1'(out_count - 2'(out_pop))] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
-      out_last[1'(out_count - 2'(out_pop))] <= arrived_last;
-    end
+  end
+
+  clock_gate u_out_back_gate (
+    .clk(clk),
+    .enable(arrived && arrival_slot == 1'b1),
+    .test_en(test_mode),
+    .gclk(out_back_clock)
+  );
+
+  always_ff @(posedge out_back_clock) begin
+    out_data[1] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
+    out_last[1] <= arrived_last;
   end
 
   assign rec_valid = out_count != 2'd0;
