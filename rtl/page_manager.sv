@@ -623,6 +623,7 @@ module page_manager (
   pm_record_writer u_writer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .plan_valid(plan_valid),
     .plan_ready(plan_ready),
@@ -721,6 +722,7 @@ module page_manager (
   pm_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .start(start),
     .pool_first(pool_first),
     .frame_valid(frame_valid),

@@ -2,6 +2,7 @@
 module pm_record_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   // groups in write order
@@ -137,14 +138,22 @@ module pm_record_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan_valid && plan_ready) begin
-      next_page <= plan_page;
-      next_linked <= plan_linked;
-      next_overflow_page <= plan_overflow_page;
-      next_blocks <= plan_blocks;
-    end
+  logic next_plan_clock;
+
+  clock_gate u_next_plan_gate (
+    .clk(clk),
+    .enable(plan_valid && plan_ready),
+    .test_en(test_mode),
+    .gclk(next_plan_clock)
+  );
+
+  always_ff @(posedge next_plan_clock) begin
+    next_page <= plan_page;
+    next_linked <= plan_linked;
+    next_overflow_page <= plan_overflow_page;
+    next_blocks <= plan_blocks;
   end
+
   assign page_request = state == WR_SPILL && !linked && !overflow_paged;
 
   always_ff @(posedge clk or negedge rst_n) begin

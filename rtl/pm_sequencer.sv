@@ -2,6 +2,7 @@
 module pm_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [15:0] pool_first,
 
@@ -157,9 +158,11 @@ module pm_sequencer (
   logic [1:0]  start_comp;
   logic        issue_overflow;
   logic [2:0]  header_inflight;
-  logic [9:0]  header_used [4];
-  logic        header_linked [4];
-  logic [15:0] header_overflow [4];
+  // Packed, because an unpacked array whose entries have their own clock gates is read as a memory
+  // with write ports on different clocks, which synthesis does not map to flip-flops.
+  logic [3:0][9:0] header_used;
+  logic [3:0]  header_linked;
+  logic [3:0][15:0] header_overflow;
   logic [1:0]  header_tail;
   logic [1:0]  body_pointer;
   logic [1:0]  plan_pointer;
@@ -308,11 +311,20 @@ module pm_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_valid) begin
-      header_used[header_tail] <= header_data[9:0];
-      header_linked[header_tail] <= header_data[10];
-      header_overflow[header_tail] <= header_data[31:16];
+  for (genvar e = 0; e < 4; e++) begin : g_header
+    logic header_clock;
+
+    clock_gate u_header_gate (
+      .clk(clk),
+      .enable(header_valid && header_tail == 2'(e)),
+      .test_en(test_mode),
+      .gclk(header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      header_used[e] <= header_data[9:0];
+      header_linked[e] <= header_data[10];
+      header_overflow[e] <= header_data[31:16];
     end
   end
 
@@ -461,11 +473,20 @@ module pm_sequencer (
   assign plan_blocks = (plans_left == 21'd1 && block_count[pass_comp][4:0] != 5'd0)
                        ? {1'b0, block_count[pass_comp][4:0]} : 6'd32;
 
-  always_ff @(posedge clk) begin
+  logic plan_clock;
+
+  clock_gate u_plan_gate (
+    .clk(clk),
+    .enable(scan_take || plan_take),
+    .test_en(test_mode),
+    .gclk(plan_clock)
+  );
+
+  always_ff @(posedge plan_clock) begin
     if (scan_take) begin
       plans_left <= group_count[scan_comp];
       plan_page <= home_base[scan_comp];
-    end else if (plan_take) begin
+    end else begin
       plans_left <= plans_left - 21'd1;
       plan_page <= plan_page + 16'd1;
     end
@@ -487,6 +508,9 @@ module pm_sequencer (
 
   // SEQUENCE
   logic error_seen;
+  logic scan_end;
+  logic pass_fields_clock;
+  logic scan_count_clock;
 
   assign pass_start = scan_take || eoi_take;
   assign halt = state == SEQ_DRAIN;
@@ -495,13 +519,55 @@ module pm_sequencer (
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
   assign dc_flush = state == SEQ_DC_FLUSH;
   assign error_seen = decoder_err_valid || exhausted || (state == SEQ_LAYOUT && geometry_ready && geometry_exhausted);
+  assign scan_end = (state == SEQ_DC_FLUSH && dc_flushed) || (state == SEQ_AC && writes_left == 21'd0 && writer_idle);
+
+  clock_gate u_pass_fields_gate (
+    .clk(clk),
+    .enable(scan_take),
+    .test_en(test_mode),
+    .gclk(pass_fields_clock)
+  );
+
+  always_ff @(posedge pass_fields_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_comp <= '0;
+      band_start <= '0;
+      band_end <= '0;
+      band_al <= '0;
+      dc_comp_mask <= '0;
+      dc_single_comp <= '0;
+    end else begin
+      pass_comp <= scan_comp;
+      band_start <= scan_ss;
+      band_end <= scan_se;
+      band_al <= scan_al;
+      dc_comp_mask <= scan_comp_mask;
+      dc_single_comp <= scan_comp;
+    end
+  end
+
+  clock_gate u_scan_count_gate (
+    .clk(clk),
+    .enable((state == SEQ_IDLE && start) || scan_end),
+    .test_en(test_mode),
+    .gclk(scan_count_clock)
+  );
+
+  always_ff @(posedge scan_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_count <= '0;
+    end else if (state == SEQ_IDLE) begin
+      scan_count <= '0;
+    end else begin
+      scan_count <= scan_count + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEQ_IDLE;
       has_records <= '0;
       next_free <= '0;
-      scan_count <= '0;
       busy <= 1'b0;
       done <= 1'b0;
       err_valid <= 1'b0;
@@ -509,17 +575,11 @@ module pm_sequencer (
       abort <= 1'b0;
       unit_clear <= 1'b0;
       width_commit <= 1'b0;
-      pass_comp <= '0;
       pass_records <= 1'b0;
       writes_left <= '0;
       refine <= 1'b0;
       width_comp <= '0;
-      band_start <= '0;
-      band_end <= '0;
-      band_al <= '0;
       dc_interleaved <= 1'b0;
-      dc_comp_mask <= '0;
-      dc_single_comp <= '0;
       route_final <= 1'b0;
       dc_start_scan <= 1'b0;
       dc_start_final <= 1'b0;
@@ -546,7 +606,6 @@ module pm_sequencer (
             state <= SEQ_FRAME;
             busy <= 1'b1;
             has_records <= '0;
-            scan_count <= '0;
             next_free <= 18'(pool_first);
             unit_clear <= 1'b1;
             route_final <= 1'b0;
@@ -565,17 +624,11 @@ module pm_sequencer (
         end
         SEQ_READY: begin
           if (scan_take) begin
-            pass_comp <= scan_comp;
             pass_records <= has_records[scan_comp];
             writes_left <= group_count[scan_comp];
             width_comp <= scan_comp;
-            band_start <= scan_ss;
-            band_end <= scan_se;
-            band_al <= scan_al;
             refine <= scan_ah != 4'd0 && scan_ss != 6'd0;
             dc_interleaved <= scan_ncomp != 2'd1;
-            dc_comp_mask <= scan_comp_mask;
-            dc_single_comp <= scan_comp;
             state <= seq_state_t'((scan_ss == 6'd0) ? SEQ_DC : SEQ_AC);
           end else if (eoi_take) begin
             route_final <= 1'b1;
@@ -591,7 +644,6 @@ module pm_sequencer (
         end
         SEQ_DC_FLUSH: begin
           if (dc_flushed) begin
-            scan_count <= scan_count + 16'd1;
             state <= SEQ_READY;
           end
         end
@@ -599,7 +651,6 @@ module pm_sequencer (
           if (writes_left == 21'd0 && writer_idle) begin
             has_records[pass_comp] <= 1'b1;
             width_commit <= 1'b1;
-            scan_count <= scan_count + 16'd1;
             state <= SEQ_READY;
           end
         end
