@@ -257,18 +257,30 @@ module pm_record_reader (
       walk_overflow <= group_overflow;
       walked_comp <= group_comp;
       blocks_left <= group_blocks;
-      next_map <= 9'd1;
     end
     if (capture_beat || capture_blank) begin
       blocks_left <= blocks_left - 6'd1;
     end
-    if (cap_state == CAP_SUM && !cap_entry.group_end) begin
-      next_map <= length_end;
-    end
   end
 
+  logic next_map_clock;
   logic capture_clock;
   logic length_clock;
+
+  clock_gate u_next_map_gate (
+    .clk(clk),
+    .enable((group_valid && group_ready) || (cap_state == CAP_SUM && !cap_entry.group_end)),
+    .test_en(test_mode),
+    .gclk(next_map_clock)
+  );
+
+  always_ff @(posedge next_map_clock) begin
+    if (cap_state == CAP_SUM && !cap_entry.group_end) begin
+      next_map <= length_end;
+    end else begin
+      next_map <= 9'd1;
+    end
+  end
 
   clock_gate u_capture_gate (
     .clk(clk),
