@@ -110,8 +110,10 @@ module pm_dc_store (
   );
 
   always_ff @(posedge grid_end_clock) begin
-    column_end <= block_width[grid_comp] - 14'd1;
-    row_end <= block_height[grid_comp] - 14'd1;
+    if (walk_start || (advance && column_last && row_last)) begin
+      column_end <= block_width[grid_comp] - 14'd1;
+      row_end <= block_height[grid_comp] - 14'd1;
+    end
   end
 
   assign luma_grid = frame_420 && frame_ncomp == 2'd3 && comp == 2'd0;
@@ -185,7 +187,7 @@ module pm_dc_store (
     if (start_scan) begin
       events_left <= (comp_mask[0] ? 29'(dc_slots[0]) : 29'd0) + (comp_mask[1] ? 29'(dc_slots[1]) : 29'd0)
                      + (comp_mask[2] ? 29'(dc_slots[2]) : 29'd0);
-    end else begin
+    end else if (advance) begin
       events_left <= events_left - 29'd1;
     end
   end
@@ -221,7 +223,7 @@ module pm_dc_store (
     always_ff @(posedge comp_slot_clock) begin
       if (walk_start) begin
         comp_slot[c] <= '0;
-      end else begin
+      end else if (advance && interleaved && !final_pass && comp == 2'(c)) begin
         comp_slot[c] <= comp_slot[c] + 27'd1;
       end
     end
@@ -238,21 +240,23 @@ module pm_dc_store (
     if (walk_start) begin
       column <= '0;
       slot <= '0;
-    end else if (column_last) begin
-      column <= '0;
-      if (row_last) begin
-        slot <= '0;
-      end else if (luma_grid) begin
-        slot <= row_base + luma_row_step;
+    end else if (raster_step) begin
+      if (column_last) begin
+        column <= '0;
+        if (row_last) begin
+          slot <= '0;
+        end else if (luma_grid) begin
+          slot <= row_base + luma_row_step;
+        end else begin
+          slot <= slot + 27'd1;
+        end
       end else begin
-        slot <= slot + 27'd1;
-      end
-    end else begin
-      column <= column + 14'd1;
-      if (luma_grid && column[0]) begin
-        slot <= slot + 27'd3;
-      end else begin
-        slot <= slot + 27'd1;
+        column <= column + 14'd1;
+        if (luma_grid && column[0]) begin
+          slot <= slot + 27'd3;
+        end else begin
+          slot <= slot + 27'd1;
+        end
       end
     end
   end
@@ -265,10 +269,14 @@ module pm_dc_store (
   );
 
   always_ff @(posedge row_clock) begin
-    if (walk_start || row_last) begin
+    if (walk_start) begin
       row <= '0;
-    end else begin
-      row <= row + 14'd1;
+    end else if (raster_step && column_last) begin
+      if (row_last) begin
+        row <= '0;
+      end else begin
+        row <= row + 14'd1;
+      end
     end
   end
 
@@ -280,10 +288,14 @@ module pm_dc_store (
   );
 
   always_ff @(posedge row_base_clock) begin
-    if (walk_start || row_last) begin
+    if (walk_start) begin
       row_base <= '0;
-    end else begin
-      row_base <= row_base + luma_row_step;
+    end else if (raster_step && column_last) begin
+      if (row_last) begin
+        row_base <= '0;
+      end else if (luma_grid) begin
+        row_base <= row_base + luma_row_step;
+      end
     end
   end
 
@@ -387,8 +399,10 @@ module pm_dc_store (
   );
 
   always_ff @(posedge fetch_clock) begin
-    fetch_page <= dc_base[comp] + 16'(access_page);
-    fetch_count <= 9'(page_words);
+    if (state == ACC_LOOKUP) begin
+      fetch_page <= dc_base[comp] + 16'(access_page);
+      fetch_count <= 9'(page_words);
+    end
   end
 
   always_comb begin
@@ -593,10 +607,12 @@ module pm_dc_store (
   );
 
   always_ff @(posedge modify_clock) begin
-    word <= merged;
-    fp_dc <= buffer_rdata[way][16*access_slot[1:0] +: 16];
-    fp_comp <= comp;
-    fp_last <= last_block;
+    if (state == ACC_MODIFY) begin
+      word <= merged;
+      fp_dc <= buffer_rdata[way][16*access_slot[1:0] +: 16];
+      fp_comp <= comp;
+      fp_last <= last_block;
+    end
   end
 
 endmodule

@@ -172,13 +172,15 @@ module pm_geometry (
   );
 
   always_ff @(posedge dimension_clock) begin
-    luma_block_width <= luma_width;
-    luma_block_height <= luma_height;
-    chroma_block_width <= (frm_ncomp == 2'd3) ? chroma_width : '0;
-    chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
-    mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
-    mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
-    pool_end <= 18'(pool_first) + 18'(pool_count);
+    if (state == GEO_IDLE && compute) begin
+      luma_block_width <= luma_width;
+      luma_block_height <= luma_height;
+      chroma_block_width <= (frm_ncomp == 2'd3) ? chroma_width : '0;
+      chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
+      mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
+      mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
+      pool_end <= 18'(pool_first) + 18'(pool_count);
+    end
   end
 
   // MULTIPLIER REGISTERS
@@ -193,14 +195,16 @@ module pm_geometry (
   );
 
   always_ff @(posedge multiply_clock) begin
-    if (bit_index == 4'd0) begin
-      shifted <= 27'(multiplicand);
-      remaining <= multiplier;
-      product <= '0;
-    end else begin
-      shifted <= shifted << 1;
-      remaining <= remaining >> 1;
-      product <= product_final;
+    if (state == GEO_MULTIPLY) begin
+      if (bit_index == 4'd0) begin
+        shifted <= 27'(multiplicand);
+        remaining <= multiplier;
+        product <= '0;
+      end else begin
+        shifted <= shifted << 1;
+        remaining <= remaining >> 1;
+        product <= product_final;
+      end
     end
   end
 
@@ -219,7 +223,9 @@ module pm_geometry (
   );
 
   always_ff @(posedge luma_count_clock) begin
-    luma_count <= product_final;
+    if (product_done && product_index == 2'd0) begin
+      luma_count <= product_final;
+    end
   end
 
   clock_gate u_chroma_count_gate (
@@ -230,7 +236,9 @@ module pm_geometry (
   );
 
   always_ff @(posedge chroma_count_clock) begin
-    chroma_count <= product_final;
+    if (product_done && product_index == 2'd1) begin
+      chroma_count <= product_final;
+    end
   end
 
   clock_gate u_luma_slots_gate (
@@ -241,7 +249,9 @@ module pm_geometry (
   );
 
   always_ff @(posedge luma_slots_clock) begin
-    luma_slots <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : luma_count;
+    if (product_done && product_index == 2'd3) begin
+      luma_slots <= (frm_420 && frm_ncomp == 2'd3) ? (product_final << 2) : luma_count;
+    end
   end
 
   // LAYOUT REGISTERS
@@ -260,7 +270,9 @@ module pm_geometry (
   );
 
   always_ff @(posedge region_clock) begin
-    region_pages_q <= region_pages;
+    if (state == GEO_LAYOUT) begin
+      region_pages_q <= region_pages;
+    end
   end
 
   // The running sum starts at the pool's first page when the last product is done.
@@ -272,10 +284,10 @@ module pm_geometry (
   );
 
   always_ff @(posedge page_total_clock) begin
-    if (state == GEO_LAYOUT) begin
-      page_total <= page_total + 24'(region_pages_q);
-    end else begin
+    if (product_done && product_index == 2'd3) begin
       page_total <= 24'(pool_first);
+    end else if (layout_write) begin
+      page_total <= page_total + 24'(region_pages_q);
     end
   end
 
@@ -291,7 +303,9 @@ module pm_geometry (
     );
 
     always_ff @(posedge dc_base_clock) begin
-      dc_base[c] <= page_total[15:0];
+      if (layout_write && layout_step < 3'd4 && layout_step[1:0] - 2'd1 == 2'(c)) begin
+        dc_base[c] <= page_total[15:0];
+      end
     end
 
     clock_gate u_home_base_gate (
@@ -302,8 +316,10 @@ module pm_geometry (
     );
 
     always_ff @(posedge home_base_clock) begin
-      home_base[c] <= page_total[15:0];
-      group_count[c] <= 21'(region_pages_q);
+      if (layout_write && layout_step >= 3'd4 && home_step[1:0] == 2'(c)) begin
+        home_base[c] <= page_total[15:0];
+        group_count[c] <= 21'(region_pages_q);
+      end
     end
   end
 

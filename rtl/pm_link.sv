@@ -157,7 +157,7 @@ module pm_link (
     always_ff @(posedge done_page_clock) begin
       if (write_push && done_slot == 2'(e)) begin
         done_page[e] <= write_push_page;
-      end else begin
+      end else if (wdone_accept) begin
         done_page[e] <= done_page[e + 1];
       end
     end
@@ -173,7 +173,9 @@ module pm_link (
   );
 
   always_ff @(posedge done_page_top_clock) begin
-    done_page[3] <= write_push_page;
+    if (write_push && done_slot == 2'd3) begin
+      done_page[3] <= write_push_page;
+    end
   end
 
   function automatic logic page_busy(input logic [15:0] page);
@@ -381,10 +383,12 @@ module pm_link (
   );
 
   always_ff @(posedge write_command_clock) begin
-    pg_wcmd_page <= write_page[write_port];
-    pg_wcmd_word <= write_word[write_port];
-    pg_wcmd_count <= write_count[write_port];
-    wcmd_buffer <= write_buffer[write_port];
+    if (write_issue) begin
+      pg_wcmd_page <= write_page[write_port];
+      pg_wcmd_word <= write_word[write_port];
+      pg_wcmd_count <= write_count[write_port];
+      wcmd_buffer <= write_buffer[write_port];
+    end
   end
 
   // Page-out beats are sent only for commands the mover has taken.
@@ -506,7 +510,9 @@ module pm_link (
     );
 
     always_ff @(posedge out_data_clock) begin
-      out_data[e] <= drain_data;
+      if (out_push && out_write == 2'(e)) begin
+        out_data[e] <= drain_data;
+      end
     end
   end
 

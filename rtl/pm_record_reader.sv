@@ -175,8 +175,10 @@ module pm_record_reader (
   );
 
   always_ff @(posedge width_group_clock) begin
-    for (int g = 0; g < 4; g++) begin
-      width_group[g] <= group_sum[g];
+    if (cap_state == CAP_GROUP) begin
+      for (int g = 0; g < 4; g++) begin
+        width_group[g] <= group_sum[g];
+      end
     end
   end
 
@@ -277,7 +279,7 @@ module pm_record_reader (
   always_ff @(posedge next_map_clock) begin
     if (cap_state == CAP_SUM && !cap_entry.group_end) begin
       next_map <= length_end;
-    end else begin
+    end else if (group_valid && group_ready) begin
       next_map <= 9'd1;
     end
   end
@@ -290,15 +292,17 @@ module pm_record_reader (
   );
 
   always_ff @(posedge capture_clock) begin
-    cap_map <= capture_beat ? beat_data : '0;
-    cap_entry.blank <= capture_blank;
-    cap_entry.group_end <= blocks_left == 6'd1;
-    cap_entry.number <= walk_number;
-    cap_entry.comp <= walked_comp;
-    cap_entry.overflow <= walk_overflow;
-    cap_entry.home <= walk_home;
-    cap_entry.start <= next_map;
-    cap_lower <= (beat_data != '0) ? lower_two : lower_one;
+    if (capture_beat || capture_blank) begin
+      cap_map <= capture_beat ? beat_data : '0;
+      cap_entry.blank <= capture_blank;
+      cap_entry.group_end <= blocks_left == 6'd1;
+      cap_entry.number <= walk_number;
+      cap_entry.comp <= walked_comp;
+      cap_entry.overflow <= walk_overflow;
+      cap_entry.home <= walk_home;
+      cap_entry.start <= next_map;
+      cap_lower <= (beat_data != '0) ? lower_two : lower_one;
+    end
   end
 
   clock_gate u_length_gate (
@@ -309,8 +313,10 @@ module pm_record_reader (
   );
 
   always_ff @(posedge length_clock) begin
-    cap_entry.length <= length_sum;
-    record_end <= length_end;
+    if (cap_state == CAP_SUM) begin
+      cap_entry.length <= length_sum;
+      record_end <= length_end;
+    end
   end
 
   entry_t delivered;
@@ -350,7 +356,7 @@ module pm_record_reader (
     end else if (clear) begin
       fill_number <= '0;
       fill_front <= '0;
-    end else begin
+    end else if (front_pending) begin
       fill_number <= pending_number;
       fill_front <= pending_front;
     end
@@ -447,7 +453,7 @@ module pm_record_reader (
       dir_tail <= '0;
     end else if (clear) begin
       dir_tail <= '0;
-    end else begin
+    end else if (dir_push) begin
       dir_tail <= dir_tail + 8'd1;
     end
   end
@@ -464,7 +470,7 @@ module pm_record_reader (
       dir_head <= '0;
     end else if (clear) begin
       dir_head <= '0;
-    end else begin
+    end else if (dir_pop) begin
       dir_head <= dir_head + 8'd1;
     end
   end
@@ -477,7 +483,9 @@ module pm_record_reader (
   );
 
   always_ff @(posedge ahead_entry_clock) begin
-    ahead_entry <= dir_entry;
+    if (dir_pending) begin
+      ahead_entry <= dir_entry;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -592,8 +600,10 @@ module pm_record_reader (
     );
 
     always_ff @(posedge store_clock) begin
-      store_map[e] <= push_map;
-      store_entry[e] <= push_entry;
+      if (store_push && store_tail == 2'(e)) begin
+        store_map[e] <= push_map;
+        store_entry[e] <= push_entry;
+      end
     end
   end
 
@@ -732,7 +742,7 @@ module pm_record_reader (
     if (arrived && arrival_slot == 1'b0) begin
       out_data[0] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
       out_last[0] <= arrived_last;
-    end else begin
+    end else if (out_pop) begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
     end
@@ -746,8 +756,10 @@ module pm_record_reader (
   );
 
   always_ff @(posedge out_back_clock) begin
-    out_data[1] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
-    out_last[1] <= arrived_last;
+    if (arrived && arrival_slot == 1'b1) begin
+      out_data[1] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
+      out_last[1] <= arrived_last;
+    end
   end
 
   assign rec_valid = out_count != 2'd0;

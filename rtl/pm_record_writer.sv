@@ -148,10 +148,12 @@ module pm_record_writer (
   );
 
   always_ff @(posedge next_plan_clock) begin
-    next_page <= plan_page;
-    next_linked <= plan_linked;
-    next_overflow_page <= plan_overflow_page;
-    next_blocks <= plan_blocks;
+    if (plan_valid && plan_ready) begin
+      next_page <= plan_page;
+      next_linked <= plan_linked;
+      next_overflow_page <= plan_overflow_page;
+      next_blocks <= plan_blocks;
+    end
   end
 
   assign page_request = state == WR_SPILL && !linked && !overflow_paged;

@@ -322,9 +322,11 @@ module pm_sequencer (
     );
 
     always_ff @(posedge header_clock) begin
-      header_used[e] <= header_data[9:0];
-      header_linked[e] <= header_data[10];
-      header_overflow[e] <= header_data[31:16];
+      if (header_valid && header_tail == 2'(e)) begin
+        header_used[e] <= header_data[9:0];
+        header_linked[e] <= header_data[10];
+        header_overflow[e] <= header_data[31:16];
+      end
     end
   end
 
@@ -486,7 +488,7 @@ module pm_sequencer (
     if (scan_take) begin
       plans_left <= group_count[scan_comp];
       plan_page <= home_base[scan_comp];
-    end else begin
+    end else if (plan_take) begin
       plans_left <= plans_left - 21'd1;
       plan_page <= plan_page + 16'd1;
     end
@@ -536,7 +538,7 @@ module pm_sequencer (
       band_al <= '0;
       dc_comp_mask <= '0;
       dc_single_comp <= '0;
-    end else begin
+    end else if (scan_take) begin
       pass_comp <= scan_comp;
       band_start <= scan_ss;
       band_end <= scan_se;
@@ -556,9 +558,9 @@ module pm_sequencer (
   always_ff @(posedge scan_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       scan_count <= '0;
-    end else if (state == SEQ_IDLE) begin
+    end else if (state == SEQ_IDLE && start) begin
       scan_count <= '0;
-    end else begin
+    end else if (scan_end) begin
       scan_count <= scan_count + 16'd1;
     end
   end

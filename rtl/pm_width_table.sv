@@ -67,7 +67,7 @@ module pm_width_table (
         for (int k = 1; k < 64; k++) begin
           width[c][k] <= '0;
         end
-      end else begin
+      end else if (commit && read_comp == 2'(c)) begin
         for (int k = 1; k < 64; k++) begin
           width[c][k] <= width_new[4*k +: 4];
         end
