@@ -239,6 +239,7 @@ module page_manager (
   pm_link u_link (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .halt(halt),
     .pg_rcmd_valid(pg_rcmd_valid),
     .pg_rcmd_ready(pg_rcmd_ready),
@@ -480,6 +481,7 @@ module page_manager (
   pm_geometry u_geometry (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .compute(geometry_compute),
     .frm_width(frm_width),
@@ -506,6 +508,7 @@ module page_manager (
   pm_width_table u_widths (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .read_comp(width_comp),
     .walk_comp(walk_comp),
     .band_start(band_start),
@@ -522,6 +525,7 @@ module page_manager (
   pm_record_reader u_reader (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .refine(refine),
     .stop(stopping),
@@ -619,6 +623,7 @@ module page_manager (
   pm_record_writer u_writer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .plan_valid(plan_valid),
     .plan_ready(plan_ready),
@@ -659,6 +664,7 @@ module page_manager (
   pm_dc_store u_dc (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .clear(unit_clear),
     .frame_420(frm_420),
     .frame_ncomp(frm_ncomp),
@@ -716,6 +722,7 @@ module page_manager (
   pm_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .start(start),
     .pool_first(pool_first),
     .frame_valid(frame_valid),

@@ -2,6 +2,7 @@
 module pm_record_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         clear,
   input  logic         refine,
   input  logic         stop,
@@ -164,7 +165,16 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic width_group_clock;
+
+  clock_gate u_width_group_gate (
+    .clk(clk),
+    .enable(cap_state == CAP_GROUP),
+    .test_en(test_mode),
+    .gclk(width_group_clock)
+  );
+
+  always_ff @(posedge width_group_clock) begin
     if (cap_state == CAP_GROUP) begin
       for (int g = 0; g < 4; g++) begin
         width_group[g] <= group_sum[g];
@@ -249,10 +259,40 @@ module pm_record_reader (
       walk_overflow <= group_overflow;
       walked_comp <= group_comp;
       blocks_left <= group_blocks;
-      next_map <= 9'd1;
     end
     if (capture_beat || capture_blank) begin
       blocks_left <= blocks_left - 6'd1;
+    end
+  end
+
+  logic next_map_clock;
+  logic capture_clock;
+  logic length_clock;
+
+  clock_gate u_next_map_gate (
+    .clk(clk),
+    .enable((group_valid && group_ready) || (cap_state == CAP_SUM && !cap_entry.group_end)),
+    .test_en(test_mode),
+    .gclk(next_map_clock)
+  );
+
+  always_ff @(posedge next_map_clock) begin
+    if (cap_state == CAP_SUM && !cap_entry.group_end) begin
+      next_map <= length_end;
+    end else if (group_valid && group_ready) begin
+      next_map <= 9'd1;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_beat || capture_blank),
+    .test_en(test_mode),
+    .gclk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    if (capture_beat || capture_blank) begin
       cap_map <= capture_beat ? beat_data : '0;
       cap_entry.blank <= capture_blank;
       cap_entry.group_end <= blocks_left == 6'd1;
@@ -263,12 +303,19 @@ module pm_record_reader (
       cap_entry.start <= next_map;
       cap_lower <= (beat_data != '0) ? lower_two : lower_one;
     end
+  end
+
+  clock_gate u_length_gate (
+    .clk(clk),
+    .enable(cap_state == CAP_SUM),
+    .test_en(test_mode),
+    .gclk(length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
     if (cap_state == CAP_SUM) begin
       cap_entry.length <= length_sum;
       record_end <= length_end;
-      if (!cap_entry.group_end) begin
-        next_map <= length_end;
-      end
     end
   end
 
@@ -285,19 +332,33 @@ module pm_record_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_number <= '0;
-      fill_front <= '0;
       front_pending <= 1'b0;
     end else if (clear) begin
-      fill_number <= '0;
-      fill_front <= '0;
       front_pending <= 1'b0;
     end else begin
       front_pending <= beat_valid && beat_take;
-      if (front_pending) begin
-        fill_number <= pending_number;
-        fill_front <= pending_front;
-      end
+    end
+  end
+
+  logic fill_front_clock;
+
+  clock_gate u_fill_front_gate (
+    .clk(clk),
+    .enable(clear || front_pending),
+    .test_en(test_mode),
+    .gclk(fill_front_clock)
+  );
+
+  always_ff @(posedge fill_front_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_number <= '0;
+      fill_front <= '0;
+    end else if (clear) begin
+      fill_number <= '0;
+      fill_front <= '0;
+    end else if (front_pending) begin
+      fill_number <= pending_number;
+      fill_front <= pending_front;
     end
   end
 
@@ -352,28 +413,18 @@ module pm_record_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dir_head <= '0;
-      dir_tail <= '0;
       dir_count <= '0;
       dir_pending <= 1'b0;
       ahead_valid <= 1'b0;
       map_pending <= 1'b0;
       map_arrived <= 1'b0;
     end else if (clear) begin
-      dir_head <= '0;
-      dir_tail <= '0;
       dir_count <= '0;
       dir_pending <= 1'b0;
       ahead_valid <= 1'b0;
       map_pending <= 1'b0;
       map_arrived <= 1'b0;
     end else begin
-      if (dir_push) begin
-        dir_tail <= dir_tail + 8'd1;
-      end
-      if (dir_pop) begin
-        dir_head <= dir_head + 8'd1;
-      end
       dir_count <= dir_count + 9'(dir_push) - 9'(dir_pop);
       dir_pending <= dir_pop;
       if (dir_pending) begin
@@ -386,10 +437,58 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic dir_tail_clock;
+  logic dir_head_clock;
+  logic ahead_entry_clock;
+
+  clock_gate u_dir_tail_gate (
+    .clk(clk),
+    .enable(clear || dir_push),
+    .test_en(test_mode),
+    .gclk(dir_tail_clock)
+  );
+
+  always_ff @(posedge dir_tail_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_tail <= '0;
+    end else if (clear) begin
+      dir_tail <= '0;
+    end else if (dir_push) begin
+      dir_tail <= dir_tail + 8'd1;
+    end
+  end
+
+  clock_gate u_dir_head_gate (
+    .clk(clk),
+    .enable(clear || dir_pop),
+    .test_en(test_mode),
+    .gclk(dir_head_clock)
+  );
+
+  always_ff @(posedge dir_head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_head <= '0;
+    end else if (clear) begin
+      dir_head <= '0;
+    end else if (dir_pop) begin
+      dir_head <= dir_head + 8'd1;
+    end
+  end
+
+  clock_gate u_ahead_entry_gate (
+    .clk(clk),
+    .enable(dir_pending),
+    .test_en(test_mode),
+    .gclk(ahead_entry_clock)
+  );
+
+  always_ff @(posedge ahead_entry_clock) begin
     if (dir_pending) begin
       ahead_entry <= dir_entry;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (ahead_enable && ahead_grant) begin
       map_entry <= ahead_entry;
       map_buffer <= ahead_buffer;
@@ -405,7 +504,9 @@ module pm_record_reader (
   // A packed array, so that synthesis keeps the decoder's map register as a register rather than
   // folding it into a read address register of an inferred memory.
   logic [3:0][63:0] store_map;
-  entry_t      store_entry [4];
+  // Packed, because an unpacked array whose entries have their own clock gates is read as a memory
+  // with write ports on different clocks, which synthesis does not map to flip-flops.
+  entry_t [3:0] store_entry;
   logic [1:0]  store_tail;
   logic [1:0]  store_head;
   logic [2:0]  decoder_taken;
@@ -488,10 +589,21 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      store_map[store_tail] <= push_map;
-      store_entry[store_tail] <= push_entry;
+  for (genvar e = 0; e < 4; e++) begin : g_store
+    logic store_clock;
+
+    clock_gate u_store_gate (
+      .clk(clk),
+      .enable(store_push && store_tail == 2'(e)),
+      .test_en(test_mode),
+      .gclk(store_clock)
+    );
+
+    always_ff @(posedge store_clock) begin
+      if (store_push && store_tail == 2'(e)) begin
+        store_map[e] <= push_map;
+        store_entry[e] <= push_entry;
+      end
     end
   end
 
@@ -521,10 +633,11 @@ module pm_record_reader (
   logic        arrived_last;
   logic [1:0]  arrived_word_buffer;
 
-  logic [63:0] out_data [2];
-  logic        out_last [2];
+  logic [1:0][63:0] out_data;     // packed: each entry has its own clock gate
+  logic [1:0]  out_last;
   logic [1:0]  out_count;
   logic        out_pop;
+  logic        arrival_slot;       // queue entry of the arriving word
 
   assign head_entry = store_entry[store_head];
   assign out_pop = rec_valid && rec_ready;
@@ -613,14 +726,39 @@ module pm_record_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_pop) begin
+  assign arrival_slot = 1'(out_count - 2'(out_pop));
+
+  logic out_front_clock;
+  logic out_back_clock;
+
+  clock_gate u_out_front_gate (
+    .clk(clk),
+    .enable(out_pop || (arrived && arrival_slot == 1'b0)),
+    .test_en(test_mode),
+    .gclk(out_front_clock)
+  );
+
+  always_ff @(posedge out_front_clock) begin
+    if (arrived && arrival_slot == 1'b0) begin
+      out_data[0] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
+      out_last[0] <= arrived_last;
+    end else if (out_pop) begin
       out_data[0] <= out_data[1];
       out_last[0] <= out_last[1];
     end
-    if (arrived) begin
-      out_data[1'(out_count - 2'(out_pop))] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
-      out_last[1'(out_count - 2'(out_pop))] <= arrived_last;
+  end
+
+  clock_gate u_out_back_gate (
+    .clk(clk),
+    .enable(arrived && arrival_slot == 1'b1),
+    .test_en(test_mode),
+    .gclk(out_back_clock)
+  );
+
+  always_ff @(posedge out_back_clock) begin
+    if (arrived && arrival_slot == 1'b1) begin
+      out_data[1] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
+      out_last[1] <= arrived_last;
     end
   end
 

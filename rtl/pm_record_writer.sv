@@ -2,6 +2,7 @@
 module pm_record_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   // groups in write order
@@ -137,7 +138,16 @@ module pm_record_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic next_plan_clock;
+
+  clock_gate u_next_plan_gate (
+    .clk(clk),
+    .enable(plan_valid && plan_ready),
+    .test_en(test_mode),
+    .gclk(next_plan_clock)
+  );
+
+  always_ff @(posedge next_plan_clock) begin
     if (plan_valid && plan_ready) begin
       next_page <= plan_page;
       next_linked <= plan_linked;
@@ -145,6 +155,7 @@ module pm_record_writer (
       next_blocks <= plan_blocks;
     end
   end
+
   assign page_request = state == WR_SPILL && !linked && !overflow_paged;
 
   always_ff @(posedge clk or negedge rst_n) begin
