@@ -2,6 +2,7 @@
 module ed_bit_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        active,
   input  logic        seek,
   input  logic        flush,
@@ -141,7 +142,6 @@ module ed_bit_window (
       bits_32 <= 1'b0;
       after_ff <= 1'b0;
       marker_hit <= 1'b0;
-      marker_code <= 8'h00;
     end else if (!active | flush) begin
       read_pointer <= {write_slot, 3'b000};
       fill_base <= 7'd0;
@@ -174,10 +174,27 @@ module ed_bit_window (
 
       if (marker_byte) begin
         marker_hit <= 1'b1;
-        marker_code <= byte_data;
       end else if (resume) begin
         marker_hit <= 1'b0;
       end
+    end
+  end
+
+  // MARKER CODE
+  logic marker_code_clock;
+
+  clock_gate u_marker_code_gate (
+    .clk(clk),
+    .enable(marker_byte),
+    .test_en(test_mode),
+    .gclk(marker_code_clock)
+  );
+
+  always_ff @(posedge marker_code_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_code <= 8'h00;
+    end else begin
+      marker_code <= byte_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module ed_stream_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic [31:0] strm_data,
   input  logic        strm_valid,
@@ -31,18 +32,38 @@ module ed_stream_input (
   assign count_next = count_after_retire + {1'b0, accept};
 
   // WORD SLOTS
-  always_ff @(posedge clk) begin
-    if (retire) begin
+  logic        first_load;
+  logic        second_load;
+  logic        word_first_clock;
+  logic        word_second_clock;
+
+  assign first_load = accept & (count_after_retire == 2'd0);
+  assign second_load = accept & (count_after_retire == 2'd1);
+
+  clock_gate u_word_first_gate (
+    .clk(clk),
+    .enable(retire | first_load),
+    .test_en(test_mode),
+    .gclk(word_first_clock)
+  );
+
+  always_ff @(posedge word_first_clock) begin
+    if (first_load) begin
+      word_first <= strm_data;
+    end else begin
       word_first <= word_second;
     end
+  end
 
-    if (accept & (count_after_retire == 2'd0)) begin
-      word_first <= strm_data;
-    end
+  clock_gate u_word_second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .test_en(test_mode),
+    .gclk(word_second_clock)
+  );
 
-    if (accept & (count_after_retire == 2'd1)) begin
-      word_second <= strm_data;
-    end
+  always_ff @(posedge word_second_clock) begin
+    word_second <= strm_data;
   end
 
   // COUNTS AND READY

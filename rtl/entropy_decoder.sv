@@ -76,6 +76,7 @@ module entropy_decoder (
   ed_stream_input u_stream_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (stream_enable),
     .strm_data  (strm_data),
     .strm_valid (strm_valid),
@@ -208,6 +209,7 @@ module entropy_decoder (
   ed_bit_window u_bit_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .active       (window_active),
     .seek         (seek),
     .flush        (flush),
