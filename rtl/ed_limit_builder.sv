@@ -2,6 +2,7 @@
 module ed_limit_builder (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    start,
   input  logic [1:0]              table_count,
   input  logic [2:0][2:0]         table_select,
@@ -37,6 +38,7 @@ module ed_limit_builder (
   logic [16:0] code_end;
   logic [17:0] code_space;
   logic        last_length;
+  logic        code_overflow;
 
   assign table_index = table_select[table_number];
   assign symbol_base = table_index[2] ? (8'd44 + 8'd41 * {6'd0, table_index[1:0]}) : (8'd32 + 8'd3 * {6'd0, table_index[1:0]});
@@ -45,6 +47,7 @@ module ed_limit_builder (
   assign code_end = code + {9'd0, count};
   assign code_space = 18'd1 << ({1'b0, length_index} + 5'd1);
   assign last_length = (length_index == 4'd15);
+  assign code_overflow = ({1'b0, code_end} > code_space);
 
   // The next count word is read while the third length of the current one is
   // built, so a table takes 18 cycles.
@@ -63,9 +66,6 @@ module ed_limit_builder (
       state <= IDLE;
       table_number <= 2'd0;
       word_number <= 2'd0;
-      byte_number <= 2'd0;
-      code <= 17'd0;
-      offset <= 10'd0;
       done <= 1'b0;
       bad_table <= 1'b0;
     end else begin
@@ -78,8 +78,6 @@ module ed_limit_builder (
           if (start) begin
             table_number <= 2'd0;
             word_number <= 2'd0;
-            byte_number <= 2'd0;
-            code <= 17'd0;
 
             if (table_count == 2'd0) begin
               done <= 1'b1;
@@ -91,10 +89,6 @@ module ed_limit_builder (
 
         READ: begin
           state <= WAIT;
-
-          if (word_number == 2'd0) begin
-            offset <= {symbol_base, 2'b00};
-          end
         end
 
         WAIT: begin
@@ -102,18 +96,12 @@ module ed_limit_builder (
         end
 
         LENGTH: begin
-          byte_number <= byte_number + 2'd1;
-          code <= {code_end[15:0], 1'b0};
-          offset <= offset + {2'b00, count};
-
-          if ({1'b0, code_end} > code_space) begin
+          if (code_overflow) begin
             bad_table <= 1'b1;
             state <= IDLE;
           end else if (last_length) begin
             built <= 1'b1;
             word_number <= 2'd0;
-            byte_number <= 2'd0;
-            code <= 17'd0;
 
             if (table_number + 2'd1 == table_count) begin
               done <= 1'b1;
@@ -134,11 +122,59 @@ module ed_limit_builder (
     end
   end
 
-  // COUNT WORD
-  always_ff @(posedge clk) begin
-    if ((state == WAIT) | ((state == LENGTH) & (byte_number == 2'd3))) begin
-      count_word <= ram_rdata;
+  // CODE AND OFFSET
+  logic code_clock;
+  logic offset_clock;
+
+  clock_gate u_code_gate (
+    .clk(clk),
+    .enable(((state == IDLE) & start) | (state == LENGTH)),
+    .test_en(test_mode),
+    .gclk(code_clock)
+  );
+
+  always_ff @(posedge code_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_number <= 2'd0;
+      code <= 17'd0;
+    end else if ((state == IDLE) | (~code_overflow & last_length)) begin
+      byte_number <= 2'd0;
+      code <= 17'd0;
+    end else begin
+      byte_number <= byte_number + 2'd1;
+      code <= {code_end[15:0], 1'b0};
     end
+  end
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(((state == READ) & (word_number == 2'd0)) | (state == LENGTH)),
+    .test_en(test_mode),
+    .gclk(offset_clock)
+  );
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 10'd0;
+    end else if (state == READ) begin
+      offset <= {symbol_base, 2'b00};
+    end else begin
+      offset <= offset + {2'b00, count};
+    end
+  end
+
+  // COUNT WORD
+  logic count_word_clock;
+
+  clock_gate u_count_word_gate (
+    .clk(clk),
+    .enable((state == WAIT) | ((state == LENGTH) & (byte_number == 2'd3))),
+    .test_en(test_mode),
+    .gclk(count_word_clock)
+  );
+
+  always_ff @(posedge count_word_clock) begin
+    count_word <= ram_rdata;
   end
 
   // LIMIT REGISTERS
@@ -150,7 +186,16 @@ module ed_limit_builder (
   logic [2:0][15:0][16:0] table_limit;
   logic [2:0][15:0][9:0]  table_delta;
 
+  logic                   ring_clock;
+
   assign ring_step = (rotate | built) & (table_count >= 2'd2);
+
+  clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(ring_step),
+    .test_en(test_mode),
+    .gclk(ring_clock)
+  );
 
   for (genvar t = 0; t < 3; t++) begin : g_table
     for (genvar l = 0; l < 16; l++) begin : g_length
@@ -168,21 +213,31 @@ module ed_limit_builder (
       end
 
       if (t == 0) begin : g_write
-        always_ff @(posedge clk) begin
-          if ((state == LENGTH) & (length_index == l)) begin
+        logic length_write;
+        logic stored_clock;
+
+        assign length_write = (state == LENGTH) & (length_index == l);
+
+        clock_gate u_stored_gate (
+          .clk(clk),
+          .enable(length_write | ring_step),
+          .test_en(test_mode),
+          .gclk(stored_clock)
+        );
+
+        always_ff @(posedge stored_clock) begin
+          if (length_write) begin
             limit_stored <= code_end[l+1:0];
             delta_stored <= offset - code[9:0];
-          end else if (ring_step) begin
+          end else begin
             limit_stored <= limit_next;
             delta_stored <= delta_next;
           end
         end
       end else begin : g_hold
-        always_ff @(posedge clk) begin
-          if (ring_step) begin
-            limit_stored <= limit_next;
-            delta_stored <= delta_next;
-          end
+        always_ff @(posedge ring_clock) begin
+          limit_stored <= limit_next;
+          delta_stored <= delta_next;
         end
       end
 

@@ -177,6 +177,7 @@ module entropy_decoder (
   ed_limit_builder u_limit_builder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .start        (build_start),
     .table_count  (build_count),
     .table_select (build_select),
