@@ -2,6 +2,7 @@
 module ed_header_parser (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              start,
   input  logic              abort,
   output logic              busy,
@@ -255,29 +256,10 @@ module ed_header_parser (
   end
 
   // GATHERED WORDS
-  logic [31:0] word_merged;
-  logic [63:0] entry_merged;
   logic [1:0]  word_lane;
   logic [7:0]  symbol_base;
 
   assign word_lane = (state == P_DHT_COUNT) ? body_count[1:0] : symbol_number[1:0];
-
-  always_comb begin
-    word_merged = ram_wdata;
-    entry_merged = qt_wdata;
-
-    for (int lane = 0; lane < 4; lane++) begin
-      if (word_lane == 2'(lane)) begin
-        word_merged[8*lane +: 8] = byte_data;
-      end
-    end
-
-    for (int lane = 0; lane < 8; lane++) begin
-      if (entry_number[2:0] == 3'(lane)) begin
-        entry_merged[8*lane +: 8] = byte_data;
-      end
-    end
-  end
 
   assign symbol_base = huffman_table[2] ? (8'd44 + 8'd41 * {6'd0, huffman_table[1:0]}) : (8'd32 + 8'd3 * {6'd0, huffman_table[1:0]});
 
@@ -404,6 +386,27 @@ module ed_header_parser (
   assign chroma_height = 14'(({1'b0, frm_height} + 17'd15) >> 4);
   assign half_grid = frm_420 & ((scan_slots != 2'd1) | (slot_component[0] != 2'd0));
 
+  // FIELD LOADS
+  logic sof_byte;
+  logic component_field;
+  logic table_byte;
+  logic entry_byte;
+  logic copy_write;
+  logic dri_byte;
+  logic sos_byte;
+  logic scan_field_byte;
+  logic scan_offer;
+
+  assign sof_byte = (state == P_SOF) & byte_in;
+  assign component_field = (body_count > 8'd5);
+  assign table_byte = ((state == P_DHT_COUNT) | (state == P_DHT_SYMBOL)) & byte_in;
+  assign entry_byte = (state == P_DQT_ENTRY) & byte_in;
+  assign copy_write = (state == P_COPY) & (copy_slot < scan_slots) & ~copied[slot_component[copy_slot]] & (copy_phase == 2'd2);
+  assign dri_byte = (state == P_DRI) & byte_in;
+  assign sos_byte = (state == P_SOS) & byte_in;
+  assign scan_field_byte = sos_byte & (body_count != 8'd0) & (item >= scan_slots);
+  assign scan_offer = (state == P_OFFER) & ~scan_valid & ~scan_taken & scan_ready;
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -412,16 +415,12 @@ module ed_header_parser (
       soi_taken <= 1'b0;
       frame_seen <= 1'b0;
       remaining <= 16'd0;
-      body_count <= 8'd0;
       field <= 2'd0;
       item <= 2'd0;
       copied <= 3'd0;
       dc_defined <= 4'd0;
       ac_defined <= 4'd0;
       quantization_defined <= 4'd0;
-      restart_interval <= 16'd0;
-      frm_width <= 16'd0;
-      frm_height <= 16'd0;
       frame_valid <= 1'b0;
       scan_valid <= 1'b0;
       scan_go <= 1'b0;
@@ -481,7 +480,6 @@ module ed_header_parser (
             dc_defined <= 4'd0;
             ac_defined <= 4'd0;
             quantization_defined <= 4'd0;
-            restart_interval <= 16'd0;
             soi_taken <= 1'b0;
 
             if (soi_taken) begin
@@ -545,7 +543,6 @@ module ed_header_parser (
 
             length = {remaining[15:8], byte_data};
             remaining <= length - 16'd2;
-            body_count <= 8'd0;
             field <= 2'd0;
             item <= 2'd0;
             component_unknown <= 1'b0;
@@ -578,41 +575,23 @@ module ed_header_parser (
         // FRAME HEADER
         P_SOF: begin
           if (byte_in) begin
-            body_count <= body_count + 8'd1;
+            if ((body_count == 8'd5) & (byte_data != 8'd1) & (byte_data != 8'd3)) begin
+              fault = 1'b1;
+              fault_code = UNSUPPORTED;
+            end
 
-            case (body_count)
-              8'd0: precision <= byte_data;
-              8'd1: frm_height[15:8] <= byte_data;
-              8'd2: frm_height[7:0] <= byte_data;
-              8'd3: frm_width[15:8] <= byte_data;
-              8'd4: frm_width[7:0] <= byte_data;
-              8'd5: begin
-                frame_count_raw <= byte_data;
-                frame_components <= byte_data[1:0];
-                component_sampling <= {8'h11, 8'h11, 8'h11};
-
-                if ((byte_data != 8'd1) & (byte_data != 8'd3)) begin
-                  fault = 1'b1;
-                  fault_code = UNSUPPORTED;
-                end
+            if (component_field) begin
+              if ((item < frame_components) & (field >= 2'd2)) begin
+                component_table[item] <= byte_data[3:0] | {byte_data[7:4] != 4'd0, 3'b000};
               end
-              default: begin
-                if (item < frame_components) begin
-                  case (field)
-                    2'd0: component_id[item] <= byte_data;
-                    2'd1: component_sampling[item] <= byte_data;
-                    default: component_table[item] <= byte_data[3:0] | {byte_data[7:4] != 4'd0, 3'b000};
-                  endcase
-                end
 
-                if (field == 2'd2) begin
-                  field <= 2'd0;
-                  item <= item + 2'd1;
-                end else begin
-                  field <= field + 2'd1;
-                end
+              if (field == 2'd2) begin
+                field <= 2'd0;
+                item <= item + 2'd1;
+              end else begin
+                field <= field + 2'd1;
               end
-            endcase
+            end
 
             if (last_byte) begin
               state <= P_SOF_CHECK;
@@ -639,8 +618,6 @@ module ed_header_parser (
         P_DHT_CLASS: begin
           if (byte_in) begin
             huffman_table <= {byte_data[4], byte_data[1:0]};
-            body_count <= 8'd0;
-            symbol_total <= 8'd0;
             state <= P_DHT_COUNT;
 
             if ((byte_data[7:4] > 4'd1) | (byte_data[3:0] > 4'd3) | last_byte) begin
@@ -655,9 +632,6 @@ module ed_header_parser (
             logic [8:0] total;
 
             total = {1'b0, symbol_total} + {1'b0, byte_data};
-            symbol_total <= total[7:0];
-            body_count <= body_count + 8'd1;
-            ram_wdata <= word_merged;
 
             if (body_count[1:0] == 2'd3) begin
               ram_en <= 1'b1;
@@ -666,8 +640,6 @@ module ed_header_parser (
             end
 
             if (body_count == 8'd15) begin
-              symbol_number <= 8'd0;
-
               if (total > (huffman_table[2] ? 9'd162 : 9'd12)) begin
                 fault = 1'b1;
                 fault_code = BAD_TABLE;
@@ -701,8 +673,6 @@ module ed_header_parser (
             logic final_symbol;
 
             final_symbol = (symbol_number + 8'd1 == symbol_total);
-            symbol_number <= symbol_number + 8'd1;
-            ram_wdata <= word_merged;
 
             if ((symbol_number[1:0] == 2'd3) | final_symbol) begin
               ram_en <= 1'b1;
@@ -750,7 +720,6 @@ module ed_header_parser (
         P_DQT_ENTRY: begin
           if (byte_in) begin
             entry_number <= entry_number + 6'd1;
-            qt_wdata <= entry_merged;
 
             if (entry_number[2:0] == 3'd7) begin
               qt_req <= 1'b1;
@@ -776,14 +745,6 @@ module ed_header_parser (
         // RESTART INTERVAL
         P_DRI: begin
           if (byte_in) begin
-            body_count <= body_count + 8'd1;
-
-            if (body_count == 8'd0) begin
-              restart_interval[15:8] <= byte_data;
-            end else if (body_count == 8'd1) begin
-              restart_interval[7:0] <= byte_data;
-            end
-
             if (last_byte) begin
               state <= P_DRI_CHECK;
             end
@@ -798,11 +759,7 @@ module ed_header_parser (
         // SCAN HEADER
         P_SOS: begin
           if (byte_in) begin
-            body_count <= body_count + 8'd1;
-
             if (body_count == 8'd0) begin
-              scan_count_raw <= byte_data;
-
               if ((byte_data == 8'd0) | (byte_data > {6'd0, frame_components})) begin
                 fault = 1'b1;
                 fault_code = UNSUPPORTED;
@@ -828,15 +785,6 @@ module ed_header_parser (
                 item <= item + 2'd1;
               end
             end else begin
-              case (field)
-                2'd0: ss_raw <= byte_data;
-                2'd1: se_raw <= byte_data;
-                default: begin
-                  ah_raw <= byte_data[7:4];
-                  al_raw <= byte_data[3:0];
-                end
-              endcase
-
               field <= field + 2'd1;
             end
 
@@ -895,7 +843,6 @@ module ed_header_parser (
               qt_req <= 1'b1;
               qt_we <= 1'b1;
               qt_addr <= {1'b1, slot_component[copy_slot], copy_word};
-              qt_wdata <= qt_rdata;
             end
 
             if (copy_phase == 2'd3) begin
@@ -912,16 +859,8 @@ module ed_header_parser (
         // The scan fields change and scan_valid rises only while scan_ready is high, so
         // the merge keeps the previous scan's band until the page manager has finished it.
         P_OFFER: begin
-          if (~scan_valid & ~scan_taken & scan_ready) begin
+          if (scan_offer) begin
             scan_valid <= 1'b1;
-            scan_ncomp <= scan_slots;
-            scan_comp <= slot_component[0];
-            scan_ss <= ss_raw[5:0];
-            scan_se <= se_raw[5:0];
-            scan_ah <= ah_raw;
-            scan_al <= al_raw;
-
-            scan_comp_mask <= slot_mask;
           end
 
           if (scan_valid & scan_ready) begin
@@ -978,6 +917,328 @@ module ed_header_parser (
         state <= P_DRAIN;
       end
     end
+  end
+
+  // BODY COUNT
+  logic body_count_clock;
+
+  clock_gate u_body_count_gate (
+    .clk(clk),
+    .enable(byte_in & ((state == P_LENGTH_LOW) | (state == P_SOF) | (state == P_DHT_CLASS) | (state == P_DHT_COUNT) | (state == P_DRI) | (state == P_SOS))),
+    .test_en(test_mode),
+    .gclk(body_count_clock)
+  );
+
+  always_ff @(posedge body_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      body_count <= 8'd0;
+    end else if ((state == P_LENGTH_LOW) | (state == P_DHT_CLASS)) begin
+      body_count <= 8'd0;
+    end else begin
+      body_count <= body_count + 8'd1;
+    end
+  end
+
+  // FRAME FIELDS
+  logic precision_clock;
+  logic frm_height_high_clock;
+  logic frm_height_low_clock;
+  logic frm_width_high_clock;
+  logic frm_width_low_clock;
+  logic frame_count_clock;
+
+  clock_gate u_precision_gate (
+    .clk(clk),
+    .enable(sof_byte & (body_count == 8'd0)),
+    .test_en(test_mode),
+    .gclk(precision_clock)
+  );
+
+  always_ff @(posedge precision_clock) begin
+    precision <= byte_data;
+  end
+
+  clock_gate u_frm_height_high_gate (
+    .clk(clk),
+    .enable(sof_byte & (body_count == 8'd1)),
+    .test_en(test_mode),
+    .gclk(frm_height_high_clock)
+  );
+
+  always_ff @(posedge frm_height_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frm_height[15:8] <= 8'd0;
+    end else begin
+      frm_height[15:8] <= byte_data;
+    end
+  end
+
+  clock_gate u_frm_height_low_gate (
+    .clk(clk),
+    .enable(sof_byte & (body_count == 8'd2)),
+    .test_en(test_mode),
+    .gclk(frm_height_low_clock)
+  );
+
+  always_ff @(posedge frm_height_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frm_height[7:0] <= 8'd0;
+    end else begin
+      frm_height[7:0] <= byte_data;
+    end
+  end
+
+  clock_gate u_frm_width_high_gate (
+    .clk(clk),
+    .enable(sof_byte & (body_count == 8'd3)),
+    .test_en(test_mode),
+    .gclk(frm_width_high_clock)
+  );
+
+  always_ff @(posedge frm_width_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frm_width[15:8] <= 8'd0;
+    end else begin
+      frm_width[15:8] <= byte_data;
+    end
+  end
+
+  clock_gate u_frm_width_low_gate (
+    .clk(clk),
+    .enable(sof_byte & (body_count == 8'd4)),
+    .test_en(test_mode),
+    .gclk(frm_width_low_clock)
+  );
+
+  always_ff @(posedge frm_width_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frm_width[7:0] <= 8'd0;
+    end else begin
+      frm_width[7:0] <= byte_data;
+    end
+  end
+
+  clock_gate u_frame_count_gate (
+    .clk(clk),
+    .enable(sof_byte & (body_count == 8'd5)),
+    .test_en(test_mode),
+    .gclk(frame_count_clock)
+  );
+
+  always_ff @(posedge frame_count_clock) begin
+    frame_count_raw <= byte_data;
+    frame_components <= byte_data[1:0];
+  end
+
+  // one entry per component
+  for (genvar j = 0; j < 3; j++) begin : g_component
+    logic component_entry;
+    logic component_id_clock;
+    logic component_sampling_clock;
+
+    assign component_entry = sof_byte & component_field & (item == 2'(j)) & (item < frame_components);
+
+    clock_gate u_component_id_gate (
+      .clk(clk),
+      .enable(component_entry & (field == 2'd0)),
+      .test_en(test_mode),
+      .gclk(component_id_clock)
+    );
+
+    always_ff @(posedge component_id_clock) begin
+      component_id[j] <= byte_data;
+    end
+
+    clock_gate u_component_sampling_gate (
+      .clk(clk),
+      .enable((sof_byte & (body_count == 8'd5)) | (component_entry & (field == 2'd1))),
+      .test_en(test_mode),
+      .gclk(component_sampling_clock)
+    );
+
+    always_ff @(posedge component_sampling_clock) begin
+      if (body_count == 8'd5) begin
+        component_sampling[j] <= 8'h11;
+      end else begin
+        component_sampling[j] <= byte_data;
+      end
+    end
+  end
+
+  // HUFFMAN TABLE WORDS
+  logic symbol_total_clock;
+  logic symbol_number_clock;
+
+  clock_gate u_symbol_total_gate (
+    .clk(clk),
+    .enable(((state == P_DHT_CLASS) | (state == P_DHT_COUNT)) & byte_in),
+    .test_en(test_mode),
+    .gclk(symbol_total_clock)
+  );
+
+  always_ff @(posedge symbol_total_clock) begin
+    if (state == P_DHT_CLASS) begin
+      symbol_total <= 8'd0;
+    end else begin
+      symbol_total <= symbol_total + byte_data;
+    end
+  end
+
+  clock_gate u_symbol_number_gate (
+    .clk(clk),
+    .enable(((state == P_DHT_COUNT) & byte_in & (body_count == 8'd15)) | ((state == P_DHT_SYMBOL) & byte_in)),
+    .test_en(test_mode),
+    .gclk(symbol_number_clock)
+  );
+
+  always_ff @(posedge symbol_number_clock) begin
+    if (state == P_DHT_COUNT) begin
+      symbol_number <= 8'd0;
+    end else begin
+      symbol_number <= symbol_number + 8'd1;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_ram_wdata
+    logic ram_wdata_clock;
+
+    clock_gate u_ram_wdata_gate (
+      .clk(clk),
+      .enable(table_byte & (word_lane == 2'(lane))),
+      .test_en(test_mode),
+      .gclk(ram_wdata_clock)
+    );
+
+    always_ff @(posedge ram_wdata_clock) begin
+      ram_wdata[8*lane +: 8] <= byte_data;
+    end
+  end
+
+  // QUANTIZATION TABLE WORDS
+  for (genvar lane = 0; lane < 8; lane++) begin : g_qt_wdata
+    logic qt_wdata_clock;
+
+    clock_gate u_qt_wdata_gate (
+      .clk(clk),
+      .enable((entry_byte & (entry_number[2:0] == 3'(lane))) | copy_write),
+      .test_en(test_mode),
+      .gclk(qt_wdata_clock)
+    );
+
+    always_ff @(posedge qt_wdata_clock) begin
+      if (state == P_COPY) begin
+        qt_wdata[8*lane +: 8] <= qt_rdata[8*lane +: 8];
+      end else begin
+        qt_wdata[8*lane +: 8] <= byte_data;
+      end
+    end
+  end
+
+  // RESTART INTERVAL
+  logic restart_interval_high_clock;
+  logic restart_interval_low_clock;
+
+  clock_gate u_restart_interval_high_gate (
+    .clk(clk),
+    .enable(((state == P_IDLE) & start) | (dri_byte & (body_count == 8'd0))),
+    .test_en(test_mode),
+    .gclk(restart_interval_high_clock)
+  );
+
+  always_ff @(posedge restart_interval_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_interval[15:8] <= 8'd0;
+    end else if (state == P_IDLE) begin
+      restart_interval[15:8] <= 8'd0;
+    end else begin
+      restart_interval[15:8] <= byte_data;
+    end
+  end
+
+  clock_gate u_restart_interval_low_gate (
+    .clk(clk),
+    .enable(((state == P_IDLE) & start) | (dri_byte & (body_count == 8'd1))),
+    .test_en(test_mode),
+    .gclk(restart_interval_low_clock)
+  );
+
+  always_ff @(posedge restart_interval_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_interval[7:0] <= 8'd0;
+    end else if (state == P_IDLE) begin
+      restart_interval[7:0] <= 8'd0;
+    end else begin
+      restart_interval[7:0] <= byte_data;
+    end
+  end
+
+  // SCAN FIELDS
+  logic scan_count_clock;
+  logic ss_raw_clock;
+  logic se_raw_clock;
+  logic approximation_clock;
+  logic scan_fields_clock;
+
+  clock_gate u_scan_count_gate (
+    .clk(clk),
+    .enable(sos_byte & (body_count == 8'd0)),
+    .test_en(test_mode),
+    .gclk(scan_count_clock)
+  );
+
+  always_ff @(posedge scan_count_clock) begin
+    scan_count_raw <= byte_data;
+  end
+
+  clock_gate u_ss_raw_gate (
+    .clk(clk),
+    .enable(scan_field_byte & (field == 2'd0)),
+    .test_en(test_mode),
+    .gclk(ss_raw_clock)
+  );
+
+  always_ff @(posedge ss_raw_clock) begin
+    ss_raw <= byte_data;
+  end
+
+  clock_gate u_se_raw_gate (
+    .clk(clk),
+    .enable(scan_field_byte & (field == 2'd1)),
+    .test_en(test_mode),
+    .gclk(se_raw_clock)
+  );
+
+  always_ff @(posedge se_raw_clock) begin
+    se_raw <= byte_data;
+  end
+
+  clock_gate u_approximation_gate (
+    .clk(clk),
+    .enable(scan_field_byte & (field >= 2'd2)),
+    .test_en(test_mode),
+    .gclk(approximation_clock)
+  );
+
+  always_ff @(posedge approximation_clock) begin
+    ah_raw <= byte_data[7:4];
+    al_raw <= byte_data[3:0];
+  end
+
+  clock_gate u_scan_fields_gate (
+    .clk(clk),
+    .enable(scan_offer),
+    .test_en(test_mode),
+    .gclk(scan_fields_clock)
+  );
+
+  always_ff @(posedge scan_fields_clock) begin
+    scan_ncomp <= scan_slots;
+    scan_comp <= slot_component[0];
+    scan_ss <= ss_raw[5:0];
+    scan_se <= se_raw[5:0];
+    scan_ah <= ah_raw;
+    scan_al <= al_raw;
+    scan_comp_mask <= slot_mask;
   end
 
 endmodule

@@ -113,6 +113,7 @@ module entropy_decoder (
   ed_header_parser u_header_parser (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .start              (start),
     .abort              (abort),
     .busy               (busy),
