@@ -2,6 +2,7 @@
 module ed_scan_decoder (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    scan_go,
   input  logic                    abort,
   input  logic [1:0]              scan_ncomp,
@@ -822,7 +823,6 @@ module ed_scan_decoder (
       state <= S_IDLE;
       in_extra <= 1'b0;
       position <= 7'd0;
-      eob_run <= 15'd0;
       ending <= 1'b0;
       restart_number <= 3'd0;
       walk_done <= 1'b0;
@@ -830,9 +830,7 @@ module ed_scan_decoder (
       walk_after <= AFTER_END;
       zeros_left <= 4'd0;
       walk_found <= 1'b0;
-      walk_hit <= 6'd0;
       scatter_valid <= 1'b0;
-      scatter_wide <= 1'b0;
       set_pending <= 1'b0;
       commit_pending <= 1'b0;
       dc_pending <= 1'b0;
@@ -869,8 +867,6 @@ module ed_scan_decoder (
               position <= set_target + 7'd1;
             end else if (zrl_symbol) begin
               position <= position + 7'd16;
-            end else begin
-              eob_run <= run_length;
             end
           end
 
@@ -890,14 +886,12 @@ module ed_scan_decoder (
             end else begin
               walk_target <= 1'b0;
               walk_after <= AFTER_END;
-              eob_run <= run_length;
             end
           end
         end
 
         S_MAP: begin
           if (map_valid & run_pending) begin
-            eob_run <= eob_run - 15'd1;
             walk_done <= 1'b0;
             walk_found <= 1'b0;
             walk_target <= 1'b0;
@@ -920,12 +914,6 @@ module ed_scan_decoder (
           end
         end
 
-        S_EMPTY: begin
-          if (empty_go) begin
-            eob_run <= eob_run - 15'd1;
-          end
-        end
-
         S_DC_BIT: begin
           if (dc_bit_go) begin
             dc_pending <= 1'b1;
@@ -935,7 +923,6 @@ module ed_scan_decoder (
         S_SEEK: begin
           if (resume) begin
             restart_number <= restart_number + 3'd1;
-            eob_run <= 15'd0;
             position <= {1'b0, scan_ss};
           end
         end
@@ -947,15 +934,6 @@ module ed_scan_decoder (
       // CORRECTION WALK
       if (walk_go) begin
         scatter_valid <= walk_target_now ? ones_before_pick : (slice_has_ones | second_found);
-        scatter_slice <= slice;
-        scatter_mask <= slice_correction;
-        second_slice <= second_index;
-        second_mask <= walk_target_now ? 16'h0000 : second_ones;
-        scatter_wide <= ~walk_target_now & second_found;
-
-        // The hit is only read after a step that found its zero, so it is written by every step
-        // and the late found flag stays off its enable.
-        walk_hit <= {slice, pick_index};
 
         // A step that finds its zero ends the walk, and the next walk loads its own zero count,
         // so the count is written by every counting step to keep the found flag off its enable.
@@ -1007,7 +985,6 @@ module ed_scan_decoder (
 
       if (scan_go | abort) begin
         position <= {1'b0, scan_ss};
-        eob_run <= 15'd0;
         restart_number <= 3'd0;
         set_pending <= 1'b0;
         commit_pending <= 1'b0;
@@ -1029,49 +1006,150 @@ module ed_scan_decoder (
 
     if ((state == S_EXTRA) & extra_go & dc_first) begin
       dc_slot <= slot;
-      dc_step <= dc_step_next;
       dc_carry <= ~top_bits[15] & (symbol_size != 4'd0);
     end
+  end
 
-    if ((state == S_EXTRA) & extra_go & ac_first) begin
+  // EOB RUN
+  logic eob_run_load;
+  logic eob_run_clock;
+
+  assign eob_run_load = ((state == S_EXTRA) & extra_go & eob_symbol) | ((state == S_MAP) & map_valid & run_pending) | empty_go | resume | scan_go | abort;
+
+  clock_gate u_eob_run_gate (
+    .clk(clk),
+    .enable(eob_run_load),
+    .test_en(test_mode),
+    .gclk(eob_run_clock)
+  );
+
+  always_ff @(posedge eob_run_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      eob_run <= 15'd0;
+    end else if (scan_go | abort | (state == S_SEEK)) begin
+      eob_run <= 15'd0;
+    end else if (state == S_EXTRA) begin
+      eob_run <= run_length;
+    end else begin
+      eob_run <= eob_run - 15'd1;
+    end
+  end
+
+  // WALK STEP
+  logic walk_step_clock;
+
+  clock_gate u_walk_step_gate (
+    .clk(clk),
+    .enable(walk_go),
+    .test_en(test_mode),
+    .gclk(walk_step_clock)
+  );
+
+  always_ff @(posedge walk_step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_hit <= 6'd0;
+      scatter_wide <= 1'b0;
+    end else begin
+      // The hit is only read after a step that found its zero, so it is written by every step
+      // and the late found flag stays off its enable.
+      walk_hit <= {slice, pick_index};
+      scatter_wide <= ~walk_target_now & second_found;
+    end
+  end
+
+  always_ff @(posedge walk_step_clock) begin
+    scatter_slice <= slice;
+    scatter_mask <= slice_correction;
+    second_slice <= second_index;
+    second_mask <= walk_target_now ? 16'h0000 : second_ones;
+    scatter_first <= slice_ones_count;
+    scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
+    scatter_skip <= position[3:0] + zeros_now;
+    scatter_found <= pick_found;
+  end
+
+  // DC STEP
+  logic dc_step_clock;
+
+  clock_gate u_dc_step_gate (
+    .clk(clk),
+    .enable(((state == S_EXTRA) & extra_go & dc_first) | dc_bit_go),
+    .test_en(test_mode),
+    .gclk(dc_step_clock)
+  );
+
+  always_ff @(posedge dc_step_clock) begin
+    if (dc_bit_go) begin
+      dc_step <= {15'd0, window[31]};
+    end else begin
+      dc_step <= dc_step_next;
+    end
+  end
+
+  // PENDING SET
+  logic set_clock;
+
+  clock_gate u_set_gate (
+    .clk(clk),
+    .enable(((state == S_EXTRA) & extra_go & ac_first) | walk_exit),
+    .test_en(test_mode),
+    .gclk(set_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    if (state == S_CORRECT) begin
+      set_position <= walk_hit;
+      set_size <= 4'd1;
+      set_bits <= {9'd0, sign_bit};
+    end else begin
       set_position <= set_target[5:0];
       set_size <= symbol_size;
       set_bits <= extra_bits[9:0];
     end
+  end
 
-    if ((state == S_CORRECT) & walk_exit) begin
-      set_position <= walk_hit;
-      set_size <= 4'd1;
-      set_bits <= {9'd0, sign_bit};
-    end
+  // HISTORY AND BAND
+  logic history_clock;
+  logic band_clock;
 
-    if (dc_bit_go) begin
-      dc_step <= {15'd0, window[31]};
-    end
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable((state == S_MAP) & map_valid),
+    .test_en(test_mode),
+    .gclk(history_clock)
+  );
 
-    if ((state == S_MAP) & map_valid) begin
-      history <= map;
-    end
+  always_ff @(posedge history_clock) begin
+    history <= map;
+  end
 
-    if (scan_go) begin
-      band_above_dc <= ~(63'h7FFFFFFFFFFFFFFF << scan_se);
-    end
+  clock_gate u_band_gate (
+    .clk(clk),
+    .enable(scan_go),
+    .test_en(test_mode),
+    .gclk(band_clock)
+  );
 
-    if (walk_go) begin
-      scatter_first <= slice_ones_count;
-      scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
-      scatter_skip <= position[3:0] + zeros_now;
-      scatter_found <= pick_found;
-    end
+  always_ff @(posedge band_clock) begin
+    band_above_dc <= ~(63'h7FFFFFFFFFFFFFFF << scan_se);
   end
 
   // CORRECTION VECTOR
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic correction_clock;
+
+  clock_gate u_correction_gate (
+    .clk(clk),
+    .enable(scan_go | abort | ev_corr | scatter_go),
+    .test_en(test_mode),
+    .gclk(correction_clock)
+  );
+
+  always_ff @(posedge correction_clock or negedge rst_n) begin
     if (!rst_n) begin
       correction <= 64'd0;
     end else if (scan_go | abort | ev_corr) begin
       correction <= 64'd0;
-    end else if (scatter_go) begin
+    end else begin
       correction <= correction | ({48'd0, scatter_bits} << {scatter_slice, 4'b0000}) | ({48'd0, second_bits} << {second_slice, 4'b0000});
     end
   end
@@ -1099,13 +1177,19 @@ module ed_scan_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (set_emit) begin
-      ev_pos <= set_position;
-      ev_sign <= ~set_positive;
-      ev_mag <= set_positive ? set_bits : (~set_bits & set_mask);
-    end
+  logic event_clock;
 
+  clock_gate u_event_gate (
+    .clk(clk),
+    .enable(set_emit),
+    .test_en(test_mode),
+    .gclk(event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    ev_pos <= set_position;
+    ev_sign <= ~set_positive;
+    ev_mag <= set_positive ? set_bits : (~set_bits & set_mask);
   end
 
   // DC EVENTS
@@ -1118,20 +1202,11 @@ module ed_scan_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dc_valid <= 1'b0;
-      dc_predictor <= '0;
     end else begin
       if (dc_emit) begin
         dc_valid <= 1'b1;
       end else if (dc_ready) begin
         dc_valid <= 1'b0;
-      end
-
-      if (dc_emit & dc_first) begin
-        dc_predictor[dc_slot] <= dc_sum;
-      end
-
-      if (scan_go | resume) begin
-        dc_predictor <= '0;
       end
 
       if (abort) begin
@@ -1140,11 +1215,39 @@ module ed_scan_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dc_emit) begin
-      dc_refine <= refine;
-      dc_value <= (dc_first ? dc_sum : dc_step) << scan_al;
+  for (genvar j = 0; j < 3; j++) begin : g_dc_predictor
+    logic dc_predictor_clock;
+
+    clock_gate u_dc_predictor_gate (
+      .clk(clk),
+      .enable((dc_emit & dc_first & (dc_slot == 2'(j))) | scan_go | resume),
+      .test_en(test_mode),
+      .gclk(dc_predictor_clock)
+    );
+
+    always_ff @(posedge dc_predictor_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        dc_predictor[j] <= 16'd0;
+      end else if (scan_go | resume) begin
+        dc_predictor[j] <= 16'd0;
+      end else begin
+        dc_predictor[j] <= dc_sum;
+      end
     end
+  end
+
+  logic dc_event_clock;
+
+  clock_gate u_dc_event_gate (
+    .clk(clk),
+    .enable(dc_emit),
+    .test_en(test_mode),
+    .gclk(dc_event_clock)
+  );
+
+  always_ff @(posedge dc_event_clock) begin
+    dc_refine <= refine;
+    dc_value <= (dc_first ? dc_sum : dc_step) << scan_al;
   end
 
 endmodule

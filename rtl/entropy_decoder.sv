@@ -238,6 +238,7 @@ module entropy_decoder (
   ed_scan_decoder u_scan_decoder (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .scan_go          (scan_go),
     .abort            (decoder_abort | abort),
     .scan_ncomp       (scan_ncomp),
