@@ -193,7 +193,7 @@ module ed_bit_window (
   always_ff @(posedge marker_code_clock or negedge rst_n) begin
     if (!rst_n) begin
       marker_code <= 8'h00;
-    end else begin
+    end else if (marker_byte) begin
       marker_code <= byte_data;
     end
   end

@@ -932,9 +932,9 @@ module ed_header_parser (
   always_ff @(posedge body_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       body_count <= 8'd0;
-    end else if ((state == P_LENGTH_LOW) | (state == P_DHT_CLASS)) begin
+    end else if (byte_in & ((state == P_LENGTH_LOW) | (state == P_DHT_CLASS))) begin
       body_count <= 8'd0;
-    end else begin
+    end else if (byte_in & ((state == P_SOF) | (state == P_DHT_COUNT) | (state == P_DRI) | (state == P_SOS))) begin
       body_count <= body_count + 8'd1;
     end
   end
@@ -955,7 +955,9 @@ module ed_header_parser (
   );
 
   always_ff @(posedge precision_clock) begin
-    precision <= byte_data;
+    if (sof_byte & (body_count == 8'd0)) begin
+      precision <= byte_data;
+    end
   end
 
   clock_gate u_frm_height_high_gate (
@@ -968,7 +970,7 @@ module ed_header_parser (
   always_ff @(posedge frm_height_high_clock or negedge rst_n) begin
     if (!rst_n) begin
       frm_height[15:8] <= 8'd0;
-    end else begin
+    end else if (sof_byte & (body_count == 8'd1)) begin
       frm_height[15:8] <= byte_data;
     end
   end
@@ -983,7 +985,7 @@ module ed_header_parser (
   always_ff @(posedge frm_height_low_clock or negedge rst_n) begin
     if (!rst_n) begin
       frm_height[7:0] <= 8'd0;
-    end else begin
+    end else if (sof_byte & (body_count == 8'd2)) begin
       frm_height[7:0] <= byte_data;
     end
   end
@@ -998,7 +1000,7 @@ module ed_header_parser (
   always_ff @(posedge frm_width_high_clock or negedge rst_n) begin
     if (!rst_n) begin
       frm_width[15:8] <= 8'd0;
-    end else begin
+    end else if (sof_byte & (body_count == 8'd3)) begin
       frm_width[15:8] <= byte_data;
     end
   end
@@ -1013,7 +1015,7 @@ module ed_header_parser (
   always_ff @(posedge frm_width_low_clock or negedge rst_n) begin
     if (!rst_n) begin
       frm_width[7:0] <= 8'd0;
-    end else begin
+    end else if (sof_byte & (body_count == 8'd4)) begin
       frm_width[7:0] <= byte_data;
     end
   end
@@ -1026,8 +1028,10 @@ module ed_header_parser (
   );
 
   always_ff @(posedge frame_count_clock) begin
-    frame_count_raw <= byte_data;
-    frame_components <= byte_data[1:0];
+    if (sof_byte & (body_count == 8'd5)) begin
+      frame_count_raw <= byte_data;
+      frame_components <= byte_data[1:0];
+    end
   end
 
   // one entry per component
@@ -1046,7 +1050,9 @@ module ed_header_parser (
     );
 
     always_ff @(posedge component_id_clock) begin
-      component_id[j] <= byte_data;
+      if (component_entry & (field == 2'd0)) begin
+        component_id[j] <= byte_data;
+      end
     end
 
     clock_gate u_component_sampling_gate (
@@ -1057,9 +1063,9 @@ module ed_header_parser (
     );
 
     always_ff @(posedge component_sampling_clock) begin
-      if (body_count == 8'd5) begin
+      if (sof_byte & (body_count == 8'd5)) begin
         component_sampling[j] <= 8'h11;
-      end else begin
+      end else if (component_entry & (field == 2'd1)) begin
         component_sampling[j] <= byte_data;
       end
     end
@@ -1077,9 +1083,9 @@ module ed_header_parser (
   );
 
   always_ff @(posedge symbol_total_clock) begin
-    if (state == P_DHT_CLASS) begin
+    if ((state == P_DHT_CLASS) & byte_in) begin
       symbol_total <= 8'd0;
-    end else begin
+    end else if ((state == P_DHT_COUNT) & byte_in) begin
       symbol_total <= symbol_total + byte_data;
     end
   end
@@ -1092,9 +1098,9 @@ module ed_header_parser (
   );
 
   always_ff @(posedge symbol_number_clock) begin
-    if (state == P_DHT_COUNT) begin
+    if ((state == P_DHT_COUNT) & byte_in & (body_count == 8'd15)) begin
       symbol_number <= 8'd0;
-    end else begin
+    end else if ((state == P_DHT_SYMBOL) & byte_in) begin
       symbol_number <= symbol_number + 8'd1;
     end
   end
@@ -1110,7 +1116,9 @@ module ed_header_parser (
     );
 
     always_ff @(posedge ram_wdata_clock) begin
-      ram_wdata[8*lane +: 8] <= byte_data;
+      if (table_byte & (word_lane == 2'(lane))) begin
+        ram_wdata[8*lane +: 8] <= byte_data;
+      end
     end
   end
 
@@ -1126,9 +1134,9 @@ module ed_header_parser (
     );
 
     always_ff @(posedge qt_wdata_clock) begin
-      if (state == P_COPY) begin
+      if (copy_write) begin
         qt_wdata[8*lane +: 8] <= qt_rdata[8*lane +: 8];
-      end else begin
+      end else if (entry_byte & (entry_number[2:0] == 3'(lane))) begin
         qt_wdata[8*lane +: 8] <= byte_data;
       end
     end
@@ -1148,9 +1156,9 @@ module ed_header_parser (
   always_ff @(posedge restart_interval_high_clock or negedge rst_n) begin
     if (!rst_n) begin
       restart_interval[15:8] <= 8'd0;
-    end else if (state == P_IDLE) begin
+    end else if ((state == P_IDLE) & start) begin
       restart_interval[15:8] <= 8'd0;
-    end else begin
+    end else if (dri_byte & (body_count == 8'd0)) begin
       restart_interval[15:8] <= byte_data;
     end
   end
@@ -1165,9 +1173,9 @@ module ed_header_parser (
   always_ff @(posedge restart_interval_low_clock or negedge rst_n) begin
     if (!rst_n) begin
       restart_interval[7:0] <= 8'd0;
-    end else if (state == P_IDLE) begin
+    end else if ((state == P_IDLE) & start) begin
       restart_interval[7:0] <= 8'd0;
-    end else begin
+    end else if (dri_byte & (body_count == 8'd1)) begin
       restart_interval[7:0] <= byte_data;
     end
   end
@@ -1187,7 +1195,9 @@ module ed_header_parser (
   );
 
   always_ff @(posedge scan_count_clock) begin
-    scan_count_raw <= byte_data;
+    if (sos_byte & (body_count == 8'd0)) begin
+      scan_count_raw <= byte_data;
+    end
   end
 
   clock_gate u_ss_raw_gate (
@@ -1198,7 +1208,9 @@ module ed_header_parser (
   );
 
   always_ff @(posedge ss_raw_clock) begin
-    ss_raw <= byte_data;
+    if (scan_field_byte & (field == 2'd0)) begin
+      ss_raw <= byte_data;
+    end
   end
 
   clock_gate u_se_raw_gate (
@@ -1209,7 +1221,9 @@ module ed_header_parser (
   );
 
   always_ff @(posedge se_raw_clock) begin
-    se_raw <= byte_data;
+    if (scan_field_byte & (field == 2'd1)) begin
+      se_raw <= byte_data;
+    end
   end
 
   clock_gate u_approximation_gate (
@@ -1220,8 +1234,10 @@ module ed_header_parser (
   );
 
   always_ff @(posedge approximation_clock) begin
-    ah_raw <= byte_data[7:4];
-    al_raw <= byte_data[3:0];
+    if (scan_field_byte & (field >= 2'd2)) begin
+      ah_raw <= byte_data[7:4];
+      al_raw <= byte_data[3:0];
+    end
   end
 
   clock_gate u_scan_fields_gate (
@@ -1232,13 +1248,15 @@ module ed_header_parser (
   );
 
   always_ff @(posedge scan_fields_clock) begin
-    scan_ncomp <= scan_slots;
-    scan_comp <= slot_component[0];
-    scan_ss <= ss_raw[5:0];
-    scan_se <= se_raw[5:0];
-    scan_ah <= ah_raw;
-    scan_al <= al_raw;
-    scan_comp_mask <= slot_mask;
+    if (scan_offer) begin
+      scan_ncomp <= scan_slots;
+      scan_comp <= slot_component[0];
+      scan_ss <= ss_raw[5:0];
+      scan_se <= se_raw[5:0];
+      scan_ah <= ah_raw;
+      scan_al <= al_raw;
+      scan_comp_mask <= slot_mask;
+    end
   end
 
 endmodule

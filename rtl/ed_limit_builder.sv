@@ -137,10 +137,10 @@ module ed_limit_builder (
     if (!rst_n) begin
       byte_number <= 2'd0;
       code <= 17'd0;
-    end else if ((state == IDLE) | (~code_overflow & last_length)) begin
+    end else if (((state == IDLE) & start) | ((state == LENGTH) & ~code_overflow & last_length)) begin
       byte_number <= 2'd0;
       code <= 17'd0;
-    end else begin
+    end else if (state == LENGTH) begin
       byte_number <= byte_number + 2'd1;
       code <= {code_end[15:0], 1'b0};
     end
@@ -156,9 +156,9 @@ module ed_limit_builder (
   always_ff @(posedge offset_clock or negedge rst_n) begin
     if (!rst_n) begin
       offset <= 10'd0;
-    end else if (state == READ) begin
+    end else if ((state == READ) & (word_number == 2'd0)) begin
       offset <= {symbol_base, 2'b00};
-    end else begin
+    end else if (state == LENGTH) begin
       offset <= offset + {2'b00, count};
     end
   end
@@ -174,7 +174,9 @@ module ed_limit_builder (
   );
 
   always_ff @(posedge count_word_clock) begin
-    count_word <= ram_rdata;
+    if ((state == WAIT) | ((state == LENGTH) & (byte_number == 2'd3))) begin
+      count_word <= ram_rdata;
+    end
   end
 
   // LIMIT REGISTERS
@@ -229,15 +231,17 @@ module ed_limit_builder (
           if (length_write) begin
             limit_stored <= code_end[l+1:0];
             delta_stored <= offset - code[9:0];
-          end else begin
+          end else if (ring_step) begin
             limit_stored <= limit_next;
             delta_stored <= delta_next;
           end
         end
       end else begin : g_hold
         always_ff @(posedge ring_clock) begin
-          limit_stored <= limit_next;
-          delta_stored <= delta_next;
+          if (ring_step) begin
+            limit_stored <= limit_next;
+            delta_stored <= delta_next;
+          end
         end
       end
 

@@ -1026,11 +1026,11 @@ module ed_scan_decoder (
   always_ff @(posedge eob_run_clock or negedge rst_n) begin
     if (!rst_n) begin
       eob_run <= 15'd0;
-    end else if (scan_go | abort | (state == S_SEEK)) begin
+    end else if (scan_go | abort | resume) begin
       eob_run <= 15'd0;
-    end else if (state == S_EXTRA) begin
+    end else if ((state == S_EXTRA) & extra_go & eob_symbol) begin
       eob_run <= run_length;
-    end else begin
+    end else if (((state == S_MAP) & map_valid & run_pending) | empty_go) begin
       eob_run <= eob_run - 15'd1;
     end
   end
@@ -1049,7 +1049,7 @@ module ed_scan_decoder (
     if (!rst_n) begin
       walk_hit <= 6'd0;
       scatter_wide <= 1'b0;
-    end else begin
+    end else if (walk_go) begin
       // The hit is only read after a step that found its zero, so it is written by every step
       // and the late found flag stays off its enable.
       walk_hit <= {slice, pick_index};
@@ -1058,14 +1058,16 @@ module ed_scan_decoder (
   end
 
   always_ff @(posedge walk_step_clock) begin
-    scatter_slice <= slice;
-    scatter_mask <= slice_correction;
-    second_slice <= second_index;
-    second_mask <= walk_target_now ? 16'h0000 : second_ones;
-    scatter_first <= slice_ones_count;
-    scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
-    scatter_skip <= position[3:0] + zeros_now;
-    scatter_found <= pick_found;
+    if (walk_go) begin
+      scatter_slice <= slice;
+      scatter_mask <= slice_correction;
+      second_slice <= second_index;
+      second_mask <= walk_target_now ? 16'h0000 : second_ones;
+      scatter_first <= slice_ones_count;
+      scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
+      scatter_skip <= position[3:0] + zeros_now;
+      scatter_found <= pick_found;
+    end
   end
 
   // DC STEP
@@ -1081,7 +1083,7 @@ module ed_scan_decoder (
   always_ff @(posedge dc_step_clock) begin
     if (dc_bit_go) begin
       dc_step <= {15'd0, window[31]};
-    end else begin
+    end else if ((state == S_EXTRA) & extra_go & dc_first) begin
       dc_step <= dc_step_next;
     end
   end
@@ -1097,11 +1099,11 @@ module ed_scan_decoder (
   );
 
   always_ff @(posedge set_clock) begin
-    if (state == S_CORRECT) begin
+    if ((state == S_CORRECT) & walk_exit) begin
       set_position <= walk_hit;
       set_size <= 4'd1;
       set_bits <= {9'd0, sign_bit};
-    end else begin
+    end else if ((state == S_EXTRA) & extra_go & ac_first) begin
       set_position <= set_target[5:0];
       set_size <= symbol_size;
       set_bits <= extra_bits[9:0];
@@ -1120,7 +1122,9 @@ module ed_scan_decoder (
   );
 
   always_ff @(posedge history_clock) begin
-    history <= map;
+    if ((state == S_MAP) & map_valid) begin
+      history <= map;
+    end
   end
 
   clock_gate u_band_gate (
@@ -1131,7 +1135,9 @@ module ed_scan_decoder (
   );
 
   always_ff @(posedge band_clock) begin
-    band_above_dc <= ~(63'h7FFFFFFFFFFFFFFF << scan_se);
+    if (scan_go) begin
+      band_above_dc <= ~(63'h7FFFFFFFFFFFFFFF << scan_se);
+    end
   end
 
   // CORRECTION VECTOR
@@ -1149,7 +1155,7 @@ module ed_scan_decoder (
       correction <= 64'd0;
     end else if (scan_go | abort | ev_corr) begin
       correction <= 64'd0;
-    end else begin
+    end else if (scatter_go) begin
       correction <= correction | ({48'd0, scatter_bits} << {scatter_slice, 4'b0000}) | ({48'd0, second_bits} << {second_slice, 4'b0000});
     end
   end
@@ -1187,9 +1193,11 @@ module ed_scan_decoder (
   );
 
   always_ff @(posedge event_clock) begin
-    ev_pos <= set_position;
-    ev_sign <= ~set_positive;
-    ev_mag <= set_positive ? set_bits : (~set_bits & set_mask);
+    if (set_emit) begin
+      ev_pos <= set_position;
+      ev_sign <= ~set_positive;
+      ev_mag <= set_positive ? set_bits : (~set_bits & set_mask);
+    end
   end
 
   // DC EVENTS
@@ -1230,7 +1238,7 @@ module ed_scan_decoder (
         dc_predictor[j] <= 16'd0;
       end else if (scan_go | resume) begin
         dc_predictor[j] <= 16'd0;
-      end else begin
+      end else if (dc_emit & dc_first & (dc_slot == 2'(j))) begin
         dc_predictor[j] <= dc_sum;
       end
     end
@@ -1246,8 +1254,10 @@ module ed_scan_decoder (
   );
 
   always_ff @(posedge dc_event_clock) begin
-    dc_refine <= refine;
-    dc_value <= (dc_first ? dc_sum : dc_step) << scan_al;
+    if (dc_emit) begin
+      dc_refine <= refine;
+      dc_value <= (dc_first ? dc_sum : dc_step) << scan_al;
+    end
   end
 
 endmodule

@@ -50,7 +50,7 @@ module ed_stream_input (
   always_ff @(posedge word_first_clock) begin
     if (first_load) begin
       word_first <= strm_data;
-    end else begin
+    end else if (retire) begin
       word_first <= word_second;
     end
   end
@@ -63,7 +63,9 @@ module ed_stream_input (
   );
 
   always_ff @(posedge word_second_clock) begin
-    word_second <= strm_data;
+    if (second_load) begin
+      word_second <= strm_data;
+    end
   end
 
   // COUNTS AND READY
