@@ -76,6 +76,7 @@ module entropy_decoder (
   ed_stream_input u_stream_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (stream_enable),
     .strm_data  (strm_data),
     .strm_valid (strm_valid),
@@ -112,6 +113,7 @@ module entropy_decoder (
   ed_header_parser u_header_parser (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .start              (start),
     .abort              (abort),
     .busy               (busy),
@@ -176,6 +178,7 @@ module entropy_decoder (
   ed_limit_builder u_limit_builder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .start        (build_start),
     .table_count  (build_count),
     .table_select (build_select),
@@ -208,6 +211,7 @@ module entropy_decoder (
   ed_bit_window u_bit_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .active       (window_active),
     .seek         (seek),
     .flush        (flush),
@@ -234,6 +238,7 @@ module entropy_decoder (
   ed_scan_decoder u_scan_decoder (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .scan_go          (scan_go),
     .abort            (decoder_abort | abort),
     .scan_ncomp       (scan_ncomp),
