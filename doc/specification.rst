@@ -640,7 +640,44 @@ The rules for gates:
   is active.
 
 The final pass already ran its transforms, delay, fetch, transpose-write and pixel registers, beat
-registers and coefficient entries on gated clocks.
+registers and coefficient entries on gated clocks. With the rules above the block has 288 gates (counted
+on the synthesized netlist) over 9,930 of the RTL's 13,589 flops (``make load-activity``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flops behind gates
+     - Banks that qualify but stay on their multiplexer
+   * - Entropy decoder
+     - 69
+     - 1,743
+     - the scan-header check's results (40 flops), the Huffman RAM address (8) and the block
+       counters (44), whose conditions run through compare chains and adders
+   * - Record path
+     - 88
+     - 2,783
+     - none
+   * - Page manager
+     - 56
+     - 2,726
+     - 31 banks (about 1,080 flops) whose conditions come from page-link inputs, port grants and
+       arbitration, the beat compares, the write-done page compares or the sequencer's issue chain
+   * - Final pass
+     - 72
+     - 2,612
+     - none
+   * - Host interface
+     - 3
+     - 65
+     - the AHB side, which is on ``hclk``
+
+The largest banks that still load on every edge are the page manager's registered macro read data
+(256 flops, by design), the width registers that follow the scan fields a cycle late (504 flops,
+whose value changes in under 0.01% of cycles), the packer's accumulator (192) and the bit window
+(127). The final pass's transforms run on gates opened by ``advance``, which is also true while the
+pass is idle, so their 1,255 flops load in nearly every cycle of the workload.
 
 Gates in the layout
 ~~~~~~~~~~~~~~~~~~~
