@@ -90,12 +90,27 @@ while {[llength $queue]} {
 }
 
 # TOTALS
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0.0
+# Routed length of every clock net, from the router's own report. An unrouted database reports none,
+# and its nets count as 0.
+set lengths [dict create]
+set length_path $report_path.lengths
+file delete $length_path
+if {[catch {report_wire_length -net [join [dict keys $net_parts] " "] -detailed_route -file $length_path}]} {
+  puts "NOTE no routed clock wires in $database"
+} elseif {[file exists $length_path]} {
+  set file [open $length_path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^drt: (\S+) (\S+)} $line -> name length]} {
+      dict set lengths $name $length
+    }
   }
-  return [ord::dbu_to_microns [$wire getLength]]
+  close $file
+}
+
+proc wire_length {net} {
+  global lengths
+  set name [$net getName]
+  return [expr {[dict exists $lengths $name] ? [dict get $lengths $name] : 0.0}]
 }
 
 proc total {key} {
