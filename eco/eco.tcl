@@ -12,8 +12,7 @@ file mkdir $reports
 # alone they had no wire at all: a new fanout buffer was left at size 1 on a 130 fF net, which
 # routed at 1.6 ns of slew and 0.18 ns of setup miss.
 estimate_parasitics -placement
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+read_corner_parasitics $build/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -55,9 +54,9 @@ utl::info FLW 74 "[dict size $clock_cells] clock-tree cells"
 global_route -start_incremental
 
 # TRANSITION
-# Sign-off's slow corner takes the extraction rules' capacitance times 1.12, where this flow reads
-# them as they are, so repair aims 22% under every limit (0.585 ns for the 0.75 ns of the
-# constraints, 0.46 ns at memory inputs).
+# Repair aims 22% under every limit (0.585 ns for the 0.75 ns of the constraints, 0.46 ns at memory
+# inputs). The margin was set while the flow read the slow corner's capacitance as extracted, 1.12
+# times below sign-off's, and is kept because the rerouted nets also load their neighbours.
 #
 # Both modes hold scan_en and test_mode constant, and the timer then gives their buffer trees no slew
 # at all. Sign-off judges those nets as they switch, and found leaf nets of the scan-enable tree at

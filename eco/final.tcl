@@ -13,8 +13,7 @@ file copy -force $eco_build/jpegdec_shift.sdc $eco_build/6_final_shift.sdc
 
 # EXTRACTED TIMING
 extract_eco $eco_build/6_final.spef
-read_spef -corner slow $eco_build/6_final.spef
-read_spef -corner fast $eco_build/6_final.spef
+read_corner_parasitics $eco_build/6_final.spef
 
 proc slews_over {corner} {
   utl::teeStringBegin

@@ -5,8 +5,7 @@ set database $::env(DATABASE)
 set spef $::env(SPEF)
 set out $::env(SURVEY)
 load_eco $database $mode
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_corner_parasitics $spef
 set block [ord::get_db_block]
 
 # MACROS AND CLOCK ROOT
