@@ -210,15 +210,17 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 33 "[llength $gated_nets] gated clock nets"
 
-# Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks. The tree takes
-# buf_4 and buf_8 only. Offered buf_16, the builder put it on nearly every level, and on the
-# placement of 028c89c that tree drew 62 mW at the typical corner against 36 mW with these two, with
-# no more skew.
+# Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks. The clusters'
+# buffers are buf_4. Offered buf_8 and buf_16 there too,
+# the builder put buf_16 on nearly every level, and on the placement of 028c89c that tree drew 62 mW at
+# the typical corner against 36 mW with buf_4 and buf_8 only. The upper levels keep buf_8 and buf_16:
+# with buf_4 and buf_8 throughout, the gated RTL's tree reached 3.13 ns of insertion at global route
+# against 2.82 ns with these.
 set host_clock_net [[[$block findBTerm hclk] getNet] getName]
 # The names go over as one plain string, since a Tcl list would brace the escaped ones (gate nets
 # inside generate blocks) and the builder would not find them.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets [list $host_clock_net]] " "] \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 
@@ -348,7 +350,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set chain_pins $pins
     for {set stage 0} {$stage < $shared} {incr stage} {
-      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $chain_pins \
+      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $chain_pins \
         -location [list [mean $xs] [mean $ys]] -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
       [[$pad findITerm X] getNet] setSigType CLOCK
       set chain_pins [list [get_pins [$pad getName]/A]]
