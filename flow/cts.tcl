@@ -211,11 +211,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 33 "[llength $gated_nets] gated clock nets"
 
 # Liberty's fanout limit of 8 binds the tree too, so clusters hold at most 8 sinks. The clusters'
-# buffers are buf_4. Offered buf_8 and buf_16 there too,
-# the builder put buf_16 on nearly every level, and on the placement of 028c89c that tree drew 62 mW at
-# the typical corner against 36 mW with buf_4 and buf_8 only. The upper levels keep buf_8 and buf_16:
-# with buf_4 and buf_8 throughout, the gated RTL's tree reached 3.13 ns of insertion at global route
-# against 2.82 ns with these.
+# buffers are buf_4. Offered buf_8 and buf_16 there too, the builder put buf_16 on nearly every level,
+# and on the placement of 028c89c that tree drew 62 mW at the typical corner against 36 mW with buf_4
+# and buf_8 only. The upper levels keep buf_8 and buf_16: with buf_4 and buf_8 throughout, the gated
+# RTL's tree reached 3.13 ns of insertion at global route against 2.82 ns with these.
 set host_clock_net [[[$block findBTerm hclk] getNet] getName]
 # The names go over as one plain string, since a Tcl list would brace the escaped ones (gate nets
 # inside generate blocks) and the builder would not find them.
