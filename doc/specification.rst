@@ -531,7 +531,10 @@ the tree is built below the spine taps:
 - An H over the taps (quadrant, half and centre nodes) puts every tap the same number of equal stages
   from the centre, and a trunk with one repeater runs from the clock pin to the centre.
 - Spine nets and the upper tree levels route on Metal5 and TopMetal1, leaf nets with the signals.
-  Below each tap the tree builder clusters at most 8 sinks, the kit's fanout limit.
+  Below each tap the tree builder clusters at most 8 sinks, the kit's fanout limit. A cluster's
+  buffer is a buf_4 and the levels above it are buf_8 and buf_16. With buf_16 allowed at the
+  clusters the tree drew 58 mW of the workload's 150 mW (release 1.0), most of it in buffers that
+  drive eight flops each.
 - Nets behind clock gates get trees of their own below the gate. A gate over 64 registers
   is fed from its quadrant node by a buffer of its own, at the level of the taps, since its tree is as
   deep as a tap's. Smaller gates hang at the leaves of their tap's tree.
