@@ -159,3 +159,56 @@ Of 13,589 flops, 7,443 sat in banks that load in under 5% of cycles, yet only th
 2,581 flops were gated. The plan that follows is in the specification (*Koblenz-JPEGDEC
 specification*, section *Clock gating*), and the review of it in the design review (section
 *Review of the clock gating plan*).
+
+The gated RTL
+-------------
+
+With the plan's rules the RTL gained 218 gates, 288 in all, and 9,930 of the 13,589 flops now sit
+behind a gate. Flop clock edges per core cycle in the workload fall from 12,309 to 5,182 (``make
+load-activity`` on 8c17e0c). The bench passes 12 of 12 with the figures unchanged (symbol 2.987
+cycles, refinement 15.898 per block, final pass 32, 61,571 cycles), and the CI checks pass on the
+merged RTL (``signoff run --only lock,design,bench,coverage,mutants``): coverage 97.9% of lines and
+97.2% of branches, mutants 49 caught, 5 equivalent, 4 set aside and the one known survivor (the lost
+reset of ``stage4_valid``, record *Mutant survivors: three new test cases*).
+
+Two faults came up on the way and are in the design review. With ``test_mode`` at 1 the gates are
+open, and a gated register without its load condition loaded on every edge: the bench's
+``reset_min`` run read ``POOL_FIRST`` as 6 after the reset bypass. Every gated register now keeps its
+condition. Arrays gated entry by entry were read by Yosys as memories whose write ports sit on
+different clocks, which ``memory_map`` skips; those arrays are packed, and the synthesized netlist
+has all 13,514 flops.
+
+Clock tree
+----------
+
+We judged the tree at the tree stage and at global route on the placement of the gated RTL, since
+global route read the routed insertion within 0.03 ns on both 1.0's and the gated layout. Power is
+OpenSTA's clock group at the typical corner with default activity, on the tree stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock group (mW)
+     - Insertion, slow, global route (ns)
+     - Registers and memories, spread (ns)
+   * - 1.0's tree on 1.0's placement (buf_8 and buf_16)
+     - 61.8
+     - 2.54
+     - 0.52
+   * - buf_4 and buf_8 throughout, gated RTL (first layout)
+     - 22.9
+     - 3.13
+     - 0.61
+   * - buf_4 clusters, buf_8 and buf_16 above, gated RTL (now in the flow)
+     - 25.7
+     - 2.82
+     - 0.65
+
+Two other changes to the skew balancing were tried at the tree stage and dropped: rounding each
+chain to the nearest pad, which kept adding pads round after round (492 pads, 0.63 ns of spread),
+and aiming every branch at the clock's latest sink from the root down, which overshot once the pads
+proved slower than assumed (0.77 ns). A tree of our own below every gate, eight registers to a
+buffer, made the gates' branches slower still (4.8 ns at the tree stage against 3.7). Each gate's
+registers add the gate and its tree to their branch, and the balancing then delays the ungated
+branches to match, so insertion is still 0.1 to 0.4 ns over the limit of 2.7 ns.
