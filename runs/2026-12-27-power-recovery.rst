@@ -181,9 +181,9 @@ has all 13,514 flops.
 Clock tree
 ----------
 
-We judged the tree at the tree stage and at global route on the placement of the gated RTL, since
-global route read the routed insertion within 0.03 ns on both 1.0's and the gated layout. Power is
-OpenSTA's clock group at the typical corner with default activity, on the tree stage's database.
+We judged the tree at the tree stage and at global route on the placement of the gated RTL, with
+the flow's own clock report (``5_grt_clock.txt``). Power is OpenSTA's clock group at the typical
+corner with default activity, on the tree stage's database.
 
 .. list-table::
    :header-rows: 1
@@ -211,4 +211,87 @@ and aiming every branch at the clock's latest sink from the root down, which ove
 proved slower than assumed (0.77 ns). A tree of our own below every gate, eight registers to a
 buffer, made the gates' branches slower still (4.8 ns at the tree stage against 3.7). Each gate's
 registers add the gate and its tree to their branch, and the balancing then delays the ungated
-branches to match, so insertion is still 0.1 to 0.4 ns over the limit of 2.7 ns.
+branches to match.
+
+The global-route report proved a poor judge of the routed tree. ``make clock-tree`` extracts the
+routed database itself, and on 1.0's layout it reads 1.920 ns of insertion and 0.498 ns of skew
+where the global-route report had read 2.54 and 0.52. On the gated RTL's routed and repaired
+database (tree of a776730, buf_4 and buf_8 throughout) it reads 2.425 ns of insertion, within the
+limit, and 0.800 ns of skew at the slow corner in both modes, 0.759 ns among flops and latches
+alone, where the global-route report had read 3.13 and 0.61. The fast corner reads 1.052 and 0.351
+ns. Skew is the open item of this layout (``tb/pending``). The tree of 4090e1b, with stronger upper
+levels, has been judged only at global route so far.
+
+First layout of the gated RTL
+-----------------------------
+
+``make gds`` of the gated RTL (8c17e0c's RTL with the tree of a776730, buf_4 and buf_8 throughout)
+on cores 8 to 14 beside the other runs of this record. Sign-off's power check ran on the routed and
+repaired database (``5_repair.odb``, ``signoff run signoff/jpegdec.toml -D build=... --only power``,
+364 s), before the post-route repair rounds and fill, which change no logic.
+
+.. list-table:: Workload power at the typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Gated RTL, first layout
+   * - Clock network
+     - 67.34
+     - 24.53
+   * - Sequential
+     - 68.33
+     - 30.53
+   * - Combinational
+     - 8.20
+     - 8.32
+   * - Macros
+     - 6.49
+     - 6.49
+   * - Total
+     - 150.36
+     - 69.88
+
+By unit the final pass now draws the most (16.65 mW, 11.41 of it sequential), because its
+transforms' gates are opened by ``advance``, which is also true while the pass is idle. The page
+manager follows with 16.47 mW (12.54 sequential), then the entropy decoder (6.26) and the record
+path (5.16). The clock network splits into the spine (1.24 mW), tap trees (16.01), gates (0.63),
+gate trees (5.39), pads (1.04) and the fabric clock's tree (0.23).
+
+.. list-table:: The clock network of the first layout
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+     - Wire (mm)
+   * - Spine
+     - 53
+     - 1,925
+     - 16.6
+   * - Tap trees
+     - 1,054
+     - 21,615
+     - 142.9
+   * - Clock gates
+     - 288
+     - 8,883
+     -
+   * - Gate trees
+     - 2,943
+     - 61,145
+     - 321.6
+   * - Skew pads
+     - 140
+     - 1,428
+     -
+   * - Fabric clock tree
+     - 26
+     - 486
+     - 1.8
+
+The 4,504 cells of the clock network (2,879 buffers and 70 gates in 1.0) take 95,483 um2, against
+124,747 um2 in 1.0, and the leaf nets hold 278.8 mm of the 483.0 mm of clock wire.
+
+What was not run on this layout: sign-off's other checks, the ECO and its sign-off, and the own
+checks other than ``make clock-tree``.

@@ -240,3 +240,4 @@ Other records:
 - `Trial of the hold and transition ECO <2026-12-26-eco-trial.rst>`_
 - `Both revisions from one clean checkout <2026-12-26-both-revisions.rst>`_
 - `Release 1.0: sign-off of both revisions of runG <2026-12-26-release.rst>`_
+- `Power recovery: clock gates and a lighter clock tree <2026-12-27-power-recovery.rst>`_
