@@ -222,13 +222,21 @@ alone, where the global-route report had read 3.13 and 0.61. The fast corner rea
 ns. Skew is the open item of this layout (``tb/pending``). The tree of 4090e1b, with stronger upper
 levels, has been judged only at global route so far.
 
+The final stage's own clock report on the same layout, which reads the SPEF that the stage wrote,
+gives registers 2.702 to 3.164 ns and memories 2.601 to 2.749 ns at the slow corner (0.563 ns from
+the earliest memory to the latest register), against ``make clock-tree``'s 1.625 to 2.425 ns from
+its own extraction in the session. On 1.0's final database the two read 2.557 and 1.920 ns of
+insertion. We have not yet found why the two extractions of one database differ by 0.6 ns of
+insertion, and the skew limit is judged by ``make clock-tree``.
+
 First layout of the gated RTL
 -----------------------------
 
 ``make gds`` of the gated RTL (8c17e0c's RTL with the tree of a776730, buf_4 and buf_8 throughout)
-on cores 8 to 14 beside the other runs of this record. Sign-off's power check ran on the routed and
-repaired database (``5_repair.odb``, ``signoff run signoff/jpegdec.toml -D build=... --only power``,
-364 s), before the post-route repair rounds and fill, which change no logic.
+on cores 8 to 14 beside the other runs of this record, in 2 h 56 min to GDS. Sign-off's power check
+ran first on the routed and repaired database (``5_repair.odb``, ``signoff run
+signoff/jpegdec.toml -D build=... --only power``, 364 s), which gave 69.88 mW, and again on the
+final database, which gave 69.882 mW. The table gives the first run's groups.
 
 .. list-table:: Workload power at the typical corner (mW)
    :header-rows: 1

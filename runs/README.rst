@@ -209,6 +209,23 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not reported
      - 0
      - 1,843,650
+   * - `028c89c rebuilt for the power record <2026-12-27-power-recovery.rst>`_
+     - GDS, sign-off's power check (150.36 mW)
+     - +0.020 (flow)
+     - 0
+     - +0.025 (flow)
+     - 0
+     - not run
+     - 1,841,166
+   * - `Gated RTL (8c17e0c), first layout, tree of a776730 <2026-12-27-power-recovery.rst>`_
+     - GDS, sign-off's power check (69.88 mW), ``make clock-tree`` (skew 0.800 ns)
+     - +0.073 (flow)
+     - 0
+     - +0.031 (flow)
+     - 0
+     - router 0
+     - 1,825,836
+
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
 placement 3).
