@@ -238,6 +238,9 @@ ran first on the routed and repaired database (``5_repair.odb``, ``signoff run
 signoff/jpegdec.toml -D build=... --only power``, 364 s), which gave 69.88 mW, and again on the
 final database, which gave 69.882 mW. The table gives the first run's groups.
 
+.. image:: 2026-12-27-gated-first-layout.png
+   :width: 480
+
 .. list-table:: Workload power at the typical corner (mW)
    :header-rows: 1
 
