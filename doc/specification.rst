@@ -536,8 +536,9 @@ the tree is built below the spine taps:
   clusters the tree drew 58 mW of the workload's 150 mW (release 1.0), most of it in buffers that
   drive eight flops each.
 - Nets behind clock gates get trees of their own below the gate. A gate over 64 registers
-  is fed from its quadrant node by a buffer of its own, at the level of the taps, since its tree is as
-  deep as a tap's. Smaller gates hang at the leaves of their tap's tree.
+  is fed from its quadrant node by a feed buffer at the level of the taps, since its tree is as deep
+  as a tap's. A quadrant node has at most four feeds, which neighbouring large gates share. Smaller
+  gates hang at the leaves of their tap's tree.
 - The builder balances each net it is given on its own, so the taps' trees and the gates' trees
   still end up to 0.9 ns apart. After the tree is built, every branch of the core clock whose latest
   sink leads the latest sink of its parent's branch by one pad delay or more gets a chain of small
