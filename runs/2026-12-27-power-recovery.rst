@@ -304,5 +304,11 @@ gate trees (5.39), pads (1.04) and the fabric clock's tree (0.23).
 The 4,504 cells of the clock network (2,879 buffers and 70 gates in 1.0) take 95,483 um2, against
 124,747 um2 in 1.0, and the leaf nets hold 278.8 mm of the 483.0 mm of clock wire.
 
+Sign-off's clocks check on the final database (``--only clocks``, 569 s) failed on clock-pin slew:
+170.5 ps at the typical corner against 150 ps, on 4 of 13,516 pins at the end of one gate's tree
+(``u_unpack/map_queue[45]``), in both modes. Its other figures: mean clock arrival 2.863 ns at the
+slow corner, clock skew 0.496 ns by its own measure, port skew 0.192 ns. Both misses stand in
+``tb/pending``.
+
 What was not run on this layout: sign-off's other checks, the ECO and its sign-off, and the own
 checks other than ``make clock-tree``.
