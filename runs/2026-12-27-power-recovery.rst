@@ -155,7 +155,7 @@ Load activity
      - 12.2%
      - 156
 
-Of 13,589 flops, 7,443 sat in banks that load in under 5% of cycles, yet only the final pass's
+Of 13,589 flops, 7,592 sat in banks that load in under 5% of cycles, yet only the final pass's
 2,581 flops were gated. The plan that follows is in the specification (*Koblenz-JPEGDEC
 specification*, section *Clock gating*), and the review of it in the design review (section
 *Review of the clock gating plan*).
