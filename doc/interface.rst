@@ -4,8 +4,10 @@ Interface
 ``jpegdec`` has two clock domains. The AHB-Lite slave and the interrupt run on ``hclk``, and every
 other functional port runs on ``core_clk``. Registers live in the core domain and are reached from
 the AHB side through a request and acknowledge handshake. Every output comes straight from a flop,
-and every valid/ready port transfers on a rising clock edge at which both are high. The formats of
-the coefficient store and the arithmetic are in :doc:`specification`.
+and every valid/ready port transfers on a rising clock edge at which both are high. Once the block
+raises a valid output, it holds it and its payload steady until the transfer. The block uses a
+valid input and its payload only at a transfer, so a sender may change or withdraw them before it.
+The formats of the coefficient store and the arithmetic are in :doc:`specification`.
 
 Ports
 -----
@@ -255,7 +257,7 @@ Ports
      -
      - scan chain outputs. The RTL drives 0, and scan insertion connects the chains
 
-``LANES`` (default 8, legal 4, 8 and 16) sets the coefficients handled per cycle. It is visible only
+``LANES`` (default 4, legal 4, 8 and 16) sets the coefficients handled per cycle. It is visible only
 in the ``ID`` register and in the throughput.
 
 Compressed stream
@@ -389,7 +391,7 @@ Registers
    * - ``0x00``
      - ``ID``
      - RO, AHB side
-     - ``0x4A50`` in 31:16, version 1 in 15:8, ``LANES`` in 7:0 (``0x4A500108`` at 8 lanes)
+     - ``0x4A50`` in 31:16, version 1 in 15:8, ``LANES`` in 7:0 (``0x4A500104`` at 4 lanes)
    * - ``0x04``
      - ``CTRL``
      - RW
