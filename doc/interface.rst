@@ -268,7 +268,9 @@ while the decoder is idle, and it rises only after ``CTRL.START``. The decoder t
 it has parsed EOI. Each image starts in a new word, and stream bytes that follow EOI in the same word
 are not used. A stream that stops is not an error, and the decoder simply waits. After an error the
 decoder keeps taking words and drops their bytes up to and including the next SOI marker, then goes
-idle with ``strm_ready`` at 0. The next ``START`` continues with the markers that follow that SOI.
+idle with ``strm_ready`` at 0. An SOI that causes the error (a second SOI in one image) does not end
+the drain, which stops at the next SOI after it. The next ``START`` continues with the markers that
+follow the SOI that ended the drain.
 
 Page link
 ---------
@@ -419,7 +421,8 @@ Registers
    * - ``0x1C``
      - ``SCAN_COUNT``
      - RO
-     - scans completed in this image in 15:0
+     - scans completed in this image in 15:0. A scan counts once the write commands of its pages
+       have been issued, and a scan cut short by an error does not count.
    * - ``0x40``
      - ``HOST_STATUS``
      - RO, AHB side
@@ -462,7 +465,8 @@ unmapped. Bits not listed read 0, and every core register resets to 0 with ``cor
      - ``BUSY``
      - RO
      - a decode is under way, or after an error the block is still completing page commands or
-       dropping stream bytes up to the next SOI
+       dropping stream bytes up to the next SOI. At the end of an image ``BUSY`` falls one
+       ``core_clk`` cycle before ``DONE`` is set, so a read served in that cycle returns neither.
    * - 1
      - ``DONE``
      - W1C
@@ -475,6 +479,8 @@ unmapped. Bits not listed read 0, and every core register resets to 0 with ``cor
      - ``ERR_CODE``
      - RO
      - code of the last error (see :doc:`specification`), cleared to 0 with ``ERROR``
+
+``START`` clears neither ``DONE`` nor ``ERROR``.
 
 The interrupt is ``(DONE and IRQ_DONE_EN) or (ERROR and IRQ_ERR_EN)``. It is formed in a core flop,
 crosses through a two-flop synchronizer and leaves through one more ``hclk`` flop, so ``ahb_irq``
@@ -565,20 +571,20 @@ Each reset must stay low for at least 8 periods of each clock, 80 ns at the func
 derive the host interface's own need below, with ``Th`` and ``Tc`` the ``hclk`` and ``core_clk``
 periods and ``D`` = 7.5 ns the bound on every crossing path:
 
-- ``core_rst_n``. ``CORE_READY`` is low on the AHB side at most ``2 Th`` after the reset asserts, and
-  the pending request is withdrawn at the next edge, so by ``3 Th``. The withdrawal must reach the
+- ``core_rst_n``. ``CORE_READY`` is low on the AHB side at most ``3 Th`` after the reset asserts, and
+  the pending request is withdrawn at the next edge, so by ``4 Th``. The withdrawal must reach the
   core's request synchronizer, ``D`` later, before that synchronizer takes its first sample after
   release, which is at least ``2 Tc`` after the reset port rises. This gives
-  ``L >= 3 Th + D - 2 Tc``, which is 22.5 ns at 10 and 7.5 ns.
+  ``L >= 4 Th + D - 2 Tc``, which is 32.5 ns at 10 and 7.5 ns.
 - ``hresetn``. The request falls at once. The core sees it within ``D + 2 Tc`` and lowers its
   acknowledge one cycle later, and the acknowledge takes ``D`` to reach the AHB side. The AHB side
   can raise a new request and look at the acknowledge again no earlier than ``3 Th`` after release,
   so ``L >= 2 D + 3 Tc - 3 Th``, which is 7.5 ns at 10 and 7.5 ns and 22.5 ns with the periods
   swapped.
 - Both together. The two ``CORE_READY`` flops after the reset synchronizer have no reset of their
-  own, so the flag is valid across ``hresetn``. They need ``2 Th`` of ``core_rst_n`` to clear.
+  own, so the flag is valid across ``hresetn``. They need up to ``3 Th`` of ``core_rst_n`` to clear.
 
-The worst case over periods of 7.5 and 10 ns is 22.5 ns, so we keep the 80 ns minimum, which
+The worst case over periods of 7.5 and 10 ns is 32.5 ns, so we keep the 80 ns minimum, which
 leaves margin for the host interface. Every other pipeline and port handshake resets asynchronously and is clear
 as soon as the reset asserts.
 
