@@ -33,10 +33,20 @@ Supported streams
   4:2:0 (luma 2x2, chroma 1x1).
 - DHT, DQT with 8-bit entries, DRI, SOS, RST0 to RST7 and EOI. APP0 to APP15 and COM are skipped by
   their length.
-- Up to four Huffman tables of each class and four quantization tables.
+- Up to four Huffman tables of each class and four quantization tables. Tables do not carry over
+  from one image to the next, so each image must define every table that its scans use.
 - Al of at most 9. Every other value of the standard's progressive mode is accepted.
 
-Anything else ends the image with an error (see `Errors`_).
+Anything else ends the image with an error (see `Errors`_). Besides the unused tables and table
+selectors that `Errors`_ lists, three rules of the standard are not checked:
+
+- A refinement scan whose Ah is not the Al of the band's preceding scan (ITU-T T.81, B.2.3) is
+  decoded without error, and its output is undefined. Only Al = Ah - 1 within one scan header is
+  checked.
+- An EOB run longer than the blocks left in the scan ends with the scan, or with its restart
+  interval.
+- A component that has no DC first scan in the image is decoded with the old content of its DC
+  pages as DC values.
 
 Coefficient store
 -----------------
@@ -353,7 +363,8 @@ Errors
      - a code that the table does not hold, or a symbol value out of range (an AC size above 10 - Al, a run past Se)
    * - 3
      - ``UNSUPPORTED``
-     - a frame or scan outside `Supported streams`_
+     - a frame or scan outside `Supported streams`_, or a marker of T.81 that the block does not
+       support (frames other than SOF2, DAC, DNL, DHP, EXP)
    * - 4
      - ``TRUNCATED``
      - a marker other than the expected RSTn inside entropy data before the scan's blocks are complete
@@ -362,7 +373,16 @@ Errors
      - the pool has no page left for the layout or an overflow
    * - 6
      - ``BAD_TABLE``
-     - a DHT with more than 12 DC or 162 AC codes, an overfull code space, a table cut short, a DQT with 16-bit entries, a scan naming an undefined table
+     - a DHT with more than 12 DC or 162 AC codes, an overfull code space in a table that a scan
+       uses (found at its SOS), a table cut short, a DQT with 16-bit entries, a scan that uses an
+       undefined table (the DC table of a DC first scan, the AC table of an AC scan, the quantization
+       table at a component's first scan)
+
+Any other segment that breaks the standard (a wrong length, a table slot above 3, a Huffman class
+above 1, a DC category above 11) ends the image with ``BAD_MARKER``, ``UNSUPPORTED`` or
+``BAD_TABLE``, and which of the three is free. Table selectors that a scan does not use (Ta of a DC
+scan, both of a DC refinement scan, Td of an AC scan) are not checked at all, because encoders
+write Ta = 0 in DC scans before any AC table is defined.
 
 On an error the block sets ``STATUS.ERROR`` and ``ERR_CODE`` and raises the interrupt if enabled. It
 completes every page command already issued, waits for the outstanding write-done responses, drops
