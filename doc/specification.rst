@@ -71,7 +71,8 @@ Pool layout
 
 At SOF the page manager lays out the pool from ``POOL_FIRST`` upward, in this order:
 
-1. the DC region of each component, ``ceil(mcux*mcuy*Hc*Vc / 1024)`` pages,
+1. the DC region of each component, ``ceil(mcux*mcuy*Hc*Vc / 1024)`` pages, with ``Hc = Vc = 1`` in
+   a one-component frame, whose DC slots are the ``bw*bh`` blocks of its grid,
 2. the home region of each component, ``ceil(bw*bh / 32)`` pages.
 
 Overflow pages follow from the next free page, in the order in which groups first spill.
@@ -95,7 +96,11 @@ where ``(bx, by)`` is the block's position in the component. In a one-component 
 ``bit << Al`` into the slot. We keep DC values as two's complement rather than sign and magnitude
 because an arithmetic shift of a negative first-scan value cannot be refined as a magnitude.
 Slots that no scan writes (MCU padding of a component that only non-interleaved scans cover) are
-undefined and never read.
+undefined and never used.
+
+A DC first scan reads every word of its DC pages before it writes it, so the pool's DC pages are
+read before this image has written them. Their old content is not used, apart from the missing DC
+scan under `Supported streams`_. An SoC whose DRAM checks ECC on reads must allow for these reads.
 
 Records
 ~~~~~~~
@@ -421,11 +426,11 @@ which covers the core-ready flag's synchronizer, the withdrawal of a pending req
 request synchronizer and every pipeline and port handshake, all of which reset asynchronously.
 
 - ``core_rst_n`` alone clears the whole core side, the registers included. While it is low, no port
-  of the core side accepts or offers a transfer. It clears the core-ready flag on the ``hclk`` side
-  at once, and an AHB access that needs the core then gets an ERROR response without starting a
-  handshake. After release the block raises ``pg_flush_req`` and issues no page command until the
-  page mover answers with ``pg_flush_ack``, so commands, beats and write-done responses of the old
-  decode cannot reach the new one.
+  of the core side accepts or offers a transfer. The core-ready flag on the ``hclk`` side falls
+  within three ``hclk`` edges, and an AHB access that needs the core then gets an ERROR response
+  without starting a handshake. After release the block raises ``pg_flush_req`` and issues no page
+  command until the page mover answers with ``pg_flush_ack``, so commands, beats and write-done
+  responses of the old decode cannot reach the new one.
 - ``hresetn`` alone clears the AHB side. The decode goes on. A register write whose handshake was
   under way either takes effect completely or not at all.
 
