@@ -64,7 +64,7 @@ First review
    * - ``core_rst_n`` asserts while the CPU waits for a core register. HREADYOUT stays low for the
        whole reset, and the core acts on a stale request after release.
      - high
-     - Core-ready flag on the ``hclk`` side, cleared at once by the core reset. Core accesses get
+     - Core-ready flag on the ``hclk`` side, cleared within three ``hclk`` edges of the core reset. Core accesses get
        ERROR while it is low, and the minimum reset length covers the handshake.
      - runs ``core_reset``, ``host_reset``, ``reset_min`` and ``reset_sweep``
    * - A DQT redefines luma's table after its last scan. The final pass reads the new table.
