@@ -515,7 +515,9 @@ module pm_sequencer (
   logic scan_count_clock;
 
   assign pass_start = scan_take || eoi_take;
-  assign halt = state == SEQ_DRAIN;
+  // The units are cleared one edge after the drain ends, so the link stays halted in that cycle too.
+  // Otherwise a page-in that the DC store requested during the drain goes out as the block turns idle.
+  assign halt = state == SEQ_DRAIN || unit_clear;
   assign stopping = state == SEQ_STOP;
   assign discard = state != SEQ_AC;
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
