@@ -438,7 +438,7 @@ module jpegdec #(
     .start(start),
     .pool_first(pool_first),
     .pool_count(pool_count),
-    .busy(decoder_busy | manager_busy | manager_done_seen),
+    .busy(decoder_busy | manager_busy | manager_done | manager_done_seen),
     .done(image_done),
     .err_valid(err_valid),
     .err_code(err_code),
@@ -451,6 +451,8 @@ module jpegdec #(
   // IMAGE END
   // The page manager finishes once the final pass has taken the last block, some hundred cycles
   // before that block's last pixel beat leaves. DONE waits for both, so that it follows the beat.
+  // The manager drops its busy with the done pulse and the seen flag follows a cycle later, so BUSY
+  // includes the pulse.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       manager_done_seen <= 1'b0;
