@@ -500,10 +500,11 @@ module pm_sequencer (
   assign page_number = next_free[15:0];
   assign exhausted = page_request && next_free >= pool_end;
 
+  // The count follows only while an image runs, because software may write POOL_FIRST while idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pool_used <= '0;
-    end else begin
+    end else if (state != SEQ_IDLE) begin
       pool_used <= 17'(next_free - 18'(pool_first));
     end
   end
