@@ -240,11 +240,15 @@ module pm_record_reader (
         end
       endcase
 
+      // Beats that arrive between groups are the tail of the last group with records, so a group
+      // without records, which has no beats, leaves the tail's number alone.
       if (capture_beat || capture_blank) begin
         if (blocks_left == 6'd1) begin
           loaded <= 1'b0;
           entered <= 1'b0;
-          tail_number <= walk_number;
+          if (walk_records) begin
+            tail_number <= walk_number;
+          end
         end else begin
           entered <= walk_records;
         end
