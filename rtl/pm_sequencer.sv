@@ -185,6 +185,7 @@ module pm_sequencer (
   logic [1:0]  home_pick;
   logic [9:0]  body_used;
   logic        descriptor_room;
+  logic [2:0]  groups_open;       // walked and not yet finished by the reader
   logic        header_release;
   logic        plan_take;
 
@@ -198,7 +199,7 @@ module pm_sequencer (
   assign free_in = ~buffer_busy[1:0];
   assign free_in_any = |free_in;
   assign home_pick = free_in[0] ? 2'd0 : 2'd1;
-  assign descriptor_room = !group_valid || group_ready;
+  assign descriptor_room = (!group_valid || group_ready) && groups_open != 3'd4;
   assign next_comp = state == SEQ_FINAL && !body_more && !issue_overflow && body_comp != last_comp;
 
   // The next command is chosen from the pass state and held in the request registers until the
@@ -388,7 +389,9 @@ module pm_sequencer (
   end
 
   // WALKER GROUPS
-  // Each group's buffers are remembered in walk order and freed when the reader finishes it.
+  // Each group's buffers are remembered in walk order and freed when the reader finishes it. A group
+  // without records takes no buffer, so the walk is also held at four open groups, the depth of
+  // these entries and of the reader's group numbers.
   logic [5:0] body_blocks;
   logic [1:0] owned_home [4];
   logic [1:0] owned_overflow [4];
@@ -405,11 +408,14 @@ module pm_sequencer (
       group_valid <= 1'b0;
       owned_tail <= '0;
       owned_head <= '0;
+      groups_open <= '0;
     end else if (pass_start) begin
       group_valid <= 1'b0;
       owned_tail <= '0;
       owned_head <= '0;
+      groups_open <= '0;
     end else begin
+      groups_open <= groups_open + 3'(body_advance) - 3'(group_done);
       if (group_valid && group_ready) begin
         group_valid <= 1'b0;
       end
