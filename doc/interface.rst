@@ -273,7 +273,9 @@ Page link
 
 The page link connects the block to the SoC's page mover, which runs on ``core_clk``. A page is 256
 words of 64 bits (2 KB), and the mover maps page numbers to DRAM. Every page number that the block
-sends lies in ``POOL_FIRST`` to ``POOL_FIRST + POOL_COUNT - 1``.
+sends lies in ``POOL_FIRST`` to ``POOL_FIRST + POOL_COUNT - 1``. Page numbers are 16 bits, so a pool
+that reaches past page ``0xFFFF`` is used only up to that page, and a layout or an overflow that needs
+a page beyond it ends the image with ``POOL_EXHAUSTED``.
 
 Read channel:
 

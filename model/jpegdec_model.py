@@ -46,6 +46,7 @@ ZIGZAG = [
 ]
 
 PAGE_WORDS = 256
+PAGE_LIMIT = 1 << 16
 GROUP_BLOCKS = 32
 DC_SLOTS_PER_PAGE = 1024
 WORD_MASK = (1 << 64) - 1
@@ -212,8 +213,11 @@ class CoefficientStore:
             page += -(-c.nblocks // GROUP_BLOCKS)
         self.layout_pages = page - pool_first
         self.next_page = page
-        if pool_count is not None and self.layout_pages > pool_count:
-            raise DecodeError(POOL_EXHAUSTED, f"layout needs {self.layout_pages} pages, pool has {pool_count}")
+        # page numbers are 16 bits, so no pool reaches past page 0xFFFF
+        self.pool_end = PAGE_LIMIT if pool_count is None else min(pool_first + pool_count, PAGE_LIMIT)
+        if page > self.pool_end:
+            raise DecodeError(POOL_EXHAUSTED, f"layout needs {self.layout_pages} pages, pool has "
+                                              f"{self.pool_end - pool_first}")
         ncomp = len(frame.components)
         self.widths = [[0] * 64 for _ in range(ncomp)]
         self.has_records = [False] * ncomp
@@ -297,7 +301,7 @@ class CoefficientStore:
     def write_group(self, component, group, records, scan_index):
         used = 1 + sum(len(r) for r in records)
         if used > PAGE_WORDS and self.overflow[component][group] is None:
-            if self.pool_count is not None and self.next_page >= self.pool_first + self.pool_count:
+            if self.next_page >= self.pool_end:
                 raise DecodeError(POOL_EXHAUSTED, f"no overflow page for component {component} group {group}")
             self.overflow[component][group] = self.next_page
             self.spills.append((scan_index, component, group, self.next_page))

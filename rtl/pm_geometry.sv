@@ -162,7 +162,13 @@ module pm_geometry (
   end
 
   // GRID REGISTERS
+  // Page numbers are 16 bits, so the pool ends at page 0xFFFF even where POOL_COUNT reaches past it.
+  localparam logic [17:0] PAGE_LIMIT = 18'h10000;
+
+  logic [17:0] pool_sum;
   logic dimension_clock;
+
+  assign pool_sum = 18'(pool_first) + 18'(pool_count);
 
   clock_gate u_dimension_gate (
     .clk(clk),
@@ -179,7 +185,7 @@ module pm_geometry (
       chroma_block_height <= (frm_ncomp == 2'd3) ? chroma_height : '0;
       mcu_width <= frm_420 ? 13'(chroma_width) : 13'(luma_width);
       mcu_height <= frm_420 ? 13'(chroma_height) : 13'(luma_height);
-      pool_end <= 18'(pool_first) + 18'(pool_count);
+      pool_end <= (pool_sum > PAGE_LIMIT) ? PAGE_LIMIT : pool_sum;
     end
   end
 
