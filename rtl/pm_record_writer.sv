@@ -238,7 +238,9 @@ module pm_record_writer (
   end
 
   // FINISHER
-  // Writes the group's header into word 0 of its home page and requests the page-outs.
+  // Writes the group's header into word 0 of its home page and requests the page-outs. A spilled
+  // group sends its overflow page first. Its buffer is then free after the overflow's few beats, and
+  // the next group claims it while the home page still drains.
   typedef enum logic [1:0] {FIN_IDLE, FIN_HEADER, FIN_HOME, FIN_OVERFLOW} fin_state_t;
   fin_state_t  fin_state;
   logic [15:0] fin_page;
@@ -292,13 +294,12 @@ module pm_record_writer (
         end
         FIN_HEADER: begin
           if (header_grant) begin
-            fin_state <= FIN_HOME;
+            fin_state <= fin_state_t'(fin_spilled ? FIN_OVERFLOW : FIN_HOME);
           end
         end
-        FIN_HOME: begin
+        FIN_OVERFLOW: begin
           if (out_accept) begin
-            fin_state <= fin_state_t'(fin_spilled ? FIN_OVERFLOW : FIN_IDLE);
-            group_written <= !fin_spilled;
+            fin_state <= FIN_HOME;
           end
         end
         default: begin
