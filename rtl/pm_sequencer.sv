@@ -186,6 +186,8 @@ module pm_sequencer (
   logic [9:0]  body_used;
   logic        descriptor_room;
   logic [2:0]  groups_open;       // walked and not yet finished by the reader
+  logic        overflow_fold;
+  logic        body_fold;
   logic        header_release;
   logic        plan_take;
 
@@ -201,6 +203,12 @@ module pm_sequencer (
   assign home_pick = free_in[0] ? 2'd0 : 2'd1;
   assign descriptor_room = (!group_valid || group_ready) && groups_open != 3'd4;
   assign next_comp = state == SEQ_FINAL && !body_more && !issue_overflow && body_comp != last_comp;
+
+  // An overflow of one word (257 words in use) is paged into word 0 of the group's home buffer,
+  // which a page-in never fills because the header comes by its own command. A group of 32 records
+  // of 8 words then keeps one inbound buffer, and the next group's page-in overlaps its reading.
+  assign overflow_fold = header_used[body_pointer - 2'd1] == 10'd257;
+  assign body_fold = body_used == 10'd257;
 
   // The next command is chosen from the pass state and held in the request registers until the
   // link takes it, so the choice and the link's write-done check fall in different cycles.
@@ -222,7 +230,7 @@ module pm_sequencer (
     choose_count = 9'd1;
     choose_kind = KIND_HEADER;
     if (issue_overflow) begin
-      choose = free_in_any;
+      choose = free_in_any || overflow_fold;
       choose_page = header_overflow[body_pointer - 2'd1];
       choose_count = 9'(header_used[body_pointer - 2'd1] - 10'd256);
       choose_kind = KIND_OVERFLOW;
@@ -268,7 +276,9 @@ module pm_sequencer (
   always_ff @(posedge clk) begin
     if (choose) begin
       command_kind <= choose_kind;
-      command_pick <= home_pick;
+      if (!(issue_overflow && overflow_fold)) begin
+        command_pick <= home_pick;
+      end
       read_page <= choose_page;
       read_word <= choose_word;
       read_count <= choose_count;
@@ -432,14 +442,14 @@ module pm_sequencer (
   always_ff @(posedge clk) begin
     if (body_advance) begin
       group_home <= command_pick;
-      group_overflow <= ~command_pick & 2'd1;
+      group_overflow <= body_fold ? command_pick : ~command_pick & 2'd1;
       group_blocks <= body_blocks;
       group_records <= body_issue;
       group_comp <= body_comp;
       owned_home[owned_tail] <= command_pick;
       owned_overflow[owned_tail] <= ~command_pick & 2'd1;
       owned_has_home[owned_tail] <= body_issue;
-      owned_has_overflow[owned_tail] <= body_issue && body_used > 10'd256;
+      owned_has_overflow[owned_tail] <= body_issue && body_used > 10'd257;
     end
   end
 
