@@ -612,8 +612,10 @@ module pm_record_reader (
   end
 
   // READER
-  // The reader reads every word of a record, its map included, so the map needs no register stage
-  // of its own. A block without a stored record is sent as a zero map without a read.
+  // A record's map word is sent from the map store, which already holds it, and only the field
+  // words are read from the page buffer. A record of L words then takes L cycles of the reader and
+  // L - 1 reads of the port, which leaves the read-ahead a cycle per block beside a reader that
+  // runs at one word a cycle.
   typedef enum logic [0:0] {READ_IDLE, READ_WORDS} read_state_t;
   read_state_t read_state;
   entry_t      head_entry;
@@ -628,35 +630,40 @@ module pm_record_reader (
   logic        start_record;
   logic        word_read;
   logic        pending;
-  logic        pending_blank;
+  logic        pending_map;
   logic        pending_last;
   logic [1:0]  pending_buffer;
   logic        end_pending;
   logic        arrived;
-  logic        arrived_blank;
+  logic        arrived_map;
   logic        arrived_last;
   logic [1:0]  arrived_word_buffer;
+  logic [63:0] map_hold;           // map word on its way to the output queue
+  logic [63:0] arrival_data;
 
-  logic [1:0][63:0] out_data;     // packed: each entry has its own clock gate
-  logic [1:0]  out_last;
-  logic [1:0]  out_count;
+  logic [3:0][63:0] out_data;     // packed: each entry has its own clock gate
+  logic [3:0]  out_last;
+  logic [2:0]  out_count;
+  logic [1:0]  out_head;
+  logic [1:0]  out_tail;
   logic        out_pop;
-  logic        arrival_slot;       // queue entry of the arriving word
 
   assign head_entry = store_entry[store_head];
   assign out_pop = rec_valid && rec_ready;
   // The room check leaves out the word that leaves in this cycle, so rec_ready does not reach the
-  // page buffer port arbitration. Two words in flight still cover the unpacker's rate.
-  assign out_room = ({1'b0, out_count} + 3'(pending) + 3'(arrived)) < 3'd2;
+  // page buffer port arbitration. A word's room returns four cycles after its read, so four entries
+  // keep one word a cycle going.
+  assign out_room = ({1'b0, out_count} + 4'(pending) + 4'(arrived)) < 4'd4;
 
   // A record's words are read only once the page-in has brought them in.
   assign landed = read_number != fill_number || 10'(read_address) < fill_front;
 
   // In a refinement scan the reader waits for the decoder to hold the map. In the final pass a
-  // record of the next component waits until its widths are in place.
+  // record of the next component waits until its widths are in place. The map register holds one
+  // map until it arrives, so a record does not start right behind a one-word record.
   assign start_record = read_state == READ_IDLE && store_count != 3'd0
                         && (refine ? decoder_taken != 3'd0 : !stop) && head_entry.comp == width_comp
-                        && out_room;
+                        && out_room && !(pending && pending_map);
   assign reader_enable = read_state == READ_WORDS && landed && out_room;
   assign reader_buffer = read_address[8] ? read_overflow : read_home;
   assign reader_address = read_address[7:0];
@@ -675,14 +682,14 @@ module pm_record_reader (
       arrived <= 1'b0;
       end_pending <= 1'b0;
     end else begin
-      pending <= (start_record && head_entry.blank) || word_read;
+      pending <= start_record || word_read;
       arrived <= pending;
       end_pending <= 1'b0;
       if (read_state == READ_IDLE) begin
-        if (start_record && !head_entry.blank) begin
+        if (start_record && head_entry.length != 4'd1) begin
           read_state <= READ_WORDS;
         end
-        if (start_record && head_entry.blank) begin
+        if (start_record && head_entry.length == 4'd1) begin
           end_pending <= head_entry.group_end;
         end
       end else if (word_read && read_left == 4'd1) begin
@@ -694,86 +701,94 @@ module pm_record_reader (
 
   always_ff @(posedge clk) begin
     if (start_record) begin
-      read_address <= head_entry.start;
-      read_left <= head_entry.length;
+      read_address <= head_entry.start + 9'd1;
+      read_left <= head_entry.length - 4'd1;
       read_home <= head_entry.home;
       read_overflow <= head_entry.overflow;
       read_number <= head_entry.number;
       read_group_end <= head_entry.group_end;
-      pending_blank <= 1'b1;
-      pending_last <= 1'b1;
+      pending_map <= 1'b1;
+      pending_last <= head_entry.length == 4'd1;
     end else if (word_read) begin
       read_address <= read_address + 9'd1;
       read_left <= read_left - 4'd1;
-      pending_blank <= 1'b0;
+      pending_map <= 1'b0;
       pending_last <= read_left == 4'd1;
       pending_buffer <= reader_buffer;
     end
   end
 
+  logic map_hold_clock;
+
+  clock_gate u_map_hold_gate (
+    .clk(clk),
+    .enable(start_record),
+    .test_en(test_mode),
+    .gclk(map_hold_clock)
+  );
+
+  always_ff @(posedge map_hold_clock) begin
+    if (start_record) begin
+      map_hold <= store_map[store_head];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    arrived_blank <= pending_blank;
+    arrived_map <= pending_map;
     arrived_last <= pending_last;
     arrived_word_buffer <= pending_buffer;
   end
 
   assign group_done = end_pending;
+  assign arrival_data = arrived_map ? map_hold : buffer_rdata[arrived_word_buffer[0]];
 
   // OUTPUT QUEUE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_count <= '0;
+      out_head <= '0;
+      out_tail <= '0;
     end else if (clear) begin
       out_count <= '0;
+      out_head <= '0;
+      out_tail <= '0;
     end else begin
-      out_count <= out_count + 2'(arrived) - 2'(out_pop);
+      out_count <= out_count + 3'(arrived) - 3'(out_pop);
+      if (arrived) begin
+        out_tail <= out_tail + 2'd1;
+      end
+      if (out_pop) begin
+        out_head <= out_head + 2'd1;
+      end
     end
   end
 
-  assign arrival_slot = 1'(out_count - 2'(out_pop));
+  for (genvar e = 0; e < 4; e++) begin : g_out
+    logic out_clock;
 
-  logic out_front_clock;
-  logic out_back_clock;
+    clock_gate u_out_gate (
+      .clk(clk),
+      .enable(arrived && out_tail == 2'(e)),
+      .test_en(test_mode),
+      .gclk(out_clock)
+    );
 
-  clock_gate u_out_front_gate (
-    .clk(clk),
-    .enable(out_pop || (arrived && arrival_slot == 1'b0)),
-    .test_en(test_mode),
-    .gclk(out_front_clock)
-  );
-
-  always_ff @(posedge out_front_clock) begin
-    if (arrived && arrival_slot == 1'b0) begin
-      out_data[0] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
-      out_last[0] <= arrived_last;
-    end else if (out_pop) begin
-      out_data[0] <= out_data[1];
-      out_last[0] <= out_last[1];
+    always_ff @(posedge out_clock) begin
+      if (arrived && out_tail == 2'(e)) begin
+        out_data[e] <= arrival_data;
+        out_last[e] <= arrived_last;
+      end
     end
   end
 
-  clock_gate u_out_back_gate (
-    .clk(clk),
-    .enable(arrived && arrival_slot == 1'b1),
-    .test_en(test_mode),
-    .gclk(out_back_clock)
-  );
-
-  always_ff @(posedge out_back_clock) begin
-    if (arrived && arrival_slot == 1'b1) begin
-      out_data[1] <= arrived_blank ? 64'd0 : buffer_rdata[arrived_word_buffer[0]];
-      out_last[1] <= arrived_last;
-    end
-  end
-
-  assign rec_valid = out_count != 2'd0;
-  assign rec_data = out_data[0];
-  assign rec_last = out_last[0];
+  assign rec_valid = out_count != 3'd0;
+  assign rec_data = out_data[out_head];
+  assign rec_last = out_last[out_head];
 
   assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_idle
-                 && store_count == 3'd0 && read_state == READ_IDLE && !pending && !arrived && out_count == 2'd0;
+                 && store_count == 3'd0 && read_state == READ_IDLE && !pending && !arrived && out_count == 3'd0;
 
-  assign record_busy = read_state != READ_IDLE || pending || arrived || out_count != 2'd0
+  assign record_busy = read_state != READ_IDLE || pending || arrived || out_count != 3'd0
                        || decoder_taken != 3'd0;
 
 endmodule
