@@ -43,7 +43,7 @@ type
 
   phase_t: enum { P_WAIT_LOW, P_REQUEST, P_RUN, P_DONE };
   read_state_t: enum { R_IDLE, R_HEADER_ISSUED, R_HEADER_DONE, R_BODY_ISSUED, R_LOADED, R_READING, R_DONE };
-  write_state_t: enum { W_IDLE, W_HOLD, W_NEED_OVERFLOW, W_SPILL, W_HOME_OUT, W_OUT };
+  write_state_t: enum { W_IDLE, W_HOLD, W_NEED_OVERFLOW, W_SPILL, W_OVERFLOW_OUT, W_OUT };
   dc_state_t: enum { D_IDLE, D_ISSUED, D_LOADED, D_OUT };
   owner_t: enum { O_FREE, O_FILL, O_HOLD, O_WRITE, O_DRAIN };
 
@@ -350,7 +350,13 @@ begin
       b := read_queue[0].buffer;
       assert owner[b] = O_FILL "read beat into a buffer not being filled";
       assert read_state[g] = R_BODY_ISSUED "body beat in wrong state";
+      -- a folded overflow is a second command into the home buffer
       owner[b] := O_HOLD;
+      for i: slot_t do
+        if i > 0 & i < read_count & read_queue[i].kind != RK_HEADER & read_queue[i].buffer = b then
+          owner[b] := O_FILL;
+        endif;
+      endfor;
       contents[b] := d;
       land_left[g] := land_left[g] - 1;
       if land_left[g] = 0 then
@@ -495,6 +501,23 @@ begin
   endswitch;
 end;
 
+-- An overflow of one word is paged into word 0 of the group's home buffer and
+-- takes no buffer of its own. Any linked group may do so here.
+rule "issue folded overflow page-in"
+  phase = P_RUN & seq_kind(scan, read_seq) = RK_OVERFLOW & read_count < MAXOUT
+  & (!WAIT_WRITE_DONE | !page_out_pending(overflow_page(seq_group(scan, read_seq))))
+==>
+var
+  g: group_t;
+  b: buf_t;
+begin
+  g := seq_group(scan, read_seq);
+  b := home_buffer[g];
+  owner[b] := O_FILL;
+  push_read(overflow_page(g), RK_OVERFLOW, g, b);
+  read_seq := read_seq + 1;
+end;
+
 -- RECORD READER
 
 ruleset g: group_t do
@@ -563,27 +586,26 @@ ruleset g: group_t do
     write_state[g] := W_SPILL;
   end;
 
+  -- A spilled group sends its overflow page first, so that buffer is free
+  -- while the home page still drains.
+  rule "writer issues overflow page-out"
+    phase = P_RUN & read_state[g] = R_DONE & write_state[g] = W_SPILL
+    & write_count + done_count < MAXOUT
+  ==>
+  begin
+    push_write(overflow_page(g), write_overflow[g]);
+    write_state[g] := W_OVERFLOW_OUT;
+  end;
+
   rule "writer issues home page-out"
     phase = P_RUN & read_state[g] = R_DONE
-    & (write_state[g] = W_SPILL | (write_state[g] = W_HOLD & !write_link[g]))
+    & (write_state[g] = W_OVERFLOW_OUT | (write_state[g] = W_HOLD & !write_link[g]))
     & write_count + done_count < MAXOUT
   ==>
   begin
     contents[write_home[g]].version := scan + 1;
     contents[write_home[g]].link := write_link[g];
     push_write(home_page(g), write_home[g]);
-    if write_link[g] then
-      write_state[g] := W_HOME_OUT;
-    else
-      write_state[g] := W_OUT;
-    endif;
-  end;
-
-  rule "writer issues overflow page-out"
-    phase = P_RUN & write_state[g] = W_HOME_OUT & write_count + done_count < MAXOUT
-  ==>
-  begin
-    push_write(overflow_page(g), write_overflow[g]);
     write_state[g] := W_OUT;
   end;
 endruleset;

@@ -218,6 +218,13 @@ begin
   return c + 1;
 end;
 
+-- An overflow of one word lands in word 0 of the home buffer, which the body
+-- never fills, and takes no buffer of its own.
+function folded(c: cmd_t): boolean;
+begin
+  return cmd_is_overflow(c) & used_of(false, cmd_group(c)) = PAGE + 1;
+end;
+
 function in_buffer_of(g: group_t; a: addr_t): inbuf_t;
 begin
   if a >= PAGE then return overflow_in[g]; endif;
@@ -361,7 +368,7 @@ begin
   if issued < 6 & issued <= delivering + 3 then
     if cmd_is_header(issued) then
       issue := true;
-    elsif header_seen[cmd_group(issued)] & (!in_busy[0] | !in_busy[1]) then
+    elsif header_seen[cmd_group(issued)] & (folded(issued) | !in_busy[0] | !in_busy[1]) then
       issue := true;
     endif;
   endif;
@@ -477,7 +484,9 @@ begin
 
   -- APPLY: PAGE-IN
   if issue then
-    if !cmd_is_header(issued) then
+    if folded(issued) then
+      overflow_in[cmd_group(issued)] := home_in[cmd_group(issued)];
+    elsif !cmd_is_header(issued) then
       if in_busy[0] then b := 1; else b := 0; endif;
       in_busy[b] := true;
       undefine in_word[b];
@@ -698,13 +707,18 @@ begin
 
   -- APPLY: HEADER AND PAGE-OUT
   -- The header is written once the page-out unit is free, then the writer
-  -- goes on with the next group in the other buffer.
+  -- goes on with the next group in the other buffer. The overflow page goes
+  -- out before the home page, so its buffer is free first.
   if writer = W_HEADER & !pack_take & !draining then
     draining := true;
     drain_group := write_group;
     drain_home := home_out;
-    if !isundefined(overflow_out) then drain_overflow := overflow_out; endif;
-    drain_addr := 1;
+    if !isundefined(overflow_out) then
+      drain_overflow := overflow_out;
+      drain_addr := PAGE;
+    else
+      drain_addr := 1;
+    endif;
     undefine home_out;
     undefine overflow_out;
     write_block := 0;
@@ -724,13 +738,15 @@ begin
       out_busy[word_buffer] := false;
       undefine out_word[word_buffer];
     endif;
-    if drain_addr + 1 = used_of(true, drain_group) then
+    if drain_addr < PAGE & (drain_addr + 1 = PAGE | drain_addr + 1 = used_of(true, drain_group)) then
       written := written + 1;
       draining := false;
       undefine drain_group;
       undefine drain_home;
       undefine drain_overflow;
       drain_addr := 0;
+    elsif drain_addr + 1 = used_of(true, drain_group) then
+      drain_addr := 1;
     else
       drain_addr := drain_addr + 1;
     endif;
