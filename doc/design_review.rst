@@ -252,3 +252,70 @@ alone, before the gates reached the layout.
      - low
      - Entries under 8 bits stay on their multiplexer.
      - the register bank table in the power record
+
+Review of the refinement rate change
+------------------------------------
+
+A refinement of 32 records of 8 words a group (257 words with the header) spilled every group and
+ran at 20 to 23 cycles a block at ``LANES`` 4 against 16. The change sends a spilled group's overflow
+page out first, pages a one-word overflow into word 0 of the home buffer, and lets the record reader
+send each map word from the map store. This review was written by the change's author, not by an
+outside reviewer. Each row is a hazard we worked through before the change landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A folded overflow writes word 0 of an inbound buffer. If any beat of the group's own page-in
+       landed there, the overflow word would overwrite it.
+     - high
+     - Only the header uses word 0 of a home page, and header beats go to the sequencer and are
+       never written to a buffer. The fold is taken only for a ``used`` of exactly 257, so the
+       overflow page-in is one beat at word 0.
+     - ``record_pipeline.m`` (pattern 2 has a group of five words in four-word pages, and the fill
+       asserts that it overwrites no word still to be read)
+   * - A folded group that still marked an overflow buffer as its own would free the other inbound
+       buffer at its end, while the next group's page-in fills it.
+     - high
+     - The walker's table records an overflow buffer only for ``used`` above 257, and the reader's
+       overflow buffer of a folded group is its home buffer.
+     - ``page_link.m`` (a buffer has one owner). No committed case has a ``used`` of 257 yet. The
+       8-word refinements below were decoded outside the testbench runs, every pixel checked.
+   * - A folded overflow command waiting for a free inbound buffer, as a longer overflow does, stalls
+       until the previous group has been read (16.6 cycles a block for 8-word records).
+     - medium
+     - The folded command is chosen at once and keeps the home buffer's pick.
+     - an 8-word refinement of 128 blocks outside the testbench runs, 15.6 cycles a block at
+       ``LANES`` 4
+   * - Sending the overflow page before the home page could let a later page-in read one page of a
+       group before the other's write has landed.
+     - high
+     - No change needed. A page-in of either page waits for the write-done of that same page,
+       whatever the order of the two page-outs.
+     - ``page_link.m`` with the overflow page-out first (377,025 states)
+   * - The map store frees an entry when the reader starts its record, and a new map may fill that
+       entry in the next cycle, before the map word has reached the output queue.
+     - high
+     - The map is copied into a register at the start. A record does not start while that register's
+       map is still one cycle short of the queue, so two one-word records in a row take three cycles.
+     - run ``features`` (case ``chroma_no_ac``, whose chroma blocks are all one-word records)
+   * - With one word a cycle out of the reader, a word read four cycles before its room returns
+       would find the two-entry queue full.
+     - medium
+     - The output queue has four entries and room is counted from the read, without the word that
+       leaves in the same cycle, so ``rec_ready`` stays off the port arbitration.
+     - runs ``workload`` and ``mixed``
+   * - A block whose field words arrive from the reader just behind its map, after the previous
+       block's last beat, waits for the unpacker's pipeline although the unpacker never sees an empty
+       input. The latency check then reads 11 cycles against the bound of 9, for a record that
+       waited on the page-in.
+     - low
+     - No change to the design. Such a block has contention by the specification's definition,
+       because its record waited for page-buffer words. The check at the unit ports sees a wait only
+       while the unpacker's input is empty, so it counts the block.
+     - the latency check of the workload run passes (worst 8 cycles). On an 8-word refinement
+       decoded outside the testbench runs it reports such a block.

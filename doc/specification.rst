@@ -128,9 +128,16 @@ largest group (32 records of 12 words and the header, 385 words) always fits in 
 
 Only the used words move over the page link. A page-in of a group is three commands at most: the
 header word, the rest of the home page up to ``used``, and the used part of the overflow page.
-A group spilled over two pages holds both buffers of its direction, so the next group waits until
-one of them is free. That stall lasts until the spilled group's home page has been read (inbound)
-or written out (outbound), about 256 cycles.
+The header is taken by the sequencer and never lands in a page buffer, so word 0 of an inbound
+buffer stays free. An overflow of one word (``used`` of 257, as for 32 records of 8 words) is paged
+into that word of the group's home buffer, and the group keeps a single inbound buffer. A longer
+overflow takes the other inbound buffer, and the next group's page-in then waits until the spilled
+group has been read, about 256 cycles.
+
+On the way out a spilled group holds both outbound buffers while its records are written. Its
+overflow page goes out before its home page, so the next group takes the overflow buffer as soon as
+those beats have left and fills it while the home page drains. The next group waits only if it
+reaches its own overflow before that drain ends.
 
 A component with no AC scan yet has no records. Its home pages are never read, and every block
 reads as an empty map. This also covers a file whose chroma never gets an AC scan, which the
@@ -226,6 +233,13 @@ positions whose history is not.
 The page manager keeps ``w(k)`` of every component in a table that is written when an AC scan
 ends. The table is not cleared for a new image, because a width is used only for a nonzero
 coefficient, whose position a scan of the running image has covered.
+
+The record reader sends a record's map word from the map store, which already holds it, and reads
+only the field words from the inbound buffer. A record of ``L`` words takes ``L`` cycles of the
+reader and ``L - 1`` reads of the buffer port, and the read-ahead gets the port in the cycle of the
+map word. A word's place in the four-entry output queue is counted from its read and returns four
+cycles later, so the reader sustains one word per cycle, which a ``LANES`` of 8 or more needs for
+records of 8 words.
 
 Every block takes 16 beats through the unpacker, merge and packer, so the refinement rate depends
 on how soon a scan starts and on the first group's page-in. Two rules keep them short:
@@ -714,9 +728,9 @@ The page link's ordering rules and the pipeline that reads maps and directory en
 them later were model-checked in Murphi before their RTL was written (``make model``, models in
 ``model/murphi``). ``page_link.m`` has two groups, five pages, the four buffers, four outstanding
 commands each way, one beat per command and two core resets at any point, over a DC first scan, an
-AC first scan, an AC refinement scan, a DC refinement scan and the final pass (341,250 states, 5 s).
+AC first scan, an AC refinement scan, a DC refinement scan and the final pass (377,025 states, 7 s).
 ``record_pipeline.m`` follows one AC refinement scan cycle by cycle with two groups of two blocks,
-four-word pages and records that grow and spill (6,914 states, 4 s). Both check ownership, data,
+four-word pages and records that grow and spill (8,115 states, 4 s). Both check ownership, data,
 order and deadlock, and any message that a state does not expect is an error.
 
 The rules that the models settled:
@@ -733,9 +747,12 @@ The rules that the models settled:
   may still drain from the outbound pair. The writer claims an outbound buffer only when it is free,
   which is how the model's scan sequence already ran. DC scans and the final pass start with all
   four buffers free, because their DC pages use outbound buffers.
-- A spilled group holds both buffers of its direction, and the next group waits for them. In the
-  final pass the DC pages use the outbound buffers, whose page-in waits for the last scan's page-out
-  beats to leave them and for the write-done of the DC page.
+- A spilled group holds both outbound buffers, and both inbound buffers unless its overflow is one
+  word, which lands in word 0 of its home buffer. Its overflow page goes out before its home page,
+  and the next group waits for a free buffer. ``page_link.m`` lets any linked group take the
+  one-word path, and ``record_pipeline.m`` takes it for a group of five words in four-word pages.
+  In the final pass the DC pages use the outbound buffers, whose page-in waits for the last scan's
+  page-out beats to leave them and for the write-done of the DC page.
 - An image ends only when every write-done has arrived, so an error drain or a completed image
   leaves nothing outstanding.
 - In a refinement scan the record reader sends a record only after the decoder has taken its map,
