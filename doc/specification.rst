@@ -450,6 +450,38 @@ Throughput
        the number of blocks less one, with ``px_ready`` held at 1
      - 32
 
+With ``LANES`` at 16 the limit of 8 holds for records of up to 4 words only. We measured 128-block
+refinements of grey images with the page mover and the stream never stalling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Records
+     - ``LANES`` 4 (limit 16)
+     - ``LANES`` 16 (limit 8)
+   * - 2 words
+     - 14.2
+     - 6.4
+   * - 4 words
+     - 14.1
+     - 6.6
+   * - 6 words
+     - 14.2
+     - 10.1
+   * - 8 words, every group spilled by one word
+     - 14.4
+     - 13.6
+   * - 7 words in, 8 out, 38 correction bits a block
+     - 15.9
+     - 14.3
+
+At ``LANES`` 16 the first group of a scan is paged into the buffer that the reader must read, and
+the reader and the page-in share its one port at half rate each, so they stay in step for the rest
+of the scan. Giving the page-in the port instead delays the reader until the first group has landed
+(257 cycles for 8-word records), and the scan then runs at the page link's rate of 257 beats per 32
+blocks, 8.03 cycles a block. The last row is bound by the entropy decoder, which holds an offered
+map for 65% of the scan.
+
 The refine path's latency is bounded at 9 cycles without contention. A block's path starts in the
 cycle after the last of three events: its map word is taken by the unpacker, its events are
 committed by the decoder, and the previous block's last beat has left the unpacker. It ends with
