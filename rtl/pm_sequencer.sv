@@ -185,6 +185,9 @@ module pm_sequencer (
   logic [1:0]  home_pick;
   logic [9:0]  body_used;
   logic        descriptor_room;
+  logic [2:0]  groups_open;       // walked and not yet finished by the reader
+  logic        overflow_fold;
+  logic        body_fold;
   logic        header_release;
   logic        plan_take;
 
@@ -198,8 +201,14 @@ module pm_sequencer (
   assign free_in = ~buffer_busy[1:0];
   assign free_in_any = |free_in;
   assign home_pick = free_in[0] ? 2'd0 : 2'd1;
-  assign descriptor_room = !group_valid || group_ready;
+  assign descriptor_room = (!group_valid || group_ready) && groups_open != 3'd4;
   assign next_comp = state == SEQ_FINAL && !body_more && !issue_overflow && body_comp != last_comp;
+
+  // An overflow of one word (257 words in use) is paged into word 0 of the group's home buffer,
+  // which a page-in never fills because the header comes by its own command. A group of 32 records
+  // of 8 words then keeps one inbound buffer, and the next group's page-in overlaps its reading.
+  assign overflow_fold = header_used[body_pointer - 2'd1] == 10'd257;
+  assign body_fold = body_used == 10'd257;
 
   // The next command is chosen from the pass state and held in the request registers until the
   // link takes it, so the choice and the link's write-done check fall in different cycles.
@@ -221,7 +230,7 @@ module pm_sequencer (
     choose_count = 9'd1;
     choose_kind = KIND_HEADER;
     if (issue_overflow) begin
-      choose = free_in_any;
+      choose = free_in_any || overflow_fold;
       choose_page = header_overflow[body_pointer - 2'd1];
       choose_count = 9'(header_used[body_pointer - 2'd1] - 10'd256);
       choose_kind = KIND_OVERFLOW;
@@ -267,7 +276,9 @@ module pm_sequencer (
   always_ff @(posedge clk) begin
     if (choose) begin
       command_kind <= choose_kind;
-      command_pick <= home_pick;
+      if (!(issue_overflow && overflow_fold)) begin
+        command_pick <= home_pick;
+      end
       read_page <= choose_page;
       read_word <= choose_word;
       read_count <= choose_count;
@@ -388,7 +399,9 @@ module pm_sequencer (
   end
 
   // WALKER GROUPS
-  // Each group's buffers are remembered in walk order and freed when the reader finishes it.
+  // Each group's buffers are remembered in walk order and freed when the reader finishes it. A group
+  // without records takes no buffer, so the walk is also held at four open groups, the depth of
+  // these entries and of the reader's group numbers.
   logic [5:0] body_blocks;
   logic [1:0] owned_home [4];
   logic [1:0] owned_overflow [4];
@@ -405,11 +418,14 @@ module pm_sequencer (
       group_valid <= 1'b0;
       owned_tail <= '0;
       owned_head <= '0;
+      groups_open <= '0;
     end else if (pass_start) begin
       group_valid <= 1'b0;
       owned_tail <= '0;
       owned_head <= '0;
+      groups_open <= '0;
     end else begin
+      groups_open <= groups_open + 3'(body_advance) - 3'(group_done);
       if (group_valid && group_ready) begin
         group_valid <= 1'b0;
       end
@@ -426,14 +442,14 @@ module pm_sequencer (
   always_ff @(posedge clk) begin
     if (body_advance) begin
       group_home <= command_pick;
-      group_overflow <= ~command_pick & 2'd1;
+      group_overflow <= body_fold ? command_pick : ~command_pick & 2'd1;
       group_blocks <= body_blocks;
       group_records <= body_issue;
       group_comp <= body_comp;
       owned_home[owned_tail] <= command_pick;
       owned_overflow[owned_tail] <= ~command_pick & 2'd1;
       owned_has_home[owned_tail] <= body_issue;
-      owned_has_overflow[owned_tail] <= body_issue && body_used > 10'd256;
+      owned_has_overflow[owned_tail] <= body_issue && body_used > 10'd257;
     end
   end
 
@@ -500,10 +516,11 @@ module pm_sequencer (
   assign page_number = next_free[15:0];
   assign exhausted = page_request && next_free >= pool_end;
 
+  // The count follows only while an image runs, because software may write POOL_FIRST while idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pool_used <= '0;
-    end else begin
+    end else if (state != SEQ_IDLE) begin
       pool_used <= 17'(next_free - 18'(pool_first));
     end
   end
@@ -515,7 +532,9 @@ module pm_sequencer (
   logic scan_count_clock;
 
   assign pass_start = scan_take || eoi_take;
-  assign halt = state == SEQ_DRAIN;
+  // The units are cleared one edge after the drain ends, so the link stays halted in that cycle too.
+  // Otherwise a page-in that the DC store requested during the drain goes out as the block turns idle.
+  assign halt = state == SEQ_DRAIN || unit_clear;
   assign stopping = state == SEQ_STOP;
   assign discard = state != SEQ_AC;
   assign geometry_compute = state == SEQ_FRAME && frame_valid;
