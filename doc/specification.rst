@@ -247,6 +247,14 @@ The final pass takes one block per 32 cycles:
   adjacent 16-bit results. The row pass reads them back and produces one row of samples per 4 cycles.
 - The level shift adds 128 and the result is clipped to 0 to 255.
 
+The DC store keeps two DC pages in the outbound buffers and reads a page when the walk first needs
+it. Once the walk is on the newest page and will not come back to an older one, the store also reads
+the next page in walk order into the other buffer, which after a component's last page is the next
+component's first. That page is then in place before the walk reaches it, rather than queued behind
+the record page-ins on the link. In the luma grid of a 4:2:0 frame the odd block row of an MCU row
+returns to the page on which the even row started, so there the read-ahead waits for an odd or the
+last block row.
+
 The coefficient buffer holds one block of 64 dequantized 16-bit entries, split into even and odd
 rows so that the column pass reads one of each per cycle. Every entry has a full flag. A pair is
 written only when both of its entries are empty, and a read empties its entry, so the next block

@@ -341,6 +341,9 @@ module pm_dc_store (
   logic [3:0]  hit_ways;
   logic        hit;
   logic [1:0]  hit_way;
+  logic [3:0]  fill_ways;
+  logic        filling;
+  logic [1:0]  fill_way;
   logic [1:0]  victim;
 
   assign access_page = access_slot[26:10];
@@ -358,6 +361,14 @@ module pm_dc_store (
         hit_way = 2'(w);
       end
     end
+    // ways that a read-ahead is filling
+    fill_ways = '0;
+    for (int w = 0; w < 4; w++) begin
+      fill_ways[w] = candidates[w] && way_state[w] == WAY_FILL && way_comp[w] == comp
+                     && way_page[w] == access_page;
+    end
+    filling = |fill_ways;
+    fill_way = fill_ways[3] ? 2'd3 : 2'd2;
     if (final_pass) begin
       victim = (recent_pair[1] == 2'd2) ? 2'd3 : 2'd2;
     end else if (interleaved) begin
@@ -384,10 +395,12 @@ module pm_dc_store (
   assign page_slots_left = dc_slots[comp] - {access_page[16:0], 10'd0};
   assign page_words = (page_slots_left >= 27'd1024) ? 17'd256 : 17'((page_slots_left + 27'd3) >> 2);
 
-  // The page-in command is formed at the lookup and held in registers, so the link's write-done
-  // check starts from flops.
+  // The page-in commands of the walk and of the read-ahead are held in registers, so the link's
+  // write-done check starts from flops and one multiplexer.
   logic [15:0] fetch_page;
   logic [8:0]  fetch_count;
+  logic        page_last;          // the access is on its component's last DC page
+  logic [8:0]  next_count;         // words of the page after it
 
   logic fetch_clock;
 
@@ -402,14 +415,86 @@ module pm_dc_store (
     if (state == ACC_LOOKUP) begin
       fetch_page <= dc_base[comp] + 16'(access_page);
       fetch_count <= 9'(page_words);
+      page_last <= page_slots_left <= 27'd1024;
+      next_count <= (page_slots_left >= 27'd2048) ? 9'd256 : 9'((11'(page_slots_left[9:0]) + 11'd3) >> 2);
+    end
+  end
+
+  // FINAL PASS READ-AHEAD
+  // Once the walk is on the newest DC page and will not come back to an older one, the next page in
+  // walk order is read into the other outbound buffer, so it does not queue behind the record page-ins.
+  // The odd row of an MCU row in the 4:2:0 luma grid returns to the previous page, so there the
+  // read-ahead waits for an odd or the last row.
+  typedef enum logic [0:0] {AHEAD_IDLE, AHEAD_READ} ahead_state_t;
+  ahead_state_t ahead_state;
+  logic [1:0]  ahead_comp;         // newest page, read by the walk or ahead of it
+  logic [16:0] ahead_index;
+  logic [1:0]  ahead_way;
+  logic [15:0] ahead_page;
+  logic [8:0]  ahead_count;
+  logic [26:0] ahead_slots;
+  logic        ahead_newest;
+  logic        ahead_start;
+  logic        ahead_request;
+  logic        ahead_issue;
+  logic        ahead_clock;
+
+  assign ahead_newest = comp == ahead_comp && access_page == ahead_index;
+  assign ahead_start = final_pass && state == ACC_OFFER && ahead_state == AHEAD_IDLE && ahead_newest
+                       && (!page_last || 32'(comp) < 32'(frame_ncomp) - 1)
+                       && (!luma_grid || row[0] || row_last);
+  assign ahead_slots = dc_slots[comp + 2'd1];
+
+  // The walk's own lookup and fetch go first, so a read-ahead never leaves in the cycle in which the
+  // walk looks for its page.
+  assign ahead_request = ahead_state == AHEAD_READ && state != ACC_LOOKUP && state != ACC_FETCH;
+  assign ahead_issue = ahead_request && read_accept;
+
+  clock_gate u_ahead_gate (
+    .clk(clk),
+    .enable(walk_start || ahead_start),
+    .test_en(test_mode),
+    .gclk(ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
+    if (walk_start) begin
+      ahead_comp <= '0;
+      ahead_index <= '0;
+    end else if (ahead_start) begin
+      ahead_way <= {1'b1, ~way[0]};
+      if (page_last) begin
+        ahead_comp <= comp + 2'd1;
+        ahead_index <= '0;
+        ahead_page <= dc_base[comp + 2'd1];
+        ahead_count <= (ahead_slots >= 27'd1024) ? 9'd256 : 9'((ahead_slots + 27'd3) >> 2);
+      end else begin
+        ahead_index <= access_page + 17'd1;
+        ahead_page <= fetch_page + 16'd1;
+        ahead_count <= next_count;
+      end
+    end
+  end
+
+  // A lookup that the current page does not serve takes the read-ahead over, since the walk then
+  // fetches what it needs itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_state <= AHEAD_IDLE;
+    end else if (clear || walk_start) begin
+      ahead_state <= AHEAD_IDLE;
+    end else if (ahead_start) begin
+      ahead_state <= AHEAD_READ;
+    end else if (ahead_issue || (state == ACC_LOOKUP && !(hit && hit_way != ahead_way))) begin
+      ahead_state <= AHEAD_IDLE;
     end
   end
 
   always_comb begin
-    read_request = state == ACC_FETCH;
-    read_page = fetch_page;
-    read_count = fetch_count;
-    read_buffer = way;
+    read_request = state == ACC_FETCH || ahead_request;
+    read_page = (state == ACC_FETCH) ? fetch_page : ahead_page;
+    read_count = (state == ACC_FETCH) ? fetch_count : ahead_count;
+    read_buffer = (state == ACC_FETCH) ? way : ahead_way;
     write_request = state == ACC_EVICT || (state == ACC_FLUSH && way_dirty[flush_way]
                                            && way_state[flush_way] == WAY_VALID);
     write_buffer = (state == ACC_EVICT) ? way : flush_way;
@@ -476,6 +561,9 @@ module pm_dc_store (
           if (hit) begin
             way <= hit_way;
             state <= ACC_READ;
+          end else if (filling) begin
+            way <= fill_way;
+            state <= ACC_FILL;
           end else begin
             way <= victim;
             state <= acc_state_t'((way_state[victim] == WAY_VALID && way_dirty[victim]) ? ACC_EVICT : ACC_FETCH);
@@ -575,6 +663,13 @@ module pm_dc_store (
           state <= ACC_IDLE;
         end
       endcase
+
+      if (ahead_issue) begin
+        way_state[ahead_way] <= WAY_FILL;
+        way_comp[ahead_way] <= ahead_comp;
+        way_page[ahead_way] <= ahead_index;
+        way_dc_page[ahead_way] <= ahead_page;
+      end
 
       // link events
       for (int w = 0; w < 4; w++) begin
