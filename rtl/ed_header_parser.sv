@@ -380,8 +380,8 @@ module ed_header_parser (
   logic [13:0] chroma_height;
   logic        half_grid;
 
-  assign luma_width = 14'((frm_width + 16'd7) >> 3);
-  assign luma_height = 14'((frm_height + 16'd7) >> 3);
+  assign luma_width = 14'(({1'b0, frm_width} + 17'd7) >> 3);
+  assign luma_height = 14'(({1'b0, frm_height} + 17'd7) >> 3);
   assign chroma_width = 14'(({1'b0, frm_width} + 17'd15) >> 4);
   assign chroma_height = 14'(({1'b0, frm_height} + 17'd15) >> 4);
   assign half_grid = frm_420 & ((scan_slots != 2'd1) | (slot_component[0] != 2'd0));
