@@ -82,6 +82,7 @@ module ed_scan_decoder (
   logic dc_refine_scan;
   logic ac_first;
   logic ac_refine;
+  logic [3:0] size_limit;     // largest AC first size, 10 - Al
 
   // The scan fields change only while the decoder is idle and at least a cycle before scan_go,
   // so the kind is registered here and its fanout starts at local flops.
@@ -89,9 +90,11 @@ module ed_scan_decoder (
     if (!rst_n) begin
       dc_scan <= 1'b0;
       refine <= 1'b0;
+      size_limit <= 4'd10;
     end else begin
       dc_scan <= (scan_ss == 6'd0);
       refine <= (scan_ah != 4'd0);
+      size_limit <= 4'd10 - scan_al;
     end
   end
 
@@ -658,9 +661,10 @@ module ed_scan_decoder (
             block_end = 1'b1;
           end else if (ac_first) begin
             if (symbol_size != 4'd0) begin
-              symbol_fail = (symbol_size > 4'd10) | (set_target > {1'b0, scan_se});
+              symbol_fail = (symbol_size > size_limit) | (set_target > {1'b0, scan_se});
               block_end = (set_target >= {1'b0, scan_se});
             end else if (zrl_symbol) begin
+              symbol_fail = (position + 7'd15 > {1'b0, scan_se});
               block_end = (position + 7'd15 >= {1'b0, scan_se});
             end else begin
               block_end = 1'b1;
@@ -677,7 +681,7 @@ module ed_scan_decoder (
         end
 
         if (walk_exit) begin
-          symbol_fail = (walk_after == AFTER_SET) & ~walk_found;
+          symbol_fail = (walk_after != AFTER_END) & ~walk_found;
           block_end = exit_end;
         end
       end
