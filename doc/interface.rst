@@ -262,11 +262,13 @@ Compressed stream
 -----------------
 
 The stream port is a plain valid/ready channel. ``strm_ready`` is 0 while the core is in reset and
-while the decoder is idle, and it rises only after ``CTRL.START``. The decoder then takes words until
-it has parsed EOI. Each image starts in a new word, and stream bytes that follow EOI in the same word
-are not used. A stream that stops is not an error, and the decoder simply waits. After an error the
-decoder keeps taking words and drops their bytes up to and including the next SOI marker, then goes
-idle with ``strm_ready`` at 0. The next ``START`` continues with the markers that follow that SOI.
+while the decoder is idle, and it rises only after ``CTRL.START``. The decoder then takes words up to
+the one that holds EOI and none after it, so the next image's first word stays with the
+source. Each image starts in a new word, and stream bytes that follow EOI in the same word are not
+used. A stream that stops is not an error, and the decoder simply waits. After an error the decoder
+keeps taking words and drops their bytes up to and including the next SOI marker, then goes idle with
+``strm_ready`` at 0. It takes no word after the one that holds that SOI, and the next ``START``
+continues with the markers that follow it.
 
 Page link
 ---------

@@ -19,6 +19,7 @@ module ed_header_parser (
   output logic              scan_go,
   output logic              decoder_abort,
   input  logic              scan_done,
+  input  logic              marker_hit,
   input  logic [7:0]        marker_code,
   input  logic              decoder_error,
   input  logic [3:0]        decoder_error_code,
@@ -183,7 +184,9 @@ module ed_header_parser (
   assign last_byte = (remaining == 16'd1);
 
   assign busy = (state != P_IDLE);
-  assign stream_enable = (state != P_IDLE) & (state != P_EOI);
+  // The bit window holds an EOI that it has caught until the scan is done, and the stream
+  // stops from the catch on, because the next word belongs to the next image.
+  assign stream_enable = (state != P_IDLE) & (state != P_EOI) & ~((state == P_ENTROPY) & marker_hit & (marker_code == 8'hD9));
   assign entropy_active = (state == P_ENTROPY);
   assign eoi_valid = (state == P_EOI);
   assign drop_word = (state == P_EOI) & eoi_ready;

@@ -22,6 +22,8 @@ module ed_stream_input (
   logic        retire;
   logic [1:0]  count_after_retire;
   logic [1:0]  count_next;
+  logic        last_ff;          // the last byte popped was FF
+  logic        end_seen;
 
   assign byte_valid = (word_count != 2'd0);
   assign byte_data = word_first[8*byte_index +: 8];
@@ -68,11 +70,43 @@ module ed_stream_input (
     end
   end
 
+  // END MARKER WATCH
+  // An FF D8 or FF D9 among the held bytes can be the SOI that ends a drain or the EOI that ends an
+  // image, and the words behind it belong to the next image. No further word is taken until every such
+  // pair has been popped, and the parser stops the stream once the image or the drain has ended.
+  logic [7:0][7:0] held_byte;
+  logic [7:0]      held;
+  logic [7:0]      end_code;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      held_byte[p] = word_first[8*p +: 8];
+      held_byte[p + 4] = word_second[8*p +: 8];
+      held[p] = byte_valid & (2'(p) >= byte_index);
+      held[p + 4] = (word_count == 2'd2);
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      end_code[p] = held[p] & ((held_byte[p] == 8'hD8) | (held_byte[p] == 8'hD9));
+    end
+
+    end_seen = end_code[0] & last_ff;
+
+    for (int p = 1; p < 8; p++) begin
+      if (p < 4) begin
+        end_seen = end_seen | (end_code[p] & ((2'(p) == byte_index) ? last_ff : (held_byte[p - 1] == 8'hFF)));
+      end else begin
+        end_seen = end_seen | (end_code[p] & (held_byte[p - 1] == 8'hFF));
+      end
+    end
+  end
+
   // COUNTS AND READY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= 2'd0;
       byte_index <= 2'd0;
+      last_ff <= 1'b0;
       strm_ready <= 1'b0;
     end else begin
       word_count <= count_next;
@@ -83,7 +117,12 @@ module ed_stream_input (
         byte_index <= byte_index + 2'd1;
       end
 
-      strm_ready <= enable & (count_next <= 2'd1);
+      if (byte_pop & byte_valid) begin
+        last_ff <= (byte_data == 8'hFF);
+      end
+
+      // A word taken in this cycle is not yet watched, so the next one waits a cycle for it.
+      strm_ready <= enable & ~end_seen & ((count_next == 2'd0) | ((count_next == 2'd1) & ~accept));
     end
   end
 

@@ -126,6 +126,7 @@ module entropy_decoder (
     .scan_go            (scan_go),
     .decoder_abort      (decoder_abort),
     .scan_done          (scan_done),
+    .marker_hit         (marker_hit),
     .marker_code        (marker_code),
     .decoder_error      (decoder_error),
     .decoder_error_code (decoder_error_code),
