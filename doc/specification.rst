@@ -151,6 +151,10 @@ with its extra bits every three cycles:
    byte pick on its way to the symbol register.
 3. The extra bits are taken from the window and the pointer advances by their count.
 
+The bit window takes up to two stream bytes a cycle and removes stuffed bytes on the way in. It
+therefore fills faster than the longest symbol drains it, a 16-bit code with 10 extra bits every
+three cycles (8.7 bits a cycle). A marker in the first byte leaves the second in the stream input.
+
 The Huffman lookup holds the code-length counts and symbol values of all eight tables (table
 ``t = class*4 + id``):
 

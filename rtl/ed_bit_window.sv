@@ -9,7 +9,10 @@ module ed_bit_window (
   input  logic        resume,
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
+  input  logic        second_valid,
+  input  logic [7:0]  second_data,
   output logic        byte_pop,
+  output logic        second_pop,
   input  logic [5:0]  consume_rest,
   input  logic        code_take,
   input  logic [15:0] code_first,
@@ -31,30 +34,73 @@ module ed_bit_window (
   logic [6:0]  fill;
   logic signed [7:0] real_bits;
   logic        after_ff;
-  logic        room;
+  logic        room;             // one more byte fits
+  logic        room_pair;        // two more bytes fit
 
-  logic        take_byte;
-  logic        data_byte;
-  logic        stuffed_byte;
-  logic        marker_byte;
-  logic        push_real;
-  logic        push_fill;
-  logic        push;
-  logic [7:0]  push_data;
   // UNSTUFFING
-  assign take_byte = active & ~flush & ~marker_hit & byte_valid & (seek | room);
-  assign byte_pop = take_byte;
+  // Up to two bytes are taken per cycle. The second is classified as if the first had been taken, and
+  // a marker in the first leaves the second in the stream input for the parser.
+  logic        first_ff;
+  logic        second_ff;
+  logic        take_first;
+  logic        take_second;
+  logic        first_marker;
+  logic        second_marker;
+  logic        first_real;
+  logic        second_real;
+  logic        marker_byte;
+  logic [7:0]  marker_value;
 
-  assign data_byte = take_byte & ~after_ff & (byte_data != 8'hFF);
-  assign stuffed_byte = take_byte & after_ff & (byte_data == 8'h00);
-  assign marker_byte = take_byte & after_ff & (byte_data != 8'h00) & (byte_data != 8'hFF);
+  assign first_ff = (byte_data == 8'hFF);
+  assign second_ff = (second_data == 8'hFF);
 
+  assign take_first = active & ~flush & ~marker_hit & byte_valid & (seek | room);
+  assign first_marker = after_ff & (byte_data != 8'h00) & ~first_ff;
+  assign take_second = take_first & ~first_marker & second_valid & (seek | room_pair);
+  assign second_marker = first_ff & (second_data != 8'h00) & ~second_ff;
+  assign byte_pop = take_first;
+  assign second_pop = take_second;
+
+  // A stuffed FF 00 gives one FF data byte.
+  assign first_real = take_first & (after_ff ? (byte_data == 8'h00) : ~first_ff);
+  assign second_real = take_second & (first_ff ? (second_data == 8'h00) : ~second_ff);
+
+  assign marker_byte = (take_first & first_marker) | (take_second & second_marker);
+  assign marker_value = first_marker ? byte_data : second_data;
+
+  // PUSHES
   // Once a marker is caught the window is padded with ones, so a scan whose
   // last code ends on the final data bit can still look 16 bits ahead.
-  assign push_real = ~seek & (data_byte | stuffed_byte);
+  logic        push_first;
+  logic        push_second;
+  logic        push_fill;
+  logic        push_low;         // a byte goes to the write slot
+  logic        push_high;        // a second byte goes to the slot after it
+  logic [7:0]  low_data;
+  logic [7:0]  high_data;
+  logic [1:0]  push_count;
+  logic [1:0]  real_count;
+
+  assign push_first = ~seek & first_real;
+  assign push_second = ~seek & second_real;
   assign push_fill = active & ~flush & ~seek & marker_hit & room;
-  assign push = push_real | push_fill;
-  assign push_data = data_byte ? byte_data : 8'hFF;
+
+  assign push_low = push_first | push_second | push_fill;
+  assign push_high = push_first & push_second;
+  assign high_data = first_ff ? 8'hFF : second_data;
+
+  always_comb begin
+    if (push_first) begin
+      low_data = after_ff ? 8'hFF : byte_data;
+    end else if (push_second) begin
+      low_data = high_data;
+    end else begin
+      low_data = 8'hFF;
+    end
+  end
+
+  assign real_count = {1'b0, push_first} + {1'b0, push_second};
+  assign push_count = real_count | {1'b0, push_fill};
 
   // POINTER ADVANCE
   // Every code length has its own pointer sum beside the window compare, so a code closes the pointer
@@ -87,12 +133,20 @@ module ed_bit_window (
   logic [94:0] doubled;
   logic [94:0] rotated;
 
+  logic [2:0]  high_slot;
+
+  assign high_slot = write_slot + 3'd1;
+
   always_comb begin
     buffer_next = buffer;
 
     for (int lane = 0; lane < 8; lane++) begin
-      if (push & (write_slot == 3'(lane))) begin
-        buffer_next[63 - 8*lane -: 8] = push_data;
+      if (push_low & (write_slot == 3'(lane))) begin
+        buffer_next[63 - 8*lane -: 8] = low_data;
+      end
+
+      if (push_high & (high_slot == 3'(lane))) begin
+        buffer_next[63 - 8*lane -: 8] = high_data;
       end
     end
   end
@@ -116,7 +170,7 @@ module ed_bit_window (
   // low, which only delays a byte.
   logic [7:0] fill_rest;
 
-  assign fill_rest = {1'b0, fill} + (push ? 8'd8 : 8'd0) - {2'b00, consume_rest};
+  assign fill_rest = {1'b0, fill} + {3'b000, push_count, 3'b000} - {2'b00, consume_rest};
   assign real_bits = real_base - $signed({2'b00, consume_held});
 
   // Real bits only run out after the marker, so a negative count stays negative
@@ -138,6 +192,7 @@ module ed_bit_window (
       real_base <= 8'sd0;
       consume_held <= 6'd0;
       room <= 1'b1;
+      room_pair <= 1'b1;
       bits_16 <= 1'b0;
       bits_32 <= 1'b0;
       after_ff <= 1'b0;
@@ -148,6 +203,7 @@ module ed_bit_window (
       real_base <= 8'sd0;
       consume_held <= 6'd0;
       room <= 1'b1;
+      room_pair <= 1'b1;
       bits_16 <= 1'b0;
       bits_32 <= 1'b0;
 
@@ -156,20 +212,20 @@ module ed_bit_window (
         marker_hit <= 1'b0;
       end
     end else begin
-      if (push) begin
-        write_slot <= write_slot + 3'd1;
-      end
-
+      write_slot <= write_slot + {1'b0, push_count};
       read_pointer <= pointer_next;
       consume_held <= consume;
-      fill_base <= fill + (push ? 7'd8 : 7'd0);
-      real_base <= real_bits + (push_real ? 8'sd8 : 8'sd0);
+      fill_base <= fill + {2'b00, push_count, 3'b000};
+      real_base <= real_bits + $signed({3'b000, real_count, 3'b000});
       room <= (fill_rest <= 8'd56);
+      room_pair <= (fill_rest <= 8'd48);
       bits_16 <= (fill_rest >= 8'd16);
       bits_32 <= (fill_rest >= 8'd32);
 
-      if (take_byte) begin
-        after_ff <= (byte_data == 8'hFF);
+      if (take_second) begin
+        after_ff <= second_ff;
+      end else if (take_first) begin
+        after_ff <= first_ff;
       end
 
       if (marker_byte) begin
@@ -194,7 +250,7 @@ module ed_bit_window (
     if (!rst_n) begin
       marker_code <= 8'h00;
     end else if (marker_byte) begin
-      marker_code <= byte_data;
+      marker_code <= marker_value;
     end
   end
 

@@ -1,4 +1,4 @@
-// Two-word stream buffer that hands the decoder one byte per cycle.
+// Two-word stream buffer that hands the decoder up to two bytes per cycle.
 module ed_stream_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,9 +8,12 @@ module ed_stream_input (
   input  logic        strm_valid,
   output logic        strm_ready,
   input  logic        byte_pop,
+  input  logic        second_pop,
   input  logic        drop_word,
   output logic        byte_valid,
-  output logic [7:0]  byte_data
+  output logic [7:0]  byte_data,
+  output logic        second_valid,
+  output logic [7:0]  second_data
 );
 
   logic [31:0] word_first;
@@ -19,17 +22,28 @@ module ed_stream_input (
   logic [1:0]  byte_index;
 
   logic        accept;
+  logic        pop_one;
+  logic        pop_two;
   logic        retire;
   logic [1:0]  count_after_retire;
   logic [1:0]  count_next;
   logic        last_ff;          // the last byte popped was FF
   logic        end_seen;
 
+  // BYTE PAIR
+  logic [1:0] second_index;
+
+  assign second_index = byte_index + 2'd1;
+
   assign byte_valid = (word_count != 2'd0);
   assign byte_data = word_first[8*byte_index +: 8];
+  assign second_valid = byte_valid & ((byte_index != 2'd3) | (word_count == 2'd2));
+  assign second_data = (byte_index == 2'd3) ? word_second[7:0] : word_first[8*second_index +: 8];
 
   assign accept = strm_valid & strm_ready;
-  assign retire = byte_valid & ((drop_word & (byte_index != 2'd0)) | (byte_pop & (byte_index == 2'd3)));
+  assign pop_one = byte_pop & byte_valid;
+  assign pop_two = pop_one & second_pop & second_valid;
+  assign retire = byte_valid & ((drop_word & (byte_index != 2'd0)) | (pop_one & (byte_index == 2'd3)) | (pop_two & (byte_index == 2'd2)));
   assign count_after_retire = word_count - {1'b0, retire};
   assign count_next = count_after_retire + {1'b0, accept};
 
@@ -111,13 +125,18 @@ module ed_stream_input (
     end else begin
       word_count <= count_next;
 
-      if (retire) begin
+      // A pair that starts in the last byte ends in the next word, which moves up with the retire.
+      if (drop_word & byte_valid & (byte_index != 2'd0)) begin
         byte_index <= 2'd0;
-      end else if (byte_pop & byte_valid) begin
+      end else if (pop_two) begin
+        byte_index <= byte_index + 2'd2;
+      end else if (pop_one) begin
         byte_index <= byte_index + 2'd1;
       end
 
-      if (byte_pop & byte_valid) begin
+      if (pop_two) begin
+        last_ff <= (second_data == 8'hFF);
+      end else if (pop_one) begin
         last_ff <= (byte_data == 8'hFF);
       end
 

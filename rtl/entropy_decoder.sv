@@ -69,22 +69,28 @@ module entropy_decoder (
   logic        stream_enable;
   logic        byte_valid;
   logic [7:0]  byte_data;
+  logic        second_valid;
+  logic [7:0]  second_data;
   logic        parser_pop;
   logic        window_pop;
+  logic        window_second_pop;
   logic        drop_word;
 
   ed_stream_input u_stream_input (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .enable     (stream_enable),
-    .strm_data  (strm_data),
-    .strm_valid (strm_valid),
-    .strm_ready (strm_ready),
-    .byte_pop   (parser_pop | window_pop),
-    .drop_word  (drop_word),
-    .byte_valid (byte_valid),
-    .byte_data  (byte_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .enable       (stream_enable),
+    .strm_data    (strm_data),
+    .strm_valid   (strm_valid),
+    .strm_ready   (strm_ready),
+    .byte_pop     (parser_pop | window_pop),
+    .second_pop   (window_second_pop),
+    .drop_word    (drop_word),
+    .byte_valid   (byte_valid),
+    .byte_data    (byte_data),
+    .second_valid (second_valid),
+    .second_data  (second_data)
   );
 
   // HEADER PARSER
@@ -219,7 +225,10 @@ module entropy_decoder (
     .resume       (resume),
     .byte_valid   (byte_valid),
     .byte_data    (byte_data),
+    .second_valid (second_valid),
+    .second_data  (second_data),
     .byte_pop     (window_pop),
+    .second_pop   (window_second_pop),
     .consume_rest (consume_rest),
     .code_take    (code_take),
     .code_first   (code_first),
