@@ -171,7 +171,9 @@ The Huffman lookup holds the code-length counts and symbol values of all eight t
      - AC symbol values, four per word
 
 At SOS the decoder builds the limits of the scan's tables (at most three in a DC scan, one in an AC
-scan) into flops from the counts. At a component's first scan it copies that component's
+scan) into flops from the counts, after the scan header has been checked. The builder reads one
+count word a cycle and builds the four code lengths of a word together, so a table takes six cycles
+from the read of its first word. At a component's first scan the decoder copies that component's
 quantization table into the upper half of ``u_qtable``, so that a DQT arriving later cannot change
 the final pass.
 
@@ -648,8 +650,8 @@ The rules for gates:
   is active.
 
 The final pass already ran its transforms, delay, fetch, transpose-write and pixel registers, beat
-registers and coefficient entries on gated clocks. With the rules above the block has 288 gates (counted
-on the synthesized netlist) over 9,930 of the RTL's 13,589 flops (``make load-activity``).
+registers and coefficient entries on gated clocks. With the rules above the block has 276 gates (counted
+on the synthesized netlist) over 9,928 of the RTL's 13,595 flops (``make load-activity``).
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +661,8 @@ on the synthesized netlist) over 9,930 of the RTL's 13,589 flops (``make load-ac
      - Flops behind gates
      - Banks that qualify but stay on their multiplexer
    * - Entropy decoder
-     - 69
-     - 1,743
+     - 57
+     - 1,741
      - the scan-header check's results (40 flops), the Huffman RAM address (8) and the block
        counters (44), whose conditions run through compare chains and adders
    * - Record path
