@@ -171,9 +171,12 @@ The Huffman lookup holds the code-length counts and symbol values of all eight t
      - AC symbol values, four per word
 
 At SOS the decoder builds the limits of the scan's tables (at most three in a DC scan, one in an AC
-scan) into flops from the counts, after the scan header has been checked. The builder reads one
-count word a cycle and builds the four code lengths of a word together, so a table takes six cycles
-from the read of its first word. At a component's first scan the decoder copies that component's
+scan) into flops from the counts. The builder reads one count word a cycle and builds the four code
+lengths of a word together, so a table takes six cycles from the read of its first word. An AC scan
+names its table before Ss, so a nonzero Ss byte starts its build, which runs while the rest of the
+header is read and checked. Only a defined table is built that early. The tables of a DC scan are
+built after the check. A table error found by the builder is reported only once the header has
+passed its check, so the error code is the same as with a build after the check. At a component's first scan the decoder copies that component's
 quantization table into the upper half of ``u_qtable``, so that a DQT arriving later cannot change
 the final pass.
 

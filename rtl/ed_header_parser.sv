@@ -410,6 +410,13 @@ module ed_header_parser (
   assign scan_field_byte = sos_byte & (body_count != 8'd0) & (item >= scan_slots);
   assign scan_offer = (state == P_OFFER) & ~scan_valid & ~scan_taken & scan_ready;
 
+  // An AC scan names its one table before Ss, so its build starts at a nonzero Ss byte and runs while
+  // the rest of the header is read and checked. Only a defined table is built this early, because an
+  // undefined one reads counts that were never written.
+  logic ac_build_early;
+
+  assign ac_build_early = scan_field_byte & (field == 2'd0) & (body_count == {5'd0, scan_slots, 1'b1}) & (byte_data != 8'd0) & (ac_table <= 4'd3) & ac_defined[ac_table[1:0]];
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -791,6 +798,14 @@ module ed_header_parser (
               field <= field + 2'd1;
             end
 
+            if (ac_build_early) begin
+              build_select <= {3{1'b1, ac_table[1:0]}};
+              build_count <= 2'd1;
+              build_start <= 1'b1;
+              limits_built <= 1'b0;
+              limits_bad <= 1'b0;
+            end
+
             if (last_byte) begin
               state <= P_SOS_CHECK;
             end
@@ -812,14 +827,21 @@ module ed_header_parser (
 
             for (int j = 0; j < 3; j++) begin
               slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_component[j] == 2'd0);
-              build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_id[j]};
             end
 
-            build_count <= dc_first_scan ? scan_slots : (ac_scan ? 2'd1 : 2'd0);
-            build_start <= 1'b1;
+            // A checked AC scan has had its build started at its Ss byte.
+            if (!ac_scan) begin
+              for (int j = 0; j < 3; j++) begin
+                build_select[j] <= {1'b0, slot_dc_id[j]};
+              end
+
+              build_count <= dc_first_scan ? scan_slots : 2'd0;
+              build_start <= 1'b1;
+              limits_built <= 1'b0;
+              limits_bad <= 1'b0;
+            end
+
             scan_taken <= 1'b0;
-            limits_built <= 1'b0;
-            limits_bad <= 1'b0;
             copy_slot <= 2'd0;
             copy_word <= 3'd0;
             copy_phase <= 2'd0;
