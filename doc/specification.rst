@@ -154,6 +154,8 @@ with its extra bits every three cycles:
 The bit window takes up to two stream bytes a cycle and removes stuffed bytes on the way in. It
 therefore fills faster than the longest symbol drains it, a 16-bit code with 10 extra bits every
 three cycles (8.7 bits a cycle). A marker in the first byte leaves the second in the stream input.
+The window starts to fill in the cycle that commits a scan, a cycle ahead of the scan decoder, so
+the scan's first code is compared in the decoder's first cycle.
 
 The Huffman lookup holds the code-length counts and symbol values of all eight tables (table
 ``t = class*4 + id``):
@@ -176,9 +178,10 @@ lengths of a word together, so a table takes six cycles from the read of its fir
 names its table before Ss, so a nonzero Ss byte starts its build, which runs while the rest of the
 header is read and checked. Only a defined table is built that early. The tables of a DC scan are
 built after the check. A table error found by the builder is reported only once the header has
-passed its check, so the error code is the same as with a build after the check. At a component's first scan the decoder copies that component's
-quantization table into the upper half of ``u_qtable``, so that a DQT arriving later cannot change
-the final pass.
+passed its check, so the error code is the same as with a build after the check.
+
+At a component's first scan the decoder copies that component's quantization table into the upper
+half of ``u_qtable``, so that a DQT arriving later cannot change the final pass.
 
 The three sets of limit flops form a ring with one entry for each table that the scan builds. Each
 table is built into the first set and the ring turns by one once it is complete, so the scan's first

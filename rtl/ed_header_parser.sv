@@ -187,7 +187,6 @@ module ed_header_parser (
   // The bit window holds an EOI that it has caught until the scan is done, and the stream
   // stops from the catch on, because the next word belongs to the next image.
   assign stream_enable = (state != P_IDLE) & (state != P_EOI) & ~((state == P_ENTROPY) & marker_hit & (marker_code == 8'hD9));
-  assign entropy_active = (state == P_ENTROPY);
   assign eoi_valid = (state == P_EOI);
   assign drop_word = (state == P_EOI) & eoi_ready;
 
@@ -409,6 +408,13 @@ module ed_header_parser (
   assign sos_byte = (state == P_SOS) & byte_in;
   assign scan_field_byte = sos_byte & (body_count != 8'd0) & (item >= scan_slots);
   assign scan_offer = (state == P_OFFER) & ~scan_valid & ~scan_taken & scan_ready;
+
+  // The bit window starts in the cycle that commits the scan, a cycle ahead of the scan decoder, so
+  // that the first code finds its 32 bits as the decoder starts.
+  logic scan_start;
+
+  assign scan_start = (state == P_OFFER) & ~limits_bad & ~build_bad & (scan_taken | (scan_valid & scan_ready)) & (limits_built | build_done);
+  assign entropy_active = (state == P_ENTROPY) | scan_start;
 
   // An AC scan names its one table before Ss, so its build starts at a nonzero Ss byte and runs while
   // the rest of the header is read and checked. Only a defined table is built this early, because an
@@ -896,7 +902,7 @@ module ed_header_parser (
           if (limits_bad | build_bad) begin
             fault = 1'b1;
             fault_code = BAD_TABLE;
-          end else if ((scan_taken | (scan_valid & scan_ready)) & (limits_built | build_done)) begin
+          end else if (scan_start) begin
             scan_go <= 1'b1;
             state <= P_ENTROPY;
           end
