@@ -173,6 +173,12 @@ with its extra bits every three cycles:
    byte pick on its way to the symbol register.
 3. The extra bits are taken from the window and the pointer advances by their count.
 
+The bit window takes up to two stream bytes a cycle and removes stuffed bytes on the way in. It
+therefore fills faster than the longest symbol drains it, a 16-bit code with 10 extra bits every
+three cycles (8.7 bits a cycle). A marker in the first byte leaves the second in the stream input.
+The window starts to fill in the cycle that commits a scan, a cycle ahead of the scan decoder, so
+the scan's first code is compared in the decoder's first cycle.
+
 The Huffman lookup holds the code-length counts and symbol values of all eight tables (table
 ``t = class*4 + id``):
 
@@ -189,9 +195,15 @@ The Huffman lookup holds the code-length counts and symbol values of all eight t
      - AC symbol values, four per word
 
 At SOS the decoder builds the limits of the scan's tables (at most three in a DC scan, one in an AC
-scan) into flops from the counts. At a component's first scan it copies that component's
-quantization table into the upper half of ``u_qtable``, so that a DQT arriving later cannot change
-the final pass.
+scan) into flops from the counts. The builder reads one count word a cycle and builds the four code
+lengths of a word together, so a table takes six cycles from the read of its first word. An AC scan
+names its table before Ss, so a nonzero Ss byte starts its build, which runs while the rest of the
+header is read and checked. Only a defined table is built that early. The tables of a DC scan are
+built after the check. A table error found by the builder is reported only once the header has
+passed its check, so the error code is the same as with a build after the check.
+
+At a component's first scan the decoder copies that component's quantization table into the upper
+half of ``u_qtable``, so that a DQT arriving later cannot change the final pass.
 
 The three sets of limit flops form a ring with one entry for each table that the scan builds. Each
 table is built into the first set and the ring turns by one once it is complete, so the scan's first
@@ -723,8 +735,8 @@ The rules for gates:
   is active.
 
 The final pass already ran its transforms, delay, fetch, transpose-write and pixel registers, beat
-registers and coefficient entries on gated clocks. With the rules above the block has 288 gates (counted
-on the synthesized netlist) over 9,930 of the RTL's 13,589 flops (``make load-activity``).
+registers and coefficient entries on gated clocks. With the rules above the block has 276 gates (counted
+on the synthesized netlist) over 9,928 of the RTL's 13,595 flops (``make load-activity``).
 
 .. list-table::
    :header-rows: 1
@@ -734,8 +746,8 @@ on the synthesized netlist) over 9,930 of the RTL's 13,589 flops (``make load-ac
      - Flops behind gates
      - Banks that qualify but stay on their multiplexer
    * - Entropy decoder
-     - 69
-     - 1,743
+     - 57
+     - 1,741
      - the scan-header check's results (40 flops), the Huffman RAM address (8) and the block
        counters (44), whose conditions run through compare chains and adders
    * - Record path

@@ -19,6 +19,7 @@ module ed_header_parser (
   output logic              scan_go,
   output logic              decoder_abort,
   input  logic              scan_done,
+  input  logic              marker_hit,
   input  logic [7:0]        marker_code,
   input  logic              decoder_error,
   input  logic [3:0]        decoder_error_code,
@@ -183,8 +184,9 @@ module ed_header_parser (
   assign last_byte = (remaining == 16'd1);
 
   assign busy = (state != P_IDLE);
-  assign stream_enable = (state != P_IDLE) & (state != P_EOI);
-  assign entropy_active = (state == P_ENTROPY);
+  // The bit window holds an EOI that it has caught until the scan is done, and the stream
+  // stops from the catch on, because the next word belongs to the next image.
+  assign stream_enable = (state != P_IDLE) & (state != P_EOI) & ~((state == P_ENTROPY) & marker_hit & (marker_code == 8'hD9));
   assign eoi_valid = (state == P_EOI);
   assign drop_word = (state == P_EOI) & eoi_ready;
 
@@ -380,8 +382,8 @@ module ed_header_parser (
   logic [13:0] chroma_height;
   logic        half_grid;
 
-  assign luma_width = 14'((frm_width + 16'd7) >> 3);
-  assign luma_height = 14'((frm_height + 16'd7) >> 3);
+  assign luma_width = 14'(({1'b0, frm_width} + 17'd7) >> 3);
+  assign luma_height = 14'(({1'b0, frm_height} + 17'd7) >> 3);
   assign chroma_width = 14'(({1'b0, frm_width} + 17'd15) >> 4);
   assign chroma_height = 14'(({1'b0, frm_height} + 17'd15) >> 4);
   assign half_grid = frm_420 & ((scan_slots != 2'd1) | (slot_component[0] != 2'd0));
@@ -406,6 +408,20 @@ module ed_header_parser (
   assign sos_byte = (state == P_SOS) & byte_in;
   assign scan_field_byte = sos_byte & (body_count != 8'd0) & (item >= scan_slots);
   assign scan_offer = (state == P_OFFER) & ~scan_valid & ~scan_taken & scan_ready;
+
+  // The bit window starts in the cycle that commits the scan, a cycle ahead of the scan decoder, so
+  // that the first code finds its 32 bits as the decoder starts.
+  logic scan_start;
+
+  assign scan_start = (state == P_OFFER) & ~limits_bad & ~build_bad & (scan_taken | (scan_valid & scan_ready)) & (limits_built | build_done);
+  assign entropy_active = (state == P_ENTROPY) | scan_start;
+
+  // An AC scan names its one table before Ss, so its build starts at a nonzero Ss byte and runs while
+  // the rest of the header is read and checked. Only a defined table is built this early, because an
+  // undefined one reads counts that were never written.
+  logic ac_build_early;
+
+  assign ac_build_early = scan_field_byte & (field == 2'd0) & (body_count == {5'd0, scan_slots, 1'b1}) & (byte_data != 8'd0) & (ac_table <= 4'd3) & ac_defined[ac_table[1:0]];
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -788,6 +804,14 @@ module ed_header_parser (
               field <= field + 2'd1;
             end
 
+            if (ac_build_early) begin
+              build_select <= {3{1'b1, ac_table[1:0]}};
+              build_count <= 2'd1;
+              build_start <= 1'b1;
+              limits_built <= 1'b0;
+              limits_bad <= 1'b0;
+            end
+
             if (last_byte) begin
               state <= P_SOS_CHECK;
             end
@@ -809,14 +833,21 @@ module ed_header_parser (
 
             for (int j = 0; j < 3; j++) begin
               slot_quad[j] <= frm_420 & (scan_slots != 2'd1) & scan_slot_valid[j] & (slot_component[j] == 2'd0);
-              build_select[j] <= ac_scan ? {1'b1, ac_table[1:0]} : {1'b0, slot_dc_id[j]};
             end
 
-            build_count <= dc_first_scan ? scan_slots : (ac_scan ? 2'd1 : 2'd0);
-            build_start <= 1'b1;
+            // A checked AC scan has had its build started at its Ss byte.
+            if (!ac_scan) begin
+              for (int j = 0; j < 3; j++) begin
+                build_select[j] <= {1'b0, slot_dc_id[j]};
+              end
+
+              build_count <= dc_first_scan ? scan_slots : 2'd0;
+              build_start <= 1'b1;
+              limits_built <= 1'b0;
+              limits_bad <= 1'b0;
+            end
+
             scan_taken <= 1'b0;
-            limits_built <= 1'b0;
-            limits_bad <= 1'b0;
             copy_slot <= 2'd0;
             copy_word <= 3'd0;
             copy_phase <= 2'd0;
@@ -871,7 +902,7 @@ module ed_header_parser (
           if (limits_bad | build_bad) begin
             fault = 1'b1;
             fault_code = BAD_TABLE;
-          end else if ((scan_taken | (scan_valid & scan_ready)) & (limits_built | build_done)) begin
+          end else if (scan_start) begin
             scan_go <= 1'b1;
             state <= P_ENTROPY;
           end
