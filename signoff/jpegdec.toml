@@ -320,3 +320,21 @@ top = "jpegdec_tb"
 files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_tb.sv", "tb/record_path_checker.sv"]
 plusargs = ["+test=workload"]
 timescale = "1ns/1ps"
+
+# THROUGHPUT
+# Each run decodes one case with a stream that never gaps, a page mover that never stalls and
+# px_ready held at 1, checks every pixel beat against the reference model, and fails when its
+# figure is over the specification's limit. The figures are measured at the ports as in the
+# workload run, on inputs that the workload does not reach: symbols of 24 and 26 bits, 8-word
+# records in groups that spill, a dense refinement at Al 0, and a 4:4:4 image with short records.
+[[extra_bench]]
+top = "jpegdec_rate_tb"
+files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_rate_tb.sv"]
+plusargs = [
+  "+test=symbol_cycles +case=rate_symbol16",
+  "+test=symbol_cycles +case=rate_symbol14",
+  "+test=refine_block_cycles +case=rate_refine8",
+  "+test=refine_block_cycles +case=rate_refine_dense",
+  "+test=final_block_cycles +case=rate_final444",
+]
+timescale = "1ns/1ps"
