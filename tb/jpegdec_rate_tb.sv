@@ -336,6 +336,20 @@ module jpegdec_rate_tb;
     return real'(last - first) / real'(meta[first_field + 2]);
   endfunction
 
+  // The symbol cases code every symbol in the same number of bits, so the middle half of the scan
+  // shows the loop's own rate apart from the scan's start and the input buffer's lead.
+  function automatic real middle_symbol_rate();
+    int first;
+    int last;
+    int quarter;
+
+    first = int'(meta[4]);
+    last = int'(meta[5]);
+    quarter = (last - first) / 4;
+    return real'(u_source.accepted_at(last - quarter) - u_source.accepted_at(first + quarter)) /
+           (real'(last - first - 2 * quarter) * real'(meta[6]) / real'(last - first));
+  endfunction
+
   task automatic judge(input string figure, input real value, input real limit);
     $display("rate %s %0.3f limit %0.3f (%s)", figure, value, limit, case_name);
     if (value > limit)
@@ -414,6 +428,7 @@ module jpegdec_rate_tb;
       "symbol_cycles": begin
         if (meta[4] == UNUSED_FIELD)
           fail("case has no designated symbol scan");
+        $display("middle half of the scan %0.3f cycles a symbol", middle_symbol_rate());
         judge(test, window(4), SYMBOL_LIMIT);
       end
       "refine_block_cycles": begin
