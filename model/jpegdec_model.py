@@ -212,8 +212,11 @@ class CoefficientStore:
             page += -(-c.nblocks // GROUP_BLOCKS)
         self.layout_pages = page - pool_first
         self.next_page = page
-        if pool_count is not None and self.layout_pages > pool_count:
-            raise DecodeError(POOL_EXHAUSTED, f"layout needs {self.layout_pages} pages, pool has {pool_count}")
+        # Page numbers are 16 bits wide, so a pool that reaches past page 0xFFFF ends there.
+        if pool_count is None or pool_first + pool_count > 0x10000:
+            self.pool_count = 0x10000 - pool_first
+        if self.layout_pages > self.pool_count:
+            raise DecodeError(POOL_EXHAUSTED, f"layout needs {self.layout_pages} pages, pool has {self.pool_count}")
         ncomp = len(frame.components)
         self.widths = [[0] * 64 for _ in range(ncomp)]
         self.has_records = [False] * ncomp
@@ -817,6 +820,8 @@ class Decoder:
                 event.sets.append((k, 1 if value < 0 else 0, abs(value)))
                 k += 1
             elif run == 15:
+                if k + 15 > scan.se:
+                    raise DecodeError(BAD_HUFFMAN, "zero run past the end of the band")
                 k += 16
             else:
                 state["eobrun"] = (1 << run) + reader.get(run) - 1
@@ -850,7 +855,7 @@ class Decoder:
                     else:
                         run -= 1
                     k += 1
-                if size and not found:
+                if not found:
                     raise DecodeError(BAD_HUFFMAN, "run past the end of the band")
                 if size:
                     event.sets.append((k, sign, 1))
