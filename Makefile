@@ -86,6 +86,7 @@ model:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_port_cases.py
 
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk flow/checks.mk
