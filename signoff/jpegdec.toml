@@ -320,3 +320,17 @@ top = "jpegdec_tb"
 files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_tb.sv", "tb/record_path_checker.sv"]
 plusargs = ["+test=workload"]
 timescale = "1ns/1ps"
+
+# PORT TESTS
+# A second bench at the chip's ports with its own page mover, which fails on any page outside the
+# pool and on a page command after BUSY has fallen. Its runs cover the field width of each component,
+# page-ins that deliver a beat in one cycle of twenty, components without AC scans, the words taken at
+# the end of an image and in an error drain, frames of 8192 blocks, a pool at the top of the page
+# range, BUSY and POOL_USED, and the AC size and run limits. Pixels are compared with the reference
+# model's, from the cases that model/gen_port_cases.py writes.
+[[extra_bench]]
+top = "jpegdec_port_tb"
+files = ["tb/port_page_mover.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_port_tb.sv"]
+plusargs = ["+test=widths", "+test=slow_page_in +seed=2", "+test=empty_maps", "+test=stream_end", "+test=frame_limits",
+            "+test=pool_top", "+test=error_drain", "+test=busy_level", "+test=pool_used", "+test=symbol_limits"]
+timescale = "1ns/1ps"
