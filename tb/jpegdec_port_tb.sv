@@ -488,7 +488,7 @@ module jpegdec_port_tb;
     core_cycles(200);
     if (exact_drain && source_taken != next_word + 1)
       fail($sformatf("case %s: drain took %0d words, the next SOI is in word %0d", name, source_taken, next_word));
-    $display("%0.1f ns case %s: error %0d, drain stopped at the next SOI", $realtime, name, code);
+    $display("%0.1f ns case %s: error %0d, BUSY fell after the drain", $realtime, name, code);
 
     start_image(next_first, meta[3]);
     wait_end(status);
@@ -528,11 +528,10 @@ module jpegdec_port_tb;
       progress_mark = mark;
       progress_cycle = core_cycle;
     end else if (core_cycle - progress_cycle > HANG_CYCLES) begin
-      fail($sformatf("case %s: no stream word, pixel beat or page transfer for %0d cycles (%0d of %0d words, %0d of %0d beats)",
+      fail($sformatf("case %s: no word, beat or page transfer for %0d cycles (%0d of %0d words, %0d of %0d beats)",
                      case_name, HANG_CYCLES, source_taken - stream_base, meta[0], sink_received, meta[1]));
     end
   end
-
 
   // TESTS
   task automatic run_widths();
