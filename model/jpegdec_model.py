@@ -821,6 +821,8 @@ class Decoder:
                 event.sets.append((k, 1 if value < 0 else 0, abs(value)))
                 k += 1
             elif run == 15:
+                if k + 15 > scan.se:
+                    raise DecodeError(BAD_HUFFMAN, "zero run past the end of the band")
                 k += 16
             else:
                 state["eobrun"] = (1 << run) + reader.get(run) - 1
@@ -854,7 +856,7 @@ class Decoder:
                     else:
                         run -= 1
                     k += 1
-                if size and not found:
+                if not found:
                     raise DecodeError(BAD_HUFFMAN, "run past the end of the band")
                 if size:
                     event.sets.append((k, sign, 1))
