@@ -282,7 +282,11 @@ ECO revision into ``build/jpegdec_eco/views``. The two folders hold the same fil
 
 The ECO was closed on the kit's fast corner, because the revised fast-corner library does not
 exist yet, and its fast views are made with the kit's library as well. A revised Liberty is one
-make setting, ``FAST_LIB``, which the ECO and ``make views`` both take.
+make setting, ``FAST_LIB``, whose default is the kit's fast-corner cell Liberty. The ECO's hold
+repair, its sign-off (``make eco-signoff``, ``make signoff`` and ``make release``, which pass it as
+``-D fast_lib``), the clock-tree check of ``make eco-checks`` and the ECO revision's fast views all
+take it. The base revision stays on the kit's library, and the memories keep the kit's fast views
+in both revisions.
 
 Release 1.0 (028c89c) hands over the views that ``make views`` wrote from runG's two layouts, both
 signed off (*README*, opening section). Its check passed on both revisions, and the Liberty

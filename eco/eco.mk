@@ -8,7 +8,8 @@ ECO_OPENROAD = taskset -c $(ECO_CPUS) openroad -exit -no_init -threads $(ECO_THR
 ECO_SIGNOFF_CPUS ?= $(ECO_CPUS)
 ECO_CHECKS ?= build/checks_eco
 
-# The revised fast-corner Liberty replaces the kit's here once it is released.
+# The revised fast-corner Liberty replaces the kit's here once it is released. The ECO's hold repair,
+# its final report, its sign-off, its clock-tree check and its fast views all take this one setting.
 FAST_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 ECO_ENV = BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) FAST_LIB=$(FAST_LIB)
 ECO_SDC = $(ECO_BUILD)/jpegdec_func.sdc $(ECO_BUILD)/jpegdec_shift.sdc
@@ -63,7 +64,7 @@ eco-checks: eco-gds
 	status=0; \
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) HOLD_LIMIT=8 \
 	  PRE_REPAIR=$(BUILD)/6_final.odb UTILIZATION_DATABASES="$(BUILD)/2_floorplan.odb $(ECO_BUILD)/6_final.odb" \
-	  || status=1; \
+	  CLOCK_FAST_LIB=$(FAST_LIB) || status=1; \
 	echo "== eco-budget"; \
 	BASE=$(BUILD)/6_final.odb DATABASE=$(ECO_BUILD)/6_final.odb \
 	  $(ECO_OPENROAD) eco/budget.tcl || status=1; \
@@ -74,11 +75,12 @@ eco-checks: eco-gds
 eco-signoff: eco-gds
 	status=0; \
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	  -D fast_lib=$(FAST_LIB) --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # EARLY CHECK
 # The ECO's constraints on the base's placed database, run in CI.
 eco-early: eco-constraints
-	signoff run signoff/jpegdec_eco.toml --early $(BUILD)/3_place.odb -D build=$(ECO_BUILD) --out build/signoff/eco_early
+	signoff run signoff/jpegdec_eco.toml --early $(BUILD)/3_place.odb -D build=$(ECO_BUILD) -D fast_lib=$(FAST_LIB) \
+	  --out build/signoff/eco_early

@@ -67,7 +67,7 @@ signoff: gds
 	cat build/signoff/full.log; \
 	echo "== sign-off of the ECO revision"; \
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) > build/signoff/eco.log 2>&1 || status=1; \
+	  -D fast_lib=$(FAST_LIB) --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) > build/signoff/eco.log 2>&1 || status=1; \
 	cat build/signoff/eco.log; \
 	echo "== own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-checks ECO_AFTER= || status=1; \
@@ -86,5 +86,5 @@ release: gds
 	  || status=1; \
 	echo "== release bars of the ECO revision"; \
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
-	  --release --out build/signoff/release_eco -j 6 || status=1; \
+	  -D fast_lib=$(FAST_LIB) --release --out build/signoff/release_eco -j 6 || status=1; \
 	exit $$status

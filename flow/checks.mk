@@ -36,9 +36,11 @@ reset-sim:
 
 # CLOCK TREE
 # Every mode at both corners, one session each. CLOCK_SPEF_DIR may name a folder of slow.spef and
-# fast.spef from sign-off, which are then read in place of the flow's own extraction.
+# fast.spef from sign-off, which are then read in place of the flow's own extraction. The ECO's
+# checks set CLOCK_FAST_LIB to its FAST_LIB.
 CLOCK_DATABASE ?= $(BUILD)/6_final.odb
 CLOCK_SPEF_DIR ?=
+CLOCK_FAST_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 clock-tree:
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-$$mode-$$corner || status=1; \
@@ -46,7 +48,8 @@ clock-tree:
 
 clock-tree-%:
 	$(call openroad_check,clock_tree_$*,DATABASE=$(CLOCK_DATABASE) MODE=$(word 1,$(subst -, ,$*)) \
-	  CORNER=$(word 2,$(subst -, ,$*)) SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef),\
+	  CORNER=$(word 2,$(subst -, ,$*)) SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef) \
+	  FAST_LIB=$(CLOCK_FAST_LIB),\
 	  scripts/clock_tree_report.tcl)
 
 # UTILIZATION

@@ -50,7 +50,16 @@ foreach inst [[[$probe getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $probe
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffixes 0].lib
+# FAST_LIB replaces the kit's fast-corner cell Liberty, as it does in the ECO and its sign-off.
+set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffixes 0].lib
+if {$corner eq "fast" && [info exists ::env(FAST_LIB)] && $::env(FAST_LIB) ne ""} {
+  set cell_liberty $::env(FAST_LIB)
+}
+if {![file exists $cell_liberty]} {
+  fail "cell Liberty $cell_liberty does not exist"
+}
+puts "NOTE $corner corner cells from $cell_liberty"
+read_liberty $cell_liberty
 foreach memory [lsort -unique $memories] {
   read_liberty $kit/sg13g2_sram/lib/${memory}_[lindex $suffixes 1].lib
 }

@@ -3,10 +3,12 @@ design = "design.json"
 patience = 4
 
 # The ECO revision is built in its own folder from the base's routed database. Other folders are
-# given with -D build=FOLDER and -D base=FOLDER.
+# given with -D build=FOLDER and -D base=FOLDER, and the revised fast-corner cell Liberty with
+# -D fast_lib=FILE, which make passes from its FAST_LIB setting.
 [vars]
 build = "build/jpegdec_eco"
 base = "build/jpegdec"
+fast_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # The ECO only buffers and resizes, so the base's synthesized netlist stays the reference.
 [files]
@@ -18,6 +20,18 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# CORNERS
+# The kit's three, with the fast corner's cells from fast_lib. The memories keep the kit's views.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$fast_lib"]
 
 # MACROS
 [[macro]]
