@@ -35,9 +35,9 @@ reset-sim:
 	$(call timed_check,900,python3 scripts/reset_sim.py --build $(CHECKS)/reset_sim)
 
 # CLOCK TREE
-# Every mode at both corners, one session each. CLOCK_SPEF_DIR may name a folder of slow.spef and
-# fast.spef from sign-off, which are then read in place of the flow's own extraction. The ECO's
-# checks set CLOCK_FAST_LIB to its FAST_LIB.
+# Every mode at both corners, one session each. Each session extracts a routed database with the
+# flow's rules into $(CHECKS) and reads the SPEF back, unless CLOCK_SPEF_DIR names a folder of
+# slow.spef and fast.spef from sign-off. The ECO's checks set CLOCK_FAST_LIB to its FAST_LIB.
 CLOCK_DATABASE ?= $(BUILD)/6_final.odb
 CLOCK_SPEF_DIR ?=
 CLOCK_FAST_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -49,7 +49,7 @@ clock-tree:
 clock-tree-%:
 	$(call openroad_check,clock_tree_$*,DATABASE=$(CLOCK_DATABASE) MODE=$(word 1,$(subst -, ,$*)) \
 	  CORNER=$(word 2,$(subst -, ,$*)) SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef) \
-	  FAST_LIB=$(CLOCK_FAST_LIB),\
+	  EXTRACTION=$(abspath $(CHECKS))/clock_tree_$*.spef FAST_LIB=$(CLOCK_FAST_LIB),\
 	  scripts/clock_tree_report.tcl)
 
 # UTILIZATION

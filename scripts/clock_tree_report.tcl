@@ -90,9 +90,12 @@ foreach port {core_clk hclk} {
 
 # PARASITICS
 # Sign-off's extraction for this corner where it is given, else the flow's rules on a routed
-# database, else an estimate from placement. The flow's rules are nominal, where sign-off takes
-# maximum RC at the slow corner and minimum RC at the fast one.
+# database, else an estimate from placement. The flow's rules are nominal, so their SPEF is read
+# back with sign-off's spread of the capacitance, 1.12 times at the slow corner and 0.88 times at
+# the fast one. An extraction reaches the timer only through a SPEF read. Read straight after
+# extract_parasitics in the same session, release 1.0's insertion was 0.64 ns short.
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set extracted 0
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -100,21 +103,73 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$spef ne ""} {
-  if {![file exists $spef]} {
-    fail "$spef does not exist"
+if {$spef eq "" && $routed} {
+  set spef [expr {[info exists ::env(EXTRACTION)] ? $::env(EXTRACTION) : ""}]
+  if {$spef eq ""} {
+    fail "$database is routed, and no EXTRACTION file is named for its parasitics"
   }
-  read_spef $spef
-} elseif {$routed} {
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef.nominal
+
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set input [open $spef.nominal]
+  set output [open $spef w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  file delete $spef.nominal
+  set extracted 1
+  if {!$found} {
+    fail "the extraction of $database has no C_UNIT line"
+  }
+  puts "NOTE $database extracted with the flow's rules, capacitance times $scale"
+}
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    fail "$spef does not exist"
+  }
+  read_spef $spef
+  if {$extracted} {
+    file delete $spef
+  }
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   puts "NOTE $database is not routed: parasitics estimated from placement with the platform's wire RC"
+}
+
+# Every clock net that an instance drives must carry the SPEF's parasitics, or its arrivals would
+# rest on no wire at all.
+if {$spef ne ""} {
+  set clock_nets 0
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      lappend bare [$net getName]
+    } elseif {![sta::parasitics_annotated $driver [sta::cmd_scene]]} {
+      lappend bare [$net getName]
+    }
+    incr clock_nets
+  }
+  if {[llength $bare]} {
+    fail "[llength $bare] of $clock_nets clock nets without parasitics, such as [lindex $bare 0]"
+  }
+  puts "NOTE $clock_nets clock nets annotated"
 }
 
 # ARRIVALS
