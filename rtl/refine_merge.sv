@@ -132,7 +132,7 @@ module refine_merge #(
   // READ BUFFER
   logic [LANES-1:0] read_flag [BEATS];
   logic [LANES-1:0] read_sign [BEATS];
-  logic [9:0] read_magnitude [BEATS][LANES];
+  logic [LANES-1:0][9:0] read_magnitude [BEATS];
   logic read_buffer_clock;
 
   // Whole-block copy
@@ -148,9 +148,7 @@ module refine_merge #(
       for (int j = 0; j < BEATS; j++) begin
         read_flag[j] <= fill_flag[j];
         read_sign[j] <= fill_sign[j];
-        for (int i = 0; i < LANES; i++) begin
-          read_magnitude[j][i] <= fill_magnitude[j][i];
-        end
+        read_magnitude[j] <= fill_magnitude[j];
       end
     end
   end
