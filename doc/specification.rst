@@ -496,7 +496,9 @@ Throughput
      - 32
 
 With ``LANES`` at 16 the limit of 8 holds for records of up to 4 words only. We measured 128-block
-refinements of grey images with the page mover and the stream never stalling:
+refinements of grey images with the page mover and the stream never stalling, in a copy of the
+testbench built with each lane count outside the project (run record *Faults found at the ports, and
+three rates*):
 
 .. list-table::
    :header-rows: 1
