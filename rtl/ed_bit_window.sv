@@ -74,10 +74,7 @@ module ed_bit_window (
   logic        push_first;
   logic        push_second;
   logic        push_fill;
-  logic        push_low;         // a byte goes to the write slot
-  logic        push_high;        // a second byte goes to the slot after it
   logic [7:0]  low_data;
-  logic [7:0]  high_data;
   logic [1:0]  push_count;
   logic [1:0]  real_count;
 
@@ -85,19 +82,11 @@ module ed_bit_window (
   assign push_second = ~seek & second_real;
   assign push_fill = active & ~flush & ~seek & marker_hit & room;
 
-  assign push_low = push_first | push_second | push_fill;
-  assign push_high = push_first & push_second;
-  assign high_data = first_ff ? 8'hFF : second_data;
-
-  always_comb begin
-    if (push_first) begin
-      low_data = after_ff ? 8'hFF : byte_data;
-    end else if (push_second) begin
-      low_data = high_data;
-    end else begin
-      low_data = 8'hFF;
-    end
-  end
+  // The free slots are written whenever there is room, whether or not a byte is pushed, so the buffer
+  // write does not wait for the unstuffing compares. A slot that takes no byte lies past the fill and is
+  // written again before the pointer reaches it. A pushed low byte is FF when it follows an FF or pads
+  // after a marker, and the stream byte otherwise. A pushed high byte is always the second stream byte.
+  assign low_data = (after_ff | marker_hit) ? 8'hFF : byte_data;
 
   assign real_count = {1'b0, push_first} + {1'b0, push_second};
   assign push_count = real_count | {1'b0, push_fill};
@@ -141,12 +130,12 @@ module ed_bit_window (
     buffer_next = buffer;
 
     for (int lane = 0; lane < 8; lane++) begin
-      if (push_low & (write_slot == 3'(lane))) begin
+      if (room & (write_slot == 3'(lane))) begin
         buffer_next[63 - 8*lane -: 8] = low_data;
       end
 
-      if (push_high & (high_slot == 3'(lane))) begin
-        buffer_next[63 - 8*lane -: 8] = high_data;
+      if (room_pair & (high_slot == 3'(lane))) begin
+        buffer_next[63 - 8*lane -: 8] = second_data;
       end
     end
   end
