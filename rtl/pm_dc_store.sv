@@ -384,6 +384,7 @@ module pm_dc_store (
     ACC_WRITE, ACC_TAKE, ACC_OFFER, ACC_FLUSH, ACC_FLUSH_WAIT, ACC_ARRIVE
   } acc_state_t;
   acc_state_t  state;
+  logic        fetching;           // state is ACC_FETCH
   logic [1:0]  way;
   logic [63:0] word;
   logic [1:0]  flush_way;
@@ -395,8 +396,9 @@ module pm_dc_store (
   assign page_slots_left = dc_slots[comp] - {access_page[16:0], 10'd0};
   assign page_words = (page_slots_left >= 27'd1024) ? 17'd256 : 17'((page_slots_left + 27'd3) >> 2);
 
-  // The page-in commands of the walk and of the read-ahead are held in registers, so the link's
-  // write-done check starts from flops and one multiplexer.
+  // The page-in commands of the walk and of the read-ahead are held in registers, and the multiplexer
+  // between them is steered by the fetching flop instead of a state decode, so the link's write-done
+  // check and grant start from flops and one multiplexer.
   logic [15:0] fetch_page;
   logic [8:0]  fetch_count;
   logic        page_last;          // the access is on its component's last DC page
@@ -447,7 +449,7 @@ module pm_dc_store (
 
   // The walk's own lookup and fetch go first, so a read-ahead never leaves in the cycle in which the
   // walk looks for its page.
-  assign ahead_request = ahead_state == AHEAD_READ && state != ACC_LOOKUP && state != ACC_FETCH;
+  assign ahead_request = ahead_state == AHEAD_READ && state != ACC_LOOKUP && !fetching;
   assign ahead_issue = ahead_request && read_accept;
 
   clock_gate u_ahead_gate (
@@ -491,10 +493,10 @@ module pm_dc_store (
   end
 
   always_comb begin
-    read_request = state == ACC_FETCH || ahead_request;
-    read_page = (state == ACC_FETCH) ? fetch_page : ahead_page;
-    read_count = (state == ACC_FETCH) ? fetch_count : ahead_count;
-    read_buffer = (state == ACC_FETCH) ? way : ahead_way;
+    read_request = fetching || ahead_request;
+    read_page = fetching ? fetch_page : ahead_page;
+    read_count = fetching ? fetch_count : ahead_count;
+    read_buffer = fetching ? way : ahead_way;
     write_request = state == ACC_EVICT || (state == ACC_FLUSH && way_dirty[flush_way]
                                            && way_state[flush_way] == WAY_VALID);
     write_buffer = (state == ACC_EVICT) ? way : flush_way;
@@ -531,6 +533,7 @@ module pm_dc_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACC_IDLE;
+      fetching <= 1'b0;
       fp_valid <= 1'b0;
       flushed <= 1'b0;
       for (int w = 0; w < 4; w++) begin
@@ -541,6 +544,7 @@ module pm_dc_store (
       recent_pair[1] <= 2'd2;
     end else if (clear || walk_start) begin
       state <= ACC_IDLE;
+      fetching <= 1'b0;
       fp_valid <= 1'b0;
       flushed <= 1'b0;
       for (int w = 0; w < 4; w++) begin
@@ -567,6 +571,7 @@ module pm_dc_store (
           end else begin
             way <= victim;
             state <= acc_state_t'((way_state[victim] == WAY_VALID && way_dirty[victim]) ? ACC_EVICT : ACC_FETCH);
+            fetching <= !(way_state[victim] == WAY_VALID && way_dirty[victim]);
           end
         end
         ACC_EVICT: begin
@@ -579,10 +584,12 @@ module pm_dc_store (
         ACC_DRAIN: begin
           if (way_state[way] == WAY_EMPTY) begin
             state <= ACC_FETCH;
+            fetching <= 1'b1;
           end
         end
         ACC_FETCH: begin
           if (read_accept) begin
+            fetching <= 1'b0;
             way_state[way] <= WAY_FILL;
             way_comp[way] <= comp;
             way_page[way] <= access_page;
@@ -661,6 +668,7 @@ module pm_dc_store (
         end
         default: begin
           state <= ACC_IDLE;
+          fetching <= 1'b0;
         end
       endcase
 
