@@ -117,6 +117,9 @@ module ed_bit_window (
   // The window is aligned a cycle ahead, at the pointer that the other consumed bits give, and includes
   // the byte being written. A code moves the pointer too late for this, so the window is stale in the
   // cycle after a code. That cycle is always a symbol lookup, which does not read the window.
+  // An idle or flush cycle aligns the same way, although the pointer then moves to the write slot,
+  // because the fill is zero after it and the window holds no bits to read. This keeps the late
+  // scan start and flush off the rotate amount.
   logic [63:0] buffer_next;
   logic [5:0]  pointer_rest;
   logic [94:0] doubled;
@@ -140,7 +143,7 @@ module ed_bit_window (
     end
   end
 
-  assign pointer_rest = (!active | flush) ? {write_slot, 3'b000} : read_pointer + consume_rest;
+  assign pointer_rest = read_pointer + consume_rest;
   assign pointer_next = code_take ? pointer_code : pointer_rest;
   assign doubled = {buffer_next, buffer_next[63:33]};
   assign rotated = doubled << pointer_rest;
@@ -157,9 +160,28 @@ module ed_bit_window (
   // The level flags are registered from the fill without the code length. They can read high only
   // in the cycle after a code, which is a symbol lookup that reads neither, and room can then read
   // low, which only delays a byte.
-  logic [7:0] fill_rest;
+  // The sums and compares are formed for every push count, and the late push count only selects
+  // among them.
+  logic [7:0]      fill_left;
+  logic [3:0][7:0] fill_rest;
+  logic [3:0][6:0] fill_pushed;
+  logic [3:0]      room_after;
+  logic [3:0]      room_pair_after;
+  logic [3:0]      bits_16_after;
+  logic [3:0]      bits_32_after;
 
-  assign fill_rest = {1'b0, fill} + {3'b000, push_count, 3'b000} - {2'b00, consume_rest};
+  assign fill_left = {1'b0, fill} - {2'b00, consume_rest};
+
+  always_comb begin
+    for (int count = 0; count < 4; count++) begin
+      fill_rest[count] = fill_left + 8'(8 * count);
+      fill_pushed[count] = fill + 7'(8 * count);
+      room_after[count] = (fill_rest[count] <= 8'd56);
+      room_pair_after[count] = (fill_rest[count] <= 8'd48);
+      bits_16_after[count] = (fill_rest[count] >= 8'd16);
+      bits_32_after[count] = (fill_rest[count] >= 8'd32);
+    end
+  end
   assign real_bits = real_base - $signed({2'b00, consume_held});
 
   // Real bits only run out after the marker, so a negative count stays negative
@@ -204,12 +226,12 @@ module ed_bit_window (
       write_slot <= write_slot + {1'b0, push_count};
       read_pointer <= pointer_next;
       consume_held <= consume;
-      fill_base <= fill + {2'b00, push_count, 3'b000};
+      fill_base <= fill_pushed[push_count];
       real_base <= real_bits + $signed({3'b000, real_count, 3'b000});
-      room <= (fill_rest <= 8'd56);
-      room_pair <= (fill_rest <= 8'd48);
-      bits_16 <= (fill_rest >= 8'd16);
-      bits_32 <= (fill_rest >= 8'd32);
+      room <= room_after[push_count];
+      room_pair <= room_pair_after[push_count];
+      bits_16 <= bits_16_after[push_count];
+      bits_32 <= bits_32_after[push_count];
 
       if (take_second) begin
         after_ff <= second_ff;
