@@ -396,9 +396,9 @@ module pm_dc_store (
   assign page_slots_left = dc_slots[comp] - {access_page[16:0], 10'd0};
   assign page_words = (page_slots_left >= 27'd1024) ? 17'd256 : 17'((page_slots_left + 27'd3) >> 2);
 
-  // The page-in commands of the walk and of the read-ahead are held in registers, and the multiplexer
-  // between them is steered by the fetching flop instead of a state decode, so the link's write-done
-  // check and grant start from flops and one multiplexer.
+  // The page-in commands of the walk and of the read-ahead are held in registers. The request and the
+  // page, which feeds the link's write-done check and grant, are steered by the fetching flop instead
+  // of a state decode. Count and buffer keep the decode, so the flop drives only the page multiplexer.
   logic [15:0] fetch_page;
   logic [8:0]  fetch_count;
   logic        page_last;          // the access is on its component's last DC page
@@ -495,8 +495,8 @@ module pm_dc_store (
   always_comb begin
     read_request = fetching || ahead_request;
     read_page = fetching ? fetch_page : ahead_page;
-    read_count = fetching ? fetch_count : ahead_count;
-    read_buffer = fetching ? way : ahead_way;
+    read_count = (state == ACC_FETCH) ? fetch_count : ahead_count;
+    read_buffer = (state == ACC_FETCH) ? way : ahead_way;
     write_request = state == ACC_EVICT || (state == ACC_FLUSH && way_dirty[flush_way]
                                            && way_state[flush_way] == WAY_VALID);
     write_buffer = (state == ACC_EVICT) ? way : flush_way;
