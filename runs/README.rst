@@ -225,6 +225,38 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - router 0
      - 1,825,836
+   * - `0485698 <2026-12-27-place-timing.rst>`_
+     - detailed placement
+     - -0.275
+     - -1.2
+     - -0.253
+     - not routed
+     - not run
+     - 1,713,534
+   * - `b399500, merged RTL of release 1.1 <2026-12-27-place-timing.rst>`_
+     - detailed placement
+     - -0.778
+     - -76.8
+     - -0.257
+     - not routed
+     - not run
+     - 1,808,734
+   * - `3176dce <2026-12-27-place-timing.rst>`_
+     - detailed placement
+     - -0.355
+     - -1.5
+     - -0.256
+     - not routed
+     - not run
+     - 1,805,401
+   * - `d1fa972 <2026-12-27-place-timing.rst>`_
+     - detailed placement
+     - -0.117
+     - -0.1
+     - -0.250
+     - not routed
+     - not run
+     - 1,805,814
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -258,3 +290,4 @@ Other records:
 - `Both revisions from one clean checkout <2026-12-26-both-revisions.rst>`_
 - `Release 1.0: sign-off of both revisions of runG <2026-12-26-release.rst>`_
 - `Power recovery: clock gates and a lighter clock tree <2026-12-27-power-recovery.rst>`_
+- `Placement timing of the merged RTL <2026-12-27-place-timing.rst>`_
