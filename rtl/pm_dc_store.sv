@@ -398,7 +398,7 @@ module pm_dc_store (
 
   // The page-in commands of the walk and of the read-ahead are held in registers. The request and the
   // page, which feeds the link's write-done check and grant, are steered by the fetching flop instead
-  // of a state decode. Count and buffer keep the decode, so the flop drives only the page multiplexer.
+  // of a state decode. Count and buffer keep the decode, which keeps the flop's load small.
   logic [15:0] fetch_page;
   logic [8:0]  fetch_count;
   logic        page_last;          // the access is on its component's last DC page
