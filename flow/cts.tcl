@@ -46,8 +46,8 @@ utl::info FLW 36 "$gate_moves clock gates moved to their registers' centroid"
 
 # CORE CLOCK SINKS
 # A clock gate over many registers is fed from the spine beside the taps, because its own tree is as
-# deep as a tap's. At a tap's leaves it made its registers 0.85 ns late. Small gates stay with the
-# registers.
+# deep as a tap's. At a tap's leaves it made its registers 0.85 ns late. Small gates go with the
+# registers into the tap regions.
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks {}
 set large_gates {}
@@ -138,6 +138,7 @@ set net [add_spine_buffer clock_spine_trunk $net $repeater_x $repeater_y]
 set centre_net [add_spine_buffer clock_spine_centre $net $centre_x $centre_y]
 set tap_nets {}
 set gate_feeds {}
+set small_feeds 0
 foreach east {0 1} {
   set half_net [add_spine_buffer clock_spine_half_$east $centre_net {*}[dict get $halves $east]]
   foreach north {0 1} {
@@ -167,20 +168,48 @@ foreach east {0 1} {
       }
       lappend gate_feeds [$feed_net getName]
     }
+    # A tap drives a buffer for its registers and memories, whose tree the builder makes, and feeds of
+    # at most 8 small gates each. Hung at the leaves of the tap's tree, the small gates' registers were
+    # the latest of the clock, three levels deeper than the tap's own registers.
     foreach band [list [expr {2 * $north}] [expr {2 * $north + 1}]] {
       foreach column [list [expr {2 * $east}] [expr {2 * $east + 1}]] {
-        set tap_net [add_spine_buffer clock_tap_${band}_$column $quadrant_net {*}[dict get $taps $band $column]]
+        lassign [dict get $taps $band $column] tap_x tap_y
+        set tap_net [add_spine_buffer clock_tap_${band}_$column $quadrant_net $tap_x $tap_y]
+        set register_net [add_spine_buffer clock_tap_${band}_${column}_registers $tap_net $tap_x $tap_y]
+        set small_gates {}
         foreach sink [dict get $regions $band $column] {
           set iterm [lindex $sink 2]
+          if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend small_gates $sink
+            continue
+          }
           $iterm disconnect
-          $iterm connect $tap_net
+          $iterm connect $register_net
         }
-        lappend tap_nets [$tap_net getName]
+        lappend tap_nets [$register_net getName]
+
+        set small_gates [lsort -real -index 0 $small_gates]
+        set feeds [expr {([llength $small_gates] + 7) / 8}]
+        if {$feeds > 7} {
+          utl::error FLW 38 "[llength $small_gates] small clock gates at tap ${band}_$column, more than its feeds can drive"
+        }
+        for {set feed 0} {$feed < $feeds} {incr feed} {
+          set group [lrange $small_gates [expr {$feed * [llength $small_gates] / $feeds}] \
+            [expr {($feed + 1) * [llength $small_gates] / $feeds - 1}]]
+          set feed_net [add_spine_buffer clock_gate_feed_${band}_${column}_$feed $tap_net \
+            [mean [lmap gate $group {lindex $gate 0}]] [mean [lmap gate $group {lindex $gate 1}]]]
+          foreach gate $group {
+            set iterm [lindex $gate 2]
+            $iterm disconnect
+            $iterm connect $feed_net
+          }
+          incr small_feeds
+        }
       }
     }
   }
 }
-utl::info FLW 34 "[llength $large_gates] large clock gates fed from the spine over [llength $gate_feeds] feeds"
+utl::info FLW 34 "[llength $large_gates] large clock gates fed from the spine over [llength $gate_feeds] feeds, small gates over $small_feeds feeds from the taps"
 utl::info FLW 30 "clock spine: trunk [format %.0f $trunk_length] um to ([format %.0f $centre_x], [format %.0f $centre_y]), [llength $tap_nets] taps of [join [lmap {band row} $regions {join [lmap {column members} $row {llength $members}] /}] { }] sinks"
 
 # Spine cells are legalized once, where they were put, and then stay.
@@ -267,18 +296,65 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# CLOCK PIN SLEW
+# The builder leaves some registers at the far end of an upper level's wire, and a few clusters of
+# eight spread wide. A register over 200 um from a driver that is not a cluster's gets a buf_8
+# halfway along its wire, and where the placement estimate gives a register's clock pin over 120 ps
+# at the slow corner, its cluster's buffer is made a buf_8. On the gated RTL's first layout such
+# pins of one gate's tree read up to 170.5 ps at the typical corner, against sign-off's 150, and
+# global routing reads them at twice their placement estimate.
+set ::clock_tree_built 1
+read_sdc flow/jpegdec_func.sdc
+estimate_parasitics -placement
+set resized {}
+set slew_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set driver "NULL"
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {[[$driver getMaster] getName] in {sg13g2_buf_2 sg13g2_buf_4}} {
+    if {$slew > 0.12 && [$driver getName] ni $resized} {
+      lappend resized [$driver getName]
+    }
+    continue
+  }
+  if {$slew <= 0.12 && [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= 200} continue
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+    -buffer_name clock_slew_$slew_buffers -net_name clock_slew_${slew_buffers}_out]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  incr slew_buffers
+}
+# Resized last, since an insert_buffer after replace_cell stopped with EST-0104.
+foreach name $resized {
+  replace_cell [get_cells $name] sg13g2_buf_8
+}
+detailed_placement
+utl::info FLW 41 "clock pin slew: [llength $resized] cluster buffers made buf_8, $slew_buffers registers given a buffer"
+
 # SKEW BALANCING
-# The builder balances each net it is given on its own, so the taps' trees, the large gates' trees and
-# the small gates at the taps' leaves end up to 0.85 ns apart. Each branch of the core clock is delayed
-# by the lead of its latest sink over the latest sink of its parent's branch, with a chain of buffers
-# at the branch's input. The arrivals are read again after each round and the chains lengthened,
-# since legalizing moves the new buffers. A pad's delay is measured after each round.
+# The builder balances each net it is given on its own, so the taps' trees and the gates' trees end up
+# about 1 ns apart. Each branch of the core clock is delayed by the lead of its latest sink over the
+# latest sink of its parent's branch, with a chain of buffers at the branch's input. The arrivals are
+# read again after each round and the chains lengthened or shortened, since legalizing moves the new
+# buffers. A pad's delay is measured after each round.
+# No branch is aimed later than the latest sink of the unpadded tree. Aimed at its parent alone, a
+# branch that one round's pads had made late became the aim of every other branch in the next, and
+# on the gated RTL's placement the rounds raised the insertion delay by 0.58 ns.
 # Memories are aimed 0.3 ns ahead of the registers, since their read paths are the longest in the
 # block. Balanced with the registers on the placement of the frozen RTL, the Huffman table's read
 # missed by 0.37 ns.
-set ::clock_tree_built 1
-read_sdc flow/jpegdec_func.sdc
-set pad_delay 0.12
+set pad_delay 0.15
 set memory_lead 0.3
 set pads {}
 proc clock_branch_input {inst} {
@@ -290,11 +366,35 @@ proc clock_branch_input {inst} {
   }
   return "NULL"
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
-  if {[llength $pads]} {
-    set pad_delay [mean [lmap pad $pads {expr {[get_property [get_pins $pad/X] arrival_max_rise] -
-      [get_property [get_pins $pad/A] arrival_max_rise]}}]]
+
+  # Pad delays by what a pad drives. One in front of a spine buffer, at the end of a long wire, is
+  # about twice as slow as one in a chain.
+  set chain_delay 0.11
+  set first_delay [dict create]
+  set measured [dict create]
+  foreach name $pads {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+    set load "NULL"
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    set kind [expr {[string match *clock_pad_* [$load getName]] ? "chain" : [[$load getMaster] getName]}]
+    dict lappend measured $kind [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+      [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+  dict for {kind delays} $measured {
+    dict set first_delay $kind [mean $delays]
+  }
+  if {[dict exists $first_delay chain]} {
+    set chain_delay [dict get $first_delay chain]
+  }
+  if {[dict size $measured]} {
+    set pad_delay [mean [concat {*}[dict values $measured]]]
   }
 
   # Latest arrival below every clock input, from the sinks up.
@@ -323,20 +423,63 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 
-  # Chains at the inputs that lead their parent's latest sink by a buffer or more. Inputs of one net
-  # share a chain as long as the shortest of their leads, so that the registers of a leaf net that
-  # also feeds a clock gate get one chain between them and not one each.
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    utl::info FLW 42 "skew balancing aims at [format %.3f $target] ns"
+  }
+
+  # Pads that left their branch later than the aim by half their own delay or more come out again, the
+  # deepest first and one on a path in a round.
+  set trimmed 0
+  set covered [dict create]
+  set candidates {}
+  foreach name $pads {
+    set inst [$block findInst $name]
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set branch_latest [tcl::mathfunc::max {*}[lmap iterm $loads {expr {[dict exists $latest $iterm] ? [dict get $latest $iterm] : -1e9}}]]
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$branch_latest < $target + $delay / 2 || ![dict exists $parent [$inst findITerm A]]} continue
+    set depth 0
+    for {set up [dict get $parent [$inst findITerm A]]} {$up ne "NULL"} {set up [dict get $parent $up]} {
+      incr depth
+    }
+    lappend candidates [list $depth $inst]
+  }
+  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    set inst [lindex $candidate 1]
+    if {[dict exists $covered [$inst getName]]} continue
+    for {set up [dict get $parent [$inst findITerm A]]} {$up ne "NULL"} {set up [dict get $parent $up]} {
+      dict set covered [[$up getInst] getName] 1
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    set pads [lsearch -all -inline -exact -not $pads [$inst getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr trimmed
+  }
+  if {$trimmed} {
+    utl::info FLW 39 "skew balancing round $round: $trimmed pads taken out again"
+    continue
+  }
+
+  # Chains at the inputs that lead their parent's latest sink by half a pad or more. Inputs of one net
+  # share a chain as long as the shortest of their leads. The shared chain stands at the parent, so
+  # that it adds no wire. At the members' centroid it made a detour of up to 800 um.
   set padded 0
   set groups [dict create]
   dict for {iterm driver} $parent {
     if {$driver eq "NULL"} continue
-    set lead [expr {[dict get $latest $driver] - [dict get $latest $iterm]}]
-    set length [expr {int($lead / $pad_delay)}]
-    if {$length < 1} continue
-    dict lappend groups $driver [list $iterm $length]
+    set lead [expr {min([dict get $latest $driver], $target) - [dict get $latest $iterm]}]
+    if {$lead < $pad_delay / 2} continue
+    dict lappend groups $driver [list $iterm $lead]
   }
   dict for {driver members} $groups {
-    set shared [expr {[llength $members] > 1 ? [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]] : 0}]
     set pins {}
     set xs {}
     set ys {}
@@ -347,26 +490,64 @@ for {set round 0} {$round < 4} {incr round} {
       lappend xs [ord::dbu_to_microns $x]
       lappend ys [ord::dbu_to_microns $y]
     }
+
+    # A shared chain repeats its driver's buffer, and each of its stages adds about the driver's own
+    # delay. The rest of each lead is rounded to whole pads.
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set shared_cell [[$driver_inst getMaster] getName]
+    set shared_delay $pad_delay
+    if {[string match sg13g2_buf_* $shared_cell]} {
+      set shared_delay [expr {max($pad_delay, [get_property [get_pins [$driver_inst getName]/X] arrival_max_rise] -
+        [get_property [get_pins [$driver_inst getName]/A] arrival_max_rise])}]
+    } else {
+      set shared_cell sg13g2_buf_8
+    }
+    set shared 0
+    if {[llength $members] > 1} {
+      set shared [expr {int([tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]] / $shared_delay)}]
+    }
     set chain_pins $pins
     for {set stage 0} {$stage < $shared} {incr stage} {
-      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $chain_pins \
-        -location [list [mean $xs] [mean $ys]] -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
+      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $shared_cell -load_pins $chain_pins \
+        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+        -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
       [[$pad findITerm X] getNet] setSigType CLOCK
       set chain_pins [list [get_pins [$pad getName]/A]]
       lappend pads [$pad getName]
     }
     foreach member $members pin $pins x $xs y $ys {
-      for {set stage $shared} {$stage < [lindex $member 1]} {incr stage} {
+      set rest [expr {[lindex $member 1] - $shared * $shared_delay}]
+      set inst [[lindex $member 0] getInst]
+      set behind_pad 0
+      foreach other [[[lindex $member 0] getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match *clock_pad_* [[$other getInst] getName]] &&
+            [[[$other getInst] getMaster] getName] eq "sg13g2_buf_2"} {
+          set behind_pad 1
+        }
+      }
+      set kind [[$inst getMaster] getName]
+      set first [expr {[dict exists $first_delay $kind] ? [dict get $first_delay $kind] : $pad_delay}]
+      if {$behind_pad} {
+        set length [expr {round($rest / $chain_delay)}]
+      } elseif {$rest < $first / 2} {
+        set length 0
+      } else {
+        set length [expr {1 + max(0, round(($rest - $first) / $chain_delay))}]
+      }
+      for {set stage 0} {$stage < $length} {incr stage} {
         set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] \
           -buffer_name clock_pad_[llength $pads] -net_name clock_pad_[llength $pads]_out]]
         [[$pad findITerm X] getNet] setSigType CLOCK
         set pin [get_pins [$pad getName]/A]
         lappend pads [$pad getName]
       }
+      if {$shared || $length} {
+        incr padded
+      }
     }
-    incr padded [llength $members]
   }
-  utl::info FLW 35 "skew balancing round $round: pad delay [format %.3f $pad_delay] ns, $padded branches delayed, [llength $pads] pad buffers in all"
+  utl::info FLW 35 "skew balancing round $round: pad delay [format %.3f $pad_delay] ns ([format %.3f $chain_delay] in a chain), $padded branches delayed, [llength $pads] pad buffers in all"
   detailed_placement
   if {$padded == 0} break
 }
