@@ -27,10 +27,10 @@ Clocks
 
 The port budgets below count from the clock at the block's registers, not at the clock pin. The
 SoC's clock tree must therefore be balanced against the block's insertion delay, which the Liberty
-models carry as the clock tree path of each clock. On the released base layout (runG) the
-insertion delay of the core clock is 1.920 ns at the slow corner and 0.835 ns at the fast corner, in
-both modes (``make clock-tree``). The ECO keeps the tree, and ``make eco-checks`` found the same
-figures on the ECO revision.
+models carry as the clock tree path of each clock (section `Hand-off views`_). The latest register
+of release 1.0's core clock is 2.557 ns from the pin at the slow corner, by the final stage's own
+report on the rebuilt base of 028c89c, which reads the stage's SPEF back. The ECO keeps the tree.
+Release 1.1 changes the tree, so its views will carry figures of their own.
 
 Port timing
 -----------

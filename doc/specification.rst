@@ -537,21 +537,60 @@ the tree is built below the spine taps:
   drive eight flops each.
 - Nets behind clock gates get trees of their own below the gate. A gate over 64 registers
   is fed from its quadrant node by a feed buffer at the level of the taps, since its tree is as deep
-  as a tap's. A quadrant node has at most four feeds, which neighbouring large gates share. Smaller
-  gates hang at the leaves of their tap's tree.
-- The builder balances each net it is given on its own, so the taps' trees and the gates' trees
-  still end up to 0.9 ns apart. After the tree is built, every branch of the core clock whose latest
-  sink leads the latest sink of its parent's branch by one pad delay or more gets a chain of small
-  buffers at its input (62 buffers on the RTL of 8052fc1). The memories' clock pins are aimed 0.3 ns
-  ahead of the registers, because their read paths are the longest in the block. The signed-off base
-  layout has 0.498 ns of skew at the slow corner and 0.217 ns at the fast one, with 1.920 ns of
-  insertion.
+  as a tap's. A quadrant node has at most four feeds, which neighbouring large gates share.
+- Each tap drives a buffer for its registers and memories, whose tree the builder makes, and feeds
+  of at most eight smaller gates each, all buf_16. A small gate's registers are then about as deep
+  as the tap's own. At the leaves of the tap's tree they would be three levels deeper, and they set
+  the insertion delay there.
 - The tree builder gave the fabric clock's root 16 loads, so any clock driver over the limit of 8
   has its loads split by position among new buffers, which delays all of that root's sinks alike.
+- Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. The builder
+  leaves some registers at the far end of an upper level's wire, so a register over 200 um from a
+  driver other than a cluster buffer gets a buf_8 halfway along that wire, and a cluster whose pins
+  the placement estimate puts over 120 ps at the slow corner gets a buf_8 in place of its buf_4.
+- The builder balances each net it is given on its own, so the branches of the core clock still end
+  up about 1 ns apart. After the tree is built, every branch whose latest sink leads the latest sink
+  of its parent's branch by half a pad or more gets a chain of buf_2 pads at its input, or a chain of
+  its driver's own buffer where several inputs of one net share the delay. No branch is aimed later
+  than the latest sink of the tree as built, and a pad that leaves its branch later than that by half
+  its own delay comes out again. The memories' clock pins are aimed 0.3 ns ahead of the registers,
+  because their read paths are the longest in the block.
 
 The insertion budget is split into the spine (from the port to the last tap) and the leaf levels
 below each tap, measured to the farthest register at every corner and mode by the project's
-clock-tree script. ``hclk`` drives only the AHB side on the west edge and gets a plain tree.
+clock-tree script, which reads the routed database's extraction back through a SPEF with sign-off's
+capacitance at each corner. ``hclk`` drives only the AHB side on the west edge and gets a plain tree.
+
+.. list-table:: Core clock at the slow corner, ``func``
+   :header-rows: 1
+
+   * - Layout
+     - Insertion (ns)
+     - Skew (ns)
+     - Measured by
+   * - Release 1.0, rebuilt base of 028c89c
+     - 2.557
+     - not measured
+     - the final stage's report, on its SPEF read back
+   * - Gated RTL, first layout (tree of a776730)
+     - 3.164
+     - 0.563
+     - the final stage's report, on its SPEF read back
+   * - Gated RTL, tree of 4090e1b, routed
+     - 3.017
+     - 0.699
+     - ``make clock-tree``
+   * - Gated RTL, present tree
+     - 2.510
+     - 0.475
+     - estimate at global route
+
+The last two rows are on one placement of 8c17e0c (main at 0485698), and the run record *Clock tree
+of the gated RTL: balancing, small gates and slew* gives the runs. At global route the tree of 4090e1b read 2.884 and 0.648 ns, so
+its routed layout read 0.13 ns more insertion and 0.05 ns more skew than the estimate. At the fast
+corner it reads 1.315 and 0.307 ns. The final stage's report reads the flow's SPEF with nominal
+capacitance, so it reads under the clock-tree script. On the routed database of 0485698 the nominal
+SPEF gives 2.932 ns where the script, with sign-off's 1.12 times the capacitance, gives 3.017.
 
 In shift mode both clocks come from one tester source and are timed together. The fabric clock's
 tree is about 1 ns shorter than the core clock's, so the flow repairs hold in shift mode on its own
@@ -690,15 +729,16 @@ After placement each gate is moved to the centroid of its registers, so that its
 centre, and legalized there. A gate over 64 registers, which needs two levels of its own below it at the
 fanout limit of 8, is fed from its quadrant node of the spine, at the level of the taps. A quadrant
 node drives its four taps and at most four such feeds, so where more large gates lie in a quadrant,
-neighbours share a feed at their centroid. Smaller gates are sinks of their tap's tree and have a
-short tree of their own below.
+neighbours share a feed at their centroid. Smaller gates are fed from their tap, up to eight to a
+feed buffer at their centroid, and have a short tree of their own below.
 
 The skew balancing that follows the tree delays every branch whose latest sink leads its parent's
 latest sink, the gates' branches included. The memories' arrivals count 0.3 ns late there, so that
-their lead is kept. All inputs of one net that lead their parent share one chain, as long as the
-shortest of their leads, and only the rest of each lead is padded on its own pin. A leaf net that
-feeds a small gate beside its registers therefore gets one chain for those registers and not one
-each.
+their lead is kept. All inputs of one net that lead their parent share one chain of their driver's
+own buffer, placed at the driver and as long as the shortest of their leads allows, and only the rest
+of each lead is padded with buf_2 cells on its own pin. A pad's delay is taken from the pads already
+placed in front of the same kind of cell, since a pad at the end of a long wire is about twice as
+slow as one in a chain.
 
 Because a gate's clock pin is early, its enable path is timed against that earlier edge (the
 sign-off's gating check). Hold at a gate is the easier side, since its enable is launched by

@@ -258,3 +258,4 @@ Other records:
 - `Both revisions from one clean checkout <2026-12-26-both-revisions.rst>`_
 - `Release 1.0: sign-off of both revisions of runG <2026-12-26-release.rst>`_
 - `Power recovery: clock gates and a lighter clock tree <2026-12-27-power-recovery.rst>`_
+- `Clock tree of the gated RTL: balancing, small gates and slew <2026-12-27-clock-tree-balance.rst>`_
