@@ -385,7 +385,6 @@ module pm_dc_store (
   } acc_state_t;
   acc_state_t  state;
   logic        fetching;           // state is ACC_FETCH
-  logic        taking;             // state is ACC_TAKE
   logic [1:0]  way;
   logic [63:0] word;
   logic [1:0]  flush_way;
@@ -527,16 +526,14 @@ module pm_dc_store (
   end
 
   // The event is taken in the cycle after its write, so the walker's counters do not hang off the
-  // buffer port arbitration. The ready comes straight from a flop because the scan decoder's consumed
-  // bits, and with them the bit window's rotate, wait for it.
-  assign dc_ready = taking;
+  // buffer port arbitration.
+  assign dc_ready = state == ACC_TAKE;
   assign advance = dc_ready || (fp_valid && fp_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ACC_IDLE;
       fetching <= 1'b0;
-      taking <= 1'b0;
       fp_valid <= 1'b0;
       flushed <= 1'b0;
       for (int w = 0; w < 4; w++) begin
@@ -548,7 +545,6 @@ module pm_dc_store (
     end else if (clear || walk_start) begin
       state <= ACC_IDLE;
       fetching <= 1'b0;
-      taking <= 1'b0;
       fp_valid <= 1'b0;
       flushed <= 1'b0;
       for (int w = 0; w < 4; w++) begin
@@ -556,8 +552,6 @@ module pm_dc_store (
         way_dirty[w] <= 1'b0;
       end
     end else begin
-      taking <= 1'b0;
-
       case (state)
         ACC_IDLE: begin
           if (request) begin
@@ -637,7 +631,6 @@ module pm_dc_store (
               way_high[way] <= access_slot[9:2];
             end
             state <= ACC_TAKE;
-            taking <= 1'b1;
           end
         end
         ACC_TAKE: begin
