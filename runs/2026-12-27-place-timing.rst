@@ -72,11 +72,23 @@ Results
      - -0.117
      - 1
      - bit window 1
+   * - c8de522 (reverted)
+     - -0.591
+     - -13.121
+     - 81
+     - link 23, sequencer 28, stream input words 26, bit window 2, walk_hit 2
 
 The one failure left on d1fa972 is the path that 0485698 also had, from the scan decoder's
 consumed bits through the pointer sum into the rotate. Here it starts at the DC store's ready to the
 scan decoder, which had 0.078 ns of slack on 0485698 and 0.150 ns on b399500. Hold at the fast corner
 before the clock tree is -0.250 ns, against -0.253 and -0.257 ns on the earlier RTLs.
+
+We then drove the DC ready from a flop of its own (c8de522), to take that path off the window. The
+window's failures fell to two of under 0.02 ns, but the placement moved paths that no change had
+touched, from the sequencer's state through the record reader into the link's beat registers, and
+the run failed 81 endpoints by up to 0.591 ns. The page manager's paths had 0.09 to 0.14 ns of slack
+on d1fa972, so they sit within the spread of one placement to the next. We reverted the change
+(c1c65b6), and the reverted RTL placed again to the same endpoint report as d1fa972.
 
 The function checks (``signoff run signoff/jpegdec.toml --only design,bench,coverage``) pass on
 d1fa972, and so does ``scripts/reset_sim.py``. The rate bench gives the same figures as on

@@ -257,6 +257,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,805,814
+   * - `c8de522, DC ready from a flop, reverted <2026-12-27-place-timing.rst>`_
+     - detailed placement
+     - -0.591
+     - -13.1
+     - -0.248
+     - not routed
+     - not run
+     - 1,805,894
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
