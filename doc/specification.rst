@@ -261,6 +261,15 @@ The page manager keeps ``w(k)`` of every component in a table that is written wh
 ends. The table is not cleared for a new image, because a width is used only for a nonzero
 coefficient, whose position a scan of the running image has covered.
 
+The unpacker expands a record with the widths of its own component. Each map word carries the
+component of its block, 2 bits from the record reader's directory entry through the reader's output
+queue into the unpacker's two map entries, and in the final pass the table reads the component of
+the unpacker's head map. This matters because the sequencer moves on to the next component as soon
+as the coefficient buffer takes that component's first DC descriptor, while the unpacker may still
+be expanding the previous component's last record. In an AC scan the table reads the scan's
+component. Every record of the scan has that component, and the scan ends only when its last record
+has left the packer, so no record is in the unpacker when the table's component or widths change.
+
 The record reader sends a record's map word from the map store, which already holds it, and reads
 only the field words from the inbound buffer. A record of ``L`` words takes ``L`` cycles of the
 reader and ``L - 1`` reads of the buffer port, and the read-ahead gets the port in the cycle of the

@@ -152,6 +152,8 @@ module jpegdec #(
   logic                 rec_ready;
   logic [63:0]          rec_data;
   logic                 rec_last;
+  logic [1:0]           rec_comp;
+  logic [1:0]           unpack_comp;
   logic [255:0]         width_old;
   logic [255:0]         width_new;
   logic                 cf_valid;
@@ -283,6 +285,8 @@ module jpegdec #(
     .rec_ready(rec_ready),
     .rec_data(rec_data),
     .rec_last(rec_last),
+    .rec_comp(rec_comp),
+    .unpack_comp(unpack_comp),
     .width_old(width_old),
     .width_new(width_new),
     .pk_valid(pk_valid),
@@ -319,6 +323,8 @@ module jpegdec #(
     .rec_ready(rec_ready),
     .rec_data(rec_data),
     .rec_last(rec_last),
+    .rec_comp(rec_comp),
+    .head_comp(unpack_comp),
     .width_old(width_old),
     .cf_valid(cf_valid),
     .cf_ready(cf_ready),

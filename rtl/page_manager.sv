@@ -62,6 +62,8 @@ module page_manager (
   input  logic         rec_ready,
   output logic [63:0]  rec_data,
   output logic         rec_last,
+  output logic [1:0]   rec_comp,
+  input  logic [1:0]   unpack_comp,
   output logic [255:0] width_old,
   output logic [255:0] width_new,
   input  logic         pk_valid,
@@ -177,6 +179,7 @@ module page_manager (
   logic [17:0]  pool_end;
 
   logic [1:0]   width_comp;
+  logic [1:0]   table_comp;
   logic [5:0]   band_start;
   logic [5:0]   band_end;
   logic [3:0]   band_al;
@@ -505,11 +508,16 @@ module page_manager (
   );
 
   // WIDTH TABLE
+  // In the final pass the table reads the component of the unpacker's head map, because the
+  // sequencer moves width_comp on while the last record of a component is still being expanded.
+  // An AC scan has one component, and no record is in the unpacker when width_comp changes there.
+  assign table_comp = route_final ? unpack_comp : width_comp;
+
   pm_width_table u_widths (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .read_comp(width_comp),
+    .read_comp(table_comp),
     .walk_comp(walk_comp),
     .band_start(band_start),
     .band_end(band_end),
@@ -566,6 +574,7 @@ module page_manager (
     .rec_ready(rec_ready),
     .rec_data(rec_data),
     .rec_last(rec_last),
+    .rec_comp(rec_comp),
     .group_done(group_done),
     .empty(reader_empty),
     .record_busy(record_busy)

@@ -55,6 +55,7 @@ module pm_record_reader (
   input  logic         rec_ready,
   output logic [63:0]  rec_data,
   output logic         rec_last,
+  output logic [1:0]   rec_comp,
 
   output logic         group_done,
   output logic         empty,
@@ -624,6 +625,7 @@ module pm_record_reader (
   logic [1:0]  read_home;
   logic [1:0]  read_overflow;
   logic [1:0]  read_number;
+  logic [1:0]  read_comp;
   logic        read_group_end;
   logic        landed;
   logic        out_room;
@@ -637,12 +639,14 @@ module pm_record_reader (
   logic        arrived;
   logic        arrived_map;
   logic        arrived_last;
+  logic [1:0]  arrived_comp;
   logic [1:0]  arrived_word_buffer;
   logic [63:0] map_hold;           // map word on its way to the output queue
   logic [63:0] arrival_data;
 
   logic [3:0][63:0] out_data;     // packed: each entry has its own clock gate
   logic [3:0]  out_last;
+  logic [3:0][1:0] out_comp;      // component of the word's record
   logic [2:0]  out_count;
   logic [1:0]  out_head;
   logic [1:0]  out_tail;
@@ -659,7 +663,7 @@ module pm_record_reader (
   assign landed = read_number != fill_number || 10'(read_address) < fill_front;
 
   // In a refinement scan the reader waits for the decoder to hold the map. In the final pass a
-  // record of the next component waits until its widths are in place. The map register holds one
+  // record starts only once the sequencer has reached its component. The map register holds one
   // map until it arrives, so a record does not start right behind a one-word record.
   assign start_record = read_state == READ_IDLE && store_count != 3'd0
                         && (refine ? decoder_taken != 3'd0 : !stop) && head_entry.comp == width_comp
@@ -706,6 +710,7 @@ module pm_record_reader (
       read_home <= head_entry.home;
       read_overflow <= head_entry.overflow;
       read_number <= head_entry.number;
+      read_comp <= head_entry.comp;
       read_group_end <= head_entry.group_end;
       pending_map <= 1'b1;
       pending_last <= head_entry.length == 4'd1;
@@ -736,6 +741,7 @@ module pm_record_reader (
   always_ff @(posedge clk) begin
     arrived_map <= pending_map;
     arrived_last <= pending_last;
+    arrived_comp <= read_comp;
     arrived_word_buffer <= pending_buffer;
   end
 
@@ -777,6 +783,7 @@ module pm_record_reader (
       if (arrived && out_tail == 2'(e)) begin
         out_data[e] <= arrival_data;
         out_last[e] <= arrived_last;
+        out_comp[e] <= arrived_comp;
       end
     end
   end
@@ -784,6 +791,7 @@ module pm_record_reader (
   assign rec_valid = out_count != 3'd0;
   assign rec_data = out_data[out_head];
   assign rec_last = out_last[out_head];
+  assign rec_comp = out_comp[out_head];
 
   assign empty = !loaded && cap_state == CAP_IDLE && dir_count == 9'd0 && ahead_idle
                  && store_count == 3'd0 && read_state == READ_IDLE && !pending && !arrived && out_count == 3'd0;

@@ -10,6 +10,8 @@ module record_unpacker #(
   output logic                 rec_ready,
   input  logic [63:0]          rec_data,
   input  logic                 rec_last,
+  input  logic [1:0]           rec_comp,
+  output logic [1:0]           head_comp,
   input  logic [255:0]         width_old,
   output logic                 cf_valid,
   input  logic                 cf_ready,
@@ -60,16 +62,15 @@ module record_unpacker #(
   // Arrays whose entries have a clock gate each are packed. Synthesis keeps an unpacked array whose
   // entries load on different clocks as a memory, and does not map it to flip-flops.
   logic [MAPS-1:0][63:0] map_queue;
-  logic [MAPS-1:0][255:4] map_widths;   // position 0 has no field
+  logic [MAPS-1:0][1:0] map_comp;
   logic map_pop;
   logic map_write_slot;
   logic map_read_slot;
   logic [63:0] map_head;
-  logic [255:0] head_widths;
   logic [MAPS-1:0] map_clock;
 
   assign map_head = map_queue[map_read_slot];
-  assign head_widths = {map_widths[map_read_slot], 4'd0};
+  assign head_comp = map_comp[map_read_slot];
 
   // Separate read and write slots
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,9 +93,9 @@ module record_unpacker #(
     end
   end
 
-  // Bit 0 is dropped on entry so that position 0 always unpacks as zero. The widths are taken with
-  // the map, because in the final pass the page manager moves them to the next component while the
-  // last record of a component may still be waiting here.
+  // Bit 0 is dropped on entry so that position 0 always unpacks as zero. Each map keeps its
+  // component, because in the final pass the page manager moves to the next component while the
+  // last record of a component may still be waiting here. The width table then follows head_comp.
   for (genvar n = 0; n < MAPS; n++) begin : g_map_entry
     clock_gate u_map_gate (
       .clk(clk),
@@ -106,7 +107,7 @@ module record_unpacker #(
     always_ff @(posedge map_clock[n]) begin
       if (map_push && map_write_slot == 1'(n)) begin
         map_queue[n] <= {rec_data[63:1], 1'b0};
-        map_widths[n] <= width_old[255:4];
+        map_comp[n] <= rec_comp;
       end
     end
   end
@@ -194,7 +195,7 @@ module record_unpacker #(
       select_last <= select_beat_last;
       for (int i = 0; i < LANES; i++) begin
         select_present[i] <= map_head[select_beat * LANES + i];
-        select_width[i] <= head_widths[(select_beat * LANES + i) * 4 +: 4];
+        select_width[i] <= width_old[(select_beat * LANES + i) * 4 +: 4];
       end
     end
   end
