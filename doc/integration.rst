@@ -9,7 +9,7 @@ revision. Ports and registers are described in the *Interface* document, and the
 *Koblenz-JPEGDEC specification*.
 
 Release 1.1, the block's power recovery, keeps the ports, pins, outline, modes and every budget
-below. Its registers load through 288 clock gates in place of 70, and its clock tree has smaller
+below. Its registers load through 280 clock gates in place of 70, and its clock tree has smaller
 buffers, so the block's clock insertion delay and the Liberty's clock-to-output figures will differ
 from release 1.0's once its views are written. Until release 1.1 is signed off, the views to
 integrate are release 1.0's (028c89c).

@@ -785,8 +785,8 @@ The rules for gates:
   is active.
 
 The final pass already ran its transforms, delay, fetch, transpose-write and pixel registers, beat
-registers and coefficient entries on gated clocks. With the rules above the block has 276 gates (counted
-on the synthesized netlist) over 9,928 of the RTL's 13,595 flops (``make load-activity``).
+registers and coefficient entries on gated clocks. With the rules above the block has 280 gates (counted
+on the synthesized netlist) over 10,189 of the RTL's 13,870 flops (``make load-activity``).
 
 .. list-table::
    :header-rows: 1
@@ -802,11 +802,11 @@ on the synthesized netlist) over 9,928 of the RTL's 13,595 flops (``make load-ac
        counters (44), whose conditions run through compare chains and adders
    * - Record path
      - 88
-     - 2,783
+     - 2,787
      - none
    * - Page manager
-     - 56
-     - 2,726
+     - 60
+     - 2,984
      - 31 banks (about 1,080 flops) whose conditions come from page-link inputs, port grants and
        arbitration, the beat compares, the write-done page compares or the sequencer's issue chain
    * - Final pass
@@ -821,7 +821,7 @@ on the synthesized netlist) over 9,928 of the RTL's 13,595 flops (``make load-ac
 The largest banks that still load on every edge are the page manager's registered macro read data
 (256 flops, by design), the width registers that follow the scan fields a cycle late (504 flops,
 whose value changes in under 0.01% of cycles), the packer's accumulator (192) and the bit window
-(127). The final pass's transforms run on gates opened by ``advance``, which is also true while the
+(128). The final pass's transforms run on gates opened by ``advance``, which is also true while the
 pass is idle, so their 1,255 flops load in nearly every cycle of the workload.
 
 Gates in the layout
