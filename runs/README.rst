@@ -257,6 +257,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,805,814
+   * - `2c1eabd <2026-12-27-unpacker-widths.rst>`_
+     - detailed placement
+     - -0.026
+     - -0.0
+     - -0.254
+     - not routed
+     - not run
+     - 1,765,852
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -293,3 +301,4 @@ Other records:
 - `Faults found at the ports, and three rates <2026-12-27-port-faults.rst>`_
 - `Placement timing of the merged RTL <2026-12-27-place-timing.rst>`_
 - `Clock tree of the gated RTL: balancing, small gates and slew <2026-12-27-clock-tree-balance.rst>`_
+- `Unpacker widths by component tag <2026-12-27-unpacker-widths.rst>`_
