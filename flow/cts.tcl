@@ -188,11 +188,21 @@ foreach east {0 1} {
         }
         lappend tap_nets [$register_net getName]
 
-        set small_gates [lsort -real -index 0 $small_gates]
-        set feeds [expr {([llength $small_gates] + 7) / 8}]
-        if {$feeds > 7} {
-          utl::error FLW 38 "[llength $small_gates] small clock gates at tap ${band}_$column, more than its feeds can drive"
+        # A tap has room for seven feeds. Beyond 56 small gates, those farthest from the tap stay on the
+        # register buffer's net as sinks of the builder's tree.
+        set small_gates [lsort -real -index 0 [lmap gate $small_gates {
+          list [expr {abs([lindex $gate 0] - $tap_x) + abs([lindex $gate 1] - $tap_y)}] {*}$gate
+        }]]
+        foreach gate [lrange $small_gates 56 end] {
+          set iterm [lindex $gate 3]
+          $iterm disconnect
+          $iterm connect $register_net
         }
+        if {[llength $small_gates] > 56} {
+          utl::warn FLW 38 "[expr {[llength $small_gates] - 56}] small clock gates at tap ${band}_$column left at its tree's leaves"
+        }
+        set small_gates [lsort -real -index 0 [lmap gate [lrange $small_gates 0 55] {lrange $gate 1 end}]]
+        set feeds [expr {([llength $small_gates] + 7) / 8}]
         for {set feed 0} {$feed < $feeds} {incr feed} {
           set group [lrange $small_gates [expr {$feed * [llength $small_gates] / $feeds}] \
             [expr {($feed + 1) * [llength $small_gates] / $feeds - 1}]]
