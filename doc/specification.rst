@@ -538,10 +538,11 @@ the tree is built below the spine taps:
 - Nets behind clock gates get trees of their own below the gate. A gate over 64 registers
   is fed from its quadrant node by a feed buffer at the level of the taps, since its tree is as deep
   as a tap's. A quadrant node has at most four feeds, which neighbouring large gates share.
-- Each tap drives a buffer for its registers and memories, whose tree the builder makes, and feeds
-  of at most eight smaller gates each, all buf_16. A small gate's registers are then about as deep
-  as the tap's own. At the leaves of the tap's tree they would be three levels deeper, and they set
-  the insertion delay there.
+- Each tap drives a buffer for its registers and memories, whose tree the builder makes, and up to
+  seven feeds of at most eight smaller gates each, all buf_16. A small gate's registers are then
+  about as deep as the tap's own. At the leaves of the tap's tree they would be three levels deeper,
+  and they set the insertion delay there. Beyond 56 small gates at one tap, the farthest stay at the
+  leaves (taps 0_2 and 0_3 hold 43 and 49 on the gated RTL).
 - The tree builder gave the fabric clock's root 16 loads, so any clock driver over the limit of 8
   has its loads split by position among new buffers, which delays all of that root's sinks alike.
 - Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. The builder
@@ -580,17 +581,21 @@ capacitance at each corner. ``hclk`` drives only the AHB side on the west edge a
      - 3.017
      - 0.699
      - ``make clock-tree``
-   * - Gated RTL, present tree
-     - 2.510
-     - 0.475
-     - estimate at global route
+   * - Gated RTL, present tree, routed
+     - 2.755
+     - 0.552
+     - ``make clock-tree``
 
-The last two rows are on one placement of 8c17e0c (main at 0485698), and the run record *Clock tree
-of the gated RTL: balancing, small gates and slew* gives the runs. At global route the tree of 4090e1b read 2.884 and 0.648 ns, so
-its routed layout read 0.13 ns more insertion and 0.05 ns more skew than the estimate. At the fast
-corner it reads 1.315 and 0.307 ns. The final stage's report reads the flow's SPEF with nominal
-capacitance, so it reads under the clock-tree script. On the routed database of 0485698 the nominal
-SPEF gives 2.932 ns where the script, with sign-off's 1.12 times the capacitance, gives 3.017.
+The last two rows are routes of one placement of 8c17e0c (main at 0485698), and the run record
+*Clock tree of the gated RTL: balancing, small gates and slew* gives the runs. Both read the same in
+shift mode. At the fast corner they read 1.315 and 0.307 ns, and 1.268 and 0.283 ns. The present
+tree misses the insertion limit by 0.055 ns, at the registers of ``u_unpack``'s first ``map_entry``
+gate, whose far registers hang on long wires in the page channel. Routing added 0.1 to 0.31 ns to
+each register's arrival at global route (0.18 ns on average), the most on such wires.
+
+The final stage's report reads the flow's SPEF with nominal capacitance, so it reads under the
+clock-tree script. On the routed database of 0485698 the nominal SPEF gives 2.932 ns where the
+script, with sign-off's 1.12 times the capacitance, gives 3.017.
 
 In shift mode both clocks come from one tester source and are timed together. The fabric clock's
 tree is about 1 ns shorter than the core clock's, so the flow repairs hold in shift mode on its own

@@ -133,9 +133,32 @@ map_entry gate's registers read 223 ps at global route where the placement estim
 OpenSTA's clock group at the typical corner with default activity reads 33.3 mW on the present
 tree's tree-stage database against 33.2 mW for 4090e1b's, with 3,656 clock buffers against 3,493.
 
-By that margin the present tree would read about 2.64 ns of insertion and 0.53 ns of skew once
-routed, inside the limits by 0.06 and 0.07 ns.
+Route of the present tree
+-------------------------
 
-What was not run: a route of the present tree, ``make clock-tree`` on it and sign-off's clocks and
-power checks. The first ``replace_cell`` in the slew repair stopped a later ``insert_buffer`` with
+``make route`` of the present tree (e2ad283) on the same placement, with four threads. The tree
+stage ended at -0.06 ns of setup slack (TNS -0.08) where 4090e1b's had ended at -0.24 (-1.18), and
+the route stage's report at global route read 2.151 to 2.532 ns for the registers and 2.054 to 2.150
+for the memories. ``make clock-tree`` on ``5_route.odb``:
+
+.. code-block:: text
+
+   FAIL func slow core_clk: insertion 2.755 ns at u_unpack/map_queue[10]$_DFFE_PP_/CLK, 13451 pins (at most 2.7)
+   PASS func slow core_clk: skew 0.552 ns, 2.203 at u_pages/u_pgbuf_out0/u_mem/A_CLK to 2.755 (at most 0.6)
+   PASS func fast core_clk: insertion 1.268 ns at u_unpack/map_queue[10]$_DFFE_PP_/CLK, 13451 pins (at most 2.7)
+   PASS func fast core_clk: skew 0.283 ns, 0.985 at u_pages/u_pgbuf_out0/u_mem/A_CLK to 1.268 (at most 0.6)
+
+Shift mode reads the same. The largest register clock slew on the routed extraction is 132.5 ps at
+the slow corner (``u_pages/buffer_data[139]``). Routing added 0.1 to 0.31 ns to each register's
+arrival at global route, 0.18 ns on average, and the most on the registers of the first
+``map_entry`` gate: four of them lie 300 um south of the gate's tree, each behind its own buf_8
+halfway along a wire of the page channel, and they are 0.09 ns later than any other register.
+
+.. code-block:: text
+
+   clkbuf_4_2_0_u_unpack\/g_map_entry\[0\].u_map_gate.gclk   buf_16   in 2.350   (2011, 1410)
+   u_unpack/clock_slew_5051025                                  buf_8    in 2.571   (1976, 1172)
+   u_unpack/map_queue[10]                                       flop     at 2.755   (1941, 1104)
+
+What was not run: sign-off's clocks and power checks on the present tree, and the final stages. The first ``replace_cell`` in the slew repair stopped a later ``insert_buffer`` with
 EST-0104, so the clusters are resized after the buffers go in.
