@@ -687,12 +687,19 @@ capacitance at each corner. ``hclk`` drives only the AHB side on the west edge a
      - 2.755
      - 0.552
      - ``make clock-tree``
+   * - RTL of 1f00517, present tree, routed
+     - 2.602
+     - 0.525
+     - ``make clock-tree``
 
-The last two rows are routes of one placement of 8c17e0c (main at 0485698), and the run record
-*Clock tree of the gated RTL: balancing, small gates and slew* gives the runs. Both read the same in
-shift mode. At the fast corner they read 1.315 and 0.307 ns, and 1.268 and 0.283 ns. The present
-tree misses the insertion limit by 0.055 ns, at the registers of ``u_unpack``'s first ``map_entry``
-gate, whose far registers hang on long wires in the page channel. Routing added 0.1 to 0.31 ns to
+The third and fourth rows are routes of one placement of 8c17e0c (main at 0485698), and the run
+record *Clock tree of the gated RTL: balancing, small gates and slew* gives the runs. Both read the
+same in shift mode. At the fast corner they read 1.315 and 0.307 ns, and 1.268 and 0.283 ns. On that
+placement the present tree misses the insertion limit by 0.055 ns, at the registers of
+``u_unpack``'s first ``map_entry`` gate, whose far registers hang on long wires in the page channel.
+The last row is the routed database of the RTL with the port-fault mends (``func`` mode, before
+post-route repair), whose latest register is ``u_pages/u_reader/out_last[1]``. It reads 1.168 and
+0.243 ns at the fast corner. Routing added 0.1 to 0.31 ns to
 each register's arrival at global route (0.18 ns on average), the most on such wires.
 
 The final stage's report reads the flow's SPEF with nominal capacitance, so it reads under the
