@@ -160,5 +160,36 @@ halfway along a wire of the page channel, and they are 0.09 ns later than any ot
    u_unpack/clock_slew_5051025                                  buf_8    in 2.571   (1976, 1172)
    u_unpack/map_queue[10]                                       flop     at 2.755   (1941, 1104)
 
-What was not run: sign-off's clocks and power checks on the present tree, and the final stages. The first ``replace_cell`` in the slew repair stopped a later ``insert_buffer`` with
+Sign-off on the routed and repaired database (``5_repair.odb`` given as the build's final database,
+``signoff run signoff/jpegdec.toml --only clocks`` and then ``--only power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Gated RTL, first layout
+     - Present tree, first route
+   * - Clock-pin slew, typical corner
+     - 170.5 ps on 4 pins (fail)
+     - 94.8 ps (pass)
+   * - Mean clock arrival, slow corner
+     - 2.863 ns
+     - 2.362 ns
+   * - Clock skew, sign-off's measure
+     - 0.496 ns
+     - 0.430 ns
+   * - Port skew
+     - 0.192 ns
+     - 0.111 ns
+   * - Workload power, typical corner
+     - 69.88 mW
+     - 70.33 mW
+   * - Clock network
+     - 24.53 mW
+     - 25.18 mW
+
+Every item of the clocks check passed. The check failed only because the pending row of the slew
+(``jpegdec:clocks:slew/*``) now has nothing under it.
+
+What was not run: the final stages of the present tree and the rest of sign-off on it. The first ``replace_cell`` in the slew repair stopped a later ``insert_buffer`` with
 EST-0104, so the clusters are resized after the buffers go in.
