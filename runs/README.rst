@@ -307,6 +307,7 @@ Other records:
 - `Release 1.0: sign-off of both revisions of runG <2026-12-26-release.rst>`_
 - `Power recovery: clock gates and a lighter clock tree <2026-12-27-power-recovery.rst>`_
 - `Faults found at the ports, and three rates <2026-12-27-port-faults.rst>`_
+- `Layouts of the mended RTL <2026-12-27-mended-rtl-layout.rst>`_
 - `Placement timing of the merged RTL <2026-12-27-place-timing.rst>`_
 - `Clock tree of the gated RTL: balancing, small gates and slew <2026-12-27-clock-tree-balance.rst>`_
 - `Unpacker widths by component tag <2026-12-27-unpacker-widths.rst>`_

@@ -1,0 +1,63 @@
+Layouts of the mended RTL
+=========================
+
+We laid out the RTL with the port-fault mends twice, with the clock tree of e2ad283, using ``make
+gds`` from a clean build folder each time:
+
+- run A, the RTL of 1f00517, with the mends but with the unpacker's width copy;
+- run B, the RTL of f86f57d, with the unpacker's component tag, which is the RTL on ``main``.
+
+.. image:: 2026-12-27-mended-rtl-route.png
+   :width: 480
+
+The picture is run A's routed database.
+
+Clock tree
+----------
+
+.. list-table:: Core clock at the slow corner, ``func``
+   :header-rows: 1
+
+   * - Stage
+     - Run A
+     - Run B
+   * - Tree, placement estimate
+     - registers 2.402 to 2.623 ns, memories 2.134 to 2.293 ns
+     - registers 2.349 to 2.601 ns, memories 2.128 to 2.245 ns
+   * - Global route estimate
+     - registers 2.162 to 2.430 ns, memories 1.889 to 2.164 ns
+     - registers 2.107 to 2.392 ns, memories 1.891 to 2.009 ns
+   * - Routed, ``make clock-tree``
+     - insertion 2.602 ns, skew 0.525 ns
+     - not reached
+
+On run A's routed database (``5_route.odb``, before post-route repair) ``make clock-tree`` gave::
+
+    PASS func slow core_clk: insertion 2.602 ns at u_pages/u_reader/out_last[1]$_DFFE_PP_/CLK, 14222 pins (at most 2.7)
+    PASS func slow core_clk: skew 0.525 ns, 2.077 at u_pages/u_pgbuf_out1/u_mem/A_CLK to 2.602 (at most 0.6)
+    REPORT func slow core_clk: skew 0.250 ns among the 14213 flop and latch clock pins
+    PASS func fast core_clk: insertion 1.168 ns at u_pages/u_reader/out_last[1]$_DFFE_PP_/CLK, 14222 pins (at most 2.7)
+    PASS func fast core_clk: skew 0.243 ns, 0.925 at u_pages/u_pgbuf_out1/u_mem/A_CLK to 1.168 (at most 0.6)
+
+The same tree on the older placement of 8c17e0c read 2.755 ns, with its latest registers behind
+``u_unpack``'s first ``map_entry`` gate (run record *Clock tree of the gated RTL: balancing, small
+gates and slew*). On run A the latest register is in the record reader. Routing added 0.17 ns to the
+global route estimate of the latest arrival, against 0.22 ns on the older placement.
+
+Routing
+-------
+
+Run A's global route had no overflow (Metal2 64.8%, Metal3 60.2% of the resources), and the detailed
+router ended with 0 violations. Repair at global route took setup from -0.58 ns (TNS -29.2 ns) to
+-0.07 ns (TNS -0.19 ns) on the global route's estimate, with +0.05 ns of hold, before detailed
+routing and the repair stages that follow it.
+
+What was not run
+----------------
+
+- The back-end stages of both runs took cores 8 to 14 from the back-end defaults of
+  ``flow/backend.mk``, so they shared seven cores with each other and with a clock experiment until
+  run A was moved to cores 0 to 7. Run A's route took 1 h 56 min.
+- Run A's repair and final stages, and every stage of run B after global route, were still running
+  when this record was written. Neither run has a final database, a sign-off run, shift-mode clock
+  figures or power figures yet.
