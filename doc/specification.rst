@@ -692,15 +692,20 @@ capacitance at each corner. ``hclk`` drives only the AHB side on the west edge a
      - 2.602
      - 0.525
      - ``make clock-tree``
+   * - RTL of f86f57d, present tree, routed
+     - 2.611
+     - 0.600
+     - ``make clock-tree``
 
 The third and fourth rows are routes of one placement of 8c17e0c (main at 0485698), and the run
 record *Clock tree of the gated RTL: balancing, small gates and slew* gives the runs. Both read the
 same in shift mode. At the fast corner they read 1.315 and 0.307 ns, and 1.268 and 0.283 ns. On that
 placement the present tree misses the insertion limit by 0.055 ns, at the registers of
 ``u_unpack``'s first ``map_entry`` gate, whose far registers hang on long wires in the page channel.
-The last row is the routed database of the RTL with the port-fault mends (``func`` mode, before
-post-route repair), whose latest register is ``u_pages/u_reader/out_last[1]``. It reads 1.168 and
-0.243 ns at the fast corner. Routing added 0.1 to 0.31 ns to
+The last two rows are routed databases of the RTL with the port-fault mends, before post-route
+repair (run record *Layouts of the mended RTL*). On f86f57d the skew is set by the transpose
+buffer, aimed 0.3 ns ahead, against the width registers of ``u_pages/u_widths``, and reads the same
+in shift mode. At the fast corner the two read 1.168 and 0.243 ns, and 1.143 and 0.243 ns. Routing added 0.1 to 0.31 ns to
 each register's arrival at global route (0.18 ns on average), the most on such wires.
 
 The final stage's report reads the flow's SPEF with nominal capacitance, so it reads under the

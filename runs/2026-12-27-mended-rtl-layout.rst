@@ -29,7 +29,7 @@ Clock tree
      - registers 2.107 to 2.392 ns, memories 1.891 to 2.009 ns
    * - Routed, ``make clock-tree``
      - insertion 2.602 ns, skew 0.525 ns
-     - not reached
+     - insertion 2.611 ns, skew 0.600 ns
 
 On run A's routed database (``5_route.odb``, before post-route repair) ``make clock-tree`` gave::
 
@@ -39,6 +39,18 @@ On run A's routed database (``5_route.odb``, before post-route repair) ``make cl
     PASS func fast core_clk: insertion 1.168 ns at u_pages/u_reader/out_last[1]$_DFFE_PP_/CLK, 14222 pins (at most 2.7)
     PASS func fast core_clk: skew 0.243 ns, 0.925 at u_pages/u_pgbuf_out1/u_mem/A_CLK to 1.168 (at most 0.6)
 
+On run B's routed database the check passed at every corner and in both modes, with no margin
+left on skew::
+
+    PASS func slow core_clk: insertion 2.611 ns at u_pages/u_widths/width[183]$_DFFE_PN0P_/CLK, 13734 pins (at most 2.7)
+    PASS func slow core_clk: skew 0.600 ns, 2.011 at u_final.u_transpose/u_mem/B_CLK to 2.611 (at most 0.6)
+    REPORT func slow core_clk: skew 0.367 ns among the 13725 flop and latch clock pins
+    PASS func fast core_clk: insertion 1.143 ns at u_pages/u_widths/width[183]$_DFFE_PN0P_/CLK, 13734 pins (at most 2.7)
+    PASS func fast core_clk: skew 0.243 ns, 0.900 at u_final.u_transpose/u_mem/B_CLK to 1.143 (at most 0.6)
+
+Shift mode read the same. The skew is set by the transpose buffer, whose clock pin is aimed 0.3 ns
+ahead of the registers and arrives 0.6 ns ahead of the latest one.
+
 The same tree on the older placement of 8c17e0c read 2.755 ns, with its latest registers behind
 ``u_unpack``'s first ``map_entry`` gate (run record *Clock tree of the gated RTL: balancing, small
 gates and slew*). On run A the latest register is in the record reader. Routing added 0.17 ns to the
@@ -47,8 +59,9 @@ global route estimate of the latest arrival, against 0.22 ns on the older placem
 Routing
 -------
 
-Run A's global route had no overflow (Metal2 64.8%, Metal3 60.2% of the resources), and the detailed
-router ended with 0 violations. Repair at global route took setup from -0.58 ns (TNS -29.2 ns) to
+Both global routes had no overflow (run A: Metal2 64.8%, Metal3 60.2% of the resources), and both
+detailed routes ended with 0 violations. Run B's repair at global route took setup from -1.01 ns
+(TNS -102.8 ns) to -0.12 ns (TNS -0.71 ns). Repair at global route took setup from -0.58 ns (TNS -29.2 ns) to
 -0.07 ns (TNS -0.19 ns) on the global route's estimate, with +0.05 ns of hold, before detailed
 routing and the repair stages that follow it.
 
@@ -58,6 +71,6 @@ What was not run
 - The back-end stages of both runs took cores 8 to 14 from the back-end defaults of
   ``flow/backend.mk``, so they shared seven cores with each other and with a clock experiment until
   run A was moved to cores 0 to 7. Run A's route took 1 h 56 min.
-- Run A's repair and final stages, and every stage of run B after global route, were still running
-  when this record was written. Neither run has a final database, a sign-off run, shift-mode clock
-  figures or power figures yet.
+- The repair and final stages of both runs were still running when this record was written. Neither
+  run has a final database, a sign-off run or power figures yet, and run A has no shift-mode clock
+  figures.
