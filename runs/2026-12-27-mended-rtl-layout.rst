@@ -65,12 +65,39 @@ detailed routes ended with 0 violations. Run B's repair at global route took set
 -0.07 ns (TNS -0.19 ns) on the global route's estimate, with +0.05 ns of hold, before detailed
 routing and the repair stages that follow it.
 
+Run A's final database
+----------------------
+
+Run A reached GDS at 20:30. Its final stage reads +0.191 ns of setup slack at the slow corner (TNS
+0) and +0.031 ns of hold at the fast corner, on the flow's extraction, with 1,956,315 um2 of cells
+without fill. On that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-tree``, slow corner, both modes
+     - insertion 2.601 ns, skew 0.525 ns (0.250 ns among flops and latches)
+   * - ``make clock-tree``, fast corner, both modes
+     - insertion 1.168 ns, skew 0.243 ns
+   * - ``signoff run --only clocks``
+     - every clock item passes: clock-pin slew at most 80.2 ps at the typical corner (limit 150),
+       skew at the port registers 0.096 ns, mean arrival 2.318 ns at the slow corner
+   * - ``signoff run --only power``
+     - 71.26 mW on the workload (clock network 25.95, sequential 30.45, combinational 8.45, macros
+       6.42)
+
+The clocks check failed on one item only, the pending row for clock-pin slew, with nothing failing
+under it, and the row was then removed from ``tb/pending``.
+
 What was not run
 ----------------
 
 - The back-end stages of both runs took cores 8 to 14 from the back-end defaults of
   ``flow/backend.mk``, so they shared seven cores with each other and with a clock experiment until
   run A was moved to cores 0 to 7. Run A's route took 1 h 56 min.
-- The repair and final stages of both runs were still running when this record was written. Neither
-  run has a final database, a sign-off run or power figures yet, and run A has no shift-mode clock
-  figures.
+- Run B's repair and final stages were still running when this record was written, so it has no
+  final database, sign-off run or power figure.
+- Run A was judged only by the checks above. Its full sign-off, ECO and views were not run, since
+  its RTL is not the one on ``main``.

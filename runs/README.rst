@@ -273,6 +273,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - not routed
      - not run
      - 1,765,852
+   * - `run A, 1f00517, flow's timing <2026-12-27-mended-rtl-layout.rst>`_
+     - GDS
+     - +0.191
+     - 0.0
+     - +0.031
+     - 0
+     - 0 (router)
+     - 1,956,315
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
