@@ -30,6 +30,9 @@ Clock tree
    * - Routed, ``make clock-tree``
      - insertion 2.602 ns, skew 0.525 ns
      - insertion 2.611 ns, skew 0.600 ns
+   * - Final database, ``make clock-tree``
+     - insertion 2.601 ns, skew 0.525 ns
+     - insertion 2.610 ns, skew 0.600 ns
 
 On run A's routed database (``5_route.odb``, before post-route repair) ``make clock-tree`` gave::
 
@@ -91,13 +94,40 @@ without fill. On that database:
 The clocks check failed on one item only, the pending row for clock-pin slew, with nothing failing
 under it, and the row was then removed from ``tb/pending``.
 
+Run B's final database
+----------------------
+
+Run B reached its final database at 21:12. Its final stage reads +0.127 ns of setup slack at the
+slow corner (TNS 0) and +0.032 ns of hold at the fast corner, on the flow's extraction, with
+1,911,763 um2 of cells without fill, 44,552 um2 less than run A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-tree``, slow corner, both modes
+     - insertion 2.610 ns, skew 0.600 ns, from the transpose buffer at 2.010 ns to
+       ``u_pages/u_widths/width[183]``
+   * - ``make clock-tree``, fast corner, both modes
+     - insertion 1.143 ns, skew 0.243 ns
+   * - ``signoff run --only clocks``
+     - every clock item passes: clock-pin slew at most 84.0 ps at the typical corner, skew at the port
+       registers 0.148 ns, mean arrival 2.276 ns at the slow corner
+   * - ``signoff run --only power``
+     - 70.20 mW on the workload (clock network 24.89, sequential 30.47, combinational 8.43, macros
+       6.41)
+
+As on run A, the clocks check's one failing item was the pending slew row of the checkout it ran
+from (f86f57d), which has nothing under it.
+
 What was not run
 ----------------
 
 - The back-end stages of both runs took cores 8 to 14 from the back-end defaults of
   ``flow/backend.mk``, so they shared seven cores with each other and with a clock experiment until
   run A was moved to cores 0 to 7. Run A's route took 1 h 56 min.
-- Run B's repair and final stages were still running when this record was written, so it has no
-  final database, sign-off run or power figure.
+- Run B's GDS was still being written when this record was written, and neither run has had a full
+  sign-off run, ECO or views.
 - Run A was judged only by the checks above. Its full sign-off, ECO and views were not run, since
   its RTL is not the one on ``main``.

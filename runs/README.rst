@@ -281,6 +281,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0 (router)
      - 1,956,315
+   * - `run B, f86f57d, flow's timing <2026-12-27-mended-rtl-layout.rst>`_
+     - final database
+     - +0.127
+     - 0.0
+     - +0.032
+     - 0
+     - 0 (router)
+     - 1,911,763
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
