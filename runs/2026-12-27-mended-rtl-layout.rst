@@ -97,7 +97,7 @@ under it, and the row was then removed from ``tb/pending``.
 Run B's final database
 ----------------------
 
-Run B reached its final database at 21:12. Its final stage reads +0.127 ns of setup slack at the
+Run B reached its final database at 21:12 and GDS at 21:14. Its final stage reads +0.127 ns of setup slack at the
 slow corner (TNS 0) and +0.032 ns of hold at the fast corner, on the flow's extraction, with
 1,911,763 um2 of cells without fill, 44,552 um2 less than run A.
 
@@ -127,7 +127,6 @@ What was not run
 - The back-end stages of both runs took cores 8 to 14 from the back-end defaults of
   ``flow/backend.mk``, so they shared seven cores with each other and with a clock experiment until
   run A was moved to cores 0 to 7. Run A's route took 1 h 56 min.
-- Run B's GDS was still being written when this record was written, and neither run has had a full
-  sign-off run, ECO or views.
+- Neither run has had a full sign-off run, ECO or views.
 - Run A was judged only by the checks above. Its full sign-off, ECO and views were not run, since
   its RTL is not the one on ``main``.

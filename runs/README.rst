@@ -282,7 +282,7 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0 (router)
      - 1,956,315
    * - `run B, f86f57d, flow's timing <2026-12-27-mended-rtl-layout.rst>`_
-     - final database
+     - GDS
      - +0.127
      - 0.0
      - +0.032
