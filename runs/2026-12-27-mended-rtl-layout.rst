@@ -97,9 +97,9 @@ under it, and the row was then removed from ``tb/pending``.
 Run B's final database
 ----------------------
 
-Run B reached its final database at 21:12 and GDS at 21:14. Its final stage reads +0.127 ns of setup slack at the
-slow corner (TNS 0) and +0.032 ns of hold at the fast corner, on the flow's extraction, with
-1,911,763 um2 of cells without fill, 44,552 um2 less than run A.
+Run B reached its final database at 21:12 and GDS at 21:14. Its final stage reads +0.127 ns of
+setup slack at the slow corner (TNS 0) and +0.032 ns of hold at the fast corner, on the flow's
+extraction, with 1,911,763 um2 of cells without fill, 44,552 um2 less than run A.
 
 .. list-table::
    :header-rows: 1
