@@ -121,6 +121,24 @@ extraction, with 1,911,763 um2 of cells without fill, 44,552 um2 less than run A
 As on run A, the clocks check's one failing item was the pending slew row of the checkout it ran
 from (f86f57d), which has nothing under it.
 
+The other own checks on run B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make utilization``
+     - 54.39% at the floorplan (target 53 +- 1.5), 55.43% placed, 58.80% in the final database
+   * - ``make tm2-spacing``
+     - 0 TopMetal2 shapes
+   * - ``make hold-buffers``
+     - 613 hold buffers, 10,010 um2, 0.52% of the cell area
+   * - ``make scan-shift``
+     - 8 chains of 1724 and 1725 flops, every bit through after exactly its chain's length
+   * - ``make reset-sim``
+     - pass, after both resets and after each alone
+
 What was not run
 ----------------
 
