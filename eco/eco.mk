@@ -37,13 +37,13 @@ eco-survey: eco-constraints
 
 # EDITS, ROUTE AND FINAL VIEWS
 eco-revision: $(ECO_AFTER) eco-constraints
-	$(STAGE) $(ECO_BUILD)/stamps/7_eco "eco/eco.tcl eco/setup.tcl $(ECO_SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FAST_LIB)" \
+	$(STAGE) $(ECO_BUILD)/stamps/7_eco "eco/eco.tcl eco/setup.tcl flow/corner_parasitics.tcl $(ECO_SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FAST_LIB)" \
 	  $(ECO_BUILD)/7_eco_route.odb \
 	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_eco.log eco/eco.tcl
 	$(STAGE) $(ECO_BUILD)/stamps/7_fill "eco/fill.tcl eco/setup.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco_route.odb $(BUILD)/6_final.odb" \
 	  $(ECO_BUILD)/7_eco.odb \
 	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_fill.log eco/fill.tcl
-	$(STAGE) $(ECO_BUILD)/stamps/7_final "eco/final.tcl eco/setup.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco.odb $(FAST_LIB)" \
+	$(STAGE) $(ECO_BUILD)/stamps/7_final "eco/final.tcl eco/setup.tcl flow/corner_parasitics.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco.odb $(FAST_LIB)" \
 	  $(ECO_BUILD)/6_final.odb \
 	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_final.log eco/final.tcl
 

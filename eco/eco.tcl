@@ -12,7 +12,7 @@ file mkdir $reports
 # alone they had no wire at all: a new fanout buffer was left at size 1 on a 130 fF net, which
 # routed at 1.6 ns of slew and 0.18 ns of setup miss.
 estimate_parasitics -placement
-read_corner_parasitics $build/6_final.spef
+read_corner_parasitics $build/6_final.spef $eco_build
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -13,7 +13,7 @@ file copy -force $eco_build/jpegdec_shift.sdc $eco_build/6_final_shift.sdc
 
 # EXTRACTED TIMING
 extract_eco $eco_build/6_final.spef
-read_corner_parasitics $eco_build/6_final.spef
+read_corner_parasitics $eco_build/6_final.spef $eco_build
 
 proc slews_over {corner} {
   utl::teeStringBegin

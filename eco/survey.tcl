@@ -5,7 +5,7 @@ set database $::env(DATABASE)
 set spef $::env(SPEF)
 set out $::env(SURVEY)
 load_eco $database $mode
-read_corner_parasitics $spef
+read_corner_parasitics $spef $eco_build
 set block [ord::get_db_block]
 
 # MACROS AND CLOCK ROOT

@@ -20,17 +20,17 @@ route: cts
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_repair.log flow/route_repair.tcl
 
 # POST-ROUTE REPAIR
-# Rounds of extraction and repair for nets near their slew and load limits, each judged on the
-# extraction of its own route.
+# Rounds of extraction and repair for nets near their slew and load limits and for setup or hold
+# short of its margin, each judged on the extraction of its own route with sign-off's capacitance.
 post-route-repair: route
-	$(STAGE) $(BUILD)/stamps/5_post_repair "flow/extract.tcl flow/post_route_repair.tcl scripts/post_route_repair.sh $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/5_post_repair.odb \
+	$(STAGE) $(BUILD)/stamps/5_post_repair "flow/extract.tcl flow/post_route_repair.tcl flow/corner_parasitics.tcl scripts/post_route_repair.sh $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/5_post_repair.odb \
 	  env OPENROAD="$(BACKEND_OPENROAD)" scripts/post_route_repair.sh
 
 # FINAL
 final: post-route-repair
 	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_post_repair.odb" $(BUILD)/6_fill.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_fill.log flow/fill.tcl
-	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
+	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl flow/corner_parasitics.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 gds: final

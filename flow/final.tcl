@@ -13,9 +13,9 @@ file copy -force flow/jpegdec_shift.sdc $build/6_final_shift.sdc
 # EXTRACTED TIMING
 # The extracted parasitics reach both corners only through a SPEF read for each. Without that, the
 # slow corner read 3 ns less setup miss and a third of the clock delay that sign-off reads.
+source flow/corner_parasitics.tcl
 extract_routed $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+read_corner_parasitics $build/6_final.spef $build
 
 set reports $build/reports
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > $reports/6_final_timing.rpt

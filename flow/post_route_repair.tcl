@@ -7,8 +7,11 @@ set reports $build/reports
 set round $::env(ROUND)
 
 # ROUTED PARASITICS
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+# Nets that the round makes or changes are estimated from placement, and the extraction replaces the
+# estimate on every routed net.
+source flow/corner_parasitics.tcl
+estimate_parasitics -placement
+read_corner_parasitics $::env(SPEF) $build
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -54,8 +57,14 @@ foreach inst [$block getInsts] {
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 set hold_short [expr {$hold < 0.01}]
 
-set found [expr {[dict size $nets] + [llength $memory_inputs] + [dict size $memory_outputs] + $hold_short}]
-utl::info FLW 62 "round $round: [dict size $nets] nets, [llength $memory_inputs] memory inputs and [dict size $memory_outputs] memory outputs near their limits, hold [format %.3f $hold] ns"
+# SETUP MARGIN
+# The repair before these rounds judges setup on the nominal extraction, which read 0.22 ns more slack
+# than sign-off on one layout, so setup is repaired here whenever the slow corner has under 0.03 ns.
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set setup_short [expr {$setup < 0.03}]
+
+set found [expr {[dict size $nets] + [llength $memory_inputs] + [dict size $memory_outputs] + $hold_short + $setup_short}]
+utl::info FLW 62 "round $round: [dict size $nets] nets, [llength $memory_inputs] memory inputs and [dict size $memory_outputs] memory outputs near their limits, hold [format %.3f $hold] ns, setup [format %.3f $setup] ns"
 if {$found == 0} {
   exit
 }
@@ -71,13 +80,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
-}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -96,7 +98,6 @@ set inserted 0
 proc resize {inst kind} {
   global resized db
   $inst swapMaster [$db findMaster sg13g2_${kind}_8]
-  $inst setPlacementStatus PLACED
   incr resized
 }
 proc add_buffer {args} {
@@ -173,13 +174,29 @@ dict for {net sta_net} $nets {
 if {$hold_short} {
   repair_timing -hold -hold_margin 0.03 -allow_setup_violations -verbose
 }
-detailed_placement
-foreach inst $placed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+if {$setup_short} {
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -verbose
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
+# LEGALIZATION
+# Every cell that kept its master is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-utl::info FLW 60 "round $round: $resized drivers resized, $inserted buffers inserted, [expr {[llength [$block getInsts]] - [dict size $before] - $inserted}] hold buffers"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 60 "round $round: $resized drivers resized, $inserted buffers inserted, [expr {[llength [$block getInsts]] - [dict size $before] - $inserted}] cells from timing repair"
 
 # Nets on a resized, new or moved cell lose their wires, so that the router draws them again.
 set dirty [dict create]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rounds of extraction and repair on the routed database, until no net is near its limits. The last
-# round only judges, and what it finds stays for sign-off to report.
+# Rounds of extraction and repair on the routed database, until no net is near its limits and setup
+# and hold keep their margins. The last round only judges, and what it finds stays for sign-off to
+# report.
 set -euo pipefail
 rounds=4
 input=$BUILD/5_repair.odb
