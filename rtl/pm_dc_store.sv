@@ -431,6 +431,7 @@ module pm_dc_store (
   ahead_state_t ahead_state;
   logic [1:0]  ahead_comp;         // newest page, read by the walk or ahead of it
   logic [16:0] ahead_index;
+  logic        ahead_select;       // way 2 or 3
   logic [1:0]  ahead_way;
   logic [15:0] ahead_page;
   logic [8:0]  ahead_count;
@@ -446,6 +447,7 @@ module pm_dc_store (
                        && (!page_last || 32'(comp) < 32'(frame_ncomp) - 1)
                        && (!luma_grid || row[0] || row_last);
   assign ahead_slots = dc_slots[comp + 2'd1];
+  assign ahead_way = {1'b1, ahead_select};
 
   // The walk's own lookup and fetch go first, so a read-ahead never leaves in the cycle in which the
   // walk looks for its page.
@@ -464,7 +466,7 @@ module pm_dc_store (
       ahead_comp <= '0;
       ahead_index <= '0;
     end else if (ahead_start) begin
-      ahead_way <= {1'b1, ~way[0]};
+      ahead_select <= ~way[0];
       if (page_last) begin
         ahead_comp <= comp + 2'd1;
         ahead_index <= '0;
