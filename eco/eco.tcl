@@ -65,6 +65,38 @@ set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -violators > $reports/7_eco_released.rpt
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+
+# repair_design leaves some nets over the limit. On one base they were two page-link multiplexers
+# whose data inputs share a tie cell, driving 0.12 pF at 0.8 ns. Every net still over 0.65 ns gets a
+# size 8 buffer beside its driver.
+set_max_transition 0.65 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set said [utl::teeStringEnd]
+set_max_transition 0.75 [current_design]
+set leftover [dict create]
+foreach line [split $said "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} continue
+  set sta_net [get_nets -of_objects [get_pins $name]]
+  set net [sta::sta_to_db_net $sta_net]
+  if {[$net getSigType] ne "CLOCK"} {
+    dict set leftover $net $sta_net
+  }
+}
+set slew_buffers 0
+dict for {net sta_net} $leftover {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    incr slew_buffers
+  }
+}
+utl::info FLW 85 "$slew_buffers nets over 0.65 ns after repair_design buffered at their driver"
 read_mode func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
 
