@@ -696,21 +696,26 @@ capacitance at each corner. ``hclk`` drives only the AHB side on the west edge a
      - 2.611
      - 0.600
      - ``make clock-tree``
+   * - Release 1.1, final database of run C
+     - 2.611
+     - 0.600, over 0.6 by under 1 ps
+     - ``make clock-tree``
 
 The third and fourth rows are routes of one placement of 8c17e0c (main at 0485698), and the run
 record *Clock tree of the gated RTL: balancing, small gates and slew* gives the runs. Both read the
 same in shift mode. At the fast corner they read 1.315 and 0.307 ns, and 1.268 and 0.283 ns. On that
 placement the present tree misses the insertion limit by 0.055 ns, at the registers of
 ``u_unpack``'s first ``map_entry`` gate, whose far registers hang on long wires in the page channel.
-The last two rows are routed databases of the RTL with the port-fault mends, before post-route
-repair (run record *Layouts of the mended RTL*). On f86f57d the skew is set by the transpose
+The last three rows are layouts of the RTL with the port-fault mends: two routed databases before
+post-route repair (run record *Layouts of the mended RTL*), and the final database of release 1.1
+(run record *Release 1.1: sign-off of run C*). On f86f57d and in release 1.1 the skew is set by the transpose
 buffer, aimed 0.3 ns ahead, against the width registers of ``u_pages/u_widths``, and reads the same
 in shift mode. At the fast corner the two read 1.168 and 0.243 ns, and 1.143 and 0.243 ns. Routing added 0.1 to 0.31 ns to
 each register's arrival at global route (0.18 ns on average), the most on such wires.
 
-The final stage's report reads the flow's SPEF with nominal capacitance, so it reads under the
-clock-tree script. On the routed database of 0485698 the nominal SPEF gives 2.932 ns where the
-script, with sign-off's 1.12 times the capacitance, gives 3.017.
+The post-route repair and the final stage's report read the extraction with sign-off's
+capacitance at each corner as well. The nominal capacitance reads less insertion, 2.932 ns against
+3.017 ns on the routed database of 0485698.
 
 In shift mode both clocks come from one tester source and are timed together. The fabric clock's
 tree is about 1 ns shorter than the core clock's, so the flow repairs hold in shift mode on its own
