@@ -36,11 +36,18 @@ eco-survey: eco-constraints
 	done
 
 # EDITS, ROUTE AND FINAL VIEWS
+# The route is extracted once, and the nets that it left near the transition limit are mended and
+# routed again.
 eco-revision: $(ECO_AFTER) eco-constraints
 	$(STAGE) $(ECO_BUILD)/stamps/7_eco "eco/eco.tcl eco/setup.tcl flow/corner_parasitics.tcl $(ECO_SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FAST_LIB)" \
 	  $(ECO_BUILD)/7_eco_route.odb \
 	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_eco.log eco/eco.tcl
-	$(STAGE) $(ECO_BUILD)/stamps/7_fill "eco/fill.tcl eco/setup.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco_route.odb $(BUILD)/6_final.odb" \
+	$(STAGE) $(ECO_BUILD)/stamps/7_slew "eco/extract.tcl eco/slew_repair.tcl eco/setup.tcl flow/corner_parasitics.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco_route.odb" \
+	  $(ECO_BUILD)/7_eco_slew.odb \
+	  sh -c 'env $(ECO_ENV) DATABASE=$(ECO_BUILD)/7_eco_route.odb SPEF=$(ECO_BUILD)/7_eco_route.spef \
+	      $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_slew_extract.log eco/extract.tcl \
+	    && env $(ECO_ENV) SPEF=$(ECO_BUILD)/7_eco_route.spef $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_slew.log eco/slew_repair.tcl'
+	$(STAGE) $(ECO_BUILD)/stamps/7_fill "eco/fill.tcl eco/setup.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco_slew.odb $(BUILD)/6_final.odb" \
 	  $(ECO_BUILD)/7_eco.odb \
 	  env $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/7_fill.log eco/fill.tcl
 	$(STAGE) $(ECO_BUILD)/stamps/7_final "eco/final.tcl eco/setup.tcl flow/corner_parasitics.tcl $(ECO_SDC) $(ECO_BUILD)/7_eco.odb $(FAST_LIB)" \

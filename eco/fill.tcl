@@ -1,6 +1,6 @@
 set build $::env(BUILD)
 set eco_build $::env(ECO_BUILD)
-read_db $eco_build/7_eco_route.odb
+read_db $eco_build/7_eco_slew.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
