@@ -289,6 +289,30 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0 (router)
      - 1,911,763
+   * - `run B, f86f57d, sign-off <2026-12-27-release-1.1-signoff.rst>`_
+     - sign-off, 2 checks fail
+     - -0.092
+     - -0.18
+     - +0.038
+     - 0
+     - 0
+     - 1,911,763
+   * - `run C, run B's route, 79f263e, sign-off <2026-12-27-release-1.1-signoff.rst>`_
+     - sign-off
+     - +0.299
+     - 0.0
+     - +0.038
+     - 0
+     - 0
+     - 1,913,602
+   * - `run C, ECO revision, sign-off <2026-12-27-release-1.1-signoff.rst>`_
+     - sign-off
+     - +0.304
+     - 0.0
+     - +0.010
+     - 0
+     - 0
+     - 1,918,706
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -327,3 +351,4 @@ Other records:
 - `Placement timing of the merged RTL <2026-12-27-place-timing.rst>`_
 - `Clock tree of the gated RTL: balancing, small gates and slew <2026-12-27-clock-tree-balance.rst>`_
 - `Unpacker widths by component tag <2026-12-27-unpacker-widths.rst>`_
+- `Release 1.1: sign-off of run C <2026-12-27-release-1.1-signoff.rst>`_
