@@ -205,6 +205,37 @@ ended. It gave SIGNOFF PASS after 89 minutes:
 Sign-off counts 321 added cells where ``make eco-checks`` counts 346, because the own check also
 counts the 25 antenna diodes that the ECO's routing placed.
 
+Release bars
+------------
+
+With the figures of both record runs committed (fe9cc8c), the release runs were started by hand
+from a worktree at that commit, one after the other::
+
+    signoff run signoff/jpegdec.toml --release --out build/signoff/release -j 6
+
+The base's gave SIGNOFF PASS with 30 checks in 38 minutes, and its record check held all 21
+recorded figures. A release run leaves out the kit's extra DRC decks on a design of over 10,000
+cells, so it ran 590 rules, with no violation.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 2193 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 2279 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS jpegdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO revision's release run followed on all 15 cores with eight jobs and gave SIGNOFF PASS with
+31 checks in 28 minutes. Its record check held all 23 recorded figures, and it too ran 590 DRC
+rules with no violation.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 1514 s
+    PASS  mutants      2 of 2 items passed, 1682 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS jpegdec_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Own checks
 ----------
 
@@ -252,10 +283,10 @@ this limit, so the miss stays in ``tb/pending`` until the tree is built again wi
 What was not run
 ----------------
 
-- ``make release`` was not run on either revision, and no ``make signoff`` of a clean checkout was
-  run for release 1.1. The stages of run C were run by hand in the order of ``make signoff``, and
-  the two sign-off runs each shared the machine with layout stages, own checks or views on other
-  cores.
+- No ``make signoff`` of a clean checkout was run for release 1.1. The stages of run C were run by
+  hand in the order of ``make signoff``, and the two sign-off runs each shared the machine with
+  layout stages, own checks or views on other cores. The release runs were started by hand in the
+  order of ``make release``.
 - Run C was not rebuilt from the RTL of 79f263e. A clean build synthesizes that RTL and places and
   routes it again, so its figures will differ from run C's.
 - The repair at global route still judges setup on the nominal extraction.
