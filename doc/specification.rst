@@ -40,9 +40,9 @@ Supported streams
 Anything else ends the image with an error (see `Errors`_). Besides the unused tables and table
 selectors that `Errors`_ lists, three rules of the standard are not checked:
 
-- A refinement scan whose Ah is not the Al of the band's preceding scan (ITU-T T.81, B.2.3) is
-  decoded without error, and its output is undefined. Only Al = Ah - 1 within one scan header is
-  checked.
+- A refinement scan whose Ah is not the Al of the band's preceding scan (ITU-T T.81, B.2.3) is not
+  checked. Its output is undefined, and it may end with BAD_HUFFMAN where a run, counted against the
+  block's own history, passes Se. Only Al = Ah - 1 within one scan header is checked.
 - An EOB run longer than the blocks left in the scan ends with the scan, or with its restart
   interval.
 - A component that has no DC first scan in the image is decoded with the old content of its DC
@@ -494,7 +494,7 @@ Throughput
    * - ``symbol_cycles``
      - cycles between acceptance of the stream words holding the first and last entropy-coded byte
        of a dense AC first scan, divided by the scan's Huffman symbols, with a stream that never stalls
-     - 3
+     - (3 N + 4) / N for N symbols, which allows 4 cycles for the words at the window's ends
    * - ``refine_block_cycles``
      - the same window over an AC refinement scan of records of up to 8 words, with a page mover that
        never stalls, divided by the scan's blocks
