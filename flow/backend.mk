@@ -3,7 +3,7 @@ BACKEND_THREADS ?= 8
 BACKEND_CPUS ?= 8-14
 BACKEND_OPENROAD = taskset -c $(BACKEND_CPUS) openroad -exit -no_init -threads $(BACKEND_THREADS)
 
-.PHONY: cts route post-route-repair final gds image-final power-sources signoff release
+.PHONY: cts route post-route-repair clock-trim final gds image-final power-sources signoff release
 
 # CLOCK TREE
 cts: place
@@ -26,9 +26,18 @@ post-route-repair: route
 	$(STAGE) $(BUILD)/stamps/5_post_repair "flow/extract.tcl flow/post_route_repair.tcl flow/corner_parasitics.tcl scripts/post_route_repair.sh $(COMMON) $(BUILD)/5_repair.odb" $(BUILD)/5_post_repair.odb \
 	  env OPENROAD="$(BACKEND_OPENROAD)" scripts/post_route_repair.sh
 
+# CLOCK TRIM
+# The core clock's arrivals read on the routed extraction at the slow corner, and the buffers of
+# registers clocked more than 0.57 ns after the earliest pin made one size larger.
+clock-trim: post-route-repair
+	$(STAGE) $(BUILD)/stamps/5_clock_trim "flow/extract.tcl flow/clock_trim.tcl flow/corner_parasitics.tcl $(COMMON) $(BUILD)/5_post_repair.odb" $(BUILD)/5_clock_trim.odb \
+	  sh -c 'DATABASE=$(BUILD)/5_post_repair.odb SPEF=$(BUILD)/5_post_repair.spef $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_clock_trim_extract.log flow/extract.tcl \
+	    && INPUT=$(BUILD)/5_post_repair.odb SPEF=$(BUILD)/5_post_repair.spef OUTPUT=$(BUILD)/5_clock_trim.odb \
+	      $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_clock_trim.log flow/clock_trim.tcl'
+
 # FINAL
-final: post-route-repair
-	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_post_repair.odb" $(BUILD)/6_fill.odb \
+final: clock-trim
+	$(STAGE) $(BUILD)/stamps/6_fill "flow/fill.tcl $(COMMON) $(BUILD)/5_clock_trim.odb" $(BUILD)/6_fill.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_fill.log flow/fill.tcl
 	$(STAGE) $(BUILD)/stamps/6_final "flow/final.tcl flow/clock_report.tcl flow/corner_parasitics.tcl $(COMMON) $(BUILD)/6_fill.odb" $(BUILD)/6_final.odb \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl

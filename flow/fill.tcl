@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_post_repair.odb
+load_stage $build/5_clock_trim.odb
 
 # FILL
 # Plain fill only: the kit's decap cells break M1.b.
