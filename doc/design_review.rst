@@ -75,10 +75,9 @@ First review
        tree comes to about 3 ns of insertion delay.
      - medium
      - Hand-placed clock spine on TopMetal1 and Metal5, tree below its taps.
-     - ``make clock-tree`` at every corner and mode. The second route (run record *Second route, with
-       the revised back end*) gave 1.385 ns insertion and 0.505 ns skew at the slow corner. The route
-       of the frozen RTL, whose final pass gates its clocks, gave 1.894 ns and 1.015 ns: insertion is
-       met, skew is not (listed as open)
+     - ``make clock-tree`` at every corner and mode. Release 1.1's final database (run record
+       *Release 1.1: clock trim and sign-off of run D*) gives 2.579 ns insertion and 0.568 ns skew
+       at the slow corner, within 2.7 and 0.6 ns
    * - With ``LANES`` at 12 or 16, 64 / ``LANES`` asks 4 cycles per block, but an 8-word record takes
        8 reads from a single-port buffer.
      - medium

@@ -11,10 +11,8 @@ revision. Ports and registers are described in the *Interface* document, and the
 Release 1.1, the block's power recovery, keeps the ports, pins, outline, modes and every budget
 below. Its registers load through 280 clock gates in place of 70, and its clock tree has smaller
 buffers, so the block's clock insertion delay and the Liberty's clock-to-output figures differ
-from release 1.0's. Both revisions of release 1.1 pass sign-off, but the base revision misses the
-0.6 ns skew limit of its own clock-tree check by under 1 ps, so release 1.1 is not signed off.
-Until it is, the signed-off views are release 1.0's (028c89c), and release 1.1's views serve
-trial integration.
+from release 1.0's. Both revisions of release 1.1 are signed off on run D's layout, and its views
+replace release 1.0's.
 
 Clocks
 ------
@@ -32,7 +30,7 @@ SoC's clock tree must therefore be balanced against the block's insertion delay,
 models carry as the clock tree path of each clock (section `Hand-off views`_). The latest register
 of release 1.0's core clock is 2.557 ns from the pin at the slow corner, by the final stage's own
 report on the rebuilt base of 028c89c, which reads the stage's SPEF back. The ECO keeps the tree.
-In release 1.1 the latest register is 2.611 ns from the pin at the slow corner and 1.143 ns at the
+In release 1.1 the latest register is 2.579 ns from the pin at the slow corner and 1.137 ns at the
 fast one, by ``make clock-tree`` with sign-off's capacitance, in both revisions.
 
 Port timing
@@ -302,7 +300,7 @@ corner's SPEF, the kit's cell and memory Liberty and a 5% derate, and neither pr
 That read-back gave setup slack of +0.008 ns (base) and +0.009 ns (ECO) at the slow corner and
 hold slack of +0.025 ns and +0.031 ns at the fast corner, a little below sign-off's own figures.
 
-Release 1.1's views were written by ``make views`` from run C's two layouts, and the check passed on
-both revisions. The Liberty models give the core clock's tree path as 2.341, 1.562 and 1.113 ns at
-the slow, typical and fast corners for the base, and 2.340, 1.562 and 1.113 ns for the ECO revision.
+Release 1.1's views were written by ``make views`` from run D's two layouts, and the check passed on
+both revisions. The Liberty models give the core clock's tree path as 2.323, 1.542 and 1.101 ns at
+the slow, typical and fast corners for the base, and 2.317, 1.542 and 1.101 ns for the ECO revision.
 Their SDC files were not read back by hand.

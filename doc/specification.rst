@@ -659,6 +659,12 @@ the tree is built below the spine taps:
   than the latest sink of the tree as built, and a pad that leaves its branch later than that by half
   its own delay comes out again. The memories' clock pins are aimed 0.3 ns ahead of the registers,
   because their read paths are the longest in the block.
+- The routed tree's spread is known only after the route. Once the post-route repair is done, a
+  trim stage reads the core clock's arrivals on the routed extraction at the slow corner, with
+  sign-off's capacitance, and makes the buffer that drives each pin clocked more than 0.57 ns after
+  the earliest one size larger, for up to three rounds. Memories are never delayed, because their
+  inputs have the least hold margin in the block. On release 1.1's route it made six leaf buffers of
+  ``u_pages/u_widths`` size 8.
 
 The insertion budget is split into the spine (from the port to the last tap) and the leaf levels
 below each tap, measured to the farthest register at every corner and mode by the project's
@@ -696,9 +702,13 @@ capacitance at each corner. ``hclk`` drives only the AHB side on the west edge a
      - 2.611
      - 0.600
      - ``make clock-tree``
-   * - Release 1.1, final database of run C
+   * - Run C, final database
      - 2.611
      - 0.600, over 0.6 by under 1 ps
+     - ``make clock-tree``
+   * - Release 1.1, final database of run D (run C's route after the clock trim)
+     - 2.579
+     - 0.568
      - ``make clock-tree``
 
 The third and fourth rows are routes of one placement of 8c17e0c (main at 0485698), and the run
@@ -706,12 +716,14 @@ record *Clock tree of the gated RTL: balancing, small gates and slew* gives the 
 same in shift mode. At the fast corner they read 1.315 and 0.307 ns, and 1.268 and 0.283 ns. On that
 placement the present tree misses the insertion limit by 0.055 ns, at the registers of
 ``u_unpack``'s first ``map_entry`` gate, whose far registers hang on long wires in the page channel.
-The last three rows are layouts of the RTL with the port-fault mends: two routed databases before
-post-route repair (run record *Layouts of the mended RTL*), and the final database of release 1.1
-(run record *Release 1.1: sign-off of run C*). On f86f57d and in release 1.1 the skew is set by the transpose
-buffer, aimed 0.3 ns ahead, against the width registers of ``u_pages/u_widths``, and reads the same
-in shift mode. At the fast corner the two read 1.168 and 0.243 ns, and 1.143 and 0.243 ns. Routing added 0.1 to 0.31 ns to
-each register's arrival at global route (0.18 ns on average), the most on such wires.
+The last four rows are layouts of the RTL with the port-fault mends: two routed databases before
+post-route repair (run record *Layouts of the mended RTL*), run C's final database (run record
+*Release 1.1: sign-off of run C*), and release 1.1's, which is run C's route after the clock trim
+(run record *Release 1.1: clock trim and sign-off of run D*). From f86f57d on, the skew is set by the
+transpose buffer, aimed 0.3 ns ahead, against the width registers of ``u_pages/u_widths``, and reads
+the same in shift mode. At the fast corner the f86f57d route and release 1.1 read 1.168 and 0.243
+ns, and 1.137 and 0.238 ns. Routing added 0.1 to 0.31 ns to each register's arrival at global route
+(0.18 ns on average), the most on such wires.
 
 The post-route repair and the final stage's report read the extraction with sign-off's
 capacitance at each corner as well. The nominal capacitance reads less insertion, 2.932 ns against

@@ -313,6 +313,22 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,918,706
+   * - `run D, run C's route after the clock trim, sign-off <2026-12-28-release-1.1-run-D.rst>`_
+     - sign-off
+     - +0.299
+     - 0.0
+     - +0.038
+     - 0
+     - 0
+     - 1,913,657
+   * - `run D, ECO revision, sign-off <2026-12-28-release-1.1-run-D.rst>`_
+     - sign-off
+     - +0.304
+     - 0.0
+     - +0.010
+     - 0
+     - 0
+     - 1,918,712
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -352,3 +368,4 @@ Other records:
 - `Clock tree of the gated RTL: balancing, small gates and slew <2026-12-27-clock-tree-balance.rst>`_
 - `Unpacker widths by component tag <2026-12-27-unpacker-widths.rst>`_
 - `Release 1.1: sign-off of run C <2026-12-27-release-1.1-signoff.rst>`_
+- `Release 1.1: clock trim and sign-off of run D <2026-12-28-release-1.1-run-D.rst>`_
