@@ -197,4 +197,33 @@ their check passed:
 The core clock's tree path in the Liberty models is 18 to 23 ps shorter than run C's at the slow
 corner (2.341 and 2.340 ns).
 
+Release bars
+------------
+
+The release runs, as ``make release`` runs them, followed on cores 8 to 14 with six jobs, from the
+worktree of both record runs and beside a CI run of 83e40dd from a clean clone (27.8 minutes, exit
+0):
+
+.. code-block:: text
+
+    signoff run signoff/jpegdec.toml --release --out build/signoff/release -j 6
+    PASS  drc          3 of 3 items passed, 2072 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS jpegdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/jpegdec_eco.toml -D build=build/jpegdec_eco -D base=build/jpegdec -D fast_lib=... --release --out build/signoff/release_eco -j 6
+    PASS  drc          3 of 3 items passed, 1993 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS jpegdec_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each ran 590 DRC rules, without the kit's extra decks, which sign-off leaves out of a release run
+of over 10,000 cells. The base took 41 minutes (07:57 to 08:38) and the ECO revision 37.
+
+Not run
+-------
+
+One uninterrupted ``make signoff`` of a clean checkout. Such a run synthesizes the RTL of 79f263e
+afresh, and that netlist differs from run C's (the DC store's register), so it would build a new
+placement, tree and route; no such layout has been built.
+
 The picture of run D's final layout is ``2026-12-28-release-1.1-run-D-final.png``.
