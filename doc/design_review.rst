@@ -81,8 +81,11 @@ First review
    * - With ``LANES`` at 12 or 16, 64 / ``LANES`` asks 4 cycles per block, but an 8-word record takes
        8 reads from a single-port buffer.
      - medium
-     - Target max(8, 64 / ``LANES``).
-     - run ``workload`` (goal ``refine_rate_ratio``)
+     - Target max(8, 64 / ``LANES``). With more than 4 lanes the record reader takes the words of its
+       group from the page-in as they are written (a 16-word queue), so a group being paged in is
+       read without a second port access for each word.
+     - run ``workload`` (goal ``refine_rate_ratio``), and ``make lanes``, which runs the refinement
+       cases at 4, 8 and 16 lanes
    * - The planned cell area allowed about 3,000 flops where the units need about 5,500.
      - medium
      - Area estimate raised, outline derived from the first synthesis.
@@ -133,10 +136,10 @@ Second review
    * - Reading each record's map ahead costs buffer cycles, so two single-port inbound buffers
        cannot keep up with 8-word records at 8 cycles per block.
      - medium
-     - The read-ahead uses buffer cycles that the record reader leaves free, and page-in beats leave
-       the port to the reader every other cycle while both use one buffer. ``LANES`` is 4, so the
-       target is 16 cycles per block.
-     - run ``workload``: 15.898 cycles a block against 16
+     - The read-ahead uses buffer cycles that the record reader leaves free. At 4 lanes page-in beats
+       leave the port to the reader every other cycle while both use one buffer, and the target is 16
+       cycles per block. With more lanes the reader takes queued words from the page-in instead.
+     - run ``workload``: 15.898 cycles a block against 16, and ``make lanes``
 
 Findings from unit tests
 ------------------------

@@ -277,13 +277,34 @@ map word. A word's place in the four-entry output queue is counted from its read
 cycles later, so the reader sustains one word per cycle, which a ``LANES`` of 8 or more needs for
 records of 8 words.
 
-Every block takes 16 beats through the unpacker, merge and packer, so the refinement rate depends
-on how soon a scan starts and on the first group's page-in. Two rules keep them short:
+A block takes ``64 / LANES`` beats through the unpacker, merge and packer. An AC scan is accepted
+once the inbound buffers are free, without waiting for the previous scan's last page-out to drain.
+The first group of a scan is read from the buffer that its page-in is still filling, and at the end
+of each group the reader catches up with the page-in of the next. How the two share the buffer's
+one port depends on ``LANES``:
 
-- An AC scan is accepted once the inbound buffers are free, without waiting for the previous scan's
-  last page-out to drain.
-- While the record reader reads the inbound buffer that a page-in is filling, record beats leave the
-  buffer's port to the reader every other cycle.
+- At 4 lanes a block takes 16 cycles, which leaves the port time for a page-in write and a read of
+  every record word. While the reader reads the buffer that a page-in is filling, record beats leave
+  the port to the reader every other cycle.
+- With more lanes a block takes 8 cycles or fewer, and a record of ``L`` words would need ``2 L``
+  port cycles. The reader therefore keeps a 16-word queue of the record words of its group and of
+  the next group, written from the page-in's fill stage as each word goes into the buffer. A word at
+  the queue's head is taken without a port access, and the read reaches the output queue two cycles
+  later, as a port read does. Record beats for the reader's buffer pause while the reader reads
+  landed words from the port, and while 14 or more words are queued. In the reader's buffer the
+  page-in then runs about 16 words ahead of the reader, and the maps in that lead have already been
+  captured for the decoder. A page-in into the other buffer does not pause. Once the
+  reader has read the last word of its group, the rest of that group's words are dropped from the
+  queue, because the words after a group's last record are never read and must not hold the
+  page-in back. A group that does not follow the queued one empties the queue.
+- With more lanes the map capture also passes a record's words in the cycle in which its length is
+  summed, so a record of 4 or more words takes ``L`` cycles of the page-in instead of ``L + 1``. The
+  packer holds up to three words instead of two, so that the cycle in which a map word leaves does
+  not stop the merge.
+
+The queue and these two changes are built only with more than 4 lanes. At 4 lanes they would not
+raise the refinement rate, whose bound there is the record path's 16 cycles a block, and the queue's
+1,300 flops would not fit the outline, which is fixed for 4 lanes (section *Floorplan*).
 
 Final pass
 ----------
@@ -503,40 +524,6 @@ Throughput
      - cycles from the first beat of the first block to the first beat of the last block, divided by
        the number of blocks less one, with ``px_ready`` held at 1
      - 32
-
-With ``LANES`` at 16 the limit of 8 holds for records of up to 4 words only. We measured 128-block
-refinements of grey images with the page mover and the stream never stalling, in a copy of the
-testbench built with each lane count outside the project (run record *Faults found at the ports, and
-three rates*):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Records
-     - ``LANES`` 4 (limit 16)
-     - ``LANES`` 16 (limit 8)
-   * - 2 words
-     - 14.2
-     - 6.4
-   * - 4 words
-     - 14.1
-     - 6.6
-   * - 6 words
-     - 14.2
-     - 10.1
-   * - 8 words, every group spilled by one word
-     - 14.4
-     - 13.6
-   * - 7 words in, 8 out, 38 correction bits a block
-     - 15.9
-     - 14.3
-
-At ``LANES`` 16 the first group of a scan is paged into the buffer that the reader must read, and
-the reader and the page-in share its one port at half rate each, so they stay in step for the rest
-of the scan. Giving the page-in the port instead delays the reader until the first group has landed
-(257 cycles for 8-word records), and the scan then runs at the page link's rate of 257 beats per 32
-blocks, 8.03 cycles a block. The last row is bound by the entropy decoder, which holds an offered
-map for 65% of the scan.
 
 The refine path's latency is bounded at 9 cycles without contention. A block's path starts in the
 cycle after the last of three events: its map word is taken by the unpacker, its events are

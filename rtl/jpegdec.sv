@@ -232,7 +232,9 @@ module jpegdec #(
   );
 
   // PAGE MANAGER
-  page_manager u_pages (
+  page_manager #(
+    .LANES(LANES)
+  ) u_pages (
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),

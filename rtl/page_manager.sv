@@ -1,5 +1,7 @@
 // Page manager: coefficient store pages, record and DC streams, and the page link.
-module page_manager (
+module page_manager #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -310,17 +312,34 @@ module page_manager (
   // Header and DC beats are always taken, record beats when the walker allows.
   assign record_beat = beat_kind == KIND_HOME || beat_kind == KIND_OVERFLOW;
 
-  // While the record reader reads the inbound buffer that a page-in is filling, record beats pause
-  // every other cycle, so the reader gets the port at least every second cycle. Without the pause
-  // the first group of a scan starves the reader for most of its page-in.
-  logic fill_pause;
+  // At 4 lanes the record path takes 16 cycles a block, which leaves the inbound port time for both
+  // the page-in and the reader's read of every record word. There, while the reader reads the buffer
+  // that a page-in is filling, record beats pause every other cycle, so the reader gets the port at
+  // least every second cycle. With more lanes that half rate is too slow, so the reader also keeps
+  // the words of its group from the fill stage in a queue, and record beats for its buffer pause
+  // while it reads landed words from the port or while that queue is nearly full.
+  localparam bit READ_THROUGH = LANES > 4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_pause <= 1'b0;
-    end else begin
-      fill_pause <= !fill_pause && reader_enable && beat_valid && record_beat
-                    && beat_buffer[0] == reader_buffer[0];
+  logic fill_pause;
+  logic queue_full;
+
+  if (READ_THROUGH) begin : g_reader_first
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_pause <= 1'b0;
+      end else begin
+        fill_pause <= (reader_enable || queue_full) && beat_valid && record_beat
+                      && beat_buffer[0] == reader_buffer[0];
+      end
+    end
+  end else begin : g_fill_first
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_pause <= 1'b0;
+      end else begin
+        fill_pause <= !fill_pause && reader_enable && beat_valid && record_beat
+                      && beat_buffer[0] == reader_buffer[0];
+      end
     end
   end
   assign beat_take = record_beat ? walker_take : 1'b1;
@@ -530,7 +549,9 @@ module page_manager (
 
   // RECORD READER
 
-  pm_record_reader u_reader (
+  pm_record_reader #(
+    .READ_THROUGH(READ_THROUGH)
+  ) u_reader (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -566,6 +587,8 @@ module page_manager (
     .reader_buffer(reader_buffer),
     .reader_address(reader_address),
     .reader_grant(reader_grant),
+    .fill_data(fill_data),
+    .queue_full(queue_full),
     .buffer_rdata(buffer_data),
     .map_valid(map_valid),
     .map_ready(map_ready),

@@ -1,5 +1,7 @@
 // Finds the records in the inbound pages, reads their maps ahead and streams the records out.
-module pm_record_reader (
+module pm_record_reader #(
+  parameter bit READ_THROUGH = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -43,6 +45,8 @@ module pm_record_reader (
   output logic [1:0]   reader_buffer,
   output logic [7:0]   reader_address,
   input  logic         reader_grant,
+  input  logic [63:0]  fill_data,       // page-in word written in this cycle
+  output logic         queue_full,
   input  logic [63:0]  buffer_rdata [4],
 
   // maps to the decoder
@@ -96,6 +100,7 @@ module pm_record_reader (
   logic        capture_beat;
   logic        capture_blank;
   logic [8:0]  beat_logical;
+  logic [8:0]  sum_limit;
 
   assign beat_logical = {beat_overflow, beat_word};
 
@@ -118,6 +123,7 @@ module pm_record_reader (
           end
           CAP_HOLD: beat_take = beat_logical < next_map;
           CAP_LENGTH: beat_take = beat_logical < record_end;
+          CAP_SUM: beat_take = beat_logical < sum_limit;
           default: beat_take = beat_logical < cap_lower;
         endcase
       end
@@ -194,6 +200,10 @@ module pm_record_reader (
   // Words known to belong to the record while its length is summed
   assign lower_one = next_map + 9'd1;
   assign lower_two = next_map + 9'd2;
+
+  // Where the page-in must keep pace with more lanes, the sum stage already passes the beats up to
+  // the record's end, which saves a cycle a record.
+  assign sum_limit = READ_THROUGH ? length_end : cap_lower;
 
   // WALKER STATE
   logic [8:0] dir_count;
@@ -630,6 +640,11 @@ module pm_record_reader (
   logic        landed;
   logic        out_room;
   logic        start_record;
+  logic        queue_hit;          // the reader's next word is at the head of the word queue
+  logic        queue_take;
+  logic [63:0] queue_word;
+  logic        arrived_queue;
+  logic [63:0] arrived_word;
   logic        word_read;
   logic        pending;
   logic        pending_map;
@@ -668,10 +683,11 @@ module pm_record_reader (
   assign start_record = read_state == READ_IDLE && store_count != 3'd0
                         && (refine ? decoder_taken != 3'd0 : !stop) && head_entry.comp == width_comp
                         && out_room && !(pending && pending_map);
-  assign reader_enable = read_state == READ_WORDS && landed && out_room;
+  assign reader_enable = read_state == READ_WORDS && landed && out_room && !queue_hit;
   assign reader_buffer = read_address[8] ? read_overflow : read_home;
   assign reader_address = read_address[7:0];
-  assign word_read = reader_enable && reader_grant;
+  assign queue_take = read_state == READ_WORDS && out_room && queue_hit;
+  assign word_read = (reader_enable && reader_grant) || queue_take;
   assign store_pop = start_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -746,7 +762,122 @@ module pm_record_reader (
   end
 
   assign group_done = end_pending;
-  assign arrival_data = arrived_map ? map_hold : buffer_rdata[arrived_word_buffer[0]];
+  assign arrival_data = arrived_map ? map_hold : arrived_queue ? arrived_word : buffer_rdata[arrived_word_buffer[0]];
+
+  // WORD QUEUE
+  // The record words of the group being read, and of the group after it, are kept as the page-in
+  // writes them, so that a reader close behind the fill front needs no port access. A word taken from
+  // the queue reaches the output two cycles later, as a word read from the port does. Once the reader
+  // has read a group's last word, the rest of that group's words are dropped, so that the unread
+  // words after its last record cannot hold the page-in back. The page-in is never more than one group
+  // ahead of the reader, because the group after that needs the reader's buffer.
+  if (READ_THROUGH) begin : g_word_queue
+    localparam int DEPTH = 16;
+
+    logic [DEPTH-1:0][63:0] queue_data;
+    logic [DEPTH-1:0][8:0]  queue_address;
+    logic [DEPTH-1:0][1:0]  queue_group;
+    logic [3:0]  queue_head;
+    logic [3:0]  queue_tail;
+    logic [4:0]  queue_count;
+    logic        queue_active;       // the reader has started a group since the scan began
+    logic        group_closed;       // the reader has read the last word of its group
+    logic [1:0]  queue_number;       // the reader's group
+    logic [1:0]  next_number;
+    logic        written_map;        // the word written in this cycle is a map
+    logic [8:0]  written_address;
+    logic        head_current;
+    logic        head_next;
+    logic        queue_push;
+    logic        queue_drop;
+    logic        queue_flush;
+    logic        new_group;
+    logic        pending_queue;
+    logic [63:0] pending_word;
+
+    always_ff @(posedge clk) begin
+      if (beat_valid && beat_take) begin
+        written_map <= capture_beat;
+        written_address <= beat_logical;
+      end
+    end
+
+    assign next_number = queue_number + 2'd1;
+    assign new_group = start_record && (group_closed || head_entry.number != queue_number);
+    // A group that does not follow the queued one leaves nothing in the queue that it can use.
+    assign queue_flush = clear || (new_group && head_entry.number != next_number);
+    assign head_current = queue_group[queue_head] == queue_number && !group_closed;
+    assign head_next = queue_group[queue_head] == next_number;
+
+    assign queue_push = front_pending && !written_map && queue_active && !queue_flush
+                        && ((pending_number == queue_number && !group_closed) || pending_number == next_number)
+                        && queue_count != 5'(DEPTH);
+    assign queue_hit = queue_count != 5'd0 && head_current && queue_address[queue_head] == read_address;
+    // Words before the reader's address were read from the port or follow the last record.
+    assign queue_drop = queue_count != 5'd0 && !head_next
+                        && (!head_current || queue_address[queue_head] < read_address);
+    assign queue_word = queue_data[queue_head];
+    assign queue_full = queue_count >= 5'(DEPTH - 2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_head <= '0;
+        queue_tail <= '0;
+        queue_count <= '0;
+        queue_active <= 1'b0;
+        group_closed <= 1'b0;
+        queue_number <= '0;
+        pending_queue <= 1'b0;
+        arrived_queue <= 1'b0;
+      end else begin
+        pending_queue <= queue_take && !clear;
+        arrived_queue <= pending_queue && !clear;
+        if (queue_flush) begin
+          queue_head <= '0;
+          queue_tail <= '0;
+          queue_count <= '0;
+        end else begin
+          if (queue_push) begin
+            queue_tail <= queue_tail + 4'd1;
+          end
+          if (queue_take || queue_drop) begin
+            queue_head <= queue_head + 4'd1;
+          end
+          queue_count <= queue_count + 5'(queue_push) - 5'(queue_take || queue_drop);
+        end
+        if (clear) begin
+          queue_active <= 1'b0;
+          group_closed <= 1'b0;
+        end else if (new_group) begin
+          queue_active <= 1'b1;
+          group_closed <= 1'b0;
+          queue_number <= head_entry.number;
+        end else if (end_pending) begin
+          group_closed <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (queue_push) begin
+        queue_data[queue_tail] <= fill_data;
+        queue_address[queue_tail] <= written_address;
+        queue_group[queue_tail] <= pending_number;
+      end
+      if (queue_take) begin
+        pending_word <= queue_word;
+      end
+      if (pending_queue) begin
+        arrived_word <= pending_word;
+      end
+    end
+  end else begin : g_no_queue
+    assign queue_hit = 1'b0;
+    assign queue_word = '0;
+    assign queue_full = 1'b0;
+    assign arrived_queue = 1'b0;
+    assign arrived_word = '0;
+  end
 
   // OUTPUT QUEUE
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,7 +22,9 @@ module record_packer #(
   localparam int BEAT_BITS = LANES * 11;                // widest beat of fields
   localparam int OFFSET_BITS = $clog2(BEAT_BITS + 1);
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
-  localparam int HOLD_WORDS = 2;                        // a beat is taken while fewer words are held
+  // A beat is taken while fewer than HOLD_WORDS words are held. With more than 4 lanes a block of
+  // 8-word records leaves the packer no spare cycle, so a third word covers the cycle of the map.
+  localparam int HOLD_WORDS = (LANES > 4) ? 3 : 2;
   localparam int SLOTS = (HOLD_WORDS * 64 - 1 + BEAT_BITS + 63) / 64;
   localparam int FILL_BITS = $clog2(SLOTS * 64 + 1);
   localparam int PLACE_BITS = $clog2(HOLD_WORDS * 64);
