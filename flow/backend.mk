@@ -57,19 +57,21 @@ power-sources: floorplan
 
 # SIGN-OFF
 # Both revisions from one build. The ECO's stages, which start from the base's routed database, run
-# beside the base's own checks. The two sign-off runs follow one after the other, each alone, since
-# one run held up to 33 GB of a 47 GB machine, and the ECO's own checks come last. Each sign-off
-# run's output is in build/signoff/NAME.log, printed when it ends. Every run and check runs even
-# when an earlier one fails, and the target fails if any did.
+# beside the base's own checks and make lanes. The two sign-off runs follow one after the other,
+# each alone, since one run held up to 33 GB of a 47 GB machine, and the ECO's own checks come last.
+# Each sign-off run's output is in build/signoff/NAME.log, printed when it ends. Every run and check
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CPUS ?= $(BACKEND_CPUS)
 signoff: gds
 	@mkdir -p build/signoff
 	status=0; \
-	echo "== ECO stages beside the base's own checks"; \
+	echo "== ECO stages beside the base's own checks and the lane-count benches"; \
 	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory lanes LANES_CORES=4 > build/signoff/lanes.log 2>&1 & lanes=$$!; \
 	$(MAKE) --no-print-directory eco-gds eco-image ECO_AFTER= || status=1; \
 	wait $$checks || status=1; \
-	cat build/signoff/own_checks.log; \
+	wait $$lanes || status=1; \
+	cat build/signoff/own_checks.log build/signoff/lanes.log; \
 	echo "== sign-off of the base revision"; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 $(SIGNOFF_FLAGS) \
 	  > build/signoff/full.log 2>&1 || status=1; \

@@ -139,6 +139,69 @@ def make_refine_dense():
     return data, text, [coefficients], {"refine_scan": 3, "spills": 0}
 
 
+# Every block carries 20 coefficients past 5 at Al 0, so records are 5 or 6 words long, while band
+# 1 to 5 at Al 1 holds few, so the refinement codes one new coefficient and a few correction bits a
+# block in about 6 bits. No group spills.
+def make_refine_sparse(seed=2150):
+    width, height = 128, 64
+    band_count = 20
+    rng = np.random.default_rng(seed)
+    rows, columns = 8, 16
+    coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
+    for by in range(rows):
+        for bx in range(columns):
+            block = coefficients[by, bx]
+            positions = rng.choice(np.arange(6, 64), band_count, replace=False)
+            block[positions] = signed(rng, rng.integers(1, 301, band_count))
+            new = int(rng.integers(1, 6))
+            for k in range(1, 6):
+                if k != new and rng.random() < 0.3:
+                    block[k] = signed(rng, rng.integers(2, 10, 1))[0]
+            block[new] = rng.choice([-1, 1])
+    coefficients[..., 0] = dc_walk(rng, rows, columns, 20)
+    script = [
+        ([0], 0, 0, 0, 0),
+        ([0], 6, 63, 0, 0),
+        ([0], 1, 5, 0, 1),
+        ([0], 1, 5, 1, 0),
+    ]
+    data = progressive_stream(width, height, [(1, 1)], [coefficients], {0: [1] * 64}, [0], script)
+    text = (f"grey 128 x 64, scan 4 refines band 1 to 5 (one new coefficient and up to four correction bits "
+            f"a block) over records of 5 and 6 words holding {band_count} coefficients past 5, no group spilled")
+    return data, text, [coefficients], {"refine_scan": 4, "spills": 0}
+
+
+# Every position of 1 to 63 is taken with probability 0.65 in order until 38 are, all of 2 or more,
+# so the refinement at Al 0 adds a correction bit to each and no new coefficient, and most records
+# grow from 7 words to 8. Blocks of 34 or fewer stay at 7 words, and each seed used leaves at least
+# one in every group, so that no group spills. Seeds 2204 and 2206 spill and are skipped.
+def make_refine_wide(seed=2203):
+    width, height = 128, 64
+    limit = 38
+    rng = np.random.default_rng(seed)
+    rows, columns = 8, 16
+    coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
+    for by in range(rows):
+        for bx in range(columns):
+            block = coefficients[by, bx]
+            placed = 0
+            for k in range(1, 64):
+                if placed < limit and rng.random() < 0.65:
+                    block[k] = signed(rng, rng.integers(2, 301, 1))[0]
+                    placed += 1
+    coefficients[..., 0] = dc_walk(rng, rows, columns, 20)
+    script = [
+        ([0], 0, 0, 0, 0),
+        ([0], 1, 63, 0, 1),
+        ([0], 1, 63, 1, 0),
+    ]
+    data = progressive_stream(width, height, [(1, 1)], [coefficients], {0: [1] * 64}, [0], script)
+    text = (f"grey 128 x 64, scan 3 refines band 1 to 63 at Al 0 after an Al 1 first scan of up to {limit} "
+            f"coefficients a block, a correction bit for each, over records of 6 and 7 words grown to 7 and 8, "
+            f"no group spilled")
+    return data, text, [coefficients], {"refine_scan": 3, "spills": 0}
+
+
 # FINAL PASS RATE
 # Coarse AC tables leave short records, and with short records the final pass waits longest at the
 # start of components 1 and 2. Finely quantized images and grey ones run at 32 cycles a block.
@@ -234,6 +297,14 @@ CASES = {
     "rate_symbol14": lambda: make_symbol(14),
     "rate_refine8": make_refine8,
     "rate_refine_dense": make_refine_dense,
+    "rate_refine_sparse": make_refine_sparse,
+    "rate_refine_sparse_2": lambda: make_refine_sparse(2151),
+    "rate_refine_sparse_3": lambda: make_refine_sparse(2152),
+    "rate_refine_sparse_4": lambda: make_refine_sparse(2153),
+    "rate_refine_wide": make_refine_wide,
+    "rate_refine_wide_2": lambda: make_refine_wide(2205),
+    "rate_refine_wide_3": lambda: make_refine_wide(2207),
+    "rate_refine_wide_4": lambda: make_refine_wide(2208),
     "rate_final444": make_final444,
 }
 
@@ -253,9 +324,9 @@ def main():
             continue
         rows.append(write_case(directory, name, *make()))
 
-    print(f"{'case':18} {'blocks':>6} {'scans':>5} {'words':>6} {'beats':>6}")
+    print(f"{'case':20} {'blocks':>6} {'scans':>5} {'words':>6} {'beats':>6}")
     for name, blocks, scans, words, beats, notes in rows:
-        print(f"{name:18} {blocks:6d} {scans:5d} {words:6d} {beats:6d}  {notes}")
+        print(f"{name:20} {blocks:6d} {scans:5d} {words:6d} {beats:6d}  {notes}")
 
 
 if __name__ == "__main__":

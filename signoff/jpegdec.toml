@@ -326,7 +326,8 @@ timescale = "1ns/1ps"
 # px_ready held at 1, checks every pixel beat against the reference model, and fails when its
 # figure is over the specification's limit. The figures are measured at the ports as in the
 # workload run, on inputs that the workload does not reach: symbols of 24 and 26 bits, 8-word
-# records in groups that spill, a dense refinement at Al 0, and a 4:4:4 image with short records.
+# records in groups that spill, a dense refinement at Al 0, a sparse one over 5- and 6-word records,
+# one that grows records to 8 words without a spill, and a 4:4:4 image with short records.
 [[extra_bench]]
 top = "jpegdec_rate_tb"
 files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_rate_tb.sv"]
@@ -335,6 +336,8 @@ plusargs = [
   "+test=symbol_cycles +case=rate_symbol14",
   "+test=refine_block_cycles +case=rate_refine8",
   "+test=refine_block_cycles +case=rate_refine_dense",
+  "+test=refine_block_cycles +case=rate_refine_sparse",
+  "+test=refine_block_cycles +case=rate_refine_wide",
   "+test=final_block_cycles +case=rate_final444",
 ]
 timescale = "1ns/1ps"
