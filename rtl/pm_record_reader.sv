@@ -817,7 +817,9 @@ module pm_record_reader #(
     assign queue_drop = queue_count != 5'd0 && !head_next
                         && (!head_current || queue_address[queue_head] < read_address);
     assign queue_word = queue_data[queue_head];
-    assign queue_full = queue_count >= 5'(DEPTH - 2);
+    // Outside a refinement scan an idle reader may wait for a DC page that is read behind the paused
+    // beats, so a full queue pauses the page-in there only while the reader reads a record.
+    assign queue_full = queue_count >= 5'(DEPTH - 2) && (refine || read_state == READ_WORDS);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
