@@ -68,12 +68,13 @@ early: place
 # LANE COUNTS
 # Sign-off builds the design at 4 lanes only. This check builds it at 8 and 16 lanes as well, runs
 # the design's bench and the port bench there, and runs the rate bench's refinement cases at all
-# three counts, with three more seeds of the sparse and the wide case. Verilator's -G reaches only
-# the top module, which is the bench, so each count compiles a copy of rtl/jpegdec.sv with its LANES
-# default changed, and the benches stay as sign-off compiles them. A run passes when its log holds no
-# BENCH FAIL and its last line, Verilator's own lines aside, is BENCH PASS. A rate run must also print
-# the limit max(8, 64 / LANES), which shows that the copy took effect. The kit's Liberty gives the
-# clock gate no function, so its model comes from the scan bench's cells.
+# three counts, with three more seeds of the sparse and the wide case, and a final pass whose
+# components end in one-block groups. Verilator's -G reaches only the top module, which is the
+# bench, so each count compiles a copy of rtl/jpegdec.sv with its LANES default changed, and the
+# benches stay as sign-off compiles them. A run passes when its log holds no BENCH FAIL and its last
+# line, Verilator's own lines aside, is BENCH PASS. A refinement run must also print the limit
+# max(8, 64 / LANES), which shows that the copy took effect. The kit's Liberty gives the clock gate
+# no function, so its model comes from the scan bench's cells.
 LANES_WIDE = 8 16
 LANE_COUNTS = 4 $(LANES_WIDE)
 LANES_LINE = parameter int LANES = 4
@@ -82,6 +83,7 @@ LANES_SECONDS ?= 600
 LANES_BUILD = $(BUILD)/lanes
 LANES_REFINE = rate_refine8 rate_refine_dense \
   $(foreach kind,sparse wide,rate_refine_$(kind) $(foreach number,2 3 4,rate_refine_$(kind)_$(number)))
+LANES_FINAL = rate_final444_tail
 LANES_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES_RTL = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 LANES_MACROS = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["macros"])')
@@ -100,7 +102,9 @@ lanes_runs = $(foreach entry,$(shell $(LANES_BENCH) $(1) plusargs),\
   "$(2) $(1) $(subst ~,$(comma),$(subst +,,$(entry))) $(entry)")
 LANES_RUNS = $(foreach lanes,$(LANES_WIDE),$(call lanes_runs,jpegdec_tb,$(lanes)) $(call lanes_runs,jpegdec_port_tb,$(lanes))) \
   $(foreach case,$(LANES_REFINE),$(foreach lanes,$(LANE_COUNTS),\
-    "$(lanes) jpegdec_rate_tb $(case) +test=refine_block_cycles~+case=$(case)"))
+    "$(lanes) jpegdec_rate_tb $(case) +test=refine_block_cycles~+case=$(case)")) \
+  $(foreach case,$(LANES_FINAL),$(foreach lanes,$(LANE_COUNTS),\
+    "$(lanes) jpegdec_rate_tb $(case) +test=final_block_cycles~+case=$(case)"))
 LANES_BUILDS = $(foreach lanes,$(LANES_WIDE),lanes-build-$(lanes)-jpegdec_tb lanes-build-$(lanes)-jpegdec_port_tb) \
   $(foreach lanes,$(LANE_COUNTS),lanes-build-$(lanes)-jpegdec_rate_tb)
 
@@ -136,14 +140,14 @@ lanes:
 	    code=$$(cat $$folder/runs/$$name.code 2>/dev/null); \
 	    last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $$log | tail -n 1); \
 	    if [ $$bench = jpegdec_rate_tb ]; then \
-	      result=$$(sed -n 's/^rate refine_block_cycles \([0-9.]*\) limit \([0-9.]*\) .*/\1 \2/p' $$log | tail -n 1); \
+	      result=$$(sed -n 's/^rate [a-z_]* \([0-9.]*\) limit \([0-9.]*\) .*/\1 \2/p' $$log | tail -n 1); \
 	      [ -z "$$result" ] || { figure=$${result% *}; limit=$${result#* }; }; \
 	    fi; \
 	    if [ "$$code" = 124 ]; then reason="no verdict after $(LANES_SECONDS) s"; \
 	    elif grep -q 'BENCH FAIL' $$log; then reason=$$(grep -B 1 -m 1 'BENCH FAIL' $$log | head -n 1 | sed 's/^[0-9.]* ns [^:]*: //' | cut -c 1-160); \
 	    elif [ "$$last" != "BENCH PASS" ]; then reason="last line: $$(echo "$$last" | cut -c 1-160)"; \
 	    elif [ "$$code" != 0 ]; then reason="exit code $$code"; \
-	    elif [ $$bench = jpegdec_rate_tb ] && [ "$$limit" != $$(( 64 / lanes > 8 ? 64 / lanes : 8 )).000 ]; then \
+	    elif [ $${name#rate_refine} != $$name ] && [ "$$limit" != $$(( 64 / lanes > 8 ? 64 / lanes : 8 )).000 ]; then \
 	      reason="limit $$limit is not max(8, 64 / $$lanes)"; \
 	    fi; \
 	  fi; \

@@ -205,8 +205,7 @@ def make_refine_wide(seed=2203):
 # FINAL PASS RATE
 # Coarse AC tables leave short records, and with short records the final pass waits longest at the
 # start of components 1 and 2. Finely quantized images and grey ones run at 32 cycles a block.
-def make_final444(seed=444, noise=8, luma_step=20, chroma_step=40):
-    width, height = 96, 64
+def make_final444(seed=444, noise=8, luma_step=20, chroma_step=40, width=96, height=64):
     sampling = [(1, 1), (1, 1), (1, 1)]
     planes = writer.rgb_to_ycbcr(colour_image(width, height, seed, noise))
     luma = [16] + [luma_step] * 63
@@ -219,7 +218,8 @@ def make_final444(seed=444, noise=8, luma_step=20, chroma_step=40):
         ([2], 1, 63, 0, 0),
     ]
     data = progressive_stream(width, height, sampling, coefficients, {0: luma, 1: chroma}, [0, 1, 1], script)
-    return data, "4:4:4 colour 96 x 64 with sparse AC, one DC scan and one AC scan a component", coefficients, {}
+    return (data, f"4:4:4 colour {width} x {height} with sparse AC, one DC scan and one AC scan a component",
+            coefficients, {})
 
 
 # CHECKS
@@ -306,6 +306,8 @@ CASES = {
     "rate_refine_wide_3": lambda: make_refine_wide(2207),
     "rate_refine_wide_4": lambda: make_refine_wide(2208),
     "rate_final444": make_final444,
+    # 41 x 25 blocks a component, so each component's last group and its second DC page hold one block
+    "rate_final444_tail": lambda: make_final444(seed=7, luma_step=40, chroma_step=40, width=328, height=200),
 }
 
 
