@@ -321,3 +321,47 @@ outside reviewer. Each row is a hazard we worked through before the change lande
        while the unpacker's input is empty, so it counts the block.
      - the latency check of the workload run passes (worst 8 cycles). On an 8-word refinement
        decoded outside the testbench runs it reports such a block.
+
+Review of the word queue at more than 4 lanes
+---------------------------------------------
+
+The record reader's word queue, built only with more than 4 lanes, was reviewed from the
+specification and the RTL by working cases through simulations at 8 and 16 lanes, with a checker
+that compared every word and map that the reader sent against a copy of the inbound buffers. Over
+85 runs it found no wrong word and no word out of order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A 4:4:4 image of 1,025 blocks a component hung in the final pass. The reader had finished
+       component 0's last one-block group and waited for the sequencer to reach component 1. The
+       queue held 16 words of component 1's first group, and the reader's buffer number, left from
+       its last record, matched the buffer that component 1's second group was paged into, so that
+       page-in paused for good. The DC page read that the sequencer waited for lay behind it.
+     - high
+     - Outside a refinement scan a full queue pauses the page-in only while a record is read. In a
+       refinement scan every map of the queued words is already captured, so the reader moves on.
+     - ``make lanes``, case ``rate_final444_tail`` at 8 and 16 lanes
+   * - ``rate_refine_dense`` takes 11.4 cycles a block at 8 lanes and 11.1 at 16.
+     - medium
+     - None in the queue. The entropy decoder is the bound, at 2.1 Huffman symbols and 38
+       correction bits a block.
+     - ``make lanes``, listed in ``tb/pending``
+   * - Two of four images of 8-word records take 8.055 and 8.039 cycles a block at 8 lanes.
+     - medium
+     - None yet. Every block takes exactly 8 cycles in the record path, and the scan's first 36
+       cycles are not made up.
+     - ``make lanes``, listed in ``tb/pending``
+   * - The same 4:4:4 image takes 32.239 final-pass cycles a block at 4 lanes, with 416 cycles
+       before the first block of component 1. This predates the queue.
+     - medium
+     - None yet.
+     - ``make lanes``, listed in ``tb/pending``
+
+The review did not reach the queue's drop of a group's unread words, which no case made happen, or
+the timing of the queue and of the early end at more than 4 lanes, which are not laid out.

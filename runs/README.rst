@@ -329,6 +329,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,918,712
+   * - `run D, sign-off again against the RTL of 9056190 <2026-12-28-refinement-lanes.rst>`_
+     - sign-off
+     - +0.299
+     - 0.0
+     - +0.038
+     - 0
+     - 0
+     - 1,913,657
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -369,3 +377,4 @@ Other records:
 - `Unpacker widths by component tag <2026-12-27-unpacker-widths.rst>`_
 - `Release 1.1: sign-off of run C <2026-12-27-release-1.1-signoff.rst>`_
 - `Release 1.1: clock trim and sign-off of run D <2026-12-28-release-1.1-run-D.rst>`_
+- `Refinement rate at 8 and 16 lanes <2026-12-28-refinement-lanes.rst>`_
