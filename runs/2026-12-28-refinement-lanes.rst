@@ -107,6 +107,56 @@ bench. Every run of the design's bench and of the port bench passes at 8 and 16 
 
 The 4-lane figures are the same as before the change.
 
+Sign-off of run D on the changed RTL
+------------------------------------
+
+Run D's databases were judged again from a checkout of 9056190 (``tb/pending`` and the new final-pass
+case of 74b3f9c came into that checkout while the base's run was under way; sign-off's rate bench
+reads neither). Both runs took ``--record`` and wrote the same figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 412 s
+    PASS  coverage     3 of 3 items passed, 1052 s
+    PASS  rtl          7 of 7 items passed, 2076 s
+    PASS  mutants      2 of 2 items passed, 4226 s
+    PASS  drc          3 of 3 items passed, 5743 s
+    SIGNOFF PASS jpegdec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO revision's run, from 17:49 to 19:14 on the same checkout, gave SIGNOFF PASS with 30 checks,
+the frozen items 6 of 6 with 0 changes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run D on 79f263e
+     - Run D on 9056190
+   * - Setup, slow corner (base, ECO)
+     - +0.299, +0.304 ns
+     - +0.299, +0.304 ns
+   * - Hold, fast corner (base, ECO)
+     - +0.038, +0.010 ns
+     - +0.038, +0.010 ns
+   * - Workload power, typical corner
+     - 70.21 mW
+     - 70.21 mW
+   * - Line and branch coverage
+     - 98.0%, 97.1%
+     - 98.0%, 97.1%
+   * - Mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - ``refine_block_cycles`` in the workload
+     - 15.883
+     - 15.883
+
+``make own-checks`` on the same build passed again (8 chains, reset simulation, core clock 2.579 ns
+insertion and 0.568 ns skew at the slow corner, 0 TopMetal2 places, 0.52% hold buffers). A clean
+clone of d8176a0 passed CI in 26.3 minutes beside the base's sign-off run, and one of fb4576f in
+23.4 minutes beside the ECO revision's. The ECO's own checks were not run again, since its database
+is unchanged and its reset simulation is the base's.
+
 What is still missed
 --------------------
 

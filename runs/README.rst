@@ -337,6 +337,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,913,657
+   * - `run D, ECO revision, sign-off again against the RTL of 9056190 <2026-12-28-refinement-lanes.rst>`_
+     - sign-off
+     - +0.304
+     - 0.0
+     - +0.010
+     - 0
+     - 0
+     - 1,918,712
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
