@@ -41,8 +41,9 @@ Anything else ends the image with an error (see `Errors`_). Besides the unused t
 selectors that `Errors`_ lists, three rules of the standard are not checked:
 
 - A refinement scan whose Ah is not the Al of the band's preceding scan (ITU-T T.81, B.2.3) is not
-  checked. Its output is undefined, and it may end with BAD_HUFFMAN where a run, counted against the
-  block's own history, passes Se. Only Al = Ah - 1 within one scan header is checked.
+  checked. Its output is undefined, and it may end with BAD_HUFFMAN or TRUNCATED, where a run
+  counted against the block's own history passes Se or the scan's data ends before its blocks do.
+  Only Al = Ah - 1 within one scan header is checked.
 - An EOB run longer than the blocks left in the scan ends with the scan, or with its restart
   interval.
 - A component that has no DC first scan in the image is decoded with the old content of its DC
