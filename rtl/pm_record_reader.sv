@@ -817,9 +817,10 @@ module pm_record_reader #(
     assign queue_drop = queue_count != 5'd0 && !head_next
                         && (!head_current || queue_address[queue_head] < read_address);
     assign queue_word = queue_data[queue_head];
-    // Outside a refinement scan an idle reader may wait for a DC page that is read behind the paused
-    // beats, so a full queue pauses the page-in there only while the reader reads a record.
-    assign queue_full = queue_count >= 5'(DEPTH - 2) && (refine || read_state == READ_WORDS);
+    // Only a refinement scan pauses the page-in for a full queue. In the final pass the reader can
+    // wait for a DC page that is read behind the paused beats, whether it is idle or in a record,
+    // so there a word that finds the queue full is read from the port instead.
+    assign queue_full = queue_count >= 5'(DEPTH - 2) && refine;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
