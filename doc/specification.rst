@@ -327,6 +327,14 @@ the record page-ins on the link. In the luma grid of a 4:2:0 frame the odd block
 returns to the page on which the even row started, so there the read-ahead waits for an odd or the
 last block row.
 
+A component's last page can hold few blocks (1,025 blocks fill one page and one slot of the next).
+Read ahead into the other buffer, such a page would leave the following page only those few blocks
+to arrive in, behind the record page-ins of the next component. So when the next page holds at most
+half the words of the walk's page, the store reads it into the walk's own buffer instead, at its own
+word addresses, once the walk has passed that many words and will not come back to them (in the luma
+grid, the start of the MCU row on an even block row). The buffer then holds both pages, and the
+page after the small one is read ahead into the other buffer at once.
+
 The coefficient buffer holds one block of 64 dequantized 16-bit entries, split into even and odd
 rows so that the column pass reads one of each per cycle. Every entry has a full flag. A pair is
 written only when both of its entries are empty, and a read empties its entry, so the next block

@@ -327,6 +327,16 @@ module pm_dc_store (
   logic [3:0]  candidates;
   logic [1:0]  recent_pair [2];
 
+  // A small page that follows the walk's page is read into the words of the walk's own way that the
+  // walk has passed, so the other way is free for the page after it. The small page is the next one
+  // of the component, or the next component's first page (cross).
+  typedef enum logic [1:0] {UNDER_NONE, UNDER_FILL, UNDER_VALID} under_state_t;
+  under_state_t under_state;
+  logic        under_way;          // way 2 or 3
+  logic        under_cross;
+  logic [1:0]  under_host;
+  logic        under_match;
+
   always_comb begin
     if (final_pass) begin
       candidates = 4'b1100;
@@ -348,11 +358,17 @@ module pm_dc_store (
 
   assign access_page = access_slot[26:10];
 
+  assign under_host = {1'b1, under_way};
+  assign under_match = final_pass && under_state != UNDER_NONE && way_state[under_host] == WAY_VALID
+                       && (under_cross ? comp == way_comp[under_host] + 2'd1 && access_page == '0
+                                       : comp == way_comp[under_host] && access_page == way_page[under_host] + 17'd1);
+
   always_comb begin
     hit_ways = '0;
     for (int w = 0; w < 4; w++) begin
-      hit_ways[w] = candidates[w] && way_state[w] == WAY_VALID && way_comp[w] == comp
-                    && way_page[w] == access_page;
+      hit_ways[w] = (candidates[w] && way_state[w] == WAY_VALID && way_comp[w] == comp
+                     && way_page[w] == access_page)
+                    || (under_match && under_state == UNDER_VALID && under_host == 2'(w));
     end
     hit = |hit_ways;
     hit_way = 2'd0;
@@ -364,8 +380,9 @@ module pm_dc_store (
     // ways that a read-ahead is filling
     fill_ways = '0;
     for (int w = 0; w < 4; w++) begin
-      fill_ways[w] = candidates[w] && way_state[w] == WAY_FILL && way_comp[w] == comp
-                     && way_page[w] == access_page;
+      fill_ways[w] = (candidates[w] && way_state[w] == WAY_FILL && way_comp[w] == comp
+                      && way_page[w] == access_page)
+                     || (under_match && under_state == UNDER_FILL && under_host == 2'(w));
     end
     filling = |fill_ways;
     fill_way = fill_ways[3] ? 2'd3 : 2'd2;
@@ -427,26 +444,54 @@ module pm_dc_store (
   // walk order is read into the other outbound buffer, so it does not queue behind the record page-ins.
   // The odd row of an MCU row in the 4:2:0 luma grid returns to the previous page, so there the
   // read-ahead waits for an odd or the last row.
+  // A next page of at most half the words of the walk's page is read under it instead, once the walk
+  // has passed as many words, and the page after it goes to the other buffer. Otherwise a component
+  // whose last page holds a few blocks would leave the next component's first page a few blocks to
+  // arrive in.
   typedef enum logic [0:0] {AHEAD_IDLE, AHEAD_READ} ahead_state_t;
   ahead_state_t ahead_state;
   logic [1:0]  ahead_comp;         // newest page, read by the walk or ahead of it
   logic [16:0] ahead_index;
+  logic        ahead_under;        // the newest page is read under the walk's page
   logic        ahead_select;       // way 2 or 3
   logic [1:0]  ahead_way;
   logic [15:0] ahead_page;
   logic [8:0]  ahead_count;
+  logic [1:0]  ahead_base;         // component of the newest page
   logic [26:0] ahead_slots;
+  logic [8:0]  first_count;        // words of the next component's first page
+  logic        ahead_behind;       // the walk is on the page that the newest is read under
   logic        ahead_newest;
+  logic        ahead_next;         // a page follows the newest in walk order
+  logic [8:0]  next_words;
+  logic [26:0] passed_slot;        // the walk does not come back below it
+  logic [7:0]  passed_word;
+  logic        under_chosen;
+  logic        under_start;
   logic        ahead_start;
+  logic        ahead_keep;
   logic        ahead_request;
   logic        ahead_issue;
   logic        ahead_clock;
 
-  assign ahead_newest = comp == ahead_comp && access_page == ahead_index;
+  assign ahead_base = ahead_under ? ahead_comp : comp;
+  assign ahead_slots = dc_slots[ahead_base + 2'd1];
+  assign first_count = (ahead_slots >= 27'd1024) ? 9'd256 : 9'((ahead_slots + 27'd3) >> 2);
+  assign ahead_behind = ahead_under && under_state != UNDER_NONE && comp == way_comp[under_host]
+                        && access_page == way_page[under_host];
+  assign ahead_newest = (comp == ahead_comp && access_page == ahead_index) || ahead_behind;
+  assign ahead_next = !(page_last || ahead_under) || 32'(ahead_base) < 32'(frame_ncomp) - 1;
+  assign next_words = page_last ? first_count : next_count;
+
+  // An even row of the luma grid comes back to the start of its MCU row.
+  assign passed_slot = (luma_grid && !row[0]) ? row_base : access_slot;
+  assign passed_word = (passed_slot[26:10] == access_page) ? passed_slot[9:2] : 8'd0;
+
+  assign under_chosen = !ahead_under && ahead_next && {next_words, 1'b0} <= {1'b0, fetch_count};
+  assign under_start = final_pass && state == ACC_OFFER && ahead_state == AHEAD_IDLE && ahead_newest
+                       && under_chosen && next_words <= 9'(passed_word);
   assign ahead_start = final_pass && state == ACC_OFFER && ahead_state == AHEAD_IDLE && ahead_newest
-                       && (!page_last || 32'(comp) < 32'(frame_ncomp) - 1)
-                       && (!luma_grid || row[0] || row_last);
-  assign ahead_slots = dc_slots[comp + 2'd1];
+                       && ahead_next && !under_chosen && (!luma_grid || row[0] || row_last);
   assign ahead_way = {1'b1, ahead_select};
 
   // The walk's own lookup and fetch go first, so a read-ahead never leaves in the cycle in which the
@@ -456,7 +501,7 @@ module pm_dc_store (
 
   clock_gate u_ahead_gate (
     .clk(clk),
-    .enable(walk_start || ahead_start),
+    .enable(walk_start || ahead_start || under_start),
     .test_en(test_mode),
     .gclk(ahead_clock)
   );
@@ -465,13 +510,18 @@ module pm_dc_store (
     if (walk_start) begin
       ahead_comp <= '0;
       ahead_index <= '0;
-    end else if (ahead_start) begin
-      ahead_select <= ~way[0];
-      if (page_last) begin
-        ahead_comp <= comp + 2'd1;
+      ahead_under <= 1'b0;
+    end else if (ahead_start || under_start) begin
+      ahead_under <= under_start;
+      ahead_select <= under_start ? way[0] : ~way[0];
+      if (under_start) begin
+        under_cross <= page_last;
+      end
+      if (page_last || ahead_under) begin
+        ahead_comp <= ahead_base + 2'd1;
         ahead_index <= '0;
-        ahead_page <= dc_base[comp + 2'd1];
-        ahead_count <= (ahead_slots >= 27'd1024) ? 9'd256 : 9'((ahead_slots + 27'd3) >> 2);
+        ahead_page <= dc_base[ahead_base + 2'd1];
+        ahead_count <= first_count;
       end else begin
         ahead_index <= access_page + 17'd1;
         ahead_page <= fetch_page + 16'd1;
@@ -481,15 +531,17 @@ module pm_dc_store (
   end
 
   // A lookup that the current page does not serve takes the read-ahead over, since the walk then
-  // fetches what it needs itself.
+  // fetches what it needs itself. A read under the walk's page is kept while the walk reads that page.
+  assign ahead_keep = (hit && (hit_way != ahead_way || ahead_under)) || (filling && fill_way != ahead_way);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_state <= AHEAD_IDLE;
     end else if (clear || walk_start) begin
       ahead_state <= AHEAD_IDLE;
-    end else if (ahead_start) begin
+    end else if (ahead_start || under_start) begin
       ahead_state <= AHEAD_READ;
-    end else if (ahead_issue || (state == ACC_LOOKUP && !(hit && hit_way != ahead_way))) begin
+    end else if (ahead_issue || (state == ACC_LOOKUP && !ahead_keep)) begin
       ahead_state <= AHEAD_IDLE;
     end
   end
@@ -544,6 +596,7 @@ module pm_dc_store (
       end
       recent_pair[0] <= 2'd0;
       recent_pair[1] <= 2'd2;
+      under_state <= UNDER_NONE;
     end else if (clear || walk_start) begin
       state <= ACC_IDLE;
       fetching <= 1'b0;
@@ -553,6 +606,7 @@ module pm_dc_store (
         way_state[w] <= WAY_EMPTY;
         way_dirty[w] <= 1'b0;
       end
+      under_state <= UNDER_NONE;
     end else begin
       case (state)
         ACC_IDLE: begin
@@ -602,7 +656,7 @@ module pm_dc_store (
           end
         end
         ACC_FILL: begin
-          if (way_state[way] == WAY_VALID) begin
+          if (way_state[way] == WAY_VALID && !(under_state == UNDER_FILL && under_host == way)) begin
             state <= ACC_READ;
           end
         end
@@ -674,11 +728,23 @@ module pm_dc_store (
         end
       endcase
 
-      if (ahead_issue) begin
+      if (ahead_issue && !ahead_under) begin
         way_state[ahead_way] <= WAY_FILL;
         way_comp[ahead_way] <= ahead_comp;
         way_page[ahead_way] <= ahead_index;
         way_dc_page[ahead_way] <= ahead_page;
+      end
+
+      // page read under the walk's page
+      if (under_start) begin
+        under_state <= UNDER_NONE;
+      end else if (ahead_issue && ahead_under) begin
+        under_state <= UNDER_FILL;
+        under_way <= ahead_select;
+      end else if ((ahead_issue && ahead_way == under_host) || (state == ACC_FETCH && read_accept && way == under_host)) begin
+        under_state <= UNDER_NONE;
+      end else if (landed_valid && landed_buffer == under_host && under_state == UNDER_FILL) begin
+        under_state <= UNDER_VALID;
       end
 
       // link events

@@ -327,7 +327,8 @@ timescale = "1ns/1ps"
 # figure is over the specification's limit. The figures are measured at the ports as in the
 # workload run, on inputs that the workload does not reach: symbols of 24 and 26 bits, 8-word
 # records in groups that spill, a dense refinement at Al 0, a sparse one over 5- and 6-word records,
-# one that grows records to 8 words without a spill, and a 4:4:4 image with short records.
+# one that grows records to 8 words without a spill, a 4:4:4 image with short records, and a 4:4:4
+# image of 1,025 blocks a component, whose last DC page holds one block.
 [[extra_bench]]
 top = "jpegdec_rate_tb"
 files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_rate_tb.sv"]
@@ -339,6 +340,7 @@ plusargs = [
   "+test=refine_block_cycles +case=rate_refine_sparse",
   "+test=refine_block_cycles +case=rate_refine_wide",
   "+test=final_block_cycles +case=rate_final444",
+  "+test=final_block_cycles +case=rate_final444_tail",
 ]
 timescale = "1ns/1ps"
 
