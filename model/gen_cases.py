@@ -330,6 +330,87 @@ def make_workload():
 
 
 
+# DC refinement last. The script refines the AC bands and then the DC slots, so the final pass reads
+# its first group's records while the DC refinement's page-outs still wait for their write-done, and
+# the DC page read comes behind the record beats on the link. Every coefficient is random, with the
+# quantization table all 2s, so records are long and their words fill the word queue that the record
+# reader keeps at more than 4 lanes (Specification, sections Record path and Final pass).
+def random_blocks(rng, rows, columns, density, high):
+    """Blocks whose AC positions are nonzero with the given chance, magnitudes 1 to high, DC -high to high."""
+    blocks = np.zeros((rows, columns, 64), dtype=np.int64)
+    present = rng.random((rows, columns, 63)) < density
+    magnitudes = rng.integers(1, high + 1, (rows, columns, 63))
+    signs = rng.choice([-1, 1], (rows, columns, 63))
+    blocks[..., 1:] = present * magnitudes * signs
+    blocks[..., 0] = rng.integers(-high, high + 1, (rows, columns))
+    return blocks
+
+
+def dc_refine_last_script(count, bands):
+    """DC first scan at Al 1, each component's AC bands at Al 1, its AC refinement to Al 0, the DC refinement last."""
+    components = list(range(count))
+    script = [(components, 0, 0, 0, 1)]
+    for c in components:
+        script += [([c], first, last, 0, 1) for first, last in bands]
+    script += [([c], 1, 63, 1, 0) for c in components]
+    script.append((components, 0, 0, 1, 0))
+    return script
+
+
+def dc_refine_last_case(width, height, sampling, seed, bands, density, high=60):
+    rng = np.random.default_rng(seed)
+    coefficients = [random_blocks(rng, rows, columns, density, high)
+                    for rows, columns in writer.component_grids(width, height, sampling)]
+    script = dc_refine_last_script(len(sampling), bands)
+    data = stream_from_script(width, height, sampling, coefficients, {0: [2] * 64}, [0] * len(sampling), script)
+    return data, coefficients
+
+
+DC_REFINE_SAMPLING = {
+    "gray": [(1, 1)],
+    "420": [(2, 2), (1, 1), (1, 1)],
+    "444": [(1, 1), (1, 1), (1, 1)],
+}
+
+
+def make_dc_refine_last():
+    width, height = 24, 32
+    bands = [(1, 21), (22, 42), (43, 63)]
+    data, coefficients = dc_refine_last_case(width, height, [(1, 1)], 2402, bands, 0.4)
+    return (data, "grey 24 x 32 (12 blocks, one DC page and one home page), quantization table of 2s, about 40% "
+                  "of the coefficients nonzero with magnitudes up to 60; DC first scan at Al 1, AC first scans "
+                  "1 to 21, 22 to 42 and 43 to 63 at Al 1, the AC refinement 1 to 63 and the DC refinement last. "
+                  "Written by model/gen_cases.py.", coefficients)
+
+
+def make_dc_refine_variant(kind, seed):
+    """Small image of a kind with its size, density and AC bands drawn from the seed."""
+    rng = np.random.default_rng(seed)
+    sampling = DC_REFINE_SAMPLING[kind]
+    # More than one MCU each way, so that the reference decoder upsamples 4:2:0 chroma as the check does
+    step = 16 if kind == "420" else 8
+    width = int(rng.integers(step + 1, 5 * step + 1))
+    height = int(rng.integers(step + 1, 4 * step + 1))
+    cuts = sorted(int(v) for v in rng.choice(np.arange(2, 64), int(rng.integers(0, 3)), replace=False))
+    edges = [1] + cuts + [64]
+    bands = [(first, last - 1) for first, last in zip(edges, edges[1:])]
+    density = round(float(rng.uniform(0.25, 0.5)), 2)
+    data, coefficients = dc_refine_last_case(width, height, sampling, seed, bands, density)
+    names = {"gray": "grey", "420": "4:2:0", "444": "4:4:4"}
+    band_text = ", ".join(f"{first} to {last}" for first, last in bands)
+    return (data, f"{names[kind]} {width} x {height}, quantization table of 2s, {density:.0%} of the AC "
+                  f"coefficients nonzero with magnitudes up to 60; DC first scan at Al 1, AC first scans "
+                  f"{band_text} at Al 1 for each component, then each component's AC refinement and the DC "
+                  f"refinement last (seed {seed}). Written by model/gen_cases.py.", coefficients)
+
+
+# Kind, number and seed of each variant. Of the seeds from 4101, 4201 and 4401 on, these are the first
+# two of each kind whose image stopped the final pass at 8 lanes with the record reader of commit
+# c756364, whose full word queue paused the page-in while the reader was in a record.
+DC_REFINE_VARIANTS = [("gray", 1, 4101), ("gray", 2, 4102), ("420", 1, 4202), ("420", 2, 4204),
+                      ("444", 1, 4401), ("444", 2, 4403)]
+
+
 # AC table 2 holds its symbols from RAM word 126 and table 3 from word 167, so only these two
 # tables take the upper half of the Huffman RAM's addresses.
 def make_high_tables():
@@ -684,6 +765,14 @@ def main():
         data, text, coefficients = make_workload()
         rows.append(write_case(directory, "workload", data, text, symbol_scan=2, refine_scan=3,
                                writer_coefficients=coefficients))
+    if selected("dc_refine_last"):
+        data, text, coefficients = make_dc_refine_last()
+        rows.append(write_case(directory, "dc_refine_last", data, text, writer_coefficients=coefficients))
+    for kind, number, seed in DC_REFINE_VARIANTS:
+        name = f"dc_refine_last_{kind}_{number}"
+        if selected(name):
+            data, text, coefficients = make_dc_refine_variant(kind, seed)
+            rows.append(write_case(directory, name, data, text, writer_coefficients=coefficients))
 
     # CORRUPT STREAMS
     if selected("err_huffman"):
