@@ -344,9 +344,17 @@ that compared every word and map that the reader sent against a copy of the inbo
        its last record, matched the buffer that component 1's second group was paged into, so that
        page-in paused for good. The DC page read that the sequencer waited for lay behind it.
      - high
-     - Outside a refinement scan a full queue pauses the page-in only while a record is read. In a
-       refinement scan every map of the queued words is already captured, so the reader moves on.
+     - A full queue pauses the page-in only in a refinement scan, where every map of the queued
+       words is already captured, so the reader moves on. Elsewhere a word that finds the queue full
+       is read from the buffer port.
      - ``make lanes``, case ``rate_final444_tail`` at 8 and 16 lanes
+   * - A greyscale image of 12 blocks whose last scan is a DC refinement hung in the final pass
+       with the queue paused for a reader in component 0's first record. The final pass could take
+       no block before its DC value, and the DC page read had left after the home page's body read,
+       so its beats lay behind the paused ones.
+     - high
+     - As above, the pause only in a refinement scan.
+     - ``make lanes``, run ``dc_refine_last`` at 8 and 16 lanes
    * - ``rate_refine_dense`` takes 11.4 cycles a block at 8 lanes and 11.1 at 16.
      - medium
      - None in the queue. The entropy decoder is the bound, at 2.1 Huffman symbols and 38
@@ -357,11 +365,16 @@ that compared every word and map that the reader sent against a copy of the inbo
      - None yet. Every block takes exactly 8 cycles in the record path, and the scan's first 36
        cycles are not made up.
      - ``make lanes``, listed in ``tb/pending``
-   * - The same 4:4:4 image takes 32.239 final-pass cycles a block at 4 lanes, with 416 cycles
-       before the first block of component 1. This predates the queue.
+   * - The same 4:4:4 image took 32.239 final-pass cycles a block at 4 lanes, with 416 cycles
+       before the first block of component 1. This predates the queue. Component 0's last DC page
+       holds one block, so component 1's first page was read ahead only one block before it was
+       needed, behind the record page-ins of component 1's first groups.
      - medium
-     - None yet.
-     - ``make lanes``, listed in ``tb/pending``
+     - A next page of at most half the words of the walk's page is read into the walk's own
+       buffer, under the words that the walk has passed, and the page after it into the other
+       buffer at once (specification, *Final pass*).
+     - sign-off's rate bench and ``make lanes``, case ``rate_final444_tail`` (32.000 at 4, 8 and
+       16 lanes)
 
 The review did not reach the queue's drop of a group's unread words, which no case made happen, or
 the timing of the queue and of the early end at more than 4 lanes, which are not laid out.
