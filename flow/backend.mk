@@ -56,30 +56,32 @@ power-sources: floorplan
 	DATABASE=$(BUILD)/2_floorplan.odb OUTPUT=$(BUILD)/power_sources.toml $(BACKEND_OPENROAD) scripts/power_sources.tcl
 
 # SIGN-OFF
-# Both revisions from one build. The ECO's stages, which start from the base's routed database, run
-# beside the base's own checks and make lanes. The two sign-off runs follow one after the other,
-# each alone, since one run held up to 33 GB of a 47 GB machine, and the ECO's own checks come last.
-# Each sign-off run's output is in build/signoff/NAME.log, printed when it ends. Every run and check
-# runs even when an earlier one fails, and the target fails if any did.
+# Both revisions from one build. The base's sign-off runs beside the ECO's stages, which start from
+# the base's routed database and take their own cores. The ECO's sign-off follows, beside the base's
+# own checks and make lanes, and the ECO's own checks come last. The two sign-off runs never overlap,
+# since one run held up to 33 GB of a 47 GB machine. Each sign-off run's output is in
+# build/signoff/NAME.log, printed when it ends. Every run and check runs even when an earlier one
+# fails, and the target fails if any did.
 SIGNOFF_CPUS ?= $(BACKEND_CPUS)
+ECO_STAGE_CPUS ?= 0-7
 signoff: gds
 	@mkdir -p build/signoff
 	status=0; \
-	echo "== ECO stages beside the base's own checks and the lane-count benches"; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory lanes LANES_CORES=4 > build/signoff/lanes.log 2>&1 & lanes=$$!; \
-	$(MAKE) --no-print-directory eco-gds eco-image ECO_AFTER= || status=1; \
-	wait $$checks || status=1; \
-	wait $$lanes || status=1; \
-	cat build/signoff/own_checks.log build/signoff/lanes.log; \
-	echo "== sign-off of the base revision"; \
+	echo "== sign-off of the base revision beside the ECO stages"; \
+	$(MAKE) --no-print-directory eco-gds eco-image ECO_AFTER= ECO_CPUS=$(ECO_STAGE_CPUS) \
+	  > build/signoff/eco_stages.log 2>&1 & stages=$$!; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/jpegdec.toml --out build/signoff/full -j 6 $(SIGNOFF_FLAGS) \
 	  > build/signoff/full.log 2>&1 || status=1; \
-	cat build/signoff/full.log; \
-	echo "== sign-off of the ECO revision"; \
+	wait $$stages || status=1; \
+	cat build/signoff/eco_stages.log build/signoff/full.log; \
+	echo "== sign-off of the ECO revision beside the base's own checks and the lane-count benches"; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory lanes LANES_CORES=4 > build/signoff/lanes.log 2>&1 & lanes=$$!; \
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/jpegdec_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) \
 	  -D fast_lib=$(FAST_LIB) --out build/signoff/eco -j 6 $(SIGNOFF_FLAGS) > build/signoff/eco.log 2>&1 || status=1; \
-	cat build/signoff/eco.log; \
+	wait $$checks || status=1; \
+	wait $$lanes || status=1; \
+	cat build/signoff/eco.log build/signoff/own_checks.log build/signoff/lanes.log; \
 	echo "== own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-checks ECO_AFTER= || status=1; \
 	exit $$status
