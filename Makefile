@@ -68,8 +68,9 @@ early: place
 # LANE COUNTS
 # Sign-off builds the design at 4 lanes only. This check builds it at 8 and 16 lanes as well, runs
 # the design's bench and the port bench there, and runs the rate bench's refinement cases at all
-# three counts, with three more seeds of the sparse and the wide case, and a final pass whose
-# components end in one-block groups. Verilator's -G reaches only the top module, which is the
+# three counts, with three more seeds of the sparse and the wide case, a final pass whose
+# components end in one-block groups, and the decodes of images that end with a DC refinement scan.
+# Verilator's -G reaches only the top module, which is the
 # bench, so each count compiles a copy of rtl/jpegdec.sv with its LANES default changed, and the
 # benches stay as sign-off compiles them. A run passes when its log holds no BENCH FAIL and its last
 # line, Verilator's own lines aside, is BENCH PASS. A refinement run must also print the limit
@@ -84,6 +85,7 @@ LANES_BUILD = $(BUILD)/lanes
 LANES_REFINE = rate_refine8 rate_refine_dense \
   $(foreach kind,sparse wide,rate_refine_$(kind) $(foreach number,2 3 4,rate_refine_$(kind)_$(number)))
 LANES_FINAL = rate_final444_tail
+LANES_DECODE = dc_refine_last $(foreach kind,gray 420 444,$(foreach number,1 2,dc_refine_last_$(kind)_$(number)))
 LANES_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES_RTL = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 LANES_MACROS = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["macros"])')
@@ -104,7 +106,9 @@ LANES_RUNS = $(foreach lanes,$(LANES_WIDE),$(call lanes_runs,jpegdec_tb,$(lanes)
   $(foreach case,$(LANES_REFINE),$(foreach lanes,$(LANE_COUNTS),\
     "$(lanes) jpegdec_rate_tb $(case) +test=refine_block_cycles~+case=$(case)")) \
   $(foreach case,$(LANES_FINAL),$(foreach lanes,$(LANE_COUNTS),\
-    "$(lanes) jpegdec_rate_tb $(case) +test=final_block_cycles~+case=$(case)"))
+    "$(lanes) jpegdec_rate_tb $(case) +test=final_block_cycles~+case=$(case)")) \
+  $(foreach case,$(LANES_DECODE),$(foreach lanes,$(LANE_COUNTS),\
+    "$(lanes) jpegdec_rate_tb $(case) +test=decode~+case=$(case)~+done_delay=15"))
 LANES_BUILDS = $(foreach lanes,$(LANES_WIDE),lanes-build-$(lanes)-jpegdec_tb lanes-build-$(lanes)-jpegdec_port_tb) \
   $(foreach lanes,$(LANE_COUNTS),lanes-build-$(lanes)-jpegdec_rate_tb)
 

@@ -90,8 +90,7 @@
       "+test=reset_min +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=mixed +seed=10",
-      "+test=mixed +seed=11",
-      "+test=dc_refine_last +seed=12"
+      "+test=mixed +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

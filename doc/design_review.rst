@@ -354,7 +354,8 @@ that compared every word and map that the reader sent against a copy of the inbo
        so its beats lay behind the paused ones.
      - high
      - As above, the pause only in a refinement scan.
-     - ``make lanes``, run ``dc_refine_last`` at 8 and 16 lanes
+     - sign-off's rate bench and ``make lanes``, the ``decode`` runs of case ``dc_refine_last``
+       and six variants, with write-done 15 cycles after a write's last beat
    * - ``rate_refine_dense`` takes 11.4 cycles a block at 8 lanes and 11.1 at 16.
      - medium
      - None in the queue. The entropy decoder is the bound, at 2.1 Huffman symbols and 38

@@ -76,6 +76,8 @@ module jpegdec_rate_tb;
 
   // BENCH STATE
   string       test;
+  logic        never_stall;
+  int          done_delay;         // cycles from a write's last beat to its write-done
   string       case_name;
   logic [31:0] meta [0:15];
   logic [15:0] pool_first;
@@ -174,13 +176,13 @@ module jpegdec_rate_tb;
     .clk                (core_clk),
     .core_rst_n         (core_rst_n),
     .cycle              (core_cycle),
-    .never_stall        (1'b1),
+    .never_stall        (never_stall),
     .command_wait_max   (0),
     .read_latency_max   (1),
     .read_gap_percent   (0),
     .write_hold_percent (0),
-    .done_delay_min     (1),
-    .done_delay_max     (1),
+    .done_delay_min     (done_delay),
+    .done_delay_max     (done_delay),
     .pool_first         (pool_first),
     .pool_count         (pool_count),
     .late_first         (pool_first),
@@ -398,6 +400,12 @@ module jpegdec_rate_tb;
       case_name = "";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.5;
+    // A fixed write-done delay takes the mover out of its never-stall mode, which gives write-done in
+    // the next cycle. With no command wait, a read latency of one and no gaps it still never stalls.
+    never_stall = 1'b1;
+    done_delay = 1;
+    if ($value$plusargs("done_delay=%d", done_delay))
+      never_stall = 1'b0;
     $display("test %s case %s core period %0.3f ns", test, case_name, core_period);
 
     fork
@@ -425,6 +433,9 @@ module jpegdec_rate_tb;
     decode();
 
     case (test)
+      // The decode alone, whose pixels the sink has compared. An image whose page link stops ends in
+      // decode's time-out.
+      "decode": ;
       "symbol_cycles": begin
         if (meta[4] == UNUSED_FIELD)
           fail("case has no designated symbol scan");

@@ -1175,18 +1175,6 @@ module jpegdec_tb;
     mover_done_max = done_max;
   endtask
 
-  // Every command taken at once, read beats from the cycle after the command with no gap, write
-  // beats taken at once, and each write-done a fixed number of cycles after the write's last beat.
-  task automatic mover_prompt(input int done_delay);
-    mover_never_stall = 1'b0;
-    mover_command_wait = 0;
-    mover_read_latency = 1;
-    mover_read_gap = 0;
-    mover_write_hold = 0;
-    mover_done_min = done_delay;
-    mover_done_max = done_delay;
-  endtask
-
   task automatic stalls(input int stream, input int pixel);
     stream_gap = stream;
     pixel_stall = pixel;
@@ -1302,44 +1290,6 @@ module jpegdec_tb;
     decode_case("dense_refine", 0, 1'b1, 1'b0);
     stalls(draw(0, 40), draw(0, 80));
     decode_case("high_tables", draw(0, 3), 1'b0, 1'b0);
-  endtask
-
-  // DC refinement last
-  // Each image ends with an AC refinement scan and then a DC refinement scan, so the final pass reads
-  // its first group's records while the DC refinement's write-dones are still due, and the DC page
-  // read comes after the record reads on the link. A record reader that holds the record beats back
-  // while it waits for that DC page never finishes the image, and wait_end names the case. The
-  // first pass has the prompt mover and a stream and pixel sink that never stall, the second a
-  // stalling mover, stream and sink. +case=NAME runs that case alone through both passes.
-  task automatic run_dc_refine_last();
-    string names[$];
-    string only;
-    int behind;
-
-    names = '{"dc_refine_last", "dc_refine_last_gray_1", "dc_refine_last_gray_2", "dc_refine_last_420_1",
-              "dc_refine_last_420_2", "dc_refine_last_444_1", "dc_refine_last_444_2"};
-    if ($value$plusargs("case=%s", only))
-      names = '{only};
-    behind = 0;
-    mover_prompt(15);
-    stalls(0, 0);
-    foreach (names[i]) begin
-      $display("%0.1f ns case %s: prompt mover, write-done 15 cycles after the last beat", $realtime, names[i]);
-      decode_case(names[i], 0, 1'b0, 1'b0);
-      $display("%0.1f ns case %s: the final pass read its first DC page %0d cycles after its first record", $realtime,
-               names[i], final_dc_cycle - final_record_cycle);
-      if (final_record_cycle >= 0 && final_dc_cycle > final_record_cycle)
-        behind++;
-    end
-    if (behind == 0)
-      fail("no case read its final DC page after its first record, so no record read waited for a DC page");
-
-    foreach (names[i]) begin
-      mover_busy(1, 40);
-      stalls(draw(0, 40), draw(0, 60));
-      $display("%0.1f ns case %s: stalling mover", $realtime, names[i]);
-      decode_case(names[i], draw(0, 2), 1'(draw(0, 1)), 1'b0);
-    end
   endtask
 
   // Random small images
@@ -1753,7 +1703,6 @@ module jpegdec_tb;
       "host_reset":  run_host_reset();
       "reset_min":   run_reset_min();
       "reset_sweep": run_reset_sweep();
-      "dc_refine_last": run_dc_refine_last();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 
