@@ -308,6 +308,8 @@ CASES = {
     "rate_final444": make_final444,
     # 41 x 25 blocks a component, so each component's last group and its second DC page hold one block
     "rate_final444_tail": lambda: make_final444(seed=7, luma_step=40, chroma_step=40, width=328, height=200),
+    # 48 x 32 blocks a component, so each component's second DC page holds half the words of its first
+    "rate_final444_half": lambda: make_final444(seed=9, luma_step=26, chroma_step=26, width=384, height=256),
 }
 
 

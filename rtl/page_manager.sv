@@ -309,7 +309,7 @@ module page_manager #(
     header_word <= {32'd0, beat_data[31:16], 5'd0, beat_data[10:0]};
   end
 
-  // Header and DC beats are always taken, record beats when the walker allows.
+  // Header beats are always taken, record beats when the walker allows.
   assign record_beat = beat_kind == KIND_HOME || beat_kind == KIND_OVERFLOW;
 
   // At 4 lanes the record path takes 16 cycles a block, which leaves the inbound port time for both
@@ -342,8 +342,22 @@ module page_manager #(
       end
     end
   end
-  assign beat_take = record_beat ? walker_take : 1'b1;
-  assign dc_landed = beat_valid && beat_kind == KIND_DC && beat_last;
+  // A DC beat fills a buffer from the fill stage ahead of the DC store, and in the final pass that
+  // buffer can be the one that the DC store reads. When the DC store is refused there, the next DC
+  // beat waits one cycle, so the DC store gets the port within three cycles.
+  logic dc_yield;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_yield <= 1'b0;
+    end else begin
+      dc_yield <= !dc_yield && dc_port_enable && !dc_port_grant && beat_valid && beat_kind == KIND_DC
+                  && beat_buffer == dc_port_buffer;
+    end
+  end
+
+  assign beat_take = record_beat ? walker_take : !(dc_yield && beat_kind == KIND_DC);
+  assign dc_landed = beat_valid && (beat_take || halt) && beat_kind == KIND_DC && beat_last;
 
   always_ff @(posedge clk) begin
     if (drain_enable && drain_grant) begin

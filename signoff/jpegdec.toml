@@ -327,8 +327,9 @@ timescale = "1ns/1ps"
 # figure is over the specification's limit. The figures are measured at the ports as in the
 # workload run, on inputs that the workload does not reach: symbols of 24 and 26 bits, 8-word
 # records in groups that spill, a dense refinement at Al 0, a sparse one over 5- and 6-word records,
-# one that grows records to 8 words without a spill, a 4:4:4 image with short records, and a 4:4:4
-# image of 1,025 blocks a component, whose last DC page holds one block. The decode runs take
+# one that grows records to 8 words without a spill, a 4:4:4 image with short records, a 4:4:4
+# image of 1,025 blocks a component, whose last DC page holds one block, and one of 1,536 blocks a
+# component, whose second DC page holds half the words of its first. The decode runs take
 # images whose last scan is a DC refinement after an AC refinement, with write-done 15 cycles after a
 # write's last beat, so that the final pass's first DC page read leaves behind its first record reads.
 [[extra_bench]]
@@ -343,6 +344,7 @@ plusargs = [
   "+test=refine_block_cycles +case=rate_refine_wide",
   "+test=final_block_cycles +case=rate_final444",
   "+test=final_block_cycles +case=rate_final444_tail",
+  "+test=final_block_cycles +case=rate_final444_half",
   "+test=decode +case=dc_refine_last +done_delay=15",
   "+test=decode +case=dc_refine_last_gray_1 +done_delay=15",
   "+test=decode +case=dc_refine_last_gray_2 +done_delay=15",
