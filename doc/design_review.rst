@@ -376,6 +376,15 @@ that compared every word and map that the reader sent against a copy of the inbo
        buffer at once (specification, *Final pass*).
      - sign-off's rate bench and ``make lanes``, case ``rate_final444_tail`` (32.000 at 4, 8 and
        16 lanes)
+   * - With that fix, a 4:4:4 image of 384 x 256 (1,536 blocks a component) took 32.056 cycles a
+       block at 4 lanes, with one gap of 128 cycles halfway through component 0. Its second DC page
+       holds 128 words and was read into the walk's buffer, and page-in beats took that buffer's
+       port ahead of the walk's reads for 116 of the fill's 175 cycles.
+     - medium
+     - A DC beat waits one cycle whenever the DC store is refused the port of the buffer that the
+       beat fills (specification, *Final pass*).
+     - sign-off's rate bench and ``make lanes``, case ``rate_final444_half`` (32.000 at 4, 8 and
+       16 lanes)
 
 The review did not reach the queue's drop of a group's unread words, which no case made happen, or
 the timing of the queue and of the early end at more than 4 lanes, which are not laid out.

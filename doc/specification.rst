@@ -335,6 +335,11 @@ word addresses, once the walk has passed that many words and will not come back 
 grid, the start of the MCU row on an even block row). The buffer then holds both pages, and the
 page after the small one is read ahead into the other buffer at once.
 
+The small page's beats and the walk's reads then share that buffer's one port. Page-in beats are
+written ahead of the store's reads, so a 128-word page would hold the walk off for most of its fill.
+Whenever the store is refused the port of the buffer that the next DC beat fills, that beat waits
+one cycle, and the store gets the port within three cycles.
+
 The coefficient buffer holds one block of 64 dequantized 16-bit entries, split into even and odd
 rows so that the column pass reads one of each per cycle. Every entry has a full flag. A pair is
 written only when both of its entries are empty, and a read empties its entry, so the next block
