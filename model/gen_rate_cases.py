@@ -43,6 +43,24 @@ def colour_image(width, height, seed, noise):
     return np.clip(image, 0, 255)
 
 
+def drawn(rng, bounds):
+    """Draws only when the bounds differ, so that a case of fixed count keeps its random sequence."""
+    least, most = bounds
+    return least if least == most else int(rng.integers(least, most + 1))
+
+
+def span(bounds):
+    least, most = bounds
+    return f"{least}" if least == most else f"{least} to {most}"
+
+
+def spill_text(spills, blocks):
+    groups = -(-blocks // model.GROUP_BLOCKS)
+    if spills == 0:
+        return "no group spilled"
+    return "every group spilled" if spills == groups else f"{spills} of {groups} groups spilled"
+
+
 def progressive_stream(width, height, sampling, coefficients, tables, table_numbers, script, huffman=None):
     stream = writer.ProgressiveWriter(width, height, sampling, coefficients)
     stream.soi()
@@ -142,15 +160,19 @@ def make_refine_dense():
 # Every block carries 20 coefficients past 5 at Al 0, so records are 5 or 6 words long, while band
 # 1 to 5 at Al 1 holds few, so the refinement codes one new coefficient and a few correction bits a
 # block in about 6 bits. No group spills.
-def make_refine_sparse(seed=2150):
-    width, height = 128, 64
-    band_count = 20
+# The long cases carry 34 coefficients past 5 instead, or 28 to 34 drawn for each block in the 256 x 256
+# ones, so that records are mostly 7 and 8 words long and the record path has at most one spare cycle a
+# block. At exactly 34 every record grows to 8 words, and 32 of them with the header take 257 words, so
+# every group of the 128 x 64 cases spills whatever the seed. The 256 x 256 seeds used do not spill.
+def make_refine_sparse(seed=2150, band_counts=(20, 20), width=128, height=64, words="5 and 6 words",
+                       spills=0):
     rng = np.random.default_rng(seed)
-    rows, columns = 8, 16
+    rows, columns = height // 8, width // 8
     coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
     for by in range(rows):
         for bx in range(columns):
             block = coefficients[by, bx]
+            band_count = drawn(rng, band_counts)
             positions = rng.choice(np.arange(6, 64), band_count, replace=False)
             block[positions] = signed(rng, rng.integers(1, 301, band_count))
             new = int(rng.integers(1, 6))
@@ -166,24 +188,26 @@ def make_refine_sparse(seed=2150):
         ([0], 1, 5, 1, 0),
     ]
     data = progressive_stream(width, height, [(1, 1)], [coefficients], {0: [1] * 64}, [0], script)
-    text = (f"grey 128 x 64, scan 4 refines band 1 to 5 (one new coefficient and up to four correction bits "
-            f"a block) over records of 5 and 6 words holding {band_count} coefficients past 5, no group spilled")
-    return data, text, [coefficients], {"refine_scan": 4, "spills": 0}
+    text = (f"grey {width} x {height}, scan 4 refines band 1 to 5 (one new coefficient and up to four correction "
+            f"bits a block) over records of {words} holding {span(band_counts)} coefficients past 5, "
+            f"{spill_text(spills, rows * columns)}")
+    return data, text, [coefficients], {"refine_scan": 4, "spills": spills}
 
 
 # Every position of 1 to 63 is taken with probability 0.65 in order until 38 are, all of 2 or more,
 # so the refinement at Al 0 adds a correction bit to each and no new coefficient, and most records
 # grow from 7 words to 8. Blocks of 34 or fewer stay at 7 words, and each seed used leaves at least
 # one in every group, so that no group spills. Seeds 2204 and 2206 spill and are skipped.
-def make_refine_wide(seed=2203):
-    width, height = 128, 64
-    limit = 38
+# The 256 x 256 cases draw the limit from 30 to 38 for each block, so that records average about 7.4
+# words after the refinement over a long scan. Their seeds do not spill.
+def make_refine_wide(seed=2203, limits=(38, 38), width=128, height=64, words="6 and 7 words grown to 7 and 8"):
     rng = np.random.default_rng(seed)
-    rows, columns = 8, 16
+    rows, columns = height // 8, width // 8
     coefficients = np.zeros((rows, columns, 64), dtype=np.int64)
     for by in range(rows):
         for bx in range(columns):
             block = coefficients[by, bx]
+            limit = drawn(rng, limits)
             placed = 0
             for k in range(1, 64):
                 if placed < limit and rng.random() < 0.65:
@@ -196,9 +220,8 @@ def make_refine_wide(seed=2203):
         ([0], 1, 63, 1, 0),
     ]
     data = progressive_stream(width, height, [(1, 1)], [coefficients], {0: [1] * 64}, [0], script)
-    text = (f"grey 128 x 64, scan 3 refines band 1 to 63 at Al 0 after an Al 1 first scan of up to {limit} "
-            f"coefficients a block, a correction bit for each, over records of 6 and 7 words grown to 7 and 8, "
-            f"no group spilled")
+    text = (f"grey {width} x {height}, scan 3 refines band 1 to 63 at Al 0 after an Al 1 first scan of up to "
+            f"{span(limits)} coefficients a block, a correction bit for each, over records of {words}, no group spilled")
     return data, text, [coefficients], {"refine_scan": 3, "spills": 0}
 
 
@@ -305,6 +328,16 @@ CASES = {
     "rate_refine_wide_2": lambda: make_refine_wide(2205),
     "rate_refine_wide_3": lambda: make_refine_wide(2207),
     "rate_refine_wide_4": lambda: make_refine_wide(2208),
+    "rate_refine_long": lambda: make_refine_sparse(2250, (34, 34), words="7 and 8 words grown to 8", spills=4),
+    "rate_refine_long_2": lambda: make_refine_sparse(2251, (34, 34), words="7 and 8 words grown to 8", spills=4),
+    "rate_refine_long_3": lambda: make_refine_sparse(2252, (34, 34), words="7 and 8 words grown to 8", spills=4),
+    "rate_refine_long_4": lambda: make_refine_sparse(2253, (34, 34), words="7 and 8 words grown to 8", spills=4),
+    "rate_refine_long_large": lambda: make_refine_sparse(2260, (28, 34), 256, 256, words="6, 7 and 8 words"),
+    "rate_refine_long_large_2": lambda: make_refine_sparse(2261, (28, 34), 256, 256, words="6, 7 and 8 words"),
+    "rate_refine_wide_large": lambda: make_refine_wide(2310, (30, 38), 256, 256,
+                                                       words="6 and 7 words grown to 6, 7 and 8"),
+    "rate_refine_wide_large_2": lambda: make_refine_wide(2311, (30, 38), 256, 256,
+                                                         words="6 and 7 words grown to 6, 7 and 8"),
     "rate_final444": make_final444,
     # 41 x 25 blocks a component, so each component's last group and its second DC page hold one block
     "rate_final444_tail": lambda: make_final444(seed=7, luma_step=40, chroma_step=40, width=328, height=200),
@@ -328,9 +361,9 @@ def main():
             continue
         rows.append(write_case(directory, name, *make()))
 
-    print(f"{'case':20} {'blocks':>6} {'scans':>5} {'words':>6} {'beats':>6}")
+    print(f"{'case':24} {'blocks':>6} {'scans':>5} {'words':>6} {'beats':>6}")
     for name, blocks, scans, words, beats, notes in rows:
-        print(f"{name:20} {blocks:6d} {scans:5d} {words:6d} {beats:6d}  {notes}")
+        print(f"{name:24} {blocks:6d} {scans:5d} {words:6d} {beats:6d}  {notes}")
 
 
 if __name__ == "__main__":
