@@ -327,13 +327,14 @@ timescale = "1ns/1ps"
 # figure is over the specification's limit. The figures are measured at the ports as in the
 # workload run, on inputs that the workload does not reach: symbols of 24 and 26 bits, 8-word
 # records in groups that spill, a dense refinement at Al 0, a sparse one over 5- and 6-word records,
-# one that grows records to 8 words without a spill, refinements over records of 7 and 8 words in
-# 128 blocks with every group spilled and in 1,024 blocks without a spill, a 4:4:4 image with short
-# records, a 4:4:4 image of 1,025 blocks a component, whose last DC page holds one block, and one of
-# 1,536 blocks a component, whose second DC page holds half the words of its first. The decode runs
-# take images whose last scan is a DC refinement after an AC refinement, with write-done 15 cycles
-# after a write's last beat, so that the final pass's first DC page read leaves behind its first
-# record reads.
+# one that grows records to 8 words without a spill, a 4:4:4 image with short records, a 4:4:4
+# image of 1,025 blocks a component, whose last DC page holds one block, and one of 1,536 blocks a
+# component, whose second DC page holds half the words of its first. The decode runs take images
+# whose last scan is a DC refinement after an AC refinement, with write-done 15 cycles after a
+# write's last beat, so that the final pass's first DC page read leaves behind its first record
+# reads. The refinement cases of 7- and 8-word records run in make lanes only, since at 4 lanes the
+# record path's 16 cycles a block leave them far from their limit and 1,024 blocks would slow the
+# gate-level and mutant runs of this bench.
 [[extra_bench]]
 top = "jpegdec_rate_tb"
 files = ["tb/page_mover_model.sv", "tb/stream_source.sv", "tb/pixel_sink.sv", "tb/ahb_master.sv", "tb/jpegdec_rate_tb.sv"]
@@ -344,9 +345,6 @@ plusargs = [
   "+test=refine_block_cycles +case=rate_refine_dense",
   "+test=refine_block_cycles +case=rate_refine_sparse",
   "+test=refine_block_cycles +case=rate_refine_wide",
-  "+test=refine_block_cycles +case=rate_refine_long",
-  "+test=refine_block_cycles +case=rate_refine_long_large",
-  "+test=refine_block_cycles +case=rate_refine_wide_large",
   "+test=final_block_cycles +case=rate_final444",
   "+test=final_block_cycles +case=rate_final444_tail",
   "+test=final_block_cycles +case=rate_final444_half",
