@@ -328,8 +328,9 @@ module page_manager #(
       if (!rst_n) begin
         fill_pause <= 1'b0;
       end else begin
-        fill_pause <= (reader_enable || queue_full) && beat_valid && record_beat
-                      && beat_buffer[0] == reader_buffer[0];
+        fill_pause <= beat_valid && record_beat
+                      && (((reader_enable || queue_full) && beat_buffer[0] == reader_buffer[0])
+                          || (!fill_pause && ahead_enable && !ahead_grant && beat_buffer[0] == ahead_buffer[0]));
       end
     end
   end else begin : g_fill_first

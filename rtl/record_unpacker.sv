@@ -22,7 +22,10 @@ module record_unpacker #(
   localparam int BEATS = 64 / LANES;
   localparam int BEAT_BITS = LANES * 11;                // widest beat of fields
   localparam int SPAN = (63 + BEAT_BITS + 63) / 64;     // words one beat can touch
-  localparam int RING = 1 << $clog2(SPAN + 1);          // word ring, a power of two so bit indices wrap
+  // With more than 4 lanes a block of 8-word records leaves the input no spare cycle, so the ring
+  // also holds the words that arrive between a beat's select and its extract.
+  localparam int LEAD = (LANES > 4) ? 3 : 0;
+  localparam int RING = 1 << $clog2(SPAN + 1 + LEAD);   // word ring, a power of two so bit indices wrap
   localparam int RING_BITS = RING * 64;
   localparam int POSITION_BITS = $clog2(RING_BITS);
   localparam int SLOT_BITS = $clog2(RING);
