@@ -24,7 +24,7 @@ module record_packer #(
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
   // A beat is taken while fewer than HOLD_WORDS words are held. With more than 4 lanes a block of
   // 8-word records leaves the packer no spare cycle, so a third word covers the cycle of the map.
-  localparam int HOLD_WORDS = (LANES > 4) ? 3 : 2;
+  localparam int HOLD_WORDS = (LANES > 4) ? 4 : 2;
   localparam int SLOTS = (HOLD_WORDS * 64 - 1 + BEAT_BITS + 63) / 64;
   localparam int FILL_BITS = $clog2(SLOTS * 64 + 1);
   localparam int PLACE_BITS = $clog2(HOLD_WORDS * 64);
@@ -282,7 +282,6 @@ module record_packer #(
   end
 
   // Next pop and place
-  assign room_next = output_count_next != 2'd2;
   assign map_next = pending_merged && words_merged == 3'd0;
   assign data_next = room_next && !map_next && (fill_merged >= FILL_BITS'(64));
   assign pop_next = (room_next && map_next) || data_next;
@@ -342,6 +341,80 @@ module record_packer #(
     end
   end
 
+  // BACKLOG
+  // With more than 4 lanes a group of 8-word records takes as many cycles to write as to page out,
+  // and the writer waits a few cycles at each group change for the outbound buffer to drain. Popped
+  // words then wait in a backlog, which the 7-word records drain later, so the merge does not stop.
+  // A word goes past an empty backlog straight to the output queue.
+  logic feed;
+  logic feed_map;
+  logic [63:0] feed_word;
+
+  if (LANES > 4) begin : g_backlog
+    localparam int BACKLOG = 8;
+    localparam int POINTER_BITS = $clog2(BACKLOG);
+    localparam int COUNT_BITS = $clog2(BACKLOG + 1);
+
+    logic [BACKLOG-1:0][64:0] backlog;
+    logic [POINTER_BITS-1:0] backlog_write;
+    logic [POINTER_BITS-1:0] backlog_read;
+    logic [COUNT_BITS-1:0] backlog_count;
+    logic [COUNT_BITS-1:0] backlog_count_next;
+    logic output_room;
+    logic backlog_push;
+    logic backlog_pop;
+    logic [BACKLOG-1:0] backlog_clock;
+
+    assign output_room = output_count != 2'd2;
+    assign feed = output_room && (backlog_count != '0 || pop);
+    assign feed_map = (backlog_count != '0) ? backlog[backlog_read][64] : pop_map;
+    assign feed_word = (backlog_count != '0) ? backlog[backlog_read][63:0] : pop_word;
+    assign backlog_pop = feed && backlog_count != '0;
+    assign backlog_push = pop && !(feed && backlog_count == '0);
+    assign backlog_count_next = backlog_count + COUNT_BITS'(backlog_push) - COUNT_BITS'(backlog_pop);
+    assign room_next = (COUNT_BITS+1)'(output_count_next) + (COUNT_BITS+1)'(backlog_count_next) != (COUNT_BITS+1)'(BACKLOG + 2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        backlog_count <= '0;
+        backlog_write <= '0;
+        backlog_read <= '0;
+      end else if (clear) begin
+        backlog_count <= '0;
+        backlog_write <= '0;
+        backlog_read <= '0;
+      end else begin
+        backlog_count <= backlog_count_next;
+        if (backlog_push) begin
+          backlog_write <= backlog_write + 1'b1;
+        end
+        if (backlog_pop) begin
+          backlog_read <= backlog_read + 1'b1;
+        end
+      end
+    end
+
+    for (genvar n = 0; n < BACKLOG; n++) begin : g_entry
+      clock_gate u_backlog_gate (
+        .clk(clk),
+        .enable(backlog_push && backlog_write == POINTER_BITS'(n)),
+        .test_en(test_mode),
+        .gclk(backlog_clock[n])
+      );
+
+      always_ff @(posedge backlog_clock[n]) begin
+        if (backlog_push && backlog_write == POINTER_BITS'(n)) begin
+          backlog[n] <= {pop_map, pop_word};
+        end
+      end
+    end
+  end else begin : g_no_backlog
+    assign feed = pop;
+    assign feed_map = pop_map;
+    assign feed_word = pop_word;
+    assign room_next = output_count_next != 2'd2;
+  end
+
   // OUTPUT QUEUE
   // Two entries, so a word can leave the accumulator without looking at pk_ready.
   logic [64:0] spare;
@@ -352,10 +425,10 @@ module record_packer #(
   logic head_clock;
 
   assign output_pop = pk_valid && pk_ready;
-  assign output_count_next = output_count + 2'(pop) - 2'(output_pop);
-  assign spare_push = pop && output_count == 2'd1 && !output_pop;
+  assign output_count_next = output_count + 2'(feed) - 2'(output_pop);
+  assign spare_push = feed && output_count == 2'd1 && !output_pop;
   assign head_from_spare = output_pop && output_count == 2'd2;
-  assign head_from_pop = pop && (output_count == 2'd0 || (output_count == 2'd1 && output_pop));
+  assign head_from_pop = feed && (output_count == 2'd0 || (output_count == 2'd1 && output_pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,8 +449,8 @@ module record_packer #(
         pk_last <= spare[64];
       end
       if (head_from_pop) begin
-        pk_map <= pop_map;
-        pk_last <= pop_map;
+        pk_map <= feed_map;
+        pk_last <= feed_map;
       end
     end
   end
@@ -392,7 +465,7 @@ module record_packer #(
 
   always_ff @(posedge spare_clock) begin
     if (spare_push) begin
-      spare <= {pop_map, pop_word};
+      spare <= {feed_map, feed_word};
     end
   end
 
@@ -405,7 +478,7 @@ module record_packer #(
 
   always_ff @(posedge head_clock) begin
     if (head_from_pop) begin
-      pk_data <= pop_word;
+      pk_data <= feed_word;
     end else if (head_from_spare) begin
       pk_data <= spare[63:0];
     end
