@@ -294,18 +294,30 @@ one port depends on ``LANES``:
   later, as a port read does. Record beats for the reader's buffer pause while the reader reads
   landed words from the port, and while 14 or more words are queued. In the reader's buffer the
   page-in then runs about 16 words ahead of the reader, and the maps in that lead have already been
-  captured for the decoder. A page-in into the other buffer does not pause. Once the
-  reader has read the last word of its group, the rest of that group's words are dropped from the
+  captured for the decoder. A page-in into the other buffer pauses for one beat when the map
+  read-ahead is refused that buffer. Without that pause the read-ahead of a map that went through
+  the directory waits for the whole page-in, and the decoder runs out of maps (a block of 136
+  cycles at a group change of ``rate_refine_sparse_3`` with an 8-word ring). Once the reader has
+  read the last word of its group, the rest of that group's words are dropped from the
   queue, because the words after a group's last record are never read and must not hold the
   page-in back. A group that does not follow the queued one empties the queue.
 - With more lanes the map capture also passes a record's words in the cycle in which its length is
-  summed, so a record of 4 or more words takes ``L`` cycles of the page-in instead of ``L + 1``. The
-  packer holds up to three words instead of two, so that the cycle in which a map word leaves does
-  not stop the merge.
+  summed, so a record of 4 or more words takes ``L`` cycles of the page-in instead of ``L + 1``.
+- With more lanes a block of 8-word records needs a record word in every cycle, so the unpacker
+  must never refuse one. Its ring holds 8 words at 8 lanes instead of 4 (16 lanes already had 8),
+  which also covers the words that arrive while a beat passes from select to extract. With 4 words the ring filled after beats with
+  few fields and refused the next words, and each refused word cost a cycle.
+- With more lanes the packer holds up to four words instead of two, so that the cycle in which a map
+  word leaves does not stop the merge. Behind it an 8-word backlog takes the words that the writer
+  cannot take, which is the case for a few cycles at each group change while the writer waits for
+  the outbound buffer to drain. The 7-word records drain the backlog later. A word goes past an
+  empty backlog without delay.
 
-The queue and these two changes are built only with more than 4 lanes. At 4 lanes they would not
-raise the refinement rate, whose bound there is the record path's 16 cycles a block, and the queue's
-1,300 flops would not fit the outline, which is fixed for 4 lanes (section *Floorplan*).
+The queue, the backlog and these changes are built only with more than 4 lanes. At 4 lanes they
+would not raise the refinement rate, whose bound there is the record path's 16 cycles a block, and
+the queue's 1,300 flops would not fit the outline, which is fixed for 4 lanes (section *Floorplan*).
+With them every block of ``rate_refine_wide_3`` at 8 lanes takes exactly 8 cycles in the record
+path.
 
 Final pass
 ----------

@@ -317,7 +317,9 @@ module page_manager #(
   // that a page-in is filling, record beats pause every other cycle, so the reader gets the port at
   // least every second cycle. With more lanes that half rate is too slow, so the reader also keeps
   // the words of its group from the fill stage in a queue, and record beats for its buffer pause
-  // while it reads landed words from the port or while that queue is nearly full.
+  // while it reads landed words from the port or while that queue is nearly full. A record beat for
+  // either buffer also pauses for one cycle when the map read-ahead is refused there, because maps
+  // that went through the directory would otherwise wait for the whole page-in.
   localparam bit READ_THROUGH = LANES > 4;
 
   logic fill_pause;
