@@ -1,5 +1,7 @@
 // Byte unstuffing, marker capture and the 64-bit window of entropy-coded bits.
-module ed_bit_window (
+module ed_bit_window #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -17,6 +19,8 @@ module ed_bit_window (
   input  logic        code_take,
   input  logic [15:0] code_first,
   output logic [31:0] window,
+  output logic [15:0] window_low,       // 16 bits below the window, more than 4 lanes only
+  output logic [6:0]  fill,
   output logic        bits_16,
   output logic        bits_32,
   output logic        real_low,
@@ -31,7 +35,6 @@ module ed_bit_window (
   logic [6:0]  fill_base;
   logic signed [7:0] real_base;
   logic [5:0]  consume_held;
-  logic [6:0]  fill;
   logic signed [7:0] real_bits;
   logic        after_ff;
   logic        room;             // one more byte fits
@@ -100,18 +103,24 @@ module ed_bit_window (
   logic [4:0]       code_length;
   logic [5:0]       consume;
 
+  // With more than 4 lanes a code can follow the other consumed bits in the same cycle.
+  logic [5:0] pointer_rest;
+  logic [5:0] code_base;
+
+  assign code_base = (LANES > 4) ? pointer_rest : read_pointer;
+
   always_comb begin
     pointer_code = 6'd0;
     code_length = 5'd0;
 
     for (int l = 0; l < 16; l++) begin
-      pointer_after_code[l] = read_pointer + 6'(l + 1);
+      pointer_after_code[l] = code_base + 6'(l + 1);
       pointer_code = pointer_code | (pointer_after_code[l] & {6{code_first[l]}});
       code_length = code_length | (5'(l + 1) & {5{code_first[l]}});
     end
   end
 
-  assign consume = code_take ? {1'b0, code_length} : consume_rest;
+  assign consume = code_take ? ({1'b0, code_length} + ((LANES > 4) ? consume_rest : 6'd0)) : consume_rest;
 
   // WINDOW ALIGN
   // The window is aligned a cycle ahead, at the pointer that the other consumed bits give, and includes
@@ -121,7 +130,6 @@ module ed_bit_window (
   // because the fill is zero after it and the window holds no bits to read. This keeps the late
   // scan start and flush off the rotate amount.
   logic [63:0] buffer_next;
-  logic [5:0]  pointer_rest;
   logic [94:0] doubled;
   logic [94:0] rotated;
 
@@ -150,6 +158,22 @@ module ed_bit_window (
 
   always_ff @(posedge clk) begin
     window <= rotated[94:63];
+  end
+
+  // WIDE WINDOW
+  // A code compared behind up to 32 other bits needs 16 more window bits.
+  if (LANES > 4) begin : g_window_low
+    logic [110:0] doubled_wide;
+    logic [110:0] rotated_wide;
+
+    assign doubled_wide = {buffer_next, buffer_next[63:17]};
+    assign rotated_wide = doubled_wide << pointer_rest;
+
+    always_ff @(posedge clk) begin
+      window_low <= rotated_wide[78:63];
+    end
+  end else begin : g_no_window_low
+    assign window_low = 16'h0000;
   end
 
   // BIT COUNTS

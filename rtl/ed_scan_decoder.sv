@@ -1,5 +1,7 @@
 // Huffman symbol decoding, EOB runs, correction bits and block events of one scan.
-module ed_scan_decoder (
+module ed_scan_decoder #(
+  parameter int LANES = 4
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
@@ -21,6 +23,11 @@ module ed_scan_decoder (
   output logic [7:0]              ram_addr,
   input  logic [31:0]             ram_rdata,
   input  logic [31:0]             window,
+  input  logic [15:0]             window_low,
+  input  logic [6:0]              fill,
+  input  logic [7:0][31:0]        cache_words,
+  input  logic [7:0]              cache_ready,
+  input  logic [7:0]              cache_base,
   input  logic                    bits_16,
   input  logic                    bits_32,
   input  logic                    real_low,
@@ -53,6 +60,7 @@ module ed_scan_decoder (
   input  logic                    ev_space
 );
 
+  localparam bit WIDE = (LANES > 4);
   localparam logic [3:0] BAD_HUFFMAN = 4'd2;
   localparam logic [3:0] TRUNCATED = 4'd4;
 
@@ -187,11 +195,22 @@ module ed_scan_decoder (
 
   assign top_bits = window[31:16];
 
+  // CODE WINDOW
+  // With more than 4 lanes a code is compared behind the other bits consumed in its cycle, which
+  // lets a correction walk's exit decode the next code.
+  logic [47:0] window_wide;
+  logic [47:0] window_skipped;
+  logic [15:0] code_bits;
+
+  assign window_wide = {window, window_low};
+  assign window_skipped = window_wide << consume_rest;
+  assign code_bits = WIDE ? window_skipped[47:32] : top_bits;
+
   // Every code length gets its own index adder beside the compare, so the RAM
   // address leaves the pointer loop cycle and the symbol can be registered in the next.
   for (genvar l = 0; l < 16; l++) begin : g_length
-    assign length_hit[l] = ({1'b0, top_bits[15:15-l]} < limit[l][l+1:0]);
-    assign index_candidate[l] = 10'(top_bits >> (15 - l)) + delta[l];
+    assign length_hit[l] = ({1'b0, code_bits[15:15-l]} < limit[l][l+1:0]);
+    assign index_candidate[l] = 10'(code_bits >> (15 - l)) + delta[l];
   end
 
   // The hits form a thermometer code, so the first hit needs only its neighbour.
@@ -242,8 +261,22 @@ module ed_scan_decoder (
   // The hold term is folded into the pick, so the late RAM data sees no enable multiplexer.
   assign lookup = (state == S_LOOKUP);
 
+  // SYMBOL CACHE
+  // In a refinement scan with more than 4 lanes, a code whose symbol is held in the cache takes it in
+  // its own cycle and goes straight to S_EXTRA.
+  logic [7:0]  cache_offset;
+  logic [31:0] cache_word;
+  logic [7:0]  cache_symbol;
+  logic        cache_take;
+  logic        skip_decode;
+
+  assign cache_offset = symbol_index[9:2] - cache_base;
+  assign cache_word = cache_words[cache_offset[2:0]];
+  assign cache_symbol = cache_word[8*symbol_index[1:0] +: 8];
+  assign cache_take = WIDE & ac_refine & code_take & (cache_offset[7:3] == 5'd0) & cache_ready[cache_offset[2:0]];
+
   always_comb begin
-    symbol_next = symbol_held & {8{~lookup}};
+    symbol_next = (symbol_held & {8{~lookup & ~cache_take}}) | (cache_symbol & {8{cache_take}});
 
     for (int b = 0; b < 4; b++) begin
       byte_pick[b] = lookup & (byte_select == b[1:0]);
@@ -279,7 +312,22 @@ module ed_scan_decoder (
     end
   end
 
-  assign extra_bits = top_bits >> (5'd16 - extra_count);
+  // The cycle after a cached code sees the window before that code, so its extra bits are taken
+  // behind the registered code length.
+  logic        code_late;
+  logic [15:0] late_top;
+  logic [15:0] extra_top;
+
+  always_comb begin
+    late_top = 16'h0000;
+
+    for (int l = 0; l < 16; l++) begin
+      late_top = late_top | (16'(window_wide >> (31 - l)) & {16{code_length[l]}});
+    end
+  end
+
+  assign extra_top = (WIDE & code_late) ? late_top : top_bits;
+  assign extra_bits = extra_top >> (5'd16 - extra_count);
   assign set_target = position + {3'b000, symbol_run};
   assign run_follows = (symbol_run != 4'd0);
 
@@ -445,6 +493,51 @@ module ed_scan_decoder (
 
   assign slice_beyond = (slice_base + 7'd16 > {1'b0, scan_se});
 
+  // PAIR STEP
+  // With more than 4 lanes a counting step that finds no zero in its own slice goes on into the next
+  // one, whose zeros are counted against those still to skip.
+  logic             pair_step;
+  logic [1:0]       pair_slice;
+  logic [15:0]      pair_ones;
+  logic [15:0]      pair_zeros;
+  logic [15:0][4:0] pair_through;
+  logic [3:0]       pair_zeros_now;
+  logic [15:0]      pair_before;
+  logic [15:0]      pair_pick;
+  logic [3:0]       pair_index;
+  logic             pair_found;
+  logic             pair_beyond;
+  logic [15:0]      pair_correction;
+
+  assign pair_step = WIDE & walk_target_now & ~pick_found & ~slice_beyond;
+  assign pair_slice = slice + 2'd1;
+  assign pair_ones = filled_ones[pair_slice];
+  assign pair_zeros = ~history[16*pair_slice +: 16] & band_high[16*pair_slice +: 16];
+  assign pair_through = prefix_count(pair_zeros);
+  assign pair_zeros_now = zeros_now - zero_count[3:0];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pair_before[i] = (pair_through[i] <= {1'b0, pair_zeros_now});
+    end
+  end
+
+  assign pair_pick = ~pair_before & {pair_before[14:0], 1'b1};
+
+  always_comb begin
+    pair_index = 4'd0;
+
+    for (int i = 0; i < 16; i++) begin
+      if (pair_pick[i]) begin
+        pair_index = pair_index | i[3:0];
+      end
+    end
+  end
+
+  assign pair_found = pair_step & ~pair_before[15];
+  assign pair_beyond = (slice_base + 7'd32 > {1'b0, scan_se});
+  assign pair_correction = pair_ones & pair_before;
+
   // WALK COUNTS
   // The scatter's bit count comes from terms registered with the masks. A step without a picked
   // zero takes every one in its slices. A step with one takes the band positions below the picked
@@ -504,6 +597,12 @@ module ed_scan_decoder (
   logic [3:0] scatter_hit_count;
 
   assign scatter_hit_count = walk_hit[3:0] - scatter_skip;
+
+  // A pair step's hit can lie in the slice after the first, so the count spans both.
+  logic [6:0] skip_total;         // walk's first position plus the zeros to skip
+  logic [5:0] hit_count;
+
+  assign hit_count = WIDE ? 6'({1'b0, walk_hit} - skip_total) : {2'b00, scatter_hit_count};
 
   // CORRECTION SCATTER
   logic [15:0] scatter_bits;
@@ -604,14 +703,37 @@ module ed_scan_decoder (
   assign exit_merge = walk_exit & ~scatter_valid & ~exit_end;
   assign merge_decode = (extra_merge | map_merge | exit_merge) & bits_32;
 
-  assign scatter_go = scatter_valid & (scatter_wide ? bits_32 : bits_16) & ~commit_pending;
+  // With more than 4 lanes an exit that ends a block in a refinement scan takes the next block's map
+  // when it is there, and then starts that block's EOB walk or decodes its first code.
+  logic exit_map_ready;
+  logic exit_map;
+
+  assign exit_map_ready = WIDE & ac_refine & walk_exit & exit_end & ~symbol_fail & ~last_in_scan & ~last_in_interval;
+  assign exit_map = exit_map_ready & map_valid;
+
+  // With more than 4 lanes an exit that scatters correction bits decodes the next code behind them
+  // when the window still holds 32 bits after them. A code that is not valid there is left to the
+  // decode cycle, which reports the error.
+  logic exit_skip;
+
+  assign exit_skip = WIDE & walk_exit & ((scatter_valid & ~exit_end) | (exit_map & ~run_pending)) &
+                     ({1'b0, fill} >= ({2'b00, consume_rest} + 8'd32));
+  assign skip_decode = exit_skip & code_valid;
+
+  // With more than 4 lanes the first scatter of a block can share the cycle in which the previous
+  // block's corrections are on the port, since its commit then always follows in that cycle.
+  assign scatter_go = scatter_valid & (scatter_wide ? bits_32 : bits_16) & (~commit_pending | (WIDE & ev_corr));
   logic walk_next;
   logic walk_first;
 
   assign walk_next = (state == S_CORRECT) & ~walk_done & (~scatter_valid | scatter_go);
   assign walk_first = (state == S_EXTRA) & ac_refine & extra_go;
   assign walk_go = walk_next | walk_first;
-  assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & set_free;
+  // With more than 4 lanes an exit need not wait for a set event or a commit that leaves in its cycle.
+  logic exit_free;
+
+  assign exit_free = WIDE ? ((~set_pending | set_emit) & (~commit_pending | ev_corr)) : set_free;
+  assign walk_exit = (state == S_CORRECT) & walk_done & (~scatter_valid | scatter_go) & exit_free;
   assign dc_bit_go = (state == S_DC_BIT) & bits_16 & (~dc_pending | dc_emit);
   assign empty_go = (state == S_EMPTY) & ~commit_pending;
 
@@ -677,7 +799,7 @@ module ed_scan_decoder (
 
       S_CORRECT: begin
         if (scatter_go) begin
-          consume_rest = scatter_found ? {2'b00, scatter_hit_count} : ({1'b0, scatter_first} + {1'b0, scatter_second});
+          consume_rest = scatter_found ? hit_count : ({1'b0, scatter_first} + {1'b0, scatter_second});
         end
 
         if (walk_exit) begin
@@ -714,9 +836,9 @@ module ed_scan_decoder (
     fail = fail | symbol_fail;
   end
 
-  // A code never shares its cycle with other consumed bits, so the window adds the code length on its own
-  // path, straight from the one-hot length.
-  assign code_take = (decode_go | merge_decode) & code_valid;
+  // At 4 lanes a code never shares its cycle with other consumed bits, so the window adds the code length
+  // on its own path, straight from the one-hot length.
+  assign code_take = (decode_go | merge_decode | skip_decode) & code_valid;
   assign code_first = length_first;
 
   assign block_advance = block_end & ~symbol_fail;
@@ -803,8 +925,16 @@ module ed_scan_decoder (
       end
     end
 
-    if (merge_decode) begin
+    if (exit_map) begin
+      state_next = run_pending ? S_CORRECT : S_DECODE;
+    end
+
+    if (merge_decode | skip_decode) begin
       state_next = S_LOOKUP;
+    end
+
+    if (cache_take) begin
+      state_next = S_EXTRA;
     end
 
     if (fail | abort) begin
@@ -816,7 +946,7 @@ module ed_scan_decoder (
     end
   end
 
-  assign map_ready = (state == S_MAP);
+  assign map_ready = (state == S_MAP) | exit_map_ready;
   assign flush = (state == S_FLUSH);
   assign seek = (state == S_SEEK);
   assign resume = (state == S_SEEK) & marker_hit & ~ending & ~dc_pending & (marker_code == {5'b11010, restart_number});
@@ -826,6 +956,7 @@ module ed_scan_decoder (
     if (!rst_n) begin
       state <= S_IDLE;
       in_extra <= 1'b0;
+      code_late <= 1'b0;
       position <= 7'd0;
       ending <= 1'b0;
       restart_number <= 3'd0;
@@ -844,6 +975,7 @@ module ed_scan_decoder (
     end else begin
       state <= state_next;
       in_extra <= (state_next == S_EXTRA);
+      code_late <= cache_take;
       scan_done <= 1'b0;
       error <= 1'b0;
 
@@ -909,6 +1041,13 @@ module ed_scan_decoder (
             scatter_valid <= 1'b0;
           end
 
+          if (exit_map & run_pending) begin
+            walk_done <= 1'b0;
+            walk_found <= 1'b0;
+            walk_target <= 1'b0;
+            walk_after <= AFTER_END;
+          end
+
           if (walk_exit) begin
             position <= exit_position;
 
@@ -937,12 +1076,12 @@ module ed_scan_decoder (
 
       // CORRECTION WALK
       if (walk_go) begin
-        scatter_valid <= walk_target_now ? ones_before_pick : (slice_has_ones | second_found);
+        scatter_valid <= walk_target_now ? (ones_before_pick | pair_step) : (slice_has_ones | second_found);
 
         // A step that finds its zero ends the walk, and the next walk loads its own zero count,
         // so the count is written by every counting step to keep the found flag off its enable.
         if (walk_target_now) begin
-          zeros_left <= zeros_now - zero_count[3:0];
+          zeros_left <= pair_step ? (pair_zeros_now - pair_through[15][3:0]) : (zeros_now - zero_count[3:0]);
         end
 
         if (!walk_target_now) begin
@@ -957,8 +1096,14 @@ module ed_scan_decoder (
         end else if (slice_beyond) begin
           walk_done <= 1'b1;
           walk_found <= 1'b0;
+        end else if (pair_found) begin
+          walk_done <= 1'b1;
+          walk_found <= 1'b1;
+        end else if (pair_step & pair_beyond) begin
+          walk_done <= 1'b1;
+          walk_found <= 1'b0;
         end else begin
-          position <= slice_base + 7'd16;
+          position <= slice_base + (pair_step ? 7'd32 : 7'd16);
         end
       end
 
@@ -1018,7 +1163,8 @@ module ed_scan_decoder (
   logic eob_run_load;
   logic eob_run_clock;
 
-  assign eob_run_load = ((state == S_EXTRA) & extra_go & eob_symbol) | ((state == S_MAP) & map_valid & run_pending) | empty_go | resume | scan_go | abort;
+  assign eob_run_load = ((state == S_EXTRA) & extra_go & eob_symbol) | ((state == S_MAP) & map_valid & run_pending) |
+                        (exit_map & run_pending) | empty_go | resume | scan_go | abort;
 
   clock_gate u_eob_run_gate (
     .clk(clk),
@@ -1034,7 +1180,7 @@ module ed_scan_decoder (
       eob_run <= 15'd0;
     end else if ((state == S_EXTRA) & extra_go & eob_symbol) begin
       eob_run <= run_length;
-    end else if (((state == S_MAP) & map_valid & run_pending) | empty_go) begin
+    end else if (((state == S_MAP) & map_valid & run_pending) | (exit_map & run_pending) | empty_go) begin
       eob_run <= eob_run - 15'd1;
     end
   end
@@ -1056,8 +1202,8 @@ module ed_scan_decoder (
     end else if (walk_go) begin
       // The hit is only read after a step that found its zero, so it is written by every step
       // and the late found flag stays off its enable.
-      walk_hit <= {slice, pick_index};
-      scatter_wide <= ~walk_target_now & second_found;
+      walk_hit <= pair_found ? {pair_slice, pair_index} : {slice, pick_index};
+      scatter_wide <= (~walk_target_now & second_found) | pair_step;
     end
   end
 
@@ -1065,12 +1211,13 @@ module ed_scan_decoder (
     if (walk_go) begin
       scatter_slice <= slice;
       scatter_mask <= slice_correction;
-      second_slice <= second_index;
-      second_mask <= walk_target_now ? 16'h0000 : second_ones;
+      second_slice <= pair_step ? pair_slice : second_index;
+      second_mask <= pair_step ? pair_correction : (walk_target_now ? 16'h0000 : second_ones);
       scatter_first <= slice_ones_count;
-      scatter_second <= walk_target_now ? 5'd0 : second_ones_count;
+      scatter_second <= pair_step ? filled_ones_count[pair_slice] : (walk_target_now ? 5'd0 : second_ones_count);
       scatter_skip <= position[3:0] + zeros_now;
-      scatter_found <= pick_found;
+      skip_total <= position + 7'(zeros_now);
+      scatter_found <= pick_found | pair_found;
     end
   end
 
@@ -1120,13 +1267,13 @@ module ed_scan_decoder (
 
   clock_gate u_history_gate (
     .clk(clk),
-    .enable((state == S_MAP) & map_valid),
+    .enable(((state == S_MAP) & map_valid) | exit_map),
     .test_en(test_mode),
     .gclk(history_clock)
   );
 
   always_ff @(posedge history_clock) begin
-    if ((state == S_MAP) & map_valid) begin
+    if (((state == S_MAP) & map_valid) | exit_map) begin
       history <= map;
     end
   end
@@ -1157,10 +1304,10 @@ module ed_scan_decoder (
   always_ff @(posedge correction_clock or negedge rst_n) begin
     if (!rst_n) begin
       correction <= 64'd0;
-    end else if (scan_go | abort | ev_corr) begin
+    end else if (scan_go | abort | (ev_corr & ~(WIDE & scatter_go))) begin
       correction <= 64'd0;
     end else if (scatter_go) begin
-      correction <= correction | ({48'd0, scatter_bits} << {scatter_slice, 4'b0000}) | ({48'd0, second_bits} << {second_slice, 4'b0000});
+      correction <= (correction & {64{~(WIDE & ev_corr)}}) | ({48'd0, scatter_bits} << {scatter_slice, 4'b0000}) | ({48'd0, second_bits} << {second_slice, 4'b0000});
     end
   end
 

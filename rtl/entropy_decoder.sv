@@ -1,5 +1,7 @@
 // Entropy decoder: markers, headers, Huffman symbols and coefficient events.
-module entropy_decoder (
+module entropy_decoder #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -208,6 +210,8 @@ module entropy_decoder (
   logic        code_take;
   logic [15:0] code_first;
   logic [31:0] window;
+  logic [15:0] window_low;
+  logic [6:0]  fill;
   logic        bits_16;
   logic        bits_32;
   logic        real_low;
@@ -215,7 +219,9 @@ module entropy_decoder (
 
   assign window_active = entropy_active & ~decoder_abort & ~abort;
 
-  ed_bit_window u_bit_window (
+  ed_bit_window #(
+    .LANES(LANES)
+  ) u_bit_window (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
@@ -233,6 +239,8 @@ module entropy_decoder (
     .code_take    (code_take),
     .code_first   (code_first),
     .window       (window),
+    .window_low   (window_low),
+    .fill         (fill),
     .bits_16      (bits_16),
     .bits_32      (bits_32),
     .real_low     (real_low),
@@ -241,11 +249,93 @@ module entropy_decoder (
     .overrun      (overrun)
   );
 
+  // REFINEMENT SYMBOL CACHE
+  // With more than 4 lanes, the first 32 symbol values of the AC table written last are mirrored in
+  // flops as the parser writes them. A table's words are written from its first, so a write of a
+  // first word retags the cache.
+  logic [7:0][31:0] cache_words;
+  logic [7:0]       cache_ready;       // word mirrors the scan's AC table
+  logic [7:0]       cache_base;        // table's first symbol word in the lookup
+
+  if (LANES > 4) begin : g_symbol_cache
+    logic [1:0] cache_table;
+    logic [1:0] scan_table;
+    logic [7:0] cache_valid;
+    logic [3:0] table_hit;
+    logic [3:0][2:0] table_word;
+
+    always_comb begin
+      for (int id = 0; id < 4; id++) begin
+        table_hit[id] = (parser_ram_addr >= 8'(44 + 41 * id)) & (parser_ram_addr < 8'(52 + 41 * id));
+        table_word[id] = 3'(parser_ram_addr - 8'(44 + 41 * id));
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cache_table <= 2'd0;
+        cache_valid <= 8'd0;
+        scan_table <= 2'd0;
+      end else begin
+        if (build_start & build_select[0][2]) begin
+          scan_table <= build_select[0][1:0];
+        end
+
+        if (parser_ram_en & parser_ram_we) begin
+          for (int id = 0; id < 4; id++) begin
+            if (table_hit[id] & (table_word[id] == 3'd0)) begin
+              cache_table <= 2'(id);
+              cache_valid <= 8'b0000_0001;
+            end else if (table_hit[id] & (cache_table == 2'(id))) begin
+              cache_valid[table_word[id]] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_cache_word
+      logic write;
+      logic word_clock;
+
+      always_comb begin
+        write = 1'b0;
+
+        for (int id = 0; id < 4; id++) begin
+          write = write | (parser_ram_en & parser_ram_we & table_hit[id] & (table_word[id] == 3'(k)) &
+                           ((k == 0) | (cache_table == 2'(id))));
+        end
+      end
+
+      clock_gate u_word_gate (
+        .clk(clk),
+        .enable(write),
+        .test_en(test_mode),
+        .gclk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        if (write) begin
+          cache_words[k] <= parser_ram_wdata;
+        end
+      end
+    end
+
+    assign cache_ready = cache_valid & {8{cache_table == scan_table}};
+    assign cache_base = 8'd44 + 8'd41 * {6'd0, cache_table};
+  end else begin : g_no_symbol_cache
+    assign cache_words = '0;
+    assign cache_ready = 8'd0;
+    assign cache_base = 8'd0;
+  end
+
   // SCAN DECODER
   logic        decoder_ram_en;
   logic [7:0]  decoder_ram_addr;
 
-  ed_scan_decoder u_scan_decoder (
+  ed_scan_decoder #(
+    .LANES(LANES)
+  ) u_scan_decoder (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
@@ -267,6 +357,11 @@ module entropy_decoder (
     .ram_addr         (decoder_ram_addr),
     .ram_rdata        (huffman_rdata),
     .window           (window),
+    .window_low       (window_low),
+    .fill             (fill),
+    .cache_words      (cache_words),
+    .cache_ready      (cache_ready),
+    .cache_base       (cache_base),
     .bits_16          (bits_16),
     .bits_32          (bits_32),
     .real_low         (real_low),

@@ -181,7 +181,9 @@ module jpegdec #(
   logic        fp_last;
 
   // ENTROPY DECODER
-  entropy_decoder u_entropy (
+  entropy_decoder #(
+    .LANES(LANES)
+  ) u_entropy (
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
