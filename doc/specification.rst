@@ -221,6 +221,18 @@ before the next new coefficient are taken from the window as one group, not one 
 Events reach the refinement merge through a double-buffered event buffer. Each block of an AC scan
 is committed, an empty one too, so that the decoder and the record path stay in step block by block.
 
+With more than 4 lanes the record path takes a block in 8 cycles, while a dense refinement block
+carries three or four symbols, so the decoder takes a refinement symbol in about two cycles there.
+A correction walk's exit compares the next code behind the correction bits that it takes, on a
+48-bit window, when 32 bits remain after them. The first 32 AC symbol values of the table written
+last are mirrored in flops as the parser writes them, and a refinement code found among them skips
+the lookup. Its extra bits are then taken behind the registered code length, because the window
+has not yet moved past the code. A counting walk step that finds no zero in its own slice goes on
+into the next one, and a block-ending exit takes the next map word and carries on with that block.
+An exit, or a block's first scatter, does not wait for a set event or a commit that leaves in the
+same cycle. None of this is built at 4 lanes, where the record path's 16 cycles a block bound the
+rate.
+
 Record path
 -----------
 
