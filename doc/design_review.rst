@@ -356,16 +356,28 @@ that compared every word and map that the reader sent against a copy of the inbo
      - As above, the pause only in a refinement scan.
      - sign-off's rate bench and ``make lanes``, the ``decode`` runs of case ``dc_refine_last``
        and six variants, with write-done 15 cycles after a write's last beat
-   * - ``rate_refine_dense`` takes 11.4 cycles a block at 8 lanes and 11.1 at 16.
+   * - ``rate_refine_dense`` takes 11.4 cycles a block at 8 lanes and 11.1 at 16. A cycle count of
+       the decoder gives 4.8 cycles a refinement symbol, not 3. Every 16-position slice past the
+       first costs a walk step, the exit's scatter keeps the next code off the window for a cycle,
+       and each block spends a cycle on its map.
      - medium
-     - None in the queue. The entropy decoder is the bound, at 2.1 Huffman symbols and 38
-       correction bits a block.
-     - ``make lanes``, listed in ``tb/pending``
-   * - Two of four images of 8-word records take 8.055 and 8.039 cycles a block at 8 lanes.
+     - With more than 4 lanes the decoder decodes the next code behind a walk's correction bits,
+       takes most symbols from a copy of the table's first 32 symbols, steps over two slices and
+       takes the next map at a block's exit (specification, *Entropy decoder*). This gives 8.328 at
+       8 lanes and 7.883 at 16. The rest at 8 lanes is the event buffer's lead of two blocks.
+     - ``make lanes``, the miss at 8 lanes listed in ``tb/pending``
+   * - Two of four images of 8-word records take 8.055 and 8.039 cycles a block at 8 lanes, and
+       images of 1,024 blocks of 7- and 8-word records take up to 8.19. The unpacker's ring of 4
+       words fills after beats with few fields and then refuses the reader's words, and the packer
+       and the writer lose single cycles at a map word and at a group change.
      - medium
-     - None yet. Every block takes exactly 8 cycles in the record path, and the scan's first 36
-       cycles are not made up.
-     - ``make lanes``, listed in ``tb/pending``
+     - With more than 4 lanes the ring holds 8 words, a page-in pauses a beat when the map
+       read-ahead is refused its buffer, and the packer keeps a backlog of 8 words (specification,
+       *Record path*). The larger ring alone slowed an image of 6-word records from 6.938 to 7.938,
+       because the map read-ahead then waited for a whole page-in, which the pause mends.
+     - ``make lanes``, cases ``rate_refine_wide`` and ``rate_refine_long``, four seeds each, and
+       ``rate_refine_long_large`` and ``rate_refine_wide_large``, two each (7.865 to 7.992 at 8
+       lanes)
    * - The same 4:4:4 image took 32.239 final-pass cycles a block at 4 lanes, with 416 cycles
        before the first block of component 1. This predates the queue. Component 0's last DC page
        holds one block, so component 1's first page was read ahead only one block before it was
