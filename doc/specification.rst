@@ -317,8 +317,9 @@ one port depends on ``LANES``:
   summed, so a record of 4 or more words takes ``L`` cycles of the page-in instead of ``L + 1``.
 - With more lanes a block of 8-word records needs a record word in every cycle, so the unpacker
   must never refuse one. Its ring holds 8 words at 8 lanes instead of 4 (16 lanes already had 8),
-  which also covers the words that arrive while a beat passes from select to extract. With 4 words the ring filled after beats with
-  few fields and refused the next words, and each refused word cost a cycle.
+  which also covers the words that arrive while a beat passes from select to extract. With 4 words
+  the ring filled after beats with few fields and refused the next words, and each refused word
+  cost a cycle.
 - With more lanes the packer holds up to four words instead of two, so that the cycle in which a map
   word leaves does not stop the merge. Behind it an 8-word backlog takes the words that the writer
   cannot take, which is the case for a few cycles at each group change while the writer waits for
