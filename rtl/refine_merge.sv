@@ -30,6 +30,7 @@ module refine_merge #(
 
   localparam int BEATS = 64 / LANES;
   localparam int BEAT_INDEX_BITS = (BEATS > 1) ? $clog2(BEATS) : 1;
+  localparam bit WIDE = (LANES > 4);
 
   // BUFFER STATE
   // A committed block is copied whole from the fill buffer into the read buffer once the current block's
@@ -37,19 +38,24 @@ module refine_merge #(
   logic filled;                                         // fill buffer holds a committed block
   logic loaded;                                         // staged beat belongs to a block being merged
   logic queued;                                         // read buffer already holds the next block
+  logic held;                                           // middle buffer holds a committed block
   logic consume;
   logic block_done;
   logic staging_free;
   logic copy;
+  logic copy_middle;                                    // copy takes the middle buffer
+  logic advance;                                        // fill buffer moves into the middle buffer
+  logic fill_free;
   logic [BEAT_INDEX_BITS-1:0] beat;
   logic [BEAT_INDEX_BITS-1:0] beat_next;
   logic [BEAT_INDEX_BITS-1:0] beat_ahead;               // beat + 1, kept in flops
 
   // Buffer flags
-  assign ev_space = !filled;
   assign block_done = consume && cf_last;
   assign staging_free = !loaded || block_done;
-  assign copy = filled && (!loaded || (beat == BEAT_INDEX_BITS'(BEATS - 1) && !queued));
+  assign copy = (filled || held) && (!loaded || (beat == BEAT_INDEX_BITS'(BEATS - 1) && !queued));
+  assign copy_middle = held && copy;
+  assign fill_free = (filled && copy && !held) || advance;
   assign beat_next = !consume ? beat : cf_last ? '0 : beat + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,7 +72,7 @@ module refine_merge #(
       beat <= '0;
       beat_ahead <= BEAT_INDEX_BITS'(1);
     end else begin
-      filled <= (filled && !copy) || ev_commit;
+      filled <= (filled && !fill_free) || ev_commit;
       if (staging_free) begin
         loaded <= copy || queued;
         queued <= 1'b0;
@@ -106,7 +112,7 @@ module refine_merge #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           fill_flag[j][i] <= 1'b0;
-        end else if (clear || copy) begin
+        end else if (clear || fill_free) begin
           fill_flag[j][i] <= 1'b0;
         end else if (write_lane || (ev_corr && ev_corr_mask[j*LANES + i])) begin
           fill_flag[j][i] <= 1'b1;
@@ -129,6 +135,58 @@ module refine_merge #(
     end
   end
 
+  // MIDDLE BUFFER
+  // With more than 4 lanes a third buffer lets the decoder commit one block further ahead of the
+  // merge. It holds flags and signs only and is used only in refinement scans, where the magnitude
+  // is never read. A committed block moves on from the fill buffer in the cycle after its commit
+  // whenever the middle buffer is free, so ev_space can be asserted for that cycle already.
+  logic [LANES-1:0] middle_flag [BEATS];
+  logic [LANES-1:0] middle_sign [BEATS];
+
+  if (WIDE) begin : g_middle
+    logic refining;
+    logic middle_clock;
+
+    assign refining = (scan_ah != 4'd0);
+    assign advance = filled && refining && (held ? copy : !copy);
+    assign ev_space = !filled || (refining && !held);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= 1'b0;
+      end else if (clear) begin
+        held <= 1'b0;
+      end else begin
+        held <= advance || (held && !copy);
+      end
+    end
+
+    clock_gate u_middle_gate (
+      .clk(clk),
+      .enable(advance),
+      .test_en(test_mode),
+      .gclk(middle_clock)
+    );
+
+    always_ff @(posedge middle_clock) begin
+      if (advance) begin
+        for (int j = 0; j < BEATS; j++) begin
+          middle_flag[j] <= fill_flag[j];
+          middle_sign[j] <= fill_sign[j];
+        end
+      end
+    end
+  end else begin : g_no_middle
+    assign held = 1'b0;
+    assign advance = 1'b0;
+    assign ev_space = !filled;
+
+    for (genvar j = 0; j < BEATS; j++) begin : g_tie
+      assign middle_flag[j] = '0;
+      assign middle_sign[j] = '0;
+    end
+  end
+
   // READ BUFFER
   logic [LANES-1:0] read_flag [BEATS];
   logic [LANES-1:0] read_sign [BEATS];
@@ -136,6 +194,8 @@ module refine_merge #(
   logic read_buffer_clock;
 
   // Whole-block copy
+  // Magnitudes always come from the fill buffer, because a block in the middle buffer belongs to a
+  // refinement scan and its magnitudes are never used.
   clock_gate u_read_buffer_gate (
     .clk(clk),
     .enable(copy),
@@ -146,8 +206,8 @@ module refine_merge #(
   always_ff @(posedge read_buffer_clock) begin
     if (copy) begin
       for (int j = 0; j < BEATS; j++) begin
-        read_flag[j] <= fill_flag[j];
-        read_sign[j] <= fill_sign[j];
+        read_flag[j] <= copy_middle ? middle_flag[j] : fill_flag[j];
+        read_sign[j] <= copy_middle ? middle_sign[j] : fill_sign[j];
         read_magnitude[j] <= fill_magnitude[j];
       end
     end
@@ -171,8 +231,8 @@ module refine_merge #(
         staged_magnitude[i] <= read_magnitude[beat_ahead][i];
       end
     end else if (staging_free && copy) begin
-      staged_flag <= fill_flag[0];
-      staged_sign <= fill_sign[0];
+      staged_flag <= copy_middle ? middle_flag[0] : fill_flag[0];
+      staged_sign <= copy_middle ? middle_sign[0] : fill_sign[0];
       for (int i = 0; i < LANES; i++) begin
         staged_magnitude[i] <= fill_magnitude[0][i];
       end
