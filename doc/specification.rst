@@ -231,10 +231,10 @@ has not yet moved past the code. A counting walk step that finds no zero in its 
 into the next one, and a block-ending exit takes the next map word and carries on with that block.
 An exit, or a block's first scatter, does not wait for a set event or a commit that leaves in the
 same cycle. In a refinement scan the merge keeps a third event buffer, of flags and signs only,
-between its fill and read buffers, and a committed block leaves the fill buffer in the cycle after
-its commit whenever that buffer is free. The decoder can then commit three blocks ahead of the
-merge instead of two, and the dense blocks use the slack of the blocks inside EOB runs. None of
-this is built at 4 lanes, where the record path's 16 cycles a block bound the rate.
+between its fill and read buffers, and a committed block moves on from the fill buffer as soon as
+that buffer is free. The decoder can then commit three blocks ahead of the merge instead of two,
+and the dense blocks use the slack of the blocks inside EOB runs. None of this is built at 4 lanes,
+where the record path's 16 cycles a block bound the rate.
 
 Record path
 -----------

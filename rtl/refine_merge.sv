@@ -51,6 +51,7 @@ module refine_merge #(
   logic [BEAT_INDEX_BITS-1:0] beat_ahead;               // beat + 1, kept in flops
 
   // Buffer flags
+  assign ev_space = !filled;
   assign block_done = consume && cf_last;
   assign staging_free = !loaded || block_done;
   assign copy = (filled || held) && (!loaded || (beat == BEAT_INDEX_BITS'(BEATS - 1) && !queued));
@@ -138,8 +139,7 @@ module refine_merge #(
   // MIDDLE BUFFER
   // With more than 4 lanes a third buffer lets the decoder commit one block further ahead of the
   // merge. It holds flags and signs only and is used only in refinement scans, where the magnitude
-  // is never read. A committed block moves on from the fill buffer in the cycle after its commit
-  // whenever the middle buffer is free, so ev_space can be asserted for that cycle already.
+  // is never read.
   logic [LANES-1:0] middle_flag [BEATS];
   logic [LANES-1:0] middle_sign [BEATS];
 
@@ -149,7 +149,6 @@ module refine_merge #(
 
     assign refining = (scan_ah != 4'd0);
     assign advance = filled && refining && (held ? copy : !copy);
-    assign ev_space = !filled || (refining && !held);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -179,7 +178,6 @@ module refine_merge #(
   end else begin : g_no_middle
     assign held = 1'b0;
     assign advance = 1'b0;
-    assign ev_space = !filled;
 
     for (genvar j = 0; j < BEATS; j++) begin : g_tie
       assign middle_flag[j] = '0;
