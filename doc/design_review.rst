@@ -363,9 +363,10 @@ that compared every word and map that the reader sent against a copy of the inbo
      - medium
      - With more than 4 lanes the decoder decodes the next code behind a walk's correction bits,
        takes most symbols from a copy of the table's first 32 symbols, steps over two slices and
-       takes the next map at a block's exit (specification, *Entropy decoder*). This gives 8.328 at
-       8 lanes and 7.883 at 16. The rest at 8 lanes is the event buffer's lead of two blocks.
-     - ``make lanes``, the miss at 8 lanes listed in ``tb/pending``
+       takes the next map at a block's exit, and the merge's third event buffer lets it commit
+       three blocks ahead (specification, *Entropy decoder*). This gives 7.938 at 8 lanes and 7.820
+       at 16. With the decoder changes alone it gave 8.328 at 8 lanes.
+     - ``make lanes``, case ``rate_refine_dense``
    * - Two of four images of 8-word records take 8.055 and 8.039 cycles a block at 8 lanes, and
        images of 1,024 blocks of 7- and 8-word records take up to 8.19. The unpacker's ring of 4
        words fills after beats with few fields and then refuses the reader's words, and the packer
