@@ -345,6 +345,22 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0
      - 1,918,712
+   * - `run E, aca92f4, base and ECO revision, sign-off cut off <2026-12-29-run-E.rst>`_
+     - final, ECO revision
+     - +0.080
+     - 0.0
+     - +0.011
+     - 0
+     - 0 (router)
+     - 1,910,236
+   * - `run F, 13872d1, base <2026-12-30-run-F.rst>`_
+     - final, GDS
+     - +0.045
+     - 0.0
+     - +0.020
+     - 0
+     - 0 (router)
+     - 1,910,658
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -358,7 +374,8 @@ both checks: design failed (design.json names eleven final-pass files that the n
 and the floorplan check failed at 51.4%, because that RTL was smaller than the one the outline came
 from. The outline was then derived from it, and the run in the last row passed all 25 items.
 
-The routed rows' timing is sign-off's on its own extraction (``func``). The first route's DRC count is
+The routed rows' timing is sign-off's on its own extraction (``func``). Runs E and F have no sign-off
+verdict, and their rows give the final stage's report. The first route's DRC count is
 the router's, the later ones sign-off's. Cell area is that of the final database without fill.
 
 Other records:
@@ -386,3 +403,6 @@ Other records:
 - `Release 1.1: sign-off of run C <2026-12-27-release-1.1-signoff.rst>`_
 - `Release 1.1: clock trim and sign-off of run D <2026-12-28-release-1.1-run-D.rst>`_
 - `Refinement rate at 8 and 16 lanes <2026-12-28-refinement-lanes.rst>`_
+- `Run E: final-pass read-ahead and the DC refinement hang <2026-12-29-run-E.rst>`_
+- `Refinement cases of 7- and 8-word records <2026-12-30-refinement-cases.rst>`_
+- `Run F: the DC read of the final pass, and the refinement rate at 8 lanes <2026-12-30-run-F.rst>`_
