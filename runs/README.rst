@@ -406,3 +406,4 @@ Other records:
 - `Run E: final-pass read-ahead and the DC refinement hang <2026-12-29-run-E.rst>`_
 - `Refinement cases of 7- and 8-word records <2026-12-30-refinement-cases.rst>`_
 - `Run F: the DC read of the final pass, and the refinement rate at 8 lanes <2026-12-30-run-F.rst>`_
+- `Logic of more than 4 lanes in CI <2026-12-31-lanes-in-ci.rst>`_
