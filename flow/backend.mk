@@ -28,7 +28,8 @@ post-route-repair: route
 
 # CLOCK TRIM
 # The core clock's arrivals read on the routed extraction at the slow corner, and the buffers of
-# registers clocked more than 0.57 ns after the earliest pin made one size larger.
+# registers clocked more than 0.57 ns after the earliest pin, or more than 2.62 ns after the port,
+# made one size larger.
 clock-trim: post-route-repair
 	$(STAGE) $(BUILD)/stamps/5_clock_trim "flow/extract.tcl flow/clock_trim.tcl flow/corner_parasitics.tcl $(COMMON) $(BUILD)/5_post_repair.odb" $(BUILD)/5_clock_trim.odb \
 	  sh -c 'DATABASE=$(BUILD)/5_post_repair.odb SPEF=$(BUILD)/5_post_repair.spef $(BACKEND_OPENROAD) -log $(BUILD)/logs/5_clock_trim_extract.log flow/extract.tcl \

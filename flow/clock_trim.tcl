@@ -14,13 +14,17 @@ read_corner_parasitics $::env(SPEF) $build
 
 # CLOCK TRIM
 # The tree builder aims the memories 0.3 ns ahead of the registers and balances on placement
-# estimates, so the routed tree's spread is only known here. On run C's base the core clock's skew
-# at the slow corner was 0.601 ns, from the transpose memory at 2.010 ns to a register of the page
-# manager's widths at 2.611 ns, against a limit of 0.6. Each round takes every core clock pin later
-# than the earliest by more than the aim, and makes the buffer that drives it one size larger (up to
-# size 16). The round then reads the arrivals again, with each net's routed parasitics and the new
-# driver. Memories are never delayed, since their inputs have the least hold margin in the block.
+# estimates, so the routed tree's spread and depth are only known here. On run C's base the core
+# clock's skew at the slow corner was 0.601 ns, from the transpose memory at 2.010 ns to a register
+# of the page manager's widths at 2.611 ns, against a limit of 0.6. On run F's final database the
+# latest register, also in the page manager's widths, was clocked 2.706 ns after the port, against
+# an insertion limit of 2.7. Each round takes every core clock pin later than the earliest by more
+# than the skew aim, or later than the insertion aim, and makes the buffer that drives it one size
+# larger (up to size 16). The round then reads the arrivals again, with each net's routed parasitics
+# and the new driver. Memories are never delayed, since their inputs have the least hold margin in
+# the block. The insertion aim leaves 0.08 ns for the change from this extraction to the final one.
 set skew_aim 0.57
+set insertion_aim 2.62
 set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 
 proc core_arrivals {} {
@@ -36,6 +40,12 @@ proc describe {rows} {
   lassign [lindex $rows end] late late_pin
   format "skew %.3f ns, %.3f at %s to %.3f at %s" [expr {$late - $early}] $early [get_full_name $early_pin] $late [get_full_name $late_pin]
 }
+# True while the arrivals in rows miss either aim.
+proc off_aim {rows} {
+  set early [lindex $rows 0 0]
+  set late [lindex $rows end 0]
+  expr {$late - $early > $::skew_aim || $late > $::insertion_aim}
+}
 
 set rows [core_arrivals]
 utl::info FLW 100 "core clock at the slow corner before the trim: [describe $rows]"
@@ -50,11 +60,11 @@ global_route -start_incremental
 set resized [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set early [lindex $rows 0 0]
-  if {[lindex $rows end 0] - $early <= $skew_aim} break
+  if {![off_aim $rows]} break
   set drivers [dict create]
   foreach row [lreverse $rows] {
     lassign $row arrival pin
-    if {$arrival - $early <= $skew_aim} break
+    if {$arrival - $early <= $skew_aim && $arrival <= $insertion_aim} break
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set inst [[sta::sta_to_db_pin $driver] getInst]
@@ -71,8 +81,8 @@ for {set round 1} {$round <= 3} {incr round} {
   set rows [core_arrivals]
   utl::info FLW 101 "trim round $round: [dict size $drivers] clock buffers made one size larger, [describe $rows]"
 }
-if {[lindex $rows end 0] - [lindex $rows 0 0] > $skew_aim} {
-  utl::warn FLW 102 "core clock skew stays over the aim of $skew_aim ns: [describe $rows]"
+if {[off_aim $rows]} {
+  utl::warn FLW 102 "core clock stays over the skew aim of $skew_aim ns or the insertion aim of $insertion_aim ns: [describe $rows]"
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
