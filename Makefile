@@ -178,17 +178,19 @@ lanes-build-%:
 	  $(shell $(LANES_BENCH) $(lanes_bench) files) > $(lanes_folder)/build.log 2>&1 \
 	  || { echo "lanes $(lanes_count): $(lanes_bench) does not build, see $(lanes_folder)/build.log"; exit 1; }
 
-# CI has the machine to itself, so placement gets eight threads there. make lanes runs beside the
-# rest on cores 8 to 14, since sign-off's bench builds the design at 4 lanes only, and the logic
-# built with more than 4 lanes is tested by make lanes alone. Its table is printed at the end. The
-# flow and every check run even when the bench or one check fails, so that one landing reports them
-# all, and the target fails if any of them did.
+# CI has the machine to itself, so placement gets eight threads there. The reset simulation reads
+# the RTL only, so it runs ahead of placement. make lanes runs beside the rest on cores 8 to 14,
+# since sign-off's bench builds the design at 4 lanes only, and the logic built with more than 4
+# lanes is tested by make lanes alone. Its table is printed at the end. The flow and every check run
+# even when the bench or one check fails, so that one landing reports them all, and the target fails
+# if any of them did.
 CI_LANES_CPUS ?= 8-14
 ci:
 	@mkdir -p $(BUILD)
 	status=0; \
 	taskset -c $(CI_LANES_CPUS) $(MAKE) --no-print-directory lanes LANES_CORES=6 > $(BUILD)/ci_lanes.log 2>&1 & lanes=$$!; \
 	signoff run signoff/jpegdec.toml --only lock,design,bench,coverage,mutants -j 6 || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
 	if $(MAKE) place THREADS=8 CPUS=0-7; then \
 	  $(MAKE) early || status=1; \
 	  $(MAKE) eco-early || status=1; \

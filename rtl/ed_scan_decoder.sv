@@ -925,8 +925,10 @@ module ed_scan_decoder #(
       end
     end
 
-    if (exit_map) begin
-      state_next = run_pending ? S_CORRECT : S_DECODE;
+    if (exit_map & run_pending) begin
+      state_next = S_CORRECT;
+    end else if (exit_map) begin
+      state_next = S_DECODE;
     end
 
     if (merge_decode | skip_decode) begin
