@@ -361,6 +361,14 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0 (router)
      - 1,910,658
+   * - `run H, 4dda3f7, base <2026-12-31-run-H.rst>`_
+     - final, GDS
+     - +0.048
+     - 0.0
+     - +0.015
+     - 0
+     - 0 (router)
+     - 1,908,016
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -407,3 +415,4 @@ Other records:
 - `Refinement cases of 7- and 8-word records <2026-12-30-refinement-cases.rst>`_
 - `Run F: the DC read of the final pass, and the refinement rate at 8 lanes <2026-12-30-run-F.rst>`_
 - `Logic of more than 4 lanes in CI <2026-12-31-lanes-in-ci.rst>`_
+- `Run H: clock trim for insertion delay <2026-12-31-run-H.rst>`_
