@@ -229,8 +229,8 @@ module ed_scan_decoder #(
   assign ram_addr = symbol_index[9:2];
 
   // BYTE PICK
-  // The code's top bits and length hits are registered on every cycle, and the byte select is
-  // worked out again in S_LOOKUP from them. This keeps the wide index select off the path to
+  // The code's bits and length hits are registered on every cycle, both from the code window, and
+  // the byte select is worked out again in S_LOOKUP from them. This keeps the wide index select off the path to
   // the byte pick beside the table RAM. Only a decode cycle leads to S_LOOKUP, and the tables
   // only rotate at the end of S_LOOKUP, so the registered terms and delta still hold for the code.
   logic [15:0] code_top;
@@ -1147,7 +1147,7 @@ module ed_scan_decoder #(
 
   // DATA REGISTERS
   always_ff @(posedge clk) begin
-    code_top <= top_bits;
+    code_top <= code_bits;
     code_hits <= length_hit;
     symbol_held <= symbol_next;
 
