@@ -71,7 +71,8 @@ early: place
 # of the rate bench (rate_refine8, the dense case, four seeds each of the sparse, wide and long
 # cases, and two each of the 1,024-block long and wide cases), final passes whose components end in
 # one-block groups or in half a DC page, and the decodes of images that end with a DC refinement
-# scan. Verilator's -G reaches only the top module, which is the bench, so each
+# scan, among them images whose AC refinement symbols lie past the symbol cache. Verilator's -G
+# reaches only the top module, which is the bench, so each
 # count compiles a copy of rtl/jpegdec.sv with its LANES default changed, and the benches stay as
 # sign-off compiles them. A run passes when its log holds no BENCH FAIL and its last
 # line, Verilator's own lines aside, is BENCH PASS. A refinement run must also print the limit
@@ -87,7 +88,8 @@ LANES_REFINE = rate_refine8 rate_refine_dense \
   $(foreach kind,sparse wide long,rate_refine_$(kind) $(foreach number,2 3 4,rate_refine_$(kind)_$(number))) \
   $(foreach kind,long wide,rate_refine_$(kind)_large rate_refine_$(kind)_large_2)
 LANES_FINAL = rate_final444_tail rate_final444_half
-LANES_DECODE = dc_refine_last $(foreach kind,gray 420 444,$(foreach number,1 2,dc_refine_last_$(kind)_$(number)))
+LANES_DECODE = dc_refine_last $(foreach kind,gray 420 444,$(foreach number,1 2,dc_refine_last_$(kind)_$(number))) \
+  $(foreach kind,gray 420 444,$(foreach number,1 2,refine_exit_code_$(kind)_$(number)))
 LANES_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LANES_RTL = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 LANES_MACROS = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["macros"])')

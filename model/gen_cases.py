@@ -92,8 +92,11 @@ def colour_planes(rgb, sampling):
 
 
 def stream_from_script(width, height, sampling, coefficients, tables, table_numbers, script,
-                       restart_interval=0, between=None):
-    """Writer stream; between maps a scan index to a callable run just before that scan (index len: before EOI)."""
+                       restart_interval=0, between=None, refine_huffman=None):
+    """Writer stream; between maps a scan index to a callable run just before that scan (index len: before EOI).
+
+    refine_huffman, when given, holds the Huffman tables of every AC refinement scan.
+    """
     stream = writer.ProgressiveWriter(width, height, sampling, coefficients)
     stream.soi()
     stream.dqt(tables)
@@ -103,7 +106,8 @@ def stream_from_script(width, height, sampling, coefficients, tables, table_numb
     for index, (components, ss, se, ah, al) in enumerate(script):
         if between and index in between:
             between[index](stream)
-        stream.scan(components, ss, se, ah, al)
+        huffman = refine_huffman if ss > 0 and ah > 0 else None
+        stream.scan(components, ss, se, ah, al, huffman=huffman)
     if between and len(script) in between:
         between[len(script)](stream)
     stream.eoi()
@@ -409,6 +413,81 @@ def make_dc_refine_variant(kind, seed):
 # c756364, whose full word queue paused the page-in while the reader was in a record.
 DC_REFINE_VARIANTS = [("gray", 1, 4101), ("gray", 2, 4102), ("420", 1, 4202), ("420", 2, 4204),
                       ("444", 1, 4401), ("444", 2, 4403)]
+
+
+# REFINEMENT CODES PAST THE SYMBOL CACHE
+# With more than 4 lanes a refinement code whose symbol is among the first 32 of its table takes the
+# symbol from the symbol cache, and only later symbols are picked from a table word. The AC
+# refinement tables here list 40 symbols that a refinement never codes ahead of the refinement
+# symbols, and give those codes of 10 to 14 bits with an unused symbol after every third, so a byte
+# taken from the wrong place in a word is an illegal size or another run.
+UNUSED_AC_SYMBOLS = [run << 4 | size for run in range(16) for size in range(2, 11)]
+REFINE_AC_SYMBOLS = [run << 4 | size for run in range(16) for size in (1, 0)]
+
+
+def padded_refine_table():
+    """Counts and symbols: 16 unused codes of 5 bits, 24 of 7, then the refinement symbols and 10 unused."""
+    spare = iter(UNUSED_AC_SYMBOLS)
+    symbols = [next(spare) for _ in range(40)]
+    for index, symbol in enumerate(REFINE_AC_SYMBOLS):
+        symbols.append(symbol)
+        if index % 3 == 2:
+            symbols.append(next(spare))
+    counts = [0] * 16
+    counts[4], counts[6], counts[9], counts[11] = 16, 24, 12, 12
+    counts[13] = len(symbols) - sum(counts)
+    return counts, symbols
+
+
+def refine_exit_script(count, levels, first_al):
+    """DC first scan at Al 1, AC bands first at first_al and refined one bit plane at a time, the DC refinement last."""
+    components = list(range(count))
+    script = [(components, 0, 0, 0, 1)]
+    for level, bands in enumerate(levels):
+        ah, al = (0, first_al) if level == 0 else (first_al - level + 1, first_al - level)
+        for c in components:
+            script += [([c], first, last, ah, al) for first, last in bands]
+    script.append((components, 0, 0, 1, 0))
+    return script
+
+
+def drawn_bands(rng):
+    cuts = sorted(int(v) for v in rng.choice(np.arange(2, 64), int(rng.integers(0, 3)), replace=False))
+    edges = [1] + cuts + [64]
+    return [(first, last - 1) for first, last in zip(edges, edges[1:])]
+
+
+def make_refine_exit_variant(kind, seed, restart_mcus):
+    """Small image of a kind, its AC refined from Al 4 to Al 0 in bands drawn from the seed at every bit plane."""
+    rng = np.random.default_rng(seed)
+    sampling = DC_REFINE_SAMPLING[kind]
+    step = 16 if kind == "420" else 8
+    width = int(rng.integers(step + 1, 4 * step + 1))
+    height = int(rng.integers(step + 1, 3 * step + 1))
+    first_al = 4
+    levels = [drawn_bands(rng) for _ in range(first_al + 1)]
+    density = round(float(rng.uniform(0.3, 0.6)), 2)
+    coefficients = [random_blocks(rng, rows, columns, density, 60)
+                    for rows, columns in writer.component_grids(width, height, sampling)]
+    script = refine_exit_script(len(sampling), levels, first_al)
+    table = padded_refine_table()
+    data = stream_from_script(width, height, sampling, coefficients, {0: [2] * 64}, [0] * len(sampling), script,
+                              restart_interval=restart_mcus, refine_huffman={(1, 0): table, (1, 1): table})
+    names = {"gray": "grey", "420": "4:2:0", "444": "4:4:4"}
+    level_text = "; ".join(", ".join(f"{first} to {last}" for first, last in bands) + f" at Al {first_al - level}"
+                           for level, bands in enumerate(levels))
+    restart_text = f", restart interval {restart_mcus} MCUs" if restart_mcus else ""
+    return (data, f"{names[kind]} {width} x {height}{restart_text}, quantization table of 2s, {density:.0%} of the "
+                  f"AC coefficients nonzero with magnitudes up to 60; DC first scan at Al 1, then for each component "
+                  f"AC first scans at Al 4 and an AC refinement for each bit plane down to Al 0, in the bands "
+                  f"{level_text}, and the DC refinement last. Every AC refinement table lists 40 symbols that no "
+                  f"refinement codes ahead of the refinement symbols, whose codes are 10 to 14 bits long "
+                  f"(seed {seed}). Written by model/gen_cases.py.", coefficients)
+
+
+# Kind, number, seed and restart interval in MCUs
+REFINE_EXIT_VARIANTS = [("gray", 1, 5101, 0), ("gray", 2, 5102, 5), ("420", 1, 5201, 0), ("420", 2, 5202, 2),
+                        ("444", 1, 5401, 0), ("444", 2, 5402, 3)]
 
 
 # AC table 2 holds its symbols from RAM word 126 and table 3 from word 167, so only these two
@@ -772,6 +851,11 @@ def main():
         name = f"dc_refine_last_{kind}_{number}"
         if selected(name):
             data, text, coefficients = make_dc_refine_variant(kind, seed)
+            rows.append(write_case(directory, name, data, text, writer_coefficients=coefficients))
+    for kind, number, seed, restart_mcus in REFINE_EXIT_VARIANTS:
+        name = f"refine_exit_code_{kind}_{number}"
+        if selected(name):
+            data, text, coefficients = make_refine_exit_variant(kind, seed, restart_mcus)
             rows.append(write_case(directory, name, data, text, writer_coefficients=coefficients))
 
     # CORRUPT STREAMS
