@@ -138,3 +138,6 @@ Not done
 - The base's DRC check and so its sign-off verdict.
 - The ECO revision's sign-off run and its own checks (``make eco-checks``).
 - Sign-off of main (cfb206b), whose RTL differs from 4dda3f7's in the one line above.
+
+All three were done on this build at bb5f59b, with SIGNOFF PASS in both revisions (run record *Run
+H: byte pick at 8 and 16 lanes, and sign-off of both revisions*).

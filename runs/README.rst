@@ -369,6 +369,22 @@ Cell area is the standard-cell area after placement, without the macros (639,800
      - 0
      - 0 (router)
      - 1,908,016
+   * - `run H, sign-off against the RTL of bb5f59b <2026-12-31-run-H-signoff.rst>`_
+     - sign-off
+     - +0.122
+     - 0.0
+     - +0.042
+     - 0
+     - 0
+     - 1,907,999
+   * - `run H, ECO revision, sign-off against the RTL of bb5f59b <2026-12-31-run-H-signoff.rst>`_
+     - sign-off
+     - +0.119
+     - 0.0
+     - +0.028
+     - 0
+     - 0
+     - 1,913,571
 
 The ae40276 run took 11.5 minutes from RTL to the placement report and picture, with eight threads for
 placement beside other jobs (synthesis 2 minutes, global placement 6, scan stitching and detailed
@@ -416,3 +432,4 @@ Other records:
 - `Run F: the DC read of the final pass, and the refinement rate at 8 lanes <2026-12-30-run-F.rst>`_
 - `Logic of more than 4 lanes in CI <2026-12-31-lanes-in-ci.rst>`_
 - `Run H: clock trim for insertion delay <2026-12-31-run-H.rst>`_
+- `Run H: byte pick at 8 and 16 lanes, and sign-off of both revisions <2026-12-31-run-H-signoff.rst>`_
